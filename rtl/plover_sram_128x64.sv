@@ -1,0 +1,24 @@
+// Two-port 128 by 64 register file with one write and one read port on one clock.
+module plover_sram_128x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data     // valid in the cycle after read_enable
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
