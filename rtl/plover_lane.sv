@@ -1,6 +1,6 @@
 // Lane partition: clock recovery, packing and the elastic buffer into core_clk.
 module plover_lane #(
-  parameter int TRACKERS = 8
+  parameter int TRACKERS = 10
 ) (
   // LANE SIDE (west edge)
   input  logic        lane_clk,
@@ -30,5 +30,314 @@ module plover_lane #(
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  // CLOCKS AND RESETS
+  logic lane_clock;
+  logic core_clock;
+  logic lane_reset_n;
+  logic core_reset_n;
+
+  plover_clock_mux u_lane_clock_mux (
+    .clk_func  (lane_clk),
+    .clk_test  (test_clk),
+    .test_mode (test_mode),
+    .clk_out   (lane_clock)
+  );
+
+  plover_clock_mux u_core_clock_mux (
+    .clk_func  (core_clk),
+    .clk_test  (test_clk),
+    .test_mode (test_mode),
+    .clk_out   (core_clock)
+  );
+
+  plover_reset_sync u_lane_reset_sync (
+    .clk       (lane_clock),
+    .rst_in_n  (lane_rst_n),
+    .rst_out_n (lane_reset_n)
+  );
+
+  plover_reset_sync u_core_reset_sync (
+    .clk       (core_clock),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_reset_n)
+  );
+
+  logic lane_running;
+  logic lane_reset_aged;
+  logic core_running;
+  logic core_reset_aged;
+  logic core_running_seen;
+  logic lane_running_seen;
+
+  lane_domain_state u_lane_state (
+    .clk        (lane_clock),
+    .rst_n      (lane_reset_n),
+    .running    (lane_running),
+    .reset_aged (lane_reset_aged)
+  );
+
+  lane_domain_state u_core_state (
+    .clk        (core_clock),
+    .rst_n      (core_reset_n),
+    .running    (core_running),
+    .reset_aged (core_reset_aged)
+  );
+
+  // SETTINGS
+  logic [11:0] ui;
+  logic [3:0]  proportional_shift;
+  logic [3:0]  integral_shift;
+  logic [3:0]  lock_threshold;
+  logic [7:0]  settle_cycles;
+  logic        burst_open;
+
+  lane_settings u_settings (
+    .lane_clk           (lane_clock),
+    .lane_rst_n         (lane_reset_n),
+    .lane_running       (lane_running),
+    .core_running_seen  (core_running_seen),
+    .load_allowed       (!burst_open),
+    .set_data           (set_data),
+    .set_req            (set_req),
+    .core_clk           (core_clock),
+    .core_rst_n         (core_reset_n),
+    .set_ack            (set_ack),
+    .ui                 (ui),
+    .proportional_shift (proportional_shift),
+    .integral_shift     (integral_shift),
+    .lock_threshold     (lock_threshold),
+    .settle_cycles      (settle_cycles)
+  );
+
+  // TIMEBASE
+  logic [19:0] time_count;
+
+  lane_timebase u_timebase (
+    .clk           (lane_clock),
+    .rst_n         (lane_reset_n),
+    .timebase_gray (tb_gray),
+    .time_count    (time_count)
+  );
+
+  // LP DECODER
+  logic track;
+  logic burst_stop;
+
+  lane_lp_decoder u_lp_decoder (
+    .clk           (lane_clock),
+    .rst_n         (lane_reset_n),
+    .lp_dp         (lp_dp),
+    .lp_dn         (lp_dn),
+    .settle_cycles (settle_cycles),
+    .burst_open    (burst_open),
+    .track         (track),
+    .burst_stop    (burst_stop)
+  );
+
+  // PORT REGISTER AND SAMPLE COPIES
+  // One copy per pair of trackers keeps the sample fan-out at two trackers a net.
+  localparam int PAIRS = (TRACKERS + 1) / 2;
+
+  logic [15:0] hs_port;
+  logic        last_sample;
+
+  always_ff @(posedge lane_clock) begin
+    hs_port     <= hs;
+    last_sample <= hs_port[15];
+  end
+
+  logic [PAIRS-1:0][16:0] pair_samples;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic [16:0] sample_copy;
+
+    always_ff @(posedge lane_clock) begin
+      sample_copy <= {hs_port, last_sample};
+    end
+
+    assign pair_samples[p] = sample_copy;
+  end
+
+  // CONTROL PIPELINE
+  // Track, stop and the timebase travel beside the samples, stage for stage.
+  localparam int DELAY = 4;
+
+  logic              copy_track;
+  logic [19:0]       copy_time;
+  logic              bits_track;
+  logic              bits_stop;
+  logic [19:0]       bits_time;
+  logic              copy_stop;
+  logic [DELAY-1:0]  delay_stop;
+  logic [DELAY-1:0][19:0] delay_time;
+
+  always_ff @(posedge lane_clock) begin
+    if (!lane_reset_n) begin
+      copy_track <= 1'b0;
+      copy_stop  <= 1'b0;
+      bits_track <= 1'b0;
+      bits_stop  <= 1'b0;
+      delay_stop <= '0;
+    end else begin
+      copy_track <= track;
+      copy_stop  <= burst_stop;
+      bits_track <= copy_track;
+      bits_stop  <= copy_stop;
+      delay_stop <= {delay_stop[DELAY-2:0], bits_stop};
+    end
+    copy_time  <= time_count;
+    bits_time  <= copy_time;
+    delay_time <= {delay_time[DELAY-2:0], bits_time};
+  end
+
+  // TRACKERS
+  logic [TRACKERS-1:0]           found;
+  logic [TRACKERS-1:0][8:0]      found_position;
+  logic [TRACKERS-1:0]           delayed_found;
+  logic [TRACKERS-1:0][1:0]      delayed_found_bit;
+  logic [TRACKERS-1:0][3:0]      delayed_bits;
+  logic [TRACKERS-1:0][2:0]      delayed_count;
+  logic [TRACKERS-1:0][3:0][4:0] delayed_index;
+  logic [TRACKERS-1:0]           tracker_locked;
+
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_tracker
+    logic [3:0]      bits;
+    logic [2:0]      bit_count;
+    logic [3:0][4:0] bit_index;
+    logic [3:0][8:0] bit_position;
+
+    lane_tracker #(
+      .INDEX    (k),
+      .TRACKERS (TRACKERS)
+    ) u_tracker (
+      .clk                (lane_clock),
+      .rst_n              (lane_reset_n),
+      .run                (track),
+      .classify_run       (copy_track),
+      .samples            (pair_samples[k / 2]),
+      .ui_setting         (ui),
+      .proportional_shift (proportional_shift),
+      .integral_shift     (integral_shift),
+      .lock_threshold     (lock_threshold),
+      .bits               (bits),
+      .bit_count          (bit_count),
+      .bit_index          (bit_index),
+      .bit_position       (bit_position),
+      .locked             (tracker_locked[k])
+    );
+
+    lane_sync_search #(
+      .DELAY (DELAY)
+    ) u_search (
+      .clk               (lane_clock),
+      .rst_n             (lane_reset_n),
+      .run               (bits_track),
+      .bits              (bits),
+      .bit_count         (bit_count),
+      .bit_index         (bit_index),
+      .bit_position      (bit_position),
+      .found             (found[k]),
+      .found_position    (found_position[k]),
+      .delayed_found     (delayed_found[k]),
+      .delayed_found_bit (delayed_found_bit[k]),
+      .delayed_bits      (delayed_bits[k]),
+      .delayed_count     (delayed_count[k]),
+      .delayed_index     (delayed_index[k])
+    );
+  end
+
+  // WINNER AND PACKER
+  logic [3:0]      stream_bits;
+  logic [2:0]      stream_count;
+  logic [3:0][4:0] stream_index;
+  logic            stream_start;
+  logic            stream_stop;
+  logic            stream_abort;
+  logic [19:0]     stream_time;
+  logic            locked;
+  logic            no_sync;
+  logic            packed_valid;
+  logic [63:0]     packed_word;
+
+  lane_winner #(
+    .TRACKERS (TRACKERS)
+  ) u_winner (
+    .clk               (lane_clock),
+    .rst_n             (lane_reset_n),
+    .found             (found),
+    .found_position    (found_position),
+    .delayed_found     (delayed_found),
+    .delayed_found_bit (delayed_found_bit),
+    .delayed_bits      (delayed_bits),
+    .delayed_count     (delayed_count),
+    .delayed_index     (delayed_index),
+    .tracker_locked    (tracker_locked),
+    .delayed_stop      (delay_stop[DELAY-1]),
+    .delayed_time      (delay_time[DELAY-1]),
+    .stream_bits       (stream_bits),
+    .stream_count      (stream_count),
+    .stream_index      (stream_index),
+    .stream_start      (stream_start),
+    .stream_stop       (stream_stop),
+    .stream_abort      (stream_abort),
+    .stream_time       (stream_time),
+    .burst_locked      (locked),
+    .burst_no_sync     (no_sync)
+  );
+
+  lane_packer u_packer (
+    .clk          (lane_clock),
+    .rst_n        (lane_reset_n),
+    .stream_bits  (stream_bits),
+    .stream_count (stream_count),
+    .stream_index (stream_index),
+    .stream_start (stream_start),
+    .stream_stop  (stream_stop),
+    .stream_abort (stream_abort),
+    .stream_time  (stream_time),
+    .word_valid   (packed_valid),
+    .word         (packed_word)
+  );
+
+  // ELASTIC BUFFER AND STATUS
+  lane_elastic u_elastic (
+    .lane_clk          (lane_clock),
+    .lane_rst_n        (lane_reset_n),
+    .lane_running      (lane_running),
+    .lane_reset_aged   (lane_reset_aged),
+    .write_valid       (packed_valid),
+    .write_word        (packed_word),
+    .core_running_seen (core_running_seen),
+    .core_clk          (core_clock),
+    .core_rst_n        (core_reset_n),
+    .core_running      (core_running),
+    .core_reset_aged   (core_reset_aged),
+    .lane_running_seen (lane_running_seen),
+    .word_valid        (word_valid),
+    .word_data         (word_data)
+  );
+
+  lane_status u_status (
+    .lane_clk          (lane_clock),
+    .lane_rst_n        (lane_reset_n),
+    .lane_reset_aged   (lane_reset_aged),
+    .core_running_seen (core_running_seen),
+    .burst_open        (burst_open),
+    .locked            (locked),
+    .no_sync           (no_sync),
+    .core_clk          (core_clock),
+    .core_rst_n        (core_reset_n),
+    .core_running      (core_running),
+    .lane_running_seen (lane_running_seen),
+    .lane_ready        (lane_ready),
+    .burst_active      (burst_active),
+    .burst_locked      (burst_locked),
+    .burst_error       (burst_error)
+  );
+
+  // SCAN
+  // Chains are stitched in the layout; the outputs stay low until then.
+  assign scan_out = '0;
 
 endmodule

@@ -1,0 +1,137 @@
+// Packer of the winner's bits into 64-bit lane words with a sample-time tag.
+module lane_packer (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [3:0]      stream_bits,
+  input  logic [2:0]      stream_count,
+  input  logic [3:0][4:0] stream_index,
+  input  logic            stream_start,
+  input  logic            stream_stop,
+  input  logic            stream_abort,      // drop the open word, send nothing
+  input  logic [19:0]     stream_time,
+  output logic            word_valid,
+  output logic [63:0]     word
+);
+
+  localparam logic [3:0] LAST_AGE = 4'd9;   // a word holds bits of 10 lane cycles at most
+
+  // OPEN WORD
+  logic [31:0] open_bits;
+  logic [5:0]  open_count;
+  logic [3:0]  open_age;
+  logic [23:0] open_tag;
+  logic        start_pending;   // the next word sent is the first after the sync
+  logic        end_pending;     // the open word is the last of the burst
+  logic        last_bit;
+
+  // TAGS
+  // A bit taken from sample -1 belongs to the previous sample word.
+  logic [19:0]      time_before;
+  logic [3:0][23:0] bit_tag;
+
+  assign time_before = stream_time - 20'd1;
+
+  for (genvar j = 0; j < 4; j++) begin : g_tag
+    assign bit_tag[j] = stream_index[j][4] ? {time_before, 4'hf} : {stream_time, stream_index[j][3:0]};
+  end
+
+  // APPEND
+  logic [3:0]  masked_bits;
+  logic [6:0]  total;
+  logic [31:0] appended;
+  logic [2:0]  spill_first;   // first bit of this cycle that goes into the next word
+  logic [3:0]  spill_bits;
+  logic [2:0]  spill_count;
+  logic        full;
+  logic        aged;
+
+  assign masked_bits = stream_bits & ((4'd1 << stream_count) - 4'd1);
+  assign total       = 7'(open_count) + 7'(stream_count);
+  assign appended    = open_bits | (32'(masked_bits) << open_count);
+  assign full        = total >= 7'd32;
+  assign aged        = open_count != 6'd0 && open_age == LAST_AGE;
+  assign spill_first = 3'(6'd32 - open_count);
+  assign spill_bits  = masked_bits >> spill_first;
+  assign spill_count = 3'(total - 7'd32);
+
+  logic [23:0] first_tag;
+
+  always_comb begin
+    if (full) begin
+      first_tag = bit_tag[spill_first[1:0]];
+    end else if (open_count == 6'd0) begin
+      first_tag = bit_tag[0];
+    end else begin
+      first_tag = open_tag;
+    end
+  end
+
+  // CLOSE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid    <= 1'b0;
+      open_bits     <= 32'd0;
+      open_count    <= 6'd0;
+      open_age      <= 4'd0;
+      start_pending <= 1'b0;
+      end_pending   <= 1'b0;
+    end else if (stream_abort) begin
+      word_valid    <= 1'b0;
+      open_bits     <= 32'd0;
+      open_count    <= 6'd0;
+      open_age      <= 4'd0;
+      start_pending <= 1'b0;
+      end_pending   <= 1'b0;
+    end else if (end_pending) begin
+      word_valid    <= 1'b1;
+      word          <= {open_bits, open_count, start_pending, 1'b1, open_tag};
+      open_bits     <= 32'd0;
+      open_count    <= 6'd0;
+      open_age      <= 4'd0;
+      start_pending <= 1'b0;
+      end_pending   <= 1'b0;
+    end else if (full) begin
+      word_valid    <= 1'b1;
+      word          <= {appended, 6'd32, start_pending, stream_stop && spill_count == 3'd0, open_tag};
+      open_bits     <= 32'(spill_bits);
+      open_count    <= 6'(spill_count);
+      open_age      <= 4'd0;
+      open_tag      <= first_tag;
+      start_pending <= 1'b0;
+      end_pending   <= stream_stop && spill_count != 3'd0;
+    end else if (stream_stop && total == 7'd0) begin
+      // Nothing left to close: the last bit is sent alone so that the burst still ends in an EOT word.
+      word_valid    <= 1'b1;
+      word          <= {31'd0, last_bit, 6'd1, start_pending, 1'b1, bit_tag[0]};
+      open_bits     <= 32'd0;
+      open_count    <= 6'd0;
+      open_age      <= 4'd0;
+      start_pending <= 1'b0;
+    end else if (stream_stop || (aged && total != 7'd0)) begin
+      word_valid    <= 1'b1;
+      word          <= {appended, 6'(total), start_pending, stream_stop, first_tag};
+      open_bits     <= 32'd0;
+      open_count    <= 6'd0;
+      open_age      <= 4'd0;
+      start_pending <= stream_start && !stream_stop;
+    end else begin
+      word_valid <= 1'b0;
+      if (total != 7'd0) begin
+        open_bits  <= appended;
+        open_count <= 6'(total);
+        open_tag   <= first_tag;
+        open_age   <= open_count == 6'd0 ? 4'd0 : open_age + 4'd1;
+      end
+      if (stream_start) begin
+        start_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_count != 3'd0) begin
+      last_bit <= stream_bits[2'(stream_count - 3'd1)];
+    end
+  end
+
+endmodule

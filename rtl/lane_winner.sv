@@ -1,0 +1,227 @@
+// Winner selection among the trackers that found the sync, and the winner's bit stream.
+module lane_winner #(
+  parameter int TRACKERS = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [TRACKERS-1:0]            found,             // first delay stage
+  input  logic [TRACKERS-1:0][8:0]       found_position,
+  input  logic [TRACKERS-1:0]            delayed_found,     // last delay stage
+  input  logic [TRACKERS-1:0][1:0]       delayed_found_bit,
+  input  logic [TRACKERS-1:0][3:0]       delayed_bits,
+  input  logic [TRACKERS-1:0][2:0]       delayed_count,
+  input  logic [TRACKERS-1:0][3:0][4:0]  delayed_index,
+  input  logic [TRACKERS-1:0]            tracker_locked,
+  input  logic                           delayed_stop,      // burst closes after this entry
+  input  logic [19:0]                    delayed_time,
+  output logic [3:0]                     stream_bits,
+  output logic [2:0]                     stream_count,
+  output logic [3:0][4:0]                stream_index,
+  output logic                           stream_start,      // first bits after the sync
+  output logic                           stream_stop,       // close the burst after these bits
+  output logic                           stream_abort,      // drop the burst: its sync came too late
+  output logic [19:0]                    stream_time,
+  output logic                           burst_locked,
+  output logic                           burst_no_sync      // one cycle when a burst closed without a sync
+);
+
+  typedef enum logic [1:0] {
+    WAIT_SYNC,
+    GATHER,
+    RANK,
+    CHOSEN
+  } state_t;
+
+  state_t                            state;
+  logic [TRACKERS-1:0]               candidate;
+  logic [TRACKERS-1:0][TRACKERS-1:0] order_now;   // order_now[k][j]: position j sorts before position k
+  logic [TRACKERS-1:0][TRACKERS-1:0] order_last;
+  logic [TRACKERS-1:0][TRACKERS-1:0] earlier;     // tracker j sorts before tracker k in the group
+  logic [3:0]                        winner;
+
+  // ORDER
+  // Positions are compared every cycle. Trackers that found the sync in the first cycle
+  // sort before those of the second, whose word starts 16 samples later.
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_order
+    for (genvar j = 0; j < TRACKERS; j++) begin : g_pair
+      if (j < k) begin : g_lower
+        assign order_now[k][j] = found_position[j] <= found_position[k];
+      end else if (j > k) begin : g_upper
+        assign order_now[k][j] = !order_now[j][k];
+      end else begin : g_self
+        assign order_now[k][j] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_last <= order_now;
+  end
+
+  // GATHER
+  // Trackers that find the sync one cycle after the first may still have found the same
+  // bit, when it spans two words, so they join the group.
+  always_ff @(posedge clk) begin
+    if (!rst_n || delayed_stop) begin
+      state     <= WAIT_SYNC;
+      candidate <= '0;
+    end else begin
+      case (state)
+        WAIT_SYNC: begin
+          if (|found) begin
+            state     <= GATHER;
+            candidate <= found;
+          end
+        end
+        GATHER: begin
+          state     <= RANK;
+          candidate <= candidate | found;
+        end
+        RANK: begin
+          state <= CHOSEN;
+        end
+        default: begin
+          state <= CHOSEN;
+        end
+      endcase
+    end
+  end
+
+  // RANK
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TRACKERS; k++) begin
+      for (int j = 0; j < TRACKERS; j++) begin
+        if (candidate[j] && candidate[k]) begin
+          earlier[k][j] <= order_last[k][j];
+        end else if (candidate[j] || candidate[k]) begin
+          earlier[k][j] <= candidate[j];
+        end else begin
+          earlier[k][j] <= order_now[k][j];
+        end
+      end
+    end
+  end
+
+  // The lower middle of the group samples nearest the eye centre.
+  logic [3:0] group_size;
+  logic [3:0] middle_rank;
+  logic [3:0] rank [TRACKERS];
+  logic [3:0] middle;
+
+  always_comb begin
+    group_size = 4'd0;
+    for (int k = 0; k < TRACKERS; k++) begin
+      group_size = group_size + 4'(candidate[k]);
+    end
+  end
+
+  assign middle_rank = (group_size - 4'd1) >> 1;
+
+  always_comb begin
+    middle = 4'd0;
+    for (int k = 0; k < TRACKERS; k++) begin
+      rank[k] = 4'd0;
+      for (int j = 0; j < TRACKERS; j++) begin
+        rank[k] = rank[k] + 4'(candidate[j] & earlier[k][j]);
+      end
+      if (candidate[k] && rank[k] == middle_rank) begin
+        middle = 4'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RANK) begin
+      winner <= middle;
+    end
+  end
+
+  // WINNER STREAM
+  logic            chosen;
+  logic            started;
+  logic            entry_found;
+  logic [1:0]      entry_found_bit;
+  logic [3:0]      entry_bits;
+  logic [2:0]      entry_count;
+  logic [3:0][4:0] entry_index;
+  logic            entry_locked;
+  logic [2:0]      skip;
+  logic            starting;
+
+  assign chosen = state == CHOSEN;
+
+  always_comb begin
+    entry_found     = 1'b0;
+    entry_found_bit = 2'd0;
+    entry_bits      = 4'd0;
+    entry_count     = 3'd0;
+    entry_index     = '0;
+    entry_locked    = 1'b0;
+    for (int k = 0; k < TRACKERS; k++) begin
+      if (winner == 4'(k)) begin
+        entry_found     = delayed_found[k];
+        entry_found_bit = delayed_found_bit[k];
+        entry_bits      = delayed_bits[k];
+        entry_count     = delayed_count[k];
+        entry_index     = delayed_index[k];
+        entry_locked    = tracker_locked[k];
+      end
+    end
+  end
+
+  assign starting = chosen && !started && entry_found;
+  assign skip     = 3'(entry_found_bit) + 3'd1;
+
+  // A burst that ends within 7 cycles of its sync cannot hold a packet header, so the sync
+  // came from the comparator noise at the return to LP-11. It is dropped and counts as a
+  // burst without a sync; no word of it has closed yet.
+  localparam logic [2:0] SHORTEST = 3'd7;
+
+  logic [2:0] stream_age;
+  logic       too_short;
+
+  assign too_short = starting || (started && stream_age < SHORTEST);
+
+  always_ff @(posedge clk) begin
+    if (!started) begin
+      stream_age <= 3'd0;
+    end else if (stream_age != SHORTEST) begin
+      stream_age <= stream_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started       <= 1'b0;
+      stream_count  <= 3'd0;
+      stream_start  <= 1'b0;
+      stream_stop   <= 1'b0;
+      stream_abort  <= 1'b0;
+      burst_no_sync <= 1'b0;
+      burst_locked  <= 1'b0;
+    end else begin
+      if (starting) begin
+        stream_count <= entry_count - skip;
+      end else if (chosen && started) begin
+        stream_count <= entry_count;
+      end else begin
+        stream_count <= 3'd0;
+      end
+      stream_start  <= starting;
+      stream_stop   <= delayed_stop && (started || starting) && !too_short;
+      stream_abort  <= delayed_stop && too_short;
+      burst_no_sync <= delayed_stop && (too_short || !started);
+      started       <= (started || starting) && !delayed_stop;
+      burst_locked  <= chosen && entry_locked && !delayed_stop;
+    end
+    if (starting) begin
+      stream_bits  <= entry_bits >> skip;
+      stream_index <= entry_index >> (5 * skip);
+    end else begin
+      stream_bits  <= entry_bits;
+      stream_index <= entry_index;
+    end
+    stream_time <= delayed_time;
+  end
+
+endmodule

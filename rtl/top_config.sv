@@ -1,0 +1,357 @@
+// Configuration packet decoder, register file, error counters and tracker settings transfer.
+module top_config (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CONFIGURATION PACKETS
+  input  logic         cfg_valid,
+  input  logic [31:0]  cfg_data,
+  input  logic         cfg_last,
+  output logic         cfg_ready,
+
+  // SETTINGS
+  output logic [1:0]   cfg_lanes,
+  output logic         cfg_protocol,
+  output logic [11:0]  cfg_window,
+  output logic [7:0]   cfg_wait,
+  output logic [255:0] slot_value,
+  output logic [255:0] slot_mask,
+  output logic [7:0]   slot_enable,
+
+  // TRACKER SETTINGS, ONE HANDSHAKE A LANE
+  input  logic [3:0]   lane_ready,
+  input  logic [3:0]   set_ack,
+  output logic [3:0]   set_req,
+  output logic [31:0]  set_data0,
+  output logic [31:0]  set_data1,
+  output logic [31:0]  set_data2,
+  output logic [31:0]  set_data3,
+
+  // STATUS AND EVENTS
+  input  logic [3:0]   lane_active,
+  input  logic [3:0]   lane_locked,
+  input  logic [3:0]   lane_burst_error,
+  input  logic         count_overflow,
+  input  logic         count_deskew_error,
+  input  logic         count_ecc_corrected,
+  input  logic         count_ecc_uncorrectable,
+  input  logic         count_crc_error,
+  input  logic         count_packet,
+  input  logic         count_trigger,
+  input  logic [43:0]  time_count,
+
+  // STATUS BEATS
+  output logic         status_valid,
+  output logic [7:0]   status_address,
+  output logic [31:0]  status_value,
+  output logic [47:0]  status_tag,
+  input  logic         status_ready
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h504C_0001;
+  localparam logic [31:0] TRACKER_RESET = 32'hA036_2500;   // settle 160, lock 3, shifts 6 and 2, UI 5.0
+  localparam logic [11:0] WINDOW_RESET = 12'd180;
+  localparam logic [7:0]  WAIT_RESET = 8'd32;
+
+  localparam logic [3:0] OPCODE_WRITE = 4'd1;
+  localparam logic [3:0] OPCODE_READ = 4'd2;
+
+  // PARTITION STATUS REGISTERS
+  // Partition outputs are taken into registers first, as they arrive from
+  // far across the die.
+  logic [3:0] ready_seen;
+  logic [3:0] ack_seen;
+  logic [3:0] active_seen;
+  logic [3:0] locked_seen;
+  logic [3:0] no_sync_seen;
+
+  always_ff @(posedge clk) begin
+    ready_seen <= lane_ready;
+    ack_seen <= set_ack;
+    active_seen <= lane_active;
+    locked_seen <= lane_locked;
+    no_sync_seen <= lane_burst_error;
+  end
+
+  // PACKET STATE
+  typedef enum logic [2:0] {
+    DROP,          // words up to and including the next cfg_last are ignored
+    HEADER,
+    WRITE,
+    READ_TAIL,     // a read packet longer than one word
+    READ
+  } state_t;
+
+  state_t      state;
+  logic        ready;
+  logic        take;
+  logic [3:0]  opcode;
+  logic [7:0]  address;
+  logic [7:0]  remaining;
+  logic        write_strobe;
+  logic        commit;
+
+  assign take = cfg_valid & cfg_ready;
+  assign opcode = cfg_data[31:28];
+  assign write_strobe = take & (state == WRITE) & (remaining != 8'd0);
+
+  // Ready falls in the cycle that the synchronized reset is asserted.
+  assign cfg_ready = ready & rst_n;
+
+  // BEAT CONTROL
+  logic beat_free;
+  logic beat_load;
+
+  assign beat_free = !status_valid | status_ready;
+  assign beat_load = (state == READ) & (remaining != 8'd0) & beat_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= DROP;
+      ready <= 1'b1;
+      commit <= 1'b0;
+      address <= '0;
+      remaining <= '0;
+      status_tag <= '0;
+    end else begin
+      commit <= 1'b0;
+      case (state)
+        DROP: begin
+          if (take && cfg_last) begin
+            state <= HEADER;
+          end
+        end
+        HEADER: begin
+          if (take) begin
+            address <= cfg_data[7:0];
+            remaining <= cfg_data[23:16];
+            status_tag <= {time_count, 4'd0};
+            if (opcode == OPCODE_WRITE) begin
+              state <= cfg_last ? HEADER : WRITE;
+              commit <= cfg_last;
+            end else if (opcode == OPCODE_READ) begin
+              state <= cfg_last ? READ : READ_TAIL;
+              ready <= !cfg_last;
+            end else begin
+              state <= cfg_last ? HEADER : DROP;
+            end
+          end
+        end
+        WRITE: begin
+          if (write_strobe) begin
+            address <= address + 8'd1;
+            remaining <= remaining - 8'd1;
+          end
+          if (take && cfg_last) begin
+            state <= HEADER;
+            commit <= 1'b1;
+          end
+        end
+        READ_TAIL: begin
+          if (take && cfg_last) begin
+            state <= READ;
+            ready <= 1'b0;
+          end
+        end
+        default: begin
+          if (beat_load) begin
+            address <= address + 8'd1;
+            remaining <= remaining - 8'd1;
+          end
+          if (remaining == 8'd0 && beat_free) begin
+            state <= HEADER;
+            ready <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // WRITABLE REGISTERS
+  logic [31:0]  tracker;
+  logic         write_control;
+  logic         write_tracker;
+  logic         clear_counters;
+  logic [31:0]  shadow_value [8];
+  logic [31:0]  shadow_mask [8];
+  logic [7:0]   shadow_enable;
+
+  assign write_control = write_strobe & (address == 8'h01);
+  assign write_tracker = write_strobe & (address == 8'h02);
+  assign clear_counters = write_control & cfg_data[8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_lanes <= 2'd2;
+      cfg_protocol <= 1'b0;
+      tracker <= TRACKER_RESET;
+      cfg_window <= WINDOW_RESET;
+      cfg_wait <= WAIT_RESET;
+    end else if (write_strobe) begin
+      case (address)
+        8'h01: begin
+          cfg_lanes <= cfg_data[1:0];
+          cfg_protocol <= cfg_data[4];
+        end
+        8'h02: tracker <= cfg_data;
+        8'h03: begin
+          cfg_window <= cfg_data[11:0];
+          cfg_wait <= cfg_data[23:16];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // TRIGGER SLOTS
+  // Writes go to the shadows, and all slots take them together one cycle after
+  // the packet ends.
+  logic [31:0] active_value [8];
+  logic [31:0] active_mask [8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_enable <= '0;
+      for (int s = 0; s < 8; s++) begin
+        shadow_value[s] <= '0;
+        shadow_mask[s] <= '0;
+      end
+    end else if (write_strobe) begin
+      if (address == 8'h08) begin
+        shadow_enable <= cfg_data[7:0];
+      end
+      if (address[7:4] == 4'h1 && !address[0]) begin
+        shadow_value[address[3:1]] <= cfg_data;
+      end
+      if (address[7:4] == 4'h1 && address[0]) begin
+        shadow_mask[address[3:1]] <= cfg_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_enable <= '0;
+      for (int s = 0; s < 8; s++) begin
+        active_value[s] <= '0;
+        active_mask[s] <= '0;
+      end
+    end else if (commit) begin
+      slot_enable <= shadow_enable;
+      for (int s = 0; s < 8; s++) begin
+        active_value[s] <= shadow_value[s];
+        active_mask[s] <= shadow_mask[s];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_value[32*s +: 32] = active_value[s];
+      slot_mask[32*s +: 32] = active_mask[s];
+    end
+  end
+
+  // TRACKER SETTINGS TRANSFER
+  // A lane's hold register changes only while its acknowledge equals its
+  // request. A write while a transfer is open is sent when the acknowledge
+  // returns, with the value then in TRACKER, so the last write wins. The
+  // partition's acknowledge follows the lane side through a core reset, so
+  // request and hold register are reset only while that lane is in reset too.
+  logic [3:0]  pending;
+  logic [3:0]  ready_before;
+  logic [31:0] hold [4];
+
+  always_ff @(posedge clk) begin
+    ready_before <= ready_seen;
+    if (!rst_n) begin
+      pending <= 4'hF;
+      for (int k = 0; k < 4; k++) begin
+        if (!ready_seen[k]) begin
+          set_req[k] <= 1'b0;
+          hold[k] <= TRACKER_RESET;
+        end
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (pending[k] && ack_seen[k] == set_req[k]) begin
+          hold[k] <= tracker;
+          set_req[k] <= !set_req[k];
+        end
+        if (write_tracker || (ready_seen[k] && !ready_before[k])) begin
+          pending[k] <= 1'b1;
+        end else if (ack_seen[k] == set_req[k]) begin
+          pending[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign set_data0 = hold[0];
+  assign set_data1 = hold[1];
+  assign set_data2 = hold[2];
+  assign set_data3 = hold[3];
+
+  // ERROR COUNTERS
+  // Sixteen bits, saturating. A clear wins over an event in the same cycle.
+  localparam int COUNTERS = 11;
+
+  logic [COUNTERS-1:0] event_pulse;
+  logic [15:0]         counter [COUNTERS];
+
+  assign event_pulse = {
+    no_sync_seen,
+    count_trigger,
+    count_packet,
+    count_crc_error,
+    count_ecc_uncorrectable,
+    count_ecc_corrected,
+    count_deskew_error,
+    count_overflow
+  };
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (!rst_n || clear_counters) begin
+        counter[c] <= '0;
+      end else if (event_pulse[c] && counter[c] != 16'hFFFF) begin
+        counter[c] <= counter[c] + 16'd1;
+      end
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (address) inside
+      8'h00: read_value = ID_VALUE;
+      8'h01: read_value = {27'd0, cfg_protocol, 2'd0, cfg_lanes};
+      8'h02: read_value = tracker;
+      8'h03: read_value = {8'd0, cfg_wait, 4'd0, cfg_window};
+      8'h08: read_value = {24'd0, slot_enable};
+      [8'h10:8'h1F]: read_value = address[0] ? active_mask[address[3:1]] : active_value[address[3:1]];
+      [8'h20:8'h26]: read_value = {16'd0, counter[{1'b0, address[2:0]}]};
+      8'h27: read_value = {20'd0, locked_seen, active_seen, ready_seen};
+      [8'h28:8'h2B]: read_value = {16'd0, counter[4'd7 + {2'd0, address[1:0]}]};
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+    end else if (beat_free) begin
+      status_valid <= beat_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      status_address <= address;
+      status_value <= read_value;
+    end
+  end
+
+endmodule
