@@ -1,0 +1,538 @@
+#!/usr/bin/env python3
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import block  # noqa: E402
+import protocol  # noqa: E402
+from stimulus import (ALIGN_SYNC, BAD_SYNC, CFG, CFG_GAPS, CFG_NO_LAST, CFG_RAW, Case, JITTER, LP00, LP01, LP10, LP11, NOISE_END,  # noqa: E402
+                      NOISE_LP00, READY_HIGH, READY_LOW, READY_RANDOM)
+
+ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+CSI_SHORT = (0x00, 0x01, 0x02, 0x03, 0x08, 0x0C)
+CSI_LONG = (0x2A, 0x2B, 0x1E, 0x12, 0x24)
+DSI_SHORT = (0x05, 0x15, 0x01, 0x11, 0x21, 0x31, 0x37, 0x08)
+DSI_LONG = (0x39, 0x29, 0x3E, 0x09, 0x19)
+
+
+def uniform(header):
+    return header in ([0] * 4, [0xFF] * 4)
+
+
+def short(rng, select, value=None, channel=None):
+    types = CSI_SHORT if select == protocol.CSI2 else DSI_SHORT
+    while True:
+        data_id = rng.choice(types) | ((rng.randrange(4) if channel is None else channel) << 6)
+        packet = protocol.short_packet(data_id, rng.randrange(1, 0x10000) if value is None else value)
+        if not uniform(packet):
+            return packet
+
+
+def long(rng, select, length, crc_error=False):
+    types = CSI_LONG if select == protocol.CSI2 else DSI_LONG
+    data_id = rng.choice(types) | (rng.randrange(4) << 6)
+    return protocol.long_packet(data_id, [rng.randrange(256) for _ in range(length)], crc_error)
+
+
+def setup(case, lanes=4, select=protocol.CSI2, rate=4.5, slots=None, enable=0xFF):
+    case.reset(0x1F)
+    case.ready(READY_HIGH)
+    case.read(block.ID, 4)
+    case.control(lanes, select)
+    case.tracker(rate)
+    case.read(block.CONTROL, 3)
+    if slots:
+        case.slots(enable, slots)
+    case.wait(100)
+
+
+# Slot sets used by several runs: compared header word is DI | WC << 8 | ECC << 24.
+DATA_TYPE_ONLY = 0x0000003F
+FRAME_SLOTS = [(0x00, DATA_TYPE_ONLY), (0x01, DATA_TYPE_ONLY), (0x2B, 0xFF), (0x12, DATA_TYPE_ONLY),
+               (0x0000_0C08, 0x00FF_FF3F), (0x24, DATA_TYPE_ONLY), (0x0000_0002, 0x0000_FFFF), (0, 0)]
+DSI_SLOTS = [(0x05, DATA_TYPE_ONLY), (0x15, DATA_TYPE_ONLY), (0x39, DATA_TYPE_ONLY), (0x08, 0xFF),
+             (0x21, 0xC0), (0x3E, DATA_TYPE_ONLY), (0x37, DATA_TYPE_ONLY), (0, 0)]
+
+
+def frame(rng, lines, length, select=protocol.CSI2):
+    data = short(rng, select, channel=0)
+    for _ in range(lines):
+        data = data + long(rng, select, length)
+    return data + short(rng, select)
+
+
+# RUNS
+
+def workload():
+    rng = random.Random(11)
+    case = Case("workload", "sustained traffic, four lanes at 4.5 Gb/s, back-to-back bursts")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    case.ready(READY_RANDOM, 244)
+    for _ in range(6):
+        data = frame(rng, 3, 640)
+        case.burst(data, 4, skew_fs=(0, 300000, 600000, 150000))
+        case.wait_lanes()
+    case.drain()
+    case.read_counters()
+    return case
+
+
+def drift():
+    rng = random.Random(12)
+    case = Case("drift", "lanes at +300, -300, +150 and -150 ppm from core_clk, 2 ns inter-lane skew")
+    for lane, ppm in enumerate((300, -300, 150, -150)):
+        case.lane_clock(lane, ppm, rng.randrange(711000))
+    setup(case, slots=FRAME_SLOTS, enable=0x7F)
+    case.ready(READY_RANDOM, 230)
+    for index in range(20):
+        data = short(rng, protocol.CSI2, channel=0)
+        for _ in range(3):
+            data += long(rng, protocol.CSI2, rng.randrange(60, 400)) + short(rng, protocol.CSI2)
+        case.burst(data, 4, skew_fs=(0, 2000000, 700000, 1400000), jitter=4, flags=(JITTER,) * 4)
+        case.wait_lanes()
+    case.drain()
+    case.read_counters()
+    return case
+
+
+def rates():
+    rng = random.Random(13)
+    case = Case("rates", "1, 2 and 4 lanes at 1.5, 4.5 and 5.6 Gb/s, lock time from LANE_STATUS reads")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    for rate in (1.5, 5.6, 4.5):
+        case.tracker(rate)
+        for lanes in (1, 2, 4):
+            case.control(lanes)
+            case.wait(60)
+            data = short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 48 * lanes) + short(rng, protocol.CSI2)
+            case.burst(data, lanes, rate=rate)
+            case.poll(600 if rate == 1.5 else 450, 3)
+            case.wait_lanes()
+            case.drain()
+    case.read_counters()
+    return case
+
+
+def latency():
+    rng = random.Random(14)
+    case = Case("latency", "trigger latency with out_ready low across headers and across a full deskew FIFO")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    case.ready(READY_LOW)
+    for rate, lanes in ((4.5, 4), (1.5, 1), (5.6, 2)):
+        case.tracker(rate)
+        case.control(lanes)
+        case.wait(60)
+        data = short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 24) + short(rng, protocol.CSI2)
+        case.burst(data, lanes, rate=rate)
+        case.wait_lanes()
+    case.ready(READY_HIGH)
+    case.drain()
+
+    # A burst that fits, one that overflows the 256-word store, then one after the stall.
+    case.tracker(4.5)
+    case.control(4)
+    case.wait(60)
+    case.ready(READY_LOW)
+    case.burst(frame(rng, 2, 120), 4)
+    case.wait_lanes()
+    big = short(rng, protocol.CSI2, channel=0)
+    while len(big) < 4 * 1200:
+        big += long(rng, protocol.CSI2, 500) + short(rng, protocol.CSI2)
+    case.burst(big, 4, overflow=True)
+    case.wait_lanes()
+    case.ready(READY_HIGH)
+    case.burst(frame(rng, 1, 80), 4)
+    case.wait_lanes()
+    case.drain()
+    case.read_counters(skip=(block.CORRECTED_COUNT, block.UNCORRECTABLE_COUNT, block.CRC_ERROR_COUNT,
+                             block.PACKET_COUNT))
+    return case
+
+
+def errors(rng, select):
+    """One burst with every error kind. The two packets after the uncorrectable header are dropped with it."""
+    data = short(rng, select, channel=0)
+    data += protocol.flip_header_bits(short(rng, select), [rng.randrange(24)])
+    data += protocol.flip_header_bits(long(rng, select, 40), [rng.randrange(24, 30)])
+    data += long(rng, select, 33, crc_error=True)
+    data += protocol.flip_header_bits(long(rng, select, 20), [rng.randrange(24)])
+    data += protocol.flip_header_bits(short(rng, select), sorted(rng.sample(range(30), 2)))
+    data += short(rng, select) + long(rng, select, 16)
+    return data
+
+
+def mixed(rng, select, count):
+    data = []
+    for _ in range(count):
+        if rng.random() < 0.5:
+            data += short(rng, select)
+        else:
+            data += long(rng, select, rng.randrange(0, 70))
+    return data
+
+
+def protocols():
+    rng = random.Random(15)
+    case = Case("protocol", "ECC corrected and uncorrectable, CRC errors, short and mixed packets, CSI-2 and DSI")
+    setup(case, slots=FRAME_SLOTS, enable=0x7F)
+    for lanes in (4, 1, 2):
+        case.control(lanes)
+        case.wait(40)
+        case.burst(mixed(rng, protocol.CSI2, 12), lanes)
+        case.wait_lanes()
+        case.burst(errors(rng, protocol.CSI2), lanes)
+        case.wait_lanes()
+
+    # An all-zero Frame Start inside a burst is a real packet.
+    frame_start = protocol.short_packet(0x00, 0x0000)
+    case.control(4)
+    case.burst(short(rng, protocol.CSI2) + frame_start + long(rng, protocol.CSI2, 30), 4)
+    case.wait_lanes()
+    case.drain()
+    case.read_counters()
+    case.write(block.CONTROL, [0x102])
+    case.read_counters()
+
+    case.control(4, protocol.DSI)
+    case.slots(0x7F, DSI_SLOTS)
+    for lanes in (4, 2):
+        case.control(lanes, protocol.DSI)
+        case.wait(40)
+        case.burst(mixed(rng, protocol.DSI, 12), lanes)
+        case.wait_lanes()
+        case.burst(errors(rng, protocol.DSI), lanes)
+        case.wait_lanes()
+    case.drain()
+    case.read_counters()
+
+    # A long packet cut by the end of its burst leaves with out_error and the trailer bytes that followed it.
+    for lanes in (4, 2):
+        case.control(lanes)
+        case.wait(40)
+        cut = protocol.long_packet(0x2B, [rng.randrange(256) for _ in range(1000)])[:4 + 20 * lanes]
+        case.burst(short(rng, protocol.CSI2) + cut, lanes)
+        case.wait_lanes()
+    return case
+
+
+def last_bit_burst(rng, lanes, last_bit, select=protocol.CSI2):
+    """A burst whose last bit on every lane is last_bit, so the trailer is its inverse."""
+    while True:
+        data = short(rng, select) + long(rng, select, rng.randrange(8, 40))
+        if len(data) % lanes:
+            continue
+        tails = [stream[-1] >> 7 for stream in protocol.distribute(data, lanes)]
+        if all(tail == last_bit for tail in tails):
+            return data
+
+
+def line():
+    rng = random.Random(16)
+    case = Case("line", "escape entry, LP-00 noise, trailer noise after bursts ending in 1 and 0, sync jitter")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    case.slots(0xFF, FRAME_SLOTS[:7] + [(0x00000000, 0xFFFFFFFF)])
+
+    # Escape and turnaround entry with noise in LP-00 open no burst.
+    escape = [(LP10, 60000, False), (LP00, 60000, True), (LP01, 60000, False), (LP00, 80000, True),
+              (LP10, 30000, False), (LP00, 30000, True), (LP01, 30000, False), (LP00, 30000, True),
+              (LP10, 60000, False), (LP11, 100000, False)]
+    turnaround = [(LP10, 60000, False), (LP00, 70000, True), (LP10, 60000, False), (LP00, 300000, True),
+                  (LP11, 100000, False)]
+    glitch = [(LP00, 60000, True), (LP11, 100000, False)]
+    aborted = [(LP01, 60000, False), (LP11, 100000, False)]
+    reversed_request = [(LP01, 60000, False), (LP10, 40000, False), (LP00, 60000, True), (LP11, 100000, False)]
+    for steps in (escape, turnaround, glitch, aborted, reversed_request):
+        case.lp_sequence(0xF, steps)
+    case.quiet(2600)
+    case.wait_lanes()
+
+    # Noise in the longest LP-00 before the sync.
+    for lanes, rate in ((4, 4.5), (1, 1.5), (4, 5.6)):
+        case.tracker(rate)
+        case.control(lanes)
+        case.wait(60)
+        case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 20 * lanes), lanes, rate=rate,
+                   prepare_ps=85000, flags=(NOISE_LP00,) * 4)
+        case.poll(600 if rate == 1.5 else 450, 3)
+        case.wait_lanes()
+        case.drain()
+
+    # Last bit 1 and 0 with noise at the end of the trailer.
+    case.tracker(4.5)
+    for lanes in (4, 1):
+        case.control(lanes)
+        case.wait(60)
+        for last_bit in (1, 0, 1, 0):
+            case.burst(last_bit_burst(rng, lanes, last_bit), lanes, flags=(NOISE_END | NOISE_LP00,) * 4)
+            case.wait_lanes()
+
+    # Last sync bit across a word boundary, with a sample of jitter.
+    case.control(4)
+    case.wait(60)
+    for index in range(4):
+        case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 24), 4,
+                   flags=(ALIGN_SYNC | JITTER,) * 4, jitter=8, skew_fs=(0, 0, 0, 0))
+        case.wait_lanes()
+    case.drain()
+    case.read_counters()
+    return case
+
+
+def clean_lane(rng, lanes, lane, select=protocol.CSI2):
+    """A burst in which the given lane's bits never hold the sync pattern."""
+    while True:
+        data = short(rng, select) + long(rng, select, rng.randrange(20, 60))
+        stream = protocol.distribute(data, lanes)[lane]
+        bits = [0] * 8 + protocol.bits_lsb_first([0x98] + stream)
+        if not protocol.contains_sync(bits + [1 - bits[-1]] * 8):
+            return data
+
+
+def missed_sync():
+    rng = random.Random(17)
+    case = Case("missed_sync", "a missed sync on one lane loses exactly that burst, at 1.5 and 5.6 Gb/s")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    for rate in (1.5, 5.6):
+        case.tracker(rate)
+        case.wait(60)
+        for lane in (1, 3):
+            case.burst(frame(rng, 1, 40), 4, rate=rate)
+            case.wait_lanes()
+            flags = [0, 0, 0, 0]
+            flags[lane] = BAD_SYNC
+            case.burst(clean_lane(rng, 4, lane), 4, rate=rate, flags=flags, missed=(lane,))
+            case.wait_lanes()
+            for _ in range(2):
+                case.burst(frame(rng, 1, 40), 4, rate=rate, skew_fs=(0, 1500000, 500000, 1000000))
+                case.wait_lanes()
+
+        # One lane 15 ns late, outside the 8 ns window: that burst alone is lost.
+        case.burst(frame(rng, 1, 40), 4, rate=rate, skew_fs=(0, 0, 15000000, 0), window_miss=True)
+        case.wait_lanes()
+        case.burst(frame(rng, 1, 40), 4, rate=rate)
+        case.wait_lanes()
+    case.drain()
+    case.read_counters()
+    return case
+
+
+def configuration():
+    rng = random.Random(18)
+    case = Case("config", "trigger slots rewritten during traffic, tracker settings written during a burst")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+
+    # Packet forms: early end, read with trailing words, unknown opcode, N = 0, read-only and unmapped addresses.
+    write = block.OPCODE_WRITE << 28
+    read = block.OPCODE_READ << 28
+    case.config([write | (3 << 16) | block.DESKEW, 0xFFFF0FFF], flags=CFG_GAPS)
+    case.read(block.DESKEW)
+    case.config([read | (2 << 16) | block.SLOT_BASE, 0x12345678, 0x9ABCDEF0])
+    case.config([0x3 << 28 | (1 << 16) | block.CONTROL, 0x00000000])
+    case.config([0x0 << 28 | (1 << 16) | block.CONTROL])
+    case.config([write | block.CONTROL, 0x00000000])
+    case.config([read | block.ID])
+    case.write(block.ID, [0xFFFFFFFF])
+    case.write(block.PACKET_COUNT, [0x1234])
+    case.write(block.CONTROL, [0x000000E6])
+    case.read(0xFF, 2)
+    case.read(block.SLOT_ENABLE, 1)
+    case.read(0x04, 4)
+    case.write(block.DESKEW, [block.DESKEW_RESET])
+    case.read(block.CONTROL, 3)
+
+    # Slots rewritten while packets pass.
+    new_sets = [DSI_SLOTS[:4] + [(0x2A, DATA_TYPE_ONLY), (0x1E, DATA_TYPE_ONLY), (0x03, DATA_TYPE_ONLY), (0, 0)],
+                FRAME_SLOTS]
+    for new in new_sets:
+        words = [(block.OPCODE_WRITE << 28) | (16 << 16) | block.SLOT_BASE]
+        for value, mask in new:
+            words += [value, mask]
+        words += [(block.OPCODE_WRITE << 28) | (1 << 16) | block.SLOT_ENABLE, 0xFF]
+        data = []
+        for _ in range(60):
+            data += short(rng, protocol.CSI2) if rng.random() < 0.6 else long(rng, protocol.CSI2, 8)
+        case.burst(data, 4, new_config=words[:-2], config_delay=420)
+        case.wait_lanes()
+        case.write(block.SLOT_ENABLE, [0xFF])
+        case.burst(mixed(rng, protocol.CSI2, 6), 4)
+        case.wait_lanes()
+
+    # Tracker settings written twice during a burst, the last one wins.
+    for first, last in ((4.5, 1.5), (1.5, 4.5), (4.5, 5.6)):
+        case.burst(frame(rng, 2, 200), 4, rate=first, expect=True)
+        case.wait(150)
+        case.tracker(last)
+        case.wait(3)
+        case.tracker(first)
+        case.wait(2)
+        case.tracker(last)
+        case.wait_lanes()
+        case.wait(60)
+        case.burst(frame(rng, 1, 60), 4, rate=last)
+        case.wait_lanes()
+
+    # Settings written while one lane is held in reset, and across its release.
+    for lane, rate in ((2, 1.5), (0, 4.5)):
+        case.reset(2 << lane, access=False, background=True)
+        case.wait(6)
+        case.tracker(rate)
+        case.wait(60)
+        case.burst(frame(rng, 1, 60), 4, rate=rate)
+        case.wait_lanes()
+    case.drain()
+    case.read_counters(skip=(block.TRIGGER_COUNT,))
+    return case
+
+
+def stall():
+    rng = random.Random(19)
+    case = Case("stall", "a 1.5 us out_ready stall during back-to-back matching short DSI packets")
+    setup(case, lanes=4, select=protocol.DSI, slots=DSI_SLOTS, enable=0x7F)
+    case.ready(READY_LOW)
+    data = []
+    while len(data) < 4 * 700:
+        data += short(rng, protocol.DSI, value=rng.randrange(1, 0x10000))
+    case.burst(data, 4)
+    case.wait(2110)
+    case.ready(READY_HIGH)
+    case.wait_lanes()
+    case.burst(mixed(rng, protocol.DSI, 20), 4)
+    case.wait_lanes()
+
+    # Overflow with matching packets queued: the discarded burst leaves no marks behind.
+    case.ready(READY_LOW)
+    data = []
+    while len(data) < 4 * 1100:
+        data += short(rng, protocol.DSI)
+    case.burst(data, 4, overflow=True)
+    case.wait_lanes()
+    case.ready(READY_HIGH)
+    case.burst(mixed(rng, protocol.DSI, 20), 4)
+    case.wait_lanes()
+    case.drain()
+    case.read_counters(skip=(block.CORRECTED_COUNT, block.CRC_ERROR_COUNT, block.PACKET_COUNT))
+    return case
+
+
+def traffic(rng):
+    return short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 400) + short(rng, protocol.CSI2)
+
+
+def reset_alone():
+    rng = random.Random(20)
+    case = Case("reset_alone", "each reset alone in mid-traffic, at minimum length, with an access right after")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    for lane in range(4):
+        case.burst(traffic(rng), 4, optional=True)
+        case.wait(380 + 50 * lane)
+        case.reset(2 << lane)
+        case.burst(traffic(rng), 4, optional=True)
+        case.wait_lanes()
+        case.burst(traffic(rng), 4)
+        case.wait_lanes()
+    case.drain()
+
+    # Core reset alone: configuration returns to its reset values and the next packet is dropped.
+    case.ready(READY_RANDOM, 200)
+    case.burst(traffic(rng), 4, optional=True)
+    case.wait(450)
+    case.reset(0x01)
+    case.read(block.ID, 4)
+    case.tracker(4.5)
+    case.slots(0x3F, FRAME_SLOTS)
+    case.wait_lanes()
+    case.wait(100)
+    case.burst(traffic(rng), 4)
+    case.wait_lanes()
+    case.drain()
+    case.read_counters(skip=(block.DESKEW_ERROR_COUNT, block.PACKET_COUNT, block.TRIGGER_COUNT) +
+                       tuple(block.NO_SYNC_BASE + lane for lane in range(4)))
+    return case
+
+
+def reconfigure(case):
+    case.control(4)
+    case.tracker(4.5)
+    case.slots(0x3F, FRAME_SLOTS)
+    case.wait(100)
+
+
+def reset_together():
+    rng = random.Random(21)
+    case = Case("reset_together", "resets together from a random state, and in each cycle of a crossing")
+
+    # Random start: the first reset comes during LP-00 noise and after stray configuration words.
+    case.lp_sequence(0xF, [(LP01, 40000, False), (LP00, 200000, True), (LP10, 30000, False), (LP11, 20000, True)])
+    case.command(CFG, ((CFG_RAW | CFG_NO_LAST) << 8) | 3, 0x1201FF03, 0xDEADBEEF, 0x20000001)
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    case.burst(traffic(rng), 4)
+    case.wait_lanes()
+
+    # All domains together in mid-burst.
+    case.burst(traffic(rng), 4, optional=True)
+    case.wait(420)
+    case.reset(0x1F, phase_fs=rng.randrange(711000))
+    reconfigure(case)
+    case.burst(traffic(rng), 4)
+    case.wait_lanes()
+    case.drain()
+
+    # Lane reset in each cycle of the settings handshake.
+    for offset in range(12):
+        rate = (1.5, 4.5)[offset % 2]
+        lane = offset % 4
+        case.tracker(rate)
+        case.wait(offset)
+        case.reset(2 << lane, access=False, phase_fs=rng.randrange(711000))
+        case.wait(40)
+        case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 16), 4, rate=rate)
+        case.wait_lanes()
+
+    # Core reset in each cycle of a settings send: the lanes end on the reset value (4.5 Gb/s).
+    for offset in range(6):
+        case.tracker(1.5)
+        case.wait(offset)
+        case.reset(0x01, phase_fs=rng.randrange(711000))
+        case.wait(40)
+        case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 16), 4, rate=4.5)
+        case.wait_lanes()
+    reconfigure(case)
+
+    # Lane or core reset in each cycle of the word crossing during a burst.
+    for offset in range(8):
+        domains = 0x01 if offset % 3 == 2 else 2 << (offset % 4)
+        case.burst(traffic(rng), 4, optional=True)
+        case.wait(400 + offset)
+        case.reset(domains, phase_fs=offset * 89000)
+        if domains & 1:
+            reconfigure(case)
+        case.wait_lanes()
+        case.drain()
+    case.burst(traffic(rng), 4)
+    case.wait_lanes()
+    case.drain()
+    case.read(block.OVERFLOW_COUNT)
+    return case
+
+
+RUNS = (workload, drift, rates, latency, protocols, line, missed_sync, configuration, stall, reset_alone,
+        reset_together)
+
+
+def main():
+    names = []
+    for build in RUNS:
+        case = build()
+        case.write_files(ROOT)
+        names.append(case.name)
+        print("%-15s %5d words %4d packets %4d headers %3d status" % (
+            case.name, len(case.commands), len(case.packets), len(case.headers), len(case.status)))
+    print(" ".join("+test=%s" % name for name in names))
+
+
+if __name__ == "__main__":
+    main()
