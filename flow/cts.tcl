@@ -1,0 +1,101 @@
+source flow/common.tcl
+read_stage 3_place
+set_dont_use $dont_use
+
+# SINKS BY DOMAIN
+# Taken before the tree is built, while every clock pin still traces straight back to its mux.
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set domain [clock_domain [$clock_pin getNet]]
+    if {$domain ne ""} {
+        dict lappend sinks $domain [get_pins [$inst getName]/CLK]
+    }
+}
+
+# CLOCK MUXES
+# Each domain's mux is the cell on both its functional clock and the test clock.
+set block [ord::get_db_block]
+set muxes {}
+set test_net [[$block findBTerm $test_clock] getNet]
+foreach domain $functional_clocks {
+    foreach iterm [[[$block findBTerm $domain] getNet] getITerms] {
+        set inst [$iterm getInst]
+        foreach other [$inst getITerms] {
+            if {[$other getNet] eq $test_net} {
+                dict set muxes $domain $inst
+            }
+        }
+    }
+}
+
+# TREES
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's figure
+# for mixed layers, which is almost three times as resistive.
+# The trees start at the mux outputs and at clock gate outputs, which must be listed too, so the
+# short nets from the clock pins to the muxes stay plain and carry the branch delays below.
+set_wire_rc -clock -layer M5
+set tree_nets {}
+dict for {domain mux} $muxes {
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tree_nets [[$iterm getNet] getName]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -max_skew $cts_max_skew
+
+# The constraints are read again with the tree built, so that port budgets count from the mean
+# arrival of this tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# INSERTION
+source flow/cts_$level_tag.tcl
+detailed_placement
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $results/reports/4_cts_clocks.rpt w]
+dict for {domain pins} $sinks {
+    foreach clock [list $domain $test_clock] {
+        puts $report [format "%-9s sinks on %-9s %5d  mean insertion %6.1f ps" $clock $domain \
+            [llength $pins] [mean_insertion $pins $clock]]
+    }
+}
+close $report
+report_clock_latency -digits 1 >> $results/reports/4_cts_clocks.rpt
+report_clock_skew -digits 1 >> $results/reports/4_cts_clocks.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $results/reports/4_cts_hold.rpt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set whs [sta::worst_slack -min]
+report_stage 4_cts
+set report [open $results/reports/4_cts.rpt a]
+puts $report [format "wns_ps %.1f" $wns]
+puts $report [format "tns_ps %.1f" $tns]
+puts $report [format "whs_ps %.1f" $whs]
+close $report
+puts [read [open $results/reports/4_cts_clocks.rpt]]
+
+global_connect
+write_stage 4_cts
+write_verilog $results/4_cts.v

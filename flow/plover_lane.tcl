@@ -1,0 +1,63 @@
+set level_tag lane
+
+# CLOCKS, RESETS AND SCAN
+set functional_clocks {lane_clk core_clk}
+set test_clock test_clk
+set reset_ports {lane_rst_n core_rst_n}
+set reset_sync_stages 3
+set synchronizer_first_stage {*u_sync_*.stage\[0\]*}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_chain_limit 1000
+# The constraints time chain 15 against core_clk and chains 0 to 14 against lane_clk.
+set scan_chains {
+    lane_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+    core_clk {15}
+}
+
+# FLOORPLAN
+# The first placement starts near 55% so that scan, the clock tree, repair and hold buffers
+# (8 to 24% growth measured on this kit) end the routed partition near 68%.
+set aspect_ratio 2.0
+set first_utilization 0.55
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layer M4
+set west_ports {lane_clk lane_rst_n hs* lp_dp lp_dn}
+set west_pin_pitch 1.0
+set centre_clock_port lane_clk
+set north_east_ports {tb_gray* set_req set_ack set_data*}
+set north_east_pin_pitch 0.144
+set north_east_depth 8.0
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M5
+
+# PLACEMENT AND REPAIR
+# Repair never picks the weak cells, flops without a scan twin or latches.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
+set place_density 0.65
+
+# CLOCK TREE
+# Mean insertion from the partition's clock pins at SS. The top adds about 30 ps to lane_clk,
+# 150 ps to test_clk and 430 ps to core_clk before these pins, so every functional domain lands
+# near 610 ps from the top's ports, and test_clk too.
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_max_skew 60
+set cts_delay_cell BUFx2_ASAP7_75t_R
+set cts_delay_step 22
+set cts_delay_limit 24
+set insertion_targets {
+    lane_clk lane_clk 580
+    test_clk lane_clk 460
+    core_clk core_clk 180
+    test_clk core_clk 460
+}
+set hold_margin 5

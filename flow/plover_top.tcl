@@ -1,0 +1,66 @@
+set level_tag top
+
+# CLOCKS, RESETS AND TEST PORTS
+set functional_clocks {core_clk}
+set test_clock test_clk
+set reset_ports {core_rst_n}
+set reset_sync_stages 3
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_limit 1000
+# Scan ports 0 to 63 pass to the partitions, 16 a lane, so the top's own chains take the last 16.
+set scan_chains {
+  core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79}
+}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set synchronizer_first_stage {*u_sync_*.stage\[0\]*}
+
+# FLOORPLAN
+set core_margin 1.08                      ;# four rows
+set top_utilization 0.62                  ;# cells, scan, growth and SRAMs over the part east of the partitions, at the end
+set area_growth 1.20                      ;# scan netlist to routing, upper end of the measured 8 to 24%
+set buffer_column 3.024                   ;# rows west of the partitions for the lane input buffers
+set column_margin 2.0                     ;# column rows reach this far beyond a partition's west pins
+set macro_halo_x 2.16                     ;# no rows beside a macro; twice this is the partition to SRAM gap
+set macro_halo_y 1.08
+set partition_channel 2.16                ;# outline to outline, both halos and no rows, so no top cell strays west
+set east_strip_min 16.0                   ;# least width of the packet logic strip east of the SRAMs
+set die_width ""                          ;# empty: derived from the netlist's area
+set partition_pattern {^u_lane([0-3])$}
+set sram_master fakeregfile_128x64
+set sram_lane_pattern {u_fifo([0-3])}      ;# lane index of a deskew FIFO in an SRAM's hierarchical name
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set short_row 14.0                        ;# rows shorter than this get a tap by script
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set output_span 0.60                      ;# share of the east edge, centred, for stream, trigger and configuration
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.16
+set m6_width 0.288
+set m6_pitch 4.32
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 6.4
+set m9_width 1.6
+set m9_pitch 6.4
+set sram_strap_width 0.12
+set sram_strap_pitch 1.08
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT AND REPAIR
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_R

@@ -1,0 +1,32 @@
+source flow/common.tcl
+
+# The views come from the layout with its clock tree, clocks propagated, so that their arcs and
+# clock tree paths agree. The constraints leave out the driving cell of the ports when
+# timing_views is set, because its delay would be counted into every arc of the view.
+set ::clock_tree_built 1
+set timing_views 1
+read_stage 4_cts
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING VIEW
+set view [string tolower $corner]
+write_timing_model -library_name ${level}_$view $results/${level}_$view.lib
+
+# ABSTRACT AND INSERTION
+# Written once, with the slow corner. The mean core_clk insertion from the partition pin is what
+# the top balances its own core_clk sinks against.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $results/$level.lef
+    set core_sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]
+                && [clock_domain [$clock_pin getNet]] eq "core_clk"} {
+            lappend core_sinks [get_pins [$inst getName]/CLK]
+        }
+    }
+    set insertion [open $results/${level}_core_insertion.txt w]
+    puts $insertion [format "%.1f" [mean_insertion $core_sinks core_clk]]
+    close $insertion
+}
