@@ -1,0 +1,240 @@
+=========================
+Plover-CDR design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show. A second review of the plan added six cases (S1 to S6),
+and writing the specification added five more (F1 to F5). Every row of the two tables below held for the plan, and the
+fix column gives what the Plover-CDR specification now says.
+
+A row's last column names the testbench run (by its plusargs) or the make target that covers it. "Not run yet" means
+that no such run exists so far. Every bench run named here passes on the RTL before freeze, with ``TRACKERS`` = 8.
+
+Serious
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - The winner was chosen only once its early/late counts balanced, and the sync's three edges cannot balance them.
+       At 1.5 Gb/s, with balance at UI 40, the header and three more bytes of every lane were lost, and replaying them
+       would have put the trigger about 56 cycles after the header.
+     - The winner is chosen when the sync is found, as the middle tracker of the group that found it at the same bit.
+       Lock is a status with its own bound for every value of ``TRACKERS``.
+     - ``+test=rates``
+   * - R2
+     - The matcher read the deskew FIFO, which stops while ``out_ready`` is low. A 100-cycle stall across a header put
+       ``trig_valid`` about 110 cycles late, and after an overflow it never came.
+     - A separate trigger path that never stalls, with its own 4-word register deskew, byte assembly, header tracker,
+       ECC and matcher. Its results reach the stream through the mark queue.
+     - ``+test=latency``
+   * - R3
+     - The HS trailer was packed and parsed. After a last bit of 1 the parser read 00 00 00 00, a valid Frame Start on
+       virtual channel 0, eight times a burst.
+     - The trailer is sent and the top removes it. A header whose share on every lane is one repeated bit is held until
+       one of the next 4 bytes differs from the byte 4 places before it. If all 4 repeat, the rest of the burst is
+       trailer and is dropped.
+     - ``+test=line``
+   * - R4
+     - Every packet took WC bytes of payload. A Frame Start with frame number 1 swallowed the next header, and every
+       later packet of the burst was misframed.
+     - Both paths apply the data-type rules of the configured protocol, so short packets carry no payload or checksum,
+       and they can trigger.
+     - ``+test=protocol``
+   * - R5
+     - One missed SOT held the other lanes in the deskew wait. Their FIFOs filled, and output and triggers stopped until
+       a core reset.
+     - The wait times out after the window plus the configured extra wait. A burst that fails is discarded and counted,
+       non-SOT words at an idle lane's head are dropped, and a burst cut by a full FIFO is discarded.
+     - ``+test=missed_sync``, ``+test=reset_alone``
+   * - R6
+     - An asynchronous reset changed ``cfg_ready``, ``out_valid`` and ``trig_valid`` between clock edges. A word taken at
+       the reset edge was lost, the decoder then read a data word as a header, and a Gray pointer reset from 0111 to
+       0000 made the reader see 15 words.
+     - Resets assert and release on the domain's clock. Handshake outputs fall when the logic enters reset. Words are
+       dropped up to the next ``cfg_last`` after a core reset. A one-sided reset flushes by moving the read pointer, and
+       pointers return to zero only while both sides are in reset.
+     - ``+test=reset_alone``, ``+test=reset_together``
+   * - R7
+     - Tracker settings crossed on a single toggle. Two writes in one burst flipped it back and neither loaded, a write at
+       the lane's load time tore the bus, and after a lane reset the lane kept its defaults.
+     - A request and acknowledge pair with a hold register, loads only between bursts, and a new send whenever
+       ``lane_ready`` rises.
+     - ``+test=config``, ``+test=reset_together``
+   * - R8
+     - Any LP-11 to LP-00 path counted as an LP exit, so escape and turnaround entry opened bursts, and comparator noise
+       in LP-00 gave false syncs.
+     - Only LP-11, LP-01, LP-00 is an LP exit. LP-10 after LP-11 is followed until LP-11. The sync search starts after
+       the HS-settle time.
+     - ``+test=line``
+   * - R9
+     - At 0.11 um2 a cell, a 135 by 68 um partition started at 67% before scan and would have ended at 80 to 92%
+       against 68%. A die of 166 by 280 um could not hold four partitions and the top at 62%.
+     - Outlines are sized for the routed area with scan, near 152 by 76 um a partition, with the first placement near
+       55%. ``TRACKERS`` is chosen for 56,000 placed cells.
+     - ``make check-targets`` (utilization), so far on draft placements only
+   * - R10
+     - A 1.5% IR share for the top was too small. A partition fed over its M6 pins drops about 0.3%, but the top, fed
+       from bumps through its mesh, reads 2 to 4%.
+     - The share is 0.5% in a partition and 2.5% in the top, with bumps at 50 um or less and M8 and M9 straps over the
+       SRAMs.
+     - sign-off ir at both levels, not run yet
+   * - R11
+     - ``test_clk`` reached the lane flops through the top (about 150 ps) and a lane tree allowed all of 640 ps, so its
+       insertion was 640 to 880 ps in ``shift``.
+     - Insertion budgets for every clock, ``test_clk`` included. The lane mux sits at the partition centre and the tree
+       after it is held near 350 ps.
+     - own insertion script on the routed layouts, not run yet
+   * - S1
+     - Lane 1 misses the sync of burst N on a four-lane link. The wait times out and every lane discards up to its EOT,
+       which on lane 1 is the EOT of burst N+1. Lane 1 then stays one burst ahead and every later burst is lost until a
+       reset.
+     - Only lanes whose head SOT belongs to the failed burst (within 2,048 samples of the earliest SOT) are discarded,
+       each up to its EOT or its next SOT. Empty lanes stay idle and a newer SOT is kept.
+     - ``+test=missed_sync``
+   * - S2
+     - The trees were budgeted at 450 and 500 ps while the neighbours balance to 640 ps. An output register launched at
+       500 ps and captured at 640 ps needs 140 ps more hold than the sign-off budget checks, and lane inputs lost 190 ps
+       of setup unseen.
+     - Every functional tree is built to a mean of 600 to 620 ps with no sink past 635 ps, ``test_clk`` included, and
+       every port is also timed against an outside clock with the neighbours' 640 ps.
+     - ``scripts/port_timing.tcl`` at every corner, so far on a trial placement only
+   * - S3
+     - The trackers were re-seeded at the LP exit but kept updating on LP-00 noise for 56 to 120 cycles. HS-zero has no
+       edges, so the phases arrived at the sync no longer spread over the UI, and the sync could be missed or lock late.
+     - Every tracker holds its seed phase and UI from the LP exit until the HS-settle time ends.
+     - ``+test=line``
+   * - S4
+     - A CSI-2 burst whose lanes end in 1 has an all-zero trailer, read as a held Frame Start 00 00 00 00. Comparator
+       noise on the rise to LP-11 gave the transition that released it, so a false packet and trigger followed.
+     - The held header is dropped with the rest of the burst once the next 4 bytes repeat it, and a burst that ends
+       first drops it too. The trailer lasts at least 60 ns, at least 90 bits a lane, so that happens before the noise.
+     - ``+test=line``
+   * - S5
+     - At 4.5 Gb/s the last sync bit can cover sample 15 of one word and samples 0 to 3 of the next. Only the one or two
+       trackers that sample it in the first word report in that cycle, so the winner sampled within 0.2 UI of an edge,
+       and one sample of jitter corrupted the first header bits.
+     - Selection waits one lane cycle and takes the middle of the trackers that found the same bit in either cycle.
+     - ``+test=line``
+   * - S6
+     - A 1.5 us stall of a four-lane DSI stream at 4.5 Gb/s stores about 843 short packets, more than a small mark queue
+       holds, so packets left without their marks. After an overflow, the discarded burst's marks stayed and were given
+       to later packets.
+     - The queue holds 1,152 results, more than the 1,024 packets that the store can hold. Each result names its burst,
+       a discarded burst's results are dropped, and queuing stops 16 cycles after writing into the store stops.
+     - ``+test=stall``
+   * - F2
+     - The HS-settle default of 48 lane cycles (34 ns) ends inside LP-00, which lasts at least 40 ns, so the sync search
+       could run on comparator noise.
+     - The default is 160 lane cycles (113.8 ns), inside the D-PHY settle window of 125 to 206 cycles at every supported
+       rate.
+     - ``+test=line``
+   * - F3
+     - Cutting the trailer in the lane needs every bit after each transition held until the line returns to LP-11, at
+       least 84 cycles later. A header followed by a long run of equal bits would then reach the top without bound on
+       its latency.
+     - The lane sends the trailer and the top removes it (R3, S4).
+     - ``+test=line``
+
+Minor
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - Id
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The 256-word store holds 1.46 us at 5.6 Gb/s, not 1.8 us at every rate.
+     - The depth is given per rate.
+     - ``+test=latency``
+   * - M2
+     - Slots written word by word matched DI 0x00 between the value write and the mask write.
+     - Shadow registers, all taking effect at the end of the configuration packet.
+     - ``+test=config``
+   * - M3
+     - The 24-bit lane tag wraps every 745.8 us, so a longer output stall gave wrong 48-bit tags.
+     - The upper time bits are taken when the burst enters the top and kept with it.
+     - not run yet (a stall past 745.8 us takes 1.05 million core cycles)
+   * - M4
+     - Synthesis would merge the equal copies of the sample word, giving about 50 loads a bit and 110 ps more in the
+       classify stage.
+     - The copies are kept apart in synthesis.
+     - netlist count of the copies, not run yet
+   * - M5
+     - Choosing ``TRACKERS`` from the cell count could be read as adding logic to reach a size.
+     - None. ``TRACKERS`` is the sizing parameter of the requirements, with an accepted range, no logic is added, and
+       the lock bound is given for every value.
+     - specification, Choice of TRACKERS
+   * - M6
+     - The lane clock ports drive the partition pins with no top buffer.
+     - None. A clock port that drives a single pin is accepted, and a buffer would only add insertion.
+     - sign-off electrical at the top, not run yet
+   * - F1
+     - A die of 180 by 330 um leaves 14 um east of the SRAM column for about 7,500 um2 of top logic at its first
+       placement density.
+     - The die is sized from the measured top area, with the SRAMs, at 62% over the core height east of the partitions.
+       On the RTL drafts that gave 216.6 by 312.1 um.
+     - ``make place-top``, on the RTL drafts
+   * - F4
+     - The trigger path's 4-word register deskew can wait at most 10.0 ns at 5.6 Gb/s. With a larger window the stream
+       path could keep a burst that the trigger path gave up, and its packets would leave unmarked.
+     - Both paths use a window of at most 224 samples.
+     - not run yet
+   * - F5
+     - A core reset clears the top's settings request and hold register 3 to 4 lane cycles before the lane sees the
+       reset, so a load in those cycles can take a mix of two values.
+     - No change. The torn value is replaced by the send that follows the reset. A burst runs on it only if its LP exit
+       falls between the two loads, and a burst opened during the core reset never reaches the top.
+     - not run yet (``+test=reset_together`` resets the lane, not the core, during the handshake)
+
+Open weaknesses
+===============
+
+These were found by reasoning and by unit checks of single blocks. None breaks a requirement as far as the runs
+so far show, and each stays listed until a change or a run settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Weakness
+     - Consequence
+     - Covered by
+   * - At 5.6 Gb/s a lane's 16-byte queue in the trigger path fills in 32 cycles, before the default deskew time-out
+       of 44 cycles.
+     - With a missed sync both paths still lose the same burst, but an extra wait above about 16 cycles cannot be kept
+       by the trigger path at that rate.
+     - ``+test=missed_sync``
+   * - The trigger path counts the deskew wait from the first SOT word, and the stream path only in cycles in which
+       every active lane is idle.
+     - Behind a backlog the stream path can keep a burst that the trigger path gave up, whose packets then leave with
+       ``out_trigger`` = 0.
+     - not run yet
+   * - A lane queue in the trigger path that holds two SOT words at once tests the window with the newer one's tag.
+     - Needs a lane held back by more than 16 bytes, which a running link does not give.
+     - not run yet
+   * - SOT times are compared as signed 24-bit differences in the trigger path.
+     - Wrong only for SOT words more than 2\ :sup:`23` samples (372.9 us) apart, which never belong to one burst.
+     - not run yet
+   * - ``cfg_ready``, ``out_valid`` and ``trig_valid`` are a register gated by the synchronized core reset.
+     - The reset net reaches the whole core, so these three gates need their own early branch of it to meet their
+       output budgets.
+     - sign-off timing at the top, not run yet
+   * - A core reset restarts the timebase, so ``tb_gray`` jumps while the lanes run.
+     - Tags formed around the jump can be wrong, but the words that carry them are dropped by the core reset rules.
+     - ``+test=reset_alone``
+   * - The top's share (350 ps) of the ``tb_gray`` and settings bound ends at the partition view's setup arc, which
+       holds the partition's insertion.
+     - The top's share is held only loosely at the top. The whole crossing is held by the project's flat Gray-bus
+       check and by each partition's own 150 ps bound.
+     - flat Gray-bus check, not run yet

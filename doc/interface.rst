@@ -1,0 +1,674 @@
+======================
+Plover-CDR interface
+======================
+
+This note gives what is seen at the ports and registers of Plover-CDR, at the top (``plover_top``) and at the lane
+partition (``plover_lane``). The design itself is described in the Plover-CDR specification. Every rule here is meant to
+be checked by the testbench.
+
+Top ports
+=========
+
+Budgets are input or output delays in ``func`` against the clock at the block's registers, as the Plover-CDR
+integration notes define it. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - 
+     - core clock, 1.406 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - 
+     - core reset, active low
+   * - ``lane_clk0`` to ``lane_clk3``
+     - in
+     - 1 each
+     - 
+     - 
+     - lane clocks, 1.406 GHz, asynchronous to each other and to ``core_clk``
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - in
+     - 1 each
+     - async
+     - 
+     - lane resets, active low
+   * - ``lane_hs0`` to ``lane_hs3``
+     - in
+     - 16 each
+     - lane k's clock
+     - 320 ps input
+     - HS samples, bit 0 the earliest
+   * - ``lane_lp_dp0`` to ``lane_lp_dp3``, ``lane_lp_dn0`` to ``lane_lp_dn3``
+     - in
+     - 1 each
+     - lane k's clock
+     - 320 ps input
+     - LP receiver bits of Dp and Dn
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_last``
+     - in
+     - 1, 32, 1
+     - ``core_clk``
+     - 355 ps input
+     - configuration words
+   * - ``cfg_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - 355 ps output
+     - configuration handshake
+   * - ``out_valid``, ``out_data``, ``out_sop``, ``out_eop``, ``out_bytes``, ``out_error``, ``out_trigger``,
+       ``out_status``, ``out_tag``
+     - out
+     - 1, 64, 1, 1, 4, 1, 1, 1, 48
+     - ``core_clk``
+     - 285 ps output
+     - output stream
+   * - ``out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - 285 ps input
+     - output handshake
+   * - ``trig_valid``, ``trig_slot``, ``trig_tag``
+     - out
+     - 1, 8, 48
+     - ``core_clk``
+     - 285 ps output
+     - trigger
+   * - ``test_clk``
+     - in
+     - 1
+     - 
+     - 
+     - scan clock, 200 MHz
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static
+     - 
+     - 0 and 0 in ``func``, 1 and 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 80 each
+     - ``test_clk``
+     - set in ``shift``
+     - chains 16k to 16k+15 belong to partition k, 64 to 79 to the top
+
+Partition ports
+===============
+
+The top instantiates ``plover_lane`` four times with no parameter override. ``TRACKERS`` defaults to the chosen value
+(Plover-CDR specification, Choice of TRACKERS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``lane_clk``
+     - in
+     - 1
+     - 
+     - west
+     - lane clock
+   * - ``lane_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - lane reset, active low
+   * - ``hs``
+     - in
+     - 16
+     - ``lane_clk``
+     - west
+     - HS samples, ``hs[0]`` the earliest
+   * - ``lp_dp``, ``lp_dn``
+     - in
+     - 1 each
+     - ``lane_clk``
+     - west
+     - LP bits
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1 each
+     - 
+     - east
+     - raw core clock and core reset from the top ports
+   * - ``tb_gray``
+     - in
+     - 20
+     - ``core_clk``
+     - east
+     - low 20 timebase bits in Gray code
+   * - ``set_data``, ``set_req``
+     - in
+     - 32, 1
+     - ``core_clk``
+     - east
+     - tracker settings and their request toggle
+   * - ``set_ack``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - acknowledge toggle
+   * - ``word_valid``, ``word_data``
+     - out
+     - 1, 64
+     - ``core_clk``
+     - east
+     - lane words, no back-pressure
+   * - ``lane_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - lane side out of reset
+   * - ``burst_active``, ``burst_locked``
+     - out
+     - 1 each
+     - ``core_clk``
+     - east
+     - a burst is open, its winner has locked
+   * - ``burst_error``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - one cycle for each burst that ended without a sync
+   * - ``test_clk``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - 
+     - east
+     - scan clock and controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``test_clk``
+     - east
+     - scan chains, outputs tied low until stitching
+
+The top accepts a word in every cycle in which ``word_valid`` is high. The lane status outputs are synchronized inside
+the partition and leave ``core_clk`` registers.
+
+Lane word
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:32
+     - data bits, the first received in bit 32
+   * - 31:26
+     - bit count, 1 to 32, counted from bit 32 up
+   * - 25
+     - SOT, the first word after the sync
+   * - 24
+     - EOT, the last word of the burst
+   * - 23:0
+     - tag in samples, (synchronized 20-bit timebase x 16 + sample index of the word's first bit) mod 2\ :sup:`24`.
+       The timebase is the one synchronized when the sample word was at the port register. A first bit taken from the
+       previous word's last sample counts as index 15 of the timebase less one.
+
+A word closes when it holds 32 bits or 10 lane cycles after its first bit. The EOT word is the word that is open when
+LP-11 is seen after the LP filter. If no bit is open then, which happens only when a word closed at 32 bits in that
+cycle, the EOT word carries one bit, the last bit received. The HS trailer is sent like data, and the top removes it by
+the held-header rule (see Protocol rules). Data bits above the count are 0.
+
+Settings bus
+------------
+
+``set_data`` carries the ``TRACKER`` register. A lane starts, after its own reset, with the reset value of ``TRACKER``
+and keeps it until its first load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+   * - 11:0
+     - UI in samples, unsigned 4.8 fixed point, 4.0 to 15.0
+     - 0x500 (5.0, 4.5 Gb/s)
+   * - 15:12
+     - proportional shift
+     - 2
+   * - 19:16
+     - integral shift
+     - 6
+   * - 23:20
+     - lock threshold
+     - 3
+   * - 31:24
+     - HS-settle time in lane cycles
+     - 160
+
+The handshake runs as follows.
+
+- The top changes ``set_data`` only while ``set_ack`` equals ``set_req``. It then flips ``set_req`` and holds
+  ``set_data`` until ``set_ack`` equals ``set_req`` again.
+- The lane sees the request through a synchronizer. While its synchronized request differs from its acknowledge, no
+  burst is open and the core side is out of reset, it loads ``set_data`` in one lane cycle and sets its acknowledge to
+  the request. A burst opens at the LP exit, so a request pending then is served when the burst closes.
+- A UI outside 4.0 to 15.0 samples is loaded as the nearer limit.
+- The top sends ``TRACKER`` after every write to it, when ``lane_ready`` rises, and when the core leaves reset. A value
+  that is overwritten before it is sent is never sent, so the lane always ends on the last value written.
+
+Resets keep the handshake whole.
+
+- A lane reset alone keeps the lane's acknowledge. A request that was open is served with the held ``set_data`` after
+  the reset, and the top sends ``TRACKER`` again when ``lane_ready`` rises.
+- A core reset clears ``set_req`` and loads the reset value of ``TRACKER`` into ``set_data``. While the lane sees the
+  core side in reset, its acknowledge follows the synchronized request without a load. The top sends ``TRACKER`` once
+  the core is out of reset.
+- The acknowledge returns to 0 only while both sides are in reset.
+
+A core reset changes ``set_data`` 3 to 4 lane cycles before the lane sees it. A load that the lane makes in those
+cycles can take a mix of the old and the reset value. It is replaced by the send that follows the reset, and a burst
+can run on it only if its LP exit falls between the two loads.
+
+Configuration packets
+=====================
+
+A packet is a sequence of 32-bit words on ``cfg_data``, each taken in a cycle with ``cfg_valid`` and ``cfg_ready``
+high, and the packet ends with the word that has ``cfg_last`` set.
+
+.. list-table:: Word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode, 1 write, 2 read, any other value drops the packet
+   * - 27:24
+     - ignored
+   * - 23:16
+     - count N, 1 to 255
+   * - 15:8
+     - ignored
+   * - 7:0
+     - register word address A
+
+- A write is followed by N data words, which go to addresses A to A+N-1 modulo 256. The last word has ``cfg_last``.
+  Words beyond N are ignored up to ``cfg_last``. A packet that ends early writes what it had.
+- The trigger slot registers (``SLOT_ENABLE``, ``SLOT_VALUE`` and ``SLOT_MASK``) are written to shadows. All shadows take
+  effect together in the cycle after the packet's last word is accepted, including when the packet ended early.
+- A read is word 0 alone, with ``cfg_last``. Once the packet ends, the block answers with N status beats on the output
+  stream, for addresses A to A+N-1 modulo 256. If word 0 of a read lacks ``cfg_last``, the words up to ``cfg_last`` are
+  ignored and the read is answered after them.
+- N = 0 writes nothing and reads nothing.
+- ``cfg_ready`` is low while the core is in reset, and from the cycle after a read packet's last word is accepted until
+  the cycle after its last status beat is accepted. It is high at all other times.
+- After a core reset, words are dropped up to and including the next ``cfg_last``.
+
+Register map
+============
+
+Registers are 32-bit words at word addresses. Bits not listed read 0 and ignore writes. Unmapped addresses read 0, and
+writes to them and to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x504C0001
+     - 
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x00000002
+     - 1:0 lanes (0 lane 0, 1 lanes 0 and 1, 2 and 3 lanes 0 to 3), 4 protocol (0 CSI-2, 1 DSI), 8 clear counters
+       (write 1, reads 0)
+   * - 0x02
+     - ``TRACKER``
+     - RW
+     - 0xA0362500
+     - the ``set_data`` fields above, sent to every lane
+   * - 0x03
+     - ``DESKEW``
+     - RW
+     - 0x002000B4
+     - 11:0 window in samples (180 = 8 ns), 23:16 extra wait in core cycles beyond the window (32)
+   * - 0x08
+     - ``SLOT_ENABLE``
+     - RW, shadowed
+     - 0
+     - 7:0 one enable a slot
+   * - 0x10 + 2s
+     - ``SLOT_VALUE`` s
+     - RW, shadowed
+     - 0
+     - header word as compared, s = 0 to 7
+   * - 0x11 + 2s
+     - ``SLOT_MASK`` s
+     - RW, shadowed
+     - 0
+     - 1 = bit compared, s = 0 to 7
+   * - 0x20
+     - ``OVERFLOWS``
+     - RO
+     - 0
+     - bursts cut by a FIFO overflow
+   * - 0x21
+     - ``DESKEW_ERRORS``
+     - RO
+     - 0
+     - deskew errors
+   * - 0x22
+     - ``ECC_CORRECTED``
+     - RO
+     - 0
+     - headers corrected by ECC
+   * - 0x23
+     - ``ECC_ERRORS``
+     - RO
+     - 0
+     - headers with an uncorrectable ECC error
+   * - 0x24
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - CRC errors
+   * - 0x25
+     - ``PACKETS``
+     - RO
+     - 0
+     - packets output
+   * - 0x26
+     - ``TRIGGERS``
+     - RO
+     - 0
+     - triggers (``trig_valid`` cycles)
+   * - 0x27
+     - ``LANE_STATUS``
+     - RO
+     - 
+     - 3:0 ``lane_ready``, 7:4 ``burst_active``, 11:8 ``burst_locked``, one bit a lane
+   * - 0x28 + k
+     - ``NO_SYNC`` k
+     - RO
+     - 0
+     - bursts without sync on lane k, k = 0 to 3
+
+The header word as compared holds DI in bits 7:0, WC in 23:8 (its low byte in 15:8) and the ECC byte as received in
+31:24. A slot matches when the slot is enabled and the corrected header equals ``SLOT_VALUE`` in every bit where
+``SLOT_MASK`` is 1. A read of a slot register returns its active value.
+
+The counters 0x20 to 0x26 and 0x28 to 0x2B are 16 bits wide and saturate at 0xFFFF. The ECC and CRC counters count
+headers and packets that the stream path parses, and ``PACKETS`` counts packets whose last beat was accepted at the
+port. The core reset and a write of 1 to ``CONTROL`` bit 8 clear them. A clear in the same cycle as a counted event
+wins, and the event is not counted.
+
+The window in ``DESKEW`` reads back as written, and values above 224 act as 224 (Plover-CDR specification, Register
+deskew). The lane count and the protocol are kept with each burst as its lane 0 SOT word enters the top, so a write
+applies to the bursts that start after it, even when earlier bursts are still stored. ``DESKEW`` applies from the next
+deskew check.
+
+Output stream
+=============
+
+A beat moves in a cycle in which ``out_valid`` and ``out_ready`` are both high. Once ``out_valid`` is high, it and every
+output of the stream hold until the beat moves, except that a core reset withdraws the beat.
+
+Packets
+-------
+
+A packet is sent as its bytes as received, byte 0 of each beat in ``out_data[7:0]``.
+
+- 4 header bytes (DI, WC low, WC high, ECC), with DI and WC as corrected and the ECC byte as received.
+- For a long packet, WC payload bytes and the 2 checksum bytes.
+
+Every packet starts a new beat. ``out_bytes`` gives the valid bytes of the beat (1 to 8, in the low bytes), and the
+bytes above them are 0. A beat anywhere in a packet may hold fewer than 8 bytes. ``out_sop`` marks the first beat and
+``out_eop`` the last.
+
+.. list-table:: Beat fields
+   :header-rows: 1
+
+   * - Signal
+     - Packet beat
+     - Status beat
+   * - ``out_data``
+     - packet bytes
+     - {24'b0, address[7:0], value[31:0]}
+   * - ``out_bytes``
+     - 1 to 8
+     - 8
+   * - ``out_sop``, ``out_eop``
+     - first and last beat
+     - 1 and 1
+   * - ``out_tag``
+     - the packet's tag, on every beat
+     - timebase x 16 when the read was decoded
+   * - ``out_trigger``
+     - the packet's header matched an enabled slot in the trigger path, on every beat
+     - 0
+   * - ``out_error``
+     - on the ``out_eop`` beat, see below, else 0
+     - 0
+   * - ``out_status``
+     - 0
+     - 1
+
+The packet's tag is its time in samples (44.4 ps), 48 bits. The de-interleaver takes one byte from each active lane in
+lane order. The tag is that of the lane 0 word that held the first bit of lane 0's byte in the group that holds DI,
+extended to 48 bits.
+
+``out_error`` is set on the last beat in three cases.
+
+- A long packet whose CRC-16 does not match.
+- A header with an uncorrectable ECC error, which is sent alone (4 bytes). The rest of its burst is dropped.
+- A packet cut short, because its burst ended before its last byte or was cut by an overflow stop or a lane reset. The
+  bytes before the cut leave in order, the packet ends on its own last beat (``out_bytes`` as received), and nothing
+  after the cut is output.
+
+Status beats and packets never mix. Once a packet's first beat is out, the output carries that packet up to its
+``out_eop`` beat.
+
+Discards
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is dropped
+     - Counter
+   * - Deskew time-out or window miss
+     - the failed burst, on the lanes whose SOT word belongs to it
+     - ``DESKEW_ERRORS``
+   * - Overflow stop
+     - the rest of the burst on every lane, after what was stored
+     - ``OVERFLOWS``
+   * - Lane reset during a burst
+     - the rest of the burst on every lane
+     - ``DESKEW_ERRORS``
+   * - A new SOT word on a lane inside a released burst whose EOT word is missing
+     - the rest of that burst on every lane
+     - none
+   * - Uncorrectable header
+     - the rest of the burst, after the header's 4 bytes
+     - ``ECC_ERRORS``
+   * - Trailer (a held header and 4 more repeats)
+     - the rest of the burst, which ends every normal burst
+     - none
+   * - Held header, burst ends within the next 4 bytes
+     - the header
+     - none
+   * - One active lane's data ends before the others'
+     - the later bytes of the other lanes (the stream ends at the first lane that ends)
+     - none
+   * - A word that is not an SOT word at an idle lane's head, or a word of a lane outside the active set
+     - the word
+     - none
+
+Status beats
+------------
+
+A read gives N status beats, one an address in order, never inside a packet. They go out at the next packet boundary,
+ahead of any packet that has not started. The value of a beat is taken when the beat is formed, so a counter read during
+traffic can have moved by the time the beat is accepted.
+
+Trigger
+-------
+
+``trig_valid`` is high for one core cycle for each packet header that matches an enabled slot. ``trig_slot`` holds the
+matching enabled slots (bit s for slot s) and ``trig_tag`` the same 48-bit tag as ``out_tag`` for that packet. The
+trigger is never held by ``out_ready``. Triggers come in header order, at most one a cycle. ``trig_slot`` and ``trig_tag`` keep
+their last values between triggers. A header whose burst the
+stream path later discards still triggers, and ``TRIGGERS`` counts it.
+
+Latency is at most 40 core cycles from the sample word that completes the header, plus the deskew hold (Plover-CDR
+specification, Latency).
+
+Protocol rules
+==============
+
+Both paths apply the same rules, so they see the same headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Protocol
+     - Short packets (no payload, no checksum)
+     - Long packets
+   * - CSI-2
+     - DT 0x00 to 0x0F
+     - every other DT
+   * - DSI
+     - DT[3:0] from 0x1 to 0x8
+     - DT[3:0] of 0x0 or 0x9 to 0xF
+
+DT is DI[5:0]. The ECC is the MIPI 6-bit Hamming code over the 24 bits of DI and WC, and single errors are corrected.
+ECC bits 7:6 are not checked. The CRC-16 has the polynomial x\ :sup:`16` + x\ :sup:`12` + x\ :sup:`5` + 1, initial value
+0xFFFF, runs over the payload bytes with bits LSB first, and is sent low byte first.
+
+Each lane's HS trailer reaches the top and is removed by the held-header rule, in both paths.
+
+- A header is held when every lane's share of its 4 bytes is one repeated bit. On one lane that is 4 equal bytes of
+  0x00 or 0xFF, on two lanes bytes 0 and 2 equal and bytes 1 and 3 equal, each 0x00 or 0xFF, and on four lanes each
+  byte 0x00 or 0xFF.
+- If one of the next 4 bytes of the de-interleaved stream differs from the byte 4 places before it, the held header goes
+  on as a header.
+- If all 4 repeat, the rest of the burst is trailer and is dropped.
+- If the burst ends first, the held header is dropped with the burst.
+
+A held header that turns out to be trailer gives no packet and no trigger. A held header's trigger latency counts from
+the sample word that holds the first bit that releases it.
+
+Resets
+======
+
+Each reset is asynchronous at its port and takes effect 3 to 4 edges of the domain's clock after the port falls. It ends
+3 to 4 edges after the port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Seen at the ports
+     - First access after it
+   * - ``core_rst_n``
+     - 16 cycles of ``core_clk`` and of every lane clock
+     - ``cfg_ready``, ``out_valid`` and ``trig_valid`` low. Registers, counters and timebase cleared. Stored words,
+       queued marks and the beat on offer are dropped. The top takes no word of a lane until that lane's next SOT
+       word. ``TRACKER`` is sent again.
+     - ``cfg_ready`` is high in the first cycle after the reset ends. The first packet is dropped up to its
+       ``cfg_last``.
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - 16 cycles of the lane's clock and of ``core_clk``
+     - ``lane_ready`` of lane k low (``LANE_STATUS`` bit k). The lane's words are dropped, and a burst open on it ends
+       there on every lane and is counted as a deskew error.
+     - The lane opens a burst at the first LP exit after the reset. ``TRACKER`` is sent when ``lane_ready`` rises.
+
+The length is counted at the slowest of the clocks named. At power-up every reset is asserted together for at least 16
+cycles with every clock running.
+
+Collisions and order
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two writes to ``TRACKER`` during one burst
+     - The lane runs the burst on the settings it had. After the burst it loads the value that ``TRACKER`` holds when
+       the handshake is free, so it ends on the second value. The first may be loaded first or skipped.
+   * - A ``TRACKER`` write while no burst is open
+     - The lane loads it within 10 core cycles of the write word's acceptance.
+   * - A ``TRACKER`` write in the cycle in which the top loads its hold register for a send
+     - The old value goes now, and the new one follows once the acknowledge returns.
+   * - ``lane_ready`` rising together with a ``TRACKER`` write
+     - One send, with the new value.
+   * - An LP exit while a load is pending
+     - The burst runs on the old settings, and the load follows the burst.
+   * - A lane reset during a settings send
+     - The send completes after the reset with the held value, and ``TRACKER`` is sent again when ``lane_ready`` rises.
+   * - A core reset during a settings send
+     - The send is dropped, and the top sends the reset value of ``TRACKER`` after the reset.
+   * - A slot write while headers are matched
+     - The new set takes effect in the cycle after the packet's last word. Each header is matched wholly against the old
+       set or the new one. A header whose trigger would come more than 8 core cycles after the commit sees the new set,
+       and one whose trigger comes in or before the commit cycle sees the old set. Between those the order is free.
+   * - A write to ``CONTROL`` or ``DESKEW`` during a burst
+     - ``CONTROL`` applies to the bursts that start after it, and ``DESKEW`` from the next deskew check.
+   * - A read and a packet on the output stream
+     - The status beats go out at the next packet boundary, ahead of any packet not yet started.
+   * - A second configuration packet while a read is answered
+     - ``cfg_ready`` stays low until the cycle after the read's last status beat is accepted.
+   * - A counted event in the cycle of a counter clear
+     - The clear wins.
+   * - A read of a counter during traffic
+     - The value is the counter's when the beat is formed. A beat formed in the cycle of an event shows the value
+       before it.
+   * - A counted event at 0xFFFF
+     - The counter stays at 0xFFFF.
+   * - A configuration packet cut by a core reset
+     - Words accepted before the reset took effect were written, and the reset then clears every register. The rest of
+       the packet is dropped up to its ``cfg_last``.
+   * - Two matching headers ready in one cycle
+     - Two ``trig_valid`` cycles, in header order.
+   * - A burst cut after some of its headers triggered
+     - The triggers stand. The packets stored before the cut leave with their marks, and the packet that the cut falls in
+       ends with ``out_error``.
+   * - A burst that the trigger path gave up but the stream path kept
+     - Its headers from the point where the trigger path gave up give no trigger, and their packets carry
+       ``out_trigger`` = 0.
+   * - A FIFO full on one lane
+     - Writing stops on every lane for the rest of the burst, and ``OVERFLOWS`` counts it. What was stored leaves, and the
+       burst ends at the stop.
+   * - A missed sync on one active lane
+     - Only that burst is discarded, on the lanes that hold it, and ``DESKEW_ERRORS`` counts it. The lane also counts
+       one ``NO_SYNC``.
+   * - A lane reset during a burst
+     - That burst ends at the reset on every lane and ``DESKEW_ERRORS`` counts it.

@@ -1,0 +1,802 @@
+=========================
+Plover-CDR specification
+=========================
+
+Plover-CDR recovers bit timing on the four data lanes of a MIPI D-PHY link from the oscilloscope's oversampled
+comparator streams, decodes the packets and triggers on them. The clock lane is not probed. Each lane delivers 16
+samples a lane cycle at 22.5 GS/s (44.4 ps a sample), so a lane cycle is 711 ps, and every clock of the block runs at
+1.406 GHz in functional mode.
+
+The block is built in ASAP7 as two levels. A hardened lane partition, ``plover_lane``, is placed four times
+(``u_lane0`` to ``u_lane3``) and recovers the bits of one lane. The top, ``plover_top``, holds the deskew memories and
+the packet logic. Ports and registers are tabulated in the Plover-CDR interface note, and the hand-off to the chip in
+the Plover-CDR integration notes.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Outline
+     - Utilization limit
+   * - ``plover_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 56,000 each, as placed
+     - 2:1, wider than tall
+     - 68%
+   * - ``plover_top``
+     - one
+     - 36,000 of its own, and 8 SRAMs
+     - die less the four partitions
+     - 62%
+
+Supported line rates are 1.5 to 5.6 Gb/s a lane. A unit interval (UI) is then 15.0 down to 4.02 samples, and every
+lane cycle carries between 1.07 and 3.98 bits, so one to four bits are taken a cycle.
+
+Lane partition
+==============
+
+Everything up to the elastic buffer runs on the lane's own clock. Every stage is registered, and data flows from the
+west edge, where the samples arrive, to the east edge, where the lane words leave on ``core_clk``.
+
+Sample input
+------------
+
+The port registers take ``hs[15:0]``, ``lp_dp`` and ``lp_dn`` every lane cycle. Sample ``hs[0]`` is the earliest.
+The word is copied, together with the last sample of the previous word, into one register per pair of trackers, so
+that no net fans out to more than two trackers. Synthesis must keep these copies apart, since it would otherwise merge
+equal registers and put about 50 loads on every bit.
+
+LP decoder and bursts
+---------------------
+
+The LP bits are filtered, and a state counts only after it has been stable for 4 lane cycles. A burst opens on an LP
+exit, which is exactly the sequence LP-11, LP-01, LP-00. The burst closes when the filtered state returns to LP-11.
+
+- LP-10 after LP-11 is an escape or turnaround entry. It opens no burst, and the decoder follows the line until LP-11.
+- Any other sequence opens no burst.
+- The LP exit re-seeds every tracker and starts the HS-settle count (``TRACKER`` bits 31:24, in lane cycles).
+- From the LP exit until the HS-settle count ends, every tracker holds its seed phase and UI, and the sync search is
+  off. The comparators read noise in LP-00, which would otherwise move the loops before the sync arrives.
+
+The HS-settle default is 160 lane cycles (113.8 ns). A D-PHY receiver must ignore the line from the start of LP-00
+for between 85 ns + 6 UI and 145 ns + 10 UI (MIPI D-PHY specification, global operation timing parameters,
+T\ :sub:`HS-SETTLE`). Over 1.5 to 5.6 Gb/s that window is 89 to 147 ns, or 125 to 206 lane cycles. We take 160,
+near its centre. The LP filter and the port registers add 6 lane cycles (4.3 ns) on top, which still fits.
+
+Phase trackers
+--------------
+
+Each lane has ``TRACKERS`` trackers (default 8, accepted 3 to 10). A tracker is a second-order digital loop with a
+phase accumulator and a UI register in samples, unsigned 4.8 fixed point.
+
+- At re-seed, tracker ``k`` starts at phase ``k/TRACKERS`` of a UI and at the configured UI.
+- Every lane cycle it classifies each transition in the word as early or late against its own bit grid and registers
+  the two counts.
+- The next cycle it updates phase and UI from the registered counts, with a proportional term shifted right by
+  ``TRACKER`` bits 15:12 and an integral term shifted by bits 19:16. This update closes in one lane cycle (Plover-CDR
+  requirements, item 9).
+- The bit grid for the next word is computed in a third cycle, so the loop is three lane cycles long.
+- The tracker takes up to four bits a cycle at its bit centres and searches its own bit stream for the sync sequence
+  00011101.
+
+Winner and lock
+---------------
+
+A tracker reports the sample at which it took the last bit of the sync. Selection waits one lane cycle after the first
+report, because that bit can straddle two words, and the trackers that sample it in the later word report a cycle
+later. The group is every tracker that reports in the first cycle or the next. Ordered by the sample at which each took
+the last sync bit, the middle tracker of the group samples nearest the eye centre and wins. For an even count we take
+the earlier of the two middle ones. From then on the winner's bits after the sync go to the packer. Every tracker's bits
+pass a short delay line while the choice is made, so no bit after the sync is lost.
+
+Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
+A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
+tracker's lock flag, which holds until the burst ends. ``burst_locked`` is the winner's flag from the selection on. A
+burst that ends without a sync gives one ``burst_error`` pulse.
+
+The lock time runs from the sync's first edge (the 0 to 1 edge into its fourth bit) to the end of the sample word
+whose transitions complete the winner's first balanced window. The requirements fix it at two points, 48 UI with 8
+trackers and 128 UI with 3 (Plover-CDR requirements, item 4). The winner starts within 1/T of a UI of the eye centre
+for ``TRACKERS`` = T, and the loop moves at most a sixteenth of a UI every three words, so the lock time grows as the
+tracker spacing does. We take the bound as a straight line between the two fixed points, 16 UI a tracker, which lies
+above the 1/T curve through them. Above 8 trackers the bound stays at 48 UI, since the requirement asks no more than
+that of 8.
+
+.. list-table:: Lock bound in UI from the sync's first edge
+   :header-rows: 1
+
+   * - TRACKERS
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Lock within (UI)
+     - 128
+     - 112
+     - 96
+     - 80
+     - 64
+     - 48
+     - 48
+     - 48
+
+The bound holds for random data, a line rate within 300 ppm of the configured UI, jitter of up to half a sample on every
+edge and the default gains. It applies at the lane. At the port, ``burst_locked`` may rise up to 9 cycles later: 4 lane
+cycles to the lane's status register, once the winner is chosen, and 5 core cycles for the crossing and the output
+register.
+
+The lock threshold defaults to 3. The on-time zone of a tracker is one sample boundary wide, so under jitter a centred
+winner often fails a window at a threshold of 2. At 3 a window fails only when all four transitions fall on one side,
+which an unlocked tracker always shows.
+
+Packing and tags
+----------------
+
+The packer builds the 64-bit lane word, whose fields are listed in the Plover-CDR interface note, section Lane word.
+A word closes when it holds 32 bits, or 10 lane cycles after its first bit, whichever comes first. The first word after
+the sync carries SOT, and the last word of the burst carries EOT.
+
+Bits are packed as they come, and the word that is open when LP-11 is seen is closed as the EOT word. The HS trailer
+(the inverse of the last data bit, held for at least 60 ns) therefore reaches the top, which removes it by the
+held-header rule below. The lane does not cut the trailer itself. It would have to hold back every bit after each
+transition until LP-11 or another transition, at least 84 lane cycles, and a header followed by a long run of equal
+bits would then reach the top with no bound on its latency.
+
+The timebase synchronizer takes the top's 20-bit Gray count through three flops into ``lane_clk`` and converts it to
+binary. A word's tag is that count times 16 plus the sample index of the word's first bit, modulo 2\ :sup:`24`, in
+samples. The count is the one synchronized when the sample word was at the port register. A first bit that was taken
+from the previous word's last sample gets the count less one and index 15. The tag lags the timebase by the
+synchronizer's latency, which is the same for every lane within one core cycle (16 samples). Words that start at the
+same instant on two lanes therefore carry tags that differ by at most 16 samples plus the skew between the lanes.
+
+Elastic buffer
+--------------
+
+The elastic buffer is an 8-word asynchronous FIFO with Gray pointers. Its read side and the output register are on
+``core_clk``, so every output of the partition leaves a ``core_clk`` register. The core side reads a word in every
+cycle in which one is present, and the top accepts every word.
+
+Tracker settings
+----------------
+
+The top sends ``TRACKER`` to each lane over ``set_data`` with a request and acknowledge pair. The lane loads the
+settings only while no burst is open, so a burst runs wholly on one set. A UI outside 4.0 to 15.0 samples is loaded as
+the nearer limit. The rules, including the reset cases, are in the Plover-CDR interface note, section Settings bus.
+
+Top
+===
+
+All top logic is on ``core_clk``. The lane words feed two paths. The trigger path never stalls, so its latency holds
+whatever ``out_ready`` does. The stream path stores the words and can be held by the output.
+
+Timebase
+--------
+
+The timebase is a 44-bit binary count of core cycles, cleared by the core reset. Four Gray registers of its low 20 bits
+(``u_timebase.u_tb_gray0`` to ``u_tb_gray3``, kept apart in synthesis) sit next to their partition's pins and drive ``tb_gray``.
+The upper time bits of each burst are taken when its SOT word enters the top and are kept with the burst, so a packet's
+48-bit tag is right after a stall of any length.
+
+Trigger path
+------------
+
+Each lane's words pass a register deskew of 16 bytes (four full words) that aligns the lanes on their SOT words, with
+the window test of the deskew controller below. A byte assembler per lane, the de-interleaver, a header tracker that
+follows WC from one header to the next, the ECC check and the eight-slot matcher follow. The header tracker applies the
+same protocol and held-header rules as the stream parser, so both paths see the same sequence of headers in a burst. The
+trigger path also gives up a burst when a lane's byte queue fills, when an active lane gives no byte for 63 cycles while
+the burst runs, or when an active lane's ``lane_ready`` falls.
+
+Each slot compares the corrected header under its mask. A match of an enabled slot raises ``trig_valid`` for one cycle
+with the matching slots and the packet's tag. The result of every header, matched or not, is queued for the stream path.
+A held header that turns out to be trailer neither triggers nor is queued. An uncorrectable header never triggers,
+and the trigger path drops the rest of its burst.
+
+Deskew store
+------------
+
+Each lane has two ``fakeregfile_128x64`` two-port SRAMs, 256 words, with address bit 7 choosing the SRAM. Both SRAM
+clocks are ``core_clk``, each behind its own clock gate, so that an idle SRAM is not clocked. If a
+lane's FIFO fills, writing stops on every lane for the rest of that burst, and the overflow counter counts the burst.
+What was stored before the stop leaves in order, and the burst ends there.
+
+Deskew controller
+-----------------
+
+The controller releases the lanes of a burst together. The active lanes are lane 0, lanes 0 and 1, or lanes 0 to 3
+(``CONTROL`` bits 1:0, taken at the start of each burst).
+
+- Words at the head of an idle lane that are not SOT words are dropped.
+- When the first SOT word reaches the head of an active lane, the controller waits for an SOT word on every active lane.
+- The lanes are released together when every active lane shows an SOT word and every SOT time lies within the window of
+  the earliest one. The window is ``DESKEW`` bits 11:0 in samples, and values above 224 act as 224 (see Sizes and
+  margins).
+- The wait times out after the window, in core cycles and rounded up, plus ``DESKEW`` bits 23:16. With the defaults
+  (180 samples and 32 cycles) that is 12 + 32 = 44 core cycles. The wait counts only cycles in which no active lane is
+  still discarding an older burst, so a kept SOT word is not timed out behind a backlog.
+- SOT words within 2,048 samples (91 ns) of the earliest one belong to its burst. The next burst's SOT follows at least
+  355 ns later, so a later SOT word belongs to a newer burst.
+- On a time-out or a time outside the window, only the lanes whose head SOT word belongs to the failed burst are
+  discarded, each up to its EOT word or its next SOT word, whichever comes first. A lane with no SOT word stays idle,
+  and a lane whose SOT word is newer keeps it. One deskew error is counted.
+
+The last two rules lose only the burst that failed. A lane that missed the sync of burst N writes nothing for it, so it
+must not be made to discard burst N+1 in its place.
+
+The stream path compares 48-bit SOT times, and the trigger path signed 24-bit differences. The two differ only for SOT
+words more than 2\ :sup:`23` samples (372.9 us) apart, which never belong to one burst.
+
+The deskew hold is the time from the first SOT word at a head to the release, at most the time-out.
+
+Stream path
+-----------
+
+A byte assembler per lane turns the variable-length words into bytes, and the de-interleaver takes one byte a lane in
+lane order, four bytes a cycle. The parser applies the data-type rules of the configured protocol (CSI-2 or DSI)
+given in the Plover-CDR interface note, so a short packet has no payload and no checksum. It checks the header ECC, with
+single errors corrected, and the payload CRC-16. A burst can hold several packets.
+
+Each lane's trailer is the inverse of that lane's last bit, and the lanes end their data up to a byte apart, so the
+first "header" read from the trailer can mix 0x00 and 0xFF bytes. Every such mix but 00 00 00 00 fails the ECC. A header
+is therefore held when every lane's share of its 4 bytes is one repeated bit. On one lane that is 4 equal bytes of 0x00
+or 0xFF, on two lanes bytes 0 and 2 equal and bytes 1 and 3 equal, and on four lanes each byte 0x00 or 0xFF.
+
+- If one of the next 4 bytes of the stream differs from the byte 4 places before it, which lies on the same lane, the
+  held header goes on as a header.
+- If all 4 repeat, the rest of the burst is trailer and is dropped.
+- If the burst ends first, the held header is dropped with it. This happens only to a cut burst, since the trailer lasts
+  at least 60 ns, at least 90 bits a lane.
+
+The rule fires on the trailer's first 8 bytes, well before the comparators read noise on the rise to LP-11.
+
+An uncorrectable header is sent alone (4 bytes, with ``out_error``) and the rest of its burst is dropped.
+
+A burst can end early, at an overflow stop or where a lane reset cut it, and the cut is marked in the lane's store. The
+words before the cut leave in order. The packet that the cut falls in ends on its own last beat, with ``out_eop`` and
+``out_error`` set, and nothing after the cut is output. The output holds the newest beat of an open packet until the
+next bytes of that packet come, so it can always mark that beat as the last.
+
+Trigger marks
+-------------
+
+Every output packet carries in ``out_trigger`` the trigger path's result for that same packet. The trigger path
+offers one result a header, named by its burst (the raw tag of lane 0's SOT word). The stream path reaches the same
+header a fixed delay after the last lane word that the header needs, and that delay is kept 8 cycles above the trigger
+path's longest, so the result is always there first.
+
+- The queue keeps one bit a packet, and the stream path records where each stored burst's results begin.
+- Only the results of the burst that the store is taking are queued. After an overflow stop, results of that burst are
+  still queued for 16 cycles, which covers every header stored before the stop, and then dropped.
+- The results of a burst that the stream path discarded are dropped.
+- A packet of a burst that the trigger path gave up on carries ``out_trigger`` = 0.
+
+The queue holds more results than the store can hold packets (see Sizes and margins), so no result is lost in a stall.
+
+Configuration decoder
+---------------------
+
+The decoder takes packets of 32-bit words ended by ``cfg_last``. The first word gives opcode, count and word address.
+A write sets registers as its words arrive. The trigger slot registers are written to shadows, and all take effect
+together in the cycle after the packet's last word, so every header is matched wholly against the old set or the new
+one. A read returns the addressed registers as status beats on the output stream, between packets. The packet format,
+the register map and the outcome of every collision are in the Plover-CDR interface note.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 711 ps
+     - top port, east edge
+     - top logic, 16 SRAM clock pins, each partition's elastic read side and core-side logic
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 711 ps
+     - top port, west edge, in lane k's band
+     - partition k only
+   * - ``test_clk``
+     - 5 ns
+     - top port, east edge
+     - every domain in scan shift
+
+The lane clocks come from the front-end deserializer with drifting phase. They are asynchronous to ``core_clk`` and to
+each other, and may differ from it by 300 ppm. Each level selects its own domains between the functional clock and
+``test_clk`` in ``plover_clock_mux``, driven by ``test_mode``. The partition muxes its ``lane_clk`` and its
+``core_clk``, and the top muxes its own ``core_clk``. The top passes the raw ``core_clk`` and ``test_clk`` to the
+partitions.
+
+There are two modes. In ``func``, ``test_mode`` = 0 and ``scan_en`` = 0. In ``shift``, ``test_mode`` = 1 and
+``scan_en`` = 1. Setup uncertainty is 20 ps and hold uncertainty 10 ps in both. Setup is timed at ASAP7's SS corner and
+hold at SS, TT and FF, with 5% OCV. ``test_mode`` may change only while every reset is asserted.
+
+Crossings
+---------
+
+Every signal between clocks passes a ``plover_sync`` or is held stable by a handshake whose control bit does.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``tb_gray[19:0]``
+     - top ``core_clk``, lane
+     - Gray count, three flops
+   * - elastic write and read pointers
+     - lane, core and back, inside the partition
+     - Gray pointers, three flops each way
+   * - elastic storage words
+     - lane, core
+     - read only after the write pointer that covers them has crossed
+   * - ``set_req``, ``set_ack``
+     - core, lane and back
+     - toggles, three flops each way
+   * - ``set_data[31:0]``
+     - core, lane
+     - stable from the cycle before ``set_req`` flips until ``set_ack`` returns
+   * - lane status (ready, active, locked, burst error)
+     - lane, core, inside the partition
+     - levels and toggles, three flops
+   * - reset state of the other side
+     - each way, inside the partition
+     - level, three flops
+
+Each crossing has a ``set_max_delay -ignore_clock_latency`` of 500 ps at most and ``set_false_path -hold``. There are no
+clock groups and no blanket false paths. The ``set_data`` bus needs no synchronizer. It is stable for at least one
+core cycle before ``set_req`` flips, and the lane reads it only after ``set_req`` has passed three flops, so it has
+settled for at least 2.1 ns less its 500 ps bound when read.
+
+Resets
+======
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n3``, asynchronous at the
+port. Every level synchronizes each reset that it uses with ``plover_reset_sync``, which asserts and releases it on the
+domain's clock after 3 stages. Every other flop has a synchronous reset or none, because ASAP7 has no scan flop with an
+asynchronous reset. No port output therefore changes except on its clock.
+
+Reset takes effect 3 to 4 edges of the domain's clock after the port falls, and ends 3 to 4 edges after it rises.
+Until it takes effect the domain runs normally. ``cfg_ready``, ``out_valid`` and ``trig_valid`` are low from the first
+cycle of the synchronized reset until it ends, so no port accepts or offers a transfer while the logic behind it is in
+reset.
+
+Core reset alone
+----------------
+
+- Every register returns to its reset value, the counters clear and the timebase restarts at 0.
+- The deskew store, the trigger path, the mark queue and the output pipeline are emptied. A beat that was offered and
+  not taken is withdrawn.
+- Configuration words are dropped up to and including the next ``cfg_last``. The first packet after a core reset is
+  therefore always dropped.
+- Each partition's core side flushes its elastic buffer by stepping the read pointer, one step a cycle, to the
+  synchronized write pointer. The lane side, told through a synchronizer, writes no word until it sees the core side
+  running and flushed. It then resumes, in the middle of a burst if one is open, and the top drops those words because
+  they reach an idle lane without an SOT word. No partial burst is decoded.
+- The top's settings request and hold registers return to reset. While a lane sees the core in reset, its acknowledge
+  follows the request without a load. Once the core is out of reset, the top sends ``TRACKER``, now at its reset value,
+  to every lane.
+
+Lane reset alone
+----------------
+
+- The lane's LP decoder, trackers and packer clear, and the lane runs on the reset value of ``TRACKER`` until the top
+  sends it again.
+- The lane's write pointer holds. The core side sees ``lane_ready`` fall, holds ``word_valid`` low and flushes the
+  elastic buffer as above.
+- A burst open on that lane is cut there on every lane and counted as a deskew error. If its SOT words had not yet been
+  released, the lane shows no SOT word, the wait times out, and the error is counted the same way.
+- The lane's acknowledge keeps its value, so a settings request that was open is served after the reset.
+- When ``lane_ready`` rises again, the top sends ``TRACKER`` to that lane.
+
+Elastic pointers and the lane's acknowledge return to zero only while both sides are in reset, so no Gray pointer
+jumps by more than one step in a running domain.
+
+Minimum length
+--------------
+
+Every reset must be held for at least 16 cycles of every clock of its domain's logic, counted at the slowest of them.
+For a lane reset these are the lane clock and ``core_clk``, and for the core reset ``core_clk`` and every lane clock. In
+``func`` that is 16 x 711.5 ps = 11.4 ns at the slow end of 300 ppm. The longest chain that a reset must clear is the
+report of one side's reset to the other side:
+
+- 3 edges for the reset synchronizer,
+- 1 edge for the state register,
+- 3 edges for the other side's synchronizer, and 1 edge of phase between the clocks,
+- 1 edge for the action there (the flush, ``lane_ready`` falling, the acknowledge following the request).
+
+That is 9 cycles, so 16 leaves 7 cycles of margin. At power-up every reset is asserted together for at least 16 cycles,
+with every clock running, so that the elastic pointers and the settings handshake clear from any start state.
+
+Latency
+=======
+
+Trigger
+-------
+
+The requirement is at most 40 core cycles from the sample word that completes a packet header to the trigger, plus the
+deskew hold (Plover-CDR requirements, item 9). A header that is one repeated bit is complete only when a later bit
+differs from it, so its latency counts from the sample word that holds the first such bit.
+
+.. list-table:: Trigger latency, core cycles
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - word closing, after the cycle of the header's last bit, at most
+     - 9
+   * - lane pipeline, from the sample word to the elastic buffer write, with the 4-cycle delay line of the winner
+       selection
+     - 9
+   * - write pointer synchronizer and partition output register
+     - 4 to 5
+   * - byte assembler
+     - 2
+   * - lane byte queue (register deskew)
+     - 1
+   * - de-interleave and header queue
+     - 2
+   * - header pop with the ECC syndrome
+     - 1
+   * - correction, only for a header with a non-zero syndrome
+     - 1
+   * - matcher and output register
+     - 1
+   * - total
+     - 29 to 31
+
+The first 18 cycles are lane cycles, and at 300 ppm they last at most 18.01 core cycles. The total leaves 9 cycles
+against the requirement before the deskew hold is counted. A header also waits behind earlier headers whose bytes
+arrived in the same words, since the header queue takes one header a cycle and skips a long packet's payload 4 bytes
+a cycle. With that backlog the trigger path takes at most 14 cycles from the partition output instead of 7 or 8, and
+the total stays within 37. At the first header of a burst the SOT check adds 2 cycles after the last lane shows its
+SOT, which is part of the deskew hold. Word closing takes 9 cycles only at 4.5 Gb/s and below, and at 5.6 Gb/s a word fills in
+32 / 3.98 = 8.04 cycles.
+
+Stream
+------
+
+The stream path reads a stored word 16 cycles after it was written, so that the trigger path's result for every header
+is queued before the parser takes that header. The first beat of a packet therefore leaves at least 31 cycles after the
+word that completes its header reaches the top, and the first packet of a burst 41 cycles after it, with ``out_ready`` high.
+
+Settings and reads
+------------------
+
+A ``TRACKER`` write reaches an idle lane within 10 core cycles of the write word's acceptance. A lane in a burst loads it
+when the burst closes. A read's first status beat is offered at the next packet boundary of the output stream.
+
+Sizes and margins
+=================
+
+Deskew store depth
+------------------
+
+A lane word holds at most 32 bits and closes after at most 10 lane cycles (7.11 ns). At and below 4.5 Gb/s a word
+therefore spans 7.11 ns, and above it the time of 32 bits.
+
+.. list-table:: Time held by 256 words a lane
+   :header-rows: 1
+
+   * - Line rate
+     - Bits a word
+     - Time a word
+     - 256 words
+   * - 1.5 Gb/s
+     - 10.7
+     - 7.11 ns
+     - 1.82 us
+   * - 4.5 Gb/s
+     - 32
+     - 7.11 ns
+     - 1.82 us
+   * - 5.0 Gb/s
+     - 32
+     - 6.40 ns
+     - 1.64 us
+   * - 5.6 Gb/s
+     - 32
+     - 5.71 ns
+     - 1.46 us
+
+The store absorbs an output stall of that length at the full line rate, less the words already stored. One slot of
+each lane's 256 is kept for a cut word and one takes the time word written ahead of each SOT word, and two more words
+wait in the read stage, so a burst keeps 256 words before it overflows. The parser takes 4 bytes a cycle, 45.0 Gb/s,
+twice the 4 x 5.6 = 22.4 Gb/s that four lanes deliver at most, and the output carries up to 8 bytes a beat.
+
+Mark queue
+----------
+
+Full words on four lanes fill the store with at most 4 x 256 x 4 = 4,096 bytes. The shortest packet is a 4-byte short
+packet, so the store holds at most 1,024 packets, and with the slots kept for time and cut words 1,016. The queue must
+also hold the results for packets that have left the store but not yet reached the parser, fewer than 40 headers. The
+queue has 1,152 entries, more than the 1,056 that can be waiting at once.
+
+Register deskew
+---------------
+
+The trigger path's earliest lane must keep its SOT word and every word that arrives while it waits for the latest
+lane's SOT word. The wait is at most the window plus one lane cycle of word-closing phase and one core cycle of crossing
+phase, 8.0 + 0.71 + 0.71 = 9.4 ns with the default window. At 5.6 Gb/s a word arrives every 5.71 ns, so 2 words arrive
+during the wait, and the lane holds 3. One more entry lets a write and the release fall in the same cycle, which gives
+4 words. With 2 ns of skew, the real wait is 2 + 1.42 = 3.4 ns, and 1 word arrives.
+
+Four words allow a wait of 2 x 5.71 ns = 11.4 ns, so the largest window that both paths can honour is
+11.4 - 1.42 = 10.0 ns, or 225 samples. Both paths therefore use a window of at most 224 samples (9.96 ns).
+
+At 5.6 Gb/s the 16 bytes of a lane fill in 32 cycles, less than the default wait of 44 cycles. When a lane misses its
+sync, the trigger path gives up the burst as its queues fill, and the stream path at the time-out, so both lose the
+same burst. An extra wait above about 16 cycles therefore buys nothing in the trigger path at that rate.
+
+Elastic buffer depth
+--------------------
+
+Words arrive at most one a lane cycle, and only two can come in consecutive cycles (a full word, then the EOT word).
+The write pointer reaches the read side after 3 synchronizer edges and up to 1 edge of phase, and the read side reads a
+word a cycle. At most 3 words are therefore present at once, and 8 words leave a margin of 5.
+
+Clock insertion and skew
+------------------------
+
+The front-end and acquisition-memory neighbours balance their clocks to 640 ps of insertion (Plover-CDR requirements,
+item 8). The block's port budgets count from the mean clock arrival at its own registers, so they hold at the
+neighbours only when the block's trees also reach about 640 ps. Against a 640 ps neighbour, a 450 ps tree takes 190 ps
+of setup from every input and 190 ps of hold margin from every output, and no check on the block alone sees it. We
+therefore build every functional tree to a mean sink insertion of 600 to 620 ps at SS, measured from the top port, with
+no sink later than 635 ps. Skew within a domain is held to 60 ps, half the limit of 120 ps.
+
+``test_clk`` gets the same mean in every domain. It shares each tree after the clock mux, and a shorter ``test_clk``
+branch into the partition's core side (about 330 ps) would leave some 280 partition-to-top paths needing about 280 ps
+of hold buffers each in ``shift``.
+
+.. list-table:: Insertion budget at SS, ps
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Top port to partition pin
+     - Pin to mux
+     - After the mux
+     - Mean
+   * - ``lane_clk0`` to ``lane_clk3``, lane sinks
+     - 30
+     - 190, of which 120 are delay cells
+     - 390
+     - 610
+   * - ``test_clk``, lane sinks
+     - 150
+     - 70
+     - 390
+     - 610
+   * - ``core_clk``, partition core sinks
+     - 430
+     - 
+     - 180
+     - 610
+   * - ``test_clk``, partition core sinks
+     - 150
+     - 280 of delay cells
+     - 180
+     - 610
+   * - ``core_clk``, top sinks and the 16 SRAM clock pins
+     - 
+     - 
+     - 
+     - 610, balanced to the partitions' core sinks
+
+The lane mux sits at the partition centre, so ``test_clk`` arrives there about 120 ps after ``lane_clk`` from the east
+edge. The delay cells on the functional branch alone, ahead of the mux, bring both to the same mean. Each port is timed
+twice at every corner, for setup and hold: against the block's own mean arrival, and against an outside clock with 640
+ps of insertion at SS, scaled at TT and FF by the ratio of the block's own mean insertion there to that at SS. These
+figures are budgets, and the measured ones replace them once the trees are built.
+
+Partition port budgets
+----------------------
+
+The partition's budgets count from the mean clock arrival at its registers, as the top's do. Cell delays below are SS
+and RVT.
+
+- Lane inputs: 400 ps input delay at the partition pin. That is the 320 ps at the top port, 50 ps for the port's
+  driver and the few microns to the buffer in the top's west column, and 30 ps for the neighbours' 640 ps against our
+  mean of about 610 ps. The partition keeps 711 - 400 - 20 = 291 ps from pin to port register, which sits at the west
+  edge.
+- Core-side outputs (``word_*``, ``set_ack``, ``lane_ready``, ``burst_*``): 300 ps output delay. The top needs about
+  150 ps to cross the SRAM column to its first register, and the other 150 ps cover skew between the top's core sinks
+  and the partition's. The partition keeps 711 - 300 - 20 = 391 ps from its output registers to the pin.
+- Crossings into the partition (``tb_gray``, ``set_req``, ``set_data``): no port delay, but the 500 ps bound, split as
+  350 ps in the top and 150 ps in the partition.
+- Resets: ``lane_rst_nk`` 150 ps in the top and 350 ps in the partition, to the lane reset synchronizer near the
+  partition centre. ``core_rst_n`` 350 ps in the top and 150 ps in the partition, to the core reset synchronizer at the
+  east edge.
+- Scan ports: 200 ps both ways in ``func``, where ``scan_en`` is 0, and 1,000 ps (a fifth of the period) in ``shift``.
+  Every data port is also held to 1,000 ps in ``shift``.
+- Minimum input and output delays are 0 at both levels, which only adds margin at the partition.
+
+Gray buses
+----------
+
+Every Gray bus (``tb_gray`` and the elastic pointers) must arrive within 500 ps of its register's clock, with a
+bit-to-bit spread of at most 100 ps (Plover-CDR requirements, item 8). A core cycle is 711 ps, so a spread under 100 ps
+keeps at most one bit of a Gray word moving when the first stage samples it.
+
+.. list-table:: Gray-bus budgets, ps
+   :header-rows: 1
+
+   * - Bus
+     - Delay in the top
+     - Delay in the partition
+     - Spread in the top
+     - Spread in the partition
+   * - ``tb_gray[19:0]``
+     - 350
+     - 150
+     - 70
+     - 30
+   * - elastic pointers
+     - 
+     - 500
+     - 
+     - 100
+
+The top's Gray registers sit next to the partition pins, and each partition's first synchronizer stage sits next to
+its east pins. Most of the 350 ps is therefore margin for the crossing over the SRAM column on M5 to M7.
+
+Static IR drop
+--------------
+
+The drop at a partition's cells is the top's drop at the partition's supply pins plus the partition's own, and the sum
+must stay within 3% per rail. A partition is fed over its M6 pins across its whole area, so its current flows a short way
+down to M1. The top carries all current from its feed points at M9 through the mesh to every partition and SRAM. We
+share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
+less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
+the SRAM clocks are gated while idle to keep the total near that figure. No drop has been measured yet.
+
+Partition outline and die
+-------------------------
+
+The first estimate takes 0.11 um2 a synthesized cell. Scan adds 0.073 um2 a flop (SDFHx1 over DFFHQNx1), and the cells
+grow by 8 to 24% from the scan netlist to routing on this kit.
+
+- A partition has 56,000 x 0.11 = 6,160 um2 of cells. With about 2,700 flops, scan adds 200 um2, for 6,360 um2.
+- Placed first at 55%, that needs 11,560 um2. A 2:1 outline of 152.064 by 75.87 um (2,816 sites by 281 rows)
+  gives 11,537 um2.
+- The worst growth of 24% then ends at 55% x 1.24 = 68%, the limit.
+
+The die follows from the partitions and from the top's own area.
+
+- Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core
+  margins of 1.08 um give 4 x 75.87 + 3 x 2.16 + 2 x 1.08 = 312.1 um.
+- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (152.06 um), two halos
+  between the partition and the SRAMs (4.32 um), and the east part, plus the two core margins.
+- The east part holds every top cell, at its scan area and 1.20 times that for growth, and the eight SRAMs (8.36 by
+  33.6 um, 2,247 um2 together), at 62% over the core height.
+
+The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
+the packet strip. The buffer column keeps rows only level with each partition's west pins.
+
+The first synthesis of the RTL drafts (``make synth-top``, with stub partition views) gave 42,082 top cells of
+5,867 um2, or 6,588 um2 with scan, against the estimate of 36,000. The east part then needs
+(6,588 x 1.20 + 2,247) / 0.62 / 310 = 52.8 um, and the die is 216.6 by 312.1 um. The first placement of those drafts
+(``make place-top``) reached 45.6% in the top's own region. These figures come from drafts and will be redone on the
+frozen RTL. The outline joins the limits at RTL freeze, from the measured areas.
+
+Choice of TRACKERS
+------------------
+
+``TRACKERS`` is the sizing parameter. We count the partition's cells at its first synthesis, measure the growth to
+placement, and set ``TRACKERS``, within 3 to 10, to come nearest 56,000 placed cells a partition. No logic is added to
+reach a size, and the lock bound for the chosen value is the one in the table above.
+
+A trial synthesis of the partition's RTL draft at every value (SS, RVT and LVT, registers kept, no scan) gave the
+counts below. A tracker costs about 3,640 cells, of which 784 are registers, and the rest of the partition about 2,710.
+
+.. list-table:: Partition cells at trial synthesis
+   :header-rows: 1
+
+   * - TRACKERS
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Cells
+     - 13,637
+     - 17,026
+     - 20,952
+     - 24,193
+     - 28,038
+     - 31,519
+     - 35,134
+     - 39,131
+   * - Registers
+     - 3,450
+     - 4,215
+     - 5,001
+     - 5,774
+     - 6,568
+     - 7,349
+     - 8,151
+     - 8,940
+
+Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
+the nearest value in the accepted range, with a lock bound of 48 UI. The partition's first placement is to confirm the
+growth. The partition's outline above was derived for 56,000 cells, and it shrinks with the count at RTL freeze.
+
+Floorplan
+=========
+
+- The four partitions stack along the west edge in lane order, lane 0 at the north, with channels of 2.16 um between
+  them (the limit is 12 um). Each faces the front-end die area with its lane pins on its west edge, around its
+  ``lane_clk`` pin at mid-height.
+- A column of top rows about 3 um wide between the west edge and the partitions holds a buffer for each lane input port.
+  Its taps are placed by script, since rows this short get none. Lane clocks go straight to the partition pins.
+- Each lane's two SRAMs stand one above the other in that lane's band, just east of the partition, mirrored (MY) so
+  that their pins face east to the FIFO controller. They cover the south 67.4 um of the partition's east edge, so the
+  timebase and settings pins sit in the north 8 um of that edge, where the top's rows reach them. Partition outputs
+  cross over the SRAMs on M5 to M7.
+- The shared packet logic sits in the middle of the east strip, next to the output ports. ``core_clk`` enters at the
+  east edge centre, the top's core clock mux is fixed beside it in the middle of the strip, and the trunk runs north
+  and south along the strip.
+- The partition's lane clock mux is fixed at the partition centre.
+- Partitions route signals on M1 to M5, with their supply pins on M6. The top routes signals on M1 to M7 and carries its
+  supply mesh up to M9, where its supply pins are.
+- SLVT cells are at most 28% of every level's cells.
+
+Test
+====
+
+Scan flops replace every flop except those of the reset synchronizers. Chains stay within one clock domain and hold at
+most 1,000 flops, so no lockup latches are needed. Each partition has 16 chains and the top 16 of its own
+(``scan_in[79:0]``, ``scan_out[79:0]``). Scan ports are declared in the RTL, with outputs tied low until stitching.
+Clock gates (``plover_icg``) take ``scan_en`` on their test enable. Capture with ``test_mode`` = 1 and ``scan_en`` = 0
+is not a signed-off mode, so paths between domains are not timed in capture.
+
+Measured figures
+================
+
+Figures from the testbench come from the RTL before freeze, with ``TRACKERS`` = 8, and are run again on the frozen RTL
+with 10. Every one of the 11 bench runs passes on that RTL. Layout figures have not been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - Trigger latency, worst over all runs, core cycles
+     - 40 plus deskew hold
+     - 30.9
+     - all 11 runs
+   * - Trigger latency, core cycles
+     - 40 plus deskew hold
+     - 29.1
+     - ``+test=latency``
+   * - Lock time read at ``LANE_STATUS``, UI after the sync's first edge, 5.6 Gb/s
+     - 48 UI plus 10 cycles (87.8 UI)
+     - 66.3
+     - ``+test=rates``
+   * - Line rate delivered (``FIGURE line_gbps``)
+     - 18.0 Gb/s
+     - 18.000
+     - ``+test=workload``
+   * - Drift run, +/-300 ppm and 2 ns skew
+     - under 50,000 cycles, no overflow, every trigger correct
+     - 21,133 cycles, no overflow or deskew error
+     - ``+test=drift``
+   * - Placed cells a partition
+     - 56,000
+     - not measured yet
+     - ``make place-lane``
