@@ -14,8 +14,12 @@ out=$(realpath "$out")
 rm -rf "$out/in" "$out/report.json" "$out/eqcheck.log"
 mkdir -p "$out/in"
 
+# The job runs in its own folder, so every library is given by its real path.
+libraries_real=()
+for lib in $LIBERTY; do libraries_real+=("$(realpath "$lib")"); done
+
 options=()
-for lib in $LIBERTY; do options+=(--lib "$lib"); done
+for lib in "${libraries_real[@]}"; do options+=(--lib "$lib"); done
 for box in ${SYNTH_BLACKBOXES:-}; do options+=(--blackbox "$box"); done
 for parameter in ${SYNTH_PARAMETERS:-}; do options+=(-G "$parameter"); done
 for port in ${REMOVE_PORTS:-}; do options+=(--remove-port "$port"); done
@@ -38,7 +42,7 @@ open(target, "w").write(text)
 PY
 cp -r "$stages" "$out/in/stages"
 
-libraries=$(printf "'%s', " $LIBERTY)
+libraries=$(printf "'%s', " "${libraries_real[@]}")
 clocks=$(printf "'%s', " $CLOCKS)
 cat > "$out/job.yaml" <<JOB
 input_paths:
