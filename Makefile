@@ -185,6 +185,7 @@ views-lane: $(BUILD)/plover_lane/plover_lane.lef $(foreach corner,ss tt ff,$(BUI
 picture-lane: $(PICTURES)/plover_lane_place.png
 
 lane_views := $(top_views)/plover_lane.lef $(foreach corner,ss tt ff,$(top_views)/plover_lane_$(corner).lib)
+$(BUILD)/plover_top/synth.hash: $(lane_views)
 
 .PHONY: synth-top equiv-top floorplan-top pdn-top place-top picture-top
 synth-top: $(lane_views) $(BUILD)/plover_top/synth.v
