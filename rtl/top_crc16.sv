@@ -28,23 +28,26 @@ module top_crc16 (
   endfunction
 
   // DATA TERM
-  // The register update is linear, so the data's share is computed a stage ahead and the
-  // loop through the register keeps only the state's share.
-  logic [15:0] term;
+  // The register update is linear, so each byte's share (the byte followed by the zero bytes that
+  // come after it in this chunk) is computed a stage ahead, and the loop through the register keeps
+  // only the state's share and the sum of four shares.
+  logic [15:0] share [4];
 
   always_comb begin
-    case (count)
-      3'd1:    term = crc_bits(16'd0, {24'd0, data[7:0]}, 8);
-      3'd2:    term = crc_bits(16'd0, {16'd0, data[15:0]}, 16);
-      3'd3:    term = crc_bits(16'd0, {8'd0, data[23:0]}, 24);
-      default: term = crc_bits(16'd0, data, 32);
-    endcase
+    for (int i = 0; i < 4; i++) begin
+      case (count)
+        3'd1:    share[i] = (i < 1) ? crc_bits(16'd0, {24'd0, data[8 * i +: 8]}, 8 - 8 * i) : 16'd0;
+        3'd2:    share[i] = (i < 2) ? crc_bits(16'd0, {24'd0, data[8 * i +: 8]}, 16 - 8 * i) : 16'd0;
+        3'd3:    share[i] = (i < 3) ? crc_bits(16'd0, {24'd0, data[8 * i +: 8]}, 24 - 8 * i) : 16'd0;
+        default: share[i] = crc_bits(16'd0, {24'd0, data[8 * i +: 8]}, 32 - 8 * i);
+      endcase
+    end
   end
 
   logic        stage_valid;
   logic        stage_start;
   logic [2:0]  stage_count;
-  logic [15:0] stage_term;
+  logic [15:0] stage_share [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +62,9 @@ module top_crc16 (
   always_ff @(posedge clk) begin
     if (advance) begin
       stage_count <= count;
-      stage_term <= term;
+      for (int i = 0; i < 4; i++) begin
+        stage_share[i] <= share[i];
+      end
     end
   end
 
@@ -81,7 +86,7 @@ module top_crc16 (
     end else if (advance && stage_start) begin
       crc <= 16'hFFFF;
     end else if (advance && stage_valid) begin
-      crc <= shifted ^ stage_term;
+      crc <= shifted ^ stage_share[0] ^ stage_share[1] ^ stage_share[2] ^ stage_share[3];
     end
   end
 

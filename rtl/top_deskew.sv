@@ -50,7 +50,7 @@ module top_deskew (
 
   logic [2:0]  phase;
   logic [3:0]  lanes_on;
-  logic [2:0]  check_step;
+  logic [3:0]  check_step;
   logic        check_done;
   logic        check_release;
   logic [3:0]  check_drop;
@@ -261,6 +261,15 @@ module top_deskew (
   logic [3:0]  upper_equal;
   logic [3:0]  lower_within;
   logic [47:0] masked [4];
+  logic        upper_below_01;
+  logic        upper_equal_01;
+  logic        lower_below_01;
+  logic        upper_below_23;
+  logic        upper_equal_23;
+  logic        lower_below_23;
+  logic        upper_below_min;
+  logic        upper_equal_min;
+  logic        lower_below_min;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -272,9 +281,20 @@ module top_deskew (
     if (phase == WAIT) begin
       check_mask <= candidate & lanes_on;
     end
-    time_01 <= (masked[0] < masked[1]) ? masked[0] : masked[1];
-    time_23 <= (masked[2] < masked[3]) ? masked[2] : masked[3];
-    time_min <= (time_01 < time_23) ? time_01 : time_23;
+    // Every 48-bit comparison is taken in two halves a cycle apart; the check's inputs hold still
+    // meanwhile.
+    upper_below_01 <= masked[0][47:24] < masked[1][47:24];
+    upper_equal_01 <= masked[0][47:24] == masked[1][47:24];
+    lower_below_01 <= masked[0][23:0] < masked[1][23:0];
+    upper_below_23 <= masked[2][47:24] < masked[3][47:24];
+    upper_equal_23 <= masked[2][47:24] == masked[3][47:24];
+    lower_below_23 <= masked[2][23:0] < masked[3][23:0];
+    time_01 <= (upper_below_01 | (upper_equal_01 & lower_below_01)) ? masked[0] : masked[1];
+    time_23 <= (upper_below_23 | (upper_equal_23 & lower_below_23)) ? masked[2] : masked[3];
+    upper_below_min <= time_01[47:24] < time_23[47:24];
+    upper_equal_min <= time_01[47:24] == time_23[47:24];
+    lower_below_min <= time_01[23:0] < time_23[23:0];
+    time_min <= (upper_below_min | (upper_equal_min & lower_below_min)) ? time_01 : time_23;
     time_limit <= time_min + {36'd0, cfg_window};
     time_near <= time_min + BURST_SPAN;
     for (int k = 0; k < 4; k++) begin
@@ -289,7 +309,7 @@ module top_deskew (
     end
   end
 
-  assign check_done = (phase == CHECK) & (check_step == 3'd5);
+  assign check_done = (phase == CHECK) & (check_step == 4'd7);
   assign check_release = (check_mask == lanes_on) & (in_window == lanes_on);
   assign check_drop = check_release ? 4'd0 : near;
 
@@ -297,18 +317,18 @@ module top_deskew (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= WAIT;
-      check_step <= 3'd0;
+      check_step <= 4'd0;
       flush_count <= 2'd0;
     end else begin
       case (phase)
         WAIT: begin
-          check_step <= 3'd0;
+          check_step <= 4'd0;
           if (any_present && (all_present || check_timeout)) begin
             phase <= CHECK;
           end
         end
         CHECK: begin
-          check_step <= check_step + 3'd1;
+          check_step <= check_step + 4'd1;
           if (check_done) begin
             phase <= check_release ? STREAM : WAIT;
           end

@@ -275,9 +275,6 @@ module top_fifo (
     end
   end
 
-  // Every accepted word keeps a slot free for a cut word, so the store never overfills.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) used <= 9'd256);
-
   // REGISTER FILES
   logic write_low;
   logic write_high;

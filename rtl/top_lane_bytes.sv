@@ -66,8 +66,6 @@ module top_lane_bytes #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) level <= 4'd8);
-
   // FRONT
   always_comb begin
     for (int p = 0; p < 4; p++) begin

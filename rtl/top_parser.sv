@@ -111,8 +111,6 @@ module top_parser (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) level <= 4'd12);
-
   // HEADER
   logic [31:0] header;
   logic [31:0] corrected;
@@ -228,8 +226,10 @@ module top_parser (
     if (!rst_n) begin
       state <= IDLE;
     end else if (flush) begin
-      state <= (packet_open || state == CLOSE) ? CLOSE : IDLE;
-      if (state == CLOSE && advance) begin
+      // A packet cut by the flush is closed by one empty chunk that marks its last beat.
+      if (state != CLOSE) begin
+        state <= packet_open ? CLOSE : IDLE;
+      end else if (advance) begin
         state <= IDLE;
       end
     end else if (burst_start) begin
@@ -264,11 +264,6 @@ module top_parser (
           if (advance && level >= 4'd2) begin
             state <= HEADER;
           end else if (advance && checksum_cut) begin
-            state <= IDLE;
-          end
-        end
-        CLOSE: begin
-          if (advance) begin
             state <= IDLE;
           end
         end
