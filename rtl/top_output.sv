@@ -102,10 +102,16 @@ module top_output (
     end
   end
 
+  // The start flag reaches out_sop while the output is idle, so it has a reset value.
   always_ff @(posedge clk) begin
-    if (move || (append && !collect_valid)) begin
+    if (!rst_n) begin
+      collect_sop <= 1'b0;
+    end else if (move || (append && !collect_valid)) begin
       collect_sop <= chunk_sop;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (move || append) begin
       collect_error <= chunk_error;
     end
