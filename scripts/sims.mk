@@ -1,0 +1,68 @@
+# SCAN SHIFT AND RESET SIMULATIONS
+include tools/sims.mk
+
+SIMS := $(BUILD)/sims
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL := tb/macros/fakeregfile_128x64.sv
+
+# Layout stage whose netlist is shifted at each level.
+SCAN_STAGE_plover_lane ?= 4_cts
+SCAN_STAGE_plover_top ?= 3_place
+
+# Runs the preparation and the simulation of one check with its log, then judges the log.
+# A missing input, a crash or a missing last line of the bench fails the check.
+define sim_check
+	@mkdir -p $(SIMS)/$(1)
+	@status=0; ( $(2) ) > $(SIMS)/$(1)/run.log 2>&1 || status=$$?; \
+	python3 scripts/sims_verdict.py --name $(3) --status $$status --log $(SIMS)/$(1)/run.log \
+	    --pass-line '$(4)' $(5)
+endef
+
+# SCAN SHIFT
+# Every chain of a level's placed netlist, in shift mode. At the top each partition is a
+# stand-in of one stage, and its scan slice must reach the top's ports unchanged.
+scan_prepare_plover_lane :=
+scan_prepare_plover_top = --partition plover_lane --partition-netlist $(BUILD)/plover_lane/$(SCAN_STAGE_plover_lane).v \
+    --rtl rtl/plover_top.sv --model $(SRAM_MODEL)
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane scan-shift-top: scan-shift-%:
+	$(call sim_check,scan_$*, \
+	    python3 scripts/scan_shift.py --netlist $(BUILD)/plover_$*/$(SCAN_STAGE_plover_$*).v --top plover_$* \
+	        --chains $(BUILD)/plover_$*/reports/scan_chains.rpt --kit $(CELL_MODELS) --out $(SIMS)/scan_$* \
+	        $(scan_prepare_plover_$*) \
+	    && $(call scan_shift_sim,$(SIMS)/scan_$*),scan_shift_$*,SCAN_SHIFT PASS,)
+
+# One chain cut and two flops in another chain in the opposite order to the report.
+scan-shift-bad:
+	$(call sim_check,scan_bad, \
+	    python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_bad/netlist.v --top scan_sample \
+	        --chains tests/cases/scan_shift_bad/scan_chains.rpt --kit $(CELL_MODELS) --out $(SIMS)/scan_bad \
+	    && $(call scan_shift_sim,$(SIMS)/scan_bad),scan_shift_bad,SCAN_SHIFT PASS, \
+	    --expect tests/cases/scan_shift_bad/expected.txt)
+
+# NO UNKNOWN AFTER RESET
+# The top with its partitions as RTL, from an unknown start through the power-up reset.
+reset_x_models := $(addprefix $(CELL_MODELS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+reset_x_sources = $(1) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/reset_x_tb.sv
+reset_x_bad_rtl := $(patsubst rtl/lane_status.sv,tests/cases/reset_x_bad/lane_status.sv,$(plover_top_RTL))
+
+.PHONY: reset-x reset-x-inputs reset-x-bad
+reset-x:
+	$(call sim_check,reset_x, \
+	    $(call reset_x_sim,$(reset_x_models),$(call reset_x_sources,$(plover_top_RTL)),),reset_x,RESET_X PASS,)
+
+# The same with every data and handshake input unknown while its reset port is asserted.
+reset-x-inputs:
+	$(call sim_check,reset_x_inputs, \
+	    $(call reset_x_sim,$(reset_x_models),$(call reset_x_sources,$(plover_top_RTL)),+x_inputs), \
+	    reset_x_inputs,RESET_X PASS,)
+
+# A copy of the lane status unit whose error toggle has lost its reset.
+reset-x-bad:
+	$(call sim_check,reset_x_bad, \
+	    $(call reset_x_sim,$(reset_x_models),$(call reset_x_sources,$(reset_x_bad_rtl)),),reset_x_bad,RESET_X PASS, \
+	    --expect tests/cases/reset_x_bad/expected.txt)
