@@ -139,6 +139,8 @@ class Block:
             return self.registers[address]
         if address in self.counters:
             return self.counters[address]
+        if address == LANE_STATUS:
+            return 0x0000000F  # between bursts: every lane ready, none active or locked
         return 0
 
     # TRIGGER SLOTS

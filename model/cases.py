@@ -187,6 +187,15 @@ def protocols():
         case.burst(errors(rng, protocol.CSI2), lanes)
         case.wait_lanes()
 
+    # A single header error at every bit position, in both paths.
+    case.control(4)
+    case.wait(40)
+    sweep = []
+    for bit in range(30):
+        sweep += protocol.flip_header_bits(short(rng, protocol.CSI2), [bit])
+    case.burst(sweep, 4)
+    case.wait_lanes()
+
     # An all-zero Frame Start inside a burst is a real packet.
     frame_start = protocol.short_packet(0x00, 0x0000)
     case.control(4)
@@ -206,6 +215,11 @@ def protocols():
         case.wait_lanes()
         case.burst(errors(rng, protocol.DSI), lanes)
         case.wait_lanes()
+    sweep = []
+    for bit in range(30):
+        sweep += protocol.flip_header_bits(short(rng, protocol.DSI), [bit])
+    case.burst(sweep, 2)
+    case.wait_lanes()
     case.drain()
     case.read_counters()
 
@@ -270,13 +284,15 @@ def line():
             case.burst(last_bit_burst(rng, lanes, last_bit), lanes, flags=(NOISE_END | NOISE_LP00,) * 4)
             case.wait_lanes()
 
-    # Last sync bit across a word boundary, with a sample of jitter.
+    # Last sync bit across a word boundary, with a sample of jitter, at 4.5 and 5.6 Gb/s.
     case.control(4)
-    case.wait(60)
-    for index in range(4):
-        case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 24), 4,
-                   flags=(ALIGN_SYNC | JITTER,) * 4, jitter=8, skew_fs=(0, 0, 0, 0))
-        case.wait_lanes()
+    for rate in (4.5, 5.6):
+        case.tracker(rate)
+        case.wait(60)
+        for index in range(4):
+            case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 24 + 40 * index), 4, rate=rate,
+                       flags=(ALIGN_SYNC | JITTER,) * 4, jitter=8)
+            case.wait_lanes()
     case.drain()
     case.read_counters()
     return case
@@ -373,6 +389,13 @@ def configuration():
         case.wait_lanes()
         case.wait(60)
         case.burst(frame(rng, 1, 60), 4, rate=last)
+        case.wait_lanes()
+
+    # Slow frequency loop: integral shift 8.
+    for rate in (4.5, 5.6):
+        case.tracker(rate, integral=8)
+        case.wait(60)
+        case.burst(frame(rng, 2, 200), 4, rate=rate, jitter=8, flags=(JITTER,) * 4)
         case.wait_lanes()
 
     # Settings written while one lane is held in reset, and across its release.

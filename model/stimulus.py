@@ -108,8 +108,10 @@ class Case:
         self.config([(block.OPCODE_READ << 28) | (count << 16) | address], mask=mask)
 
     def read_counters(self, mask=0xFFFF, skip=()):
+        """Read every counter, and LANE_STATUS, which must show the lanes idle."""
         for address in block.COUNTERS:
             self.read(address, mask=0 if address in skip else mask)
+        self.read(block.LANE_STATUS)
 
     def slots(self, enable, pairs):
         words = []
@@ -121,6 +123,7 @@ class Case:
         self.write(block.SLOT_ENABLE, [enable])
 
     def tracker(self, rate, settle=160, **gains):
+        """Write TRACKER for a line rate; gains as in block.tracker_word."""
         value = block.tracker_word(ui_samples(rate), settle=settle, **gains)
         self.write(block.TRACKER, [value])
         return value

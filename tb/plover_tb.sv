@@ -513,6 +513,9 @@ module plover_tb;
         continue;
       end
       bound_ui = LOCK_BOUND_UI + LOCK_ALLOWANCE_CYCLES * core_period_ps / lane_ui(lane, poll_burst);
+      if (value[8 + lane] && !value[4 + lane]) begin
+        fail($sformatf("LANE_STATUS %03h shows lane %0d locked but not active", value[11:0], lane));
+      end
       if (value[8 + lane] && taken_late > sync_edge(lane, poll_burst)) begin
         lock_seen[lane] = 1'b1;
         lock_ui = (taken_late - sync_edge(lane, poll_burst)) / lane_ui(lane, poll_burst);

@@ -1,0 +1,31 @@
+// Partition netlist with one late lane clock branch and one register on an undefined clock.
+module plover_lane (lane_clk, core_clk, test_clk, data_in);
+  input lane_clk;
+  input core_clk;
+  input test_clk;
+  input data_in;
+  wire late_0;
+  wire late_1;
+  wire late_2;
+  wire late_3;
+  wire late_4;
+  wire late_5;
+  wire late_6;
+  wire late_7;
+  wire early_q;
+  wire late_q;
+  wire core_q;
+  wire loose_q;
+  HB4xp67_ASAP7_75t_R late_cell_0 (.A(lane_clk), .Y(late_0));
+  HB4xp67_ASAP7_75t_R late_cell_1 (.A(late_0), .Y(late_1));
+  HB4xp67_ASAP7_75t_R late_cell_2 (.A(late_1), .Y(late_2));
+  HB4xp67_ASAP7_75t_R late_cell_3 (.A(late_2), .Y(late_3));
+  HB4xp67_ASAP7_75t_R late_cell_4 (.A(late_3), .Y(late_4));
+  HB4xp67_ASAP7_75t_R late_cell_5 (.A(late_4), .Y(late_5));
+  HB4xp67_ASAP7_75t_R late_cell_6 (.A(late_5), .Y(late_6));
+  HB4xp67_ASAP7_75t_R late_cell_7 (.A(late_6), .Y(late_7));
+  DFFHQNx1_ASAP7_75t_R early_flop (.CLK(lane_clk), .D(data_in), .QN(early_q));
+  DFFHQNx1_ASAP7_75t_R late_flop (.CLK(late_7), .D(early_q), .QN(late_q));
+  DFFHQNx1_ASAP7_75t_R core_flop (.CLK(core_clk), .D(data_in), .QN(core_q));
+  DFFHQNx1_ASAP7_75t_R loose_flop (.CLK(test_clk), .D(data_in), .QN(loose_q));
+endmodule
