@@ -46,6 +46,25 @@ module lane_settings (
   end
 
   // SETTINGS
+  // The bus from the core side is taken raw and clamped a cycle later, so the first lane_clk
+  // register after the crossing has no logic in front of it.
+  logic [31:0] captured;
+  logic        captured_new;
+
+  always_ff @(posedge lane_clk) begin
+    if (load) begin
+      captured <= set_data;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      captured_new <= 1'b0;
+    end else begin
+      captured_new <= load;
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       ui                 <= 12'h500;
@@ -53,18 +72,18 @@ module lane_settings (
       integral_shift     <= 4'd6;
       lock_threshold     <= 4'd3;
       settle_cycles      <= 8'd160;
-    end else if (load) begin
-      if (set_data[11:0] < UI_LOW) begin
+    end else if (captured_new) begin
+      if (captured[11:0] < UI_LOW) begin
         ui <= UI_LOW;
-      end else if (set_data[11:0] > UI_HIGH) begin
+      end else if (captured[11:0] > UI_HIGH) begin
         ui <= UI_HIGH;
       end else begin
-        ui <= set_data[11:0];
+        ui <= captured[11:0];
       end
-      proportional_shift <= set_data[15:12];
-      integral_shift     <= set_data[19:16];
-      lock_threshold     <= set_data[23:20];
-      settle_cycles      <= set_data[31:24];
+      proportional_shift <= captured[15:12];
+      integral_shift     <= captured[19:16];
+      lock_threshold     <= captured[23:20];
+      settle_cycles      <= captured[31:24];
     end
   end
 
