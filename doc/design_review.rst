@@ -8,7 +8,7 @@ and writing the specification added five more (F1 to F5). Every row of the two t
 fix column gives what the Plover-CDR specification now says.
 
 A row's last column names the testbench run (by its plusargs) or the make target that covers it. "Not run yet" means
-that no such run exists so far. Every bench run named here passes on the RTL before freeze, with ``TRACKERS`` = 8.
+that no such run exists so far. Every bench run named here passes on the RTL with ``TRACKERS`` = 10.
 
 Serious
 =======
@@ -60,7 +60,7 @@ Serious
      - Resets assert and release on the domain's clock. Handshake outputs fall when the logic enters reset. Words are
        dropped up to the next ``cfg_last`` after a core reset. A one-sided reset flushes by moving the read pointer, and
        pointers return to zero only while both sides are in reset.
-     - ``+test=reset_alone``, ``+test=reset_together``
+     - ``+test=reset_alone``, ``+test=reset_together``, ``make reset-x``
    * - R7
      - Tracker settings crossed on a single toggle. Two writes in one burst flipped it back and neither loaded, a write at
        the lane's load time tore the bus, and after a lane reset the lane kept its defaults.
@@ -78,7 +78,7 @@ Serious
        against 68%. A die of 166 by 280 um could not hold four partitions and the top at 62%.
      - Outlines are sized for the routed area with scan, near 152 by 76 um a partition, with the first placement near
        55%. ``TRACKERS`` is chosen for 56,000 placed cells.
-     - ``make check-targets`` (utilization), so far on draft placements only
+     - ``make check-targets`` on the placed layouts; the routed check (``check-utilization``) not run yet
    * - R10
      - A 1.5% IR share for the top was too small. A partition fed over its M6 pins drops about 0.3%, but the top, fed
        from bumps through its mesh, reads 2 to 4%.
@@ -90,7 +90,8 @@ Serious
        insertion was 640 to 880 ps in ``shift``.
      - Insertion budgets for every clock, ``test_clk`` included. The lane mux sits at the partition centre and the tree
        after it is held near 350 ps.
-     - own insertion script on the routed layouts, not run yet
+     - ``check-clocks`` (scripts/checks.mk) on the partition after its tree, where ``test_clk`` is 19 ps over its
+       share; the top not run yet
    * - S1
      - Lane 1 misses the sync of burst N on a four-lane link. The wait times out and every lane discards up to its EOT,
        which on lane 1 is the EOT of burst N+1. Lane 1 then stays one burst ahead and every later burst is lost until a
@@ -104,7 +105,7 @@ Serious
        of setup unseen.
      - Every functional tree is built to a mean of 600 to 620 ps with no sink past 635 ps, ``test_clk`` included, and
        every port is also timed against an outside clock with the neighbours' 640 ps.
-     - ``scripts/port_timing.tcl`` at every corner, so far on a trial placement only
+     - ``make port-timing``, so far on placed layouts only
    * - S3
      - The trackers were re-seeded at the LP exit but kept updating on LP-00 noise for 56 to 120 cycles. HS-zero has no
        edges, so the phases arrived at the sync no longer spread over the UI, and the sync could be missed or lock late.
@@ -183,7 +184,7 @@ Minor
      - A die of 180 by 330 um leaves 14 um east of the SRAM column for about 7,500 um2 of top logic at its first
        placement density.
      - The die is sized from the measured top area, with the SRAMs, at 62% over the core height east of the partitions.
-       On the RTL drafts that gave 216.6 by 312.1 um.
+       Its height is 293.8 um with the partitions as built.
      - ``make place-top``, on the RTL drafts
    * - F4
      - The trigger path's 4-word register deskew can wait at most 10.0 ns at 5.6 Gb/s. With a larger window the stream
@@ -238,3 +239,31 @@ so far show, and each stays listed until a change or a run settles it.
      - The top's share is held only loosely at the top. The whole crossing is held by the project's flat Gray-bus
        check and by each partition's own 150 ps bound.
      - flat Gray-bus check, not run yet
+   * - Marks pair with packets by their order in a burst.
+     - If the trigger path finds other headers than the stream parser in a kept burst, that burst's marks shift, and a
+       packet can carry the wrong ``out_trigger``. The next burst starts clean.
+     - not run yet
+   * - A lane that stops inside a burst without an EOT word, a reset or a new burst holds the stream path.
+     - The stream waits for that lane's next burst, and the other lanes' stores can overflow meanwhile.
+     - not run yet
+   * - The 48-bit SOT time is extended from a time word written within 2\ :sup:`16` samples of the SOT word's tag.
+     - The lane-to-top latency must stay under about 4,000 core cycles, which it does by far.
+     - not run yet
+   * - A core reset in the middle of a packet leaves that packet without an ``out_eop`` beat.
+     - The consumer must drop an open packet when ``out_valid`` falls with the reset.
+     - ``+test=reset_alone``
+   * - A ``CONTROL`` write that lands between the SOT words of one burst's lanes stores the lanes with different sets.
+     - That burst fails the deskew check and is lost.
+     - not run yet
+   * - The settings path from ``set_data`` to the lane's UI register held two compares ahead of its first register,
+       and missed the 150 ps partition bound by up to 265 ps.
+     - The lane now takes the bus raw and clamps it a cycle later. The check has not been run again since.
+     - ``check-flat-timing`` (scripts/checks.mk), failing before the change
+   * - The bench does not run counter saturation, windows above 224 samples, skew just inside or outside the window,
+       a stall past 745.8 us, or shift mode.
+     - Those rules rest on the RTL's own unit checks and on review alone.
+     - not run yet
+   * - The testbench catches 21 of 30 drawn mutants against 26.
+     - Five survivors act only in shift mode, after 2\ :sup:`24` cycles or in states that the elastic buffer and the
+       reset handover never reach. Four have no test yet.
+     - sign-off mutants, open

@@ -9,7 +9,9 @@ ports. The partition views are handed over as well, because the top's timing and
 Hand-off views
 ==============
 
-Every view comes from one clean run of ``make signoff`` on a fresh checkout. None has been built yet.
+Every view comes from one clean run of ``make signoff`` on a fresh checkout. None of the routed views has been built
+yet. The partition's LEF and Liberty exist from its clock tree stage (``make views-lane``), and the top is placed on them
+until routed views replace them.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +155,10 @@ Floorplan
 =========
 
 The die follows from the measured areas and is fixed at RTL freeze (Plover-CDR specification, Partition outline and
-die). On the RTL drafts it came to 216.6 by 312.1 um. Its west edge faces the front-end die area.
+die). Its height is 293.8 um with the partitions as built, and its width has not been fixed yet. Its west edge faces
+the front-end die area.
 
-- The four partitions (2:1, 152.064 by 75.87 um each) stack along the west edge in lane order, lane 0 at the north,
+- The four partitions (2:1, 140.40 by 71.28 um each) stack along the west edge in lane order, lane 0 at the north,
   with channels of 2.16 um between them (the limit is 12 um).
 - Each lane's two SRAMs stand one above the other just east of its partition, mirrored so that their pins face east.
 - The packet logic fills the east strip, next to the output, configuration and test ports. ``core_clk`` enters at the
@@ -212,7 +215,8 @@ far shorter period, but paths between domains are not timed in capture, and a ca
 Figures
 =======
 
-None of these has been measured yet.
+No routed layout exists yet. The figures below come from the partition after its clock tree and from the top after
+placement, with parasitics estimated from placement, and are to be replaced by the routed ones.
 
 .. list-table::
    :header-rows: 1
@@ -220,24 +224,40 @@ None of these has been measured yet.
    * - Figure
      - Target
      - Measured
-   * - Clock insertion, each clock, SS
+     - Run
+   * - Lane clock insertion in the partition, from its pin, latest sink
+     - 610 ps (640 less 30 in the top)
+     - 609.7 ps
+     - ``check-clocks`` (scripts/checks.mk)
+   * - ``test_clk`` insertion in the lane domain, from the partition pin, latest sink
+     - 490 ps (640 less 150 in the top)
+     - 509.1 ps, 19 ps over
+     - ``check-clocks`` (scripts/checks.mk)
+   * - Skew within the lane domain
+     - 120 ps
+     - 44.1 ps
+     - ``check-clocks`` (scripts/checks.mk)
+   * - Clock insertion from the top ports
      - mean 600 to 620 ps, latest sink 635 ps
-     - not measured yet
+     - not measured yet (the top has no tree yet)
+     - 
    * - Port timing against the neighbours' 640 ps, every corner
      - no negative slack
-     - not measured yet
-   * - Skew within each domain
-     - 120 ps
-     - not measured yet
-   * - Gray-bus delay and spread
-     - 500 ps and 100 ps
-     - not measured yet
+     - lane placement passes with 35.4 ps, top not yet
+     - ``make port-timing``
+   * - ``tb_gray`` spread and delay, flat
+     - 100 ps and 500 ps
+     - 137.3 ps and 339.8 ps at worst, spread over on lanes 0 and 3 before the top's tree
+     - ``check-gray`` (scripts/checks.mk)
    * - Static IR drop, top and partition
      - 2.5% and 0.5%
      - not measured yet
-   * - SLVT share of cells, each level
+     - sign-off ir
+   * - SLVT share of cells, partition and top
      - 28% at most
-     - not measured yet
-   * - Utilization, partition and top
-     - 68% and 62% at most
-     - not measured yet
+     - 8.7% and 7.8%
+     - ``check-slvt`` (scripts/checks.mk)
+   * - Utilization, partition
+     - 68% routed
+     - 65.4% after the clock tree
+     - ``make cts-lane``

@@ -17,19 +17,22 @@ the Plover-CDR integration notes.
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Cells, planned
+     - Cells, measured
      - Outline
-     - Utilization limit
+     - Utilization target
    * - ``plover_lane``
      - ``u_lane0`` to ``u_lane3``
      - 56,000 each, as placed
-     - 2:1, wider than tall
+     - 38,519 placed
+     - 2:1, 140.40 by 71.28 um
      - 68%
    * - ``plover_top``
      - one
      - 36,000 of its own, and 8 SRAMs
+     - about 39,500 at trial synthesis
      - die less the four partitions
-     - 62%
+     - 62% of its own region
 
 Supported line rates are 1.5 to 5.6 Gb/s a lane. A unit interval (UI) is then 15.0 down to 4.02 samples, and every
 lane cycle carries between 1.07 and 3.98 bits, so one to four bits are taken a cycle.
@@ -68,8 +71,8 @@ near its centre. The LP filter and the port registers add 6 lane cycles (4.3 ns)
 Phase trackers
 --------------
 
-Each lane has ``TRACKERS`` trackers (default 8, accepted 3 to 10). A tracker is a second-order digital loop with a
-phase accumulator and a UI register in samples, unsigned 4.8 fixed point.
+Each lane has ``TRACKERS`` trackers (10, chosen within the accepted 3 to 10 as Choice of TRACKERS explains). A tracker
+is a second-order digital loop with a phase accumulator and a UI register in samples, unsigned 4.8 fixed point.
 
 - At re-seed, tracker ``k`` starts at phase ``k/TRACKERS`` of a UI and at the configured UI.
 - Every lane cycle it classifies each transition in the word as early or late against its own bit grid and registers
@@ -663,31 +666,36 @@ the SRAM clocks are gated while idle to keep the total near that figure. No drop
 Partition outline and die
 -------------------------
 
-The first estimate takes 0.11 um2 a synthesized cell. Scan adds 0.073 um2 a flop (SDFHx1 over DFFHQNx1), and the cells
-grow by 8 to 24% from the scan netlist to routing on this kit.
+The plan's estimate took 0.11 um2 a synthesized cell and 56,000 placed cells a partition. Scan adds 0.073 um2 a flop
+(SDFHx1 over DFFHQNx1), and cells grow by 8 to 24% from the scan netlist to routing on this kit. Placed first at 55%,
+that gave an outline near 152 by 76 um, which the worst growth would take to 55% x 1.24 = 68%.
 
-- A partition has 56,000 x 0.11 = 6,160 um2 of cells. With about 2,700 flops, scan adds 200 um2, for 6,360 um2.
-- Placed first at 55%, that needs 11,560 um2. A 2:1 outline of 152.064 by 75.87 um (2,816 sites by 281 rows)
-  gives 11,537 um2.
-- The worst growth of 24% then ends at 55% x 1.24 = 68%, the limit.
+The partition as built has fewer cells than that (see Choice of TRACKERS), and its outline follows its measured area.
+Its synthesis (``make synth-lane``) gave 36,677 cells and 8,794 flops, 5,967 um2 with every flop at its scan twin. The
+growth measured from there to the clock tree is 4%, so the first placement starts at 62% to end near the 68% target
+once routing has added its buffers.
+
+- Outline area: 5,967 / 0.62 = 9,624 um2. A 2:1 core of 138.24 by 69.12 um (2,560 sites by 256 rows) gives 9,555 um2,
+  and with core margins of 1.08 um the outline is 140.40 by 71.28 um.
+- Utilization measured on that outline: 62.8% at the floorplan, 64.4% after placement (``make place-lane``, 38,519
+  cells) and 65.4% after the clock tree (``make cts-lane``, 38,984 cells). The routed figure has not been measured yet.
 
 The die follows from the partitions and from the top's own area.
 
-- Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core
-  margins of 1.08 um give 4 x 75.87 + 3 x 2.16 + 2 x 1.08 = 312.1 um.
-- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (152.06 um), two halos
-  between the partition and the SRAMs (4.32 um), and the east part, plus the two core margins.
+- Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core margins
+  of 1.08 um give 4 x 71.28 + 3 x 2.16 + 2 x 1.08 = 293.8 um.
+- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (140.40 um), two halos
+  between the partition and the SRAMs (4.32 um), the east part and the two core margins.
 - The east part holds every top cell, at its scan area and 1.20 times that for growth, and the eight SRAMs (8.36 by
-  33.6 um, 2,247 um2 together), at 62% over the core height.
+  33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
 
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
 
-The first synthesis of the RTL drafts (``make synth-top``, with stub partition views) gave 42,082 top cells of
-5,867 um2, or 6,588 um2 with scan, against the estimate of 36,000. The east part then needs
-(6,588 x 1.20 + 2,247) / 0.62 / 310 = 52.8 um, and the die is 216.6 by 312.1 um. The first placement of those drafts
-(``make place-top``) reached 45.6% in the top's own region. These figures come from drafts and will be redone on the
-frozen RTL. The outline joins the limits at RTL freeze, from the measured areas.
+The top's own logic came to about 39,500 cells at its trial synthesis, 10% above the estimate of 36,000. Its die width
+on the final partition has not been measured yet. On the earlier partition of 133.92 by 68.04 um, the top's placement
+(``make place-top``) gave a die of 207.3 by 280.8 um with 46.8% in the top's own region, which the sizing above raises
+towards 62%.
 
 Choice of TRACKERS
 ------------------
@@ -731,8 +739,8 @@ counts below. A tracker costs about 3,640 cells, of which 784 are registers, and
      - 8,940
 
 Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
-the nearest value in the accepted range, with a lock bound of 48 UI. The partition's first placement is to confirm the
-growth. The partition's outline above was derived for 56,000 cells, and it shrinks with the count at RTL freeze.
+the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: the partition placed at
+10 trackers holds 38,519 cells (``make place-lane``), growth of 5% over its synthesis.
 
 Floorplan
 =========
@@ -758,16 +766,17 @@ Test
 ====
 
 Scan flops replace every flop except those of the reset synchronizers. Chains stay within one clock domain and hold at
-most 1,000 flops, so no lockup latches are needed. Each partition has 16 chains and the top 16 of its own
-(``scan_in[79:0]``, ``scan_out[79:0]``). Scan ports are declared in the RTL, with outputs tied low until stitching.
-Clock gates (``plover_icg``) take ``scan_en`` on their test enable. Capture with ``test_mode`` = 1 and ``scan_en`` = 0
-is not a signed-off mode, so paths between domains are not timed in capture.
+most 1,000 flops, so no lockup latches are needed. Each partition has 16 chains, 15 in its lane domain and one (chain
+15) on its core side, and the top 16 of its own (``scan_in[79:0]``, ``scan_out[79:0]``). Scan ports are declared in the
+RTL, with outputs tied low until stitching. Clock gates (``plover_icg``) take ``scan_en`` on their test enable. Capture
+with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths between domains are not timed in capture.
 
 Measured figures
 ================
 
-Figures from the testbench come from the RTL before freeze, with ``TRACKERS`` = 8, and are run again on the frozen RTL
-with 10. Every one of the 11 bench runs passes on that RTL. Layout figures have not been measured yet.
+Testbench figures come from the 11 runs on the RTL with ``TRACKERS`` = 10, all of which pass, and from sign-off's bench,
+coverage and mutant checks on the same RTL. Layout figures come from the partition after its clock tree, with
+parasitics estimated from placement. No routed layout has been measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +788,8 @@ with 10. Every one of the 11 bench runs passes on that RTL. Layout figures have 
    * - Trigger latency, worst over all runs, core cycles
      - 40 plus deskew hold
      - 30.9
-     - all 11 runs
-   * - Trigger latency, core cycles
+     - ``+test=config``
+   * - Trigger latency in the latency run, core cycles
      - 40 plus deskew hold
      - 29.1
      - ``+test=latency``
@@ -788,15 +797,47 @@ with 10. Every one of the 11 bench runs passes on that RTL. Layout figures have 
      - 48 UI plus 10 cycles (87.8 UI)
      - 66.3
      - ``+test=rates``
+   * - The same under LP-00 noise
+     - as above
+     - 59.8
+     - ``+test=line``
    * - Line rate delivered (``FIGURE line_gbps``)
      - 18.0 Gb/s
      - 18.000
      - ``+test=workload``
    * - Drift run, +/-300 ppm and 2 ns skew
      - under 50,000 cycles, no overflow, every trigger correct
-     - 21,133 cycles, no overflow or deskew error
+     - 21,136 cycles, no overflow or deskew error
      - ``+test=drift``
+   * - Line and branch coverage
+     - 90% each
+     - 97.1% and 96.5%
+     - sign-off coverage
+   * - Mutants caught, whole draw and control logic
+     - 26 of 30 and 14 of 20
+     - 21 of 30 and 15 of 20 (open)
+     - sign-off mutants
    * - Placed cells a partition
-     - 56,000
-     - not measured yet
+     - nearest 56,000 within the range of ``TRACKERS``
+     - 38,519
      - ``make place-lane``
+   * - Partition utilization after the clock tree
+     - 68% routed
+     - 65.4%
+     - ``make cts-lane``
+   * - Lane clock insertion from the partition pin, mean and latest sink
+     - 570 to 590 ps mean, 610 ps latest
+     - 559.4 and 609.7 ps
+     - ``check-clocks`` (scripts/checks.mk)
+   * - ``test_clk`` insertion in the lane domain from the pin, latest sink
+     - 490 ps
+     - 509.1 ps (19 ps over)
+     - ``check-clocks`` (scripts/checks.mk)
+   * - ``tb_gray`` spread and delay inside the partition
+     - 30 ps and 150 ps
+     - 26.6 and 136.9 ps
+     - ``check-gray`` (scripts/checks.mk)
+   * - SLVT share, partition and top
+     - 28%
+     - 8.7% and 7.8%
+     - ``check-slvt`` (scripts/checks.mk)
