@@ -51,8 +51,10 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[15]}]
 # TEST CLOCK PORTS
 # A port's first delay is set without -add_delay, because only that clears the delay of the first reading when the
 # constraints are read again after the clock tree, and a delay left from before the tree counts from the clock's source.
-# The crossings from the top keep no test_clk delay here: test_clk is exclusive with lane_clk, so such a delay
-# would hide them from their bound below, and in shift they only feed scan flops' data pins.
+# The crossings from the top get only a minimum test_clk delay, so that shift hold is repaired. A maximum one on
+# test_clk, which is exclusive with lane_clk, would hide them from their 150 ps bound below.
+set shift_crossings [get_ports {tb_gray[*] set_req set_data[*]}]
+set_input_delay {*}[at_mean_arrival test_clk] -min 0 $shift_crossings
 set shift_only_inputs [get_ports {scan_en}]
 set_input_delay {*}[at_mean_arrival test_clk] -max 1000 $shift_only_inputs
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 $shift_only_inputs
