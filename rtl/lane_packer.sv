@@ -17,7 +17,7 @@ module lane_packer (
 
   // OPEN WORD
   logic [31:0] open_bits;
-  logic [5:0]  open_count;
+  logic [4:0]  open_count;      // a word closes as soon as it is full
   logic [3:0]  open_age;
   logic [23:0] open_tag;
   logic        start_pending;   // the next word sent is the first after the sync
@@ -49,8 +49,8 @@ module lane_packer (
   assign total       = 7'(open_count) + 7'(stream_count);
   assign appended    = open_bits | (32'(masked_bits) << open_count);
   assign full        = total >= 7'd32;
-  assign aged        = open_count != 6'd0 && open_age == LAST_AGE;
-  assign spill_first = 3'(6'd32 - open_count);
+  assign aged        = open_count != 5'd0 && open_age == LAST_AGE;
+  assign spill_first = 3'(6'd32 - 6'(open_count));
   assign spill_bits  = masked_bits >> spill_first;
   assign spill_count = 3'(total - 7'd32);
 
@@ -59,7 +59,7 @@ module lane_packer (
   always_comb begin
     if (full) begin
       first_tag = bit_tag[spill_first[1:0]];
-    end else if (open_count == 6'd0) begin
+    end else if (open_count == 5'd0) begin
       first_tag = bit_tag[0];
     end else begin
       first_tag = open_tag;
@@ -71,22 +71,22 @@ module lane_packer (
     if (!rst_n) begin
       word_valid    <= 1'b0;
       open_bits     <= 32'd0;
-      open_count    <= 6'd0;
+      open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= 1'b0;
       end_pending   <= 1'b0;
     end else if (stream_abort) begin
       word_valid    <= 1'b0;
       open_bits     <= 32'd0;
-      open_count    <= 6'd0;
+      open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= 1'b0;
       end_pending   <= 1'b0;
     end else if (end_pending) begin
       word_valid    <= 1'b1;
-      word          <= {open_bits, open_count, start_pending, 1'b1, open_tag};
+      word          <= {open_bits, 6'(open_count), start_pending, 1'b1, open_tag};
       open_bits     <= 32'd0;
-      open_count    <= 6'd0;
+      open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= 1'b0;
       end_pending   <= 1'b0;
@@ -94,7 +94,7 @@ module lane_packer (
       word_valid    <= 1'b1;
       word          <= {appended, 6'd32, start_pending, stream_stop && spill_count == 3'd0, open_tag};
       open_bits     <= 32'(spill_bits);
-      open_count    <= 6'(spill_count);
+      open_count    <= 5'(spill_count);
       open_age      <= 4'd0;
       open_tag      <= first_tag;
       start_pending <= 1'b0;
@@ -104,23 +104,23 @@ module lane_packer (
       word_valid    <= 1'b1;
       word          <= {31'd0, last_bit, 6'd1, start_pending, 1'b1, bit_tag[0]};
       open_bits     <= 32'd0;
-      open_count    <= 6'd0;
+      open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= 1'b0;
     end else if (stream_stop || (aged && total != 7'd0)) begin
       word_valid    <= 1'b1;
       word          <= {appended, 6'(total), start_pending, stream_stop, first_tag};
       open_bits     <= 32'd0;
-      open_count    <= 6'd0;
+      open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= stream_start && !stream_stop;
     end else begin
       word_valid <= 1'b0;
       if (total != 7'd0) begin
         open_bits  <= appended;
-        open_count <= 6'(total);
+        open_count <= 5'(total);
         open_tag   <= first_tag;
-        open_age   <= open_count == 6'd0 ? 4'd0 : open_age + 4'd1;
+        open_age   <= open_count == 5'd0 ? 4'd0 : open_age + 4'd1;
       end
       if (stream_start) begin
         start_pending <= 1'b1;

@@ -26,17 +26,53 @@ module lane_tracker #(
 
   // SEED
   // The product is built over two stages, since the UI setting changes only between bursts.
-  localparam logic [3:0] SEED_LOW  = 4'(SEED_FRACTION % 16);
-  localparam logic [3:0] SEED_HIGH = 4'(SEED_FRACTION / 16);
+  // Each nibble product is held at its own width, without its constant low zeros.
+  localparam int SEED_MOST  = 4095 * SEED_FRACTION / 256 + 384;
+  localparam int SEED_WIDTH = $clog2(SEED_MOST + 1);
 
-  logic [15:0] seed_low;
-  logic [15:0] seed_high;
+  function automatic int trailing_zeros(int value);
+    int count;
+    count = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (value != 0 && value % (2 << b) == 0) begin
+        count = b + 1;
+      end
+    end
+    return count;
+  endfunction
+
   logic [12:0] seed_phase;
 
-  always_ff @(posedge clk) begin
-    seed_low   <= 16'(ui_setting) * 16'(SEED_LOW);
-    seed_high  <= 16'(ui_setting) * 16'(SEED_HIGH);
-    seed_phase <= 13'(({4'd0, seed_high, 4'd0} + 24'(seed_low)) >> 8) + 13'd384;
+  if (SEED_FRACTION == 0) begin : g_seed_fixed
+    assign seed_phase = 13'd384;
+  end else begin : g_seed
+    logic [1:0][15:0]      product;   // ui_setting times the low and the high nibble
+    logic [SEED_WIDTH-1:0] phase_bits;
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      localparam int NIBBLE = part == 0 ? SEED_FRACTION % 16 : SEED_FRACTION / 16;
+      localparam int SHIFT  = trailing_zeros(NIBBLE);
+      localparam int ODD    = NIBBLE >> SHIFT;
+      localparam int WIDTH  = $clog2(4095 * ODD + 1);
+
+      if (NIBBLE == 0) begin : g_zero
+        assign product[part] = 16'd0;
+      end else begin : g_product
+        logic [WIDTH-1:0] odd_product;
+
+        always_ff @(posedge clk) begin
+          odd_product <= WIDTH'(ui_setting) * WIDTH'(ODD);
+        end
+
+        assign product[part] = 16'(odd_product) << SHIFT;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      phase_bits <= SEED_WIDTH'(({4'd0, product[1], 4'd0} + 24'(product[0])) >> 8) + SEED_WIDTH'(384);
+    end
+
+    assign seed_phase = 13'(phase_bits);
   end
 
   // UI MULTIPLES
@@ -47,7 +83,6 @@ module lane_tracker #(
   logic [13:0] step_3;
   logic [14:0] step_5;
   logic [14:0] step_7;
-  logic [14:0] half_step [1:8];
 
   always_ff @(posedge clk) begin
     step_1 <= ui_register[19:8];
@@ -56,46 +91,72 @@ module lane_tracker #(
     step_7 <= {ui_register[19:8], 3'b000} - 15'(ui_register[19:8]);
   end
 
-  assign half_step[1] = 15'(step_1[11:1]);
-  assign half_step[2] = 15'(step_1);
-  assign half_step[3] = 15'(step_3[13:1]);
-  assign half_step[4] = {2'b00, step_1, 1'b0};
-  assign half_step[5] = step_5 >> 1;
-  assign half_step[6] = 15'(step_3);
-  assign half_step[7] = step_7 >> 1;
-  assign half_step[8] = {1'b0, step_1, 2'b00};
-
   // offset[k] places point k: bit centres (even k) plus 0.5 sample, and the half-UI edges
   // between them (odd k) as they are, which is 0.5 sample ahead of the edge. valid_limit[j]:
   // bit j lies in the word while the phase is below it. advance[n]: the phase change when
-  // n bits lie in the word.
-  logic [14:0]        offset [1:8];
+  // n bits lie in the word. Only the bits that can change are registered.
+  logic [10:0]        offset_1_bits;
+  logic [12:0]        offset_2_bits;
+  logic [12:0]        offset_3_bits;
+  logic [13:1]        offset_4_bits;
+  logic [13:0]        offset_5_bits;
+  logic [14:0]        offset_6_bits;
+  logic [13:0]        offset_7_bits;
   logic signed [15:0] offset_before;
+  logic [12:0]        limit_1_bits;
+  logic [15:1]        limit_2_bits;
+  logic [15:0]        limit_3_bits;
+  logic [11:0]        advance_1_bits;
+  logic [12:1]        advance_2_bits;
+  logic [12:0]        advance_3_bits;
+  logic [12:2]        advance_4_bits;
+
+  always_ff @(posedge clk) begin
+    offset_1_bits  <= step_1[11:1];
+    offset_2_bits  <= 13'(step_1) + 13'd128;
+    offset_3_bits  <= step_3[13:1];
+    offset_4_bits  <= 13'(step_1) + 13'd64;
+    offset_5_bits  <= 14'(step_5 >> 1);
+    offset_6_bits  <= 15'(step_3) + 15'd128;
+    offset_7_bits  <= 14'(step_7 >> 1);
+    offset_before  <= -16'(step_1[11:1]);
+    limit_1_bits   <= 13'd4480 - 13'(step_1);
+    limit_2_bits   <= 15'd2240 - 15'(step_1);
+    limit_3_bits   <= 16'd4480 - 16'(step_3);
+    advance_1_bits <= step_1;
+    advance_2_bits <= step_1 - 12'd2048;
+    advance_3_bits <= 13'(step_3) - 13'd4096;
+    advance_4_bits <= 11'(step_1) - 11'd1024;
+  end
+
+  logic [14:0]        offset [1:7];
   logic signed [15:0] valid_limit [1:3];
   logic [12:0]        advance [1:4];
 
-  always_ff @(posedge clk) begin
-    for (int k = 1; k <= 8; k++) begin
-      offset[k] <= k % 2 == 1 ? half_step[k] : half_step[k] + 15'd128;
-    end
-    offset_before <= -16'(half_step[1]);
-    for (int j = 1; j <= 3; j++) begin
-      valid_limit[j] <= 16'sd4480 - 16'(half_step[2 * j]);
-    end
-    for (int n = 1; n <= 4; n++) begin
-      advance[n] <= 13'(half_step[2 * n]) - 13'd4096;
-    end
-  end
+  assign offset[1]      = 15'(offset_1_bits);
+  assign offset[2]      = 15'(offset_2_bits);
+  assign offset[3]      = 15'(offset_3_bits);
+  assign offset[4]      = {1'b0, offset_4_bits, 1'b0};
+  assign offset[5]      = 15'(offset_5_bits);
+  assign offset[6]      = offset_6_bits;
+  assign offset[7]      = 15'(offset_7_bits);
+  assign valid_limit[1] = 16'(limit_1_bits);
+  assign valid_limit[2] = {limit_2_bits, 1'b0};
+  assign valid_limit[3] = limit_3_bits;
+  assign advance[1]     = {1'b1, advance_1_bits};
+  assign advance[2]     = {advance_2_bits, 1'b0};
+  assign advance[3]     = advance_3_bits;
+  assign advance[4]     = {advance_4_bits, 2'b00};
 
   // GRID POINTS
   // point[k], plus 2.0 samples: even k the centre k/2 bits after the next one plus 0.5,
   // odd k the edge after it less 0.5. point_before is the edge before the next centre.
   logic [12:0]        phase;
-  logic [14:0]        point [0:8];
+  logic [14:0]        point [0:7];
   logic signed [15:0] point_before;
 
   assign point[0] = 15'(phase) + 15'd128;
-  for (genvar k = 1; k <= 8; k++) begin : g_point
+  for (genvar k = 1; k < 8; k++) begin : g_point
     assign point[k] = 15'(phase) + offset[k];
   end
   assign point_before = 16'(phase) + offset_before;
@@ -159,6 +220,10 @@ module lane_tracker #(
   // UI / 2^(shift + 3) of phase and UI / 2^(shift + 8) of UI for each unit of balance.
   // The phase steps are registered with both signs, so the loop adds no negation.
   logic [9:0]  phase_step;
+  logic [9:0]  step_up_1_bits;
+  logic [10:1] step_up_2_bits;
+  logic [12:0] step_down_1_bits;
+  logic [12:1] step_down_2_bits;
   logic [12:0] phase_step_up [1:2];
   logic [12:0] phase_step_down [1:2];
   logic [11:0] ui_step;
@@ -167,13 +232,18 @@ module lane_tracker #(
   assign phase_step = 10'(step_1 >> (proportional_shift + 4'd3));
 
   always_ff @(posedge clk) begin
-    ui_step_shift      <= 5'(integral_shift) + 5'd8;
-    phase_step_up[1]   <= 13'(phase_step);
-    phase_step_up[2]   <= {2'b00, phase_step, 1'b0};
-    phase_step_down[1] <= -13'(phase_step);
-    phase_step_down[2] <= -{2'b00, phase_step, 1'b0};
-    ui_step            <= 12'(ui_register >> ui_step_shift);
+    ui_step_shift    <= 5'(integral_shift) + 5'd8;
+    step_up_1_bits   <= phase_step;
+    step_up_2_bits   <= phase_step;
+    step_down_1_bits <= -13'(phase_step);
+    step_down_2_bits <= -12'(phase_step);
+    ui_step          <= 12'(ui_register >> ui_step_shift);
   end
+
+  assign phase_step_up[1]   = 13'(step_up_1_bits);
+  assign phase_step_up[2]   = {2'b00, step_up_2_bits, 1'b0};
+  assign phase_step_down[1] = step_down_1_bits;
+  assign phase_step_down[2] = {step_down_2_bits, 1'b0};
 
   // PHASE AND FREQUENCY UPDATE
   // The balance counts at most two units, so a word full of noise moves the grid little.
@@ -337,29 +407,29 @@ module lane_tracker #(
   // LOCK
   // Balance is judged over windows of LOCK_WINDOW transitions, on-time ones included, and
   // holds once met.
-  logic [5:0]        window_total;
+  logic [1:0]        window_total;
   logic signed [6:0] window_balance;
   logic [5:0]        sum_total;
   logic signed [6:0] sum_balance;
   logic signed [6:0] threshold;
 
-  assign sum_total   = window_total + 6'(transition_count);
+  assign sum_total   = 6'(window_total) + 6'(transition_count);
   assign sum_balance = window_balance + 7'(balance);
   assign threshold   = {3'b000, lock_threshold};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
-      window_total   <= 6'd0;
+      window_total   <= 2'd0;
       window_balance <= 7'sd0;
       locked         <= 1'b0;
     end else if (sum_total >= 6'(LOCK_WINDOW)) begin
-      window_total   <= 6'd0;
+      window_total   <= 2'd0;
       window_balance <= 7'sd0;
       if (sum_balance <= threshold && sum_balance >= -threshold) begin
         locked <= 1'b1;
       end
     end else begin
-      window_total   <= sum_total;
+      window_total   <= sum_total[1:0];
       window_balance <= sum_balance;
     end
   end

@@ -35,7 +35,6 @@ module lane_winner #(
   state_t                            state;
   logic [TRACKERS-1:0]               candidate;
   logic [TRACKERS-1:0][TRACKERS-1:0] order_now;   // order_now[k][j]: position j sorts before position k
-  logic [TRACKERS-1:0][TRACKERS-1:0] order_last;
   logic [TRACKERS-1:0][TRACKERS-1:0] earlier;     // tracker j sorts before tracker k in the group
   logic [3:0]                        winner;
 
@@ -52,10 +51,6 @@ module lane_winner #(
         assign order_now[k][j] = 1'b0;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    order_last <= order_now;
   end
 
   // GATHER
@@ -88,16 +83,27 @@ module lane_winner #(
   end
 
   // RANK
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < TRACKERS; k++) begin
-      for (int j = 0; j < TRACKERS; j++) begin
-        if (candidate[j] && candidate[k]) begin
-          earlier[k][j] <= order_last[k][j];
-        end else if (candidate[j] || candidate[k]) begin
-          earlier[k][j] <= candidate[j];
-        end else begin
-          earlier[k][j] <= order_now[k][j];
+  // A tracker never sorts before itself, so the diagonal is no register.
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_rank
+    for (genvar j = 0; j < TRACKERS; j++) begin : g_pair
+      if (j == k) begin : g_self
+        assign earlier[k][j] = 1'b0;
+      end else begin : g_other
+        logic order_last;
+        logic earlier_bit;
+
+        always_ff @(posedge clk) begin
+          order_last <= order_now[k][j];
+          if (candidate[j] && candidate[k]) begin
+            earlier_bit <= order_last;
+          end else if (candidate[j] || candidate[k]) begin
+            earlier_bit <= candidate[j];
+          end else begin
+            earlier_bit <= order_now[k][j];
+          end
         end
+
+        assign earlier[k][j] = earlier_bit;
       end
     end
   end
