@@ -31,7 +31,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -93,7 +93,8 @@
       "+test=config",
       "+test=stall",
       "+test=reset_alone",
-      "+test=reset_together"
+      "+test=reset_together",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/spec.rst",

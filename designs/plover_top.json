@@ -69,7 +69,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -122,7 +122,8 @@
       "+test=config",
       "+test=stall",
       "+test=reset_alone",
-      "+test=reset_together"
+      "+test=reset_together",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -68,6 +68,7 @@ class Header:
 class Block:
 
     def __init__(self):
+        self.lanes_ready = 0xF
         self.core_reset()
 
     # RESET
@@ -140,7 +141,7 @@ class Block:
         if address in self.counters:
             return self.counters[address]
         if address == LANE_STATUS:
-            return 0x0000000F  # between bursts: every lane ready, none active or locked
+            return self.lanes_ready  # between bursts: none active or locked
         return 0
 
     # TRIGGER SLOTS

@@ -333,6 +333,23 @@ def missed_sync():
         case.wait_lanes()
     case.drain()
     case.read_counters()
+
+    # A burst that ends inside a long packet, so no trailer closes it, then a missed sync with no burst after it.
+    # The wait for the missing lane must time out on its own and count the error.
+    case.tracker(4.5)
+    case.wait(60)
+    for lane in range(4):
+        cut = protocol.long_packet(0x2B, [rng.randrange(256) for _ in range(1000)])[:4 + 20 * 4]
+        case.burst(short(rng, protocol.CSI2) + cut, 4)
+        case.wait_lanes()
+        flags = [0, 0, 0, 0]
+        flags[lane] = BAD_SYNC
+        case.burst(clean_lane(rng, 4, lane), 4, flags=flags, missed=(lane,))
+        case.wait_lanes()
+        case.wait(200)
+        case.drain()
+        case.read(block.DESKEW_ERROR_COUNT)
+    case.read_counters()
     return case
 
 
@@ -405,6 +422,25 @@ def configuration():
         case.tracker(rate)
         case.wait(60)
         case.burst(frame(rng, 1, 60), 4, rate=rate)
+        case.wait_lanes()
+
+    # One long write packet covers SLOT_ENABLE, every slot and the read-only and unmapped words after them, while
+    # headers pass. Masks, values and enables each change in turn, and none may act before the packet ends.
+    types = CSI_SHORT + (0x2A, 0x2B)
+    exact = [(data_type, 0xFFFFFFFF) for data_type in types]
+    by_type = [(data_type, DATA_TYPE_ONLY) for data_type in types]
+    rotated = by_type[1:] + by_type[:1]
+    for old_enable, old_pairs, new_enable, new_pairs in ((0xFF, exact, 0xFF, by_type), (0xFF, by_type, 0xFF, rotated),
+                                                         (0x55, by_type, 0xAA, by_type)):
+        case.slots(old_enable, old_pairs)
+        words = [(block.OPCODE_WRITE << 28) | (200 << 16) | block.SLOT_ENABLE, new_enable] + [0] * 7
+        for value, mask in new_pairs:
+            words += [value, mask]
+        words += [0] * (201 - len(words))
+        data = []
+        for _ in range(240):
+            data += short(rng, protocol.CSI2) if rng.random() < 0.6 else long(rng, protocol.CSI2, 8)
+        case.burst(data, 4, new_config=words, config_delay=300)
         case.wait_lanes()
     case.drain()
     case.read_counters(skip=(block.TRIGGER_COUNT,))
@@ -542,8 +578,32 @@ def reset_together():
     return case
 
 
+def test_clock():
+    case = Case("test_clock", "every domain on test_clk with test_mode set, register access and a reset of each lane")
+    case.test_clock(5000)
+    case.reset(0x1F)
+    case.ready(READY_HIGH)
+    case.read(block.ID, 4)
+    case.wait(60)
+    case.read(block.LANE_STATUS)
+    case.tracker(1.5)
+    case.read(block.TRACKER)
+
+    # Each lane's ready bit falls with its reset and rises after it, through the lane's core-side logic.
+    for lane in range(4):
+        case.reset(2 << lane, cycles=40, access=False, background=True)
+        case.lane_ready(0xF & ~(1 << lane))
+        case.wait(24)
+        case.read(block.LANE_STATUS)
+        case.lane_ready(0xF)
+        case.wait(60)
+        case.read(block.LANE_STATUS)
+    case.read_counters()
+    return case
+
+
 RUNS = (workload, drift, rates, latency, protocols, line, missed_sync, configuration, stall, reset_alone,
-        reset_together)
+        reset_together, test_clock)
 
 
 def main():

@@ -18,6 +18,7 @@ LANE_CLOCK = 0x08
 LP_SEQUENCE = 0x09
 POLL = 0x0A
 QUIET = 0x0C
+TEST_CLOCK = 0x0D
 
 # BURST FLAGS
 NOISE_LP00 = 1 << 0
@@ -212,6 +213,14 @@ class Case:
             self.model.core_reset()
             if access:
                 self.model.config_packet([(block.OPCODE_READ << 28) | (1 << 16) | block.ID])
+
+    def lane_ready(self, mask):
+        """The lanes whose lane_ready LANE_STATUS shows from now on."""
+        self.model.lanes_ready = mask
+
+    def test_clock(self, period_ps):
+        """Assert every reset, then set test_mode so that every domain runs on test_clk at this period."""
+        self.command(TEST_CLOCK, period_ps)
 
     # OUTPUT
 

@@ -27,6 +27,7 @@ module plover_tb;
   localparam logic [7:0] LP_SEQUENCE = 8'h09;
   localparam logic [7:0] POLL        = 8'h0A;
   localparam logic [7:0] QUIET       = 8'h0C;
+  localparam logic [7:0] TEST_CLOCK  = 8'h0D;
 
   localparam int CFG_NO_LAST = 0;
   localparam int CFG_GAPS    = 1;
@@ -34,11 +35,17 @@ module plover_tb;
   localparam int CFG_COMMIT  = 3;
 
   // CLOCKS AND RESETS
+  // With test_mode set, core_clk paces the bench and drives test_clk, and the core clock port keeps its
+  // own period, so every domain must follow test_clk.
   real  core_period_ps = 711.0;
+  real  functional_period_ps = 711.0;
   logic core_clk = 1'b0;
-  logic test_clk = 1'b0;                      // functional runs only, so the test clock stays still
+  logic functional_clk = 1'b0;
+  logic test_mode = 1'b0;
   logic core_rst_n = 1'b1;
   logic [3:0] lane_rst_n = 4'hF;
+  wire  dut_core_clk = test_mode ? functional_clk : core_clk;
+  wire  test_clk = test_mode & core_clk;
 
   initial begin
     real period_ns;
@@ -51,6 +58,16 @@ module plover_tb;
       #(core_period_ps / 2.0);
       core_clk = 1'b0;
       #(core_period_ps / 2.0);
+    end
+  end
+
+  initial begin
+    wait (test_mode === 1'b1);
+    forever begin
+      functional_clk = 1'b1;
+      #(functional_period_ps / 2.0);
+      functional_clk = 1'b0;
+      #(functional_period_ps / 2.0);
     end
   end
 
@@ -79,7 +96,7 @@ module plover_tb;
   logic [79:0] scan_out;
 
   plover_top dut (
-    .core_clk    (core_clk),
+    .core_clk    (dut_core_clk),
     .core_rst_n  (core_rst_n),
     .lane_clk0   (lane_clk0),
     .lane_clk1   (lane_clk1),
@@ -119,7 +136,7 @@ module plover_tb;
     .trig_slot   (trig_slot),
     .trig_tag    (trig_tag),
     .test_clk    (test_clk),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     ('0),
     .scan_out    (scan_out)
@@ -1129,6 +1146,17 @@ module plover_tb;
         QUIET: begin
           quiet_until = core_cycles + argument;
           wait_cycles(int'(argument));
+        end
+        TEST_CLOCK: begin
+          // test_mode may change only while every reset is asserted.
+          core_rst_n     = 1'b0;
+          core_assert_ps = $realtime;
+          lane_rst_n     = 4'h0;
+          wait_cycles(4);
+          functional_period_ps = core_period_ps;
+          test_mode            = 1'b1;
+          core_period_ps       = real'(argument);
+          wait_cycles(4);
         end
         default: begin
           fail($sformatf("unknown command %08h at word %0d", word, pc - 1));
