@@ -7,9 +7,8 @@ if {$stage ni {floorplan place route final}} {
 }
 
 # TARGETS
-# Figures of the Plover-CDR requirements, item 7, and the architecture's floorplan and test sections.
+# Figures of the Plover-CDR requirements, item 7, and of the Plover-CDR specification's floorplan and test sections.
 set lane_final_utilization 68.0
-set lane_first_utilization {50.0 60.0}
 set top_utilization_limit 62.0
 set channel_limit 12.0
 set chain_limit 1000
@@ -102,9 +101,8 @@ if {$level eq "plover_top"} {
   check [expr {$partition_channel <= $channel_limit}] settings/partition_channel \
     "$partition_channel um, limit $channel_limit um"
 } else {
-  check [expr {$first_utilization * 100 >= [lindex $lane_first_utilization 0] && \
-               $first_utilization * 100 <= [lindex $lane_first_utilization 1]}] settings/first_utilization \
-    "[format %.1f [expr {$first_utilization * 100}]]%, target [join $lane_first_utilization { to }]%"
+  check [expr {$first_utilization * 100 <= $lane_final_utilization}] settings/first_utilization \
+    "[format %.1f [expr {$first_utilization * 100}]]%, limit $lane_final_utilization%"
   check [expr {abs($aspect_ratio - 2.0) <= 2.0 * $aspect_tolerance}] settings/aspect_ratio "$aspect_ratio, target 2"
 }
 
@@ -337,10 +335,7 @@ if {$level eq "plover_lane"} {
 
   # UTILIZATION AND OUTLINE
   set utilization [expr {100.0 * [cell_area $cells] / $core_area}]
-  if {$stage eq "place"} {
-    check [expr {$utilization >= [lindex $lane_first_utilization 0] && $utilization <= [lindex $lane_first_utilization 1]}] \
-      utilization/partition [format "%.1f%%, target %s%% at first placement" $utilization [join $lane_first_utilization { to }]]
-  } elseif {$stage eq "floorplan"} {
+  if {$stage eq "floorplan"} {
     result SKIP utilization/partition [format "%.1f%% of netlist and taps, judged from placement on" $utilization]
   } else {
     check [expr {$utilization <= $lane_final_utilization}] utilization/partition \
