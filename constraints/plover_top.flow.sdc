@@ -4,11 +4,6 @@ create_clock -name lane_clk0 -period 711 [get_ports lane_clk0]
 create_clock -name lane_clk1 -period 711 [get_ports lane_clk1]
 create_clock -name lane_clk2 -period 711 [get_ports lane_clk2]
 create_clock -name lane_clk3 -period 711 [get_ports lane_clk3]
-# The front end launches each lane's inputs from its own tree, which these virtual clocks stand for
-create_clock -name lane_launch0 -period 711
-create_clock -name lane_launch1 -period 711
-create_clock -name lane_launch2 -period 711
-create_clock -name lane_launch3 -period 711
 create_clock -name test_clk -period 5000 [get_ports test_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -16,7 +11,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # MODE
 # test_mode and scan_en are left free, so that layout repairs both modes at once.
 # The clock muxes pass either the functional clocks or test_clk, never both, so test_clk is exclusive with the functional clocks.
-set_clock_groups -physically_exclusive -group {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_launch0 lane_launch1 lane_launch2 lane_launch3} -group test_clk
+set_clock_groups -physically_exclusive -group {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} -group test_clk
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -35,13 +30,14 @@ source /opt/signoff/sdc.tcl
 
 # LANE INTERFACES
 # The lane clocks reach no register of the top, only partition pins, so a budget against them would count from the
-# top port and miss the partition's insertion. The lane inputs are launched by the virtual clocks instead, which
-# arrive at the top's own core_clk mean insertion, because every functional tree is built to the same insertion.
+# top port and miss the partition's insertion. Every functional tree is built to the same insertion, so the lane
+# ports count from the top's own core_clk mean, which after the tree is a register's arrival at every corner. A
+# virtual clock with that mean as its latency held one corner's figure only, which the two-corner repair after
+# global routing needs per corner.
 foreach lane {0 1 2 3} {
-    set_clock_latency -source [mean_clock_arrival core_clk] [get_clocks lane_launch${lane}]
     set lane_inputs [get_ports "lane_hs${lane}\[*\] lane_lp_dp${lane} lane_lp_dn${lane}"]
-    set_input_delay -clock lane_launch${lane} -max 320 $lane_inputs
-    set_input_delay -clock lane_launch${lane} -min 0 $lane_inputs
+    set_input_delay {*}[at_mean_arrival core_clk] -max 320 $lane_inputs
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 $lane_inputs
 }
 
 # CONFIGURATION INTERFACE
@@ -60,7 +56,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 $stream_outputs
 
 # SCAN PORTS
 # Chains stay inside one domain: in each partition chain 15 holds the core_clk flops and chains 0 to 14 the lane flops,
-# and the top's own chains 64 to 79 are on core_clk. Lane chains take the lane's virtual clock for the reason above.
+# and the top's own chains 64 to 79 are on core_clk. Lane chains count from the core_clk mean for the reason above.
 foreach lane {0 1 2 3} {
     set lane_scan_inputs {}
     set lane_scan_outputs {}
@@ -68,10 +64,10 @@ foreach lane {0 1 2 3} {
         lappend lane_scan_inputs "scan_in\[[expr {16 * $lane + $chain}]\]"
         lappend lane_scan_outputs "scan_out\[[expr {16 * $lane + $chain}]\]"
     }
-    set_input_delay -clock lane_launch${lane} -max 200 [get_ports $lane_scan_inputs]
-    set_input_delay -clock lane_launch${lane} -min 0 [get_ports $lane_scan_inputs]
-    set_output_delay -clock lane_launch${lane} -max 200 [get_ports $lane_scan_outputs]
-    set_output_delay -clock lane_launch${lane} -min 0 [get_ports $lane_scan_outputs]
+    set_input_delay {*}[at_mean_arrival core_clk] -max 200 [get_ports $lane_scan_inputs]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $lane_scan_inputs]
+    set_output_delay {*}[at_mean_arrival core_clk] -max 200 [get_ports $lane_scan_outputs]
+    set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $lane_scan_outputs]
 }
 set core_scan_inputs [get_ports {scan_in[15] scan_in[31] scan_in[47] scan_in[63] scan_in[64] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
 set core_scan_outputs [get_ports {scan_out[15] scan_out[31] scan_out[47] scan_out[63] scan_out[64] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
@@ -85,6 +81,16 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_outputs
 # constraints are read again after the clock tree, and a delay left from before the tree counts from the clock's source.
 set_input_delay {*}[at_mean_arrival test_clk] -max 1000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports scan_en]
+# test_mode changes only between modes, but the partitions' views give their test_mode pins a check, so it gets the
+# shift budget like scan_en.
+set_input_delay {*}[at_mean_arrival test_clk] -max 1000 [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports test_mode]
+# With test_mode timed, its path through the clock mux's select pins enters the clock network, so the clock reaches
+# the flops a second time through the select and the mux gets gating checks against test_clk. The select is static in
+# each mode, so those arcs and checks are disabled in the flow.
+set_disable_timing -from A2 -to Y [get_cells u_core_clock_mux.u_cell]
+set_disable_timing -from B2 -to Y [get_cells u_core_clock_mux.u_cell]
+set_disable_inferred_clock_gating [get_cells u_core_clock_mux.u_cell]
 set shift_inputs [get_ports {lane_hs*[*] lane_lp_* cfg_valid cfg_data[*] cfg_last out_ready scan_in[*]}]
 set_input_delay {*}[at_mean_arrival test_clk] -max 1000 -add_delay $shift_inputs
 set_input_delay {*}[at_mean_arrival test_clk] -min 0 -add_delay $shift_inputs
