@@ -51,6 +51,8 @@ plover_top_CLOCKS := core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 test_clk
 plover_top_BLACKBOXES := plover_lane
 plover_top_MACRO_LEFS := $(SRAM_LEF) $(top_views)/plover_lane.lef
 plover_top_MACRO_LIBERTY = $(SRAM_LIBERTY) $(top_views)/plover_lane_$(1).lib
+plover_lane_CTS_INPUTS :=
+plover_top_CTS_INPUTS := $(top_views)/plover_lane_core_insertion.txt
 
 # Parameter overrides for trial counts only; the RTL default is the design.
 plover_lane_PARAMETERS ?=
@@ -58,6 +60,7 @@ plover_top_PARAMETERS ?=
 
 tag = $(patsubst plover_%,%,$(1))
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 level_env = LEVEL=$(1) TOP=$(1) RESULTS=$(BUILD)/$(1) SDC=$($(1)_SDC) \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" \
@@ -83,8 +86,8 @@ define logged
 endef
 
 # SYNTHESIS
-$(BUILD)/%/synth.hash: $$(call $$*_MACRO_LIBERTY,ss) FORCE
-	$(call stamp,$($*_RTL) $($*_SDC) tools/synth.tcl tools/tools.mk $(call $*_MACRO_LIBERTY,ss),$(SYNTH_DONT_USE) $($*_PARAMETERS))
+$(BUILD)/%/synth.hash: $$(call $$*_MACRO_LIBERTY,ss) $$($$*_MACRO_LEFS) FORCE
+	$(call stamp,$($*_RTL) $($*_SDC) tools/synth.tcl tools/tools.mk $(call $*_MACRO_LIBERTY,ss) $($*_MACRO_LEFS),$(SYNTH_DONT_USE) $($*_PARAMETERS))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	@rm -rf $(BUILD)/$*/stages && mkdir -p $(BUILD)/$*/reports
@@ -118,7 +121,7 @@ $$(BUILD)/%/equiv_$(1).pass: $$(BUILD)/%/equiv_$(1).hash
 	    $$(EQUIV_RUN) $$(BUILD)/$$*/equiv_$(1) $$(BUILD)/$$*/$(1).v $$(BUILD)/$$*/stages)
 	@touch $$@
 endef
-$(foreach stage,3_place 4_cts,$(eval $(call layout_equivalence,$(stage))))
+$(foreach stage,3_place 4_cts final,$(eval $(call layout_equivalence,$(stage))))
 
 # FLOORPLAN, POWER GRID, PLACEMENT
 flow_common = flow/common.tcl flow/$(1).tcl
@@ -143,22 +146,55 @@ $(BUILD)/%/3_place.hash: $(BUILD)/%/2_pdn.odb FORCE
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.hash
 	$(call logged,$(BUILD)/$*/logs/3_place.log,$(call level_env,$*) $(PNR_RUN) flow/place.tcl)
 
-$(BUILD)/%/4_cts.hash: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< $($*_SDC) $(call flow_common,$*) flow/cts.tcl flow/cts_$(call tag,$*).tcl,)
+$(BUILD)/%/4_cts.hash: $(BUILD)/%/3_place.odb $$($$*_CTS_INPUTS) FORCE
+	$(call stamp,$< $($*_SDC) $($*_CTS_INPUTS) $(call flow_common,$*) flow/cts.tcl flow/cts_$(call tag,$*).tcl,)
 
 $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def $(BUILD)/%/4_cts.v: $(BUILD)/%/4_cts.hash
 	$(call logged,$(BUILD)/$*/logs/4_cts.log,$(call level_env,$*) $(PNR_RUN) flow/cts.tcl)
+
+$(BUILD)/%/5_route.hash: $(BUILD)/%/4_cts.odb FORCE
+	$(call stamp,$< $($*_SDC) $(call flow_common,$*) flow/route.tcl,)
+
+# Repair after global routing times the slow and the fast corner together.
+$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def $(BUILD)/%/5_route.v: $(BUILD)/%/5_route.hash
+	$(call logged,$(BUILD)/$*/logs/5_route.log,$(call level_env,$*) CORNERS="SS FF" $(PNR_RUN) flow/route.tcl)
+
+$(BUILD)/%/final.hash: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$< $(call flow_common,$*) flow/final.tcl,)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.hash
+	$(call logged,$(BUILD)/$*/logs/final.log,$(call level_env,$*) $(PNR_RUN) flow/final.tcl)
+
+# GDS
+# The routed layout is merged with the cell layouts by KLayout. The SRAM view has no layout.
+PYTHON_EXE ?= python3
+cell_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+plover_lane_GDS := $(cell_gds)
+plover_top_GDS := $(cell_gds) $(BUILD)/plover_lane/final.gds
+plover_lane_GDS_EMPTY :=
+plover_top_GDS_EMPTY := fakeregfile_128x64
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_GDS)
+	$(call logged,$(BUILD)/$*/logs/gds.log, \
+	    MACRO_LEFS="$($*_MACRO_LEFS)" GDS_ALLOW_EMPTY="$($*_GDS_EMPTY)" \
+	    $(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $* $@ $($*_GDS))
 
 # PARTITION VIEWS
 # Each corner is written in a session of its own, from the layout with its tree and constraints
 # without the driving cell: with several corners loaded the fast view would carry the slow
 # clock-to-output.
-$(BUILD)/plover_lane/views.hash: $(BUILD)/plover_lane/4_cts.odb FORCE
-	$(call stamp,$< $(plover_lane_VIEW_SDC) $(call flow_common,plover_lane) flow/views.tcl,)
+# The views come from the routed layout with its extracted parasitics; before the partition
+# first routed, LANE_VIEW_STAGE=4_cts gave the top views from the placed tree.
+LANE_VIEW_STAGE ?= final
+lane_view_inputs = $(BUILD)/plover_lane/$(LANE_VIEW_STAGE).odb $(if $(filter final,$(LANE_VIEW_STAGE)),$(BUILD)/plover_lane/final.spef)
+
+$(BUILD)/plover_lane/views.hash: $(lane_view_inputs) FORCE
+	$(call stamp,$(lane_view_inputs) $(plover_lane_VIEW_SDC) $(call flow_common,plover_lane) flow/views.tcl,$(LANE_VIEW_STAGE))
 
 $(BUILD)/plover_lane/plover_lane_%.lib: $(BUILD)/plover_lane/views.hash
 	$(call logged,$(BUILD)/plover_lane/logs/views_$*.log, \
-	    $(call level_env,plover_lane) CORNER=$(call upper,$*) SDC=$(plover_lane_VIEW_SDC) $(PNR_RUN) flow/views.tcl)
+	    $(call level_env,plover_lane) CORNER=$(call upper,$*) SDC=$(plover_lane_VIEW_SDC) \
+	    VIEW_STAGE=$(LANE_VIEW_STAGE) $(PNR_RUN) flow/views.tcl)
 
 $(BUILD)/plover_lane/plover_lane.lef: $(BUILD)/plover_lane/plover_lane_ss.lib ;
 
@@ -167,36 +203,48 @@ $(top_views)/%: $(BUILD)/plover_lane/%
 	@cmp -s $< $@ || cp $< $@
 
 # PICTURES
+# The layout is drawn at a quarter micron a pixel or finer, so that rows of cells show, then
+# reduced to a small palette picture.
 $(PICTURES)/%_place.png: $(BUILD)/%/3_place.def flow/picture.tcl
 	$(call logged,$(BUILD)/$*/logs/picture.log, \
-	    $(call level_env,$*) QT_QPA_PLATFORM=offscreen IMAGE=$@ $(VIEWER_RUN) flow/picture.tcl)
+	    $(call level_env,$*) QT_QPA_PLATFORM=offscreen IMAGE=$(BUILD)/$*/place_full.png $(VIEWER_RUN) flow/picture.tcl)
+	magick $(BUILD)/$*/place_full.png -resize 60% -colors 32 $@
 
 # TARGETS
-.PHONY: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane equiv-place-lane equiv-cts-lane views-lane picture-lane
+.PHONY: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane
 synth-lane: $(BUILD)/plover_lane/synth.v
 equiv-lane: $(BUILD)/plover_lane/equiv_synth.pass
 floorplan-lane: $(BUILD)/plover_lane/1_floorplan.odb
 pdn-lane: $(BUILD)/plover_lane/2_pdn.odb
 place-lane: $(BUILD)/plover_lane/3_place.odb
 cts-lane: $(BUILD)/plover_lane/4_cts.odb
+route-lane: $(BUILD)/plover_lane/5_route.odb
+final-lane: $(BUILD)/plover_lane/final.def
+gds-lane: $(BUILD)/plover_lane/final.gds
+handoff-lane: gds-lane views-lane $(BUILD)/plover_lane/final.v $(BUILD)/plover_lane/final.spef
 equiv-place-lane: $(BUILD)/plover_lane/equiv_3_place.pass
 equiv-cts-lane: $(BUILD)/plover_lane/equiv_4_cts.pass
+equiv-final-lane: $(BUILD)/plover_lane/equiv_final.pass
 views-lane: $(BUILD)/plover_lane/plover_lane.lef $(foreach corner,ss tt ff,$(BUILD)/plover_lane/plover_lane_$(corner).lib)
 picture-lane: $(PICTURES)/plover_lane_place.png
 
 lane_views := $(top_views)/plover_lane.lef $(foreach corner,ss tt ff,$(top_views)/plover_lane_$(corner).lib)
 $(BUILD)/plover_top/synth.hash: $(lane_views)
 
-.PHONY: synth-top equiv-top floorplan-top pdn-top place-top picture-top
+.PHONY: synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top
 synth-top: $(lane_views) $(BUILD)/plover_top/synth.v
 equiv-top: $(BUILD)/plover_top/equiv_synth.pass
 floorplan-top: $(lane_views) $(BUILD)/plover_top/1_floorplan.odb
 pdn-top: $(BUILD)/plover_top/2_pdn.odb
 place-top: $(BUILD)/plover_top/3_place.odb
+cts-top: $(BUILD)/plover_top/4_cts.odb
+route-top: $(BUILD)/plover_top/5_route.odb
+final-top: $(BUILD)/plover_top/final.def
+gds-top: $(BUILD)/plover_top/final.gds
 picture-top: $(PICTURES)/plover_top_place.png
 
 .PHONY: ci-flow tool-versions
-ci-flow: equiv-lane place-lane cts-lane equiv-cts-lane views-lane equiv-top place-top
+ci-flow: equiv-lane place-lane cts-lane equiv-cts-lane views-lane equiv-top route-top
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -223,22 +271,47 @@ check-targets-bad:
 	    grep -q "^FAIL $$item " $(BUILD)/check_targets_bad.log || { echo "expected miss $$item not seen"; exit 1; }; \
 	done
 
+# PORT BUDGETS AGAINST THE NEIGHBOURS' CLOCKS
+# Each corner in a session of its own, the slow corner first, because the others scale by its
+# insertion. The check must fail on the plan's old tree of 450 ps.
+.PHONY: port-timing port-timing-bad
+port-timing: port-timing-lane port-timing-top
+
+port-timing-%: $(BUILD)/plover_%/4_cts.def
+	$(foreach corner,SS TT FF, \
+	    PORT_LEF="$(LEFS) $(plover_$*_MACRO_LEFS)" \
+	    PORT_LIBERTY="$(LIBERTY_$(corner)) $(call plover_$*_MACRO_LIBERTY,$(call lower,$(corner)))" \
+	    PORT_CORNER=$(corner) PORT_DEF=$< PORT_SDC=constraints/plover_$*.func.sdc PORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    PORT_OUT=$(BUILD)/plover_$*/reports/port_timing $(VIEWER_RUN) scripts/port_timing.tcl &&) true
+
+port-timing-bad: $(BUILD)/plover_lane/3_place.def
+	! PORT_LEF="$(LEFS)" PORT_LIBERTY="$(LIBERTY_SS)" PORT_CORNER=SS PORT_DEF=$< \
+	    PORT_SDC=constraints/plover_lane.func.sdc PORT_RC=$(PLATFORM_DIR)/setRC.tcl PORT_TREE_PS=450 \
+	    PORT_OUT=$(BUILD)/port_timing_bad $(VIEWER_RUN) scripts/port_timing.tcl > $(BUILD)/port_timing_bad.log 2>&1
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow ci-early check-targets check-targets-bad
+ci: ci-signoff ci-flow ci-early check-targets check-targets-bad scan-shift scan-shift-bad reset-x reset-x-bad checks-bad ci-gate
 
+# Mutants are drawn at the top, whose RTL holds every module, the partition's included.
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_plover_lane
-	$(SIGNOFF_RUN) signoff/plover_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_plover_top
+	$(SIGNOFF_RUN) signoff/plover_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_plover_top
 
 ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
-	$(SIGNOFF_RUN) signoff/plover_lane.toml --early $(BUILD)/plover_lane/3_place.def --out $(BUILD)/signoff/early_plover_lane
-	$(SIGNOFF_RUN) signoff/plover_top.toml --early $(BUILD)/plover_top/3_place.def --out $(BUILD)/signoff/early_plover_top
+	$(SIGNOFF_RUN) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane --early $(BUILD)/plover_lane/3_place.def \
+	    --out $(BUILD)/signoff/early_plover_lane
+	$(SIGNOFF_RUN) signoff/plover_top.toml -D build=$(BUILD)/plover_top -D lane=$(BUILD)/plover_lane \
+	    --early $(BUILD)/plover_top/3_place.def --out $(BUILD)/signoff/early_plover_top
 
 .PHONY: help
 help:
-	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane equiv-place-lane equiv-cts-lane views-lane picture-lane"
-	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top picture-top"
-	@echo "checks:    check-targets check-targets-bad ci-flow ci"
+	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
+	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top"
+	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad ci-flow ci"
+	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad"
+
+include scripts/sims.mk
+include scripts/checks.mk

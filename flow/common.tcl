@@ -5,18 +5,60 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 
 # TIMING LIBRARIES
-# One corner a session, because views written with several corners loaded mix their delays.
-foreach liberty [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY_$corner)] {
-    read_liberty $liberty
+# One corner a session for views and placement, because views written with several corners
+# loaded mix their delays. Repair after routing loads the slow and the fast corner together.
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}[string tolower $corners]
+    foreach each $corners {
+        foreach liberty [concat $::env(LIBERTY_$each) $::env(MACRO_LIBERTY_$each)] {
+            read_liberty -corner [string tolower $each] $liberty
+        }
+    }
+} else {
+    foreach liberty [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY_$corner)] {
+        read_liberty $liberty
+    }
 }
 
 source flow/$level.tcl
 
 # STAGE FILES
+# CONSTRAINTS
+# The queries are counted while the constraints are read, so that a name that matches nothing
+# shows in the stage report and fails CI, which only warnings would not.
+set unmatched_constraints 0
+proc read_constraints {file} {
+    set ::unmatched_constraints 0
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename $query ::flow_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::flow_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} {
+                incr ::unmatched_constraints
+                puts "constraints: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename $query ""
+        rename ::flow_$query $query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# Clock wires are estimated on M5, where the trees are routed, instead of the platform's figure
+# for mixed layers, which is almost three times as resistive.
 proc read_stage {name} {
     read_db $::results/$name.odb
-    read_sdc $::env(SDC)
+    read_constraints $::env(SDC)
     source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
 }
 
 proc write_stage {name} {
@@ -35,7 +77,7 @@ proc scan_twin {master} {
 
 # CLOCK NETWORK
 proc is_buffer {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc input_net {inst} {
@@ -112,10 +154,84 @@ proc mean_insertion {pins clock} {
     expr {$total / $count}
 }
 
+# STAGE CHECKS
+# Macros must lie fixed inside the core, on the manufacturing grid, and apart from each other.
+proc macro_violations {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getType]}] BLOCK]
+    set faults 0
+    foreach entry $macros {
+        set inst [lindex $entry 0]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+                || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+                || [$box xMin] % $grid || [$box yMin] % $grid} {
+            incr faults
+        }
+        foreach other $macros {
+            set other [lindex $other 0]
+            if {$other ne $inst} {
+                set other_box [$other getBBox]
+                if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                    incr faults
+                }
+            }
+        }
+    }
+    return $faults
+}
+
+# Every supply pin of every instance must sit on VDD or VSS.
+proc unconnected_supply_pins {} {
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+                incr faults
+            }
+        }
+    }
+    return $faults
+}
+
+# Register data pins and outputs that no setup check reaches in any mode of the constraints,
+# and apart from them those held by a tie cell: registers that the synthesis keeps although the
+# source loads them with a constant, so that register names still match the source.
+proc unconstrained_endpoints {} {
+    set open 0
+    set constant 0
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e29} {
+            continue
+        }
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            incr constant
+        } else {
+            incr open
+        }
+    }
+    list $open $constant
+}
+
 # STAGE FIGURES
-# Cells exclude taps and fill. Utilization counts cells, taps and macros over the core, and the
-# SLVT share counts cells.
-proc report_stage {name} {
+# Cells exclude taps, fill and decap. Utilization counts cells, taps and macros over the core,
+# and the SLVT share counts cells.
+proc report_stage {name {checks {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cells 0
@@ -127,8 +243,11 @@ proc report_stage {name} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+            continue
+        }
         set used_area [expr {$used_area + $area}]
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP BLOCK}} {
+        if {[$master getType] in {CORE_WELLTAP ENDCAP BLOCK}} {
             continue
         }
         incr cells
@@ -156,6 +275,16 @@ proc report_stage {name} {
     puts $report [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
     puts $report [format "utilization_pct %.1f" [expr {100.0 * $used_area / $core_area}]]
     puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / max($cells, 1)}]]
+    puts $report [format "unmatched_constraints %d" $::unmatched_constraints]
+    puts $report [format "macro_violations %d" [macro_violations]]
+    if {"supply" in $checks} {
+        puts $report [format "unconnected_supply_pins %d" [unconnected_supply_pins]]
+    }
+    if {"timing" in $checks} {
+        lassign [unconstrained_endpoints] open constant
+        puts $report [format "unconstrained_endpoints %d" $open]
+        puts $report [format "constant_endpoints %d" $constant]
+    }
     close $report
     puts [read [open $::results/reports/$name.rpt]]
 }

@@ -24,6 +24,7 @@ set test_net [[$block findBTerm $test_clock] getNet]
 foreach domain $functional_clocks {
     foreach iterm [[[$block findBTerm $domain] getNet] getITerms] {
         set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { continue }
         foreach other [$inst getITerms] {
             if {[$other getNet] eq $test_net} {
                 dict set muxes $domain $inst
@@ -33,11 +34,8 @@ foreach domain $functional_clocks {
 }
 
 # TREES
-# Clock wires are estimated on M5, where the tree is routed, instead of the platform's figure
-# for mixed layers, which is almost three times as resistive.
 # The trees start at the mux outputs and at clock gate outputs, which must be listed too, so the
 # short nets from the clock pins to the muxes stay plain and carry the branch delays below.
-set_wire_rc -clock -layer M5
 set tree_nets {}
 dict for {domain mux} $muxes {
     foreach iterm [$mux getITerms] {
@@ -48,7 +46,7 @@ dict for {domain mux} $muxes {
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet] getName]
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -57,7 +55,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $
 # The constraints are read again with the tree built, so that port budgets count from the mean
 # arrival of this tree.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # INSERTION
@@ -71,8 +69,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# New cells from the tree and the repairs get their supply pins joined.
+global_connect
+
 # REPORTS
-estimate_parasitics -placement
+# The parasitics estimate is kept for the project's own clock, Gray and flat timing checks.
+estimate_parasitics -placement -spef_file $results/4_cts.spef
 set report [open $results/reports/4_cts_clocks.rpt w]
 dict for {domain pins} $sinks {
     foreach clock [list $domain $test_clock] {
@@ -88,7 +90,7 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $r
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set whs [sta::worst_slack -min]
-report_stage 4_cts
+report_stage 4_cts {supply timing}
 set report [open $results/reports/4_cts.rpt a]
 puts $report [format "wns_ps %.1f" $wns]
 puts $report [format "tns_ps %.1f" $tns]
@@ -96,6 +98,5 @@ puts $report [format "whs_ps %.1f" $whs]
 close $report
 puts [read [open $results/reports/4_cts_clocks.rpt]]
 
-global_connect
 write_stage 4_cts
 write_verilog $results/4_cts.v

@@ -6,7 +6,7 @@ foreach lef [concat $::env(LEFS) $::env(MACRO_LEFS)] {
 }
 read_verilog $results/synth.v
 link_design $level
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 source $platform/setRC.tcl
 
 # OUTLINE, MACROS, PINS AND TAPS

@@ -38,8 +38,9 @@ set sram_height [ord::dbu_to_microns [[$db findMaster $sram_master] getHeight]]
 set sram_pitch [expr {ceil($sram_height / $row_height - 1e-6) * $row_height}]
 
 # DIE FROM AREA
-# The strip from the SRAM column to the east edge holds every top cell, after scan and growth, and the
-# SRAMs at the final utilization. The buffer column and the channels are left for repeaters.
+# The top's region, the core less the partition outlines, must end at the target utilization with every
+# top cell (scan twins, growth to routing) and the SRAMs. The partitions and the columns west of the
+# packet strip fix the rest of the width, so the strip takes what the area asks for.
 set scan_master [$db findMaster SDFHx1_ASAP7_75t_R]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
 set cell_area 0.0
@@ -54,20 +55,22 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
-set east_area [expr {($cell_area * $area_growth + $sram_area) / $top_utilization}]
+set region_area [expr {($cell_area * $area_growth + $sram_area) / $top_utilization}]
 
-set core_height [expr {4 * $partition_height + 3 * $partition_channel}]
+# One spare row lets place_macro move each macro up onto its pin tracks and stay inside the core.
+set core_height [expr {4 * $partition_height + 3 * $partition_channel + $row_height}]
 set partition_x [expr {$core_margin + $buffer_column + $macro_halo_x}]
 set sram_x [expr {$partition_x + $partition_width + 2 * $macro_halo_x}]
-set east_width [expr {max($east_area / $core_height, $sram_width + $macro_halo_x + $east_strip_min)}]
+set area_width [expr {($region_area + 4 * $partition_width * $partition_height) / $core_height}]
+set least_width [expr {$sram_x + $sram_width + $macro_halo_x + $east_strip_min - $core_margin}]
 if {$die_width eq ""} {
-  set core_width [expr {ceil(($sram_x + $east_width - $core_margin) / $site_width) * $site_width}]
+  set core_width [expr {ceil(max($area_width, $least_width) / $site_width) * $site_width}]
   set die_width [expr {$core_width + 2 * $core_margin}]
 } else {
   set core_width [expr {$die_width - 2 * $core_margin}]
 }
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "FLOORPLAN cells %.1f um2 with scan, SRAMs %.1f um2, east of the partitions %.1f um2" $cell_area $sram_area $east_area]
+puts [format "FLOORPLAN cells %.1f um2 with scan, SRAMs %.1f um2, top region %.1f um2" $cell_area $sram_area $region_area]
 puts [format "FLOORPLAN die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -78,9 +81,8 @@ source $platform/openRoad/make_tracks.tcl
 # PARTITIONS AND SRAMS
 # Lane 0 is at the north. Each lane's SRAM pair stands on its partition's south edge, so the rows above
 # the pair reach the partition's east pins.
-set core_top [expr {$die_height - $core_margin}]
 foreach lane {0 1 2 3} {
-  set y [expr {$core_top - ($lane + 1) * $partition_height - $lane * $partition_channel}]
+  set y [expr {$core_margin + (3 - $lane) * ($partition_height + $partition_channel)}]
   place_macro -macro_name [[dict get $partitions $lane] getName] -location [list $partition_x $y] -orientation R0
   foreach sram [dict get $srams $lane] offset {0 1} {
     place_macro -macro_name [$sram getName] -location [list $sram_x [expr {$y + $offset * $sram_pitch}]] -orientation MY

@@ -11,5 +11,5 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $results/reports/2_pdn_$net.rpt
 }
 
-report_stage 2_pdn
+report_stage 2_pdn supply
 write_stage 2_pdn

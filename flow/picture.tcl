@@ -6,7 +6,7 @@ read_def $::env(RESULTS)/3_place.def
 # A small picture of the placed cells and pins, without the supply grid.
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
-save_image -resolution [expr {$width / 560.0}] \
+save_image -resolution [expr {min(0.26, $width / 560.0)}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE)

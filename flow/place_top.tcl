@@ -47,3 +47,66 @@ $mux setOrient [$mux_row getOrient]
 $mux setLocation $x [$row_box yMin]
 $mux setPlacementStatus FIRM
 puts [format "clock mux %s fixed at %.3f %.3f" [$mux getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]]]
+
+# GRAY REGISTERS
+# Each lane's Gray register is fixed in the first rows east of the SRAM column, level with the
+# partition's tb_gray pins, bit by bit in pin order. Left to the placer the registers sat beside the
+# counter, and the long, unequal routes to the pins spread the bits by about 300 ps.
+set gray_halo [ord::microns_to_dbu $macro_halo_x]
+set gray_rows [lsort -integer -index 1 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $strip_west + $gray_halo || [$box xMax] < $strip_west + $gray_halo} { continue }
+  list $row [$box yMin]
+}]]
+set row_height [[lindex $gray_rows 0 0] getBBox]
+set row_height [$row_height dy]
+set gray_window [ord::microns_to_dbu 30]
+set nearby [lmap inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || [$box xMax] < $strip_west || [$box xMin] > $strip_west + $gray_window} { continue }
+  set inst
+}]
+proc free_x {row_box x width site_width} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst $::nearby {
+      set box [$inst getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set x [expr {[$row_box xMin] + (([$box xMax] - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+foreach partition [$block getInsts] {
+  if {![regexp $partition_pattern [$partition getName] -> lane]} { continue }
+  set placed 0
+  foreach pin [$partition getITerms] {
+    if {![regexp {^tb_gray\[([0-9]+)\]$} [[$pin getMTerm] getName] -> bit]} { continue }
+    set flop [$block findInst "u_timebase.u_tb_gray${lane}.count_gray\[$bit\]\$_SDFF_PP0_"]
+    if {$flop eq "NULL"} {
+      error "no Gray register for bit $bit of lane $lane"
+    }
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    set best ""
+    foreach entry $gray_rows {
+      lassign $entry row row_y
+      if {$best eq "" || abs($row_y + $row_height / 2 - $pin_y) < abs([lindex $best 1] + $row_height / 2 - $pin_y)} {
+        set best $entry
+      }
+    }
+    set row [lindex $best 0]
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set start [expr {[$row_box xMin] + (($strip_west + $gray_halo - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set x [free_x $row_box $start [[$flop getMaster] getWidth] $site_width]
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [$row_box yMin]
+    $flop setPlacementStatus FIRM
+    lappend nearby $flop
+    incr placed
+  }
+  puts [format "lane %d Gray register: %d flops fixed beside the tb_gray pins" $lane $placed]
+}

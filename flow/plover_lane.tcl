@@ -10,6 +10,7 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_hop_limit 20
 set scan_chain_limit 1000
 # The constraints time chain 15 against core_clk and chains 0 to 14 against lane_clk.
 set scan_chains {
@@ -18,10 +19,11 @@ set scan_chains {
 }
 
 # FLOORPLAN
-# The first placement starts near 55% so that scan, the clock tree, repair and hold buffers
-# (8 to 24% growth measured on this kit) end the routed partition near 68%.
+# Sized so that the routed partition ends near 68%. From the synthesized area with every flop at
+# its scan twin to the routed layout, placement, the tree and hold repair at both corners added
+# about 5%, so the floorplan starts at 64%.
 set aspect_ratio 2.0
-set first_utilization 0.55
+set first_utilization 0.64
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -37,6 +39,7 @@ set north_east_depth 8.0
 
 # ROUTING LAYERS
 set min_routing_layer M2
+set min_clock_layer M4
 set max_routing_layer M5
 
 # PLACEMENT AND REPAIR
@@ -46,8 +49,9 @@ set place_density 0.65
 
 # CLOCK TREE
 # Mean insertion from the partition's clock pins at SS. The top adds about 30 ps to lane_clk,
-# 150 ps to test_clk and 430 ps to core_clk before these pins, so every functional domain lands
-# near 610 ps from the top's ports, and test_clk too.
+# 150 ps to test_clk and 430 ps to core_clk before these pins, so every domain lands near 600 ps
+# from the top's ports. The latest sink sits about 50 ps above the mean (late derate and skew),
+# which keeps it under the 640 ps cap.
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 60
@@ -55,9 +59,21 @@ set cts_delay_cell BUFx2_ASAP7_75t_R
 set cts_delay_step 22
 set cts_delay_limit 24
 set insertion_targets {
-    lane_clk lane_clk 580
-    test_clk lane_clk 460
-    core_clk core_clk 180
-    test_clk core_clk 460
+    lane_clk lane_clk 560
+    test_clk lane_clk 440
+    core_clk core_clk 170
+    test_clk core_clk 440
 }
 set hold_margin 5
+
+# ROUTING
+set route_adjustment 0.25
+set route_hold_margin 10
+set routed_hold_margin 5
+# Every threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -14,12 +14,13 @@ set scan_chains {
   core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79}
 }
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_hop_limit 20                     ;# um, a longer chain hop gets a buffer beside the flop it leaves
 set synchronizer_first_stage {*u_sync_*.stage\[0\]*}
 
 # FLOORPLAN
 set core_margin 1.08                      ;# four rows
-set top_utilization 0.62                  ;# cells, scan, growth and SRAMs over the part east of the partitions, at the end
-set area_growth 1.20                      ;# scan netlist to routing, upper end of the measured 8 to 24%
+set top_utilization 0.62                  ;# cells, taps and SRAMs over the top's region, at the end
+set area_growth 1.16                      ;# scan netlist to routing: +4% measured to the tree, placement at 60.8% with 1.10 left too little
 set buffer_column 3.024                   ;# rows west of the partitions for the lane input buffers
 set column_margin 2.0                     ;# column rows reach this far beyond a partition's west pins
 set macro_halo_x 2.16                     ;# no rows beside a macro; twice this is the partition to SRAM gap
@@ -58,9 +59,43 @@ set m8_m9_cut_pitch 0.114
 
 # ROUTING
 set min_routing_layer M2
+set min_clock_layer M4
 set max_routing_layer M7
+set route_adjustment 0.25
+set route_hold_margin 10
+set routed_hold_margin 5
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # PLACEMENT AND REPAIR
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+# Mean insertion from the top's ports at SS. The top's own sinks get delay cells ahead of the clock
+# mux until they sit near 610 ps. Each partition's core_clk pin is fed by a trunk of its own, delayed
+# so that the partition's core sinks, which the views place about 170 ps behind the pin, line up with
+# the top's. The test_clk pins of the partitions get a plain buffered trunk, because the partitions
+# already spend up to 490 ps of the 640 ps cap behind them.
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_max_skew 60
+set cts_delay_cell BUFx2_ASAP7_75t_R
+set cts_delay_step 20
+set cts_delay_limit 40
+set cts_trunk_buffer BUFx16f_ASAP7_75t_R
+set cts_branch_buffer BUFx12_ASAP7_75t_R
+set insertion_targets {
+  core_clk core_clk 610
+  test_clk core_clk 580
+}
+set partition_core_insertion_file build/plover_lane/plover_lane_core_insertion.txt
+set partition_clock_pins {core_clk test_clk}
+set sram_clock_pins {wclk rclk}
+set partition_test_clock_limit 150           ;# ps at the partition's test_clk pin, the top's share
+set hold_margin 5

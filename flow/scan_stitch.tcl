@@ -1,6 +1,5 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # SYNCHRONIZER FIRST STAGES
 # A first stage is known by its name in a synchronizer wrapper, or as a flop whose data comes,
@@ -28,6 +27,7 @@ proc plain_name {inst} {
     string map {\\ ""} [$inst getName]
 }
 
+# SCAN FLOPS BY DOMAIN
 set domains {}
 set domain_of {}
 set flops {}
@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
     dict set flops [$inst getName] $domain
 }
 
+# FIRST STAGES AND THEIR SECOND STAGES
 set stage_of {}
 foreach name [dict keys $flops] {
     if {[regexp {^(.*\.stage\[[0-9]+\])} [plain_name [$block findInst $name]] -> stage]} {
@@ -150,6 +151,7 @@ dict for {first second} $second_stage {
 # STITCH
 set buffer_master [$db findMaster $scan_out_buffer]
 set report [open $results/reports/scan_chains.rpt w]
+set hop_buffers 0
 foreach entry $order {
     lassign $entry domain chain members
     set scan_in_term [$block findBTerm "$scan_in_port\[$chain\]"]
@@ -158,11 +160,30 @@ foreach entry $order {
         set previous [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
         $scan_in_term connect $previous
     }
+    # A hop longer than the limit gets a buffer beside the flop it leaves, so that the long scan
+    # wire does not load that flop's functional output.
+    set source {}
+    set hop 0
     foreach inst $members {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
+        if {$source ne ""} {
+            lassign [$source getLocation] from_x from_y
+            lassign [$inst getLocation] to_x to_y
+            if {abs($to_x - $from_x) + abs($to_y - $from_y) > $scan_hop_limit * [$block getDbUnitsPerMicron]} {
+                set hop_buffer [odb::dbInst_create $block $buffer_master "scan_hop_buffer_${chain}_$hop"]
+                set hop_net [odb::dbNet_create $block "scan_hop_${chain}_$hop"]
+                [$hop_buffer findITerm A] connect $previous
+                [$hop_buffer findITerm Y] connect $hop_net
+                $hop_buffer setLocation $from_x $from_y
+                $hop_buffer setPlacementStatus PLACED
+                set previous $hop_net
+                incr hop
+            }
+        }
         $scan_input connect $previous
         set previous [[$inst findITerm QN] getNet]
+        set source $inst
     }
 
     # The scan output loses its tie-off and is driven from the last flop through a buffer.
@@ -187,9 +208,11 @@ foreach entry $order {
 
     puts $report [format "chain %2d %-10s %4d flops  %s ... %s" $chain $domain [llength $members] \
         [[lindex $members 0] getName] [$last getName]]
+    incr hop_buffers $hop
     foreach inst $members {
         puts $report "  [$inst getName]"
     }
 }
 close $report
-puts "scan: [llength $order] chains, [llength $first_stages] synchronizer first stages kept off chain ends"
+puts "scan: [llength $order] chains, [llength $first_stages] synchronizer first stages kept off chain ends,\
+    $hop_buffers buffers on hops over $scan_hop_limit um"

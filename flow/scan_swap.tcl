@@ -11,7 +11,7 @@ proc buffer_loads {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend loads {*}[buffer_loads [$out getNet]]

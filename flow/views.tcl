@@ -1,13 +1,19 @@
 source flow/common.tcl
 
 # The views come from the layout with its clock tree, clocks propagated, so that their arcs and
-# clock tree paths agree. The constraints leave out the driving cell of the ports when
-# timing_views is set, because its delay would be counted into every arc of the view.
+# clock tree paths agree, and once routed with the extracted parasitics. The constraints leave out
+# the driving cell of the ports when timing_views is set, because its delay would be counted into
+# every arc of the view.
 set ::clock_tree_built 1
 set timing_views 1
-read_stage 4_cts
+set stage $::env(VIEW_STAGE)
+read_stage $stage
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $results/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # TIMING VIEW
 set view [string tolower $corner]

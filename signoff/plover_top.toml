@@ -14,6 +14,115 @@ gds = "$build/final.gds"
 [routing]
 top_supply_layer = "M9"
 
+# POWER
+# Supply bumps of 16 um on a 50 um pitch for each rail, VDD at 25 + 50i um and VSS at 50 + 50i um in both
+# directions, each fed at the M9 straps of its rail under the bump
+[power]
+sources.VDD = [
+    ["M9", 18.68, 25.00],
+    ["M9", 25.08, 25.00],
+    ["M9", 31.48, 25.00],
+    ["M9", 69.88, 25.00],
+    ["M9", 76.28, 25.00],
+    ["M9", 82.68, 25.00],
+    ["M9", 121.08, 25.00],
+    ["M9", 127.48, 25.00],
+    ["M9", 172.28, 25.00],
+    ["M9", 178.68, 25.00],
+    ["M9", 18.68, 75.00],
+    ["M9", 25.08, 75.00],
+    ["M9", 31.48, 75.00],
+    ["M9", 69.88, 75.00],
+    ["M9", 76.28, 75.00],
+    ["M9", 82.68, 75.00],
+    ["M9", 121.08, 75.00],
+    ["M9", 127.48, 75.00],
+    ["M9", 172.28, 75.00],
+    ["M9", 178.68, 75.00],
+    ["M9", 18.68, 125.00],
+    ["M9", 25.08, 125.00],
+    ["M9", 31.48, 125.00],
+    ["M9", 69.88, 125.00],
+    ["M9", 76.28, 125.00],
+    ["M9", 82.68, 125.00],
+    ["M9", 121.08, 125.00],
+    ["M9", 127.48, 125.00],
+    ["M9", 172.28, 125.00],
+    ["M9", 178.68, 125.00],
+    ["M9", 18.68, 175.00],
+    ["M9", 25.08, 175.00],
+    ["M9", 31.48, 175.00],
+    ["M9", 69.88, 175.00],
+    ["M9", 76.28, 175.00],
+    ["M9", 82.68, 175.00],
+    ["M9", 121.08, 175.00],
+    ["M9", 127.48, 175.00],
+    ["M9", 172.28, 175.00],
+    ["M9", 178.68, 175.00],
+    ["M9", 18.68, 225.00],
+    ["M9", 25.08, 225.00],
+    ["M9", 31.48, 225.00],
+    ["M9", 69.88, 225.00],
+    ["M9", 76.28, 225.00],
+    ["M9", 82.68, 225.00],
+    ["M9", 121.08, 225.00],
+    ["M9", 127.48, 225.00],
+    ["M9", 172.28, 225.00],
+    ["M9", 178.68, 225.00],
+    ["M9", 18.68, 275.00],
+    ["M9", 25.08, 275.00],
+    ["M9", 31.48, 275.00],
+    ["M9", 69.88, 275.00],
+    ["M9", 76.28, 275.00],
+    ["M9", 82.68, 275.00],
+    ["M9", 121.08, 275.00],
+    ["M9", 127.48, 275.00],
+    ["M9", 172.28, 275.00],
+    ["M9", 178.68, 275.00]
+]
+sources.VSS = [
+    ["M9", 47.48, 50.00],
+    ["M9", 53.88, 50.00],
+    ["M9", 92.28, 50.00],
+    ["M9", 98.68, 50.00],
+    ["M9", 105.08, 50.00],
+    ["M9", 143.48, 50.00],
+    ["M9", 149.88, 50.00],
+    ["M9", 156.28, 50.00],
+    ["M9", 47.48, 100.00],
+    ["M9", 53.88, 100.00],
+    ["M9", 92.28, 100.00],
+    ["M9", 98.68, 100.00],
+    ["M9", 105.08, 100.00],
+    ["M9", 143.48, 100.00],
+    ["M9", 149.88, 100.00],
+    ["M9", 156.28, 100.00],
+    ["M9", 47.48, 150.00],
+    ["M9", 53.88, 150.00],
+    ["M9", 92.28, 150.00],
+    ["M9", 98.68, 150.00],
+    ["M9", 105.08, 150.00],
+    ["M9", 143.48, 150.00],
+    ["M9", 149.88, 150.00],
+    ["M9", 156.28, 150.00],
+    ["M9", 47.48, 200.00],
+    ["M9", 53.88, 200.00],
+    ["M9", 92.28, 200.00],
+    ["M9", 98.68, 200.00],
+    ["M9", 105.08, 200.00],
+    ["M9", 143.48, 200.00],
+    ["M9", 149.88, 200.00],
+    ["M9", 156.28, 200.00],
+    ["M9", 47.48, 250.00],
+    ["M9", 53.88, 250.00],
+    ["M9", 92.28, 250.00],
+    ["M9", 98.68, 250.00],
+    ["M9", 105.08, 250.00],
+    ["M9", 143.48, 250.00],
+    ["M9", 149.88, 250.00],
+    ["M9", 156.28, 250.00]
+]
+
 # MODES
 [[mode]]
 name = "func"
