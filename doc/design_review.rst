@@ -8,7 +8,7 @@ and writing the specification added five more (F1 to F5). Every row of the two t
 fix column gives what the Plover-CDR specification now says.
 
 A row's last column names the testbench run (by its plusargs) or the make target that covers it. "Not run yet" means
-that no such run exists so far. Every bench run named here passes on the RTL with ``TRACKERS`` = 10.
+that no such run exists so far. Every bench run named here passes at commit 4deb21f, with ``TRACKERS`` = 10.
 
 Serious
 =======
@@ -78,20 +78,21 @@ Serious
        against 68%. A die of 166 by 280 um could not hold four partitions and the top at 62%.
      - Outlines are sized for the routed area with scan, near 152 by 76 um a partition, with the first placement near
        55%. ``TRACKERS`` is chosen for 56,000 placed cells.
-     - ``make check-targets`` on the placed layouts; the routed check (``check-utilization``) not run yet
+     - ``make check-targets`` on the placed layouts and ``make check-utilization`` on the routed partition (the top is
+       not routed yet)
    * - R10
      - A 1.5% IR share for the top was too small. A partition fed over its M6 pins drops about 0.3%, but the top, fed
        from bumps through its mesh, reads 2 to 4%.
      - The share is 0.5% in a partition and 2.5% in the top, with bumps at 50 um or less and M8 and M9 straps over the
        SRAMs.
-     - sign-off ir at both levels, not run yet
+     - sign-off ir in the partition's whole sign-off run (the top's not run yet)
    * - R11
      - ``test_clk`` reached the lane flops through the top (about 150 ps) and a lane tree allowed all of 640 ps, so its
        insertion was 640 to 880 ps in ``shift``.
      - Insertion budgets for every clock, ``test_clk`` included. The lane mux sits at the partition centre and the tree
        after it is held near 350 ps.
-     - ``check-clocks`` (scripts/checks.mk) on the partition after its tree, where ``test_clk`` is 19 ps over its
-       share; the top not run yet
+     - ``make check-clocks`` on the routed partition, within its shares in both modes (the top's tree is not built
+       yet)
    * - S1
      - Lane 1 misses the sync of burst N on a four-lane link. The wait times out and every lane discards up to its EOT,
        which on lane 1 is the EOT of burst N+1. Lane 1 then stays one burst ahead and every later burst is lost until a
@@ -105,7 +106,7 @@ Serious
        of setup unseen.
      - Every functional tree is built to a mean of 600 to 620 ps with no sink past 635 ps, ``test_clk`` included, and
        every port is also timed against an outside clock with the neighbours' 640 ps.
-     - ``make port-timing``, so far on placed layouts only
+     - ``make port-timing`` on the partition after its tree (not yet on a routed layout or the top)
    * - S3
      - The trackers were re-seeded at the LP exit but kept updating on LP-00 noise for 56 to 120 cycles. HS-zero has no
        edges, so the phases arrived at the sync no longer spread over the UI, and the sync could be missed or lock late.
@@ -184,8 +185,8 @@ Minor
      - A die of 180 by 330 um leaves 14 um east of the SRAM column for about 7,500 um2 of top logic at its first
        placement density.
      - The die is sized from the measured top area, with the SRAMs, at 62% over the core height east of the partitions.
-       Its height is 293.8 um with the partitions as built.
-     - ``make place-top``, on the RTL drafts
+       On the routed partition it is 194.13 by 285.39 um.
+     - ``make place-top`` on the routed partition's views
    * - F4
      - The trigger path's 4-word register deskew can wait at most 10.0 ns at 5.6 Gb/s. With a larger window the stream
        path could keep a burst that the trigger path gave up, and its packets would leave unmarked.
@@ -237,8 +238,10 @@ so far show, and each stays listed until a change or a run settles it.
    * - The top's share (350 ps) of the ``tb_gray`` and settings bound ends at the partition view's setup arc, which
        holds the partition's insertion.
      - The top's share is held only loosely at the top. The whole crossing is held by the project's flat Gray-bus
-       check and by each partition's own 150 ps bound.
-     - flat Gray-bus check, not run yet
+       check and by each partition's own 150 ps bound. Placed freely, the top's Gray registers landed far from the
+       pins and spread ``tb_gray`` by up to 326 ps. Fixed beside the pins, the spread is at most 86.8 ps with the top's
+       clocks still ideal.
+     - ``make check-gray`` (flat), on the placed top only
    * - Marks pair with packets by their order in a burst.
      - If the trigger path finds other headers than the stream parser in a kept burst, that burst's marks shift, and a
        packet can carry the wrong ``out_trigger``. The next burst starts clean.
@@ -257,13 +260,14 @@ so far show, and each stays listed until a change or a run settles it.
      - not run yet
    * - The settings path from ``set_data`` to the lane's UI register held two compares ahead of its first register,
        and missed the 150 ps partition bound by up to 265 ps.
-     - The lane now takes the bus raw and clamps it a cycle later. The check has not been run again since.
-     - ``check-flat-timing`` (scripts/checks.mk), failing before the change
+     - The lane now takes the bus raw and clamps it a cycle later, and the partition's share holds in its sign-off run.
+       Flat, the crossing still misses by 93.7 ps, now in the top's share, with the top placed and its clocks ideal.
+     - ``make check-flat-timing``, failing in the top's share
    * - The bench does not run counter saturation, windows above 224 samples, skew just inside or outside the window,
        a stall past 745.8 us, or shift mode.
      - Those rules rest on the RTL's own unit checks and on review alone.
      - not run yet
-   * - The testbench catches 21 of 30 drawn mutants against 26.
-     - Five survivors act only in shift mode, after 2\ :sup:`24` cycles or in states that the elastic buffer and the
-       reset handover never reach. Four have no test yet.
-     - sign-off mutants, open
+   * - The testbench catches 23 of 30 of the top's drawn mutants and 14 of 30 of the partition's, against 26.
+     - Five of the top's survivors change nothing that a bench run can reach at the ports, and two have no test yet.
+       Most of the partition's sit in one tracker of ten, which shows only in a burst that this tracker wins.
+     - sign-off mutants at both levels, open

@@ -9,9 +9,9 @@ ports. The partition views are handed over as well, because the top's timing and
 Hand-off views
 ==============
 
-Every view comes from one clean run of ``make signoff`` on a fresh checkout. None of the routed views has been built
-yet. The partition's LEF and Liberty exist from its clock tree stage (``make views-lane``), and the top is placed on them
-until routed views replace them.
+Every view comes from one clean run of ``make signoff`` on a fresh checkout. The partition's routed views (GDS, LEF,
+Liberty at three corners, netlist and SPEF) are built by ``make handoff-lane``, and the top is placed on them. The top's
+own routed views have not been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +59,17 @@ Clocks
      - 1.406 GHz
      - east, centre
      - mean 600 to 620 ps, latest sink 635 ps
-     - not measured yet
+     - not measured yet (the top has no tree yet)
    * - ``lane_clk0`` to ``lane_clk3``
      - 1.406 GHz each
      - west, at mid-height of lane k's band
      - mean 600 to 620 ps, latest sink 635 ps
-     - not measured yet
+     - from the partition pin only, see Figures
    * - ``test_clk``
      - 200 MHz
      - east
      - mean 600 to 620 ps in every domain, latest sink 635 ps
-     - not measured yet
+     - from the partition pin only, see Figures
 
 Insertion is counted from the top port to the clock pins of the registers and SRAMs. Skew within each domain is at most
 120 ps, and the trees aim at 60 ps. The lane clocks drive the partition pins with no top buffer, since each drives a
@@ -85,7 +85,8 @@ A tree shorter than the neighbour's by d moves d of hold margin off every output
 Every port is therefore timed twice at every corner, for setup and hold, with the same budgets: against the block's own
 mean clock arrival, as sign-off times it, and against an outside clock with the neighbours' 640 ps of insertion at SS,
 scaled at TT and FF by the ratio of the block's own mean insertion at that corner to that at SS. The second check is the
-project's own port timing script (``scripts/port_timing.tcl``). It has run only on a trial placement so far.
+project's own port timing script (``make port-timing``). It has run on the partition after its tree, and not yet on a
+routed layout or on the top.
 
 Ports
 =====
@@ -149,16 +150,18 @@ supply on M6 pins across their whole area.
 
 Static IR drop may be at most 3% of the supply on each rail, from the M9 pins to any cell. The partitions' drop adds to
 the top's, so the 3% is shared as 2.5% in the top and 0.5% inside a partition. The chip's own drop to the M9 pins is
-outside this share. Each SRAM is taken at 3 mW. The total power and the drop have not been measured yet.
+outside this share. Each SRAM is taken at 3 mW. A routed partition draws 25.4 mW on the sustained workload at TT and
+drops 0.165% inside itself (sign-off's power and IR checks in the partition's first whole sign-off run). The top's power
+and drop have not been measured yet.
 
 Floorplan
 =========
 
 The die follows from the measured areas and is fixed at RTL freeze (Plover-CDR specification, Partition outline and
-die). Its height is 293.8 um with the partitions as built, and its width has not been fixed yet. Its west edge faces
-the front-end die area.
+die). The top's placement on the routed partition at commit 08db220 gives 194.13 by 285.39 um. Its west edge faces the
+front-end die area.
 
-- The four partitions (2:1, 140.40 by 71.28 um each) stack along the west edge in lane order, lane 0 at the north,
+- The four partitions (2:1, 136.08 by 69.12 um each) stack along the west edge in lane order, lane 0 at the north,
   with channels of 2.16 um between them (the limit is 12 um).
 - Each lane's two SRAMs stand one above the other just east of its partition, mirrored so that their pins face east.
 - The packet logic fills the east strip, next to the output, configuration and test ports. ``core_clk`` enters at the
@@ -215,8 +218,10 @@ far shorter period, but paths between domains are not timed in capture, and a ca
 Figures
 =======
 
-No routed layout exists yet. The figures below come from the partition after its clock tree and from the top after
-placement, with parasitics estimated from placement, and are to be replaced by the routed ones.
+The partition's figures come from its routed layout at commit 08db220, with parasitics extracted by the kit's rules,
+and its IR drop from the whole sign-off run of the routed layout before it. The top is placed on that partition's views
+but has no tree yet, so its clocks are ideal and its parasitics estimated from placement, and the flat figures are not
+final. ``make check-gray`` ran on the top's placement with its Gray registers fixed beside the partition pins.
 
 .. list-table::
    :header-rows: 1
@@ -227,37 +232,44 @@ placement, with parasitics estimated from placement, and are to be replaced by t
      - Run
    * - Lane clock insertion in the partition, from its pin, latest sink
      - 610 ps (640 less 30 in the top)
-     - 609.7 ps
-     - ``check-clocks`` (scripts/checks.mk)
+     - 573.9 ps
+     - ``make check-clocks``
    * - ``test_clk`` insertion in the lane domain, from the partition pin, latest sink
      - 490 ps (640 less 150 in the top)
-     - 509.1 ps, 19 ps over
-     - ``check-clocks`` (scripts/checks.mk)
-   * - Skew within the lane domain
+     - 465.0 ps
+     - ``make check-clocks``
+   * - Skew in the partition, ``lane_clk`` and ``test_clk``
      - 120 ps
-     - 44.1 ps
-     - ``check-clocks`` (scripts/checks.mk)
+     - 33.9 ps and 81.8 ps
+     - ``make check-clocks``
    * - Clock insertion from the top ports
      - mean 600 to 620 ps, latest sink 635 ps
      - not measured yet (the top has no tree yet)
      - 
    * - Port timing against the neighbours' 640 ps, every corner
      - no negative slack
-     - lane placement passes with 35.4 ps, top not yet
-     - ``make port-timing``
+     - partition after its tree at commit cc0303e: lane ports pass, ``core_clk`` ports fail by up to 339.0 ps of
+       output hold, since the check puts the outside clock at the partition pin, after the top's share of the tree. The
+       top has not been run.
+     - ``make port-timing-lane``
+   * - ``tb_gray`` spread and delay inside the partition
+     - 30 ps and 150 ps
+     - 25.4 ps and 128.1 ps
+     - ``make check-gray``
    * - ``tb_gray`` spread and delay, flat
      - 100 ps and 500 ps
-     - 137.3 ps and 339.8 ps at worst, spread over on lanes 0 and 3 before the top's tree
-     - ``check-gray`` (scripts/checks.mk)
+     - 86.8 ps and 385.8 ps at worst, with the top's Gray registers fixed beside the partition pins and its clocks
+       still ideal
+     - ``make check-gray``
    * - Static IR drop, top and partition
      - 2.5% and 0.5%
-     - not measured yet
+     - top not measured yet, partition 0.165% (VDD) and 0.162% (VSS)
      - sign-off ir
    * - SLVT share of cells, partition and top
      - 28% at most
-     - 8.7% and 7.8%
-     - ``check-slvt`` (scripts/checks.mk)
+     - 9.8% and 6.8%
+     - ``make check-slvt``
    * - Utilization, partition
      - 68% routed
-     - 65.4% after the clock tree
-     - ``make cts-lane``
+     - 67.8%
+     - ``make route-lane``

@@ -24,13 +24,13 @@ the Plover-CDR integration notes.
    * - ``plover_lane``
      - ``u_lane0`` to ``u_lane3``
      - 56,000 each, as placed
-     - 38,519 placed
-     - 2:1, 140.40 by 71.28 um
+     - 38,271 routed
+     - 2:1, 136.08 by 69.12 um
      - 68%
    * - ``plover_top``
      - one
      - 36,000 of its own, and 8 SRAMs
-     - about 39,500 at trial synthesis
+     - 47,591 placed
      - die less the four partitions
      - 62% of its own region
 
@@ -661,7 +661,9 @@ must stay within 3% per rail. A partition is fed over its M6 pins across its who
 down to M1. The top carries all current from its feed points at M9 through the mesh to every partition and SRAM. We
 share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
 less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
-the SRAM clocks are gated while idle to keep the total near that figure. No drop has been measured yet.
+the SRAM clocks are gated while idle to keep the total near that figure. The routed partition drops 0.165% on VDD and
+0.162% on VSS inside itself (sign-off's IR check in its first whole sign-off run). The top's drop has not been measured
+yet.
 
 Partition outline and die
 -------------------------
@@ -671,20 +673,20 @@ The plan's estimate took 0.11 um2 a synthesized cell and 56,000 placed cells a p
 that gave an outline near 152 by 76 um, which the worst growth would take to 55% x 1.24 = 68%.
 
 The partition as built has fewer cells than that (see Choice of TRACKERS), and its outline follows its measured area.
-Its synthesis (``make synth-lane``) gave 36,677 cells and 8,794 flops, 5,967 um2 with every flop at its scan twin. The
-growth measured from there to the clock tree is 4%, so the first placement starts at 62% to end near the 68% target
-once routing has added its buffers.
+At commit 08db220 its synthesis (``make synth-lane``) gave 35,273 cells and 8,399 flops, 5,753 um2 with every flop at
+its scan twin. The growth measured from there to the routed layout is about 5%, so the first placement starts at 64%
+to end near the 68% target.
 
-- Outline area: 5,967 / 0.62 = 9,624 um2. A 2:1 core of 138.24 by 69.12 um (2,560 sites by 256 rows) gives 9,555 um2,
-  and with core margins of 1.08 um the outline is 140.40 by 71.28 um.
-- Utilization measured on that outline: 62.8% at the floorplan, 64.4% after placement (``make place-lane``, 38,519
-  cells) and 65.4% after the clock tree (``make cts-lane``, 38,984 cells). The routed figure has not been measured yet.
+- Outline area: 5,753 / 0.64 = 8,990 um2. A 2:1 core of 133.92 by 66.96 um (2,480 sites by 248 rows) gives 8,967 um2,
+  and with core margins of 1.08 um the outline is 136.08 by 69.12 um.
+- Utilization measured on that outline: 64.5% at the floorplan, 66.1% after placement (36,847 cells), 67.1% after the
+  clock tree (37,495 cells) and 67.8% routed (38,271 cells), all from ``make route-lane``.
 
 The die follows from the partitions and from the top's own area.
 
 - Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core margins
-  of 1.08 um give 4 x 71.28 + 3 x 2.16 + 2 x 1.08 = 293.8 um.
-- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (140.40 um), two halos
+  of 1.08 um give 4 x 69.12 + 3 x 2.16 + 2 x 1.08 = 285.1 um. The top's placement has one row more, 285.39 um.
+- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (136.08 um), two halos
   between the partition and the SRAMs (4.32 um), the east part and the two core margins.
 - The east part holds every top cell, at its scan area and 1.20 times that for growth, and the eight SRAMs (8.36 by
   33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
@@ -692,10 +694,9 @@ The die follows from the partitions and from the top's own area.
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
 
-The top's own logic came to about 39,500 cells at its trial synthesis, 10% above the estimate of 36,000. Its die width
-on the final partition has not been measured yet. On the earlier partition of 133.92 by 68.04 um, the top's placement
-(``make place-top``) gave a die of 207.3 by 280.8 um with 46.8% in the top's own region, which the sizing above raises
-towards 62%.
+The top's own logic came to 43,221 cells at its synthesis on commit 08db220 (``make synth-top``), 20% above the
+estimate of 36,000. Placed on the routed partition's views (``make place-top``, 47,591 cells), it has a die of 194.13
+by 285.39 um with 58.5% in the top's own region, and the tree, hold repair and routing are still to add their cells.
 
 Choice of TRACKERS
 ------------------
@@ -739,8 +740,8 @@ counts below. A tracker costs about 3,640 cells, of which 784 are registers, and
      - 8,940
 
 Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
-the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: the partition placed at
-10 trackers holds 38,519 cells (``make place-lane``), growth of 5% over its synthesis.
+the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: at commit 08db220 the
+partition placed at 10 trackers holds 36,847 cells (``make place-lane``), 4.5% more than its synthesis.
 
 Floorplan
 =========
@@ -775,8 +776,13 @@ Measured figures
 ================
 
 Testbench figures come from the 11 runs on the RTL with ``TRACKERS`` = 10, all of which pass, and from sign-off's bench,
-coverage and mutant checks on the same RTL. Layout figures come from the partition after its clock tree, with
-parasitics estimated from placement. No routed layout has been measured yet.
+coverage and mutant checks. The twelfth run, ``+test=test_clock`` (commit 4deb21f), passes as well and measures no
+figure of the table. Sign-off's bench check gave the same line rate, lock and latency figures on the RTL of the
+partition's first whole sign-off run. Layout figures come from the partition routed at commit 08db220 with extracted
+parasitics. It was routed twice with the same RTL and constraints: the project's checks ran on the first routing, and
+sign-off's layout and timing checks on the second. Coverage, mutants, power and IR come from the whole sign-off run of
+the routed layout before it, which has not been repeated. The top has been placed but not yet given a clock tree or
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -809,35 +815,56 @@ parasitics estimated from placement. No routed layout has been measured yet.
      - under 50,000 cycles, no overflow, every trigger correct
      - 21,136 cycles, no overflow or deskew error
      - ``+test=drift``
-   * - Line and branch coverage
+   * - Line and branch coverage, top and partition
      - 90% each
-     - 97.1% and 96.5%
+     - 97.1% and 96.5% at the top, 95.1% and 94.7% in the partition
      - sign-off coverage
-   * - Mutants caught, whole draw and control logic
+   * - Mutants caught, whole draw and control logic, top and partition
      - 26 of 30 and 14 of 20
-     - 21 of 30 and 15 of 20 (open)
+     - 23 of 30 and 16 of 20 at the top (the second draw's survivors run again on 12 runs), 14 of 30 and 11 of 20 in
+       the partition (open)
      - sign-off mutants
    * - Placed cells a partition
      - nearest 56,000 within the range of ``TRACKERS``
-     - 38,519
-     - ``make place-lane``
-   * - Partition utilization after the clock tree
-     - 68% routed
-     - 65.4%
-     - ``make cts-lane``
+     - 36,847 (38,271 routed)
+     - ``make place-lane``, ``make route-lane``
+   * - Partition utilization, routed
+     - 68%
+     - 67.8%
+     - ``make route-lane``
+   * - Partition setup and hold slack, every mode and corner, extracted
+     - 0 or more
+     - +1.4 ps and +0.7 ps
+     - sign-off slack
    * - Lane clock insertion from the partition pin, mean and latest sink
      - 570 to 590 ps mean, 610 ps latest
-     - 559.4 and 609.7 ps
-     - ``check-clocks`` (scripts/checks.mk)
+     - 531.5 and 573.9 ps (mean below the band)
+     - ``make check-clocks``
    * - ``test_clk`` insertion in the lane domain from the pin, latest sink
      - 490 ps
-     - 509.1 ps (19 ps over)
-     - ``check-clocks`` (scripts/checks.mk)
+     - 465.0 ps
+     - ``make check-clocks``
+   * - Skew in the partition, ``lane_clk``, ``core_clk`` and ``test_clk``
+     - 60 ps aim, 120 ps limit
+     - 33.9, 9.2 and 81.8 ps
+     - ``make check-clocks``
    * - ``tb_gray`` spread and delay inside the partition
      - 30 ps and 150 ps
-     - 26.6 and 136.9 ps
-     - ``check-gray`` (scripts/checks.mk)
+     - 25.4 and 128.1 ps
+     - ``make check-gray``
+   * - Elastic pointer spread and delay, write and read
+     - 100 ps and 500 ps
+     - 33.3 and 151.4 ps, 41.9 and 239.3 ps
+     - ``make check-gray``
+   * - Static IR drop inside the partition, VDD and VSS
+     - 0.5%
+     - 0.165% and 0.162%
+     - sign-off ir
+   * - Partition power on ``+test=workload``, TT
+     - 
+     - 25.4 mW
+     - sign-off power
    * - SLVT share, partition and top
      - 28%
-     - 8.7% and 7.8%
-     - ``check-slvt`` (scripts/checks.mk)
+     - 9.8% and 6.8%
+     - ``make check-slvt``

@@ -1,0 +1,92 @@
+Mutant draws
+============
+
+Sign-off's mutants check draws mutants of the RTL (30 over the whole design, 20 in control logic), builds the mutated
+RTL once with each mutant behind a switch, and counts a mutant as caught when a bench run fails with it on. The bars are
+26 of 30 and 14 of 20. We ran it on the top, whose testbench reaches every partition, from a scratch configuration with
+the bench runs of the day, and then ran each survivor alone on the mutated build (``+signoff_mutant=N``) against new
+cases.
+
+The first draw, on the RTL of 08:05 (before commit 3c13b19) with 11 runs, caught 19 of 30 and 15 of 20, in 1,290 s on
+4 jobs. New cases caught three of its survivors: a burst at an integral shift of 8 (a shift stuck at 0 cannot track it),
+a single header error swept over all 30 bit positions in both protocols (an ECC column made constant), and a read of
+``LANE_STATUS`` between bursts with every counter read-out (``burst_active`` inverted). The second draw, on the RTL of
+08:51 at ``TRACKERS`` = 10 with those cases in the 11 runs, gave:
+
+::
+
+   bench     PASS  19 of 19 items, rtl_simulation_s 13.3
+   coverage  PASS  97.1% of lines, 96.5% of branches
+   mutants   FAIL  all 21 of 30 (bar 26), control 15 of 20 (bar 14)
+
+Its survivors fall in two groups. Five act only where no functional run reaches within the bench's time: the clock mux
+stuck on ``test_clk`` (felt only in ``shift``), a timebase step that needs 2\ :sup:`24` cycles, the elastic buffer's
+full flag (the 8-word buffer never holds more than 2 words while the core drains it), and two reset-handover terms whose
+effect no run can reach. Four had no test yet: the deskew controller's step from streaming to done at EOT, a winner
+order bit on lane 3, the trigger aligner's start flag and the trigger lane's end marker index. The shortfall stands in
+the project's list of open items (commit 61a3234).
+
+Three further cases followed in commit 4deb21f, and each was checked against the mutated build of the second draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - New case
+     - Result
+   * - Clock mux ``clk_test`` stuck at 1, lane 0
+     - ``+test=test_clock``: ``test_mode`` set in reset, ``test_clk`` at 5 ns, register reads and a 40-cycle reset of
+       each lane in turn
+     - caught (``LANE_STATUS`` reads 0xE for 0xF)
+   * - Deskew streaming to done at EOT
+     - ``+test=missed_sync``: a burst ending inside a long packet without a trailer, then one whose sync a lane misses
+     - caught (``DESKEW_ERRORS`` 6 for 7)
+   * - Control: slot 7's active mask loading outside the commit
+     - ``+test=config``: a 201-word write packet across the slots, sent with gaps during traffic
+     - caught
+   * - Elastic buffer full flag, lane 3
+     - 48 bursts at 5.6 Gb/s ending inside a long packet (scratch sweep)
+     - not caught, not added
+
+.. list-table:: Whole draw and control logic, top's draws unless noted
+   :header-rows: 1
+
+   * - Draw
+     - Whole draw
+     - Control
+   * - First, RTL of 08:05, 11 runs
+     - 19 of 30
+     - 15 of 20
+   * - Second, RTL of 08:51, 11 runs
+     - 21 of 30
+     - 15 of 20
+   * - Second draw's survivors against the 12 runs
+     - 23 of 30
+     - 16 of 20
+   * - Partition's draw, RTL of 10:30, 12 runs
+     - 14 of 30
+     - 11 of 20
+
+The partition's first draw came with its whole sign-off run (run record Shift hold at the partition's crossings), on the
+RTL of the work tree at 10:30 with the 12 runs. It draws from the partition's own RTL only, which the bench reaches
+through the top:
+
+::
+
+   FAIL  mutants  0 of 2 items passed, 1083 s
+     fail all: 46.667 % (at least 85), 14 of 30 caught (0 others proved equivalent)
+     fail control: 55 % (at least 70), 11 of 20 caught (1 others proved equivalent)
+
+Of the 16 survivors of the whole draw, 11 sit in the trackers or their sync search, most in a single tracker (for
+example ``g_tracker[6].u_tracker.bit_position[27]`` stuck at 1). Each lane has 10 trackers and only the winner's bits
+are used, so a fault in one tracker shows only in a burst that this tracker wins, and then only if it changes a bit or
+the lock. The others are a UI register bit, a reset-state term, a timebase bit, the core clock mux stuck in test mode
+and a winner order bit. Four of the 9 control survivors are in the sync search, and the others in a tracker's run
+condition, the elastic buffer's full flag, the winner's stream stop, the settings load and a reset-state term. No new
+case has been written for the partition's draw yet.
+
+All 12 runs pass on the RTL of the work tree at 10:15 in two-state and four-state simulation. The third row of the table
+is counted on the second draw's build, not drawn anew, and a new draw on the RTL of 08db220 will hold other mutants. The
+project's list of open items now gives that count, 23 of 30 and 16 of 20 (commit 4deb21f). The ``+test=test_clock`` run
+toggles ``test_clk``, so the design files give ``test_clk`` a period of 5.0 ns from the same commit on. Before it,
+sign-off's bench check failed on the missing period (run record Shift hold at the partition's crossings).
