@@ -200,7 +200,7 @@ proc onward {net visited} {
     set master [$inst getMaster]
     if {[$master isSequential] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $iterm
-    } elseif {[is_repeater $master] && $visited < 8} {
+    } elseif {[is_repeater $master] && $visited < 64} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
           lappend found {*}[onward [$output getNet] [expr {$visited + 1}]]
@@ -212,6 +212,20 @@ proc onward {net visited} {
     if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_port\\\[*" [$bterm getName]]} { lappend found $bterm }
   }
   return $found
+}
+proc port_behind {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![is_repeater [[$driver getInst] getMaster]]} { return "" }
+    set input [[$driver getInst] findITerm A]
+    if {$input == "NULL" || [$input getNet] == "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
 }
 proc clock_root {inst} {
   set pin [$inst findITerm CLK]
@@ -231,12 +245,12 @@ proc clock_root {inst} {
     } elseif {[string match ICG* [$master getName]]} {
       set pin [$source findITerm CLK]
     } else {
-      # A clock mux names its domain by the functional clock port among its inputs.
+      # A clock mux names its domain by the functional clock port among its inputs, which the tree may
+      # have reached through delay cells.
       foreach iterm [$source getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} { continue }
-        foreach bterm [[$iterm getNet] getBTerms] {
-          if {[$bterm getName] in $::functional_clocks} { return [$bterm getName] }
-        }
+        set port [port_behind [$iterm getNet]]
+        if {$port in $::functional_clocks} { return $port }
       }
       return "cell [$source getName]"
     }
