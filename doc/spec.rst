@@ -90,9 +90,10 @@ Winner and lock
 A tracker reports the sample at which it took the last bit of the sync. Selection waits one lane cycle after the first
 report, because that bit can straddle two words, and the trackers that sample it in the later word report a cycle
 later. The group is every tracker that reports in the first cycle or the next. Ordered by the sample at which each took
-the last sync bit, the middle tracker of the group samples nearest the eye centre and wins. For an even count we take
-the earlier of the two middle ones. From then on the winner's bits after the sync go to the packer. Every tracker's bits
-pass a short delay line while the choice is made, so no bit after the sync is lost.
+the last sync bit, the middle tracker of the group samples nearest the eye centre and wins. For an even count the two
+middle trackers lie on either side of the point halfway between the first and the last sample that the group took, and
+the one nearer to that point wins, the later one on a tie. From then on the winner's bits after the sync go to the
+packer. Every tracker's bits pass a short delay line while the choice is made, so no bit after the sync is lost.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
@@ -101,11 +102,15 @@ burst that ends without a sync gives one ``burst_error`` pulse.
 
 The lock time runs from the sync's first edge (the 0 to 1 edge into its fourth bit) to the end of the sample word
 whose transitions complete the winner's first balanced window. The requirements fix it at two points, 48 UI with 8
-trackers and 128 UI with 3 (Plover-CDR requirements, item 4). The winner starts within 1/T of a UI of the eye centre
-for ``TRACKERS`` = T, and the loop moves at most a sixteenth of a UI every three words, so the lock time grows as the
-tracker spacing does. We take the bound as a straight line between the two fixed points, 16 UI a tracker, which lies
-above the 1/T curve through them. Above 8 trackers the bound stays at 48 UI, since the requirement asks no more than
-that of 8.
+trackers and 128 UI with 3 (Plover-CDR requirements, item 4). For ``TRACKERS`` = T the winner starts within about 1/(2T)
+of a UI of the centre of the samples that the group took, and that centre lies within half a sample of the eye centre.
+
+A tracker outside its on-time zone sees every transition of a word on one side. The loop then takes its strong phase
+step, a sixteenth of a UI, even when the word holds a single transition, and it corrects at most once every three words
+because of its latency. At 3 bits a word the balance is mostly 1, so without the strong step a grid half a sample off
+would move only a thirty-second of a UI every three words. The lock time therefore grows as the tracker spacing does.
+We take the bound as a straight line between the two fixed points, 16 UI a tracker, which lies above the 1/T curve
+through them. Above 8 trackers the bound stays at 48 UI, since the requirement asks no more than that of 8.
 
 .. list-table:: Lock bound in UI from the sync's first edge
    :header-rows: 1

@@ -247,11 +247,16 @@ module lane_tracker #(
 
   // PHASE AND FREQUENCY UPDATE
   // The balance counts at most two units, so a word full of noise moves the grid little.
+  // A word whose transitions all fall on one side takes the strong phase step even at a
+  // balance of 1, the usual balance at three bits a word, so that a grid outside the
+  // on-time zone moves a sixteenth of a UI every three words.
   // The next centre is the first that falls past the word, less one word of 16 samples.
   logic signed [5:0]  balance;
+  logic               one_sided;
   logic               balance_up;
   logic               balance_down;
   logic               balance_strong;
+  logic               phase_strong;
   logic [12:0]        phase_correction;
   logic [20:0]        ui_correction;
   logic [12:0]        next_centre;
@@ -261,6 +266,7 @@ module lane_tracker #(
   assign balance_up     = balance > 6'sd0;
   assign balance_down   = balance < 6'sd0;
   assign balance_strong = balance > 6'sd1 || balance < -6'sd1;
+  assign phase_strong   = balance_strong || one_sided;
 
   // A balance that was measured before the last two phase corrections reached the grid
   // is not acted on again in their direction, so the three-cycle loop does not overshoot.
@@ -281,9 +287,9 @@ module lane_tracker #(
       ui_correction = 21'd0;
     end
     if (balance_up && !hold_up) begin
-      phase_correction = balance_strong ? phase_step_up[2] : phase_step_up[1];
+      phase_correction = phase_strong ? phase_step_up[2] : phase_step_up[1];
     end else if (balance_down && !hold_down) begin
-      phase_correction = balance_strong ? phase_step_down[2] : phase_step_down[1];
+      phase_correction = phase_strong ? phase_step_down[2] : phase_step_down[1];
     end else begin
       phase_correction = 13'd0;
     end
@@ -360,9 +366,13 @@ module lane_tracker #(
   logic [4:0]  transition_hits;
   logic [5:0]  balance_sum;
   logic [3:0]  picked;
+  logic        all_early;
+  logic        all_late;
 
   assign transitions = samples[15:0] ^ samples[16:1];
   assign early_mask  = ~late_mask & ~on_time_mask;
+  assign all_early   = |transitions && (transitions & ~early_mask) == 16'd0;
+  assign all_late    = |transitions && (transitions & ~late_mask) == 16'd0;
 
   // Each boundary adds 2 when early, 0 when late and 1 otherwise, so the balance comes
   // from one adder tree.
@@ -393,10 +403,12 @@ module lane_tracker #(
     if (!rst_n || !classify_run) begin
       transition_count <= 5'd0;
       balance          <= 6'sd0;
+      one_sided        <= 1'b0;
       bit_count        <= 3'd0;
     end else begin
       transition_count <= transition_hits;
       balance          <= balance_sum - 6'd16;
+      one_sided        <= all_early || all_late;
       bit_count        <= grid_bits;
     end
     bits         <= picked;

@@ -108,37 +108,94 @@ module lane_winner #(
     end
   end
 
-  // The lower middle of the group samples nearest the eye centre.
-  logic [3:0] group_size;
-  logic [3:0] middle_rank;
-  logic [3:0] rank [TRACKERS];
-  logic [3:0] middle;
+  // POSITIONS
+  // A report of the second cycle comes from a word 16 samples later, so its position
+  // is kept with that offset.
+  logic [TRACKERS-1:0][9:0] position;
 
-  always_comb begin
-    group_size = 4'd0;
-    for (int k = 0; k < TRACKERS; k++) begin
-      group_size = group_size + 4'(candidate[k]);
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (state == WAIT_SYNC) begin
+        position[k] <= {1'b0, found_position[k]};
+      end else if (state == GATHER && !candidate[k]) begin
+        position[k] <= {1'b0, found_position[k]} + 10'd256;
+      end
     end
   end
 
-  assign middle_rank = (group_size - 4'd1) >> 1;
+  // MIDDLE
+  // The group is counted as it closes, so that the rank compares start from registers.
+  logic [TRACKERS-1:0] closing_group;
+  logic [3:0]          closing_size;
+  logic [3:0]          middle_rank;
+  logic [3:0]          upper_rank;
+  logic                group_even;
+
+  assign closing_group = candidate | found;
 
   always_comb begin
-    middle = 4'd0;
+    closing_size = 4'd0;
+    for (int k = 0; k < TRACKERS; k++) begin
+      closing_size = closing_size + 4'(closing_group[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == GATHER) begin
+      middle_rank <= (closing_size - 4'd1) >> 1;
+      upper_rank  <= closing_size >> 1;
+      group_even  <= !closing_size[0];
+    end
+  end
+
+  logic [3:0] rank [TRACKERS];
+  logic [3:0] middle;
+  logic [3:0] upper;
+  logic [9:0] first_position;
+  logic [9:0] last_position;
+  logic [9:0] middle_position;
+  logic [9:0] upper_position;
+  logic       take_upper;
+
+  always_comb begin
+    middle          = 4'd0;
+    upper           = 4'd0;
+    first_position  = '0;
+    last_position   = '0;
+    middle_position = '0;
+    upper_position  = '0;
     for (int k = 0; k < TRACKERS; k++) begin
       rank[k] = 4'd0;
       for (int j = 0; j < TRACKERS; j++) begin
         rank[k] = rank[k] + 4'(candidate[j] & earlier[k][j]);
       end
+      if (candidate[k] && (candidate & earlier[k]) == '0) begin
+        first_position = position[k];
+      end
+      if (candidate[k] && (candidate & ~earlier[k]) == TRACKERS'(1 << k)) begin
+        last_position = position[k];
+      end
       if (candidate[k] && rank[k] == middle_rank) begin
-        middle = 4'(k);
+        middle          = 4'(k);
+        middle_position = position[k];
+      end
+      if (candidate[k] && rank[k] == upper_rank) begin
+        upper          = 4'(k);
+        upper_position = position[k];
       end
     end
   end
 
+  // The eye centre lies halfway between the first and the last sample that the group took,
+  // and an even group's two middle trackers sit on either side of it. The nearer one wins,
+  // the later one on a tie, since the on-time zone is closed on its late side.
+  assign take_upper = group_even
+                   && 11'(middle_position) + 11'(upper_position)
+                      <= {1'b0, first_position[9:4], 4'd0} + {1'b0, last_position[9:4], 4'd0} + 11'd16;
+
   always_ff @(posedge clk) begin
     if (state == RANK) begin
-      winner <= middle;
+      winner <= take_upper ? upper : middle;
     end
   end
 
