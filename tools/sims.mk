@@ -9,3 +9,6 @@ scan_shift_sim = $(SIM_COMMON) --top scan_shift_tb --timescale 1ns/10ps -I $(1) 
 
 # Four-state run from reset: $(1) are cell models, $(2) the sources, $(3) plusargs.
 reset_x_sim = $(SIM_COMMON) --top reset_x_tb --timescale 1ns/1ps $(addprefix -v ,$(1)) $(2) $(3)
+
+# The top-level bench with extra sources, cell models first
+bench_sim = $(SIM_COMMON) --top plover_tb --timescale 1ns/1ps $(addprefix -v ,$(1)) $(2) $(3)
