@@ -88,7 +88,8 @@ def drift():
         case.lane_clock(lane, ppm, rng.randrange(711000))
     setup(case, slots=FRAME_SLOTS, enable=0x7F)
     case.ready(READY_RANDOM, 230)
-    for index in range(20):
+    # 36 bursts take the timebase past 2^15 core cycles, so the upper tag bits change within the run.
+    for index in range(36):
         data = short(rng, protocol.CSI2, channel=0)
         for _ in range(3):
             data += long(rng, protocol.CSI2, rng.randrange(60, 400)) + short(rng, protocol.CSI2)
@@ -101,9 +102,11 @@ def drift():
 
 def rates():
     rng = random.Random(13)
-    case = Case("rates", "1, 2 and 4 lanes at 1.5, 4.5 and 5.6 Gb/s, lock time from LANE_STATUS reads")
+    case = Case("rates", "1, 2 and 4 lanes at 1.5, 3.0, 4.5 and 5.6 Gb/s, lock time from LANE_STATUS reads")
     setup(case, slots=FRAME_SLOTS, enable=0x3F)
-    for rate in (1.5, 5.6, 4.5):
+
+    # 3.0 Gb/s is 7.5 samples a UI, the one rate whose setting has a half sample.
+    for rate in (1.5, 5.6, 4.5, 3.0):
         case.tracker(rate)
         for lanes in (1, 2, 4):
             case.control(lanes)
@@ -308,6 +311,19 @@ def clean_lane(rng, lanes, lane, select=protocol.CSI2):
             return data
 
 
+SYNC_AFTER_FIRST_BIT = [0, 0, 1, 1, 1, 0, 1]
+
+
+def clean_after_cut(rng, lanes):
+    """A burst whose lanes never hold the sync pattern once the sync's first bit is lost."""
+    while True:
+        data = short(rng, protocol.CSI2) + long(rng, protocol.CSI2, rng.randrange(20, 40))
+        streams = protocol.distribute(data, lanes)
+        if not any(protocol.contains_sync(SYNC_AFTER_FIRST_BIT + protocol.bits_lsb_first(stream) +
+                                          [1 - (stream[-1] >> 7)] * 8) for stream in streams):
+            return data
+
+
 def missed_sync():
     rng = random.Random(17)
     case = Case("missed_sync", "a missed sync on one lane loses exactly that burst, at 1.5 and 5.6 Gb/s")
@@ -349,6 +365,23 @@ def missed_sync():
         case.wait(200)
         case.drain()
         case.read(block.DESKEW_ERROR_COUNT)
+    case.read_counters()
+
+    # An HS-settle time that ends inside the sync, about 2 UI after its first bit at 1.5 Gb/s (settle 100 lane
+    # cycles, LP-00 50 ns, HS-zero 17.1 ns): every lane misses the sync and the burst is lost. The burst before
+    # ends in a 1, so its trailer leaves zeros in the sync search's history, which the LP exit must clear.
+    case.tracker(1.5, settle=100)
+    case.wait(60)
+    for _ in range(3):
+        case.burst(last_bit_burst(rng, 4, 1), 4, rate=1.5)
+        case.wait_lanes()
+        case.burst(clean_after_cut(rng, 4), 4, rate=1.5, prepare_ps=50000, zero_ps=17100, missed=(0, 1, 2, 3))
+        case.wait_lanes()
+    case.tracker(1.5)
+    case.wait(60)
+    case.burst(frame(rng, 1, 40), 4, rate=1.5)
+    case.wait_lanes()
+    case.drain()
     case.read_counters()
     return case
 
@@ -606,6 +639,70 @@ RUNS = (workload, drift, rates, latency, protocols, line, missed_sync, configura
         reset_together, test_clock)
 
 
+# LOCK SCAN
+# Not bench runs: make lock-scan runs the bench on these cases with a probe of each lane's winner.
+
+def scan_burst(case, rng, rate, jitter, polled):
+    if polled:
+        data = short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 48 * 4) + short(rng, protocol.CSI2)
+    else:
+        data = short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 96) + short(rng, protocol.CSI2)
+    case.burst(data, 4, rate=rate, jitter=jitter, flags=(JITTER,) * 4 if jitter else (0, 0, 0, 0))
+    if polled:
+        case.poll(450, 3)
+        case.wait_lanes()
+        case.drain()
+    else:
+        case.wait_lanes()
+
+
+def repeated_scan(name, description, seed, rate, jitter, bursts):
+    """A scan that once found a late lock, with its lane clock phases, LP-00 times and polls as they were."""
+    case = Case(name, description)
+    phases = random.Random("lockscan")
+    for lane, ppm in enumerate((60, -90, 120, -40)):
+        case.lane_clock(lane, ppm, phases.randrange(711000))
+    case.timing = random.Random(seed + 100)
+    rng = random.Random(seed)
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    case.tracker(rate)
+    case.control(4)
+    case.wait(60)
+    for _ in range(bursts):
+        scan_burst(case, rng, rate, jitter, polled=True)
+    case.read_counters()
+    return case
+
+
+def lock_centre():
+    return repeated_scan("lock_centre", "4.5 Gb/s bursts whose lower middle tracker once locked at 56.0 and 85.8 UI",
+                         3, 4.5, 0, 34)
+
+
+def lock_jitter():
+    return repeated_scan("lock_jitter", "5.6 Gb/s with half a sample of jitter, a burst locking at 60.3 UI",
+                         11, 5.6, 8, 20)
+
+
+def lock_rates():
+    rng = random.Random(22)
+    case = Case("lock_rates", "lock time at the lane over many bursts, every bench rate and neighbours of 4.5 Gb/s")
+    setup(case, slots=FRAME_SLOTS, enable=0x3F)
+    case.control(4)
+    for rate, jitter, bursts in ((1.5, 0, 16), (3.0, 0, 16), (4.5, 0, 48), (5.6, 0, 16), (4.0, 0, 16), (5.0, 0, 16),
+                                 (1.5, 8, 16), (3.0, 8, 16), (4.5, 8, 16), (5.6, 8, 16)):
+        case.tracker(rate)
+        case.wait(60)
+        for _ in range(bursts):
+            scan_burst(case, rng, rate, jitter, polled=False)
+    case.drain()
+    case.read_counters()
+    return case
+
+
+CHECKS = (lock_centre, lock_jitter, lock_rates)
+
+
 def main():
     names = []
     for build in RUNS:
@@ -615,6 +712,12 @@ def main():
         print("%-15s %5d words %4d packets %4d headers %3d status" % (
             case.name, len(case.commands), len(case.packets), len(case.headers), len(case.status)))
     print(" ".join("+test=%s" % name for name in names))
+    for build in CHECKS:
+        case = build()
+        case.write_files(ROOT)
+        print("%-15s %5d words %4d packets %4d headers %3d status (make %s)" % (
+            case.name, len(case.commands), len(case.packets), len(case.headers), len(case.status),
+            "lock-scan"))
 
 
 if __name__ == "__main__":

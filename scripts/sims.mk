@@ -66,3 +66,16 @@ reset-x-bad:
 	$(call sim_check,reset_x_bad, \
 	    $(call reset_x_sim,$(reset_x_models),$(call reset_x_sources,$(reset_x_bad_rtl)),),reset_x_bad,RESET_X PASS, \
 	    --expect tests/cases/reset_x_bad/expected.txt)
+
+# LOCK SCAN
+# The bench on the lock-scan cases, with a probe of each lane's winner: every burst must lock
+# within 48 UI of the sync's first edge at the lane, where the bench's own reads allow 10 cycles more.
+lock_scan_cases := lock_centre lock_jitter lock_rates
+lock_scan_sources := $(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_tb.sv tb/lock_probe.sv
+
+.PHONY: lock-scan $(addprefix lock-scan-,$(lock_scan_cases))
+lock-scan: $(addprefix lock-scan-,$(lock_scan_cases))
+
+$(addprefix lock-scan-,$(lock_scan_cases)): lock-scan-%:
+	$(call sim_check,$*, \
+	    $(call bench_sim,$(reset_x_models),$(lock_scan_sources),+test=$* +period_ns=0.711),$*,LOCK_SCAN PASS,)

@@ -44,8 +44,9 @@ module plover_tb;
   logic test_mode = 1'b0;
   logic core_rst_n = 1'b1;
   logic [3:0] lane_rst_n = 4'hF;
+  logic free_test_clk = 1'b0;
   wire  dut_core_clk = test_mode ? functional_clk : core_clk;
-  wire  test_clk = test_mode & core_clk;
+  wire  test_clk = test_mode ? core_clk : free_test_clk;
 
   initial begin
     real period_ns;
@@ -59,6 +60,16 @@ module plover_tb;
       core_clk = 1'b0;
       #(core_period_ps / 2.0);
     end
+  end
+
+  // The scan clock also runs at 5 ns in functional runs, where every clock mux must keep it out.
+  initial begin
+    #1250;
+    while (test_mode !== 1'b1) begin
+      free_test_clk = ~free_test_clk;
+      #2500;
+    end
+    free_test_clk = 1'b0;
   end
 
   initial begin
@@ -394,6 +405,7 @@ module plover_tb;
     int          first;
     int          lanes;
     real         estimate;
+    bit          agreed;
     flags      = packet_words[packet_at[index]];
     header     = int'(packet_words[packet_at[index] + 1]);
     burst      = int'(packet_words[packet_at[index] + 2][31:16]);
@@ -415,7 +427,11 @@ module plover_tb;
       fail($sformatf("packet %0d: out_tag %0d, expected near %0.0f", index, received_tag, estimate));
     end
 
+    agreed = 1'b0;
     if (header >= 0 && header < HEADERS) begin
+      keep_marked(header, received_trigger, received_tag, agreed);
+    end
+    if (header >= 0 && header < HEADERS && !agreed) begin
       if (received_trigger && header_fired[header] !== 1'b1) begin
         fail($sformatf("packet %0d marked out_trigger without its trig_valid before it", index));
       end
@@ -662,8 +678,30 @@ module plover_tb;
   end
 
   // TRIGGER CHECK
-  int  expect_header = 0;
-  int  trigger_generation = 0;
+  // Near a slot commit a header may meet either set, so one trigger can fit more than one header (a header
+  // silent under the old set, or the next one under the new set). Every assignment of triggers to headers that
+  // the rules allow is kept, and later triggers and the packets' out_trigger marks drop the ones they contradict.
+  // Fires stay open until one assignment is left.
+  localparam int ASSIGNMENTS = 64;
+  localparam int OPEN_FIRES  = 64;
+
+  int          expect_header = 0;
+  int          trigger_generation = 0;
+  int          assignment_total = 1;
+  int          assignment_header     [ASSIGNMENTS] = '{default: 0};
+  int          assignment_generation [ASSIGNMENTS] = '{default: 0};
+  int          open_total            [ASSIGNMENTS] = '{default: 0};
+  int          open_header           [ASSIGNMENTS][OPEN_FIRES];
+  logic [47:0] open_tag              [ASSIGNMENTS][OPEN_FIRES];
+  real         open_time             [ASSIGNMENTS][OPEN_FIRES];
+  int          next_total = 0;
+  int          next_header           [ASSIGNMENTS];
+  int          next_generation       [ASSIGNMENTS];
+  int          next_open_total       [ASSIGNMENTS];
+  int          next_open_header      [ASSIGNMENTS][OPEN_FIRES];
+  logic [47:0] next_open_tag         [ASSIGNMENTS][OPEN_FIRES];
+  real         next_open_time        [ASSIGNMENTS][OPEN_FIRES];
+  int          assignments_worst = 1;
   real commit_time [16];              // slot set of generation g + 1 takes effect at commit_time[g]
   int  commits = 0;
   int  triggers_seen = 0;
@@ -756,21 +794,21 @@ module plover_tb;
     return generation < commits && t > commit_time[generation];
   endfunction
 
-  // A trigger is taken for the oldest header still open that it fits. A header that cannot have raised it within
-  // the latency limit (and 16 cycles more for skew) is first tried as one that raised no trigger.
-  function automatic bit trigger_fits(input int header, input logic [7:0] slot, input real t, output int generation);
+  // A trigger that fits a header's slots under a set it may have met
+  function automatic bit trigger_fits(input int header, input int current, input logic [7:0] slot, input real t,
+                                      output int generation);
     logic [31:0] flags;
     int          base;
     bit          straddle;
     flags    = header_words[3 * header];
     base     = int'(flags[23:16]);
     straddle = flags[15:8] != flags[7:0];
-    if (trigger_generation <= base && slot == flags[15:8] && flags[15:8] != 0 &&
+    if (current <= base && slot == flags[15:8] && flags[15:8] != 0 &&
         (!straddle || old_set_allowed(base, t))) begin
       generation = base;
       return 1'b1;
     end
-    if (trigger_generation <= base + 1 && slot == flags[7:0] && flags[7:0] != 0 &&
+    if (current <= base + 1 && slot == flags[7:0] && flags[7:0] != 0 &&
         (!straddle || new_set_allowed(base, t))) begin
       generation = base + 1;
       return 1'b1;
@@ -780,23 +818,23 @@ module plover_tb;
 
   // A header that raised no trigger: its trigger would have come between its header word and the latency limit
   // after it, which bounds the slot set it can have met.
-  function automatic bit silence_fits(input int header, output int generation);
+  function automatic bit silence_fits(input int header, input int current, output int generation);
     logic [31:0] flags;
     int          base;
     bit          straddle;
     flags    = header_words[3 * header];
     base     = int'(flags[23:16]);
     straddle = flags[15:8] != flags[7:0];
-    generation = trigger_generation;
+    generation = current;
     if (flags[31]) begin
       return 1'b1;
     end
-    if (trigger_generation <= base && flags[15:8] == 0 &&
+    if (current <= base && flags[15:8] == 0 &&
         (!straddle || old_set_allowed(base, header_capture(header)))) begin
       generation = base;
       return 1'b1;
     end
-    if (trigger_generation <= base + 1 && flags[7:0] == 0 &&
+    if (current <= base + 1 && flags[7:0] == 0 &&
         (!straddle || new_set_allowed(base, header_capture(header) + (LATENCY_CYCLES + 8) * core_period_ps))) begin
       generation = base + 1;
       return 1'b1;
@@ -804,34 +842,167 @@ module plover_tb;
     return 1'b0;
   endfunction
 
-  task automatic trigger_event(input logic [7:0] slot, input logic [47:0] tag, input real t);
-    while (expect_header < header_total) begin
-      int generation;
-      bit late;
-      late = (t - header_capture(expect_header)) / core_period_ps > LATENCY_CYCLES + 16;
-      if (!late && trigger_fits(expect_header, slot, t, generation)) begin
-        trigger_generation = generation;
-        fire(expect_header, tag, t);
-        expect_header++;
-        return;
-      end
-      if (silence_fits(expect_header, generation)) begin
-        trigger_generation = generation;
-        expect_header++;
-        continue;
-      end
-      if (trigger_fits(expect_header, slot, t, generation)) begin
-        trigger_generation = generation;
-        fire(expect_header, tag, t);
-        expect_header++;
-        return;
-      end
-      fail($sformatf("trigger with slots %02h, expected header %0d with slots %02h or %02h", slot, expect_header,
-                     header_words[3 * expect_header][15:8], header_words[3 * expect_header][7:0]));
-      expect_header++;
+  task automatic add_assignment(input int from, input int header, input int generation, input logic [47:0] tag,
+                                input real t);
+    int count;
+    if (next_total == ASSIGNMENTS) begin
+      fail($sformatf("trigger check: more than %0d assignments of triggers to headers stay open", ASSIGNMENTS));
       return;
     end
-    fail($sformatf("unexpected trigger with slots %02h", slot));
+    count = open_total[from];
+    if (count == OPEN_FIRES) begin
+      fail($sformatf("trigger check: more than %0d triggers stay unassigned", OPEN_FIRES));
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      next_open_header[next_total][index] = open_header[from][index];
+      next_open_tag[next_total][index]    = open_tag[from][index];
+      next_open_time[next_total][index]   = open_time[from][index];
+    end
+    next_open_header[next_total][count] = header;
+    next_open_tag[next_total][count]    = tag;
+    next_open_time[next_total][count]   = t;
+    next_open_total[next_total]         = count + 1;
+    next_header[next_total]             = header + 1;
+    next_generation[next_total]         = generation;
+    next_total++;
+  endtask
+
+  // Walks one assignment forward to the headers the trigger fits. A header that cannot have raised it within the
+  // latency limit (and 16 cycles more for skew) is first tried as one that raised no trigger.
+  task automatic advance(input int from, input logic [7:0] slot, input logic [47:0] tag, input real t,
+                         output int stop_header, output int stop_generation);
+    int header;
+    int generation;
+    header     = assignment_header[from];
+    generation = assignment_generation[from];
+    while (header < header_total) begin
+      bit late;
+      bit fires;
+      bit silent;
+      int fire_generation;
+      int silent_generation;
+      late   = (t - header_capture(header)) / core_period_ps > LATENCY_CYCLES + 16;
+      fires  = trigger_fits(header, generation, slot, t, fire_generation);
+      silent = silence_fits(header, generation, silent_generation);
+      if (fires && (!late || !silent)) begin
+        add_assignment(from, header, fire_generation, tag, t);
+        if (!silent || header_words[3 * header][15:8] == header_words[3 * header][7:0]) begin
+          stop_header     = header;
+          stop_generation = fire_generation;
+          return;
+        end
+      end
+      if (!silent) begin
+        break;
+      end
+      generation = silent_generation;
+      header++;
+    end
+    stop_header     = header;
+    stop_generation = generation;
+  endtask
+
+  task automatic take_assignments();
+    assignment_total = next_total;
+    for (int index = 0; index < next_total; index++) begin
+      assignment_header[index]     = next_header[index];
+      assignment_generation[index] = next_generation[index];
+      open_total[index]            = next_open_total[index];
+      for (int fire_index = 0; fire_index < next_open_total[index]; fire_index++) begin
+        open_header[index][fire_index] = next_open_header[index][fire_index];
+        open_tag[index][fire_index]    = next_open_tag[index][fire_index];
+        open_time[index][fire_index]   = next_open_time[index][fire_index];
+      end
+    end
+    if (assignment_total > assignments_worst) begin
+      assignments_worst = assignment_total;
+    end
+    if (assignment_total == 1) begin
+      settle(0);
+    end
+  endtask
+
+  // Applies the open fires of one assignment, which becomes the only one.
+  task automatic settle(input int chosen);
+    for (int index = 0; index < open_total[chosen]; index++) begin
+      fire(open_header[chosen][index], open_tag[chosen][index], open_time[chosen][index]);
+    end
+    assignment_header[0]     = assignment_header[chosen];
+    assignment_generation[0] = assignment_generation[chosen];
+    open_total[0]            = 0;
+    assignment_total         = 1;
+    expect_header            = assignment_header[0];
+    trigger_generation       = assignment_generation[0];
+  endtask
+
+  task automatic trigger_event(input logic [7:0] slot, input logic [47:0] tag, input real t);
+    int stop_header;
+    int stop_generation;
+    int first_stop;
+    int first_generation;
+    next_total = 0;
+    for (int from = 0; from < assignment_total; from++) begin
+      advance(from, slot, tag, t, stop_header, stop_generation);
+      if (from == 0) begin
+        first_stop       = stop_header;
+        first_generation = stop_generation;
+      end
+    end
+    if (next_total > 0) begin
+      take_assignments();
+      return;
+    end
+
+    // No assignment fits: report against the first one and go on past the header it stopped at.
+    if (first_stop < header_total) begin
+      fail($sformatf("trigger with slots %02h, expected header %0d with slots %02h or %02h", slot, first_stop,
+                     header_words[3 * first_stop][15:8], header_words[3 * first_stop][7:0]));
+      first_stop++;
+    end else begin
+      fail($sformatf("unexpected trigger with slots %02h", slot));
+    end
+    assignment_header[0]     = first_stop;
+    assignment_generation[0] = first_generation;
+    settle(0);
+  endtask
+
+  function automatic bit fired_in(input int assignment, input int header, output logic [47:0] tag);
+    for (int index = 0; index < open_total[assignment]; index++) begin
+      if (open_header[assignment][index] == header) begin
+        tag = open_tag[assignment][index];
+        return 1'b1;
+      end
+    end
+    tag = header_tag[header];
+    return header_fired[header] === 1'b1;
+  endfunction
+
+  // A packet's mark drops the assignments that disagree with it. Returns 0, leaving them all, when none agrees.
+  task automatic keep_marked(input int header, input logic trigger, input logic [47:0] tag, output bit agreed);
+    logic [47:0] fired_tag;
+    bit          fired;
+    next_total = 0;
+    for (int from = 0; from < assignment_total; from++) begin
+      fired = fired_in(from, header, fired_tag);
+      if (fired == trigger && (!trigger || fired_tag === tag)) begin
+        next_header[next_total]     = assignment_header[from];
+        next_generation[next_total] = assignment_generation[from];
+        next_open_total[next_total] = open_total[from];
+        for (int index = 0; index < open_total[from]; index++) begin
+          next_open_header[next_total][index] = open_header[from][index];
+          next_open_tag[next_total][index]    = open_tag[from][index];
+          next_open_time[next_total][index]   = open_time[from][index];
+        end
+        next_total++;
+      end
+    end
+    agreed = next_total > 0;
+    if (agreed) begin
+      take_assignments();
+    end else if (assignment_total > 1) begin
+      settle(0);
+    end
   endtask
 
   always @(negedge core_clk) begin
@@ -1180,6 +1351,10 @@ module plover_tb;
     for (int index = expect_status; index < status_total; index++) begin
       fail($sformatf("expected status beat %0d (address %02h) never came", index, status_words[3 * index][7:0]));
     end
+    if ($test$plusargs("debug")) begin
+      $display("at most %0d assignments of triggers to headers were open at once", assignments_worst);
+    end
+    settle(0);
     for (int index = expect_header; index < header_total; index++) begin
       logic [31:0] flags;
       flags = header_words[3 * index];
