@@ -153,17 +153,28 @@ $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def $(BUILD)/%/4_cts.v: $(BUILD)/%/4_cts.h
 	$(call logged,$(BUILD)/$*/logs/4_cts.log,$(call level_env,$*) $(PNR_RUN) flow/cts.tcl)
 
 $(BUILD)/%/5_route.hash: $(BUILD)/%/4_cts.odb FORCE
-	$(call stamp,$< $($*_SDC) $(call flow_common,$*) flow/route.tcl,)
+	$(call stamp,$< $($*_SDC) $(call flow_common,$*) flow/route.tcl flow/routing_figures.tcl,)
 
 # Repair after global routing times the slow and the fast corner together.
 $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def $(BUILD)/%/5_route.v: $(BUILD)/%/5_route.hash
 	$(call logged,$(BUILD)/$*/logs/5_route.log,$(call level_env,$*) CORNERS="SS FF" $(PNR_RUN) flow/route.tcl)
 
-$(BUILD)/%/final.hash: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$< $(call flow_common,$*) flow/final.tcl,)
+# ECO
+# The top's last violations are mended on its routed database by a scripted stage.
+plover_lane_FINAL_FROM := 5_route
+plover_top_FINAL_FROM := 6_eco
+
+$(BUILD)/plover_top/6_eco.hash: $(BUILD)/plover_top/5_route.odb FORCE
+	$(call stamp,$< $(plover_top_SDC) $(call flow_common,plover_top) flow/eco.tcl flow/routing_figures.tcl,)
+
+$(BUILD)/plover_top/6_eco.odb $(BUILD)/plover_top/6_eco.def $(BUILD)/plover_top/6_eco.v: $(BUILD)/plover_top/6_eco.hash
+	$(call logged,$(BUILD)/plover_top/logs/6_eco.log,$(call level_env,plover_top) CORNERS="SS FF" $(PNR_RUN) flow/eco.tcl)
+
+$(BUILD)/%/final.hash: $(BUILD)/%/$$($$*_FINAL_FROM).odb FORCE
+	$(call stamp,$< $(call flow_common,$*) flow/final.tcl,$($*_FINAL_FROM))
 
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.hash
-	$(call logged,$(BUILD)/$*/logs/final.log,$(call level_env,$*) $(PNR_RUN) flow/final.tcl)
+	$(call logged,$(BUILD)/$*/logs/final.log,$(call level_env,$*) FINAL_FROM=$($*_FINAL_FROM) $(PNR_RUN) flow/final.tcl)
 
 # GDS
 # The routed layout is merged with the cell layouts by KLayout. The SRAM view has no layout.
@@ -207,8 +218,44 @@ $(top_views)/%: $(BUILD)/plover_lane/%
 # reduced to a small palette picture.
 $(PICTURES)/%_place.png: $(BUILD)/%/3_place.def flow/picture.tcl
 	$(call logged,$(BUILD)/$*/logs/picture.log, \
-	    $(call level_env,$*) QT_QPA_PLATFORM=offscreen IMAGE=$(BUILD)/$*/place_full.png $(VIEWER_RUN) flow/picture.tcl)
+	    $(call level_env,$*) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place IMAGE=$(BUILD)/$*/place_full.png \
+	    $(VIEWER_RUN) flow/picture.tcl)
 	magick $(BUILD)/$*/place_full.png -resize 60% -colors 32 $@
+
+$(PICTURES)/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
+	$(call logged,$(BUILD)/$*/logs/picture_routed.log, \
+	    $(call level_env,$*) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final IMAGE=$(BUILD)/$*/routed_full.png \
+	    $(VIEWER_RUN) flow/picture.tcl)
+	magick $(BUILD)/$*/routed_full.png -resize 60% -colors 32 $@
+
+# TOP VIEWS
+# The top's own timing views and abstract for the chip, one corner a session as for the partition.
+$(BUILD)/plover_top/views.hash: $(BUILD)/plover_top/final.odb $(BUILD)/plover_top/final.spef FORCE
+	$(call stamp,$^ $(plover_top_SDC) $(call flow_common,plover_top) flow/views.tcl,final)
+
+$(BUILD)/plover_top/plover_top_%.lib: $(BUILD)/plover_top/views.hash
+	$(call logged,$(BUILD)/plover_top/logs/views_$*.log, \
+	    $(call level_env,plover_top) CORNER=$(call upper,$*) VIEW_STAGE=final $(PNR_RUN) flow/views.tcl)
+
+$(BUILD)/plover_top/plover_top.lef: $(BUILD)/plover_top/plover_top_ss.lib ;
+
+# HAND-OFF
+# What the chip takes of each level, gathered in one folder a level: GDS, abstract, Liberty per
+# corner, netlist, extracted SPEF and the sign-off SDC of each mode.
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(addprefix $(BUILD)/$(1)/,final.gds $(1).lef $(foreach corner,ss tt ff,$(1)_$(corner).lib) final.v final.spef) \
+    $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(call handoff_files,plover_lane) $(call handoff_files,plover_top)
+	@for level in plover_lane plover_top; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    for file in $$(echo "$(call handoff_files,plover_lane) $(call handoff_files,plover_top)" | tr ' ' '\n' | grep "/$$level[._/]"); do \
+	        name=$$(basename $$file); case $$name in final.*) name=$$level.$${name#final.};; esac; \
+	        cp $$file $(HANDOFF)/$$level/$$name; \
+	    done; \
+	done
+	@ls -l $(HANDOFF)/*
 
 # TARGETS
 .PHONY: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane
@@ -226,12 +273,12 @@ equiv-place-lane: $(BUILD)/plover_lane/equiv_3_place.pass
 equiv-cts-lane: $(BUILD)/plover_lane/equiv_4_cts.pass
 equiv-final-lane: $(BUILD)/plover_lane/equiv_final.pass
 views-lane: $(BUILD)/plover_lane/plover_lane.lef $(foreach corner,ss tt ff,$(BUILD)/plover_lane/plover_lane_$(corner).lib)
-picture-lane: $(PICTURES)/plover_lane_place.png
+picture-lane: $(PICTURES)/plover_lane_place.png $(PICTURES)/plover_lane_routed.png
 
 lane_views := $(top_views)/plover_lane.lef $(foreach corner,ss tt ff,$(top_views)/plover_lane_$(corner).lib)
 $(BUILD)/plover_top/synth.hash: $(lane_views)
 
-.PHONY: synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top
+.PHONY: synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top picture-top
 synth-top: $(lane_views) $(BUILD)/plover_top/synth.v
 equiv-top: $(BUILD)/plover_top/equiv_synth.pass
 floorplan-top: $(lane_views) $(BUILD)/plover_top/1_floorplan.odb
@@ -239,12 +286,14 @@ pdn-top: $(BUILD)/plover_top/2_pdn.odb
 place-top: $(BUILD)/plover_top/3_place.odb
 cts-top: $(BUILD)/plover_top/4_cts.odb
 route-top: $(BUILD)/plover_top/5_route.odb
+eco-top: $(BUILD)/plover_top/6_eco.odb
 final-top: $(BUILD)/plover_top/final.def
+equiv-final-top: $(BUILD)/plover_top/equiv_final.pass
 gds-top: $(BUILD)/plover_top/final.gds
-picture-top: $(PICTURES)/plover_top_place.png
+picture-top: $(PICTURES)/plover_top_place.png $(PICTURES)/plover_top_routed.png
 
 .PHONY: ci-flow tool-versions
-ci-flow: equiv-lane place-lane cts-lane equiv-cts-lane views-lane equiv-top route-top
+ci-flow: equiv-lane place-lane cts-lane equiv-cts-lane views-lane equiv-final-lane equiv-top final-top equiv-final-top
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -273,27 +322,56 @@ check-targets-bad:
 
 # PORT BUDGETS AGAINST THE NEIGHBOURS' CLOCKS
 # Each corner in a session of its own, the slow corner first, because the others scale by its
-# insertion. The check must fail on the plan's old tree of 450 ps.
+# insertion. The layouts are taken as the flow left them, with the parasitics written beside them,
+# and no stage is started, so a missing layout fails the check.
+PORT_STAGE ?= final
+PORT_OUT ?= $(BUILD)/port_timing
+
+# The top judges every port that has a delay. The partition judges only its line inputs, which
+# face the front end through the top's column buffers, against the neighbours' clock at its pin:
+# 640 ps less the 30 ps that the top budgets before the pin. Its core-side ports face the top's
+# registers and are timed by the flat timing check.
+port_lane_ports := hs[*] lp_dp lp_dn
+port_lane_neighbour := 610
+port_top_ports :=
+port_top_neighbour := 640
+
 .PHONY: port-timing port-timing-bad
 port-timing: port-timing-lane port-timing-top
 
-port-timing-%: $(BUILD)/plover_%/4_cts.def
-	$(foreach corner,SS TT FF, \
+# Every corner runs and shows its table, and the target fails if any corner failed.
+port-timing-%:
+	@mkdir -p $(PORT_OUT)/plover_$*
+	@failed=0; $(foreach corner,SS TT FF, \
 	    PORT_LEF="$(LEFS) $(plover_$*_MACRO_LEFS)" \
 	    PORT_LIBERTY="$(LIBERTY_$(corner)) $(call plover_$*_MACRO_LIBERTY,$(call lower,$(corner)))" \
-	    PORT_CORNER=$(corner) PORT_DEF=$< PORT_SDC=constraints/plover_$*.func.sdc PORT_RC=$(PLATFORM_DIR)/setRC.tcl \
-	    PORT_OUT=$(BUILD)/plover_$*/reports/port_timing $(VIEWER_RUN) scripts/port_timing.tcl &&) true
+	    PORT_CORNER=$(corner) PORT_DEF=$(BUILD)/plover_$*/$(PORT_STAGE).def \
+	    PORT_SPEF=$(BUILD)/plover_$*/$(PORT_STAGE).spef PORT_SDC=constraints/plover_$*.func.sdc \
+	    PORT_PORTS="$(port_$*_ports)" PORT_NEIGHBOUR_PS=$(port_$*_neighbour) PORT_OUT=$(PORT_OUT)/plover_$* \
+	    $(VIEWER_RUN) scripts/port_timing.tcl > $(PORT_OUT)/plover_$*/port_timing_$(corner).log 2>&1; \
+	    log=$(PORT_OUT)/plover_$*/port_timing_$(corner).log; \
+	    if grep -q '^corner ' $$log; then sed -n '/^corner /,$$p' $$log | grep -v '^\['; else tail -3 $$log; fi; \
+	    tail -1 $$log | grep -q '^PORT TIMING PASS: $(corner)$$' || failed=1;) \
+	exit $$failed
 
-port-timing-bad: $(BUILD)/plover_lane/3_place.def
-	! PORT_LEF="$(LEFS)" PORT_LIBERTY="$(LIBERTY_SS)" PORT_CORNER=SS PORT_DEF=$< \
-	    PORT_SDC=constraints/plover_lane.func.sdc PORT_RC=$(PLATFORM_DIR)/setRC.tcl PORT_TREE_PS=450 \
-	    PORT_OUT=$(BUILD)/port_timing_bad $(VIEWER_RUN) scripts/port_timing.tcl > $(BUILD)/port_timing_bad.log 2>&1
+# The plan's first trees of 450 ps must fail, at the outputs that the neighbours capture at 640 ps.
+port-timing-bad:
+	@mkdir -p $(PORT_OUT)
+	! PORT_LEF="$(LEFS) $(plover_top_MACRO_LEFS)" PORT_LIBERTY="$(LIBERTY_SS) $(call plover_top_MACRO_LIBERTY,ss)" \
+	    PORT_CORNER=SS PORT_DEF=$(BUILD)/plover_top/3_place.def PORT_SPEF=$(BUILD)/plover_top/3_place.spef \
+	    PORT_SDC=constraints/plover_top.func.sdc PORT_TREE_PS=450 PORT_NEIGHBOUR_PS=$(port_top_neighbour) \
+	    PORT_OUT=$(PORT_OUT)/bad $(VIEWER_RUN) scripts/port_timing.tcl > $(PORT_OUT)/port_timing_bad.log 2>&1
+	grep -q '^PORT TIMING FAIL: .* negative slack' $(PORT_OUT)/port_timing_bad.log
+	@for item in $$(cat tests/cases/port_timing_bad/expected_misses.txt); do \
+	    grep -q "^FAIL $$item " $(PORT_OUT)/port_timing_bad.log || { echo "expected miss $$item not seen"; exit 1; }; \
+	done
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow ci-early check-targets check-targets-bad scan-shift scan-shift-bad reset-x reset-x-bad checks-bad ci-gate
+ci: ci-signoff ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
+    checks-bad ci-gate
 
 # Mutants are drawn at the top, whose RTL holds every module, the partition's included.
 ci-signoff:
@@ -306,11 +384,28 @@ ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
 	$(SIGNOFF_RUN) signoff/plover_top.toml -D build=$(BUILD)/plover_top -D lane=$(BUILD)/plover_lane \
 	    --early $(BUILD)/plover_top/3_place.def --out $(BUILD)/signoff/early_plover_top
 
+# SIGN-OFF
+# Every level from the RTL to GDS, the sign-off command on each, then the project's own checks on the
+# routed layouts. Run with -k so that every check reports.
+.PHONY: signoff signoff-lane signoff-top
+signoff: CHECK_TOP_STAGE = final
+signoff: CHECK_LANE_STAGE = final
+signoff: SCAN_STAGE_plover_lane = final
+signoff: SCAN_STAGE_plover_top = final
+signoff: signoff-lane signoff-top checks port-timing scan-shift reset-x
+
+signoff-lane: handoff-lane
+	$(SIGNOFF_RUN) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane --out $(BUILD)/signoff/plover_lane
+
+signoff-top: gds-top
+	$(SIGNOFF_RUN) signoff/plover_top.toml -D build=$(BUILD)/plover_top -D lane=$(BUILD)/plover_lane \
+	    --out $(BUILD)/signoff/plover_top
+
 .PHONY: help
 help:
 	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
-	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top picture-top"
-	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad ci-flow ci"
+	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top picture-top"
+	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad ci-flow ci signoff handoff"
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad"
 
 include scripts/sims.mk

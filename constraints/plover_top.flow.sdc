@@ -23,7 +23,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with timing_views set, because a driving cell on the clock ports would add its delay to every arc
+if {![info exists timing_views] || !$timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -63,9 +63,13 @@ source flow/cts_$level_tag.tcl
 detailed_placement
 
 # REPAIR
+# A level can leave hold to the repair on global routes, where its clock leaves read up to 60 ps
+# away from this estimate and hold buffers placed here would cost setup.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists cts_repair_hold] || $cts_repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

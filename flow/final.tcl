@@ -1,5 +1,7 @@
 source flow/common.tcl
-read_stage 5_route
+
+# The top's final files come from its ECO stage, the partition's straight from routing.
+read_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_route"}]
 
 # HAND-OFF FILES
 write_db $results/final.odb

@@ -36,5 +36,9 @@ if missing:
 for cell in list(layout.each_cell()):
     if cell.cell_index() != top_cell.cell_index() and cell.is_top():
         layout.delete_cell(cell.cell_index())
-layout.write(out_file)
+
+# No time stamps, so that the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print("wrote", out_file, "with", layout.cells(), "cells")

@@ -1,9 +1,9 @@
 foreach lef [concat $::env(LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(RESULTS)/3_place.def
+read_def $::env(RESULTS)/$::env(PICTURE_STAGE).def
 
-# A small picture of the placed cells and pins, without the supply grid.
+# A small picture of the cells, pins and signal routes, without the supply grid.
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 save_image -resolution [expr {min(0.26, $width / 560.0)}] \

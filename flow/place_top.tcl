@@ -48,24 +48,26 @@ $mux setLocation $x [$row_box yMin]
 $mux setPlacementStatus FIRM
 puts [format "clock mux %s fixed at %.3f %.3f" [$mux getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]]]
 
-# GRAY REGISTERS
-# Each lane's Gray register is fixed in the first rows east of the SRAM column, level with the
-# partition's tb_gray pins, bit by bit in pin order. Left to the placer the registers sat beside the
-# counter, and the long, unequal routes to the pins spread the bits by about 300 ps.
-set gray_halo [ord::microns_to_dbu $macro_halo_x]
-set gray_rows [lsort -integer -index 1 [lmap row [$block getRows] {
+# CROSSING REGISTERS
+# The register behind every top-to-partition crossing pin (the Gray count, the settings request and
+# the settings hold register) is fixed in the first rows east of the SRAM column, level with its pin,
+# in pin order. Left to the placer the Gray registers sat beside the counter and the settings hold
+# registers in the west buffer column, and the long, unequal routes spread the Gray bits by about
+# 300 ps and took the settings 560 ps of the crossing's 350 ps share in the top.
+set crossing_pins {^(tb_gray\[[0-9]+\]|set_req|set_data\[[0-9]+\])$}
+set row_reach [expr {$strip_west + [ord::microns_to_dbu $macro_halo_x]}]
+set strip_rows [lsort -integer -index 1 [lmap row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] > $strip_west + $gray_halo || [$box xMax] < $strip_west + $gray_halo} { continue }
+  if {[$box xMax] <= $row_reach || [$box xMin] > $row_reach + [ord::microns_to_dbu $macro_halo_x]} { continue }
   list $row [$box yMin]
 }]]
-set row_height [[lindex $gray_rows 0 0] getBBox]
-set row_height [$row_height dy]
-set gray_window [ord::microns_to_dbu 30]
+set row_height [[[lindex $strip_rows 0 0] getBBox] dy]
 set nearby [lmap inst [$block getInsts] {
   set box [$inst getBBox]
-  if {![$inst isPlaced] || [$box xMax] < $strip_west || [$box xMin] > $strip_west + $gray_window} { continue }
+  if {![$inst isPlaced] || [$box xMax] < $strip_west || [$box xMin] > $strip_west + [ord::microns_to_dbu 30]} { continue }
   set inst
 }]
+
 proc free_x {row_box x width site_width} {
   set moved 1
   while {$moved} {
@@ -80,27 +82,50 @@ proc free_x {row_box x width site_width} {
   }
   return $x
 }
+
+# The register that drives a net through buffers and inverters alone.
+proc driving_register {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return NULL
+    }
+    set net [input_net $inst]
+  }
+  return NULL
+}
+
 foreach partition [$block getInsts] {
   if {![regexp $partition_pattern [$partition getName] -> lane]} { continue }
+  set pins [lmap pin [$partition getITerms] {
+    if {![regexp $crossing_pins [[$pin getMTerm] getName]]} { continue }
+    list $pin [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  }]
   set placed 0
-  foreach pin [$partition getITerms] {
-    if {![regexp {^tb_gray\[([0-9]+)\]$} [[$pin getMTerm] getName] -> bit]} { continue }
-    set flop [$block findInst "u_timebase.u_tb_gray${lane}.count_gray\[$bit\]\$_SDFF_PP0_"]
+  foreach entry [lsort -integer -index 1 $pins] {
+    lassign $entry pin pin_y
+    set flop [driving_register [$pin getNet]]
     if {$flop eq "NULL"} {
-      error "no Gray register for bit $bit of lane $lane"
+      error "no register drives [$partition getName]/[[$pin getMTerm] getName]"
     }
-    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
     set best ""
-    foreach entry $gray_rows {
-      lassign $entry row row_y
+    foreach row_entry $strip_rows {
+      lassign $row_entry row row_y
       if {$best eq "" || abs($row_y + $row_height / 2 - $pin_y) < abs([lindex $best 1] + $row_height / 2 - $pin_y)} {
-        set best $entry
+        set best $row_entry
       }
     }
     set row [lindex $best 0]
     set row_box [$row getBBox]
     set site_width [[$row getSite] getWidth]
-    set start [expr {[$row_box xMin] + (($strip_west + $gray_halo - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set start [expr {[$row_box xMin] + (max(0, $row_reach - [$row_box xMin]) + $site_width - 1) / $site_width * $site_width}]
     set x [free_x $row_box $start [[$flop getMaster] getWidth] $site_width]
     $flop setOrient [$row getOrient]
     $flop setLocation $x [$row_box yMin]
@@ -108,5 +133,5 @@ foreach partition [$block getInsts] {
     lappend nearby $flop
     incr placed
   }
-  puts [format "lane %d Gray register: %d flops fixed beside the tb_gray pins" $lane $placed]
+  puts [format "lane %d crossing registers: %d flops fixed beside their pins" $lane $placed]
 }

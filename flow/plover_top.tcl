@@ -20,7 +20,7 @@ set synchronizer_first_stage {*u_sync_*.stage\[0\]*}
 # FLOORPLAN
 set core_margin 1.08                      ;# four rows
 set top_utilization 0.62                  ;# cells, taps and SRAMs over the top's region, at the end
-set area_growth 1.16                      ;# scan netlist to routing: +4% measured to the tree, placement at 60.8% with 1.10 left too little
+set area_growth 1.17                      ;# scan netlist to routing: the routed top region read 62.3% with 1.16
 set buffer_column 3.024                   ;# rows west of the partitions for the lane input buffers
 set column_margin 2.0                     ;# column rows reach this far beyond a partition's west pins
 set macro_halo_x 2.16                     ;# no rows beside a macro; twice this is the partition to SRAM gap
@@ -64,6 +64,7 @@ set max_routing_layer M7
 set route_adjustment 0.25
 set route_hold_margin 10
 set routed_hold_margin 5
+set routed_setup_margin 10                ;# ps, sign-off read an SRAM data input 7 ps later than the flow (run 3)
 set fill_cells {}
 foreach flavour {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -77,25 +78,32 @@ set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
-# Mean insertion from the top's ports at SS. The top's own sinks get delay cells ahead of the clock
-# mux until they sit near 610 ps. Each partition's core_clk pin is fed by a trunk of its own, delayed
-# so that the partition's core sinks, which the views place about 170 ps behind the pin, line up with
-# the top's. The test_clk pins of the partitions get a plain buffered trunk, because the partitions
-# already spend up to 490 ps of the 640 ps cap behind them.
+# Mean insertion from the top's ports at SS, estimated at placement. The top's own sinks get delay
+# cells ahead of the clock mux until they sit at the target. Each partition's core_clk pin is fed by
+# a trunk of its own, delayed so that the partition's core sinks, which the views place about 170 ps
+# behind the pin, line up with the top's. The test_clk pins of the partitions get a plain buffered
+# trunk, because the partitions already spend up to 490 ps of the 640 ps cap behind them.
+# The first routed top read its own sinks 13 ps and the partitions' core sinks 30 ps later than the
+# targets of 610 and 580 ps, which put the latest core sink at 709 ps and the latest test_clk sink
+# at 666 ps. The targets now leave the latest late-derated sink under 640 ps, and put the top's
+# test_clk sinks level with the partitions' own test_clk sinks, which read 585 to 607 ps late-derated.
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_max_skew 60
+set cts_max_skew 25
 set cts_delay_cell BUFx2_ASAP7_75t_R
 set cts_delay_step 20
 set cts_delay_limit 40
 set cts_trunk_buffer BUFx16f_ASAP7_75t_R
 set cts_branch_buffer BUFx12_ASAP7_75t_R
 set insertion_targets {
-  core_clk core_clk 610
-  test_clk core_clk 580
+  core_clk core_clk 560
+  test_clk core_clk 570
 }
+set partition_pin_allowance 15               ;# ps, extracted trunk and partition against the estimate
+set sram_clock_allowance 12                  ;# ps, SRAM clock pins against the flops' mean after the repairs
 set partition_core_insertion_file build/plover_lane/plover_lane_core_insertion.txt
 set partition_clock_pins {core_clk test_clk}
 set sram_clock_pins {wclk rclk}
 set partition_test_clock_limit 150           ;# ps at the partition's test_clk pin, the top's share
 set hold_margin 5
+set cts_repair_hold 0                     ;# hold buffers at the tree stage went onto the configuration inputs and cost them setup

@@ -32,9 +32,12 @@ detailed_route -output_drc $results/reports/5_route_drc.rpt \
 
 # REPAIR ON EXTRACTED WIRES
 # Hold at both corners is checked again on the extracted routes, which read a few picoseconds
-# tighter than the global routes did.
+# tighter than the global routes did. A level may also ask for setup margin, where sign-off's own
+# extraction read its paths later than the flow's.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+set setup_margin [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 0}]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
+    -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 global_connect
 
 # REPORTS
@@ -47,7 +50,13 @@ set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set whs [sta::worst_slack -min]
 report_stage 5_route {supply timing}
+
+# ROUTING FIGURES
+source flow/routing_figures.tcl
+lassign [routing_figures $results/reports/5_route_drc.rpt] unrouted router_drc
 set report [open $results/reports/5_route.rpt a]
+puts $report [format "unrouted_nets %d" $unrouted]
+puts $report [format "router_drc %d" $router_drc]
 puts $report [format "wns_ps %.1f" $wns]
 puts $report [format "tns_ps %.1f" $tns]
 puts $report [format "whs_ps %.1f" $whs]

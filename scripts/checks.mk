@@ -44,6 +44,7 @@ check_top_inputs = CHECK_TOP_NETLIST=$(BUILD)/plover_top/$(CHECK_TOP_STAGE).v CH
 
 # $(call check_sessions,script,log name,modes,corners,inputs)
 define check_sessions
+	@mkdir -p $(CHECK_DIR)
 	@failed=0; for corner in $(4); do for mode in $(3); do \
 	    case $$corner in SS) liberty="$(LIBERTY_SS)";; FF) liberty="$(LIBERTY_FF)";; esac; \
 	    log=$(CHECK_DIR)/$(2)_$${mode}_$$corner.log; \
@@ -90,20 +91,22 @@ check-slvt:
 
 # UTILIZATION OF THE ROUTED LAYOUTS
 # The floorplan and scan targets check holds placement; here it reads each level's routed layout.
+# Both levels are read even when the first fails.
 check_routed = $(if $(findstring route,$(1))$(findstring final,$(1)),1,0)
 
 .PHONY: check-utilization
 check-utilization:
 	@test $(call check_routed,$(CHECK_LANE_STAGE)) = 1 && test $(call check_routed,$(CHECK_TOP_STAGE)) = 1 || \
 	    { echo "FAIL utilization: no routed layout yet ($(CHECK_LANE_STAGE), $(CHECK_TOP_STAGE)); check-targets holds placement"; exit 1; }
-	$(foreach level,plover_lane plover_top, \
+	@failed=0; $(foreach level,plover_lane plover_top, \
 	    MACRO_LEFS="$($(level)_MACRO_LEFS)" CHECK_LEVEL=$(level) CHECK_STAGE=final \
-	    CHECK_DEF=$(BUILD)/$(level)/$(call check_stage,$(level)).def $(VIEWER_RUN) scripts/check_targets.tcl &&) true
+	    CHECK_DEF=$(BUILD)/$(level)/$(call check_stage,$(level)).def $(VIEWER_RUN) scripts/check_targets.tcl \
+	    || failed=1;) exit $$failed
 
 # CI GATE
 # The stages that the flow has reached in CI, in order; the last one of each level is judged for slack.
-CI_GATE_LANE_STAGES ?= 1_floorplan 2_pdn 3_place 4_cts
-CI_GATE_TOP_STAGES ?= 1_floorplan 2_pdn 3_place
+CI_GATE_LANE_STAGES ?= 1_floorplan 2_pdn 3_place 4_cts 5_route
+CI_GATE_TOP_STAGES ?= 1_floorplan 2_pdn 3_place 4_cts 5_route 6_eco
 comma := ,
 check_stage_list = $(subst $(eval) ,$(comma),$(strip $(1)))
 
@@ -115,15 +118,22 @@ ci-gate:
 # ONE PARTITION BUILD
 # The flat checks join the top's layout with the partition's, so both must come from one partition
 # build: the top's copies of the views equal the partition's, and the partition layout under check
-# is not newer than those views.
+# is the one they were written from. A rerun stage that gave the same content leaves a newer file, so
+# the view stage is compared by the digest that the views were stamped with, and other stages by date.
 .PHONY: check-levels
 check-levels:
 	@for view in plover_lane.lef plover_lane_ss.lib plover_lane_tt.lib plover_lane_ff.lib; do \
 	    cmp -s $(top_views)/$$view $(BUILD)/plover_lane/$$view || \
 	        { echo "FAIL levels/views: $(top_views)/$$view differs from $(BUILD)/plover_lane/$$view"; exit 1; }; \
 	done
+ifeq ($(CHECK_LANE_STAGE),$(LANE_VIEW_STAGE))
+	@{ sha1sum $(lane_view_inputs) $(plover_lane_VIEW_SDC) $(call flow_common,plover_lane) flow/views.tcl && echo '$(LANE_VIEW_STAGE)'; } | \
+	    sha1sum | cmp -s - $(BUILD)/plover_lane/views.hash || \
+	    { echo "FAIL levels/views: the views were not written from the content of $(BUILD)/plover_lane/$(CHECK_LANE_STAGE)"; exit 1; }
+else
 	@test ! $(BUILD)/plover_lane/$(CHECK_LANE_STAGE).def -nt $(BUILD)/plover_lane/plover_lane.lef || \
 	    { echo "FAIL levels/views: $(BUILD)/plover_lane/$(CHECK_LANE_STAGE).def is newer than the views the top was built on"; exit 1; }
+endif
 	@echo "PASS levels/views: the top was built on the views of the partition layout under check"
 
 checks: check-levels check-clocks check-gray check-flat-timing check-slvt check-utilization

@@ -174,7 +174,28 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and scan_en is low in functional mode"
 
 # CROSSINGS
+# The partitions' own synchronizers sit inside them, where the top's search does not look, and each
+# partition's run checks them (the partition's crossings). Here the crossings end at the partition pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "asynchronous port resets passed to the partitions, which assert and release them through their own reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_timebase.u_tb_gray*.count_gray", "u_config.set_req"]
+to = ["u_lane*.tb_gray", "u_lane*.set_req"]
+reason = "timebase Gray count and settings request, each bit taken by a three-flop synchronizer inside the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["u_config.hold"]
+to = ["u_lane*.set_data"]
+reason = "settings held by the top until the acknowledge returns, and loaded by the partition only behind its synchronized request"
+
+# The lane resets reach the partitions alone, so only the core reset has a synchronizer at this level.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
-reason = "asynchronous port resets, each asserted and released through a reset synchronizer here or in its partition"
+from = ["core_rst_n"]
+reason = "asynchronous core reset, asserted and released through the top's own reset synchronizer"
