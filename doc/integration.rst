@@ -10,8 +10,9 @@ Hand-off views
 ==============
 
 Every view comes from one clean run of ``make signoff`` on a fresh checkout. The partition's routed views (GDS, LEF,
-Liberty at three corners, netlist and SPEF) are built by ``make handoff-lane``, and the top is placed on them. The top's
-own routed views have not been built yet.
+Liberty at three corners, netlist and SPEF) are built by ``make handoff-lane``, and the top is built on them. ``make
+handoff`` builds the views of both levels. Until a sign-off run passes, every view comes from the best routed database,
+and the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -58,26 +59,30 @@ Clocks
    * - ``core_clk``
      - 1.406 GHz
      - east, centre
-     - mean 600 to 620 ps, latest sink 635 ps
-     - not measured yet (the top has no tree yet)
+     - latest sink 640 ps late-derated, mean near 580 ps
+     - mean 555.7 ps, latest 608.7 ps
    * - ``lane_clk0`` to ``lane_clk3``
      - 1.406 GHz each
      - west, at mid-height of lane k's band
-     - mean 600 to 620 ps, latest sink 635 ps
-     - from the partition pin only, see Figures
+     - latest sink 640 ps late-derated, mean near 580 ps
+     - mean 544.8 ps, latest 588.7 ps
    * - ``test_clk``
      - 200 MHz
      - east
-     - mean 600 to 620 ps in every domain, latest sink 635 ps
-     - from the partition pin only, see Figures
+     - latest sink 640 ps late-derated in every domain, mean near 580 ps
+     - mean 553.2 ps, latest 607.7 ps
 
-Insertion is counted from the top port to the clock pins of the registers and SRAMs. Skew within each domain is at most
-120 ps, and the trees aim at 60 ps. The lane clocks drive the partition pins with no top buffer, since each drives a
+Insertion is counted from the top port to the clock pins of the registers and SRAMs, at SS. The latest sink is read
+with the late derate of 5% OCV, which adds about 30 ps at this depth, so a nominal mean near 580 ps is as late as the
+trees can go. Skew within each domain is at most 120 ps between the latest late-derated and the earliest early-derated
+sink. The measured figures come from the project's flat insertion check on the routed top (official run 8, commit
+fedb51b with the flow's latest changes uncommitted). The lane clocks drive the partition pins with no top buffer, since each drives a
 single pin. The breakdown of each budget is in the Plover-CDR specification, section Clock insertion and skew.
 
 The front-end and acquisition-memory neighbours balance their own clocks to 640 ps of insertion. The port budgets below
 count from the clock at the block's registers, so they hold at a neighbour only when both trees have about the same
-insertion. We therefore build every functional tree to just under 640 ps rather than as short as possible. The chip must
+insertion. We therefore build every functional tree as late as the 640 ps limit allows rather than as short as
+possible. The chip must
 bring each clock to the block's port and to the neighbour's port at the same time, and any difference there comes off
 the port budgets one for one.
 
@@ -85,8 +90,11 @@ A tree shorter than the neighbour's by d moves d of hold margin off every output
 Every port is therefore timed twice at every corner, for setup and hold, with the same budgets: against the block's own
 mean clock arrival, as sign-off times it, and against an outside clock with the neighbours' 640 ps of insertion at SS,
 scaled at TT and FF by the ratio of the block's own mean insertion at that corner to that at SS. The second check is the
-project's own port timing script (``make port-timing``). It has run on the partition after its tree, and not yet on a
-routed layout or on the top.
+project's own port timing script (``make port-timing``). On the routed top it fails today: input setup by up to 48.9 ps
+on ``cfg_*`` and ``out_ready`` at SS, and output hold by up to 19.9 ps on ``out_*`` and ``trig_*`` at every corner
+(Figures). Until it passes, the chip must make up the difference: ``core_clk`` must reach the block's port later than
+the neighbours' by the gap between their 640 ps and the block's mean (84 ps on the present top, whose mean is
+555.7 ps), or those ports must get that margin elsewhere.
 
 Ports
 =====
@@ -150,18 +158,20 @@ supply on M6 pins across their whole area.
 
 Static IR drop may be at most 3% of the supply on each rail, from the M9 pins to any cell. The partitions' drop adds to
 the top's, so the 3% is shared as 2.5% in the top and 0.5% inside a partition. The chip's own drop to the M9 pins is
-outside this share. Each SRAM is taken at 3 mW. A routed partition draws 25.4 mW on the sustained workload at TT and
-drops 0.165% inside itself (sign-off's power and IR checks in the partition's first whole sign-off run). The top's power
-and drop have not been measured yet.
+outside this share. Each SRAM is taken at 3 mW. The whole block draws 56.2 mW on the sustained workload at TT, of which
+29.3 mW is in the SRAMs and partitions as their views give it, and a partition alone 26.4 mW. The top drops 0.94% on
+VDD and 1.62% on VSS from its M9 pins (sign-off's power and IR checks, build/signoff/plover_top, official run 5), and a
+partition 0.149% and 0.165% inside itself (build/signoff/lane_whole2, official run 4).
+The SRAM and partition power are estimates.
 
 Floorplan
 =========
 
 The die follows from the measured areas and is fixed at RTL freeze (Plover-CDR specification, Partition outline and
-die). The top's placement on the routed partition at commit 08db220 gives 194.13 by 285.39 um. Its west edge faces the
-front-end die area.
+die), which is not declared yet. The rebuild at commit a7e8de1 gives 195.75 by 289.71 um (56,711 um2). Its west edge
+faces the front-end die area.
 
-- The four partitions (2:1, 136.08 by 69.12 um each) stack along the west edge in lane order, lane 0 at the north,
+- The four partitions (2:1, 138.24 by 70.20 um each) stack along the west edge in lane order, lane 0 at the north,
   with channels of 2.16 um between them (the limit is 12 um).
 - Each lane's two SRAMs stand one above the other just east of its partition, mirrored so that their pins face east.
 - The packet logic fills the east strip, next to the output, configuration and test ports. ``core_clk`` enters at the
@@ -218,10 +228,12 @@ far shorter period, but paths between domains are not timed in capture, and a ca
 Figures
 =======
 
-The partition's figures come from its routed layout at commit 08db220, with parasitics extracted by the kit's rules,
-and its IR drop from the whole sign-off run of the routed layout before it. The top is placed on that partition's views
-but has no tree yet, so its clocks are ideal and its parasitics estimated from placement, and the flat figures are not
-final. ``make check-gray`` ran on the top's placement with its Gray registers fixed beside the partition pins.
+Layout figures come from the rebuild of both levels on the lane RTL of commit a7e8de1, with the flow's latest changes
+in the work tree: the partition of official run 4 and the top of official run 8 (``make THREADS=6 handoff-lane
+gds-top``, on commit fedb51b). Parasitics are extracted by the kit's rules, and the flat checks are those of ``make check-clocks
+check-gray check-flat-timing check-slvt check-utilization`` at ``final``. Port timing,
+IR drop and power come from the runs before it, named in each row. Figures that touch the SRAMs rest on their
+typical-only timing view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -230,46 +242,52 @@ final. ``make check-gray`` ran on the top's placement with its Gray registers fi
      - Target
      - Measured
      - Run
-   * - Lane clock insertion in the partition, from its pin, latest sink
-     - 610 ps (640 less 30 in the top)
-     - 573.9 ps
-     - ``make check-clocks``
-   * - ``test_clk`` insertion in the lane domain, from the partition pin, latest sink
-     - 490 ps (640 less 150 in the top)
-     - 465.0 ps
-     - ``make check-clocks``
-   * - Skew in the partition, ``lane_clk`` and ``test_clk``
+   * - ``core_clk`` insertion from the top port, latest sink and mean
+     - 640 ps latest, late-derated
+     - 608.7 ps and 555.7 ps
+     - ``make check-clocks``, run 8
+   * - ``lane_clk0`` to ``lane_clk3`` insertion, latest sink and mean
+     - 640 ps latest
+     - 588.7 ps and 544.8 ps
+     - ``make check-clocks``, run 8
+   * - ``test_clk`` insertion in ``shift``, latest sink and mean
+     - 640 ps latest
+     - 607.7 ps and 553.2 ps
+     - ``make check-clocks``, run 8
+   * - Skew, ``core_clk``, lane clocks and ``test_clk``
      - 120 ps
-     - 33.9 ps and 81.8 ps
-     - ``make check-clocks``
-   * - Clock insertion from the top ports
-     - mean 600 to 620 ps, latest sink 635 ps
-     - not measured yet (the top has no tree yet)
-     - 
+     - 117.3, 34.6 and 117.4 ps
+     - ``make check-clocks``, run 8
+   * - ``tb_gray`` spread and delay, flat, worst lane
+     - 100 ps and 500 ps
+     - 65.0 ps and 293.4 ps
+     - ``make check-gray``, run 8
+   * - Elastic pointer spread and delay, write and read
+     - 100 ps and 500 ps
+     - 66.5 and 218.4 ps, 57.8 and 264.3 ps
+     - ``make check-gray``, run 8
+   * - Flat setup and hold across both levels, ``func`` SS
+     - 0 or more
+     - +1.3 ps and +6.9 ps
+     - ``make check-flat-timing``, run 8
    * - Port timing against the neighbours' 640 ps, every corner
      - no negative slack
-     - partition after its tree at commit cc0303e: lane ports pass, ``core_clk`` ports fail by up to 339.0 ps of
-       output hold, since the check puts the outside clock at the partition pin, after the top's share of the tree. The
-       top has not been run.
-     - ``make port-timing-lane``
-   * - ``tb_gray`` spread and delay inside the partition
-     - 30 ps and 150 ps
-     - 25.4 ps and 128.1 ps
-     - ``make check-gray``
-   * - ``tb_gray`` spread and delay, flat
-     - 100 ps and 500 ps
-     - 86.8 ps and 385.8 ps at worst, with the top's Gray registers fixed beside the partition pins and its clocks
-       still ideal
-     - ``make check-gray``
-   * - Static IR drop, top and partition
+     - top: input setup -48.9 ps, output hold -19.9 ps at SS, 7 groups at SS, 8 at TT, 10 at FF. Partition line
+       inputs: ``hs`` setup -23.2 ps at SS.
+     - ``make port-timing``, top run 3 (commit b3eea07, not yet run on run 8) and the partition of run 4
+   * - Static IR drop, top and partition, VDD and VSS
      - 2.5% and 0.5%
-     - top not measured yet, partition 0.165% (VDD) and 0.162% (VSS)
-     - sign-off ir
-   * - SLVT share of cells, partition and top
+     - 0.94% and 1.62% in the top, 0.149% and 0.165% in the partition
+     - sign-off ir, build/signoff/plover_top (top run 5) and build/signoff/lane_whole2
+   * - Power on the sustained workload, TT
+     - 
+     - 56.2 mW for the block, 26.4 mW a partition
+     - sign-off power, the same runs
+   * - SLVT share of cells, all levels
      - 28% at most
-     - 9.8% and 6.8%
-     - ``make check-slvt``
-   * - Utilization, partition
-     - 68% routed
-     - 67.8%
-     - ``make route-lane``
+     - 14.8%
+     - ``make check-slvt``, run 8
+   * - Utilization, partition and the top's own region, routed
+     - 68% and 62%
+     - 67.8% and 61.7% of 16,849 um2
+     - ``make check-utilization``, run 8

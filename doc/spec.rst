@@ -24,14 +24,14 @@ the Plover-CDR integration notes.
    * - ``plover_lane``
      - ``u_lane0`` to ``u_lane3``
      - 56,000 each, as placed
-     - 38,271 routed
-     - 2:1, 136.08 by 69.12 um
+     - 38,110 placed, 39,678 routed
+     - 2:1, 138.24 by 70.20 um
      - 68%
    * - ``plover_top``
      - one
      - 36,000 of its own, and 8 SRAMs
-     - 47,591 placed
-     - die less the four partitions
+     - 43,207 synthesized, 54,216 routed
+     - die of 195.75 by 289.71 um less the four partitions
      - 62% of its own region
 
 Supported line rates are 1.5 to 5.6 Gb/s a lane. A unit interval (UI) is then 15.0 down to 4.02 samples, and every
@@ -556,56 +556,84 @@ word a cycle. At most 3 words are therefore present at once, and 8 words leave a
 Clock insertion and skew
 ------------------------
 
-The front-end and acquisition-memory neighbours balance their clocks to 640 ps of insertion (Plover-CDR requirements,
-item 8). The block's port budgets count from the mean clock arrival at its own registers, so they hold at the
-neighbours only when the block's trees also reach about 640 ps. Against a 640 ps neighbour, a 450 ps tree takes 190 ps
-of setup from every input and 190 ps of hold margin from every output, and no check on the block alone sees it. We
-therefore build every functional tree to a mean sink insertion of 600 to 620 ps at SS, measured from the top port, with
-no sink later than 635 ps. Skew within a domain is held to 60 ps, half the limit of 120 ps.
+The front-end and acquisition-memory neighbours balance their clocks to 640 ps of insertion, and 640 ps is also the
+limit on every sink of ours (Plover-CDR requirements, item 8). The block's port budgets count from the mean clock
+arrival at its own registers, so they hold at the neighbours only when our trees come near theirs. Against a 640 ps
+neighbour, a 450 ps tree takes 190 ps of setup from every input and 190 ps of hold margin from every output, and no
+check on the block alone sees it. We therefore build every functional tree as late as the limit allows.
+
+The limit binds the latest sink with the late derate of 5% OCV, measured from the top port at SS. At 600 ps a sink's
+late and early arrivals differ by about 60 ps, so a sink at a nominal 610 ps already reads 640.5 ps late-derated, and a
+tree built to a nominal mean of 600 to 620 ps cannot pass with any spread. With a nominal spread of about 60 ps between
+a domain's sinks, the latest late-derated sink stays within 640 ps when the nominal mean sits near 580 ps, which is the
+aim of every functional tree. The skew limit of 120 ps lies between the latest late-derated and the earliest
+early-derated sink. A domain's sinks share little more than the port, so the derate takes about half of it, and the
+nominal spread must stay near 60 ps.
 
 ``test_clk`` gets the same mean in every domain. It shares each tree after the clock mux, and a shorter ``test_clk``
 branch into the partition's core side (about 330 ps) would leave some 280 partition-to-top paths needing about 280 ps
 of hold buffers each in ``shift``.
 
-.. list-table:: Insertion budget at SS, ps
+.. list-table:: Insertion shares at SS, ps
    :header-rows: 1
 
    * - Clock and sinks
      - Top port to partition pin
-     - Pin to mux
-     - After the mux
-     - Mean
+     - Partition pin to latest sink, late-derated
+     - Latest sink from the top port, late-derated
    * - ``lane_clk0`` to ``lane_clk3``, lane sinks
      - 30
-     - 190, of which 120 are delay cells
-     - 390
      - 610
+     - 640
    * - ``test_clk``, lane sinks
      - 150
-     - 70
-     - 390
-     - 610
+     - 490
+     - 640
    * - ``core_clk``, partition core sinks
      - 430
-     - 
-     - 180
-     - 610
+     - 210
+     - 640
    * - ``test_clk``, partition core sinks
      - 150
-     - 280 of delay cells
-     - 180
-     - 610
+     - 490
+     - 640
    * - ``core_clk``, top sinks and the 16 SRAM clock pins
      - 
      - 
-     - 
-     - 610, balanced to the partitions' core sinks
+     - 640, balanced to the partitions' core sinks
 
 The lane mux sits at the partition centre, so ``test_clk`` arrives there about 120 ps after ``lane_clk`` from the east
-edge. The delay cells on the functional branch alone, ahead of the mux, bring both to the same mean. Each port is timed
-twice at every corner, for setup and hold: against the block's own mean arrival, and against an outside clock with 640
-ps of insertion at SS, scaled at TT and FF by the ratio of the block's own mean insertion there to that at SS. These
-figures are budgets, and the measured ones replace them once the trees are built.
+edge. Delay cells on the functional branch alone, ahead of the mux, bring both to the same mean. A partition alone is
+held to the share after its pin, and the top to the whole 640 ps.
+
+A tree at a nominal mean near 580 ps leaves every input about 60 ps less setup, and every output about 60 ps less hold,
+against the neighbours than against the block's own mean. Each port is therefore timed twice at every corner, for setup
+and hold: against the block's own mean arrival, and against an outside clock with 640 ps of insertion at SS, scaled at
+TT and FF by the ratio of the block's own mean insertion there to that at SS. Those results are in Measured figures.
+
+.. list-table:: Insertion and skew measured from the top ports, SS, late-derated latest sink
+   :header-rows: 1
+
+   * - Clock
+     - Mean
+     - Latest sink
+     - Skew
+   * - ``core_clk``, top sinks, SRAM pins and partition core sinks
+     - 555.7 ps
+     - 608.7 ps
+     - 117.3 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 544.8 ps
+     - 588.7 ps
+     - 34.6 ps
+   * - ``test_clk`` in ``shift``, every domain
+     - 553.2 ps
+     - 607.7 ps
+     - 117.4 ps
+
+These come from ``make check-clocks`` on official run 8 of the routed top, built on commit fedb51b with the flow's
+latest changes in the work tree, with extracted parasitics. The trees ended some 25 to 35 ps below the aim, which the
+port timing check pays for.
 
 Partition port budgets
 ----------------------
@@ -666,9 +694,9 @@ must stay within 3% per rail. A partition is fed over its M6 pins across its who
 down to M1. The top carries all current from its feed points at M9 through the mesh to every partition and SRAM. We
 share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
 less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
-the SRAM clocks are gated while idle to keep the total near that figure. The routed partition drops 0.165% on VDD and
-0.162% on VSS inside itself (sign-off's IR check in its first whole sign-off run). The top's drop has not been measured
-yet.
+the SRAM clocks are gated while idle to keep the total near that figure. The routed partition drops 0.149% on VDD and
+0.165% on VSS inside itself (sign-off's IR check in its whole run on commit a7e8de1), and the routed top 0.94% and 1.62%
+(the top's whole sign-off run, on official run 5). The worst sum, 1.79% on VSS, is within 3%.
 
 Partition outline and die
 -------------------------
@@ -678,30 +706,36 @@ The plan's estimate took 0.11 um2 a synthesized cell and 56,000 placed cells a p
 that gave an outline near 152 by 76 um, which the worst growth would take to 55% x 1.24 = 68%.
 
 The partition as built has fewer cells than that (see Choice of TRACKERS), and its outline follows its measured area.
-At commit 08db220 its synthesis (``make synth-lane``) gave 35,273 cells and 8,399 flops, 5,753 um2 with every flop at
-its scan twin. The growth measured from there to the routed layout is about 5%, so the first placement starts at 64%
+At commit a7e8de1 its synthesis (``make synth-lane``) gives 36,306 cells and 8,536 flops, 5,902 um2 with every flop at
+its scan twin. The growth measured from there to the routed layout is about 6%, so the first placement starts at 64%
 to end near the 68% target.
 
-- Outline area: 5,753 / 0.64 = 8,990 um2. A 2:1 core of 133.92 by 66.96 um (2,480 sites by 248 rows) gives 8,967 um2,
-  and with core margins of 1.08 um the outline is 136.08 by 69.12 um.
-- Utilization measured on that outline: 64.5% at the floorplan, 66.1% after placement (36,847 cells), 67.1% after the
-  clock tree (37,495 cells) and 67.8% routed (38,271 cells), all from ``make route-lane``.
+- Outline area: 5,902 / 0.64 = 9,221 um2. A 2:1 core of 136.08 by 68.04 um (2,520 sites by 252 rows) gives 9,259 um2,
+  and with core margins of 1.08 um the outline is 138.24 by 70.20 um, 9,704 um2.
+- Utilization measured on that outline: 64.1% at the floorplan, 65.8% after placement (38,110 cells), 67.0% after the
+  clock tree (38,749 cells) and 67.8% routed (39,678 cells, 6,240 um2).
 
 The die follows from the partitions and from the top's own area.
 
 - Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core margins
-  of 1.08 um give 4 x 69.12 + 3 x 2.16 + 2 x 1.08 = 285.1 um. The top's placement has one row more, 285.39 um.
-- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (136.08 um), two halos
-  between the partition and the SRAMs (4.32 um), the east part and the two core margins.
-- The east part holds every top cell, at its scan area and 1.20 times that for growth, and the eight SRAMs (8.36 by
+  of 1.08 um give 4 x 70.20 + 3 x 2.16 + 2 x 1.08 = 289.44 um. The top has one spare row, so the die is 289.71 um high.
+- Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (138.24 um), two halos
+  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 195.75 um in all.
+- The east part holds every top cell, at its scan area and 1.17 times that for growth, and the eight SRAMs (8.36 by
   33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
+
+The die is therefore 195.75 by 289.71 um, 56,711 um2, with a core of 193.59 by 287.55 um (55,667 um2). The top's own
+region, the core less the four partition outlines, is 16,847 um2.
 
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
 
-The top's own logic came to 43,221 cells at its synthesis on commit 08db220 (``make synth-top``), 20% above the
-estimate of 36,000. Placed on the routed partition's views (``make place-top``, 47,591 cells), it has a die of 194.13
-by 285.39 um with 58.5% in the top's own region, and the tree, hold repair and routing are still to add their cells.
+The top's own logic came to 43,207 cells at its synthesis on commit a7e8de1 (``make synth-top``), 20% above the
+estimate of 36,000, and to 54,216 cells and 8,059 um2 routed, which fill 61.7% of its region. These figures come from
+the rebuild of both levels on the lane RTL of that commit (official runs 4 and 8, ``make THREADS=6 handoff-lane
+gds-top``, the second on commit fedb51b, with the flow's latest changes in the work tree). The outline joins
+the limits at RTL freeze, which is not declared while the lock miss at 5.6 Gb/s with jitter stays open (Measured
+figures), so a change to the lane can still move it.
 
 Choice of TRACKERS
 ------------------
@@ -745,8 +779,9 @@ counts below. A tracker costs about 3,640 cells, of which 784 are registers, and
      - 8,940
 
 Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
-the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: at commit 08db220 the
-partition placed at 10 trackers holds 36,847 cells (``make place-lane``), 4.5% more than its synthesis.
+the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: at commit a7e8de1 the
+partition placed at 10 trackers holds 38,110 cells (``make place-lane``), 5.0% more than its synthesis, and 39,678
+routed.
 
 Floorplan
 =========
@@ -780,14 +815,17 @@ with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths be
 Measured figures
 ================
 
-Testbench figures come from the 11 runs on the RTL with ``TRACKERS`` = 10, all of which pass, and from sign-off's bench,
-coverage and mutant checks. The twelfth run, ``+test=test_clock`` (commit 4deb21f), passes as well and measures no
-figure of the table. Sign-off's bench check gave the same line rate, lock and latency figures on the RTL of the
-partition's first whole sign-off run. Layout figures come from the partition routed at commit 08db220 with extracted
-parasitics. It was routed twice with the same RTL and constraints: the project's checks ran on the first routing, and
-sign-off's layout and timing checks on the second. Coverage, mutants, power and IR come from the whole sign-off run of
-the routed layout before it, which has not been repeated. The top has been placed but not yet given a clock tree or
-routed.
+Testbench figures come from the 12 runs at commit fedb51b, which holds the lane RTL of a7e8de1 with ``TRACKERS`` = 10,
+all of which pass in sign-off's bench check (out folder build/verification3/bench_top). The lock time
+at the lane comes from a scratch lock scan with a probe on ``u_winner.burst_locked`` in each lane, and from the
+project's lock check (``make lock-scan``), which runs three generated cases the same way.
+Layout figures come from the routed layouts named in each row, with parasitics extracted by the kit's rules. Figures
+that touch the SRAMs rest on their typical-only timing view and are estimates.
+
+RTL freeze is not declared. At 5.6 Gb/s with half a sample of jitter on every edge, 3 of 1,280 lane bursts in the lock
+scan lock after the 48 UI bound, the worst at 60.3 UI. The jittered sync bit can put the winner about 0.85 sample off
+the eye centre, and the strong step at 4.02 samples a UI corrects only a quarter of a sample every three words. The
+miss stays open until a change to the loop clears it, and the outline and the die wait for the same decision.
 
 .. list-table::
    :header-rows: 1
@@ -796,80 +834,105 @@ routed.
      - Target
      - Measured
      - Run
-   * - Trigger latency, worst over all runs, core cycles
-     - 40 plus deskew hold
-     - 30.9
-     - ``+test=config``
    * - Trigger latency in the latency run, core cycles
      - 40 plus deskew hold
      - 29.1
-     - ``+test=latency``
-   * - Lock time read at ``LANE_STATUS``, UI after the sync's first edge, 5.6 Gb/s
-     - 48 UI plus 10 cycles (87.8 UI)
-     - 66.3
-     - ``+test=rates``
-   * - The same under LP-00 noise
-     - as above
-     - 59.8
-     - ``+test=line``
+     - ``+test=latency``, fedb51b
+   * - Trigger latency, worst over all runs, core cycles
+     - 40 plus deskew hold
+     - 30.9
+     - ``+test=config``, fedb51b
+   * - Lock time at the lane, UI after the sync's first edge, no jitter, 22 UI settings from 1.5 to 5.6 Gb/s
+     - 48 UI
+     - 38.3 at worst (5.6 Gb/s)
+     - lock scan, a7e8de1
+   * - The same at 5.6 Gb/s with half a sample of jitter, 1,280 lane bursts
+     - 48 UI
+     - 60.3 at worst, 3 bursts over (open)
+     - lock scan, a7e8de1
+   * - Lock time at the lane in the project's lock check, worst of ``lock_centre``, ``lock_rates`` and ``lock_jitter``
+     - 48 UI
+     - 30.2, 41.1 and 60.3 (``lock_jitter`` fails, 2 of 80 bursts over)
+     - ``make lock-scan``, fedb51b
+   * - Lock time read at ``LANE_STATUS``
+     - 48 UI plus 10 cycles
+     - 65.3 (59.8 under LP-00 noise in ``+test=line``)
+     - ``+test=rates``, fedb51b
    * - Line rate delivered (``FIGURE line_gbps``)
      - 18.0 Gb/s
-     - 18.000
-     - ``+test=workload``
+     - 18.0
+     - ``+test=workload``, fedb51b
    * - Drift run, +/-300 ppm and 2 ns skew
      - under 50,000 cycles, no overflow, every trigger correct
-     - 21,136 cycles, no overflow or deskew error
-     - ``+test=drift``
+     - 37,687 cycles, pass
+     - ``+test=drift``, fedb51b
    * - Line and branch coverage, top and partition
      - 90% each
-     - 97.1% and 96.5% at the top, 95.1% and 94.7% in the partition
-     - sign-off coverage
+     - 97.2% and 96.6% at the top, 95.4% and 95.1% in the partition
+     - sign-off coverage on a7e8de1, out build/verification3/coverage_top and coverage_lane
    * - Mutants caught, whole draw and control logic, top and partition
      - 26 of 30 and 14 of 20
-     - 23 of 30 and 16 of 20 at the top (the second draw's survivors run again on 12 runs), 14 of 30 and 11 of 20 in
-       the partition (open)
-     - sign-off mutants
-   * - Placed cells a partition
+     - 22 of 30 and 15 of 20 at the top, 18 of 30 and 12 of 20 in the partition (whole draw open at both)
+     - sign-off mutants on a7e8de1, out build/verification3/mutants_top3 and mutants_lane3
+   * - Partition cells, placed and routed
      - nearest 56,000 within the range of ``TRACKERS``
-     - 36,847 (38,271 routed)
-     - ``make place-lane``, ``make route-lane``
+     - 38,110 and 39,678
+     - ``make handoff-lane``, a7e8de1
    * - Partition utilization, routed
      - 68%
      - 67.8%
-     - ``make route-lane``
-   * - Partition setup and hold slack, every mode and corner, extracted
+     - ``make handoff-lane``, a7e8de1
+   * - Top region utilization, routed
+     - 62%
+     - 61.7% of 16,849 um2
+     - ``make check-utilization``, top run 8
+   * - Setup and hold slack, partition, every mode and corner
      - 0 or more
-     - +1.4 ps and +0.7 ps
-     - sign-off slack
-   * - Lane clock insertion from the partition pin, mean and latest sink
-     - 570 to 590 ps mean, 610 ps latest
-     - 531.5 and 573.9 ps (mean below the band)
-     - ``make check-clocks``
-   * - ``test_clk`` insertion in the lane domain from the pin, latest sink
-     - 490 ps
-     - 465.0 ps
-     - ``make check-clocks``
-   * - Skew in the partition, ``lane_clk``, ``core_clk`` and ``test_clk``
-     - 60 ps aim, 120 ps limit
-     - 33.9, 9.2 and 81.8 ps
-     - ``make check-clocks``
-   * - ``tb_gray`` spread and delay inside the partition
-     - 30 ps and 150 ps
-     - 25.4 and 128.1 ps
-     - ``make check-gray``
+     - +1.8 ps and -3.2 ps (``shift`` FF, 27 endpoints at ``set_data``)
+     - sign-off slack, build/signoff/lane_whole2, partition of official run 4
+   * - Setup and hold slack, top, every mode and corner
+     - 0 or more
+     - -4.2 ps (1 endpoint, ``u_stream.u_fifo2.next_word[20]``) and +7.3 ps
+     - sign-off slack, build/signoff/plover_top_run8, top run 8
+   * - Flat setup and hold across both levels, ``func`` SS
+     - 0 or more
+     - +1.3 ps and +6.9 ps
+     - ``make check-flat-timing``, top run 8
+   * - Flat setup and hold across both levels, ``shift`` SS, and hold at FF in both modes
+     - 0 or more
+     - +163.4 ps and +7.9 ps, +7.1 ps and +8.5 ps
+     - ``make check-flat-timing``, top run 8
+   * - Insertion and skew from the top ports
+     - 640 ps latest sink, 120 ps
+     - see Clock insertion and skew
+     - ``make check-clocks``, top run 8
+   * - ``tb_gray`` spread and delay, flat
+     - 100 ps and 500 ps
+     - 65.0 ps (lane 2) and 293.4 ps
+     - ``make check-gray``, top run 8
    * - Elastic pointer spread and delay, write and read
      - 100 ps and 500 ps
-     - 33.3 and 151.4 ps, 41.9 and 239.3 ps
-     - ``make check-gray``
-   * - Static IR drop inside the partition, VDD and VSS
-     - 0.5%
-     - 0.165% and 0.162%
-     - sign-off ir
-   * - Partition power on ``+test=workload``, TT
+     - 66.5 and 218.4 ps, 57.8 and 264.3 ps
+     - ``make check-gray``, top run 8
+   * - Port timing against the neighbours' 640 ps, every corner
+     - no negative slack
+     - fails: top input setup -48.9 ps, output hold -19.9 ps at SS; partition ``hs`` setup -23.2 ps and ``lp_dp``
+       -2.2 ps at SS
+     - ``make port-timing``, top run 3 (not yet run on run 8) and the partition of run 4
+   * - Static IR drop, VDD and VSS
+     - 2.5% in the top, 0.5% in a partition
+     - 0.94% and 1.62% in the top, 0.149% and 0.165% in the partition
+     - sign-off ir, build/signoff/plover_top (top run 5) and build/signoff/lane_whole2
+   * - Power on ``+test=workload``, TT
      - 
-     - 25.4 mW
-     - sign-off power
-   * - SLVT share, partition and top
+     - 56.2 mW for the whole block (partitions and SRAMs as their views give them), 26.4 mW a partition alone
+     - sign-off power, the same runs
+   * - SLVT share, all levels
      - 28%
-     - 9.8% and 6.8%
-     - ``make check-slvt``
+     - 14.8%
+     - ``make check-slvt``, top run 8
+
+Top run 3 is the routed top of run record Routed top: clock trees and crossing registers, built on the partition of
+commit 08db220 before the lane lock change. Top runs 5 and 8 are those of run record ECO stage on the routed top, both
+built on the partition of official run 4 (lane RTL of commit a7e8de1). Run 8 gives the layout figures here. Run 9 changed
+only the ECO's setup aim and read worse at sign-off, and no whole sign-off run has read either.

@@ -90,3 +90,44 @@ is counted on the second draw's build, not drawn anew, and a new draw on the RTL
 project's list of open items now gives that count, 23 of 30 and 16 of 20 (commit 4deb21f). The ``+test=test_clock`` run
 toggles ``test_clk``, so the design files give ``test_clk`` a period of 5.0 ns from the same commit on. Before it,
 sign-off's bench check failed on the missing period (run record Shift hold at the partition's crossings).
+
+Partition draws after the new cases
+-----------------------------------
+
+Five of the partition's survivors got new cases (commit fedb51b): a 3.0 Gb/s pass in ``+test=rates`` (a UI setting with
+half a sample, for the UI register bit stuck at 0), 36 bursts in ``+test=drift`` (37,687 cycles, so that tags above
+2\ :sup:`19` samples are checked), ``test_clk`` running free at 5 ns in every functional run (the core clock mux stuck on
+``test_mode``), and three bursts in ``+test=missed_sync`` whose HS-settle ends about 2 UI into the sync after a
+trailer of zeros (the sync search history not cleared at the LP exit). The last case keeps at least 0.6 UI of margin
+each way, measured by moving HS-zero from 16.5 to 17.8 ns.
+
+.. list-table:: Partition's draw, ``signoff run signoff/plover_lane.toml --only mutants``
+   :header-rows: 1
+
+   * - Out folder
+     - RTL and bench
+     - Whole draw
+     - Control
+   * - build/verification3/mutants_lane
+     - lane RTL of 08db220, bench of 14:50
+     - 14 of 30
+     - 11 of 20
+   * - build/verification3/mutants_lane2
+     - the same, with the new cases
+     - 17 of 30
+     - 11 of 20
+   * - build/verification3/mutants_lane3
+     - commit a7e8de1, with the new cases of fedb51b
+     - 18 of 30
+     - 12 of 20
+
+The third run draws anew from the changed lane units. Of the survivors that were looked at one by one on the mutated
+build, most move a lane word's tag by one to four samples inside the bit the winner samples, which no port check can
+resolve because the timebase is uncertain by one core cycle (16 samples) through its synchronizer. Others act only on
+the lock flag, or on the reset age, the elastic buffer's full flag and the stream stop without a start, none of which
+changes anything at the ports in a running link. The top's draw moved with the lane edits. On the RTL before a7e8de1 (out folder build/verification3/mutants_top2) it
+stayed at 23 of 30 and 16 of 20, and on a7e8de1 (build/verification3/mutants_top3) it gives 22 of 30 and 15 of 20,
+which passes the control bar. The new survivors are a found bit that stands only while the lane is in reset and is
+never read after it, a winner position of the second cycle's reports (lock time only), one tracker's stage count (tag
+only) and one tracker's history held, which then never finds a sync and only leaves the group. The whole draw misses
+its bar at both levels.

@@ -4,7 +4,8 @@ Run table
 One row per flow or sign-off run that decided something, with the record that tells its cause and fix. Slack figures are
 at the slow corner (SS) with 5% OCV and the specification's uncertainty, from the flow's own report unless the stage
 says otherwise. Before the tree, hold is with ideal clocks. Area is the standard-cell area. Overflow is the global
-router's, and DRC counts the detailed router's violations, or sign-off's judged ones where it says so.
+router's, as it stands before detailed routing, and DRC counts the detailed router's violations, or sign-off's judged
+ones where it says so.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +152,186 @@ router's, and DRC counts the detailed router's violations, or sign-off's judged 
      - not routed
      - not routed
      - 7,448
+   * - ``make THREADS=8 gds-top handoff-lane``, official run 1 (Routed top: clock trees and crossing registers)
+     - 77e2b4e
+     - plover_top
+     - GDS, flat checks failed
+     - -85.9
+     - -13,264
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - ``make THREADS=6 gds-top``, official run 3 (Routed top: clock trees and crossing registers)
+     - b3eea07, top flow in the work tree
+     - plover_top
+     - GDS, flat checks passed
+     - +3.3
+     - 0
+     - +5.6, SS and FF
+     - 5 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 8,022.4
+   * - Whole sign-off with ``--record``, out build/signoff/lane_whole (Whole sign-off runs of the routed partition)
+     - 3ec9dcb, bench in the work tree; layout of the row ``make route-lane`` at 08db220
+     - plover_lane
+     - sign-off, ``SIGNOFF FAIL`` (mutants, gatesim)
+     - +1.4 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 
+     - 0 judged
+     - 6,044.8
+   * - Sign-off without drc, out build/signoff/plover_top_nodrc, on official run 3 (Top sign-off on the routed layout)
+     - b3eea07, top flow, configuration and bench in the work tree
+     - plover_top
+     - sign-off, ``SIGNOFF FAIL`` (crossings, slack, levels, record)
+     - -4.1 (sign-off)
+     - -6.3
+     - +6.5 (sign-off)
+     - 
+     - not run
+     - 8,022.4
+   * - ``make THREADS=6 handoff-lane gds-top``, official run 4, rebuilt from synthesis (Late lock at 4.5 Gb/s)
+     - a7e8de1, flow in the work tree
+     - plover_lane
+     - routed, views and GDS
+     - +1.4
+     - 0
+     - -5.1, SS and FF
+     - 1 gcell edge over adjusted capacity, with free tracks
+     - 0
+     - 6,239.9
+   * - The same run, top with its routed ECO stage (ECO stage on the routed top)
+     - a7e8de1, flow in the work tree
+     - plover_top
+     - GDS; flat ``test_clk`` skew and ``func`` SS setup failed
+     - -0.1
+     - -0.1
+     - +5.7, SS and FF
+     - 8 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 8,013.7
+   * - ``make THREADS=6 gds-top``, official run 5, ``test_clk`` target 570 ps (ECO stage on the routed top)
+     - a7e8de1, flow in the work tree
+     - plover_top
+     - GDS; flat ``func`` SS setup failed on the configuration inputs
+     - -19.8
+     - -88.4
+     - +7.7, SS and FF
+     - 10 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 8,095.6
+   * - Whole sign-off with ``--record``, out build/signoff/lane_whole2, on official run 4 (Whole sign-off runs of the
+       routed partition)
+     - a7e8de1, bench and cases in the work tree
+     - plover_lane
+     - sign-off, ``SIGNOFF FAIL`` (mutants, slack, electrical)
+     - +1.8 (sign-off)
+     - 0
+     - -3.2 (sign-off, ``shift`` FF), 27 endpoints
+     - 
+     - 0 judged
+     - 6,239.9
+   * - Whole sign-off, out build/signoff/plover_top, on official run 5 (Top sign-off on the routed layout)
+     - a7e8de1, flow and configuration in the work tree
+     - plover_top
+     - sign-off, ``SIGNOFF FAIL`` (crossings, slack, levels, record); the top was rebuilt under it
+     - -13.0 (sign-off)
+     - -120.4
+     - +7.8 (sign-off)
+     - 
+     - 0 judged
+     - 8,095.6
+   * - ``make THREADS=6 handoff-lane gds-top``, official run 8 (ECO stage on the routed top)
+     - fedb51b, flow in the work tree
+     - plover_top
+     - GDS, every flat check passed
+     - +11.5
+     - 0
+     - +2.8, SS and FF
+     - 10 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 8,059.1
+   * - Sign-off ``--only crossings,slack,clocks,electrical``, out build/signoff/plover_top_run8, on official run 8 (ECO
+       stage on the routed top)
+     - fedb51b, flow and configuration in the work tree
+     - plover_top
+     - four groups, slack failed
+     - -4.2 (sign-off)
+     - -4.2
+     - +7.3 (sign-off)
+     - 
+     - not run
+     - 8,059.1
+   * - ``make THREADS=6 gds-top``, official run 9, ECO setup aim raised (ECO stage on the routed top)
+     - fedb51b, flow in the work tree
+     - plover_top
+     - GDS, every flat check passed
+     - +14.9
+     - 0
+     - +4.0, SS and FF
+     - 10 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 8,069.3
+   * - Sign-off ``--only slack,clocks``, out build/signoff/plover_top_run9, on official run 9 (ECO stage on the routed
+       top)
+     - fedb51b, flow and configuration in the work tree
+     - plover_top
+     - two groups, slack failed
+     - -25.8 (sign-off)
+     - -25.8
+     - not read
+     - 
+     - not run
+     - 8,069.3
+   * - ``make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top`` from a clean state, official run 11
+       (Whole sign-off runs of the routed partition)
+     - e4fcef2
+     - plover_lane
+     - GDS and views, final netlist equivalent
+     - +1.4
+     - 0
+     - -5.1
+     - not read (router 0 violations)
+     - 0
+     - 6,239.9
+   * - The same run 11
+     - e4fcef2
+     - plover_top
+     - GDS after the ECO stage, final netlist equivalent, every flat check passed
+     - +11.5
+     - 0
+     - +2.8
+     - not read (router 0 violations)
+     - 0
+     - 8,095.6
+   * - Whole sign-off, out build/signoff/plover_lane, on run 11 (Whole sign-off runs of the routed partition)
+     - e4fcef2
+     - plover_lane
+     - SIGNOFF OPEN
+     - +1.8 (sign-off)
+     - 0
+     - -3.2 (sign-off, ``shift`` FF)
+     - 
+     - 0 judged
+     - 6,239.9
+   * - ``.ci/run`` on a clean clone with an empty HOME, 37 min 3 s at 8 threads
+     - e4fcef2
+     - both
+     - CI gate through the top's ECO stage, 0 misses
+     - +1.4 and +11.5
+     - 0
+     - -5.1 (listed) and +2.8
+     - not read (router 0 violations)
+     - 0
+     - 
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
 check (Mutant draws). The partition's power grid pitch was chosen from estimates on the layout after the tree (Partition
-power grid pitch).
+power grid pitch). Three more have records of their own: the testbench's trigger check, which failed gate simulation
+from one random start and was fixed in the bench (Trigger check across a slot commit), the lock scan that found late
+locks at 4.5 Gb/s and the lane fix of commit a7e8de1 (Late lock at 4.5 Gb/s), and the project's port timing against
+the neighbours' 640 ps, run on official run 3 of the top and on the routed partition of 08db220 (Port timing against
+the neighbours' clock).
