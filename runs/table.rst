@@ -316,6 +316,16 @@ ones where it says so.
      - 
      - 0 judged
      - 6,239.9
+   * - Whole sign-off, out build/signoff/plover_top, on run 11 (Top sign-off on the routed layout)
+     - e4fcef2
+     - plover_top
+     - SIGNOFF FAIL on one setup path, open on mutants and levels
+     - -4.2 (sign-off)
+     - -4.2
+     - +7.3 (sign-off)
+     - 
+     - 0 judged
+     - 8,059.1
    * - ``.ci/run`` on a clean clone with an empty HOME, 37 min 3 s at 8 threads
      - e4fcef2
      - both

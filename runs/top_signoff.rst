@@ -154,3 +154,25 @@ that stock blocks break too left unjudged. The levels and record failures stand 
      - not run
      - 0
      - 0
+
+Whole run on official run 11
+----------------------------
+
+Both levels were rebuilt from a clean state at commit e4fcef2 with 8 threads (official run 11), with the ECO stage's
+setup aim back at the routing stage's margin, since the aim of 10 ps more had made sign-off read the worst path 22 ps
+later. The whole run (``signoff run signoff/plover_top.toml -j 4 --record``, out folder build/signoff/plover_top, 73
+minutes) ended:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 1081 s
+           fail setup/func/SS: -0.004236 ns (at least 0), u_stream.u_fifo2.used[0]$_SDFF_PP0_/QN to u_stream.u_fifo2.next_word[20]$_DFFE_PP_/D; 1 of 20975 endpoints miss, by 0.004236 ns in all
+   OPEN  mutants      1 of 2 items passed, 4374 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL plover_top (not signed off): 26 passed; failed: slack; open: mutants, levels
+
+DRC (116 of 580 windows), LVS, crossings, electrical, clocks, IR (0.94% on VDD, 1.63% on VSS) and power (56.2 mW)
+pass, and hold slack is +7.3 ps. The one setup path reads +11.5 ps in the flow on extracted routes and passes the
+project's flat check, so the two extractions differ there by about 16 ps; the cause is not traced. The path was added
+to signoff/pending after the run had started, so this run still counts it as failed. The run wrote the top's rows to
+runs/signoff.csv. The levels check stays open until the partition's own run passes.

@@ -9,8 +9,9 @@ top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 ![Routed top level: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The partition's whole sign-off run ends
-`SIGNOFF OPEN`: everything that fails is on the pending list (signoff/pending). The top's whole run fails on one setup
-path that was not yet listed when it started, and is open on the rest.
+`SIGNOFF OPEN`: everything that fails is on the pending list (signoff/pending). The top's whole run ends
+`SIGNOFF FAIL` on one setup path (-4.2 ps), which was listed only after that run started, and is open on the rest
+(mutants, levels); DRC, LVS, IR, power and every other check pass.
 
 ## Targets and results
 
@@ -24,12 +25,13 @@ every mode and corner with 5% OCV and extracted parasitics.
 | target | limit | plover_lane | plover_top |
 |---|---|---|---|
 | setup slack (sign-off) | >= 0 | +1.8 ps | -4.2 ps, one endpoint (pending) |
-| hold slack (sign-off) | >= 0 | -3.2 ps, `shift` FF at `set_data` (pending) | see runs/top_signoff.rst |
+| hold slack (sign-off) | >= 0 | -3.2 ps, `shift` FF at `set_data` (pending) | +7.3 ps |
 | flat setup and hold across both levels | >= 0 | | +1.3 ps and +6.9 ps |
 | clock insertion, latest sink | <= 640 ps | | `core_clk` 608.7, `lane_clk` 588.7, `test_clk` 607.7 ps |
 | skew within a domain | <= 120 ps | | 117.3, 34.6, 117.4 ps |
 | Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | | `tb_gray` 65.0 and 293.4 ps, elastic pointers 66.5 and 264.3 ps |
 | static IR drop | 0.5% partition, 2.5% top | 0.16% | 0.94% VDD, 1.63% VSS |
+| power, typical corner | | 26.4 mW | 56.2 mW, partitions and SRAMs at their Liberty figures |
 | utilization, routed | 68% partition, 62% top region | 67.8% | 61.7% |
 | SLVT share | <= 28% | 16.3% | 10.7% (14.8% over all levels) |
 | cells | 56,000 a partition, 36,000 top | 39,678 routed | 54,216 routed, 43,195 synthesized |
