@@ -305,7 +305,7 @@ ones where it says so.
      - +2.8
      - not read (router 0 violations)
      - 0
-     - 8,095.6
+     - 8,059.1 (sign-off)
    * - Whole sign-off, out build/signoff/plover_lane, on run 11 (Whole sign-off runs of the routed partition)
      - e4fcef2
      - plover_lane
