@@ -92,8 +92,10 @@ report, because that bit can straddle two words, and the trackers that sample it
 later. The group is every tracker that reports in the first cycle or the next. Ordered by the sample at which each took
 the last sync bit, the middle tracker of the group samples nearest the eye centre and wins. For an even count the two
 middle trackers lie on either side of the point halfway between the first and the last sample that the group took, and
-the one nearer to that point wins, the later one on a tie. From then on the winner's bits after the sync go to the
-packer. Every tracker's bits pass a short delay line while the choice is made, so no bit after the sync is lost.
+the one nearer to that point wins, the later one on a tie. If that tracker has not yet set its lock flag, the nearest
+group member within one place of it in this order whose flag is set wins instead: the other middle tracker first, then
+the later neighbour, then the earlier. From then on the winner's bits after the sync go to the packer. Every tracker's
+bits pass a short delay line while the choice is made, so no bit after the sync is lost.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
@@ -102,8 +104,14 @@ burst that ends without a sync gives one ``burst_error`` pulse.
 
 The lock time runs from the sync's first edge (the 0 to 1 edge into its fourth bit) to the end of the sample word
 whose transitions complete the winner's first balanced window. The requirements fix it at two points, 48 UI with 8
-trackers and 128 UI with 3 (Plover-CDR requirements, item 4). For ``TRACKERS`` = T the winner starts within about 1/(2T)
-of a UI of the centre of the samples that the group took, and that centre lies within half a sample of the eye centre.
+trackers and 128 UI with 3 (Plover-CDR requirements, item 4). For ``TRACKERS`` = T the middle tracker starts within
+about 1/(2T) of a UI of the centre of the samples that the group took. Without jitter that centre lies within half a
+sample of the eye centre. With jitter a tracker near one side of the eye can miss a sync bit while the one at the same
+distance on the other side takes it, so the centre can be most of a sample off at 4 samples a UI. The middle tracker
+then fails its first windows, and the window open at the choice can still hold transitions judged before its
+corrections reached the grid. Its neighbours, 1/T of a UI to either side, see the same edges, and one of them has often
+met a balanced window by then. Taking that one locks the lane at the choice, and the winner still starts within about
+3/(2T) of a UI of the group's centre.
 
 A tracker outside its on-time zone sees every transition of a word on one side. The loop then takes its strong phase
 step, a sixteenth of a UI, even when the word holds a single transition, and it corrects at most once every three words

@@ -129,6 +129,8 @@ module lane_winner #(
   logic [3:0]          closing_size;
   logic [3:0]          middle_rank;
   logic [3:0]          upper_rank;
+  logic [3:0]          below_rank;
+  logic [3:0]          above_rank;
   logic                group_even;
 
   assign closing_group = candidate | found;
@@ -144,6 +146,8 @@ module lane_winner #(
     if (state == GATHER) begin
       middle_rank <= (closing_size - 4'd1) >> 1;
       upper_rank  <= closing_size >> 1;
+      below_rank  <= ((closing_size - 4'd1) >> 1) - 4'd1;
+      above_rank  <= (closing_size >> 1) + 4'd1;
       group_even  <= !closing_size[0];
     end
   end
@@ -151,6 +155,12 @@ module lane_winner #(
   logic [3:0] rank [TRACKERS];
   logic [3:0] middle;
   logic [3:0] upper;
+  logic [3:0] below;
+  logic [3:0] above;
+  logic       middle_locked;
+  logic       upper_locked;
+  logic       below_locked;
+  logic       above_locked;
   logic [9:0] first_position;
   logic [9:0] last_position;
   logic [9:0] middle_position;
@@ -160,6 +170,12 @@ module lane_winner #(
   always_comb begin
     middle          = 4'd0;
     upper           = 4'd0;
+    below           = 4'd0;
+    above           = 4'd0;
+    middle_locked   = 1'b0;
+    upper_locked    = 1'b0;
+    below_locked    = 1'b0;
+    above_locked    = 1'b0;
     first_position  = '0;
     last_position   = '0;
     middle_position = '0;
@@ -178,10 +194,20 @@ module lane_winner #(
       if (candidate[k] && rank[k] == middle_rank) begin
         middle          = 4'(k);
         middle_position = position[k];
+        middle_locked   = tracker_locked[k];
       end
       if (candidate[k] && rank[k] == upper_rank) begin
         upper          = 4'(k);
         upper_position = position[k];
+        upper_locked   = tracker_locked[k];
+      end
+      if (candidate[k] && rank[k] == below_rank) begin
+        below        = 4'(k);
+        below_locked = tracker_locked[k];
+      end
+      if (candidate[k] && rank[k] == above_rank) begin
+        above        = 4'(k);
+        above_locked = tracker_locked[k];
       end
     end
   end
@@ -193,9 +219,41 @@ module lane_winner #(
                    && 11'(middle_position) + 11'(upper_position)
                       <= {1'b0, first_position[9:4], 4'd0} + {1'b0, last_position[9:4], 4'd0} + 11'd16;
 
+  // An unlocked middle tracker gives way to the nearest locked one within one place of it: the
+  // other middle tracker first, then the later neighbour, then the earlier. Under jitter the
+  // group can be lopsided, and the middle one then fails its first windows while a neighbour
+  // has already balanced. Below rank 0 the rank wraps to 15, which no tracker holds.
+  logic [3:0] choice_upper;
+  logic [3:0] choice_middle;
+
+  always_comb begin
+    if (upper_locked) begin
+      choice_upper = upper;
+    end else if (middle_locked) begin
+      choice_upper = middle;
+    end else if (above_locked) begin
+      choice_upper = above;
+    end else if (below_locked) begin
+      choice_upper = below;
+    end else begin
+      choice_upper = upper;
+    end
+    if (middle_locked) begin
+      choice_middle = middle;
+    end else if (upper_locked) begin
+      choice_middle = upper;
+    end else if (above_locked) begin
+      choice_middle = above;
+    end else if (below_locked) begin
+      choice_middle = below;
+    end else begin
+      choice_middle = middle;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == RANK) begin
-      winner <= take_upper ? upper : middle;
+      winner <= take_upper ? choice_upper : choice_middle;
     end
   end
 
