@@ -10,6 +10,14 @@ PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
 EQUIV_RUN = tools/equivalence.sh
 VIEWER_RUN = openroad -no_splash -threads $(THREADS) -exit
 
+# Parasitics for the top's last ECO rounds. The layout tool's own extraction, with the same rules and
+# cut resistances, read 46.9 fF on a long net where sign-off's read 49.6 fF (official run 11), so the
+# extraction that sign-off runs stands in for this step.
+EXTRACT_RUN = openroad -no_splash -threads $(THREADS) -exit
+
+# Settings that only the layout tool takes, sourced by the flow's stage scripts of the same name.
+LAYOUT_HOOKS = tools/hooks
+
 # Cells that synthesis must not pick: weak cells the layout avoids, flops without a scan twin of the
 # same pins (DFFHQx4 has Q, the scan flops have QN), falling-edge flops, latches and set/reset flops.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
