@@ -62,7 +62,7 @@ tag = $(patsubst plover_%,%,$(1))
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-level_env = LEVEL=$(1) TOP=$(1) RESULTS=$(BUILD)/$(1) SDC=$($(1)_SDC) \
+level_env = LEVEL=$(1) TOP=$(1) RESULTS=$(BUILD)/$(1) SDC=$($(1)_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     MACRO_LEFS="$($(1)_MACRO_LEFS)" \
     MACRO_LIBERTY_SS="$(call $(1)_MACRO_LIBERTY,ss)" \
     MACRO_LIBERTY_TT="$(call $(1)_MACRO_LIBERTY,tt)" \
@@ -141,7 +141,7 @@ $(BUILD)/%/2_pdn.odb $(BUILD)/%/2_pdn.def: $(BUILD)/%/2_pdn.hash
 
 $(BUILD)/%/3_place.hash: $(BUILD)/%/2_pdn.odb FORCE
 	$(call stamp,$< $($*_SDC) $(call flow_common,$*) flow/place.tcl flow/place_$(call tag,$*).tcl \
-	    flow/scan_stitch.tcl,)
+	    flow/scan_stitch.tcl $(wildcard $(LAYOUT_HOOKS)/place_$(call tag,$*).tcl),)
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.hash
 	$(call logged,$(BUILD)/$*/logs/3_place.log,$(call level_env,$*) $(PNR_RUN) flow/place.tcl)
@@ -165,10 +165,12 @@ plover_lane_FINAL_FROM := 5_route
 plover_top_FINAL_FROM := 6_eco
 
 $(BUILD)/plover_top/6_eco.hash: $(BUILD)/plover_top/5_route.odb FORCE
-	$(call stamp,$< $(plover_top_SDC) $(call flow_common,plover_top) flow/eco.tcl flow/routing_figures.tcl,)
+	$(call stamp,$< $(plover_top_SDC) $(call flow_common,plover_top) flow/eco.tcl flow/extract_top.tcl \
+	    flow/routing_figures.tcl,)
 
 $(BUILD)/plover_top/6_eco.odb $(BUILD)/plover_top/6_eco.def $(BUILD)/plover_top/6_eco.v: $(BUILD)/plover_top/6_eco.hash
-	$(call logged,$(BUILD)/plover_top/logs/6_eco.log,$(call level_env,plover_top) CORNERS="SS FF" $(PNR_RUN) flow/eco.tcl)
+	$(call logged,$(BUILD)/plover_top/logs/6_eco.log,$(call level_env,plover_top) CORNERS="SS FF" EXTRACT_RUN="$(EXTRACT_RUN)" \
+	    $(PNR_RUN) flow/eco.tcl)
 
 $(BUILD)/%/final.hash: $(BUILD)/%/$$($$*_FINAL_FROM).odb FORCE
 	$(call stamp,$< $(call flow_common,$*) flow/final.tcl,$($*_FINAL_FROM))
@@ -208,6 +210,7 @@ $(BUILD)/plover_lane/plover_lane_%.lib: $(BUILD)/plover_lane/views.hash
 	    VIEW_STAGE=$(LANE_VIEW_STAGE) $(PNR_RUN) flow/views.tcl)
 
 $(BUILD)/plover_lane/plover_lane.lef: $(BUILD)/plover_lane/plover_lane_ss.lib ;
+$(BUILD)/plover_lane/plover_lane_core_insertion.txt: $(BUILD)/plover_lane/plover_lane_ss.lib ;
 
 $(top_views)/%: $(BUILD)/plover_lane/%
 	@mkdir -p $(@D)
@@ -371,12 +374,12 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    checks-bad ci-gate
+    lock-scan lock-scan-bad checks-bad ci-gate
 
 # Mutants are drawn at the top, whose RTL holds every module, the partition's included.
 ci-signoff:
-	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_plover_lane
-	$(SIGNOFF_RUN) signoff/plover_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_plover_top
+	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_plover_lane
+	$(SIGNOFF_RUN) signoff/plover_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_top
 
 ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
 	$(SIGNOFF_RUN) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane --early $(BUILD)/plover_lane/3_place.def \

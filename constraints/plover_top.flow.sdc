@@ -43,19 +43,26 @@ foreach lane {0 1 2 3} {
     set_input_delay {*}[at_mean_arrival core_clk] -min 0 $lane_inputs
 }
 
+# NEIGHBOURS' CLOCK
+# The blocks beside us clock their ports up to 640 ps from the chip's clock at SS, while our tree keeps its mean
+# near 556 ps so that its latest late-derated sink stays within 640 ps. Their capture edge therefore comes later
+# than the reference of our output budgets, by 44 ps at FF, where output hold binds, so the outputs ask that much
+# hold and repair pads them.
+set neighbour_hold_lead 44
+
 # CONFIGURATION INTERFACE
 set cfg_inputs [get_ports {cfg_valid cfg_data[*] cfg_last}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 355 $cfg_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $cfg_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 355 [get_ports cfg_ready]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports cfg_ready]
+set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$neighbour_hold_lead}] [get_ports cfg_ready]
 
 # OUTPUT STREAM AND TRIGGER
 set stream_outputs [get_ports {out_valid out_data[*] out_sop out_eop out_bytes[*] out_error out_trigger out_status out_tag[*] trig_valid trig_slot[*] trig_tag[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 285 [get_ports out_ready]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports out_ready]
 set_output_delay {*}[at_mean_arrival core_clk] -max 285 $stream_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $stream_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$neighbour_hold_lead}] $stream_outputs
 
 # SCAN PORTS
 # Chains stay inside one domain: in each partition chain 15 holds the core_clk flops and chains 0 to 14 the lane flops,

@@ -132,21 +132,115 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
     -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 global_connect
 
+# SIGN-OFF PARASITICS
+# Our own extraction read long wires up to 15 ps faster a net than sign-off's does (official run 11:
+# u_stream.u_fifo2.next_word[20] +23.9 ps here, -4.3 ps at sign-off, from the same layout), so the last
+# rounds are timed on the extraction that sign-off runs, at both corners from the one rules file.
+proc signoff_parasitics {name} {
+    if {![info exists ::env(EXTRACT_RUN)] || $::env(EXTRACT_RUN) eq ""} {
+        error "EXTRACT_RUN is not set: the ECO cannot time its rounds on sign-off's extraction"
+    }
+    write_def $::results/$name.def
+    set ::env(EXTRACT_DEF) $::results/$name.def
+    set ::env(EXTRACT_SPEF) $::results/$name.spef
+    exec {*}$::env(EXTRACT_RUN) flow/extract_top.tcl > $::results/logs/${name}_extract.log 2>@1
+    foreach each $::corners {
+        read_spef -corner [string tolower $each] $::results/$name.spef
+    }
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# A round repairs on sign-off's parasitics, legalizes only new and resized cells, and routes again
+# only the nets whose pins changed, moved or were split.
+set round 0
+while {1} {
+    signoff_parasitics 6_eco_signoff
+    set wns [sta::worst_slack -max]
+    set whs [sta::worst_slack -min]
+    puts [format "signoff parasitics round %d: wns %.1f ps, whs %.1f ps" $round $wns $whs]
+    if {($wns >= $routed_setup_margin && $whs >= 0) || $round == $signoff_rounds} {
+        break
+    }
+    incr round
+
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    # Hold goes first, because its buffers at the SRAM inputs cost setup that only a later setup
+    # repair wins back (with hold last, sign-off read -0.2 ps at an SRAM input). Setup repair then
+    # keeps every buffer.
+    repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_cell_moves -skip_buffer_removal
+
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set changed {}
+    dict for {name was} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [lindex $was 0] ne [[$inst getMaster] getName] || [lindex $was 1] ne [$inst getLocation]} {
+            foreach net [lindex $was 2] { dict set changed $net 1 }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            foreach net [signal_nets $inst] { dict set changed $net 1 }
+        }
+    }
+    set rerouted 0
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts [format "signoff parasitics round %d: %d nets routed again" $round $rerouted]
+    global_route -end_incremental
+    detailed_route -output_drc $results/reports/6_eco_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    filler_placement $fill_cells
+    global_connect
+}
+
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 foreach gate $gates {
     lassign [branch_of $gate] cells pins
     puts $report [format "core_clk  %-34s SRAM pins %+6.1f ps from the flops' mean after the trim" \
         [$gate getName] [expr {[late_mean $pins] - $flop_mean}]]
 }
+puts $report [format "signoff parasitics: %d repair rounds" $round]
 close $report
 write_stage 6_eco
 write_verilog $results/6_eco.v
+file copy -force $results/6_eco_signoff.spef $results/6_eco.spef
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 > $results/reports/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $results/reports/6_eco_hold.rpt
-set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-set whs [sta::worst_slack -min]
 report_stage 6_eco {supply timing}
 source flow/routing_figures.tcl
 lassign [routing_figures $results/reports/6_eco_drc.rpt] unrouted router_drc

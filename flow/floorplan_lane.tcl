@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core_area [expr {$cell_area / $first_utilization}]
-set rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2.0)}]
+# Rows are rounded up, in pairs, so that the first utilization is never exceeded: rounded to the
+# nearest, a smaller netlist gave 250 rows and a routed partition over its 68%.
+set rows [expr {2 * int(ceil(sqrt($core_area / $aspect_ratio) / $row_height / 2.0))}]
 set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl

@@ -35,8 +35,11 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # SRAMS
 # SRAM supply pins are M4 rails across the macro. Dense M5 straps over each SRAM take them up to the
-# core grid's M6.
-define_pdn_grid -macro -name srams -cells $sram_master -voltage_domains CORE -halo {0 0 0 0}
+# core grid's M6. The core grid's M5 straps stop a row short of an SRAM's south and north edges: where
+# an SRAM stood off the row grid, a core strap ended 8 nm from an SRAM strap of the other supply (four
+# M5 spacing markers at u_stream.u_fifo0.u_sram_high once the partition outline was 0.54 um shorter).
+define_pdn_grid -macro -name srams -cells $sram_master -voltage_domains CORE \
+    -halo [list 0 $sram_grid_halo_y 0 $sram_grid_halo_y]
 add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

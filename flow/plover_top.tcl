@@ -20,7 +20,7 @@ set synchronizer_first_stage {*u_sync_*.stage\[0\]*}
 # FLOORPLAN
 set core_margin 1.08                      ;# four rows
 set top_utilization 0.62                  ;# cells, taps and SRAMs over the top's region, at the end
-set area_growth 1.17                      ;# scan netlist to routing: the routed top region read 62.3% with 1.16
+set area_growth 1.18                      ;# scan netlist to routing: the routed top region read 62.3% with 1.17 and output hold buffers
 set buffer_column 3.024                   ;# rows west of the partitions for the lane input buffers
 set column_margin 2.0                     ;# column rows reach this far beyond a partition's west pins
 set macro_halo_x 2.16                     ;# no rows beside a macro; twice this is the partition to SRAM gap
@@ -54,6 +54,7 @@ set m9_width 1.6
 set m9_pitch 6.4
 set sram_strap_width 0.12
 set sram_strap_pitch 1.08
+set sram_grid_halo_y 0.27                 ;# one row, inside the macro halo where no cells stand
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -65,6 +66,7 @@ set route_adjustment 0.25
 set route_hold_margin 10
 set routed_hold_margin 5
 set routed_setup_margin 10                ;# ps, sign-off read an SRAM data input 7 ps later than the flow (run 3)
+set signoff_rounds 3                      ;# ECO repair rounds on sign-off's extraction
 set fill_cells {}
 foreach flavour {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -85,8 +87,9 @@ set port_buffer BUFx4_ASAP7_75t_R
 # trunk, because the partitions already spend up to 490 ps of the 640 ps cap behind them.
 # The first routed top read its own sinks 13 ps and the partitions' core sinks 30 ps later than the
 # targets of 610 and 580 ps, which put the latest core sink at 709 ps and the latest test_clk sink
-# at 666 ps. The targets now leave the latest late-derated sink under 640 ps, and put the top's
-# test_clk sinks level with the partitions' own test_clk sinks, which read 585 to 607 ps late-derated.
+# at 666 ps. The targets now leave the latest late-derated sink under 640 ps. The test_clk target
+# follows the partitions' own test_clk sinks: once their settings registers moved to an early leaf
+# (471 ps at the top), a target of 570 ps put the top's SRAMs 152 ps after them in shift.
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
@@ -97,7 +100,7 @@ set cts_trunk_buffer BUFx16f_ASAP7_75t_R
 set cts_branch_buffer BUFx12_ASAP7_75t_R
 set insertion_targets {
   core_clk core_clk 560
-  test_clk core_clk 570
+  test_clk core_clk 555
 }
 set partition_pin_allowance 15               ;# ps, extracted trunk and partition against the estimate
 set sram_clock_allowance 12                  ;# ps, SRAM clock pins against the flops' mean after the repairs
