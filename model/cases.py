@@ -8,8 +8,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import block  # noqa: E402
 import protocol  # noqa: E402
-from stimulus import (ALIGN_SYNC, BAD_SYNC, CFG, CFG_GAPS, CFG_NO_LAST, CFG_RAW, Case, JITTER, LP00, LP01, LP10, LP11, NOISE_END,  # noqa: E402
-                      NOISE_LP00, READY_HIGH, READY_LOW, READY_RANDOM)
+from stimulus import (ALIGN_START, ALIGN_SYNC, BAD_SYNC, CFG, CFG_GAPS, CFG_NO_LAST, CFG_RAW, Case, JITTER, LP00, LP01,  # noqa: E402
+                      LP10, LP11, NOISE_END, NOISE_LP00, READY_HIGH, READY_LOW, READY_RANDOM, SAME_EDGES, UI_FS)
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -100,9 +100,17 @@ def drift():
     return case
 
 
+# A DSI short packet whose four bytes are equal, so four lanes carry the same bits.
+ALIKE = protocol.short_packet(0x25, 0x2525)
+
+
 def rates():
     rng = random.Random(13)
-    case = Case("rates", "1, 2 and 4 lanes at 1.5, 3.0, 4.5 and 5.6 Gb/s, lock time from LANE_STATUS reads")
+    case = Case("rates", "1, 2 and 4 lanes at 1.5, 3.0, 4.5 and 5.6 Gb/s, lock time from LANE_STATUS reads, "
+                         "and four lanes alike")
+    # One clock for every lane, so that lanes given the same samples must behave alike.
+    for lane in range(4):
+        case.lane_clock(lane, 60, 231000)
     setup(case, slots=FRAME_SLOTS, enable=0x3F)
 
     # 3.0 Gb/s is 7.5 samples a UI, the one rate whose setting has a half sample.
@@ -116,6 +124,27 @@ def rates():
             case.poll(600 if rate == 1.5 else 450, 3)
             case.wait_lanes()
             case.drain()
+    case.read_counters()
+
+    # Four lanes with the same bits and edges: every LANE_STATUS read must show them alike, and a deskew window
+    # of 0 samples releases the burst only when the four SOT tags are equal.
+    assert ALIKE == [0x25] * 4
+    case.control(4, protocol.DSI)
+    case.write(block.DESKEW, [32 << 16])
+    for rate, jitter, bursts in ((1.5, 0, 6), (3.0, 0, 3), (4.0, 0, 3), (4.5, 0, 10), (5.0, 0, 3), (5.6, 0, 8),
+                                 (1.5, 8, 2), (4.5, 8, 2), (5.6, 8, 2)):
+        case.tracker(rate)
+        case.wait(60)
+        step = UI_FS[rate] // (bursts * 1000)
+        for index in range(bursts):
+            case.burst(ALIKE * 12, 4, rate=rate, jitter=jitter, prepare_ps=60000, zero_ps=120000 + index * step,
+                       flags=(ALIGN_START | SAME_EDGES | (JITTER if jitter else 0),) * 4)
+            case.wait(250)
+            case.poll(400 if rate == 1.5 else 300, 1, alike=True)
+            case.wait_lanes()
+            case.drain()
+    case.write(block.DESKEW, [block.DESKEW_RESET])
+    case.control(4)
     case.read_counters()
     return case
 
@@ -298,6 +327,40 @@ def line():
             case.wait_lanes()
     case.drain()
     case.read_counters()
+
+    # Every tracker in turn as the winner: the sync steps through one UI against the lane clock, a twelfth of
+    # it a burst. On one lane at 1.5 Gb/s the packet after the sync starts with nine ones, so the first window of
+    # four transitions closes 8 UI after the sync and no lock may show before it.
+    case.control(1)
+    case.tracker(1.5)
+    case.wait(60)
+    for index in range(12):
+        data = protocol.long_packet(0xFF, []) + short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 12)
+        case.burst(data, 1, rate=1.5, prepare_ps=60000, zero_ps=120000 + index * (UI_FS[1.5] // 12000),
+                   flags=(ALIGN_START,) * 4)
+        case.wait(250)
+        case.poll(400, 1)
+        case.wait_lanes()
+        case.drain()
+    case.control(4)
+
+    # The same on four lanes, where lane 0 carries 33 ones from the sync's last bit on, so the first window
+    # closes 32 UI after the sync. No tracker has then met a balanced window at the choice, so the middle
+    # tracker wins, and no lock may show before that window.
+    for rate in (1.5, 3.0, 4.5, 5.6):
+        case.tracker(rate)
+        case.wait(60)
+        step = UI_FS[rate] // 12000
+        for index in range(12):
+            payload = [rng.randrange(256) for _ in range(16)]
+            payload[0] = payload[4] = payload[8] = 0xFF
+            data = protocol.long_packet(0xFF, payload) + short(rng, protocol.CSI2)
+            case.burst(data, 4, rate=rate, prepare_ps=60000, zero_ps=120000 + index * step, flags=(ALIGN_START,) * 4)
+            case.wait(250)
+            case.poll(400 if rate == 1.5 else 300, 1)
+            case.wait_lanes()
+            case.drain()
+    case.read_counters()
     return case
 
 
@@ -376,6 +439,17 @@ def missed_sync():
         case.burst(last_bit_burst(rng, 4, 1), 4, rate=1.5)
         case.wait_lanes()
         case.burst(clean_after_cut(rng, 4), 4, rate=1.5, prepare_ps=50000, zero_ps=17100, missed=(0, 1, 2, 3))
+        case.wait_lanes()
+
+    # The same cut one bit into the sync, placed against the lane clock, so that every tracker's first bit is the
+    # sync's second and the last tracker takes it 0.9 UI into the first word. A lone zero left in the history
+    # would then complete the sync. Zero times from 18.02 to 18.10 ns do this here, and from 18.11 ns on a tracker
+    # takes the sync's first bit.
+    for zero in (18040, 18070):
+        case.burst(last_bit_burst(rng, 4, 1), 4, rate=1.5)
+        case.wait_lanes()
+        case.burst(clean_after_cut(rng, 4), 4, rate=1.5, prepare_ps=50000, zero_ps=zero, flags=(ALIGN_START,) * 4,
+                   missed=(0, 1, 2, 3))
         case.wait_lanes()
     case.tracker(1.5)
     case.wait(60)

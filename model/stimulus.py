@@ -26,6 +26,8 @@ NOISE_END = 1 << 1
 JITTER = 1 << 2
 BAD_SYNC = 1 << 3
 ALIGN_SYNC = 1 << 4
+SAME_EDGES = 1 << 5
+ALIGN_START = 1 << 6
 
 # READY MODES
 READY_HIGH = 0
@@ -196,9 +198,10 @@ class Case:
         words = [(state << 30) | (int(noise) << 29) | (duration // 10) for state, duration, noise in steps]
         self.command(LP_SEQUENCE, (len(steps) << 8) | lane_mask, *words)
 
-    def poll(self, cycles, interval):
-        """Read LANE_STATUS every interval cycles for the given time and report the lock time."""
-        self.command(POLL, (interval << 16) | cycles)
+    def poll(self, cycles, interval, alike=False):
+        """Read LANE_STATUS every interval cycles for the given time and report the lock time. With alike, the
+        burst's lanes run on one clock with the same samples and must show the same status in every read."""
+        self.command(POLL, (int(alike) << 23) | (interval << 16) | cycles)
 
     # RESETS
 

@@ -69,7 +69,7 @@ reset-x-bad:
 
 # LOCK SCAN
 # The bench on the lock-scan cases, with a probe of each lane's winner: every burst must lock
-# within 48 UI of the sync's first edge at the lane, where the bench's own reads allow 10 cycles more.
+# within 48 UI of the sync's first edge at the lane, where the bench's own reads allow 4 lane and 5 core cycles more.
 lock_scan_cases := lock_centre lock_jitter lock_rates
 lock_scan_sources := $(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_tb.sv tb/lock_probe.sv
 
@@ -79,3 +79,12 @@ lock-scan: $(addprefix lock-scan-,$(lock_scan_cases))
 $(addprefix lock-scan-,$(lock_scan_cases)): lock-scan-%:
 	$(call sim_check,$*, \
 	    $(call bench_sim,$(reset_x_models),$(lock_scan_sources),+test=$* +period_ns=0.711),$*,LOCK_SCAN PASS,)
+
+# The winner before the even group took the nearer middle tracker, on the scan that found its late locks.
+lock_scan_bad_sources := $(patsubst rtl/lane_winner.sv,tests/cases/lock_scan_bad/lane_winner.sv,$(lock_scan_sources))
+
+.PHONY: lock-scan-bad
+lock-scan-bad:
+	$(call sim_check,lock_scan_bad, \
+	    $(call bench_sim,$(reset_x_models),$(lock_scan_bad_sources),+test=lock_centre +period_ns=0.711), \
+	    lock_scan_bad,LOCK_SCAN PASS,--expect tests/cases/lock_scan_bad/expected.txt)

@@ -84,8 +84,10 @@ module plover_lock_probe;
     $display("FIGURE lock_scan_bursts %0d", bursts_seen);
     $display("FIGURE lock_scan_late %0d", late + unlocked);
     $display("FIGURE lock_scan_worst_ui %0.1f", worst_ui);
+    // The failure also sets the simulator's exit code, which the check of a bad input reads.
     if (bursts_seen == 0 || late + unlocked > 0 || plover_tb.errors != 0) begin
       $display("LOCK_SCAN FAIL");
+      $error("lock scan: %0d late or unlocked lane bursts, %0d bench errors", late + unlocked, plover_tb.errors);
     end else begin
       $display("LOCK_SCAN PASS");
     end

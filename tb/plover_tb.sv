@@ -11,7 +11,9 @@ module plover_tb;
   localparam int STATUS_BEATS  = 1024;
   localparam int BURSTS        = 1024;
   localparam int LOCK_BOUND_UI = 48;          // at plover_lane's default of 10 trackers, which the bench cannot override
-  localparam int LOCK_ALLOWANCE_CYCLES = 10;   // burst_locked up to 9 cycles after the lane, and LANE_STATUS
+  localparam int LOCK_LANE_CYCLES = 4;        // burst_locked follows the lane's lock within 4 lane cycles
+  localparam int LOCK_CORE_CYCLES = 5;        // and 5 core cycles, LANE_STATUS shows it in the read's cycle
+  localparam int LOCK_CORE_LEAST  = 3;        // the crossing's three stages at least
   localparam int LATENCY_CYCLES = 40;
 
   // COMMANDS
@@ -192,6 +194,33 @@ module plover_tb;
       1: return u_lane1.burst_ui[burst];
       2: return u_lane2.burst_ui[burst];
       default: return u_lane3.burst_ui[burst];
+    endcase
+  endfunction
+
+  function automatic real last_sync_edge(input int lane, input int burst);
+    case (lane)
+      0: return u_lane0.burst_last_sync_edge[burst];
+      1: return u_lane1.burst_last_sync_edge[burst];
+      2: return u_lane2.burst_last_sync_edge[burst];
+      default: return u_lane3.burst_last_sync_edge[burst];
+    endcase
+  endfunction
+
+  function automatic real window_end(input int lane, input int burst);
+    case (lane)
+      0: return u_lane0.burst_window_end[burst];
+      1: return u_lane1.burst_window_end[burst];
+      2: return u_lane2.burst_window_end[burst];
+      default: return u_lane3.burst_window_end[burst];
+    endcase
+  endfunction
+
+  function automatic real lane_jitter(input int lane, input int burst);
+    case (lane)
+      0: return u_lane0.burst_jitter[burst];
+      1: return u_lane1.burst_jitter[burst];
+      2: return u_lane2.burst_jitter[burst];
+      default: return u_lane3.burst_jitter[burst];
     endcase
   endfunction
 
@@ -398,6 +427,175 @@ module plover_tb;
     fail(text);
   endtask
 
+  // TAG CHECK
+  // A lane word's tag is the synchronized timebase count of its sample word, times 16, plus the sample at which
+  // the winner took the word's first bit, so the tag names a sample near that bit's eye centre.
+  // - SOT word: the middle tracker starts within UI / (2 * TRACKERS) of the halfway point between the first and
+  //   the last sample that the group took, which lies within half a sample of the eye centre, and it takes the
+  //   sample nearest its bit centre. A locked neighbour one place away may win instead, 3 * UI / (2 * TRACKERS)
+  //   off, but only where some tracker has met a balanced window by the choice, so the first window closes
+  //   early enough.
+  // - Later words: the loop holds every edge on the on-time boundary, which lies within half a sample of the
+  //   edge, and the boundary within half a sample of the grid's edge, so the nearest sample to the grid's
+  //   centre lies within 1.5 samples of the eye centre.
+  // Edge jitter moves the eye centre by up to its amplitude. The first and last positions are compared in whole
+  // samples, which adds an eighth of a sample to the SOT word.
+  localparam int  EDGES = 16384;
+  localparam int  TRACKERS = 10;
+  localparam real START_MARGIN_SAMPLES = 1.125;
+  localparam real TRACK_MARGIN_SAMPLES = 1.5;
+  localparam int  CHOICE_CYCLES = 6;              // from the sync's last bit to the choice and its lock flags
+
+  real    lane0_edge [EDGES];
+  longint lane0_edges = 0;
+  longint tag_offset = 0;              // core edges before the timebase's zero, from the first SOT word
+  bit     tag_offset_known = 1'b0;
+  real    tag_worst = 0.0;
+  real    tag_worst_start = 0.0;
+  int     tags_checked = 0;
+
+  always @(posedge lane_clk0) begin
+    lane0_edge[lane0_edges % EDGES] = $realtime;
+    lane0_edges++;
+  end
+
+  function automatic longint core_edges_before(input real t);
+    if (t <= 500.0) begin
+      return 0;
+    end
+    return longint'($ceil((t - 500.0) / core_period_ps));
+  endfunction
+
+  // Latest lane 0 edge at or before t, or -1 once it has left the record.
+  function automatic longint lane0_edge_at(input real t);
+    longint edge_index;
+    edge_index = lane0_edges - 1 - longint'($floor((lane0_edge[(lane0_edges - 1) % EDGES] - t) / lane_period(0)));
+    while (edge_index >= 0 && edge_index < lane0_edges && lane0_edge[edge_index % EDGES] > t) begin
+      edge_index--;
+    end
+    while (edge_index + 1 < lane0_edges && lane0_edge[(edge_index + 1) % EDGES] <= t) begin
+      edge_index++;
+    end
+    if (edge_index < 3 || lane0_edges - edge_index > EDGES - 8) begin
+      return -1;
+    end
+    return edge_index;
+  endfunction
+
+  // Lane 0's count for the sample word of edge n: the Gray count taken three edges before the port register.
+  function automatic logic [19:0] lane0_count(input longint edge_index);
+    return 20'(core_edges_before(lane0_edge[(edge_index - 2) % EDGES]) - tag_offset);
+  endfunction
+
+  // Checks a tag against the samples near the centres of lane 0's data bits first to last of a burst. Returns
+  // the offset in samples of the matching sample from its bit's centre, or a negative value when none matches.
+  function automatic real tag_offset_of(input logic [23:0] tag, input int burst, input int first, input int last,
+                                        input real tolerance);
+    real period;
+    real sample;
+    real centre;
+    real best;
+    best = -1.0;
+    for (int position = first; position <= last; position++) begin
+      longint from;
+      longint to;
+      period = lane_period(0);
+      sample = period / 16.0;
+      centre = data_start(0, burst) + (position + 0.5) * lane_ui(0, burst);
+      from   = lane0_edge_at(centre - tolerance * sample);
+      to     = lane0_edge_at(centre + tolerance * sample);
+      if (from < 0 || to < 0) begin
+        return -2.0;
+      end
+      for (longint edge_index = from; edge_index <= to; edge_index++) begin
+        for (int index = 0; index < 16; index++) begin
+          real         at;
+          real         offset;
+          logic [23:0] expected;
+          at     = lane0_edge[edge_index % EDGES] + index * sample;
+          offset = (at - centre) / sample;
+          if (offset > tolerance || offset < -tolerance) begin
+            continue;
+          end
+          expected = {lane0_count(edge_index + 1), 4'(index)};
+          if (index == 15 && tag == {lane0_count(edge_index + 2) - 20'd1, 4'hF}) begin
+            expected = tag;
+          end
+          if (expected == tag && (best < 0.0 || (offset < 0.0 ? -offset : offset) < best)) begin
+            best = offset < 0.0 ? -offset : offset;
+          end
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic check_tag(input int index, input logic [23:0] tag, input int burst, input int first,
+                           input int lanes);
+    real places;
+    real tolerance;
+    real offset;
+    int  row;
+    int  earliest;
+    int  latest;
+
+    // The first packet of a burst starts the SOT word, whose first bit follows the sync. Other packets start in
+    // a word that opened at most 31 bits before the DI row.
+    row       = first / lanes;
+    earliest  = first == 0 ? 0 : (8 * row - 31 > 0 ? 8 * row - 31 : 0);
+    latest    = first == 0 ? 0 : 8 * row + 7;
+    places    = window_end(0, burst) < last_sync_edge(0, burst) + CHOICE_CYCLES * lane_period(0) ? 3.0 : 1.0;
+    tolerance = places * lane_ui(0, burst) / lane_period(0) * 16.0 / (2.0 * TRACKERS) + START_MARGIN_SAMPLES;
+    if (first != 0 && tolerance < TRACK_MARGIN_SAMPLES) begin
+      tolerance = TRACK_MARGIN_SAMPLES;
+    end
+    tolerance += lane_jitter(0, burst);
+    if (!tag_offset_known) begin
+      if (first != 0) begin
+        return;
+      end
+      // The timebase starts 3 to 4 edges after the core reset, so the count is taken from this SOT word: the
+      // nearest sample to the first bit's centre gives it to within 8 samples.
+      tag_offset = 0;
+      begin
+        real    centre;
+        longint edge_index;
+        int     sample_index;
+        logic [23:0] guess;
+        centre       = data_start(0, burst) + 0.5 * lane_ui(0, burst);
+        edge_index   = lane0_edge_at(centre);
+        sample_index = int'($floor((centre - lane0_edge[edge_index % EDGES]) / (lane_period(0) / 16.0) + 0.5));
+        if (sample_index == 16) begin
+          edge_index++;
+          sample_index = 0;
+        end
+        guess      = {lane0_count(edge_index + 1), 4'(sample_index)};
+        tag_offset = longint'($floor(real'($signed(guess - tag)) / 16.0 + 0.5));
+      end
+      tag_offset_known = 1'b1;
+    end
+    offset = tag_offset_of(tag, burst, earliest, latest, tolerance);
+    tags_checked++;
+    if (offset == -2.0) begin
+      fail($sformatf("packet %0d: lane 0 edges of its burst are no longer recorded for the tag check", index));
+    end else if (offset < 0.0) begin
+      fail($sformatf("packet %0d: tag %06h is not within %0.2f samples of the centre of lane 0 bit %0d to %0d of burst %0d (%0.2f within the bits)",
+                     index, tag, tolerance, earliest, latest, burst,
+                     tag_offset_of(tag, burst, earliest, latest, lane_ui(0, burst) / lane_period(0) * 8.0)));
+    end else begin
+      if (offset > tag_worst) begin
+        tag_worst = offset;
+      end
+      if (first == 0 && offset > tag_worst_start) begin
+        tag_worst_start = offset;
+      end
+      if ($test$plusargs("debug")) begin
+        $display("TAG %0d burst %0d first %0d ui %0.3f offset %0.3f bound %0.3f", index, burst, first,
+                 lane_ui(0, burst) / lane_period(0) * 16.0, offset, tolerance);
+      end
+    end
+  endtask
+
   task automatic accept_packet(input int index, input logic error, input int generation);
     logic [31:0] flags;
     int          header;
@@ -426,6 +624,7 @@ module plover_tb;
     if (real'(received_tag) < estimate - 16.0 * 20.0 || real'(received_tag) > estimate) begin
       fail($sformatf("packet %0d: out_tag %0d, expected near %0.0f", index, received_tag, estimate));
     end
+    check_tag(index, received_tag[23:0], burst, first, lanes);
 
     agreed = 1'b0;
     if (header >= 0 && header < HEADERS) begin
@@ -529,6 +728,7 @@ module plover_tb;
   int  poll_burst = 0;
   bit  lock_seen [4] = '{default: 1'b0};
   bit  poll_open = 1'b0;
+  bit  poll_alike = 1'b0;
   real lock_worst_ui = 0.0;
 
   // The beat's tag gives the cycle in which its value was taken. The timebase starts 3 to 4 edges after the
@@ -538,16 +738,44 @@ module plover_tb;
     real taken_late;
     real bound_ui;
     real lock_ui;
+    real earliest;
     poll_received++;
     taken_early = core_release_ps + (tag / 16.0 + 3.0) * core_period_ps;
     taken_late  = taken_early + core_period_ps;
+
+    // Lanes on one clock with the same samples run the same logic, so each read must show them alike.
+    if (poll_alike) begin
+      logic [3:0] active;
+      logic [3:0] locked;
+      active = value[7:4] & 4'(burst_lanes[poll_burst]);
+      locked = value[11:8] & 4'(burst_lanes[poll_burst]);
+      if ((active != 4'h0 && active != 4'(burst_lanes[poll_burst])) ||
+          (locked != 4'h0 && locked != 4'(burst_lanes[poll_burst]))) begin
+        fail($sformatf("LANE_STATUS %03h: lanes with the same clock and samples differ in burst %0d", value[11:0],
+                       poll_burst));
+      end
+    end
     for (int lane = 0; lane < 4; lane++) begin
       if (!burst_lanes[poll_burst][lane] || lock_seen[lane]) begin
         continue;
       end
-      bound_ui = LOCK_BOUND_UI + LOCK_ALLOWANCE_CYCLES * core_period_ps / lane_ui(lane, poll_burst);
+      bound_ui = LOCK_BOUND_UI + (LOCK_LANE_CYCLES * lane_period(lane) + LOCK_CORE_CYCLES * core_period_ps) /
+                 lane_ui(lane, poll_burst);
       if (value[8 + lane] && !value[4 + lane]) begin
         fail($sformatf("LANE_STATUS %03h shows lane %0d locked but not active", value[11:0], lane));
+      end
+
+      // No window can be balanced before the first one closes, at the first data transition after the sync's
+      // three, and the lock then needs the lane's cycles and the crossing to reach the port. One more core
+      // cycle covers the read's timing.
+      earliest = window_end(lane, poll_burst) + LOCK_LANE_CYCLES * lane_period(lane) +
+                 (LOCK_CORE_LEAST - 1) * core_period_ps;
+      if ($test$plusargs("debug") && value[8 + lane] && window_end(lane, poll_burst) > 0.0) begin
+        $display("LOCKWIN burst %0d lane %0d margin %0.2f ns", poll_burst, lane, (taken_late - earliest) / 1000.0);
+      end
+      if (value[8 + lane] && window_end(lane, poll_burst) > 0.0 && taken_late < earliest) begin
+        fail($sformatf("lane %0d shows a lock in burst %0d at least %0.1f ns before one can follow its first window",
+                       lane, poll_burst, (earliest - taken_late) / 1000.0));
       end
       if (value[8 + lane] && taken_late > sync_edge(lane, poll_burst)) begin
         lock_seen[lane] = 1'b1;
@@ -1043,9 +1271,10 @@ module plover_tb;
   task automatic release_after(input int domain, input real length);
     #(length);
     if (domain == 0) begin
-      core_rst_n      = 1'b1;
-      core_release_ps = $realtime;
-      last_status_tag = '0;
+      core_rst_n       = 1'b1;
+      core_release_ps  = $realtime;
+      last_status_tag  = '0;
+      tag_offset_known = 1'b0;
     end else begin
       lane_rst_n[domain - 1] = 1'b1;
     end
@@ -1206,11 +1435,12 @@ module plover_tb;
     pc = first + count;
   endtask
 
-  task automatic run_poll(input int cycles, input int interval);
+  task automatic run_poll(input int cycles, input int interval, input bit alike);
     real    accepted;
     longint stop;
     close_poll();
     poll_open  = 1'b1;
+    poll_alike = alike;
     poll_burst = burst_count - 1;
     lock_seen  = '{default: 1'b0};
     stop = core_cycles + cycles;
@@ -1313,7 +1543,7 @@ module plover_tb;
           endcase
         end
         LP_SEQUENCE: run_sequence(argument[3:0], int'(argument[15:8]));
-        POLL: run_poll(int'(argument[15:0]), int'(argument[23:16]));
+        POLL: run_poll(int'(argument[15:0]), int'(argument[22:16]), argument[23]);
         QUIET: begin
           quiet_until = core_cycles + argument;
           wait_cycles(int'(argument));
@@ -1386,6 +1616,8 @@ module plover_tb;
     end
     // Each figure comes from the run made for it. Sign-off takes a figure from the first run that prints it.
     $display("worst lock seen %0.1f UI, worst trigger latency %0.1f core cycles", lock_worst_ui, latency_worst);
+    $display("%0d packet tags checked, worst %0.2f samples from the eye centre, %0.2f in SOT words", tags_checked,
+             tag_worst, tag_worst_start);
     if (test == "rates") begin
       $display("FIGURE lock_ui %0.1f", lock_worst_ui);
     end

@@ -20,6 +20,8 @@ module plover_tb_lane (
   localparam int JITTER     = 2;
   localparam int BAD_SYNC   = 3;
   localparam int ALIGN_SYNC = 4;
+  localparam int SAME_EDGES = 5;
+  localparam int ALIGN_START = 6;
 
   localparam logic [1:0] LP00 = 2'd0;
   localparam logic [1:0] LP01 = 2'd1;
@@ -78,10 +80,13 @@ module plover_tb_lane (
   int          steps_written = 0;
 
   // Burst record for the checkers, by burst number.
-  real burst_sync_edge  [BURSTS] = '{default: 0.0};  // first edge of the sync sequence
-  real burst_data_start [BURSTS] = '{default: 0.0};  // start of the first bit after the sync
-  real burst_ui         [BURSTS] = '{default: 1.0};
-  int  burst_bytes      [BURSTS] = '{default: 0};
+  real burst_sync_edge      [BURSTS] = '{default: 0.0};  // first edge of the sync sequence
+  real burst_data_start     [BURSTS] = '{default: 0.0};  // start of the first bit after the sync
+  real burst_ui             [BURSTS] = '{default: 1.0};
+  real burst_jitter         [BURSTS] = '{default: 0.0};  // largest edge offset in samples
+  real burst_last_sync_edge [BURSTS] = '{default: 0.0};  // clock edge that takes the centre of the last sync bit
+  real burst_window_end     [BURSTS] = '{default: 0.0};  // clock edge that takes the word of the fourth transition
+  int  burst_bytes          [BURSTS] = '{default: 0};
 
   task automatic push_burst(input int burst, input real ui, input real delay, input int flags, input int jitter,
                             input real prepare, input real zero, input real trail, input real lpx);
@@ -152,7 +157,12 @@ module plover_tb_lane (
     if (!item_flags[current][JITTER] || amplitude == 0) begin
       return 0.0;
     end
-    mix = (index + 1) * 32'h9E3779B1 ^ (current * 32'h85EBCA77) ^ (lane_number * 32'hC2B2AE3D);
+    // Lanes that must stay alike take the jitter of lane 0 for the same burst.
+    if (item_flags[current][SAME_EDGES]) begin
+      mix = (index + 1) * 32'h9E3779B1 ^ (item_burst[current] * 32'h85EBCA77);
+    end else begin
+      mix = (index + 1) * 32'h9E3779B1 ^ (current * 32'h85EBCA77) ^ (lane_number * 32'hC2B2AE3D);
+    end
     mix = mix ^ (mix >> 15);
     mix = mix * 32'h2C1B3C6D;
     mix = mix ^ (mix >> 13);
@@ -188,7 +198,14 @@ module plover_tb_lane (
       release_ps = end_ps;
       return;
     end
-    ui         = item_ui[current];
+    ui = item_ui[current];
+
+    // Start LP-01 half a lane cycle after a clock edge, so that every later time of the burst keeps its place
+    // against the sample words.
+    if (item_flags[current][ALIGN_START]) begin
+      start_ps = capture_edge(now_ps) + 0.5 * period_ps;
+    end
+
     hs_zero_ps = start_ps + item_lpx[current] + item_prepare[current];
     sync_ps    = hs_zero_ps + item_zero[current];
 
@@ -210,6 +227,18 @@ module plover_tb_lane (
     burst_sync_edge[item_burst[current]]  = sync_ps + 3.0 * ui;
     burst_data_start[item_burst[current]] = sync_ps + 8.0 * ui;
     burst_ui[item_burst[current]]         = ui;
+    burst_jitter[item_burst[current]]     = item_flags[current][JITTER] ? item_jitter[current] / 16.0 : 0.0;
+    burst_last_sync_edge[item_burst[current]] = capture_edge(sync_ps + 7.5 * ui);
+
+    // The sync holds three transitions, so the first data transition completes the first window of four.
+    for (int index = 8; index < bit_count; index++) begin
+      if (line_bit(index) != line_bit(index - 1)) begin
+        real first_sample;
+        first_sample = last_edge_ps + $ceil((bit_edge(index) - last_edge_ps) / (period_ps / 16.0)) * (period_ps / 16.0);
+        burst_window_end[item_burst[current]] = capture_edge(first_sample + period_ps / 32.0);
+        break;
+      end
+    end
   endtask
 
   function automatic bit noise();
@@ -259,7 +288,9 @@ module plover_tb_lane (
       return;
     end
 
-    if (t < start_ps + item_lpx[current]) begin
+    if (t < start_ps) begin
+      return;
+    end else if (t < start_ps + item_lpx[current]) begin
       lp    = LP01;
       value = 1'b0;
     end else if (t < hs_zero_ps) begin
