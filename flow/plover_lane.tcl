@@ -62,14 +62,16 @@ set insertion_targets {
     lane_clk lane_clk 555
     test_clk lane_clk 440
     core_clk core_clk 170
-    test_clk core_clk 440
+    test_clk core_clk 425
 }
 set hold_margin 5
-# The first registers of the crossings from the top clock can hang on leaves of their own, by a
-# lead before the mean at placement in ps. Run 12 had both groups 12 ps ahead: shift hold at
-# set_data passed, but the leaves, hung high on the tree, made the partition's latest test_clk
-# sinks later too, and the flat test_clk skew read 133.4 ps and the tb_gray spread 39.7 ps.
-set early_leaf_groups {}
+# The first registers of the crossings from the top clock ahead of the mean, each group on a leaf
+# of its own, by the lead at placement in ps. The wires of these leaves route about 10 ps faster
+# than estimated, and a lead beyond about 40 ps routed would break the skew limit in shift.
+set early_leaf_groups {
+    settings 12 {u_settings.captured[*]*}
+    timebase 12 {u_timebase.u_sync_timebase[*].stage[0]* u_settings.u_sync_set_req.stage[0]*}
+}
 set early_leaf_domain lane_clk
 set early_leaf_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 

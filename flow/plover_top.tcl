@@ -88,7 +88,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 # The first routed top read its own sinks 13 ps and the partitions' core sinks 30 ps later than the
 # targets of 610 and 580 ps, which put the latest core sink at 709 ps and the latest test_clk sink
 # at 666 ps. The targets now leave the latest late-derated sink under 640 ps. The test_clk target
-# follows the partitions' own test_clk sinks, whose earliest sit near 490 ps at the top.
+# follows the partitions' own test_clk sinks: once their settings registers moved to an early leaf
+# (471 ps at the top), a target of 570 ps put the top's SRAMs 152 ps after them in shift.
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
@@ -99,7 +100,7 @@ set cts_trunk_buffer BUFx16f_ASAP7_75t_R
 set cts_branch_buffer BUFx12_ASAP7_75t_R
 set insertion_targets {
   core_clk core_clk 560
-  test_clk core_clk 570
+  test_clk core_clk 555
 }
 set partition_pin_allowance 15               ;# ps, extracted trunk and partition against the estimate
 set sram_clock_allowance 12                  ;# ps, SRAM clock pins against the flops' mean after the repairs
