@@ -132,7 +132,7 @@ def rates():
     case.control(4, protocol.DSI)
     case.write(block.DESKEW, [32 << 16])
     for rate, jitter, bursts in ((1.5, 0, 6), (3.0, 0, 3), (4.0, 0, 3), (4.5, 0, 10), (5.0, 0, 3), (5.6, 0, 8),
-                                 (1.5, 8, 2), (4.5, 8, 2), (5.6, 8, 2)):
+                                 (1.5, 8, 2), (4.5, 8, 12), (5.6, 8, 12)):
         case.tracker(rate)
         case.wait(60)
         step = UI_FS[rate] // (bursts * 1000)
