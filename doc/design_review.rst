@@ -9,8 +9,8 @@ fix column gives what the Plover-CDR specification now says.
 
 A row's last column names the testbench run (by its plusargs), the make target or the sign-off check that covers it,
 with its result where the check is a layout one. "Not run yet" means that no such run exists so far. Every bench run
-named here passes at commit fedb51b, which holds the lane RTL of a7e8de1 with ``TRACKERS`` = 10 and the testbench's
-new trigger check (run record Trigger check across a slot commit).
+named here passes at commit 5e703e5, which holds the lane RTL of bf4b4d9 with ``TRACKERS`` = 10 and the testbench's
+tag, lock-window and lanes-alike checks (run record Mutant draws). Layout figures are from official run 12.
 
 Serious
 =======
@@ -28,9 +28,10 @@ Serious
        At 1.5 Gb/s, with balance at UI 40, the header and three more bytes of every lane were lost, and replaying them
        would have put the trigger about 56 cycles after the header.
      - The winner is chosen when the sync is found, as the middle tracker of the group that found it at the same bit.
-       Lock is a status with its own bound for every value of ``TRACKERS``.
-     - ``+test=rates``, and ``make lock-scan``: ``lock_centre`` and ``lock_rates`` pass (worst 41.1 UI),
-       ``lock_jitter`` at 5.6 Gb/s with half a sample of jitter fails (60.3 UI, open)
+       If that tracker has not yet set its lock flag, a locked group member within one place of it wins instead, so
+       the winner can start up to 1/T of a UI further from the group's centre. Lock is a status with its own bound for
+       every value of ``TRACKERS``.
+     - ``+test=rates``, and ``make lock-scan`` on commit bf4b4d9: all three cases pass, worst 30.2, 36.5 and 36.6 UI
    * - R2
      - The matcher read the deskew FIFO, which stops while ``out_ready`` is low. A 100-cycle stall across a header put
        ``trig_valid`` about 110 cycles late, and after an overflow it never came.
@@ -81,22 +82,22 @@ Serious
        against 68%. A die of 166 by 280 um could not hold four partitions and the top at 62%.
      - Outlines are sized for the routed area with scan, near 152 by 76 um a partition, with the first placement near
        55%. ``TRACKERS`` is chosen for 56,000 placed cells.
-     - ``make check-targets`` and ``make check-utilization`` on the routed layouts: 67.8% in the partition, 61.7% of
-       16,849 um2 in the top's region (official runs 4 and 8)
+     - ``make check-targets`` and ``make check-utilization`` on the routed layouts: 67.1% in the partition, 61.1% of
+       16,989 um2 in the top's region
    * - R10
      - A 1.5% IR share for the top was too small. A partition fed over its M6 pins drops about 0.3%, but the top, fed
        from bumps through its mesh, reads 2 to 4%.
      - The share is 0.5% in a partition and 2.5% in the top, with bumps at 50 um or less and M8 and M9 straps over the
        SRAMs.
-     - sign-off ir: 0.149% and 0.165% in the partition (build/signoff/lane_whole2), 0.94% and 1.62% in the top
-       (build/signoff/plover_top, official run 5), VDD and VSS
+     - sign-off ir: 0.16% and 0.17% in the partition, 1.36% and 2.43% in the top with each partition at its own
+       run's power, VDD and VSS
    * - R11
      - ``test_clk`` reached the lane flops through the top (about 150 ps) and a lane tree allowed all of 640 ps, so its
        insertion was 640 to 880 ps in ``shift``.
      - Insertion budgets for every clock, ``test_clk`` included. The lane mux sits at the partition centre and the tree
        after it is held near 350 ps.
-     - ``make check-clocks`` flat on the routed top, both modes: ``test_clk`` latest 607.7 ps and skew 117.4 ps in
-       ``shift`` (official run 8)
+     - ``make check-clocks`` flat on the routed top, both modes: ``test_clk`` latest 617.6 ps, and skew 133.4 ps in
+       ``shift``, over the 120 ps limit and open
    * - S1
      - Lane 1 misses the sync of burst N on a four-lane link. The wait times out and every lane discards up to its EOT,
        which on lane 1 is the EOT of burst N+1. Lane 1 then stays one burst ahead and every later burst is lost until a
@@ -111,10 +112,9 @@ Serious
      - Every functional tree is built as late as the limit allows, with its latest late-derated sink within 640 ps
        (a nominal mean near 580 ps), ``test_clk`` included, and every port is also timed against an outside clock
        with the neighbours' 640 ps.
-     - ``make port-timing`` on the routed layouts fails (run record Port timing against the neighbours' clock). On
-       official run 3 of the top, whose ``core_clk`` mean is 546 ps, input setup misses by up to 48.9 ps
-       (``cfg_valid``) and output hold by up to 19.9 ps (``out_data``), in 7 groups at SS, 8 at TT and 10 at FF. The
-       partition's ``hs`` inputs miss setup by 23.2 ps at SS (official run 4). Open, not yet run on the top's run 8
+     - ``make port-timing`` on the routed layouts fails at SS only (run record Port timing against the neighbours'
+       clock). The top's inputs miss setup by up to 28.7 ps (``lane_hs2``) and 24.9 ps (``cfg_valid``), and the
+       partition's ``hs`` inputs by 10.6 ps. Output hold passes at every corner. Open
    * - S3
      - The trackers were re-seeded at the LP exit but kept updating on LP-00 noise for 56 to 120 cycles. HS-zero has no
        edges, so the phases arrived at the sync no longer spread over the UI, and the sync could be missed or lock late.
@@ -188,13 +188,13 @@ Minor
    * - M6
      - The lane clock ports drive the partition pins with no top buffer.
      - None. A clock port that drives a single pin is accepted, and a buffer would only add insertion.
-     - sign-off electrical at the top, 13 of 13 items passed (build/signoff/plover_top)
+     - sign-off electrical at the top, 13 of 13 items passed
    * - F1
      - A die of 180 by 330 um leaves 14 um east of the SRAM column for about 7,500 um2 of top logic at its first
        placement density.
      - The die is sized from the measured top area, with the SRAMs, at 62% over the core height east of the partitions.
        The routed top is 195.75 by 289.71 um (56,711 um2), with 61.7% in its own region.
-     - ``make gds-top``, official run 8, and ``make check-utilization``
+     - ``make gds-top`` and ``make check-utilization``
    * - F4
      - The trigger path's 4-word register deskew can wait at most 10.0 ns at 5.6 Gb/s. With a larger window the stream
        path could keep a burst that the trigger path gave up, and its packets would leave unmarked.
@@ -239,8 +239,7 @@ so far show, and each stays listed until a change or a run settles it.
    * - ``cfg_ready``, ``out_valid`` and ``trig_valid`` are a register gated by the synchronized core reset.
      - The reset net reaches the whole core, so these three gates need their own early branch of it to meet their
        output budgets.
-     - sign-off slack at the top (build/signoff/plover_top_nodrc and build/signoff/plover_top): every output budget
-       met in both modes and at every corner
+     - sign-off slack at the top: every output budget met in both modes and at every corner
    * - A core reset restarts the timebase, so ``tb_gray`` jumps while the lanes run.
      - Tags formed around the jump can be wrong, but the words that carry them are dropped by the core reset rules.
      - ``+test=reset_alone``
@@ -250,8 +249,9 @@ so far show, and each stays listed until a change or a run settles it.
        flat timing checks and by each partition's own 150 ps bound. On the first routed top the Gray registers sat a
        row below each partition and the settings hold registers in the west column, so ``tb_gray`` spread by up to
        178.8 ps and the settings crossing missed by 224.6 ps. With every crossing register fixed beside its pin, the
-       spread is at most 65.0 ps, and flat setup holds with +1.3 ps at SS.
-     - ``make check-gray`` and ``make check-flat-timing``, flat on official run 8 of the routed top
+       spread came to 65.0 ps (official run 11). Run 12 reads 103.5 ps at lane 3, since the partition's early leaves
+       took its own share to 39.7 ps against 30 ps, and flat setup holds with +9.7 ps at SS.
+     - ``make check-gray`` and ``make check-flat-timing``, flat: the spread is open
    * - Marks pair with packets by their order in a burst.
      - If the trigger path finds other headers than the stream parser in a kept burst, that burst's marks shift, and a
        packet can carry the wrong ``out_trigger``. The next burst starts clean.
@@ -272,22 +272,32 @@ so far show, and each stays listed until a change or a run settles it.
        and missed the 150 ps partition bound by up to 265 ps.
      - The lane now takes the bus raw and clamps it a cycle later, and the partition's share holds in its sign-off run.
        The top's share holds once its hold registers sit beside the pins (previous row).
-     - ``make check-flat-timing`` on official run 8 of the routed top, +1.3 ps at SS
+     - ``make check-flat-timing``, +9.7 ps at SS
    * - The bench does not run counter saturation, windows above 224 samples, skew just inside or outside the window,
        a stall past 745.8 us, or shift mode.
      - Those rules rest on the RTL's own unit checks and on review alone.
      - not run yet
-   * - The testbench catches 22 of 30 of the top's drawn mutants and 18 of 30 of the partition's (on commit a7e8de1,
-       with the new cases of fedb51b), against 26.
-     - Five of the top's survivors change nothing that a bench run can reach at the ports, and two have no test yet.
-       Most of the partition's sit in one tracker of ten, which shows only in a burst that this tracker wins, and
-       move a word's tag by a few samples or act only on the lock time.
+   * - The testbench catches 22 of 30 of the top's drawn mutants and 21 of 30 of the partition's (lane RTL of bf4b4d9,
+       bench of 5e703e5), against 26.
+     - Six of the top's survivors change nothing that a bench run can reach at the ports. Most of the partition's
+       change which tracker of the middle pair or its neighbour wins and move a data word's tag by one or two samples,
+       inside the specification's tolerance, or act on the neighbour choice only in lopsided jittered groups.
      - sign-off mutants at both levels, open
-   * - At 5.6 Gb/s with half a sample of jitter, a jittered sync bit can put the winner about 0.85 sample off the eye
-       centre, and the strong step there is a quarter of a sample every three words.
-     - 3 of 1,280 lane bursts lock after 48 UI, the worst at 60.3 UI. RTL freeze waits for this miss to be settled.
-     - ``make lock-scan``: ``lock_jitter`` fails (49.4 and 60.3 UI in 80 lane bursts), open
-   * - The bench checks lock at ``LANE_STATUS`` with 10 cycles of allowance over the lane's bound.
-     - The 12 runs pass on the lane RTL before and after commit a7e8de1, so they do not hold the lock fix, and mutants
-       of the new logic survive them.
-     - ``make lock-scan``, outside ``make ci`` while its jitter case fails
+   * - At 5.6 Gb/s with half a sample of jitter, a tracker near one side of the eye can miss a sync bit while its
+       opposite takes it. The group is then lopsided, and its middle tracker starts about half a sample off and fails
+       its first lock windows.
+     - On the lane RTL of a7e8de1, 14 of 5,120 such lane bursts locked after 48 UI, the worst at 56.4 UI. Commit
+       bf4b4d9 lets an unlocked middle tracker give way to a locked neighbour within one place, and then none of 7,040
+       locked after 36.7 UI.
+     - ``make lock-scan``: ``lock_jitter`` failed on a7e8de1 (49.4 and 60.3 UI) and passes on bf4b4d9 (worst 36.5 UI),
+       run record Lock under jitter at 5.6 Gb/s
+   * - The bench checks lock at ``LANE_STATUS`` with 4 lane and 5 core cycles of allowance over the lane's bound.
+     - The 12 runs pass on the lane RTL before and after commits a7e8de1 and bf4b4d9, so they hold neither lock fix.
+       Since commit 5e703e5 they also check every packet's tag and that no lock shows before the first window, and
+       they fail hand mutants of the tie rule and of the strong step. The one that restores the old choice still
+       fails only ``make lock-scan``.
+     - ``make lock-scan``, which fails on the old choice (``make lock-scan-bad``)
+   * - Several of the testbench's catches sit close to their bounds: SOT tags 1.42 and 1.46 samples off against 1.38,
+       lock at 58.3 and 77.9 UI against 57.6 and 76.8. The design itself comes within 0.05 sample of the tag bound.
+     - An RTL change can move a catch either way, so a mutant caught today can survive after it.
+     - sign-off mutants at both levels

@@ -60,41 +60,39 @@ Clocks
      - 1.406 GHz
      - east, centre
      - latest sink 640 ps late-derated, mean near 580 ps
-     - mean 555.7 ps, latest 608.7 ps
+     - mean 552.9 ps, latest 617.8 ps
    * - ``lane_clk0`` to ``lane_clk3``
      - 1.406 GHz each
      - west, at mid-height of lane k's band
      - latest sink 640 ps late-derated, mean near 580 ps
-     - mean 544.8 ps, latest 588.7 ps
+     - mean 539.8 ps, latest 592.7 ps
    * - ``test_clk``
      - 200 MHz
      - east
      - latest sink 640 ps late-derated in every domain, mean near 580 ps
-     - mean 553.2 ps, latest 607.7 ps
+     - mean 555.8 ps, latest 617.6 ps
 
 Insertion is counted from the top port to the clock pins of the registers and SRAMs, at SS. The latest sink is read
 with the late derate of 5% OCV, which adds about 30 ps at this depth, so a nominal mean near 580 ps is as late as the
 trees can go. Skew within each domain is at most 120 ps between the latest late-derated and the earliest early-derated
-sink. The measured figures come from the project's flat insertion check on the routed top (official run 8, commit
-fedb51b with the flow's latest changes uncommitted). The lane clocks drive the partition pins with no top buffer, since each drives a
-single pin. The breakdown of each budget is in the Plover-CDR specification, section Clock insertion and skew.
+sink. The measured figures come from the project's flat insertion check on the routed top of official run 12 (commit
+4c0eb6b). Skew there is 121.8 ps on ``core_clk`` and 133.4 ps on ``test_clk`` in ``shift``, both over the limit and
+open. The lane clocks drive the partition pins with no top buffer, since each drives a single pin. The breakdown of each budget is in the Plover-CDR specification, section Clock insertion and skew.
 
 The front-end and acquisition-memory neighbours balance their own clocks to 640 ps of insertion. The port budgets below
 count from the clock at the block's registers, so they hold at a neighbour only when both trees have about the same
 insertion. We therefore build every functional tree as late as the 640 ps limit allows rather than as short as
-possible. The chip must
-bring each clock to the block's port and to the neighbour's port at the same time, and any difference there comes off
+possible. The chip must bring each clock to the block's port and to the neighbour's port at the same time, and any difference there comes off
 the port budgets one for one.
 
 A tree shorter than the neighbour's by d moves d of hold margin off every output and d of setup margin off every input.
 Every port is therefore timed twice at every corner, for setup and hold, with the same budgets: against the block's own
 mean clock arrival, as sign-off times it, and against an outside clock with the neighbours' 640 ps of insertion at SS,
 scaled at TT and FF by the ratio of the block's own mean insertion at that corner to that at SS. The second check is the
-project's own port timing script (``make port-timing``). On the routed top it fails today: input setup by up to 48.9 ps
-on ``cfg_*`` and ``out_ready`` at SS, and output hold by up to 19.9 ps on ``out_*`` and ``trig_*`` at every corner
-(Figures). Until it passes, the chip must make up the difference: ``core_clk`` must reach the block's port later than
-the neighbours' by the gap between their 640 ps and the block's mean (84 ps on the present top, whose mean is
-555.7 ps), or those ports must get that margin elsewhere.
+project's own port timing script (``make port-timing``). On official run 12 it fails at SS on inputs alone: setup
+misses by up to 24.9 ps on ``cfg_*`` and ``out_ready`` and by up to 28.7 ps on the lane inputs, while every output
+passes at every corner (Figures). Until it passes, the chip must make up the difference: those inputs must arrive
+earlier than their budget by that margin, or the clock must reach the block's port later than the neighbours' by it.
 
 Ports
 =====
@@ -158,18 +156,17 @@ supply on M6 pins across their whole area.
 
 Static IR drop may be at most 3% of the supply on each rail, from the M9 pins to any cell. The partitions' drop adds to
 the top's, so the 3% is shared as 2.5% in the top and 0.5% inside a partition. The chip's own drop to the M9 pins is
-outside this share. Each SRAM is taken at 3 mW. The whole block draws 56.2 mW on the sustained workload at TT, of which
-29.3 mW is in the SRAMs and partitions as their views give it, and a partition alone 26.4 mW. The top drops 0.94% on
-VDD and 1.62% on VSS from its M9 pins (sign-off's power and IR checks, build/signoff/plover_top, official run 5), and a
-partition 0.149% and 0.165% inside itself (build/signoff/lane_whole2, official run 4).
-The SRAM and partition power are estimates.
+outside this share. Each SRAM is taken at 3 mW. The whole block draws 161.7 mW on the sustained workload at TT, of which
+135.2 mW is in the partitions (26.5 mW each, from the partition's own run) and the SRAMs. The top drops 1.36% on VDD
+and 2.43% on VSS from its M9 pins, the worst at a partition's supply pins, and a partition 0.17% at most inside itself
+(sign-off's power and IR checks on official run 12). The SRAM power is an estimate.
 
 Floorplan
 =========
 
 The die follows from the measured areas and is fixed at RTL freeze (Plover-CDR specification, Partition outline and
-die), which is not declared yet. The rebuild at commit a7e8de1 gives 195.75 by 289.71 um (56,711 um2). Its west edge
-faces the front-end die area.
+die). Official run 12 (commit 4c0eb6b) gives 196.24 by 289.71 um (56,852 um2). Its west edge faces the front-end die
+area.
 
 - The four partitions (2:1, 138.24 by 70.20 um each) stack along the west edge in lane order, lane 0 at the north,
   with channels of 2.16 um between them (the limit is 12 um).
@@ -228,12 +225,10 @@ far shorter period, but paths between domains are not timed in capture, and a ca
 Figures
 =======
 
-Layout figures come from the rebuild of both levels on the lane RTL of commit a7e8de1, with the flow's latest changes
-in the work tree: the partition of official run 4 and the top of official run 8 (``make THREADS=6 handoff-lane
-gds-top``, on commit fedb51b). Parasitics are extracted by the kit's rules, and the flat checks are those of ``make check-clocks
-check-gray check-flat-timing check-slvt check-utilization`` at ``final``. Port timing,
-IR drop and power come from the runs before it, named in each row. Figures that touch the SRAMs rest on their
-typical-only timing view and are estimates.
+Layout figures come from official run 12, both levels rebuilt from a clean state at commit 4c0eb6b (``make THREADS=8
+gds-top handoff-lane equiv-final-lane equiv-final-top``). Parasitics are extracted by the kit's rules, and the flat
+checks are those of ``make checks`` at ``final``. IR drop and power come from the whole sign-off runs on that layout.
+Figures that touch the SRAMs rest on their typical-only timing view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -244,50 +239,50 @@ typical-only timing view and are estimates.
      - Run
    * - ``core_clk`` insertion from the top port, latest sink and mean
      - 640 ps latest, late-derated
-     - 608.7 ps and 555.7 ps
-     - ``make check-clocks``, run 8
+     - 617.8 ps and 552.9 ps
+     - ``make check-clocks``, run 12
    * - ``lane_clk0`` to ``lane_clk3`` insertion, latest sink and mean
      - 640 ps latest
-     - 588.7 ps and 544.8 ps
-     - ``make check-clocks``, run 8
+     - 592.7 ps and 539.8 ps
+     - ``make check-clocks``, run 12
    * - ``test_clk`` insertion in ``shift``, latest sink and mean
      - 640 ps latest
-     - 607.7 ps and 553.2 ps
-     - ``make check-clocks``, run 8
+     - 617.6 ps and 555.8 ps
+     - ``make check-clocks``, run 12
    * - Skew, ``core_clk``, lane clocks and ``test_clk``
      - 120 ps
-     - 117.3, 34.6 and 117.4 ps
-     - ``make check-clocks``, run 8
+     - 121.8, 68.3 and 133.4 ps (two over the limit, open)
+     - ``make check-clocks``, run 12
    * - ``tb_gray`` spread and delay, flat, worst lane
      - 100 ps and 500 ps
-     - 65.0 ps and 293.4 ps
-     - ``make check-gray``, run 8
+     - 103.5 ps (lane 3, open) and 296.5 ps
+     - ``make check-gray``, run 12
    * - Elastic pointer spread and delay, write and read
      - 100 ps and 500 ps
-     - 66.5 and 218.4 ps, 57.8 and 264.3 ps
-     - ``make check-gray``, run 8
+     - 38.4 and 170.9 ps, 47.9 and 259.5 ps
+     - ``make check-gray``, run 12
    * - Flat setup and hold across both levels, ``func`` SS
      - 0 or more
-     - +1.3 ps and +6.9 ps
-     - ``make check-flat-timing``, run 8
-   * - Port timing against the neighbours' 640 ps, every corner
+     - +9.7 ps and +3.7 ps
+     - ``make check-flat-timing``, run 12
+   * - Port timing against the neighbours' clock, every corner
      - no negative slack
-     - top: input setup -48.9 ps, output hold -19.9 ps at SS, 7 groups at SS, 8 at TT, 10 at FF. Partition line
-       inputs: ``hs`` setup -23.2 ps at SS.
-     - ``make port-timing``, top run 3 (commit b3eea07, not yet run on run 8) and the partition of run 4
+     - fails at SS only: ``lane_hs2`` setup -28.7 ps, ``cfg_valid`` -24.9 ps, ``out_ready`` -19.7 ps. Partition line
+       inputs: ``hs`` setup -10.6 ps at SS. Output hold passes.
+     - ``make port-timing``, run 12
    * - Static IR drop, top and partition, VDD and VSS
      - 2.5% and 0.5%
-     - 0.94% and 1.62% in the top, 0.149% and 0.165% in the partition
-     - sign-off ir, build/signoff/plover_top (top run 5) and build/signoff/lane_whole2
+     - 1.36% and 2.43% in the top, 0.16% and 0.17% in the partition
+     - sign-off ir, run 12
    * - Power on the sustained workload, TT
      - 
-     - 56.2 mW for the block, 26.4 mW a partition
-     - sign-off power, the same runs
+     - 161.7 mW for the block, 26.5 mW a partition
+     - sign-off power, run 12
    * - SLVT share of cells, all levels
      - 28% at most
-     - 14.8%
-     - ``make check-slvt``, run 8
+     - 17.3%
+     - ``make check-slvt``, run 12
    * - Utilization, partition and the top's own region, routed
      - 68% and 62%
-     - 67.8% and 61.7% of 16,849 um2
-     - ``make check-utilization``, run 8
+     - 67.1% and 61.1% of 16,989 um2
+     - ``make check-utilization``, run 12

@@ -627,21 +627,22 @@ TT and FF by the ratio of the block's own mean insertion there to that at SS. Th
      - Latest sink
      - Skew
    * - ``core_clk``, top sinks, SRAM pins and partition core sinks
-     - 555.7 ps
-     - 608.7 ps
-     - 117.3 ps
+     - 552.9 ps
+     - 617.8 ps
+     - 121.8 ps, over the limit
    * - ``lane_clk0`` to ``lane_clk3``
-     - 544.8 ps
-     - 588.7 ps
-     - 34.6 ps
+     - 539.8 ps
+     - 592.7 ps
+     - 68.3 ps
    * - ``test_clk`` in ``shift``, every domain
-     - 553.2 ps
-     - 607.7 ps
-     - 117.4 ps
+     - 555.8 ps
+     - 617.6 ps
+     - 133.4 ps, over the limit
 
-These come from ``make check-clocks`` on official run 8 of the routed top, built on commit fedb51b with the flow's
-latest changes in the work tree, with extracted parasitics. The trees ended some 25 to 35 ps below the aim, which the
-port timing check pays for.
+These come from ``make check-clocks`` on official run 12 of the routed top (commit 4c0eb6b), with extracted
+parasitics. Both skew misses have early sinks at one end: the ``core_clk`` earliest sink is an SRAM write clock
+(496.0 ps), and the ``test_clk`` earliest is the first ``set_req`` synchronizer stage in a partition (484.2 ps),
+which sits on an early leaf so that hold in ``shift`` is met at the crossings from the top. Both stay open.
 
 Partition port budgets
 ----------------------
@@ -702,9 +703,10 @@ must stay within 3% per rail. A partition is fed over its M6 pins across its who
 down to M1. The top carries all current from its feed points at M9 through the mesh to every partition and SRAM. We
 share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
 less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
-the SRAM clocks are gated while idle to keep the total near that figure. The routed partition drops 0.149% on VDD and
-0.165% on VSS inside itself (sign-off's IR check in its whole run on commit a7e8de1), and the routed top 0.94% and 1.62%
-(the top's whole sign-off run, on official run 5). The worst sum, 1.79% on VSS, is within 3%.
+the SRAM clocks are gated while idle to keep the total near that figure. In official run 12 the routed partition drops
+0.16% on VDD and 0.17% on VSS inside itself, and the routed top 1.36% and 2.43%, with each partition drawing the power
+of its own run (sign-off's IR check in the recorded whole run of each level). The worst sum, 2.61% on VSS at the
+supply pins of a partition, is within 3%, and the top's share has only 0.07% left.
 
 Partition outline and die
 -------------------------
@@ -714,36 +716,36 @@ The plan's estimate took 0.11 um2 a synthesized cell and 56,000 placed cells a p
 that gave an outline near 152 by 76 um, which the worst growth would take to 55% x 1.24 = 68%.
 
 The partition as built has fewer cells than that (see Choice of TRACKERS), and its outline follows its measured area.
-At commit a7e8de1 its synthesis (``make synth-lane``) gives 36,306 cells and 8,536 flops, 5,902 um2 with every flop at
-its scan twin. The growth measured from there to the routed layout is about 6%, so the first placement starts at 64%
-to end near the 68% target.
+At commit bf4b4d9 its synthesis (``make synth-lane``) gives 35,671 cells and 8,544 flops, 5,856 um2 with every flop at
+its scan twin. The growth measured from there to the routed layout is about 6% in area, so the first placement starts
+near 64% to end near the 68% target.
 
-- Outline area: 5,902 / 0.64 = 9,221 um2. A 2:1 core of 136.08 by 68.04 um (2,520 sites by 252 rows) gives 9,259 um2,
-  and with core margins of 1.08 um the outline is 138.24 by 70.20 um, 9,704 um2.
-- Utilization measured on that outline: 64.1% at the floorplan, 65.8% after placement (38,110 cells), 67.0% after the
-  clock tree (38,749 cells) and 67.8% routed (39,678 cells, 6,240 um2).
+- Outline area: 5,856 / 0.64 = 9,150 um2. The row count is rounded up to an even number, and a 2:1 core of 136.08 by
+  68.04 um (2,520 sites by 252 rows) gives 9,259 um2. With core margins of 1.08 um the outline is 138.24 by 70.20 um,
+  9,704 um2.
+- Utilization measured on that outline: 63.6% at the floorplan, 65.2% after placement (37,467 cells), 66.3% after the
+  clock tree (37,879 cells) and 67.1% routed (38,812 cells, 6,183 um2).
 
 The die follows from the partitions and from the top's own area.
 
 - Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core margins
   of 1.08 um give 4 x 70.20 + 3 x 2.16 + 2 x 1.08 = 289.44 um. The top has one spare row, so the die is 289.71 um high.
 - Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (138.24 um), two halos
-  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 195.75 um in all.
-- The east part holds every top cell, at its scan area and 1.17 times that for growth, and the eight SRAMs (8.36 by
+  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 196.24 um in all.
+- The east part holds every top cell, at its scan area and 1.18 times that for growth, and the eight SRAMs (8.36 by
   33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
 
-The die is therefore 195.75 by 289.71 um, 56,711 um2, with a core of 193.59 by 287.55 um (55,667 um2). The top's own
-region, the core less the four partition outlines, is 16,847 um2.
+The die is therefore 196.24 by 289.71 um, 56,852 um2, with a core of 194.08 by 287.55 um (55,807 um2). The top's own
+region, the core less the four partition outlines, is 16,989 um2.
 
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
 
-The top's own logic came to 43,207 cells at its synthesis on commit a7e8de1 (``make synth-top``), 20% above the
-estimate of 36,000, and to 54,216 cells and 8,059 um2 routed, which fill 61.7% of its region. These figures come from
-the rebuild of both levels on the lane RTL of that commit (official runs 4 and 8, ``make THREADS=6 handoff-lane
-gds-top``, the second on commit fedb51b, with the flow's latest changes in the work tree). The outline joins
-the limits at RTL freeze, which is not declared while the lock miss at 5.6 Gb/s with jitter stays open (Measured
-figures), so a change to the lane can still move it.
+The top's own logic came to 43,772 cells at its synthesis (``make synth-top``), 22% above the estimate of 36,000, and to
+54,773 cells and 8,038 um2 routed, which fill 61.1% of its region (``make check-utilization``). These figures come from
+official run 12, both levels rebuilt from a clean state at commit 4c0eb6b, which holds the lane RTL of bf4b4d9
+(``make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top``). The outline joins the limits at RTL freeze
+(Measured figures).
 
 Choice of TRACKERS
 ------------------
@@ -787,9 +789,9 @@ counts below. A tracker costs about 3,640 cells, of which 784 are registers, and
      - 8,940
 
 Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
-the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: at commit a7e8de1 the
-partition placed at 10 trackers holds 38,110 cells (``make place-lane``), 5.0% more than its synthesis, and 39,678
-routed.
+the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: in official run 12
+(commit 4c0eb6b, lane RTL of bf4b4d9) the partition placed at 10 trackers holds 37,467 cells, 5.0% more than its
+synthesis, and 38,812 routed.
 
 Floorplan
 =========
@@ -823,17 +825,19 @@ with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths be
 Measured figures
 ================
 
-Testbench figures come from the 12 runs at commit fedb51b, which holds the lane RTL of a7e8de1 with ``TRACKERS`` = 10,
-all of which pass in sign-off's bench check (out folder build/verification3/bench_top). The lock time
-at the lane comes from a scratch lock scan with a probe on ``u_winner.burst_locked`` in each lane, and from the
-project's lock check (``make lock-scan``), which runs three generated cases the same way.
-Layout figures come from the routed layouts named in each row, with parasitics extracted by the kit's rules. Figures
-that touch the SRAMs rest on their typical-only timing view and are estimates.
+Testbench figures come from the 12 runs at commit 5e703e5, which holds the lane RTL of bf4b4d9 with ``TRACKERS`` = 10,
+all of which pass in sign-off's bench and gate simulation checks (out folder build/signoff/plover_top). The
+lock time at the lane comes from a scratch lock scan with a probe on ``u_winner.burst_locked`` in each lane, and from
+the project's lock check (``make lock-scan``), which runs three generated cases the same way. Layout figures come from
+official run 12, both levels rebuilt at commit 4c0eb6b, with parasitics extracted by the kit's rules, and from the
+recorded whole sign-off runs on it (out folders build/signoff/plover_lane and plover_top). Figures that touch the
+SRAMs rest on their typical-only timing view and are estimates.
 
-RTL freeze is not declared. At 5.6 Gb/s with half a sample of jitter on every edge, 3 of 1,280 lane bursts in the lock
-scan lock after the 48 UI bound, the worst at 60.3 UI. The jittered sync bit can put the winner about 0.85 sample off
-the eye centre, and the strong step at 4.02 samples a UI corrects only a quarter of a sample every three words. The
-miss stays open until a change to the loop clears it, and the outline and the die wait for the same decision.
+RTL freeze is not declared. The last lock miss, at 5.6 Gb/s with half a sample of jitter on every edge, is cleared by
+the winner rule of commit bf4b4d9, but the port timing against the neighbours' clock still fails on the ``cfg_*`` and
+``out_ready`` inputs at SS. Closing it needs a register at each such input, which is an RTL change, or another input
+budget from the neighbours. The mutant bars also still fail at both levels. The outline and the die wait for the
+same decision.
 
 .. list-table::
    :header-rows: 1
@@ -845,102 +849,97 @@ miss stays open until a change to the loop clears it, and the outline and the di
    * - Trigger latency in the latency run, core cycles
      - 40 plus deskew hold
      - 29.1
-     - ``+test=latency``, fedb51b
-   * - Trigger latency, worst over all runs, core cycles
-     - 40 plus deskew hold
-     - 30.9
-     - ``+test=config``, fedb51b
-   * - Lock time at the lane, UI after the sync's first edge, no jitter, 22 UI settings from 1.5 to 5.6 Gb/s
+     - ``+test=latency``, 5e703e5
+   * - Lock time at the lane, UI after the sync's first edge, 14 UI settings from 1.5 to 5.6 Gb/s, 640 lane bursts
+       each, without jitter and with half a sample of jitter
      - 48 UI
-     - 38.3 at worst (5.6 Gb/s)
-     - lock scan, a7e8de1
-   * - The same at 5.6 Gb/s with half a sample of jitter, 1,280 lane bursts
+     - 36.6 and 36.7 at worst, both at 5.6 Gb/s, none over
+     - lock scan, lane RTL of bf4b4d9
+   * - The same at 5.6 Gb/s with half a sample of jitter, 7,040 lane bursts
      - 48 UI
-     - 60.3 at worst, 3 bursts over (open)
-     - lock scan, a7e8de1
-   * - Lock time at the lane in the project's lock check, worst of ``lock_centre``, ``lock_rates`` and ``lock_jitter``
+     - 36.7 at worst, none over
+     - lock scan, lane RTL of bf4b4d9
+   * - Lock time at the lane in the project's lock check, worst of ``lock_centre``, ``lock_jitter`` and ``lock_rates``
      - 48 UI
-     - 30.2, 41.1 and 60.3 (``lock_jitter`` fails, 2 of 80 bursts over)
-     - ``make lock-scan``, fedb51b
+     - 30.2, 36.5 and 36.6, every case passes
+     - ``make lock-scan``, 5e703e5
    * - Lock time read at ``LANE_STATUS``
-     - 48 UI plus 10 cycles
-     - 65.3 (59.8 under LP-00 noise in ``+test=line``)
-     - ``+test=rates``, fedb51b
+     - 48 UI plus 4 lane and 5 core cycles
+     - 64.9
+     - ``+test=rates``, 5e703e5
    * - Line rate delivered (``FIGURE line_gbps``)
      - 18.0 Gb/s
      - 18.0
-     - ``+test=workload``, fedb51b
+     - ``+test=workload``, 5e703e5
    * - Drift run, +/-300 ppm and 2 ns skew
      - under 50,000 cycles, no overflow, every trigger correct
      - 37,687 cycles, pass
-     - ``+test=drift``, fedb51b
+     - ``+test=drift``, 5e703e5
    * - Line and branch coverage, top and partition
      - 90% each
-     - 97.2% and 96.6% at the top, 95.4% and 95.1% in the partition
-     - sign-off coverage on a7e8de1, out build/verification3/coverage_top and coverage_lane
+     - 97.3% and 96.7% at the top, 95.7% and 95.4% in the partition
+     - sign-off coverage, run 12
    * - Mutants caught, whole draw and control logic, top and partition
      - 26 of 30 and 14 of 20
-     - 22 of 30 and 15 of 20 at the top, 18 of 30 and 12 of 20 in the partition (whole draw open at both)
-     - sign-off mutants on a7e8de1, out build/verification3/mutants_top3 and mutants_lane3
+     - 22 of 30 and 18 of 20 at the top, 21 of 30 and 14 of 20 in the partition (whole draw open at both)
+     - sign-off mutants, run 12
    * - Partition cells, placed and routed
      - nearest 56,000 within the range of ``TRACKERS``
-     - 38,110 and 39,678
-     - ``make handoff-lane``, a7e8de1
-   * - Partition utilization, routed
-     - 68%
-     - 67.8%
-     - ``make handoff-lane``, a7e8de1
-   * - Top region utilization, routed
-     - 62%
-     - 61.7% of 16,849 um2
-     - ``make check-utilization``, top run 8
+     - 37,467 and 38,812
+     - run 12
+   * - Partition and top region utilization, routed
+     - 68% and 62%
+     - 67.1% and 61.1% of 16,989 um2
+     - ``make check-utilization``, run 12
    * - Setup and hold slack, partition, every mode and corner
      - 0 or more
-     - +1.8 ps and -3.2 ps (``shift`` FF, 27 endpoints at ``set_data``)
-     - sign-off slack, build/signoff/lane_whole2, partition of official run 4
+     - +0.4 ps and +1.8 ps
+     - sign-off slack, run 12
    * - Setup and hold slack, top, every mode and corner
      - 0 or more
-     - -4.2 ps (1 endpoint, ``u_stream.u_fifo2.next_word[20]``) and +7.3 ps
-     - sign-off slack, build/signoff/plover_top_run8, top run 8
+     - +12.3 ps and +6.1 ps
+     - sign-off slack, run 12
    * - Flat setup and hold across both levels, ``func`` SS
      - 0 or more
-     - +1.3 ps and +6.9 ps
-     - ``make check-flat-timing``, top run 8
+     - +9.7 ps and +3.7 ps
+     - ``make check-flat-timing``, run 12
    * - Flat setup and hold across both levels, ``shift`` SS, and hold at FF in both modes
      - 0 or more
-     - +163.4 ps and +7.9 ps, +7.1 ps and +8.5 ps
-     - ``make check-flat-timing``, top run 8
+     - +180.0 ps and +14.6 ps, +5.9 ps and +6.4 ps
+     - ``make check-flat-timing``, run 12
    * - Insertion and skew from the top ports
      - 640 ps latest sink, 120 ps
-     - see Clock insertion and skew
-     - ``make check-clocks``, top run 8
-   * - ``tb_gray`` spread and delay, flat
+     - see Clock insertion and skew (both skews over the limit)
+     - ``make check-clocks``, run 12
+   * - ``tb_gray`` spread and delay, flat, worst lane
      - 100 ps and 500 ps
-     - 65.0 ps (lane 2) and 293.4 ps
-     - ``make check-gray``, top run 8
+     - 103.5 ps (lane 3, open) and 296.5 ps
+     - ``make check-gray``, run 12
+   * - ``tb_gray`` spread inside the partition
+     - 30 ps (the partition's share)
+     - 39.7 ps (open)
+     - ``make check-gray``, run 12
    * - Elastic pointer spread and delay, write and read
      - 100 ps and 500 ps
-     - 66.5 and 218.4 ps, 57.8 and 264.3 ps
-     - ``make check-gray``, top run 8
-   * - Port timing against the neighbours' 640 ps, every corner
+     - 38.4 and 170.9 ps, 47.9 and 259.5 ps
+     - ``make check-gray``, run 12
+   * - Port timing against the neighbours' clock, every corner
      - no negative slack
-     - fails: top input setup -48.9 ps, output hold -19.9 ps at SS; partition ``hs`` setup -23.2 ps and ``lp_dp``
-       -2.2 ps at SS
-     - ``make port-timing``, top run 3 (not yet run on run 8) and the partition of run 4
+     - fails at SS only: top inputs setup -28.7 ps (``lane_hs2``) and -24.9 ps (``cfg_valid``), partition ``hs``
+       setup -10.6 ps; output hold passes
+     - ``make port-timing``, run 12
    * - Static IR drop, VDD and VSS
      - 2.5% in the top, 0.5% in a partition
-     - 0.94% and 1.62% in the top, 0.149% and 0.165% in the partition
-     - sign-off ir, build/signoff/plover_top (top run 5) and build/signoff/lane_whole2
+     - 1.36% and 2.43% in the top, 0.16% and 0.17% in the partition
+     - sign-off ir, run 12
    * - Power on ``+test=workload``, TT
      - 
-     - 56.2 mW for the whole block (partitions and SRAMs as their views give them), 26.4 mW a partition alone
-     - sign-off power, the same runs
+     - 161.7 mW for the whole block (each partition at the 26.5 mW of its own run, the SRAMs as their views give them)
+     - sign-off power, run 12
    * - SLVT share, all levels
      - 28%
-     - 14.8%
-     - ``make check-slvt``, top run 8
+     - 17.3%
+     - ``make check-slvt``, run 12
 
-Top run 3 is the routed top of run record Routed top: clock trees and crossing registers, built on the partition of
-commit 08db220 before the lane lock change. Top runs 5 and 8 are those of run record ECO stage on the routed top, both
-built on the partition of official run 4 (lane RTL of commit a7e8de1). Run 8 gives the layout figures here. Run 9 changed
-only the ECO's setup aim and read worse at sign-off, and no whole sign-off run has read either.
+Run 12 is described in run records Partition input buffers, shift hold and line input timing and Top repairs timed on
+sign-off's parasitics.

@@ -183,3 +183,32 @@ Setup slack is +1.8 ps and the worst hold -3.2 ps (``shift`` FF, at ``set_data``
 and LVS clean, gate simulation 24 of 24, coverage 95.4% and 95.1%, mutants 18 of 30 and 12 of 20. The run rewrote the
 partition's rows in runs/signoff.csv. Not run on this layout: the partition placed again for the ``set_data`` hold and
 the ``lp_dn`` input buffer, which stay open.
+
+Fifth run, on official run 12
+-----------------------------
+
+Official run 12 rebuilt both levels at commit 4c0eb6b, with the partition's input buffers kept and its crossing
+registers on early leaves (run record Partition input buffers, shift hold and line input timing). The whole run
+(``signoff run signoff/plover_lane.toml -j 4 --record`` at commit 5e703e5, out folder moved afterwards to
+build/signoff/run12a_plover_lane) passed every check but mutants. It still ended ``SIGNOFF FAIL``, because two pending
+rows named misses that the layout no longer had:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 319 s
+           fail pending/port_buffers: nothing fails under the pending row plover_lane:electrical:port_buffers: remove the row
+   FAIL  slack        30 of 31 items passed, 321 s
+           fail pending/hold/shift/FF: nothing fails under the pending row plover_lane:slack:hold/shift/FF: remove the row
+   OPEN  mutants      1 of 2 items passed, 1696 s
+   SIGNOFF FAIL plover_lane (not signed off): 23 passed; failed: slack, electrical; open: mutants
+
+Setup slack is +0.4 ps and the worst hold +1.8 ps (``func`` FF), with +2.6 ps in ``shift`` at FF. IR drop is 0.16% on
+VDD and 0.17% on VSS, power 26.5 mW, DRC (36 of 112 windows) and LVS clean, gate simulation 24 of 24, coverage 95.7%
+and 95.4%, and mutants 21 of 30 and 14 of 20, which meets the control bar. With the two rows removed, a second whole
+run on the same layout (``--record``, out folder build/signoff/plover_lane, 1,626 s) gave the same figures and ended
+open, and it rewrote the partition's rows in runs/signoff.csv:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 1618 s
+   SIGNOFF OPEN plover_lane (not signed off): 25 passed; open: mutants

@@ -125,3 +125,5 @@ ci`` while it fails. The lane's mutants of the new logic (the strong step stuck 
 second cycle's reports) survive the 12 runs, because they stay inside the 10 cycles that the port check allows. The
 mutated build keeps no inner names for the probe, so they have not been run against the lock scan. The rebuild of
 both levels from this commit is in the run table.
+
+Commit bf4b4d9 cleared the jitter miss (run record Lock under jitter at 5.6 Gb/s).

@@ -131,3 +131,48 @@ which passes the control bar. The new survivors are a found bit that stands only
 never read after it, a winner position of the second cycle's reports (lock time only), one tracker's stage count (tag
 only) and one tracker's history held, which then never finds a sync and only leaves the group. The whole draw misses
 its bar at both levels.
+
+Draws on the winner change with the tightened bench
+---------------------------------------------------
+
+Commit 5e703e5 tightens the testbench against the partition's survivors, which mostly moved a word's tag or the lock
+time inside what the bench allowed:
+
+- Every packet's tag is checked against lane 0's bit centres. The bench models the synchronized timebase count and
+  takes the tolerance from the specification (Winner and lock): 3/(2T) of a UI plus 1.125 samples for a SOT word,
+  and 1/(2T) plus 1.125 samples where no lock window can have closed by the choice, plus the burst's jitter.
+- Lock at ``LANE_STATUS`` is held to 48 UI plus 4 lane cycles and 5 core cycles, and may not show before the first
+  window of four transitions can have closed.
+- ``+test=rates`` ends with 36 bursts on four lanes driven alike with a deskew window of 0, so that lanes whose tags
+  differ lose the burst, and ``LANE_STATUS`` is read every cycle, where the four lanes must agree. This works at the
+  top only, since the partition's own draw puts the mutant into all four lanes.
+- ``+test=line`` adds a one-lane sweep over 12 sync phases at 1.5 Gb/s and a four-lane sweep at 1.5, 3.0, 4.5 and
+  5.6 Gb/s, and ``+test=missed_sync`` two bursts whose HS-settle time ends one bit into the sync.
+
+Each new check was seen to fail on a bad input: a lane with its own jitter in the alike part (40 errors) and a lane
+1.4 ns late (``LANE_STATUS`` lanes differ), on scratch cases.
+
+.. list-table:: Partition's draw, whole sign-off runs
+   :header-rows: 1
+
+   * - Run
+     - RTL and bench
+     - Whole draw
+     - Control
+   * - build/signoff/plover_lane, official run 11
+     - commit e4fcef2
+     - 18 of 30
+     - 12 of 20
+   * - build/signoff/run12a_plover_lane, official run 12
+     - lane RTL of bf4b4d9, bench of 5e703e5
+     - 21 of 30
+     - 14 of 20
+
+The draw moved with bf4b4d9, and two of the new draws sit in the new neighbour choice. Among the newly caught are a
+tracker's strong step stuck at 0 and a sync match bit (lock time, in the line sweeps), a tracker's sync history reset
+value (the cut one bit into the sync), a winner position in the new choice (the output does not drain), and two
+control mutants whose SOT tags land 1.46 samples off against the strict bound of 1.38. The nine survivors of the
+whole draw are the core-side reset age, which changes nothing at the ports, six that change which tracker of the
+middle pair or its neighbour wins, or one tracker's loop, and move a data word's tag by one or two samples inside the
+specification's tolerance, and two in the neighbour choice (``above_locked`` and ``above_rank``) that act only in
+lopsided jittered groups, inside the lock bound. The whole draw stays open, and the control bar of 14 is met.

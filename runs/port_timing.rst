@@ -179,3 +179,41 @@ our own tree's ratio, not known. The lane inputs are judged at the top through t
 partition's check uses the specification's 30 ps top share and 50 ps input path where the routed top uses 16 to 20 ps
 and about 17 ps, which is why the partition fails by 34.0 ps while the same input passes end to end at the top by
 2.3 ps. ``make port-timing-bad`` is not yet part of ``make ci``.
+
+Official run 12
+---------------
+
+Run 12 changed three things that bear on this check. The top's flow constraints give the stream, trigger and
+``cfg_ready`` outputs the neighbours' lead at FF (44 ps) as a negative minimum output delay, so hold repair pads them.
+The partition's flow constraints add 25 ps of the neighbours' lead to the line inputs' budget, so hold repair stops
+near the point where their setup would fail. The top's ECO is timed on sign-off's parasitics. ``make port-timing`` on
+run 12 (commit 4c0eb6b):
+
+.. list-table:: Worst slack against the neighbours' clock, ps
+   :header-rows: 1
+
+   * - Group
+     - Run 11
+     - Run 12
+   * - Top outputs, hold at FF
+     - -7.2 (``trig_tag``)
+     - passes
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_last`` setup at SS
+     - -30.5, -30.5, -22.5
+     - -24.9, -24.3, -18.2
+   * - ``out_ready`` setup at SS
+     - -27.3
+     - -19.7
+   * - Top lane inputs ``lane_hs0`` to ``lane_hs3`` setup at SS, through the partition views
+     - +7.6, +7.3, +7.7, +7.2
+     - -12.2, -12.8, -28.7, -18.7
+   * - Partition ``hs``, ``lp_dn`` and ``lp_dp`` setup at SS
+     - -23.2, no miss, -2.2
+     - -10.6, -4.7, -7.6
+
+TT and FF pass at both levels. The line inputs now fail at the top, where they passed on run 11: with fewer hold
+buffers inside the partition, its views ask for more hold at the pin, and on the scratch top built with the same
+scripts (run record Top repairs timed on sign-off's parasitics) the top put a hold buffer ahead of each line input's
+port buffer. That has not been traced on run 12. The inputs stay open. A hold buffer on such an input is what its setup against the
+neighbours lacks, so only a register at each input, which is an RTL change, or another budget from the neighbours
+would close both.

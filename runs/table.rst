@@ -336,12 +336,142 @@ ones where it says so.
      - not read (router 0 violations)
      - 0
      - 
+   * - ``make THREADS=4 place-lane``, scratch build, lane RTL of a7e8de1 with the flow of the work tree (Lock under
+       jitter at 5.6 Gb/s)
+     - 1166341, flow in the work tree
+     - plover_lane
+     - placement
+     - +18.0
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 6,067.6
+   * - The same with the lane winner of bf4b4d9 (Lock under jitter at 5.6 Gb/s)
+     - 1166341, flow and ``lane_winner`` in the work tree
+     - plover_lane
+     - placement
+     - +14.4
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 6,019.3
+   * - ``make THREADS=4 handoff-lane``, scratch build, then sign-off ``--only slack,electrical`` (Partition input
+       buffers, shift hold and line input timing)
+     - bf4b4d9, flow in the work tree
+     - plover_lane
+     - routed, views; sign-off slack and electrical pass
+     - +0.8 (+2.1 sign-off)
+     - 0
+     - -1.7 (+2.2 sign-off)
+     - not read (router 0 violations)
+     - 0
+     - 6,202.0
+   * - ``make THREADS=4 gds-top``, scratch run 3 on a partition of the work tree, then sign-off ``--only slack``
+       (Top repairs timed on sign-off's parasitics)
+     - bf4b4d9, flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; sign-off slack passes; flat ``test_clk`` skew in ``shift`` 141.0 ps failed
+     - +10.0 (+12.6 sign-off)
+     - 0
+     - +5.1 (+3.4 sign-off)
+     - not read (router 0 violations)
+     - 0
+     - 8,054.5
+   * - ``make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top`` from a clean state, official run 12,
+       555 s (Partition input buffers, shift hold and line input timing)
+     - 4c0eb6b
+     - plover_lane
+     - GDS and views, final netlist equivalent
+     - +0.3
+     - 0
+     - -1.0
+     - not read (router 0 violations)
+     - 0
+     - 6,183.0
+   * - The same run 12 (Top repairs timed on sign-off's parasitics)
+     - 4c0eb6b
+     - plover_top
+     - GDS after the ECO stage, which needed no repair round, final netlist equivalent; flat ``core_clk`` and
+       ``test_clk`` skew and the partition's ``tb_gray`` spread failed
+     - +12.2
+     - 0
+     - +2.4
+     - 30 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,037.9
+   * - Whole sign-off, out build/signoff/run12a_plover_lane, on run 12 (Partition input buffers, shift hold and line
+       input timing)
+     - 5e703e5, layout of 4c0eb6b
+     - plover_lane
+     - ``SIGNOFF FAIL`` only on two pending rows that run 12 cleared, open on mutants
+     - +0.4 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 
+     - 0 judged
+     - 6,183.0
+   * - Whole sign-off with ``--record``, out build/signoff/plover_lane, on run 12 with those rows removed (Whole
+       sign-off runs of the routed partition)
+     - 5e703e5 with signoff/pending in the work tree, layout of 4c0eb6b
+     - plover_lane
+     - ``SIGNOFF OPEN`` (mutants)
+     - +0.4 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 
+     - 0 judged
+     - 6,183.0
+   * - Whole sign-off, out build/signoff/run12a_plover_top, on run 12 (Top repairs timed on sign-off's parasitics)
+     - 5e703e5, layout of 4c0eb6b
+     - plover_top
+     - ``SIGNOFF FAIL`` only on a pending row that run 12 cleared, open on mutants and levels
+     - +12.3 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 
+     - 0 judged
+     - 8,038.0
+   * - Whole sign-off with ``--record``, out build/signoff/plover_top, on run 12 with that row removed (Top sign-off on
+       the routed layout)
+     - 5e703e5 with signoff/pending in the work tree, layout of 4c0eb6b
+     - plover_top
+     - ``SIGNOFF OPEN`` (mutants, levels)
+     - +12.3 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 
+     - 0 judged
+     - 8,037.9
+   * - ``make THREADS=4 gds-top handoff-lane equiv-final-lane equiv-final-top``, trial run 13 without the early leaves,
+       776 s (Partition input buffers, shift hold and line input timing)
+     - 61a725e
+     - plover_lane
+     - GDS and views
+     - -2.2
+     - -5.0
+     - -10.9
+     - not read (router 0 violations)
+     - 0
+     - 6,167.5
+   * - The same run 13, taken back in 8b5dbd1
+     - 61a725e
+     - plover_top
+     - GDS after the ECO stage; flat skew in both modes and flat ``shift`` hold failed
+     - +7.4
+     - 0
+     - +8.3
+     - 8 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,153.7
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
 check (Mutant draws). The partition's power grid pitch was chosen from estimates on the layout after the tree (Partition
-power grid pitch). Three more have records of their own: the testbench's trigger check, which failed gate simulation
+power grid pitch). Four more have records of their own: the testbench's trigger check, which failed gate simulation
 from one random start and was fixed in the bench (Trigger check across a slot commit), the lock scan that found late
-locks at 4.5 Gb/s and the lane fix of commit a7e8de1 (Late lock at 4.5 Gb/s), and the project's port timing against
-the neighbours' 640 ps, run on official run 3 of the top and on the routed partition of 08db220 (Port timing against
-the neighbours' clock).
+locks at 4.5 Gb/s and the lane fix of commit a7e8de1 (Late lock at 4.5 Gb/s), the lock check that still failed at
+5.6 Gb/s with jitter and the winner change of commit bf4b4d9 that cleared it (Lock under jitter at 5.6 Gb/s), and the
+project's port timing against the neighbours' 640 ps, run on official run 3 of the top and on the routed partition of
+08db220 (Port timing against the neighbours' clock).

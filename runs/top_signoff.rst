@@ -176,3 +176,38 @@ pass, and hold slack is +7.3 ps. The one setup path reads +11.5 ps in the flow o
 project's flat check, so the two extractions differ there by about 16 ps; the cause is not traced. The path was added
 to signoff/pending after the run had started, so this run still counts it as failed. The run wrote the top's rows to
 runs/signoff.csv. The levels check stays open until the partition's own run passes.
+
+Whole run on official run 12
+----------------------------
+
+The whole run on official run 12 (``signoff run signoff/plover_top.toml -j 6 --record`` at commit 5e703e5, out folder
+moved afterwards to build/signoff/run12a_plover_top) passed every timing, layout and function check but mutants:
+
+::
+
+   FAIL  slack        36 of 37 items passed, 504 s
+           fail pending/setup/func/SS: nothing fails under the pending row plover_top:slack:setup/func/SS: remove the row
+   OPEN  mutants      1 of 2 items passed, 2740 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL plover_top (not signed off): 26 passed; failed: slack; open: mutants, levels
+
+The setup path of run 11 is gone (run record Top repairs timed on sign-off's parasitics), so its pending row was
+removed. Setup slack is +12.3 ps and hold +6.1 ps, IR drop 1.15% on VDD and 1.66% on VSS, power 55.8 mW with 29.3 mW
+in macros, DRC clean on 116 of 580 windows (153,947 markers in 15 rules that stock blocks break too left unjudged),
+LVS, crossings, electrical and clocks pass, gate simulation 24 of 24, coverage 97.3% and 96.7%, and mutants 22 of 30
+and 18 of 20. The levels check waits for a passing partition run.
+
+A second whole run with the row removed (``--record``, out folder build/signoff/plover_top, after the partition's own
+second run had ended open) gave the recorded verdict:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 2612 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN plover_top (not signed off): 27 passed; open: mutants, levels
+
+Slack, DRC, coverage and mutants read as in the first run. Power and IR drop changed, because this run counted each
+partition with the 26.48 mW of its own run, where the first took the partitions from their Liberty views alone. The
+block now draws 161.7 mW at TT, 135.2 mW of it in macros, and the top drops 1.36% on VDD and 2.43% on VSS, the worst at
+the supply pins of ``u_lane1`` and ``u_lane3``, within the top's 2.5%. With the partition's own 0.17% the worst sum is
+2.61%, within 3%. The levels check still read the first partition run, whose report says FAIL.
