@@ -313,13 +313,15 @@ high, and the packet ends with the word that has ``cfg_last`` set.
 - A write is followed by N data words, which go to addresses A to A+N-1 modulo 256. The last word has ``cfg_last``.
   Words beyond N are ignored up to ``cfg_last``. A packet that ends early writes what it had.
 - The trigger slot registers (``SLOT_ENABLE``, ``SLOT_VALUE`` and ``SLOT_MASK``) are written to shadows. All shadows take
-  effect together in the cycle after the packet's last word is accepted, including when the packet ended early.
+  effect together two cycles after the port accepts the packet's last word, including when the packet ended early,
+  or later when that word waits behind a read.
 - A read is word 0 alone, with ``cfg_last``. Once the packet ends, the block answers with N status beats on the output
   stream, for addresses A to A+N-1 modulo 256. If word 0 of a read lacks ``cfg_last``, the words up to ``cfg_last`` are
   ignored and the read is answered after them.
 - N = 0 writes nothing and reads nothing.
-- ``cfg_ready`` is low while the core is in reset, and from the cycle after a read packet's last word is accepted until
-  the cycle after its last status beat is accepted. It is high at all other times.
+- The port has a two-word input buffer. ``cfg_ready`` is low while the core is in reset and while both entries hold a
+  word, and high at all other times. After a read packet's last word the port takes up to two more words, and the
+  decoder takes the first of them in the cycle after the read's last status beat is accepted.
 - After a core reset, words are dropped up to and including the next ``cfg_last``.
 
 Register map
@@ -625,7 +627,7 @@ Collisions and order
      - The lane runs the burst on the settings it had. After the burst it loads the value that ``TRACKER`` holds when
        the handshake is free, so it ends on the second value. The first may be loaded first or skipped.
    * - A ``TRACKER`` write while no burst is open
-     - The lane loads it within 10 core cycles of the write word's acceptance.
+     - The lane loads it within 11 core cycles of the write word's acceptance.
    * - A ``TRACKER`` write in the cycle in which the top loads its hold register for a send
      - The old value goes now, and the new one follows once the acknowledge returns.
    * - ``lane_ready`` rising together with a ``TRACKER`` write
@@ -637,7 +639,7 @@ Collisions and order
    * - A core reset during a settings send
      - The send is dropped, and the top sends the reset value of ``TRACKER`` after the reset.
    * - A slot write while headers are matched
-     - The new set takes effect in the cycle after the packet's last word. Each header is matched wholly against the old
+     - The new set takes effect two cycles after the port accepts the packet's last word. Each header is matched wholly against the old
        set or the new one. A header whose trigger would come more than 8 core cycles after the commit sees the new set,
        and one whose trigger comes in or before the commit cycle sees the old set. Between those the order is free.
    * - A write to ``CONTROL`` or ``DESKEW`` during a burst
@@ -645,7 +647,8 @@ Collisions and order
    * - A read and a packet on the output stream
      - The status beats go out at the next packet boundary, ahead of any packet not yet started.
    * - A second configuration packet while a read is answered
-     - ``cfg_ready`` stays low until the cycle after the read's last status beat is accepted.
+     - Up to two of its words are accepted at once. ``cfg_ready`` then stays low until the decoder takes the first
+       of them, in the cycle after the read's last status beat is accepted.
    * - A counted event in the cycle of a counter clear
      - The clear wins.
    * - A read of a counter during traffic
@@ -654,8 +657,9 @@ Collisions and order
    * - A counted event at 0xFFFF
      - The counter stays at 0xFFFF.
    * - A configuration packet cut by a core reset
-     - Words accepted before the reset took effect were written, and the reset then clears every register. The rest of
-       the packet is dropped up to its ``cfg_last``.
+     - Words that reached the decoder before the reset took effect were written, and a word accepted in the last two
+       cycles before it can be dropped from the input buffer instead. The reset then clears every register, so the
+       outcome is the same. The rest of the packet is dropped up to its ``cfg_last``.
    * - Two matching headers ready in one cycle
      - Two ``trig_valid`` cycles, in header order.
    * - A burst cut after some of its headers triggered

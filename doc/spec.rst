@@ -77,9 +77,9 @@ is a second-order digital loop with a phase accumulator and a UI register in sam
 - At re-seed, tracker ``k`` starts at phase ``k/TRACKERS`` of a UI and at the configured UI.
 - Every lane cycle it classifies each transition in the word as early or late against its own bit grid and registers
   the two counts.
-- The next cycle it updates phase and UI from the registered counts, with a proportional term shifted right by
-  ``TRACKER`` bits 15:12 and an integral term shifted by bits 19:16. This update closes in one lane cycle (Plover-CDR
-  requirements, item 9).
+- The next cycle it updates phase and UI from the registered counts, with a proportional term of
+  UI / 2\ :sup:`s + 3` (``s`` in ``TRACKER`` bits 15:12, every value 0 to 15) and an integral term shifted by bits
+  19:16. This update closes in one lane cycle (Plover-CDR requirements, item 9).
 - The bit grid for the next word is computed in a third cycle, so the loop is three lane cycles long.
 - The tracker takes up to four bits a cycle at its bit centres and searches its own bit stream for the sync sequence
   00011101.
@@ -297,11 +297,18 @@ The queue holds more results than the store can hold packets (see Sizes and marg
 Configuration decoder
 ---------------------
 
-The decoder takes packets of 32-bit words ended by ``cfg_last``. The first word gives opcode, count and word address.
-A write sets registers as its words arrive. The trigger slot registers are written to shadows, and all take effect
-together in the cycle after the packet's last word, so every header is matched wholly against the old set or the new
-one. A read returns the addressed registers as status beats on the output stream, between packets. The packet format,
-the register map and the outcome of every collision are in the Plover-CDR interface note.
+The decoder takes packets of 32-bit words ended by ``cfg_last``. The first word gives opcode, count and word address. A
+write sets registers as its words arrive. The trigger slot registers are written to shadows, and all take effect
+together two cycles after the port accepts the packet's last word, or later if that word waits behind a read (below),
+so every header is matched wholly against the old set or the new one. A read returns the addressed registers as status
+beats on the output stream, between packets. The packet format, the register map and the outcome of every collision are
+in the Plover-CDR interface note.
+
+The port's words go straight into a two-entry input buffer, and the decoder takes each word one cycle after the port
+accepts it. ``cfg_ready`` comes from a register and is low only while both entries hold a word, so the port takes a
+word every cycle while the decoder keeps up. While a read is answered the decoder takes no word, so the port accepts up
+to two words after the read's last word and holds them in the buffer. The decoder takes the first of them in the cycle
+after the read's last status beat is accepted, and ``cfg_ready``, if it fell, rises one cycle later.
 
 Clocks and modes
 ================
@@ -489,8 +496,9 @@ word that completes its header reaches the top, and the first packet of a burst 
 Settings and reads
 ------------------
 
-A ``TRACKER`` write reaches an idle lane within 10 core cycles of the write word's acceptance. A lane in a burst loads it
-when the burst closes. A read's first status beat is offered at the next packet boundary of the output stream.
+A ``TRACKER`` write reaches an idle lane within 11 core cycles of the write word's acceptance at the port, unless the
+word waits in the input buffer behind a read. A lane in a burst loads it when the burst closes. A read's first status
+beat is offered at the next packet boundary of the output stream.
 
 Sizes and margins
 =================

@@ -229,7 +229,7 @@ module lane_tracker #(
   logic [11:0] ui_step;
   logic [4:0]  ui_step_shift;
 
-  assign phase_step = 10'(step_1 >> (proportional_shift + 4'd3));
+  assign phase_step = 10'(step_1 >> (5'(proportional_shift) + 5'd3));
 
   always_ff @(posedge clk) begin
     ui_step_shift    <= 5'(integral_shift) + 5'd8;

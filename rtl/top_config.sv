@@ -73,6 +73,73 @@ module top_config (
     no_sync_seen <= lane_burst_error;
   end
 
+  // INPUT BUFFER
+  // Port words go straight into two entries used in turn, so the packet logic
+  // starts from flops, at the cost of one cycle of latency. Ready is registered
+  // and falls only when both entries hold a word, so the port still takes a
+  // word a cycle while the decoder keeps up.
+  logic        entry_valid [2];
+  logic [31:0] entry_data [2];
+  logic        entry_last [2];
+  logic        write_select;
+  logic        read_select;
+  logic        buffer_ready;
+  logic        entry_load [2];
+  logic        entry_keep [2];
+  logic        ready_taking;         // buffer_ready for the next cycle if the port word is taken
+  logic        ready_idle;           // and if it is not
+
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_last;
+  logic        ready;                // decoder takes a word
+  logic        pop;
+
+  assign word_valid = entry_valid[read_select];
+  assign word_data = entry_data[read_select];
+  assign word_last = entry_last[read_select];
+  assign pop = word_valid & ready;
+
+  // cfg_valid only selects between next states worked out from flops.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_load[e] = buffer_ready & (write_select == 1'(e));
+      entry_keep[e] = entry_valid[e] & !(pop & (read_select == 1'(e)));
+    end
+    ready_idle = !(entry_keep[0] & entry_keep[1]);
+    ready_taking = !((entry_keep[0] | entry_load[0]) & (entry_keep[1] | entry_load[1]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid[0] <= 1'b0;
+      entry_valid[1] <= 1'b0;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+      buffer_ready <= 1'b1;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        entry_valid[e] <= cfg_valid ? (entry_load[e] | entry_keep[e]) : entry_keep[e];
+      end
+      write_select <= cfg_valid ? (write_select ^ buffer_ready) : write_select;
+      read_select <= read_select ^ pop;
+      buffer_ready <= cfg_valid ? ready_taking : ready_idle;
+    end
+  end
+
+  // A free entry takes the port every cycle, and only cfg_valid makes it count.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (entry_load[e]) begin
+        entry_data[e] <= cfg_data;
+        entry_last[e] <= cfg_last;
+      end
+    end
+  end
+
+  // Ready falls in the cycle that the synchronized reset is asserted.
+  assign cfg_ready = buffer_ready & rst_n;
+
   // PACKET STATE
   typedef enum logic [2:0] {
     DROP,          // words up to and including the next cfg_last are ignored
@@ -83,7 +150,6 @@ module top_config (
   } state_t;
 
   state_t      state;
-  logic        ready;
   logic        take;
   logic [3:0]  opcode;
   logic [7:0]  address;
@@ -91,12 +157,9 @@ module top_config (
   logic        write_strobe;
   logic        commit;
 
-  assign take = cfg_valid & cfg_ready;
-  assign opcode = cfg_data[31:28];
+  assign take = pop;
+  assign opcode = word_data[31:28];
   assign write_strobe = take & (state == WRITE) & (remaining != 8'd0);
-
-  // Ready falls in the cycle that the synchronized reset is asserted.
-  assign cfg_ready = ready & rst_n;
 
   // BEAT CONTROL
   logic beat_free;
@@ -117,23 +180,23 @@ module top_config (
       commit <= 1'b0;
       case (state)
         DROP: begin
-          if (take && cfg_last) begin
+          if (take && word_last) begin
             state <= HEADER;
           end
         end
         HEADER: begin
           if (take) begin
-            address <= cfg_data[7:0];
-            remaining <= cfg_data[23:16];
+            address <= word_data[7:0];
+            remaining <= word_data[23:16];
             status_tag <= {time_count, 4'd0};
             if (opcode == OPCODE_WRITE) begin
-              state <= cfg_last ? HEADER : WRITE;
-              commit <= cfg_last;
+              state <= word_last ? HEADER : WRITE;
+              commit <= word_last;
             end else if (opcode == OPCODE_READ) begin
-              state <= cfg_last ? READ : READ_TAIL;
-              ready <= !cfg_last;
+              state <= word_last ? READ : READ_TAIL;
+              ready <= !word_last;
             end else begin
-              state <= cfg_last ? HEADER : DROP;
+              state <= word_last ? HEADER : DROP;
             end
           end
         end
@@ -142,13 +205,13 @@ module top_config (
             address <= address + 8'd1;
             remaining <= remaining - 8'd1;
           end
-          if (take && cfg_last) begin
+          if (take && word_last) begin
             state <= HEADER;
             commit <= 1'b1;
           end
         end
         READ_TAIL: begin
-          if (take && cfg_last) begin
+          if (take && word_last) begin
             state <= READ;
             ready <= 1'b0;
           end
@@ -178,7 +241,7 @@ module top_config (
 
   assign write_control = write_strobe & (address == 8'h01);
   assign write_tracker = write_strobe & (address == 8'h02);
-  assign clear_counters = write_control & cfg_data[8];
+  assign clear_counters = write_control & word_data[8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,13 +253,13 @@ module top_config (
     end else if (write_strobe) begin
       case (address)
         8'h01: begin
-          cfg_lanes <= cfg_data[1:0];
-          cfg_protocol <= cfg_data[4];
+          cfg_lanes <= word_data[1:0];
+          cfg_protocol <= word_data[4];
         end
-        8'h02: tracker <= cfg_data;
+        8'h02: tracker <= word_data;
         8'h03: begin
-          cfg_window <= cfg_data[11:0];
-          cfg_wait <= cfg_data[23:16];
+          cfg_window <= word_data[11:0];
+          cfg_wait <= word_data[23:16];
         end
         default: ;
       endcase
@@ -218,13 +281,13 @@ module top_config (
       end
     end else if (write_strobe) begin
       if (address == 8'h08) begin
-        shadow_enable <= cfg_data[7:0];
+        shadow_enable <= word_data[7:0];
       end
       if (address[7:4] == 4'h1 && !address[0]) begin
-        shadow_value[address[3:1]] <= cfg_data;
+        shadow_value[address[3:1]] <= word_data;
       end
       if (address[7:4] == 4'h1 && address[0]) begin
-        shadow_mask[address[3:1]] <= cfg_data;
+        shadow_mask[address[3:1]] <= word_data;
       end
     end
   end

@@ -102,7 +102,6 @@ module top_output (
     end
   end
 
-  // The start flag reaches out_sop while the output is idle, so it has a reset value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collect_sop <= 1'b0;
@@ -121,7 +120,7 @@ module top_output (
     end
   end
 
-  // OUTPUT REGISTER AND SKID
+  // BEAT SELECTION
   logic        push;
   logic [63:0] push_data;
   logic        push_sop;
@@ -164,70 +163,93 @@ module top_output (
     end
   end
 
-  logic        out_full;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_sop;
-  logic        skid_eop;
-  logic [3:0]  skid_bytes;
-  logic        skid_error;
-  logic        skid_trigger;
-  logic        skid_status;
-  logic [47:0] skid_tag;
-  logic        out_free;
+  // OUTPUT BEATS
+  // Two beat registers are used in turn and the port is multiplexed between
+  // them, so out_ready reaches only the count and select flops rather than the
+  // load enable of every beat register. Order and capacity are those of an
+  // output register with one skid entry.
+  logic [63:0] beat_data [2];
+  logic        beat_sop [2];
+  logic        beat_eop [2];
+  logic [3:0]  beat_bytes [2];
+  logic        beat_error [2];
+  logic        beat_trigger [2];
+  logic        beat_status [2];
+  logic [47:0] beat_tag [2];
+  logic        write_select;
+  logic [7:0]  read_select;          // equal copies, each steering at most 16 output bits
+  logic        head_valid;           // at least one beat held
+  logic        full;                 // both beats held
+  logic        pop;
 
-  assign push_ok = !skid_valid;
-  assign out_free = !out_full | out_ready;
+  assign push_ok = !full;
+  assign pop = head_valid & out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_full <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      out_full <= skid_valid | push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+      write_select <= 1'b0;
+      read_select <= '0;
+      head_valid <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      write_select <= write_select ^ push;
+      read_select <= read_select ^ {8{pop}};
+      head_valid <= out_ready ? (full | push) : (head_valid | push);
+      full <= !out_ready & (full | (head_valid & push));
     end
   end
 
   // The beat flags have reset values, so that no control output is unknown after a reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_sop <= 1'b0;
-      out_eop <= 1'b0;
-      out_bytes <= 4'd0;
-      out_error <= 1'b0;
-      out_trigger <= 1'b0;
-      out_status <= 1'b0;
-    end else if (out_free) begin
-      out_sop <= skid_valid ? skid_sop : push_sop;
-      out_eop <= skid_valid ? skid_eop : push_eop;
-      out_bytes <= skid_valid ? skid_bytes : push_bytes;
-      out_error <= skid_valid ? skid_error : push_error;
-      out_trigger <= skid_valid ? skid_trigger : push_trigger;
-      out_status <= skid_valid ? skid_status : push_status;
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        beat_sop[b] <= 1'b0;
+        beat_eop[b] <= 1'b0;
+        beat_bytes[b] <= 4'd0;
+        beat_error[b] <= 1'b0;
+        beat_trigger[b] <= 1'b0;
+        beat_status[b] <= 1'b0;
+      end else if (push && write_select == 1'(b)) begin
+        beat_sop[b] <= push_sop;
+        beat_eop[b] <= push_eop;
+        beat_bytes[b] <= push_bytes;
+        beat_error[b] <= push_error;
+        beat_trigger[b] <= push_trigger;
+        beat_status[b] <= push_status;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : push_data;
-      out_tag <= skid_valid ? skid_tag : push_tag;
-    end else if (push) begin
-      skid_data <= push_data;
-      skid_sop <= push_sop;
-      skid_eop <= push_eop;
-      skid_bytes <= push_bytes;
-      skid_error <= push_error;
-      skid_trigger <= push_trigger;
-      skid_status <= push_status;
-      skid_tag <= push_tag;
+    for (int b = 0; b < 2; b++) begin
+      if (push && write_select == 1'(b)) begin
+        beat_data[b] <= push_data;
+        beat_tag[b] <= push_tag;
+      end
     end
   end
 
+  // PORT MULTIPLEXER
+  // The select is kept in copies so that no output path needs a buffer tree
+  // after its register.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      out_data[16 * g +: 16] = beat_data[read_select[g]][16 * g +: 16];
+    end
+    for (int g = 0; g < 3; g++) begin
+      out_tag[16 * g +: 16] = beat_tag[read_select[4 + g]][16 * g +: 16];
+    end
+  end
+
+  assign out_sop = beat_sop[read_select[7]];
+  assign out_eop = beat_eop[read_select[7]];
+  assign out_bytes = beat_bytes[read_select[7]];
+  assign out_error = beat_error[read_select[7]];
+  assign out_trigger = beat_trigger[read_select[7]];
+  assign out_status = beat_status[read_select[7]];
+
   // A handshake output falls in the cycle that the synchronized reset is asserted.
-  assign out_valid = out_full & rst_n;
+  assign out_valid = head_valid & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
