@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 # while sign-off counts the 400 ps from our own mean arrival. The maximum gets part of that lead, so that
 # hold repair pads the line inputs only as far as setup against the neighbours allows. The lead is a
 # fixed figure, because the mean is read here before the wires are estimated.
-set neighbour_lead 25
+set neighbour_lead 15
 set lane_inputs [get_ports {hs[*] lp_dp lp_dn}]
 set_input_delay {*}[at_mean_arrival lane_clk] -max [expr {400 + $neighbour_lead}] $lane_inputs
 set_input_delay {*}[at_mean_arrival lane_clk] -min 0 $lane_inputs

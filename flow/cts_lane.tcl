@@ -43,38 +43,46 @@ foreach {clock domain target} $insertion_targets {
 close $report
 puts [read [open $results/reports/4_cts_branches.rpt]]
 
-# EARLY LEAVES
+# CROSSING LEAVES
 # The first registers of the top's crossings (set_data, tb_gray, set_req) take their shift hold
-# from the mean arrival of test_clk, while their 150 ps crossing bound leaves no room for hold
-# buffers, and some of them sat on the latest leaves. Each group gets a leaf of its own, hung on
-# the tree net that brings the group nearest to its lead before the domain's mean, so that
-# hold is met without delay on these inputs. An earlier leaf would cost the skew limit in shift.
-proc tree_nets_above_leaves {net} {
-    set found {}
+# from the mean arrival of test_clk, with no credit for a shared tree, while their 150 ps bound
+# leaves little room for delay. Each group gets a leaf of its own beside its registers, hung on
+# the last-level net that brings it nearest to its lead before the domain mean. Leaves tapped one
+# level higher routed about 30 ps ahead of the other sinks and widened the shift skew, and their
+# input wires slowed every sink below the tapped nets.
+proc leaf_parents {net} {
+    set below {}
+    set parent 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         if {![is_buffer $inst]} {
-            return {}
+            continue
         }
-        set below [[$inst findITerm Y] getNet]
-        if {$below ne "NULL"} {
-            lappend found {*}[tree_nets_above_leaves $below]
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set found [leaf_parents $output]
+        if {[llength $found]} {
+            lappend below {*}$found
+        } else {
+            set parent 1
         }
     }
-    if {[llength $found] || [llength [$net getITerms]] > 1} {
-        lappend found $net
+    if {$parent && ![llength $below]} {
+        return [list $net]
     }
-    return $found
+    return $below
 }
 
 set block [ord::get_db_block]
 set root [lindex [lmap iterm [[dict get $muxes $early_leaf_domain] getITerms] {
     expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
 }] 0]
-set taps [tree_nets_above_leaves $root]
+set taps [leaf_parents $root]
 set domain_mean [mean_insertion [dict get $samples $early_leaf_domain] $early_leaf_domain]
 set report [open $results/reports/4_cts_branches.rpt a]
 foreach {group lead patterns} $early_leaf_groups {
@@ -133,5 +141,57 @@ foreach {group lead patterns} $early_leaf_groups {
     estimate_parasitics -placement
     puts $report [format "%-9s leaf %s for %2d registers on %-22s mean %6.1f ps before, %6.1f ps after, domain mean %6.1f ps" \
         $group $cell [llength $insts] [$tap getName] $before [mean_insertion $pins $early_leaf_domain] $domain_mean]
+}
+
+# CROSSING INPUT DELAY
+# Shift hold on the crossings is met by the same delay cells on every bit of a bus, in front of its
+# first registers, as many as the worst bit needs, and they are kept from later repairs. Left to
+# hold repair, the tb_gray bits got one or two buffers of mixed sizes and spread by 40 ps against
+# the 30 ps share, and set_data got two BUFx4 a bit, whose slow edge at the register cost the
+# 150 ps bound more than their delay.
+foreach {bus ports stages target} $crossing_delay_groups {
+    set stage_pins [get_pins $stages]
+
+    # The port buffer and gate in front of each first register take the fast threshold, as setup
+    # repair would give them, and are held. Hold repair on the routed partition once swapped a port
+    # buffer for a slow one and took 20 ps of the 150 ps bound on set_data.
+    foreach path [find_timing_paths -from [get_ports $ports] -to $stage_pins -path_delay max \
+            -group_path_count [llength $stage_pins] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        foreach pin [lrange [[$path path] pins] 0 end-1] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set fast [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+            $inst swapMaster [[ord::get_db] findMaster $fast]
+            $inst setDoNotTouch 1
+        }
+    }
+    estimate_parasitics -placement
+
+    set cells {}
+    while {1} {
+        set paths [find_timing_paths -from [get_ports $ports] -to $stage_pins -path_delay min \
+            -group_path_count [llength $stage_pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set worst [tcl::mathfunc::min {*}[lmap path $paths {sta::time_sta_ui [$path slack]}]]
+        set count [expr {[llength $cells] / [llength $stage_pins]}]
+        puts [format "%s: %d delay cells a bit, worst shift hold %.1f ps" $bus $count $worst]
+        if {$worst >= $target || $count >= [llength $crossing_delay_cells]} {
+            break
+        }
+        foreach pin $stage_pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell [lindex $crossing_delay_cells $count] -load_pins $pin -buffer_name ${bus}_delay \
+                -net_name ${bus}_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+        set cells [lmap inst [$block getInsts] {expr {[string match ${bus}_delay* [$inst getName]] ? $inst : [continue]}}]
+        estimate_parasitics -placement
+    }
+    foreach inst $cells {
+        $inst setDoNotTouch 1
+    }
+    puts $report [format "%-9s %d delay cells a bit (%s) on %2d bits, worst shift hold %.1f ps, target %.1f ps" \
+        $bus $count [join [lrange $crossing_delay_cells 0 [expr {$count - 1}]] { }] [llength $stage_pins] $worst $target]
 }
 close $report

@@ -58,22 +58,33 @@ set cts_max_skew 60
 set cts_delay_cell BUFx2_ASAP7_75t_R
 set cts_delay_step 22
 set cts_delay_limit 24
+# lane_clk sits as late as the partition's 610 ps share allows, for setup at the line inputs against
+# the neighbours' clock. The core-side branch of test_clk routes about 25 ps later than estimated,
+# so its target is that much under the lane side's and both sides meet in shift.
 set insertion_targets {
-    lane_clk lane_clk 555
+    lane_clk lane_clk 570
     test_clk lane_clk 440
     core_clk core_clk 170
-    test_clk core_clk 425
+    test_clk core_clk 410
 }
 set hold_margin 5
 # The first registers of the crossings from the top clock ahead of the mean, each group on a leaf
-# of its own, by the lead at placement in ps. The wires of these leaves route about 10 ps faster
-# than estimated, and a lead beyond about 40 ps routed would break the skew limit in shift.
+# of its own, by the lead in ps. No last-level net gives more than about 7 ps.
 set early_leaf_groups {
-    settings 12 {u_settings.captured[*]*}
+    settings 20 {u_settings.captured[*]*}
     timebase 12 {u_timebase.u_sync_timebase[*].stage[0]* u_settings.u_sync_set_req.stage[0]*}
 }
 set early_leaf_domain lane_clk
 set early_leaf_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# Delay cells in front of the first registers of each crossing, the same on every bit, added in
+# this order until the worst bit's shift hold at SS on the placement estimate reaches the figure in
+# ps. Three are needed on both buses. The third is low threshold, because three regular ones left
+# set_data within 1 ps of its 150 ps bound while giving 6 ps of hold at FF, and two miss hold.
+set crossing_delay_groups {
+    tb_gray  {tb_gray[*]}  {u_timebase.u_sync_timebase[*].stage[0]*/D} 15
+    set_data {set_data[*]} {u_settings.captured[*]*/D}                  15
+}
+set crossing_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # ROUTING
 set route_adjustment 0.25
