@@ -47,19 +47,24 @@ foreach lane {0 1 2 3} {
 # The blocks beside us clock their ports up to 640 ps from the chip's clock at SS, while our tree keeps its mean
 # near 556 ps so that its latest late-derated sink stays within 640 ps. Their capture edge therefore comes later
 # than the reference of our output budgets, by 44 ps at FF, where output hold binds, so the outputs ask that much
-# hold and repair pads them.
+# hold and repair pads them. Their launch edge comes later too: our input budgets count from the reference
+# register's late arrival, about 584 ps at SS, so their launch at 640 ps is 56 ps later, where input setup binds,
+# and the configuration and out_ready inputs ask that much more setup. Repair then sees the neighbours' setup and
+# the hold against our own mean together. A lead of 87 ps, counted from our mean, left these paths no window between
+# the two (hold -57.8 ps at u_config.buffer_ready after routing).
 set neighbour_hold_lead 44
+set neighbour_setup_lead 56
 
 # CONFIGURATION INTERFACE
 set cfg_inputs [get_ports {cfg_valid cfg_data[*] cfg_last}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 355 $cfg_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {355 + $neighbour_setup_lead}] $cfg_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $cfg_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 355 [get_ports cfg_ready]
 set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$neighbour_hold_lead}] [get_ports cfg_ready]
 
 # OUTPUT STREAM AND TRIGGER
 set stream_outputs [get_ports {out_valid out_data[*] out_sop out_eop out_bytes[*] out_error out_trigger out_status out_tag[*] trig_valid trig_slot[*] trig_tag[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 285 [get_ports out_ready]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {285 + $neighbour_setup_lead}] [get_ports out_ready]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports out_ready]
 set_output_delay {*}[at_mean_arrival core_clk] -max 285 $stream_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$neighbour_hold_lead}] $stream_outputs

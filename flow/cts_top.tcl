@@ -90,8 +90,10 @@ puts $report [format "SRAM clock pins: %d tree buffers behind the clock gates re
 # buffer per pin, level with it, which later takes the pin's delay cells. test_clk has no delay to
 # add and the least room, so one buffer serves a pair of partitions from between their pins. The
 # branches of each pair of partitions hang on a tap between them, and the taps on a trunk buffer in
-# the same column, level with the port. A single trunk net to all four branches ran 215 um, and the
-# repair after global routing buffered it, which put lanes 0 and 3 about 35 ps behind lanes 1 and 2.
+# the same column, midway between the taps. A single trunk net to all four branches ran 215 um, and
+# the repair after global routing buffered it, which put lanes 0 and 3 about 35 ps behind lanes 1
+# and 2. A trunk level with its port put test_clk's 41 um nearer lanes 2 and 3, whose pins then read
+# 12 ps before those of lanes 0 and 1 (official run 12).
 set strip_west 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -127,6 +129,7 @@ foreach clock $partition_clock_pins {
         dict set branches $clock [lindex $group 0] [list [[$branch getInst] getName]/A $location]
     }
     set inputs {}
+    set trunk_y 0.0
     foreach pair $pairs {
         set pair_inputs {}
         set y 0.0
@@ -136,6 +139,7 @@ foreach clock $partition_clock_pins {
             }
             set y [expr {$y + [pin_y $partition $clock] / [llength $pair]}]
         }
+        set trunk_y [expr {$trunk_y + $y / [llength $pairs]}]
         if {[llength $pair_inputs] > 1} {
             set name ${clock}_[join $pair _]
             insert_buffer -buffer_cell $cts_branch_buffer -load_pins $pair_inputs \
@@ -145,11 +149,8 @@ foreach clock $partition_clock_pins {
         }
         lappend inputs {*}$pair_inputs
     }
-    set port [$block findBTerm $clock]
-    set box [$port getBBox]
-    set port_location [list [expr {$branch_x + 2.0}] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     insert_buffer -buffer_cell $cts_trunk_buffer -load_pins $inputs \
-        -buffer_name ${clock}_trunk -net_name ${clock}_trunk -location $port_location
+        -buffer_name ${clock}_trunk -net_name ${clock}_trunk -location [list [expr {$branch_x + 2.0}] $trunk_y]
     dict set trunks $clock [input_driver [get_full_name [lindex $inputs 0]]]
 }
 estimate_parasitics -placement
@@ -169,7 +170,7 @@ set mux_location [list [microns $mux_x] [microns $mux_y]]
 # part goes on the port net ahead of both the mux and the partition trunk, so that its late and
 # early difference is shared by every core_clk sink. Each side keeps two cells or more of its own
 # for the balancing below.
-set partition_core_insertion [string trim [read [open $results/views/plover_lane_core_insertion.txt]]]
+set partition_core_insertion [dict get [read [open $results/views/plover_lane_core_insertion.txt]] core_clk]
 foreach {clock domain target} $insertion_targets {
     if {$clock eq "core_clk"} {
         set core_target $target

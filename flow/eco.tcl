@@ -3,18 +3,112 @@ set ::clock_tree_built 1
 read_stage 5_route
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+regsub {_(R|L|SL)$} $cts_delay_cell "" cts_delay_family
+
+# SIGN-OFF PARASITICS
+# Our own extraction read long wires up to 15 ps faster a net than sign-off's does (official run 11:
+# u_stream.u_fifo2.next_word[20] +23.9 ps here, -4.3 ps at sign-off, from the same layout), so the clock
+# trim and the last repair rounds are timed on the extraction that sign-off runs, at both corners from
+# the one rules file.
+proc signoff_parasitics {name} {
+    if {![info exists ::env(EXTRACT_RUN)] || $::env(EXTRACT_RUN) eq ""} {
+        error "EXTRACT_RUN is not set: the ECO cannot time its rounds on sign-off's extraction"
+    }
+    write_def $::results/$name.def
+    set ::env(EXTRACT_DEF) $::results/$name.def
+    set ::env(EXTRACT_SPEF) $::results/$name.spef
+    exec {*}$::env(EXTRACT_RUN) flow/extract_top.tcl > $::results/logs/${name}_extract.log 2>@1
+    foreach each $::corners {
+        read_spef -corner [string tolower $each] $::results/$name.spef
+    }
+}
 
 set block [ord::get_db_block]
 set report [open $results/reports/6_eco_trim.rpt w]
 
-# SRAM CLOCK TRIM
-# The SRAM branches are balanced on placement estimates, and the routed SRAM clock pins land up to
-# 25 ps from the flops' mean, which alone takes the core_clk skew to the limit. On the extracted
-# routes a late branch loses the delay cell next to its branch buffer where that brings its SRAM
-# nearer the flops' mean. An early branch is left as it is: a cell added there brought its own
-# wire and moved the SRAM 36 ps, from 17.5 ps early to 18.9 ps late (scratch s6).
+# CLOCK TRIM
+# The branches were balanced on placement estimates, and the routed top read its leaves later and
+# its SRAM and partition branches earlier on sign-off's extraction than on ours (official run 12:
+# core_clk skew 121.8 ps flat on sign-off's parasitics, 112.0 ps on ours). The trim times the
+# routed clock on sign-off's extraction and moves a branch by swapping the threshold voltage of its
+# cells, whose three flavours share footprint and pins, so no cell moves and no wire changes.
+signoff_parasitics 6_eco_trim
+set_case_analysis 0 [get_ports $test_mode_port]
+
+# Late arrivals are read, which with the slow and fast corners loaded are the slow corner's.
+proc late {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc late_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# One flavour faster (-1) or slower (+1), or "" at the end of the range.
+set flavours {SL L R}
+proc flavour_step {inst step} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(R|L|SL)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return ""
+    }
+    return $stem[lindex $::flavours $index]
+}
+
+proc swap {inst master} {
+    replace_cell [get_cells [$inst getName]] $master
+}
+
+# Cells are swapped one at a time, slowest flavour first when the pins are late and fastest first
+# when they are early, while each swap brings the pins' late mean nearer the target. The cells
+# nearest the pins go first, because a swap further up also changes the slew that every later cell
+# sees and moved an SRAM by 16 ps, twice a swap near its gate.
+proc trim_branch {cells pins target} {
+    set cells [lreverse $cells]
+    set error [expr {[late_mean $pins] - $target}]
+    set swaps 0
+    while {abs($error) > $::clock_trim_tolerance} {
+        set step [expr {$error > 0 ? -1 : 1}]
+        set order [expr {$step < 0 ? {R L} : {SL L}}]
+        set chosen ""
+        foreach flavour $order {
+            foreach cell $cells {
+                if {$chosen eq "" && [string match *_$flavour [[$cell getMaster] getName]]
+                        && [flavour_step $cell $step] ne ""} {
+                    set chosen $cell
+                }
+            }
+        }
+        if {$chosen eq ""} {
+            break
+        }
+        set was [[$chosen getMaster] getName]
+        swap $chosen [flavour_step $chosen $step]
+        set next [expr {[late_mean $pins] - $target}]
+        if {abs($next) >= abs($error)} {
+            swap $chosen $was
+            break
+        }
+        set error $next
+        incr swaps $step
+    }
+    list $error $swaps
+}
+
+proc delay_cells {cells} {
+    lmap cell $cells {
+        if {![string match $::cts_delay_family* [[$cell getMaster] getName]]} { continue }
+        set cell
+    }
+}
+
 set flop_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -23,19 +117,54 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     lappend flop_pins $pin
 }
-# The late arrival is read, which with the slow and fast corners loaded is the slow corner's. The
-# timer's arrival report takes one corner only.
-proc late_mean {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+set flop_mean [late_mean $flop_pins]
+puts $report [format "core_clk  flops          late mean of %d sinks %6.1f ps on sign-off's extraction" \
+    [llength $flop_pins] $flop_mean]
+
+# LATE SUBTREES
+# A tree buffer all of whose flops arrive more than clock_trim_late after the flops' mean is made
+# faster, from the trunk down. On official run 12 one branch of 14 leaves read 10 ps later on
+# sign-off's extraction than on ours and held the latest sinks, 21 ps after the mean.
+set below {}
+foreach pin $flop_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        dict lappend below [[$driver getInst] getName] $pin
+        set net [input_net [$driver getInst]]
     }
-    expr {$total / [llength $pins]}
+}
+set buffers [lsort -integer -decreasing -index 1 [lmap name [dict keys $below] {
+    list $name [llength [dict get $below $name]]
+}]]
+set sped 0
+foreach entry $buffers {
+    lassign $entry name count
+    set inst [$block findInst $name]
+    set pins [dict get $below $name]
+    while {1} {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {late $pin}]]
+        set faster [flavour_step $inst -1]
+        if {$earliest - $flop_mean <= $clock_trim_late || $faster eq ""} {
+            break
+        }
+        swap $inst $faster
+        incr sped
+        puts $report [format "core_clk  %-34s %4d flops from %+6.1f ps after the mean, now %s" \
+            $name $count [expr {$earliest - $flop_mean}] $faster]
+    }
 }
 set flop_mean [late_mean $flop_pins]
-puts $report [format "core_clk  flops          late mean of %d sinks %6.1f ps" [llength $flop_pins] $flop_mean]
+set flop_latest [tcl::mathfunc::max {*}[lmap pin $flop_pins {late $pin}]]
+puts $report [format "core_clk  flops          %d tree buffers faster, late mean %6.1f ps, latest %6.1f ps" \
+    $sped $flop_mean $flop_latest]
 
-# Each gate's branch: its delay cells, in order from the trunk, and the SRAM clock pins behind it.
+# SRAM BRANCHES
+# Each gate's branch: its cells in order from the trunk, and the SRAM clock pins behind it.
 proc branch_of {gate} {
     set cells {}
     set net [[$gate findITerm CLK] getNet]
@@ -66,88 +195,81 @@ set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
     set inst
 }]
-set edits {}
 foreach gate $gates {
     lassign [branch_of $gate] cells pins
-    set delays [lmap cell $cells {
-        if {[[$cell getMaster] getName] ne $cts_delay_cell} { continue }
-        set cell
-    }]
-    set error [expr {[late_mean $pins] - $flop_mean}]
-    set steps 0
-    if {[llength $delays]} {
-        set cell [lindex $delays end]
-        set step [expr {[get_property [get_pins [$cell getName]/Y] arrival_max_rise] \
-            - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
-        if {$error > $step / 2} {
-            set steps 1
-        }
-    }
-    dict set edits [$gate getName] [list $cells $delays $steps $error]
+    set before [expr {[late_mean $pins] - $flop_mean}]
+    lassign [trim_branch [delay_cells $cells] $pins $flop_mean] after swaps
+    puts $report [format "core_clk  %-34s SRAM pins %+6.1f ps from the flops' mean, %+6.1f ps after %+d flavour steps" \
+        [$gate getName] $before $after $swaps]
 }
 
-# Only the nets around a removed cell change and are routed again; the trunk and the other
-# branches keep their wires, and no cell moves.
-remove_fillers
-global_route -start_incremental
-set changed_nets {}
-dict for {name edit} $edits {
-    lassign $edit cells delays steps error
-    if {$steps > 0} {
-        set cell [lindex $delays end]
-        set before [[[input_net $cell] getFirstOutput] getInst]
-        remove_buffers [$cell getName]
-        set touched [list $before]
-    } else {
-        set touched {}
-    }
-    foreach cell $touched {
-        foreach iterm [$cell getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                dict set changed_nets [[$iterm getNet] getName] [$iterm getNet]
-            }
+# PARTITION BRANCHES
+# A partition's core sinks lie behind its pin by the views' mean insertion, which the flat design
+# reads later by partition_late_offset, so each pin is trimmed to the flops' mean less both.
+set insertion [read [open $results/views/plover_lane_core_insertion.txt]]
+set partitions [lsort [lmap inst [$block getInsts] {
+    if {![regexp $partition_pattern [$inst getName]]} { continue }
+    set inst
+}]]
+set pin_target [expr {$flop_mean - [dict get $insertion core_clk] - [dict get $partition_late_offset core_clk]}]
+foreach partition $partitions {
+    set pin [get_pins [$partition getName]/core_clk]
+    set cells {}
+    set net [[$partition findITerm core_clk] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] > 2} {
+            break
         }
+        set cells [linsert $cells 0 [$driver getInst]]
+        set net [input_net [$driver getInst]]
     }
-    puts $report [format "core_clk  %-34s SRAM pins %+6.1f ps from the flops' mean, %+d delay cells" \
-        $name $error [expr {-$steps}]]
+    set before [expr {[late $pin] - $pin_target}]
+    lassign [trim_branch [delay_cells $cells] [list $pin] $pin_target] after swaps
+    puts $report [format "core_clk  %-34s pin %+6.1f ps from its target %6.1f ps, %+6.1f ps after %+d flavour steps" \
+        [$partition getName] $before $pin_target $after $swaps]
 }
 
-dict for {name net} $changed_nets {
-    $net setSigType CLOCK
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# SHIFT
+# In shift every sink runs on test_clk. The top's own sinks hang behind the delay cells on the clock
+# mux's test input, which are trimmed until the flops' late mean meets the partitions' sinks, taken
+# as each test_clk pin's arrival plus the views' mean insertion and the flat offset.
+set_case_analysis 1 [get_ports $test_mode_port]
+set mux [[[[$block findInst [get_full_name [get_cells -of_objects [lindex $flop_pins 0]]]] findITerm CLK] getNet] getFirstOutput]
+while {[is_buffer [$mux getInst]]} {
+    set mux [[input_net [$mux getInst]] getFirstOutput]
+}
+set cells {}
+foreach iterm [[$mux getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq $test_clock} {
+        set net [$iterm getNet]
+        while {[$net getFirstOutput] ne "NULL" && [is_buffer [[$net getFirstOutput] getInst]]} {
+            set cells [linsert $cells 0 [[$net getFirstOutput] getInst]]
+            set net [input_net [[$net getFirstOutput] getInst]]
+        }
     }
 }
-global_route -end_incremental
-detailed_route -output_drc $results/reports/6_eco_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set total 0.0
+foreach partition $partitions {
+    set total [expr {$total + [late [get_pins [$partition getName]/$test_clock]]}]
+}
+set shift_target [expr {$total / [llength $partitions] + [dict get $insertion test_clk] \
+    + [dict get $partition_late_offset test_clk]}]
+set before [expr {[late_mean $flop_pins] - $shift_target}]
+lassign [trim_branch [delay_cells $cells] $flop_pins $shift_target] after swaps
+puts $report [format "test_clk  flops          %+6.1f ps from the partitions' sinks %6.1f ps, %+6.1f ps after %+d flavour steps" \
+    $before $shift_target $after $swaps]
+unset_case_analysis [get_ports $test_mode_port]
 
 # REPAIR ON EXTRACTED WIRES
 # A clock that moves changes setup and hold at the SRAM inputs, so both are repaired again at both
 # corners with the routing stage's margins. Ten picoseconds more setup margin here made sign-off read
-# the worst top path 22 ps later, not earlier.
-filler_placement $fill_cells
-global_connect
+# the worst top path 22 ps later, not earlier. The routed layout's violations stand until a round
+# routes again.
+file copy -force $results/reports/5_route_drc.rpt $results/reports/6_eco_drc.rpt
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 global_connect
-
-# SIGN-OFF PARASITICS
-# Our own extraction read long wires up to 15 ps faster a net than sign-off's does (official run 11:
-# u_stream.u_fifo2.next_word[20] +23.9 ps here, -4.3 ps at sign-off, from the same layout), so the last
-# rounds are timed on the extraction that sign-off runs, at both corners from the one rules file.
-proc signoff_parasitics {name} {
-    if {![info exists ::env(EXTRACT_RUN)] || $::env(EXTRACT_RUN) eq ""} {
-        error "EXTRACT_RUN is not set: the ECO cannot time its rounds on sign-off's extraction"
-    }
-    write_def $::results/$name.def
-    set ::env(EXTRACT_DEF) $::results/$name.def
-    set ::env(EXTRACT_SPEF) $::results/$name.spef
-    exec {*}$::env(EXTRACT_RUN) flow/extract_top.tcl > $::results/logs/${name}_extract.log 2>@1
-    foreach each $::corners {
-        read_spef -corner [string tolower $each] $::results/$name.spef
-    }
-}
 
 proc signal_nets {inst} {
     set nets {}
@@ -228,11 +350,20 @@ while {1} {
 }
 
 # REPORTS
+# The trimmed branches once more, after the repair rounds, on the last extraction.
+set_case_analysis 0 [get_ports $test_mode_port]
+set flop_mean [late_mean $flop_pins]
+set flop_latest [tcl::mathfunc::max {*}[lmap pin $flop_pins {late $pin}]]
+puts $report [format "core_clk  flops          late mean %6.1f ps, latest %6.1f ps after the repairs" $flop_mean $flop_latest]
 foreach gate $gates {
     lassign [branch_of $gate] cells pins
-    puts $report [format "core_clk  %-34s SRAM pins %+6.1f ps from the flops' mean after the trim" \
+    puts $report [format "core_clk  %-34s SRAM pins %+6.1f ps from the flops' mean after the repairs" \
         [$gate getName] [expr {[late_mean $pins] - $flop_mean}]]
 }
+set_case_analysis 1 [get_ports $test_mode_port]
+puts $report [format "test_clk  flops          %+6.1f ps from the partitions' sinks after the repairs" \
+    [expr {[late_mean $flop_pins] - $shift_target}]]
+unset_case_analysis [get_ports $test_mode_port]
 puts $report [format "signoff parasitics: %d repair rounds" $round]
 close $report
 write_stage 6_eco

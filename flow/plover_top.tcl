@@ -6,6 +6,7 @@ set test_clock test_clk
 set reset_ports {core_rst_n}
 set reset_sync_stages 3
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_limit 1000
@@ -93,8 +94,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
-set cts_delay_cell BUFx2_ASAP7_75t_R
-set cts_delay_step 20
+set cts_delay_cell BUFx2_ASAP7_75t_L        ;# the middle flavour, so that the ECO's trim can make a branch slower or faster
+set cts_delay_step 16
 set cts_delay_limit 40
 set cts_trunk_buffer BUFx16f_ASAP7_75t_R
 set cts_branch_buffer BUFx12_ASAP7_75t_R
@@ -110,3 +111,13 @@ set sram_clock_pins {wclk rclk}
 set partition_test_clock_limit 150           ;# ps at the partition's test_clk pin, the top's share
 set hold_margin 5
 set cts_repair_hold 0                     ;# hold buffers at the tree stage went onto the configuration inputs and cost them setup
+
+# CLOCK TRIM
+# The ECO stage trims the routed tree on sign-off's extraction by swapping cell flavours.
+set clock_trim_tolerance 2.0                 ;# ps, a branch this near its target is left
+set clock_trim_late 8.0                      ;# ps after the flops' mean, for a whole subtree to be made faster
+# The flat design reads a partition's sinks later than the top's own reading of its pin plus the
+# views' mean insertion, by the late derate, the slew of the top's branch buffer and, on test_clk's
+# long pair branches, the load of the partition's own clock net. Measured flat on sign-off's
+# extraction: core_clk 19.5 to 22.9 ps, test_clk 51 ps.
+set partition_late_offset {core_clk 21.0 test_clk 51.0}
