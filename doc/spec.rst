@@ -74,7 +74,10 @@ Phase trackers
 Each lane has ``TRACKERS`` trackers (10, chosen within the accepted 3 to 10 as Choice of TRACKERS explains). A tracker
 is a second-order digital loop with a phase accumulator and a UI register in samples, unsigned 4.8 fixed point.
 
-- At re-seed, tracker ``k`` starts at phase ``k/TRACKERS`` of a UI and at the configured UI.
+- At re-seed, tracker ``k`` starts at the configured UI, with its first bit centre ``k/TRACKERS`` of a UI, less half
+  a sample, after the first sample of its first word. The fraction is taken down to 1/256 and the centre down to
+  1/256 sample, the resolution of every position. A tracker takes the sample nearest each bit centre, the later
+  one when the centre lies halfway.
 - Every lane cycle it classifies each transition in the word as early or late against its own bit grid and registers
   the two counts.
 - The next cycle it updates phase and UI from the registered counts, with a proportional term of
@@ -87,15 +90,17 @@ is a second-order digital loop with a phase accumulator and a UI register in sam
 Winner and lock
 ---------------
 
-A tracker reports the sample at which it took the last bit of the sync. Selection waits one lane cycle after the first
-report, because that bit can straddle two words, and the trackers that sample it in the later word report a cycle
-later. The group is every tracker that reports in the first cycle or the next. Ordered by the sample at which each took
-the last sync bit, the middle tracker of the group samples nearest the eye centre and wins. For an even count the two
-middle trackers lie on either side of the point halfway between the first and the last sample that the group took, and
-the one nearer to that point wins, the later one on a tie. If that tracker has not yet set its lock flag, the nearest
-group member within one place of it in this order whose flag is set wins instead: the other middle tracker first, then
-the later neighbour, then the earlier. From then on the winner's bits after the sync go to the packer. Every tracker's
-bits pass a short delay line while the choice is made, so no bit after the sync is lost.
+A tracker reports the centre at which it took the last bit of the sync, in sixteenths of a sample rounded down.
+Selection waits one lane cycle after the first report, because that bit can straddle two words, and the trackers that
+sample it in the later word report a cycle later, with their centres counted 16 samples on. The group is every tracker
+that reports in the first cycle or the next. Ordered by reported centre, the lower tracker number first on equal
+centres, the middle tracker of the group samples nearest the eye centre and wins. For an even count the two middle
+trackers lie on either side of the point halfway between the first and the last sample that the group took (whole
+samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that tracker has
+not yet set its lock flag, the nearest group member within one place of it in this order whose flag is set wins
+instead: the other middle tracker first, then the later neighbour, then the earlier. From then on the winner's bits
+after the sync go to the packer. Every tracker's bits pass a short delay line while the choice is made, so no bit
+after the sync is lost.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the

@@ -8,8 +8,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import block  # noqa: E402
 import protocol  # noqa: E402
+import winner  # noqa: E402
 from stimulus import (ALIGN_START, ALIGN_SYNC, BAD_SYNC, CFG, CFG_GAPS, CFG_NO_LAST, CFG_RAW, Case, JITTER, LP00, LP01,  # noqa: E402
-                      LP10, LP11, NOISE_END, NOISE_LP00, READY_HIGH, READY_LOW, READY_RANDOM, SAME_EDGES, UI_FS)
+                      LP10, LP11, NOISE_END, NOISE_LP00, READY_HIGH, READY_LOW, READY_RANDOM, SAME_EDGES, UI_FS,
+                      sync_start_hfs, ui_samples)
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -361,6 +363,29 @@ def line():
             case.wait_lanes()
             case.drain()
     case.read_counters()
+
+    # Trackers held at their seeds: at the largest shifts no loop step reaches the 1/256-sample position
+    # resolution, so each burst's winner follows from the seeds and the winner rule, and lane 0's tags must be
+    # exactly its samples. The lane clocks run without offset, so that 10 and 8 samples a UI are exact, and lane 0
+    # again carries 33 ones from the sync's last bit on, so that no tracker is locked at the choice. At 8 samples a
+    # UI a shift of 15 once wrapped to a quarter-UI step, which lost bits on this clean line.
+    for lane in range(4):
+        case.lane_clock(lane, 0, 0)
+    for rate, phases in ((2.25, 16), (2.8125, 6)):
+        case.tracker(rate, proportional=15, integral=15)
+        case.wait(60)
+        for index in range(phases):
+            payload = [rng.randrange(256) for _ in range(16)]
+            payload[0] = payload[4] = payload[8] = 0xFF
+            data = protocol.long_packet(0xFF, payload) + short(rng, protocol.CSI2)
+            zero_ps = 120000 + index * UI_FS[rate] // (phases * 1000)
+            sync = sync_start_hfs(rate, 60000, 60000, zero_ps)
+            case.winner(winner.sot_candidates(int(ui_samples(rate) * 256), sync), new_sweep=index == 0)
+            case.burst(data, 4, rate=rate, prepare_ps=60000, zero_ps=zero_ps, flags=(ALIGN_START,) * 4)
+            case.wait_lanes()
+            case.drain()
+    case.tracker(4.5)
+    case.read_counters()
     return case
 
 
@@ -521,6 +546,22 @@ def configuration():
         case.wait(60)
         case.burst(frame(rng, 2, 200), 4, rate=rate, jitter=8, flags=(JITTER,) * 4)
         case.wait_lanes()
+
+    # A settings write as a burst starts: the lane loads it within 11 core cycles of the write word's acceptance, so
+    # a burst that opens later runs at the new rate. LP-01 starts a cycle before the write's first word and lasts
+    # 4.3 ns, and the burst opens after LP-00 has been seen for 4 lane cycles, 11.7 to 12.5 core cycles after the
+    # last word. The rate alternates, so a lane still on the old setting loses its burst, and the 16 bursts meet the
+    # top's sends in every phase.
+    case.control(2)
+    for index in range(16):
+        rate = (1.5, 4.5)[index % 2]
+        case.wait(40 + index)
+        case.burst(short(rng, protocol.CSI2) + long(rng, protocol.CSI2, 12), 2, rate=rate, lpx_ps=4300,
+                   prepare_ps=40000, flags=(ALIGN_START,) * 4)
+        case.wait(1)
+        case.tracker(rate)
+        case.wait_lanes()
+    case.control(4)
 
     # Settings written while one lane is held in reset, and across its release.
     for lane, rate in ((2, 1.5), (0, 4.5)):

@@ -19,6 +19,7 @@ LP_SEQUENCE = 0x09
 POLL = 0x0A
 QUIET = 0x0C
 TEST_CLOCK = 0x0D
+WINNER = 0x0E
 
 # BURST FLAGS
 NOISE_LP00 = 1 << 0
@@ -45,8 +46,15 @@ CFG_GAPS = 1 << 1
 CFG_RAW = 1 << 2
 CFG_COMMIT = 1 << 3
 
-UI_FS = {1.5: 666667, 3.0: 333333, 4.0: 250000, 4.5: 222222, 5.0: 200000, 5.6: 178571}
+UI_FS = {1.5: 666667, 2.25: 444375, 2.8125: 355500, 3.0: 333333, 4.0: 250000, 4.5: 222222, 5.0: 200000, 5.6: 178571}
 SAMPLE_FS = 711000 / 16
+
+
+def sync_start_hfs(rate, lpx_ps, prepare_ps, zero_ps):
+    """Start of the sync in half femtoseconds after the edge that an aligned burst starts from, as the bench
+    times it: LP-01 half a cycle of 711 ps after the edge, then LP-01, LP-00 and HS-zero in 10 ps steps."""
+    zero = zero_ps + 10 * UI_FS[rate] // 1000
+    return 2 * (355500 + 10000 * (lpx_ps // 10 + prepare_ps // 10 + zero // 10))
 
 
 def ui_samples(rate):
@@ -192,6 +200,11 @@ class Case:
                                      lanes=new.lanes, open_end=new.open_end,
                                      header=None if new.header_index is None else base + new.header_index,
                                      optional=optional or cut))
+
+    def winner(self, centres, new_sweep=False):
+        """Lane 0's winner for the next burst, its first data bit centre for each run start (model/winner.py)."""
+        assert 0 < len(centres) <= 16
+        self.command(WINNER, (int(new_sweep) << 8) | len(centres), *centres)
 
     def lp_sequence(self, lane_mask, steps):
         """LP states as (state, duration in ps, noise on the HS comparators)."""

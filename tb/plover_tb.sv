@@ -30,6 +30,7 @@ module plover_tb;
   localparam logic [7:0] POLL        = 8'h0A;
   localparam logic [7:0] QUIET       = 8'h0C;
   localparam logic [7:0] TEST_CLOCK  = 8'h0D;
+  localparam logic [7:0] WINNER      = 8'h0E;
 
   localparam int CFG_NO_LAST = 0;
   localparam int CFG_GAPS    = 1;
@@ -221,6 +222,15 @@ module plover_tb;
       1: return u_lane1.burst_jitter[burst];
       2: return u_lane2.burst_jitter[burst];
       default: return u_lane3.burst_jitter[burst];
+    endcase
+  endfunction
+
+  function automatic real reference_edge(input int lane, input int burst);
+    case (lane)
+      0: return u_lane0.burst_reference_edge[burst];
+      1: return u_lane1.burst_reference_edge[burst];
+      2: return u_lane2.burst_reference_edge[burst];
+      default: return u_lane3.burst_reference_edge[burst];
     endcase
   endfunction
 
@@ -530,6 +540,75 @@ module plover_tb;
     return best;
   endfunction
 
+  // EXACT WINNER
+  // With both loop gains below the position resolution every tracker keeps its seed, so the model gives the
+  // winner's first data bit centre for each run start that yields its own grid (in 1/256 sample from lane 0's
+  // reference edge). The run start is the same for every burst of a sweep, since their LP timing is, so at least
+  // one of them must fit every tag of the sweep exactly.
+  localparam int STARTS = 16;
+
+  int unsigned     winner_total [BURSTS] = '{default: 0};
+  int              winner_sweep [BURSTS] = '{default: 0};
+  int              winner_centre [BURSTS][STARTS];
+  int              sweeps = 0;
+  int              sweep_checked = -1;
+  logic [STARTS-1:0] sweep_starts = '0;
+  int              winner_tags = 0;
+
+  function automatic bit tag_of_sample(input logic [23:0] tag, input longint reference, input longint sample);
+    longint edge_index;
+    int     index;
+    edge_index = reference + sample / 16;
+    index      = int'(sample % 16);
+    if (tag == {lane0_count(edge_index + 1), 4'(index)}) begin
+      return 1'b1;
+    end
+    return index == 15 && tag == {lane0_count(edge_index + 2) - 20'd1, 4'hF};
+  endfunction
+
+  task automatic check_winner_tag(input int index, input logic [23:0] tag, input int burst, input int first,
+                                  input int last);
+    longint reference;
+    longint ui;
+    logic [STARTS-1:0] earlier_starts;
+    if (winner_sweep[burst] != sweep_checked) begin
+      sweep_checked = winner_sweep[burst];
+      sweep_starts  = STARTS'((64'd1 << winner_total[burst]) - 1);
+    end
+    reference = lane0_edge_at(reference_edge(0, burst) + 1.0);
+    ui        = longint'($floor(lane_ui(0, burst) / (lane_period(0) / 16.0) * 256.0 + 0.5));
+    if (reference < 0) begin
+      fail($sformatf("packet %0d: lane 0 edges of its burst are no longer recorded for the winner check", index));
+      return;
+    end
+    earlier_starts = sweep_starts;
+    winner_tags++;
+    for (int start = 0; start < int'(winner_total[burst]); start++) begin
+      bit fits;
+      fits = 1'b0;
+      for (int position = first; position <= last; position++) begin
+        longint centre;
+        centre = longint'(winner_centre[burst][start]) + position * ui;
+        fits |= tag_of_sample(tag, reference, (centre + 128) >>> 8);
+      end
+      if (!fits) begin
+        sweep_starts[start] = 1'b0;
+      end
+    end
+    if (earlier_starts != 0 && sweep_starts == 0) begin
+      int start;
+      start = 0;
+      while (!earlier_starts[start]) begin
+        start++;
+      end
+      fail($sformatf("packet %0d: tag %06h of burst %0d is not the winner's sample of lane 0 bit %0d to %0d for any run start that fits the sweep so far (run start %0d gives sample %0d after the reference edge)",
+                     index, tag, burst, first, last, start, (longint'(winner_centre[burst][start]) + first * ui + 128) >>> 8));
+    end
+    if ($test$plusargs("debug")) begin
+      $display("WINNER packet %0d burst %0d bits %0d to %0d starts %0h", index, burst, first, last, sweep_starts);
+    end
+  endtask
+
   task automatic check_tag(input int index, input logic [23:0] tag, input int burst, input int first,
                            input int lanes);
     real places;
@@ -573,6 +652,10 @@ module plover_tb;
         tag_offset = longint'($floor(real'($signed(guess - tag)) / 16.0 + 0.5));
       end
       tag_offset_known = 1'b1;
+    end
+    if (winner_total[burst] != 0) begin
+      check_winner_tag(index, tag, burst, earliest, latest);
+      return;
     end
     offset = tag_offset_of(tag, burst, earliest, latest, tolerance);
     tags_checked++;
@@ -1243,6 +1326,107 @@ module plover_tb;
     end
   end
 
+  // TRIGGER OUTPUTS BETWEEN TRIGGERS
+  // trig_slot and trig_tag keep the values of the last trigger until the next one.
+  bit          trigger_known = 1'b0;
+  logic [7:0]  trigger_slot_last;
+  logic [47:0] trigger_tag_last;
+
+  always @(negedge core_clk) begin
+    #1;
+    if (!core_rst_n) begin
+      trigger_known = 1'b0;
+    end else if (trig_valid === 1'b1) begin
+      trigger_known     = 1'b1;
+      trigger_slot_last = trig_slot;
+      trigger_tag_last  = trig_tag;
+    end else if (trigger_known && (trig_slot !== trigger_slot_last || trig_tag !== trigger_tag_last)) begin
+      fail($sformatf("trig_slot %02h or trig_tag %0d changed between triggers, last %02h and %0d", trig_slot, trig_tag,
+                     trigger_slot_last, trigger_tag_last));
+      trigger_known = 1'b0;
+    end
+  end
+
+  // CFG_READY IN EVERY CYCLE
+  // The decoder takes no word while it answers a read, and the input buffer holds two words. So cfg_ready must be
+  // low once two words wait behind a read's last word while more than the output stage's two beats of its answer
+  // are still to leave the port. With no answer outstanding it must be high, from a few cycles after the last
+  // answer's last beat, or after a read of no registers, which also holds the decoder for a cycle. The first cycles after a core reset are not judged. After a core reset the words up to and
+  // including the next cfg_last are dropped.
+  localparam int READY_SETTLE_CYCLES = 8;
+  localparam int READY_SLACK_CYCLES  = 3;
+  localparam int BUFFER_WORDS = 2;
+  localparam int OUTPUT_BEATS = 2;
+  localparam int READS = 64;
+
+  int     read_beats [READS];           // beats of each read still to leave the port, oldest first
+  longint read_last  [READS];           // words accepted up to and including each read's last word
+  int     reads_open = 0;
+  longint words_taken = 0;
+  bit     packet_open = 1'b0;
+  bit     dropping = 1'b1;
+  bit     packet_read = 1'b0;
+  int     packet_count = 0;
+  longint ready_from = 0;
+
+  always @(negedge core_clk) begin
+    #1;
+    if (!core_rst_n || !started) begin
+      reads_open  = 0;
+      packet_open = 1'b0;
+      dropping    = 1'b1;
+      ready_from  = core_cycles + READY_SETTLE_CYCLES;
+    end else begin
+      if (core_cycles >= ready_from) begin
+        if (reads_open > 0 && read_beats[0] > OUTPUT_BEATS && words_taken - read_last[0] >= BUFFER_WORDS &&
+            cfg_ready !== 1'b0) begin
+          fail($sformatf("cfg_ready %b with %0d words behind a read whose %0d status beats are still to come",
+                         cfg_ready, words_taken - read_last[0], read_beats[0]));
+        end
+        if (reads_open == 0 && cfg_ready !== 1'b1) begin
+          fail($sformatf("cfg_ready %b with no read answer outstanding", cfg_ready));
+        end
+      end
+
+      // Events at the next rising edge
+      if (out_valid === 1'b1 && out_ready === 1'b1 && out_status === 1'b1 && reads_open > 0) begin
+        read_beats[0]--;
+        if (read_beats[0] == 0) begin
+          for (int index = 1; index < reads_open; index++) begin
+            read_beats[index - 1] = read_beats[index];
+            read_last[index - 1]  = read_last[index];
+          end
+          reads_open--;
+          if (reads_open == 0) begin
+            ready_from = core_cycles + READY_SLACK_CYCLES;
+          end
+        end
+      end
+      if ($test$plusargs("debug") && cfg_valid === 1'b1) begin
+        $display("%0.3f cfg word %08h last %b ready %b", $realtime / 1000.0, cfg_data, cfg_last, cfg_ready);
+      end
+      if (cfg_valid === 1'b1 && cfg_ready === 1'b1) begin
+        words_taken++;
+        if (!dropping && !packet_open) begin
+          packet_open  = 1'b1;
+          packet_read  = cfg_data[31:28] == 4'h2;
+          packet_count = int'(cfg_data[23:16]);
+        end
+        if (cfg_last === 1'b1) begin
+          if (!dropping && packet_read && packet_count > 0 && reads_open < READS) begin
+            read_beats[reads_open] = packet_count;
+            read_last[reads_open]  = words_taken;
+            reads_open++;
+          end else if (!dropping && packet_read) begin
+            ready_from = core_cycles + BUFFER_WORDS + READY_SLACK_CYCLES;
+          end
+          dropping    = 1'b0;
+          packet_open = 1'b0;
+        end
+      end
+    end
+  end
+
   // CONFIGURATION PORT
   // Called at a falling edge. The word moves at the next rising edge on which cfg_ready is high, and the
   // task returns at the falling edge after it.
@@ -1498,7 +1682,7 @@ module plover_tb;
           end
           cfg_idle();
           if (argument[8 + CFG_COMMIT]) begin
-            commit_time[commits] = accepted + core_period_ps;
+            commit_time[commits] = accepted + 2.0 * core_period_ps;
             if ($test$plusargs("debug")) begin
               $display("%0.3f slot set %0d committed", commit_time[commits] / 1000.0, commits + 1);
             end
@@ -1547,6 +1731,20 @@ module plover_tb;
         QUIET: begin
           quiet_until = core_cycles + argument;
           wait_cycles(int'(argument));
+        end
+        WINNER: begin
+          if (argument[8]) begin
+            sweeps++;
+          end
+          if (argument[7:0] > STARTS) begin
+            fail($sformatf("winner command with %0d run starts, at most %0d", argument[7:0], STARTS));
+            return;
+          end
+          winner_sweep[burst_count] = sweeps;
+          winner_total[burst_count] = argument[7:0];
+          for (int start = 0; start < int'(argument[7:0]); start++) begin
+            winner_centre[burst_count][start] = int'(next_word());
+          end
         end
         TEST_CLOCK: begin
           // test_mode may change only while every reset is asserted.
@@ -1618,6 +1816,9 @@ module plover_tb;
     $display("worst lock seen %0.1f UI, worst trigger latency %0.1f core cycles", lock_worst_ui, latency_worst);
     $display("%0d packet tags checked, worst %0.2f samples from the eye centre, %0.2f in SOT words", tags_checked,
              tag_worst, tag_worst_start);
+    if (winner_tags != 0) begin
+      $display("%0d packet tags checked against the exact winner", winner_tags);
+    end
     if (test == "rates") begin
       $display("FIGURE lock_ui %0.1f", lock_worst_ui);
     end

@@ -86,6 +86,7 @@ module plover_tb_lane (
   real burst_jitter         [BURSTS] = '{default: 0.0};  // largest edge offset in samples
   real burst_last_sync_edge [BURSTS] = '{default: 0.0};  // clock edge that takes the centre of the last sync bit
   real burst_window_end     [BURSTS] = '{default: 0.0};  // clock edge that takes the word of the fourth transition
+  real burst_reference_edge [BURSTS] = '{default: 0.0};  // clock edge half a cycle before an aligned LP-01
   int  burst_bytes          [BURSTS] = '{default: 0};
 
   task automatic push_burst(input int burst, input real ui, input real delay, input int flags, input int jitter,
@@ -204,6 +205,7 @@ module plover_tb_lane (
     // against the sample words.
     if (item_flags[current][ALIGN_START]) begin
       start_ps = capture_edge(now_ps) + 0.5 * period_ps;
+      burst_reference_edge[item_burst[current]] = start_ps - 0.5 * period_ps;
     end
 
     hs_zero_ps = start_ps + item_lpx[current] + item_prepare[current];
