@@ -9,8 +9,8 @@ fix column gives what the Plover-CDR specification now says.
 
 A row's last column names the testbench run (by its plusargs), the make target or the sign-off check that covers it,
 with its result where the check is a layout one. "Not run yet" means that no such run exists so far. Every bench run
-named here passes at commit 5e703e5, which holds the lane RTL of bf4b4d9 with ``TRACKERS`` = 10 and the testbench's
-tag, lock-window and lanes-alike checks (run record Mutant draws). Layout figures are from official run 12.
+named here passes at commit 5c4a188, which holds the RTL of 3e80f78 with ``TRACKERS`` = 10 and the testbench's exact
+winner check (run record Mutant draws). Layout figures are from official run 14 (commit 5fb47e9).
 
 Serious
 =======
@@ -70,7 +70,8 @@ Serious
        the lane's load time tore the bus, and after a lane reset the lane kept its defaults.
      - A request and acknowledge pair with a hold register, loads only between bursts, and a new send whenever
        ``lane_ready`` rises.
-     - ``+test=config``, ``+test=reset_together``
+     - ``+test=config``, which also writes ``TRACKER`` as a two-lane burst starts and holds the load to 11 core
+       cycles, ``+test=reset_together``
    * - R8
      - Any LP-11 to LP-00 path counted as an LP exit, so escape and turnaround entry opened bursts, and comparator noise
        in LP-00 gave false syncs.
@@ -82,22 +83,23 @@ Serious
        against 68%. A die of 166 by 280 um could not hold four partitions and the top at 62%.
      - Outlines are sized for the routed area with scan, near 152 by 76 um a partition, with the first placement near
        55%. ``TRACKERS`` is chosen for 56,000 placed cells.
-     - ``make check-targets`` and ``make check-utilization`` on the routed layouts: 67.1% in the partition, 61.1% of
-       16,989 um2 in the top's region
+     - ``make check-targets`` and ``make check-utilization`` on the routed layouts: 67.1% in the partition, 61.0% of
+       17,082 um2 in the top's region
    * - R10
      - A 1.5% IR share for the top was too small. A partition fed over its M6 pins drops about 0.3%, but the top, fed
        from bumps through its mesh, reads 2 to 4%.
      - The share is 0.5% in a partition and 2.5% in the top, with bumps at 50 um or less and M8 and M9 straps over the
        SRAMs.
-     - sign-off ir: 0.16% and 0.17% in the partition, 1.36% and 2.43% in the top with each partition at its own
-       run's power, VDD and VSS
+     - sign-off ir, VDD and VSS: 0.15% and 0.16% in the partition on run 14. In the top 1.36% and 2.43% on run 12 (4c0eb6b)
+       with each partition at its own run's power. The top's run of run 14 counted the partitions at their Liberty
+       power alone (0.97% and 1.67%), so the sum is not measured on run 14
    * - R11
      - ``test_clk`` reached the lane flops through the top (about 150 ps) and a lane tree allowed all of 640 ps, so its
        insertion was 640 to 880 ps in ``shift``.
      - Insertion budgets for every clock, ``test_clk`` included. The lane mux sits at the partition centre and the tree
        after it is held near 350 ps.
-     - ``make check-clocks`` flat on the routed top, both modes: ``test_clk`` latest 617.6 ps, and skew 133.4 ps in
-       ``shift``, over the 120 ps limit and open
+     - ``make check-clocks`` flat on the routed top, both modes: ``test_clk`` latest 590.4 ps and skew 97.4 ps in
+       ``shift``
    * - S1
      - Lane 1 misses the sync of burst N on a four-lane link. The wait times out and every lane discards up to its EOT,
        which on lane 1 is the EOT of burst N+1. Lane 1 then stays one burst ahead and every later burst is lost until a
@@ -112,9 +114,10 @@ Serious
      - Every functional tree is built as late as the limit allows, with its latest late-derated sink within 640 ps
        (a nominal mean near 580 ps), ``test_clk`` included, and every port is also timed against an outside clock
        with the neighbours' 640 ps.
-     - ``make port-timing`` on the routed layouts fails at SS only (run record Port timing against the neighbours'
-       clock). The top's inputs miss setup by up to 28.7 ps (``lane_hs2``) and 24.9 ps (``cfg_valid``), and the
-       partition's ``hs`` inputs by 10.6 ps. Output hold passes at every corner. Open
+     - ``make port-timing`` on the routed layouts (run records Port timing against the neighbours' clock and
+       Configuration port slice, output beats and the tracker's shift). The partition passes at every corner. The top
+       fails at SS only, on three lane inputs (``lane_hs3`` setup -18.7 ps). ``cfg_*`` and ``out_ready`` pass with
+       1.2 ps and more, and output hold passes at every corner. Open
    * - S3
      - The trackers were re-seeded at the LP exit but kept updating on LP-00 noise for 56 to 120 cycles. HS-zero has no
        edges, so the phases arrived at the sync no longer spread over the UI, and the sync could be missed or lock late.
@@ -170,7 +173,7 @@ Minor
    * - M2
      - Slots written word by word matched DI 0x00 between the value write and the mask write.
      - Shadow registers, all taking effect at the end of the configuration packet.
-     - ``+test=config``
+     - ``+test=config``, with the commit two cycles after the last word is accepted
    * - M3
      - The 24-bit lane tag wraps every 745.8 us, so a longer output stall gave wrong 48-bit tags.
      - The upper time bits are taken when the burst enters the top and kept with it.
@@ -193,7 +196,7 @@ Minor
      - A die of 180 by 330 um leaves 14 um east of the SRAM column for about 7,500 um2 of top logic at its first
        placement density.
      - The die is sized from the measured top area, with the SRAMs, at 62% over the core height east of the partitions.
-       The routed top is 195.75 by 289.71 um (56,711 um2), with 61.7% in its own region.
+       The routed top of official run 14 is 196.56 by 289.71 um (56,945 um2), with 61.0% in its own region.
      - ``make gds-top`` and ``make check-utilization``
    * - F4
      - The trigger path's 4-word register deskew can wait at most 10.0 ns at 5.6 Gb/s. With a larger window the stream
@@ -249,9 +252,10 @@ so far show, and each stays listed until a change or a run settles it.
        flat timing checks and by each partition's own 150 ps bound. On the first routed top the Gray registers sat a
        row below each partition and the settings hold registers in the west column, so ``tb_gray`` spread by up to
        178.8 ps and the settings crossing missed by 224.6 ps. With every crossing register fixed beside its pin, the
-       spread came to 65.0 ps (official run 11). Run 12 reads 103.5 ps at lane 3, since the partition's early leaves
-       took its own share to 39.7 ps against 30 ps, and flat setup holds with +9.7 ps at SS.
-     - ``make check-gray`` and ``make check-flat-timing``, flat: the spread is open
+       spread came to 65.0 ps (official run 11). Run 12 read 103.5 ps at lane 3, since the partition's early leaves
+       took its own share to 39.7 ps against 30 ps. With the same delay cells on every bit, run 14 reads 73.6 ps
+       flat and 18.9 ps inside the partition.
+     - ``make check-gray`` and ``make check-flat-timing``, flat: both pass on run 14, setup +3.9 ps at SS
    * - Marks pair with packets by their order in a burst.
      - If the trigger path finds other headers than the stream parser in a kept burst, that burst's marks shift, and a
        packet can carry the wrong ``out_trigger``. The next burst starts clean.
@@ -272,17 +276,34 @@ so far show, and each stays listed until a change or a run settles it.
        and missed the 150 ps partition bound by up to 265 ps.
      - The lane now takes the bus raw and clamps it a cycle later, and the partition's share holds in its sign-off run.
        The top's share holds once its hold registers sit beside the pins (previous row).
-     - ``make check-flat-timing``, +9.7 ps at SS
+     - ``make check-flat-timing``, +3.9 ps at SS on run 14. The partition's own window at ``set_data`` is thin,
+       +1.3 ps of setup and +1.0 ps of hold in ``shift`` at sign-off (run record Partition crossing leaves and delay
+       cells)
    * - The bench does not run counter saturation, windows above 224 samples, skew just inside or outside the window,
        a stall past 745.8 us, or shift mode.
      - Those rules rest on the RTL's own unit checks and on review alone.
      - not run yet
-   * - The testbench catches 22 of 30 of the top's drawn mutants and 21 of 30 of the partition's (lane RTL of bf4b4d9,
-       bench of 5e703e5), against 26.
-     - Six of the top's survivors change nothing that a bench run can reach at the ports. Most of the partition's
-       change which tracker of the middle pair or its neighbour wins and move a data word's tag by one or two samples,
-       inside the specification's tolerance, or act on the neighbour choice only in lopsided jittered groups.
+   * - The testbench catches 24 of 30 of the top's drawn mutants and 22 of 30 of the partition's (RTL of 3e80f78),
+       against 26.
+     - Six of the top's survivors change nothing that a bench run can reach at the ports. Of the partition's eight,
+       one changes nothing at the ports, and the others act on the later neighbour's choice, on one tracker's
+       reported centre or on one tracker's loop, and show only while that tracker wins, inside the specification's
+       tag tolerance.
      - sign-off mutants at both levels, open
+   * - The exact winner check holds the loops still (both shifts at 15), so it judges the seed and winner rules alone.
+     - With a running loop the winner is judged only by the specification's tolerance, and a fault in one tracker's
+       loop survives. A change of seeds or rounding must change the model of the winner with it.
+     - ``+test=line``
+   * - The configuration inputs have a window of about 40 to 70 ps at SS between the neighbours' setup and the
+       own-mean hold at FF, and it moves with the leaf of their capture flops.
+     - A launch in the flow constraints 10 ps earlier left hold at ``cfg_valid`` -25.7 ps in a trial. Run 14 passes
+       with +1.7 ps of setup against the neighbours.
+     - ``make port-timing`` and sign-off slack at the top
+   * - A slot write whose last word waits in the configuration input buffer behind a read commits only after the
+       read's last status beat leaves, and no case puts words in that buffer as a core reset takes effect.
+     - The commit then depends on the output stream. The bench allows the old slot set up to 8 cycles after the
+       commit, so a commit delayed by a few cycles would not be seen.
+     - not run yet
    * - At 5.6 Gb/s with half a sample of jitter, a tracker near one side of the eye can miss a sync bit while its
        opposite takes it. The group is then lopsided, and its middle tracker starts about half a sample off and fails
        its first lock windows.

@@ -60,24 +60,23 @@ Clocks
      - 1.406 GHz
      - east, centre
      - latest sink 640 ps late-derated, mean near 580 ps
-     - mean 552.9 ps, latest 617.8 ps
+     - mean 552.9 ps, latest 603.3 ps
    * - ``lane_clk0`` to ``lane_clk3``
      - 1.406 GHz each
      - west, at mid-height of lane k's band
      - latest sink 640 ps late-derated, mean near 580 ps
-     - mean 539.8 ps, latest 592.7 ps
+     - mean 561.2 ps, latest 607.2 ps (worst lane)
    * - ``test_clk``
      - 200 MHz
      - east
      - latest sink 640 ps late-derated in every domain, mean near 580 ps
-     - mean 555.8 ps, latest 617.6 ps
+     - mean 540.3 ps, latest 590.4 ps
 
 Insertion is counted from the top port to the clock pins of the registers and SRAMs, at SS. The latest sink is read
 with the late derate of 5% OCV, which adds about 30 ps at this depth, so a nominal mean near 580 ps is as late as the
 trees can go. Skew within each domain is at most 120 ps between the latest late-derated and the earliest early-derated
-sink. The measured figures come from the project's flat insertion check on the routed top of official run 12 (commit
-4c0eb6b). Skew there is 121.8 ps on ``core_clk`` and 133.4 ps on ``test_clk`` in ``shift``, both over the limit and
-open. The lane clocks drive the partition pins with no top buffer, since each drives a single pin. The breakdown of each budget is in the Plover-CDR specification, section Clock insertion and skew.
+sink. The measured figures come from the project's flat insertion check on the routed top of official run 14 (commit
+5fb47e9). Skew there is 97.2 ps on ``core_clk``, 39.8 ps on the lane clocks and 97.4 ps on ``test_clk`` in ``shift``. The lane clocks drive the partition pins with no top buffer, since each drives a single pin. The breakdown of each budget is in the Plover-CDR specification, section Clock insertion and skew.
 
 The front-end and acquisition-memory neighbours balance their own clocks to 640 ps of insertion. The port budgets below
 count from the clock at the block's registers, so they hold at a neighbour only when both trees have about the same
@@ -89,10 +88,12 @@ A tree shorter than the neighbour's by d moves d of hold margin off every output
 Every port is therefore timed twice at every corner, for setup and hold, with the same budgets: against the block's own
 mean clock arrival, as sign-off times it, and against an outside clock with the neighbours' 640 ps of insertion at SS,
 scaled at TT and FF by the ratio of the block's own mean insertion at that corner to that at SS. The second check is the
-project's own port timing script (``make port-timing``). On official run 12 it fails at SS on inputs alone: setup
-misses by up to 24.9 ps on ``cfg_*`` and ``out_ready`` and by up to 28.7 ps on the lane inputs, while every output
-passes at every corner (Figures). Until it passes, the chip must make up the difference: those inputs must arrive
-earlier than their budget by that margin, or the clock must reach the block's port later than the neighbours' by it.
+project's own port timing script (``make port-timing``). On official run 14 it fails at SS on three lane inputs alone:
+setup misses by 11.9 ps on ``lane_hs0``, 12.2 ps on ``lane_hs1`` and 18.7 ps on ``lane_hs3``. The configuration
+inputs and ``out_ready`` pass with 1.2 ps and more, and every output passes at every corner (Figures). Until the lane
+inputs pass, the chip must make up the difference: those inputs must arrive earlier than their budget by that margin,
+or ``lane_clkk`` must reach the block's port later than the front end's clock by it. The configuration inputs pass with
+little to spare, so their timing at the chip should be held to the budget.
 
 Ports
 =====
@@ -156,16 +157,18 @@ supply on M6 pins across their whole area.
 
 Static IR drop may be at most 3% of the supply on each rail, from the M9 pins to any cell. The partitions' drop adds to
 the top's, so the 3% is shared as 2.5% in the top and 0.5% inside a partition. The chip's own drop to the M9 pins is
-outside this share. Each SRAM is taken at 3 mW. The whole block draws 161.7 mW on the sustained workload at TT, of which
-135.2 mW is in the partitions (26.5 mW each, from the partition's own run) and the SRAMs. The top drops 1.36% on VDD
-and 2.43% on VSS from its M9 pins, the worst at a partition's supply pins, and a partition 0.17% at most inside itself
-(sign-off's power and IR checks on official run 12). The SRAM power is an estimate.
+outside this share. Each SRAM is taken at 3 mW. A partition draws 26.3 mW on the sustained workload at TT and drops
+0.16% at most inside itself (sign-off's power and IR checks on official run 14). The top's run of run 14 counted each
+partition at its Liberty view's power alone and read 56.2 mW and a drop of 1.67% on VSS, which is low. With each
+partition at its own run's power, official run 12 (commit 4c0eb6b) read 161.7 mW for the whole block, of which 135.2 mW in the
+partitions and the SRAMs, and a drop of 1.36% on VDD and 2.43% on VSS from the M9 pins, the worst at a partition's
+supply pins. The SRAM power is an estimate.
 
 Floorplan
 =========
 
 The die follows from the measured areas and is fixed at RTL freeze (Plover-CDR specification, Partition outline and
-die). Official run 12 (commit 4c0eb6b) gives 196.24 by 289.71 um (56,852 um2). Its west edge faces the front-end die
+die). Official run 14 (commit 5fb47e9) gives 196.56 by 289.71 um (56,945 um2). Its west edge faces the front-end die
 area.
 
 - The four partitions (2:1, 138.24 by 70.20 um each) stack along the west edge in lane order, lane 0 at the north,
@@ -225,10 +228,10 @@ far shorter period, but paths between domains are not timed in capture, and a ca
 Figures
 =======
 
-Layout figures come from official run 12, both levels rebuilt from a clean state at commit 4c0eb6b (``make THREADS=8
-gds-top handoff-lane equiv-final-lane equiv-final-top``). Parasitics are extracted by the kit's rules, and the flat
-checks are those of ``make checks`` at ``final``. IR drop and power come from the whole sign-off runs on that layout.
-Figures that touch the SRAMs rest on their typical-only timing view and are estimates.
+Layout figures come from official run 14, both levels rebuilt from a clean state at commit 5fb47e9 (``make THREADS=8
+gds-top handoff-lane equiv-final-lane equiv-final-top handoff``). Parasitics are extracted by the kit's rules, and the
+flat checks are those of ``make checks`` at ``final``. IR drop and power come from the whole sign-off runs on that
+layout. Figures that touch the SRAMs rest on their typical-only timing view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -239,50 +242,52 @@ Figures that touch the SRAMs rest on their typical-only timing view and are esti
      - Run
    * - ``core_clk`` insertion from the top port, latest sink and mean
      - 640 ps latest, late-derated
-     - 617.8 ps and 552.9 ps
-     - ``make check-clocks``, run 12
-   * - ``lane_clk0`` to ``lane_clk3`` insertion, latest sink and mean
+     - 603.3 ps and 552.9 ps
+     - ``make check-clocks``, run 14
+   * - ``lane_clk0`` to ``lane_clk3`` insertion, latest sink and mean, worst lane
      - 640 ps latest
-     - 592.7 ps and 539.8 ps
-     - ``make check-clocks``, run 12
+     - 607.2 ps and 561.2 ps
+     - ``make check-clocks``, run 14
    * - ``test_clk`` insertion in ``shift``, latest sink and mean
      - 640 ps latest
-     - 617.6 ps and 555.8 ps
-     - ``make check-clocks``, run 12
+     - 590.4 ps and 540.3 ps
+     - ``make check-clocks``, run 14
    * - Skew, ``core_clk``, lane clocks and ``test_clk``
      - 120 ps
-     - 121.8, 68.3 and 133.4 ps (two over the limit, open)
-     - ``make check-clocks``, run 12
+     - 97.2, 39.8 and 97.4 ps
+     - ``make check-clocks``, run 14
    * - ``tb_gray`` spread and delay, flat, worst lane
      - 100 ps and 500 ps
-     - 103.5 ps (lane 3, open) and 296.5 ps
-     - ``make check-gray``, run 12
+     - 73.6 ps (lane 3) and 267.9 ps
+     - ``make check-gray``, run 14
    * - Elastic pointer spread and delay, write and read
      - 100 ps and 500 ps
-     - 38.4 and 170.9 ps, 47.9 and 259.5 ps
-     - ``make check-gray``, run 12
+     - 59.6 and 178.4 ps, 36.2 and 271.6 ps
+     - ``make check-gray``, run 14
    * - Flat setup and hold across both levels, ``func`` SS
      - 0 or more
-     - +9.7 ps and +3.7 ps
-     - ``make check-flat-timing``, run 12
+     - +3.9 ps and +16.4 ps
+     - ``make check-flat-timing``, run 14
    * - Port timing against the neighbours' clock, every corner
      - no negative slack
-     - fails at SS only: ``lane_hs2`` setup -28.7 ps, ``cfg_valid`` -24.9 ps, ``out_ready`` -19.7 ps. Partition line
-       inputs: ``hs`` setup -10.6 ps at SS. Output hold passes.
-     - ``make port-timing``, run 12
+     - fails at SS only: ``lane_hs3`` setup -18.7 ps, ``lane_hs1`` -12.2 ps, ``lane_hs0`` -11.9 ps. ``cfg_data``
+       +1.2 ps, ``cfg_valid`` +1.7 ps, ``cfg_last`` +5.3 ps, ``out_ready`` +24.3 ps. Partition line inputs: ``hs``
+       setup +7.1 ps at SS. Output hold passes.
+     - ``make port-timing``, run 14
    * - Static IR drop, top and partition, VDD and VSS
      - 2.5% and 0.5%
-     - 1.36% and 2.43% in the top, 0.16% and 0.17% in the partition
-     - sign-off ir, run 12
+     - 0.97% and 1.67% in the top with each partition at its Liberty view's power (low, see Power), 0.15% and 0.16%
+       in the partition
+     - sign-off ir, run 14
    * - Power on the sustained workload, TT
      - 
-     - 161.7 mW for the block, 26.5 mW a partition
-     - sign-off power, run 12
+     - 56.2 mW for the top with each partition at its Liberty view's power, 26.3 mW a partition in its own run
+     - sign-off power, run 14
    * - SLVT share of cells, all levels
      - 28% at most
-     - 17.3%
-     - ``make check-slvt``, run 12
+     - 13.9%
+     - ``make check-slvt``, run 14
    * - Utilization, partition and the top's own region, routed
      - 68% and 62%
-     - 67.1% and 61.1% of 16,989 um2
-     - ``make check-utilization``, run 12
+     - 67.1% and 61.0% of 17,082 um2
+     - ``make check-utilization``, run 14

@@ -641,21 +641,22 @@ TT and FF by the ratio of the block's own mean insertion there to that at SS. Th
      - Skew
    * - ``core_clk``, top sinks, SRAM pins and partition core sinks
      - 552.9 ps
-     - 617.8 ps
-     - 121.8 ps, over the limit
-   * - ``lane_clk0`` to ``lane_clk3``
-     - 539.8 ps
-     - 592.7 ps
-     - 68.3 ps
+     - 603.3 ps
+     - 97.2 ps
+   * - ``lane_clk0`` to ``lane_clk3``, worst lane
+     - 561.2 ps
+     - 607.2 ps
+     - 39.8 ps
    * - ``test_clk`` in ``shift``, every domain
-     - 555.8 ps
-     - 617.6 ps
-     - 133.4 ps, over the limit
+     - 540.3 ps
+     - 590.4 ps
+     - 97.4 ps
 
-These come from ``make check-clocks`` on official run 12 of the routed top (commit 4c0eb6b), with extracted
-parasitics. Both skew misses have early sinks at one end: the ``core_clk`` earliest sink is an SRAM write clock
-(496.0 ps), and the ``test_clk`` earliest is the first ``set_req`` synchronizer stage in a partition (484.2 ps),
-which sits on an early leaf so that hold in ``shift`` is met at the crossings from the top. Both stay open.
+These come from ``make check-clocks`` on official run 14 of the routed top (commit 5fb47e9), with the parasitics that
+sign-off extracts. The earliest ``core_clk`` sink is a top flop (506.1 ps), and the earliest ``test_clk`` sink is the
+first stage of a partition's timebase synchronizer (493.0 ps), whose leaf is held a few ps ahead of the mean so that
+hold in ``shift`` is met at the crossings from the top. The top's ECO stage trims each SRAM and partition branch of
+``core_clk`` to within 2 ps of its flops' mean on those parasitics.
 
 Partition port budgets
 ----------------------
@@ -716,10 +717,12 @@ must stay within 3% per rail. A partition is fed over its M6 pins across its who
 down to M1. The top carries all current from its feed points at M9 through the mesh to every partition and SRAM. We
 share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
 less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
-the SRAM clocks are gated while idle to keep the total near that figure. In official run 12 the routed partition drops
-0.16% on VDD and 0.17% on VSS inside itself, and the routed top 1.36% and 2.43%, with each partition drawing the power
-of its own run (sign-off's IR check in the recorded whole run of each level). The worst sum, 2.61% on VSS at the
-supply pins of a partition, is within 3%, and the top's share has only 0.07% left.
+the SRAM clocks are gated while idle to keep the total near that figure. In official run 14 the routed partition drops
+0.15% on VDD and 0.16% on VSS inside itself (sign-off's IR check in its recorded whole run). The top's recorded run of
+run 14 drops 0.97% and 1.67%, but it counted each partition at its Liberty view's power alone, so that figure is
+low. With each partition drawing the power of its own run, official run 12 (commit 4c0eb6b) read 1.36% and 2.43% in the top, the worst
+at the supply pins of a partition, and a worst sum of 2.61% on VSS, within 3% with only 0.07% of the top's share
+left. That sum has not been measured on run 14.
 
 Partition outline and die
 -------------------------
@@ -729,36 +732,35 @@ The plan's estimate took 0.11 um2 a synthesized cell and 56,000 placed cells a p
 that gave an outline near 152 by 76 um, which the worst growth would take to 55% x 1.24 = 68%.
 
 The partition as built has fewer cells than that (see Choice of TRACKERS), and its outline follows its measured area.
-At commit bf4b4d9 its synthesis (``make synth-lane``) gives 35,671 cells and 8,544 flops, 5,856 um2 with every flop at
-its scan twin. The growth measured from there to the routed layout is about 6% in area, so the first placement starts
+At commit 5fb47e9 its synthesis (``make synth-lane``) gives 35,911 cells and 8,544 flops, 5,884 um2 with every flop at
+its scan twin. The growth measured from there to the routed layout is about 5% in area, so the first placement starts
 near 64% to end near the 68% target.
 
-- Outline area: 5,856 / 0.64 = 9,150 um2. The row count is rounded up to an even number, and a 2:1 core of 136.08 by
+- Outline area: 5,884 / 0.64 = 9,194 um2. The row count is rounded up to an even number, and a 2:1 core of 136.08 by
   68.04 um (2,520 sites by 252 rows) gives 9,259 um2. With core margins of 1.08 um the outline is 138.24 by 70.20 um,
   9,704 um2.
-- Utilization measured on that outline: 63.6% at the floorplan, 65.2% after placement (37,467 cells), 66.3% after the
-  clock tree (37,879 cells) and 67.1% routed (38,812 cells, 6,183 um2).
+- Utilization measured on that outline: 63.9% at the floorplan, 65.1% after placement (37,493 cells), 66.5% after the
+  clock tree (38,190 cells) and 67.1% routed (38,977 cells, 6,180 um2).
 
 The die follows from the partitions and from the top's own area.
 
 - Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core margins
   of 1.08 um give 4 x 70.20 + 3 x 2.16 + 2 x 1.08 = 289.44 um. The top has one spare row, so the die is 289.71 um high.
 - Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (138.24 um), two halos
-  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 196.24 um in all.
+  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 196.56 um in all.
 - The east part holds every top cell, at its scan area and 1.18 times that for growth, and the eight SRAMs (8.36 by
   33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
 
-The die is therefore 196.24 by 289.71 um, 56,852 um2, with a core of 194.08 by 287.55 um (55,807 um2). The top's own
-region, the core less the four partition outlines, is 16,989 um2.
+The die is therefore 196.56 by 289.71 um, 56,945 um2, with a core of 194.40 by 287.55 um (55,900 um2). The top's own
+region, the core less the four partition outlines, is 17,082 um2.
 
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
 
-The top's own logic came to 43,772 cells at its synthesis (``make synth-top``), 22% above the estimate of 36,000, and to
-54,773 cells and 8,038 um2 routed, which fill 61.1% of its region (``make check-utilization``). These figures come from
-official run 12, both levels rebuilt from a clean state at commit 4c0eb6b, which holds the lane RTL of bf4b4d9
-(``make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top``). The outline joins the limits at RTL freeze
-(Measured figures).
+The top's own logic came to 43,240 cells at its synthesis (``make synth-top``), 20% above the estimate of 36,000, and to
+54,303 cells and 8,079 um2 routed, which fill 61.0% of its region (``make check-utilization``). These figures come from
+official run 14, both levels rebuilt from a clean state at commit 5fb47e9 (``make THREADS=8 gds-top handoff-lane
+equiv-final-lane equiv-final-top handoff``), on the RTL frozen at commit 3e80f78 (Measured figures).
 
 Choice of TRACKERS
 ------------------
@@ -802,9 +804,9 @@ counts below. A tracker costs about 3,640 cells, of which 784 are registers, and
      - 8,940
 
 Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
-the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: in official run 12
-(commit 4c0eb6b, lane RTL of bf4b4d9) the partition placed at 10 trackers holds 37,467 cells, 5.0% more than its
-synthesis, and 38,812 routed.
+the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: in official run 14
+(commit 5fb47e9) the partition placed at 10 trackers holds 37,493 cells, 4.4% more than its synthesis, and 38,977
+routed.
 
 Floorplan
 =========
@@ -838,19 +840,17 @@ with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths be
 Measured figures
 ================
 
-Testbench figures come from the 12 runs at commit 5e703e5, which holds the lane RTL of bf4b4d9 with ``TRACKERS`` = 10,
-all of which pass in sign-off's bench and gate simulation checks (out folder build/signoff/plover_top). The
-lock time at the lane comes from a scratch lock scan with a probe on ``u_winner.burst_locked`` in each lane, and from
-the project's lock check (``make lock-scan``), which runs three generated cases the same way. Layout figures come from
-official run 12, both levels rebuilt at commit 4c0eb6b, with parasitics extracted by the kit's rules, and from the
-recorded whole sign-off runs on it (out folders build/signoff/plover_lane and plover_top). Figures that touch the
-SRAMs rest on their typical-only timing view and are estimates.
+Testbench figures come from the 12 runs at commit 5c4a188, which holds the RTL of 3e80f78 with ``TRACKERS`` = 10, all
+of which pass in sign-off's bench and gate simulation checks (out folder build/signoff/plover_top). The
+lock time at the lane comes from the project's lock check (``make lock-scan``), which runs three generated cases with a
+probe on ``u_winner.burst_locked`` in each lane, and from a scratch lock sweep on the lane RTL of bf4b4d9, whose lock
+logic 3e80f78 keeps. Layout figures come from official run 14, both levels rebuilt at commit 5fb47e9, with parasitics
+extracted by the kit's rules, and from the recorded whole sign-off runs on it (out folders build/signoff/plover_lane and
+plover_top). Figures that touch the SRAMs rest on their typical-only timing view and are estimates.
 
-RTL freeze is not declared. The last lock miss, at 5.6 Gb/s with half a sample of jitter on every edge, is cleared by
-the winner rule of commit bf4b4d9, but the port timing against the neighbours' clock still fails on the ``cfg_*`` and
-``out_ready`` inputs at SS. Closing it needs a register at each such input, which is an RTL change, or another input
-budget from the neighbours. The mutant bars also still fail at both levels. The outline and the die wait for the
-same decision.
+RTL freeze is declared at commit 3e80f78. Official run 14 on that RTL calls for no further RTL change. Its one port
+timing miss, at the top's lane inputs, comes from hold padding in the top's layout, and the mutant bars that are still
+open belong to the testbench. The outline and the die of run 14 (Partition outline and die) are fixed with the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +862,7 @@ same decision.
    * - Trigger latency in the latency run, core cycles
      - 40 plus deskew hold
      - 29.1
-     - ``+test=latency``, 5e703e5
+     - ``+test=latency``, 5c4a188
    * - Lock time at the lane, UI after the sync's first edge, 14 UI settings from 1.5 to 5.6 Gb/s, 640 lane bursts
        each, without jitter and with half a sample of jitter
      - 48 UI
@@ -875,84 +875,87 @@ same decision.
    * - Lock time at the lane in the project's lock check, worst of ``lock_centre``, ``lock_jitter`` and ``lock_rates``
      - 48 UI
      - 30.2, 36.5 and 36.6, every case passes
-     - ``make lock-scan``, 5e703e5
+     - ``make lock-scan``, RTL of 3e80f78
    * - Lock time read at ``LANE_STATUS``
      - 48 UI plus 4 lane and 5 core cycles
-     - 64.9
-     - ``+test=rates``, 5e703e5
+     - 62.3
+     - ``+test=rates``, 5c4a188
    * - Line rate delivered (``FIGURE line_gbps``)
      - 18.0 Gb/s
      - 18.0
-     - ``+test=workload``, 5e703e5
+     - ``+test=workload``, 5c4a188
    * - Drift run, +/-300 ppm and 2 ns skew
      - under 50,000 cycles, no overflow, every trigger correct
-     - 37,687 cycles, pass
-     - ``+test=drift``, 5e703e5
+     - 37,688 cycles, pass
+     - ``+test=drift``, 5c4a188
    * - Line and branch coverage, top and partition
      - 90% each
-     - 97.3% and 96.7% at the top, 95.7% and 95.4% in the partition
-     - sign-off coverage, run 12
+     - 97.3% and 96.6% at the top, 95.7% and 95.4% in the partition
+     - sign-off coverage, run 14
    * - Mutants caught, whole draw and control logic, top and partition
      - 26 of 30 and 14 of 20
-     - 22 of 30 and 18 of 20 at the top, 21 of 30 and 14 of 20 in the partition (whole draw open at both)
-     - sign-off mutants, run 12
+     - 25 of 30 and 18 of 20 at the top, 22 of 30 and 16 of 20 in the partition (whole draw open at both)
+     - sign-off mutants, run 14
    * - Partition cells, placed and routed
      - nearest 56,000 within the range of ``TRACKERS``
-     - 37,467 and 38,812
-     - run 12
+     - 37,493 and 38,977
+     - run 14
    * - Partition and top region utilization, routed
      - 68% and 62%
-     - 67.1% and 61.1% of 16,989 um2
-     - ``make check-utilization``, run 12
+     - 67.1% and 61.0% of 17,082 um2
+     - ``make check-utilization``, run 14
    * - Setup and hold slack, partition, every mode and corner
      - 0 or more
-     - +0.4 ps and +1.8 ps
-     - sign-off slack, run 12
+     - +1.3 ps and +1.0 ps (hold in ``shift`` at FF)
+     - sign-off slack, run 14
    * - Setup and hold slack, top, every mode and corner
      - 0 or more
-     - +12.3 ps and +6.1 ps
-     - sign-off slack, run 12
+     - +15.9 ps and +5.6 ps
+     - sign-off slack, run 14
    * - Flat setup and hold across both levels, ``func`` SS
      - 0 or more
-     - +9.7 ps and +3.7 ps
-     - ``make check-flat-timing``, run 12
+     - +3.9 ps and +16.4 ps
+     - ``make check-flat-timing``, run 14
    * - Flat setup and hold across both levels, ``shift`` SS, and hold at FF in both modes
      - 0 or more
-     - +180.0 ps and +14.6 ps, +5.9 ps and +6.4 ps
-     - ``make check-flat-timing``, run 12
+     - +181.0 ps and +17.9 ps, +5.6 ps and +6.9 ps
+     - ``make check-flat-timing``, run 14
    * - Insertion and skew from the top ports
      - 640 ps latest sink, 120 ps
-     - see Clock insertion and skew (both skews over the limit)
-     - ``make check-clocks``, run 12
+     - see Clock insertion and skew
+     - ``make check-clocks``, run 14
    * - ``tb_gray`` spread and delay, flat, worst lane
      - 100 ps and 500 ps
-     - 103.5 ps (lane 3, open) and 296.5 ps
-     - ``make check-gray``, run 12
-   * - ``tb_gray`` spread inside the partition
-     - 30 ps (the partition's share)
-     - 39.7 ps (open)
-     - ``make check-gray``, run 12
+     - 73.6 ps (lane 3) and 267.9 ps
+     - ``make check-gray``, run 14
+   * - ``tb_gray`` spread and delay inside the partition
+     - 30 ps and 150 ps (the partition's share)
+     - 18.9 ps and 120.1 ps
+     - ``make check-gray``, run 14
    * - Elastic pointer spread and delay, write and read
      - 100 ps and 500 ps
-     - 38.4 and 170.9 ps, 47.9 and 259.5 ps
-     - ``make check-gray``, run 12
+     - 59.6 and 178.4 ps, 36.2 and 271.6 ps
+     - ``make check-gray``, run 14
    * - Port timing against the neighbours' clock, every corner
      - no negative slack
-     - fails at SS only: top inputs setup -28.7 ps (``lane_hs2``) and -24.9 ps (``cfg_valid``), partition ``hs``
-       setup -10.6 ps; output hold passes
-     - ``make port-timing``, run 12
+     - fails at SS only, on the top's lane inputs: ``lane_hs3`` setup -18.7 ps (``lane_hs0`` -11.9, ``lane_hs1``
+       -12.2). ``cfg_*`` and ``out_ready`` setup +1.2 ps and more, partition ``hs`` setup +7.1 ps, output hold
+       passes
+     - ``make port-timing``, run 14
    * - Static IR drop, VDD and VSS
      - 2.5% in the top, 0.5% in a partition
-     - 1.36% and 2.43% in the top, 0.16% and 0.17% in the partition
-     - sign-off ir, run 12
+     - 0.97% and 1.67% in the top, with each partition at its Liberty view's power, 0.15% and 0.16% in the
+       partition
+     - sign-off ir, run 14
    * - Power on ``+test=workload``, TT
      - 
-     - 161.7 mW for the whole block (each partition at the 26.5 mW of its own run, the SRAMs as their views give them)
-     - sign-off power, run 12
+     - 56.2 mW for the top with each partition and SRAM at its Liberty view's power, 26.3 mW a partition in its own
+       run
+     - sign-off power, run 14
    * - SLVT share, all levels
      - 28%
-     - 17.3%
-     - ``make check-slvt``, run 12
+     - 13.9%
+     - ``make check-slvt``, run 14
 
-Run 12 is described in run records Partition input buffers, shift hold and line input timing and Top repairs timed on
-sign-off's parasitics.
+Run 14 is described in run records Configuration port slice, output beats and the tracker's shift, Partition crossing
+leaves and delay cells, and Top clock trim on sign-off's parasitics.

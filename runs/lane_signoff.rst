@@ -212,3 +212,21 @@ open, and it rewrote the partition's rows in runs/signoff.csv:
 
    OPEN  mutants      1 of 2 items passed, 1618 s
    SIGNOFF OPEN plover_lane (not signed off): 25 passed; open: mutants
+
+Sixth run, on official run 14
+-----------------------------
+
+Official run 14 rebuilt both levels at commit 5fb47e9, with the partition's crossing leaves on the last tree level and
+equal delay cells on every crossing bit (run record Partition crossing leaves and delay cells). The whole run
+(``signoff run signoff/plover_lane.toml -j 4 --record`` at commit 5c4a188, out folder build/signoff/plover_lane,
+1,804 s) passed every check but mutants and rewrote the partition's rows in runs/signoff.csv:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 1797 s
+   SIGNOFF OPEN plover_lane (not signed off): 25 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack is +1.3 ps and the worst hold +1.0 ps (``shift`` FF, at ``set_data``). IR drop is 0.15% on VDD and 0.16%
+on VSS, power 26.3 mW, DRC (36 of 112 windows, 23,591 markers in 11 rules that stock blocks break too left unjudged)
+and LVS clean, gate simulation 24 of 24, coverage 95.7% and 95.4%, and mutants 22 of 30 and 16 of 20, which meets the
+control bar. The eight survivors of the whole draw are those of the scratch draw on 3e80f78 (run record Mutant draws).

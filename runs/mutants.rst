@@ -108,15 +108,15 @@ each way, measured by moving HS-zero from 16.5 to 17.8 ns.
      - RTL and bench
      - Whole draw
      - Control
-   * - build/verification3/mutants_lane
+   * - build/bench3/mutants_lane
      - lane RTL of 08db220, bench of 14:50
      - 14 of 30
      - 11 of 20
-   * - build/verification3/mutants_lane2
+   * - build/bench3/mutants_lane2
      - the same, with the new cases
      - 17 of 30
      - 11 of 20
-   * - build/verification3/mutants_lane3
+   * - build/bench3/mutants_lane3
      - commit a7e8de1, with the new cases of fedb51b
      - 18 of 30
      - 12 of 20
@@ -125,8 +125,8 @@ The third run draws anew from the changed lane units. Of the survivors that were
 build, most move a lane word's tag by one to four samples inside the bit the winner samples, which no port check can
 resolve because the timebase is uncertain by one core cycle (16 samples) through its synchronizer. Others act only on
 the lock flag, or on the reset age, the elastic buffer's full flag and the stream stop without a start, none of which
-changes anything at the ports in a running link. The top's draw moved with the lane edits. On the RTL before a7e8de1 (out folder build/verification3/mutants_top2) it
-stayed at 23 of 30 and 16 of 20, and on a7e8de1 (build/verification3/mutants_top3) it gives 22 of 30 and 15 of 20,
+changes anything at the ports in a running link. The top's draw moved with the lane edits. On the RTL before a7e8de1 (out folder build/bench3/mutants_top2) it
+stayed at 23 of 30 and 16 of 20, and on a7e8de1 (build/bench3/mutants_top3) it gives 22 of 30 and 15 of 20,
 which passes the control bar. The new survivors are a found bit that stands only while the lane is in reset and is
 never read after it, a winner position of the second cycle's reports (lock time only), one tracker's stage count (tag
 only) and one tracker's history held, which then never finds a sync and only leaves the group. The whole draw misses
@@ -167,6 +167,10 @@ Each new check was seen to fail on a bad input: a lane with its own jitter in th
      - lane RTL of bf4b4d9, bench of 5e703e5
      - 21 of 30
      - 14 of 20
+   * - build/signoff/plover_lane, official run 14
+     - RTL of 3e80f78, bench of 5c4a188
+     - 22 of 30
+     - 16 of 20
 
 The draw moved with bf4b4d9, and two of the new draws sit in the new neighbour choice. Among the newly caught are a
 tracker's strong step stuck at 0 and a sync match bit (lock time, in the line sweeps), a tracker's sync history reset
@@ -176,3 +180,91 @@ whole draw are the core-side reset age, which changes nothing at the ports, six 
 middle pair or its neighbour wins, or one tracker's loop, and move a data word's tag by one or two samples inside the
 specification's tolerance, and two in the neighbour choice (``above_locked`` and ``above_rank``) that act only in
 lopsided jittered groups, inside the lock bound. The whole draw stays open, and the control bar of 14 is met.
+
+The exact winner check and the draws of commit 3e80f78
+------------------------------------------------------
+
+Most survivors of the partition's draw changed which tracker wins, or one tracker's loop, and moved a tag by a sample
+or two inside the specification's tolerance. The bench now checks the winner exactly where the loop cannot move:
+
+- With both the proportional and the integral shift at 15, no loop step reaches the 1/256-sample resolution of a
+  position, so every tracker keeps its seed, and the winner of each burst follows from the seed and winner rules of
+  the specification (Phase trackers, Winner and lock) alone. The specification now states those rules to the
+  resolution and rounding that the RTL uses. model/winner.py, imported by the case generator, gives lane 0's winner
+  and its first data bit for every run start of the LP decoder, and one run start must fit every tag of a sweep
+  exactly. ``+test=line`` ends with two such sweeps, with the lane clocks at 0 ppm: 16 sync phases at 2.25 Gb/s
+  (10.0 samples a UI) and 6 at 2.8125 Gb/s (8.0 samples a UI).
+- ``trig_slot`` and ``trig_tag`` must keep the last trigger's values until the next trigger.
+- ``cfg_ready`` is checked in every cycle against the input buffer of commit 3e80f78: high with no read answer
+  outstanding, low once two words wait behind a read whose answer has more than two beats left to leave the port.
+- The slot commit is taken two cycles after the last word's acceptance, as commit 3e80f78 made it.
+- ``+test=config`` writes ``TRACKER`` as each of 16 two-lane bursts starts, at 1.5 and 4.5 Gb/s in turn, so that the
+  11-cycle load bound of the interface note is tested. The bursts open 11.7 to 12.5 core cycles after the write word is
+  accepted, and the lane loads 5.5 to 5.7 cycles after it.
+
+Each check was seen to fail on a bad input: the exact winner on four mutants of the earlier lane draw (27, 28 and
+control 90 and 104) and, at 2.8125 Gb/s, on the tracker whose shift wrapped (run record Configuration port slice,
+output beats and the tracker's shift); the trigger hold on a copy of ``top_matcher`` that loads ``trig_slot`` on every
+header (7 errors in ``+test=workload``); the ``cfg_ready`` check on a copy of ``top_config`` whose buffer never fills
+("cfg_ready 1 with 3 words behind a read whose 4 status beats are still to come"); and the load bound on a scratch
+case with the write 10 cycles later (bursts lost, triggers 5,997 cycles late).
+
+.. list-table:: ``signoff run signoff/plover_<level>.toml --only mutants``, scratch out folders
+   :header-rows: 1
+
+   * - Level
+     - RTL and bench
+     - Whole draw
+     - Control
+     - Out folder
+   * - plover_lane
+     - lane RTL of ddfdc36, bench of 12caf13
+     - 21 of 30
+     - 14 of 20
+     - build/bench4/mut_lane4
+   * - plover_lane
+     - lane RTL of ddfdc36, the exact winner check
+     - 23 of 30
+     - 16 of 20
+     - build/bench5/mut_lane1
+   * - plover_lane
+     - commit 3e80f78, the bench of this section with 10 settings bursts in ``+test=config``
+     - 22 of 30
+     - 16 of 20
+     - build/bench5/mut_lane5
+   * - plover_top
+     - commit 4c0eb6b, bench of 12caf13
+     - 23 of 30
+     - 18 of 20
+     - build/bench4/mut_top4
+   * - plover_top
+     - commit 3e80f78, the bench of this section with 10 settings bursts in ``+test=config``
+     - 24 of 30
+     - 18 of 20
+     - build/bench5/mut_top5
+   * - plover_top
+     - commit 5c4a188, 16 settings bursts
+     - 25 of 30
+     - 18 of 20
+     - build/bench5/mut_top6
+
+The partition's draw moved with the shift fix of 3e80f78. A new mutant on that line (tracker 7, bit 2 of the shift
+amount stuck at 1) survives, so the lane reads 22 where the RTL before it read 23. It changes tracker 7's step only at
+shifts 0 and 5 to 8, which shows only while tracker 7 wins under a running loop. The other seven survivors of the
+partition are the core-side reset age, which changes nothing at the ports, two in the choice of the later neighbour
+(``above_rank`` bit 3 and tracker 0 always a candidate), which act only when the middle pair is unlocked and that
+neighbour locked at the choice, tracker 6's fourth-bit position moved by a sixteenth of a sample, and three in one
+tracker's loop each (a late-zone boundary, a UI correction bit and the strong-step balance). Scratch sweeps with the
+loop held and running, from 4.0 to 15.0 samples a UI, changed no tag or status read for two of the loop mutants, and
+one tag of 192 by one sample, inside the tolerance, for the third.
+
+At the top, a mutant that sends lane 1's settings again every 8 lane cycles survived 10 settings bursts, since each
+load still came within the 11-cycle bound. With 16 bursts, whose LP exit starts one core cycle before the write word,
+one burst opened before the resent value arrived, and the triggers of two headers came 1,193.7 core cycles after
+their header words. The top's five remaining survivors of the whole draw change nothing that a run can reach at the ports:
+lane 0's core-side reset age, the trigger aligner's start flag, lane 0's end marker inside the trailer, lane 3's
+elastic full flag and the timebase bits above 2\ :sup:`24` cycles. Both whole draws stay under their bar of 26, and
+both control bars are met.
+
+The recorded whole sign-off runs of official run 14 at commit 5c4a188 (out folders build/signoff/plover_lane and
+plover_top) read the same draws: 22 of 30 and 16 of 20 in the partition, 25 of 30 and 18 of 20 at the top.

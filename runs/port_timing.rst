@@ -217,3 +217,41 @@ scripts (run record Top repairs timed on sign-off's parasitics) the top put a ho
 port buffer. That has not been traced on run 12. The inputs stay open. A hold buffer on such an input is what its setup against the
 neighbours lacks, so only a register at each input, which is an RTL change, or another budget from the neighbours
 would close both.
+
+Official run 14
+---------------
+
+Run 14 (commit 5fb47e9) carries three changes that bear on this check: a register slice at the configuration port and
+an output stage whose ``out_ready`` reaches about 11 flops (run record Configuration port slice, output beats and the
+tracker's shift), a later lane tree with equal delay cells at the partition's crossings (run record Partition crossing
+leaves and delay cells), and the neighbours' launch on ``cfg_*`` and ``out_ready`` in the top's flow constraints (run
+record Top clock trim on sign-off's parasitics). ``make port-timing`` on run 14 (build/ports_run14):
+
+.. list-table:: Worst setup slack against the neighbours' clock at SS, ps
+   :header-rows: 1
+
+   * - Group
+     - Run 12
+     - Run 14
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_last``
+     - -24.9, -24.3, -18.2
+     - +1.7, +1.2, +5.3
+   * - ``out_ready``
+     - -19.7
+     - +24.3
+   * - Top lane inputs ``lane_hs0`` to ``lane_hs3``, through the partition views
+     - -12.2, -12.8, -28.7, -18.7
+     - -11.9, -12.2, +1.0, -18.7
+   * - Partition ``hs``, ``lp_dn`` and ``lp_dp``
+     - -10.6, -4.7, -7.6
+     - +7.1, +8.5, +14.6
+
+TT and FF pass at both levels, and every output passes at every corner. The partition passes for the first time. At
+the top only the lane inputs of lanes 0, 1 and 3 still fail. On ``lane_hs3[3]`` the path carries the top's port buffer
+(29.9 ps at SS) and two hold buffers (57.1 ps) ahead of the partition pin, which pay for the hold that the partition's
+views ask for at FF.
+
+The failing case moved with the register slice. On the top's placement with planned trees of 450 ps, ``cfg_data`` now
+reaches its flop through one gate and no longer misses, while ``cfg_valid`` still does, so the expected list of
+``make port-timing-bad`` names ``cfg_valid`` in place of ``cfg_data``. A CI run on a clean clone of commit 6d8fb81
+failed at that target alone, on the old list.

@@ -465,6 +465,137 @@ ones where it says so.
      - 8 gcell edges over capacity, router 0 violations
      - 0
      - 8,153.7
+   * - ``make THREADS=2 final-top``, scratch build build/trials_ports5/b2, top RTL of 3e80f78 on the flow of ddfdc36
+       and the partition of run 12 (Configuration port slice, output beats and the tracker's shift)
+     - ddfdc36 with the top RTL of 3e80f78
+     - plover_top
+     - final; port timing at SS still failed on ``cfg_*`` and ``out_ready``
+     - +9.7
+     - 0
+     - +5.1
+     - 57 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,065.7
+   * - ``make THREADS=4 handoff-lane``, trial c, build/trials_lane5/c, then sign-off ``--only slack,electrical``
+       (Partition crossing leaves and delay cells)
+     - ddfdc36, partition flow in the work tree
+     - plover_lane
+     - routed, views; sign-off setup failed at ``set_data[4]``
+     - -5.1 (-5.0 sign-off)
+     - -45.9
+     - +0.3 (+1.2 sign-off)
+     - not read (router 0 violations)
+     - 0
+     - 6,157.9
+   * - ``make THREADS=4 handoff-lane``, trial n, build/trials_lane5/n, then sign-off ``--only slack,electrical``
+       (Partition crossing leaves and delay cells)
+     - ddfdc36 with the tracker line of 3e80f78, partition flow of b3e75a6 in the work tree
+     - plover_lane
+     - routed, views, final netlist equivalent; sign-off slack and electrical pass
+     - +0.4 (+1.3 sign-off)
+     - 0
+     - -1.8 (+1.0 sign-off)
+     - 8 gcell edges over capacity, router 0 violations
+     - 0
+     - 6,180.1
+   * - ``make THREADS=4 gds-top``, trial t3, build/trials_top5/b3 (Top clock trim on sign-off's parasitics)
+     - RTL of 3e80f78, top flow in the work tree, neighbours' launch 87 ps
+     - plover_top
+     - GDS after the ECO stage; hold failed at ``cfg_valid``
+     - -8.6
+     - -105.9
+     - -33.3
+     - 25 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,058.9
+   * - ``make THREADS=4 gds-top``, trial t4, build/trials_top5/b4, then sign-off ``--only slack`` and ``--only
+       clocks,electrical`` (Top clock trim on sign-off's parasitics)
+     - 3e80f78 with the flows of b3e75a6 and 5fb47e9 in the work tree
+     - plover_top
+     - GDS after the ECO stage, every flat check passed; sign-off slack, clocks and electrical pass
+     - -9.6 (+15.9 sign-off)
+     - -32.5
+     - +4.0 (+5.6 sign-off)
+     - 13 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,079.4
+   * - ``make THREADS=4 gds-top``, trial t6, build/trials_top5/b5, neighbours' launch 46 ps (Top clock trim on sign-off's
+       parasitics)
+     - as t4
+     - plover_top
+     - GDS after the ECO stage; hold failed at ``cfg_valid``, taken back
+     - +11.7
+     - 0
+     - -25.7
+     - 9 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,157.6
+   * - ``make THREADS=4 gds-top``, trial t15, build/trial_t15/b, run 14 with the neighbours' launch on the lane inputs
+       (Top clock trim on sign-off's parasitics)
+     - 6d8fb81 with the top's flow constraints in the work tree
+     - plover_top
+     - GDS after the ECO stage; hold failed at ``cfg_valid``, rejected
+     - +3.6
+     - 0
+     - -31.4
+     - 39 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,111.4
+   * - ``make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top handoff`` from a clean state, official
+       run 14, 838 s (Partition crossing leaves and delay cells)
+     - 5fb47e9
+     - plover_lane
+     - GDS and views, final netlist equivalent; final DEF identical to trial n
+     - +0.4
+     - 0
+     - -1.8
+     - 8 gcell edges over capacity, router 0 violations
+     - 0
+     - 6,180.1
+   * - The same run 14 (Top clock trim on sign-off's parasitics)
+     - 5fb47e9
+     - plover_top
+     - GDS after the ECO stage, final netlist equivalent, final DEF identical to trial t4; every flat check passed,
+       port timing failed on three lane inputs at SS
+     - -9.6
+     - -32.5
+     - +4.0
+     - 13 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,079.4
+   * - Whole sign-off with ``--record``, out build/signoff/plover_lane, on run 14 (Whole sign-off runs of the routed
+       partition)
+     - 5c4a188, layout of 5fb47e9
+     - plover_lane
+     - ``SIGNOFF OPEN`` (mutants)
+     - +1.3 (sign-off)
+     - 0
+     - +1.0 (sign-off, ``shift`` FF)
+     - 
+     - 0 judged
+     - 6,180.1
+   * - Whole sign-off with ``--record``, out build/signoff/plover_top, on run 14 (Top sign-off on the routed layout)
+     - 5c4a188, layout of 5fb47e9
+     - plover_top
+     - ``SIGNOFF OPEN`` (mutants, levels)
+     - +15.9 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 
+     - 0 judged
+     - 8,079.4
+   * - ``.ci/run`` on a clean clone, 2,952 s at 4 threads, then the targets after the failing one by hand in the same
+       clone (Port timing against the neighbours' clock)
+     - 6d8fb81
+     - both
+     - failed only at ``port-timing-bad``, whose expected list still named ``cfg_data``; the rest passed, CI gate
+       0 misses
+     - +0.4 and -9.6 (listed)
+     - 0 and -32.5 (listed)
+     - -1.8 (listed) and +4.0
+     - not read (router 0 violations)
+     - 0
+     - 
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants

@@ -211,3 +211,26 @@ partition with the 26.48 mW of its own run, where the first took the partitions 
 block now draws 161.7 mW at TT, 135.2 mW of it in macros, and the top drops 1.36% on VDD and 2.43% on VSS, the worst at
 the supply pins of ``u_lane1`` and ``u_lane3``, within the top's 2.5%. With the partition's own 0.17% the worst sum is
 2.61%, within 3%. The levels check still read the first partition run, whose report says FAIL.
+
+Whole run on official run 14
+----------------------------
+
+Official run 14 rebuilt both levels at commit 5fb47e9 (run records Configuration port slice, output beats and the
+tracker's shift, Partition crossing leaves and delay cells, and Top clock trim on sign-off's parasitics). The whole
+run (``signoff run signoff/plover_top.toml -j 6 --record`` at commit 5c4a188, out folder build/signoff/plover_top,
+2,731 s) passed every timing, layout and function check and rewrote the top's rows in runs/signoff.csv:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 2704 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN plover_top (not signed off): 27 passed; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +15.9 ps and hold +5.6 ps, DRC clean on 116 of 580 windows (151,228 markers in 14 rules that stock
+blocks break too left unjudged), LVS, crossings, electrical and clocks pass, gate simulation 24 of 24, coverage 97.3%
+and 96.6%, and mutants 25 of 30 and 18 of 20. The levels check waits for a passing partition run.
+
+This run counted each partition at its Liberty view's power alone, as the first pass on run 12 had, and it ran while
+the partition's own run was still in progress. It reads 56.2 mW at TT, 29.3 mW of it in macros, and a drop of 0.97% on
+VDD and 1.67% on VSS, both lower than the 161.7 mW and 2.43% that run 12 read with each partition at its own run's
+power. The top's drop with the partitions at their own power has not been measured on run 14.

@@ -9,7 +9,7 @@ the synthesized and on the final netlist alike, and passed it from the first and
    ERROR at 11545.362 ns: trigger of header 717 came 43.8 core cycles after its header word, limit 41
    ERROR at 11553.183 ns: trigger with slots 02, expected header 719 with slots 00 or 80
 
-Sign-off's ``--only gatesim`` (out folder build/verification3/gatesim) repeated it, 22 of 24. The RTL built as sign-off
+Sign-off's ``--only gatesim`` (out folder build/bench3/gatesim) repeated it, 22 of 24. The RTL built as sign-off
 builds it failed the same way with ``+verilator+seed+2`` alone, with 106 errors, and passed with the random start
 state of seed 2 and the bench seed of 1. So neither the netlist nor the start state was the cause. The seed moves only the bench's
 ``$urandom``, which sets the gaps between the words of the 201-word slot packet. With seed 2, slot set 5 took effect at
@@ -48,7 +48,7 @@ trigger must still fit a header's slots, its slot set and the latency limit.
      - all pass
    * - Sign-off gatesim, partition
      - 22 of 24, ``config`` seed 2 on both netlists (build/signoff/lane_whole)
-     - 24 of 24 on the netlists of commit a7e8de1 (``--only gatesim``, out build/verification3/gatesim2)
+     - 24 of 24 on the netlists of commit a7e8de1 (``--only gatesim``, out build/bench3/gatesim2)
    * - Sign-off gatesim, top (plover_top_nodrc)
      - 
      - 24 of 24

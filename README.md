@@ -6,73 +6,78 @@ comparator stream (16 samples a cycle at 22.5 GS/s), decodes CSI-2 or DSI packet
 matches. It is built in ASAP7 at 1.406 GHz as four hardened lane partitions (`plover_lane`, ten trackers each) under a
 top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
-![Routed top level of official run 12: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
+![Routed top level of official run 14: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS. In the whole sign-off runs of official run 12 every
+The design is **not signed off**. Both levels are routed to GDS. In the whole sign-off runs of official run 14 every
 check passes at both levels except the mutant bar of the whole draw and the top's levels check, which waits for a
-passing partition run. Both stand on the pending list (signoff/pending). The first pass of those runs still ended
-`SIGNOFF FAIL`, because three pending rows named misses that run 12 had cleared. With those rows removed, the second
-pass ends `SIGNOFF OPEN` at both levels (out build/signoff/plover_lane and plover_top). The project's own checks fail on clock skew and on the `tb_gray` spread, and the port timing against the neighbours' clock
-fails on inputs at SS. RTL freeze is not declared.
+passing partition run. Both stand on the pending list (signoff/pending), and both runs end `SIGNOFF OPEN` (out folders
+build/signoff/plover_lane and plover_top). The project's own checks pass, except the port timing against the
+neighbours' clock on three lane inputs at SS. RTL freeze is declared at commit `3e80f78`.
 
 ## Targets and results
 
-The layout under every figure below is official run 12: both levels rebuilt from a clean state at commit `4c0eb6b`
-(lane RTL of `bf4b4d9`) with 8 threads (`make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top`,
-555 s). Sign-off figures come from the whole runs `signoff run signoff/plover_lane.toml` and `signoff run
-signoff/plover_top.toml --record` on that layout, at commit `5e703e5`, which adds the tightened testbench, with the
-pending list of the work tree (out folders build/signoff/plover_lane and plover_top). The project's own checks come from `make checks`, `make
-port-timing`, `make scan-shift` and `make reset-x` on the same files. Slack is at every mode and corner with 5% OCV
-and extracted parasitics.
+The layout under every figure below is official run 14: both levels rebuilt from a clean state at commit `5fb47e9`
+with 8 threads (`make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top handoff`, 838 s). Sign-off
+figures come from the whole runs `signoff run signoff/plover_lane.toml --record` and `signoff run
+signoff/plover_top.toml --record` on that layout at commit `5c4a188`, which adds the testbench's exact winner check.
+The project's own checks come from `make checks`, `make port-timing`, `make scan-shift` and `make reset-x` on the
+same files. Slack is at every mode and corner with 5% OCV and extracted parasitics.
 
 | target | limit | plover_lane | plover_top |
 |---|---|---|---|
-| setup slack (sign-off) | >= 0 | +0.4 ps | +12.3 ps |
-| hold slack (sign-off) | >= 0 | +1.8 ps | +6.1 ps |
-| flat setup and hold across both levels, `func` SS | >= 0 | | +9.7 ps and +3.7 ps |
-| clock insertion, latest sink | <= 640 ps | | `core_clk` 617.8, `lane_clk` 592.7, `test_clk` 617.6 ps |
-| skew within a domain | <= 120 ps | | 121.8 (open), 68.3, 133.4 ps (open) |
-| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 39.7 ps against its 30 ps share (open) | `tb_gray` 103.5 ps (open) and 296.5 ps, elastic pointers 47.9 and 259.5 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.16% VDD, 0.17% VSS | 1.36% VDD, 2.43% VSS, with each partition at the power of its own run |
-| power, typical corner | | 26.5 mW | 161.7 mW, each partition at 26.5 mW and the SRAMs at their Liberty figures |
-| utilization, routed | 68% partition, 62% top region | 67.1% | 61.1% |
-| SLVT share | <= 28% | 19.9% | 9.9% (17.3% over all levels) |
-| cells | 56,000 a partition, 36,000 top | 38,812 routed | 54,773 routed, 43,760 synthesized |
+| setup slack (sign-off) | >= 0 | +1.3 ps | +15.9 ps |
+| hold slack (sign-off) | >= 0 | +1.0 ps | +5.6 ps |
+| flat setup and hold across both levels, `func` SS | >= 0 | | +3.9 ps and +16.4 ps |
+| clock insertion, latest sink | <= 640 ps | | `core_clk` 603.3, `lane_clk` 607.2, `test_clk` 590.4 ps |
+| skew within a domain | <= 120 ps | | 97.2, 39.8, 97.4 ps |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.9 and 120.1 ps against its 30 and 150 ps share | `tb_gray` 73.6 and 267.9 ps, elastic pointers 59.6 and 271.6 ps |
+| static IR drop | 0.5% partition, 2.5% top | 0.15% VDD, 0.16% VSS | 0.97% VDD, 1.67% VSS, with each partition at its Liberty view's power (estimate) |
+| power, typical corner | | 26.3 mW | 56.2 mW, each partition and SRAM at its Liberty view's power (estimate) |
+| utilization, routed | 68% partition, 62% top region | 67.1% | 61.0% |
+| SLVT share | <= 28% | 15.8% | 8.4% (13.9% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 38,977 routed | 54,303 routed, 43,240 synthesized |
 | scan shift through every chain, four-state reset | pass | pass (16 chains) | pass (80 chains) |
-| port timing against the neighbours' clock | no miss | `hs` setup -10.6 ps at SS (open) | inputs setup -28.7 ps at SS (open), outputs pass |
+| port timing against the neighbours' clock | no miss | pass (`hs` setup +7.1 ps at SS) | lane inputs setup -18.7 ps at SS (open), `cfg_*` and `out_ready` +1.2 ps and more, outputs pass |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
-| lock time at the lane, 10 trackers | <= 48 UI | 36.7 UI worst from 1.5 to 5.6 Gb/s, with and without half a sample of jitter | |
-| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,687 cycles |
-| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.3%, 96.7% |
-| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 21 (open), 14 | 22 (open), 18 |
+| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan`, with and without half a sample of jitter | |
+| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles |
+| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.3%, 96.6% |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 22 (open), 16 | 25 (open), 18 |
 
-The lock time comes from `make lock-scan` and a scratch lock sweep on the lane RTL of `bf4b4d9`. The scan shift and
-four-state reset simulations (`make scan-shift reset-x`) ran on the final netlists of run 12. The records of each
-decision are in runs/, and the layout history in runs/table.rst.
+The lock time comes from `make lock-scan` on the RTL of `3e80f78`. The scan shift and four-state reset simulations
+(`make scan-shift reset-x`) ran on the final netlists of run 14. The records of each decision are in runs/, and the
+layout history in runs/table.rst.
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels, the reference model and the top-level testbench (12 runs, all passing on RTL and on
 the synthesized and final netlists), the per-mode constraints, synthesis and equivalence of the synthesized and final
 netlists, floorplan, power grid, placement, scan, clock trees, routing without router violations, the ECO stage timed
-on sign-off's parasitics, GDS and the hand-off views of both levels, sign-off's timing, electrical, crossing, DRC,
-LVS, IR and power checks at both levels, and the project's checks of insertion, flat timing, SLVT share, utilization,
-floorplan and scan targets, scan shift, reset and lock time.
+on sign-off's parasitics, GDS and the hand-off views of both levels, sign-off's timing, electrical, clock, crossing,
+DRC, LVS, IR, power, gate simulation and coverage checks at both levels, and the project's checks of insertion, skew,
+Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset, lock time and the
+partition's port timing.
 
 Open, each with its row in signoff/pending:
 
-- Mutants at both levels: the whole draw catches 21 of 30 in the partition and 22 of 30 at the top, against 26.
-  With the last bench commit (`12caf13`, more jittered bursts in `rates`) an `--only mutants` run of the top caught 23.
-  Most survivors change which tracker of the middle pair wins and move a tag inside the specification's tolerance,
-  or change nothing that a run can reach at the ports.
+- Mutants at both levels: the whole draw catches 22 of 30 in the partition and 25 of 30 at the top, against 26. The
+  survivors change nothing that a run can reach at the ports, or act on one tracker's loop or on the later
+  neighbour's choice and stay inside the specification's tag tolerance.
 - The top's levels check, which waits for a passing partition run.
-- Flat clock skew: `core_clk` 121.8 ps (an SRAM clock pin is the earliest sink) and `test_clk` 133.4 ps in `shift`.
-- `tb_gray` spread: 103.5 ps flat at lane 3, and 39.7 ps inside the partition against its 30 ps share.
-- Port timing against the neighbours' clock (`make port-timing`) at SS: the `cfg_*` and `out_ready` inputs miss setup
-  by up to 24.9 ps and the lane inputs by up to 28.7 ps, because the hold buffers that the own-mean hold check at FF
-  needs are what that setup lacks. Only a register at each such input would close both, which is an RTL change.
-- The partition's flow reads -1.0 ps of hold on the line inputs, where sign-off reads +1.8 ps.
+- Port timing against the neighbours' clock (`make port-timing`) at SS on the lane inputs `lane_hs0`, `lane_hs1` and
+  `lane_hs3` (-11.9, -12.2 and -18.7 ps). The top's port buffer and two hold buffers ahead of each partition pin pay
+  for the hold that the partition's views ask for at FF.
+- The top's ECO stage reads -9.6 ps of setup at `cfg_data[16]` against the neighbours' launch in the flow
+  constraints, which is 10 ps later than the routed reference register leaves. Port timing reads the same path
+  +1.2 ps against the neighbours.
+- The partition's flow reads -1.8 ps of hold at `set_data` in `shift` at FF, where sign-off reads +1.0 ps, because
+  the flow picks its `test_clk` reference register before any parasitics exist.
+
+Not measured on run 14: the block's power and the top's IR drop with each partition at the power of its own run. The
+top's whole run counted each partition at its Liberty view's power alone (a note of its report), and it ran while the
+partition's own run was still in progress. On run 12 (commit `4c0eb6b`), with each partition at its own run's power,
+the block drew 161.7 mW and the top dropped 2.43% on VSS, 2.61% with the partition's own share, against 3%.
 
 ## Using the repository
 
