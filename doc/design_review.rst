@@ -90,9 +90,9 @@ Serious
        from bumps through its mesh, reads 2 to 4%.
      - The share is 0.5% in a partition and 2.5% in the top, with bumps at 50 um or less and M8 and M9 straps over the
        SRAMs.
-     - sign-off ir, VDD and VSS: 0.15% and 0.16% in the partition on run 14. In the top 1.36% and 2.43% on run 12 (4c0eb6b)
-       with each partition at its own run's power. The top's run of run 14 counted the partitions at their Liberty
-       power alone (0.97% and 1.67%), so the sum is not measured on run 14
+     - sign-off ir, VDD and VSS: 0.15% and 0.16% in the partition on run 14. In the top 1.35% and 2.42% on run 14 with each
+       partition at its own run's power (sign-off's power and IR checks alone, out build/signoff/top14_power), so
+       the worst sum is 2.58% against 3%
    * - R11
      - ``test_clk`` reached the lane flops through the top (about 150 ps) and a lane tree allowed all of 640 ps, so its
        insertion was 640 to 880 ps in ``shift``.

@@ -158,11 +158,10 @@ supply on M6 pins across their whole area.
 Static IR drop may be at most 3% of the supply on each rail, from the M9 pins to any cell. The partitions' drop adds to
 the top's, so the 3% is shared as 2.5% in the top and 0.5% inside a partition. The chip's own drop to the M9 pins is
 outside this share. Each SRAM is taken at 3 mW. A partition draws 26.3 mW on the sustained workload at TT and drops
-0.16% at most inside itself (sign-off's power and IR checks on official run 14). The top's run of run 14 counted each
-partition at its Liberty view's power alone and read 56.2 mW and a drop of 1.67% on VSS, which is low. With each
-partition at its own run's power, official run 12 (commit 4c0eb6b) read 161.7 mW for the whole block, of which 135.2 mW in the
-partitions and the SRAMs, and a drop of 1.36% on VDD and 2.43% on VSS from the M9 pins, the worst at a partition's
-supply pins. The SRAM power is an estimate.
+0.16% at most inside itself (sign-off's power and IR checks on official run 14). With each partition at its own run's power, sign-off's power and IR checks on official run 14 (run alone after both
+whole runs, out build/signoff/top14_power) read 161.3 mW for the whole block and a drop of 1.35% on VDD and 2.42% on
+VSS from the M9 pins, the worst at lane 3's supply pins. The top's whole run, which ran while the partition's was still
+in progress, counted each partition at its Liberty view's power alone (56.2 mW, 1.67% on VSS). The SRAM power is an estimate.
 
 Floorplan
 =========
@@ -276,13 +275,12 @@ layout. Figures that touch the SRAMs rest on their typical-only timing view and 
      - ``make port-timing``, run 14
    * - Static IR drop, top and partition, VDD and VSS
      - 2.5% and 0.5%
-     - 0.97% and 1.67% in the top with each partition at its Liberty view's power (low, see Power), 0.15% and 0.16%
-       in the partition
-     - sign-off ir, run 14
+     - 1.35% and 2.42% in the top with each partition at its own run's power, 0.15% and 0.16% in the partition
+     - sign-off ir, run 14 (top: out build/signoff/top14_power)
    * - Power on the sustained workload, TT
      - 
-     - 56.2 mW for the top with each partition at its Liberty view's power, 26.3 mW a partition in its own run
-     - sign-off power, run 14
+     - 161.3 mW for the block with each partition at the 26.3 mW of its own run
+     - sign-off power, run 14 (top: out build/signoff/top14_power)
    * - SLVT share of cells, all levels
      - 28% at most
      - 13.9%

@@ -718,11 +718,10 @@ down to M1. The top carries all current from its feed points at M9 through the m
 share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
 less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
 the SRAM clocks are gated while idle to keep the total near that figure. In official run 14 the routed partition drops
-0.15% on VDD and 0.16% on VSS inside itself (sign-off's IR check in its recorded whole run). The top's recorded run of
-run 14 drops 0.97% and 1.67%, but it counted each partition at its Liberty view's power alone, so that figure is
-low. With each partition drawing the power of its own run, official run 12 (commit 4c0eb6b) read 1.36% and 2.43% in the top, the worst
-at the supply pins of a partition, and a worst sum of 2.61% on VSS, within 3% with only 0.07% of the top's share
-left. That sum has not been measured on run 14.
+0.15% on VDD and 0.16% on VSS inside itself (sign-off's IR check in its recorded whole run). With each partition drawing the
+power of its own run, the top of run 14 drops 1.35% on VDD and 2.42% on VSS (sign-off's power and IR checks run alone
+after both whole runs), the worst at the supply pins of lane 3, so the worst sum is 2.58% on VSS, within 3% with
+0.08% of the top's share left.
 
 Partition outline and die
 -------------------------
@@ -944,13 +943,11 @@ open belong to the testbench. The outline and the die of run 14 (Partition outli
      - ``make port-timing``, run 14
    * - Static IR drop, VDD and VSS
      - 2.5% in the top, 0.5% in a partition
-     - 0.97% and 1.67% in the top, with each partition at its Liberty view's power, 0.15% and 0.16% in the
-       partition
+     - 1.35% and 2.42% in the top, with each partition at its own run's power, 0.15% and 0.16% in the partition
      - sign-off ir, run 14
    * - Power on ``+test=workload``, TT
      - 
-     - 56.2 mW for the top with each partition and SRAM at its Liberty view's power, 26.3 mW a partition in its own
-       run
+     - 161.3 mW for the block, with each partition at the 26.3 mW of its own run
      - sign-off power, run 14
    * - SLVT share, all levels
      - 28%

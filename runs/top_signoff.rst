@@ -233,4 +233,6 @@ and 96.6%, and mutants 25 of 30 and 18 of 20. The levels check waits for a passi
 This run counted each partition at its Liberty view's power alone, as the first pass on run 12 had, and it ran while
 the partition's own run was still in progress. It reads 56.2 mW at TT, 29.3 mW of it in macros, and a drop of 0.97% on
 VDD and 1.67% on VSS, both lower than the 161.7 mW and 2.43% that run 12 read with each partition at its own run's
-power. The top's drop with the partitions at their own power has not been measured on run 14.
+power. Sign-off's power and IR checks run alone on the same layout after both whole runs (``signoff run
+signoff/plover_top.toml --only power,ir``, out build/signoff/top14_power) counted each partition at the 26.27 mW of
+its own run and read 161.3 mW, and a drop of 1.35% on VDD and 2.42% on VSS at lane 3's supply pins.

@@ -31,8 +31,8 @@ same files. Slack is at every mode and corner with 5% OCV and extracted parasiti
 | clock insertion, latest sink | <= 640 ps | | `core_clk` 603.3, `lane_clk` 607.2, `test_clk` 590.4 ps |
 | skew within a domain | <= 120 ps | | 97.2, 39.8, 97.4 ps |
 | Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.9 and 120.1 ps against its 30 and 150 ps share | `tb_gray` 73.6 and 267.9 ps, elastic pointers 59.6 and 271.6 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.15% VDD, 0.16% VSS | 0.97% VDD, 1.67% VSS, with each partition at its Liberty view's power (estimate) |
-| power, typical corner | | 26.3 mW | 56.2 mW, each partition and SRAM at its Liberty view's power (estimate) |
+| static IR drop | 0.5% partition, 2.5% top | 0.15% VDD, 0.16% VSS | 1.35% VDD, 2.42% VSS, with each partition at the power of its own run |
+| power, typical corner | | 26.3 mW | 161.3 mW, each partition at 26.3 mW and the SRAMs at their Liberty figures |
 | utilization, routed | 68% partition, 62% top region | 67.1% | 61.0% |
 | SLVT share | <= 28% | 15.8% | 8.4% (13.9% over all levels) |
 | cells | 56,000 a partition, 36,000 top | 38,977 routed | 54,303 routed, 43,240 synthesized |
@@ -74,10 +74,11 @@ Open, each with its row in signoff/pending:
 - The partition's flow reads -1.8 ps of hold at `set_data` in `shift` at FF, where sign-off reads +1.0 ps, because
   the flow picks its `test_clk` reference register before any parasitics exist.
 
-Not measured on run 14: the block's power and the top's IR drop with each partition at the power of its own run. The
-top's whole run counted each partition at its Liberty view's power alone (a note of its report), and it ran while the
-partition's own run was still in progress. On run 12 (commit `4c0eb6b`), with each partition at its own run's power,
-the block drew 161.7 mW and the top dropped 2.43% on VSS, 2.61% with the partition's own share, against 3%.
+The top's whole run ran while the partition's own run was still in progress, so it counted each partition at its
+Liberty view's power alone (56.2 mW, 1.67% on VSS). The power and IR figures of the top above come from sign-off's
+power and IR checks run alone on the same layout once both whole runs had ended (`signoff run signoff/plover_top.toml
+--only power,ir`, out build/signoff/top14_power), with each partition at the 26.3 mW of its own run. The worst drop
+on VSS is then 2.42% in the top at lane 3's supply pins plus 0.16% inside the partition, 2.58% against 3%.
 
 ## Using the repository
 
