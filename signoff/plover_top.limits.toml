@@ -51,3 +51,7 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_line_gbps"
 min = 18.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 56946.0
