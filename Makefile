@@ -396,13 +396,30 @@ signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
 signoff: signoff-lane signoff-top checks port-timing scan-shift reset-x
+	@for level in plover_lane plover_top; do \
+	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
+	    test "$$(cat $(BUILD)/signoff/$$level.rc)" = 0 || exit 1; \
+	done
 
-signoff-lane: handoff-lane
-	$(SIGNOFF_RUN) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane --out $(BUILD)/signoff/plover_lane
+# The top's run reads the partition's finished run (levels, and each copy's power), so the two never
+# overlap. Each run's exit code is kept, so that the top runs even after a failing partition.
+# RELEASE=1 applies the release bars; RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-signoff-top: gds-top
-	$(SIGNOFF_RUN) signoff/plover_top.toml -D build=$(BUILD)/plover_top -D lane=$(BUILD)/plover_lane \
-	    --out $(BUILD)/signoff/plover_top
+signoff-lane: $(BUILD)/signoff/plover_lane.rc
+signoff-top: $(BUILD)/signoff/plover_top.rc
+
+$(BUILD)/signoff/plover_lane.rc: handoff-lane
+	@mkdir -p $(@D)
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane \
+	    --out $(BUILD)/signoff/plover_lane >$(BUILD)/signoff/plover_lane.log 2>&1; echo $$? >$@
+	@tail -n 1 $(BUILD)/signoff/plover_lane.log
+
+$(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
+	@mkdir -p $(@D)
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/plover_top.toml -D build=$(BUILD)/plover_top -D lane=$(BUILD)/plover_lane \
+	    --out $(BUILD)/signoff/plover_top >$(BUILD)/signoff/plover_top.log 2>&1; echo $$? >$@
+	@tail -n 1 $(BUILD)/signoff/plover_top.log
 
 .PHONY: help
 help:
