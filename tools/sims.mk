@@ -12,3 +12,6 @@ reset_x_sim = $(SIM_COMMON) --top reset_x_tb --timescale 1ns/1ps $(addprefix -v 
 
 # The top-level bench with extra sources, cell models first
 bench_sim = $(SIM_COMMON) --top plover_tb --timescale 1ns/1ps $(addprefix -v ,$(1)) $(2) $(3)
+
+# A bench of its own top, $(2), with cell models first
+own_bench_sim = $(SIM_COMMON) --top $(2) --timescale 1ns/1ps $(addprefix -v ,$(1)) $(3) $(4)
