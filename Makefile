@@ -374,7 +374,7 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    lock-scan lock-scan-bad checks-bad ci-gate
+    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies checks-bad ci-gate
 
 # Mutants are drawn at the top, whose RTL holds every module, the partition's included.
 ci-signoff:
@@ -425,8 +425,8 @@ $(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
 help:
 	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
 	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top picture-top"
-	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad ci-flow ci signoff handoff"
-	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad"
+	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff"
+	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad long-stall long-stall-bad extra-resets"
 
 include scripts/sims.mk
 include scripts/checks.mk

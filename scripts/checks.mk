@@ -136,11 +136,21 @@ else
 endif
 	@echo "PASS levels/views: the top was built on the views of the partition layout under check"
 
-checks: check-levels check-clocks check-gray check-flat-timing check-slvt check-utilization
+# SAMPLE-WORD COPIES
+# The partition's ten trackers take the sample word from five copies of 17 bits, one a pair of
+# trackers, which synthesis must keep apart. Counted on the synthesized and the final netlist.
+COPY_STAGES ?= synth $(CHECK_LANE_STAGE)
+
+.PHONY: check-copies
+check-copies:
+	python3 scripts/check_copies.py --top plover_lane --pairs 5 --width 17 \
+	    $(foreach stage,$(COPY_STAGES),$(stage)=$(BUILD)/plover_lane/$(stage).v)
+
+checks: check-levels check-clocks check-gray check-flat-timing check-slvt check-utilization check-copies
 
 # BAD INPUTS
 # Each check must fail on its small damaged case, and on each miss that the case was made with.
-.PHONY: check-clocks-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad checks-bad
+.PHONY: check-clocks-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad check-copies-bad checks-bad
 check_bad = tests/cases/$(1)_bad
 check_liberty = CHECK_LIBERTY="$(LIBERTY_$(1)) $(SRAM_LIBERTY)"
 
@@ -191,4 +201,11 @@ ci-gate-bad:
 	$(call expect_misses,$(CHECK_DIR)/ci_gate_bad.log,$(call check_bad,ci_gate))
 	@grep -q '^OPEN plover_lane/5_route/wns_ps ' $(CHECK_DIR)/ci_gate_bad.log || { echo "the pending row was not taken"; exit 1; }
 
-checks-bad: check-clocks-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad
+# Three copies of two bits expected: the third copy is removed, and the second's bit 1 lost its loads.
+check-copies-bad:
+	@mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_copies.py --top copy_sample --pairs 3 --width 2 \
+	    bad=$(call check_bad,check_copies)/netlist.v > $(CHECK_DIR)/check_copies_bad.log 2>&1
+	$(call expect_misses,$(CHECK_DIR)/check_copies_bad.log,$(call check_bad,check_copies))
+
+checks-bad: check-clocks-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad check-copies-bad

@@ -88,3 +88,35 @@ lock-scan-bad:
 	$(call sim_check,lock_scan_bad, \
 	    $(call bench_sim,$(reset_x_models),$(lock_scan_bad_sources),+test=lock_centre +period_ns=0.711), \
 	    lock_scan_bad,LOCK_SCAN PASS,--expect tests/cases/lock_scan_bad/expected.txt)
+
+# LONG STALL
+# An output stall past the wrap of the 24-bit lane tag, with every packet's 48-bit tag checked: about
+# 1.1 million core cycles, far beyond the bench's time, so it runs here and not in sign-off.
+extra_sources = $(1) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_extra_tb.sv
+
+# The plan's tag extension, which took a burst's upper time bits from the timebase as the parser started it.
+long_stall_bad_rtl := $(patsubst rtl/top_stream.sv,tests/cases/long_stall_bad/top_stream.sv,$(plover_top_RTL))
+
+.PHONY: long-stall long-stall-bad
+long-stall:
+	$(call sim_check,long_stall, \
+	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(plover_top_RTL)), \
+	        +test=long_stall +period_ns=0.711),long_stall,BENCH PASS,)
+
+long-stall-bad:
+	$(call sim_check,long_stall_bad, \
+	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(long_stall_bad_rtl)), \
+	        +test=long_stall +period_ns=0.711),long_stall_bad,BENCH PASS,--expect tests/cases/long_stall_bad/expected.txt)
+
+# RESETS AT THE EDGES OF A TRANSFER
+# Each lane reset followed by an LP exit in its first cycles, a core reset with a lane reset around it, and a
+# core reset that ends as a burst's SOT word crosses into the core.
+extra_reset_runs := lane_access reset_overlap core_sot
+
+.PHONY: extra-resets $(addprefix extra-,$(extra_reset_runs))
+extra-resets: $(addprefix extra-,$(extra_reset_runs))
+
+$(addprefix extra-,$(extra_reset_runs)): extra-%:
+	$(call sim_check,$*, \
+	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(plover_top_RTL)), \
+	        +test=$* +period_ns=0.711),$*,BENCH PASS,)
