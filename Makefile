@@ -374,7 +374,7 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies checks-bad ci-gate
+    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases-listed cases-bad checks-bad ci-gate
 
 # Mutants are drawn at the top, whose RTL holds every module, the partition's included.
 ci-signoff:
@@ -395,7 +395,7 @@ signoff: CHECK_TOP_STAGE = final
 signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
-signoff: signoff-lane signoff-top checks port-timing scan-shift reset-x
+signoff: signoff-lane signoff-top checks port-timing scan-shift reset-x cases-listed
 	@for level in plover_lane plover_top; do \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
 	    test "$$(cat $(BUILD)/signoff/$$level.rc)" = 0 || exit 1; \
@@ -427,6 +427,8 @@ help:
 	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top picture-top"
 	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff"
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad long-stall long-stall-bad extra-resets"
+	@echo "cases:     cases cases-listed cases-bad cases-NAME (NAME in: $(bench_cases))"
 
 include scripts/sims.mk
+include scripts/cases.mk
 include scripts/checks.mk

@@ -618,61 +618,113 @@ cycles with every clock running.
 Collisions and order
 ====================
 
+Each case names the testbench run that covers it, a main bench run by its plusargs or a directed case by its name in
+``make cases`` (Plover-CDR design review).
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
    * - Case
      - Outcome
+     - Covered by
    * - Two writes to ``TRACKER`` during one burst
      - The lane runs the burst on the settings it had. After the burst it loads the value that ``TRACKER`` holds when
        the handshake is free, so it ends on the second value. The first may be loaded first or skipped.
+     - ``+test=config``
    * - A ``TRACKER`` write while no burst is open
      - The lane loads it within 11 core cycles of the write word's acceptance.
+     - ``+test=config``, whose bursts open 11.7 to 12.5 cycles after the write at the new rate, and
+       ``tracker_collide``, whose latest lane load came 5.8 cycles after the write word
    * - A ``TRACKER`` write in the cycle in which the top loads its hold register for a send
      - The old value goes now, and the new one follows once the acknowledge returns.
+     - ``tracker_collide``
    * - ``lane_ready`` rising together with a ``TRACKER`` write
      - One send, with the new value.
+     - ``tracker_collide``
    * - An LP exit while a load is pending
      - The burst runs on the old settings, and the load follows the burst.
+     - ``lp_exit_pending``
    * - A lane reset during a settings send
      - The send completes after the reset with the held value, and ``TRACKER`` is sent again when ``lane_ready`` rises.
+     - ``+test=reset_together``, a lane reset in each of 12 cycles of the handshake
    * - A core reset during a settings send
-     - The send is dropped, and the top sends the reset value of ``TRACKER`` after the reset.
+     - The send is dropped, and the top sends the reset value of ``TRACKER`` after the reset. A value that the lane
+       loaded torn in the reset's first lane cycles is replaced by that send.
+     - ``+test=reset_together``, ``f5_core_reset``
    * - A slot write while headers are matched
-     - The new set takes effect two cycles after the port accepts the packet's last word. Each header is matched wholly against the old
-       set or the new one. A header whose trigger would come more than 8 core cycles after the commit sees the new set,
-       and one whose trigger comes in or before the commit cycle sees the old set. Between those the order is free.
+     - The new set takes effect two cycles after the port accepts the packet's last word. Each header is matched wholly
+       against the old set or the new one. A header whose trigger would come more than 8 core cycles after the commit
+       sees the new set, and one whose trigger comes in or before the commit cycle sees the old set. Between those the
+       order is free.
+     - ``+test=config``
    * - A write to ``CONTROL`` or ``DESKEW`` during a burst
      - ``CONTROL`` applies to the bursts that start after it, and ``DESKEW`` from the next deskew check.
+     - ``control_mid_burst``
+   * - A write to ``CONTROL`` between the SOT words of one burst's lanes
+     - The store keeps the lane set and protocol of lane 0's time word. A lane whose SOT word arrives after a write
+       that leaves it out of the set stores no SOT word, so the burst fails the deskew check, is lost and is counted
+       once. The trigger path takes the setting in force when the lanes align, so a write between lane 0's SOT word
+       and that point gives a kept burst two settings, and its packets can carry the wrong ``out_trigger`` (open).
+     - ``control_lanes``, ``control_protocol``, both failing on the marks
    * - A read and a packet on the output stream
      - The status beats go out at the next packet boundary, ahead of any packet not yet started.
+     - ``+test=rates``, ``counter_timing``
    * - A second configuration packet while a read is answered
      - Up to two of its words are accepted at once. ``cfg_ready`` then stays low until the decoder takes the first
        of them, in the cycle after the read's last status beat is accepted.
+     - ``+test=config``, the main bench runs whose common set-up writes behind a four-beat read, and
+       ``config_behind_read``
    * - A counted event in the cycle of a counter clear
      - The clear wins.
+     - ``counter_timing``
    * - A read of a counter during traffic
      - The value is the counter's when the beat is formed. A beat formed in the cycle of an event shows the value
        before it.
+     - ``counter_timing``
    * - A counted event at 0xFFFF
      - The counter stays at 0xFFFF.
+     - ``counters``
    * - A configuration packet cut by a core reset
      - Words that reached the decoder before the reset took effect were written, and a word accepted in the last two
        cycles before it can be dropped from the input buffer instead. The reset then clears every register, so the
        outcome is the same. The rest of the packet is dropped up to its ``cfg_last``.
+     - ``config_reset``, and ``config_behind_read`` with the packet's first words waiting behind a read
    * - Two matching headers ready in one cycle
      - Two ``trig_valid`` cycles, in header order.
+     - ``+test=stall``
    * - A burst cut after some of its headers triggered
      - The triggers stand. The packets stored before the cut leave with their marks, and the packet that the cut falls in
        ends with ``out_error``.
+     - ``+test=stall``, ``+test=latency``
    * - A burst that the trigger path gave up but the stream path kept
      - Its headers from the point where the trigger path gave up give no trigger, and their packets carry
        ``out_trigger`` = 0.
+     - ``trigger_gave_up``
+   * - Two SOT words in one lane queue of the trigger path
+     - Not possible at the link timing of the specification, even at the longest wait. With a shorter gap between
+       bursts the window is tested with the newer SOT word's tag, and the next burst can leave unmarked (open).
+     - ``two_sot_queue``, failing on the shorter gap
    * - A FIFO full on one lane
      - Writing stops on every lane for the rest of the burst, and ``OVERFLOWS`` counts it. What was stored leaves, and the
        burst ends at the stop.
+     - ``+test=latency``, ``+test=stall``
    * - A missed sync on one active lane
      - Only that burst is discarded, on the lanes that hold it, and ``DESKEW_ERRORS`` counts it. The lane also counts
        one ``NO_SYNC``.
+     - ``+test=missed_sync``, ``counters``
+   * - A lane that stops inside a burst without an EOT word
+     - The stream holds at that lane. When the lane ends its burst, the packets before the stop have left whole, the
+       packet that the stop falls in ends with ``out_error`` and nothing after it leaves. Meanwhile the other lanes'
+       stores can overflow, and a burst that the stopped lane missed is lost.
+     - ``lane_stop``
    * - A lane reset during a burst
      - That burst ends at the reset on every lane and ``DESKEW_ERRORS`` counts it.
+     - ``+test=reset_alone``
+   * - A reset on one side of a crossing (``tb_gray``, the elastic buffer, the settings handshake, the lane status)
+     - Each side follows the rules of Resets. A burst crossing at the reset is dropped or cut as that section says,
+       elastic pointers and the acknowledge return to zero only while both sides are in reset, and ``lane_ready``
+       follows the lane side's reset.
+     - ``+test=reset_alone`` (each reset alone in mid-traffic), ``+test=reset_together`` (a lane or the core reset in
+       each cycle of a word crossing and of a settings handshake), ``+test=test_clock`` (``LANE_STATUS`` during each
+       lane's reset), and the extra bench's reset runs (``make extra-resets``, Plover-CDR design review, Reset runs)

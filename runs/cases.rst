@@ -1,0 +1,112 @@
+Directed cases
+==============
+
+The review table still owed F4, F5 and several open weaknesses, and the interface note's collisions had no named run
+for some of its rows. None of these fits the main bench's 40 s, and most need a stimulus or an observation that its
+case files cannot express, so they run in a bench of their own, tb/plover_cases_tb.sv, with ``plover_top`` and the
+main bench's lane transmitters. Each case is one simulation (``make cases-NAME``) that prints a ``CHECK`` line for
+every check and ends ``CASE NAME PASS`` or ``FAIL``. The bench observes internal signals to classify a trial (which
+cycle a write met, which lanes stored an SOT word) and, in two cases, to make a hazard happen: a mix of two values on a
+partition's ``set_data`` pins in F5, and counters deposited near 0xFFFF for the events that need a burst each.
+Outcomes are judged at the ports, except where the rule names something inside: the lanes' settings registers, the
+clock nets behind the muxes and gates, and the cycle of a counter's event or clear.
+
+Two results are new. A ``CONTROL`` write that lands between lane 0's SOT word and the lanes' alignment in the trigger
+path gives one kept burst two settings. The stream path takes the lane set and protocol from lane 0's time word,
+written as lane 0's SOT word enters the store, which is what the interface note says. The trigger path takes them when
+the lanes align. With the lanes 0, 50, 100 and 150 samples apart, a protocol write 0 to 7 cycles after lane 0's time
+word left 8 of 14 bursts under CSI-2 in the store and DSI in the trigger path, and a write to two lanes 5 to 7 cycles
+after it left 3 of 14 under four lanes in the store and two in the trigger path:
+
+::
+
+   NOTE control_protocol: write 3 cycles after lane 0's time word: store CSI-2, trigger path DSI
+   CHECK control_protocol.offset3_marks FAIL: packet 2 (header 0f000caa) should raise slots 02, trigger 2 of 2
+   NOTE control_lanes: write 5 cycles after lane 0's time word: store's SOT words 1111, time word lanes code 2,
+        trigger path lanes 0011, 7 packets, 0 triggers
+   CHECK control_lanes.offset5_marks FAIL: packet 1 (header 390010ea) should raise slots 01, trigger 0 of 0
+
+Writes 0 to 4 cycles after the time word to two lanes lose the burst as the review's weakness row expects (the store
+takes no SOT word on lanes 2 and 3, one deskew error, no false trigger). The next burst starts clean in both cases. A
+fix in the trigger path, taking the lane set and protocol as lane 0's SOT word arrives, would close both. It is an RTL
+change and stays a proposal, so the failing checks are listed misses.
+
+The second is the trigger path's lane queue holding two SOT words. At the specification's shortest link timing
+(trailer 60 ns, LP-11 100 ns, LPX 50 ns, HS-PREPARE and HS-ZERO 145 ns) and the longest wait (224 samples and 255
+cycles) lane 0's queue never held more than one. With a 6 ns trailer and 40 ns from LP-11 to the sync, outside the
+specification, it held two. The window was then tested with the newer tag, and the next burst's matching packets left
+unmarked with no trigger. That is a listed miss too, with its input outside the specification.
+
+.. list-table:: Results on the RTL of 3e80f78, ``make cases-listed``
+   :header-rows: 1
+
+   * - Case
+     - What it runs
+     - Result
+   * - ``f4_window``
+     - Lanes on one clock skewed 208 to 240 samples, at 5.6 Gb/s with the window written as 4095 and at 4.5 Gb/s as
+       224, SOT tag spread measured at the partition outputs
+     - pass, 64 checks: every burst at 224 samples or less kept with its marks and triggers, every one at 225 or
+       more (226 at 5.6 Gb/s) dropped on both paths and counted once
+   * - ``f5_core_reset``
+     - 32 core resets at eighth-cycle steps across a ``TRACKER`` send, with the old and reset values mixed on the
+       partition pins until the lane sees the reset
+     - pass: 16 lane loads took the mix, every lane held 0xA0362500 after the send that follows in all 32 trials
+   * - ``counters``
+     - ``PACKETS``, ``TRIGGERS``, ``ECC_CORRECTED`` and ``CRC_ERRORS`` through 70,000 real events, the other seven
+       from deposited values through real events, then a clear
+     - pass, 41 checks: 40,000 exact, then 0xFFFF, each saturated counter met an event and stayed, all 0 after the
+       clear
+   * - ``counter_timing``
+     - Reads and clears of ``PACKETS`` and ``TRIGGERS`` during short-packet traffic, against a model of the event
+       pulses
+     - pass: 1,650 reads, 377 formed in an event's cycle, 71 clears in an event's cycle
+   * - ``control_protocol``
+     - ``CONTROL`` to DSI 0 to 13 cycles after lane 0's time word
+     - 8 of 31 checks fail (listed, ``bench-cases:control_protocol``)
+   * - ``control_lanes``
+     - ``CONTROL`` to two lanes 0 to 13 cycles after lane 0's time word
+     - 3 of 23 checks fail (listed, ``bench-cases:control_lanes``)
+   * - ``control_mid_burst``
+     - ``CONTROL`` and ``DESKEW`` written in a released burst
+     - pass
+   * - ``lane_stop``
+     - Lane 2's clock stops for 3 us inside a burst, then for 6 us with a burst longer than the store sent meanwhile
+     - pass: the stream holds, 3 whole packets, the packet of the stop cut with ``out_error``, nothing after it, the
+       next burst clean. The second time the other lanes' stores overflow, the long burst is lost and the burst
+       after it is clean
+   * - ``two_sot_queue``
+     - A lone lane-0 burst and the next burst, at the shortest specified timing and at a shorter one
+     - 1 of 8 checks fails, on the shorter timing (listed, ``bench-cases:two_sot_queue``)
+   * - ``trigger_gave_up``
+     - Lane 2's SOT word held 80 ns in the partition, alone and behind a stored burst
+     - pass: alone both paths drop it, behind the backlog the stream keeps it and its packets leave unmarked
+   * - ``shift_clocks``
+     - 17 clock nets in ``func``, in ``shift`` at a 5 ns ``test_clk`` and in ``func`` again
+     - pass: every net rises only at its reference clock's edges, the idle SRAM clocks stop in ``func``
+   * - ``tracker_collide``
+     - 16 writes to idle lanes, a third ``TRACKER`` write at 16 offsets into a send, and a write at 24 offsets around
+       ``lane_ready`` rising, with the lane clocks a quarter cycle apart
+     - pass: every load within 5.8 core cycles of the write word, 4 sends met in their hold-load cycle, 1 write met
+       ``lane_ready`` rising with one load
+   * - ``lp_exit_pending``
+     - A ``TRACKER`` write at 12 offsets as a burst starts
+     - pass: the burst whose LP exit met an open request on every lane ran whole on the old settings
+   * - ``config_reset``
+     - A four-word write cut by a core reset after each word
+     - pass: every register at its reset value, the next packet taken
+   * - ``config_behind_read``
+     - A write waiting in the input buffer behind a read held by the output, then the same with a core reset
+     - pass: the write committed 2 cycles after the read's last beat, and the reset left every register at its
+       reset value
+
+``make cases-bad`` shows every check failing once: each case runs again with its expectations broken, and two run with
+a forced DUT bit. With the stream path's window clamp forced to 240 samples, the bursts at 225 to 240 samples leave
+whole with no trigger and their checks fail. With the settings send after a core reset blocked, lane 3 keeps
+0x40237600.
+
+Not covered: scan shifting itself, which only the netlist runs (``make scan-shift``) reach, and a lane stopped
+inside a burst that goes on after the lane runs again, whose later bits are then missing. In ``trigger_gave_up`` without the
+backlog, the late SOT word is timed out again on its own and ``DESKEW_ERRORS`` rises by two for the one burst. The
+check allows that, and the specification does not say how a lane whose SOT word arrives after its burst was dropped
+is counted. The runs use the RTL with its simulation models, not a netlist.

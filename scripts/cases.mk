@@ -1,0 +1,60 @@
+# DIRECTED CASES
+# Review rows, interface collisions and weaknesses that the main bench does not reach, one simulation a case
+# (tb/plover_cases_tb.sv). 'make cases' fails when any check fails or a case cannot run, and 'make cases-listed'
+# also passes when the only failures are the listed misses in tests/bench_cases/misses.txt, each with its row in
+# signoff/pending, and fails when a listed check passes again.
+bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
+    lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
+    config_behind_read
+cases_sources := $(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_cases_tb.sv
+cases_misses := tests/bench_cases/misses.txt
+
+# Runs one case and keeps its log and exit code, and the verdict is judged apart.
+define case_run
+	@mkdir -p $(SIMS)/$(1)/$(2)
+	@status=0; ( $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(cases_sources),+case=$(2) $(3)) ) \
+	    > $(SIMS)/$(1)/$(2)/run.log 2>&1 || status=$$?; echo $$status > $(SIMS)/$(1)/$(2)/status
+endef
+
+.PHONY: cases cases-listed cases-bad cases-runs cases-bad-runs
+.PHONY: $(addprefix case-run-,$(bench_cases)) $(addprefix case-bad-run-,$(bench_cases)) $(addprefix cases-,$(bench_cases))
+
+$(addprefix case-run-,$(bench_cases)): case-run-%:
+	$(call case_run,cases,$*,)
+
+# Every check compares against a broken expectation, so each one is seen to fail.
+$(addprefix case-bad-run-,$(bench_cases)): case-bad-run-%:
+	$(call case_run,cases_bad,$*,+bad_expect)
+
+cases-runs: $(addprefix case-run-,$(bench_cases))
+cases-bad-runs: $(addprefix case-bad-run-,$(bench_cases))
+
+cases: cases-runs
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases)
+
+cases-listed: cases-runs
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases) --misses $(cases_misses)
+
+$(addprefix cases-,$(bench_cases)): cases-%: case-run-%
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $*
+
+# Each check must fail in the normal run or in the run with broken expectations, and two cases also run with a
+# DUT bit forced: the stream path's window clamp at 240 samples, and no settings send after a core reset. The
+# verdict itself must fail on a recorded run with a failing check, and on a case that did not run.
+cases-bad: cases-runs cases-bad-runs case-bad-f4-window case-bad-f5-send
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases_bad --good-dir $(SIMS)/cases --cases $(bench_cases)
+	! python3 scripts/cases_verdict.py --dir tests/bench_cases/verdict_bad --cases sample absent \
+	    > $(SIMS)/cases_verdict_bad.log
+	grep -q '^MISS sample: sample.second failed' $(SIMS)/cases_verdict_bad.log
+	grep -q '^MISS absent: no run in' $(SIMS)/cases_verdict_bad.log
+
+.PHONY: case-bad-f4-window case-bad-f5-send
+case-bad-f4-window:
+	$(call sim_check,cases_forced/f4_window, \
+	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(cases_sources),+case=f4_window +force_window), \
+	    cases_bad_f4_window,CASE f4_window PASS,--expect tests/bench_cases/f4_window_forced.txt)
+
+case-bad-f5-send:
+	$(call sim_check,cases_forced/f5_core_reset, \
+	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(cases_sources),+case=f5_core_reset +no_send), \
+	    cases_bad_f5_send,CASE f5_core_reset PASS,--expect tests/bench_cases/f5_core_reset_forced.txt)

@@ -1,0 +1,2331 @@
+// Directed cases of plover_top for the review rows and weaknesses that the main bench does not reach.
+module plover_cases_tb;
+
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  localparam real CORE_PERIOD = 711.0;
+  localparam real SAMPLE = 711.0 / 16.0;
+  localparam logic [31:0] TRACKER_RESET = 32'hA036_2500;
+  localparam logic [31:0] DESKEW_RESET = 32'h0020_00B4;
+
+  // REGISTER ADDRESSES
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] TRACKER = 8'h02;
+  localparam logic [7:0] DESKEW = 8'h03;
+  localparam logic [7:0] SLOT_ENABLE = 8'h08;
+  localparam logic [7:0] SLOT_BASE = 8'h10;
+  localparam logic [7:0] OVERFLOWS = 8'h20;
+  localparam logic [7:0] DESKEW_ERRORS = 8'h21;
+  localparam logic [7:0] ECC_CORRECTED = 8'h22;
+  localparam logic [7:0] ECC_ERRORS = 8'h23;
+  localparam logic [7:0] CRC_ERRORS = 8'h24;
+  localparam logic [7:0] PACKETS = 8'h25;
+  localparam logic [7:0] TRIGGERS = 8'h26;
+  localparam logic [7:0] LANE_STATUS = 8'h27;
+  localparam logic [7:0] NO_SYNC = 8'h28;
+
+  // Lane flags of the transmitter
+  localparam int BAD_SYNC = 1 << 3;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic free_test_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic [3:0] lane_rst_n = 4'hF;
+  real  test_period = 5000.0;
+  longint unsigned core_cycles = 0;
+
+  initial begin
+    #500;
+    forever begin
+      core_clk = 1'b1;
+      #(CORE_PERIOD / 2.0);
+      core_clk = 1'b0;
+      #(CORE_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #1250;
+    forever begin
+      free_test_clk = ~free_test_clk;
+      #(test_period / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+  end
+
+  // DUT
+  logic        lane_clk0, lane_clk1, lane_clk2, lane_clk3;
+  logic [15:0] lane_hs0, lane_hs1, lane_hs2, lane_hs3;
+  logic        lane_lp_dp0, lane_lp_dp1, lane_lp_dp2, lane_lp_dp3;
+  logic        lane_lp_dn0, lane_lp_dn1, lane_lp_dn2, lane_lp_dn3;
+  logic        cfg_valid = 1'b0;
+  logic [31:0] cfg_data = '0;
+  logic        cfg_last = 1'b0;
+  logic        cfg_ready;
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic        out_sop;
+  logic        out_eop;
+  logic [3:0]  out_bytes;
+  logic        out_error;
+  logic        out_trigger;
+  logic        out_status;
+  logic [47:0] out_tag;
+  logic        out_ready = 1'b1;
+  logic        trig_valid;
+  logic [7:0]  trig_slot;
+  logic [47:0] trig_tag;
+  logic [79:0] scan_out;
+
+  plover_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane_clk0   (lane_clk0),
+    .lane_clk1   (lane_clk1),
+    .lane_clk2   (lane_clk2),
+    .lane_clk3   (lane_clk3),
+    .lane_rst_n0 (lane_rst_n[0]),
+    .lane_rst_n1 (lane_rst_n[1]),
+    .lane_rst_n2 (lane_rst_n[2]),
+    .lane_rst_n3 (lane_rst_n[3]),
+    .lane_hs0    (lane_hs0),
+    .lane_lp_dp0 (lane_lp_dp0),
+    .lane_lp_dn0 (lane_lp_dn0),
+    .lane_hs1    (lane_hs1),
+    .lane_lp_dp1 (lane_lp_dp1),
+    .lane_lp_dn1 (lane_lp_dn1),
+    .lane_hs2    (lane_hs2),
+    .lane_lp_dp2 (lane_lp_dp2),
+    .lane_lp_dn2 (lane_lp_dn2),
+    .lane_hs3    (lane_hs3),
+    .lane_lp_dp3 (lane_lp_dp3),
+    .lane_lp_dn3 (lane_lp_dn3),
+    .cfg_valid   (cfg_valid),
+    .cfg_data    (cfg_data),
+    .cfg_last    (cfg_last),
+    .cfg_ready   (cfg_ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_sop     (out_sop),
+    .out_eop     (out_eop),
+    .out_bytes   (out_bytes),
+    .out_error   (out_error),
+    .out_trigger (out_trigger),
+    .out_status  (out_status),
+    .out_tag     (out_tag),
+    .out_ready   (out_ready),
+    .trig_valid  (trig_valid),
+    .trig_slot   (trig_slot),
+    .trig_tag    (trig_tag),
+    .test_clk    (free_test_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     ('0),
+    .scan_out    (scan_out)
+  );
+
+  // LANE TRANSMITTERS
+  plover_tb_lane u_lane0 (.lane_number(0), .lane_clk(lane_clk0), .hs(lane_hs0), .lp_dp(lane_lp_dp0), .lp_dn(lane_lp_dn0));
+  plover_tb_lane u_lane1 (.lane_number(1), .lane_clk(lane_clk1), .hs(lane_hs1), .lp_dp(lane_lp_dp1), .lp_dn(lane_lp_dn1));
+  plover_tb_lane u_lane2 (.lane_number(2), .lane_clk(lane_clk2), .hs(lane_hs2), .lp_dp(lane_lp_dp2), .lp_dn(lane_lp_dn2));
+  plover_tb_lane u_lane3 (.lane_number(3), .lane_clk(lane_clk3), .hs(lane_hs3), .lp_dp(lane_lp_dp3), .lp_dn(lane_lp_dn3));
+
+  function automatic bit lanes_idle();
+    return u_lane0.idle() && u_lane1.idle() && u_lane2.idle() && u_lane3.idle();
+  endfunction
+
+  task automatic lane_clock(input int lane, input real ppm, input real phase);
+    case (lane)
+      0: u_lane0.set_clock(ppm, phase);
+      1: u_lane1.set_clock(ppm, phase);
+      2: u_lane2.set_clock(ppm, phase);
+      default: u_lane3.set_clock(ppm, phase);
+    endcase
+  endtask
+
+  // VERDICTS
+  // With +bad_expect every check compares against a deliberately wrong expectation, so each one is seen to fail.
+  string case_name;
+  int    checks_failed = 0;
+  int    checks_run = 0;
+  bit    bad_expect = 1'b0;
+
+  task automatic check(input string name, input bit ok, input string detail);
+    checks_run++;
+    if (bad_expect) begin
+      ok = !ok;
+    end
+    if (ok) begin
+      $display("CHECK %s.%s PASS: %s", case_name, name, detail);
+    end else begin
+      checks_failed++;
+      $display("CHECK %s.%s FAIL: %s", case_name, name, detail);
+      $display("ERROR %s.%s: %s", case_name, name, detail);
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("NOTE %s: %s", case_name, text);
+  endtask
+
+  // PACKETS
+  typedef byte unsigned bytes_t[$];
+
+  function automatic logic [5:0] ecc(input logic [23:0] header);
+    logic [5:0] value;
+    value[0] = ^(header & 24'hF1_2CB7);
+    value[1] = ^(header & 24'hF2_555B);
+    value[2] = ^(header & 24'h74_9A6D);
+    value[3] = ^(header & 24'hB8_E38E);
+    value[4] = ^(header & 24'hDF_03F0);
+    value[5] = ^(header & 24'hEF_FC00);
+    return value;
+  endfunction
+
+  function automatic logic [15:0] crc16(input bytes_t data);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    foreach (data[index]) begin
+      crc ^= {8'd0, data[index]};
+      repeat (8) begin
+        crc = crc[0] ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic bytes_t short_packet(input logic [7:0] data_id, input logic [15:0] value);
+    bytes_t packet;
+    packet = {data_id, value[7:0], value[15:8], {2'b00, ecc({value, data_id})}};
+    return packet;
+  endfunction
+
+  function automatic bytes_t long_packet(input logic [7:0] data_id, input bytes_t payload, input bit crc_error);
+    bytes_t      packet;
+    logic [15:0] count;
+    logic [15:0] checksum;
+    count    = 16'(payload.size());
+    checksum = crc16(payload) ^ (crc_error ? 16'h0100 : 16'h0000);
+    packet   = {data_id, count[7:0], count[15:8], {2'b00, ecc({count, data_id})}};
+    foreach (payload[index]) begin
+      packet.push_back(payload[index]);
+    end
+    packet.push_back(checksum[7:0]);
+    packet.push_back(checksum[15:8]);
+    return packet;
+  endfunction
+
+  function automatic bytes_t flip_bits(input bytes_t packet, input int first, input int second);
+    packet[first / 8] ^= 8'(1 << (first % 8));
+    if (second >= 0) begin
+      packet[second / 8] ^= 8'(1 << (second % 8));
+    end
+    return packet;
+  endfunction
+
+  // Deterministic draws, so that a case repeats exactly.
+  int unsigned draw_state = 32'h1234_5678;
+
+  function automatic int unsigned draw();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state;
+  endfunction
+
+  function automatic bytes_t random_bytes(input int count);
+    bytes_t data;
+    repeat (count) begin
+      data.push_back(8'(draw()));
+    end
+    return data;
+  endfunction
+
+  // CSI-2 short and long packets
+  function automatic bytes_t csi_short();
+    logic [7:0] types [4] = '{8'h01, 8'h02, 8'h03, 8'h08};
+    return short_packet(types[draw() % 4] | 8'((draw() % 4) << 6), 16'(draw() % 16'hFFFE + 1));
+  endfunction
+
+  function automatic bytes_t csi_long(input int length);
+    logic [7:0] types [3] = '{8'h2A, 8'h2B, 8'h1E};
+    return long_packet(types[draw() % 3] | 8'((draw() % 4) << 6), random_bytes(length), 1'b0);
+  endfunction
+
+  // A lane that must miss its sync sends a bad sync byte, and its bits, with the HS-zero before them and the
+  // trailer after, must not hold the sync sequence anywhere.
+  function automatic bit holds_sync(input bytes_t data, input int lane, input int lanes);
+    logic [7:0] window;
+    bit         last;
+    bytes_t     line;
+    line = {8'h00, 8'h98};
+    for (int index = lane; index < data.size(); index += lanes) begin
+      line.push_back(data[index]);
+    end
+    last = line[line.size() - 1][7];
+    line.push_back(last ? 8'h00 : 8'hFF);
+    line.push_back(last ? 8'h00 : 8'hFF);
+    window = '0;
+    foreach (line[index]) begin
+      for (int position = 0; position < 8; position++) begin
+        window = {line[index][position], window[7:1]};
+        if (window == 8'hB8) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // EXPECTED PACKETS AND SLOTS
+  typedef struct {
+    bytes_t      data;
+    bit          error;
+    logic [31:0] header;
+  } expected_t;
+
+  logic [31:0] slot_value [8] = '{default: '0};
+  logic [31:0] slot_mask  [8] = '{default: '0};
+  logic [7:0]  slot_enable = '0;
+
+  function automatic logic [7:0] slots_of(input logic [31:0] header);
+    logic [7:0] slots;
+    slots = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (slot_enable[s] && ((header ^ slot_value[s]) & slot_mask[s]) == 0) begin
+        slots[s] = 1'b1;
+      end
+    end
+    return slots;
+  endfunction
+
+  function automatic logic [31:0] header_of(input bytes_t packet);
+    return {packet[3], packet[2], packet[1], packet[0]};
+  endfunction
+
+  // Splits a byte stream into its packets under CSI-2 or DSI rules (no header errors in the stream).
+  function automatic void split_packets(input bytes_t data, input bit dsi, ref expected_t packets[$]);
+    int position;
+    position = 0;
+    while (position + 4 <= data.size()) begin
+      expected_t   packet;
+      logic [5:0]  data_type;
+      bit          short;
+      int          length;
+      data_type = data[position][5:0];
+      short = dsi ? (data_type[3:0] >= 4'h1 && data_type[3:0] <= 4'h8) : (data_type <= 6'h0F);
+      length = short ? 4 : 6 + int'({data[position + 2], data[position + 1]});
+      packet.data = data[position : position + length - 1];
+      packet.error = 1'b0;
+      packet.header = header_of(packet.data);
+      packets.push_back(packet);
+      position += length;
+    end
+  endfunction
+
+  // OUTPUT MONITOR
+  // Inputs change at the falling edge, and the DUT and this monitor both see them at the rising edge.
+  typedef struct {
+    bytes_t      data;
+    bit          error;
+    bit          trigger;
+    logic [47:0] tag;
+    longint      cycle;
+  } received_t;
+
+  typedef struct {
+    logic [7:0]  slot;
+    logic [47:0] tag;
+    longint      cycle;
+  } trigger_t;
+
+  received_t   received[$];
+  trigger_t    triggers[$];
+  logic [7:0]  status_address[$];
+  logic [31:0] status_value[$];
+  bytes_t      open_bytes;
+  bit          open_packet = 1'b0;
+  bit          open_trigger;
+  logic [47:0] open_tag;
+  longint      last_output = 0;
+  int          ready_share = 256;
+
+  always @(negedge core_clk) begin
+    out_ready = ready_share >= 256 ? 1'b1 : ready_share <= 0 ? 1'b0 : (draw() % 256) < ready_share;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && out_valid === 1'b1 && out_ready === 1'b1) begin
+      last_output = core_cycles;
+      if ($test$plusargs("beats")) begin
+        $display("BEAT %0d %016h sop %0b eop %0b bytes %0d error %0b trigger %0b status %0b", core_cycles, out_data,
+                 out_sop, out_eop, out_bytes, out_error, out_trigger, out_status);
+      end
+      if (out_status) begin
+        status_address.push_back(out_data[39:32]);
+        status_value.push_back(out_data[31:0]);
+      end else begin
+        if (out_sop) begin
+          open_bytes   = {};
+          open_packet  = 1'b1;
+          open_trigger = out_trigger;
+          open_tag     = out_tag;
+        end
+        for (int position = 0; position < int'(out_bytes) && position < 8; position++) begin
+          open_bytes.push_back(out_data[8 * position +: 8]);
+        end
+        if (out_eop && open_packet) begin
+          received_t packet;
+          packet.data    = open_bytes;
+          packet.error   = out_error;
+          packet.trigger = open_trigger;
+          packet.tag     = open_tag;
+          packet.cycle   = core_cycles;
+          received.push_back(packet);
+          open_packet = 1'b0;
+        end
+      end
+    end
+    if (core_rst_n && trig_valid === 1'b1) begin
+      trigger_t fire;
+      fire.slot  = trig_slot;
+      fire.tag   = trig_tag;
+      fire.cycle = core_cycles;
+      triggers.push_back(fire);
+    end
+  end
+
+  // LANE WORD MONITOR
+  // SOT words as the partitions hand them to the top, for the measured spread of one burst's SOT tags.
+  logic [23:0] sot_tag [4];
+  longint      sot_cycle [4];
+  int          sot_count [4] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if ($test$plusargs("words") && dut.word_valid[lane] === 1'b1) begin
+        $display("WORD %0d lane %0d %016h", core_cycles, lane, dut.word_data[lane]);
+      end
+      if (dut.word_valid[lane] === 1'b1 && dut.word_data[lane][25] === 1'b1 && dut.word_data[lane][31:26] != 6'd0) begin
+        sot_tag[lane]   = dut.word_data[lane][23:0];
+        sot_cycle[lane] = core_cycles;
+        sot_count[lane]++;
+      end
+    end
+  end
+
+  // CONFIGURATION PORT
+  task automatic cfg_send(input logic [31:0] words[$], input bit last = 1'b1);
+    foreach (words[index]) begin
+      cfg_valid = 1'b1;
+      cfg_data  = words[index];
+      cfg_last  = last && index == words.size() - 1;
+      while (cfg_ready !== 1'b1) begin
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+    end
+    cfg_valid = 1'b0;
+    cfg_last  = 1'b0;
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] values[$]);
+    logic [31:0] words[$];
+    words = {{4'h1, 4'h0, 8'(values.size()), 8'h00, address}};
+    foreach (values[index]) begin
+      words.push_back(values[index]);
+    end
+    cfg_send(words);
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] value);
+    longint limit;
+    status_address = {};
+    status_value   = {};
+    cfg_send({{4'h2, 4'h0, 8'd1, 8'h00, address}});
+    limit = core_cycles + 4000;
+    while (status_value.size() == 0 && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    if (status_value.size() == 0) begin
+      $display("ERROR %s: no status beat for a read of %02h", case_name, address);
+      checks_failed++;
+      value = 'x;
+      return;
+    end
+    if (status_address[0] != address) begin
+      $display("ERROR %s: status beat of %02h for a read of %02h", case_name, status_address[0], address);
+      checks_failed++;
+    end
+    value = status_value[0];
+  endtask
+
+  task automatic set_slots(input logic [7:0] enable, input logic [31:0] values[8], input logic [31:0] masks[8]);
+    logic [31:0] words[$];
+    for (int s = 0; s < 8; s++) begin
+      words.push_back(values[s]);
+      words.push_back(masks[s]);
+    end
+    write(SLOT_BASE, words);
+    write(SLOT_ENABLE, {32'(enable)});
+    slot_value  = values;
+    slot_mask   = masks;
+    slot_enable = enable;
+  endtask
+
+  function automatic logic [31:0] tracker_word(input real ui_ps, input int settle = 160);
+    int ui;
+    ui = int'(ui_ps / SAMPLE * 256.0 + 0.5);
+    return {8'(settle), 4'd3, 4'd6, 4'd2, 12'(ui)};
+  endfunction
+
+  task automatic control(input int lanes, input bit dsi = 1'b0);
+    write(CONTROL, {32'((lanes == 1 ? 0 : lanes == 2 ? 1 : 2) | (dsi ? 32'h10 : 32'h0))});
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // RESETS
+  // Each reset lasts 16 cycles of the slowest clock of its domain, the specification's minimum.
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    #(16 * 712.0);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    @(negedge core_clk);
+    // The first packet after a core reset is dropped up to its cfg_last.
+    cfg_send({32'h2001_0000});
+    wait_cycles(40);
+  endtask
+
+  // BURSTS
+  int burst_number = 0;
+
+  // Sends one burst. Byte k goes to lane k mod lanes, and lanes in the mask beyond that count send a burst
+  // without data. Times are in ps, delays from now.
+  task automatic send_burst(input bytes_t data, input int lanes, input real ui, input real delay [4],
+                            input int flags [4] = '{default: 0}, input logic [3:0] mask = 4'hF,
+                            input real prepare = 60000.0, input real zero = 120000.0, input real trail = 70000.0,
+                            input real lpx = 60000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!mask[lane]) begin
+        continue;
+      end
+      case (lane)
+        0: u_lane0.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
+        1: u_lane1.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
+        2: u_lane2.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
+        default: u_lane3.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
+      endcase
+      if (lane < lanes) begin
+        for (int index = lane; index < data.size(); index += lanes) begin
+          case (lane)
+            0: u_lane0.push_byte(data[index]);
+            1: u_lane1.push_byte(data[index]);
+            2: u_lane2.push_byte(data[index]);
+            default: u_lane3.push_byte(data[index]);
+          endcase
+        end
+      end
+      case (lane)
+        0: u_lane0.close_item();
+        1: u_lane1.close_item();
+        2: u_lane2.close_item();
+        default: u_lane3.close_item();
+      endcase
+    end
+    burst_number++;
+  endtask
+
+  // Waits for the transmitters and then for the output to stay quiet.
+  task automatic settle(input int quiet = 300);
+    longint limit;
+    longint idle_from;
+    limit = core_cycles + 200000;
+    while (!lanes_idle() && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    idle_from = core_cycles;
+    while ((core_cycles - (last_output > idle_from ? last_output : idle_from) < quiet || out_valid === 1'b1) &&
+           core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    if (core_cycles >= limit) begin
+      $display("ERROR %s: lanes or output did not settle", case_name);
+      checks_failed++;
+    end
+  endtask
+
+  function automatic void clear_records();
+    received = {};
+    triggers = {};
+    sot_count = '{default: 0};
+  endfunction
+
+  function automatic string hex_of(input bytes_t data, input int count);
+    string text;
+    text = "";
+    for (int index = 0; index < count && index < data.size(); index++) begin
+      text = {text, $sformatf("%02h", data[index])};
+    end
+    return text;
+  endfunction
+
+  // Compares the packets and triggers of one burst with the expected list. The triggers must be exactly the
+  // matching headers in order, with the tag of their packet, and every packet carries its own header's match.
+  task automatic judge_burst(input string name, input expected_t expected[$], input bit marks = 1'b1);
+    int  wrong;
+    int  fired;
+    int  matching;
+    string detail;
+    wrong = 0;
+    detail = "";
+    if (received.size() != expected.size()) begin
+      wrong++;
+      detail = $sformatf("%0d packets, expected %0d", received.size(), expected.size());
+    end
+    for (int index = 0; index < received.size() && index < expected.size(); index++) begin
+      if (received[index].data != expected[index].data || received[index].error != expected[index].error) begin
+        if (wrong == 0) begin
+          detail = $sformatf("packet %0d: %0d bytes %s error %0b, expected %0d bytes %s error %0b", index,
+                             received[index].data.size(), hex_of(received[index].data, 8), received[index].error,
+                             expected[index].data.size(), hex_of(expected[index].data, 8), expected[index].error);
+        end
+        wrong++;
+      end
+    end
+    check({name, "_packets"}, wrong == 0,
+          wrong == 0 ? $sformatf("%0d packets as sent", expected.size()) : detail);
+    if (!marks) begin
+      return;
+    end
+
+    // Marks and triggers
+    wrong = 0;
+    fired = 0;
+    matching = 0;
+    detail = "";
+    for (int index = 0; index < expected.size(); index++) begin
+      logic [7:0] slots;
+      slots = slots_of(expected[index].header);
+      if (slots != 0) begin
+        matching++;
+        if (fired < triggers.size() && triggers[fired].slot == slots) begin
+          if (index < received.size() && triggers[fired].tag !== received[index].tag && wrong == 0) begin
+            detail = $sformatf("trigger of packet %0d: tag %0d, out_tag %0d", index, triggers[fired].tag,
+                               received[index].tag);
+            wrong++;
+          end
+          fired++;
+        end else if (wrong == 0) begin
+          detail = $sformatf("packet %0d (header %08h) should raise slots %02h, trigger %0d of %0d", index,
+                             expected[index].header, slots, fired, triggers.size());
+          wrong++;
+        end
+      end
+      if (index < received.size() && received[index].trigger != (slots != 0)) begin
+        if (wrong == 0) begin
+          detail = $sformatf("packet %0d (header %08h) out_trigger %0b, slots %02h", index, expected[index].header,
+                             received[index].trigger, slots);
+        end
+        wrong++;
+      end
+    end
+    if (fired != triggers.size() && wrong == 0) begin
+      detail = $sformatf("%0d triggers, %0d expected", triggers.size(), matching);
+      wrong++;
+    end
+    check({name, "_marks"}, wrong == 0,
+          wrong == 0 ? $sformatf("%0d triggers and every packet's out_trigger as its header matches", matching) :
+                       detail);
+  endtask
+
+  task automatic expect_counter(input string name, input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read(address, value);
+    check(name, value === expected, $sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  // Skew of lane k as a fraction of the whole skew
+  function automatic real spread_delay(input int lane, input real skew);
+    return lane == 0 ? 0.0 : lane == 1 ? skew / 3.0 : lane == 2 ? 2.0 * skew / 3.0 : skew;
+  endfunction
+
+  function automatic int measured_spread();
+    int lowest;
+    int highest;
+    lowest  = 0;
+    highest = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      int distance;
+      distance = int'($signed(sot_tag[lane] - sot_tag[0]));
+      lowest  = distance < lowest ? distance : lowest;
+      highest = distance > highest ? distance : highest;
+    end
+    return highest - lowest;
+  endfunction
+
+  // STANDARD SET-UP
+  logic [31:0] frame_values [8] = '{32'h2A, 32'h12, 32'h02, 32'h1E, 32'h2B, 32'h01, 32'h08, 32'h03};
+  logic [31:0] type_masks   [8] = '{default: 32'h3F};
+
+  task automatic setup(input real ui, input int lanes = 4);
+    reset_all();
+    control(lanes);
+    write(TRACKER, {tracker_word(ui)});
+    set_slots(8'h39, frame_values, type_masks);
+    wait_cycles(60);
+  endtask
+
+  function automatic bytes_t frame_data(input int lines, input int length);
+    bytes_t data;
+    data = csi_short();
+    repeat (lines) begin
+      data = {data, csi_long(length), csi_short()};
+    end
+    return data;
+  endfunction
+
+  // CASES
+  // F4: DESKEW WINDOW OF 224 SAMPLES
+  // Every lane runs on one clock, so the SOT tags differ by the lanes' start offsets, to within a sample of the
+  // winner's choice. The spread of each burst is measured at the partition outputs and judged against 224
+  // samples. A burst within the window is kept on both paths, and one outside it is dropped by both and counted.
+  task automatic f4_sweep(input string name, input real ui, input logic [11:0] window, input int skews[$]);
+    int inside_edge;
+    int outside_edge;
+    int errors_before;
+    logic [31:0] value;
+    setup(ui);
+    write(DESKEW, {{8'd0, 8'd32, 4'd0, window}});
+    read(DESKEW_ERRORS, value);
+    errors_before = int'(value);
+    inside_edge  = 0;
+    outside_edge = 0;
+    foreach (skews[index]) begin
+      expected_t expected[$];
+      bytes_t    data;
+      real       delay [4];
+      int        spread;
+      bit        kept;
+      string     label;
+      data = frame_data(2, 24);
+      split_packets(data, 1'b0, expected);
+      for (int lane = 0; lane < 4; lane++) begin
+        delay[lane] = 0.5 * SAMPLE + spread_delay(lane, skews[index] * SAMPLE);
+      end
+      clear_records();
+      send_burst(data, 4, ui, delay);
+      settle();
+      spread = measured_spread();
+      kept = spread <= 224;
+      label  = $sformatf("%s_skew%0d", name, skews[index]);
+      note($sformatf("skew %0d samples: SOT tags spread %0d samples, %0s", skews[index], spread,
+                     kept ? "inside" : "outside"));
+      if (sot_count[0] != 1 || sot_count[1] != 1 || sot_count[2] != 1 || sot_count[3] != 1) begin
+        check({label, "_sot"}, 1'b0, "every lane must give one SOT word");
+        continue;
+      end
+      read(DESKEW_ERRORS, value);
+      if (kept) begin
+        judge_burst(label, expected);
+        check({label, "_count"}, int'(value) == errors_before, $sformatf("DESKEW_ERRORS %0d, expected %0d",
+              value, errors_before));
+        if (spread >= 221) begin
+          inside_edge++;
+        end
+      end else begin
+        check({label, "_dropped"}, received.size() == 0 && triggers.size() == 0,
+              $sformatf("%0d packets and %0d triggers of a burst outside the window, expected none",
+                        received.size(), triggers.size()));
+        check({label, "_count"}, int'(value) == errors_before + 1, $sformatf("DESKEW_ERRORS %0d, expected %0d",
+              value, errors_before + 1));
+        if (spread <= 228) begin
+          outside_edge++;
+        end
+      end
+      errors_before = int'(value);
+    end
+    check({name, "_edges"}, inside_edge > 0 && outside_edge > 0,
+          $sformatf("%0d bursts kept at a spread of 221 to 224 samples, %0d dropped at 225 to 228", inside_edge,
+                    outside_edge));
+  endtask
+
+  task automatic case_f4_window();
+    int skews[$] = '{208, 216, 220, 222, 223, 224, 225, 226, 227, 228, 232, 240};
+    bytes_t short_reference = '{8'h01, 8'h34, 8'h12, 8'h06};
+    bytes_t long_reference = '{8'h2A, 8'h03, 8'h00, 8'h16, 8'h01, 8'h02, 8'h03, 8'hC4, 8'h62};
+    bytes_t payload = '{8'h01, 8'h02, 8'h03};
+    check("packet_forms", short_packet(8'h01, 16'h1234) == short_reference &&
+          long_packet(8'h2A, payload, 1'b0) == long_reference, "ECC and CRC of two reference packets");
+    // Bad run: the stream path's window clamp held at 240 samples
+    if ($test$plusargs("force_window")) begin
+      force dut.u_stream.window = 12'd240;
+    end
+
+    // A window written above 224 acts as 224, and at 5.6 Gb/s the trigger path's register deskew is tightest.
+    f4_sweep("rate5g6_window4095", 178.571, 12'hFFF, skews);
+    f4_sweep("rate4g5_window224", 222.222, 12'd224, skews);
+  endtask
+
+  // F5: CORE RESET DURING A SETTINGS LOAD
+  // TRACKER is written and the core reset follows an eighth of a cycle later at every trial, so that the lanes'
+  // loads meet the reset in every phase. A skewed crossing would let a lane load a mix of the old and the reset value in the
+  // lane cycles between the top's hold register taking the reset value and the lane seeing the reset. The
+  // bench makes that mix on the partition pins for exactly those cycles. After the send that follows the reset,
+  // every lane must hold the reset value of TRACKER.
+  localparam logic [31:0] F5_FIRST  = {8'h70, 4'd5, 4'd9, 4'd4, 12'hA80};
+  localparam logic [31:0] F5_SECOND = {8'h40, 4'd2, 4'd3, 4'd7, 12'h600};
+  localparam logic [31:0] TEAR_MASK = 32'h0F0F_0F0F;
+
+  bit          tear_on [4] = '{default: 1'b0};
+  int          torn_loads = 0;
+  int          window_loads = 0;
+  logic [31:0] tear_from [4];
+
+  function automatic logic [31:0] lane_settings(input int lane);
+    case (lane)
+      0: return {dut.u_lane0.u_settings.settle_cycles, dut.u_lane0.u_settings.lock_threshold,
+                 dut.u_lane0.u_settings.integral_shift, dut.u_lane0.u_settings.proportional_shift,
+                 dut.u_lane0.u_settings.ui};
+      1: return {dut.u_lane1.u_settings.settle_cycles, dut.u_lane1.u_settings.lock_threshold,
+                 dut.u_lane1.u_settings.integral_shift, dut.u_lane1.u_settings.proportional_shift,
+                 dut.u_lane1.u_settings.ui};
+      2: return {dut.u_lane2.u_settings.settle_cycles, dut.u_lane2.u_settings.lock_threshold,
+                 dut.u_lane2.u_settings.integral_shift, dut.u_lane2.u_settings.proportional_shift,
+                 dut.u_lane2.u_settings.ui};
+      default: return {dut.u_lane3.u_settings.settle_cycles, dut.u_lane3.u_settings.lock_threshold,
+                       dut.u_lane3.u_settings.integral_shift, dut.u_lane3.u_settings.proportional_shift,
+                       dut.u_lane3.u_settings.ui};
+    endcase
+  endfunction
+
+  function automatic bit lane_sees_core(input int lane);
+    case (lane)
+      0: return dut.u_lane0.core_running_seen;
+      1: return dut.u_lane1.core_running_seen;
+      2: return dut.u_lane2.core_running_seen;
+      default: return dut.u_lane3.core_running_seen;
+    endcase
+  endfunction
+
+  logic [31:0] tear_value [4];
+
+  task automatic tear(input int lane, input logic [31:0] value);
+    tear_value[lane] = value;
+    case (lane)
+      0: force dut.u_lane0.set_data = tear_value[0];
+      1: force dut.u_lane1.set_data = tear_value[1];
+      2: force dut.u_lane2.set_data = tear_value[2];
+      default: force dut.u_lane3.set_data = tear_value[3];
+    endcase
+  endtask
+
+  task automatic mend(input int lane);
+    case (lane)
+      0: release dut.u_lane0.set_data;
+      1: release dut.u_lane1.set_data;
+      2: release dut.u_lane2.set_data;
+      default: release dut.u_lane3.set_data;
+    endcase
+  endtask
+
+  // When the hold register of lane k takes the reset value in a core reset, the pins show the mix until that
+  // lane sees the reset.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tear
+    logic [31:0] hold_before;
+
+    always @(posedge core_clk) begin
+      hold_before <= dut.u_config.hold[lane];
+    end
+
+    always @(negedge core_clk) begin
+      if (case_name == "f5_core_reset" && !tear_on[lane] && dut.u_config.rst_n === 1'b0 &&
+          hold_before !== dut.u_config.hold[lane] && dut.u_config.hold[lane] === TRACKER_RESET &&
+          lane_sees_core(lane)) begin
+        tear_on[lane]   = 1'b1;
+        tear_from[lane] = hold_before;
+        tear(lane, (hold_before & TEAR_MASK) | (TRACKER_RESET & ~TEAR_MASK));
+      end
+    end
+  end
+
+  always @(posedge lane_clk0) f5_watch(0, dut.u_lane0.u_settings.load);
+  always @(posedge lane_clk1) f5_watch(1, dut.u_lane1.u_settings.load);
+  always @(posedge lane_clk2) f5_watch(2, dut.u_lane2.u_settings.load);
+  always @(posedge lane_clk3) f5_watch(3, dut.u_lane3.u_settings.load);
+
+  // Loads while the pins show the mix, which ends when the lane sees the core reset
+  task automatic f5_watch(input int lane, input logic load);
+    if (!tear_on[lane]) begin
+      return;
+    end
+    if (load === 1'b1) begin
+      window_loads++;
+      if (tear_from[lane] !== TRACKER_RESET) begin
+        torn_loads++;
+      end
+    end
+    if (!lane_sees_core(lane)) begin
+      tear_on[lane] = 1'b0;
+      mend(lane);
+    end
+  endtask
+
+  function automatic logic [31:0] clamped(input logic [31:0] value);
+    if (value[11:0] < 12'h400) begin
+      value[11:0] = 12'h400;
+    end else if (value[11:0] > 12'hF00) begin
+      value[11:0] = 12'hF00;
+    end
+    return value;
+  endfunction
+
+  task automatic case_f5_core_reset();
+    int wrong_lanes;
+    int wrong_register;
+    int trials;
+    logic [31:0] value;
+    string detail;
+    setup(222.222);
+    wrong_lanes    = 0;
+    wrong_register = 0;
+    trials         = 32;
+    detail         = "";
+    for (int trial = 0; trial < trials; trial++) begin
+      write(TRACKER, {F5_FIRST});
+      wait_cycles(40);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_settings(lane) !== clamped(F5_FIRST)) begin
+          wrong_lanes++;
+          detail = $sformatf("trial %0d: lane %0d holds %08h before the reset, expected %08h", trial, lane,
+                             lane_settings(lane), clamped(F5_FIRST));
+        end
+      end
+
+      // The write's two words move at the next two rising edges. The reset port falls from the first of them on,
+      // an eighth of a cycle later at every trial.
+      fork
+        write(TRACKER, {F5_SECOND});
+        begin
+          #(CORE_PERIOD / 2.0 + trial * CORE_PERIOD / 8.0 + 1.0);
+          core_rst_n = 1'b0;
+        end
+      join
+      wait (core_rst_n === 1'b0);
+      #(16 * 712.0);
+      core_rst_n = 1'b1;
+      // Bad run: no settings send after the reset
+      if ($test$plusargs("no_send")) begin
+        force dut.u_config.pending = 4'h0;
+      end
+      @(negedge core_clk);
+      cfg_send({32'h2001_0000});
+      slot_enable = '0;
+      wait_cycles(60);
+      release dut.u_config.pending;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_settings(lane) !== clamped(TRACKER_RESET)) begin
+          wrong_lanes++;
+          detail = $sformatf("trial %0d: lane %0d holds %08h after the send that follows the reset, expected %08h",
+                             trial, lane, lane_settings(lane), clamped(TRACKER_RESET));
+        end
+      end
+      read(TRACKER, value);
+      if (value !== TRACKER_RESET) begin
+        wrong_register++;
+      end
+    end
+    check("reset_value_sent", wrong_lanes == 0,
+          wrong_lanes == 0 ? $sformatf("%0d trials: every lane holds the reset value of TRACKER after the send that follows the reset", trials) : detail);
+    check("register_reset", wrong_register == 0, $sformatf("TRACKER read back %0d times other than %08h",
+          wrong_register, TRACKER_RESET));
+    check("tear_reached", torn_loads > 0,
+          $sformatf("%0d lane loads fell between the hold register's reset and the lane seeing the core reset, %0d of them of a torn value",
+                    window_loads, torn_loads));
+
+    // The reset value runs a burst at 4.5 Gb/s.
+    begin
+      expected_t expected[$];
+      bytes_t    data;
+      real       delay [4] = '{0.0, 300.0, 600.0, 150.0};
+      data = frame_data(2, 40);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      judge_burst("burst_after", expected);
+    end
+  endtask
+
+
+  // COUNTER SATURATION
+  // PACKETS, TRIGGERS, ECC_CORRECTED and CRC_ERRORS count 70,000 real events, long packets without payload,
+  // each with a corrected header and a bad checksum and matching slot 0. The other counters need a burst for
+  // each event, so they start from a value deposited near the top and count real events from there.
+  localparam int FIRST_PACKETS = 40000;
+  localparam int SECOND_PACKETS = 30000;
+
+  logic [15:0] deposit_value;
+  int          events [11] = '{default: 0};
+
+  // Events as the register file sees them, to show that a saturated counter met one.
+  always @(posedge core_clk) begin
+    for (int index = 0; index < 11; index++) begin
+      if (dut.u_config.rst_n === 1'b1 && dut.u_config.event_pulse[index] === 1'b1) begin
+        events[index]++;
+      end
+    end
+  end
+
+  task automatic expect_saturated(input string name, input int index, input logic [7:0] address, input int earlier);
+    logic [31:0] value;
+    read(address, value);
+    check(name, value === 32'hFFFF && events[index] > earlier,
+          $sformatf("register %02h reads %08h after %0d events, expected 0000ffff after at least one",
+                    address, value, events[index] - earlier));
+  endtask
+
+  task automatic deposit(input int index, input logic [15:0] value);
+    @(negedge core_clk);
+    deposit_value = value;
+    case (index)
+      0: force dut.u_config.counter[0] = deposit_value;
+      1: force dut.u_config.counter[1] = deposit_value;
+      3: force dut.u_config.counter[3] = deposit_value;
+      7: force dut.u_config.counter[7] = deposit_value;
+      8: force dut.u_config.counter[8] = deposit_value;
+      9: force dut.u_config.counter[9] = deposit_value;
+      default: force dut.u_config.counter[10] = deposit_value;
+    endcase
+    @(negedge core_clk);
+    case (index)
+      0: release dut.u_config.counter[0];
+      1: release dut.u_config.counter[1];
+      3: release dut.u_config.counter[3];
+      7: release dut.u_config.counter[7];
+      8: release dut.u_config.counter[8];
+      9: release dut.u_config.counter[9];
+      default: release dut.u_config.counter[10];
+    endcase
+  endtask
+
+  function automatic bytes_t counted_packet();
+    bytes_t empty;
+    return flip_bits(long_packet(8'h2A, empty, 1'b1), 12, -1);
+  endfunction
+
+  // One burst of counted packets. Returns how many left with their header corrected, with out_error and
+  // out_trigger, and how many triggers came.
+  task automatic counted_burst(input int count, output int intact, output int fired);
+    bytes_t data;
+    bytes_t packet;
+    bytes_t corrected;
+    bytes_t empty;
+    real    delay [4] = '{0.0, 200.0, 400.0, 100.0};
+    packet = counted_packet();
+    corrected = long_packet(8'h2A, empty, 1'b1);
+    data = {};
+    repeat (count) begin
+      data = {data, packet};
+    end
+    clear_records();
+    send_burst(data, 4, 178.571, delay);
+    settle();
+    intact = 0;
+    foreach (received[index]) begin
+      if (received[index].data == corrected && received[index].error && received[index].trigger) begin
+        intact++;
+      end
+    end
+    fired = 0;
+    foreach (triggers[index]) begin
+      if (triggers[index].slot == 8'h01) begin
+        fired++;
+      end
+    end
+  endtask
+
+  task automatic counter_set(input string name, input logic [31:0] expected [4]);
+    logic [7:0] addresses [4] = '{PACKETS, TRIGGERS, ECC_CORRECTED, CRC_ERRORS};
+    for (int index = 0; index < 4; index++) begin
+      expect_counter($sformatf("%s_%02h", name, addresses[index]), addresses[index], expected[index]);
+    end
+  endtask
+
+  task automatic case_counters();
+    int intact;
+    int fired;
+    logic [31:0] values [8];
+    logic [31:0] masks [8];
+    setup(178.571);
+    values = '{default: '0};
+    masks  = '{default: '0};
+    values[0] = 32'h2A;
+    masks[0]  = 32'h3F;
+    set_slots(8'h01, values, masks);
+
+    // Real events through the whole range
+    counted_burst(FIRST_PACKETS, intact, fired);
+    check("first_burst", intact == FIRST_PACKETS && fired == FIRST_PACKETS,
+          $sformatf("%0d of %0d packets out with out_error and out_trigger, %0d triggers", intact, FIRST_PACKETS,
+                    fired));
+    counter_set("after_first", '{FIRST_PACKETS, FIRST_PACKETS, FIRST_PACKETS, FIRST_PACKETS});
+    counted_burst(SECOND_PACKETS, intact, fired);
+    check("second_burst", intact == SECOND_PACKETS && fired == SECOND_PACKETS,
+          $sformatf("%0d of %0d packets out with out_error and out_trigger, %0d triggers", intact, SECOND_PACKETS,
+                    fired));
+    counter_set("saturated", '{32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF});
+
+    // Deskew errors and missed syncs from deposited values, one lane missing the sync of each burst
+    deposit(1, 16'hFFFC);
+    for (int lane = 0; lane < 4; lane++) begin
+      deposit(7 + lane, 16'hFFFE);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bytes_t data;
+        real    delay [4] = '{default: 0.0};
+        int     flags [4] = '{default: 0};
+        int     errors;
+        int     earlier [11];
+        flags[lane] = BAD_SYNC;
+        do begin
+          data = frame_data(1, 16);
+        end while (holds_sync(data, lane, 4));
+        earlier = events;
+        clear_records();
+        send_burst(data, 4, 178.571, delay, flags);
+        settle();
+        errors = 16'hFFFC + 4 * round + lane + 1;
+        if (errors < 16'hFFFF) begin
+          expect_counter($sformatf("deskew_round%0d_lane%0d", round, lane), DESKEW_ERRORS, 32'(errors));
+        end else begin
+          expect_saturated($sformatf("deskew_round%0d_lane%0d", round, lane), 1, DESKEW_ERRORS, earlier[1]);
+        end
+        expect_saturated($sformatf("no_sync_round%0d_lane%0d", round, lane), 7 + lane, NO_SYNC + 8'(lane),
+                         earlier[7 + lane]);
+      end
+    end
+
+    // Uncorrectable headers
+    deposit(3, 16'hFFFE);
+    for (int round = 0; round < 2; round++) begin
+      bytes_t data;
+      real    delay [4] = '{default: 0.0};
+      int     earlier;
+      data = {frame_data(1, 16), flip_bits(csi_short(), 1, 2), csi_long(20)};
+      earlier = events[3];
+      clear_records();
+      send_burst(data, 4, 178.571, delay);
+      settle();
+      expect_saturated($sformatf("ecc_errors_round%0d", round), 3, ECC_ERRORS, earlier);
+    end
+
+    // Overflows, with the output held while a burst longer than the store arrives
+    deposit(0, 16'hFFFE);
+    for (int round = 0; round < 2; round++) begin
+      bytes_t data;
+      real    delay [4] = '{default: 0.0};
+      int     earlier;
+      data = csi_short();
+      while (data.size() < 4 * 1200) begin
+        data = {data, csi_long(500)};
+      end
+      earlier = events[0];
+      clear_records();
+      ready_share = 0;
+      send_burst(data, 4, 178.571, delay);
+      while (!lanes_idle()) begin
+        @(negedge core_clk);
+      end
+      ready_share = 256;
+      settle();
+      expect_saturated($sformatf("overflows_round%0d", round), 0, OVERFLOWS, earlier);
+    end
+
+    // A clear empties every counter.
+    write(CONTROL, {32'h0000_0102});
+    begin
+      logic [7:0] addresses [11] = '{OVERFLOWS, DESKEW_ERRORS, ECC_CORRECTED, ECC_ERRORS, CRC_ERRORS, PACKETS,
+                                    TRIGGERS, NO_SYNC, NO_SYNC + 8'd1, NO_SYNC + 8'd2, NO_SYNC + 8'd3};
+      foreach (addresses[index]) begin
+        expect_counter($sformatf("cleared_%02h", addresses[index]), addresses[index], 32'h0);
+      end
+    end
+  endtask
+
+  // CONTROL WRITES AT THE START OF A BURST
+  // The stream path keeps a burst's lane count and protocol from lane 0's time word, written as lane 0's SOT
+  // word enters the store. The trigger path takes them when the lanes align. A write that lands between the two
+  // can give the two paths different settings for one burst.
+  bit          time_word_seen;
+  logic [2:0]  time_word_setting;          // lanes code and protocol of lane 0's time word
+  logic [3:0]  sot_taken;                  // lanes whose SOT word the store took
+  bit          trigger_started;
+  logic        trigger_protocol;
+  logic [3:0]  trigger_lanes;
+
+  always @(posedge core_clk) begin
+    if (dut.u_stream.u_fifo0.time_write === 1'b1 && !time_word_seen) begin
+      time_word_seen    = 1'b1;
+      time_word_setting = dut.u_stream.u_fifo0.time_word[23:21];
+    end
+    sot_taken |= {dut.u_stream.u_fifo3.sot_stored === 1'b1, dut.u_stream.u_fifo2.sot_stored === 1'b1,
+                  dut.u_stream.u_fifo1.sot_stored === 1'b1, dut.u_stream.u_fifo0.sot_stored === 1'b1};
+    if (dut.u_trigger.u_align.running === 1'b1 && !trigger_started) begin
+      trigger_started  = 1'b1;
+      trigger_protocol = dut.u_trigger.u_align.burst_protocol;
+      trigger_lanes    = dut.u_trigger.u_align.burst_lanes;
+    end
+  end
+
+  function automatic void clear_settings_record();
+    time_word_seen  = 1'b0;
+    sot_taken       = '0;
+    trigger_started = 1'b0;
+  endfunction
+
+  // Sends a burst and writes CONTROL a given number of cycles after lane 0's time word.
+  task automatic burst_with_write(input bytes_t data, input int lanes, input real delay [4], input int offset,
+                                  input logic [31:0] control_value);
+    clear_records();
+    clear_settings_record();
+    send_burst(data, lanes, 222.222, delay);
+    wait (time_word_seen);
+    @(negedge core_clk);
+    wait_cycles(offset);
+    write(CONTROL, {control_value});
+  endtask
+
+  // 0x09 is a short packet in CSI-2 and a long one in DSI, so the headers after it differ between the two rules.
+  function automatic bytes_t protocol_data();
+    bytes_t data;
+    data = short_packet(8'h01, 16'h0101);
+    data = {data, short_packet(8'h09, 16'h0006), csi_long(12), short_packet(8'h02, 16'h0202)};
+    data = {data, short_packet(8'h09, 16'h0010), csi_long(20), short_packet(8'h09, 16'h0004)};
+    data = {data, csi_long(8), short_packet(8'h03, 16'h0303)};
+    return data;
+  endfunction
+
+  task automatic case_control_protocol();
+    logic [31:0] values [8] = '{32'h09, 32'h2A, 32'h2B, 32'h1E, 32'h01, 32'h02, 32'h03, 32'h0};
+    int straddled;
+    real delay [4] = '{0.0, 50.0 * SAMPLE, 100.0 * SAMPLE, 150.0 * SAMPLE};
+    reset_all();
+    control(4);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h7F, values, type_masks);
+    wait_cycles(60);
+    straddled = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      expected_t expected[$];
+      bytes_t    data;
+      string     label;
+      data = protocol_data();
+      split_packets(data, 1'b0, expected);
+      burst_with_write(data, 4, delay, offset, 32'h0000_0012);
+      settle();
+      label = $sformatf("offset%0d", offset);
+      note($sformatf("write %0d cycles after lane 0's time word: store %s, trigger path %s", offset,
+                     time_word_setting[0] ? "DSI" : "CSI-2", trigger_protocol ? "DSI" : "CSI-2"));
+      if (time_word_setting[0] == 1'b0 && trigger_protocol == 1'b1) begin
+        straddled++;
+      end
+      // The burst started under CSI-2, so both paths must treat it so.
+      judge_burst(label, expected);
+      control(4);
+    end
+    check("straddle_reached", straddled > 0,
+          $sformatf("%0d bursts stored under CSI-2 while the trigger path took DSI", straddled));
+
+    // The next burst starts clean.
+    begin
+      expected_t expected[$];
+      bytes_t    data;
+      data = protocol_data();
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      judge_burst("next_burst", expected);
+    end
+  endtask
+
+  // Four lanes to two between the SOT words. Where lanes 2 and 3 store no SOT word the burst fails the deskew
+  // check and is lost, and where every lane stored one both paths must treat it as four lanes. Triggers may
+  // come only from headers that the link sent.
+  task automatic case_control_lanes();
+    int straddled;
+    int false_triggers;
+    int lost_wrong;
+    logic [31:0] value;
+    int errors_before;
+    real delay [4] = '{0.0, 50.0 * SAMPLE, 100.0 * SAMPLE, 150.0 * SAMPLE};
+    string detail;
+    setup(222.222);
+    straddled = 0;
+    false_triggers = 0;
+    lost_wrong = 0;
+    detail = "";
+    for (int offset = 0; offset < 14; offset++) begin
+      expected_t expected[$];
+      bytes_t    data;
+      int        next;
+      data = frame_data(3, 16);
+      split_packets(data, 1'b0, expected);
+      read(DESKEW_ERRORS, value);
+      errors_before = int'(value);
+      burst_with_write(data, 4, delay, offset, 32'h0000_0001);
+      settle();
+      read(DESKEW_ERRORS, value);
+      note($sformatf("write %0d cycles after lane 0's time word: store's SOT words %04b, time word lanes code %0d, trigger path lanes %04b, %0d packets, %0d triggers",
+                     offset, sot_taken, time_word_setting[2:1], trigger_lanes, received.size(), triggers.size()));
+      if (time_word_setting[2:1] == 2'd2 && sot_taken != 4'hF) begin
+        straddled++;
+        if (received.size() != 0 || int'(value) != errors_before + 1) begin
+          lost_wrong++;
+          detail = $sformatf("offset %0d: %0d packets out, DESKEW_ERRORS %0d to %0d", offset, received.size(),
+                             errors_before, value);
+        end
+      end else begin
+        // A burst that every lane stored started on four lanes, and both paths must treat it so.
+        judge_burst($sformatf("offset%0d", offset), expected);
+      end
+
+      // Every trigger names, in order, a matching header of the burst.
+      next = 0;
+      foreach (triggers[index]) begin
+        while (next < expected.size() && slots_of(expected[next].header) != triggers[index].slot) begin
+          next++;
+        end
+        if (next == expected.size()) begin
+          false_triggers++;
+        end else begin
+          next++;
+        end
+      end
+      control(4);
+    end
+    check("straddle_reached", straddled > 0, $sformatf("%0d bursts stored with SOT words of fewer lanes than their time word names", straddled));
+    check("straddled_lost", lost_wrong == 0,
+          lost_wrong == 0 ? "every straddled burst is lost and counted once in DESKEW_ERRORS" : detail);
+    check("no_false_trigger", false_triggers == 0,
+          $sformatf("%0d triggers that no header of their burst explains", false_triggers));
+
+    // The next burst starts clean.
+    begin
+      expected_t expected[$];
+      bytes_t    data;
+      data = frame_data(2, 24);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      judge_burst("next_burst", expected);
+    end
+  endtask
+
+  // CONTROL and DESKEW written in the middle of a released burst. The burst runs on, CONTROL applies to the
+  // bursts that start after it and DESKEW from the next deskew check.
+  task automatic case_control_mid_burst();
+    real delay [4] = '{0.0, 40.0 * SAMPLE, 80.0 * SAMPLE, 20.0 * SAMPLE};
+    logic [31:0] value;
+    setup(222.222);
+    begin
+      expected_t expected[$];
+      bytes_t    data;
+      data = frame_data(3, 120);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      wait (dut.u_trigger.u_align.running === 1'b1);
+      wait_cycles(60);
+      write(CONTROL, {32'h0000_0010});
+      write(DESKEW, {32'h0020_0000});
+      settle();
+      judge_burst("written_burst", expected);
+    end
+
+    // One lane, DSI
+    begin
+      expected_t expected[$];
+      bytes_t    data;
+      real       alone [4] = '{default: 0.0};
+      data = {short_packet(8'h05, 16'h1234), long_packet(8'h39, random_bytes(10), 1'b0),
+              short_packet(8'h15, 16'h0055)};
+      split_packets(data, 1'b1, expected);
+      clear_records();
+      send_burst(data, 1, 222.222, alone, '{default: 0}, 4'h1);
+      settle();
+      judge_burst("one_lane_dsi", expected, 1'b0);
+    end
+
+    // A window of 0 from the next check drops and counts a skewed four-lane burst.
+    write(CONTROL, {32'h0000_0002});
+    begin
+      bytes_t data;
+      data = frame_data(1, 16);
+      read(DESKEW_ERRORS, value);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      expect_counter("window_zero_count", DESKEW_ERRORS, value + 1);
+      check("window_zero_dropped", received.size() == 0, $sformatf("%0d packets of a burst outside a window of 0",
+            received.size()));
+    end
+  endtask
+
+  // A LANE THAT STOPS INSIDE A BURST
+  // Lane 2's clock stops in the middle of a burst, so its words stop without an EOT word while the other
+  // lanes finish. The stream must hold at that lane, take the burst up to where the lane stopped once the lane
+  // runs again and ends it, and start the next burst clean.
+  task automatic stop_lane_clock(input int lane, input real duration);
+    real stretch;
+    stretch = (2.0 * duration / 711.0 - 1.0) * 1.0e6;
+    case (lane)
+      0: begin @(posedge lane_clk0); #1; u_lane0.set_clock(stretch, 0.0); @(negedge lane_clk0); #1; u_lane0.set_clock(0.0, 0.0); end
+      1: begin @(posedge lane_clk1); #1; u_lane1.set_clock(stretch, 0.0); @(negedge lane_clk1); #1; u_lane1.set_clock(0.0, 0.0); end
+      2: begin @(posedge lane_clk2); #1; u_lane2.set_clock(stretch, 0.0); @(negedge lane_clk2); #1; u_lane2.set_clock(0.0, 0.0); end
+      default: begin @(posedge lane_clk3); #1; u_lane3.set_clock(stretch, 0.0); @(negedge lane_clk3); #1; u_lane3.set_clock(0.0, 0.0); end
+    endcase
+  endtask
+
+  task automatic case_lane_stop();
+    real delay [4] = '{0.0, 40.0 * SAMPLE, 80.0 * SAMPLE, 20.0 * SAMPLE};
+    expected_t expected[$];
+    bytes_t    data;
+    longint    stopped;
+    longint    restarted;
+    int        late;
+    int        intact;
+    int        cut;
+    int        extra;
+    logic [31:0] value;
+    setup(222.222);
+    data = frame_data(3, 200);
+    split_packets(data, 1'b0, expected);
+    clear_records();
+    send_burst(data, 4, 222.222, delay);
+    wait (sot_count[2] == 1);
+    wait_cycles(150);
+    stopped = core_cycles;
+    stop_lane_clock(2, 3000000.0);
+    @(posedge lane_clk2);
+    restarted = core_cycles;
+    note($sformatf("lane 2 stopped from core cycle %0d to %0d, %0d packets out by then", stopped, restarted,
+                   received.size()));
+    late = 0;
+    foreach (received[index]) begin
+      if (received[index].cycle > stopped + 300) begin
+        late++;
+      end
+    end
+    check("stream_holds", late == 0, $sformatf("%0d packets left more than 300 cycles after the lane stopped and before it ran again", late));
+    settle();
+
+    // Whole packets first, then at most one cut packet with out_error, then nothing of the burst.
+    intact = 0;
+    while (intact < received.size() && intact < expected.size() && received[intact].data == expected[intact].data &&
+           !received[intact].error) begin
+      intact++;
+    end
+    // The cut packet begins as sent. Lane 2's last word before the stop may hold samples from after it.
+    cut = 0;
+    if (intact < received.size() && received[intact].error && intact < expected.size() &&
+        received[intact].data.size() >= 4 && received[intact].data.size() < expected[intact].data.size() &&
+        header_of(received[intact].data) == expected[intact].header) begin
+      cut = 1;
+    end
+    extra = received.size() - intact - cut;
+    note($sformatf("burst with the stop: %0d whole packets of %0d, %0d cut, %0d others", intact, expected.size(), cut,
+                   extra));
+    check("stopped_burst", intact > 0 && cut == 1 && extra == 0,
+          $sformatf("%0d whole packets, %0d cut packet, %0d packets that are neither", intact, cut, extra));
+    read(OVERFLOWS, value);
+    check("no_overflow", value == 0, $sformatf("OVERFLOWS %0d", value));
+
+    // The next burst starts clean.
+    begin
+      expected_t next[$];
+      data = frame_data(2, 40);
+      split_packets(data, 1'b0, next);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      judge_burst("next_burst", next);
+    end
+
+    // Lane 2 stops again, and a burst longer than the store follows on every lane while it is stopped. Lane 2
+    // misses it, the other lanes' stores overflow, and that burst is lost. The burst after it starts clean.
+    begin
+      expected_t next[$];
+      bytes_t    long_data;
+      int        overflows_before;
+      int        cut_packets;
+      read(OVERFLOWS, value);
+      overflows_before = int'(value);
+      data = frame_data(3, 200);
+      expected = {};
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      wait (sot_count[2] == 1);
+      wait_cycles(150);
+      fork
+        stop_lane_clock(2, 6000000.0);
+        begin
+          wait_cycles(200);
+          long_data = csi_short();
+          while (long_data.size() < 4 * 1400) begin
+            long_data = {long_data, csi_long(500)};
+          end
+          send_burst(long_data, 4, 222.222, delay);
+        end
+      join
+      settle();
+      read(OVERFLOWS, value);
+      cut_packets = 0;
+      foreach (received[index]) begin
+        cut_packets += received[index].error;
+      end
+      note($sformatf("second stop: %0d packets out, %0d with out_error, OVERFLOWS %0d to %0d", received.size(),
+                     cut_packets, overflows_before, value));
+      check("overflow_meanwhile", int'(value) > overflows_before,
+            $sformatf("OVERFLOWS %0d to %0d while lane 2 was stopped", overflows_before, value));
+      intact = 0;
+      while (intact < received.size() && intact < expected.size() &&
+             received[intact].data == expected[intact].data && !received[intact].error) begin
+        intact++;
+      end
+      extra = received.size() - intact - (intact < received.size() && received[intact].error ? 1 : 0);
+      check("overflowed_burst_lost", intact > 0 && extra == 0,
+            $sformatf("%0d whole packets of the stopped burst, %0d packets that belong to neither burst", intact,
+                      extra));
+      data = frame_data(2, 40);
+      split_packets(data, 1'b0, next);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      judge_burst("after_overflow", next);
+    end
+  endtask
+
+  // TWO SOT WORDS IN ONE TRIGGER-PATH LANE QUEUE
+  // Lane 0 alone sends a short burst, and the next burst on every lane follows. At the specification's
+  // shortest link timing (trailer 60 ns, LP-11 100 ns, LPX 50 ns, HS-PREPARE and HS-ZERO 145 ns) the next SOT
+  // word comes after the longest trigger-path wait, so the queue never holds two. With a 6 ns trailer and
+  // 40 ns from LP-11 to the sync, outside the specification, it does, and the next burst must still be
+  // treated right on both paths.
+  int sot_in_queue_worst = 0;
+
+  always @(posedge core_clk) begin
+    int starts;
+    starts = 0;
+    for (int entry = 0; entry < 16; entry++) begin
+      logic [3:0] slot;
+      slot = 4'(entry) + dut.u_trigger.u_lane_bytes0.read_pointer;
+      if (entry < 16 - int'(dut.u_trigger.u_lane_bytes0.free_entries) &&
+          dut.u_trigger.u_lane_bytes0.entry_start[slot] === 1'b1) begin
+        starts++;
+      end
+    end
+    if (starts > sot_in_queue_worst) begin
+      sot_in_queue_worst = starts;
+    end
+  end
+
+  task automatic two_bursts(input string name, input real trail, input real lpx, input real prepare,
+                            input real zero, input int want_two);
+    bytes_t    alone;
+    bytes_t    data;
+    expected_t expected[$];
+    real       delay [4] = '{default: 0.0};
+    logic [31:0] value;
+    int        errors_before;
+    read(DESKEW_ERRORS, value);
+    errors_before = int'(value);
+    sot_in_queue_worst = 0;
+    alone = short_packet(8'h02, 16'h1357);
+    clear_records();
+    send_burst(alone, 1, 222.222, delay, '{default: 0}, 4'h1, prepare, zero, trail, lpx);
+    wait (u_lane0.active === 1'b1);
+    for (int lane = 1; lane < 4; lane++) begin
+      delay[lane] = u_lane0.release_ps - $realtime + 0.25 * SAMPLE;
+    end
+    data = frame_data(2, 24);
+    split_packets(data, 1'b0, expected);
+    send_burst(data, 4, 222.222, delay, '{default: 0}, 4'hF, prepare, zero, trail, lpx);
+    settle();
+    note($sformatf("%s: at most %0d SOT entries in lane 0's trigger queue at once", name, sot_in_queue_worst));
+    check({name, "_queue"}, want_two ? sot_in_queue_worst >= 2 : sot_in_queue_worst < 2,
+          $sformatf("at most %0d SOT entries at once in lane 0's trigger-path queue", sot_in_queue_worst));
+    read(DESKEW_ERRORS, value);
+    check({name, "_lone_burst_count"}, int'(value) == errors_before + 1,
+          $sformatf("DESKEW_ERRORS %0d, expected %0d for lane 0's lone burst", value, errors_before + 1));
+    judge_burst({name, "_next"}, expected);
+  endtask
+
+  task automatic case_two_sot_queue();
+    reset_all();
+    control(4);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h39, frame_values, type_masks);
+    // The longest wait, 224 samples and 255 cycles more
+    write(DESKEW, {32'h00FF_00E0});
+    wait_cycles(60);
+    two_bursts("spec_timing", 60000.0, 50000.0, 40000.0, 105000.0, 0);
+
+    // HS-settle of 8 lane cycles for the short LP timing
+    write(TRACKER, {tracker_word(222.222, 8)});
+    wait_cycles(40);
+    two_bursts("short_timing", 6000.0, 10000.0, 10000.0, 20000.0, 1);
+  endtask
+
+  // TRIGGER PATH GAVE UP, STREAM PATH KEPT
+  // Each lane carries four bytes, all in its SOT word. Lane 2's clock stops for 80 ns as its SOT word leaves the
+  // packer, so that word reaches the top late with its own tag. The trigger path times out and gives the burst
+  // up. Behind a stored burst that the output holds, the stream path counts no wait, finds every SOT tag within
+  // the window and keeps the burst, whose packets must then carry out_trigger = 0 with no trigger for them.
+  // Without the backlog both paths drop the burst.
+  bit stop_at_sot = 1'b0;
+
+  // Just after the edge that puts the SOT word in the packer's output register, before the edge that writes it
+  // into the elastic buffer.
+  always @(posedge lane_clk2) begin
+    #1;
+    if (stop_at_sot && dut.u_lane2.packed_valid === 1'b1 && dut.u_lane2.packed_word[25] === 1'b1) begin
+      stop_at_sot = 1'b0;
+      u_lane2.set_clock((2.0 * 80000.0 / 711.0 - 1.0) * 1.0e6, 0.0);
+      @(negedge lane_clk2);
+      #1;
+      u_lane2.set_clock(0.0, 0.0);
+    end
+  end
+
+  function automatic bytes_t four_short();
+    bytes_t data;
+    data = {short_packet(8'h08, 16'h0A0B), short_packet(8'h02, 16'h1357), short_packet(8'h01, 16'h2468),
+            short_packet(8'h03, 16'h0F0F)};
+    return data;
+  endfunction
+
+  task automatic case_trigger_gave_up();
+    logic [31:0] values [8] = '{32'h01, 32'h02, 32'h03, 32'h08, 32'h2A, 32'h2B, 32'h1E, 32'h0};
+    real       even [4] = '{default: 0.0};
+    expected_t first[$];
+    expected_t expected[$];
+    bytes_t    data;
+    logic [31:0] value;
+    int        errors_before;
+    int        marked;
+    reset_all();
+    control(4);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h7F, values, type_masks);
+    wait_cycles(60);
+
+    // Without a backlog both paths drop the burst.
+    read(DESKEW_ERRORS, value);
+    errors_before = int'(value);
+    clear_records();
+    stop_at_sot = 1'b1;
+    send_burst(four_short(), 4, 222.222, even);
+    settle();
+    read(DESKEW_ERRORS, value);
+    // Lane 2's late SOT word times out again on its own, so the count may rise by two.
+    check("alone_dropped", received.size() == 0 && triggers.size() == 0 && int'(value) > errors_before,
+          $sformatf("%0d packets, %0d triggers, DESKEW_ERRORS %0d to %0d, expected none and a count", received.size(),
+                    triggers.size(), errors_before, value));
+
+    // Behind a stored burst
+    ready_share = 0;
+    data = frame_data(3, 60);
+    split_packets(data, 1'b0, first);
+    clear_records();
+    send_burst(data, 4, 222.222, even);
+    while (!lanes_idle()) begin
+      @(negedge core_clk);
+    end
+    data = four_short();
+    split_packets(data, 1'b0, expected);
+    stop_at_sot = 1'b1;
+    send_burst(data, 4, 222.222, even);
+    while (!lanes_idle()) begin
+      @(negedge core_clk);
+    end
+    note($sformatf("SOT tags of the late burst spread %0d samples; lane 2's SOT word reached the top %0d cycles after lane 0's",
+                   measured_spread(), sot_cycle[2] - sot_cycle[0]));
+    wait_cycles(100);
+    ready_share = 256;
+    settle();
+    begin
+      int wrong;
+      wrong = received.size() != first.size() + expected.size();
+      for (int packet = 0; packet < received.size() && packet < first.size() + expected.size(); packet++) begin
+        if (received[packet].data != (packet < first.size() ? first[packet].data :
+                                      expected[packet - first.size()].data)) begin
+          wrong++;
+        end
+      end
+      check("backlog_packets", wrong == 0, $sformatf("%0d packets, %0d expected, %0d wrong", received.size(),
+            first.size() + expected.size(), wrong));
+    end
+    marked = 0;
+    for (int packet = first.size(); packet < received.size(); packet++) begin
+      marked += received[packet].trigger;
+    end
+    begin
+      int matching_first;
+      matching_first = 0;
+      foreach (first[packet]) begin
+        matching_first += slots_of(first[packet].header) != 0;
+      end
+      check("given_up_unmarked", marked == 0 && triggers.size() == matching_first,
+            $sformatf("%0d of the kept burst's packets marked, %0d triggers against %0d from the burst ahead",
+                      marked, triggers.size(), matching_first));
+    end
+  endtask
+
+  // SHIFT MODE THROUGH THE CLOCK MUXES
+  // Seventeen clock nets are watched, the top's core clock, each partition's lane and core clock, and the eight
+  // SRAM clocks behind their gates. In shift (test_mode and scan_en set, while every reset was asserted) each
+  // must rise exactly at the rising edges of test_clk and nowhere else, with the gates held open by scan_en,
+  // while the functional clocks keep running. Back in func each follows its functional clock, the idle SRAM
+  // clocks stop, and a burst decodes.
+  localparam int WATCHED = 17;
+
+  wire [WATCHED-1:0] watched = {
+    dut.u_stream.u_fifo3.clock_high, dut.u_stream.u_fifo3.clock_low,
+    dut.u_stream.u_fifo2.clock_high, dut.u_stream.u_fifo2.clock_low,
+    dut.u_stream.u_fifo1.clock_high, dut.u_stream.u_fifo1.clock_low,
+    dut.u_stream.u_fifo0.clock_high, dut.u_stream.u_fifo0.clock_low,
+    dut.u_lane3.core_clock, dut.u_lane2.core_clock, dut.u_lane1.core_clock, dut.u_lane0.core_clock,
+    dut.u_lane3.lane_clock, dut.u_lane2.lane_clock, dut.u_lane1.lane_clock, dut.u_lane0.lane_clock,
+    dut.clk
+  };
+
+  real    rise_core = -1.0;
+  real    rise_test = -1.0;
+  real    rise_lane [4] = '{default: -1.0};
+  int     watched_edges [WATCHED] = '{default: 0};
+  int     watched_wrong [WATCHED] = '{default: 0};
+  int     test_edges = 0;
+  bit     watching = 1'b0;
+
+  always @(posedge core_clk) rise_core = $realtime;
+  always @(posedge lane_clk0) rise_lane[0] = $realtime;
+  always @(posedge lane_clk1) rise_lane[1] = $realtime;
+  always @(posedge lane_clk2) rise_lane[2] = $realtime;
+  always @(posedge lane_clk3) rise_lane[3] = $realtime;
+
+  always @(posedge free_test_clk) begin
+    rise_test = $realtime;
+    if (watching) begin
+      test_edges++;
+    end
+  end
+
+  for (genvar index = 0; index < WATCHED; index++) begin : g_watch
+    always @(posedge watched[index]) begin
+      real reference;
+      #0;
+      if (test_mode) begin
+        reference = rise_test;
+      end else if (index >= 1 && index <= 4) begin
+        reference = rise_lane[index - 1];
+      end else begin
+        reference = rise_core;
+      end
+      if (watching) begin
+        watched_edges[index]++;
+        if ($realtime - reference > 0.5) begin
+          watched_wrong[index]++;
+        end
+      end
+    end
+  end
+
+  function automatic string watched_name(input int index);
+    if (index == 0) return "core clock";
+    if (index <= 4) return $sformatf("lane %0d lane clock", index - 1);
+    if (index <= 8) return $sformatf("lane %0d core clock", index - 5);
+    return $sformatf("SRAM clock %0d", index - 9);
+  endfunction
+
+  // Counts edges of every watched net over a time and checks them against the expected counts.
+  task automatic watch_clocks(input string name, input real duration, input bit shift, input bit sram_idle);
+    int wrong;
+    string detail;
+    watched_edges = '{default: 0};
+    watched_wrong = '{default: 0};
+    test_edges = 0;
+    watching = 1'b1;
+    #(duration);
+    watching = 1'b0;
+    wrong = 0;
+    detail = "";
+    for (int index = 0; index < WATCHED; index++) begin
+      int expected;
+      if (shift) begin
+        expected = test_edges;
+      end else if (index >= 9 && sram_idle) begin
+        expected = 0;
+      end else begin
+        expected = int'(duration / 711.0);
+      end
+      // A functional count may differ by one edge at either end of the window.
+      if (watched_wrong[index] != 0 || (shift || (index >= 9 && sram_idle) ? watched_edges[index] != expected :
+                                          watched_edges[index] < expected - 1 || watched_edges[index] > expected + 1)) begin
+        wrong++;
+        detail = $sformatf("%s: %0d rising edges, %0d off its reference clock, expected %0d", watched_name(index),
+                           watched_edges[index], watched_wrong[index], expected);
+      end
+    end
+    check(name, wrong == 0, wrong == 0 ? $sformatf("%0d clock nets, %0d test_clk edges", WATCHED, test_edges) : detail);
+  endtask
+
+  task automatic case_shift_clocks();
+    int scan_high;
+    setup(222.222);
+
+    // FUNC, IDLE
+    watch_clocks("func_idle", 100000.0, 1'b0, 1'b1);
+
+    // SHIFT
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_cycles(4);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    scan_high = 0;
+    fork
+      watch_clocks("shift", 200000.0, 1'b1, 1'b0);
+      repeat (200) begin
+        @(negedge free_test_clk);
+        scan_high += scan_out != '0;
+      end
+    join
+    check("scan_out_low", scan_high == 0, $sformatf("scan_out not all low in %0d of 200 test_clk cycles", scan_high));
+
+    // FUNC AGAIN
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    #(16 * 5000.0);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(16 * 712.0);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    @(negedge core_clk);
+    cfg_send({32'h2001_0000});
+    slot_enable = '0;
+    wait_cycles(40);
+    watch_clocks("func_again", 100000.0, 1'b0, 1'b1);
+    control(4);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h39, frame_values, type_masks);
+    wait_cycles(60);
+    begin
+      expected_t expected[$];
+      bytes_t    data;
+      real       delay [4] = '{0.0, 300.0, 600.0, 150.0};
+      data = frame_data(2, 40);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, delay);
+      settle();
+      judge_burst("burst_after", expected);
+    end
+  endtask
+
+  // TRACKER WRITES MEETING A SEND
+  // Every lane load is recorded with its value. A later write in each cycle of a send, and a write in each
+  // cycle around a lane's lane_ready rising, must leave every lane on the last value written. Where a write
+  // meets the hold register's load for a send, the old value goes and the new one follows, and where it meets
+  // lane_ready rising in the same cycle, that lane gets one send with the new value.
+  logic [31:0] load_value [4][$];
+  real         load_time [4];
+
+  task automatic load_watch(input int lane, input logic load, input logic [31:0] value);
+    if (load === 1'b1) begin
+      load_value[lane].push_back(value);
+      load_time[lane] = $realtime;
+    end
+  endtask
+
+  always @(posedge lane_clk0) load_watch(0, dut.u_lane0.u_settings.load, dut.u_lane0.set_data);
+  always @(posedge lane_clk1) load_watch(1, dut.u_lane1.u_settings.load, dut.u_lane1.set_data);
+  always @(posedge lane_clk2) load_watch(2, dut.u_lane2.u_settings.load, dut.u_lane2.set_data);
+  always @(posedge lane_clk3) load_watch(3, dut.u_lane3.u_settings.load, dut.u_lane3.set_data);
+
+  // Cycles in which a TRACKER write meets a hold register's load, or a lane's ready rising
+  bit [3:0] write_meets_send;
+  bit [3:0] write_meets_ready;
+
+  always @(posedge core_clk) begin
+    if (dut.u_config.write_tracker === 1'b1) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (dut.u_config.rst_n === 1'b1 && dut.u_config.pending[lane] === 1'b1 &&
+            dut.u_config.ack_seen[lane] === dut.u_config.set_req[lane]) begin
+          write_meets_send[lane] = 1'b1;
+        end
+        if (dut.u_config.ready_seen[lane] === 1'b1 && dut.u_config.ready_before[lane] === 1'b0) begin
+          write_meets_ready[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  localparam logic [31:0] VALUE_A = {8'h90, 4'd3, 4'd6, 4'd2, 12'h5A0};
+  localparam logic [31:0] VALUE_B = {8'hA8, 4'd4, 4'd7, 4'd3, 12'h480};
+  localparam logic [31:0] VALUE_C = {8'hB0, 4'd2, 4'd5, 4'd1, 12'h6C0};
+
+  task automatic case_tracker_collide();
+    int wrong;
+    int met_send;
+    int met_ready;
+    string detail;
+    setup(222.222);
+    wrong = 0;
+    met_send = 0;
+    detail = "";
+
+    // Every idle lane loads a write within 11 core cycles of the write word's acceptance, with the lane clocks a
+    // quarter cycle apart and drifting.
+    begin
+      real latest;
+      latest = 0.0;
+      for (int trial = 0; trial < 16; trial++) begin
+        real accepted;
+        write(TRACKER, {trial % 2 ? VALUE_A : VALUE_B});
+        accepted = $realtime - CORE_PERIOD / 2.0;
+        load_time = '{default: 0.0};
+        wait_cycles(30);
+        for (int lane = 0; lane < 4; lane++) begin
+          real cycles;
+          cycles = load_time[lane] > accepted ? (load_time[lane] - accepted) / CORE_PERIOD : 1.0e6;
+          latest = cycles > latest ? cycles : latest;
+        end
+      end
+      check("load_bound", latest <= 11.0, $sformatf("latest lane load %0.2f core cycles after the write word's acceptance, bound 11",
+            latest));
+    end
+
+    // A, then B while A's handshake runs, then C in each cycle up to the end of B's
+    for (int offset = 0; offset < 16; offset++) begin
+      write(TRACKER, {32'hA036_2500});
+      wait_cycles(40);
+      for (int lane = 0; lane < 4; lane++) begin
+        load_value[lane] = {};
+      end
+      write(TRACKER, {VALUE_A});
+      wait_cycles(2);
+      write(TRACKER, {VALUE_B});
+      write_meets_send = '0;
+      wait_cycles(offset);
+      write(TRACKER, {VALUE_C});
+      wait_cycles(40);
+      for (int lane = 0; lane < 4; lane++) begin
+        bit fits;
+        int loads;
+        loads = load_value[lane].size();
+        fits = loads > 0 && load_value[lane][loads - 1] == VALUE_C;
+        for (int index = 0; index < loads; index++) begin
+          fits &= load_value[lane][index] == VALUE_A || load_value[lane][index] == VALUE_B ||
+                  load_value[lane][index] == VALUE_C;
+        end
+        if (write_meets_send[lane]) begin
+          met_send++;
+          fits &= loads >= 2 && load_value[lane][loads - 2] != VALUE_C;
+        end
+        if (!fits || lane_settings(lane) !== clamped(VALUE_C)) begin
+          wrong++;
+          detail = $sformatf("offset %0d lane %0d: %0d loads, the last %08h, settings %08h%s", offset, lane, loads,
+                             loads ? load_value[lane][loads - 1] : 32'h0, lane_settings(lane),
+                             write_meets_send[lane] ? ", the write met a send" : "");
+        end
+      end
+    end
+    check("last_write", wrong == 0, wrong == 0 ? "every lane ends on the last of three writes at all 16 offsets" : detail);
+    check("write_met_send", met_send > 0,
+          $sformatf("%0d lane sends met by a write in the cycle of their hold load, each followed by a load of the new value",
+                    met_send));
+
+    // A write in each cycle around lane 1's lane_ready rising
+    wrong = 0;
+    met_ready = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [31:0] value;
+      value = offset % 2 ? VALUE_A : VALUE_B;
+      for (int lane = 0; lane < 4; lane++) begin
+        load_value[lane] = {};
+      end
+      write_meets_ready = '0;
+      lane_rst_n[1] = 1'b0;
+      wait_cycles(17);
+      lane_rst_n[1] = 1'b1;
+      wait_cycles(offset);
+      write(TRACKER, {value});
+      wait_cycles(60);
+      if (write_meets_ready[1]) begin
+        met_ready++;
+        if (load_value[1].size() != 1 || load_value[1][0] != value) begin
+          wrong++;
+          detail = $sformatf("offset %0d: the write met lane_ready rising and lane 1 loaded %0d times", offset,
+                             load_value[1].size());
+        end
+      end
+      if (lane_settings(1) !== clamped(value)) begin
+        wrong++;
+        detail = $sformatf("offset %0d: lane 1 holds %08h, expected %08h", offset, lane_settings(1), clamped(value));
+      end
+    end
+    check("write_at_ready", wrong == 0 && met_ready > 0,
+          wrong == 0 ? $sformatf("lane 1 ends on the written value in all 24 offsets; %0d writes met lane_ready rising, each with one load of the new value",
+                                 met_ready) : detail);
+  endtask
+
+  // A CONFIGURATION PACKET CUT BY A CORE RESET
+  // A write of CONTROL, TRACKER and DESKEW, then the slots, is cut by a core reset after each of its words in
+  // turn. The rest of the packet follows the reset and is dropped with its cfg_last. Every register then reads
+  // its reset value, and the next packet is taken.
+  task automatic case_config_reset();
+    logic [31:0] words[$];
+    int wrong;
+    string detail;
+    reset_all();
+    words = {32'h1003_0001, 32'h0000_0011, VALUE_A, 32'h0040_0050};
+    wrong = 0;
+    detail = "";
+    for (int cut = 1; cut <= words.size(); cut++) begin
+      logic [31:0] rest[$];
+      logic [31:0] value;
+      logic [31:0] expected [4] = '{32'h0000_0002, TRACKER_RESET, DESKEW_RESET, 32'h0};
+      logic [7:0]  addresses [4] = '{CONTROL, TRACKER, DESKEW, SLOT_ENABLE};
+      cfg_send(words[0:cut - 1], 1'b0);
+      core_rst_n = 1'b0;
+      #(16 * 712.0);
+      core_rst_n = 1'b1;
+      @(negedge core_clk);
+      rest = cut < words.size() ? words[cut:words.size() - 1] : {32'h2001_0000};
+      cfg_send(rest);
+      foreach (addresses[index]) begin
+        read(addresses[index], value);
+        if (value !== expected[index]) begin
+          wrong++;
+          detail = $sformatf("cut after word %0d: register %02h reads %08h, expected %08h", cut, addresses[index],
+                             value, expected[index]);
+        end
+      end
+    end
+    check("registers_reset", wrong == 0, wrong == 0 ? "each cut leaves every register at its reset value" : detail);
+    write(CONTROL, {32'h0000_0011});
+    expect_counter("next_packet", CONTROL, 32'h0000_0011);
+  endtask
+
+  // COUNTER CLEAR AND READS DURING TRAFFIC
+  // A model of PACKETS and TRIGGERS follows the register file's event pulses and its clear. A clear in the
+  // cycle of an event wins, and a read beat shows the value of the cycle in which it is formed, before that
+  // cycle's event.
+  int          model_count [2] = '{0, 0};
+  logic [31:0] formed_value[$];
+  int          clear_meets_event = 0;
+  int          beat_meets_event = 0;
+
+  always @(posedge core_clk) begin
+    logic [1:0] pulse;
+    pulse = {dut.u_config.event_pulse[6] === 1'b1, dut.u_config.event_pulse[5] === 1'b1};
+    if (dut.u_config.beat_load === 1'b1 && (dut.u_config.address == PACKETS || dut.u_config.address == TRIGGERS)) begin
+      int which;
+      which = dut.u_config.address == PACKETS ? 0 : 1;
+      formed_value.push_back(32'(model_count[which]));
+      beat_meets_event += pulse[which];
+    end
+    if (dut.u_config.rst_n !== 1'b1) begin
+      model_count = '{0, 0};
+    end else if (dut.u_config.clear_counters === 1'b1) begin
+      clear_meets_event += pulse != 2'b00;
+      model_count = '{0, 0};
+    end else begin
+      for (int which = 0; which < 2; which++) begin
+        if (pulse[which] && model_count[which] != 16'hFFFF) begin
+          model_count[which]++;
+        end
+      end
+    end
+  end
+
+  task automatic case_counter_timing();
+    logic [31:0] values [8] = '{32'h01, 32'h02, 32'h03, 32'h08, 32'h0, 32'h0, 32'h0, 32'h0};
+    int wrong;
+    int reads;
+    string detail;
+    reset_all();
+    control(4);
+    write(TRACKER, {tracker_word(178.571)});
+    set_slots(8'h0F, values, type_masks);
+    wait_cycles(60);
+    wrong = 0;
+    reads = 0;
+    detail = "";
+    for (int burst = 0; burst < 3; burst++) begin
+      bytes_t data;
+      real    delay [4] = '{0.0, 100.0, 200.0, 50.0};
+      data = {};
+      repeat (600) begin
+        data = {data, csi_short()};
+      end
+      clear_records();
+      formed_value = {};
+      status_value = {};
+      send_burst(data, 4, 178.571, delay);
+      while (!lanes_idle()) begin
+        cfg_send({32'h2001_0000 | PACKETS});
+        cfg_send({32'h2001_0000 | TRIGGERS});
+        wait_cycles(draw() % 4);
+        if (draw() % 4 == 0) begin
+          write(CONTROL, {32'h0000_0102});
+        end
+      end
+      settle();
+      reads += status_value.size();
+      if (status_value.size() != formed_value.size()) begin
+        wrong++;
+        detail = $sformatf("%0d counter beats out, %0d formed", status_value.size(), formed_value.size());
+      end
+      foreach (status_value[index]) begin
+        if (index < formed_value.size() && status_value[index] !== formed_value[index]) begin
+          wrong++;
+          detail = $sformatf("beat %0d of burst %0d reads %08h, the counter held %08h in the cycle it was formed",
+                             index, burst, status_value[index], formed_value[index]);
+        end
+      end
+    end
+    check("read_values", wrong == 0, wrong == 0 ? $sformatf("%0d counter reads during traffic, each the value of its forming cycle", reads) : detail);
+    check("read_meets_event", beat_meets_event > 0, $sformatf("%0d beats formed in the cycle of a counted event",
+          beat_meets_event));
+    check("clear_meets_event", clear_meets_event > 0, $sformatf("%0d clears in the cycle of a counted event",
+          clear_meets_event));
+  endtask
+
+  // AN LP EXIT WHILE A LOAD IS PENDING
+  // TRACKER is written for 1.5 Gb/s as a burst at 4.5 Gb/s starts, a cycle later at every trial. Where every
+  // lane still has the request open at its LP exit, the burst must run on the old settings, and the load must
+  // follow the burst's end. The next burst at 1.5 Gb/s then decodes.
+  bit [3:0] pending_at_exit;
+  bit [3:0] loaded_in_burst;
+  bit [3:0] lane_in_burst;
+
+  task automatic exit_watch(input int lane, input logic open, input logic request, input logic acknowledge,
+                            input logic load);
+    if (open === 1'b1 && !lane_in_burst[lane]) begin
+      lane_in_burst[lane] = 1'b1;
+      pending_at_exit[lane] = request !== acknowledge;
+    end else if (open === 1'b0) begin
+      lane_in_burst[lane] = 1'b0;
+    end
+    if (load === 1'b1 && lane_in_burst[lane]) begin
+      loaded_in_burst[lane] = 1'b1;
+    end
+  endtask
+
+  always @(posedge lane_clk0) #1 exit_watch(0, dut.u_lane0.burst_open, dut.u_lane0.u_settings.request_seen,
+                                            dut.u_lane0.u_settings.acknowledge, dut.u_lane0.u_settings.load);
+  always @(posedge lane_clk1) #1 exit_watch(1, dut.u_lane1.burst_open, dut.u_lane1.u_settings.request_seen,
+                                            dut.u_lane1.u_settings.acknowledge, dut.u_lane1.u_settings.load);
+  always @(posedge lane_clk2) #1 exit_watch(2, dut.u_lane2.burst_open, dut.u_lane2.u_settings.request_seen,
+                                            dut.u_lane2.u_settings.acknowledge, dut.u_lane2.u_settings.load);
+  always @(posedge lane_clk3) #1 exit_watch(3, dut.u_lane3.burst_open, dut.u_lane3.u_settings.request_seen,
+                                            dut.u_lane3.u_settings.acknowledge, dut.u_lane3.u_settings.load);
+
+  task automatic case_lp_exit_pending();
+    int held;
+    int wrong;
+    string detail;
+    real delay [4] = '{default: 0.0};
+    setup(222.222);
+    held = 0;
+    wrong = 0;
+    detail = "";
+    for (int offset = 0; offset < 12; offset++) begin
+      expected_t expected[$];
+      bytes_t    data;
+      data = frame_data(1, 24);
+      split_packets(data, 1'b0, expected);
+      pending_at_exit = '0;
+      loaded_in_burst = '0;
+      clear_records();
+      send_burst(data, 4, 222.222, delay, '{default: 0}, 4'hF, 40000.0, 120000.0, 70000.0, 4300.0);
+      wait_cycles(offset);
+      write(TRACKER, {tracker_word(666.667)});
+      settle();
+      if (pending_at_exit == 4'hF) begin
+        held++;
+        if (received.size() != expected.size() || loaded_in_burst != 0) begin
+          wrong++;
+          detail = $sformatf("offset %0d: %0d packets of %0d, loads inside the burst on lanes %04b", offset,
+                             received.size(), expected.size(), loaded_in_burst);
+        end
+      end
+      note($sformatf("offset %0d: request open at the LP exit on lanes %04b, %0d packets of %0d", offset,
+                     pending_at_exit, received.size(), expected.size()));
+
+      // The load follows, and a burst at the new rate decodes.
+      begin
+        expected_t slow[$];
+        data = frame_data(1, 8);
+        split_packets(data, 1'b0, slow);
+        clear_records();
+        send_burst(data, 4, 666.667, delay);
+        settle();
+        if (received.size() != slow.size()) begin
+          wrong++;
+          detail = $sformatf("offset %0d: %0d packets of %0d at 1.5 Gb/s after the burst", offset, received.size(),
+                             slow.size());
+        end
+      end
+      write(TRACKER, {tracker_word(222.222)});
+      wait_cycles(40);
+    end
+    check("old_settings", wrong == 0 && held > 0,
+          wrong == 0 ? $sformatf("%0d bursts opened with the load pending on every lane ran whole on the old settings and loaded after their end", held) : detail);
+  endtask
+
+  // CONFIGURATION WORDS WAITING BEHIND A READ
+  // With the output held, a read of eight registers keeps the decoder busy, and a SLOT_ENABLE write that follows
+  // waits in the two-word input buffer. Released, the write must commit soon after the read's last status beat
+  // leaves. Held again, a core reset while the write waits must leave every register at its reset value, and the
+  // packets after the reset's dropped one are taken.
+  longint commit_cycle = 0;
+  longint last_status_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_config.commit === 1'b1) begin
+      commit_cycle = core_cycles;
+    end
+    if (out_valid === 1'b1 && out_ready === 1'b1 && out_status === 1'b1) begin
+      last_status_cycle = core_cycles;
+    end
+  end
+
+  task automatic case_config_behind_read();
+    logic [31:0] value;
+    int waiting;
+    reset_all();
+
+    // Committed behind the read
+    ready_share = 0;
+    status_value = {};
+    cfg_send({32'h2008_0020});
+    cfg_send({32'h1001_0008, 32'h0000_005A});
+    waiting = 0;
+    repeat (20) begin
+      @(negedge core_clk);
+      waiting += cfg_ready === 1'b0;
+    end
+    check("buffer_full", waiting == 20, $sformatf("cfg_ready low in %0d of 20 cycles with the write behind the held read",
+          waiting));
+    commit_cycle = 0;
+    ready_share = 256;
+    wait_cycles(40);
+    check("commit_after_read", status_value.size() == 8 && commit_cycle > last_status_cycle &&
+          commit_cycle <= last_status_cycle + 4,
+          $sformatf("%0d status beats, the write committed %0d cycles after the last one", status_value.size(),
+                    commit_cycle - last_status_cycle));
+    expect_counter("slot_enable_written", SLOT_ENABLE, 32'h5A);
+
+    // Core reset while the write's first two words wait in the buffer. Its last two words follow the reset and
+    // are dropped with its cfg_last.
+    ready_share = 0;
+    cfg_send({32'h2008_0020});
+    fork
+      cfg_send({32'h1003_0001, 32'h0000_0011, VALUE_A, 32'h0040_0050});
+      begin
+        wait_cycles(10);
+        core_rst_n = 1'b0;
+        #(16 * 712.0);
+        core_rst_n = 1'b1;
+        ready_share = 256;
+      end
+    join
+    begin
+      logic [31:0] expected [4] = '{32'h0000_0002, TRACKER_RESET, DESKEW_RESET, 32'h0};
+      logic [7:0]  addresses [4] = '{CONTROL, TRACKER, DESKEW, SLOT_ENABLE};
+      foreach (addresses[index]) begin
+        expect_counter($sformatf("reset_%02h", addresses[index]), addresses[index], expected[index]);
+      end
+    end
+  endtask
+
+  // CASE SELECTION
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "none";
+    end
+    bad_expect = $test$plusargs("bad_expect");
+    // Every lane runs on one clock at one phase unless a case sets its own. The settings crossing is met in
+    // several phases when the lanes are a quarter cycle apart and drift.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (case_name == "f5_core_reset" || case_name == "tracker_collide") begin
+        lane_clock(lane, lane % 2 ? -150.0 : 150.0, 231.0 + 177.75 * lane);
+      end else begin
+        lane_clock(lane, 0.0, 231.0);
+      end
+    end
+    case (case_name)
+      "f4_window": case_f4_window();
+      "f5_core_reset": case_f5_core_reset();
+      "counters": case_counters();
+      "control_protocol": case_control_protocol();
+      "control_lanes": case_control_lanes();
+      "control_mid_burst": case_control_mid_burst();
+      "lane_stop": case_lane_stop();
+      "two_sot_queue": case_two_sot_queue();
+      "trigger_gave_up": case_trigger_gave_up();
+      "shift_clocks": case_shift_clocks();
+      "tracker_collide": case_tracker_collide();
+      "config_reset": case_config_reset();
+      "counter_timing": case_counter_timing();
+      "lp_exit_pending": case_lp_exit_pending();
+      "config_behind_read": case_config_behind_read();
+      default: begin
+        $display("ERROR unknown case %s", case_name);
+        checks_failed++;
+      end
+    endcase
+    $display("%0d checks, %0d failed, %0d core cycles", checks_run, checks_failed, core_cycles);
+    if (checks_failed == 0 && checks_run > 0) begin
+      $display("CASE %s PASS", case_name);
+    end else begin
+      $display("CASE %s FAIL", case_name);
+      $error("case %s failed", case_name);
+    end
+    $finish;
+  end
+
+  initial begin
+    real timeout_us;
+    timeout_us = 2000.0;
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    #(timeout_us * 1.0e6);
+    $display("ERROR %s: watchdog after %0.0f us", case_name, timeout_us);
+    $display("CASE %s FAIL", case_name);
+    $error("case %s ran out of time", case_name);
+    $finish;
+  end
+
+endmodule

@@ -84,9 +84,12 @@ on VSS is then 2.42% in the top at lane 3's supply pins plus 0.16% inside the pa
 
 - `make ci` is the test command: the sign-off command's lock, design, bench and coverage checks at both levels with
   the top's mutants, the flow at full size through detailed routing and the ECO, equivalence of the final netlists,
-  the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations and the project's
-  other checks, each with its failing case, and the gate on every stage's figures against signoff/pending.
-- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks.
+  the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations, the directed cases
+  of the top (`make cases-listed`, which passes with the failing checks listed in tests/bench_cases/misses.txt, each
+  with its row in signoff/pending) and the project's other checks, each with its failing case, and the gate on every
+  stage's figures against signoff/pending. `make cases` runs the directed cases strictly and fails on any miss.
+- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks and
+  the directed cases, which report their listed misses.
   `make handoff` gathers GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for each level.
   `make help` lists the stage targets. Results go to build/.
 - The sign-off command `signoff` is a tool the project needs, configured in signoff/. Only its `SIGNOFF PASS` signs a
