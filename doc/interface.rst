@@ -662,11 +662,10 @@ Each case names the testbench run that covers it, a main bench run by its plusar
      - ``CONTROL`` applies to the bursts that start after it, and ``DESKEW`` from the next deskew check.
      - ``control_mid_burst``
    * - A write to ``CONTROL`` between the SOT words of one burst's lanes
-     - The store keeps the lane set and protocol of lane 0's time word. A lane whose SOT word arrives after a write
-       that leaves it out of the set stores no SOT word, so the burst fails the deskew check, is lost and is counted
-       once. The trigger path takes the setting in force when the lanes align, so a write between lane 0's SOT word
-       and that point gives a kept burst two settings, and its packets can carry the wrong ``out_trigger`` (open).
-     - ``control_lanes``, ``control_protocol``, both failing on the marks
+     - Both paths run the burst on the lane set and protocol of lane 0's time word, which the trigger path takes in
+       the cycle the store writes that word. A lane whose SOT word arrives after a write that leaves it out of the
+       set stores no SOT word, so the burst fails the deskew check, is lost and is counted once.
+     - ``control_lanes``, ``control_protocol``
    * - A read and a packet on the output stream
      - The status beats go out at the next packet boundary, ahead of any packet not yet started.
      - ``+test=rates``, ``counter_timing``

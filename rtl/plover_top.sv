@@ -276,30 +276,32 @@ module plover_top (
   logic        mark_valid;
   logic        mark_trigger;
   logic [23:0] mark_burst;
+  logic        settings_taken;
 
   top_trigger u_trigger (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .word_valid   (word_valid),
-    .word_data0   (word_data[0]),
-    .word_data1   (word_data[1]),
-    .word_data2   (word_data[2]),
-    .word_data3   (word_data[3]),
-    .lane_ready   (lane_ready),
-    .cfg_lanes    (cfg_lanes),
-    .cfg_protocol (cfg_protocol),
-    .cfg_window   (cfg_window),
-    .cfg_wait     (cfg_wait),
-    .slot_value   (slot_value),
-    .slot_mask    (slot_mask),
-    .slot_enable  (slot_enable),
-    .time_count   (time_count),
-    .trig_valid   (trig_valid),
-    .trig_slot    (trig_slot),
-    .trig_tag     (trig_tag),
-    .mark_valid   (mark_valid),
-    .mark_trigger (mark_trigger),
-    .mark_burst   (mark_burst)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .word_valid     (word_valid),
+    .word_data0     (word_data[0]),
+    .word_data1     (word_data[1]),
+    .word_data2     (word_data[2]),
+    .word_data3     (word_data[3]),
+    .lane_ready     (lane_ready),
+    .settings_taken (settings_taken),
+    .cfg_lanes      (cfg_lanes),
+    .cfg_protocol   (cfg_protocol),
+    .cfg_window     (cfg_window),
+    .cfg_wait       (cfg_wait),
+    .slot_value     (slot_value),
+    .slot_mask      (slot_mask),
+    .slot_enable    (slot_enable),
+    .time_count     (time_count),
+    .trig_valid     (trig_valid),
+    .trig_slot      (trig_slot),
+    .trig_tag       (trig_tag),
+    .mark_valid     (mark_valid),
+    .mark_trigger   (mark_trigger),
+    .mark_burst     (mark_burst)
   );
 
   // STREAM PATH
@@ -318,6 +320,7 @@ module plover_top (
     .cfg_protocol            (cfg_protocol),
     .cfg_window              (cfg_window),
     .cfg_wait                (cfg_wait),
+    .settings_taken          (settings_taken),
     .mark_valid              (mark_valid),
     .mark_trigger            (mark_trigger),
     .mark_burst              (mark_burst),

@@ -20,6 +20,7 @@ module top_fifo (
   output logic        input_burst,      // the lane input is inside a burst, stored or not
   output logic        sot_stored,       // an SOT word was accepted for writing
   output logic [23:0] sot_tag,
+  output logic        time_write,       // the time word goes into the store now
 
   // READ SIDE
   input  logic        pop,
@@ -82,7 +83,6 @@ module top_fifo (
   logic        burst_open;
   logic [8:0]  used;
 
-  logic        time_write;
   logic        dequeue;
   logic        queue_room;
   logic [8:0]  committed;

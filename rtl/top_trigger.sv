@@ -12,6 +12,7 @@ module top_trigger (
   input  logic [3:0]   lane_ready,
 
   // SETTINGS
+  input  logic         settings_taken,    // the store writes lane 0's time word
   input  logic [1:0]   cfg_lanes,
   input  logic         cfg_protocol,
   input  logic [11:0]  cfg_window,
@@ -105,6 +106,7 @@ module top_trigger (
     .lost           (lost),
     .lane_ready     (lane_ready),
     .pop            (pop),
+    .settings_taken (settings_taken),
     .cfg_lanes      (cfg_lanes),
     .cfg_protocol   (cfg_protocol),
     .cfg_window     (cfg_window),

@@ -15,6 +15,7 @@ module top_trigger_align (
   output logic [3:0]  pop,
 
   // SETTINGS
+  input  logic        settings_taken,    // the store writes lane 0's time word
   input  logic [1:0]  cfg_lanes,
   input  logic        cfg_protocol,
   input  logic [11:0] cfg_window,
@@ -33,17 +34,45 @@ module top_trigger_align (
   output logic [23:0] burst_id
 );
 
+  // BURST SETTINGS
+  // The lane count and protocol are taken in the cycle that the store writes lane 0's time word, which keeps
+  // them for the stream path, and held until lane 0's SOT byte leaves the queue. Both paths then run a burst
+  // on one setting. Between bursts they follow the registers a cycle late.
+  logic [1:0] start_lanes;
+  logic       start_protocol;
+  logic       start_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_lanes <= 2'd2;
+      start_protocol <= 1'b0;
+    end else if (settings_taken || !start_held) begin
+      start_lanes <= cfg_lanes;
+      start_protocol <= cfg_protocol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_held <= 1'b0;
+    end else if (settings_taken) begin
+      start_held <= 1'b1;
+    end else if (pop[0] && head_valid[0] && head_start[0]) begin
+      start_held <= 1'b0;
+    end
+  end
+
   // LANE SET
   logic [3:0] wanted;
   logic [2:0] wanted_width;
 
   always_comb begin
-    case (cfg_lanes)
+    case (start_lanes)
       2'd0:    wanted = 4'b0001;
       2'd1:    wanted = 4'b0011;
       default: wanted = 4'b1111;
     endcase
-    case (cfg_lanes)
+    case (start_lanes)
       2'd0:    wanted_width = 3'd1;
       2'd1:    wanted_width = 3'd2;
       default: wanted_width = 3'd4;
@@ -119,8 +148,6 @@ module top_trigger_align (
   assign checked = (showing != 4'd0) & (showing == showing_before);
 
   // BURST STATE
-  // The lane set and protocol are taken when a burst starts, so a CONTROL
-  // write never changes a burst in progress.
   logic [3:0]  burst_lanes;
   logic [3:0]  ready_seen;          // lane_ready, registered on arrival from the partition
   logic [2:0]  queued;
@@ -176,7 +203,7 @@ module top_trigger_align (
         wait_timer <= '0;
         burst_width <= wanted_width;
         burst_lanes <= wanted;
-        burst_protocol <= cfg_protocol;
+        burst_protocol <= start_protocol;
         burst_id <= start_tags[23:0];
       end
     end else begin

@@ -11,10 +11,10 @@ partition's ``set_data`` pins in F5, and counters deposited near 0xFFFF for the 
 Outcomes are judged at the ports, except where the rule names something inside: the lanes' settings registers, the
 clock nets behind the muxes and gates, and the cycle of a counter's event or clear.
 
-Two results are new. A ``CONTROL`` write that lands between lane 0's SOT word and the lanes' alignment in the trigger
-path gives one kept burst two settings. The stream path takes the lane set and protocol from lane 0's time word,
-written as lane 0's SOT word enters the store, which is what the interface note says. The trigger path takes them when
-the lanes align. With the lanes 0, 50, 100 and 150 samples apart, a protocol write 0 to 7 cycles after lane 0's time
+Two results are new. On the RTL of 3e80f78 a ``CONTROL`` write that lands between lane 0's SOT word and the lanes'
+alignment in the trigger path gave one kept burst two settings. The stream path takes the lane set and protocol from
+lane 0's time word, written as lane 0's SOT word enters the store, which is what the interface note says. The trigger
+path took them when the lanes aligned. With the lanes 0, 50, 100 and 150 samples apart, a protocol write 0 to 7 cycles after lane 0's time
 word left 8 of 14 bursts under CSI-2 in the store and DSI in the trigger path, and a write to two lanes 5 to 7 cycles
 after it left 3 of 14 under four lanes in the store and two in the trigger path:
 
@@ -27,9 +27,32 @@ after it left 3 of 14 under four lanes in the store and two in the trigger path:
    CHECK control_lanes.offset5_marks FAIL: packet 1 (header 390010ea) should raise slots 01, trigger 0 of 0
 
 Writes 0 to 4 cycles after the time word to two lanes lose the burst as the review's weakness row expects (the store
-takes no SOT word on lanes 2 and 3, one deskew error, no false trigger). The next burst starts clean in both cases. A
-fix in the trigger path, taking the lane set and protocol as lane 0's SOT word arrives, would close both. It is an RTL
-change and stays a proposal, so the failing checks are listed misses.
+takes no SOT word on lanes 2 and 3, one deskew error). The next burst starts clean in both cases.
+
+The trigger path now takes the lane set and protocol in the cycle that the store writes lane 0's time word, and holds
+them until lane 0's SOT byte leaves its queue. Lane 0's SOT byte reaches the head of that queue a cycle after the
+time word is written, so the trigger path never sees the burst under other settings. Between bursts the trigger
+path follows ``CONTROL`` a cycle late. The bench's ``straddle_reached`` check of ``control_protocol`` counted bursts
+whose two paths disagreed, so it could only pass on the fault. It now counts bursts stored under CSI-2 while
+``CONTROL`` reads DSI as the trigger path aligns, and on the RTL of 3e80f78 the same 8 mark checks still fail with it.
+
+.. list-table:: Bursts with a ``CONTROL`` write 0 to 13 cycles after lane 0's time word
+   :header-rows: 1
+
+   * - Case
+     - RTL of 3e80f78
+     - Trigger path taking the time word's settings
+   * - ``control_protocol``
+     - 8 of 31 checks fail, offsets 0 to 7 with wrong marks
+     - pass, 31 checks, 9 bursts stored under CSI-2 with ``CONTROL`` at DSI as the trigger path aligned
+   * - ``control_lanes``
+     - 3 of 23 checks fail, offsets 5 to 7 unmarked with no trigger
+     - pass, 23 checks, offsets 5 to 13 kept on four lanes with their marks
+
+With the change, a burst lost at offsets 0 to 4 still runs on four lanes in the trigger path, since the trigger path
+takes lanes 2 and 3 from the time word while the store took no SOT word on them. Its matching headers raise
+``trig_valid`` (3 to 6 in each such burst) and count in ``TRIGGERS``, although no packet of it leaves. Those triggers
+name headers that the link sent, which the check allows.
 
 The second is the trigger path's lane queue holding two SOT words. At the specification's shortest link timing
 (trailer 60 ns, LP-11 100 ns, LPX 50 ns, HS-PREPARE and HS-ZERO 145 ns) and the longest wait (224 samples and 255
@@ -37,7 +60,7 @@ cycles) lane 0's queue never held more than one. With a 6 ns trailer and 40 ns f
 specification, it held two. The window was then tested with the newer tag, and the next burst's matching packets left
 unmarked with no trigger. That is a listed miss too, with its input outside the specification.
 
-.. list-table:: Results on the RTL of 3e80f78, ``make cases-listed``
+.. list-table:: Results of ``make cases-listed``
    :header-rows: 1
 
    * - Case
@@ -63,10 +86,10 @@ unmarked with no trigger. That is a listed miss too, with its input outside the 
      - pass: 1,650 reads, 377 formed in an event's cycle, 71 clears in an event's cycle
    * - ``control_protocol``
      - ``CONTROL`` to DSI 0 to 13 cycles after lane 0's time word
-     - 8 of 31 checks fail (listed, ``bench-cases:control_protocol``)
+     - pass, 31 checks
    * - ``control_lanes``
      - ``CONTROL`` to two lanes 0 to 13 cycles after lane 0's time word
-     - 3 of 23 checks fail (listed, ``bench-cases:control_lanes``)
+     - pass, 23 checks
    * - ``control_mid_burst``
      - ``CONTROL`` and ``DESKEW`` written in a released burst
      - pass

@@ -1167,14 +1167,15 @@ module plover_cases_tb;
 
   // CONTROL WRITES AT THE START OF A BURST
   // The stream path keeps a burst's lane count and protocol from lane 0's time word, written as lane 0's SOT
-  // word enters the store. The trigger path takes them when the lanes align. A write that lands between the two
-  // can give the two paths different settings for one burst.
+  // word enters the store, and the trigger path must run the burst on the same ones. A write that lands between
+  // the time word and the trigger path's alignment is the case that tells them apart.
   bit          time_word_seen;
   logic [2:0]  time_word_setting;          // lanes code and protocol of lane 0's time word
   logic [3:0]  sot_taken;                  // lanes whose SOT word the store took
   bit          trigger_started;
   logic        trigger_protocol;
   logic [3:0]  trigger_lanes;
+  logic        control_protocol;           // CONTROL protocol bit as the trigger path aligns
 
   always @(posedge core_clk) begin
     if (dut.u_stream.u_fifo0.time_write === 1'b1 && !time_word_seen) begin
@@ -1187,6 +1188,7 @@ module plover_cases_tb;
       trigger_started  = 1'b1;
       trigger_protocol = dut.u_trigger.u_align.burst_protocol;
       trigger_lanes    = dut.u_trigger.u_align.burst_lanes;
+      control_protocol = dut.cfg_protocol;
     end
   end
 
@@ -1237,9 +1239,10 @@ module plover_cases_tb;
       burst_with_write(data, 4, delay, offset, 32'h0000_0012);
       settle();
       label = $sformatf("offset%0d", offset);
-      note($sformatf("write %0d cycles after lane 0's time word: store %s, trigger path %s", offset,
-                     time_word_setting[0] ? "DSI" : "CSI-2", trigger_protocol ? "DSI" : "CSI-2"));
-      if (time_word_setting[0] == 1'b0 && trigger_protocol == 1'b1) begin
+      note($sformatf("write %0d cycles after lane 0's time word: store %s, trigger path %s, CONTROL at alignment %s",
+                     offset, time_word_setting[0] ? "DSI" : "CSI-2", trigger_protocol ? "DSI" : "CSI-2",
+                     control_protocol ? "DSI" : "CSI-2"));
+      if (time_word_setting[0] == 1'b0 && control_protocol == 1'b1) begin
         straddled++;
       end
       // The burst started under CSI-2, so both paths must treat it so.
@@ -1247,7 +1250,7 @@ module plover_cases_tb;
       control(4);
     end
     check("straddle_reached", straddled > 0,
-          $sformatf("%0d bursts stored under CSI-2 while the trigger path took DSI", straddled));
+          $sformatf("%0d bursts stored under CSI-2 with CONTROL at DSI when the trigger path aligned", straddled));
 
     // The next burst starts clean.
     begin
