@@ -77,12 +77,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The commit of the checkout, marked where tracked files differ from it. Stage times, check logs and
+# sign-off runs record it, and the hand-off manifest reads it back.
+COMMIT := $(or $(shell git rev-parse --short=7 HEAD 2>/dev/null),unknown)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-modified)
+
 # Runs a stage with its log and its wall time; on failure the end of the log is shown.
 define logged
 	@mkdir -p $(dir $(1))
 	@echo "$(notdir $(basename $(1))): $(1)"
 	@start=$$(date +%s); ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); exit 1; }; \
-	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s" >> $(dir $(1))times.txt
+	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s $(COMMIT)" >> $(dir $(1))times.txt
 endef
 
 # SYNTHESIS
@@ -175,8 +179,12 @@ $(BUILD)/plover_top/6_eco.odb $(BUILD)/plover_top/6_eco.def $(BUILD)/plover_top/
 $(BUILD)/%/final.hash: $(BUILD)/%/$$($$*_FINAL_FROM).odb FORCE
 	$(call stamp,$< $(call flow_common,$*) flow/final.tcl,$($*_FINAL_FROM))
 
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.hash
+# The database is written first and stands for the stage. With the four files as targets of one rule,
+# make ran the stage again whenever a later target was asked for after the first had been judged.
+$(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 	$(call logged,$(BUILD)/$*/logs/final.log,$(call level_env,$*) FINAL_FROM=$($*_FINAL_FROM) $(PNR_RUN) flow/final.tcl)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # GDS
 # The routed layout is merged with the cell layouts by KLayout. The SRAM view has no layout.
@@ -234,7 +242,7 @@ $(PICTURES)/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 # TOP VIEWS
 # The top's own timing views and abstract for the chip, one corner a session as for the partition.
 $(BUILD)/plover_top/views.hash: $(BUILD)/plover_top/final.odb $(BUILD)/plover_top/final.spef FORCE
-	$(call stamp,$^ $(plover_top_SDC) $(call flow_common,plover_top) flow/views.tcl,final)
+	$(call stamp,$(filter-out FORCE,$^) $(plover_top_SDC) $(call flow_common,plover_top) flow/views.tcl,final)
 
 $(BUILD)/plover_top/plover_top_%.lib: $(BUILD)/plover_top/views.hash
 	$(call logged,$(BUILD)/plover_top/logs/views_$*.log, \
@@ -243,22 +251,26 @@ $(BUILD)/plover_top/plover_top_%.lib: $(BUILD)/plover_top/views.hash
 $(BUILD)/plover_top/plover_top.lef: $(BUILD)/plover_top/plover_top_ss.lib ;
 
 # HAND-OFF
-# What the chip takes of each level, gathered in one folder a level: GDS, abstract, Liberty per
-# corner, netlist, extracted SPEF and the sign-off SDC of each mode.
+# What the chip takes of each level, from the build of one make signoff: the views, sign-off's
+# extraction, the constraints of each mode and the reports of the checks, with a manifest that
+# names for each file the target and commit that wrote it and the sign-off report that covers it.
+# It builds no view and runs no check, so a missing report fails it.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(addprefix $(BUILD)/$(1)/,final.gds $(1).lef $(foreach corner,ss tt ff,$(1)_$(corner).lib) final.v final.spef) \
-    $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
+SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: handoff
-handoff: $(call handoff_files,plover_lane) $(call handoff_files,plover_top)
-	@for level in plover_lane plover_top; do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    for file in $$(echo "$(call handoff_files,plover_lane) $(call handoff_files,plover_top)" | tr ' ' '\n' | grep "/$$level[._/]"); do \
-	        name=$$(basename $$file); case $$name in final.*) name=$$level.$${name#final.};; esac; \
-	        cp $$file $(HANDOFF)/$$level/$$name; \
-	    done; \
-	done
-	@ls -l $(HANDOFF)/*
+handoff: gds-lane views-lane final-lane gds-top views-top final-top
+	python3 scripts/handoff.py --build $(BUILD) --checks $(CHECK_DIR) --ports $(PORT_OUT) --views $(VIEW_OUT) \
+	    --signoff $(SIGNOFF_OUT) --commit $(COMMIT) --out $(HANDOFF)
+
+# The tables of the integration notes come from the package. Name the run that made it, for example
+# INTEGRATION_RUN="official run 14 (layout at 5fb47e9)".
+INTEGRATION_RUN ?=
+
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --package $(HANDOFF) --pending signoff/pending --run "$(INTEGRATION_RUN)" \
+	    --static "$(VIEW_STATIC_PORTS)" --out doc/integration
 
 # TARGETS
 .PHONY: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane
@@ -281,7 +293,7 @@ picture-lane: $(PICTURES)/plover_lane_place.png $(PICTURES)/plover_lane_routed.p
 lane_views := $(top_views)/plover_lane.lef $(foreach corner,ss tt ff,$(top_views)/plover_lane_$(corner).lib)
 $(BUILD)/plover_top/synth.hash: $(lane_views)
 
-.PHONY: synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top picture-top
+.PHONY: synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top views-top picture-top
 synth-top: $(lane_views) $(BUILD)/plover_top/synth.v
 equiv-top: $(BUILD)/plover_top/equiv_synth.pass
 floorplan-top: $(lane_views) $(BUILD)/plover_top/1_floorplan.odb
@@ -293,6 +305,7 @@ eco-top: $(BUILD)/plover_top/6_eco.odb
 final-top: $(BUILD)/plover_top/final.def
 equiv-final-top: $(BUILD)/plover_top/equiv_final.pass
 gds-top: $(BUILD)/plover_top/final.gds
+views-top: $(BUILD)/plover_top/plover_top.lef $(foreach corner,ss tt ff,$(BUILD)/plover_top/plover_top_$(corner).lib)
 picture-top: $(PICTURES)/plover_top_place.png $(PICTURES)/plover_top_routed.png
 
 .PHONY: ci-flow tool-versions
@@ -346,12 +359,12 @@ port-timing: port-timing-lane port-timing-top
 port-timing-%:
 	@mkdir -p $(PORT_OUT)/plover_$*
 	@failed=0; $(foreach corner,SS TT FF, \
-	    PORT_LEF="$(LEFS) $(plover_$*_MACRO_LEFS)" \
+	    { echo "commit $(COMMIT)"; PORT_LEF="$(LEFS) $(plover_$*_MACRO_LEFS)" \
 	    PORT_LIBERTY="$(LIBERTY_$(corner)) $(call plover_$*_MACRO_LIBERTY,$(call lower,$(corner)))" \
 	    PORT_CORNER=$(corner) PORT_DEF=$(BUILD)/plover_$*/$(PORT_STAGE).def \
 	    PORT_SPEF=$(BUILD)/plover_$*/$(PORT_STAGE).spef PORT_SDC=constraints/plover_$*.func.sdc \
 	    PORT_PORTS="$(port_$*_ports)" PORT_NEIGHBOUR_PS=$(port_$*_neighbour) PORT_OUT=$(PORT_OUT)/plover_$* \
-	    $(VIEWER_RUN) scripts/port_timing.tcl > $(PORT_OUT)/plover_$*/port_timing_$(corner).log 2>&1; \
+	    $(VIEWER_RUN) scripts/port_timing.tcl; } > $(PORT_OUT)/plover_$*/port_timing_$(corner).log 2>&1; \
 	    log=$(PORT_OUT)/plover_$*/port_timing_$(corner).log; \
 	    if grep -q '^corner ' $$log; then sed -n '/^corner /,$$p' $$log | grep -v '^\['; else tail -3 $$log; fi; \
 	    tail -1 $$log | grep -q '^PORT TIMING PASS: $(corner)$$' || failed=1;) \
@@ -368,6 +381,46 @@ port-timing-bad:
 	@for item in $$(cat tests/cases/port_timing_bad/expected_misses.txt); do \
 	    grep -q "^FAIL $$item " $(PORT_OUT)/port_timing_bad.log || { echo "expected miss $$item not seen"; exit 1; }; \
 	done
+
+# TOP VIEW AGAINST FLAT TIMING
+# The top's Liberty view against flat timing of the routed levels at the same ports, each corner in
+# sessions of its own. The flat session reads the constraints that the view was written from, without
+# the driving cell, and writes its figures; the view session times the view and compares.
+VIEW_OUT ?= $(BUILD)/view_timing
+VIEW_CORNERS ?= SS FF
+
+# Both signed-off modes hold these by case analysis, so their arcs in the view are not compared.
+VIEW_STATIC_PORTS := test_mode scan_en
+
+.PHONY: view-timing view-timing-bad
+view-timing: $(foreach corner,ss ff,$(BUILD)/plover_top/plover_top_$(corner).lib)
+	@mkdir -p $(VIEW_OUT)
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	    case $$corner in SS) liberty="$(LIBERTY_SS)";; TT) liberty="$(LIBERTY_TT)";; FF) liberty="$(LIBERTY_FF)";; esac; \
+	    VIEW_SIDE=flat CHECK_CORNER=$$corner CHECK_MODE=flow CHECK_LIBERTY="$$liberty $(SRAM_LIBERTY)" \
+	        CHECK_LANE_NETLIST=$(BUILD)/plover_lane/final.v CHECK_LANE_SPEF=$(BUILD)/plover_lane/final.spef \
+	        CHECK_TOP_NETLIST=$(BUILD)/plover_top/final.v CHECK_TOP_SPEF=$(BUILD)/plover_top/final.spef CHECK_TOP_TREE=1 \
+	        CHECK_LANE_SDC=$(plover_lane_VIEW_SDC) CHECK_TOP_SDC=$(plover_top_SDC) VIEW_FIGURES=$(VIEW_OUT)/flat_$$corner.txt \
+	        $(PNR_RUN) scripts/view_timing.tcl > $(VIEW_OUT)/flat_$$corner.log 2>&1 || \
+	        { echo "$(VIEW_OUT)/flat_$$corner.log: the flat session failed"; tail -3 $(VIEW_OUT)/flat_$$corner.log; failed=1; continue; }; \
+	    { echo "commit $(COMMIT)"; VIEW_SIDE=view VIEW_CORNER=$$corner VIEW_STATIC_PORTS="$(VIEW_STATIC_PORTS)" \
+	        VIEW_LIBERTY=$(BUILD)/plover_top/plover_top_$$(echo $$corner | tr A-Z a-z).lib \
+	        VIEW_NETLIST=$(BUILD)/plover_top/final.v VIEW_FIGURES=$(VIEW_OUT)/flat_$$corner.txt \
+	        $(PNR_RUN) scripts/view_timing.tcl; } > $(VIEW_OUT)/view_timing_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|NOTE|CHECK) ' $(VIEW_OUT)/view_timing_$$corner.log; \
+	    tail -1 $(VIEW_OUT)/view_timing_$$corner.log | grep -q '^CHECK view_timing \(PASS\|FAIL\)$$' || \
+	        { echo "$(VIEW_OUT)/view_timing_$$corner.log: no verdict"; failed=1; }; \
+	done; exit $$failed
+
+# The fast view against the slow corner's flat figures must fail, at the lane inputs among others.
+view-timing-bad:
+	@test -r $(VIEW_OUT)/flat_SS.txt || { echo "$(VIEW_OUT)/flat_SS.txt is missing: run make view-timing first"; exit 1; }
+	! VIEW_SIDE=view VIEW_CORNER=SS VIEW_STATIC_PORTS="$(VIEW_STATIC_PORTS)" VIEW_LIBERTY=$(BUILD)/plover_top/plover_top_ff.lib \
+	    VIEW_NETLIST=$(BUILD)/plover_top/final.v VIEW_FIGURES=$(VIEW_OUT)/flat_SS.txt \
+	    $(PNR_RUN) scripts/view_timing.tcl > $(VIEW_OUT)/view_timing_bad.log 2>&1
+	tail -1 $(VIEW_OUT)/view_timing_bad.log | grep -q '^CHECK view_timing FAIL$$'
+	grep -q '^FAIL port/lane_hs0/lane_clk0/setup ' $(VIEW_OUT)/view_timing_bad.log
+	grep -q '^FAIL tree/core_clk/max ' $(VIEW_OUT)/view_timing_bad.log
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_RUN = signoff run -j $(THREADS)
@@ -395,7 +448,7 @@ signoff: CHECK_TOP_STAGE = final
 signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
-signoff: signoff-lane signoff-top checks port-timing scan-shift reset-x cases-listed
+signoff: signoff-lane signoff-top checks port-timing view-timing scan-shift reset-x cases-listed
 	@for level in plover_lane plover_top; do \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
 	    test "$$(cat $(BUILD)/signoff/$$level.rc)" = 0 || exit 1; \
@@ -410,13 +463,13 @@ signoff-lane: $(BUILD)/signoff/plover_lane.rc
 signoff-top: $(BUILD)/signoff/plover_top.rc
 
 $(BUILD)/signoff/plover_lane.rc: handoff-lane
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/plover_lane.commit
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane \
 	    --out $(BUILD)/signoff/plover_lane >$(BUILD)/signoff/plover_lane.log 2>&1; echo $$? >$@
 	@tail -n 1 $(BUILD)/signoff/plover_lane.log
 
 $(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/plover_top.commit
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/plover_top.toml -D build=$(BUILD)/plover_top -D lane=$(BUILD)/plover_lane \
 	    --out $(BUILD)/signoff/plover_top >$(BUILD)/signoff/plover_top.log 2>&1; echo $$? >$@
 	@tail -n 1 $(BUILD)/signoff/plover_top.log
@@ -424,8 +477,8 @@ $(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
 .PHONY: help
 help:
 	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
-	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top picture-top"
-	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff"
+	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top views-top picture-top"
+	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad view-timing view-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff integration-tables"
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad long-stall long-stall-bad extra-resets"
 	@echo "cases:     cases cases-listed cases-bad cases-NAME (NAME in: $(bench_cases))"
 

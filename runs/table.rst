@@ -605,4 +605,5 @@ from one random start and was fixed in the bench (Trigger check across a slot co
 locks at 4.5 Gb/s and the lane fix of commit a7e8de1 (Late lock at 4.5 Gb/s), the lock check that still failed at
 5.6 Gb/s with jitter and the winner change of commit bf4b4d9 that cleared it (Lock under jitter at 5.6 Gb/s), and the
 project's port timing against the neighbours' 640 ps, run on official run 3 of the top and on the routed partition of
-08db220 (Port timing against the neighbours' clock).
+08db220 (Port timing against the neighbours' clock). The top's Liberty views were compared with flat timing on copies
+of official run 14 (The top's timing view against flat timing).

@@ -46,25 +46,26 @@ check_top_inputs = CHECK_TOP_NETLIST=$(BUILD)/plover_top/$(CHECK_TOP_STAGE).v CH
 define check_sessions
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; for corner in $(4); do for mode in $(3); do \
-	    case $$corner in SS) liberty="$(LIBERTY_SS)";; FF) liberty="$(LIBERTY_FF)";; esac; \
+	    case $$corner in SS) liberty="$(LIBERTY_SS)";; TT) liberty="$(LIBERTY_TT)";; FF) liberty="$(LIBERTY_FF)";; esac; \
 	    log=$(CHECK_DIR)/$(2)_$${mode}_$$corner.log; \
-	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBERTY="$$liberty $(SRAM_LIBERTY)" \
+	    { echo "commit $(COMMIT)"; CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBERTY="$$liberty $(SRAM_LIBERTY)" \
 	        CHECK_LANE_SDC=constraints/plover_lane.$$mode.sdc CHECK_TOP_SDC=constraints/plover_top.$$mode.sdc \
 	        CHECK_REPORT=$(CHECK_DIR)/$(2)_$${mode}_$$corner.rpt $(5) \
-	        $(CHECK_RUN) $(1) > $$log 2>&1 || failed=1; \
+	        $(CHECK_RUN) $(1); } > $$log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL|NOTE|CHECK) ' $$log; \
 	    tail -1 $$log | grep -q '^CHECK [a-z_]* \(PASS\|FAIL\)$$' || { echo "$$log: no verdict"; tail -3 $$log; failed=1; }; \
 	done; done; exit $$failed
 endef
 
 # INSERTION AND SKEW
+# The limits are the slow corner's. The typical and fast corners are measured as well, for the chip's
+# own trees, and held to the same limits.
 .PHONY: check-clocks check-gray check-flat-timing check-slvt checks
+# The choice is made in the recipe, where the stage that make signoff sets for its checks is known.
 check-clocks: check-parasitics
-ifeq ($(check_top_tree),1)
-	$(call check_sessions,scripts/check_clocks.tcl,clocks,func shift,SS,$(check_lane_inputs) $(check_top_inputs))
-else
-	$(call check_sessions,scripts/check_clocks.tcl,clocks_partition,func shift,SS,$(check_lane_inputs))
-endif
+	$(if $(filter 1,$(check_top_tree)), \
+	    $(call check_sessions,scripts/check_clocks.tcl,clocks,func shift,SS TT FF,$(check_lane_inputs) $(check_top_inputs)), \
+	    $(call check_sessions,scripts/check_clocks.tcl,clocks_partition,func shift,SS,$(check_lane_inputs)))
 
 # GRAY BUSES
 # The partition alone gives its own pointers with its tree and its share of tb_gray; the flat run
@@ -86,8 +87,10 @@ check-flat-timing: check-parasitics
 check_cell_lefs = $(filter-out %tech_1x_201209.lef,$(LEFS)) $(SRAM_LEF) $(top_views)/plover_lane.lef
 
 check-slvt:
-	python3 scripts/check_slvt.py $(foreach lef,$(check_cell_lefs),--lef $(lef)) \
-	    plover_lane=$(BUILD)/plover_lane/$(CHECK_LANE_STAGE).def plover_top=$(BUILD)/plover_top/$(CHECK_TOP_STAGE).def
+	@mkdir -p $(CHECK_DIR)
+	@{ echo "commit $(COMMIT)"; python3 scripts/check_slvt.py $(foreach lef,$(check_cell_lefs),--lef $(lef)) \
+	    plover_lane=$(BUILD)/plover_lane/$(CHECK_LANE_STAGE).def plover_top=$(BUILD)/plover_top/$(CHECK_TOP_STAGE).def; } \
+	    > $(CHECK_DIR)/slvt.log 2>&1; status=$$?; grep -v '^commit ' $(CHECK_DIR)/slvt.log; exit $$status
 
 # UTILIZATION OF THE ROUTED LAYOUTS
 # The floorplan and scan targets check holds placement; here it reads each level's routed layout.
@@ -98,10 +101,12 @@ check_routed = $(if $(findstring route,$(1))$(findstring final,$(1)),1,0)
 check-utilization:
 	@test $(call check_routed,$(CHECK_LANE_STAGE)) = 1 && test $(call check_routed,$(CHECK_TOP_STAGE)) = 1 || \
 	    { echo "FAIL utilization: no routed layout yet ($(CHECK_LANE_STAGE), $(CHECK_TOP_STAGE)); check-targets holds placement"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
 	@failed=0; $(foreach level,plover_lane plover_top, \
-	    MACRO_LEFS="$($(level)_MACRO_LEFS)" CHECK_LEVEL=$(level) CHECK_STAGE=final \
-	    CHECK_DEF=$(BUILD)/$(level)/$(call check_stage,$(level)).def $(VIEWER_RUN) scripts/check_targets.tcl \
-	    || failed=1;) exit $$failed
+	    { echo "commit $(COMMIT)"; MACRO_LEFS="$($(level)_MACRO_LEFS)" CHECK_LEVEL=$(level) CHECK_STAGE=final \
+	    CHECK_DEF=$(BUILD)/$(level)/$(call check_stage,$(level)).def $(VIEWER_RUN) scripts/check_targets.tcl; } \
+	    > $(CHECK_DIR)/utilization_$(level).log 2>&1 || failed=1; grep -v '^commit ' $(CHECK_DIR)/utilization_$(level).log;) \
+	exit $$failed
 
 # CI GATE
 # The stages that the flow has reached in CI, in order; the last one of each level is judged for slack.

@@ -88,14 +88,35 @@ on VSS is then 2.42% in the top at lane 3's supply pins plus 0.16% inside the pa
   of the top (`make cases-listed`, which passes with the failing checks listed in tests/bench_cases/misses.txt, each
   with its row in signoff/pending) and the project's other checks, each with its failing case, and the gate on every
   stage's figures against signoff/pending. `make cases` runs the directed cases strictly and fails on any miss.
-- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks and
-  the directed cases, which report their listed misses.
-  `make handoff` gathers GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for each level.
-  `make help` lists the stage targets. Results go to build/.
+- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks
+  (the top's Liberty views against flat timing among them) and the directed cases, which report their listed misses.
+  `make handoff` then gathers the hand-off package of that build, and `make integration-tables` writes the tables of
+  doc/integration.rst from it. `make help` lists the stage targets. Results go to build/.
 - The sign-off command `signoff` is a tool the project needs, configured in signoff/. Only its `SIGNOFF PASS` signs a
   level off.
 - The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
   tools/README.rst.
+
+## Release 1.0
+
+Release 1.0 is commit `<release commit>`, built from a fresh checkout with an empty build folder by
+`make THREADS=<threads> RELEASE=1 RECORD=1 -k signoff` and `make handoff` (`<wall time>`), with sign-off `<version>`.
+CI passed on that commit from a clean clone with an empty HOME (`<CI wall time>`).
+
+| level | verdict | setup | hold | open rows |
+|---|---|---|---|---|
+| plover_lane | `<SIGNOFF PASS or OPEN>` | `<ps>` | `<ps>` | `<rows of signoff/pending, or none>` |
+| plover_top | `<SIGNOFF PASS or OPEN>` | `<ps>` | `<ps>` | `<rows of signoff/pending, or none>` |
+
+`<Where a row stays open: the design is not signed off, with the best figure of each open row and its cause.>`
+
+The package stands in build/handoff and is not committed. Its manifest, build/handoff/MANIFEST.txt, names every
+file with the make target and commit that wrote it, the sign-off report and checks that cover it and its SHA-256, and
+marks the figures that rest on the SRAM's typical-only model as estimates. For each level it holds the GDS, the LEF
+abstract, Liberty at SS, TT and FF, the routed netlist, sign-off's SPEF (one extraction, which sign-off times at every
+corner), the SDC of `func` and `shift`, and the reports of insertion and skew, Gray buses, port timing, the views
+against flat timing, SLVT, utilization, IR drop and power. To rebuild it, check out the release commit and run the
+two commands above. doc/integration.rst gives the block as the chip sees it, with its tables from this package.
 
 Documents: doc/spec.rst (the specification, floorplan and clocking), doc/interface.rst (ports, registers, packets and
 resets), doc/integration.rst (hand-off to the chip) and doc/design_review.rst (review findings and the runs that cover
