@@ -425,13 +425,23 @@ view-timing-bad:
 # CONTINUOUS INTEGRATION
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
+.PHONY: ci ci-rest ci-signoff ci-early
+# The sign-off command's checks on the RTL run beside the flow, each on its own share of the cores,
+# and their log is shown at the end.
+CI_SIGNOFF_THREADS ?= 6
+
+ci:
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory ci-signoff THREADS=$(CI_SIGNOFF_THREADS) > $(BUILD)/signoff/ci_signoff.log 2>&1 & \
+	signoff=$$!; $(MAKE) --no-print-directory ci-rest; rest=$$?; wait $$signoff; checks=$$?; \
+	cat $(BUILD)/signoff/ci_signoff.log; echo "ci-rest exit $$rest, ci-signoff exit $$checks"; \
+	test $$rest = 0 && test $$checks = 0
+
+ci-rest: ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
     lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases-listed cases-bad checks-bad ci-gate
 
-# Mutants are drawn at the top, whose RTL holds every module, the partition's included.
 ci-signoff:
-	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_plover_lane
+	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_lane
 	$(SIGNOFF_RUN) signoff/plover_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_top
 
 ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def

@@ -97,8 +97,9 @@ that reports in the first cycle or the next. Ordered by reported centre, the low
 centres, the middle tracker of the group samples nearest the eye centre and wins. For an even count the two middle
 trackers lie on either side of the point halfway between the first and the last sample that the group took (whole
 samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that tracker has
-not yet set its lock flag, the nearest group member within one place of it in this order whose flag is set wins
-instead: the other middle tracker first, then the later neighbour, then the earlier. From then on the winner's bits
+not yet set its lock flag, a group member next to it in this order whose flag is set wins instead: the other middle
+tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then the
+tracker one place before it (before the lower one of the pair). From then on the winner's bits
 after the sync go to the packer. Every tracker's bits pass a short delay line while the choice is made, so no bit
 after the sync is lost.
 
@@ -152,9 +153,10 @@ edge and the default gains. It applies at the lane. At the port, ``burst_locked`
 cycles to the lane's status register, once the winner is chosen, and 5 core cycles for the crossing and the output
 register.
 
-The lock threshold defaults to 3. The on-time zone of a tracker is one sample boundary wide, so under jitter a centred
-winner often fails a window at a threshold of 2. At 3 a window fails only when all four transitions fall on one side,
-which an unlocked tracker always shows.
+The lock threshold defaults to 3. The on-time zone of a tracker is one sample boundary wide: the boundary just before
+the first sample at or after the grid's edge, halfway between two bit centres. A transition between a centre and that
+zone is late, and one after it is early. Under jitter a centred winner therefore often fails a window at a threshold
+of 2. At 3 a window fails only when all four transitions fall on one side, which an unlocked tracker always shows.
 
 Packing and tags
 ----------------

@@ -148,6 +148,28 @@ def rates():
     case.write(block.DESKEW, [block.DESKEW_RESET])
     case.control(4)
     case.read_counters()
+
+    # Loop gains away from the defaults, with the lane clocks 300 ppm off, so that each loop term decides whether
+    # the bits stay right. Each sweep steps the sync through one UI, so that every tracker wins on some lane.
+    # - 5.6 Gb/s, proportional shift 5 and the UI held: the phase steps alone follow the drift, with a strong step
+    #   of UI / 128 every three lane cycles against 0.014 samples of drift.
+    # - 4.5 Gb/s, shifts 6 and 7: the UI term follows the drift, and the phase term is too weak to make up for a
+    #   UI that walks off.
+    # - 1.5 Gb/s, shifts 5 and 3: one bit a word, where a word's balance is 1 and the UI term takes its weak step.
+    #   The loop is stable at these shifts and loses bits at an integral shift one lower.
+    for lane, ppm in enumerate((300, -300, 280, -260)):
+        case.lane_clock(lane, ppm, 0)
+    for rate, proportional, integral, length in ((5.6, 5, 15, 600), (4.5, 6, 7, 480), (1.5, 5, 3, 600)):
+        case.tracker(rate, proportional=proportional, integral=integral)
+        case.wait(60)
+        step = UI_FS[rate] // 10000
+        for index in range(10):
+            data = short(rng, protocol.CSI2) + long(rng, protocol.CSI2, length) + short(rng, protocol.CSI2)
+            case.burst(data, 4, rate=rate, prepare_ps=60000, zero_ps=120000 + index * step, flags=(ALIGN_START,) * 4)
+            case.wait_lanes()
+        case.drain()
+    case.tracker(4.5)
+    case.read_counters()
     return case
 
 
@@ -264,6 +286,20 @@ def protocols():
         cut = protocol.long_packet(0x2B, [rng.randrange(256) for _ in range(1000)])[:4 + 20 * lanes]
         case.burst(short(rng, protocol.CSI2) + cut, lanes)
         case.wait_lanes()
+
+    # Cut bursts with no trailer at all, at 5.6 Gb/s, so that the EOT word holds the last data bits and closes about
+    # 6 lane cycles after the word before it, before that word's read reaches the lane side. Each burst writes an
+    # odd number of words a lane (3 and 5), so every elastic buffer slot takes an EOT word within 16 bursts.
+    case.control(4)
+    case.tracker(5.6)
+    case.wait(60)
+    for length in (25, 58):
+        for _ in range(20):
+            cut = protocol.long_packet(0x2B, [rng.randrange(256) for _ in range(100)])[:4 + length]
+            case.burst(short(rng, protocol.CSI2) + cut, 4, rate=5.6, trail_ps=0)
+            case.wait_lanes()
+    case.drain()
+    case.tracker(4.5)
     return case
 
 
@@ -384,9 +420,36 @@ def line():
             case.burst(data, 4, rate=rate, prepare_ps=60000, zero_ps=zero_ps, flags=(ALIGN_START,) * 4)
             case.wait_lanes()
             case.drain()
+
+    # Held trackers again, now with lock flags at the choice. A 32-UI preamble ends in the sync's first edge and, at
+    # a lock threshold of 0, locks exactly the trackers whose grid puts its edges on time. The last sync bit ends
+    # early, so that the trackers that sample it late miss the sync and the group is lopsided, down to a single
+    # tracker. Lane 0's first data bit is 0, which gives that bit its end. The pairs (HS-zero, cut in sixteenths of
+    # a sample) were picked with the model so that at 2.25 Gb/s, for each of the five run starts, the locked first
+    # choice, the other middle tracker and the later neighbour each win some burst, with the later neighbour at
+    # several places in the order, and so that at 2.8125 Gb/s a group of two trackers leaves out a locked tracker 0.
+    # No pair with the preamble ending at the sync lets the earlier neighbour win.
+    for rate, choices in ((2.25, LOCKED_CHOICES), (2.8125, SMALL_GROUPS)):
+        case.tracker(rate, proportional=15, integral=15, threshold=0)
+        case.wait(60)
+        for index, (zero_ps, cut) in enumerate(choices):
+            payload = [rng.randrange(256) for _ in range(16)]
+            data = protocol.long_packet(0x2A, payload) + short(rng, protocol.CSI2)
+            sync = sync_start_hfs(rate, 60000, 60000, zero_ps)
+            case.winner(winner.sot_candidates(int(ui_samples(rate) * 256), sync, preamble=32, cut=cut),
+                        new_sweep=index == 0)
+            case.burst(data, 4, rate=rate, prepare_ps=60000, zero_ps=zero_ps, flags=(ALIGN_START,) * 4, preamble_ui=32,
+                       cut=cut)
+            case.wait_lanes()
+            case.drain()
     case.tracker(4.5)
     case.read_counters()
     return case
+
+
+LOCKED_CHOICES = ((120390, 34), (120200, 24), (120050, 34), (120280, 24), (120100, 26), (120350, 8), (120050, 0),
+                  (120230, 2), (120410, 4))
+SMALL_GROUPS = ((120120, 110), (120140, 120))
 
 
 def clean_lane(rng, lanes, lane, select=protocol.CSI2):

@@ -29,6 +29,7 @@ BAD_SYNC = 1 << 3
 ALIGN_SYNC = 1 << 4
 SAME_EDGES = 1 << 5
 ALIGN_START = 1 << 6
+CUT_LAST = 1 << 7
 
 # READY MODES
 READY_HIGH = 0
@@ -147,8 +148,11 @@ class Case:
 
     def burst(self, data, lanes, rate=4.5, skew_fs=(0, 0, 0, 0), flags=(0, 0, 0, 0), jitter=0, prepare_ps=None,
               zero_ps=120000, trail_ps=70000, lpx_ps=60000, missed=(), overflow=False, optional=False,
-              lane_mask=None, new_config=None, config_delay=0, expect=True, rates=None, window_miss=False):
-        """Send data over the given number of lanes. The model decides what comes out."""
+              lane_mask=None, new_config=None, config_delay=0, expect=True, rates=None, window_miss=False,
+              preamble_ui=0, cut=0):
+        """Send data over the given number of lanes. The model decides what comes out. A preamble of alternating
+        bits ends in a 1 right before the sync, and cut ends the last sync bit early, in sixteenths of a sample."""
+        assert preamble_ui < 256 and cut < 256
         lane_bytes = protocol.distribute(data, lanes)
         if prepare_ps is None:
             prepare_ps = self.timing.randrange(40000, 85001, 1000)
@@ -161,7 +165,8 @@ class Case:
             stream = lane_bytes[lane] if lane < lanes else []
             lane_rate = rates[lane] if rates else rate
             zero = zero_ps + 10 * UI_FS[lane_rate] // 1000
-            words += [UI_FS[lane_rate], skew_fs[lane], flags[lane] | (jitter << 16),
+            extra = (CUT_LAST | (cut << 16)) if cut else (jitter << 16)
+            words += [UI_FS[lane_rate], skew_fs[lane], flags[lane] | (preamble_ui << 8) | extra,
                       (trail_ps // 10 << 16) | (prepare_ps // 10), (lpx_ps // 10 << 16) | (zero // 10),
                       len(stream)]
             padded = stream + [0] * (-len(stream) % 4)

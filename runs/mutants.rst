@@ -268,3 +268,119 @@ both control bars are met.
 
 The recorded whole sign-off runs of official run 14 at commit 5c4a188 (out folders build/signoff/plover_lane and
 plover_top) read the same draws: 22 of 30 and 16 of 20 in the partition, 25 of 30 and 18 of 20 at the top.
+
+Loop gains, lock flags at the choice and bursts without a trailer
+-----------------------------------------------------------------
+
+Run 14 left eight survivors in the partition's whole draw and five at the top. Seven of the partition's eight act in
+one tracker or in the later-neighbour choice, and the bench judged their effect, a tag one or two samples off, only
+to the specification's tolerance. A bit-exact model of the running loops, with the lock windows and the packer's word
+closing, was too large to write and match to the RTL in the time we had, so each survivor got the cheapest test that
+kills it. Bits must arrive intact under loop settings where the loop term in question carries the line, the exact
+winner check of the held trackers now covers lock flags at the choice, and bursts without a trailer put data into a
+late EOT word.
+
+``+test=rates`` ends with three sweeps of 10 bursts with the lane clocks at +300, -300, +280 and -260 ppm. Each sweep
+steps the sync through one UI, so every tracker index wins on some lane.
+
+.. list-table:: Loop-gain sweeps in ``+test=rates``
+   :header-rows: 1
+
+   * - Rate
+     - Shifts (proportional, integral)
+     - What carries the line
+     - Mutants that lose bits
+   * - 5.6 Gb/s
+     - 5 and 15
+     - the phase step alone, a strong step of UI/128 every three lane cycles against 0.014 samples of drift
+     - 15 (tracker 7's step 16 times smaller)
+   * - 4.5 Gb/s
+     - 6 and 7
+     - the UI term, with a phase term too weak to make up for a UI that walks off
+     - 25 (tracker 1's down steps grow by 1/512 sample)
+   * - 1.5 Gb/s
+     - 5 and 3
+     - the UI term at one bit a word, where the balance is 1 and the UI takes its weak step
+     - 30 (tracker 5 takes the strong UI step at a balance of 1), and 15
+
+The specification promises intact bits at the default gains only, so these sweeps hold the RTL to what it does at
+these settings, and a change of the loop could need new ones. The 1.5 Gb/s sweep sits one step from the loop's
+stability edge. In scratch runs the RTL loses bits at shifts 5 and 2 and keeps them at 5 and 3 on six seeds, with and
+without half a sample of jitter, and mutant 30 doubles the UI term at this rate. The 4.5 Gb/s sweep passes at 6 and 7
+on six seeds and fails at 6 and 5.
+
+``+test=line`` ends with two more held sweeps at a lock threshold of 0. The lane model now sends a 32-UI preamble of
+alternating bits that ends in the sync's first edge, and can end the sync's last bit early by a given number of
+sixteenths of a sample. At threshold 0 the preamble locks exactly the trackers whose grid puts its edges on time,
+because every other tracker sees all of them on one side, and the one moved edge cannot balance a window of four.
+Trackers that sample the shortened bit after its new end miss the sync, so the group is lopsided, down to a single
+tracker. model/winner.py gives the winner under these rules for every run start, and the bench holds every tag of the
+sweep to one run start exactly, as for the sweeps without locks. Nine bursts at 2.25 Gb/s let the locked first
+choice, the other middle tracker and the later neighbour win, each for all five run starts, and two bursts at
+2.8125 Gb/s give a group of two that leaves out a locked tracker 0. The specification now states which boundary is
+on time and which neighbours stand in for an even group's pair (Winner and lock), as the RTL has them.
+
+``+test=protocol`` ends with 40 bursts cut with no trailer at 5.6 Gb/s. The EOT word then holds the last data bits
+and closes about 6 lane cycles after the word before it, before that word's read has reached the lane side. The
+lengths give 3 and 5 words a lane a burst, so every elastic buffer slot takes an EOT word within 16 bursts.
+
+Each new check was seen to fail on a bad input, on the mutated builds of run 14's draws with this bench: mutants 15,
+25 and 30 lose bits in ``rates``, mutant 18 gives a tag that fits no run start ("tag 11250d of burst 102 is not the
+winner's sample of lane 0 bit 0"), mutant 1 loses a burst, and the top's mutant 21 loses lane 3's EOT word ("got 12
+bytes, expected 14"). A first version of the lock sweep, whose preamble ended a few samples before the sync, failed
+on the RTL itself, since trackers between the two edge phases met a balanced window, and was dropped.
+
+.. list-table:: ``signoff run signoff/plover_<level>.toml --only mutants`` with this bench
+   :header-rows: 1
+
+   * - Level
+     - Commit the bench was added to
+     - Whole draw
+     - Control
+     - Survivors of the whole draw
+     - Out folder
+   * - plover_lane
+     - 2f88ead, RTL of 3e80f78
+     - 27 of 30 (was 22)
+     - 16 of 20
+     - 9, 14, 22
+     - build/mutants6/mut_lane_2
+   * - plover_lane
+     - fbce3ba, lane RTL of 3e80f78
+     - 27 of 30
+     - 16 of 20
+     - 9, 14, 22
+     - build/mutants6/mut_lane_3
+   * - plover_top
+     - 2f88ead, RTL of 3e80f78
+     - 26 of 30 (was 25)
+     - 18 of 20
+     - 13, 15, 16, 23
+     - build/mutants6/mut_top_1
+   * - plover_top
+     - fbce3ba, trigger path of c9b7370
+     - 26 of 30
+     - 18 of 20
+     - 13, 15, 16, 23
+     - build/mutants6/mut_top_2
+
+The partition's draw takes 387 s at 5 jobs (27.7 minutes of processor time) and the top's 973 s (55.5 minutes).
+
+Three survivors remain in the partition's whole draw, within the bar's allowance:
+
+- 9, the core side's reset age, changes only when the read pointer is cleared in a long core reset, and the flush that
+  follows a reset steps the pointer to the write pointer before any word is read, so nothing reaches the ports.
+- 14 sets the lowest bit of tracker 6's fourth-bit position, a sixteenth of a sample, in the report of the sync's last
+  bit. With held trackers at whole-sample UIs of 4 to 15 samples the model finds no sync phase, in steps of half a
+  picosecond, and no run start where that changes the winner, and at other UIs the exact check allows several run
+  starts.
+- 22 counts a late transition at sample boundary 15 as early in tracker 1, only while tracker 1 wins, holds three bits
+  a word and runs more than half a sample late. In about 150 scratch runs from 4.0 to 5.6 Gb/s, shifts 4 to 8, with
+  and without drift and jitter, it moved one tag by one sample, inside the tolerance, and never lost a bit.
+
+At the top, 13 is lane 0's copy of the reset age. 15 sets the aligner's start flag on every group, and the header
+tracker reads that flag only while it waits for a burst, which no run leaves it doing inside one. 16 puts lane 0's
+end marker in the trigger path on the third item of a burst's last group. With three bytes in that group the last byte
+is dropped, and with two the marker is lost and the burst closes at the next SOT or after 63 idle cycles. With four
+lanes another lane's marker closes the burst, and the bench's one-lane bursts all end in a trailer, which the dropped
+byte belongs to. 23 acts only after 2\ :sup:`24` core cycles. The control survivors are those of run 14.

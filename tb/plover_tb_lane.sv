@@ -22,6 +22,7 @@ module plover_tb_lane (
   localparam int ALIGN_SYNC = 4;
   localparam int SAME_EDGES = 5;
   localparam int ALIGN_START = 6;
+  localparam int CUT_LAST   = 7;       // the last sync bit ends early by the jitter field, in samples/16
 
   localparam logic [1:0] LP00 = 2'd0;
   localparam logic [1:0] LP01 = 2'd1;
@@ -155,6 +156,9 @@ module plover_tb_lane (
     int unsigned mix;
     int          amplitude;
     amplitude = item_jitter[current];
+    if (item_flags[current][CUT_LAST]) begin
+      return index == 8 ? -amplitude * period_ps / 256.0 : 0.0;
+    end
     if (!item_flags[current][JITTER] || amplitude == 0) begin
       return 0.0;
     end
@@ -170,8 +174,16 @@ module plover_tb_lane (
     return (real'(int'(mix % (2 * amplitude + 1))) - amplitude) * period_ps / 256.0;
   endfunction
 
+  // Bits before the sync are the preamble, alternating and ending in a 1, for flags[15:8] UI.
+  function automatic int preamble_bits();
+    return (item_flags[current] >> 8) & 8'hFF;
+  endfunction
+
   function automatic bit line_bit(input int index);
     logic [7:0] sync_byte;
+    if (index < 0) begin
+      return 1'(index);
+    end
     sync_byte = item_flags[current][BAD_SYNC] ? 8'h98 : 8'hB8;
     if (index < 8) begin
       return sync_byte[index];
@@ -298,9 +310,12 @@ module plover_tb_lane (
     end else if (t < hs_zero_ps) begin
       lp    = LP00;
       value = item_flags[current][NOISE_LP00] ? noise() : hs_last;
-    end else if (t < sync_ps) begin
+    end else if (t < sync_ps - preamble_bits() * item_ui[current]) begin
       lp    = LP00;
       value = 1'b0;
+    end else if (t < sync_ps) begin
+      lp    = LP00;
+      value = line_bit(int'($floor((t - sync_ps) / item_ui[current])));
     end else if (t < trail_ps) begin
       lp    = LP00;
       index = int'($floor((t - sync_ps) / item_ui[current]));

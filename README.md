@@ -82,9 +82,9 @@ on VSS is then 2.42% in the top at lane 3's supply pins plus 0.16% inside the pa
 
 ## Using the repository
 
-- `make ci` is the test command: the sign-off command's lock, design, bench and coverage checks at both levels with
-  the top's mutants, the flow at full size through detailed routing and the ECO, equivalence of the final netlists,
-  the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations, the directed cases
+- `make ci` is the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both
+  levels, run beside the flow on their own share of the cores (`CI_SIGNOFF_THREADS`), the flow at full size through detailed routing and the ECO, equivalence of the final netlists,
+  the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations, the extra bench's long stall and reset runs, the directed cases
   of the top (`make cases-listed`, which passes with the failing checks listed in tests/bench_cases/misses.txt, each
   with its row in signoff/pending) and the project's other checks, each with its failing case, and the gate on every
   stage's figures against signoff/pending. `make cases` runs the directed cases strictly and fails on any miss.
