@@ -99,9 +99,8 @@ trackers lie on either side of the point halfway between the first and the last 
 samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that tracker has
 not yet set its lock flag, a group member next to it in this order whose flag is set wins instead: the other middle
 tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then the
-tracker one place before it (before the lower one of the pair). From then on the winner's bits
-after the sync go to the packer. Every tracker's bits pass a short delay line while the choice is made, so no bit
-after the sync is lost.
+tracker one place before it (before the lower one of the pair). From then on the winner's bits after the sync go to
+the packer. Every tracker's bits pass a short delay line while the choice is made, so no bit after the sync is lost.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the

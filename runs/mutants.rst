@@ -383,4 +383,5 @@ tracker reads that flag only while it waits for a burst, which no run leaves it 
 end marker in the trigger path on the third item of a burst's last group. With three bytes in that group the last byte
 is dropped, and with two the marker is lost and the burst closes at the next SOT or after 63 idle cycles. With four
 lanes another lane's marker closes the burst, and the bench's one-lane bursts all end in a trailer, which the dropped
-byte belongs to. 23 acts only after 2\ :sup:`24` core cycles. The control survivors are those of run 14.
+byte belongs to. Scratch sweeps of 40 bursts without a trailer that end in a matched short packet, on one, two and four
+lanes from 2.25 to 5.6 Gb/s, did not catch it either. 23 acts only after 2\ :sup:`24` core cycles. The control survivors are those of run 14.
