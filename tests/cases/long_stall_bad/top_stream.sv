@@ -18,6 +18,7 @@ module top_stream (
   input  logic        cfg_protocol,
   input  logic [11:0] cfg_window,
   input  logic [7:0]  cfg_wait,
+  output logic        settings_taken,   // lane 0's time word keeps the lane count and protocol now
 
   // TRIGGER RESULTS
   input  logic        mark_valid,
@@ -90,6 +91,7 @@ module top_stream (
   logic [23:0]      burst_tag;
   logic [3:1]       unused_sot_stored;
   logic [3:1][23:0] unused_sot_tag;
+  logic [3:1]       unused_time_write;
   logic [3:0]       pop;
   logic [3:0]       head_valid;
   logic [3:0][63:0] head_data;
@@ -114,6 +116,7 @@ module top_stream (
     .input_burst  (input_burst[0]),
     .sot_stored   (burst_stored),
     .sot_tag      (burst_tag),
+    .time_write   (settings_taken),
     .pop          (pop[0]),
     .head_valid   (head_valid[0]),
     .head_data    (head_data[0]),
@@ -137,6 +140,7 @@ module top_stream (
     .input_burst  (input_burst[1]),
     .sot_stored   (unused_sot_stored[1]),
     .sot_tag      (unused_sot_tag[1]),
+    .time_write   (unused_time_write[1]),
     .pop          (pop[1]),
     .head_valid   (head_valid[1]),
     .head_data    (head_data[1]),
@@ -160,6 +164,7 @@ module top_stream (
     .input_burst  (input_burst[2]),
     .sot_stored   (unused_sot_stored[2]),
     .sot_tag      (unused_sot_tag[2]),
+    .time_write   (unused_time_write[2]),
     .pop          (pop[2]),
     .head_valid   (head_valid[2]),
     .head_data    (head_data[2]),
@@ -183,6 +188,7 @@ module top_stream (
     .input_burst  (input_burst[3]),
     .sot_stored   (unused_sot_stored[3]),
     .sot_tag      (unused_sot_tag[3]),
+    .time_write   (unused_time_write[3]),
     .pop          (pop[3]),
     .head_valid   (head_valid[3]),
     .head_data    (head_data[3]),
