@@ -47,13 +47,34 @@ foreach lane {0 1 2 3} {
 # The blocks beside us clock their ports up to 640 ps from the chip's clock at SS, while our tree keeps its mean
 # near 556 ps so that its latest late-derated sink stays within 640 ps. Their capture edge therefore comes later
 # than the reference of our output budgets, by 44 ps at FF, where output hold binds, so the outputs ask that much
-# hold and repair pads them. Their launch edge comes later too: our input budgets count from the reference
-# register's late arrival, about 584 ps at SS, so their launch at 640 ps is 56 ps later, where input setup binds,
-# and the configuration and out_ready inputs ask that much more setup. Repair then sees the neighbours' setup and
-# the hold against our own mean together. A lead of 87 ps, counted from our mean, left these paths no window between
-# the two (hold -57.8 ps at u_config.buffer_ready after routing).
+# hold and repair pads them. Their launch edge comes later too, where input setup binds, so the configuration and
+# out_ready inputs ask for the difference as more setup. Our input budgets count from the reference register's late
+# arrival, so on routed wires (routed_parasitics set) the lead is 640 ps less that arrival at the slow corner. A fixed
+# lead of 56 ps, taken from a reference at 584 ps, asked 10 ps too much of run 14, whose routed reference arrives at
+# 594 ps. Up to the tree stage, whose estimates put the reference later or earlier by tens of picoseconds, the lead
+# stays at 56 ps. A lead of 87 ps, counted from our mean, left these paths no window between the neighbours' setup
+# and the hold against our own mean (hold -57.8 ps at u_config.buffer_ready after routing).
 set neighbour_hold_lead 44
+set neighbour_launch 640
 set neighbour_setup_lead 56
+set input_reference [at_mean_arrival core_clk]
+if {[info exists routed_parasitics] && $routed_parasitics && [llength $input_reference] == 4} {
+    set reference_late {}
+    # A scene comes as a name from some builds of the timer and as an object from others.
+    foreach scene [sta::scenes] {
+        if {[info commands $scene] ne ""} {
+            set scene [$scene name]
+        }
+        with_output_to_variable arrivals [list report_arrival -scene $scene -digits 3 [lindex $input_reference 3]]
+        if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $arrivals -> late]} {
+            lappend reference_late $late
+        }
+    }
+    if {![llength $reference_late]} {
+        error "no core_clk arrival at the input reference [get_full_name [lindex $input_reference 3]]"
+    }
+    set neighbour_setup_lead [expr {$neighbour_launch - [tcl::mathfunc::max {*}$reference_late]}]
+}
 
 # CONFIGURATION INTERFACE
 set cfg_inputs [get_ports {cfg_valid cfg_data[*] cfg_last}]

@@ -9,7 +9,8 @@ regsub {_(R|L|SL)$} $cts_delay_cell "" cts_delay_family
 # Our own extraction read long wires up to 15 ps faster a net than sign-off's does (official run 11:
 # u_stream.u_fifo2.next_word[20] +23.9 ps here, -4.3 ps at sign-off, from the same layout), so the clock
 # trim and the last repair rounds are timed on the extraction that sign-off runs, at both corners from
-# the one rules file.
+# the one rules file. The constraints are read again on it, so that the port budgets count from the
+# register nearest the mean on these wires, as sign-off's do.
 proc signoff_parasitics {name} {
     if {![info exists ::env(EXTRACT_RUN)] || $::env(EXTRACT_RUN) eq ""} {
         error "EXTRACT_RUN is not set: the ECO cannot time its rounds on sign-off's extraction"
@@ -21,8 +22,10 @@ proc signoff_parasitics {name} {
     foreach each $::corners {
         read_spef -corner [string tolower $each] $::results/$name.spef
     }
+    read_constraints $::env(SDC)
 }
 
+set routed_parasitics 1
 set block [ord::get_db_block]
 set report [open $results/reports/6_eco_trim.rpt w]
 
@@ -282,6 +285,67 @@ proc signal_nets {inst} {
     return $nets
 }
 
+# HOLD ON A SIDE BRANCH
+# Where a hold path and a setup path part and meet again ahead of the flop, a hold buffer at the D
+# pin costs the long branch its setup and repair refuses it (cfg_valid to u_config.buffer_ready: the
+# short AO32 branch and the long AO33 branch meet at one NAND2, -6.5 ps of hold at FF). From each
+# endpoint still short of hold the walk goes back along the input with the least hold slack to the
+# first input pin that has the setup room, and puts one buffer in front of that pin alone: the
+# fastest flavour whose delay at FF gives the hold margin, or at least neighbour_hold_floor, and
+# whose delay at SS fits the setup there. Delays are those of a BUFx2 with a short wire.
+set side_buffers {
+    BUFx2_ASAP7_75t_SL  8.0 17.0
+    BUFx2_ASAP7_75t_L  10.0 21.0
+    BUFx2_ASAP7_75t_R  12.0 29.0
+}
+set neighbour_hold_floor 2.0
+proc side_branch_buffers {} {
+    set inserted 0
+    foreach endpoint [all_registers -data_pins] {
+        set hold [get_property $endpoint slack_min]
+        if {![string is double -strict $hold] || $hold >= 0 || abs($hold) > 1e29} {
+            continue
+        }
+        set pin $endpoint
+        for {set step 0} {$step < 8} {incr step} {
+            set room [get_property $pin slack_max]
+            set chosen ""
+            foreach goal [list $::routed_hold_margin $::neighbour_hold_floor] {
+                foreach {cell fast slow} $::side_buffers {
+                    if {$chosen eq "" && $hold + $fast >= $goal && $room - $slow >= 0} {
+                        set chosen $cell
+                    }
+                }
+            }
+            if {$chosen ne ""} {
+                insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name hold_side -net_name hold_side
+                incr inserted
+                break
+            }
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $driver]} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
+                break
+            }
+            set next ""
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                set slack [get_property $input slack_min]
+                if {[string is double -strict $slack] && abs($slack) < 1e29 && ($next eq "" || $slack < [get_property $next slack_min])} {
+                    set next $input
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            set pin $next
+        }
+    }
+    return $inserted
+}
+
 # A round repairs on sign-off's parasitics, legalizes only new and resized cells, and routes again
 # only the nets whose pins changed, moved or were split.
 set round 0
@@ -306,6 +370,7 @@ while {1} {
     # keeps every buffer.
     repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves
     repair_timing -setup -setup_margin $routed_setup_margin -skip_cell_moves -skip_buffer_removal
+    puts [format "signoff parasitics round %d: %d side branch hold buffers" $round [side_branch_buffers]]
 
     set held {}
     foreach inst [$block getInsts] {
@@ -348,6 +413,64 @@ while {1} {
     filler_placement $fill_cells
     global_connect
 }
+
+# NEIGHBOURS' SETUP
+# The inputs that the neighbours launch carry the hold buffers that our own-mean hold at FF asks for,
+# and repair leaves their setup against the neighbours short where the capture flops sit on an early
+# leaf (-4.0 ps at cfg_data[31] after the rounds, with +9.7 ps of hold at FF). A buffer one flavour
+# faster takes about 2.4 times as much delay at SS as at FF, so the buffers from each port to its
+# first fork are made faster one swap at a time, nearest the port first, while the setup through them
+# stays under the setup margin and every path through them keeps the hold margin. A port that still
+# misses setup then trades hold down to neighbour_hold_floor, which stays above the 1 to 1.6 ps by
+# which the flow reads these hold paths worse than sign-off. A swap changes no footprint or pin, so no
+# wire changes and the extraction stands.
+set neighbour_inputs {cfg_valid cfg_data[*] cfg_last out_ready}
+set swapped 0
+
+proc speed_chain {chain out setup_goal hold_floor} {
+    foreach inst $chain {
+        while {[get_property $out slack_max] < $setup_goal && [set faster [flavour_step $inst -1]] ne ""} {
+            set was [[$inst getMaster] getName]
+            set setup [get_property $out slack_max]
+            swap $inst $faster
+            if {[get_property $out slack_min] < $hold_floor || [get_property $out slack_max] <= $setup} {
+                swap $inst $was
+                break
+            }
+            incr ::swapped
+        }
+    }
+}
+
+foreach port [get_ports $neighbour_inputs] {
+    set chain {}
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {[llength [set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {![is_buffer $inst]} {
+            break
+        }
+        lappend chain $inst
+        set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    if {![llength $chain]} {
+        continue
+    }
+    set out [get_pins [[lindex $chain end] getName]/Y]
+    set before [get_property $out slack_max]
+    speed_chain $chain $out $routed_setup_margin $routed_hold_margin
+    if {[get_property $out slack_max] < 0} {
+        speed_chain $chain $out 0 $neighbour_hold_floor
+    }
+    set after [get_property $out slack_max]
+    if {$after != $before} {
+        puts $report [format "neighbour %-22s setup %+6.1f ps, %+6.1f ps after the swaps, hold %+6.1f ps" \
+            [get_full_name $port] $before $after [get_property $out slack_min]]
+    }
+}
+puts $report [format "neighbour inputs: %d flavour swaps" $swapped]
+set wns [sta::worst_slack -max]
+set whs [sta::worst_slack -min]
 
 # REPORTS
 # The trimmed branches once more, after the repair rounds, on the last extraction.

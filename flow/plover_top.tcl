@@ -79,6 +79,7 @@ foreach flavour {R L SL} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
+set held_input_pattern {^lane_(hs[0-3]\[[0-9]+\]|lp_d[pn][0-3])$}   ;# lane inputs, held from the repair on global routes
 
 # CLOCK TREE
 # Mean insertion from the top's ports at SS, estimated at placement. The top's own sinks get delay
