@@ -466,8 +466,11 @@ signoff: signoff-lane signoff-top checks port-timing view-timing scan-shift rese
 
 # The top's run reads the partition's finished run (levels, and each copy's power), so the two never
 # overlap. Each run's exit code is kept, so that the top runs even after a failing partition.
-# RELEASE=1 applies the release bars; RECORD=1 writes the figures to runs/signoff.csv.
+# RELEASE=1 applies the release bars; RECORD=1 writes the figures to runs/signoff.csv, in a run of its own.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+ifeq ($(RELEASE)$(RECORD),11)
+$(error RELEASE=1 and RECORD=1 need runs of their own: the release run compares its figures with the record)
+endif
 
 signoff-lane: $(BUILD)/signoff/plover_lane.rc
 signoff-top: $(BUILD)/signoff/plover_top.rc
