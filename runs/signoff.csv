@@ -28,8 +28,8 @@ plover_top,exceptions,16
 plover_top,hold_slack_ns,0.005578
 plover_top,max_delays_ns,0.5
 plover_top,period_ns,0.711
-plover_top,power_mw,56.2322
+plover_top,power_mw,161.332
 plover_top,setup_slack_ns,0.01595
 plover_top,synth_cells,43228
 plover_top,timed_endpoints,42790
-plover_top,wire_length_um,373693
+plover_top,wire_length_um,382396
