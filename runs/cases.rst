@@ -60,6 +60,42 @@ cycles) lane 0's queue never held more than one. With a 6 ns trailer and 40 ns f
 specification, it held two. The window was then tested with the newer tag, and the next burst's matching packets left
 unmarked with no trigger. That is a listed miss too, with its input outside the specification.
 
+Three later cases run the review rows that still had no run, on the RTL of c9b7370. ``settings_hold`` takes the
+short timing of ``two_sot_queue`` with two lanes set: a lone lane-0 burst of 6 to 16 bytes, the two-lane burst right
+behind it, then a ``CONTROL`` write to four lanes and a four-lane burst with lane 0 150 samples behind the others.
+With a lone burst of 7 to 10 bytes, its bytes and trailer filled lane 0's trigger queue, the next burst's SOT byte
+found no room, and the trigger path's hold of the lane set was still set after that burst. The four-lane burst then
+left whole on the stream path but unmarked, with no trigger, as the review's weakness row expects. With 6 bytes the
+queue held both SOT words, and with 11 bytes or more no SOT byte was refused. In both the four-lane burst kept its
+marks. The input is outside the specification, and the four trials are a listed miss:
+
+::
+
+   NOTE settings_hold: lone burst of 7 bytes: 1 SOT entries at once, 1 SOT groups refused, hold still set after
+        the second burst, 5 packets and 0 triggers after the write
+   CHECK settings_hold.lone1_after_write_marks FAIL: packet 1 (header 3d00101e) should raise slots 08, trigger 0 of 0
+
+``deskew_tag_wrap`` and ``sot_time_extend`` set the timebase ahead, with its segment flags, while the lanes are idle,
+and place lane 0's SOT word a chosen number of cycles from a step of the timebase (346 cycles from the set to the SOT
+word, measured on each case's first burst). In ``deskew_tag_wrap`` the 24-bit tag's wrap falls among one burst's SOT
+words, at spreads of 200 and 240 samples with the window at 224. The 3 bursts across the wrap at 200 samples were kept
+with their marks, and the 4 at 240 samples were dropped by both paths and counted once. ``sot_time_extend`` checks
+each packet's ``out_tag`` against its 48-bit time, the latest time at or before the timebase with the tag's low 24
+bits, and each trigger's tag against its packet's. Around a 2\ :sup:`16`-sample step and around the tag's wrap, 28 of
+34 time words were taken past the SOT tag's step, and every tag was right.
+
+At the timebase's own wrap, 2\ :sup:`44` core cycles (3.47 hours) after a core reset, the stream path lost 5 of the 17
+bursts placed around it, those whose SOT time lay 162 samples or less before 2\ :sup:`48`. Its window check adds the
+window (180 samples by default) to the earliest SOT time in 48 bits, and the sum wraps past 2\ :sup:`48`, so no lane
+lies inside the window. The trigger path kept these bursts and gave their triggers. The other 12 bursts left with the
+right 48-bit times on both sides of the wrap. The input is inside the specification, and the case is a listed miss:
+
+::
+
+   NOTE sot_time_extend: wrap48, SOT word at 16 cycles from the step: tag ffff5e, time word 00000000, 0 packets,
+        first out_tag 000000000000
+   CHECK sot_time_extend.wrap48_after16_packets FAIL: 0 packets, expected 7
+
 .. list-table:: Results of ``make cases-listed``
    :header-rows: 1
 
@@ -101,6 +137,10 @@ unmarked with no trigger. That is a listed miss too, with its input outside the 
    * - ``two_sot_queue``
      - A lone lane-0 burst and the next burst, at the shortest specified timing and at a shorter one
      - 1 of 8 checks fails, on the shorter timing (listed, ``bench-cases:two_sot_queue``)
+   * - ``settings_hold``
+     - A lone lane-0 burst of 6 to 16 bytes and a two-lane burst at the short timing of ``two_sot_queue``, then
+       ``CONTROL`` to four lanes and a four-lane burst with lane 0 the latest
+     - 4 of 34 checks fail, with lone bursts of 7 to 10 bytes (listed, ``bench-cases:settings_hold``)
    * - ``trigger_gave_up``
      - Lane 2's SOT word held 80 ns in the partition, alone and behind a stored burst
      - pass: alone both paths drop it, behind the backlog the stream keeps it and its packets leave unmarked
@@ -122,14 +162,22 @@ unmarked with no trigger. That is a listed miss too, with its input outside the 
      - A write waiting in the input buffer behind a read held by the output, then the same with a core reset
      - pass: the write committed 2 cycles after the read's last beat, and the reset left every register at its
        reset value
+   * - ``deskew_tag_wrap``
+     - The 24-bit tag's wrap among one burst's SOT words, at spreads of 200 and 240 samples
+     - pass, 48 checks: across the wrap 3 bursts kept with their marks and 4 dropped by both paths and counted once
+   * - ``sot_time_extend``
+     - Lane 0's SOT word from 8 cycles before to 24 after a 2\ :sup:`16`-sample step, the tag's wrap and the
+       timebase's wrap
+     - 6 of 113 checks fail, the 5 bursts lost at the timebase's wrap (listed, ``bench-cases:sot_time_extend``)
 
 ``make cases-bad`` shows every check failing once: each case runs again with its expectations broken, and two run with
 a forced DUT bit. With the stream path's window clamp forced to 240 samples, the bursts at 225 to 240 samples leave
 whole with no trigger and their checks fail. With the settings send after a core reset blocked, lane 3 keeps
 0x40237600.
 
-Not covered: scan shifting itself, which only the netlist runs (``make scan-shift``) reach, and a lane stopped
-inside a burst that goes on after the lane runs again, whose later bits are then missing. In ``trigger_gave_up`` without the
-backlog, the late SOT word is timed out again on its own and ``DESKEW_ERRORS`` rises by two for the one burst. The
-check allows that, and the specification does not say how a lane whose SOT word arrives after its burst was dropped
-is counted. The runs use the RTL with its simulation models, not a netlist.
+Not covered: scan shifting itself, which only the netlist runs (``make scan-shift``) reach, and a lane stopped inside
+a burst that goes on after the lane runs again, whose later bits are then missing. The timebase cases reach a wrap by
+setting the counter, not by counting to it. In ``trigger_gave_up`` without the backlog, the late SOT word is timed out
+again on its own and ``DESKEW_ERRORS`` rises by two for the one burst. The check allows that, and the specification
+does not say how a lane whose SOT word arrives after its burst was dropped is counted. The runs use the RTL with its
+simulation models, not a netlist.

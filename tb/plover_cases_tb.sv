@@ -337,6 +337,7 @@ module plover_cases_tb;
     bit          error;
     bit          trigger;
     logic [47:0] tag;
+    logic [43:0] time_count;               // timebase at the first beat
     longint      cycle;
   } received_t;
 
@@ -354,6 +355,7 @@ module plover_cases_tb;
   bit          open_packet = 1'b0;
   bit          open_trigger;
   logic [47:0] open_tag;
+  logic [43:0] open_time;
   longint      last_output = 0;
   int          ready_share = 256;
 
@@ -377,6 +379,7 @@ module plover_cases_tb;
           open_packet  = 1'b1;
           open_trigger = out_trigger;
           open_tag     = out_tag;
+          open_time    = dut.time_count;
         end
         for (int position = 0; position < int'(out_bytes) && position < 8; position++) begin
           open_bytes.push_back(out_data[8 * position +: 8]);
@@ -387,6 +390,7 @@ module plover_cases_tb;
           packet.error   = out_error;
           packet.trigger = open_trigger;
           packet.tag     = open_tag;
+          packet.time_count = open_time;
           packet.cycle   = core_cycles;
           received.push_back(packet);
           open_packet = 1'b0;
@@ -406,6 +410,7 @@ module plover_cases_tb;
   // SOT words as the partitions hand them to the top, for the measured spread of one burst's SOT tags.
   logic [23:0] sot_tag [4];
   longint      sot_cycle [4];
+  logic [43:0] sot_time_count [4];         // timebase as the SOT word arrives
   int          sot_count [4] = '{default: 0};
 
   always @(posedge core_clk) begin
@@ -416,6 +421,7 @@ module plover_cases_tb;
       if (dut.word_valid[lane] === 1'b1 && dut.word_data[lane][25] === 1'b1 && dut.word_data[lane][31:26] != 6'd0) begin
         sot_tag[lane]   = dut.word_data[lane][23:0];
         sot_cycle[lane] = core_cycles;
+        sot_time_count[lane] = dut.time_count;
         sot_count[lane]++;
       end
     end
@@ -1595,6 +1601,82 @@ module plover_cases_tb;
     two_bursts("short_timing", 6000.0, 10000.0, 10000.0, 20000.0, 1);
   endtask
 
+  // SETTINGS HOLD WITH NO ROOM FOR LANE 0'S SOT BYTE
+  // The trigger path holds a burst's lane set and protocol from lane 0's time word until lane 0's SOT byte
+  // leaves its queue. A lone lane-0 burst waits at the head of that queue for the longest deskew wait, and the
+  // next burst follows at the short timing of two_sot_queue, so that its SOT byte can find the queue full. The
+  // lanes are then written from two to four, and the burst after the write, with lane 0 the latest, must run on
+  // four lanes on both paths with its marks.
+  int sot_refused = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_trigger.u_lane_bytes0.group_valid === 1'b1 && dut.u_trigger.u_lane_bytes0.first_flag === 1'b1 &&
+        dut.u_trigger.u_lane_bytes0.overflow === 1'b1) begin
+      sot_refused++;
+    end
+  end
+
+  task automatic case_settings_hold();
+    int  reached;
+    int  held;
+    real late [4] = '{150.0 * SAMPLE, 0.0, 0.0, 0.0};
+    reset_all();
+    control(2);
+    write(TRACKER, {tracker_word(222.222, 8)});
+    set_slots(8'h39, frame_values, type_masks);
+    write(DESKEW, {32'h00FF_00E0});
+    wait_cycles(60);
+    reached = 0;
+    held = 0;
+    for (int length = 0; length <= 10; length++) begin
+      bytes_t    alone;
+      bytes_t    data;
+      expected_t expected[$];
+      real       delay [4] = '{default: 0.0};
+      int        refused;
+      bit        hold_left;
+      string     label;
+      label = $sformatf("lone%0d", length);
+
+      // Lone lane-0 burst, then a two-lane burst at the short timing
+      alone = long_packet(8'h2A, random_bytes(length), 1'b0);
+      sot_refused = 0;
+      sot_in_queue_worst = 0;
+      clear_records();
+      send_burst(alone, 1, 222.222, delay, '{default: 0}, 4'h1, 10000.0, 20000.0, 6000.0, 10000.0);
+      wait (u_lane0.active === 1'b1);
+      delay[1] = u_lane0.release_ps - $realtime + 0.25 * SAMPLE;
+      data = frame_data(2, 16);
+      split_packets(data, 1'b0, expected);
+      send_burst(data, 2, 222.222, delay, '{default: 0}, 4'h3, 10000.0, 20000.0, 6000.0, 10000.0);
+      settle();
+      refused = sot_refused;
+      hold_left = dut.u_trigger.u_align.start_held === 1'b1;
+      reached += refused > 0;
+      held += hold_left;
+      judge_burst({label, "_second"}, expected, 1'b0);
+
+      // Four lanes, lane 0 the latest
+      control(4);
+      wait_cycles(20);
+      expected = {};
+      data = frame_data(2, 16);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, late);
+      settle();
+      note($sformatf("lone burst of %0d bytes: %0d SOT entries at once, %0d SOT groups refused, hold %s after the second burst, %0d packets and %0d triggers after the write",
+                     alone.size(), sot_in_queue_worst, refused, hold_left ? "still set" : "clear", received.size(),
+                     triggers.size()));
+      judge_burst({label, "_after_write"}, expected);
+      control(2);
+      wait_cycles(20);
+    end
+    check("no_room_reached", reached > 0,
+          $sformatf("%0d of 11 trials in which lane 0's trigger queue had no room for an SOT byte, %0d left the hold set",
+                    reached, held));
+  endtask
+
   // TRIGGER PATH GAVE UP, STREAM PATH KEPT
   // Each lane carries four bytes, all in its SOT word. Lane 2's clock stops for 80 ns as its SOT word leaves the
   // packer, so that word reaches the top late with its own tag. The trigger path times out and gives the burst
@@ -2274,6 +2356,227 @@ module plover_cases_tb;
     end
   endtask
 
+  // TIMEBASE SET AHEAD
+  // The timebase is set near a wrap while the lanes are idle, with its segment flags, so that it counts on from
+  // there as if it had counted all the way. The lanes' tags follow within a few lane cycles.
+  logic [43:0] timebase_value;
+  logic        timebase_low;
+  logic        timebase_middle;
+  logic        timebase_high;
+  longint      arrival_lead = 0;           // timebase steps from the set to lane 0's SOT word
+  logic [31:0] lane0_time_word;            // timebase above bit 11 in lane 0's time word
+
+  always @(posedge core_clk) begin
+    if (dut.u_stream.u_fifo0.time_write === 1'b1) begin
+      lane0_time_word = dut.u_stream.u_fifo0.time_word[63:32];
+    end
+  end
+
+  task automatic set_timebase(input logic [43:0] value);
+    @(negedge core_clk);
+    timebase_value  = value;
+    timebase_low    = &value[11:0];
+    timebase_middle = &value[23:12];
+    timebase_high   = &value[35:24];
+    force dut.u_timebase.count = timebase_value;
+    force dut.u_timebase.low_ones = timebase_low;
+    force dut.u_timebase.middle_ones = timebase_middle;
+    force dut.u_timebase.high_ones = timebase_high;
+    @(negedge core_clk);
+    release dut.u_timebase.count;
+    release dut.u_timebase.low_ones;
+    release dut.u_timebase.middle_ones;
+    release dut.u_timebase.high_ones;
+  endtask
+
+  // Sends a burst and sets the timebase 20 cycles later, so that lane 0's SOT word reaches the top at the
+  // given count. The first burst of a case measures the lead.
+  task automatic placed_burst(input bytes_t data, input real ui, input real delay [4], input logic [43:0] arrival,
+                              input bit measure = 1'b0);
+    @(negedge core_clk);
+    clear_records();
+    send_burst(data, 4, ui, delay);
+    wait_cycles(19);
+    set_timebase(arrival - 44'(arrival_lead));
+    settle();
+    if (measure) begin
+      arrival_lead = longint'(sot_time_count[0] - arrival);
+    end
+  endtask
+
+  function automatic string placement(input int offset);
+    return offset < 0 ? $sformatf("before%0d", -offset) : $sformatf("after%0d", offset);
+  endfunction
+
+  // The 48-bit time of a tag seen at a given timebase count: the latest time at or before the count with those
+  // low 24 bits.
+  function automatic logic [47:0] time_of(input logic [23:0] tag, input logic [43:0] count);
+    logic [47:0] now;
+    logic [23:0] behind;
+    now = {count, 4'd0};
+    behind = now[23:0] - tag;
+    return now - {24'd0, behind};
+  endfunction
+
+  // DESKEW ACROSS THE LANE TAG'S WRAP
+  // The trigger path compares SOT tags as signed 24-bit differences and the stream path as 48-bit times. With
+  // the 24-bit tag's wrap placed among one burst's SOT words, a burst inside the window must be kept by both
+  // paths with its marks, and one outside it dropped by both and counted once.
+  task automatic case_deskew_tag_wrap();
+    int          skews[$] = '{200, 240};
+    logic [43:0] wrap;
+    int          straddled_kept;
+    int          straddled_dropped;
+    int          errors_before;
+    logic [31:0] value;
+    setup(222.222);
+    write(DESKEW, {{8'd0, 8'd32, 4'd0, 12'd224}});
+    wait_cycles(40);
+    wrap = 44'h0_0050_0000;
+    straddled_kept = 0;
+    straddled_dropped = 0;
+    begin
+      real       even [4] = '{default: 0.5 * SAMPLE};
+      expected_t expected[$];
+      bytes_t    data;
+      data = frame_data(1, 16);
+      split_packets(data, 1'b0, expected);
+      placed_burst(data, 222.222, even, wrap - 44'd4000, 1'b1);
+      note($sformatf("lead from the set to lane 0's SOT word: %0d cycles", arrival_lead));
+      judge_burst("calibration", expected);
+    end
+    read(DESKEW_ERRORS, value);
+    errors_before = int'(value);
+    foreach (skews[index]) begin
+      for (int offset = -8; offset <= 24; offset += 4) begin
+        expected_t expected[$];
+        bytes_t    data;
+        real       delay [4];
+        int        spread;
+        bit        kept;
+        bit        straddled;
+        string     label;
+        data = frame_data(2, 24);
+        split_packets(data, 1'b0, expected);
+        for (int lane = 0; lane < 4; lane++) begin
+          delay[lane] = 0.5 * SAMPLE + spread_delay(lane, skews[index] * SAMPLE);
+        end
+        wrap += 44'h0_0010_0000;
+        placed_burst(data, 222.222, delay, wrap + 44'(offset));
+        spread = measured_spread();
+        kept = spread <= 224;
+        straddled = 1'b0;
+        for (int lane = 1; lane < 4; lane++) begin
+          straddled |= sot_tag[lane] < sot_tag[0];
+        end
+        label = $sformatf("skew%0d_%s", skews[index], placement(offset));
+        note($sformatf("skew %0d samples, lane 0's SOT word at %0d cycles from the wrap: tags %06h %06h %06h %06h, spread %0d, %0s",
+                       skews[index], offset, sot_tag[0], sot_tag[1], sot_tag[2], sot_tag[3], spread,
+                       straddled ? "across the wrap" : "one side"));
+        if (sot_count[0] != 1 || sot_count[1] != 1 || sot_count[2] != 1 || sot_count[3] != 1) begin
+          check({label, "_sot"}, 1'b0, "every lane must give one SOT word");
+          continue;
+        end
+        read(DESKEW_ERRORS, value);
+        if (kept) begin
+          judge_burst(label, expected);
+          check({label, "_count"}, int'(value) == errors_before, $sformatf("DESKEW_ERRORS %0d, expected %0d",
+                value, errors_before));
+          straddled_kept += straddled;
+        end else begin
+          check({label, "_dropped"}, received.size() == 0 && triggers.size() == 0,
+                $sformatf("%0d packets and %0d triggers of a burst outside the window, expected none",
+                          received.size(), triggers.size()));
+          check({label, "_count"}, int'(value) == errors_before + 1, $sformatf("DESKEW_ERRORS %0d, expected %0d",
+                value, errors_before + 1));
+          straddled_dropped += straddled;
+        end
+        errors_before = int'(value);
+      end
+    end
+    check("wrap_reached", straddled_kept > 0 && straddled_dropped > 0,
+          $sformatf("%0d bursts kept and %0d dropped with their SOT tags across the wrap", straddled_kept,
+                    straddled_dropped));
+  endtask
+
+  // SOT TIME EXTENSION
+  // The stream path extends lane 0's SOT tag to 48 bits from the time word, which holds the timebase above bit
+  // 11 as the SOT word enters the store. The SOT word is placed around a step of that part (2^16 samples), the
+  // tag's wrap (2^24 samples) and the timebase's own wrap, so that the time word can be taken past the tag's
+  // step. Every packet's out_tag and trig_tag must be its 48-bit time.
+  task automatic time_sweep(input string name, input logic [43:0] step);
+    int wrong_first;
+    int wrong_later;
+    int crossed;
+    string first_detail;
+    string later_detail;
+    wrong_first = 0;
+    wrong_later = 0;
+    crossed = 0;
+    first_detail = "";
+    later_detail = "";
+    for (int offset = -8; offset <= 24; offset += 2) begin
+      expected_t   expected[$];
+      bytes_t      data;
+      real         even [4] = '{default: 0.5 * SAMPLE};
+      logic [47:0] first_time;
+      data = frame_data(3, 60);
+      split_packets(data, 1'b0, expected);
+      placed_burst(data, 222.222, even, step + 44'(offset));
+      first_time = time_of(sot_tag[0], sot_time_count[0]);
+      crossed += first_time[47:16] != {lane0_time_word[31:0]};
+      note($sformatf("%s, SOT word at %0d cycles from the step: tag %06h, time word %08h, %0d packets, first out_tag %012h",
+                     name, offset, sot_tag[0], lane0_time_word, received.size(),
+                     received.size() == 0 ? 48'd0 : received[0].tag));
+      judge_burst($sformatf("%s_%s", name, placement(offset)), expected);
+      if (received.size() == 0 || received[0].tag !== first_time) begin
+        if (wrong_first == 0) begin
+          first_detail = $sformatf(", SOT word at %0d cycles from the step: tag %06h, time word %08h, out_tag %012h, expected %012h",
+                                   offset, sot_tag[0], lane0_time_word,
+                                   received.size() == 0 ? 48'd0 : received[0].tag, first_time);
+        end
+        wrong_first++;
+      end
+      foreach (received[index]) begin
+        logic [47:0] age;
+        age = {received[index].time_count, 4'd0} - received[index].tag;
+        if (age >= 48'h10_0000) begin
+          if (wrong_later == 0) begin
+            later_detail = $sformatf(", packet %0d with the SOT word at %0d cycles from the step: out_tag %012h at time %012h",
+                                     index, offset, received[index].tag, {received[index].time_count, 4'd0});
+          end
+          wrong_later++;
+        end
+      end
+    end
+    note($sformatf("%s: %0d of 17 bursts with the time word taken past the SOT tag's 2^16-sample step", name,
+                   crossed));
+    check({name, "_first_tags"}, wrong_first == 0,
+          $sformatf("%0d of 17 first packets with out_tag other than their SOT time%s", wrong_first, first_detail));
+    check({name, "_packet_tags"}, wrong_later == 0,
+          $sformatf("%0d packets with out_tag 2^20 samples or more before their first beat%s", wrong_later,
+                    later_detail));
+    check({name, "_reached"}, crossed > 0,
+          $sformatf("%0d of 17 bursts with the time word taken past the SOT tag's step", crossed));
+  endtask
+
+  task automatic case_sot_time_extend();
+    setup(222.222);
+    begin
+      real       even [4] = '{default: 0.5 * SAMPLE};
+      expected_t expected[$];
+      bytes_t    data;
+      data = frame_data(1, 16);
+      split_packets(data, 1'b0, expected);
+      placed_burst(data, 222.222, even, 44'h0_0000_8000, 1'b1);
+      note($sformatf("lead from the set to lane 0's SOT word: %0d cycles", arrival_lead));
+      judge_burst("calibration", expected);
+    end
+    time_sweep("step16", 44'h0_0123_5000);
+    time_sweep("wrap24", 44'h0_0240_0000);
+    time_sweep("wrap48", 44'h0_0000_0000);
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -2298,6 +2601,9 @@ module plover_cases_tb;
       "control_mid_burst": case_control_mid_burst();
       "lane_stop": case_lane_stop();
       "two_sot_queue": case_two_sot_queue();
+      "settings_hold": case_settings_hold();
+      "deskew_tag_wrap": case_deskew_tag_wrap();
+      "sot_time_extend": case_sot_time_extend();
       "trigger_gave_up": case_trigger_gave_up();
       "shift_clocks": case_shift_clocks();
       "tracker_collide": case_tracker_collide();
