@@ -164,8 +164,8 @@ clock the timer takes the view's clock tree paths out of its arcs, and the input
 SS than flat timing. The view's checks already hold the block's derated paths, while its delays (clock to output and
 clock tree paths) carry no derate. The chip must derate the view's delays by its 5% OCV, as it does every cell's, and
 leave its checks as they are. Without that derate the outputs read 37 to 44 ps optimistic at SS. With both, every port
-agrees with flat timing to 2.9 ps and every clock tree path to 1.1 ps at SS, and to 1.3 and 0.4 ps at FF (official
-run 14, ``make view-timing``).
+agrees with flat timing to 3.1 ps and every clock tree path to 1.2 ps at SS, and to 1.4 and 0.3 ps at FF (official
+run 15, ``make view-timing``).
 
 Two kinds of port are not compared. Flat timing bounds the resets by the constraints' maximum delays from the port,
 while the view gives a setup check at the reset synchronizer's first stage. The chip must treat the reset ports as
@@ -244,11 +244,8 @@ the two levels add, so we share the 3% as 2.5% in the top and 0.5% inside a part
 to the block's bumps is outside the 3% and is the chip's to budget. The figures below give what the block uses of its
 share.
 
-Official run 14 needs one remark. Its top sign-off run overlapped the partition's and counted each partition at its
-Liberty view's power alone, which the Figures table shows. Sign-off's power and IR checks run alone on the same layout
-once both runs had ended (``signoff run signoff/plover_top.toml --only power,ir``) read 161.3 mW for the whole block,
-each partition at the 26.3 mW of its own run, and 1.35% on VDD and 2.42% on VSS in the top, the worst at lane 3's
-supply pins. With the partition's 0.16% on VSS that is 2.58% of the 3%.
+In official run 15 the top's sign-off run read the partition's finished run, so the Figures table counts each
+partition at the power of its own run.
 
 Test
 ====

@@ -610,7 +610,8 @@ Each reset is asynchronous at its port and takes effect 3 to 4 edges of the doma
      - 16 cycles of the lane's clock and of ``core_clk``
      - ``lane_ready`` of lane k low (``LANE_STATUS`` bit k). The lane's words are dropped, and a burst open on it ends
        there on every lane and is counted as a deskew error.
-     - The lane opens a burst at the first LP exit after the reset. ``TRACKER`` is sent when ``lane_ready`` rises.
+     - The lane opens a burst at the first LP exit whose LP-11 it has seen for 4 lane cycles after the reset ends,
+       so at an LP-01 from 8 lane cycles after the port rises. ``TRACKER`` is sent when ``lane_ready`` rises.
 
 The length is counted at the slowest of the clocks named. At power-up every reset is asserted together for at least 16
 cycles with every clock running.

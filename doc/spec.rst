@@ -24,14 +24,14 @@ the Plover-CDR integration notes.
    * - ``plover_lane``
      - ``u_lane0`` to ``u_lane3``
      - 56,000 each, as placed
-     - 38,110 placed, 39,678 routed
+     - 37,493 placed, 38,986 routed (official run 15)
      - 2:1, 138.24 by 70.20 um
      - 68%
    * - ``plover_top``
      - one
      - 36,000 of its own, and 8 SRAMs
-     - 43,207 synthesized, 54,216 routed
-     - die of 195.75 by 289.71 um less the four partitions
+     - 42,945 synthesized, 53,157 routed (official run 15)
+     - die of 196.45 by 289.71 um less the four partitions
      - 62% of its own region
 
 Supported line rates are 1.5 to 5.6 Gb/s a lane. A unit interval (UI) is then 15.0 down to 4.02 samples, and every
@@ -411,7 +411,9 @@ Core reset alone
 - Each partition's core side flushes its elastic buffer by stepping the read pointer, one step a cycle, to the
   synchronized write pointer. The lane side, told through a synchronizer, writes no word until it sees the core side
   running and flushed. It then resumes, in the middle of a burst if one is open, and the top drops those words because
-  they reach an idle lane without an SOT word. No partial burst is decoded.
+  they reach an idle lane without an SOT word. No partial burst is decoded. A word sampled before the restarted
+  timebase reaches the lane carries count 0, so a burst whose first bits come in the last cycles of the reset keeps
+  tags of 0 to 15 on its first words.
 - The top's settings request and hold registers return to reset. While a lane sees the core in reset, its acknowledge
   follows the request without a load. Once the core is out of reset, the top sends ``TRACKER``, now at its reset value,
   to every lane.
@@ -641,21 +643,21 @@ TT and FF by the ratio of the block's own mean insertion there to that at SS. Th
      - Latest sink
      - Skew
    * - ``core_clk``, top sinks, SRAM pins and partition core sinks
-     - 552.9 ps
-     - 603.3 ps
-     - 97.2 ps
+     - 545.0 ps
+     - 593.9 ps
+     - 94.6 ps
    * - ``lane_clk0`` to ``lane_clk3``, worst lane
-     - 561.2 ps
-     - 607.2 ps
-     - 39.8 ps
+     - 561.5 ps
+     - 607.6 ps
+     - 40.1 ps
    * - ``test_clk`` in ``shift``, every domain
-     - 540.3 ps
-     - 590.4 ps
-     - 97.4 ps
+     - 546.3 ps
+     - 594.4 ps
+     - 95.9 ps
 
-These come from ``make check-clocks`` on official run 14 of the routed top (commit 5fb47e9), with the parasitics that
-sign-off extracts. The earliest ``core_clk`` sink is a top flop (506.1 ps), and the earliest ``test_clk`` sink is the
-first stage of a partition's timebase synchronizer (493.0 ps), whose leaf is held a few ps ahead of the mean so that
+These come from ``make check-clocks`` on official run 15 of the routed top (commit b5cc85f), with the parasitics that
+sign-off extracts. The earliest ``core_clk`` sink is a top flop (499.3 ps), and the earliest ``test_clk`` sink is the
+first stage of a partition's timebase synchronizer (498.5 ps), whose leaf is held a few ps ahead of the mean so that
 hold in ``shift`` is met at the crossings from the top. The top's ECO stage trims each SRAM and partition branch of
 ``core_clk`` to within 2 ps of its flops' mean on those parasitics.
 
@@ -718,11 +720,10 @@ must stay within 3% per rail. A partition is fed over its M6 pins across its who
 down to M1. The top carries all current from its feed points at M9 through the mesh to every partition and SRAM. We
 share the 3% as 0.5% inside a partition and 2.5% in the top. The top is fed at its M9 pins on a bump pitch of 50 um or
 less, with M8 and M9 straps over the SRAM column. Each SRAM draws 3 mW, which sign-off adds to its Liberty power, so
-the SRAM clocks are gated while idle to keep the total near that figure. In official run 14 the routed partition drops
-0.15% on VDD and 0.16% on VSS inside itself (sign-off's IR check in its recorded whole run). With each partition drawing the
-power of its own run, the top of run 14 drops 1.35% on VDD and 2.42% on VSS (sign-off's power and IR checks run alone
-after both whole runs), the worst at the supply pins of lane 3, so the worst sum is 2.58% on VSS, within 3% with
-0.08% of the top's share left.
+the SRAM clocks are gated while idle to keep the total near that figure. In official run 15 the routed partition drops
+0.15% on VDD and 0.16% on VSS inside itself, and the top, with each partition drawing the power of its own run, 1.35%
+on VDD and 2.42% on VSS (sign-off's IR checks in the whole runs), the worst at the supply pins of lane 3. The worst sum
+is therefore 2.58% on VSS, within 3% with 0.08% of the top's share left.
 
 Partition outline and die
 -------------------------
@@ -732,7 +733,7 @@ The plan's estimate took 0.11 um2 a synthesized cell and 56,000 placed cells a p
 that gave an outline near 152 by 76 um, which the worst growth would take to 55% x 1.24 = 68%.
 
 The partition as built has fewer cells than that (see Choice of TRACKERS), and its outline follows its measured area.
-At commit 5fb47e9 its synthesis (``make synth-lane``) gives 35,911 cells and 8,544 flops, 5,884 um2 with every flop at
+At commit b5cc85f its synthesis (``make synth-lane``) gives 35,911 cells and 8,544 flops, 5,884 um2 with every flop at
 its scan twin. The growth measured from there to the routed layout is about 5% in area, so the first placement starts
 near 64% to end near the 68% target.
 
@@ -740,27 +741,29 @@ near 64% to end near the 68% target.
   68.04 um (2,520 sites by 252 rows) gives 9,259 um2. With core margins of 1.08 um the outline is 138.24 by 70.20 um,
   9,704 um2.
 - Utilization measured on that outline: 63.9% at the floorplan, 65.1% after placement (37,493 cells), 66.5% after the
-  clock tree (38,190 cells) and 67.1% routed (38,977 cells, 6,180 um2).
+  clock tree (38,190 cells) and 67.1% routed (38,986 cells, 6,181 um2).
 
 The die follows from the partitions and from the top's own area.
 
 - Height: four partitions, three channels of 2.16 um (the two macro halos, with no rows between) and two core margins
   of 1.08 um give 4 x 70.20 + 3 x 2.16 + 2 x 1.08 = 289.44 um. The top has one spare row, so the die is 289.71 um high.
 - Width, west to east: the input buffer column (3.02 um), a halo (2.16 um), the partition (138.24 um), two halos
-  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 196.56 um in all.
+  between the partition and the SRAMs (4.32 um), the east part and the two core margins, 196.45 um in all.
 - The east part holds every top cell, at its scan area and 1.18 times that for growth, and the eight SRAMs (8.36 by
   33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
 
-The die is therefore 196.56 by 289.71 um, 56,945 um2, with a core of 194.40 by 287.55 um (55,900 um2). The top's own
-region, the core less the four partition outlines, is 17,082 um2.
+The die is therefore 196.45 by 289.71 um, 56,914 um2, with a core of 194.29 by 287.55 um (55,869 um2). The top's own
+region, the core less the four partition outlines, is 17,051 um2. The flow derives the width from the top's
+synthesized area, so the trigger path's change of commit c9b7370 made the die 0.11 um narrower than that of official
+run 14 (196.56 um). The outline stays within the locked die area of 56,946.0 um2.
 
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
 
-The top's own logic came to 43,240 cells at its synthesis (``make synth-top``), 20% above the estimate of 36,000, and to
-54,303 cells and 8,079 um2 routed, which fill 61.0% of its region (``make check-utilization``). These figures come from
-official run 14, both levels rebuilt from a clean state at commit 5fb47e9 (``make THREADS=8 gds-top handoff-lane
-equiv-final-lane equiv-final-top handoff``), on the RTL frozen at commit 3e80f78 (Measured figures).
+The top's own logic came to 42,945 cells at its synthesis (``make synth-top``), 19% above the estimate of 36,000, and to
+53,157 cells and 8,035 um2 routed, which fill 60.9% of its region (``make check-utilization``). These figures come from
+official run 15, both levels built from a fresh clone of commit b5cc85f with an empty build folder (``make THREADS=8
+gds-top handoff-lane views-top equiv-final-lane equiv-final-top``), on the RTL of commit c9b7370 (Measured figures).
 
 Choice of TRACKERS
 ------------------
@@ -804,8 +807,8 @@ counts below. A tracker costs about 3,640 cells, of which 784 are registers, and
      - 8,940
 
 Even at 10 the partition stays below 56,000 placed cells unless placement adds more than 43%, so ``TRACKERS`` is 10,
-the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: in official run 14
-(commit 5fb47e9) the partition placed at 10 trackers holds 37,493 cells, 4.4% more than its synthesis, and 38,977
+the nearest value in the accepted range, with a lock bound of 48 UI. Placement confirmed it: in official run 15
+(commit b5cc85f) the partition placed at 10 trackers holds 37,493 cells, 4.4% more than its synthesis, and 38,986
 routed.
 
 Floorplan
@@ -840,17 +843,19 @@ with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths be
 Measured figures
 ================
 
-Testbench figures come from the 12 runs at commit 5c4a188, which holds the RTL of 3e80f78 with ``TRACKERS`` = 10, all
-of which pass in sign-off's bench and gate simulation checks (out folder build/signoff/plover_top). The
-lock time at the lane comes from the project's lock check (``make lock-scan``), which runs three generated cases with a
-probe on ``u_winner.burst_locked`` in each lane, and from a scratch lock sweep on the lane RTL of bf4b4d9, whose lock
-logic 3e80f78 keeps. Layout figures come from official run 14, both levels rebuilt at commit 5fb47e9, with parasitics
-extracted by the kit's rules, and from the recorded whole sign-off runs on it (out folders build/signoff/plover_lane and
-plover_top). Figures that touch the SRAMs rest on their typical-only timing view and are estimates.
+Testbench figures come from sign-off's bench and gate simulation checks in the whole runs of official run 15, at
+commit b5cc85f, which holds the RTL of c9b7370 with ``TRACKERS`` = 10 and the testbench of 8dd33f6 (out folders
+build/signoff/plover_lane and plover_top). The lock time at the lane comes from the project's lock check (``make
+lock-scan``), which runs three generated cases with a probe on ``u_winner.burst_locked`` in each lane, and from a
+scratch lock sweep on the lane RTL of bf4b4d9, whose lock logic 3e80f78 keeps. Layout figures come from official run 15,
+both levels built from a fresh clone of commit b5cc85f, with parasitics extracted by the kit's rules, and from the whole
+sign-off runs on it. Figures that touch the SRAMs rest on their typical-only timing view and are estimates.
 
-RTL freeze is declared at commit 3e80f78. Official run 14 on that RTL calls for no further RTL change. Its one port
-timing miss, at the top's lane inputs, comes from hold padding in the top's layout, and the mutant bars that are still
-open belong to the testbench. The outline and the die of run 14 (Partition outline and die) are fixed with the freeze.
+RTL freeze was declared at commit 3e80f78. The directed cases then showed the trigger path taking a burst's lane count
+and protocol at its alignment while the stream path takes them with lane 0's time word, and commit c9b7370 made the
+trigger path take them with that word too (run record Directed cases). The partition's RTL has not changed since
+3e80f78. The partition's outline is fixed with the freeze, and the die follows the top's synthesized area (Partition
+outline and die).
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +867,7 @@ open belong to the testbench. The outline and the die of run 14 (Partition outli
    * - Trigger latency in the latency run, core cycles
      - 40 plus deskew hold
      - 29.1
-     - ``+test=latency``, 5c4a188
+     - ``+test=latency``, run 15
    * - Lock time at the lane, UI after the sync's first edge, 14 UI settings from 1.5 to 5.6 Gb/s, 640 lane bursts
        each, without jitter and with half a sample of jitter
      - 48 UI
@@ -875,85 +880,92 @@ open belong to the testbench. The outline and the die of run 14 (Partition outli
    * - Lock time at the lane in the project's lock check, worst of ``lock_centre``, ``lock_jitter`` and ``lock_rates``
      - 48 UI
      - 30.2, 36.5 and 36.6, every case passes
-     - ``make lock-scan``, RTL of 3e80f78
+     - ``make lock-scan``, CI on b5cc85f
    * - Lock time read at ``LANE_STATUS``
      - 48 UI plus 4 lane and 5 core cycles
      - 62.3
-     - ``+test=rates``, 5c4a188
+     - ``+test=rates``, run 15
    * - Line rate delivered (``FIGURE line_gbps``)
      - 18.0 Gb/s
      - 18.0
-     - ``+test=workload``, 5c4a188
-   * - Drift run, +/-300 ppm and 2 ns skew
+     - ``+test=workload``, run 15
+   * - Drift run, +/-300 ppm and 2 ns skew, on the RTL and on the synthesized and final netlists of both levels
      - under 50,000 cycles, no overflow, every trigger correct
      - 37,688 cycles, pass
-     - ``+test=drift``, 5c4a188
+     - ``+test=drift``, sign-off bench and gate simulation, run 15
+   * - Output stall past the lane tag's wrap, 1,100,000 core cycles
+     - every ``out_tag`` right
+     - 92 packets, every tag right
+     - ``make long-stall``, CI on b5cc85f
    * - Line and branch coverage, top and partition
      - 90% each
-     - 97.3% and 96.6% at the top, 95.7% and 95.4% in the partition
-     - sign-off coverage, run 14
+     - 97.3% and 96.8% at the top, 95.7% and 95.4% in the partition
+     - sign-off coverage, run 15
    * - Mutants caught, whole draw and control logic, top and partition
      - 26 of 30 and 14 of 20
-     - 25 of 30 and 18 of 20 at the top, 22 of 30 and 16 of 20 in the partition (whole draw open at both)
-     - sign-off mutants, run 14
+     - 26 of 30 and 18 of 20 at the top, 27 of 30 and 16 of 20 in the partition
+     - sign-off mutants, run 15
    * - Partition cells, placed and routed
      - nearest 56,000 within the range of ``TRACKERS``
-     - 37,493 and 38,977
-     - run 14
+     - 37,493 and 38,986
+     - run 15
    * - Partition and top region utilization, routed
      - 68% and 62%
-     - 67.1% and 61.0% of 17,082 um2
-     - ``make check-utilization``, run 14
+     - 67.1% and 60.9% of 17,051 um2
+     - ``make check-utilization``, run 15
    * - Setup and hold slack, partition, every mode and corner
      - 0 or more
-     - +1.3 ps and +1.0 ps (hold in ``shift`` at FF)
-     - sign-off slack, run 14
+     - +1.1 ps and +1.2 ps (hold in ``shift`` at FF)
+     - sign-off slack, run 15
    * - Setup and hold slack, top, every mode and corner
      - 0 or more
-     - +15.9 ps and +5.6 ps
-     - sign-off slack, run 14
+     - +18.4 ps and +4.2 ps
+     - sign-off slack, run 15
    * - Flat setup and hold across both levels, ``func`` SS
      - 0 or more
-     - +3.9 ps and +16.4 ps
-     - ``make check-flat-timing``, run 14
+     - +3.2 ps and +21.5 ps
+     - ``make check-flat-timing``, run 15
    * - Flat setup and hold across both levels, ``shift`` SS, and hold at FF in both modes
      - 0 or more
-     - +181.0 ps and +17.9 ps, +5.6 ps and +6.9 ps
-     - ``make check-flat-timing``, run 14
+     - +214.2 ps and +21.5 ps, +4.3 ps and +6.9 ps
+     - ``make check-flat-timing``, run 15
    * - Insertion and skew from the top ports
      - 640 ps latest sink, 120 ps
      - see Clock insertion and skew
-     - ``make check-clocks``, run 14
+     - ``make check-clocks``, run 15
    * - ``tb_gray`` spread and delay, flat, worst lane
      - 100 ps and 500 ps
-     - 73.6 ps (lane 3) and 267.9 ps
-     - ``make check-gray``, run 14
+     - 96.4 ps (lane 0) and 301.7 ps
+     - ``make check-gray``, run 15
    * - ``tb_gray`` spread and delay inside the partition
      - 30 ps and 150 ps (the partition's share)
-     - 18.9 ps and 120.1 ps
-     - ``make check-gray``, run 14
+     - 18.7 ps and 119.9 ps
+     - ``make check-gray``, run 15
    * - Elastic pointer spread and delay, write and read
      - 100 ps and 500 ps
-     - 59.6 and 178.4 ps, 36.2 and 271.6 ps
-     - ``make check-gray``, run 14
+     - 63.9 and 176.3 ps, 44.8 and 262.9 ps
+     - ``make check-gray``, run 15
    * - Port timing against the neighbours' clock, every corner
      - no negative slack
-     - fails at SS only, on the top's lane inputs: ``lane_hs3`` setup -18.7 ps (``lane_hs0`` -11.9, ``lane_hs1``
-       -12.2). ``cfg_*`` and ``out_ready`` setup +1.2 ps and more, partition ``hs`` setup +7.1 ps, output hold
-       passes
-     - ``make port-timing``, run 14
+     - passes at SS, TT and FF at both levels. At SS the top's lane inputs have +42.6 ps and more (``lane_hs3``
+       +45.0 ps), ``cfg_*`` and ``out_ready`` +1.2 ps and more, the partition's ``hs`` +7.5 ps
+     - ``make port-timing``, run 15
+   * - The top's Liberty views against flat timing, every port and clock tree path
+     - 5 ps
+     - 3.1 ps at SS and 1.4 ps at FF at worst
+     - ``make view-timing``, run 15
    * - Static IR drop, VDD and VSS
      - 2.5% in the top, 0.5% in a partition
      - 1.35% and 2.42% in the top, with each partition at its own run's power, 0.15% and 0.16% in the partition
-     - sign-off ir, run 14
+     - sign-off ir, run 15
    * - Power on ``+test=workload``, TT
      - 
      - 161.3 mW for the block, with each partition at the 26.3 mW of its own run
-     - sign-off power, run 14
+     - sign-off power, run 15
    * - SLVT share, all levels
      - 28%
-     - 13.9%
-     - ``make check-slvt``, run 14
+     - 14.4%
+     - ``make check-slvt``, run 15
 
-Run 14 is described in run records Configuration port slice, output beats and the tracker's shift, Partition crossing
-leaves and delay cells, and Top clock trim on sign-off's parasitics.
+Run 15 is described in run records Release 1.0, Lane inputs held to their column buffer at the top, and The flow's
+timing against sign-off's.

@@ -17,7 +17,7 @@ groups (``make port-timing``, build/ports_run14):
    1030.1   data required time (711.0 + 19.8 at the pin - 20.0 + 319.3 from the partition's view)
 
 The path from the port to the partition pin has 70.1 ps, and the two hold buffers took 57.1 ps of it. In all, 59 hold
-cells sat on the 72 lane inputs of the top, one on most and two on four of them.
+cells sat on 55 of the 72 lane inputs of the top, one on 51 of them and two on four.
 
 Cause
 -----
@@ -81,37 +81,46 @@ was up to that point.
 Results
 -------
 
-Scratch build of the combined flow on commit fbce3ba (``make THREADS=4 gds-top handoff-lane``), port timing
-(``make port-timing-top``), sign-off's slack group (``signoff run signoff/plover_top.toml --only slack``) and the
-flat checks (``make check-flat-timing check-clocks`` with the final layouts):
+Trial t5 is a scratch build on commit fbce3ba with this change and an earlier form of the ECO stage's configuration
+steps (``make THREADS=4 gds-top handoff-lane``). It was judged by port timing (``make port-timing-top``), sign-off's
+slack group (``signoff run signoff/plover_top.toml --only slack``) and the flat checks (``make check-flat-timing
+check-clocks`` with the final layouts). Trial E6, the same layout with the committed ECO stage, gave the same lane
+input figures. Official run 15 (commit b5cc85f) is the clean run of the committed flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 14
-     - After
+     - t5
+     - Run 15
    * - ``lane_hs0`` to ``lane_hs3`` at SS against the neighbours
      - -11.9, -12.2, +1.0, -18.7 ps
+     - +45.2, +44.5, +45.2, +45.0 ps
      - +45.2, +44.5, +45.2, +45.0 ps
    * - ``lane_lp_*`` at SS against the neighbours
      - +33.8 ps and more
      - +42.6 ps and more
+     - +42.6 ps and more
    * - Hold cells on the top's lane inputs
-     - 59
+     - 59 on 55 inputs
      - 0
+     - 0 (72 paths held with their 72 column buffers)
    * - Sign-off hold on the lane inputs at FF, ``shift`` and ``func``
-     - +17.7 and +44.8 ps (``lane_hs2[0]``, one of the few without a hold cell)
+     - +17.7 and +44.8 ps (``lane_hs2[0]``, one of the 17 without a hold cell)
      - +8.8 and +35.6 ps
+     - not read
    * - Sign-off slack at the top, setup and hold
      - +15.9 and +5.6 ps
+     - +18.4 and +4.2 ps
      - +18.4 and +4.2 ps
    * - Flat hold at FF, ``func`` and ``shift``
      - +5.6 and +6.9 ps
      - +4.3 and +6.9 ps
+     - +4.3 and +6.9 ps
 
-TT and FF pass at both levels. The configuration inputs are a separate item: on this build ``cfg_data`` read -5.7 ps
-at SS against the neighbours (``cfg_data[15]``, four hold buffers from the repairs on global routes).
+TT and FF pass at both levels. The configuration inputs are a separate item (The flow's timing against sign-off's).
+On t5 ``cfg_data`` read -5.7 ps at SS against the neighbours at ``cfg_data[15]``, and +1.2 ps on E6.
 
 Not checked and still open
 --------------------------
@@ -121,5 +130,7 @@ Not checked and still open
   the repairs on global routes left them. A partition whose views ask for more hold at the pin would fail sign-off's
   hold at the top.
 - The partition's padding pays for 26.0 ps of OCV on its shared tree that no common-path credit returns.
-- The figures come from a scratch build, not the clean run. The Gray, SLVT and electrical checks, scan shift and the
-  four-state reset check were not run on it.
+- On t5 the Gray and SLVT checks passed (``make check-gray check-slvt``), but the flat ``tb_gray`` spread came to
+  96.4 ps into ``u_lane0`` and 91.6 ps into ``u_lane1`` against 100 ps, where run 14's worst was 73.6 ps. The lane
+  input paths share nothing with ``tb_gray``, and the cause was not traced. The electrical checks, scan shift and the
+  four-state reset check were not run on t5.

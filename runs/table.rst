@@ -596,14 +596,229 @@ ones where it says so.
      - not read (router 0 violations)
      - 0
      - 
+   * - ``make equiv-top`` on the trigger path's settings change, scratch build rtl6/b with run 14's partition views
+       (Directed cases)
+     - af730c4 with the RTL of c9b7370 in the work tree
+     - plover_top
+     - synthesis, equivalent to the RTL; 42,940 cells
+       against 43,240 on the RTL of 3e80f78
+     - -128.2, estimate before repair (-200.0 on 3e80f78)
+     - -130,281
+     - not timed
+     - not routed
+     - not routed
+     - 6,317.9 at synthesis (6,331.1)
+   * - ``make THREADS=4``, trial E1, scratch tree flowcorr6/b on copies of run 14, constraints read again on
+       routed wires (The flow's timing against sign-off's)
+     - 2f88ead with the flow in the work tree
+     - plover_lane
+     - routed; sign-off slack passes
+     - +0.4 (+1.1 sign-off)
+     - 0
+     - +0.2 (+1.2 sign-off)
+     - 8 gcell edges over capacity, router 0 violations
+     - 0
+     - 6,180.9
+   * - The same trial E1, top on run 14's tree and partition views, neighbours' lead from the routed reference
+       (The flow's timing against sign-off's)
+     - 2f88ead with the flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; sign-off slack passes
+     - +2.0 (+9.9 sign-off)
+     - 0
+     - +5.4 (+6.4 sign-off)
+     - not recorded, router 0 violations
+     - 0
+     - not recorded
+   * - Sign-off ``--only mutants``, out rtl6/so_top_mutants, RTL of c9b7370 on the bench of 5c4a188 (Directed cases)
+     - af730c4 with the RTL of c9b7370 in the work tree
+     - plover_top
+     - mutants 25 of 30, control 18 of 20, the draw as on
+       3e80f78
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make THREADS=4 gds-top handoff-lane``, trial t3, scratch tree flowports6/b, lane inputs held from the
+       tree stage (Lane inputs held to their column buffer at the top)
+     - c9b7370 with the flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; lane inputs pass at SS
+       (+29.7 ps and more), ``cfg_data`` -5.6 ps; sign-off hold failed at ``cfg_valid`` (-5.4 ps, FF)
+     - -6.6
+     - -127.9
+     - -6.5
+     - not recorded, router 0 violations
+     - 0
+     - not recorded
+   * - ``make THREADS=4 gds-top handoff-lane``, trial E2, top rebuilt on the RTL of c9b7370
+       (The flow's timing against sign-off's)
+     - c9b7370 with the flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; sign-off slack passes, port
+       timing failed on ``cfg_data`` at SS (-3.0 ps)
+     - -4.0 (+10.2 sign-off)
+     - -11.7
+     - +5.1 (+6.1 sign-off)
+     - 33 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,045.5
+   * - ECO stage only, trial E3 on E2's routed top, configuration port buffers one flavour faster down to the
+       5 ps hold margin (The flow's timing against sign-off's)
+     - c9b7370 with the flow in the work tree
+     - plover_top
+     - ECO stage
+     - -2.1
+     - -2.7
+     - +5.0
+     - 33 gcell edges over capacity (E2's routes)
+     - 0
+     - not recorded
+   * - ECO stage only, trial t4, t3's routed top with E3's ECO (Lane inputs held to their column buffer at the top)
+     - fbce3ba with the flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; sign-off hold failed at
+       ``cfg_valid`` to ``u_config.buffer_ready`` (-5.4 ps, FF), reconvergent branches
+     - -2.9
+     - -14.8
+     - -6.5
+     - not recorded, router 0 violations
+     - 0
+     - not recorded
+   * - ECO stage only, trial E4, a port short of setup may trade hold down to 2 ps
+       (The flow's timing against sign-off's)
+     - c9b7370 with the flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; sign-off slack passes, port
+       timing of ``cfg_*`` passes (+1.6 ps), CI gate 0 misses
+     - +0.6 (+10.2 sign-off)
+     - 0
+     - +3.9 (+4.8 sign-off)
+     - 33 gcell edges over capacity (E2's routes)
+     - 0
+     - 8,045.5
+   * - ``make THREADS=4 gds-top handoff-lane``, trial t5, lane inputs held after the repairs on global routes
+       (Lane inputs held to their column buffer at the top)
+     - fbce3ba with the flow in the work tree
+     - plover_top
+     - GDS after the ECO stage; lane inputs pass at SS
+       (+42.6 ps and more), ``cfg_data`` -5.7 ps; sign-off slack passes
+     - -6.7 (+18.4 sign-off)
+     - -14.7
+     - +3.3 (+4.2 sign-off)
+     - 30 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,034.9
+   * - Sign-off ``--only mutants``, out mutants6/mut_lane_3 (Mutant draws)
+     - fbce3ba with the bench of 8dd33f6 in the work tree
+     - plover_lane
+     - mutants 27 of 30, control 16 of 20; the check
+       failed only on its pending row
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Sign-off ``--only mutants``, out mutants6/mut_top_2 (Mutant draws)
+     - fbce3ba with the bench of 8dd33f6 in the work tree
+     - plover_top
+     - mutants 26 of 30, control 18 of 20; the check
+       failed only on its pending row
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ECO stage only, trial E5 on t5's routed top, hold step on a side branch (The flow's timing against sign-off's)
+     - fbce3ba with the flow in the work tree
+     - plover_top
+     - ECO stage; the faster-buffer step stopped at each
+       port's first buffer (a fault in its walk)
+     - -6.7
+     - -14.7
+     - +3.3
+     - 30 gcell edges over capacity (t5's routes)
+     - 0
+     - not recorded
+   * - ECO stage only, trial E6, E5 with the walk fixed (The flow's timing against sign-off's)
+     - fbce3ba with the flow of b5cc85f in the work tree
+     - plover_top
+     - GDS after the ECO stage, final netlist equivalent;
+       sign-off slack passes, port timing passes at SS, TT and FF, CI gate 0 misses
+     - +0.2 (+18.4 sign-off)
+     - 0
+     - +3.3 (+4.2 sign-off)
+     - 30 gcell edges over capacity (t5's routes)
+     - 0
+     - 8,034.9
+   * - ``make THREADS=8 gds-top handoff-lane views-top equiv-final-lane equiv-final-top`` from a fresh clone,
+       official run 15, 1,247 s (Release 1.0)
+     - b5cc85f
+     - plover_lane
+     - GDS and views, final netlist equivalent
+     - +0.4
+     - 0
+     - +0.2
+     - 8 gcell edges over capacity, router 0 violations
+     - 0
+     - 6,180.9
+   * - The same run 15 (Release 1.0)
+     - b5cc85f
+     - plover_top
+     - GDS after the ECO stage, final netlist equivalent; every own check passed, port timing at
+       SS, TT and FF among them
+     - +0.2
+     - 0
+     - +3.3
+     - 30 gcell edges over capacity, router 0 violations
+     - 0
+     - 8,034.9
+   * - ``make -k -j3 THREADS=8 RECORD=1 RELEASE=1 signoff`` on run 15, 449 s (Release 1.0)
+     - b5cc85f
+     - both
+     - ``SIGNOFF ERROR`` at both levels, since a release run does not write the record; the project's
+       own checks passed, and the directed cases with their one listed miss
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Whole sign-off, out build/signoff/plover_lane, on run 15 with ``--release``
+       (``make -k -j3 THREADS=8 RELEASE=1 signoff``) (Release 1.0)
+     - b5cc85f
+     - plover_lane
+     - ``SIGNOFF PASS``
+     - +1.1 (sign-off)
+     - 0
+     - +1.2 (sign-off, ``shift`` FF)
+     -
+     - 0 judged
+     - 6,180.9
+   * - The same, out build/signoff/plover_top, after the partition's run (Release 1.0)
+     - b5cc85f
+     - plover_top
+     - ``SIGNOFF FAIL`` on the record alone, whose power and wire length were still run 14's
+     - +18.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     -
+     - 0 judged
+     - 8,034.9
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
 check (Mutant draws). The partition's power grid pitch was chosen from estimates on the layout after the tree (Partition
-power grid pitch). Four more have records of their own: the testbench's trigger check, which failed gate simulation
-from one random start and was fixed in the bench (Trigger check across a slot commit), the lock scan that found late
-locks at 4.5 Gb/s and the lane fix of commit a7e8de1 (Late lock at 4.5 Gb/s), the lock check that still failed at
-5.6 Gb/s with jitter and the winner change of commit bf4b4d9 that cleared it (Lock under jitter at 5.6 Gb/s), and the
-project's port timing against the neighbours' 640 ps, run on official run 3 of the top and on the routed partition of
-08db220 (Port timing against the neighbours' clock). The top's Liberty views were compared with flat timing on copies
-of official run 14 (The top's timing view against flat timing).
+power grid pitch). Four more have records of their own: the testbench's trigger check, which failed gate simulation from
+one random start and was fixed in the bench (Trigger check across a slot commit), the lock scan that found late locks at
+4.5 Gb/s and the lane fix of commit a7e8de1 (Late lock at 4.5 Gb/s), the lock check that still failed at 5.6 Gb/s with
+jitter and the winner change of commit bf4b4d9 that cleared it (Lock under jitter at 5.6 Gb/s), and the project's port
+timing against the neighbours' 640 ps, run on official run 3 of the top and on the routed partition of 08db220 (Port
+timing against the neighbours' clock). The top's Liberty views were compared with flat timing on copies of official run
+14 (The top's timing view against flat timing). The long output stall and the reset runs of the extra bench (Output
+stall past the tag's wrap, and resets at the edge of a transfer) and the directed cases of the top with the trigger
+path's settings fix of commit c9b7370 (Directed cases) are recorded there too.

@@ -8,77 +8,81 @@ top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
 ![Routed top level of official run 14: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS. In the whole sign-off runs of official run 14 every
-check passes at both levels except the mutant bar of the whole draw and the top's levels check, which waits for a
-passing partition run. Both stand on the pending list (signoff/pending), and both runs end `SIGNOFF OPEN` (out folders
-build/signoff/plover_lane and plover_top). The project's own checks pass, except the port timing against the
-neighbours' clock on three lane inputs at SS. RTL freeze is declared at commit `3e80f78`.
+The partition `plover_lane` is signed off: its whole release run on official run 15 (commit `b5cc85f`) ends
+`SIGNOFF PASS`. The top `plover_top` is **not signed off** yet. Its release run on the same build passes every group but
+one, the record, because runs/signoff.csv still holds run 14's power and wire length (Release 1.0 below). Both levels
+route to GDS with no router violation, both final netlists are equivalent to the RTL, and every one of the project's own
+checks passes. The only row on the pending list (signoff/pending) is a directed case outside the specification's link
+timing. The RTL was frozen at commit `3e80f78` and changed once since, at `c9b7370`, for two failing directed cases (run
+record Directed cases).
 
 ## Targets and results
 
-The layout under every figure below is official run 14: both levels rebuilt from a clean state at commit `5fb47e9`
-with 8 threads (`make THREADS=8 gds-top handoff-lane equiv-final-lane equiv-final-top handoff`, 838 s). Sign-off
-figures come from the whole runs `signoff run signoff/plover_lane.toml --record` and `signoff run
-signoff/plover_top.toml --record` on that layout at commit `5c4a188`, which adds the testbench's exact winner check.
-The project's own checks come from `make checks`, `make port-timing`, `make scan-shift` and `make reset-x` on the
-same files. Slack is at every mode and corner with 5% OCV and extracted parasitics.
+The layout under every figure below is official run 15: both levels built from a fresh clone of commit `b5cc85f` with an
+empty build folder at 8 threads (`make THREADS=8 gds-top handoff-lane views-top equiv-final-lane equiv-final-top`, 1,247
+s). Sign-off figures come from the whole release runs of `make -k -j3 THREADS=8 RELEASE=1 signoff` on that build, the
+partition's before the top's (out folders build/signoff/plover_lane and plover_top), and the project's own checks from
+the same command (build/checks, build/port_timing, build/view_timing and build/sims). Slack is at every mode and corner
+with 5% OCV and the parasitics that sign-off extracts.
 
 | target | limit | plover_lane | plover_top |
 |---|---|---|---|
-| setup slack (sign-off) | >= 0 | +1.3 ps | +15.9 ps |
-| hold slack (sign-off) | >= 0 | +1.0 ps | +5.6 ps |
-| flat setup and hold across both levels, `func` SS | >= 0 | | +3.9 ps and +16.4 ps |
-| clock insertion, latest sink | <= 640 ps | | `core_clk` 603.3, `lane_clk` 607.2, `test_clk` 590.4 ps |
-| skew within a domain | <= 120 ps | | 97.2, 39.8, 97.4 ps |
-| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.9 and 120.1 ps against its 30 and 150 ps share | `tb_gray` 73.6 and 267.9 ps, elastic pointers 59.6 and 271.6 ps |
+| setup slack (sign-off) | >= 0 | +1.1 ps | +18.4 ps |
+| hold slack (sign-off) | >= 0 | +1.2 ps | +4.2 ps |
+| flat setup and hold across both levels, `func` SS | >= 0 | | +3.2 ps and +21.5 ps |
+| clock insertion, latest sink | <= 640 ps | | `core_clk` 593.9, `lane_clk` 607.6, `test_clk` 594.4 ps |
+| skew within a domain | <= 120 ps | | 94.6, 40.1, 95.9 ps |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.7 and 119.9 ps against its 30 and 150 ps share | `tb_gray` 96.4 and 301.7 ps, elastic pointers 63.9 and 262.9 ps |
 | static IR drop | 0.5% partition, 2.5% top | 0.15% VDD, 0.16% VSS | 1.35% VDD, 2.42% VSS, with each partition at the power of its own run |
 | power, typical corner | | 26.3 mW | 161.3 mW, each partition at 26.3 mW and the SRAMs at their Liberty figures |
-| utilization, routed | 68% partition, 62% top region | 67.1% | 61.0% |
-| SLVT share | <= 28% | 15.8% | 8.4% (13.9% over all levels) |
-| cells | 56,000 a partition, 36,000 top | 38,977 routed | 54,303 routed, 43,240 synthesized |
+| utilization, routed | 68% partition, 62% top region | 67.1% | 60.9% of 17,051 um2 |
+| SLVT share | <= 28% | 15.8% | 10.2% (14.4% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 38,986 routed | 53,157 routed, 42,945 synthesized |
 | scan shift through every chain, four-state reset | pass | pass (16 chains) | pass (80 chains) |
-| port timing against the neighbours' clock | no miss | pass (`hs` setup +7.1 ps at SS) | lane inputs setup -18.7 ps at SS (open), `cfg_*` and `out_ready` +1.2 ps and more, outputs pass |
+| port timing against the neighbours' clock, SS, TT and FF | no miss | pass (`hs` setup +7.5 ps at SS) | pass (lane inputs +42.6 ps and more, `cfg_*` and `out_ready` +1.2 ps and more at SS) |
+| the top's Liberty views against flat timing | within 5 ps | | 3.1 ps at SS, 1.4 ps at FF |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
-| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan`, with and without half a sample of jitter | |
-| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles |
-| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.3%, 96.6% |
-| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 22 (open), 16 | 25 (open), 18 |
+| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan`, with and without half a sample of jitter (CI on `b5cc85f`) | |
+| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the RTL and on the synthesized and final netlists of both levels |
+| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.3%, 96.8% |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 |
 
-The lock time comes from `make lock-scan` on the RTL of `3e80f78`. The scan shift and four-state reset simulations
-(`make scan-shift reset-x`) ran on the final netlists of run 14. The records of each decision are in runs/, and the
-layout history in runs/table.rst.
+The scan shift and four-state reset simulations (`make scan-shift reset-x`) ran on the final netlists of run 15. The
+directed cases (`make cases-listed`) pass 14 of 15, and the fifteenth holds the listed miss below. The records of each
+decision are in runs/, and the layout history in runs/table.rst.
 
 ## What is closed and what is open
 
-Closed: the RTL of both levels, the reference model and the top-level testbench (12 runs, all passing on RTL and on
-the synthesized and final netlists), the per-mode constraints, synthesis and equivalence of the synthesized and final
-netlists, floorplan, power grid, placement, scan, clock trees, routing without router violations, the ECO stage timed
-on sign-off's parasitics, GDS and the hand-off views of both levels, sign-off's timing, electrical, clock, crossing,
-DRC, LVS, IR, power, gate simulation and coverage checks at both levels, and the project's checks of insertion, skew,
-Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset, lock time and the
-partition's port timing.
+Closed: the RTL of both levels, the reference model, the top-level testbench (12 runs), the extra bench and the
+directed cases, the per-mode constraints, synthesis and equivalence of the synthesized and final netlists, floorplan,
+power grid, placement, scan, clock trees, routing without router violations, the ECO stage timed on sign-off's
+parasitics, GDS and the hand-off views of both levels, the flow's timing in agreement with sign-off's (run record The
+flow's timing against sign-off's), the port timing against the neighbours' clock at every corner (run record Lane
+inputs held to their column buffer at the top), the top's views against flat timing, and the project's checks of
+insertion, skew, Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
+lock time. In the release runs of run 15 every group of sign-off passes at the partition, and at the top every
+group but the record.
 
-Open, each with its row in signoff/pending:
+Open, with its row in signoff/pending:
 
-- Mutants at both levels: the whole draw catches 22 of 30 in the partition and 25 of 30 at the top, against 26. The
-  survivors change nothing that a run can reach at the ports, or act on one tracker's loop or on the later
-  neighbour's choice and stay inside the specification's tag tolerance.
-- The top's levels check, which waits for a passing partition run.
-- Port timing against the neighbours' clock (`make port-timing`) at SS on the lane inputs `lane_hs0`, `lane_hs1` and
-  `lane_hs3` (-11.9, -12.2 and -18.7 ps). The top's port buffer and two hold buffers ahead of each partition pin pay
-  for the hold that the partition's views ask for at FF.
-- The top's ECO stage reads -9.6 ps of setup at `cfg_data[16]` against the neighbours' launch in the flow
-  constraints, which is 10 ps later than the routed reference register leaves. Port timing reads the same path
-  +1.2 ps against the neighbours.
-- The partition's flow reads -1.8 ps of hold at `set_data` in `shift` at FF, where sign-off reads +1.0 ps, because
-  the flow picks its `test_clk` reference register before any parasitics exist.
+- The directed case `two_sot_queue`: with a 6 ns trailer and 40 ns from LP-11 to the sync, which is outside the
+  specification's link timing, lane 0's trigger-path queue holds two SOT words, and the next burst's matching packets
+  leave unmarked with no trigger. At the specification's shortest link timing the queue never holds two.
 
-The top's whole run ran while the partition's own run was still in progress, so it counted each partition at its
-Liberty view's power alone (56.2 mW, 1.67% on VSS). The power and IR figures of the top above come from sign-off's
-power and IR checks run alone on the same layout once both whole runs had ended (`signoff run signoff/plover_top.toml
---only power,ir`, out build/signoff/top14_power), with each partition at the 26.3 mW of its own run. The worst drop
-on VSS is then 2.42% in the top at lane 3's supply pins plus 0.16% inside the partition, 2.58% against 3%.
+Not signed off at the top: sign-off's record check compares the run with runs/signoff.csv, which holds run 14's
+figures. The top's power is now 161.33 mW against the 56.232 mW recorded (run 14's top run counted each partition at
+its view's power), and its wire length 382,400 um against 373,690 um. The record has to be written from run 15 and
+the release run repeated on the commit that holds it.
+
+Three weaknesses in the design review still have no run of their own: the trigger path's hold of a burst's settings
+when lane 0's queue has no room for its SOT byte, the signed 24-bit comparison of SOT times, and the extension of the
+48-bit SOT time from the time word.
+
+Narrow margins, listed in the records: sign-off's window at the partition's `set_data` (+1.1 ps of setup and
++1.2 ps of hold), the configuration inputs against the neighbours (+1.2 ps at SS), flat setup inside a
+partition (+3.2 ps), and the flat `tb_gray` spread into `u_lane0` (96.4 ps against 100 ps). The top's die is 196.45 um
+wide, derived from its synthesized area, where run 14's was 196.56 um (Partition outline and die in the specification).
 
 ## Using the repository
 
@@ -99,24 +103,28 @@ on VSS is then 2.42% in the top at lane 3's supply pins plus 0.16% inside the pa
 
 ## Release 1.0
 
-Release 1.0 is commit `<release commit>`, built from a fresh checkout with an empty build folder by
-`make THREADS=<threads> RELEASE=1 RECORD=1 -k signoff` and `make handoff` (`<wall time>`), with sign-off `<version>`.
-CI passed on that commit from a clean clone with an empty HOME (`<CI wall time>`).
+Release 1.0 is built from commit `b5cc85f`. Official run 15 built it from a fresh checkout with an empty build folder
+at 8 threads (`make THREADS=8 gds-top handoff-lane views-top equiv-final-lane equiv-final-top`, 1,247 s), then ran
+`make -k -j3 THREADS=8 RELEASE=1 signoff` with sign-off 1.6d (the partition's run took 1,038 s and the top's
+2,130 s). A first attempt that also asked for the record ended in `SIGNOFF ERROR` at both levels (run record
+Release 1.0). CI passed on `b5cc85f` from a clean clone with an empty HOME (2,248 s at 4 threads).
 
 | level | verdict | setup | hold | open rows |
 |---|---|---|---|---|
-| plover_lane | `<SIGNOFF PASS or OPEN>` | `<ps>` | `<ps>` | `<rows of signoff/pending, or none>` |
-| plover_top | `<SIGNOFF PASS or OPEN>` | `<ps>` | `<ps>` | `<rows of signoff/pending, or none>` |
+| plover_lane | `SIGNOFF PASS` | +1.1 ps | +1.2 ps | none |
+| plover_top | `SIGNOFF FAIL` | +18.4 ps | +4.2 ps | none; the record check failed on power and wire length |
 
-`<Where a row stays open: the design is not signed off, with the best figure of each open row and its cause.>`
+The design is therefore not signed off as a whole: the partition passes, and the top misses only its record of
+figures.
 
-The package stands in build/handoff and is not committed. Its manifest, build/handoff/MANIFEST.txt, names every
-file with the make target and commit that wrote it, the sign-off report and checks that cover it and its SHA-256, and
-marks the figures that rest on the SRAM's typical-only model as estimates. For each level it holds the GDS, the LEF
-abstract, Liberty at SS, TT and FF, the routed netlist, sign-off's SPEF (one extraction, which sign-off times at every
-corner), the SDC of `func` and `shift`, and the reports of insertion and skew, Gray buses, port timing, the views
-against flat timing, SLVT, utilization, IR drop and power. To rebuild it, check out the release commit and run the
-two commands above. doc/integration.rst gives the block as the chip sees it, with its tables from this package.
+`make handoff` gathers the package of this build in build/handoff, which is not committed. Its manifest,
+build/handoff/MANIFEST.txt, names every file with the make target and commit that wrote it, the sign-off report and
+checks that cover it and its SHA-256, and marks the figures that rest on the SRAM's typical-only model as estimates. For
+each level it holds the GDS, the LEF abstract, Liberty at SS, TT and FF, the routed netlist, sign-off's SPEF (one
+extraction, which sign-off times at every corner), the SDC of `func` and `shift`, and the reports of insertion and skew,
+Gray buses, port timing, the views against flat timing, SLVT, utilization, IR drop and power. To rebuild it, check out
+the release commit and run the commands above. doc/integration.rst gives the block as the chip sees it, with its tables
+from this package.
 
 Documents: doc/spec.rst (the specification, floorplan and clocking), doc/interface.rst (ports, registers, packets and
 resets), doc/integration.rst (hand-off to the chip) and doc/design_review.rst (review findings and the runs that cover
