@@ -6,7 +6,8 @@ Plover-CDR is delivered as one hard block, ``plover_top``, built in ASAP7 for 1.
 copies of the hardened lane partition ``plover_lane`` and eight ``fakeregfile_128x64`` SRAMs. The chip sees only the
 top's ports. The partition's views are handed over as well, because the top's layout and timing are built on them.
 
-The block is not signed off yet. Every open item is listed at the end, with its figure and cause. The tables in these
+Both levels are signed off in release 1.0 (commit eca119a, layout of official run 15 built from b5cc85f). Every
+open item is listed at the end, with its figure and cause. The tables in these
 notes are generated from the hand-off package by ``make integration-tables``, and each names the run it comes from.
 
 Hand-off package

@@ -51,10 +51,10 @@ Verdicts
      - +1.2 ps
      - none
    * - ``plover_top``
-     - ``SIGNOFF FAIL``
+     - ``SIGNOFF FAIL``, then ``SIGNOFF PASS`` on the repeated run
      - +18.4 ps
      - +4.2 ps
-     - record (fail)
+     - record (fail), then none
 
 The top's levels check read the partition's passing run, and its power and IR checks counted each partition at the
 power of that run. In both bench checks and both gate simulation checks the drift run (``+test=drift``) passes with
@@ -206,11 +206,52 @@ Own checks
    * - Directed cases (``make cases-listed``)
      - 14 pass, and ``two_sot_queue`` fails its listed check only
 
+Record and repeated top run
+---------------------------
+
+The top's first release run failed only its record check, which compares the main figures with runs/signoff.csv.
+That file still held run 14's figures, whose top run had overlapped the partition's and counted each partition at its
+view's power:
+
+::
+
+   FAIL  record       17 of 19 items passed, 0 s
+           fail power_mw: 161.33, recorded as 56.232 (within 1.12)
+           fail wire_length_um: 3.824e+05, recorded as 3.7369e+05 (within 7.47e+03)
+
+Sign-off's power and routing checks were run alone on the same build with ``--record`` (out folder
+build/signoff/record_top), which renewed those two figures, and runs/signoff.csv was committed (b24b594). The top's
+whole release run was then repeated on the same build at commit eca119a, which adds only records, layout pictures,
+directed cases and a make guard to b5cc85f, none of them an input of the layout (``signoff run -j 14 --release
+signoff/plover_top.toml -D build=build/plover_top -D lane=build/plover_lane --out build/signoff/plover_top``, 1,502 s
+to its last check). It read the partition's passing run for its levels check. Its report ends:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1238 s
+   PASS  mutants      2 of 2 items passed, 1502 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS plover_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is therefore commit eca119a, with the layout built from b5cc85f, and both levels are signed off.
+
 Package
 -------
 
-``make handoff`` had not yet been run on the build of the release runs when this record was written. The manifest
-that the failed first attempt left in build/handoff names no sign-off report and is not the package.
+``make handoff`` on the build, after the repeated top run, gathered 58 files and ended ``HANDOFF PASS: 0 faults``. The
+manifest (build/handoff/MANIFEST.txt, not committed) opens with:
+
+::
+
+   plover_lane: SIGNOFF PASS (sign-off 1.6d)
+   plover_top: SIGNOFF PASS (sign-off 1.6d)
+
+It names, for each file, the make target and commit that wrote it (b5cc85f for every layout file and view), the
+sign-off report that covers it and its SHA-256. ``make integration-tables`` then wrote the tables of the integration
+notes from this package.
 
 Not run or still open
 ---------------------
@@ -218,8 +259,8 @@ Not run or still open
 - The directed case ``two_sot_queue`` stays a listed miss, outside the specification's link timing (signoff/pending).
 - The flat ``tb_gray`` spread into ``u_lane0`` came to 96.4 ps against 100 ps, where run 14 read 73.6 ps at worst.
   The partition's placement and its crossing registers are those of run 14, and the cause was not traced.
-- The top is not signed off. Its record check compares the run's main figures with runs/signoff.csv, which still
-  held run 14's. The top's power is 161.33 mW against 56.232 mW recorded, because run 14's top run overlapped the
-  partition's and counted each partition at its view's power, and its wire length is 382,400 um against 373,690 um
-  on the new layout. The partition's figures stayed within the record's 2%. The record must be written from run 15 in
-  a run of its own and the release run repeated on the commit that holds it.
+- The directed cases ``settings_hold`` (outside the link timing) and ``sot_time_extend`` (bursts lost at the wrap of the
+  48-bit timebase, 3.47 hours after a core reset) were written after the release build and stay listed misses, with
+  their rows in signoff/pending. No RTL change was made for them.
+- The top's die is 196.45 um wide, derived from its synthesized area, where run 14's outline was 196.56 um. The die
+  area goal (56,946.0 um2) holds at 56,914 um2.

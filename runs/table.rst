@@ -809,6 +809,27 @@ ones where it says so.
      -
      - 0 judged
      - 8,034.9
+   * - Sign-off's power and routing checks alone with ``--record`` on run 15's build, out build/signoff/record_top
+       (Release 1.0)
+     - b5cc85f
+     - plover_top
+     - ``SIGNOFF PARTIAL``; power 161.33 mW and wire length 382,400 um written to runs/signoff.csv (b24b594)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - The top's whole release run repeated on run 15's build, out build/signoff/plover_top (Release 1.0)
+     - eca119a
+     - plover_top
+     - ``SIGNOFF PASS``, 30 groups passed, record 19 of 19
+     - +18.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     -
+     - 0 judged
+     - 8,034.9
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants

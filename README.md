@@ -6,14 +6,14 @@ comparator stream (16 samples a cycle at 22.5 GS/s), decodes CSI-2 or DSI packet
 matches. It is built in ASAP7 at 1.406 GHz as four hardened lane partitions (`plover_lane`, ten trackers each) under a
 top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
-![Routed top level of official run 14: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
+![Routed top level of official run 15: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
 
-The partition `plover_lane` is signed off: its whole release run on official run 15 (commit `b5cc85f`) ends
-`SIGNOFF PASS`. The top `plover_top` is **not signed off** yet. Its release run on the same build passes every group but
-one, the record, because runs/signoff.csv still holds run 14's power and wire length (Release 1.0 below). Both levels
-route to GDS with no router violation, both final netlists are equivalent to the RTL, and every one of the project's own
-checks passes. The only row on the pending list (signoff/pending) is a directed case outside the specification's link
-timing. The RTL was frozen at commit `3e80f78` and changed once since, at `c9b7370`, for two failing directed cases (run
+Both levels are signed off. The whole release runs of sign-off on official run 15 end `SIGNOFF PASS` at the
+partition `plover_lane` (layout built from commit `b5cc85f`) and at the top `plover_top` (the same build, run again on
+commit `eca119a` once runs/signoff.csv held run 15's figures; Release 1.0 below). Both levels route to GDS with no router
+violation, both final netlists are equivalent to the RTL, and every one of the project's own checks passes. The rows on
+the pending list (signoff/pending) are three directed cases that fail and stay listed: two outside the specification's
+link timing and one at the wrap of the 48-bit timebase, 3.47 hours after a core reset. The RTL was frozen at commit `3e80f78` and changed once since, at `c9b7370`, for two failing directed cases (run
 record Directed cases).
 
 ## Targets and results
@@ -61,8 +61,7 @@ parasitics, GDS and the hand-off views of both levels, the flow's timing in agre
 flow's timing against sign-off's), the port timing against the neighbours' clock at every corner (run record Lane
 inputs held to their column buffer at the top), the top's views against flat timing, and the project's checks of
 insertion, skew, Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
-lock time. In the release runs of run 15 every group of sign-off passes at the partition, and at the top every
-group but the record.
+lock time. In the release runs of run 15 every group of sign-off passes at both levels.
 
 Open, with its row in signoff/pending:
 
@@ -70,14 +69,17 @@ Open, with its row in signoff/pending:
   specification's link timing, lane 0's trigger-path queue holds two SOT words, and the next burst's matching packets
   leave unmarked with no trigger. At the specification's shortest link timing the queue never holds two.
 
-Not signed off at the top: sign-off's record check compares the run with runs/signoff.csv, which holds run 14's
-figures. The top's power is now 161.33 mW against the 56.232 mW recorded (run 14's top run counted each partition at
-its view's power), and its wire length 382,400 um against 373,690 um. The record has to be written from run 15 and
-the release run repeated on the commit that holds it.
+- The directed case `settings_hold`: after a burst that leaves lane 0's trigger queue no room for the next SOT byte
+  (the short link timing of `two_sot_queue`, outside the specification), the trigger path keeps the held lane count
+  and protocol, and a four-lane burst after a `CONTROL` write from two lanes leaves whole but unmarked.
+- The directed case `sot_time_extend`: at the wrap of the 48-bit timebase, 2^44 core cycles (3.47 hours) after a core
+  reset, the stream path's window check adds the window to the earliest SOT time in unsigned 48 bits, so bursts whose
+  lane 0 SOT tag lies up to 162 samples before the wrap are lost (5 of 17 in the case). The trigger path keeps their
+  triggers. Around a 2^16-sample step and the 24-bit tag's wrap every tag is right.
 
-Three weaknesses in the design review still have no run of their own: the trigger path's hold of a burst's settings
-when lane 0's queue has no room for its SOT byte, the signed 24-bit comparison of SOT times, and the extension of the
-48-bit SOT time from the time word.
+The signed 24-bit comparison of SOT times passes across the tag's wrap (`deskew_tag_wrap`). No RTL change was made
+for the two new listed misses, since they came after the release build; the fixes proposed are in run record
+Directed cases.
 
 Narrow margins, listed in the records: sign-off's window at the partition's `set_data` (+1.1 ps of setup and
 +1.2 ps of hold), the configuration inputs against the neighbours (+1.2 ps at SS), flat setup inside a
@@ -103,21 +105,24 @@ wide, derived from its synthesized area, where run 14's was 196.56 um (Partition
 
 ## Release 1.0
 
-Release 1.0 is built from commit `b5cc85f`. Official run 15 built it from a fresh checkout with an empty build folder
+Release 1.0 is commit `eca119a`, with its layout built from commit `b5cc85f`. Official run 15 built that layout from a fresh checkout with an empty build folder
 at 8 threads (`make THREADS=8 gds-top handoff-lane views-top equiv-final-lane equiv-final-top`, 1,247 s), then ran
 `make -k -j3 THREADS=8 RELEASE=1 signoff` with sign-off 1.6d (the partition's run took 1,038 s and the top's
 2,130 s). A first attempt that also asked for the record ended in `SIGNOFF ERROR` at both levels (run record
-Release 1.0). CI passed on `b5cc85f` from a clean clone with an empty HOME (2,248 s at 4 threads).
+Release 1.0). The top's release run then failed only its record check, since runs/signoff.csv still held run 14's
+power and wire length. Sign-off's power and routing checks wrote run 15's figures with `--record` on the same build
+(commit `b24b594`), and the top's whole release run was repeated on that build at commit `eca119a`, whose changes
+after `b5cc85f` are records, pictures, directed cases and a make guard, none of them an input of the layout. CI passed
+on `b5cc85f` from a clean clone with an empty HOME (2,248 s at 4 threads).
 
 | level | verdict | setup | hold | open rows |
 |---|---|---|---|---|
 | plover_lane | `SIGNOFF PASS` | +1.1 ps | +1.2 ps | none |
-| plover_top | `SIGNOFF FAIL` | +18.4 ps | +4.2 ps | none; the record check failed on power and wire length |
+| plover_top | `SIGNOFF PASS` (run at `eca119a`) | +18.4 ps | +4.2 ps | none |
 
-The design is therefore not signed off as a whole: the partition passes, and the top misses only its record of
-figures.
+Both levels are signed off. The three rows on the pending list are the project's own directed cases, listed above.
 
-`make handoff` gathers the package of this build in build/handoff, which is not committed. Its manifest,
+`make handoff` gathers the package of this build in build/handoff, which is not committed. On run 15 it gathered 58 files with no fault, and its manifest gives `SIGNOFF PASS` for both levels. Its manifest,
 build/handoff/MANIFEST.txt, names every file with the make target and commit that wrote it, the sign-off report and
 checks that cover it and its SHA-256, and marks the figures that rest on the SRAM's typical-only model as estimates. For
 each level it holds the GDS, the LEF abstract, Liberty at SS, TT and FF, the routed netlist, sign-off's SPEF (one
