@@ -238,6 +238,9 @@ to its last check). It read the partition's passing run for its levels check. It
 
 Release 1.0 is therefore commit eca119a, with the layout built from b5cc85f, and both levels are signed off.
 
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of ccbdb65, which holds the release and these records, in
+1,656 s at the default thread counts (8 for the flow, 6 for the sign-off checks beside it).
+
 Package
 -------
 

@@ -113,7 +113,8 @@ Release 1.0). The top's release run then failed only its record check, since run
 power and wire length. Sign-off's power and routing checks wrote run 15's figures with `--record` on the same build
 (commit `b24b594`), and the top's whole release run was repeated on that build at commit `eca119a`, whose changes
 after `b5cc85f` are records, pictures, directed cases and a make guard, none of them an input of the layout. CI passed
-on `b5cc85f` from a clean clone with an empty HOME (2,248 s at 4 threads).
+from a clean clone with an empty HOME on `b5cc85f` (2,248 s at 4 threads, beside run 15) and on `ccbdb65`, which holds
+the release and its records (1,656 s at the default 8 threads, with the sign-off checks at 6 beside the flow).
 
 | level | verdict | setup | hold | open rows |
 |---|---|---|---|---|
