@@ -753,9 +753,15 @@ The die follows from the partitions and from the top's own area.
   33.6 um, 2,247 um2 together), sized so that the top's own region ends near 62%.
 
 The die is therefore 196.45 by 289.71 um, 56,914 um2, with a core of 194.29 by 287.55 um (55,869 um2). The top's own
-region, the core less the four partition outlines, is 17,051 um2. The flow derives the width from the top's
-synthesized area, so the trigger path's change of commit c9b7370 made the die 0.11 um narrower than that of official
-run 14 (196.56 um). The outline stays within the locked die area of 56,946.0 um2.
+region, the core less the four partition outlines, is 17,051 um2. The outline stays within the locked die area of
+56,946.0 um2.
+
+Until release 1.0 the flow derived the width from the top's synthesized area, so the trigger path's change of commit
+c9b7370 made the die 0.11 um narrower than that of official run 14 (196.56 um). Since release 1.0 the outline is a
+fixed figure: the top's floorplan settings give the die width as 196.452 um, exactly the width that release 1.0's
+floorplan derived, and the die is 196.452 by 289.710 um (DEF units of 1 nm: 196,452 by 289,710). A floorplan run
+with the fixed width gave a DEF equal to release 1.0's, line for line. Functional ECOs keep this outline, which their
+sign-off configuration holds as frozen.
 
 The channels carry no rows, because with 5.4 um channels the placer filled their rows with top logic 100 um west of
 the packet strip. The buffer column keeps rows only level with each partition's west pins.
@@ -854,7 +860,7 @@ sign-off runs on it. Figures that touch the SRAMs rest on their typical-only tim
 RTL freeze was declared at commit 3e80f78. The directed cases then showed the trigger path taking a burst's lane count
 and protocol at its alignment while the stream path takes them with lane 0's time word, and commit c9b7370 made the
 trigger path take them with that word too (run record Directed cases). The partition's RTL has not changed since
-3e80f78. The partition's outline is fixed with the freeze, and the die follows the top's synthesized area (Partition
+3e80f78. The partition's outline is fixed with the freeze, and the die outline is fixed since release 1.0 (Partition
 outline and die).
 
 .. list-table::

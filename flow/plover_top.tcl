@@ -28,7 +28,7 @@ set macro_halo_x 2.16                     ;# no rows beside a macro; twice this 
 set macro_halo_y 1.08
 set partition_channel 2.16                ;# outline to outline, both halos and no rows, so no top cell strays west
 set east_strip_min 16.0                   ;# least width of the packet logic strip east of the SRAMs
-set die_width ""                          ;# empty: derived from the netlist's area
+set die_width 196.452                     ;# fixed at release 1.0; empty derives it from the netlist's area
 set partition_pattern {^u_lane([0-3])$}
 set sram_master fakeregfile_128x64
 set sram_lane_pattern {u_fifo([0-3])}      ;# lane index of a deskew FIFO in an SRAM's hierarchical name
