@@ -842,4 +842,6 @@ timing against the neighbours' 640 ps, run on official run 3 of the top and on t
 timing against the neighbours' clock). The top's Liberty views were compared with flat timing on copies of official run
 14 (The top's timing view against flat timing). The long output stall and the reset runs of the extra bench (Output
 stall past the tag's wrap, and resets at the edge of a transfer) and the directed cases of the top with the trigger
-path's settings fix of commit c9b7370 (Directed cases) are recorded there too.
+path's settings fix of commit c9b7370 (Directed cases) are recorded there too. Two traces on the layouts of runs 14
+and 15 have records of their own: the flat ``tb_gray`` spread into ``u_lane0`` and its fix for the ECO (Flat tb_gray
+spread into u_lane0), and the partition's 20 constant endpoints (Constant endpoints of the partition).
