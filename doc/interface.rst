@@ -703,8 +703,30 @@ Each case names the testbench run that covers it, a main bench run by its plusar
      - ``trigger_gave_up``
    * - Two SOT words in one lane queue of the trigger path
      - Not possible at the link timing of the specification, even at the longest wait. With a shorter gap between
-       bursts the window is tested with the newer SOT word's tag, and the next burst can leave unmarked (open).
-     - ``two_sot_queue``, failing on the shorter gap
+       bursts the older SOT byte is no longer tested once the later SOT byte is in the queue, waits there for its first
+       byte, or is refused. The lane drops the older byte with the rest of its burst, and the wait for the other lanes
+       starts again. The later burst is tested with its own tag, unless its SOT byte was refused, in which case neither
+       burst gives a trigger. The older burst gives no trigger, and if the stream path keeps it, its packets carry
+       ``out_trigger`` = 0. Release 1.0 tested the older byte with the newer tag, and the next burst could leave
+       unmarked.
+     - ``two_sot_queue``, on the patched RTL of release 1.1 (a listed miss of release 1.0)
+   * - Lane 0's trigger queue refuses the SOT byte of a burst whose lane set and protocol the trigger path holds
+     - Possible only outside the specification's link timing. The hold ends in the next cycle, the burst gives no
+       trigger, and an older burst whose SOT byte is still in lane 0's queue gives none either. The trigger path takes
+       the next burst's lane set and protocol from ``CONTROL`` or from that burst's own time word. Release 1.0 kept
+       the hold until the next burst's time word.
+     - ``settings_hold``, on the patched RTL of release 1.1 (a listed miss of release 1.0)
+   * - A burst whose SOT times lie within the window before 2\ :sup:`48`, or on both sides of it
+     - The window test compares times modulo 2\ :sup:`48`, so the burst is kept or dropped as at any other time, and
+       its packets carry their 48-bit times. Release 1.0 lost a burst whose earliest SOT time lay within the window
+       before 2\ :sup:`48`.
+     - ``sot_time_extend``, on the patched RTL of release 1.1 (a listed miss of release 1.0)
+   * - An SOT word stored before a hold of the stream path (an output stall or a lane stopped inside a burst) and an
+       SOT word of another lane stored after it, in one deskew check, their times apart by an amount that modulo
+       2\ :sup:`48` samples lies between 2\ :sup:`47` - 2\ :sup:`24` and 2\ :sup:`48` (about 1.74 to 3.47 hours)
+     - The later word can be taken as the earlier. Each burst whose SOT words arrive while such old words are discarded
+       after the hold, up to 85 a lane at one deskew time-out each, is lost and counted as a deskew error (open).
+     - none
    * - A FIFO full on one lane
      - Writing stops on every lane for the rest of the burst, and ``OVERFLOWS`` counts it. What was stored leaves, and the
        burst ends at the stop.

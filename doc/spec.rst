@@ -215,6 +215,13 @@ same protocol and held-header rules as the stream parser, so both paths see the 
 trigger path also gives up a burst when a lane's byte queue fills, when an active lane gives no byte for 63 cycles while
 the burst runs, or when an active lane's ``lane_ready`` falls.
 
+The trigger path takes the lane set and protocol of a burst in the cycle that the store writes lane 0's time word, and
+holds them until lane 0's SOT byte leaves its queue, or until that queue refuses the SOT byte for want of room. Between
+bursts it follows ``CONTROL`` a cycle late. A lane's SOT byte is tested against the window only while no later SOT word
+has arrived on that lane, so the test always uses the tag of the SOT word at the queue's head. An older SOT byte that a
+later one follows is dropped with the rest of its burst on that lane, and the wait for the other lanes starts again from
+that drop.
+
 Each slot compares the corrected header under its mask. A match of an enabled slot raises ``trig_valid`` for one cycle
 with the matching slots and the packet's tag. The result of every header, matched or not, is queued for the stream path.
 A held header that turns out to be trailer neither triggers nor is queued. An uncorrectable header never triggers,
@@ -251,8 +258,10 @@ The controller releases the lanes of a burst together. The active lanes are lane
 The last two rules lose only the burst that failed. A lane that missed the sync of burst N writes nothing for it, so it
 must not be made to discard burst N+1 in its place.
 
-The stream path compares 48-bit SOT times, and the trigger path signed 24-bit differences. The two differ only for SOT
-words more than 2\ :sup:`23` samples (372.9 us) apart, which never belong to one burst.
+The stream path compares 48-bit SOT times modulo 2\ :sup:`48`, by the sign of their difference, and the trigger path
+signed 24-bit differences. The two differ only for SOT words more than 2\ :sup:`23` samples (372.9 us) apart, which
+never belong to one burst. A lane that is not part of a check is left out of the choice of the earliest time, not given
+a largest time, since no time is largest modulo 2\ :sup:`48`.
 
 The deskew hold is the time from the first SOT word at a head to the release, at most the time-out.
 
@@ -570,6 +579,19 @@ At 5.6 Gb/s the 16 bytes of a lane fill in 32 cycles, less than the default wait
 sync, the trigger path gives up the burst as its queues fill, and the stream path at the time-out, so both lose the
 same burst. An extra wait above about 16 cycles therefore buys nothing in the trigger path at that rate.
 
+SOT words in a trigger lane queue
+---------------------------------
+
+An SOT byte stays in a lane's 16-byte queue while the bytes ahead of it leave and then for the longest deskew wait. The
+bytes ahead belong to a running burst, which gives up after 63 cycles without a byte on an active lane, and take 16 pops
+at most. The wait is 224 samples (14 cycles) plus 255 cycles, so an SOT byte stays 63 + 16 + 269 = 348 cycles at most.
+At the specification's shortest link timing (trailer 60 ns, LP-11 100 ns, LPX 50 ns, HS-PREPARE and HS-ZERO 145 ns) the
+next SOT word follows at least 355 ns (499 cycles) later, and a queue never holds two SOT bytes. With a 6 ns trailer and
+40 ns from LP-11 to the sync, outside the specification, a lone one-packet burst and the next burst's SOT word are 3,536
+samples (221 cycles) apart, so a queue holds two, and a third cannot come within 348 cycles. Every burst takes at least
+one entry, so shorter gaps can put more SOT bytes into one queue. The rule of the trigger path that tests only the
+newest SOT byte of a lane holds for any number of them.
+
 Elastic buffer depth
 --------------------
 
@@ -845,6 +867,68 @@ most 1,000 flops, so no lockup latches are needed. Each partition has 16 chains,
 15) on its core side, and the top 16 of its own (``scan_in[79:0]``, ``scan_out[79:0]``). Scan ports are declared in the
 RTL, with outputs tied low until stitching. Clock gates (``plover_icg``) take ``scan_en`` on their test enable. Capture
 with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths between domains are not timed in capture.
+
+Release 1.1 ECO
+===============
+
+Release 1.0 (RTL of c9b7370) fails three directed cases, which are listed misses for it. Release 1.1 fixes them as a
+functional ECO of the routed top. The RTL of release 1.0 stays as it is, and the changes are patches that make applies
+to a copy (eco/). The partition does not change.
+
+Window test at the timebase's wrap
+----------------------------------
+
+Release 1.0's stream path found the earliest SOT time with unsigned 48-bit compares and tested every lane against that
+time plus the window. Within the window before 2\ :sup:`48` the sum wraps, no lane lies at or below it, and the burst is
+lost (``sot_time_extend``, 5 of 17 bursts with the default window of 180 samples).
+
+Release 1.1 compares times modulo 2\ :sup:`48`. Time ``a`` is before time ``b`` when the 48-bit difference ``a - b`` is
+negative, and a lane is inside the window when its time less the earliest time plus the window is zero or negative. The
+test keeps its two 24-bit halves a cycle apart. The upper halves give the sign bit of their 24-bit difference, and the
+lower halves give the borrow as before. With ``d`` the upper difference and ``b`` the borrow, the true sign is that of
+``d - b``, and the test takes ``d[23] | (d == 0 & b)``. The two differ only for ``d`` = 2\ :sup:`23` with a borrow,
+which needs times 2\ :sup:`47` - 2\ :sup:`24` samples (about 1.74 hours) apart or more.
+
+Two SOT words meet in one check only while both wait at their lanes' heads. A word stays in the store only while the
+stream path is held, by the output or by a lane stopped inside a burst, plus the drain of at most 256 words and the
+deskew waits. The times in one check therefore differ by at most the longest such hold and some microseconds. Times
+exactly 2\ :sup:`48` samples (3.47 hours) apart have the same 48-bit value, and no design with a 48-bit timebase can
+order them. After a hold whose length modulo 3.47 hours lies between about 1.74 and 3.47 hours the order can be wrong
+(Plover-CDR design review, Open weaknesses).
+
+Settings hold when lane 0's queue refuses the SOT byte
+------------------------------------------------------
+
+Release 1.0 held the lane set and protocol until lane 0's SOT byte left its trigger queue. When that queue had no room
+for the byte, the hold stayed set, and a ``CONTROL`` write reached the trigger path only with the next burst's time word
+(``settings_hold``, outside the specification's link timing).
+
+With lane 0's SOT word at the partition outputs in cycle W, the store holds it in its input register in W+1 and writes
+the time word in W+2, since the queue ahead of its write port is empty then. The previous word on lane 0 is the last
+burst's EOT word, a burst gap earlier. The trigger path's byte assembler holds the word in W+1 and W+2, and the lane
+queue accepts or refuses its first byte in W+2. When the SOT word holds no whole byte, the byte comes with the next word
+of the burst, which arrives before the next burst's SOT word. A refusal thus never comes before its own burst's time
+word and always comes before the next burst's time word. Release 1.1 ends the hold on a refusal, which wins over a time
+word in the same cycle, so a burst never sets the hold again after its own refusal and never loses the next burst's
+hold.
+
+Start tag of the queue's head
+-----------------------------
+
+Release 1.0 tested a lane against the window with the tag of the last SOT word taken. With two SOT bytes in one lane
+queue, the older one at the head was tested with the newer one's tag, and the lane's old burst ran as part of the next
+burst, whose packets then left unmarked (``two_sot_queue``, outside the specification's link timing).
+
+Two fixes were weighed. A second start tag a lane, a two-deep queue of tags, would test two SOT bytes each with its own
+tag, at about 100 more registers, and would fail again at a third. Release 1.1 takes the rule instead. Each lane keeps
+the queue entry of its last accepted SOT byte and whether that byte is still valid (20 registers for the four lanes,
+which the layout ECO must add as scan flops on the top's chains, as the rules of Test ask of every register). A refused
+SOT byte clears it. An SOT byte at the head is tested only when it is that entry, and no later SOT word is waiting for
+its first byte. Otherwise it is stale, and an idle lane drops it and its burst's bytes. The later SOT word's tag first
+reaches the window result in the cycle after its byte is accepted or refused, which is the first cycle in which the
+older byte is stale, so a stale head never meets the new tag. The wait for the other lanes starts again when a stale SOT
+byte leaves, so a later burst that comes just before the older one would time out still gets the whole wait. The hold of
+the settings ends only when lane 0's newest SOT byte leaves, not a stale one.
 
 Measured figures
 ================

@@ -6,7 +6,11 @@
 bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
     lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
     config_behind_read settings_hold deskew_tag_wrap sot_time_extend
-cases_sources := $(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_cases_tb.sv
+# CASES_SOURCE names the folder that holds rtl/ and tb/, so the ECO's patched copy runs the same cases. That copy
+# is judged by 'make cases', with no listed misses.
+CASES_SOURCE ?= .
+cases_sources := $(addprefix $(CASES_SOURCE)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv \
+    tb/plover_cases_tb.sv)
 cases_misses := tests/bench_cases/misses.txt
 
 # Runs one case and keeps its log and exit code, and the verdict is judged apart.
