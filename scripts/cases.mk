@@ -5,13 +5,14 @@
 # signoff/pending, and fails when a listed check passes again.
 bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
     lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
-    config_behind_read settings_hold deskew_tag_wrap sot_time_extend
+    config_behind_read settings_hold lane0_reset_sot deskew_tag_wrap sot_time_extend
 # CASES_SOURCE names the folder that holds rtl/ and tb/, so the ECO's patched copy runs the same cases. That copy
-# is judged by 'make cases', with no listed misses.
+# is judged by 'make cases-listed CASES_MISSES=tests/bench_cases/misses_eco.txt', since release 1.0's listed misses
+# pass there.
 CASES_SOURCE ?= .
 cases_sources := $(addprefix $(CASES_SOURCE)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv \
     tb/plover_cases_tb.sv)
-cases_misses := tests/bench_cases/misses.txt
+CASES_MISSES ?= tests/bench_cases/misses.txt
 
 # Runs one case and keeps its log and exit code, and the verdict is judged apart.
 define case_run
@@ -37,7 +38,7 @@ cases: cases-runs
 	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases)
 
 cases-listed: cases-runs
-	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases) --misses $(cases_misses)
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases) --misses $(CASES_MISSES)
 
 $(addprefix cases-,$(bench_cases)): cases-%: case-run-%
 	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $*

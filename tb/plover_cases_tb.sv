@@ -1677,6 +1677,131 @@ module plover_cases_tb;
                     reached, held));
   endtask
 
+  // LANE 0 RESET AT ITS SOT WORD
+  // Lane 0's reset falls so that lane_ready drops just before or 1 to 4 cycles after lane 0's SOT word of a
+  // two-lane burst reaches the top, and CONTROL is written from two lanes to four while lane_ready is low. The
+  // cut burst is counted once in DESKEW_ERRORS. The trigger path must not keep that burst's lane set, so the
+  // first burst after the reset, with lane 0 the latest by 150 samples, runs on four lanes on both paths with
+  // its marks. The partition drops word_valid and lane_ready in the same cycle, so no word comes in the cycle in
+  // which lane_ready falls.
+  longint reset_edges = 0;
+  longint reset_sot_edge = -1;             // lane 0's SOT word at the top
+  longint reset_fall_edge = -1;            // lane_ready of lane 0 falling
+  bit     reset_ready_was = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.word_valid[0] === 1'b1 && dut.word_data[0][25] === 1'b1) begin
+      reset_sot_edge = reset_edges;
+    end
+    if (reset_ready_was && dut.lane_ready[0] === 1'b0) begin
+      reset_fall_edge = reset_edges;
+    end
+    reset_ready_was = dut.lane_ready[0] === 1'b1;
+    reset_edges++;
+  end
+
+  task automatic case_lane0_reset_sot();
+    real       late [4] = '{150.0 * SAMPLE, 0.0, 0.0, 0.0};
+    real       even [4] = '{default: 0.0};
+    int        reached [5] = '{default: 0};  // by cycles from the SOT word to the fall
+    int        false_triggers;
+    int        count_wrong;
+    string     count_detail;
+    string     reached_text;
+    bit        all_reached;
+    reset_all();
+    control(2);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h39, frame_values, type_masks);
+    wait_cycles(60);
+    false_triggers = 0;
+    count_wrong = 0;
+    count_detail = "";
+
+    // The port falls from 8 to 14 lane cycles after lane 0's first bits, in quarter cycles.
+    for (int step = 32; step <= 56; step++) begin
+      bytes_t      data;
+      expected_t   cut[$];
+      expected_t   expected[$];
+      logic [31:0] value;
+      int          errors_before;
+      int          offset;
+      int          next;
+      string       label;
+      label = $sformatf("step%0d", step);
+
+      // Two-lane burst cut by lane 0's reset
+      read(DESKEW_ERRORS, value);
+      errors_before = int'(value);
+      data = frame_data(2, 16);
+      split_packets(data, 1'b0, cut);
+      clear_records();
+      reset_sot_edge = -1;
+      reset_fall_edge = -1;
+      send_burst(data, 2, 222.222, even, '{default: 0}, 4'h3);
+      @(posedge dut.u_lane0.stream_start);
+      #(step * 711.0 / 4.0);
+      lane_rst_n[0] = 1'b0;
+      while (dut.lane_ready[0] !== 1'b0) begin
+        @(negedge core_clk);
+      end
+      control(4);
+      wait_cycles(60);
+      lane_rst_n[0] = 1'b1;
+      while (dut.lane_ready[0] !== 1'b1) begin
+        @(negedge core_clk);
+      end
+      settle();
+      offset = reset_sot_edge >= 0 ? int'(reset_fall_edge - reset_sot_edge) : -1;
+      if (offset >= 0 && offset <= 4) begin
+        reached[offset]++;
+      end
+      read(DESKEW_ERRORS, value);
+      if (int'(value) != errors_before + 1 && count_wrong == 0) begin
+        count_detail = $sformatf("%s: DESKEW_ERRORS %0d to %0d", label, errors_before, value);
+      end
+      count_wrong += int'(value) != errors_before + 1;
+      next = 0;
+      foreach (triggers[index]) begin
+        while (next < cut.size() && slots_of(cut[next].header) != triggers[index].slot) begin
+          next++;
+        end
+        if (next == cut.size()) begin
+          false_triggers++;
+        end else begin
+          next++;
+        end
+      end
+      note($sformatf("%s: lane_ready fell %s, %0d packets and %0d triggers of the cut burst, hold %s", label,
+                     offset >= 0 ? $sformatf("%0d cycles after lane 0's SOT word", offset) :
+                                   "with no SOT word of lane 0 at the top", received.size(), triggers.size(),
+                     dut.u_trigger.u_align.start_held === 1'b1 ? "still set" : "clear"));
+
+      // Four lanes, lane 0 the latest
+      data = frame_data(2, 16);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, 4, 222.222, late);
+      settle();
+      judge_burst({label, "_after_reset"}, expected);
+      control(2);
+      wait_cycles(20);
+    end
+
+    all_reached = 1'b1;
+    reached_text = "";
+    for (int offset = 1; offset <= 4; offset++) begin
+      all_reached &= reached[offset] > 0;
+      reached_text = {reached_text, $sformatf(" %0d", reached[offset])};
+    end
+    check("offsets_reached", all_reached,
+          $sformatf("trials with lane_ready falling 1 to 4 cycles after lane 0's SOT word:%s", reached_text));
+    check("cut_counted", count_wrong == 0,
+          count_wrong == 0 ? "every cut burst counted once in DESKEW_ERRORS" : count_detail);
+    check("no_false_trigger", false_triggers == 0,
+          $sformatf("%0d triggers of a cut burst that no header of it explains", false_triggers));
+  endtask
+
   // TRIGGER PATH GAVE UP, STREAM PATH KEPT
   // Each lane carries four bytes, all in its SOT word. Lane 2's clock stops for 80 ns as its SOT word leaves the
   // packer, so that word reaches the top late with its own tag. The trigger path times out and gives the burst
@@ -2602,6 +2727,7 @@ module plover_cases_tb;
       "lane_stop": case_lane_stop();
       "two_sot_queue": case_two_sot_queue();
       "settings_hold": case_settings_hold();
+      "lane0_reset_sot": case_lane0_reset_sot();
       "deskew_tag_wrap": case_deskew_tag_wrap();
       "sot_time_extend": case_sot_time_extend();
       "trigger_gave_up": case_trigger_gave_up();
