@@ -54,6 +54,13 @@ plover_top_MACRO_LIBERTY = $(SRAM_LIBERTY) $(top_views)/plover_lane_$(1).lib
 plover_lane_CTS_INPUTS :=
 plover_top_CTS_INPUTS := $(top_views)/plover_lane_core_insertion.txt
 
+# Release 1.1 changes the top by a functional ECO on the routed release database. Its own checks read
+# the database named by TOP_BUILD (plover_top or plover_top_eco), and their logs go to folders of that
+# name, so the two never mix.
+eco_level := plover_top_eco
+TOP_BUILD ?= plover_top
+top_suffix = $(patsubst plover_top%,%,$(1))
+
 # Parameter overrides for trial counts only; the RTL default is the design.
 plover_lane_PARAMETERS ?=
 plover_top_PARAMETERS ?=
@@ -150,6 +157,11 @@ $(BUILD)/%/3_place.hash: $(BUILD)/%/2_pdn.odb FORCE
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.hash
 	$(call logged,$(BUILD)/$*/logs/3_place.log,$(call level_env,$*) $(PNR_RUN) flow/place.tcl)
 
+# The placed and clocked stages write their estimated parasitics and the chain report beside the database.
+$(BUILD)/%/3_place.spef: $(BUILD)/%/3_place.odb ;
+$(BUILD)/%/reports/scan_chains.rpt: $(BUILD)/%/3_place.odb ;
+$(BUILD)/%/4_cts.spef: $(BUILD)/%/4_cts.odb ;
+
 $(BUILD)/%/4_cts.hash: $(BUILD)/%/3_place.odb $$($$*_CTS_INPUTS) FORCE
 	$(call stamp,$< $($*_SDC) $($*_CTS_INPUTS) $(call flow_common,$*) flow/cts.tcl flow/cts_$(call tag,$*).tcl,)
 
@@ -176,6 +188,8 @@ $(BUILD)/plover_top/6_eco.odb $(BUILD)/plover_top/6_eco.def $(BUILD)/plover_top/
 	$(call logged,$(BUILD)/plover_top/logs/6_eco.log,$(call level_env,plover_top) CORNERS="SS FF" EXTRACT_RUN="$(EXTRACT_RUN)" \
 	    $(PNR_RUN) flow/eco.tcl)
 
+$(BUILD)/plover_top/6_eco.spef: $(BUILD)/plover_top/6_eco.odb ;
+
 $(BUILD)/%/final.hash: $(BUILD)/%/$$($$*_FINAL_FROM).odb FORCE
 	$(call stamp,$< $(call flow_common,$*) flow/final.tcl,$($*_FINAL_FROM))
 
@@ -195,10 +209,13 @@ plover_top_GDS := $(cell_gds) $(BUILD)/plover_lane/final.gds
 plover_lane_GDS_EMPTY :=
 plover_top_GDS_EMPTY := fakeregfile_128x64
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_GDS)
+$(BUILD)/%/gds.hash: $(BUILD)/%/final.def $$($$*_GDS) FORCE
+	$(call stamp,$< flow/gds.py $($*_GDS) $($*_MACRO_LEFS),$($*_GDS_EMPTY))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.hash
 	$(call logged,$(BUILD)/$*/logs/gds.log, \
 	    MACRO_LEFS="$($*_MACRO_LEFS)" GDS_ALLOW_EMPTY="$($*_GDS_EMPTY)" \
-	    $(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $* $@ $($*_GDS))
+	    $(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$*/final.def $* $@ $($*_GDS))
 
 # PARTITION VIEWS
 # Each corner is written in a session of its own, from the layout with its tree and constraints
@@ -254,14 +271,22 @@ $(BUILD)/plover_top/plover_top.lef: $(BUILD)/plover_top/plover_top_ss.lib ;
 # What the chip takes of each level, from the build of one make signoff: the views, sign-off's
 # extraction, the constraints of each mode and the reports of the checks, with a manifest that
 # names for each file the target and commit that wrote it and the sign-off report that covers it.
-# It builds no view and runs no check, so a missing report fails it.
+# Release 1.1 ships the top of the functional ECO (HANDOFF_TOP) beside the unchanged partition.
+# The layouts and views are prerequisites, but no check runs here, so a missing report fails it.
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_OUT := $(BUILD)/signoff
+HANDOFF_TOP ?= $(eco_level)
+
+handoff_files = $(addprefix $(BUILD)/plover_lane/,final.gds final.v plover_lane.lef \
+        $(foreach corner,ss tt ff,plover_lane_$(corner).lib)) \
+    $(addprefix $(BUILD)/$(HANDOFF_TOP)/,final.gds final.v plover_top.lef $(foreach corner,ss tt ff,plover_top_$(corner).lib))
+handoff_run = python3 scripts/handoff.py --build $(BUILD) --top $(HANDOFF_TOP) --checks $(call check_dir,plover_top) \
+    --top-checks $(call check_dir,$(HANDOFF_TOP)) --ports $(PORT_OUT) --views $(call view_dir,$(HANDOFF_TOP)) \
+    --signoff $(SIGNOFF_OUT) --commit $(COMMIT) --out $(HANDOFF)
 
 .PHONY: handoff
-handoff: gds-lane views-lane final-lane gds-top views-top final-top
-	python3 scripts/handoff.py --build $(BUILD) --checks $(CHECK_DIR) --ports $(PORT_OUT) --views $(VIEW_OUT) \
-	    --signoff $(SIGNOFF_OUT) --commit $(COMMIT) --out $(HANDOFF)
+handoff: $(handoff_files)
+	$(handoff_run)
 
 # The tables of the integration notes come from the package. Name the run that made it, for example
 # INTEGRATION_RUN="official run 14 (layout at 5fb47e9)".
@@ -338,10 +363,14 @@ check-targets-bad:
 
 # PORT BUDGETS AGAINST THE NEIGHBOURS' CLOCKS
 # Each corner in a session of its own, the slow corner first, because the others scale by its
-# insertion. The layouts are taken as the flow left them, with the parasitics written beside them,
-# and no stage is started, so a missing layout fails the check.
+# insertion. The layout and the parasitics written beside it are prerequisites, so make builds them
+# first, and the check fails where a stage fails. The logs of each database go to a folder of its name.
 PORT_STAGE ?= final
 PORT_OUT ?= $(BUILD)/port_timing
+port_level_lane := plover_lane
+port_level_top = $(TOP_BUILD)
+port_files = $(addprefix $(BUILD)/$(port_level_$(1))/$(PORT_STAGE).,def spef) $(plover_$(1)_MACRO_LEFS) \
+    $(foreach corner,ss tt ff,$(call plover_$(1)_MACRO_LIBERTY,$(corner)))
 
 # The top judges every port that has a delay. The partition judges only its line inputs, which
 # face the front end through the top's column buffers, against the neighbours' clock at its pin:
@@ -356,22 +385,22 @@ port_top_neighbour := 640
 port-timing: port-timing-lane port-timing-top
 
 # Every corner runs and shows its table, and the target fails if any corner failed.
-port-timing-%:
-	@mkdir -p $(PORT_OUT)/plover_$*
+port-timing-%: $$(call port_files,$$*)
+	@mkdir -p $(PORT_OUT)/$(port_level_$*)
 	@failed=0; $(foreach corner,SS TT FF, \
 	    { echo "commit $(COMMIT)"; PORT_LEF="$(LEFS) $(plover_$*_MACRO_LEFS)" \
 	    PORT_LIBERTY="$(LIBERTY_$(corner)) $(call plover_$*_MACRO_LIBERTY,$(call lower,$(corner)))" \
-	    PORT_CORNER=$(corner) PORT_DEF=$(BUILD)/plover_$*/$(PORT_STAGE).def \
-	    PORT_SPEF=$(BUILD)/plover_$*/$(PORT_STAGE).spef PORT_SDC=constraints/plover_$*.func.sdc \
-	    PORT_PORTS="$(port_$*_ports)" PORT_NEIGHBOUR_PS=$(port_$*_neighbour) PORT_OUT=$(PORT_OUT)/plover_$* \
-	    $(VIEWER_RUN) scripts/port_timing.tcl; } > $(PORT_OUT)/plover_$*/port_timing_$(corner).log 2>&1; \
-	    log=$(PORT_OUT)/plover_$*/port_timing_$(corner).log; \
+	    PORT_CORNER=$(corner) PORT_DEF=$(BUILD)/$(port_level_$*)/$(PORT_STAGE).def \
+	    PORT_SPEF=$(BUILD)/$(port_level_$*)/$(PORT_STAGE).spef PORT_SDC=constraints/plover_$*.func.sdc \
+	    PORT_PORTS="$(port_$*_ports)" PORT_NEIGHBOUR_PS=$(port_$*_neighbour) PORT_OUT=$(PORT_OUT)/$(port_level_$*) \
+	    $(VIEWER_RUN) scripts/port_timing.tcl; } > $(PORT_OUT)/$(port_level_$*)/port_timing_$(corner).log 2>&1; \
+	    log=$(PORT_OUT)/$(port_level_$*)/port_timing_$(corner).log; \
 	    if grep -q '^corner ' $$log; then sed -n '/^corner /,$$p' $$log | grep -v '^\['; else tail -3 $$log; fi; \
 	    tail -1 $$log | grep -q '^PORT TIMING PASS: $(corner)$$' || failed=1;) \
 	exit $$failed
 
 # The plan's first trees of 450 ps must fail, at the outputs that the neighbours capture at 640 ps.
-port-timing-bad:
+port-timing-bad: $(addprefix $(BUILD)/plover_top/3_place.,def spef) $(plover_top_MACRO_LEFS) $(call plover_top_MACRO_LIBERTY,ss)
 	@mkdir -p $(PORT_OUT)
 	! PORT_LEF="$(LEFS) $(plover_top_MACRO_LEFS)" PORT_LIBERTY="$(LIBERTY_SS) $(call plover_top_MACRO_LIBERTY,ss)" \
 	    PORT_CORNER=SS PORT_DEF=$(BUILD)/plover_top/3_place.def PORT_SPEF=$(BUILD)/plover_top/3_place.spef \
@@ -386,26 +415,28 @@ port-timing-bad:
 # The top's Liberty view against flat timing of the routed levels at the same ports, each corner in
 # sessions of its own. The flat session reads the constraints that the view was written from, without
 # the driving cell, and writes its figures; the view session times the view and compares.
-VIEW_OUT ?= $(BUILD)/view_timing
+view_dir = $(BUILD)/view_timing$(call top_suffix,$(1))
+VIEW_OUT ?= $(call view_dir,$(TOP_BUILD))
 VIEW_CORNERS ?= SS FF
 
 # Both signed-off modes hold these by case analysis, so their arcs in the view are not compared.
 VIEW_STATIC_PORTS := test_mode scan_en
 
 .PHONY: view-timing view-timing-bad
-view-timing: $(foreach corner,ss ff,$(BUILD)/plover_top/plover_top_$(corner).lib)
+view-timing: $(foreach corner,ss ff,$(BUILD)/$(TOP_BUILD)/plover_top_$(corner).lib) \
+    $(foreach level,plover_lane $(TOP_BUILD),$(addprefix $(BUILD)/$(level)/final.,v spef))
 	@mkdir -p $(VIEW_OUT)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	    case $$corner in SS) liberty="$(LIBERTY_SS)";; TT) liberty="$(LIBERTY_TT)";; FF) liberty="$(LIBERTY_FF)";; esac; \
 	    VIEW_SIDE=flat CHECK_CORNER=$$corner CHECK_MODE=flow CHECK_LIBERTY="$$liberty $(SRAM_LIBERTY)" \
 	        CHECK_LANE_NETLIST=$(BUILD)/plover_lane/final.v CHECK_LANE_SPEF=$(BUILD)/plover_lane/final.spef \
-	        CHECK_TOP_NETLIST=$(BUILD)/plover_top/final.v CHECK_TOP_SPEF=$(BUILD)/plover_top/final.spef CHECK_TOP_TREE=1 \
+	        CHECK_TOP_NETLIST=$(BUILD)/$(TOP_BUILD)/final.v CHECK_TOP_SPEF=$(BUILD)/$(TOP_BUILD)/final.spef CHECK_TOP_TREE=1 \
 	        CHECK_LANE_SDC=$(plover_lane_VIEW_SDC) CHECK_TOP_SDC=$(plover_top_SDC) VIEW_FIGURES=$(VIEW_OUT)/flat_$$corner.txt \
 	        $(PNR_RUN) scripts/view_timing.tcl > $(VIEW_OUT)/flat_$$corner.log 2>&1 || \
 	        { echo "$(VIEW_OUT)/flat_$$corner.log: the flat session failed"; tail -3 $(VIEW_OUT)/flat_$$corner.log; failed=1; continue; }; \
 	    { echo "commit $(COMMIT)"; VIEW_SIDE=view VIEW_CORNER=$$corner VIEW_STATIC_PORTS="$(VIEW_STATIC_PORTS)" \
-	        VIEW_LIBERTY=$(BUILD)/plover_top/plover_top_$$(echo $$corner | tr A-Z a-z).lib \
-	        VIEW_NETLIST=$(BUILD)/plover_top/final.v VIEW_FIGURES=$(VIEW_OUT)/flat_$$corner.txt \
+	        VIEW_LIBERTY=$(BUILD)/$(TOP_BUILD)/plover_top_$$(echo $$corner | tr A-Z a-z).lib \
+	        VIEW_NETLIST=$(BUILD)/$(TOP_BUILD)/final.v VIEW_FIGURES=$(VIEW_OUT)/flat_$$corner.txt \
 	        $(PNR_RUN) scripts/view_timing.tcl; } > $(VIEW_OUT)/view_timing_$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL|NOTE|CHECK) ' $(VIEW_OUT)/view_timing_$$corner.log; \
 	    tail -1 $(VIEW_OUT)/view_timing_$$corner.log | grep -q '^CHECK view_timing \(PASS\|FAIL\)$$' || \
@@ -413,10 +444,10 @@ view-timing: $(foreach corner,ss ff,$(BUILD)/plover_top/plover_top_$(corner).lib
 	done; exit $$failed
 
 # The fast view against the slow corner's flat figures must fail, at the lane inputs among others.
-view-timing-bad:
+view-timing-bad: $(addprefix $(BUILD)/$(TOP_BUILD)/,plover_top_ff.lib final.v)
 	@test -r $(VIEW_OUT)/flat_SS.txt || { echo "$(VIEW_OUT)/flat_SS.txt is missing: run make view-timing first"; exit 1; }
-	! VIEW_SIDE=view VIEW_CORNER=SS VIEW_STATIC_PORTS="$(VIEW_STATIC_PORTS)" VIEW_LIBERTY=$(BUILD)/plover_top/plover_top_ff.lib \
-	    VIEW_NETLIST=$(BUILD)/plover_top/final.v VIEW_FIGURES=$(VIEW_OUT)/flat_SS.txt \
+	! VIEW_SIDE=view VIEW_CORNER=SS VIEW_STATIC_PORTS="$(VIEW_STATIC_PORTS)" VIEW_LIBERTY=$(BUILD)/$(TOP_BUILD)/plover_top_ff.lib \
+	    VIEW_NETLIST=$(BUILD)/$(TOP_BUILD)/final.v VIEW_FIGURES=$(VIEW_OUT)/flat_SS.txt \
 	    $(PNR_RUN) scripts/view_timing.tcl > $(VIEW_OUT)/view_timing_bad.log 2>&1
 	tail -1 $(VIEW_OUT)/view_timing_bad.log | grep -q '^CHECK view_timing FAIL$$'
 	grep -q '^FAIL port/lane_hs0/lane_clk0/setup ' $(VIEW_OUT)/view_timing_bad.log
@@ -437,7 +468,7 @@ ci:
 	cat $(BUILD)/signoff/ci_signoff.log; echo "ci-rest exit $$rest, ci-signoff exit $$checks"; \
 	test $$rest = 0 && test $$checks = 0
 
-ci-rest: ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
+ci-rest: ci-flow ci-eco ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
     lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases-listed cases-bad checks-bad ci-gate
 
 ci-signoff:
@@ -451,18 +482,35 @@ ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
 	    --early $(BUILD)/plover_top/3_place.def --out $(BUILD)/signoff/early_plover_top
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the sign-off command on each, then the project's own checks on the
-# routed layouts. Run with -k so that every check reports.
-.PHONY: signoff signoff-lane signoff-top
+# One command from a clean checkout builds every level to GDS and the functional ECO on the routed top,
+# runs the sign-off command on the partition, the top and the ECO in that order, and the project's own
+# checks, simulations and directed cases. Each check has the files it reads as prerequisites, so it
+# starts once they exist and runs beside the sign-off runs. The top's checks take minutes where a sign-off
+# run takes most of an hour, so they run on the release database and again on the ECO's. The last step
+# gathers release 1.1's hand-off package from the same build, and make handoff gathers it again without
+# running a check. Run with -k so that every check reports.
+.PHONY: signoff signoff-lane signoff-top signoff-eco checks-eco
 signoff: CHECK_TOP_STAGE = final
 signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
-signoff: signoff-lane signoff-top checks port-timing view-timing scan-shift reset-x cases-listed
-	@for level in plover_lane plover_top; do \
+signoff: signoff-lane signoff-top signoff-eco checks port-timing view-timing scan-shift reset-x cases-listed \
+    checks-eco cases-eco-gates $(handoff_files)
+	@$(handoff_run); package=$$?; failed=0; \
+	for level in plover_lane plover_top $(eco_level); do \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
-	    test "$$(cat $(BUILD)/signoff/$$level.rc)" = 0 || exit 1; \
-	done
+	    test "$$(cat $(BUILD)/signoff/$$level.rc)" = 0 || failed=1; \
+	done; test $$package = 0 && test $$failed = 0
+
+# The top's checks on the ECO's database run in a make of their own. Every file that they read is built
+# here first and marked old there (-o), so that make never looks at a stage while this one runs.
+eco_check_files = $(addprefix $(BUILD)/$(eco_level)/,final.def final.v final.spef plover_top_ss.lib plover_top_ff.lib) \
+    $(addprefix $(BUILD)/plover_lane/,final.def final.v final.spef views.hash) $(lane_views) \
+    $(call scan_chains,$(eco_level))
+
+checks-eco: $$(eco_check_files)
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(eco_check_files)) TOP_BUILD=$(eco_level) \
+	    CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final SCAN_STAGE_plover_lane=final SCAN_STAGE_plover_top=final checks-top
 
 # The top's run reads the partition's finished run (levels, and each copy's power), so the two never
 # overlap. Each run's exit code is kept, so that the top runs even after a failing partition.
@@ -474,6 +522,7 @@ endif
 
 signoff-lane: $(BUILD)/signoff/plover_lane.rc
 signoff-top: $(BUILD)/signoff/plover_top.rc
+signoff-eco: $(BUILD)/signoff/$(eco_level).rc
 
 $(BUILD)/signoff/plover_lane.rc: handoff-lane
 	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/plover_lane.commit
@@ -487,10 +536,19 @@ $(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
 	    --out $(BUILD)/signoff/plover_top >$(BUILD)/signoff/plover_top.log 2>&1; echo $$? >$@
 	@tail -n 1 $(BUILD)/signoff/plover_top.log
 
+# The ECO's run reads the release top's layout as its frozen start, and follows the top's run.
+$(BUILD)/signoff/$(eco_level).rc: eco-sources $(addprefix $(BUILD)/$(eco_level)/,synth.v final.def final.v final.spef final.gds) \
+    $(BUILD)/plover_top/final.def $(BUILD)/signoff/plover_top.rc
+	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/$(eco_level).commit
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco_level).toml -D build=$(BUILD)/$(eco_level) -D lane=$(BUILD)/plover_lane \
+	    --out $(BUILD)/signoff/$(eco_level) >$(BUILD)/signoff/$(eco_level).log 2>&1; echo $$? >$@
+	@tail -n 1 $(BUILD)/signoff/$(eco_level).log
+
 .PHONY: help
 help:
 	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
 	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top views-top picture-top"
+	@echo "eco:       eco-sources synth-eco final-eco gds-eco views-eco equiv-eco cases-eco-gates ci-eco checks-eco signoff-eco"
 	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad view-timing view-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff integration-tables"
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad long-stall long-stall-bad extra-resets"
 	@echo "cases:     cases cases-listed cases-bad cases-NAME (NAME in: $(bench_cases))"
@@ -498,3 +556,4 @@ help:
 include scripts/sims.mk
 include scripts/cases.mk
 include scripts/checks.mk
+include scripts/eco.mk

@@ -3,7 +3,8 @@
 # then, insertion and skew are measured on the partition alone and the flat checks take ideal clocks.
 CHECK_LANE_STAGE ?= final
 CHECK_TOP_STAGE ?= 3_place
-CHECK_DIR ?= $(BUILD)/checks
+check_dir = $(BUILD)/checks$(call top_suffix,$(1))
+CHECK_DIR ?= $(call check_dir,$(TOP_BUILD))
 
 # The timing sessions run in the layout tool, which links the netlists without their LEF and reads a
 # flat design within seconds. A plain OpenSTA session (sta -exit) gives the same Gray figures flat.
@@ -12,16 +13,23 @@ check_top_tree = $(if $(filter 1_floorplan 2_pdn 3_place,$(CHECK_TOP_STAGE)),0,1
 check_stage = $(if $(filter plover_lane,$(1)),$(CHECK_LANE_STAGE),$(CHECK_TOP_STAGE))
 
 # PARASITICS
-# The flow writes a SPEF beside each stage, extracted once routed and estimated before. A stage without
-# one gets an estimate from its placement, in a session of that level alone. The checks take the
-# layouts as the flow left them and never start a stage, so a missing layout fails the check.
-check_spef = $(or $(wildcard $(BUILD)/$(1)/$(2).spef),$(CHECK_DIR)/$(1)/$(2).spef)
+# The flow writes a SPEF beside the placed, clocked and final stages, extracted once routed and
+# estimated before. Another stage gets an estimate from its placement, in a session of that level alone.
+# The layouts under check are prerequisites of each check, so make builds a missing stage first, and a
+# stage that fails leaves the check failed.
+flow_spef_stages := 3_place 4_cts 6_eco final
+check_spef = $(if $(filter $(2),$(flow_spef_stages)),$(BUILD),$(CHECK_DIR))/$(1)/$(2).spef
 CHECK_LANE_SPEF ?= $(call check_spef,plover_lane,$(CHECK_LANE_STAGE))
-CHECK_TOP_SPEF ?= $(call check_spef,plover_top,$(CHECK_TOP_STAGE))
+CHECK_TOP_SPEF ?= $(call check_spef,$(TOP_BUILD),$(CHECK_TOP_STAGE))
 check_estimated = $(filter $(CHECK_DIR)/%,$(CHECK_LANE_SPEF) $(CHECK_TOP_SPEF))
 
+# $(call check_layout,level,stage): the netlist, and the parasitics or the placement they are estimated from
+check_layout = $(BUILD)/$(1)/$(2).v $(if $(filter $(2),$(flow_spef_stages)),$(BUILD)/$(1)/$(2).spef,$(BUILD)/$(1)/$(2).def)
+check_lane_files = $(call check_layout,plover_lane,$(CHECK_LANE_STAGE))
+check_top_files = $(call check_layout,$(TOP_BUILD),$(CHECK_TOP_STAGE))
+
 .PHONY: check-parasitics
-check-parasitics:
+check-parasitics: $$(patsubst $$(CHECK_DIR)/%.spef,$$(BUILD)/%.def,$$(check_estimated))
 	@for spef in $(check_estimated); do \
 	    level=$$(basename $$(dirname $$spef)); stage=$$(basename $$spef .spef); mkdir -p $$(dirname $$spef); \
 	    case $$level in \
@@ -39,7 +47,7 @@ check-parasitics:
 # One corner and one mode a session. Every session runs, every item line is shown, the whole output
 # stays in the log, and the target fails if any session failed or gave no verdict.
 check_lane_inputs = CHECK_LANE_NETLIST=$(BUILD)/plover_lane/$(CHECK_LANE_STAGE).v CHECK_LANE_SPEF=$(CHECK_LANE_SPEF)
-check_top_inputs = CHECK_TOP_NETLIST=$(BUILD)/plover_top/$(CHECK_TOP_STAGE).v CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+check_top_inputs = CHECK_TOP_NETLIST=$(BUILD)/$(TOP_BUILD)/$(CHECK_TOP_STAGE).v CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
     CHECK_TOP_TREE=$(check_top_tree)
 
 # $(call check_sessions,script,log name,modes,corners,inputs)
@@ -62,7 +70,7 @@ endef
 # own trees, and held to the same limits.
 .PHONY: check-clocks check-gray check-flat-timing check-slvt checks
 # The choice is made in the recipe, where the stage that make signoff sets for its checks is known.
-check-clocks: check-parasitics
+check-clocks: check-parasitics $$(check_lane_files) $$(if $$(filter 1,$$(check_top_tree)),$$(check_top_files))
 	$(if $(filter 1,$(check_top_tree)), \
 	    $(call check_sessions,scripts/check_clocks.tcl,clocks,func shift,SS TT FF,$(check_lane_inputs) $(check_top_inputs)), \
 	    $(call check_sessions,scripts/check_clocks.tcl,clocks_partition,func shift,SS,$(check_lane_inputs)))
@@ -73,38 +81,41 @@ check-clocks: check-parasitics
 .PHONY: check-gray-partition check-gray-flat
 check-gray: check-gray-partition check-gray-flat
 
-check-gray-partition: check-parasitics
+check-gray-partition: check-parasitics $$(check_lane_files)
 	$(call check_sessions,scripts/check_gray.tcl,gray_partition,func,SS,$(check_lane_inputs))
 
-check-gray-flat: check-parasitics
+check-gray-flat: check-parasitics $$(check_lane_files) $$(check_top_files)
 	$(call check_sessions,scripts/check_gray.tcl,gray_flat,func,SS,$(check_lane_inputs) $(check_top_inputs))
 
 # FLAT TIMING
-check-flat-timing: check-parasitics
+check-flat-timing: check-parasitics $$(check_lane_files) $$(check_top_files)
 	$(call check_sessions,scripts/check_flat_timing.tcl,flat,func shift,SS FF,$(check_lane_inputs) $(check_top_inputs))
 
 # SLVT SHARE
 check_cell_lefs = $(filter-out %tech_1x_201209.lef,$(LEFS)) $(SRAM_LEF) $(top_views)/plover_lane.lef
 
-check-slvt:
+check-slvt: $(top_views)/plover_lane.lef $$(BUILD)/plover_lane/$$(CHECK_LANE_STAGE).def $$(BUILD)/$$(TOP_BUILD)/$$(CHECK_TOP_STAGE).def
 	@mkdir -p $(CHECK_DIR)
 	@{ echo "commit $(COMMIT)"; python3 scripts/check_slvt.py $(foreach lef,$(check_cell_lefs),--lef $(lef)) \
-	    plover_lane=$(BUILD)/plover_lane/$(CHECK_LANE_STAGE).def plover_top=$(BUILD)/plover_top/$(CHECK_TOP_STAGE).def; } \
+	    plover_lane=$(BUILD)/plover_lane/$(CHECK_LANE_STAGE).def plover_top=$(BUILD)/$(TOP_BUILD)/$(CHECK_TOP_STAGE).def; } \
 	    > $(CHECK_DIR)/slvt.log 2>&1; status=$$?; grep -v '^commit ' $(CHECK_DIR)/slvt.log; exit $$status
 
 # UTILIZATION OF THE ROUTED LAYOUTS
 # The floorplan and scan targets check holds placement; here it reads each level's routed layout.
 # Both levels are read even when the first fails.
 check_routed = $(if $(findstring route,$(1))$(findstring final,$(1)),1,0)
+check_database = $(if $(filter plover_top,$(1)),$(TOP_BUILD),$(1))
 
 .PHONY: check-utilization
-check-utilization:
+check-utilization: $(plover_top_MACRO_LEFS) $$(BUILD)/plover_lane/$$(CHECK_LANE_STAGE).def \
+    $$(BUILD)/$$(TOP_BUILD)/$$(CHECK_TOP_STAGE).def
 	@test $(call check_routed,$(CHECK_LANE_STAGE)) = 1 && test $(call check_routed,$(CHECK_TOP_STAGE)) = 1 || \
 	    { echo "FAIL utilization: no routed layout yet ($(CHECK_LANE_STAGE), $(CHECK_TOP_STAGE)); check-targets holds placement"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; $(foreach level,plover_lane plover_top, \
 	    { echo "commit $(COMMIT)"; MACRO_LEFS="$($(level)_MACRO_LEFS)" CHECK_LEVEL=$(level) CHECK_STAGE=final \
-	    CHECK_DEF=$(BUILD)/$(level)/$(call check_stage,$(level)).def $(VIEWER_RUN) scripts/check_targets.tcl; } \
+	    CHECK_DEF=$(BUILD)/$(call check_database,$(level))/$(call check_stage,$(level)).def \
+	    $(VIEWER_RUN) scripts/check_targets.tcl; } \
 	    > $(CHECK_DIR)/utilization_$(level).log 2>&1 || failed=1; grep -v '^commit ' $(CHECK_DIR)/utilization_$(level).log;) \
 	exit $$failed
 
@@ -116,7 +127,8 @@ comma := ,
 check_stage_list = $(subst $(eval) ,$(comma),$(strip $(1)))
 
 .PHONY: ci-gate
-ci-gate:
+ci-gate: $(foreach stage,$(CI_GATE_LANE_STAGES),$(BUILD)/plover_lane/$(stage).odb) \
+    $(foreach stage,$(CI_GATE_TOP_STAGES),$(BUILD)/plover_top/$(stage).odb)
 	python3 scripts/ci_gate.py --build $(BUILD) --pending signoff/pending \
 	    plover_lane=$(call check_stage_list,$(CI_GATE_LANE_STAGES)) plover_top=$(call check_stage_list,$(CI_GATE_TOP_STAGES))
 
@@ -125,8 +137,10 @@ ci-gate:
 # build: the top's copies of the views equal the partition's, and the partition layout under check
 # is the one they were written from. A rerun stage that gave the same content leaves a newer file, so
 # the view stage is compared by the digest that the views were stamped with, and other stages by date.
+# The top's layout under check is a prerequisite too, so that make rebuilds it on views that changed.
 .PHONY: check-levels
-check-levels:
+check-levels: $(lane_views) $(BUILD)/plover_lane/views.hash $$(BUILD)/plover_lane/$$(CHECK_LANE_STAGE).def \
+    $$(BUILD)/$$(TOP_BUILD)/$$(CHECK_TOP_STAGE).def
 	@for view in plover_lane.lef plover_lane_ss.lib plover_lane_tt.lib plover_lane_ff.lib; do \
 	    cmp -s $(top_views)/$$view $(BUILD)/plover_lane/$$view || \
 	        { echo "FAIL levels/views: $(top_views)/$$view differs from $(BUILD)/plover_lane/$$view"; exit 1; }; \
@@ -147,11 +161,16 @@ endif
 COPY_STAGES ?= synth $(CHECK_LANE_STAGE)
 
 .PHONY: check-copies
-check-copies:
+check-copies: $$(foreach stage,$$(COPY_STAGES),$$(BUILD)/plover_lane/$$(stage).v)
 	python3 scripts/check_copies.py --top plover_lane --pairs 5 --width 17 \
 	    $(foreach stage,$(COPY_STAGES),$(stage)=$(BUILD)/plover_lane/$(stage).v)
 
 checks: check-levels check-clocks check-gray check-flat-timing check-slvt check-utilization check-copies
+
+# The checks that read the top's database, which make signoff runs again on the ECO's.
+.PHONY: checks-top
+checks-top: check-levels check-clocks check-gray-flat check-flat-timing check-slvt check-utilization port-timing-top \
+    view-timing scan-shift-top
 
 # BAD INPUTS
 # Each check must fail on its small damaged case, and on each miss that the case was made with.

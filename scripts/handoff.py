@@ -30,57 +30,75 @@ def top_view_note(args):
             "its model")
 
 
+# The database and sign-off run that each level of the package comes from, with the make targets that
+# wrote its files. The top is the release database or the functional ECO built on it.
+def sources(args):
+    found = {"plover_lane": ("plover_lane", {"gds": "gds-lane", "views": "views-lane", "final": "final-lane",
+                                             "signoff": "signoff-lane", "equiv": "equiv-final-lane",
+                                             "checks": args.checks})}
+    if args.top == "plover_top":
+        found["plover_top"] = ("plover_top", {"gds": "gds-top", "views": "views-top", "final": "final-top",
+                                              "signoff": "signoff-top", "equiv": "equiv-final-top",
+                                              "checks": args.top_checks})
+    else:
+        found["plover_top"] = (args.top, {"gds": "gds-eco", "views": "views-eco", "final": "final-eco",
+                                          "signoff": "signoff-eco", "equiv": "equiv-eco", "checks": args.top_checks})
+    return found
+
+
 # PACKAGE
 # Each file with its folder, name, source, content, make target, commit record, the sign-off report and
 # checks that cover it with the input key the report lists, and a note.
 def entries(args):
     build = Path(args.build)
+    top_run = sources(args)["plover_top"][0]
     found = []
     for level in LEVELS:
-        tag = level.split("_")[1]
-        own = build / level
-        signoff = Path(args.signoff) / level
+        run, targets = sources(args)[level]
+        own = build / run
+        signoff = Path(args.signoff) / run
 
         # VIEWS
         gds_note = "the SRAM cells are empty: the kit's fakeregfile has no layout" if level == "plover_top" else ""
         found.append((level, f"{level}.gds", own / "final.gds", "GDS, routed layout merged with the cell layouts",
-                      f"gds-{tag}", ("stage", own, "gds"), (level, ["drc", "lvs"], f"build/{level}/final.gds"),
+                      targets["gds"], ("stage", own, "gds"), (run, ["drc", "lvs"], f"build/{run}/final.gds"),
                       gds_note))
-        view_cover = ("plover_top", ["slack", "electrical"], f"build/{level}/{level}.lef") if level == "plover_lane" \
+        view_cover = (top_run, ["slack", "electrical"], f"build/{run}/{level}.lef") if level == "plover_lane" \
             else None
-        found.append((level, f"{level}.lef", own / f"{level}.lef", "LEF abstract", f"views-{tag}",
+        found.append((level, f"{level}.lef", own / f"{level}.lef", "LEF abstract", targets["views"],
                       ("stage", own, "views_ss"), view_cover, ""))
         for corner in CORNERS:
-            cover = ("plover_top", ["slack"], f"build/{level}/{level}_{corner}.lib") if level == "plover_lane" \
-                else None
+            cover = (top_run, ["slack"], f"build/{run}/{level}_{corner}.lib") if level == "plover_lane" else None
             note = top_view_note(args) if level == "plover_top" else ""
             found.append((level, f"{level}_{corner}.lib", own / f"{level}_{corner}.lib",
                           f"Liberty timing view at {corner.upper()}, written in a session of that corner alone",
-                          f"views-{tag}", ("stage", own, f"views_{corner}"), cover, note))
+                          targets["views"], ("stage", own, f"views_{corner}"), cover, note))
         found.append((level, f"{level}.v", own / "final.v", "routed netlist, written with the final DEF",
-                      f"final-{tag}", ("stage", own, "final"), (level, ["equiv", "rtl"], f"build/{level}/final.def"),
-                      "proved equal to the RTL by make equiv-final-" + tag))
+                      targets["final"], ("stage", own, "final"), (run, ["equiv", "rtl"], f"build/{run}/final.def"),
+                      f"proved equal to the RTL by make {targets['equiv']}"))
         found.append((level, f"{level}.spef", signoff / "parasitics" / "SS.spef", "SPEF for SS, TT and FF",
-                      f"signoff-{tag}", ("signoff", level), (level, ["parasitics", "slack"], None), ONE_EXTRACTION))
+                      targets["signoff"], ("signoff", run), (run, ["parasitics", "slack"], None), ONE_EXTRACTION))
         for mode in ("func", "shift"):
             found.append((level, f"{level}.{mode}.sdc", Path("constraints") / f"{level}.{mode}.sdc",
                           f"constraints of the {mode} mode", "committed", ("committed",),
-                          (level, ["sdc", "slack"], f"constraints/{level}.{mode}.sdc"), ""))
+                          (run, ["sdc", "slack"], f"constraints/{level}.{mode}.sdc"), ""))
 
         # REPORTS
         reports = f"{level}/reports"
-        ports = Path(args.ports) / level
+        setting = f" TOP_BUILD={run}" if level == "plover_top" and run != "plover_top" else ""
+        tag = level.split("_")[1]
+        ports = Path(args.ports) / run
         for corner in ("SS", "TT", "FF"):
             found.append((reports, f"port_timing_{corner}.log", ports / f"port_timing_{corner}.log",
-                          f"port timing against the neighbours' clock at {corner}", f"port-timing-{tag}",
+                          f"port timing against the neighbours' clock at {corner}", f"port-timing-{tag}{setting}",
                           ("log", ports / f"port_timing_{corner}.log"), None, ""))
             found.append((reports, f"port_timing_{corner}.rpt", ports / f"port_timing_{corner}.rpt",
-                          f"port timing paths at {corner}", f"port-timing-{tag}",
+                          f"port timing paths at {corner}", f"port-timing-{tag}{setting}",
                           ("log", ports / f"port_timing_{corner}.log"), None, ""))
-        checks = Path(args.checks)
+        checks = Path(targets["checks"])
         if level == "plover_lane":
             found.append((reports, "gray_partition_func_SS.log", checks / "gray_partition_func_SS.log",
-                          "Gray buses of the partition alone: tb_gray share and elastic pointers", "check-gray",
+                          "Gray buses of the partition alone: tb_gray share and elastic pointers", f"check-gray{setting}",
                           ("log", checks / "gray_partition_func_SS.log"), None, ""))
         else:
             for mode in ("func", "shift"):
@@ -88,37 +106,37 @@ def entries(args):
                     name = f"clocks_{mode}_{corner}.log"
                     found.append((reports, name, checks / name,
                                   f"insertion and skew of every clock from the top ports, {mode}, {corner}",
-                                  "check-clocks", ("log", checks / name), None, ""))
+                                  f"check-clocks{setting}", ("log", checks / name), None, ""))
             found.append((reports, "gray_flat_func_SS.log", checks / "gray_flat_func_SS.log",
-                          "Gray buses flat: tb_gray into every partition and every elastic pointer", "check-gray",
+                          "Gray buses flat: tb_gray into every partition and every elastic pointer", f"check-gray{setting}",
                           ("log", checks / "gray_flat_func_SS.log"), None, ""))
             for mode in ("func", "shift"):
                 for corner in ("SS", "FF"):
                     name = f"flat_{mode}_{corner}.log"
                     found.append((reports, name, checks / name, f"flat timing across both levels, {mode}, {corner}",
-                                  "check-flat-timing", ("log", checks / name), None, SRAM_ESTIMATE))
+                                  f"check-flat-timing{setting}", ("log", checks / name), None, SRAM_ESTIMATE))
             for corner in ("SS", "FF"):
                 name = f"view_timing_{corner}.log"
                 view_log = Path(args.views) / name
                 found.append((reports, name, view_log, f"the top's Liberty view against flat timing at {corner}",
-                              "view-timing", ("log", view_log), None, ""))
+                              f"view-timing{setting}", ("log", view_log), None, ""))
                 found.append((reports, f"port_windows_{corner}.txt", Path(args.views) / f"flat_{corner}.txt",
                               f"flat slack of every port against each clock alone with no delay outside, and each "
-                              f"clock's tree paths, at {corner}", "view-timing", ("log", view_log), None, ""))
-        found.append((reports, "slvt.log", checks / "slvt.log", "SLVT share of both levels", "check-slvt",
+                              f"clock's tree paths, at {corner}", f"view-timing{setting}", ("log", view_log), None, ""))
+        found.append((reports, "slvt.log", checks / "slvt.log", "SLVT share of both levels", f"check-slvt{setting}",
                       ("log", checks / "slvt.log"), None, ""))
         found.append((reports, f"utilization_{level}.log", checks / f"utilization_{level}.log",
-                      "routed utilization with the floorplan and scan targets", "check-utilization",
+                      "routed utilization with the floorplan and scan targets", f"check-utilization{setting}",
                       ("log", checks / f"utilization_{level}.log"), None, ""))
         estimate = "sign-off's estimate" if level == "plover_top" else ""
         for rail in ("VDD", "VSS"):
             found.append((reports, f"ir_{rail}.log", signoff / "ir" / f"{rail}.log", f"static IR drop on {rail}",
-                          f"signoff-{tag}", ("signoff", level), (level, ["ir"], None), estimate))
+                          targets["signoff"], ("signoff", run), (run, ["ir"], None), estimate))
         found.append((reports, "power.log", signoff / "power" / "power.log", "power on the sustained workload at TT",
-                      f"signoff-{tag}", ("signoff", level), (level, ["power"], None), estimate))
+                      targets["signoff"], ("signoff", run), (run, ["power"], None), estimate))
         found.append((reports, "signoff_report.json", signoff / "report.json",
-                      "sign-off's report: verdict, every check and figure", f"signoff-{tag}", ("signoff", level),
-                      (level, [], None), ""))
+                      "sign-off's report: verdict, every check and figure", targets["signoff"], ("signoff", run),
+                      (run, [], None), ""))
     return found
 
 
@@ -170,13 +188,16 @@ def verdict_of(path):
 def main():
     parser = argparse.ArgumentParser(description="Gathers the hand-off package and writes its manifest.")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--top", default="plover_top", help="database of the top: plover_top or its ECO")
     parser.add_argument("--checks", required=True)
+    parser.add_argument("--top-checks", help="logs of the top's own checks, if apart from --checks")
     parser.add_argument("--ports", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    args.top_checks = args.top_checks or args.checks
 
     out = Path(args.out)
     if out.exists():
@@ -186,9 +207,10 @@ def main():
     # SIGN-OFF REPORTS
     reports = {}
     for level in LEVELS:
-        path = Path(args.signoff) / level / "report.json"
+        run = sources(args)[level][0]
+        path = Path(args.signoff) / run / "report.json"
         if path.is_file():
-            reports[level] = json.loads(path.read_text())
+            reports[run] = json.loads(path.read_text())
 
     rows = []
     faults = []
@@ -206,7 +228,8 @@ def main():
         elif folder.endswith("/reports"):
             covered = "no sign-off check: the project's own check"
         elif name.startswith("plover_top") and name.endswith(".lib"):
-            covered = ("no sign-off run reads it: make view-timing compares it with flat timing "
+            setting = f" TOP_BUILD={args.top}" if args.top != "plover_top" else ""
+            covered = (f"no sign-off run reads it: make view-timing{setting} compares it with flat timing "
                        "(reports/view_timing_*.log)")
         else:
             covered = "no sign-off run reads it"
@@ -250,15 +273,17 @@ def main():
     lines = [
         "Plover-CDR hand-off package",
         "",
-        f"Gathered by make handoff at commit {args.commit}, {time.strftime('%Y-%m-%d %H:%M %Z')}, from {args.build}.",
+        f"Gathered at commit {args.commit}, {time.strftime('%Y-%m-%d %H:%M %Z')}, from {args.build}.",
     ]
     for level in LEVELS:
-        report = reports.get(level)
+        run = sources(args)[level][0]
+        name = level if run == level else f"{level} from the functional ECO, database {args.build}/{run}"
+        report = reports.get(run)
         if report is None:
-            lines.append(f"{level}: no sign-off report in {args.signoff}/{level}")
+            lines.append(f"{name}: no sign-off report in {args.signoff}/{run}")
             continue
-        failing = [name for name, check in report["checks"].items() if check.get("status") in ("fail", "open")]
-        lines.append(f"{level}: SIGNOFF {report['verdict']} (sign-off {report['version']})"
+        failing = [check for check, state in report["checks"].items() if state.get("status") in ("fail", "open")]
+        lines.append(f"{name}: SIGNOFF {report['verdict']} in {args.signoff}/{run} (sign-off {report['version']})"
                      + (f", not passed: {', '.join(failing)}" if failing else ""))
     lines.append("")
     for row in rows:

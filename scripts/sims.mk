@@ -21,19 +21,25 @@ endef
 # SCAN SHIFT
 # Every chain of a level's placed netlist, in shift mode. At the top each partition is a
 # stand-in of one stage, and its scan slice must reach the top's ports unchanged.
+scan_level_lane := plover_lane
+scan_level_top = $(TOP_BUILD)
+scan_netlist = $(BUILD)/$(scan_level_$(1))/$(SCAN_STAGE_plover_$(1)).v
+scan_chains = $(or $($(1)_SCAN_CHAINS),$(BUILD)/$(1)/reports/scan_chains.rpt)
 scan_prepare_plover_lane :=
-scan_prepare_plover_top = --partition plover_lane --partition-netlist $(BUILD)/plover_lane/$(SCAN_STAGE_plover_lane).v \
+scan_prepare_plover_top = --partition plover_lane --partition-netlist $(call scan_netlist,lane) \
     --rtl rtl/plover_top.sv --model $(SRAM_MODEL)
+scan_files_lane = $(call scan_netlist,lane) $(call scan_chains,plover_lane)
+scan_files_top = $(call scan_netlist,top) $(call scan_chains,$(TOP_BUILD)) $(call scan_netlist,lane)
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
 scan-shift: scan-shift-lane scan-shift-top
 
-scan-shift-lane scan-shift-top: scan-shift-%:
-	$(call sim_check,scan_$*, \
-	    python3 scripts/scan_shift.py --netlist $(BUILD)/plover_$*/$(SCAN_STAGE_plover_$*).v --top plover_$* \
-	        --chains $(BUILD)/plover_$*/reports/scan_chains.rpt --kit $(CELL_MODELS) --out $(SIMS)/scan_$* \
+scan-shift-lane scan-shift-top: scan-shift-%: $$(scan_files_$$*)
+	$(call sim_check,scan_$(call tag,$(scan_level_$*)), \
+	    python3 scripts/scan_shift.py --netlist $(call scan_netlist,$*) --top plover_$* \
+	        --chains $(call scan_chains,$(scan_level_$*)) --kit $(CELL_MODELS) --out $(SIMS)/scan_$(call tag,$(scan_level_$*)) \
 	        $(scan_prepare_plover_$*) \
-	    && $(call scan_shift_sim,$(SIMS)/scan_$*),scan_shift_$*,SCAN_SHIFT PASS,)
+	    && $(call scan_shift_sim,$(SIMS)/scan_$(call tag,$(scan_level_$*))),scan_shift_$(call tag,$(scan_level_$*)),SCAN_SHIFT PASS,)
 
 # One chain cut and two flops in another chain in the opposite order to the report.
 scan-shift-bad:

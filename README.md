@@ -89,15 +89,19 @@ wide, derived from its synthesized area, where run 14's was 196.56 um (Partition
 ## Using the repository
 
 - `make ci` is the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both
-  levels, run beside the flow on their own share of the cores (`CI_SIGNOFF_THREADS`), the flow at full size through detailed routing and the ECO, equivalence of the final netlists,
+  levels, run beside the flow on their own share of the cores (`CI_SIGNOFF_THREADS`), the flow at full size through detailed routing and the timing ECO, the functional ECO of release 1.1 through detailed routing, equivalence of the final netlists and of the ECO's,
   the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations, the extra bench's long stall and reset runs, the directed cases
   of the top (`make cases-listed`, which passes with the failing checks listed in tests/bench_cases/misses.txt, each
   with its row in signoff/pending) and the project's other checks, each with its failing case, and the gate on every
   stage's figures against signoff/pending. `make cases` runs the directed cases strictly and fails on any miss.
-- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks
-  (the top's Liberty views against flat timing among them) and the directed cases, which report their listed misses.
-  `make handoff` then gathers the hand-off package of that build, and `make integration-tables` writes the tables of
-  doc/integration.rst from it. `make help` lists the stage targets. Results go to build/.
+- `make -k signoff` builds both levels and the top's functional ECO to GDS from a clean checkout, and runs the
+  sign-off command on the partition, the top and the ECO in turn. Beside those runs go the project's own checks (the
+  top's on the release database and again on the ECO's, the Liberty views against flat timing among them), the
+  simulations and the directed cases, which report their listed misses. Each check starts once the layouts that it
+  reads are built. The run ends by gathering the hand-off package of that build, with the ECO's top, and
+  `make handoff` gathers it again. `make integration-tables` writes the tables of doc/integration.rst from the
+  package. `TOP_BUILD=plover_top_eco` points the top's checks at the ECO's database. `make help` lists the stage
+  targets. Results go to build/.
 - The sign-off command `signoff` is a tool the project needs, configured in signoff/. Only its `SIGNOFF PASS` signs a
   level off.
 - The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
