@@ -349,9 +349,11 @@ proc legalize_new {before} {
         $inst setPlacementStatus PLACED
     }
 }
-# The new cells are then placed again for wire length and timing from there, with every other cell
-# fixed. From the mean positions alone the first repair started 400 to 480 ps short on the patches'
-# trigger lanes; placed so, 254 ps.
+# The new cells are then placed again for wire length, timing and room for routes from there, with
+# every other cell fixed. From the mean positions alone the first repair started 400 to 480 ps short
+# on the patches' trigger lanes. At a density of 0.95 without the routes in view, the new cones packed
+# into the holes of the removed ones, and rerouting around them slowed release paths from the lanes
+# to the store by up to 50 ps.
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $release_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -359,7 +361,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-global_placement -incremental -density 0.95 -skip_io
+global_placement -incremental -routability_driven -density 0.8
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -442,6 +444,34 @@ dict for {chain members} $chains {
 }
 close $chain_file
 
+# GRAY BUS INVERTERS
+# The inverters behind the timebase's Gray registers that set the widest bit spread into u_lane0 and
+# u_lane1 (bits 5 and 9) take the SLVT cell of the same footprint, so that neither moves.
+foreach {partition bit} {u_lane0 5 u_lane1 9} {
+    set net [[[$block findInst $partition] findITerm "tb_gray\[$bit\]"] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    puts $report [format "gray:        %s drives %s/tb_gray\[%d\], %s to INVx1_ASAP7_75t_SL" \
+        [$driver getName] $partition $bit [[$driver getMaster] getName]]
+    $driver swapMaster [master INVx1_ASAP7_75t_SL]
+}
+
+# REPAIR ON GLOBAL ROUTES
+# The new cones are repaired on global routes before any detailed routing, so that the router meets
+# their buffers once. Repaired after detailed routing alone, each round's reroute undid part of the
+# last round's gain.
+global_route -end_incremental
+estimate_parasitics -global_routing
+set before_global [snapshot]
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
+repair_timing -setup -setup_margin 10 -skip_cell_moves -match_cell_footprint -skip_buffer_removal
+legalize_new $before_global
+
 # ROUTING
 # Only the nets whose pins changed, moved or were split lose their wires and are routed again.
 proc reroute {before} {
@@ -502,7 +532,7 @@ proc signoff_parasitics {name} {
 # Repair runs without margin, so that it reaches little beyond the changed cones: the release reads at
 # most a few picoseconds below zero here, where sign-off reads +18.4 ps. Slew and load of the new nets
 # go first, then hold at both corners and setup, with new buffers and resized cells alone.
-set repair_rounds 5
+set repair_rounds 3
 set round 0
 while {1} {
     signoff_parasitics eco_signoff
@@ -517,9 +547,9 @@ while {1} {
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -hold -hold_margin 0 -skip_cell_moves
-    repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffer_removal
+    repair_design -match_cell_footprint
+    repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
+    repair_timing -setup -setup_margin 0 -skip_cell_moves -match_cell_footprint -skip_buffer_removal
     legalize_new $before
     set routed [reroute $before]
     incr rerouted $routed

@@ -3,11 +3,14 @@ import argparse
 import math
 import re
 
-# The repair after the edit may add buffers and resize cells around the cone, so the goals allow
-# a share of the cone on top of it.
-REPAIR_SHARE = 0.2
-RESIZE_SHARE = 0.05
+# The repair on global routes adds buffers and resizes cells around the cone, and resized cells that
+# grew are legalized beside their old places. Rerouting the cone's nets in the routed release also
+# moves the release nets that share its congested routing cells. The shares below bound what the
+# closing ECO layout needed (run record Release 1.1 ECO layout), with some room for another round.
+REPAIR_SHARE = 0.6
+RESIZE_SHARE = 0.25
 LAYOUT_SHARE = 0.3
+ROUTE_FACTOR = 4.5
 
 
 def read_figures(path):
@@ -43,15 +46,15 @@ def main():
     # GOALS
     # Added cells: the new cone and registers, and the repair's buffers. Removed cells: the release's
     # cone of the same endpoints, with the buffers that its layout added. Moved cells: resized cells
-    # that grew, a small share of the cone. Rerouted nets: every net of the new cone, its inputs and
-    # endpoints, and those of the repair.
+    # that grew, a share of the cone. Rerouted nets: every net of the new cone, its inputs and
+    # endpoints, those of the repair and the release nets rerouted around them.
     cone = figures["eco_cone_cells"] + figures["eco_new_registers"]
     goals = {
         "cells_added": math.ceil(cone * (1 + REPAIR_SHARE)),
         "cells_removed": math.ceil(figures["eco_released_cone_cells"] * (1 + LAYOUT_SHARE)),
         "cells_moved": math.ceil(cone * RESIZE_SHARE),
         "nets_rerouted": math.ceil((figures["eco_cone_nets"] + figures["eco_inputs"] + figures["eco_changed_endpoints"])
-                                   * (1 + REPAIR_SHARE)),
+                                   * ROUTE_FACTOR),
     }
 
     lines = [
