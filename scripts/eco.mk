@@ -70,7 +70,7 @@ plover_top_eco_MACRO_LEFS = $(plover_top_MACRO_LEFS)
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.hash
 	$(call logged,$(ECO_TOP)/logs/gds.log, \
 	    MACRO_LEFS="$(plover_top_MACRO_LEFS)" GDS_ALLOW_EMPTY="$(plover_top_GDS_EMPTY)" \
-	    $(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< plover_top $@ $(plover_top_GDS))
+	    $(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TOP)/final.def plover_top $@ $(plover_top_GDS))
 
 $(ECO_TOP)/views.hash: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(plover_top_SDC) $(call flow_common,plover_top) flow/views.tcl,final)
