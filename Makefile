@@ -469,7 +469,7 @@ ci:
 	test $$rest = 0 && test $$checks = 0
 
 ci-rest: ci-flow ci-eco ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases-listed cases-bad checks-bad ci-gate
+    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases-listed cases-eco cases-bad checks-bad ci-gate
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_lane
@@ -494,7 +494,7 @@ signoff: CHECK_TOP_STAGE = final
 signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
-signoff: signoff-lane signoff-top signoff-eco checks port-timing view-timing scan-shift reset-x cases-listed \
+signoff: signoff-lane signoff-top signoff-eco checks port-timing view-timing scan-shift reset-x cases-listed cases-eco \
     checks-eco cases-eco-gates $(handoff_files)
 	@$(handoff_run); package=$$?; failed=0; \
 	for level in plover_lane plover_top $(eco_level); do \
@@ -548,7 +548,7 @@ $(BUILD)/signoff/$(eco_level).rc: eco-sources $(addprefix $(BUILD)/$(eco_level)/
 help:
 	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
 	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top views-top picture-top"
-	@echo "eco:       eco-sources synth-eco final-eco gds-eco views-eco equiv-eco cases-eco-gates ci-eco checks-eco signoff-eco"
+	@echo "eco:       eco-sources synth-eco final-eco gds-eco views-eco equiv-eco cases-eco cases-eco-gates ci-eco checks-eco signoff-eco"
 	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad view-timing view-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff integration-tables"
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad long-stall long-stall-bad extra-resets"
 	@echo "cases:     cases cases-listed cases-bad cases-NAME (NAME in: $(bench_cases))"

@@ -154,3 +154,11 @@ scan-shift-eco: $(ECO_TOP)/final.v $(ECO_TOP)/reports/scan_chains.rpt $(ECO_SRC)
 	        --partition plover_lane --partition-netlist $(BUILD)/plover_lane/$(SCAN_STAGE_plover_lane).v \
 	        --rtl $(ECO_SRC)/rtl/plover_top.sv --model $(SRAM_MODEL) \
 	    && $(call scan_shift_sim,$(SIMS)/scan_eco),scan_shift_eco,SCAN_SHIFT PASS,)
+
+# DIRECTED CASES ON THE PATCHED RTL
+# Every directed case on the patched copy, in a make of its own so that its runs never share a folder
+# with the release's. Release 1.0's listed misses pass there, so the copy is judged by its own list.
+.PHONY: cases-eco
+cases-eco: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory CASES_SOURCE=$(ECO_SRC) SIMS=$(SIMS)/eco_rtl \
+	    CASES_MISSES=tests/bench_cases/misses_eco.txt cases-listed
