@@ -33,3 +33,20 @@ plover_top,setup_slack_ns,0.01595
 plover_top,synth_cells,43228
 plover_top,timed_endpoints,42790
 plover_top,wire_length_um,382396
+plover_top_eco,bench_cycles,11348
+plover_top_eco,bench_line_gbps,18
+plover_top_eco,bench_lock_ui,62.3
+plover_top_eco,bench_trigger_latency_cycles,29.1
+plover_top_eco,cell_area_um2,8172.73
+plover_top_eco,core_area_um2,55868.7
+plover_top_eco,die_area_um2,56914.1
+plover_top_eco,excepted_endpoints,460
+plover_top_eco,exceptions,16
+plover_top_eco,hold_slack_ns,0.00121
+plover_top_eco,max_delays_ns,0.5
+plover_top_eco,period_ns,0.711
+plover_top_eco,power_mw,161.626
+plover_top_eco,setup_slack_ns,0.00605
+plover_top_eco,synth_cells,43005
+plover_top_eco,timed_endpoints,42886
+plover_top_eco,wire_length_um,396892

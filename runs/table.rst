@@ -830,6 +830,37 @@ ones where it says so.
      -
      - 0 judged
      - 8,034.9
+   * - ECO stage, first complete layout on the patches, sign-off subset out build/signoff/eco_try (Release 1.1 ECO
+       layout)
+     - 1bec9ed with the stage of 4499133
+     - plover_top_eco
+     - routed, sign-off subset
+     - -49.9 (sign-off)
+     - -513 (sign-off)
+     - +4.3 (sign-off)
+     - 400 at the first incremental route
+     - 0
+     -
+   * - ECO trials v1 to v8 on the same start, 5 to 7 threads (Release 1.1 ECO layout)
+     - 4499133 with trial settings
+     - plover_top_eco
+     - routed, v7 and v8 stopped at extraction
+     - +0.7 (v1) to -112.0 (v3)
+     -
+     - +3.9 to +1.0
+     - 613 (v1)
+     - 0
+     -
+   * - ECO closing layout, 8 threads, on release 1.0's top rebuilt at 4499133 (Release 1.1 ECO layout)
+     - edac6aa
+     - plover_top_eco
+     - GDS, views, equivalence
+     - +5.8 (flow, sign-off's extraction)
+     - 0
+     - +0.7 (flow)
+     -
+     - 0
+     -
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
