@@ -22,7 +22,7 @@ so structure alone could not serve.
 - The new registers are scan flops, each stitched into the top chain of its nearest chained neighbour and clocked
   from that neighbour's leaf. The stage writes the chain report again, and ``make scan-shift-eco`` shifts every chain.
 - Two release cells are swapped to the SLVT cell of the same footprint: the inverters that drive ``u_lane0``'s
-  ``tb_gray[5]`` and ``u_lane1``'s ``tb_gray[9]`` (run record The flat tb_gray spread into u_lane0).
+  ``tb_gray[5]`` and ``u_lane1``'s ``tb_gray[9]`` (run record Flat tb_gray spread into u_lane0).
 
 Timing closure
 --------------

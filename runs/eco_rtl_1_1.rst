@@ -60,7 +60,9 @@ Each case after each patch (simulator, directed case bench):
 Runs on the patched copy
 ------------------------
 
-- ``make cases CASES_SOURCE=build/eco/src``: 18 pass, no listed misses. ``make cases-bad`` on the copy passes, so every
+- ``make cases CASES_SOURCE=build/eco/src``: 18 pass, no listed misses, before the case ``lane0_reset_sot`` was added.
+  With it, ``make cases-eco`` (the copy judged by tests/bench_cases/misses_eco.txt) gives 18 pass and 1 with listed
+  misses, since that case fails on both RTLs (its row in signoff/pending). ``make cases-bad`` on the copy passes, so every
   check, the new ones too, is seen to fail once. ``make cases-listed`` on the copy fails, as it must, because the
   eleven listed checks pass.
 - ``make long-stall`` and ``make extra-resets`` on the copy pass. ``extra-core_sot`` keeps the same 57 of 123 bursts as
@@ -139,6 +141,7 @@ from 40.1 to 19.5 ps, ``u_stream.u_fifo0`` from 3.2 to 17.6 ps). The routed ECO'
 Not run
 -------
 
-Gate simulation, scan shift and every layout check, which belong to the layout ECO. A directed case for the weakness of
-the modulo compare after a hold of the stream path longer than 1.74 hours, and one with a lane reset right after lane
-0's SOT word.
+Gate simulation, scan shift and every layout check, which belong to the layout ECO (run record Release 1.1 ECO layout,
+and official run 16 in the README). A directed case for the weakness of the modulo compare after a hold of the stream
+path longer than 1.74 hours. The case with a lane reset right after lane 0's SOT word was written after these runs
+(``lane0_reset_sot``) and fails on both RTLs.

@@ -167,4 +167,4 @@ Not checked and still open
   The report line gives worst and target, and its target is an SS estimate calibrated on these trials for hold at FF
   after routing.
 - ``lane_clk``'s latest sink is 6.2 ps under the partition's 610 ps share.
-- The partition's report now counts 20 constant endpoints, where run 12 counted none. They were not traced.
+- The partition's report now counts 20 constant endpoints, where run 12 counted none. They were traced later (run record Constant endpoints of the partition).

@@ -132,5 +132,5 @@ Not checked and still open
 - The partition's padding pays for 26.0 ps of OCV on its shared tree that no common-path credit returns.
 - On t5 the Gray and SLVT checks passed (``make check-gray check-slvt``), but the flat ``tb_gray`` spread came to
   96.4 ps into ``u_lane0`` and 91.6 ps into ``u_lane1`` against 100 ps, where run 14's worst was 73.6 ps. The lane
-  input paths share nothing with ``tb_gray``, and the cause was not traced. The electrical checks, scan shift and the
+  input paths share nothing with ``tb_gray``, and the cause was not traced here (it was later, run record Flat tb_gray spread into u_lane0). The electrical checks, scan shift and the
   four-state reset check were not run on t5.

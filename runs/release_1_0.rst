@@ -261,7 +261,7 @@ Not run or still open
 
 - The directed case ``two_sot_queue`` stays a listed miss, outside the specification's link timing (signoff/pending).
 - The flat ``tb_gray`` spread into ``u_lane0`` came to 96.4 ps against 100 ps, where run 14 read 73.6 ps at worst.
-  The partition's placement and its crossing registers are those of run 14, and the cause was not traced.
+  The partition's placement and its crossing registers are those of run 14. The cause, traced later, is bit 5's top inverter (run record Flat tb_gray spread into u_lane0), and release 1.1 swaps it.
 - The directed cases ``settings_hold`` (outside the link timing) and ``sot_time_extend`` (bursts lost at the wrap of the
   48-bit timebase, 3.47 hours after a core reset) were written after the release build and stay listed misses, with
   their rows in signoff/pending. No RTL change was made for them.
