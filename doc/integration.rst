@@ -6,7 +6,8 @@ Plover-CDR is delivered as one hard block, ``plover_top``, built in ASAP7 for 1.
 copies of the hardened lane partition ``plover_lane`` and eight ``fakeregfile_128x64`` SRAMs. The chip sees only the
 top's ports. The partition's views are handed over as well, because the top's layout and timing are built on them.
 
-Both levels are signed off in release 1.0 (commit eca119a, layout of official run 15 built from b5cc85f). Every
+The block is signed off in release 1.1 (commit eab1dba, official run 16): the partition and the top of release 1.0,
+and the top's functional ECO (``plover_top_eco``), whose database is the one handed over as ``plover_top``. Every
 open item is listed at the end, with its figure and cause. The tables in these
 notes are generated from the hand-off package by ``make integration-tables``, and each names the run it comes from.
 
@@ -165,8 +166,8 @@ clock the timer takes the view's clock tree paths out of its arcs, and the input
 SS than flat timing. The view's checks already hold the block's derated paths, while its delays (clock to output and
 clock tree paths) carry no derate. The chip must derate the view's delays by its 5% OCV, as it does every cell's, and
 leave its checks as they are. Without that derate the outputs read 37 to 44 ps optimistic at SS. With both, every port
-agrees with flat timing to 3.1 ps and every clock tree path to 1.2 ps at SS, and to 1.4 and 0.3 ps at FF (official
-run 15, ``make view-timing``).
+agrees with flat timing to 4.2 ps and every clock tree path to 1.2 ps at SS, and to 2.3 and 0.4 ps at FF (the ECO's
+views in official run 16, ``make checks-eco``).
 
 Two kinds of port are not compared. Flat timing bounds the resets by the constraints' maximum delays from the port,
 while the view gives a setup check at the reset synchronizer's first stage. The chip must treat the reset ports as
@@ -245,7 +246,7 @@ the two levels add, so we share the 3% as 2.5% in the top and 0.5% inside a part
 to the block's bumps is outside the 3% and is the chip's to budget. The figures below give what the block uses of its
 share.
 
-In official run 15 the top's sign-off run read the partition's finished run, so the Figures table counts each
+In official run 16 the ECO's sign-off run read the partition's finished run, so the Figures table counts each
 partition at the power of its own run.
 
 Test

@@ -930,6 +930,19 @@ older byte is stale, so a stale head never meets the new tag. The wait for the o
 byte leaves, so a later burst that comes just before the older one would time out still gets the whole wait. The hold of
 the settings ends only when lane 0's newest SOT byte leaves, not a stale one.
 
+Layout of the ECO
+-----------------
+
+The ECO is a scripted stage on release 1.0's routed top, and no stage of release 1.0 runs again. It synthesizes the
+patched copy with the release's settings, finds the changed registers by name and function, carries their fan-in
+cones into the database, removes the release gates that then drive nothing, and places, repairs, routes and fills only
+around them. Its sign-off configuration holds release 1.0's ports, pins, pin order, outline and placement and the
+clock tree as frozen, with the removed cells, the cells that repair widened and the new registers listed, and bounds
+the cells added, removed and moved and the nets routed again by goals derived from the cone. The stage also swaps the
+two top inverters that set the widest ``tb_gray`` spread to SLVT cells of the same footprint (run record Flat tb_gray
+spread into u_lane0). Official run 16 signs it off with setup +6.05 ps and hold +1.21 ps (run records Release 1.1 ECO
+layout and Release 1.1).
+
 Measured figures
 ================
 

@@ -131,8 +131,11 @@ to bound the closing layout, so they bound later rounds on this database rather 
      - 517
    * - nets_rerouted
      - 16,398 (4.5 x (2,493 + 862 + 289))
-     - 14,503 in the stage
+     - 14,503 in the stage, 14,946 as sign-off counts them (official run 16)
 
 Not met in full: an ECO should move no start cell, and 517 release cells moved to make room for cells that repair had
 widened. Measured between the two final DEFs, the median move is 108 nm (two sites), 439 of them moved 1 um or less,
 and the largest move is 21.9 um. They are listed by name in the frozen table.
+
+Sign-off of the closing layout: ``SIGNOFF PASS plover_top_eco`` with 31 groups under the release bars in official run 16,
+setup +6.05 ps and hold +1.21 ps (run record Release 1.1).

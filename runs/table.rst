@@ -861,6 +861,46 @@ ones where it says so.
      -
      - 0
      -
+   * - Record run of the ECO, ``--record``, out build/signoff/record_eco (Release 1.1)
+     - 9782aae
+     - plover_top_eco
+     - ``SIGNOFF PASS``, 30 groups, 17 figures recorded
+     - +6.05 (sign-off)
+     - 0
+     - +1.21 (sign-off)
+     -
+     - 0 judged
+     - 8,172.7
+   * - Official run 16, ``make -k -j3 THREADS=8 RELEASE=1 signoff`` from a fresh clone, 5,313 s (Release 1.1)
+     - eab1dba
+     - plover_lane
+     - ``SIGNOFF PASS``, 28 groups
+     - +1.1 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     -
+     - 0 judged
+     -
+   * - The same run 16 (Release 1.1)
+     - eab1dba
+     - plover_top
+     - ``SIGNOFF PASS``, 30 groups, equal to run 15
+     - +18.4 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     -
+     - 0 judged
+     - 8,034.9
+   * - The same run 16 (Release 1.1)
+     - eab1dba
+     - plover_top_eco
+     - ``SIGNOFF PASS``, 31 groups, record 19 of 19
+     - +6.05 (sign-off)
+     - 0
+     - +1.21 (sign-off)
+     -
+     - 0 judged
+     - 8,172.7
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants

@@ -6,85 +6,85 @@ comparator stream (16 samples a cycle at 22.5 GS/s), decodes CSI-2 or DSI packet
 matches. It is built in ASAP7 at 1.406 GHz as four hardened lane partitions (`plover_lane`, ten trackers each) under a
 top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
-![Routed top level of official run 15: four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
+![Routed top level of release 1.1 (official run 16): four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_eco_routed.png)
 
-Both levels are signed off. The whole release runs of sign-off on official run 15 end `SIGNOFF PASS` at the
-partition `plover_lane` (layout built from commit `b5cc85f`) and at the top `plover_top` (the same build, run again on
-commit `eca119a` once runs/signoff.csv held run 15's figures; Release 1.0 below). Both levels route to GDS with no router
-violation, both final netlists are equivalent to the RTL, and every one of the project's own checks passes. The rows on
-the pending list (signoff/pending) are three directed cases that fail and stay listed: two outside the specification's
-link timing and one at the wrap of the 48-bit timebase, 3.47 hours after a core reset. The RTL was frozen at commit `3e80f78` and changed once since, at `c9b7370`, for two failing directed cases (run
-record Directed cases).
+Release 1.1 is signed off. It is release 1.0's routed top with a functional ECO (`plover_top_eco`) that fixes three
+directed cases, on release 1.0's unchanged partition. One `make -k -j3 THREADS=8 RELEASE=1 signoff` from a fresh clone
+of commit `eab1dba` with an empty build folder (official run 16) built every level from the RTL to GDS, the ECO
+included, and ended `SIGNOFF PASS` for `plover_lane`, for `plover_top` (release 1.0's top, rebuilt byte for byte) and
+for `plover_top_eco`, with every one of the project's own checks passing and the hand-off package gathered
+(Release 1.1 below). The RTL and scripts of release 1.0 are unchanged, so make still rebuilds it, and the ECO's RTL and
+test changes are patches in eco/ that make applies to a copy. The one row on the pending list that is open in release
+1.1 is a directed case inside the specification that fails on both RTLs (`lane0_reset_sot`); the other rows are the
+release 1.0 RTL's misses that the ECO fixes, and two probes that the ECO's netlist cannot serve.
 
 ## Targets and results
 
-The layout under every figure below is official run 15: both levels built from a fresh clone of commit `b5cc85f` with an
-empty build folder at 8 threads (`make THREADS=8 gds-top handoff-lane views-top equiv-final-lane equiv-final-top`, 1,247
-s). Sign-off figures come from the whole release runs of `make -k -j3 THREADS=8 RELEASE=1 signoff` on that build, the
-partition's before the top's (out folders build/signoff/plover_lane and plover_top), and the project's own checks from
-the same command (build/checks, build/port_timing, build/view_timing and build/sims). Slack is at every mode and corner
-with 5% OCV and the parasitics that sign-off extracts.
+The figures are official run 16 on commit `eab1dba`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
+signoff` (out folders build/signoff/plover_lane and plover_top_eco) and the project's own checks of the same command
+on the ECO's database (build/checks_eco, build/port_timing/plover_top_eco, build/view_timing_eco and build/sims).
+Slack is at every mode and corner with 5% OCV and the parasitics that sign-off extracts. Release 1.0's figures are in
+its section below.
 
-| target | limit | plover_lane | plover_top |
+| target | limit | plover_lane | plover_top, release 1.1 |
 |---|---|---|---|
-| setup slack (sign-off) | >= 0 | +1.1 ps | +18.4 ps |
-| hold slack (sign-off) | >= 0 | +1.2 ps | +4.2 ps |
-| flat setup and hold across both levels, `func` SS | >= 0 | | +3.2 ps and +21.5 ps |
-| clock insertion, latest sink | <= 640 ps | | `core_clk` 593.9, `lane_clk` 607.6, `test_clk` 594.4 ps |
-| skew within a domain | <= 120 ps | | 94.6, 40.1, 95.9 ps |
-| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.7 and 119.9 ps against its 30 and 150 ps share | `tb_gray` 96.4 and 301.7 ps, elastic pointers 63.9 and 262.9 ps |
+| setup slack (sign-off) | >= 0 | +1.1 ps | +6.05 ps |
+| hold slack (sign-off) | >= 0 | +1.2 ps | +1.21 ps |
+| flat setup and hold across both levels, `func` | >= 0 | | +3.2 ps and +9.5 ps at SS, hold +1.2 ps at FF |
+| clock insertion, latest sink | <= 640 ps | | `core_clk` 598.1, `lane_clk` 607.6, `test_clk` 598.4 ps |
+| skew within a domain | <= 120 ps | | 97.7, 40.1, 97.9 ps |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.7 and 119.9 ps against its 30 and 150 ps share | `tb_gray` 78.8 and 280.9 ps (72.3 ps into `u_lane0`, was 96.4), elastic pointers 63.9 and 262.9 ps |
 | static IR drop | 0.5% partition, 2.5% top | 0.15% VDD, 0.16% VSS | 1.35% VDD, 2.42% VSS, with each partition at the power of its own run |
-| power, typical corner | | 26.3 mW | 161.3 mW, each partition at 26.3 mW and the SRAMs at their Liberty figures |
-| utilization, routed | 68% partition, 62% top region | 67.1% | 60.9% of 17,051 um2 |
-| SLVT share | <= 28% | 15.8% | 10.2% (14.4% over all levels) |
-| cells | 56,000 a partition, 36,000 top | 38,986 routed | 53,157 routed, 42,945 synthesized |
-| scan shift through every chain, four-state reset | pass | pass (16 chains) | pass (80 chains) |
-| port timing against the neighbours' clock, SS, TT and FF | no miss | pass (`hs` setup +7.5 ps at SS) | pass (lane inputs +42.6 ps and more, `cfg_*` and `out_ready` +1.2 ps and more at SS) |
-| the top's Liberty views against flat timing | within 5 ps | | 3.1 ps at SS, 1.4 ps at FF |
+| power, typical corner | | 26.3 mW | 161.6 mW, each partition at 26.3 mW and the SRAMs at their Liberty figures |
+| utilization, routed | 68% partition, 62% top region | 67.1% | 61.7% of 17,051 um2 |
+| SLVT share | <= 28% | 15.8% | 11.6% (14.7% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 38,986 routed | 55,146 routed, 43,005 synthesized |
+| scan shift through every chain, four-state reset | pass | pass (16 chains) | pass (80 chains, the ECO's 20 new registers on them) |
+| port timing against the neighbours' clock, SS, TT and FF | no miss | pass (`hs` setup +7.5 ps at SS) | pass (lane inputs +42.7 ps and more, `cfg_data` +11.8 ps of setup at SS, `cfg_ready` +8.2 ps of hold at FF) |
+| the top's Liberty views against flat timing | within 5 ps | | 4.2 ps at SS, 2.3 ps at FF |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
-| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan`, with and without half a sample of jitter (CI on `b5cc85f`) | |
-| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the RTL and on the synthesized and final netlists of both levels |
-| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.3%, 96.8% |
-| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 18 of 20 |
+| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the patched RTL, on the synthesized and final netlists in sign-off and on the ECO's netlist in `make cases-eco-gates` |
+| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.1%, 96.6% (patched RTL) |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 (patched RTL) |
+| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` (CI on `b5cc85f`) | |
 
-The scan shift and four-state reset simulations (`make scan-shift reset-x`) ran on the final netlists of run 15. The
-directed cases (`make cases-listed`) pass 14 of 15, and the fifteenth holds the listed miss below. The records of each
-decision are in runs/, and the layout history in runs/table.rst.
+The directed cases pass on the patched RTL but for the listed `lane0_reset_sot` (`make cases-eco`: 18 pass, 1 with
+listed misses), and the three cases that the ECO fixes pass on the ECO's final netlist but for four probes of signals
+that no register of the netlist holds (`make cases-eco-gates`). The records of each decision are in runs/, and the
+layout history in runs/table.rst.
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels, the reference model, the top-level testbench (12 runs), the extra bench and the
 directed cases, the per-mode constraints, synthesis and equivalence of the synthesized and final netlists, floorplan,
-power grid, placement, scan, clock trees, routing without router violations, the ECO stage timed on sign-off's
-parasitics, GDS and the hand-off views of both levels, the flow's timing in agreement with sign-off's (run record The
-flow's timing against sign-off's), the port timing against the neighbours' clock at every corner (run record Lane
-inputs held to their column buffer at the top), the top's views against flat timing, and the project's checks of
+power grid, placement, scan, clock trees, routing without router violations, the timing ECO stage timed on sign-off's
+parasitics, GDS and the hand-off views of both levels, the flow's timing in agreement with sign-off's, the port timing
+against the neighbours' clock at every corner, the top's views against flat timing, and the project's checks of
 insertion, skew, Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
-lock time. In the release runs of run 15 every group of sign-off passes at both levels.
+lock time. Release 1.1 adds the functional ECO of the top, signed off with its frozen table, and `make signoff` as one
+command from a clean checkout.
 
 Open, with its row in signoff/pending:
 
-- The directed case `two_sot_queue`: with a 6 ns trailer and 40 ns from LP-11 to the sync, which is outside the
-  specification's link timing, lane 0's trigger-path queue holds two SOT words, and the next burst's matching packets
-  leave unmarked with no trigger. At the specification's shortest link timing the queue never holds two.
+- The directed case `lane0_reset_sot`, inside the specification, fails on release 1.0's RTL and on the patched copy
+  alike (16 of 25 trials): a lane 0 reset 1 to 4 cycles after lane 0's SOT word, with a `CONTROL` write from two lanes
+  to four during it, leaves the next four-lane burst whole but unmarked with no trigger, because the trigger path gives
+  the cut burst up without dropping its SOT bytes. It was found by a case written for the ECO's review and came after
+  the ECO's plan, so release 1.1 does not fix it. The fix proposed is in the row.
+- The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
+  read signals inside the top that no register of the ECO's netlist holds, so they cannot pass in gate simulation
+  (rows `eco-gates:*`). Every other check of the three cases passes there.
+- The rows `bench-cases:two_sot_queue`, `settings_hold` and `sot_time_extend` stand for release 1.0's RTL in rtl/,
+  which make still builds and whose `make cases-listed` still fails exactly as listed. The ECO fixes all three.
 
-- The directed case `settings_hold`: after a burst that leaves lane 0's trigger queue no room for the next SOT byte
-  (the short link timing of `two_sot_queue`, outside the specification), the trigger path keeps the held lane count
-  and protocol, and a four-lane burst after a `CONTROL` write from two lanes leaves whole but unmarked.
-- The directed case `sot_time_extend`: at the wrap of the 48-bit timebase, 2^44 core cycles (3.47 hours) after a core
-  reset, the stream path's window check adds the window to the earliest SOT time in unsigned 48 bits, so bursts whose
-  lane 0 SOT tag lies up to 162 samples before the wrap are lost (5 of 17 in the case). The trigger path keeps their
-  triggers. Around a 2^16-sample step and the 24-bit tag's wrap every tag is right.
-
-The signed 24-bit comparison of SOT times passes across the tag's wrap (`deskew_tag_wrap`). No RTL change was made
-for the two new listed misses, since they came after the release build; the fixes proposed are in run record
-Directed cases.
-
-Narrow margins, listed in the records: sign-off's window at the partition's `set_data` (+1.1 ps of setup and
-+1.2 ps of hold), the configuration inputs against the neighbours (+1.2 ps at SS), flat setup inside a
-partition (+3.2 ps), and the flat `tb_gray` spread into `u_lane0` (96.4 ps against 100 ps). The top's die is 196.45 um
-wide, derived from its synthesized area, where run 14's was 196.56 um (Partition outline and die in the specification).
+Weaknesses listed in the records: the window check modulo 2^48 can misorder SOT words stored on either side of a hold
+of the stream path whose length modulo 3.47 hours falls between about 1.74 and 3.47 hours (interface note, collisions),
+mutant 92 of the patched RTL's control draw survives in logic that no input within the specification's rates reaches,
+and the ECO moved 517 release cells by a median of 108 nm to make room for cells that repair had widened, where an ECO
+should move none (run record Release 1.1 ECO layout). Narrow margins: the ECO's hold at sign-off (+1.21 ps), the
+partition's `set_data` window (+1.1 ps of setup, +1.2 ps of hold), flat setup inside a partition (+3.2 ps), flat hold
+at FF (+1.2 ps) and the top region's utilization (61.7% against 62%).
 
 ## Using the repository
 
@@ -107,6 +107,47 @@ wide, derived from its synthesized area, where run 14's was 196.56 um (Partition
 - The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
   tools/README.rst.
 
+## Release 1.1
+
+Release 1.1 is commit `eab1dba`. It changes the top by a functional ECO on release 1.0's routed database, for the
+directed cases `sot_time_extend` (the stream path's window check at the 48-bit timebase's wrap), `settings_hold` (the
+trigger path's hold of the lane set after a refused SOT byte) and `two_sot_queue` (the start tag of an older SOT word).
+The patches are in eco/, derived in the specification (Release 1.1 ECO) and reviewed before they were written
+(design review, Release 1.1 ECO). The ECO stage (`flow/eco_function.tcl`) synthesizes the patched copy, carries the
+changed registers' fan-in cones into the routed top of release 1.0, stitches its 20 new registers into the scan chains,
+places only new cells with the rest held, repairs on global routes, routes incrementally and fills (run records Release
+1.1 ECO on the RTL and Release 1.1 ECO layout). The partition is release 1.0's.
+
+Before the clean run, sign-off of the ECO with `--record` wrote its figures to runs/signoff.csv in a run of its own on
+the same ECO layout (commit `eab1dba`). Official run 16 then ran `make -k -j3 THREADS=8 RELEASE=1 signoff` with
+sign-off 1.6d from a fresh clone of `eab1dba` with an empty build folder, in 5,313 s. It built the partition, the
+top of release 1.0 (its `final.def` and `final.v` equal byte for byte to official run 15's) and the ECO, ran sign-off on
+each in turn, the project's checks on the top of release 1.0 and again on the ECO's, the simulations and the directed
+cases, and gathered the hand-off package. CI passed from a clean clone of `eab1dba` with an empty HOME (2,511 s at 4 threads beside official run 16).
+
+| level | verdict | groups | setup | hold | open rows |
+|---|---|---|---|---|---|
+| plover_lane | `SIGNOFF PASS` | 28 | +1.1 ps | +1.2 ps | none |
+| plover_top (release 1.0's top) | `SIGNOFF PASS` | 30 | +18.4 ps | +4.2 ps | none |
+| plover_top_eco (release 1.1's top) | `SIGNOFF PASS` | 31 | +6.05 ps | +1.21 ps | none |
+
+The ECO's frozen table keeps ports, pins, pin order, outline (196.452 by 289.710 um, fixed since release 1.0),
+placement and the clock tree of release 1.0's final DEF, with the 1,783 removed cells of the release's cones, the 517
+moved cells and the 20 new registers listed. Its goals, derived from the cone of 2,483 cells, 2,493 nets, 862 inputs
+and 289 endpoints (scripts/eco_frozen.py):
+
+| frozen figure | goal | run 16 |
+|---|---|---|
+| cells_added | 4,005 | 3,772 |
+| cells_removed | 3,006 | 1,783 |
+| cells_moved | 626 | 517 |
+| nets_rerouted | 16,398 | 14,946 |
+
+`make handoff` gathered release 1.1's package in build/handoff (58 of 58 files, `HANDOFF PASS` with no fault): the ECO's GDS, LEF, Liberty at SS, TT and
+FF, routed netlist, sign-off's SPEF and the SDC of `func` and `shift`, the partition's unchanged views, and the reports
+of the release 1.0 package, with a manifest that names the ECO and its verdict. doc/integration.rst has its tables from
+this package. To rebuild it, check out the release commit and run `make -k -j3 THREADS=8 RELEASE=1 signoff`.
+
 ## Release 1.0
 
 Release 1.0 is commit `eca119a`, with its layout built from commit `b5cc85f`. Official run 15 built that layout from a fresh checkout with an empty build folder
@@ -125,7 +166,7 @@ the release and its records (1,656 s at the default 8 threads, with the sign-off
 | plover_lane | `SIGNOFF PASS` | +1.1 ps | +1.2 ps | none |
 | plover_top | `SIGNOFF PASS` (run at `eca119a`) | +18.4 ps | +4.2 ps | none |
 
-Both levels are signed off. The three rows on the pending list are the project's own directed cases, listed above.
+Both levels are signed off. The three rows that release 1.0 left on the pending list are the directed cases that release 1.1's ECO fixes.
 
 `make handoff` gathers the package of this build in build/handoff, which is not committed. On run 15 it gathered 58 files with no fault, and its manifest gives `SIGNOFF PASS` for both levels. Its manifest,
 build/handoff/MANIFEST.txt, names every file with the make target and commit that wrote it, the sign-off report and
