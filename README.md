@@ -47,7 +47,7 @@ its section below.
 | drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the patched RTL, on the synthesized and final netlists in sign-off and on the ECO's netlist in `make cases-eco-gates` |
 | line and branch coverage | >= 90% | 95.7%, 95.4% | 97.1%, 96.6% (patched RTL) |
 | mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 (patched RTL) |
-| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` (CI on `b5cc85f`) | |
+| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` (CI on `eab1dba`) | |
 
 The directed cases pass on the patched RTL but for the listed `lane0_reset_sot` (`make cases-eco`: 18 pass, 1 with
 listed misses), and the three cases that the ECO fixes pass on the ECO's final netlist but for four probes of signals
@@ -92,7 +92,8 @@ at FF (+1.2 ps) and the top region's utilization (61.7% against 62%).
   levels, run beside the flow on their own share of the cores (`CI_SIGNOFF_THREADS`), the flow at full size through detailed routing and the timing ECO, the functional ECO of release 1.1 through detailed routing, equivalence of the final netlists and of the ECO's,
   the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations, the extra bench's long stall and reset runs, the directed cases
   of the top (`make cases-listed`, which passes with the failing checks listed in tests/bench_cases/misses.txt, each
-  with its row in signoff/pending) and the project's other checks, each with its failing case, and the gate on every
+  with its row in signoff/pending), the same cases on the ECO's patched copy (`make cases-eco`, judged by
+  tests/bench_cases/misses_eco.txt) and the project's other checks, each with its failing case, and the gate on every
   stage's figures against signoff/pending. `make cases` runs the directed cases strictly and fails on any miss.
 - `make -k signoff` builds both levels and the top's functional ECO to GDS from a clean checkout, and runs the
   sign-off command on the partition, the top and the ECO in turn. Beside those runs go the project's own checks (the
@@ -174,8 +175,7 @@ checks that cover it and its SHA-256, and marks the figures that rest on the SRA
 each level it holds the GDS, the LEF abstract, Liberty at SS, TT and FF, the routed netlist, sign-off's SPEF (one
 extraction, which sign-off times at every corner), the SDC of `func` and `shift`, and the reports of insertion and skew,
 Gray buses, port timing, the views against flat timing, SLVT, utilization, IR drop and power. To rebuild it, check out
-the release commit and run the commands above. doc/integration.rst gives the block as the chip sees it, with its tables
-from this package.
+the release commit and run the commands above. doc/integration.rst now has its tables from release 1.1's package.
 
 Documents: doc/spec.rst (the specification, floorplan and clocking), doc/interface.rst (ports, registers, packets and
 resets), doc/integration.rst (hand-off to the chip) and doc/design_review.rst (review findings and the runs that cover
