@@ -120,7 +120,7 @@ places only new cells with the rest held, repairs on global routes, routes incre
 1.1 ECO on the RTL and Release 1.1 ECO layout). The partition is release 1.0's.
 
 Before the clean run, sign-off of the ECO with `--record` wrote its figures to runs/signoff.csv in a run of its own on
-the same ECO layout (commit `eab1dba`). Official run 16 then ran `make -k -j3 THREADS=8 RELEASE=1 signoff` with
+the same ECO layout (at commit `9782aae`, `SIGNOFF PASS`), and commit `eab1dba` holds them. Official run 16 then ran `make -k -j3 THREADS=8 RELEASE=1 signoff` with
 sign-off 1.6d from a fresh clone of `eab1dba` with an empty build folder, in 5,313 s. It built the partition, the
 top of release 1.0 (its `final.def` and `final.v` equal byte for byte to official run 15's) and the ECO, ran sign-off on
 each in turn, the project's checks on the top of release 1.0 and again on the ECO's, the simulations and the directed
@@ -144,8 +144,8 @@ and 289 endpoints (scripts/eco_frozen.py):
 | cells_moved | 626 | 517 |
 | nets_rerouted | 16,398 | 14,946 |
 
-`make handoff` gathered release 1.1's package in build/handoff (58 of 58 files, `HANDOFF PASS` with no fault): the ECO's GDS, LEF, Liberty at SS, TT and
-FF, routed netlist, sign-off's SPEF and the SDC of `func` and `shift`, the partition's unchanged views, and the reports
+The last step of the same command gathered release 1.1's package in build/handoff (58 of 58 files, `HANDOFF PASS`
+with no fault): the ECO's GDS, LEF, Liberty at SS, TT and FF, routed netlist, sign-off's SPEF and the SDC of `func` and `shift`, the partition's unchanged views, and the reports
 of the release 1.0 package, with a manifest that names the ECO and its verdict. doc/integration.rst has its tables from
 this package. To rebuild it, check out the release commit and run `make -k -j3 THREADS=8 RELEASE=1 signoff`.
 
