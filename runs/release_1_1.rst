@@ -80,11 +80,11 @@ CI
 --
 
 On a clean clone of eab1dba with an empty HOME, ``bash .ci/run`` passed in 2,511 s at ``THREADS=4`` and
-``CI_SIGNOFF_THREADS=3``, beside official run 16 on the same machine. Its new parts are the ECO through detailed routing
-and equivalence (``ci-eco``: synthesis 10 s, the ECO stage 305 s, equivalence 15 s) and the directed cases on the
-patched copy (``cases-eco``). At the default threads on an idle machine release 1.0's CI took 1,656 s, and the ECO
-adds about six minutes to that, so CI now runs past its aim of 30 minutes. The ECO's sign-off bench, coverage and
-mutants are not in CI, only in ``make signoff``.
+``CI_SIGNOFF_THREADS=3``, beside official run 16 on the same machine. On a clean clone of bf31948, which adds only
+records to eab1dba, it passed in 1,585 s at the default threads (8, with the sign-off checks at 6) on an idle machine,
+within the aim of 30 minutes. Its new parts are the ECO through detailed routing and equivalence (``ci-eco``: synthesis
+10 s, the ECO stage 305 s, equivalence 15 s at 4 threads) and the directed cases on the patched copy (``cases-eco``).
+The ECO's sign-off bench, coverage and mutants are not in CI, only in ``make signoff``.
 
 Not run or not met
 ------------------

@@ -124,7 +124,7 @@ the same ECO layout (at commit `9782aae`, `SIGNOFF PASS`), and commit `eab1dba` 
 sign-off 1.6d from a fresh clone of `eab1dba` with an empty build folder, in 5,313 s. It built the partition, the
 top of release 1.0 (its `final.def` and `final.v` equal byte for byte to official run 15's) and the ECO, ran sign-off on
 each in turn, the project's checks on the top of release 1.0 and again on the ECO's, the simulations and the directed
-cases, and gathered the hand-off package. CI passed from a clean clone of `eab1dba` with an empty HOME (2,511 s at 4 threads beside official run 16).
+cases, and gathered the hand-off package. CI passed from a clean clone of `eab1dba` with an empty HOME (2,511 s at 4 threads beside official run 16), and from a clean clone of `bf31948`, which adds records only, in 1,585 s at the default threads.
 
 | level | verdict | groups | setup | hold | open rows |
 |---|---|---|---|---|---|
