@@ -1,6 +1,15 @@
 source flow/common.tcl
 set ::clock_tree_built 1
+
+# SETTINGS OF THE ECO
+# The start database with its sign-off extraction, the start's synthesized netlist and the patched one,
+# the prefix of the carried cells and nets, release inverters to swap, the density for placing the new
+# cells, and whether every start cell keeps its width and place.
 set start $::env(ECO_START)
+set prefix $::env(ECO_PREFIX)
+set gray_swaps $::env(ECO_GRAY_SWAPS)
+set new_cell_density $::env(ECO_DENSITY)
+set keep_start_cells $::env(ECO_KEEP_START_CELLS)
 read_db $start.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
@@ -39,7 +48,8 @@ proc snapshot {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![is_fill $inst]} {
-            dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst] \
+                [$inst getOrient]]
         }
     }
     return $cells
@@ -51,7 +61,7 @@ set release_cells [snapshot]
 # inputs and output ports, matched by name, whose fan-in cone differs in function.
 set lefs [concat $::env(LEFS) $::env(MACRO_LEFS)]
 exec python3 scripts/eco_cones.py --reference $::env(ECO_REFERENCE) --netlist $::env(ECO_NETLIST) \
-    --lef {*}$lefs --liberty {*}$::env(LIBERTY_SS) --out $results/eco_cones.tcl > $results/logs/eco_cones.log 2>@1
+    --prefix $prefix --lef {*}$lefs --liberty {*}$::env(LIBERTY_SS) --out $results/eco_cones.tcl > $results/logs/eco_cones.log 2>@1
 puts [read [open $results/logs/eco_cones.log]]
 source $results/eco_cones.tcl
 puts $report [format "cone:        %d cells for %d changed endpoints, %d inputs, %d new registers, %d removed registers" \
@@ -332,13 +342,117 @@ foreach inst $created {
     $inst setPlacementStatus PLACED
 }
 
+# START CELLS
+# With ECO_KEEP_START_CELLS set, every start cell goes back to its own place after each repair, and a
+# start cell that repair resized keeps its new size only where that fits there. Otherwise it takes its
+# own size back, at the threshold voltage that repair chose for it. Repair legalizes a cell that it
+# widens at once, which can move it and its neighbours by a site or two even with -skip_cell_moves: the
+# first trial of release 1.2 put every resized start cell back to its width but not to its place, and
+# moved 553. The kit's threshold flavours share their pins and outline.
+proc flavour {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master ""
+}
+
+proc overlaps {rows x_min x_max y} {
+    if {![dict exists $rows $y]} {
+        return 0
+    }
+    foreach span [dict get $rows $y] {
+        if {[lindex $span 0] < $x_max && $x_min < [lindex $span 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc restore_start_cells {} {
+    if {!$::keep_start_cells} {
+        return
+    }
+    set rows {}
+    set obstacles {}
+    set resized {}
+    set placed 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::release_cells $name]} {
+            continue
+        }
+        lassign [dict get $::release_cells $name] was location nets orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr placed
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[[master $was] getWidth] != [[$inst getMaster] getWidth]} {
+            lappend resized $inst
+        } else {
+            lassign $location x y
+            dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+        }
+    }
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set core [$::block getCoreArea]
+    set kept 0
+    foreach inst $resized {
+        lassign [dict get $::release_cells [$inst getName]] was location
+        lassign $location x y
+        set x_max [expr {$x + [[$inst getMaster] getWidth]}]
+        set y_max [expr {$y + [[$inst getMaster] getHeight]}]
+        set fits [expr {$x_max <= [$core xMax] && ![overlaps $rows $x $x_max $y]}]
+        foreach box $obstacles {
+            if {$fits && [lindex $box 0] < $x_max && $x < [lindex $box 2] && [lindex $box 1] < $y_max && $y < [lindex $box 3]} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            incr kept
+        } else {
+            set was [master $was]
+            regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> threshold
+            set target [$::db findMaster [flavour [$was getName]]_ASAP7_75t_$threshold]
+            # A flipped cell keeps its far edge through a swap, so its place is set again after it.
+            $inst swapMaster [expr {$target eq "NULL" ? $was : $target}]
+            $inst setOrient [lindex [dict get $::release_cells [$inst getName]] 3]
+            $inst setLocation $x $y
+            set x_max [expr {$x + [$was getWidth]}]
+        }
+        dict lappend rows $y [list $x $x_max]
+    }
+    puts $::report [format "start cells: %d resized in place, %d back to their own width, %d back to their place" \
+        $kept [expr {[llength $resized] - $kept}] $placed]
+}
+
 # A resized cell of the same width (a threshold voltage swap) is held too, so that only new cells and
-# wider ones can move.
+# wider ones can move. With start cells kept, every start cell is held and every new cell can move,
+# since a start cell back at its place may cover one. Each new cell then keeps a free site on either
+# side: packed between held cells and their held wires, new cells left the router short on the pins
+# of the first metal (105 violations in a trial of release 1.2).
 proc legalize_new {before} {
+    if {$::keep_start_cells} {
+        set new_cells {}
+        foreach inst [$::block getInsts] {
+            if {![dict exists $::release_cells [$inst getName]] && ![is_fill $inst] && ![[$inst getMaster] isBlock]} {
+                lappend new_cells [$inst getName]
+            }
+        }
+        set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+    }
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        if {$::keep_start_cells} {
+            if {[dict exists $::release_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        } elseif {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
                 && [[$::db findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -361,7 +475,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-global_placement -incremental -routability_driven -density 0.8
+global_placement -incremental -routability_driven -density $new_cell_density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -445,9 +559,10 @@ dict for {chain members} $chains {
 close $chain_file
 
 # GRAY BUS INVERTERS
-# The inverters behind the timebase's Gray registers that set the widest bit spread into u_lane0 and
-# u_lane1 (bits 5 and 9) take the SLVT cell of the same footprint, so that neither moves.
-foreach {partition bit} {u_lane0 5 u_lane1 9} {
+# The inverter that drives each partition's Gray bit named by ECO_GRAY_SWAPS takes the SLVT cell of the
+# same footprint, so that it does not move. Release 1.1 swaps those of u_lane0 bit 5 and u_lane1 bit 9,
+# which set the widest bit spread into the two partitions.
+foreach {partition bit} $gray_swaps {
     set net [[[$block findInst $partition] findITerm "tb_gray\[$bit\]"] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -470,16 +585,25 @@ global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
 repair_timing -setup -setup_margin 10 -skip_cell_moves -match_cell_footprint -skip_buffer_removal
+restore_start_cells
 legalize_new $before_global
 
 # ROUTING
-# Only the nets whose pins changed, moved or were split lose their wires and are routed again.
+# Only the nets whose pins changed, moved or were split lose their wires and are routed again. With
+# start cells kept, a threshold swap keeps its wires, since the flavours' pins are the same.
+proc same_master {was now} {
+    if {$::keep_start_cells} {
+        return [expr {[flavour $was] eq [flavour $now]}]
+    }
+    expr {$was eq $now}
+}
+
 proc reroute {before} {
     set block [ord::get_db_block]
     set changed {}
     dict for {name was} $before {
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [lindex $was 0] ne [[$inst getMaster] getName] || [lindex $was 1] ne [$inst getLocation]
+        if {$inst eq "NULL" || ![same_master [lindex $was 0] [[$inst getMaster] getName]] || [lindex $was 1] ne [$inst getLocation]
                 || [lindex $was 2] ne [signal_nets $inst]} {
             foreach net [lindex $was 2] { dict set changed $net 1 }
             if {$inst ne "NULL"} {
@@ -506,9 +630,61 @@ proc reroute {before} {
     global_route -end_incremental
     detailed_route -output_drc $::results/reports/eco_drc.rpt \
         -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+
+    # Where the router leaves violations, the nets there and those of the cells there lose their wires
+    # and are routed again, at most three times. The held wires around new cells packed between held
+    # start cells left it short of tracks.
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set around [violation_nets $::results/reports/eco_drc.rpt]
+        if {![llength $around]} {
+            break
+        }
+        global_route -start_incremental
+        foreach name $around {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {![dict exists $changed $name]} {
+                dict set changed $name 1
+                incr rerouted
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::results/reports/eco_drc.rpt \
+            -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+    }
     filler_placement $::fill_cells
     global_connect
     return $rerouted
+}
+
+proc violation_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                dict set nets $name 1
+            } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+                set inst [[ord::get_db_block] findInst $name]
+                if {$inst ne "NULL"} {
+                    foreach net [signal_nets $inst] { dict set nets $net 1 }
+                }
+            }
+        }
+    }
+    close $file
+    dict keys $nets
 }
 set rerouted [reroute $release_cells]
 puts $report [format "routing:     %d nets routed again for the edit" $rerouted]
@@ -550,6 +726,7 @@ while {1} {
     repair_design -match_cell_footprint
     repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
     repair_timing -setup -setup_margin 0 -skip_cell_moves -match_cell_footprint -skip_buffer_removal
+    restore_start_cells
     legalize_new $before
     set routed [reroute $before]
     incr rerouted $routed

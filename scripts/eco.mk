@@ -1,108 +1,166 @@
-# FUNCTIONAL ECO OF THE TOP
-# The released RTL and bench stay as they are. Their copy in $(ECO_SRC) takes the patches of eco/ in
-# name order, and the ECO stage carries the changed logic into the top's routed database of the release.
+# FUNCTIONAL ECOS OF THE TOP
+# The released RTL and bench stay as they are. Each ECO patches a copy of them with its own list of
+# patches from eco/, and its stage carries the changed logic into the routed database that it starts
+# from. Release 1.1 starts from release 1.0's top, release 1.2 from release 1.1's ECO. Each ECO
+# level gives the stage its settings (flow/eco_function.tcl reads them).
+eco_levels := plover_top_eco plover_top_eco2
+
+# Release 1.1
+plover_top_eco_NAME := eco
+plover_top_eco_PATCHES := eco/01-window-modulo.patch eco/02-settings-hold.patch eco/03-start-tag.patch \
+    eco/04-two-sot-late.patch
+plover_top_eco_START := plover_top
+plover_top_eco_SETTINGS := ECO_PREFIX=eco ECO_GRAY_SWAPS="u_lane0 5 u_lane1 9" ECO_DENSITY=0.8 ECO_KEEP_START_CELLS=0
+plover_top_eco_FROZEN := --start build/plover_top/final.def --out signoff/plover_top_eco.frozen.toml
+
+# Release 1.2
+# Every start cell keeps its width and place. The Gray inverters are swapped in the start already.
+plover_top_eco2_NAME := eco2
+plover_top_eco2_PATCHES := $(plover_top_eco_PATCHES) eco/05-reset-sot.patch
+plover_top_eco2_START := plover_top_eco
+plover_top_eco2_SETTINGS := ECO_PREFIX=eco2 ECO_GRAY_SWAPS= ECO_DENSITY=0.8 ECO_KEEP_START_CELLS=1
+plover_top_eco2_FROZEN := --start build/plover_top_eco/final.def --target eco2-frozen --goals cone \
+    --goals-in signoff/plover_top_eco2.toml --out signoff/plover_top_eco2.frozen.toml
+
 ECO_SRC := $(BUILD)/eco/src
 ECO_TOP := $(BUILD)/plover_top_eco
-eco_patches := $(sort $(wildcard eco/*.patch))
-eco_inputs = $(sort $(shell find rtl tb -type f)) $(eco_patches)
+ECO2_SRC := $(BUILD)/eco2/src
+ECO2_TOP := $(BUILD)/plover_top_eco2
 plover_top_eco_RTL := $(addprefix $(ECO_SRC)/,$(plover_top_RTL))
+plover_top_eco2_RTL := $(addprefix $(ECO2_SRC)/,$(plover_top_RTL))
 eco_lane_RTL := $(addprefix $(ECO_SRC)/,$(plover_lane_RTL))
-eco_env = $(call level_env,plover_top) RESULTS=$(ECO_TOP)
+eco2_lane_RTL := $(addprefix $(ECO2_SRC)/,$(plover_lane_RTL))
+eco_env = $(call level_env,plover_top) RESULTS=$(BUILD)/$(1)
 
+# The GDS is stamped by content as the release's is, and its top cell keeps the name plover_top.
+$(foreach level,$(eco_levels),$(eval $(level)_GDS = $$(plover_top_GDS)))
+$(foreach level,$(eco_levels),$(eval $(level)_GDS_EMPTY = $$(plover_top_GDS_EMPTY)))
+$(foreach level,$(eco_levels),$(eval $(level)_MACRO_LEFS = $$(plover_top_MACRO_LEFS)))
+
+# $(1) is the ECO's level, $(2) its name in targets and in the folder of its copy.
+define eco_rules
 # PATCHED SOURCES
-$(BUILD)/eco/src.hash: FORCE
-	$(call stamp,$(eco_inputs),$(eco_patches))
+$$(BUILD)/$(2)/src.hash: FORCE
+	$$(call stamp,$$(sort $$(shell find rtl tb -type f)) $$($(1)_PATCHES),$$($(1)_PATCHES))
 
-$(ECO_SRC)/patched: $(BUILD)/eco/src.hash
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(eco_patches); do \
-	    echo "applying $$patch"; \
-	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+$$(BUILD)/$(2)/src/patched: $$(BUILD)/$(2)/src.hash
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	cp -r rtl tb $$(@D)/
+	@for patch in $$($(1)_PATCHES); do \
+	    echo "applying $$$$patch"; \
+	    patch -d $$(@D) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$$$patch || exit 1; \
 	done
-	@touch $@
+	@touch $$@
 
 # SYNTHESIS
 # The same script and settings as the release top, with the partition a black box through the same views.
-$(ECO_TOP)/synth.hash: $(ECO_SRC)/patched $(lane_views) FORCE
-	$(call stamp,$(plover_top_eco_RTL) $(plover_top_SDC) tools/synth.tcl tools/tools.mk \
-	    $(call plover_top_MACRO_LIBERTY,ss) $(plover_top_MACRO_LEFS),$(SYNTH_DONT_USE) $(plover_top_PARAMETERS))
+$$(BUILD)/$(1)/synth.hash: $$(BUILD)/$(2)/src/patched $$(lane_views) FORCE
+	$$(call stamp,$$($(1)_RTL) $$(plover_top_SDC) tools/synth.tcl tools/tools.mk \
+	    $$(call plover_top_MACRO_LIBERTY,ss) $$(plover_top_MACRO_LEFS),$$(SYNTH_DONT_USE) $$(plover_top_PARAMETERS))
 
-$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.hash
-	@rm -rf $(ECO_TOP)/stages && mkdir -p $(ECO_TOP)/reports
-	$(call logged,$(ECO_TOP)/logs/synth.log, \
-	    TOP=plover_top RTL_FILES="$(plover_top_eco_RTL)" SDC=$(plover_top_SDC) STAGES=$(ECO_TOP)/stages \
-	    REPORTS=$(ECO_TOP)/reports NETLIST=$@ SYNTH_LIBS="$(LIBERTY_SS) $(call plover_top_MACRO_LIBERTY,ss)" \
-	    SYNTH_LEFS="$(LEFS) $(plover_top_MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	    SYNTH_BLACKBOXES="$(plover_top_BLACKBOXES)" SYNTH_PARAMETERS="$(plover_top_PARAMETERS)" $(SYNTH_RUN))
+$$(BUILD)/$(1)/synth.v: $$(BUILD)/$(1)/synth.hash
+	@rm -rf $$(BUILD)/$(1)/stages && mkdir -p $$(BUILD)/$(1)/reports
+	$$(call logged,$$(BUILD)/$(1)/logs/synth.log, \
+	    TOP=plover_top RTL_FILES="$$($(1)_RTL)" SDC=$$(plover_top_SDC) STAGES=$$(BUILD)/$(1)/stages \
+	    REPORTS=$$(BUILD)/$(1)/reports NETLIST=$$@ SYNTH_LIBS="$$(LIBERTY_SS) $$(call plover_top_MACRO_LIBERTY,ss)" \
+	    SYNTH_LEFS="$$(LEFS) $$(plover_top_MACRO_LEFS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	    SYNTH_BLACKBOXES="$$(plover_top_BLACKBOXES)" SYNTH_PARAMETERS="$$(plover_top_PARAMETERS)" $$(SYNTH_RUN))
+
+# CONE BEFORE THE LAYOUT
+# The stage's cone finder on the two synthesized netlists alone, with the cone's figures and the goals
+# that the specification derives from them.
+$$(BUILD)/$(1)/cone/eco_cones.tcl: $$(BUILD)/$$($(1)_START)/synth.v $$(BUILD)/$(1)/synth.v scripts/eco_cones.py
+	@mkdir -p $$(@D)
+	python3 scripts/eco_cones.py --reference $$(BUILD)/$$($(1)_START)/synth.v --netlist $$(BUILD)/$(1)/synth.v \
+	    --prefix $(2) --lef $$(LEFS) $$(plover_top_MACRO_LEFS) --liberty $$(LIBERTY_SS) --out $$@ \
+	    > $$(@D)/eco_cones.log 2>&1 || { cat $$(@D)/eco_cones.log; exit 1; }
 
 # ECO STAGE
-# The release's routed database with its extraction is the start, and the release's synthesized
+# The start's routed database with its sign-off extraction is the start, and the start's synthesized
 # netlist tells which registers the patches changed.
-$(ECO_TOP)/eco.hash: $(BUILD)/plover_top/final.odb $(BUILD)/plover_top/final.spef $(BUILD)/plover_top/synth.v \
-    $(ECO_TOP)/synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(plover_top_SDC) $(call flow_common,plover_top) flow/eco_function.tcl \
-	    scripts/eco_cones.py flow/extract_top.tcl flow/routing_figures.tcl,)
+$$(BUILD)/$(1)/eco.hash: $$(addprefix $$(BUILD)/$$($(1)_START)/,final.odb final.spef synth.v) $$(BUILD)/$(1)/synth.v FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(plover_top_SDC) $$(call flow_common,plover_top) flow/eco_function.tcl \
+	    scripts/eco_cones.py flow/extract_top.tcl flow/routing_figures.tcl,$$($(1)_SETTINGS))
 
-$(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.hash
-	$(call logged,$(ECO_TOP)/logs/eco.log, \
-	    $(eco_env) CORNERS="SS FF" EXTRACT_RUN="$(EXTRACT_RUN)" ECO_START=$(BUILD)/plover_top/final \
-	    ECO_REFERENCE=$(BUILD)/plover_top/synth.v ECO_NETLIST=$(ECO_TOP)/synth.v $(PNR_RUN) flow/eco_function.tcl)
+$$(BUILD)/$(1)/eco.odb: $$(BUILD)/$(1)/eco.hash
+	$$(call logged,$$(BUILD)/$(1)/logs/eco.log, \
+	    $$(call eco_env,$(1)) CORNERS="SS FF" EXTRACT_RUN="$$(EXTRACT_RUN)" ECO_START=$$(BUILD)/$$($(1)_START)/final \
+	    ECO_REFERENCE=$$(BUILD)/$$($(1)_START)/synth.v ECO_NETLIST=$$(BUILD)/$(1)/synth.v $$($(1)_SETTINGS) \
+	    $$(PNR_RUN) flow/eco_function.tcl)
 
 # The release's final stage writes the hand-off files of the ECO's database.
-$(ECO_TOP)/final.hash: $(ECO_TOP)/eco.odb FORCE
-	$(call stamp,$< $(call flow_common,plover_top) flow/final.tcl,eco)
+$$(BUILD)/$(1)/final.hash: $$(BUILD)/$(1)/eco.odb FORCE
+	$$(call stamp,$$< $$(call flow_common,plover_top) flow/final.tcl,eco)
 
-$(ECO_TOP)/final.odb: $(ECO_TOP)/final.hash
-	$(call logged,$(ECO_TOP)/logs/final.log,$(eco_env) FINAL_FROM=eco $(PNR_RUN) flow/final.tcl)
+$$(BUILD)/$(1)/final.odb: $$(BUILD)/$(1)/final.hash
+	$$(call logged,$$(BUILD)/$(1)/logs/final.log,$$(call eco_env,$(1)) FINAL_FROM=eco $$(PNR_RUN) flow/final.tcl)
 
-$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
+$$(BUILD)/$(1)/final.def $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/final.spef: $$(BUILD)/$(1)/final.odb ;
 
-# The stage stitches the new registers into the release's chains and writes the chain report again.
-$(ECO_TOP)/reports/scan_chains.rpt $(ECO_TOP)/reports/eco_cells.txt $(ECO_TOP)/eco_cones.tcl: $(ECO_TOP)/eco.odb ;
+# The stage stitches the new registers into the start's chains and writes the chain report again.
+$$(BUILD)/$(1)/reports/scan_chains.rpt $$(BUILD)/$(1)/reports/eco_cells.txt $$(BUILD)/$(1)/eco_cones.tcl: $$(BUILD)/$(1)/eco.odb ;
 
 # GDS AND VIEWS
-# The GDS is stamped by content as the release's is, and its top cell keeps the name plover_top.
-plover_top_eco_GDS = $(plover_top_GDS)
-plover_top_eco_GDS_EMPTY = $(plover_top_GDS_EMPTY)
-plover_top_eco_MACRO_LEFS = $(plover_top_MACRO_LEFS)
+$$(BUILD)/$(1)/final.gds: $$(BUILD)/$(1)/gds.hash
+	$$(call logged,$$(BUILD)/$(1)/logs/gds.log, \
+	    MACRO_LEFS="$$(plover_top_MACRO_LEFS)" GDS_ALLOW_EMPTY="$$(plover_top_GDS_EMPTY)" \
+	    $$(PYTHON_EXE) flow/gds.py $$(PLATFORM_DIR)/KLayout/asap7.lyt $$(BUILD)/$(1)/final.def plover_top $$@ $$(plover_top_GDS))
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.hash
-	$(call logged,$(ECO_TOP)/logs/gds.log, \
-	    MACRO_LEFS="$(plover_top_MACRO_LEFS)" GDS_ALLOW_EMPTY="$(plover_top_GDS_EMPTY)" \
-	    $(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TOP)/final.def plover_top $@ $(plover_top_GDS))
+$$(BUILD)/$(1)/views.hash: $$(BUILD)/$(1)/final.odb $$(BUILD)/$(1)/final.spef FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(plover_top_SDC) $$(call flow_common,plover_top) flow/views.tcl,final)
 
-$(ECO_TOP)/views.hash: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(plover_top_SDC) $(call flow_common,plover_top) flow/views.tcl,final)
+$$(BUILD)/$(1)/plover_top_%.lib: $$(BUILD)/$(1)/views.hash
+	$$(call logged,$$(BUILD)/$(1)/logs/views_$$*.log, \
+	    $$(call eco_env,$(1)) CORNER=$$(call upper,$$*) VIEW_STAGE=final $$(PNR_RUN) flow/views.tcl)
 
-$(ECO_TOP)/plover_top_%.lib: $(ECO_TOP)/views.hash
-	$(call logged,$(ECO_TOP)/logs/views_$*.log, \
-	    $(eco_env) CORNER=$(call upper,$*) VIEW_STAGE=final $(PNR_RUN) flow/views.tcl)
-
-$(ECO_TOP)/plover_top.lef: $(ECO_TOP)/plover_top_ss.lib ;
+$$(BUILD)/$(1)/plover_top.lef: $$(BUILD)/$(1)/plover_top_ss.lib ;
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, guided by the stages of the patched synthesis.
-$(ECO_TOP)/equiv_final.hash: $(ECO_TOP)/final.v $(ECO_TOP)/synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(plover_top_eco_RTL) tools/equivalence.sh tools/tools.mk,$(plover_top_CLOCKS))
+$$(BUILD)/$(1)/equiv_final.hash: $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/synth.v FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_RTL) tools/equivalence.sh tools/tools.mk,$$(plover_top_CLOCKS))
 
-$(ECO_TOP)/equiv_final.pass: $(ECO_TOP)/equiv_final.hash
-	$(call logged,$(ECO_TOP)/logs/equiv_final.log, \
-	    TOP=plover_top RTL_FILES="$(plover_top_eco_RTL)" LIBERTY="$(LIBERTY_SS) $(call plover_top_MACRO_LIBERTY,ss)" \
-	    CLOCKS="$(plover_top_CLOCKS)" SYNTH_BLACKBOXES="$(plover_top_BLACKBOXES)" \
-	    SYNTH_PARAMETERS="$(plover_top_PARAMETERS)" REMOVE_PORTS=scan_out EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
-	    $(EQUIV_RUN) $(ECO_TOP)/equiv_final $(ECO_TOP)/final.v $(ECO_TOP)/stages)
-	@touch $@
+$$(BUILD)/$(1)/equiv_final.pass: $$(BUILD)/$(1)/equiv_final.hash
+	$$(call logged,$$(BUILD)/$(1)/logs/equiv_final.log, \
+	    TOP=plover_top RTL_FILES="$$($(1)_RTL)" LIBERTY="$$(LIBERTY_SS) $$(call plover_top_MACRO_LIBERTY,ss)" \
+	    CLOCKS="$$(plover_top_CLOCKS)" SYNTH_BLACKBOXES="$$(plover_top_BLACKBOXES)" \
+	    SYNTH_PARAMETERS="$$(plover_top_PARAMETERS)" REMOVE_PORTS=scan_out EQUIV_BUDGET_S=$$(EQUIV_BUDGET_S) \
+	    $$(EQUIV_RUN) $$(BUILD)/$(1)/equiv_final $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/stages)
+	@touch $$@
+
+# SIGN-OFF'S FROZEN TABLE
+# Written from the ECO stage's lists into the sign-off configuration of the ECO. Run it after each
+# change of the patches, and commit the file it writes.
+.PHONY: $(2)-frozen
+$(2)-frozen: $$(BUILD)/$(1)/eco.odb
+	python3 scripts/eco_frozen.py --cones $$(BUILD)/$(1)/eco_cones.tcl --cells $$(BUILD)/$(1)/reports/eco_cells.txt \
+	    $$($(1)_FROZEN)
+
+# SCAN SHIFT
+# Every chain of the ECO's netlist, with the new registers where the stage put them.
+.PHONY: scan-shift-$(2)
+scan-shift-$(2): $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/reports/scan_chains.rpt $$(BUILD)/$(2)/src/patched
+	$$(call sim_check,scan_$(2), \
+	    python3 scripts/scan_shift.py --netlist $$(BUILD)/$(1)/final.v --top plover_top \
+	        --chains $$(BUILD)/$(1)/reports/scan_chains.rpt --kit $$(CELL_MODELS) --out $$(SIMS)/scan_$(2) \
+	        --partition plover_lane --partition-netlist $$(BUILD)/plover_lane/$$(SCAN_STAGE_plover_lane).v \
+	        --rtl $$(BUILD)/$(2)/src/rtl/plover_top.sv --model $$(SRAM_MODEL) \
+	    && $$(call scan_shift_sim,$$(SIMS)/scan_$(2)),scan_shift_$(2),SCAN_SHIFT PASS,)
 
 # TARGETS
-.PHONY: eco-sources synth-eco final-eco gds-eco views-eco equiv-eco ci-eco
-eco-sources: $(ECO_SRC)/patched
-synth-eco: $(lane_views) $(ECO_TOP)/synth.v
-final-eco: $(ECO_TOP)/final.def
-gds-eco: $(ECO_TOP)/final.gds
-views-eco: $(ECO_TOP)/plover_top.lef $(foreach corner,ss tt ff,$(ECO_TOP)/plover_top_$(corner).lib)
-equiv-eco: $(ECO_TOP)/equiv_final.pass
-ci-eco: final-eco equiv-eco
+.PHONY: $(2)-sources synth-$(2) $(2)-cone final-$(2) gds-$(2) views-$(2) equiv-$(2) ci-$(2)
+$(2)-sources: $$(BUILD)/$(2)/src/patched
+synth-$(2): $$(lane_views) $$(BUILD)/$(1)/synth.v
+$(2)-cone: $$(BUILD)/$(1)/cone/eco_cones.tcl
+	@grep -E "^(endpoints|registers|cone):" $$(BUILD)/$(1)/cone/eco_cones.log
+	@python3 scripts/eco_frozen.py --cones $$< --goals cone --print-goals
+final-$(2): $$(BUILD)/$(1)/final.def
+gds-$(2): $$(BUILD)/$(1)/final.gds
+views-$(2): $$(BUILD)/$(1)/plover_top.lef $$(foreach corner,ss tt ff,$$(BUILD)/$(1)/plover_top_$$(corner).lib)
+equiv-$(2): $$(BUILD)/$(1)/equiv_final.pass
+ci-$(2): final-$(2) equiv-$(2)
+endef
+$(foreach level,$(eco_levels),$(eval $(call eco_rules,$(level),$($(level)_NAME))))
 
 # DIRECTED CASES ON THE ECO'S NETLIST
 # The three cases that the patches answer, and the drift run, on the ECO's final netlist with the kit's
@@ -136,24 +194,20 @@ drift-eco-gates: $(ECO_GATES)/netlist.v
 cases-eco-gates: $(addprefix case-eco-gates-,$(eco_gate_cases)) drift-eco-gates
 	python3 scripts/cases_verdict.py --dir $(ECO_GATES) --cases $(eco_gate_cases) --misses $(eco_gate_misses)
 
-# SIGN-OFF'S FROZEN TABLE
-# Written from the ECO stage's lists into the sign-off configuration of the ECO, whose goals it derives
-# from the cone. Run it after each change of the patches, and commit the file it writes.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_TOP)/eco.odb
-	python3 scripts/eco_frozen.py --cones $(ECO_TOP)/eco_cones.tcl --cells $(ECO_TOP)/reports/eco_cells.txt \
-	    --start build/plover_top/final.def --out signoff/plover_top_eco.frozen.toml
+# FOUR-STATE RESET ON THE ECO'S NETLIST
+# The reset bench of the top on release 1.2's final netlist, with the kit's cell models and the
+# partitions as their patched RTL.
+ECO2_RESET_X := $(SIMS)/reset_x_eco2
 
-# SCAN SHIFT OF THE ECO
-# Every chain of the ECO's netlist, with the new registers where the stage put them.
-.PHONY: scan-shift-eco
-scan-shift-eco: $(ECO_TOP)/final.v $(ECO_TOP)/reports/scan_chains.rpt $(ECO_SRC)/patched
-	$(call sim_check,scan_eco, \
-	    python3 scripts/scan_shift.py --netlist $(ECO_TOP)/final.v --top plover_top \
-	        --chains $(ECO_TOP)/reports/scan_chains.rpt --kit $(CELL_MODELS) --out $(SIMS)/scan_eco \
-	        --partition plover_lane --partition-netlist $(BUILD)/plover_lane/$(SCAN_STAGE_plover_lane).v \
-	        --rtl $(ECO_SRC)/rtl/plover_top.sv --model $(SRAM_MODEL) \
-	    && $(call scan_shift_sim,$(SIMS)/scan_eco),scan_shift_eco,SCAN_SHIFT PASS,)
+$(ECO2_RESET_X)/cells.v: $(ECO2_TOP)/final.v scripts/eco_cell_models.py scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cell_models.py --netlist $< --kit $(CELL_MODELS) --out $@
+
+.PHONY: reset-x-eco2
+reset-x-eco2: $(ECO2_RESET_X)/cells.v $(ECO2_SRC)/patched
+	$(call sim_check,reset_x_eco2, \
+	    $(call reset_x_sim,$(ECO2_RESET_X)/cells.v,$(ECO2_TOP)/final.v $(eco2_lane_RTL) $(ECO2_SRC)/$(SRAM_MODEL) \
+	        $(ECO2_SRC)/tb/plover_tb_lane.sv $(ECO2_SRC)/tb/reset_x_tb.sv,),reset_x_eco2,RESET_X PASS,)
 
 # DIRECTED CASES ON THE PATCHED RTL
 # Every directed case on the patched copy, in a make of its own so that its runs never share a folder

@@ -293,6 +293,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock-pins", nargs="+", default=["CLK"], help="pins whose cone is a clock")
+    parser.add_argument("--prefix", default="eco", help="prefix of the carried cells and nets")
     parser.add_argument("--out", required=True, help="Tcl file of the cones")
     arguments = parser.parse_args()
 
@@ -376,7 +377,7 @@ def main():
                 continue
             leaf = new_cones.leaf(net)
             if leaf is None:
-                nets[net] = f"eco_net_{len(nets)}"
+                nets[net] = f"{arguments.prefix}_net_{len(nets)}"
             elif leaf[0] == "undriven":
                 raise SystemExit(f"undriven net {net} in the carried cone")
             else:
@@ -411,7 +412,7 @@ def main():
             pins = []
             for pin, net in sorted(connections.items()):
                 pins += [pin, nets[net] or net]
-            out.write("  {" + tcl_list([f"eco_cell_{index}", master, tcl_list(pins)]) + "}\n")
+            out.write("  {" + tcl_list([f"{arguments.prefix}_cell_{index}", master, tcl_list(pins)]) + "}\n")
         out.write("}\n")
         out.write("set eco_registers {\n")
         for base in added:
@@ -444,7 +445,8 @@ def main():
 
     print(f"endpoints: {len(new_points)} in the patched netlist, {restructured} restructured, {len(data_changed)} changed")
     print(f"registers: {len(added)} added, {len(removed)} removed")
-    print(f"cone: {len(cone)} cells, {len(leaves)} inputs; the release's cone of the same endpoints: {len(released_cone)} cells")
+    print(f"cone: {len(cone)} cells, {sum(1 for name in nets.values() if name)} nets, {len(leaves)} inputs; "
+          f"the release's cone of the same endpoints: {len(released_cone)} cells")
     for key in data_changed[:40]:
         print("changed", *key)
 
