@@ -608,8 +608,9 @@ Each reset is asynchronous at its port and takes effect 3 to 4 edges of the doma
        ``cfg_last``.
    * - ``lane_rst_n0`` to ``lane_rst_n3``
      - 16 cycles of the lane's clock and of ``core_clk``
-     - ``lane_ready`` of lane k low (``LANE_STATUS`` bit k). The lane's words are dropped, and a burst open on it ends
-       there on every lane and is counted as a deskew error.
+     - ``lane_ready`` of lane k low (``LANE_STATUS`` bit k). The lane's words are dropped, and a burst open on it
+       while it is in the burst's lane set ends there on every lane and is counted as a deskew error, unless the
+       stream path has already found the burst's trailer.
      - The lane opens a burst at the first LP exit whose LP-11 it has seen for 4 lane cycles after the reset ends,
        so at an LP-01 from 8 lane cycles after the port rises. ``TRACKER`` is sent when ``lane_ready`` rises.
 
@@ -741,8 +742,10 @@ Each case names the testbench run that covers it, a main bench run by its plusar
        stores can overflow, and a burst that the stopped lane missed is lost.
      - ``lane_stop``
    * - A lane reset during a burst
-     - That burst ends at the reset on every lane and ``DESKEW_ERRORS`` counts it.
-     - ``+test=reset_alone``
+     - That burst ends at the reset on every lane and ``DESKEW_ERRORS`` counts it. The outcome in each cycle from
+       before the lane's SOT word to after its EOT word, with and without a ``CONTROL`` write, is in Lane reset around
+       a burst below.
+     - ``+test=reset_alone``, and the cases of that table
    * - A reset on one side of a crossing (``tb_gray``, the elastic buffer, the settings handshake, the lane status)
      - Each side follows the rules of Resets. A burst crossing at the reset is dropped or cut as that section says,
        elastic pointers and the acknowledge return to zero only while both sides are in reset, and ``lane_ready``
@@ -750,3 +753,72 @@ Each case names the testbench run that covers it, a main bench run by its plusar
      - ``+test=reset_alone`` (each reset alone in mid-traffic), ``+test=reset_together`` (a lane or the core reset in
        each cycle of a word crossing and of a settings handshake), ``+test=test_clock`` (``LANE_STATUS`` during each
        lane's reset), and the extra bench's reset runs (``make extra-resets``, Plover-CDR design review, Reset runs)
+
+Lane reset around a burst
+-------------------------
+
+The table gives the outcome of a reset of one lane k, any of lanes 0 to 3, by the cycle F from which the top sees
+that lane's ``lane_ready`` low. S is the cycle in which lane k's SOT word of the burst is at the partition outputs, or
+would be without the reset, E the cycle of its EOT word, and R the trigger path's first cycle of running the burst, 5
+or more cycles after the latest lane's SOT word. The partition holds ``word_valid`` low from F, so both paths get
+exactly the lane's words before F. The next burst is the first one whose LP-01 comes 8 lane cycles or more after the
+lane's reset port rises. It leaves whole with its triggers and marks after every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset of lane k
+     - The burst
+   * - Ends 8 lane cycles or more before the burst's LP-01
+     - Leaves whole with its triggers and marks.
+   * - F no later than S
+     - Lane k gives no SOT word of it, whether it missed the LP exit or the sync or was reset after them. Both paths
+       wait for that word, time out and drop the burst on the other lanes, with no trigger. ``DESKEW_ERRORS`` counts
+       it once.
+   * - S < F, and another lane of the set gives no SOT word (so the trigger path never runs the burst)
+     - Both paths time out and drop the burst, with no trigger. ``DESKEW_ERRORS`` counts it once, since the stream path
+       counts a cut only in a released burst.
+   * - S < F < R, lane k still not ready in R
+     - The trigger path gives the burst up in R, drops its SOT bytes and the rest of it on every lane through the EOT,
+       and gives no trigger for it. The stream path ends the burst at the cut on every lane, and ``DESKEW_ERRORS``
+       counts it once. A packet that lies wholly in the words before F can leave, with ``out_trigger`` = 0. Release
+       1.1 kept the SOT bytes at the queue heads and the lane set held, and after a ``CONTROL`` write from two lanes
+       to four the next burst left whole but unmarked with no trigger (lane 0 in ``lane0_reset_sot``).
+   * - S < F < R, lane k ready again in R
+     - Needs a reset near its minimum length and lane k's SOT word well ahead of the latest lane's. The first group
+       leaves in R. The trigger path gives the burst up when it runs out of lane k's bytes (63 idle cycles) or another
+       lane's queue fills. Otherwise as the next row.
+   * - R no later than F, and the stream path has not found the burst's trailer when it reaches the cut
+     - The trigger path gives the burst up from F+1. Triggers of headers that it matched before stand, and later
+       headers give none. The stream path ends the burst at the cut on every lane, ``DESKEW_ERRORS`` counts it once,
+       and a packet whose header gave no trigger carries ``out_trigger`` = 0.
+   * - F in the trailer after the stream path has found it, or after E
+     - Every packet has left whole with its triggers and marks, and ``DESKEW_ERRORS`` does not count the burst. The
+       trigger path can still give up the tail of the burst, which holds only trailer bytes, since the EOT word
+       follows the last data bit by the trailer (60 ns or more).
+   * - Lane k outside the burst's lane set, any F
+     - No effect. The store takes no word of a lane outside the set, and the trigger path drops that lane's bytes. The
+       burst leaves whole with its triggers and marks.
+
+The rows hold for every lane. Lane 0 differs only in that its time word starts the trigger path's hold of the lane set
+and protocol. Both paths take the lane set and protocol from ``CONTROL`` as it stands in the cycle that the store writes
+lane 0's time word, two cycles after lane 0's SOT word is at the partition outputs. A data word that the port accepts in
+cycle A is in ``CONTROL`` from A+2, or later when it waits behind a read, so a write accepted in the last cycles before
+the time word can still miss that burst. A write that is in ``CONTROL`` in the cycle of the time word applies to that
+burst. A later one, during the reset or after it, applies to the next burst in both paths, because the hold ends when
+the burst is given up in R (lane k still not ready in R), when lane 0's SOT byte leaves in the first group (the other
+rows in which the burst runs), or at the time-out (rows in which the burst never runs, or no hold at all when lane 0
+gives no SOT word). When two lanes of the set are reset together, the earlier of their two rows gives the outcome,
+leaving out the rows in which the burst leaves whole.
+
+Covered by: ``lane0_reset_sot`` for lane 0 with a ``CONTROL`` write from two lanes to four, with ``lane_ready``
+falling from before S to R (25 trials, of which the 16 with S < F < R fail on release 1.1 and pass on release 1.2), and
+``lane_reset_sot``, which resets each lane from before its SOT word to after its EOT word in 31 sweeps (each lane, lane
+sets of two and four, alone and with a ``CONTROL`` write issued after lane 0's SOT word, 1,872 trials). On the release
+1.2 RTL all its 9,072 checks pass. On release 1.1's RTL the trials with S < F < R fail in 23 of the 25 sweeps in which
+the lane is in the set, and on release 1.0's in all 25. Its count of a cut is judged before the word that completes
+the lane's share of the trailer's first 8 bytes, and from 41 cycles after that word, and the 289 trials in between are
+not judged. The burst that never runs, the early lane that is ready again by R and the lane outside the set during its
+own burst are not run yet. The first row is also covered by ``make extra-lane_access`` and the row from R on by
+``+test=reset_alone``.

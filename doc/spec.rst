@@ -213,7 +213,8 @@ the window test of the deskew controller below. A byte assembler per lane, the d
 follows WC from one header to the next, the ECC check and the eight-slot matcher follow. The header tracker applies the
 same protocol and held-header rules as the stream parser, so both paths see the same sequence of headers in a burst. The
 trigger path also gives up a burst when a lane's byte queue fills, when an active lane gives no byte for 63 cycles while
-the burst runs, or when an active lane's ``lane_ready`` falls.
+the burst runs, or when an active lane's ``lane_ready`` falls. A burst that it gives up before its first bytes leave
+loses its SOT bytes with it, so every lane of the burst drops the rest of it through its EOT.
 
 The trigger path takes the lane set and protocol of a burst in the cycle that the store writes lane 0's time word, and
 holds them until lane 0's SOT byte leaves its queue, or until that queue refuses the SOT byte for want of room. Between
@@ -434,8 +435,11 @@ Lane reset alone
   sends it again.
 - The lane's write pointer holds. The core side sees ``lane_ready`` fall, holds ``word_valid`` low and flushes the
   elastic buffer as above.
-- A burst open on that lane is cut there on every lane and counted as a deskew error. If its SOT words had not yet been
-  released, the lane shows no SOT word, the wait times out, and the error is counted the same way.
+- A burst open on that lane while it is in the burst's lane set is cut there on every lane and counted as a deskew
+  error. If its SOT words had not yet been released, the lane shows no SOT word, the wait times out, and the error is
+  counted the same way. A cut that the stream path reaches after it has found the burst's trailer loses nothing, since
+  every packet has left, and is not counted. A lane outside the set stores no word, so its reset changes nothing at
+  the top.
 - The lane's acknowledge keeps its value, so a settings request that was open is served after the reset.
 - When ``lane_ready`` rises again, the top sends ``TRACKER`` to that lane.
 
@@ -942,6 +946,135 @@ the cells added, removed and moved and the nets routed again by goals derived fr
 two top inverters that set the widest ``tb_gray`` spread to SLVT cells of the same footprint (run record Flat tb_gray
 spread into u_lane0). Official run 16 signs it off with setup +6.05 ps and hold +1.21 ps (run records Release 1.1 ECO
 layout and Release 1.1).
+
+Release 1.2 ECO
+===============
+
+Release 1.2 is a second functional ECO of the top, made on release 1.1's routed database. It fixes the directed case
+``lane0_reset_sot``, a lane reset inside the specification that fails on the RTL of both earlier releases. Release
+1.0's RTL and release 1.1's patches stay as they are, and the change is one more patch in eco/, which make applies
+after them to a copy. The partition does not change.
+
+Lane reset before the trigger path runs the burst
+-------------------------------------------------
+
+Let lane k's SOT word of a burst be at the partition outputs in cycle S, and let the top see that lane's ``lane_ready``
+low from cycle F. The partition holds ``word_valid`` low from F, so both paths get exactly the lane's words before F.
+The lane's trigger queue shows the SOT byte at its head from S+3, or later when the SOT word holds no whole byte. Once
+every lane of the set has shown its SOT byte for two cycles within the window, the trigger path runs the burst, so its
+first running cycle R comes 5 or more cycles after the latest lane's SOT word. In R it takes the first group of bytes,
+which are the SOT bytes, unless it gives the burst up in that cycle.
+
+The trigger path reads ``lane_ready`` through a register and sees lane k as not ready from F+1. When S < F < R, and lane
+k is still not ready in R, it therefore gives the burst up in R. Release 1.1 then pops only end items, so the SOT bytes
+stay at the heads, and the burst is aligned and given up again every few cycles. Each new alignment clears the wait
+timer, so the wait never times out. The other lanes' queues fill and drop the rest of their bursts, which keeps the
+burst broken after the reset too. Lane 0's SOT byte never leaves, so the hold of the lane set and protocol stays set,
+and the next burst runs on the held set. With a ``CONTROL`` write from two lanes to four during the reset, the next
+burst's SOT bytes on lanes 2 and 3 are dropped as lanes outside the held set, lane 1's full queue refuses its SOT byte,
+and the trigger path times the burst out. The stream path keeps it, so its packets leave whole but unmarked and with no
+trigger (``lane0_reset_sot``, 16 of 25 trials, those with F - S from 1 to 4, lane 0 being the latest lane). With F = R
+the SOT bytes leave in the first group and the burst is given up a cycle later, which both releases already handle.
+
+Two fixes were weighed:
+
+- Align no burst while a lane of the set is not ready, and let the wait time out. The SOT bytes would then wait at the
+  heads. A lane reset of the minimum length ends before the default time-out of 44 cycles, so the burst would still be
+  aligned and run afterwards with lane k's bytes missing after its SOT word, until the idle count or another lane's
+  full queue ended it up to 63 cycles later. The time-out also discards today only when a lane shows no SOT byte, so
+  it would need a new term. The change reaches the alignment, the wait timer and every register of the burst state.
+- Drop the burst's SOT bytes when the trigger path gives it up before its first group has left. In the first running
+  cycle the heads of the set are exactly the SOT bytes, because nothing pops them between the alignment and that
+  cycle, so they are popped together with the end items. Every lane's queue is then idle, and the idle rule, which
+  drops every item but a lane's newest SOT byte, drops the rest of the burst through its EOT. Lane 0's SOT byte leaves,
+  so the hold ends.
+
+Release 1.2 takes the second. It acts in the cycle that the burst is given up and waits for nothing. It also clears a
+burst given up in its first cycle for another reason, a full lane queue or an SOT item that also ends its lane's
+burst, which release 1.1 leaves to the same loop or to the time-out. It changes only the pop of the lane queues. In
+the cycle that the trigger path ends a running burst, it pops the head of each lane of the set that holds an end item,
+as before, and every head of the set while the burst's first group is still due.
+
+Registers, depth and resets
+---------------------------
+
+- The patch adds no register, so the ECO adds no scan flop and the top's chains stay as release 1.1 left them.
+- The change is one term of each lane's pop. An OR of two registers (the head's end flag and ``first_group``) replaces
+  the end flag ahead of the AND with the finish condition that release 1.1 already has. The longest paths into the
+  pop, from the lane queues through the window check, the discard and the finish, gain no gate. ``first_group``
+  already reaches the pop through the group-ready and take terms, which are longer.
+- The pop reaches 12 registers of each lane queue (read pointer, free count and the head's valid, start and end flags)
+  and the hold of the lane set, 49 endpoints in all. In official run 16's sign-off their worst setup slack at SS in
+  ``func`` was +29.1 ps (lane 3's head start flag, from lane 1's ``start_waiting``) and the hold's +129.0 ps.
+- In ``shift`` the new gates lie only on functional paths between existing scan flops of the ``core_clk`` domain.
+- The fix has no state and no wait of its own. A core reset in any cycle of it clears the lane queues, the alignment
+  and the hold, as in release 1.1, and the rules of Core reset alone apply.
+
+The outcome of a reset of each lane in every cycle around a burst, with and without a ``CONTROL`` write, is tabulated
+in the Plover-CDR interface note (Collisions and order, Lane reset around a burst).
+
+Goals of the layout
+-------------------
+
+The goals of the ECO's layout are derived from the synthesized patch cone before the first layout, and are not changed
+after it. The stage's cone finder compares the synthesized copy with patches 01 to 05 against release 1.1's synthesized
+netlist, without layout (``make eco2-cone``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone figure
+     - Symbol
+     - Value
+   * - Changed endpoints
+     - E
+     - 47
+   * - Cells of the patched netlist's cone
+     - C
+     - 840
+   * - New registers
+     - G
+     - 0
+   * - Nets of the cone
+     - N
+     - 853
+   * - Cone inputs (registers, macros and ports)
+     - I
+     - 291
+   * - Cells of release 1.1's cone of the same endpoints
+     - R
+     - 860
+
+The factors are release 1.1's closing layout, taken per cone figure and rounded up (run record Release 1.1 ECO
+layout). It added 1.51 cells for each carried cell, removed 0.77 of its release cone and rerouted 2.43 nets for each
+net, input, endpoint and carried cell, as sign-off counts them.
+
+- Added cells: the carried cone, and at most as many repair buffers again, with 20 more for the electrical repair that
+  even a small cone needs, so 2 (C + G) + 20.
+- Removed cells: release 1.1's cone of the same endpoints with the buffers that its two layouts put into it, so 1.3 R.
+- Moved cells: none. Every start cell is held at its place. A start cell that repair resizes keeps the new size only
+  where it fits at its own place, and otherwise takes its own size back at the threshold voltage that repair chose.
+- Rerouted nets: three for each net, input and endpoint of the cone and for each carried cell, so 3 (N + I + E + C +
+  G). A threshold swap in place keeps its wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Rule
+     - Bound
+   * - ``cells_added``
+     - 2 (C + G) + 20
+     - 1,700
+   * - ``cells_removed``
+     - 1.3 R, rounded up
+     - 1,118
+   * - ``cells_moved``
+     - none
+     - 0
+   * - ``nets_rerouted``
+     - 3 (N + I + E + C + G)
+     - 6,093
 
 Measured figures
 ================
