@@ -49,7 +49,7 @@ def main():
                     found[tuple(int(index) for index in re.findall(r"\d+", indices.group(1)))] = net
         return found
 
-    # The lane words are the nets on each partition's word pins.
+    # The lane words and lane_ready are the nets on each partition's pins.
     special = {}
     for lane in range(4):
         instance = re.search(r"\bplover_lane\s+u_lane%d\s*\((.*?)\);" % lane, text, re.S)
@@ -57,10 +57,12 @@ def main():
             sys.exit(f"no partition u_lane{lane}")
         pins = instance.group(1)
         match = re.search(r"\.word_valid\(\s*([^()]*?)\s*\)", pins)
+        ready = re.search(r"\.lane_ready\(\s*([^()]*?)\s*\)", pins)
         bus = re.search(r"\.word_data\(\s*\{([^}]*)\}\s*\)", pins)
-        if not match or not bus:
-            sys.exit(f"u_lane{lane} has no word_valid or word_data connection")
+        if not match or not ready or not bus:
+            sys.exit(f"u_lane{lane} has no word_valid, lane_ready or word_data connection")
         special[("word_valid", lane)] = match.group(1)
+        special[("lane_ready", lane)] = ready.group(1)
         special[("word_data", lane)] = [item.strip() for item in bus.group(1).split(",")]
 
     # PROBES
@@ -95,10 +97,10 @@ def main():
             found = bits_of("u_timebase.count")
         else:
             found = bits_of(path)
-        if path == "word_valid":
-            lines.append("  wire [3:0] word_valid;")
+        if path in ("word_valid", "lane_ready"):
+            lines.append(f"  wire [3:0] {path};")
             for lane in range(4):
-                taps.append((f"word_valid[{lane}]", special[("word_valid", lane)], False))
+                taps.append((f"{path}[{lane}]", special[(path, lane)], False))
             return
         if path == "word_data":
             lines.append("  wire [63:0] word_data [4];")

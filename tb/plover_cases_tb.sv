@@ -1802,6 +1802,304 @@ module plover_cases_tb;
           $sformatf("%0d triggers of a cut burst that no header of it explains", false_triggers));
   endtask
 
+  // RESET OF EACH LANE AROUND ITS SOT WORD
+  // One lane's reset falls before that lane's SOT word reaches the top, 1 to 4 cycles after it, through the burst
+  // and after its EOT word. CONTROL is written while lane_ready is low, to another lane set or to the same one, or
+  // not at all. What leaves of the cut burst must be the first of its packets, the last of them possibly cut with
+  // out_error, with a trigger only for a header that matches. The cut is counted once in DESKEW_ERRORS unless the
+  // lane's EOT word came first or the lane is outside the burst's lane set, in which cases the burst leaves whole.
+  // The first burst after the reset, on the lanes that CONTROL then holds and with one lane the latest by 150
+  // samples, must leave whole with its marks.
+  int     swept_lane = 0;
+  longint swept_edges = 0;
+  longint swept_sot_edge = -1;
+  longint swept_eot_edge = -1;
+  longint swept_fall_edge = -1;
+  longint swept_first_edge = -1;           // lane 0's SOT word at the top
+  bit     swept_ready_was = 1'b0;
+
+  int     swept_bits = 0;                  // bits of the lane's words from its SOT word on
+  int     swept_bits_at_fall = 0;
+  int     swept_trailer_bits = 0;          // the lane's data and its share of the trailer's first 8 bytes
+  longint swept_trailer_edge = -1;         // the word that completes them
+
+  always @(posedge core_clk) begin
+    if (dut.word_valid[0] === 1'b1 && dut.word_data[0][25] === 1'b1) begin
+      swept_first_edge = swept_edges;
+    end
+    if (dut.word_valid[swept_lane] === 1'b1 && dut.word_data[swept_lane][25] === 1'b1) begin
+      swept_sot_edge = swept_edges;
+      swept_bits = 0;
+    end
+    if (dut.word_valid[swept_lane] === 1'b1) begin
+      swept_bits += int'(dut.word_data[swept_lane][31:26]);
+      if (swept_bits >= swept_trailer_bits && swept_trailer_edge < 0) begin
+        swept_trailer_edge = swept_edges;
+      end
+    end
+    if (dut.word_valid[swept_lane] === 1'b1 && dut.word_data[swept_lane][24] === 1'b1 && swept_sot_edge >= 0) begin
+      swept_eot_edge = swept_edges;
+    end
+    if (swept_ready_was && dut.lane_ready[swept_lane] === 1'b0) begin
+      swept_fall_edge = swept_edges;
+      swept_bits_at_fall = swept_bits;
+    end
+    swept_ready_was = dut.lane_ready[swept_lane] === 1'b1;
+    swept_edges++;
+  end
+
+  function automatic logic [3:0] lane_mask(input int lanes);
+    return lanes == 4 ? 4'hF : lanes == 2 ? 4'h3 : 4'h1;
+  endfunction
+
+  task automatic wait_stream_start(input int lane);
+    case (lane)
+      0: @(posedge dut.u_lane0.stream_start);
+      1: @(posedge dut.u_lane1.stream_start);
+      2: @(posedge dut.u_lane2.stream_start);
+      default: @(posedge dut.u_lane3.stream_start);
+    endcase
+  endtask
+
+  task automatic wait_ready(input int lane, input logic level);
+    while (dut.lane_ready[lane] !== level) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Packets and triggers of a burst cut by a lane reset
+  task automatic judge_cut(input string name, input expected_t sent[$], input bit sot_seen);
+    int    wrong;
+    int    next;
+    string detail;
+    wrong = 0;
+    detail = "";
+    if (!sot_seen && received.size() != 0) begin
+      wrong++;
+      detail = $sformatf("%0d packets of a burst whose SOT word on the reset lane never reached the top",
+                         received.size());
+    end
+    if (received.size() > sent.size() && wrong == 0) begin
+      wrong++;
+      detail = $sformatf("%0d packets, %0d sent", received.size(), sent.size());
+    end
+    for (int index = 0; index < received.size() && index < sent.size(); index++) begin
+      bit last;
+      bit whole;
+      bit prefix;
+      last = index == received.size() - 1;
+      whole = received[index].data == sent[index].data && !received[index].error;
+      prefix = received[index].data.size() <= sent[index].data.size() && received[index].error;
+      for (int position = 0; prefix && position < received[index].data.size(); position++) begin
+        prefix = received[index].data[position] == sent[index].data[position];
+      end
+      if (!(whole || (last && prefix)) && wrong == 0) begin
+        detail = $sformatf("packet %0d of %0d: %0d bytes %s error %0b, sent %0d bytes %s", index, received.size(),
+                           received[index].data.size(), hex_of(received[index].data, 8), received[index].error,
+                           sent[index].data.size(), hex_of(sent[index].data, 8));
+        wrong++;
+      end
+    end
+    check({name, "_packets"}, wrong == 0,
+          wrong == 0 ? $sformatf("%0d of %0d packets, in order, the last whole or ending with out_error",
+                                 received.size(), sent.size()) : detail);
+
+    // Each trigger must belong to a header of the burst, in order, and a packet carries out_trigger exactly when
+    // a trigger with its tag fired.
+    wrong = 0;
+    detail = "";
+    next = 0;
+    foreach (triggers[index]) begin
+      while (next < sent.size() && slots_of(sent[next].header) != triggers[index].slot) begin
+        next++;
+      end
+      if (next == sent.size() && wrong == 0) begin
+        detail = $sformatf("trigger %0d (slots %02h) explained by no header of the burst", index, triggers[index].slot);
+        wrong++;
+      end else begin
+        next++;
+      end
+    end
+    for (int index = 0; index < received.size() && index < sent.size(); index++) begin
+      bit fired;
+      fired = 1'b0;
+      foreach (triggers[number]) begin
+        fired |= triggers[number].tag === received[index].tag && triggers[number].slot == slots_of(sent[index].header);
+      end
+      if (received[index].trigger && slots_of(sent[index].header) == 0 && wrong == 0) begin
+        detail = $sformatf("packet %0d (header %08h) out_trigger 1 with no matching slot", index, sent[index].header);
+        wrong++;
+      end else if (received[index].trigger != fired && !received[index].error && wrong == 0) begin
+        detail = $sformatf("packet %0d (header %08h) out_trigger %0b, its trigger %s", index, sent[index].header,
+                           received[index].trigger, fired ? "fired" : "did not fire");
+        wrong++;
+      end
+    end
+    check({name, "_marks"}, wrong == 0,
+          wrong == 0 ? $sformatf("%0d triggers, each for a header of the burst and on its packet", triggers.size()) :
+                       detail);
+  endtask
+
+  task automatic lane_reset_sweep(input int lane, input int cut_lanes, input int next_lanes, input bit with_write,
+                                  input int late_lane);
+    real    even [4] = '{default: 0.0};
+    real    late [4] = '{default: 0.0};
+    int     reached [5] = '{default: 0};     // by cycles from the SOT word to the fall
+    int     before_sot;
+    int     after_eot;
+    int     step;
+    int     lanes_now;
+    string  sweep;
+    string  reached_text;
+    bit     all_reached;
+    bit     outside;
+    sweep = $sformatf("lane%0d_%s%0dto%0d_late%0d", lane, with_write ? "write" : "alone", cut_lanes, next_lanes,
+                      late_lane);
+    late[late_lane] = 150.0 * SAMPLE;
+    outside = lane >= cut_lanes;
+    swept_lane = lane;
+    reset_all();
+    control(cut_lanes);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h39, frame_values, type_masks);
+    wait_cycles(60);
+    lanes_now = cut_lanes;
+    before_sot = 0;
+    after_eot = 0;
+
+    // Quarter lane cycles after the lane's first bits: sparse before the SOT word, every quarter cycle around it,
+    // every three lane cycles through the data and every twelve through the trailer, up to two trials after the
+    // EOT word.
+    step = 0;
+    while (after_eot < 2 && step <= 800) begin
+      bytes_t      data;
+      expected_t   cut[$];
+      expected_t   expected[$];
+      logic [31:0] value;
+      int          errors_before;
+      int          offset;
+      bit          sot_seen;
+      bit          kept;
+      bit          trailer_found;
+      string       label;
+      label = $sformatf("%s_step%0d", sweep, step);
+      if (lanes_now != cut_lanes) begin
+        control(cut_lanes);
+        wait_cycles(20);
+        lanes_now = cut_lanes;
+      end
+      u_lane0.rewind();
+      u_lane1.rewind();
+      u_lane2.rewind();
+      u_lane3.rewind();
+      burst_number = 0;
+
+      // Burst cut by the lane's reset
+      read(DESKEW_ERRORS, value);
+      errors_before = int'(value);
+      data = frame_data(2, 16);
+      split_packets(data, 1'b0, cut);
+      clear_records();
+      swept_sot_edge = -1;
+      swept_eot_edge = -1;
+      swept_fall_edge = -1;
+      swept_first_edge = -1;
+      swept_trailer_edge = -1;
+      swept_trailer_bits = (8 * data.size() + 64) / cut_lanes;
+      send_burst(data, cut_lanes, 222.222, even, '{default: 0}, outside ? 4'hF : lane_mask(cut_lanes));
+      wait_stream_start(lane);
+      #(step * 711.0 / 4.0);
+      lane_rst_n[lane] = 1'b0;
+      wait_ready(lane, 1'b0);
+      if (with_write) begin
+        // The write must come after lane 0's time word, or the cut burst itself runs on the new lane set.
+        for (int wait_count = 0; lane != 0 && swept_first_edge < 0 && wait_count < 200; wait_count++) begin
+          @(negedge core_clk);
+        end
+        wait_cycles(3);
+        control(next_lanes);
+        lanes_now = next_lanes;
+      end
+      wait_cycles(60);
+      lane_rst_n[lane] = 1'b1;
+      wait_ready(lane, 1'b1);
+      settle();
+      sot_seen = swept_sot_edge >= 0 && swept_sot_edge < swept_fall_edge;
+      kept = outside || (sot_seen && swept_eot_edge >= 0 && swept_eot_edge < swept_fall_edge);
+      offset = sot_seen ? int'(swept_fall_edge - swept_sot_edge) : -1;
+      if (offset >= 1 && offset <= 4) begin
+        reached[offset]++;
+      end
+      before_sot += !sot_seen;
+      after_eot += sot_seen && swept_eot_edge >= 0 && swept_eot_edge < swept_fall_edge;
+      note($sformatf("%s: lane_ready fell %s after %0d bits of the lane (%0d of data), %0d packets and %0d triggers",
+                     label,
+                     !sot_seen ? "before the lane's SOT word reached the top" :
+                     swept_eot_edge >= 0 && swept_eot_edge < swept_fall_edge ?
+                                 $sformatf("%0d cycles after the lane's EOT word", swept_fall_edge - swept_eot_edge) :
+                                 $sformatf("%0d cycles after the lane's SOT word", offset),
+                     swept_bits_at_fall, 8 * data.size() / cut_lanes, received.size(), triggers.size()));
+      if (kept) begin
+        judge_burst({label, "_whole"}, cut);
+      end else begin
+        judge_cut({label, "_cut"}, cut, sot_seen);
+      end
+      // The stream path finds the trailer in the held header after the last packet and the 4 bytes after it, and a
+      // cut that it reaches after that is not counted. A fall before the lane's word that completes those 8 bytes
+      // must be counted, and one from 41 cycles after it (the stream path's latency to a burst's first beat) must
+      // not. Between the two the count depends on the stream path's pipeline and is only noted.
+      trailer_found = !kept && swept_trailer_edge >= 0 && swept_trailer_edge < swept_fall_edge;
+      read(DESKEW_ERRORS, value);
+      if (trailer_found && swept_fall_edge - swept_trailer_edge < 41) begin
+        note($sformatf("%s: count not judged, fall %0d cycles after the trailer's first 8 bytes, DESKEW_ERRORS %0d to %0d",
+                       label, swept_fall_edge - swept_trailer_edge, errors_before, value));
+      end else begin
+        check({label, kept ? "_not_counted" : trailer_found ? "_trailer_not_counted" : "_counted"},
+              int'(value) == errors_before + (kept || trailer_found ? 0 : 1),
+              $sformatf("DESKEW_ERRORS %0d to %0d, expected %s", errors_before, value,
+                        kept ? "no count after the EOT word or outside the lane set" :
+                        trailer_found ? "no count for a cut in the trailer" : "one count for the cut burst"));
+      end
+
+      // First burst after the reset
+      data = frame_data(2, 16);
+      split_packets(data, 1'b0, expected);
+      clear_records();
+      send_burst(data, lanes_now, 222.222, late, '{default: 0}, lane_mask(lanes_now));
+      settle();
+      judge_burst({label, "_after_reset"}, expected);
+      step += step < 32 ? 8 : step < 56 ? 1 : step < 368 ? 12 : 48;
+    end
+
+    all_reached = 1'b1;
+    reached_text = "";
+    for (int offset = 1; offset <= 4; offset++) begin
+      all_reached &= reached[offset] > 0;
+      reached_text = {reached_text, $sformatf(" %0d", reached[offset])};
+    end
+    check({sweep, "_span"}, all_reached && before_sot > 0 && after_eot > 0,
+          $sformatf("%0d trials before the SOT word, 1 to 4 cycles after it:%s, %0d after the EOT word", before_sot,
+                    reached_text, after_eot));
+  endtask
+
+  // Lane 0 and then the reset lane is the latest in the next burst. Lanes 2 and 3 are outside a two-lane set, and
+  // their reset must then leave the burst whole.
+  task automatic case_lane_reset_sot();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int late_lane = 0; late_lane <= lane; late_lane += lane == 0 ? 1 : lane) begin
+        if (late_lane < 2) begin
+          lane_reset_sweep(lane, 2, 2, 1'b0, late_lane);
+        end
+        lane_reset_sweep(lane, 2, 4, 1'b1, late_lane);
+        lane_reset_sweep(lane, 4, 4, 1'b0, late_lane);
+        lane_reset_sweep(lane, 4, 4, 1'b1, late_lane);
+        if (late_lane < 2) begin
+          lane_reset_sweep(lane, 4, 2, 1'b1, late_lane);
+        end
+      end
+    end
+  endtask
+
   // TRIGGER PATH GAVE UP, STREAM PATH KEPT
   // Each lane carries four bytes, all in its SOT word. Lane 2's clock stops for 80 ns as its SOT word leaves the
   // packer, so that word reaches the top late with its own tag. The trigger path times out and gives the burst
@@ -2728,6 +3026,7 @@ module plover_cases_tb;
       "two_sot_queue": case_two_sot_queue();
       "settings_hold": case_settings_hold();
       "lane0_reset_sot": case_lane0_reset_sot();
+      "lane_reset_sot": case_lane_reset_sot();
       "deskew_tag_wrap": case_deskew_tag_wrap();
       "sot_time_extend": case_sot_time_extend();
       "trigger_gave_up": case_trigger_gave_up();

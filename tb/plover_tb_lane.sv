@@ -151,6 +151,17 @@ module plover_tb_lane (
     return !active && items_started == items_written;
   endfunction
 
+  // Starts the item and byte stores again from their first entries, so that a long sweep can send more bursts
+  // than the stores hold. Only an idle transmitter is rewound.
+  task automatic rewind();
+    if (idle()) begin
+      items_written = 0;
+      items_started = 0;
+      bytes_written = 0;
+      steps_written = 0;
+    end
+  endtask
+
   // Deterministic edge jitter in samples/16, from the item and bit number.
   function automatic real edge_offset(input int index);
     int unsigned mix;
