@@ -31,7 +31,8 @@ def top_view_note(args):
 
 
 # The database and sign-off run that each level of the package comes from, with the make targets that
-# wrote its files. The top is the release database or the functional ECO built on it.
+# wrote its files. The top is the release database or a functional ECO built on it, whose targets end in
+# the database's suffix (plover_top_eco2 gives final-eco2).
 def sources(args):
     found = {"plover_lane": ("plover_lane", {"gds": "gds-lane", "views": "views-lane", "final": "final-lane",
                                              "signoff": "signoff-lane", "equiv": "equiv-final-lane",
@@ -41,9 +42,24 @@ def sources(args):
                                               "signoff": "signoff-top", "equiv": "equiv-final-top",
                                               "checks": args.top_checks})
     else:
-        found["plover_top"] = (args.top, {"gds": "gds-eco", "views": "views-eco", "final": "final-eco",
-                                          "signoff": "signoff-eco", "equiv": "equiv-eco", "checks": args.top_checks})
+        suffix = args.top.removeprefix("plover_top_")
+        found["plover_top"] = (args.top, {"gds": f"gds-{suffix}", "views": f"views-{suffix}",
+                                          "final": f"final-{suffix}", "signoff": f"signoff-{suffix}",
+                                          "equiv": f"equiv-{suffix}", "checks": args.top_checks})
     return found
+
+
+# ECO CHAIN
+# The top's databases from the release's up to the one in the package, each ECO built on the routed
+# database before it, with the patches that each ECO adds.
+def chain(args):
+    steps = [("plover_top", [])]
+    for level, *patches in args.eco or []:
+        steps.append((level, patches))
+    levels = [level for level, _ in steps]
+    if args.top not in levels:
+        return steps, [f"NO ECO {args.top}: name it and its patches with --eco"]
+    return steps[:levels.index(args.top) + 1], []
 
 
 # PACKAGE
@@ -188,7 +204,9 @@ def verdict_of(path):
 def main():
     parser = argparse.ArgumentParser(description="Gathers the hand-off package and writes its manifest.")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--top", default="plover_top", help="database of the top: plover_top or its ECO")
+    parser.add_argument("--top", default="plover_top", help="database of the top: plover_top or one of its ECOs")
+    parser.add_argument("--eco", nargs="+", action="append", metavar=("LEVEL", "PATCH"),
+                        help="an ECO's database and the patches it adds, in the order they were built")
     parser.add_argument("--checks", required=True)
     parser.add_argument("--top-checks", help="logs of the top's own checks, if apart from --checks")
     parser.add_argument("--ports", required=True)
@@ -198,6 +216,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.top_checks = args.top_checks or args.checks
+    steps, faults = chain(args)
 
     out = Path(args.out)
     if out.exists():
@@ -213,7 +232,6 @@ def main():
             reports[run] = json.loads(path.read_text())
 
     rows = []
-    faults = []
     for folder, name, source, content, target, commit, cover, note in entries(args):
         if not source.is_file():
             faults.append(f"MISSING {folder}/{name}: {source} (make {target})")
@@ -248,6 +266,7 @@ def main():
                     read = report.get("inputs", {}).get(key)
                     if read is None:
                         covered += f"; {key} is not among the run's inputs"
+                        faults.append(f"UNREAD {folder}/{name}: {where} did not read {key}")
                     elif key.startswith("build/") and Path(args.build, *Path(key).parts[1:]).is_file():
                         if read == sha256(Path(args.build, *Path(key).parts[1:])):
                             covered += f"; the run read {key} as it is now"
@@ -285,6 +304,23 @@ def main():
         failing = [check for check, state in report["checks"].items() if state.get("status") in ("fail", "open")]
         lines.append(f"{name}: SIGNOFF {report['verdict']} in {args.signoff}/{run} (sign-off {report['version']})"
                      + (f", not passed: {', '.join(failing)}" if failing else ""))
+    lines += ["", "Databases of the top, each ECO on the routed database before it:"]
+    for number, (level, patches) in enumerate(steps):
+        path = Path(args.signoff) / level / "report.json"
+        if path.is_file():
+            report = json.loads(path.read_text())
+            verdict = f"SIGNOFF {report['verdict']} in {args.signoff}/{level} (sign-off {report['version']})"
+        else:
+            verdict = f"no sign-off report in {args.signoff}/{level}"
+            faults.append(f"MISSING {path}, the verdict of {level}")
+        start = "the release's top" if number == 0 else f"ECO on {steps[number - 1][0]}"
+        lines.append(f"    {level} ({start}, database {args.build}/{level}): {verdict}")
+        for patch in patches:
+            if Path(patch).is_file():
+                lines.append(f"        {patch}  sha256 {sha256(Path(patch))}")
+            else:
+                lines.append(f"        {patch}  MISSING")
+                faults.append(f"MISSING {patch}, a patch of {level}")
     lines.append("")
     for row in rows:
         path, content, target, commit, covered, note, digest = row

@@ -231,6 +231,34 @@ def chains(package):
     return rows
 
 
+# DATABASES OF THE TOP
+# The manifest's chain from the release's top to the package's, each ECO with its patches and verdict.
+def databases(package):
+    rows = []
+    section = False
+    for line in read(package / "MANIFEST.txt").splitlines():
+        if line.startswith("Databases of the top"):
+            section = True
+            continue
+        if section and not line.strip():
+            break
+        if not section:
+            continue
+        step = re.match(r"^    (\S+) \((.*?), database \S+\): (.*?)(?: in \S+)?(?: \(sign-off [^)]*\))?$", line)
+        patch = re.match(r"^        (\S+)  (?:sha256 \w+|MISSING)$", line)
+        if step:
+            start = "none, the release's top" if step.group(2) == "the release's top" else \
+                f"``{step.group(2).removeprefix('ECO on ')}``"
+            rows.append([f"``{step.group(1)}``", start, step.group(3), []])
+        elif patch and rows:
+            rows[-1][3].append(patch.group(1))
+        else:
+            faults.append(f"unparsed line in the manifest's databases: {line.strip()}")
+    if not rows:
+        faults.append("the manifest names no databases of the top")
+    return [row[:3] + [", ".join(row[3]) or "none"] for row in rows]
+
+
 # OPEN ITEMS
 def pending(path):
     rows = []
@@ -272,6 +300,7 @@ def main():
     tables["neighbours"] = table(["Level", "Corner", "Verdict", "Worst", "Misses"], neighbours(package))
     tables["chains"] = table(["Chains", "Where", "Domain", "Flops a chain"], chains(package))
     tables["figures"] = table(["Figure", "Limit", "Measured", "Check"], figures(package))
+    tables["databases"] = table(["Database", "Built on", "Verdict", "Patches"], databases(package))
     tables["pending"] = table(["Row", "Figure and cause"], pending(Path(args.pending)))
 
     for name, lines in tables.items():
