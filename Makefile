@@ -458,8 +458,6 @@ view-timing-bad: $(addprefix $(BUILD)/$(TOP_BUILD)/,plover_top_ff.lib final.v)
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_RUN = signoff run -j $(THREADS)
-ECO_SIGNOFF_THREADS ?= 6
-ECO_SIGNOFF_RUN = signoff run -j $(ECO_SIGNOFF_THREADS)
 
 .PHONY: ci ci-rest ci-signoff ci-early
 # The sign-off command's checks on the RTL run beside the flow, each on its own share of the cores,
@@ -497,7 +495,7 @@ ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
 
 # SIGN-OFF
 # One command from a clean checkout builds every level to GDS and both functional ECOs on the routed top,
-# runs the sign-off command on the partition, the top, and then release 1.1's ECO and release 1.2's side by side,
+# runs the sign-off command on the partition, the top, release 1.1's ECO and release 1.2's in that order,
 # and the project's own checks, simulations and directed cases. Each check has the files it reads as
 # prerequisites, so it starts once they exist and runs beside the sign-off runs. The top's checks take
 # minutes where a sign-off run takes most of an hour, so they run on the release database, on release
@@ -558,17 +556,17 @@ $(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
 $(BUILD)/signoff/$(eco_level).rc: eco-sources $(addprefix $(BUILD)/$(eco_level)/,synth.v final.def final.v final.spef final.gds) \
     $(BUILD)/plover_top/final.def $(BUILD)/signoff/plover_top.rc
 	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/$(eco_level).commit
-	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco_level).toml -D build=$(BUILD)/$(eco_level) -D lane=$(BUILD)/plover_lane \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco_level).toml -D build=$(BUILD)/$(eco_level) -D lane=$(BUILD)/plover_lane \
 	    --out $(BUILD)/signoff/$(eco_level) >$(BUILD)/signoff/$(eco_level).log 2>&1; echo $$? >$@
 	@tail -n 1 $(BUILD)/signoff/$(eco_level).log
 
-# Release 1.2's run reads release 1.1's layout as its frozen start. The two ECO runs follow the top's run
-# side by side, each on fewer threads, which saves about half an hour of the whole command.
+# Release 1.2's run reads release 1.1's layout as its frozen start, and follows release 1.1's run. Two
+# whole runs of the top side by side could exceed the machine's memory.
 $(BUILD)/signoff/$(eco2_level).rc: eco2-sources \
     $(addprefix $(BUILD)/$(eco2_level)/,synth.v final.def final.v final.spef final.gds) \
-    $(BUILD)/$(eco_level)/final.def $(BUILD)/signoff/plover_top.rc
+    $(BUILD)/$(eco_level)/final.def $(BUILD)/signoff/$(eco_level).rc
 	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/$(eco2_level).commit
-	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco2_level).toml -D build=$(BUILD)/$(eco2_level) -D lane=$(BUILD)/plover_lane \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco2_level).toml -D build=$(BUILD)/$(eco2_level) -D lane=$(BUILD)/plover_lane \
 	    --out $(BUILD)/signoff/$(eco2_level) >$(BUILD)/signoff/$(eco2_level).log 2>&1; echo $$? >$@
 	@tail -n 1 $(BUILD)/signoff/$(eco2_level).log
 
