@@ -1076,6 +1076,14 @@ net, input, endpoint and carried cell, as sign-off counts them.
      - 3 (N + I + E + C + G)
      - 6,093
 
+The cone above was measured by a finder that judged a restructured cone unchanged when it agreed on 4,096 random
+patterns. Patch 05's term acts only in a burst's first running cycle, which no pattern reached for lanes 2 and 3, so
+the head valid flags of those two lane queues were left out, and the first layouts kept release 1.1's logic there.
+The equivalence check of the ECO's netlist found it. The finder now proves such a cone equal with a solver before it
+leaves it out, and then finds the plan's 49 endpoints, with 848 cells, 861 nets, 291 inputs and 869 cells of release
+1.1's cone. By the same rules these would give 1,716, 1,130, 0 and 6,147. The goals stay as committed before the first
+layout, which are the tighter ones.
+
 Measured figures
 ================
 

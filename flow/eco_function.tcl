@@ -3,12 +3,17 @@ set ::clock_tree_built 1
 
 # SETTINGS OF THE ECO
 # The start database with its sign-off extraction, the start's synthesized netlist and the patched one,
-# the prefix of the carried cells and nets, release inverters to swap, the density for placing the new
-# cells, and whether every start cell keeps its width and place.
+# the prefix of the carried cells and nets, whether restructured cones that share cells with the changed
+# ones are proved by the solver, release inverters to swap, the density for placing the new
+# cells, the setup margin of the repair on global routes and whether it repairs hold, slew and load,
+# and whether every start cell is left as it is.
 set start $::env(ECO_START)
 set prefix $::env(ECO_PREFIX)
 set gray_swaps $::env(ECO_GRAY_SWAPS)
 set new_cell_density $::env(ECO_DENSITY)
+set global_setup_margin $::env(ECO_SETUP_MARGIN)
+set global_hold $::env(ECO_GLOBAL_HOLD)
+set global_design $::env(ECO_GLOBAL_DESIGN)
 set keep_start_cells $::env(ECO_KEEP_START_CELLS)
 read_db $start.odb
 read_constraints $::env(SDC)
@@ -60,8 +65,9 @@ set release_cells [snapshot]
 # The patched RTL's netlist and the release's are compared endpoint by endpoint: register and macro
 # inputs and output ports, matched by name, whose fan-in cone differs in function.
 set lefs [concat $::env(LEFS) $::env(MACRO_LEFS)]
+set proof [expr {$::env(ECO_PROVE_SHARED) ? "--prove-shared" : ""}]
 exec python3 scripts/eco_cones.py --reference $::env(ECO_REFERENCE) --netlist $::env(ECO_NETLIST) \
-    --prefix $prefix --lef {*}$lefs --liberty {*}$::env(LIBERTY_SS) --out $results/eco_cones.tcl > $results/logs/eco_cones.log 2>@1
+    --prefix $prefix {*}$proof --lef {*}$lefs --liberty {*}$::env(LIBERTY_SS) --out $results/eco_cones.tcl > $results/logs/eco_cones.log 2>@1
 puts [read [open $results/logs/eco_cones.log]]
 source $results/eco_cones.tcl
 puts $report [format "cone:        %d cells for %d changed endpoints, %d inputs, %d new registers, %d removed registers" \
@@ -343,22 +349,46 @@ foreach inst $created {
 }
 
 # START CELLS
-# With ECO_KEEP_START_CELLS set, every start cell goes back to its own place after each repair, and a
-# start cell that repair resized keeps its new size only where that fits there. Otherwise it takes its
-# own size back, at the threshold voltage that repair chose for it. Repair legalizes a cell that it
-# widens at once, which can move it and its neighbours by a site or two even with -skip_cell_moves: the
-# first trial of release 1.2 put every resized start cell back to its width but not to its place, and
-# moved 553. The kit's threshold flavours share their pins and outline.
+# With ECO_KEEP_START_CELLS set, repair leaves every start cell as it is and works with new cells and
+# buffers alone. In the first layout of release 1.2, repair resized 546 start cells in place and
+# buffered release paths of the store that the patch does not reach, and its later rounds left one of
+# them at -9.8 ps. The cells that were marked already keep their mark.
+proc hold_start_cells {hold} {
+    if {!$::keep_start_cells} {
+        return
+    }
+    if {$hold} {
+        set ::marked {}
+        foreach inst [$::block getInsts] {
+            if {[dict exists $::release_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend ::marked $inst
+            }
+        }
+    } else {
+        foreach inst $::marked {
+            $inst setDoNotTouch 0
+        }
+        set ::marked {}
+    }
+}
+
+# Every start cell also goes back to its own place after each repair, and a start cell that repair
+# resized keeps its new size only where that fits there. Otherwise it takes its own size back, at the
+# threshold voltage that repair chose for it. Repair legalizes a cell that it widens at once, which can
+# move it and its neighbours by a site or two even with -skip_cell_moves: a trial that put every resized
+# start cell back to its width but not to its place moved 553. The kit's threshold flavours share their
+# pins and outline.
 proc flavour {master} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master ""
 }
 
-proc overlaps {rows x_min x_max y} {
+proc overlaps {rows x_min x_max y name} {
     if {![dict exists $rows $y]} {
         return 0
     }
     foreach span [dict get $rows $y] {
-        if {[lindex $span 0] < $x_max && $x_min < [lindex $span 1]} {
+        if {[lindex $span 0] < $x_max && $x_min < [lindex $span 1] && [lindex $span 2] ne $name} {
             return 1
         }
     }
@@ -384,15 +414,16 @@ proc restore_start_cells {} {
             $inst setLocation {*}$location
             incr placed
         }
+        # A resized cell first holds the room of its own size, which the start has free for it.
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
             lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
         } elseif {[[master $was] getWidth] != [[$inst getMaster] getWidth]} {
             lappend resized $inst
-        } else {
-            lassign $location x y
-            dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
         }
+        lassign $location x y
+        dict lappend rows $y [list $x [expr {$x + [[master $was] getWidth]}] $name]
     }
     foreach blockage [$::block getBlockages] {
         set box [$blockage getBBox]
@@ -405,13 +436,14 @@ proc restore_start_cells {} {
         lassign $location x y
         set x_max [expr {$x + [[$inst getMaster] getWidth]}]
         set y_max [expr {$y + [[$inst getMaster] getHeight]}]
-        set fits [expr {$x_max <= [$core xMax] && ![overlaps $rows $x $x_max $y]}]
+        set fits [expr {$x_max <= [$core xMax] && ![overlaps $rows $x $x_max $y [$inst getName]]}]
         foreach box $obstacles {
             if {$fits && [lindex $box 0] < $x_max && $x < [lindex $box 2] && [lindex $box 1] < $y_max && $y < [lindex $box 3]} {
                 set fits 0
             }
         }
         if {$fits} {
+            dict lappend rows $y [list $x $x_max [$inst getName]]
             incr kept
         } else {
             set was [master $was]
@@ -421,9 +453,7 @@ proc restore_start_cells {} {
             $inst swapMaster [expr {$target eq "NULL" ? $was : $target}]
             $inst setOrient [lindex [dict get $::release_cells [$inst getName]] 3]
             $inst setLocation $x $y
-            set x_max [expr {$x + [$was getWidth]}]
         }
-        dict lappend rows $y [list $x $x_max]
     }
     puts $::report [format "start cells: %d resized in place, %d back to their own width, %d back to their place" \
         $kept [expr {[llength $resized] - $kept}] $placed]
@@ -577,14 +607,24 @@ foreach {partition bit} $gray_swaps {
 # REPAIR ON GLOBAL ROUTES
 # The new cones are repaired on global routes before any detailed routing, so that the router meets
 # their buffers once. Repaired after detailed routing alone, each round's reroute undid part of the
-# last round's gain.
+# last round's gain. Release 1.2 leaves hold to the rounds on sign-off's extraction: on global routes
+# four release endpoints of u_config read up to 1 ps short, and the repair put 520 buffers around them,
+# three of which took the setup slack of the path from u_lane2 to the store down to +0.8 ps. It leaves
+# slew and load to them too: on global routes 193 buffers went to nets that the estimate took for long
+# or slow at the partitions' edges, and took the top region to 62.0% of its room.
 global_route -end_incremental
 estimate_parasitics -global_routing
 set before_global [snapshot]
 global_route -start_incremental
-repair_design -match_cell_footprint
-repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
-repair_timing -setup -setup_margin 10 -skip_cell_moves -match_cell_footprint -skip_buffer_removal
+hold_start_cells 1
+if {$global_design} {
+    repair_design -match_cell_footprint
+}
+if {$global_hold} {
+    repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
+}
+repair_timing -setup -setup_margin $global_setup_margin -skip_cell_moves -match_cell_footprint -skip_buffer_removal
+hold_start_cells 0
 restore_start_cells
 legalize_new $before_global
 
@@ -631,9 +671,9 @@ proc reroute {before} {
     detailed_route -output_drc $::results/reports/eco_drc.rpt \
         -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
 
-    # Where the router leaves violations, the nets there and those of the cells there lose their wires
-    # and are routed again, at most three times. The held wires around new cells packed between held
-    # start cells left it short of tracks.
+    # Where the router leaves violations, the nets there and those of the cells within a micron lose
+    # their wires and are routed again, at most three times. The held wires around new cells packed
+    # between held start cells left it short of tracks.
     for {set pass 0} {$pass < 3} {incr pass} {
         set around [violation_nets $::results/reports/eco_drc.rpt]
         if {![llength $around]} {
@@ -664,26 +704,43 @@ proc reroute {before} {
 
 proc violation_nets {report} {
     set nets {}
+    set boxes {}
     if {![file exists $report]} {
         return $nets
     }
+    set margin [[ord::get_db_block] getDbUnitsPerMicron]
     set file [open $report]
     foreach line [split [read $file] "\n"] {
-        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-            continue
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.*)$} $source -> name]} {
+                    dict set nets $name 1
+                }
+            }
+        } elseif {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] offset [list -1 -1 1 1] {
+                expr {round($value * $margin) + $offset * $margin}
+            }]
         }
-        foreach source [split [string trim $sources] " "] {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-                dict set nets $name 1
-            } elseif {[regexp {^inst:(.*)$} $source -> name]} {
-                set inst [[ord::get_db_block] findInst $name]
-                if {$inst ne "NULL"} {
+    }
+    close $file
+
+    # Cells within a micron of a violation give up the wires of their nets too.
+    if {[llength $boxes]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[is_fill $inst] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
                     foreach net [signal_nets $inst] { dict set nets $net 1 }
+                    break
                 }
             }
         }
     }
-    close $file
     dict keys $nets
 }
 set rerouted [reroute $release_cells]
@@ -707,7 +764,9 @@ proc signoff_parasitics {name} {
 # REPAIR
 # Repair runs without margin, so that it reaches little beyond the changed cones: the release reads at
 # most a few picoseconds below zero here, where sign-off reads +18.4 ps. Slew and load of the new nets
-# go first, then hold at both corners and setup, with new buffers and resized cells alone.
+# go first, then hold at both corners and setup, with new buffers and resized cells alone. With start
+# cells kept, slew and load and hold are repaired only in a round that reads them short, since a hold
+# repair pads ends that meet it too.
 set repair_rounds 3
 set round 0
 while {1} {
@@ -723,9 +782,15 @@ while {1} {
     set before [snapshot]
     remove_fillers
     global_route -start_incremental
-    repair_design -match_cell_footprint
-    repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
+    hold_start_cells 1
+    if {$electrical > 0 || !$keep_start_cells} {
+        repair_design -match_cell_footprint
+    }
+    if {$whs < 0 || !$keep_start_cells} {
+        repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
+    }
     repair_timing -setup -setup_margin 0 -skip_cell_moves -match_cell_footprint -skip_buffer_removal
+    hold_start_cells 0
     restore_start_cells
     legalize_new $before
     set routed [reroute $before]

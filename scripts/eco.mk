@@ -10,15 +10,19 @@ plover_top_eco_NAME := eco
 plover_top_eco_PATCHES := eco/01-window-modulo.patch eco/02-settings-hold.patch eco/03-start-tag.patch \
     eco/04-two-sot-late.patch
 plover_top_eco_START := plover_top
-plover_top_eco_SETTINGS := ECO_PREFIX=eco ECO_GRAY_SWAPS="u_lane0 5 u_lane1 9" ECO_DENSITY=0.8 ECO_KEEP_START_CELLS=0
+plover_top_eco_SETTINGS := ECO_PREFIX=eco ECO_GRAY_SWAPS="u_lane0 5 u_lane1 9" ECO_DENSITY=0.8 ECO_SETUP_MARGIN=10 ECO_GLOBAL_HOLD=1 ECO_GLOBAL_DESIGN=1 \
+    ECO_KEEP_START_CELLS=0 ECO_PROVE_SHARED=0
 plover_top_eco_FROZEN := --start build/plover_top/final.def --out signoff/plover_top_eco.frozen.toml
 
 # Release 1.2
-# Every start cell keeps its width and place. The Gray inverters are swapped in the start already.
+# Repair leaves every start cell as it is, at its place, and repairs slew, load and hold only in rounds
+# on sign-off's extraction.
+# The Gray inverters are swapped in the start already.
 plover_top_eco2_NAME := eco2
 plover_top_eco2_PATCHES := $(plover_top_eco_PATCHES) eco/05-reset-sot.patch
 plover_top_eco2_START := plover_top_eco
-plover_top_eco2_SETTINGS := ECO_PREFIX=eco2 ECO_GRAY_SWAPS= ECO_DENSITY=0.8 ECO_KEEP_START_CELLS=1
+plover_top_eco2_SETTINGS := ECO_PREFIX=eco2 ECO_GRAY_SWAPS= ECO_DENSITY=0.8 ECO_SETUP_MARGIN=0 ECO_GLOBAL_HOLD=0 ECO_GLOBAL_DESIGN=0 \
+    ECO_KEEP_START_CELLS=1 ECO_PROVE_SHARED=1
 plover_top_eco2_FROZEN := --start build/plover_top_eco/final.def --target eco2-frozen --goals cone \
     --goals-in signoff/plover_top_eco2.toml --out signoff/plover_top_eco2.frozen.toml
 
@@ -72,7 +76,7 @@ $$(BUILD)/$(1)/synth.v: $$(BUILD)/$(1)/synth.hash
 $$(BUILD)/$(1)/cone/eco_cones.tcl: $$(BUILD)/$$($(1)_START)/synth.v $$(BUILD)/$(1)/synth.v scripts/eco_cones.py
 	@mkdir -p $$(@D)
 	python3 scripts/eco_cones.py --reference $$(BUILD)/$$($(1)_START)/synth.v --netlist $$(BUILD)/$(1)/synth.v \
-	    --prefix $(2) --lef $$(LEFS) $$(plover_top_MACRO_LEFS) --liberty $$(LIBERTY_SS) --out $$@ \
+	    --prefix $(2) $$(if $$(filter ECO_PROVE_SHARED=1,$$($(1)_SETTINGS)),--prove-shared) --lef $$(LEFS) $$(plover_top_MACRO_LEFS) --liberty $$(LIBERTY_SS) --out $$@ \
 	    > $$(@D)/eco_cones.log 2>&1 || { cat $$(@D)/eco_cones.log; exit 1; }
 
 # ECO STAGE

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Lists the logic that a functional ECO must carry from the patched netlist into the routed database."""
 import argparse
+import ast
 import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -59,6 +61,7 @@ def read_liberty_functions(paths):
                 if match and cell and pin:
                     expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[cell][pin] = compile(expression, cell, "eval")
+                    functions.setdefault("_text", {})[(cell, pin)] = expression
     return functions
 
 
@@ -263,6 +266,68 @@ class Simulation:
         return self.values[net]
 
 
+# PROOF OF A CONE
+# The two cones of one endpoint go to the SMT solver as Boolean formulas over the shared cone inputs.
+def smt_expression(node, names):
+    if isinstance(node, ast.Expression):
+        return smt_expression(node.body, names)
+    if isinstance(node, ast.Name):
+        return names[node.id]
+    if isinstance(node, ast.Constant):
+        return "true" if node.value else "false"
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return f"(not {smt_expression(node.operand, names)})"
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+        return f"({operator} {smt_expression(node.left, names)} {smt_expression(node.right, names)})"
+    raise SystemExit(f"cannot write {ast.dump(node)} for the solver")
+
+
+def smt_cone(netlist, cones, functions, net, tag, lines, leaves, done):
+    stack = [net]
+    while stack:
+        net = stack[-1]
+        if (tag, net) in done:
+            stack.pop()
+            continue
+        leaf = cones.leaf(net)
+        symbol = f"|{tag}:{net}|"
+        if leaf is not None:
+            leaves.add("|in:" + "|".join(leaf).replace("|", "/") + "|")
+            lines.append(f"(define-fun {symbol} () Bool {'|in:' + '|'.join(leaf).replace('|', '/') + '|'})")
+            done.add((tag, net))
+            stack.pop()
+            continue
+        name, pin = netlist.driver[net]
+        master, connections = netlist.cells[name]
+        inputs = {other_pin: other for other_pin, other in connections.items()
+                  if netlist.directions[master][other_pin] != "OUTPUT"}
+        waiting = [other for other in inputs.values() if (tag, other) not in done]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        if function(master) in ("TIEHI", "TIELO"):
+            body = "true" if function(master) == "TIEHI" else "false"
+        else:
+            text = functions["_text"][(master, pin)]
+            body = smt_expression(ast.parse(text, mode="eval"), {other_pin: f"|{tag}:{other}|" for other_pin, other in inputs.items()})
+        lines.append(f"(define-fun {symbol} () Bool {body})")
+        done.add((tag, net))
+        stack.pop()
+
+
+def cones_equal(old, old_cones, new, new_cones, functions, old_net, new_net):
+    lines, leaves, done = [], set(), set()
+    smt_cone(old, old_cones, functions, old_net, "old", lines, leaves, done)
+    smt_cone(new, new_cones, functions, new_net, "new", lines, leaves, done)
+    text = "".join(f"(declare-const {leaf} Bool)\n" for leaf in sorted(leaves)) + "\n".join(lines)
+    text += f"\n(assert (not (= |old:{old_net}| |new:{new_net}|)))\n(check-sat)\n"
+    answer = subprocess.run(["z3", "-in", "-T:60"], input=text, capture_output=True, text=True).stdout.strip()
+    if answer not in ("sat", "unsat"):
+        raise SystemExit(f"the solver gave no answer on the cone of {new_net}: {answer}")
+    return answer == "unsat"
+
+
 def endpoints(netlist):
     """Every register and macro input and every output port, with the net it reads."""
     points = {}
@@ -294,6 +359,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock-pins", nargs="+", default=["CLK"], help="pins whose cone is a clock")
     parser.add_argument("--prefix", default="eco", help="prefix of the carried cells and nets")
+    parser.add_argument("--prove-shared", action="store_true",
+                        help="prove each restructured cone that shares cells with the changed ones")
     parser.add_argument("--out", required=True, help="Tcl file of the cones")
     arguments = parser.parse_args()
 
@@ -345,14 +412,38 @@ def main():
 
     added_set = set(added)
     changed = []
-    restructured = 0
+    restructured = []
     for key, net in sorted(new_points.items()):
         if key not in old_points:
             changed.append(key)
         elif new_cones.digest(net) != old_cones.digest(old_points[key]):
-            restructured += 1
+            restructured.append(key)
             if reads_added(net) or new_simulation.value(net) != old_simulation.value(old_points[key]):
                 changed.append(key)
+
+    # SHARED CONES
+    # The patterns can miss a change that needs a rare state: release 1.2's pop changes the next state of
+    # head_valid in lanes 2 and 3 only when a burst is given up with one entry left, which neither the
+    # patterns nor the stage's equivalence guide showed. With --prove-shared, each restructured cone that
+    # shares a cell with a changed one is compared by the solver, and counts as changed unless proved equal.
+    if arguments.prove_shared:
+        shared = set()
+        for key in changed:
+            new_cones.cells_behind(new_points[key], shared)
+        proved = 0
+        for key in restructured:
+            if key in changed:
+                continue
+            reached = set()
+            new_cones.cells_behind(new_points[key], reached)
+            if not reached & shared:
+                continue
+            if cones_equal(old, old_cones, new, new_cones, functions, old_points[key], new_points[key]):
+                proved += 1
+            else:
+                changed.append(key)
+                print("proved different:", *key)
+        print(f"shared cones: {proved} proved equal")
     clock_changes = [key for key in changed if key[2] in arguments.clock_pins and key[1] not in added]
     if clock_changes:
         raise SystemExit("a clock cone changed, which this stage does not carry: " + str(clock_changes[:5]))
@@ -443,11 +534,11 @@ def main():
         out.write("}\n")
         out.write("set eco_removed_registers {" + tcl_list(old_registers[base] for base in removed) + "}\n")
 
-    print(f"endpoints: {len(new_points)} in the patched netlist, {restructured} restructured, {len(data_changed)} changed")
+    print(f"endpoints: {len(new_points)} in the patched netlist, {len(restructured)} restructured, {len(data_changed)} changed")
     print(f"registers: {len(added)} added, {len(removed)} removed")
     print(f"cone: {len(cone)} cells, {sum(1 for name in nets.values() if name)} nets, {len(leaves)} inputs; "
           f"the release's cone of the same endpoints: {len(released_cone)} cells")
-    for key in data_changed[:40]:
+    for key in data_changed:
         print("changed", *key)
 
 
