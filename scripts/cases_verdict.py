@@ -101,14 +101,15 @@ def main():
         listed_cases += verdict == "LISTED"
 
     # A listed miss that no longer fails must leave the list.
+    stale = 0
     for pattern, key in misses:
         case = pattern.split(".", 1)[0]
         if case in args.cases and pattern not in used and not args.good_dir:
             print(f"MISS listed check {pattern} ({key}) did not fail: take it off the list")
-            failed_cases += 1
+            stale += 1
     print(f"cases: {len(args.cases) - failed_cases - listed_cases} pass, {listed_cases} with listed misses, "
-          f"{failed_cases} fail")
-    return 1 if failed_cases else 0
+          f"{failed_cases} fail" + (f", {stale} listed checks that did not fail" if stale else ""))
+    return 1 if failed_cases or stale else 0
 
 
 if __name__ == "__main__":

@@ -1803,50 +1803,76 @@ module plover_cases_tb;
   endtask
 
   // RESET OF EACH LANE AROUND ITS SOT WORD
-  // One lane's reset falls before that lane's SOT word reaches the top, 1 to 4 cycles after it, through the burst
-  // and after its EOT word. CONTROL is written while lane_ready is low, to another lane set or to the same one, or
-  // not at all. What leaves of the cut burst must be the first of its packets, the last of them possibly cut with
-  // out_error, with a trigger only for a header that matches. The cut is counted once in DESKEW_ERRORS unless the
-  // lane's EOT word came first or the lane is outside the burst's lane set, in which cases the burst leaves whole.
-  // The first burst after the reset, on the lanes that CONTROL then holds and with one lane the latest by 150
-  // samples, must leave whole with its marks.
-  int     swept_lane = 0;
-  longint swept_edges = 0;
-  longint swept_sot_edge = -1;
-  longint swept_eot_edge = -1;
-  longint swept_fall_edge = -1;
-  longint swept_first_edge = -1;           // lane 0's SOT word at the top
-  bit     swept_ready_was = 1'b0;
-
-  int     swept_bits = 0;                  // bits of the lane's words from its SOT word on
-  int     swept_bits_at_fall = 0;
-  int     swept_trailer_bits = 0;          // the lane's data and its share of the trailer's first 8 bytes
-  longint swept_trailer_edge = -1;         // the word that completes them
+  // One lane's reset, or two lanes' together, falls before the lane's SOT word reaches the top, 1 to 4 cycles after
+  // it, through the burst and after its EOT word. CONTROL is written while lane_ready is low, to another lane set or
+  // to the same one, or not at all. What leaves of the cut burst must be the first of its packets, the last of them
+  // possibly cut with out_error, with a trigger only for a header that matches. The cut is counted once in
+  // DESKEW_ERRORS unless the lane's EOT word came first or the lane is outside the burst's lane set, in which cases
+  // the burst leaves whole. A burst in which another lane of the set gives no SOT word never runs, whatever the
+  // reset. The first
+  // burst after the reset, on the lanes that CONTROL then holds and with one lane the latest by 150 samples, must
+  // leave whole with its marks.
+  logic [3:0] swept_mask = 4'b0001;
+  longint     swept_edges = 0;
+  longint     swept_first_edge = -1;       // lane 0's SOT word at the top
+  longint     lane_sot_edge [4];
+  longint     lane_eot_edge [4];
+  longint     lane_fall_edge [4];
+  longint     lane_rise_edge [4];
+  longint     lane_trailer_edge [4];       // the word that completes the lane's data and its trailer share
+  int         lane_bits [4];               // bits of the lane's words from its SOT word on
+  int         lane_bits_at_fall [4];
+  bit         lane_ready_was [4] = '{default: 1'b0};
+  int         swept_trailer_bits = 0;      // a lane's data and its share of the trailer's first 8 bytes
 
   always @(posedge core_clk) begin
     if (dut.word_valid[0] === 1'b1 && dut.word_data[0][25] === 1'b1) begin
       swept_first_edge = swept_edges;
     end
-    if (dut.word_valid[swept_lane] === 1'b1 && dut.word_data[swept_lane][25] === 1'b1) begin
-      swept_sot_edge = swept_edges;
-      swept_bits = 0;
-    end
-    if (dut.word_valid[swept_lane] === 1'b1) begin
-      swept_bits += int'(dut.word_data[swept_lane][31:26]);
-      if (swept_bits >= swept_trailer_bits && swept_trailer_edge < 0) begin
-        swept_trailer_edge = swept_edges;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (dut.word_valid[lane] === 1'b1 && dut.word_data[lane][25] === 1'b1) begin
+        lane_sot_edge[lane] = swept_edges;
+        lane_bits[lane] = 0;
       end
+      if (dut.word_valid[lane] === 1'b1) begin
+        lane_bits[lane] += int'(dut.word_data[lane][31:26]);
+        if (lane_bits[lane] >= swept_trailer_bits && lane_trailer_edge[lane] < 0 && lane_sot_edge[lane] >= 0) begin
+          lane_trailer_edge[lane] = swept_edges;
+        end
+      end
+      if (dut.word_valid[lane] === 1'b1 && dut.word_data[lane][24] === 1'b1 && lane_sot_edge[lane] >= 0) begin
+        lane_eot_edge[lane] = swept_edges;
+      end
+      if (lane_ready_was[lane] && dut.lane_ready[lane] === 1'b0) begin
+        lane_fall_edge[lane] = swept_edges;
+        lane_bits_at_fall[lane] = lane_bits[lane];
+      end
+      if (!lane_ready_was[lane] && dut.lane_ready[lane] === 1'b1) begin
+        lane_rise_edge[lane] = swept_edges;
+      end
+      lane_ready_was[lane] = dut.lane_ready[lane] === 1'b1;
     end
-    if (dut.word_valid[swept_lane] === 1'b1 && dut.word_data[swept_lane][24] === 1'b1 && swept_sot_edge >= 0) begin
-      swept_eot_edge = swept_edges;
-    end
-    if (swept_ready_was && dut.lane_ready[swept_lane] === 1'b0) begin
-      swept_fall_edge = swept_edges;
-      swept_bits_at_fall = swept_bits;
-    end
-    swept_ready_was = dut.lane_ready[swept_lane] === 1'b1;
     swept_edges++;
   end
+
+  longint     control_edge = -1;           // the port accepts a packet's last word
+
+  always @(posedge core_clk) begin
+    if (cfg_valid === 1'b1 && cfg_ready === 1'b1 && cfg_last === 1'b1) begin
+      control_edge = swept_edges;
+    end
+  end
+
+  function automatic void clear_lane_records();
+    swept_first_edge = -1;
+    lane_sot_edge = '{default: -1};
+    lane_eot_edge = '{default: -1};
+    lane_fall_edge = '{default: -1};
+    lane_rise_edge = '{default: -1};
+    lane_trailer_edge = '{default: -1};
+    lane_bits = '{default: 0};
+    lane_bits_at_fall = '{default: 0};
+  endfunction
 
   function automatic logic [3:0] lane_mask(input int lanes);
     return lanes == 4 ? 4'hF : lanes == 2 ? 4'h3 : 4'h1;
@@ -1861,8 +1887,8 @@ module plover_cases_tb;
     endcase
   endtask
 
-  task automatic wait_ready(input int lane, input logic level);
-    while (dut.lane_ready[lane] !== level) begin
+  task automatic wait_ready(input logic [3:0] mask, input logic level);
+    while (((dut.lane_ready ^ {4{!level}}) & mask) !== mask) begin
       @(negedge core_clk);
     end
   endtask
@@ -1940,32 +1966,56 @@ module plover_cases_tb;
                        detail);
   endtask
 
-  task automatic lane_reset_sweep(input int lane, input int cut_lanes, input int next_lanes, input bit with_write,
-                                  input int late_lane);
-    real    even [4] = '{default: 0.0};
+  // The reset lanes are reset_mask. A missing lane (0 to 3) sends nothing in the cut burst. An early lane is the
+  // reset lane with the others 208 samples behind it in the cut burst, the window at 224 samples and the reset at its
+  // minimum length, the closest that the lane comes to being ready again before the trigger path runs the burst.
+  task automatic lane_reset_sweep(input logic [3:0] reset_mask, input int cut_lanes, input int next_lanes,
+                                  input bit with_write, input int late_lane, input int missing_lane = -1,
+                                  input bit early = 1'b0);
+    real    delay [4] = '{default: 0.0};
     real    late [4] = '{default: 0.0};
     int     reached [5] = '{default: 0};     // by cycles from the SOT word to the fall
     int     before_sot;
     int     after_eot;
+    int     ready_early;
+    int     lane;
     int     step;
     int     lanes_now;
     string  sweep;
     string  reached_text;
     bit     all_reached;
     bit     outside;
-    sweep = $sformatf("lane%0d_%s%0dto%0d_late%0d", lane, with_write ? "write" : "alone", cut_lanes, next_lanes,
-                      late_lane);
+    lane = 0;
+    while (!reset_mask[lane]) begin
+      lane++;
+    end
+    sweep = reset_mask == (4'b0001 << lane) ? $sformatf("lane%0d", lane) : $sformatf("lanes%0d%0d", lane,
+            $clog2(int'(reset_mask) - (1 << lane)));
+    if (missing_lane >= 0) begin
+      sweep = $sformatf("%s_missing%0d", sweep, missing_lane);
+    end
+    if (early) begin
+      sweep = {sweep, "_early"};
+      for (int other = 0; other < 4; other++) begin
+        delay[other] = reset_mask[other] ? 0.0 : 208.0 * SAMPLE;
+      end
+    end
+    sweep = $sformatf("%s_%s%0dto%0d_late%0d", sweep, with_write ? "write" : "alone", cut_lanes, next_lanes, late_lane);
     late[late_lane] = 150.0 * SAMPLE;
-    outside = lane >= cut_lanes;
-    swept_lane = lane;
+    outside = (reset_mask & lane_mask(cut_lanes)) == 0;
+    swept_mask = reset_mask;
     reset_all();
     control(cut_lanes);
     write(TRACKER, {tracker_word(222.222)});
     set_slots(8'h39, frame_values, type_masks);
+    if (early) begin
+      write(DESKEW, {32'h0020_00E0});
+    end
     wait_cycles(60);
     lanes_now = cut_lanes;
     before_sot = 0;
     after_eot = 0;
+    ready_early = 0;
 
     // Quarter lane cycles after the lane's first bits: sparse before the SOT word, every quarter cycle around it,
     // every three lane cycles through the data and every twelve through the trailer, up to two trials after the
@@ -1978,9 +2028,14 @@ module plover_cases_tb;
       logic [31:0] value;
       int          errors_before;
       int          offset;
+      int          fall_bits;
+      longint      latest_sot;
+      longint      nearest_trailer;
       bit          sot_seen;
+      bit          eot_first;
       bit          kept;
       bit          trailer_found;
+      bit          none_seen;
       string       label;
       label = $sformatf("%s_step%0d", sweep, step);
       if (lanes_now != cut_lanes) begin
@@ -1994,65 +2049,117 @@ module plover_cases_tb;
       u_lane3.rewind();
       burst_number = 0;
 
-      // Burst cut by the lane's reset
+      // Burst cut by the lanes' reset
       read(DESKEW_ERRORS, value);
       errors_before = int'(value);
       data = frame_data(2, 16);
       split_packets(data, 1'b0, cut);
       clear_records();
-      swept_sot_edge = -1;
-      swept_eot_edge = -1;
-      swept_fall_edge = -1;
-      swept_first_edge = -1;
-      swept_trailer_edge = -1;
+      clear_lane_records();
       swept_trailer_bits = (8 * data.size() + 64) / cut_lanes;
-      send_burst(data, cut_lanes, 222.222, even, '{default: 0}, outside ? 4'hF : lane_mask(cut_lanes));
+      send_burst(data, cut_lanes, 222.222, delay, '{default: 0},
+                 (outside ? 4'hF : lane_mask(cut_lanes)) & ~(missing_lane >= 0 ? 4'b0001 << missing_lane : 4'b0000));
       wait_stream_start(lane);
       #(step * 711.0 / 4.0);
-      lane_rst_n[lane] = 1'b0;
-      wait_ready(lane, 1'b0);
-      if (with_write) begin
-        // The write must come after lane 0's time word, or the cut burst itself runs on the new lane set.
-        for (int wait_count = 0; lane != 0 && swept_first_edge < 0 && wait_count < 200; wait_count++) begin
-          @(negedge core_clk);
+      lane_rst_n = lane_rst_n & ~reset_mask;
+      if (early) begin
+        #(16 * 712.0);
+        lane_rst_n = 4'hF;
+        wait_ready(reset_mask, 1'b0);
+      end else begin
+        wait_ready(reset_mask, 1'b0);
+        if (with_write) begin
+          // The write must come after lane 0's time word, or the cut burst itself runs on the new lane set.
+          for (int wait_count = 0; !reset_mask[0] && swept_first_edge < 0 && wait_count < 200; wait_count++) begin
+            @(negedge core_clk);
+          end
+          wait_cycles(3);
+          control(next_lanes);
+          lanes_now = next_lanes;
         end
-        wait_cycles(3);
-        control(next_lanes);
-        lanes_now = next_lanes;
+        wait_cycles(60);
+        lane_rst_n = 4'hF;
       end
-      wait_cycles(60);
-      lane_rst_n[lane] = 1'b1;
-      wait_ready(lane, 1'b1);
+      wait_ready(reset_mask, 1'b1);
       settle();
-      sot_seen = swept_sot_edge >= 0 && swept_sot_edge < swept_fall_edge;
-      kept = outside || (sot_seen && swept_eot_edge >= 0 && swept_eot_edge < swept_fall_edge);
-      offset = sot_seen ? int'(swept_fall_edge - swept_sot_edge) : -1;
+
+      // The earliest row of the reset lanes decides: a lane with no SOT word before its fall drops the burst, and
+      // the burst leaves whole only when every reset lane's EOT word came first.
+      sot_seen = 1'b1;
+      eot_first = 1'b1;
+      trailer_found = 1'b1;
+      nearest_trailer = 1000000;
+      for (int other = 0; other < 4; other++) begin
+        if (reset_mask[other]) begin
+          sot_seen &= lane_sot_edge[other] >= 0 && lane_sot_edge[other] < lane_fall_edge[other];
+          eot_first &= lane_eot_edge[other] >= 0 && lane_eot_edge[other] < lane_fall_edge[other];
+          trailer_found &= lane_trailer_edge[other] >= 0 && lane_trailer_edge[other] < lane_fall_edge[other];
+          if (lane_fall_edge[other] - lane_trailer_edge[other] < nearest_trailer) begin
+            nearest_trailer = lane_fall_edge[other] - lane_trailer_edge[other];
+          end
+        end
+      end
+      eot_first &= sot_seen;
+      kept = outside || eot_first;
+
+      // The store holds an SOT word in its input register in the cycle after the word is at the top and writes it in
+      // the next. With every lane of the set cut before that write, no word of the burst is stored, no wait starts
+      // and nothing is counted.
+      none_seen = 1'b1;
+      for (int other = 0; other < cut_lanes; other++) begin
+        none_seen &= lane_sot_edge[other] < 0 ||
+                     (reset_mask[other] && lane_fall_edge[other] >= 0 && lane_fall_edge[other] - lane_sot_edge[other] <= 1);
+      end
+      trailer_found &= !kept && sot_seen;
+      offset = sot_seen ? int'(lane_fall_edge[lane] - lane_sot_edge[lane]) : -1;
       if (offset >= 1 && offset <= 4) begin
         reached[offset]++;
       end
       before_sot += !sot_seen;
-      after_eot += sot_seen && swept_eot_edge >= 0 && swept_eot_edge < swept_fall_edge;
+      after_eot += eot_first;
+      latest_sot = -1;
+      for (int other = 0; other < cut_lanes; other++) begin
+        latest_sot = lane_sot_edge[other] > latest_sot ? lane_sot_edge[other] : latest_sot;
+      end
+      ready_early += sot_seen && lane_rise_edge[lane] >= 0 && lane_rise_edge[lane] < latest_sot + 5;
+      if (early && sot_seen && !eot_first) begin
+        note($sformatf("%s: lane_ready low for %0d cycles, high again %0d cycles after the last SOT word", label,
+                       lane_rise_edge[lane] - lane_fall_edge[lane], lane_rise_edge[lane] - latest_sot));
+      end
+      fall_bits = lane_bits_at_fall[lane];
       note($sformatf("%s: lane_ready fell %s after %0d bits of the lane (%0d of data), %0d packets and %0d triggers",
                      label,
                      !sot_seen ? "before the lane's SOT word reached the top" :
-                     swept_eot_edge >= 0 && swept_eot_edge < swept_fall_edge ?
-                                 $sformatf("%0d cycles after the lane's EOT word", swept_fall_edge - swept_eot_edge) :
+                     eot_first ? $sformatf("%0d cycles after the lane's EOT word",
+                                           lane_fall_edge[lane] - lane_eot_edge[lane]) :
                                  $sformatf("%0d cycles after the lane's SOT word", offset),
-                     swept_bits_at_fall, 8 * data.size() / cut_lanes, received.size(), triggers.size()));
-      if (kept) begin
+                     fall_bits, 8 * data.size() / cut_lanes, received.size(), triggers.size()));
+      if (missing_lane >= 0) begin
+        check({label, "_dropped"}, received.size() == 0 && triggers.size() == 0,
+              $sformatf("%0d packets and %0d triggers of a burst in which lane %0d sent nothing", received.size(),
+                        triggers.size(), missing_lane));
+      end else if (kept) begin
         judge_burst({label, "_whole"}, cut);
       end else begin
         judge_cut({label, "_cut"}, cut, sot_seen);
       end
+
       // The stream path finds the trailer in the held header after the last packet and the 4 bytes after it, and a
       // cut that it reaches after that is not counted. A fall before the lane's word that completes those 8 bytes
       // must be counted, and one from 41 cycles after it (the stream path's latency to a burst's first beat) must
       // not. Between the two the count depends on the stream path's pipeline and is only noted.
-      trailer_found = !kept && swept_trailer_edge >= 0 && swept_trailer_edge < swept_fall_edge;
       read(DESKEW_ERRORS, value);
-      if (trailer_found && swept_fall_edge - swept_trailer_edge < 41) begin
+      if (missing_lane >= 0) begin
+        check({label, "_counted"}, int'(value) == errors_before + 1,
+              $sformatf("DESKEW_ERRORS %0d to %0d, expected one count for the burst that never ran", errors_before,
+                        value));
+      end else if (trailer_found && nearest_trailer < 41) begin
         note($sformatf("%s: count not judged, fall %0d cycles after the trailer's first 8 bytes, DESKEW_ERRORS %0d to %0d",
-                       label, swept_fall_edge - swept_trailer_edge, errors_before, value));
+                       label, nearest_trailer, errors_before, value));
+      end else if (none_seen && !outside) begin
+        check({label, "_not_counted"}, int'(value) == errors_before,
+              $sformatf("DESKEW_ERRORS %0d to %0d, expected no count for a burst with no SOT word stored",
+                        errors_before, value));
       end else begin
         check({label, kept ? "_not_counted" : trailer_found ? "_trailer_not_counted" : "_counted"},
               int'(value) == errors_before + (kept || trailer_found ? 0 : 1),
@@ -2078,8 +2185,103 @@ module plover_cases_tb;
       reached_text = {reached_text, $sformatf(" %0d", reached[offset])};
     end
     check({sweep, "_span"}, all_reached && before_sot > 0 && after_eot > 0,
-          $sformatf("%0d trials before the SOT word, 1 to 4 cycles after it:%s, %0d after the EOT word", before_sot,
-                    reached_text, after_eot));
+          $sformatf("%0d trials before the SOT word, 1 to 4 cycles after it:%s, %0d after the EOT word%s", before_sot,
+                    reached_text, after_eot,
+                    early ? $sformatf(", %0d with the lane ready again before the last SOT word + 5", ready_early) :
+                            ""));
+  endtask
+
+  // CONTROL WRITTEN AT LANE 0'S SOT WORD
+  // Lane 0's reset falls 1 to 4 cycles after its SOT word of a two-lane burst, and CONTROL is written from two lanes
+  // to four with its last word accepted from 8 cycles before that word reaches the top to 8 after it. A word
+  // accepted in cycle A is in CONTROL from A+2 and the store writes lane 0's time word in W+2, with W the cycle of the
+  // SOT word at the top, so a write with A no later than W applies to the cut burst. Lanes 2 and 3 send nothing, so
+  // that burst never runs and leaves nothing. A later write applies to the next burst. Either way the cut burst is
+  // counted once and the next one, on four lanes with lane 0 the latest, leaves whole with its marks.
+  task automatic control_at_sot_sweep();
+    real    even [4] = '{default: 0.0};
+    real    late [4] = '{150.0 * SAMPLE, 0.0, 0.0, 0.0};
+    int     earliest;
+    int     latest;
+    swept_mask = 4'b0001;
+    reset_all();
+    control(2);
+    write(TRACKER, {tracker_word(222.222)});
+    set_slots(8'h39, frame_values, type_masks);
+    wait_cycles(60);
+    earliest = 1000;
+    latest = -1000;
+    for (int step = 37; step <= 52; step += 4) begin
+      for (int write_at = 0; write_at <= 24; write_at++) begin
+        bytes_t      data;
+        expected_t   cut[$];
+        expected_t   expected[$];
+        logic [31:0] value;
+        int          errors_before;
+        int          accepted;
+        string       label;
+        label = $sformatf("lane0_control_at_sot_step%0d_write%0d", step, write_at);
+        u_lane0.rewind();
+        u_lane1.rewind();
+        u_lane2.rewind();
+        u_lane3.rewind();
+        burst_number = 0;
+
+        // Burst cut by lane 0's reset, with the write around its SOT word
+        read(DESKEW_ERRORS, value);
+        errors_before = int'(value);
+        data = frame_data(2, 16);
+        split_packets(data, 1'b0, cut);
+        clear_records();
+        clear_lane_records();
+        control_edge = -1;
+        send_burst(data, 2, 222.222, even, '{default: 0}, 4'h3);
+        wait_stream_start(0);
+        fork
+          begin
+            #(step * 711.0 / 4.0);
+            lane_rst_n[0] = 1'b0;
+          end
+          begin
+            // The port's words change only at a falling edge, as every other write of the bench does.
+            wait_cycles(write_at + 1);
+            control(4);
+          end
+        join
+        wait_ready(4'b0001, 1'b0);
+        wait_cycles(60);
+        lane_rst_n[0] = 1'b1;
+        wait_ready(4'b0001, 1'b1);
+        settle();
+        accepted = lane_sot_edge[0] >= 0 ? int'(control_edge - lane_sot_edge[0]) : 1000;
+        earliest = accepted < earliest ? accepted : earliest;
+        latest = accepted > latest ? accepted : latest;
+        note($sformatf("%s: CONTROL's last word accepted %0d cycles after lane 0's SOT word, lane_ready %0d cycles after it, %0d packets and %0d triggers",
+                       label, accepted, lane_fall_edge[0] - lane_sot_edge[0], received.size(), triggers.size()));
+        if (accepted <= 0) begin
+          check({label, "_dropped"}, received.size() == 0 && triggers.size() == 0,
+                $sformatf("%0d packets and %0d triggers of a burst that the write took to four lanes", received.size(),
+                          triggers.size()));
+        end else begin
+          judge_cut({label, "_cut"}, cut, 1'b1);
+        end
+        read(DESKEW_ERRORS, value);
+        check({label, "_counted"}, int'(value) == errors_before + 1,
+              $sformatf("DESKEW_ERRORS %0d to %0d, expected one count for the cut burst", errors_before, value));
+
+        // First burst after the reset
+        data = frame_data(2, 16);
+        split_packets(data, 1'b0, expected);
+        clear_records();
+        send_burst(data, 4, 222.222, late);
+        settle();
+        judge_burst({label, "_after_reset"}, expected);
+        control(2);
+        wait_cycles(20);
+      end
+    end
+    check("lane0_control_at_sot_span", earliest <= -8 && latest >= 8,
+          $sformatf("CONTROL's last word accepted from %0d to %0d cycles after lane 0's SOT word", earliest, latest));
   endtask
 
   // Lane 0 and then the reset lane is the latest in the next burst. Lanes 2 and 3 are outside a two-lane set, and
@@ -2088,16 +2290,32 @@ module plover_cases_tb;
     for (int lane = 0; lane < 4; lane++) begin
       for (int late_lane = 0; late_lane <= lane; late_lane += lane == 0 ? 1 : lane) begin
         if (late_lane < 2) begin
-          lane_reset_sweep(lane, 2, 2, 1'b0, late_lane);
+          lane_reset_sweep(4'b0001 << lane, 2, 2, 1'b0, late_lane);
         end
-        lane_reset_sweep(lane, 2, 4, 1'b1, late_lane);
-        lane_reset_sweep(lane, 4, 4, 1'b0, late_lane);
-        lane_reset_sweep(lane, 4, 4, 1'b1, late_lane);
+        lane_reset_sweep(4'b0001 << lane, 2, 4, 1'b1, late_lane);
+        lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b0, late_lane);
+        lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b1, late_lane);
         if (late_lane < 2) begin
-          lane_reset_sweep(lane, 4, 2, 1'b1, late_lane);
+          lane_reset_sweep(4'b0001 << lane, 4, 2, 1'b1, late_lane);
         end
       end
     end
+
+    // Another lane sends nothing, and the lane is early with a reset of the minimum length
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b0, 0, (lane + 1) % 4);
+      lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b1, 0, (lane + 1) % 4);
+      lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b0, 0, -1, 1'b1);
+    end
+
+    // Two lanes reset together
+    lane_reset_sweep(4'b0011, 2, 2, 1'b0, 0);
+    lane_reset_sweep(4'b0011, 2, 4, 1'b1, 0);
+    lane_reset_sweep(4'b0011, 4, 4, 1'b0, 0);
+    lane_reset_sweep(4'b0110, 4, 4, 1'b1, 0);
+    lane_reset_sweep(4'b1100, 4, 4, 1'b0, 0);
+    lane_reset_sweep(4'b0101, 4, 4, 1'b1, 0);
+    control_at_sot_sweep();
   endtask
 
   // TRIGGER PATH GAVE UP, STREAM PATH KEPT
