@@ -786,8 +786,10 @@ lane's reset port rises. It leaves whole with its triggers and marks after every
        1.1 kept the SOT bytes at the queue heads and the lane set held, and after a ``CONTROL`` write from two lanes
        to four the next burst left whole but unmarked with no trigger (lane 0 in ``lane0_reset_sot``).
    * - S < F < R, lane k ready again in R
-     - Needs a reset near its minimum length and lane k's SOT word well ahead of the latest lane's. The first group
-       leaves in R. The trigger path gives the burst up when it runs out of lane k's bytes (63 idle cycles) or another
+     - Needs a reset near its minimum length and lane k's SOT word well ahead of the latest lane's, and was not
+       reached at the specification's timing: with the minimum reset, a window of 224 samples and lane k 208 samples
+       ahead, ``lane_ready`` rose at the earliest 7 cycles after the latest lane's SOT word, after R in every trial.
+       Were it reached, the first group would leave in R. The trigger path gives the burst up when it runs out of lane k's bytes (63 idle cycles) or another
        lane's queue fills. Otherwise as the next row.
    * - R no later than F, and the stream path has not found the burst's trailer when it reaches the cut
      - The trigger path gives the burst up from F+1. Triggers of headers that it matched before stand, and later
@@ -810,15 +812,18 @@ burst. A later one, during the reset or after it, applies to the next burst in b
 the burst is given up in R (lane k still not ready in R), when lane 0's SOT byte leaves in the first group (the other
 rows in which the burst runs), or at the time-out (rows in which the burst never runs, or no hold at all when lane 0
 gives no SOT word). When two lanes of the set are reset together, the earlier of their two rows gives the outcome,
-leaving out the rows in which the burst leaves whole.
+leaving out the rows in which the burst leaves whole. When every lane of the set is cut before the store writes its
+SOT word (``lane_ready`` falling no later than S+1 on each), no word of the burst is stored, no wait starts and
+``DESKEW_ERRORS`` does not count it, as for a burst whose LP exit no lane found.
 
 Covered by: ``lane0_reset_sot`` for lane 0 with a ``CONTROL`` write from two lanes to four, with ``lane_ready``
 falling from before S to R (25 trials, of which the 16 with S < F < R fail on release 1.1 and pass on release 1.2), and
-``lane_reset_sot``, which resets each lane from before its SOT word to after its EOT word in 31 sweeps (each lane, lane
-sets of two and four, alone and with a ``CONTROL`` write issued after lane 0's SOT word, 1,872 trials). On the release
-1.2 RTL all its 9,072 checks pass. On release 1.1's RTL the trials with S < F < R fail in 23 of the 25 sweeps in which
-the lane is in the set, and on release 1.0's in all 25. Its count of a cut is judged before the word that completes
-the lane's share of the trailer's first 8 bytes, and from 41 cycles after that word, and the 289 trials in between are
-not judged. The burst that never runs, the early lane that is ready again by R and the lane outside the set during its
-own burst are not run yet. The first row is also covered by ``make extra-lane_access`` and the row from R on by
-``+test=reset_alone``.
+``lane_reset_sot`` in 50 sweeps (2,970 trials, 14,363 checks). Its 31 one-lane sweeps reset each lane from before its
+SOT word to after its EOT word (lane sets of two and four, alone and with a ``CONTROL`` write), 8 sweeps have another
+lane of the set send nothing (the burst that never runs), 4 put lane k early at the minimum reset, 6 reset two lanes
+together, and one moves a ``CONTROL`` write's last word from 14 cycles before lane 0's SOT word to 10 after it. A lane
+outside the set is reset during its own burst in 6 of the sweeps. On the release 1.2 RTL every check passes. Release
+1.0's RTL fails 500 checks and release 1.1's 468, all in trials with S < F < R or with the write in ``CONTROL`` only
+after the time word, and all listed. Its count of a cut is judged before the word that completes the lane's share of
+the trailer's first 8 bytes and from 41 cycles after that word, and the trials in between are not judged. The first
+row is also covered by ``make extra-lane_access`` and the row from R on by ``+test=reset_alone``.
