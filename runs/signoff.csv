@@ -50,3 +50,20 @@ plover_top_eco,setup_slack_ns,0.00605
 plover_top_eco,synth_cells,43005
 plover_top_eco,timed_endpoints,42886
 plover_top_eco,wire_length_um,396892
+plover_top_eco2,bench_cycles,11348
+plover_top_eco2,bench_line_gbps,18
+plover_top_eco2,bench_lock_ui,62.3
+plover_top_eco2,bench_trigger_latency_cycles,29.1
+plover_top_eco2,cell_area_um2,8202.2
+plover_top_eco2,core_area_um2,55868.7
+plover_top_eco2,die_area_um2,56914.1
+plover_top_eco2,excepted_endpoints,460
+plover_top_eco2,exceptions,16
+plover_top_eco2,hold_slack_ns,0.001918
+plover_top_eco2,max_delays_ns,0.5
+plover_top_eco2,period_ns,0.711
+plover_top_eco2,power_mw,161.669
+plover_top_eco2,setup_slack_ns,0.002889
+plover_top_eco2,synth_cells,42974
+plover_top_eco2,timed_endpoints,42886
+plover_top_eco2,wire_length_um,400952
