@@ -1968,10 +1968,12 @@ module plover_cases_tb;
 
   // The reset lanes are reset_mask. A missing lane (0 to 3) sends nothing in the cut burst. An early lane is the
   // reset lane with the others 208 samples behind it in the cut burst, the window at 224 samples and the reset at its
-  // minimum length, the closest that the lane comes to being ready again before the trigger path runs the burst.
+  // minimum length, the closest that the lane comes to being ready again before the trigger path runs the burst. A
+  // slow sweep runs at 1.5 Gb/s, where the SOT word closes after 10 lane cycles with about 10 bits, so a lane queue
+  // can hold the SOT byte alone when the trigger path gives the burst up.
   task automatic lane_reset_sweep(input logic [3:0] reset_mask, input int cut_lanes, input int next_lanes,
                                   input bit with_write, input int late_lane, input int missing_lane = -1,
-                                  input bit early = 1'b0);
+                                  input bit early = 1'b0, input bit slow = 1'b0);
     real    delay [4] = '{default: 0.0};
     real    late [4] = '{default: 0.0};
     int     reached [5] = '{default: 0};     // by cycles from the SOT word to the fall
@@ -1985,6 +1987,10 @@ module plover_cases_tb;
     string  reached_text;
     bit     all_reached;
     bit     outside;
+    real    ui;
+    int     scale;                           // of the sweep's steps after the SOT word
+    ui = slow ? 666.667 : 222.222;
+    scale = slow ? 3 : 1;
     lane = 0;
     while (!reset_mask[lane]) begin
       lane++;
@@ -1993,6 +1999,9 @@ module plover_cases_tb;
             $clog2(int'(reset_mask) - (1 << lane)));
     if (missing_lane >= 0) begin
       sweep = $sformatf("%s_missing%0d", sweep, missing_lane);
+    end
+    if (slow) begin
+      sweep = {sweep, "_slow"};
     end
     if (early) begin
       sweep = {sweep, "_early"};
@@ -2006,7 +2015,7 @@ module plover_cases_tb;
     swept_mask = reset_mask;
     reset_all();
     control(cut_lanes);
-    write(TRACKER, {tracker_word(222.222)});
+    write(TRACKER, {tracker_word(ui)});
     set_slots(8'h39, frame_values, type_masks);
     if (early) begin
       write(DESKEW, {32'h0020_00E0});
@@ -2021,7 +2030,7 @@ module plover_cases_tb;
     // every three lane cycles through the data and every twelve through the trailer, up to two trials after the
     // EOT word.
     step = 0;
-    while (after_eot < 2 && step <= 800) begin
+    while (after_eot < 2 && step <= 800 * scale) begin
       bytes_t      data;
       expected_t   cut[$];
       expected_t   expected[$];
@@ -2057,7 +2066,7 @@ module plover_cases_tb;
       clear_records();
       clear_lane_records();
       swept_trailer_bits = (8 * data.size() + 64) / cut_lanes;
-      send_burst(data, cut_lanes, 222.222, delay, '{default: 0},
+      send_burst(data, cut_lanes, ui, delay, '{default: 0},
                  (outside ? 4'hF : lane_mask(cut_lanes)) & ~(missing_lane >= 0 ? 4'b0001 << missing_lane : 4'b0000));
       wait_stream_start(lane);
       #(step * 711.0 / 4.0);
@@ -2172,10 +2181,10 @@ module plover_cases_tb;
       data = frame_data(2, 16);
       split_packets(data, 1'b0, expected);
       clear_records();
-      send_burst(data, lanes_now, 222.222, late, '{default: 0}, lane_mask(lanes_now));
+      send_burst(data, lanes_now, ui, late, '{default: 0}, lane_mask(lanes_now));
       settle();
       judge_burst({label, "_after_reset"}, expected);
-      step += step < 32 ? 8 : step < 56 ? 1 : step < 368 ? 12 : 48;
+      step += step < 32 ? 8 : step < 56 ? 1 : step < 368 * scale ? 12 * scale : 48 * scale;
     end
 
     all_reached = 1'b1;
@@ -2301,11 +2310,13 @@ module plover_cases_tb;
       end
     end
 
-    // Another lane sends nothing, and the lane is early with a reset of the minimum length
+    // Another lane sends nothing, the lane is early with a reset of the minimum length, and the line runs at 1.5 Gb/s
     for (int lane = 0; lane < 4; lane++) begin
       lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b0, 0, (lane + 1) % 4);
       lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b1, 0, (lane + 1) % 4);
       lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b0, 0, -1, 1'b1);
+      lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b0, 0, -1, 1'b0, 1'b1);
+      lane_reset_sweep(4'b0001 << lane, 4, 4, 1'b1, 0, -1, 1'b0, 1'b1);
     end
 
     // Two lanes reset together
