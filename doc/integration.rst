@@ -53,6 +53,12 @@ checks that cover it, and its SHA-256. Where sign-off read a file, the manifest 
 content. The top's own Liberty and LEF are read by no sign-off run, and its Liberty views are compared with flat timing
 instead (Timing views).
 
+The manifest also lists the databases of the top from release 1.0's, each functional ECO built on the routed
+database before it, with the patches that the ECO adds and the verdict of its sign-off run. A missing patch or verdict
+is a fault of the package, and so is a file whose covering sign-off run did not read it.
+
+.. include:: integration/databases.rst
+
 ASAP7 has one set of extraction rules, so each level has one SPEF. Sign-off extracts it from the final layout and times
 SS, TT and FF on it, and that is the file in the package. The timing views come from the flow's parasitics: the top's
 from the same extraction as sign-off's, the partition's from the layout tool's own extraction with the same rules.

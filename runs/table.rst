@@ -901,6 +901,100 @@ ones where it says so.
      -
      - 0 judged
      - 8,172.7
+   * - Sign-off ``--only design,bench,coverage,mutants`` on the 01 to 05 copy, scratch configuration, 1,356 s
+       (Release 1.2 ECO on the RTL)
+     - ec5a1cb with patch 05 and the bench in the work tree
+     - plover_top_eco2
+     - ``SIGNOFF PARTIAL``, design, bench, coverage (97.1%, 96.6%) and mutants (26 of 30, 17 of 20) passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ECO layout 1, ``make final-eco2 THREADS=8`` on release 1.1's routed ECO (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - routed; ``cells_added`` and ``nets_rerouted`` missed their goals
+     - -9.8 (flow, sign-off's extraction)
+     - -82.7
+     - +4.7
+     - not recorded
+     - 0
+     - 8,254.9
+   * - ECO layout 2, start cells left as they are, setup margin 0 on global routes (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - routed; ``cells_added`` and ``nets_rerouted`` missed their goals
+     - +0.8 (flow, sign-off's extraction)
+     - 0
+     - +2.1
+     - not recorded
+     - 0
+     - 8,263.5
+   * - ECO layout 3, no hold repair on global routes (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - GDS; every goal met, utilization of the top region 62.02% over its 62%; lacks the two ``head_valid`` cones
+     - +1.1 (flow, sign-off's extraction)
+     - 0
+     - +1.6
+     - 12, 204 and 26 at the incremental routes, each rerouted
+     - 0
+     - 8,230.9
+   * - Sign-off ``--only`` timing groups and placement, frozen, routing and goals on layout 3 (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - 8 timing groups, placement, frozen and routing passed; goals ``ERROR`` only on ``bench_line_gbps``, which the
+       subset does not measure
+     - +1.41 (sign-off)
+     - 0
+     - +2.56 (sign-off, ``func`` FF)
+     -
+     - not run
+     - 8,230.9
+   * - Sign-off ``--only equiv`` on layout 3 (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - equiv failed: ``head_valid`` of trigger lanes 2 and 3 differ, missed by the cone finder (also in layouts 1, 2
+       and 4)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ECO layout 4, slew and load repaired only after detailed routing (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - routed; every goal met, utilization 61.93%; lacks the two ``head_valid`` cones
+     - +4.3 (flow, sign-off's extraction)
+     - 0
+     - +1.7
+     - not recorded
+     - 0
+     - 8,215.5
+   * - ECO layout 5, layout 4's settings with the corrected cone finder, 49 endpoints (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - GDS, final netlist equivalent; every goal met, utilization 61.85%; scan shift and four-state reset passed
+     - +2.6 (flow, sign-off's extraction)
+     - 0
+     - +1.1
+     - not recorded
+     - 0
+     - 8,202.2
+   * - Sign-off ``--only`` slack, electrical, parasitics, corners and placement, equiv, frozen, routing, goals on
+       layout 5 (Release 1.2 ECO layout)
+     - ec5a1cb with the stage in the work tree
+     - plover_top_eco2
+     - all passed but goals, ``ERROR`` only on ``bench_line_gbps``, which the subset does not measure
+     - +2.89 (sign-off)
+     - 0
+     - +1.92 (sign-off, ``func`` FF)
+     -
+     - not run
+     - 8,202.2
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
