@@ -264,19 +264,293 @@ mode and corner against official run 16's ``plover_top_eco``:
 
 (The release run's column, expected equal to layout 5's, from the release run.)
 
-On layout 5 the worst hold is +1.92 ps and the worst setup +2.89 ps. Figures under run 16's:
+On layout 5 the worst hold is +1.92 ps and the worst setup +2.89 ps.
 
-- ``func`` SS setup, +2.89 ps against +6.05 ps, on release 1.1's own worst path from ``u_stream.u_fifo1.cut_pending``
-  to ``next_word[31]``, which the patch does not reach. On layout 3 the same endpoint read +1.41 ps and was traced cell
-  by cell against official run 16. Every cell and every net's wiring on the path are the start's, and the loss comes
-  from the higher capacitance of unchanged nets beside wires that the ECO routed again (``net13575`` into
-  ``next_word[31]`` from 8.08 to 9.04 fF, +1.3 ps, and the ``core_clk`` trunk nets ``clknet_3_0_0`` and
-  ``clknet_4_1_0`` by 0.1 to 0.4 fF, about 1.8 ps later launch). The path on layout 5 was not traced again.
-- Hold at SS and TT in both modes, 0.6 to 0.7 ps under run 16, at ``u_config.entry_data[1][0]`` from ``cfg_data[0]``,
-  a port path that the patch does not reach (+6.95 ps there in run 16 at SS in ``func``). Not traced.
-- ``shift`` SS setup, 0.01 ps under, at ``u_core_reset_sync.stage[0]`` from ``core_rst_n``. Not traced.
+Paths under release 1.1's slack
+-------------------------------
 
-(Trace of the release layout's lower paths, or their rows in signoff/pending, from the release run.)
+We compared the closing layout's sign-off timing with official run 16 endpoint by endpoint, in every mode and corner.
+Each path that lost slack was then timed again in openroad on sign-off's own database, extraction and constraints, at
+the same corner and with the same on-chip variation. This gives sign-off's worst setup and hold to the femtosecond in
+all four runs (``func`` and ``shift`` at SS, both releases). Capacitances and coupling are read from sign-off's SPEF,
+and wires are compared between the two final DEFs.
+
+.. list-table:: Worst slack (ps), official run 16 against the closing layout's sign-off run
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release 1.1
+     - Setup, release 1.2
+     - Hold, release 1.1
+     - Hold, release 1.2
+   * - ``func`` SS
+     - +6.05
+     - +2.89 (lower)
+     - +6.82
+     - +6.23 (lower)
+   * - ``func`` TT
+     - +144.78
+     - +145.32
+     - +4.28
+     - +3.61 (lower)
+   * - ``func`` FF
+     - +190.47
+     - +191.16
+     - +1.21
+     - +1.92
+   * - ``shift`` SS
+     - +275.490
+     - +275.484 (lower)
+     - +7.30
+     - +6.71 (lower)
+   * - ``shift`` TT
+     - +302.459
+     - +302.456 (lower)
+     - +4.48
+     - +3.82 (lower)
+   * - ``shift`` FF
+     - +288.20
+     - +288.20
+     - +1.21
+     - +2.25
+
+No FF figure is lower. The seven lower figures come from three release paths that the patch does not reach:
+
+- setup from ``u_stream.u_fifo1.cut_pending`` to ``next_word[31]`` (``func`` SS),
+- hold from the port ``cfg_data[0]`` to ``u_config.entry_data[1][0]`` (``func`` and ``shift``, SS and TT),
+- setup from the port ``core_rst_n`` to ``u_core_reset_sync.stage[0]`` (``shift`` SS and TT).
+
+Every cell on these paths and on their clock paths is a start cell in its own place with its own master, and no net on
+them changed its pins. The first two lose slack through one branch of the ``core_clk`` tree, which became slower
+because new nets of the ECO were routed beside its trunk wires. The third loses 0.006 ps to wires of the ECO that
+cross its net.
+
+The core_clk branch below clkbuf_3_0_0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO left the wires and pins of the tree's trunk nets as they were, but it routed new nets close beside them. Each
+such net adds coupling capacitance, which sign-off's timer counts as load. The nets driven by ``clkbuf_3_0_0__10868_``,
+``clkbuf_4_1_0``, ``clkbuf_5_2_0`` and ``clkbuf_6_*`` gained load in this way, while the net of ``clkbuf_0`` lost a
+neighbour that the ECO removed.
+
+.. list-table:: Trunk nets whose load changed (load as timed, coupling from sign-off's SPEF)
+   :header-rows: 1
+
+   * - Net
+     - Load, release 1.1 (fF)
+     - Load, release 1.2 (fF)
+     - Largest changes in coupling (fF)
+   * - ``clknet_0__10868_``
+     - 6.83
+     - 6.76
+     - -0.52 to ``net15121``, removed with its driver ``load_slew17205``
+   * - ``clknet_2_0_0__10868_``
+     - 6.52
+     - 6.67
+     - no listed coupling changed, and the grounded part grew 0.15 fF where the new ``eco2_net_15`` and ``net16860``
+       cross it
+   * - ``clknet_3_0_0__10868_``
+     - 22.96
+     - 23.75
+     - +1.80 to ``net16903`` (``rebuffer19638`` to ``remap19721`` and ``remap19724``), +0.32 to ``eco2_net_460``,
+       +0.26 to ``eco2_net_159``, +0.12 to ``eco2_net_14``, -0.47 to ``eco_net_570`` (rerouted away), -0.36 to
+       ``net15119`` (removed)
+   * - ``clknet_4_1_0__10868_``
+     - 12.25
+     - 12.41
+     - +0.59 to ``net16916`` (``remap19853`` to ``rebuffer19652``, ``eco2_cell_238`` and ``remap19777``)
+   * - ``clknet_5_2_0__10868_``
+     - 25.84
+     - 25.96
+     - +0.25 to ``eco2_net_147`` (``remap19838``), +0.06 to ``net17021``, -0.07 to ``eco_net_392`` (rerouted away)
+   * - ``clknet_6_23__f__10868_``
+     - 16.30
+     - 16.41
+     - +0.05 to ``eco2_net_310`` (``eco2_cell_191``), +0.03 to ``eco2_net_312`` (``eco2_cell_193``)
+   * - ``clknet_6_19__f__10868_``
+     - 16.75
+     - 16.77
+     - +0.03 to ``eco_open_91798_QN`` (rerouted)
+   * - ``clknet_leaf_168__10868_``
+     - 19.11
+     - 19.13
+     - its own wire was rerouted by the router, with no change of its pins
+
+The largest single cause is ``net16903``, a net between two cells added by the ECO, which runs 44.9 um on M7 beside
+``clknet_3_0_0``, 128 nm from it centre to centre. ``net16916`` runs 23.7 um on M7 beside ``clknet_4_1_0``, and
+``eco2_net_460`` and ``eco2_net_147`` run 15.9 um and 11.0 um on M7 beside ``clknet_3_0_0`` and ``clknet_5_2_0``. All
+of these cells are in the stage's list of added cells.
+
+The branch feeds 5,024 of the 10,095 ``core_clk`` registers. Their clock arrives 2.70 ps later on average (1.89 to
+3.85 ps), at SS midway between early and late. The registers below ``clkbuf_4_0_0`` arrive 0.69 ps later, and the 174
+below ``clkbuf_2_1_0`` 0.24 ps earlier, because ``clkbuf_0`` drives a smaller load. Over all registers the mean
+arrival moved from 547.16 to 548.83 ps. The register set itself is the same in both releases.
+
+Setup, cut_pending to next_word[31]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The launching register ``cut_pending`` sits below ``clkbuf_4_1_0`` and the capturing register ``next_word[31]`` below
+``clkbuf_2_1_0``, so only the launch is late. Each stage below is the buffer's delay plus the wire to the
+next buffer's input, at ``func`` SS.
+
+.. list-table:: Launch clock of cut_pending, func SS
+   :header-rows: 1
+
+   * - Stage
+     - Load (fF)
+     - Output slew (ps)
+     - Delay, release 1.1 (ps)
+     - Delay, release 1.2 (ps)
+     - Change (ps)
+   * - ``clkbuf_0``
+     - 6.83 to 6.76
+     - 21.1 to 20.9
+     - 53.86
+     - 53.74
+     - -0.12
+   * - ``clkbuf_1_0_0``
+     - 2.14
+     - 14.6
+     - 36.38
+     - 36.28
+     - -0.10
+   * - ``clkbuf_2_0_0``
+     - 6.52 to 6.67
+     - 23.3 to 23.6
+     - 39.89
+     - 40.07
+     - +0.18
+   * - ``clkbuf_3_0_0``
+     - 22.96 to 23.75
+     - 42.3 to 43.4
+     - 57.41
+     - 58.84
+     - +1.43
+   * - ``clkbuf_4_1_0``
+     - 12.25 to 12.41
+     - 27.5 to 27.9
+     - 56.31
+     - 57.42
+     - +1.11
+   * - ``clkbuf_5_2_0``
+     - 25.84 to 25.96
+     - 45.4 to 45.6
+     - 57.96
+     - 58.20
+     - +0.24
+   * - ``clkbuf_6_23__f``
+     - 16.30 to 16.41
+     - 32.2 to 32.4
+     - 56.50
+     - 56.62
+     - +0.12
+   * - ``clkbuf_leaf_204``
+     - 19.70
+     - 36.4
+     - 52.83
+     - 52.89
+     - +0.06
+   * - arrival at ``cut_pending/CLK``
+     -
+     -
+     - 587.80
+     - 590.72
+     - +2.92
+
+The arc that grew most is the wire of ``clknet_3_0_0`` into ``clkbuf_4_1_0``, from 9.95 to 11.12 ps, with the slew
+at that input from 50.1 to 53.0 ps. ``clkbuf_4_1_0`` then gains 1.06 ps from the slower input and its own larger load.
+
+The data path from ``cut_pending/CLK`` to ``next_word[31]/D`` is 611.23 ps in release 1.1 and 611.24 ps in
+release 1.2. Over its 18 cells every load and every delay is equal, and no slew differs by more than 0.05 ps. The
+capture clock arrives 0.20 ps earlier (the shared ``clkbuf_0`` and ``clkbuf_1_0_0``), and the reconvergence credit
+falls by 0.02 ps.
+
+::
+
+   release 1.1   launch 587.80   data 611.23   required 1205.08   slack +6.05 ps
+   release 1.2   launch 590.72   data 611.24   required 1204.85   slack +2.89 ps
+
+An earlier layout of this job had also raised the load of ``net13575`` into ``next_word[31]``. On the closing layout
+that net is as in release 1.1 (8.08 fF), and the whole loss of 3.16 ps is the late launch.
+
+Hold, cfg_data[0] to entry_data[1][0]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration inputs are budgeted against the register whose clock arrival is nearest the mean of ``core_clk``.
+The mean moved 1.67 ps later with the branch above, so the chosen register changed from
+``u_stream.u_output.beat_tag[0][8]`` to ``u_config.counter[4][2]``, and the launch of ``cfg_data[0]`` moved 1.63 ps
+later. The capturing register ``entry_data[1][0]`` sits below ``clkbuf_4_1_0`` too, and its clock arrives 2.87 ps
+later. The capture gains more than the launch, so hold slack falls.
+
+.. list-table:: Hold at entry_data[1][0], func SS (ps)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - input delay reference (early clock arrival)
+     - 504.94
+     - 506.57
+     - +1.63
+   * - ``cfg_data[0]`` to ``entry_data[1][0]/D``
+     - 109.70
+     - 110.22
+     - +0.52
+   * - clock at ``entry_data[1][0]/CLK``
+     - 587.22
+     - 590.09
+     - +2.87
+   * - slack
+     - +6.95
+     - +6.23
+     - -0.72
+
+The capture clock follows the same stages as the launch of the setup path down to ``clkbuf_5_2_0`` (+2.72 ps), then
+``clkbuf_6_19__f`` (+0.11 ps, ``eco_open_91798_QN`` rerouted beside it) and ``clkbuf_leaf_168`` (+0.04 ps, its own wire
+rerouted). The data path grew 0.52 ps because the nets of the hold buffers ``hold13043`` and ``hold13044`` (``net10977``
+and ``net10978``) were rerouted onto neighbouring M2 tracks, which raised their loads from 0.56 to 0.68 fF and from 0.85
+to 0.92 fF. Neither buffer was touched by the ECO. The stage takes the wires off only the nets of cells that the edit
+added, removed or reconnected, so these two, ``clknet_leaf_168`` and 279 other nets with unchanged cells were given new
+wires by the router itself, whose incremental global route also reroutes nets around its overflow. This change adds
+delay, so it offsets part of the loss.
+
+In release 1.1 this endpoint was second to ``entry_data[0][0]`` (+6.82 ps), which now reads +35.97 ps behind the ECO's
+new hold buffer ``hold19891``. The ``shift`` SS figure is the same path clocked from ``test_clk`` through the clock
+multiplexer into the same tree (7.44 to 6.71 ps), with the same stage changes. At TT the sign-off reports show the same
+path and stages (capture +2.3 ps, launch reference +1.1 ps, hold buffers +0.4 ps). They give ``func`` TT hold 4.46 to
+3.61 ps and ``shift`` TT hold 4.67 to 3.82 ps at this endpoint.
+
+Setup, core_rst_n to u_core_reset_sync.stage[0]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This path is a port path under the reset's maximum delay, with no clock tree. Its loss is 0.006 ps at SS and 0.003 ps at
+TT. The load of ``net1`` (``rebuffer1`` to ``stage[0]``) grew from 6.5164 to 6.5188 fF, which adds 0.01 ps to
+``rebuffer1`` and raises the setup time of ``stage[0]`` by 0.01 ps (slew at its input 55.19 to 55.21 ps). The port net
+``core_rst_n`` fell from 1.3155 to 1.3136 fF, which is too little to show in its delay. Neither net was rerouted.
+``net1`` is now crossed on the next layer by the ECO's nets ``eco2_net_12``, ``eco2_net_14``, ``eco2_net_197``,
+``net16868``, ``net16903`` and ``net16922`` and by the rerouted ``_01309_`` and ``_08646_``, and no longer by the
+removed ``net15119`` and ``net15121``. ``net16934`` passes 36 nm from it. ``core_rst_n`` is no longer crossed by the
+rerouted ``net4091``. We traced the change to these crossings as a set and did not split it among them.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.2's figures are from the closing layout's sign-off run, whose timing had finished while its other groups
+  were still running. They equal those of the earlier ``--only slack,electrical,parasitics,corners`` run of the same
+  layout. Release 1.1's are official run 16's.
+- The paths were timed again at SS only. The TT figures above are read from sign-off's TT reports, at their four
+  digits.
+- Sign-off's timer counts coupling capacitance as load to ground. No crosstalk delay or noise was computed, here or in
+  sign-off.
+- No layout was tried that keeps the ECO's new nets off the tracks beside the clock trunk. The loss stays as traced
+  above.
+
+The trace was made on layout 5 with the record run's sign-off database (the same layout as the release run) by
+scratch timing and SPEF scripts that are not committed. TT was not timed again, and its figures are read from
+sign-off's TT reports. No crosstalk analysis was made, since sign-off's timer counts coupling as load. No layout
+that keeps new nets away from the clock trunk was tried.
+
 
 Equivalence
 -----------
