@@ -1013,6 +1013,10 @@ Registers, depth and resets
 The outcome of a reset of each lane in every cycle around a burst, with and without a ``CONTROL`` write, is tabulated
 in the Plover-CDR interface note (Collisions and order, Lane reset around a burst).
 
+Official run 17 signs release 1.2 off with setup +2.89 ps and hold +1.92 ps. Its setup lies 3.2 ps under release
+1.1's, because new nets of the ECO run beside the trunk of the ``core_clk`` tree (run records Release 1.2 ECO layout
+and Release 1.2).
+
 Goals of the layout
 -------------------
 

@@ -46,7 +46,8 @@ Its ``eco.odb``, ``eco.def``, ``eco.v``, ``final.def``, ``final.v`` and ``final.
 and no ``.hash`` stamp of release 1.0 changed, so none of its stages ran. It held again at 2 threads, and at 8 threads
 after the changes made for layout 3 (``eco.odb``, ``eco.def`` and ``eco.v``). signoff/plover_top_eco.frozen.toml,
 written again by the generalized scripts/eco_frozen.py with release 1.1's arguments, is equal to the committed one.
-(Release 1.1's ``final.def`` and ``final.v`` in the release run against official run 16's, from the release run.)
+Official run 17, which built everything from a fresh clone of 0d623c7, gave release 1.0's top and release 1.1's ECO
+(``final.def``, ``final.v``) equal byte for byte to official run 16's.
 
 Patch and cone
 --------------
@@ -96,8 +97,8 @@ Goals
 The goals were derived from the cone by the rule of the specification (Release 1.2 ECO, Goals of the layout) and
 committed at 8bb918b before the first layout. They stay as committed, from the finder's first count (47 endpoints, 840
 cells, 853 nets, 291 inputs). The same rule on the corrected cone would give 1,716, 1,130, 0 and 6,147. The figures of
-each layout are the stage's, and for layouts 3 and 5 sign-off's count of rerouted nets is given as well. (The release
-run's figures, expected equal to layout 5's since it is built at the same 8 threads, from the release run.)
+each layout are the stage's, and for layouts 3 and 5 sign-off's count of rerouted nets is given as well. Official run 17 built layout
+5 again at 8 threads, byte for byte, and its sign-off counted 991 added, 676 removed, 0 moved and 2,362 rerouted.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +263,7 @@ mode and corner against official run 16's ``plover_top_eco``:
      - +2.89
      - +2.25
 
-(The release run's column, expected equal to layout 5's, from the release run.)
+Official run 17's sign-off of the same layout read the same figures (setup +2.89 ps, hold +1.92 ps).
 
 On layout 5 the worst hold is +1.92 ps and the worst setup +2.89 ps.
 
@@ -566,7 +567,8 @@ On layout 5 ``make equiv-eco2`` proved the final netlist equal to the 01 to 05 c
 
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
 
-and sign-off's equivalence check passed 6 of 6 items. (The release run's verdicts, from the release run.)
+and sign-off's equivalence check passed 6 of 6 items. In official run 17 sign-off's equivalence check passed 6 of 6 items again, and ``SIGNOFF PASS plover_top_eco2``
+ended the run with 31 groups.
 
 Not run
 -------
@@ -576,9 +578,9 @@ Layouts 1 to 5 are trials, each built in a copy of official run 16's build. On l
 exceptions groups ran on layout 3 only. The whole sign-off of the release layout, ``make checks-eco2`` (insertion and skew, Gray
 buses, flat timing, SLVT share, utilization, port timing, the views against flat timing), the views and the gate
 simulation of ``lane0_reset_sot``, ``lane_reset_sot`` and the drift run (``make cases-eco2-gates``) belong to the
-release run. On layout 1, ``make checks-eco2`` failed flat setup at SS (-9.8 ps at
+release run, official run 17 (run record Release 1.2), where all of them passed. On layout 1, ``make checks-eco2`` failed flat setup at SS (-9.8 ps at
 ``u_stream.u_fifo2.queued_word[33]``) and utilization (62.2%), and passed every other check. ``make cases-eco2-gates``
 passed both cases and the drift run on layout 1's netlist (13,922 checks of the 49-sweep form of ``lane_reset_sot``)
 and on layout 3's (14,363 checks), although both lack the patch on ``head_valid`` of lanes 2 and 3. So the gate cases
-do not see that fault, and only the proof does. This is listed as a weakness of the bench (design review, Release 1.2
-ECO).
+do not see that fault, and only the proof does. This is listed as a weakness of the bench (design review, Open
+weaknesses).

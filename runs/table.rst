@@ -996,6 +996,47 @@ ones where it says so.
      - not run
      - 8,202.2
 
+   * - Record run of release 1.2's ECO, ``--record``, out build/signoff/record_plover_top_eco2 (Release 1.2)
+     - 4655422
+     - plover_top_eco2
+     - ``SIGNOFF PASS``, 30 groups, 17 figures recorded
+     - +2.89 (sign-off)
+     - 0
+     - +1.92 (sign-off)
+     -
+     - 0 judged
+     - 8,202.2
+   * - Official run 17, ``make -k -j3 THREADS=8 RELEASE=1 signoff`` from a fresh clone, 7,355 s (Release 1.2)
+     - 0d623c7
+     - plover_lane
+     - ``SIGNOFF PASS``, 28 groups
+     - +1.1 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     -
+     - 0 judged
+     -
+   * - The same run 17 (Release 1.2)
+     - 0d623c7
+     - plover_top, plover_top_eco
+     - ``SIGNOFF PASS``, 30 and 31 groups, layouts equal byte for byte to official run 16's
+     - +18.4 and +6.05 (sign-off)
+     - 0
+     - +4.2 and +1.21 (sign-off)
+     -
+     - 0 judged
+     -
+   * - The same run 17 (Release 1.2)
+     - 0d623c7
+     - plover_top_eco2
+     - ``SIGNOFF PASS``, 31 groups, layout equal to the record run's
+     - +2.89 (sign-off)
+     - 0
+     - +1.92 (sign-off)
+     -
+     - 0 judged
+     - 8,202.2
+
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
 check (Mutant draws). The partition's power grid pitch was chosen from estimates on the layout after the tree (Partition

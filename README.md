@@ -6,53 +6,53 @@ comparator stream (16 samples a cycle at 22.5 GS/s), decodes CSI-2 or DSI packet
 matches. It is built in ASAP7 at 1.406 GHz as four hardened lane partitions (`plover_lane`, ten trackers each) under a
 top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
-![Routed top level of release 1.1 (official run 16): four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_eco_routed.png)
+![Routed top level of release 1.2 (official run 17): four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_eco2_routed.png)
 
-Release 1.1 is signed off. It is release 1.0's routed top with a functional ECO (`plover_top_eco`) that fixes three
-directed cases, on release 1.0's unchanged partition. One `make -k -j3 THREADS=8 RELEASE=1 signoff` from a fresh clone
-of commit `eab1dba` with an empty build folder (official run 16) built every level from the RTL to GDS, the ECO
-included, and ended `SIGNOFF PASS` for `plover_lane`, for `plover_top` (release 1.0's top, rebuilt byte for byte) and
-for `plover_top_eco`, with every one of the project's own checks passing and the hand-off package gathered
-(Release 1.1 below). The RTL and scripts of release 1.0 are unchanged, so make still rebuilds it, and the ECO's RTL and
-test changes are patches in eco/ that make applies to a copy. The one row on the pending list that is open in release
-1.1 is a directed case inside the specification that fails on both RTLs (`lane0_reset_sot`); the other rows are the
-release 1.0 RTL's misses that the ECO fixes, and two probes that the ECO's netlist cannot serve.
+Release 1.2 is signed off. It is release 1.1's routed top with a second functional ECO (`plover_top_eco2`) that fixes
+the directed case `lane0_reset_sot` and its extension to every lane (`lane_reset_sot`), on release 1.0's unchanged
+partition. One `make -k -j3 THREADS=8 RELEASE=1 signoff` from a fresh clone of commit `0d623c7` with an empty build
+folder (official run 17) built every level from the RTL to GDS, both ECOs included, and ended `SIGNOFF PASS` for
+`plover_lane`, `plover_top` (release 1.0's top), `plover_top_eco` (release 1.1's top) and `plover_top_eco2`, with every
+one of the project's own checks passing and the hand-off package gathered (Release 1.2 below). The RTL and scripts of
+release 1.0 and the patches of release 1.1 are unchanged, so make still rebuilds both earlier releases byte for byte.
+Release 1.2's change is one more patch in eco/, which make applies after release 1.1's to a second copy. The rows on
+the pending list stand for the RTL of the earlier releases, whose listed misses the ECOs fix, and for probes that an
+ECO's netlist cannot serve.
 
 ## Targets and results
 
-The figures are official run 16 on commit `eab1dba`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
-signoff` (out folders build/signoff/plover_lane and plover_top_eco) and the project's own checks of the same command
-on the ECO's database (build/checks_eco, build/port_timing/plover_top_eco, build/view_timing_eco and build/sims).
-Slack is at every mode and corner with 5% OCV and the parasitics that sign-off extracts. Release 1.0's figures are in
-its section below.
+The figures are official run 17 on commit `0d623c7`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
+signoff` (out folders build/signoff/plover_lane and plover_top_eco2) and the project's own checks of the same command
+on release 1.2's database (build/checks_eco2, build/port_timing/plover_top_eco2, build/view_timing_eco2 and
+build/sims). Slack is at every mode and corner with 5% OCV and the parasitics that sign-off extracts. The figures of
+release 1.1 and 1.0 are in their sections below.
 
-| target | limit | plover_lane | plover_top, release 1.1 |
+| target | limit | plover_lane | plover_top, release 1.2 |
 |---|---|---|---|
-| setup slack (sign-off) | >= 0 | +1.1 ps | +6.05 ps |
-| hold slack (sign-off) | >= 0 | +1.2 ps | +1.21 ps |
-| flat setup and hold across both levels, `func` | >= 0 | | +3.2 ps and +9.5 ps at SS, hold +1.2 ps at FF |
-| clock insertion, latest sink | <= 640 ps | | `core_clk` 598.1, `lane_clk` 607.6, `test_clk` 598.4 ps |
-| skew within a domain | <= 120 ps | | 97.7, 40.1, 97.9 ps |
-| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.7 and 119.9 ps against its 30 and 150 ps share | `tb_gray` 78.8 and 280.9 ps (72.3 ps into `u_lane0`, was 96.4), elastic pointers 63.9 and 262.9 ps |
+| setup slack (sign-off) | >= 0 | +1.1 ps | +2.89 ps |
+| hold slack (sign-off) | >= 0 | +1.2 ps | +1.92 ps |
+| flat setup and hold across both levels, `func` | >= 0 | | +2.6 ps and +5.6 ps at SS, hold +2.0 ps at FF |
+| clock insertion, latest sink | <= 640 ps | | `core_clk` 597.7, `lane_clk` 607.6, `test_clk` 598.0 ps |
+| skew within a domain | <= 120 ps | | 94.9, 40.1, 97.5 ps |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | `tb_gray` 18.7 and 119.9 ps against its 30 and 150 ps share | `tb_gray` 78.9 and 280.9 ps (72.3 ps into `u_lane0`), elastic pointers 63.9 and 262.9 ps |
 | static IR drop | 0.5% partition, 2.5% top | 0.15% VDD, 0.16% VSS | 1.35% VDD, 2.42% VSS, with each partition at the power of its own run |
-| power, typical corner | | 26.3 mW | 161.6 mW, each partition at 26.3 mW and the SRAMs at their Liberty figures |
-| utilization, routed | 68% partition, 62% top region | 67.1% | 61.7% of 17,051 um2 |
-| SLVT share | <= 28% | 15.8% | 11.6% (14.7% over all levels) |
-| cells | 56,000 a partition, 36,000 top | 38,986 routed | 55,146 routed, 43,005 synthesized |
-| scan shift through every chain, four-state reset | pass | pass (16 chains) | pass (80 chains, the ECO's 20 new registers on them) |
-| port timing against the neighbours' clock, SS, TT and FF | no miss | pass (`hs` setup +7.5 ps at SS) | pass (lane inputs +42.7 ps and more, `cfg_data` +11.8 ps of setup at SS, `cfg_ready` +8.2 ps of hold at FF) |
+| power, typical corner | | 26.3 mW | 161.7 mW, each partition at 26.3 mW and the SRAMs at their Liberty figures |
+| utilization, routed | 68% partition, 62% top region | 67.1% | 61.9% of 17,051 um2 |
+| SLVT share | <= 28% | 15.8% | 12.0% (14.8% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 38,986 routed | 55,461 routed, 42,974 synthesized |
+| scan shift through every chain, four-state reset | pass | pass (16 chains) | pass (80 chains) |
+| port timing against the neighbours' clock, SS, TT and FF | no miss | pass (`hs` setup +7.5 ps at SS) | pass (lane inputs +42.7 ps and more, `cfg_last` +11.1 ps of setup at SS, `cfg_ready` +9.9 ps of hold at FF) |
 | the top's Liberty views against flat timing | within 5 ps | | 4.2 ps at SS, 2.3 ps at FF |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
-| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the patched RTL, on the synthesized and final netlists in sign-off and on the ECO's netlist in `make cases-eco-gates` |
-| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.1%, 96.6% (patched RTL) |
-| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 (patched RTL) |
-| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` (CI on `eab1dba`) | |
+| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the 01 to 05 copy (`make sims-eco2`), on the synthesized and final netlists in sign-off and on the ECO's netlist in `make cases-eco2-gates` |
+| line and branch coverage | >= 90% | 95.7%, 95.4% | 97.1%, 96.6% |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 |
+| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` (CI on `0d623c7`) | |
 
-The directed cases pass on the patched RTL but for the listed `lane0_reset_sot` (`make cases-eco`: 18 pass, 1 with
-listed misses), and the three cases that the ECO fixes pass on the ECO's final netlist but for four probes of signals
-that no register of the netlist holds (`make cases-eco-gates`). The records of each decision are in runs/, and the
-layout history in runs/table.rst.
+The directed cases pass on release 1.2's RTL with nothing listed (`make cases-eco2`: 20 pass), and `lane0_reset_sot`
+(53 checks), `lane_reset_sot` (16,411 checks) and the drift run pass on its final netlist in gate simulation (`make
+cases-eco2-gates`). The records of each decision are in runs/, and the layout history in runs/table.rst.
 
 ## What is closed and what is open
 
@@ -62,51 +62,151 @@ power grid, placement, scan, clock trees, routing without router violations, the
 parasitics, GDS and the hand-off views of both levels, the flow's timing in agreement with sign-off's, the port timing
 against the neighbours' clock at every corner, the top's views against flat timing, and the project's checks of
 insertion, skew, Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
-lock time. Release 1.1 adds the functional ECO of the top, signed off with its frozen table, and `make signoff` as one
-command from a clean checkout.
+lock time. Release 1.1 added the functional ECO of the top, signed off with its frozen table, and `make signoff` as one
+command from a clean checkout. Release 1.2 adds a second functional ECO on release 1.1's routed database, with goals
+derived from its cone before its layout and no release cell moved. `lane0_reset_sot` and `lane_reset_sot` pass on its
+RTL and on its final netlist.
 
 Open, with its row in signoff/pending:
 
-- The directed case `lane0_reset_sot`, inside the specification, fails on release 1.0's RTL and on the patched copy
-  alike (16 of 25 trials): a lane 0 reset 1 to 4 cycles after lane 0's SOT word, with a `CONTROL` write from two lanes
-  to four during it, leaves the next four-lane burst whole but unmarked with no trigger, because the trigger path gives
-  the cut burst up without dropping its SOT bytes. It was found by a case written for the ECO's review and came after
-  the ECO's plan, so release 1.1 does not fix it. The fix proposed is in the row.
+- The rows `bench-cases:lane0_reset_sot` and `lane_reset_sot` stand for release 1.0's RTL in rtl/ and release 1.1's
+  copy, which make still builds and whose `make cases-listed` and `make cases-eco` still fail exactly as listed (16 of
+  53 checks of `lane0_reset_sot` on both, 500 and 468 of 16,411 checks of `lane_reset_sot`). Release 1.2 fixes both.
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
-  read signals inside the top that no register of the ECO's netlist holds, so they cannot pass in gate simulation
-  (rows `eco-gates:*`). Every other check of the three cases passes there.
-- The rows `bench-cases:two_sot_queue`, `settings_hold` and `sot_time_extend` stand for release 1.0's RTL in rtl/,
-  which make still builds and whose `make cases-listed` still fails exactly as listed. The ECO fixes all three.
+  read signals inside the top that no register of an ECO's netlist holds, so they cannot pass in gate simulation
+  (rows `eco-gates:*`). Every other check of those cases passes there.
+- The rows `bench-cases:two_sot_queue`, `settings_hold` and `sot_time_extend` stand for release 1.0's RTL, which both
+  ECOs fix.
 
-Weaknesses listed in the records: the window check modulo 2^48 can misorder SOT words stored on either side of a hold
-of the stream path whose length modulo 3.47 hours falls between about 1.74 and 3.47 hours (interface note, collisions),
-mutant 92 of the patched RTL's control draw survives in logic that no input within the specification's rates reaches,
-and the ECO moved 517 release cells by a median of 108 nm to make room for cells that repair had widened, where an ECO
-should move none (run record Release 1.1 ECO layout). Narrow margins: the ECO's hold at sign-off (+1.21 ps), the
-partition's `set_data` window (+1.1 ps of setup, +1.2 ps of hold), flat setup inside a partition (+3.2 ps), flat hold
-at FF (+1.2 ps) and the top region's utilization (61.7% against 62%).
+Weaknesses listed in the records:
+
+- The directed cases do not tell the head valid flags of trigger lanes 2 and 3 with release 1.1's logic from release
+  1.2's. Early layouts of the ECO that lacked that part of the patch passed them in gate simulation, and only the
+  equivalence check found it (design review, Open weaknesses).
+- The row of the interface note for an early lane that is ready again in the trigger path's first running cycle was
+  not reached at the specification's timing, and `lane_reset_sot` leaves the deskew error count unjudged in the
+  trials where it depends on the stream path's pipeline.
+- The window check modulo 2^48 can misorder SOT words stored on either side of a hold of the stream path whose length
+  modulo 3.47 hours falls between about 1.74 and 3.47 hours (interface note, collisions). It has no directed case.
+- Mutant 92 of the control draw survives in logic that no input within the specification's rates reaches.
+- Release 1.1's ECO moved 517 release cells by a median of 108 nm where an ECO should move none (run record Release
+  1.1 ECO layout). Release 1.2's moved none.
+- Release 1.2's setup at SS is 3.2 ps under release 1.1's, traced to ECO nets beside the `core_clk` trunk (Release 1.2
+  below).
+- Narrow margins: the ECO's setup and hold at sign-off (+2.89 ps and +1.92 ps), the partition's `set_data` window (+1.1
+  ps of setup, +1.2 ps of hold), flat setup at SS (+2.6 ps), flat hold at FF (+2.0 ps) and the top region's
+  utilization (61.9% against 62%).
 
 ## Using the repository
 
-- `make ci` is the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both
-  levels, run beside the flow on their own share of the cores (`CI_SIGNOFF_THREADS`), the flow at full size through detailed routing and the timing ECO, the functional ECO of release 1.1 through detailed routing, equivalence of the final netlists and of the ECO's,
-  the early sign-off checks, the target checks, the scan shift, reset and lock-scan simulations, the extra bench's long stall and reset runs, the directed cases
-  of the top (`make cases-listed`, which passes with the failing checks listed in tests/bench_cases/misses.txt, each
-  with its row in signoff/pending), the same cases on the ECO's patched copy (`make cases-eco`, judged by
-  tests/bench_cases/misses_eco.txt) and the project's other checks, each with its failing case, and the gate on every
-  stage's figures against signoff/pending. `make cases` runs the directed cases strictly and fails on any miss.
-- `make -k signoff` builds both levels and the top's functional ECO to GDS from a clean checkout, and runs the
-  sign-off command on the partition, the top and the ECO in turn. Beside those runs go the project's own checks (the
-  top's on the release database and again on the ECO's, the Liberty views against flat timing among them), the
-  simulations and the directed cases, which report their listed misses. Each check starts once the layouts that it
-  reads are built. The run ends by gathering the hand-off package of that build, with the ECO's top, and
-  `make handoff` gathers it again. `make integration-tables` writes the tables of doc/integration.rst from the
-  package. `TOP_BUILD=plover_top_eco` points the top's checks at the ECO's database. `make help` lists the stage
-  targets. Results go to build/.
+- `make ci` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks on the
+  partition and on release 1.2's RTL beside the flow, the flow at full size, both functional ECOs through detailed
+  routing with the proof of each final netlist, the early sign-off checks, the target checks, the simulations, the
+  directed cases on each of the three RTLs (each judged by its own list of misses in tests/bench_cases/) and the gate
+  on every stage's figures against signoff/pending (Release 1.2, What CI runs and what only `make signoff` runs).
+  `make cases` runs the directed cases strictly and fails on any miss.
+- `make -k signoff` builds both levels and both functional ECOs to GDS from a clean checkout, and runs the sign-off
+  command on the partition, the top, release 1.1's ECO and release 1.2's in turn. Beside those runs go the project's
+  own checks on each top database, the simulations and the directed cases, which report their listed misses. The run
+  ends by gathering the hand-off package of release 1.2, and `make handoff` gathers it again. `make
+  integration-tables` writes the tables of doc/integration.rst from the package. `TOP_BUILD=plover_top_eco2` points
+  the top's checks at release 1.2's database. `make help` lists the stage targets. Results go to build/.
 - The sign-off command `signoff` is a tool the project needs, configured in signoff/. Only its `SIGNOFF PASS` signs a
-  level off.
+  level off. The cone finder of release 1.2's ECO also needs the `z3` solver.
 - The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
   tools/README.rst.
+
+## Release 1.2
+
+Release 1.2 is commit `0d623c7`. It changes the top by a second functional ECO on release 1.1's routed database, for
+the directed case `lane0_reset_sot`: a lane reset whose `lane_ready` falls 1 to 4 cycles after the lane's SOT word made
+the trigger path give the burst up in its first running cycle without dropping its SOT bytes, so the same burst was
+aligned and given up again and again, the hold of the lane set stayed set, and the next burst left unmarked with no
+trigger. The new case `lane_reset_sot` showed the same fault for a reset of any lane of the set, of two lanes together
+and with a `CONTROL` write. Patch eco/05-reset-sot.patch pops every head of the burst's lanes when the burst is given
+up before its first group has left. It is one line and adds no register. The fix was chosen in the specification
+(Release 1.2 ECO) from the two fixes that the pending row proposed, and the plan was reviewed before the patch was
+written (design review, Release 1.2 ECO, R1 to R6). The ECO stage is release 1.1's (`flow/eco_function.tcl`), run with
+a new start, patch set and repair settings from scripts/eco.mk, and the change leaves release 1.1's build byte for
+byte as it was (run records Release 1.2 ECO on the RTL and Release 1.2 ECO layout). The partition is release 1.0's.
+
+The goals of the layout were derived in the specification from the synthesized patch cone and committed at `8bb918b`
+before the first layout, and were not changed after it. Layouts 1 and 2 missed `cells_added` and `nets_rerouted`, each
+for a cause traced in the run record, and layout 3 met all four but read 62.02% of the top region against 62%. Layout
+4 repaired slew and load only after detailed routing (61.93%). Equivalence then showed that the cone finder had missed
+two of the patch's 49 endpoints (the head valid flags of trigger lanes 2 and 3), whose restructured cones had agreed
+with release 1.1's on its random patterns, so layouts 1 to 4 kept release 1.1's logic there. The finder now proves
+such a cone with a solver (z3) before it leaves it out. The committed goals came from the 47-endpoint cone, and the
+same rules on the corrected cone would give 1,716, 1,130, 0 and 6,147. They stay as committed. Layout 5, with layout 4's
+settings and the corrected cone, met all four goals and was proved equal to the 01 to 05 copy. It is the release's
+layout.
+
+Before the clean run, sign-off of release 1.2's ECO with `--record` wrote its figures to runs/signoff.csv in a run of
+its own on layout 5 (at commit `4655422`, `SIGNOFF PASS`, 30 groups), and commit `6730463` holds them. Official run
+17 then ran `make -k -j3 THREADS=8 RELEASE=1 signoff` with sign-off 1.6d from a fresh clone of `0d623c7` with an empty
+build folder, in 7,355 s (123 minutes), exit 0. It built the partition, the top of release 1.0 and the two ECOs, ran sign-off on each in
+turn, the project's checks on each top database, the simulations and the directed cases, and gathered the hand-off
+package. Release 1.0's top and release 1.1's ECO came out equal byte for byte to official run 16's (`final.def`, `final.v`), and release 1.2's ECO equal to the record run's layout. CI passed from a clean clone of `0d623c7` with an empty HOME in 2,661 s at `THREADS=4` and `CI_SIGNOFF_THREADS=3`, beside official run 17.
+
+| level | verdict | groups | setup | hold | open rows |
+|---|---|---|---|---|---|
+| plover_lane | `SIGNOFF PASS` | 28 | +1.1 ps | +1.2 ps | none |
+| plover_top (release 1.0's top) | `SIGNOFF PASS` | 30 | +18.4 ps | +4.2 ps | none |
+| plover_top_eco (release 1.1's top) | `SIGNOFF PASS` | 31 | +6.05 ps | +1.21 ps | none |
+| plover_top_eco2 (release 1.2's top) | `SIGNOFF PASS` | 31 | +2.89 ps | +1.92 ps | none |
+
+Release 1.2's worst hold is above release 1.1's, and its worst setup is not. Each path whose slack fell below official
+run 16's in any mode and corner was traced on the release layout to the ECO's routes (run record Release 1.2 ECO
+layout, Paths under release 1.1's slack). No cell on those paths changed. New nets of the ECO, routed beside the trunk
+of the `core_clk` tree below `clkbuf_3_0_0`, load it by up to 0.8 fF, so the 5,024 registers below it are clocked 2.7
+ps later on average. That costs release 1.1's own worst path (`u_stream.u_fifo1.cut_pending` to `next_word[31]`) 3.2
+ps of setup at SS and the port path `cfg_data[0]` to `u_config.entry_data[1][0]` 0.6 to 0.7 ps of hold at SS and TT.
+ECO wires crossing the net of `core_rst_n` cost its synchronizer 0.006 ps in `shift`. No FF figure fell.
+
+The frozen table of `plover_top_eco2` keeps ports, pins, pin order, outline, placement and the clock tree of release
+1.1's final DEF, and lists only release 1.1's cells that the ECO removed. The patch adds no register, so nothing is
+listed for the clock tree, and no release cell moved (release 1.1 moved 517).
+
+| frozen figure | goal, committed at `8bb918b` before layout 1 | layout 1 | layout 2 | layout 3 | layout 4 | layout 5, official run 17 |
+|---|---|---|---|---|---|---|
+| cells_added | 1,700 | 1,710 | 1,717 | 1,263 | 1,072 | 991 |
+| cells_removed | 1,118 | 619 | 618 | 618 | 618 | 676 |
+| cells_moved | 0 | 0 | 0 | 0 | 0 | 0 |
+| nets_rerouted | 6,093 | 8,247 | 6,241 | 5,880 | 1,878 | 2,362 |
+
+Layouts 1 to 4 are the stage's counts, and layout 5's are sign-off's in official run 17. Layouts 1 to 4 lack the two
+head valid cones and are not equal to the RTL.
+
+The last step of the same command gathered release 1.2's package in build/handoff (58 of 58 files, `HANDOFF PASS` with no fault): the ECO's GDS, LEF,
+Liberty at SS, TT and FF, routed netlist, sign-off's SPEF and the SDC of `func` and `shift`, the partition's unchanged
+views and the reports, with a manifest that names both ECOs, their patches and each verdict. doc/integration.rst has
+its tables from this package. To rebuild it, check out the release commit and run `make -k -j3 THREADS=8 RELEASE=1
+signoff`.
+
+### What CI runs and what only `make signoff` runs
+
+`make ci` (the test command, run by .ci/run) makes release 1.2's patched copy first and then runs two makes side by
+side. The first runs the sign-off command's lock, design, bench, coverage and mutant groups on `plover_lane` and on
+release 1.2's top (the 01 to 05 copy) on its own share of the cores (`CI_SIGNOFF_THREADS`). The second runs:
+
+- the flow at full size, the partition and the top through detailed routing and the timing ECO, with equivalence of
+  the synthesized and final netlists;
+- release 1.1's ECO through detailed routing with its equivalence, since release 1.2 starts from its routed database;
+- release 1.2's ECO through detailed routing and the proof of its final netlist against the 01 to 05 copy;
+- sign-off's early checks on the placed layouts, the floorplan and scan targets, the scan shift of the placed
+  netlists, the four-state reset, the lock scan, the long stall, the extra resets and the sample-word copies, each with
+  its failing case;
+- the long stall, the extra resets and the drift run on the 01 to 05 copy (`make sims-eco2`);
+- the directed cases on release 1.0's RTL (`make cases-listed`), on release 1.1's copy (`make cases-eco`, where
+  `lane0_reset_sot` and `lane_reset_sot` still fail as listed) and on release 1.2's copy (`make cases-eco2`), the
+  failing cases of every check, and the gate on every stage's figures against signoff/pending.
+
+Only `make signoff` runs the sign-off command's whole runs on `plover_lane`, `plover_top`, `plover_top_eco` and
+`plover_top_eco2`, in that order and one top run at a time, since two whole runs of the top could exceed the machine's
+memory; the GDS and views of every level; the top's own checks on each routed top database and the partition's port
+timing; scan shift through every chain and the four-state reset on release 1.2's netlist; gate simulation of the fixed
+cases with the drift run on each ECO's netlist (`make cases-eco-gates`, `make cases-eco2-gates`); and the hand-off
+package.
 
 ## Release 1.1
 
