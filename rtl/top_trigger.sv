@@ -38,6 +38,8 @@ module top_trigger (
   logic [31:0] head_bytes;
   logic [23:0] head_tag;
   logic [95:0] start_tags;
+  logic [3:0]  head_newest;
+  logic        start_refused;
   logic [3:0]  lost;
   logic [3:0]  pop;
   logic [63:0] word_data [4];
@@ -48,37 +50,42 @@ module top_trigger (
   assign word_data[3] = word_data3;
 
   top_trigger_lane #(.TAG_WIDTH(24)) u_lane_bytes0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .word_valid (word_valid[0]),
-    .word_data  (word_data[0]),
-    .head_valid (head_valid[0]),
-    .head_start (head_start[0]),
-    .head_end   (head_end[0]),
-    .head_byte  (head_bytes[7:0]),
-    .head_tag   (head_tag),
-    .start_tag  (start_tags[23:0]),
-    .lost       (lost[0]),
-    .pop        (pop[0])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .word_valid    (word_valid[0]),
+    .word_data     (word_data[0]),
+    .head_valid    (head_valid[0]),
+    .head_start    (head_start[0]),
+    .head_end      (head_end[0]),
+    .head_byte     (head_bytes[7:0]),
+    .head_tag      (head_tag),
+    .start_tag     (start_tags[23:0]),
+    .head_newest   (head_newest[0]),
+    .start_refused (start_refused),
+    .lost          (lost[0]),
+    .pop           (pop[0])
   );
 
   // Lanes 1 to 3 carry no per-byte tag: only lane 0 times a packet.
   for (genvar k = 1; k < 4; k++) begin : g_lane_bytes
     logic unused_tag;
+    logic unused_refused;
 
     top_trigger_lane #(.TAG_WIDTH(1)) u_lane_bytes (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .word_valid (word_valid[k]),
-      .word_data  (word_data[k]),
-      .head_valid (head_valid[k]),
-      .head_start (head_start[k]),
-      .head_end   (head_end[k]),
-      .head_byte  (head_bytes[8*k +: 8]),
-      .head_tag   (unused_tag),
-      .start_tag  (start_tags[24*k +: 24]),
-      .lost       (lost[k]),
-      .pop        (pop[k])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .word_valid    (word_valid[k]),
+      .word_data     (word_data[k]),
+      .head_valid    (head_valid[k]),
+      .head_start    (head_start[k]),
+      .head_end      (head_end[k]),
+      .head_byte     (head_bytes[8*k +: 8]),
+      .head_tag      (unused_tag),
+      .start_tag     (start_tags[24*k +: 24]),
+      .head_newest   (head_newest[k]),
+      .start_refused (unused_refused),
+      .lost          (lost[k]),
+      .pop           (pop[k])
     );
   end
 
@@ -103,6 +110,8 @@ module top_trigger (
     .head_bytes     (head_bytes),
     .head_tag       (head_tag),
     .start_tags     (start_tags),
+    .head_newest    (head_newest),
+    .start_refused  (start_refused),
     .lost           (lost),
     .lane_ready     (lane_ready),
     .pop            (pop),

@@ -10,6 +10,8 @@ module top_trigger_align (
   input  logic [31:0] head_bytes,        // lane k in bits 8k+7:8k
   input  logic [23:0] head_tag,          // lane 0
   input  logic [95:0] start_tags,        // lane k in bits 24k+23:24k
+  input  logic [3:0]  head_newest,       // the head's start is the lane's last SOT word
+  input  logic        start_refused,     // lane 0's queue refused a start item
   input  logic [3:0]  lost,
   input  logic [3:0]  lane_ready,
   output logic [3:0]  pop,
@@ -52,12 +54,17 @@ module top_trigger_align (
     end
   end
 
+  // Lane 0's queue accepts or refuses a burst's start item in the cycle that the store writes its time word, or
+  // later when the SOT word held no whole byte, and always before the next burst's time word. A refusal therefore
+  // ends the hold of its own burst, and only the pop of the newest start item ends it otherwise.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_held <= 1'b0;
+    end else if (start_refused) begin
+      start_held <= 1'b0;
     end else if (settings_taken) begin
       start_held <= 1'b1;
-    end else if (pop[0] && head_valid[0] && head_start[0]) begin
+    end else if (pop[0] && head_valid[0] && head_start[0] && head_newest[0]) begin
       start_held <= 1'b0;
     end
   end
@@ -82,6 +89,7 @@ module top_trigger_align (
   // START TAG CHECK
   // The SOT tags of every pair of lanes are subtracted as they come.
   logic [3:0]         showing;
+  logic               stale;             // an older start leaves, so the wait restarts
   logic [3:0]         showing_before;
   logic               all_showing;
   logic [11:0]        window;
@@ -91,7 +99,8 @@ module top_trigger_align (
   logic [3:0]         same_burst;
   logic               checked;
 
-  assign showing = wanted & head_valid & head_start;
+  assign showing = wanted & head_valid & head_start & head_newest;
+  assign stale = |(wanted & head_valid & head_start & ~head_newest);
   assign all_showing = (showing == wanted);
 
   // Both settings are registered, as they change only between bursts.
@@ -191,7 +200,7 @@ module top_trigger_align (
       burst_protocol <= 1'b0;
       burst_id <= '0;
     end else if (!running) begin
-      if (showing == 4'd0 || discard) begin
+      if (showing == 4'd0 || discard || stale) begin
         wait_timer <= '0;
       end else if (wait_timer != 9'h1FF) begin
         wait_timer <= wait_timer + 9'd1;
@@ -226,12 +235,14 @@ module top_trigger_align (
   always_comb begin
     pop = head_valid & ~(running ? burst_lanes : wanted);
     if (!running) begin
-      pop = pop | (wanted & head_valid & ~head_start);
+      pop = pop | (wanted & head_valid & ~(head_start & head_newest));
       if (discard) begin
         pop = pop | same_burst;
       end
     end else if (finish) begin
-      pop = pop | (burst_lanes & head_valid & head_end);
+      // A burst given up before its first group leaves still has its SOT bytes at the heads. They go with it,
+      // or the same burst would align again and again while a lane is not ready.
+      pop = pop | (burst_lanes & head_valid & (head_end | {4{first_group}}));
     end else if (take_group) begin
       pop = pop | burst_lanes;
     end

@@ -12,6 +12,8 @@ module top_trigger_lane #(
   output logic [7:0]           head_byte,
   output logic [TAG_WIDTH-1:0] head_tag,
   output logic [23:0]          start_tag,      // tag of the last SOT word taken
+  output logic                 head_newest,    // the head's start item is that SOT word's
+  output logic                 start_refused,  // the first item of a burst found no room
   output logic                 lost,           // dropping the rest of a burst after an overflow
   input  logic                 pop
 );
@@ -85,6 +87,8 @@ module top_trigger_lane #(
       end
     end
   end
+
+  assign start_refused = group_valid & first_flag & overflow;
 
   // The SOT tag is taken as the word arrives, so the deskew check has it two
   // cycles before the SOT byte reaches the head.
@@ -179,6 +183,32 @@ module top_trigger_lane #(
       head_end <= next_end[popped];
     end
   end
+
+  // NEWEST START ITEM
+  // A start item at the head is checked with start_tag only when no later SOT word came behind it. The entry of
+  // the last start item taken is kept, and a refused start item leaves none, so every older start is stale.
+  logic [3:0] newest_pointer;
+  logic       newest_known;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_known <= 1'b0;
+    end else if (start_refused) begin
+      newest_known <= 1'b0;
+    end else if (accept && first_flag && item_count != 3'd0) begin
+      newest_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && first_flag && item_count != 3'd0) begin
+      newest_pointer <= write_pointer;
+    end
+  end
+
+  // The later SOT word's tag is taken a cycle after it arrives, and the start item is in the queue, or waiting
+  // for its first byte, two cycles later, before the check can read the new tag.
+  assign head_newest = newest_known & (read_pointer == newest_pointer) & !start_waiting;
 
   assign head_byte = entry_byte[read_pointer];
   assign head_tag = entry_tag[read_pointer];
