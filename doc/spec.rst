@@ -872,6 +872,46 @@ most 1,000 flops, so no lockup latches are needed. Each partition has 16 chains,
 RTL, with outputs tied low until stitching. Clock gates (``plover_icg``) take ``scan_en`` on their test enable. Capture
 with ``test_mode`` = 1 and ``scan_en`` = 0 is not a signed-off mode, so paths between domains are not timed in capture.
 
+Power
+=====
+
+Release 1.3 has release 1.2's function and draws much less on the sign-off workload. Power is sign-off's figure: the
+bench's ``+test=workload`` run over its whole length, the SDC's periods, the typical corner and extracted
+parasitics, with each partition counted in the top at its own run's figure. No setting of that check changes.
+
+Where the power goes
+--------------------
+
+Official run 17 gave the partition 26.27 mW and the top 161.67 mW, of which 105.08 mW are the four partitions,
+29.33 mW the eight SRAMs with the 3 mW a macro that the limits add, and 27.25 mW the top's own logic. The run record
+Power of release 1.2 breaks both down by unit. In the partition the ten trackers' flops draw 13.99 mW and the leaves
+of the tree that clock them about 4.4 mW, although after the choice only the winner's bits reach the packer and the
+next LP exit seeds every tracker again. The workload keeps the winner chosen for 0.70 of the run, and the trackers hold
+their seed for another 0.25 (LP 0.163, HS-settle 0.085). In the top, ``u_config``'s mask, value and shadow registers
+draw 2.75 mW and change only at a configuration write, and the stream path's and trigger path's banks are clocked in
+every cycle whether or not a word moves.
+
+Targets and goals
+-----------------
+
+===================================================  ==========  ===========
+Figure                                               Release 1.2 Release 1.3
+===================================================  ==========  ===========
+``plover_lane`` ``power_mw``                         26.27       <= 12.0
+``plover_top`` ``power_mw``                          161.67      <= 100.0
+Top's own logic, ``power_mw - macro_power_mw``       27.25       <= 21.0
+===================================================  ==========  ===========
+
+The goals stand in signoff/plover_lane.toml and signoff/plover_top.toml as they are in the table, and were fixed
+before the revision's first layout. The top's figure follows from the other two, since 4 x 12.0 + 29.33 + 21.0 =
+98.3 mW. Every other target of the requirements stays at its bar. Leakage is 0.09 mW of the partition's power, so
+threshold swaps are no measure here.
+
+Every clock gate is ``plover_icg`` with its test enable on ``scan_en``, so in ``shift`` every register shifts and
+every chain reaches every register. A gate's enable comes from registers of the gate's own clock domain and is timed as
+a clock-gating check in both modes at SS and FF. The trees are built through the gates, and insertion and skew are
+measured on every sink of every gated branch.
+
 Release 1.1 ECO
 ===============
 

@@ -110,3 +110,9 @@ reason = "settings acknowledge and burst error, both toggles read by edge on the
 scheme = "synchroniser"
 from = ["u_lp_decoder.burst_open", "u_winner.burst_locked"]
 reason = "burst status levels, each held for a whole burst"
+
+# GOALS OF RELEASE 1.3
+# Power on the workload, as derived in the specification (Power), fixed before the revision's first layout
+[[goal]]
+figure = "power_mw"
+max = 12.0

@@ -199,3 +199,15 @@ reason = "settings held by the top until the acknowledge returns, and loaded by 
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "asynchronous core reset, asserted and released through the top's own reset synchronizer"
+
+# GOALS OF RELEASE 1.3
+# Power on the workload, each partition at its own run's figure, and the top's own logic without the
+# partitions and SRAMs, as derived in the specification (Power), fixed before the revision's first layout
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.0
