@@ -894,13 +894,13 @@ every cycle whether or not a word moves.
 Targets and goals
 -----------------
 
-===================================================  ==========  ===========
-Figure                                               Release 1.2 Release 1.3
-===================================================  ==========  ===========
-``plover_lane`` ``power_mw``                         26.27       <= 12.0
-``plover_top`` ``power_mw``                          161.67      <= 100.0
-Top's own logic, ``power_mw - macro_power_mw``       27.25       <= 21.0
-===================================================  ==========  ===========
+===================================================  ===========  ===========
+Figure                                               Release 1.2  Release 1.3
+===================================================  ===========  ===========
+``plover_lane`` ``power_mw``                         26.27        <= 12.0
+``plover_top`` ``power_mw``                          161.67       <= 100.0
+Top's own logic, ``power_mw - macro_power_mw``       27.25        <= 21.0
+===================================================  ===========  ===========
 
 The goals stand in signoff/plover_lane.toml and signoff/plover_top.toml as they are in the table, and were fixed
 before the revision's first layout. The top's figure follows from the other two, since 4 x 12.0 + 29.33 + 21.0 =
