@@ -54,11 +54,8 @@ plover_top_MACRO_LIBERTY = $(SRAM_LIBERTY) $(top_views)/plover_lane_$(1).lib
 plover_lane_CTS_INPUTS :=
 plover_top_CTS_INPUTS := $(top_views)/plover_lane_core_insertion.txt
 
-# Release 1.1 changes the top by a functional ECO on the routed release database, and release 1.2 by a
-# second one on release 1.1's. The top's own checks read the database named by TOP_BUILD (plover_top,
-# plover_top_eco or plover_top_eco2), and their logs go to folders of that name, so they never mix.
-eco_level := plover_top_eco
-eco2_level := plover_top_eco2
+# The top's own checks read the database named by TOP_BUILD, the release's plover_top or a functional ECO's
+# level (scripts/eco.mk), and their logs go to folders of that name, so they never mix.
 TOP_BUILD ?= plover_top
 top_suffix = $(patsubst plover_top%,%,$(1))
 
@@ -272,12 +269,12 @@ $(BUILD)/plover_top/plover_top.lef: $(BUILD)/plover_top/plover_top_ss.lib ;
 # What the chip takes of each level, from the build of one make signoff: the views, sign-off's
 # extraction, the constraints of each mode and the reports of the checks, with a manifest that
 # names for each file the target and commit that wrote it and the sign-off report that covers it.
-# Release 1.2 ships the top of its functional ECO (HANDOFF_TOP) beside the unchanged partition, and the
-# manifest names each ECO's patches and verdict from the release's top up to it.
+# HANDOFF_TOP names the top's database, and where it is a functional ECO's the manifest names each ECO's
+# patches and verdict from the release's top up to it.
 # The layouts and views are prerequisites, but no check runs here, so a missing report fails it.
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_OUT := $(BUILD)/signoff
-HANDOFF_TOP ?= $(eco2_level)
+HANDOFF_TOP ?= plover_top
 
 handoff_files = $(addprefix $(BUILD)/plover_lane/,final.gds final.v plover_lane.lef \
         $(foreach corner,ss tt ff,plover_lane_$(corner).lib)) \
@@ -285,7 +282,7 @@ handoff_files = $(addprefix $(BUILD)/plover_lane/,final.gds final.v plover_lane.
 handoff_run = python3 scripts/handoff.py --build $(BUILD) --top $(HANDOFF_TOP) --checks $(call check_dir,plover_top) \
     --top-checks $(call check_dir,$(HANDOFF_TOP)) --ports $(PORT_OUT) --views $(call view_dir,$(HANDOFF_TOP)) \
     --signoff $(SIGNOFF_OUT) --commit $(COMMIT) --out $(HANDOFF) \
-    --eco $(eco_level) $($(eco_level)_PATCHES) --eco $(eco2_level) $(filter-out $($(eco_level)_PATCHES),$($(eco2_level)_PATCHES))
+    $(foreach level,$(eco_levels),--eco $(level) $(filter-out $($($(level)_START)_PATCHES),$($(level)_PATCHES)))
 
 .PHONY: handoff
 handoff: $(handoff_files)
@@ -461,31 +458,25 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-rest ci-signoff ci-early
 # The sign-off command's checks on the RTL run beside the flow, each on its own share of the cores,
-# and their log is shown at the end. They take the partition and the newest top (CI_SIGNOFF_TOP), whose
-# patched copy is made before both start, so that the two makes never write it at once. The rest runs
-# two targets at a time, so that the simulations, each on one thread, go on while the flow builds the
-# layouts; every run keeps its own thread count.
+# and their log is shown at the end. They take the partition and the top. The rest runs two targets at
+# a time, so that the simulations, each on one thread, go on while the flow builds the layouts; every
+# run keeps its own thread count.
 CI_SIGNOFF_THREADS ?= 6
-CI_SIGNOFF_TOP ?= $(eco2_level)
 CI_JOBS ?= 2
-ci_signoff_sources = $(patsubst plover_top_%,%-sources,$(filter plover_top_%,$(CI_SIGNOFF_TOP)))
 
 ci:
 	@mkdir -p $(BUILD)/signoff
-	$(if $(ci_signoff_sources),@$(MAKE) --no-print-directory $(ci_signoff_sources))
 	@$(MAKE) --no-print-directory ci-signoff THREADS=$(CI_SIGNOFF_THREADS) > $(BUILD)/signoff/ci_signoff.log 2>&1 & \
 	signoff=$$!; $(MAKE) --no-print-directory -j$(CI_JOBS) ci-rest; rest=$$?; wait $$signoff; checks=$$?; \
 	cat $(BUILD)/signoff/ci_signoff.log; echo "ci-rest exit $$rest, ci-signoff exit $$checks"; \
 	test $$rest = 0 && test $$checks = 0
 
-ci-rest: ci-flow ci-eco ci-eco2 ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x \
-    reset-x-bad lock-scan lock-scan-bad long-stall long-stall-bad extra-resets sims-eco2 check-copies cases-listed cases-eco \
-    cases-eco2 cases-bad checks-bad ci-gate
+ci-rest: ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
+    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases cases-bad checks-bad ci-gate
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_lane
-	$(SIGNOFF_RUN) signoff/$(CI_SIGNOFF_TOP).toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci_$(CI_SIGNOFF_TOP)
+	$(SIGNOFF_RUN) signoff/plover_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_top
 
 ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
 	$(SIGNOFF_RUN) signoff/plover_lane.toml -D build=$(BUILD)/plover_lane --early $(BUILD)/plover_lane/3_place.def \
@@ -494,38 +485,25 @@ ci-early: $(BUILD)/plover_lane/3_place.def $(BUILD)/plover_top/3_place.def
 	    --early $(BUILD)/plover_top/3_place.def --out $(BUILD)/signoff/early_plover_top
 
 # SIGN-OFF
-# One command from a clean checkout builds every level to GDS and both functional ECOs on the routed top,
-# runs the sign-off command on the partition, the top, release 1.1's ECO and release 1.2's in that order,
-# and the project's own checks, simulations and directed cases. Each check has the files it reads as
-# prerequisites, so it starts once they exist and runs beside the sign-off runs. The top's checks take
-# minutes where a sign-off run takes most of an hour, so they run on the release database, on release
-# 1.1's and on release 1.2's. The last step gathers release 1.2's hand-off package from the same build,
-# and make handoff gathers it again without running a check. Run with -k so that every check reports.
-signoff_levels := plover_lane plover_top $(eco_level) $(eco2_level)
+# One command from a clean checkout builds both levels to GDS, runs the sign-off command on the partition
+# and then on the top, and beside those runs the project's own checks, simulations and directed cases, on
+# the RTL and on the final netlists. Each check has the files it reads as prerequisites, so it starts once
+# they exist. The last step gathers the hand-off package from the same build, and make handoff gathers it
+# again without running a check. Run with -k so that every check reports.
+signoff_levels := plover_lane plover_top
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-eco2 checks-eco checks-eco2
+.PHONY: signoff signoff-lane signoff-top
 signoff: CHECK_TOP_STAGE = final
 signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
-signoff: signoff-lane signoff-top signoff-eco signoff-eco2 checks port-timing view-timing scan-shift reset-x cases-listed \
-    cases-eco checks-eco cases-eco-gates cases-eco2 sims-eco2 checks-eco2 cases-eco2-gates scan-shift-eco2 reset-x-eco2 \
-    $(handoff_files)
+signoff: signoff-lane signoff-top checks port-timing view-timing scan-shift reset-x reset-x-final lock-scan long-stall \
+    extra-resets cases cases-gates $(handoff_files)
 	@$(handoff_run); package=$$?; failed=0; \
 	for level in $(signoff_levels); do \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
 	    test "$$(cat $(BUILD)/signoff/$$level.rc)" = 0 || failed=1; \
 	done; test $$package = 0 && test $$failed = 0
-
-# The top's checks on an ECO's database run in a make of their own. Every file that they read is built
-# here first and marked old there (-o), so that make never looks at a stage while this one runs.
-eco_check_files = $(addprefix $(BUILD)/$(1)/,final.def final.v final.spef plover_top_ss.lib plover_top_ff.lib) \
-    $(addprefix $(BUILD)/plover_lane/,final.def final.v final.spef views.hash) $(lane_views) \
-    $(call scan_chains,$(1))
-
-checks-eco checks-eco2: checks-%: $$(call eco_check_files,plover_top_$$*)
-	@$(MAKE) --no-print-directory $(addprefix -o ,$(call eco_check_files,plover_top_$*)) TOP_BUILD=plover_top_$* \
-	    CHECK_LANE_STAGE=final CHECK_TOP_STAGE=final SCAN_STAGE_plover_lane=final SCAN_STAGE_plover_top=final checks-top
 
 # The top's run reads the partition's finished run (levels, and each copy's power), so the two never
 # overlap. Each run's exit code is kept, so that the top runs even after a failing partition.
@@ -537,8 +515,6 @@ endif
 
 signoff-lane: $(BUILD)/signoff/plover_lane.rc
 signoff-top: $(BUILD)/signoff/plover_top.rc
-signoff-eco: $(BUILD)/signoff/$(eco_level).rc
-signoff-eco2: $(BUILD)/signoff/$(eco2_level).rc
 
 $(BUILD)/signoff/plover_lane.rc: handoff-lane
 	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/plover_lane.commit
@@ -552,33 +528,14 @@ $(BUILD)/signoff/plover_top.rc: gds-top $(BUILD)/signoff/plover_lane.rc
 	    --out $(BUILD)/signoff/plover_top >$(BUILD)/signoff/plover_top.log 2>&1; echo $$? >$@
 	@tail -n 1 $(BUILD)/signoff/plover_top.log
 
-# The ECO's run reads the release top's layout as its frozen start, and follows the top's run.
-$(BUILD)/signoff/$(eco_level).rc: eco-sources $(addprefix $(BUILD)/$(eco_level)/,synth.v final.def final.v final.spef final.gds) \
-    $(BUILD)/plover_top/final.def $(BUILD)/signoff/plover_top.rc
-	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/$(eco_level).commit
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco_level).toml -D build=$(BUILD)/$(eco_level) -D lane=$(BUILD)/plover_lane \
-	    --out $(BUILD)/signoff/$(eco_level) >$(BUILD)/signoff/$(eco_level).log 2>&1; echo $$? >$@
-	@tail -n 1 $(BUILD)/signoff/$(eco_level).log
-
-# Release 1.2's run reads release 1.1's layout as its frozen start, and follows release 1.1's run. Two
-# whole runs of the top side by side could exceed the machine's memory.
-$(BUILD)/signoff/$(eco2_level).rc: eco2-sources \
-    $(addprefix $(BUILD)/$(eco2_level)/,synth.v final.def final.v final.spef final.gds) \
-    $(BUILD)/$(eco_level)/final.def $(BUILD)/signoff/$(eco_level).rc
-	@mkdir -p $(@D) && echo "$(COMMIT)" > $(BUILD)/signoff/$(eco2_level).commit
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$(eco2_level).toml -D build=$(BUILD)/$(eco2_level) -D lane=$(BUILD)/plover_lane \
-	    --out $(BUILD)/signoff/$(eco2_level) >$(BUILD)/signoff/$(eco2_level).log 2>&1; echo $$? >$@
-	@tail -n 1 $(BUILD)/signoff/$(eco2_level).log
-
 .PHONY: help
 help:
 	@echo "partition: synth-lane equiv-lane floorplan-lane pdn-lane place-lane cts-lane route-lane final-lane gds-lane handoff-lane equiv-place-lane equiv-cts-lane equiv-final-lane views-lane picture-lane"
 	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top views-top picture-top"
-	@echo "eco:       eco-sources synth-eco final-eco gds-eco views-eco equiv-eco cases-eco cases-eco-gates ci-eco checks-eco signoff-eco"
-	@echo "eco2:      eco2-sources synth-eco2 eco2-cone final-eco2 gds-eco2 views-eco2 equiv-eco2 eco2-frozen scan-shift-eco2 reset-x-eco2 sims-eco2 cases-eco2 cases-eco2-gates ci-eco2 checks-eco2 signoff-eco2"
+	@echo "eco:       $(or $(foreach level,$(eco_levels),$(addsuffix -$($(level)_NAME),synth final gds views equiv scan-shift ci signoff) $(addprefix $($(level)_NAME)-,sources cone frozen)),none (scripts/eco.mk defines no level))"
 	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad view-timing view-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff integration-tables"
-	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad long-stall long-stall-bad extra-resets"
-	@echo "cases:     cases cases-listed cases-bad cases-NAME (NAME in: $(bench_cases))"
+	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad reset-x-final lock-scan lock-scan-bad long-stall long-stall-bad extra-resets"
+	@echo "cases:     cases cases-bad cases-gates cases-NAME (NAME in: $(bench_cases))"
 
 include scripts/sims.mk
 include scripts/cases.mk

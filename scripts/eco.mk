@@ -1,39 +1,14 @@
 # FUNCTIONAL ECOS OF THE TOP
-# The released RTL and bench stay as they are. Each ECO patches a copy of them with its own list of
-# patches from eco/, and its stage carries the changed logic into the routed database that it starts
-# from. Release 1.1 starts from release 1.0's top, release 1.2 from release 1.1's ECO. Each ECO
-# level gives the stage its settings (flow/eco_function.tcl reads them).
-eco_levels := plover_top_eco plover_top_eco2
+# An ECO patches a copy of rtl/ and tb/ with its own list of patches from eco/, and its stage carries the
+# changed logic into the routed database that it starts from. No level is defined in this revision.
+# To add one, name it in eco_levels and give it NAME (its name in targets and folders), PATCHES, START
+# (the level whose routed database it starts from), SETTINGS for flow/eco_function.tcl and the arguments
+# of scripts/eco_frozen.py in FROZEN, as the ECOs of releases 1.1 and 1.2 did at commit 0d623c7, then
+# add signoff/LEVEL.toml with its frozen table and the level to signoff_levels in the Makefile.
+eco_levels :=
 
-# Release 1.1
-plover_top_eco_NAME := eco
-plover_top_eco_PATCHES := eco/01-window-modulo.patch eco/02-settings-hold.patch eco/03-start-tag.patch \
-    eco/04-two-sot-late.patch
-plover_top_eco_START := plover_top
-plover_top_eco_SETTINGS := ECO_PREFIX=eco ECO_GRAY_SWAPS="u_lane0 5 u_lane1 9" ECO_DENSITY=0.8 ECO_SETUP_MARGIN=10 ECO_GLOBAL_HOLD=1 ECO_GLOBAL_DESIGN=1 \
-    ECO_KEEP_START_CELLS=0 ECO_PROVE_SHARED=0
-plover_top_eco_FROZEN := --start build/plover_top/final.def --out signoff/plover_top_eco.frozen.toml
-
-# Release 1.2
-# Repair leaves every start cell as it is, at its place, and repairs slew, load and hold only in rounds
-# on sign-off's extraction.
-# The Gray inverters are swapped in the start already.
-plover_top_eco2_NAME := eco2
-plover_top_eco2_PATCHES := $(plover_top_eco_PATCHES) eco/05-reset-sot.patch
-plover_top_eco2_START := plover_top_eco
-plover_top_eco2_SETTINGS := ECO_PREFIX=eco2 ECO_GRAY_SWAPS= ECO_DENSITY=0.8 ECO_SETUP_MARGIN=0 ECO_GLOBAL_HOLD=0 ECO_GLOBAL_DESIGN=0 \
-    ECO_KEEP_START_CELLS=1 ECO_PROVE_SHARED=1
-plover_top_eco2_FROZEN := --start build/plover_top_eco/final.def --target eco2-frozen --goals cone \
-    --goals-in signoff/plover_top_eco2.toml --out signoff/plover_top_eco2.frozen.toml
-
-ECO_SRC := $(BUILD)/eco/src
-ECO_TOP := $(BUILD)/plover_top_eco
-ECO2_SRC := $(BUILD)/eco2/src
-ECO2_TOP := $(BUILD)/plover_top_eco2
-plover_top_eco_RTL := $(addprefix $(ECO_SRC)/,$(plover_top_RTL))
-plover_top_eco2_RTL := $(addprefix $(ECO2_SRC)/,$(plover_top_RTL))
-eco_lane_RTL := $(addprefix $(ECO_SRC)/,$(plover_lane_RTL))
-eco2_lane_RTL := $(addprefix $(ECO2_SRC)/,$(plover_lane_RTL))
+$(foreach level,$(eco_levels),$(eval $(level)_SRC = $$(BUILD)/$$($(level)_NAME)/src))
+$(foreach level,$(eco_levels),$(eval $(level)_RTL = $$(addprefix $$($(level)_SRC)/,$$(plover_top_RTL))))
 eco_env = $(call level_env,plover_top) RESULTS=$(BUILD)/$(1)
 
 # The GDS is stamped by content as the release's is, and its top cell keeps the name plover_top.
@@ -151,8 +126,18 @@ scan-shift-$(2): $$(BUILD)/$(1)/final.v $$(BUILD)/$(1)/reports/scan_chains.rpt $
 	        --rtl $$(BUILD)/$(2)/src/rtl/plover_top.sv --model $$(SRAM_MODEL) \
 	    && $$(call scan_shift_sim,$$(SIMS)/scan_$(2)),scan_shift_$(2),SCAN_SHIFT PASS,)
 
+# SIGN-OFF
+# The ECO's run reads its start's layout as its frozen start, and follows the start's run, since two
+# whole runs of the top side by side could exceed the machine's memory.
+$$(BUILD)/signoff/$(1).rc: $$(BUILD)/$(2)/src/patched $$(addprefix $$(BUILD)/$(1)/,synth.v final.def final.v final.spef final.gds) \
+    $$(BUILD)/$$($(1)_START)/final.def $$(BUILD)/signoff/$$($(1)_START).rc
+	@mkdir -p $$(@D) && echo "$$(COMMIT)" > $$(BUILD)/signoff/$(1).commit
+	$$(SIGNOFF_RUN) $$(SIGNOFF_FLAGS) signoff/$(1).toml -D build=$$(BUILD)/$(1) -D lane=$$(BUILD)/plover_lane \
+	    --out $$(BUILD)/signoff/$(1) >$$(BUILD)/signoff/$(1).log 2>&1; echo $$$$? >$$@
+	@tail -n 1 $$(BUILD)/signoff/$(1).log
+
 # TARGETS
-.PHONY: $(2)-sources synth-$(2) $(2)-cone final-$(2) gds-$(2) views-$(2) equiv-$(2) ci-$(2)
+.PHONY: $(2)-sources synth-$(2) $(2)-cone final-$(2) gds-$(2) views-$(2) equiv-$(2) ci-$(2) signoff-$(2)
 $(2)-sources: $$(BUILD)/$(2)/src/patched
 synth-$(2): $$(lane_views) $$(BUILD)/$(1)/synth.v
 $(2)-cone: $$(BUILD)/$(1)/cone/eco_cones.tcl
@@ -163,60 +148,6 @@ gds-$(2): $$(BUILD)/$(1)/final.gds
 views-$(2): $$(BUILD)/$(1)/plover_top.lef $$(foreach corner,ss tt ff,$$(BUILD)/$(1)/plover_top_$$(corner).lib)
 equiv-$(2): $$(BUILD)/$(1)/equiv_final.pass
 ci-$(2): final-$(2) equiv-$(2)
+signoff-$(2): $$(BUILD)/signoff/$(1).rc
 endef
 $(foreach level,$(eco_levels),$(eval $(call eco_rules,$(level),$($(level)_NAME))))
-
-# DIRECTED CASES ON THE ECO'S NETLIST
-# The three cases that the patches answer, and the drift run, on the ECO's final netlist with the kit's
-# cell models and the partitions as their patched RTL. The netlist gets probes for the signals inside
-# the RTL's top that the cases read. A probe of a signal that no register holds reads as unknown, so
-# the checks that rest on one are listed misses; every other check must pass.
-ECO_GATES := $(SIMS)/eco_gates
-eco_gate_cases := two_sot_queue settings_hold sot_time_extend
-eco_gate_misses := tests/bench_cases/eco_gate_misses.txt
-eco_gate_sources = $(ECO_GATES)/netlist.v $(eco_lane_RTL) $(ECO_SRC)/$(SRAM_MODEL) $(ECO_SRC)/tb/plover_tb_lane.sv \
-    $(ECO_SRC)/tb/plover_cases_tb.sv
-
-$(ECO_GATES)/netlist.v: $(ECO_TOP)/final.v $(ECO_SRC)/patched scripts/gate_probes.py scripts/scan_shift.py
-	@mkdir -p $(@D)
-	python3 scripts/gate_probes.py --netlist $< --kit $(CELL_MODELS) --models $(ECO_GATES)/cells.v \
-	    --bench $(ECO_SRC)/tb/plover_cases_tb.sv --out $@
-
-.PHONY: cases-eco-gates $(addprefix case-eco-gates-,$(eco_gate_cases))
-$(addprefix case-eco-gates-,$(eco_gate_cases)): case-eco-gates-%: $(ECO_GATES)/netlist.v
-	@mkdir -p $(ECO_GATES)/$*
-	@status=0; ( $(call own_bench_sim,$(ECO_GATES)/cells.v,plover_cases_tb,$(eco_gate_sources),+case=$*) ) \
-	    > $(ECO_GATES)/$*/run.log 2>&1 || status=$$?; echo $$status > $(ECO_GATES)/$*/status
-
-.PHONY: drift-eco-gates
-drift-eco-gates: $(ECO_GATES)/netlist.v
-	$(call sim_check,eco_gates/drift, \
-	    $(call bench_sim,$(ECO_GATES)/cells.v,$(ECO_GATES)/netlist.v $(eco_lane_RTL) $(ECO_SRC)/$(SRAM_MODEL) \
-	        $(ECO_SRC)/tb/plover_tb_lane.sv $(ECO_SRC)/tb/plover_tb.sv,+test=drift +period_ns=0.711), \
-	    eco_gates_drift,BENCH PASS,)
-
-cases-eco-gates: $(addprefix case-eco-gates-,$(eco_gate_cases)) drift-eco-gates
-	python3 scripts/cases_verdict.py --dir $(ECO_GATES) --cases $(eco_gate_cases) --misses $(eco_gate_misses)
-
-# FOUR-STATE RESET ON THE ECO'S NETLIST
-# The reset bench of the top on release 1.2's final netlist, with the kit's cell models and the
-# partitions as their patched RTL.
-ECO2_RESET_X := $(SIMS)/reset_x_eco2
-
-$(ECO2_RESET_X)/cells.v: $(ECO2_TOP)/final.v scripts/eco_cell_models.py scripts/scan_shift.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_cell_models.py --netlist $< --kit $(CELL_MODELS) --out $@
-
-.PHONY: reset-x-eco2
-reset-x-eco2: $(ECO2_RESET_X)/cells.v $(ECO2_SRC)/patched
-	$(call sim_check,reset_x_eco2, \
-	    $(call reset_x_sim,$(ECO2_RESET_X)/cells.v,$(ECO2_TOP)/final.v $(eco2_lane_RTL) $(ECO2_SRC)/$(SRAM_MODEL) \
-	        $(ECO2_SRC)/tb/plover_tb_lane.sv $(ECO2_SRC)/tb/reset_x_tb.sv,),reset_x_eco2,RESET_X PASS,)
-
-# DIRECTED CASES ON THE PATCHED RTL
-# Every directed case on the patched copy, in a make of its own so that its runs never share a folder
-# with the release's. Release 1.0's listed misses pass there, so the copy is judged by its own list.
-.PHONY: cases-eco
-cases-eco: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory CASES_SOURCE=$(ECO_SRC) SIMS=$(SIMS)/eco_rtl \
-	    CASES_MISSES=tests/bench_cases/misses_eco.txt cases-listed

@@ -127,26 +127,17 @@ $(addprefix extra-,$(extra_reset_runs)): extra-%:
 	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(plover_top_RTL)), \
 	        +test=$* +period_ns=0.711),$*,BENCH PASS,)
 
-# RELEASE 1.2'S PATCHED COPY
-# The long stall, the resets at the edges of a transfer and the drift run on the copy with eco/01 to 05.
-eco2_copy = $(addprefix $(ECO2_SRC)/,$(1))
+# FOUR-STATE RESET ON THE TOP'S FINAL NETLIST
+# The reset bench of the top on the final netlist of the top (TOP_BUILD), with the kit's cell models and the
+# partitions as their RTL.
+RESET_X_FINAL := $(SIMS)/reset_x_final
 
-.PHONY: sims-eco2 long-stall-eco2 extra-resets-eco2 drift-eco2 $(addprefix extra-eco2-,$(extra_reset_runs))
-sims-eco2: long-stall-eco2 extra-resets-eco2 drift-eco2
+$(RESET_X_FINAL)/cells.v: $$(BUILD)/$$(TOP_BUILD)/final.v scripts/eco_cell_models.py scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cell_models.py --netlist $< --kit $(CELL_MODELS) --out $@
 
-long-stall-eco2: $$(ECO2_SRC)/patched
-	$(call sim_check,eco2_rtl/long_stall, \
-	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call eco2_copy,$(call extra_sources,$(plover_top_RTL))), \
-	        +test=long_stall +period_ns=0.711),long_stall_eco2,BENCH PASS,)
-
-extra-resets-eco2: $(addprefix extra-eco2-,$(extra_reset_runs))
-
-$(addprefix extra-eco2-,$(extra_reset_runs)): extra-eco2-%: $$(ECO2_SRC)/patched
-	$(call sim_check,eco2_rtl/$*, \
-	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call eco2_copy,$(call extra_sources,$(plover_top_RTL))), \
-	        +test=$* +period_ns=0.711),$*_eco2,BENCH PASS,)
-
-drift-eco2: $$(ECO2_SRC)/patched
-	$(call sim_check,eco2_rtl/drift, \
-	    $(call bench_sim,$(reset_x_models),$(call eco2_copy,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_tb.sv), \
-	        +test=drift +period_ns=0.711),drift_eco2,BENCH PASS,)
+.PHONY: reset-x-final
+reset-x-final: $(RESET_X_FINAL)/cells.v
+	$(call sim_check,reset_x_final, \
+	    $(call reset_x_sim,$(RESET_X_FINAL)/cells.v,$(BUILD)/$(TOP_BUILD)/final.v $(plover_lane_RTL) $(SRAM_MODEL) \
+	        tb/plover_tb_lane.sv tb/reset_x_tb.sv,),reset_x_final,RESET_X PASS,)
