@@ -6,9 +6,10 @@ Plover-CDR is delivered as one hard block, ``plover_top``, built in ASAP7 for 1.
 copies of the hardened lane partition ``plover_lane`` and eight ``fakeregfile_128x64`` SRAMs. The chip sees only the
 top's ports. The partition's views are handed over as well, because the top's layout and timing are built on them.
 
-The block is signed off in release 1.1 (commit eab1dba, official run 16): the partition and the top of release 1.0,
-and the top's functional ECO (``plover_top_eco``), whose database is the one handed over as ``plover_top``. Every
-open item is listed at the end, with its figure and cause. The tables in these
+The block is signed off in release 1.2 (commit 0d623c7, official run 17): the partition of release 1.0 and the top
+of release 1.2's functional ECO, whose database is the one handed over as ``plover_top``. Release 1.2's ECO patches
+and configurations are held in that commit. From release 1.3 on, both levels are built from the RTL, and the top is
+handed over from its own database. Every open item is listed at the end, with its figure and cause. The tables in these
 notes are generated from the hand-off package by ``make integration-tables``, and each names the run it comes from.
 
 Hand-off package
@@ -173,7 +174,7 @@ SS than flat timing. The view's checks already hold the block's derated paths, w
 clock tree paths) carry no derate. The chip must derate the view's delays by its 5% OCV, as it does every cell's, and
 leave its checks as they are. Without that derate the outputs read 37 to 44 ps optimistic at SS. With both, every port
 agrees with flat timing to 4.2 ps and every clock tree path to 1.2 ps at SS, and to 2.3 and 0.4 ps at FF (the ECO's
-views in official run 16, ``make checks-eco``).
+views in official run 16, from ``make checks-eco`` at commit eab1dba).
 
 Two kinds of port are not compared. Flat timing bounds the resets by the constraints' maximum delays from the port,
 while the view gives a setup check at the reset synchronizer's first stage. The chip must treat the reset ports as

@@ -8,18 +8,30 @@ top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
 ![Routed top level of release 1.2 (official run 17): four lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_eco2_routed.png)
 
-Release 1.2 is signed off. It is release 1.1's routed top with a second functional ECO (`plover_top_eco2`) that fixes
-the directed case `lane0_reset_sot` and its extension to every lane (`lane_reset_sot`), on release 1.0's unchanged
-partition. One `make -k -j3 THREADS=8 RELEASE=1 signoff` from a fresh clone of commit `0d623c7` with an empty build
-folder (official run 17) built every level from the RTL to GDS, both ECOs included, and ended `SIGNOFF PASS` for
-`plover_lane`, `plover_top` (release 1.0's top), `plover_top_eco` (release 1.1's top) and `plover_top_eco2`, with every
-one of the project's own checks passing and the hand-off package gathered (Release 1.2 below). The RTL and scripts of
-release 1.0 and the patches of release 1.1 are unchanged, so make still rebuilds both earlier releases byte for byte.
-Release 1.2's change is one more patch in eco/, which make applies after release 1.1's to a second copy. The rows on
-the pending list stand for the RTL of the earlier releases, whose listed misses the ECOs fix, and for probes that an
-ECO's netlist cannot serve.
+Release 1.2 is signed off (Release 1.2 below). Release 1.3 is a power recovery of both levels by clock gating, at
+release 1.2's function. It starts from release 1.2's RTL: the five patches of release 1.2's functional ECO are folded
+into rtl/ and tb/plover_cases_tb.sv, and the equivalence check proves the folded RTL equal to release 1.2's
+synthesized 01 to 05 copy. From this revision on, `make signoff` builds and signs off two levels, `plover_lane` and
+`plover_top`, both from the newest RTL. The ECO configurations and patches of releases 1.1 and 1.2 have left the tree,
+since their release commit holds them, and the functional ECO stage stays for a later ECO on this revision's database.
 
-## Targets and results
+## Releases
+
+| release | commit | top database | how to rebuild |
+|---|---|---|---|
+| 1.0 | `eca119a`, layout built from `b5cc85f` | `plover_top`, from the RTL | `make -k -j3 THREADS=8 RELEASE=1 signoff` on `0d623c7`, whose `plover_top` is release 1.0's top |
+| 1.1 | `eab1dba` | `plover_top_eco`, a functional ECO on release 1.0's routed top | the same command on `0d623c7` |
+| 1.2 | `0d623c7` | `plover_top_eco2`, a second functional ECO on release 1.1's | the same command on `0d623c7` |
+| 1.3 | to come | `plover_top`, from the folded RTL with clock gating | `make -k -j3 THREADS=8 RELEASE=1 signoff` on the release commit |
+
+Commit `0d623c7` builds all three earlier releases. Its `make signoff` builds release 1.0's partition and top from the
+RTL and both ECOs on that top, and signs off all four. In official run 17 on that commit, release 1.0's top and
+release 1.1's ECO came out equal byte for byte to official run 16's (`final.def`, `final.v`), and run 16's release
+1.0 top equal to official run 15's. The sign-off bench of `0d623c7` equals the locked testbench. The commits of
+releases 1.0 and 1.1 hold an earlier tb/plover_tb_lane.sv, so sign-off's lock group fails there today. Rebuild those
+releases from `0d623c7`.
+
+## Targets and results of release 1.2
 
 The figures are official run 17 on commit `0d623c7`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
 signoff` (out folders build/signoff/plover_lane and plover_top_eco2) and the project's own checks of the same command
@@ -45,14 +57,15 @@ release 1.1 and 1.0 are in their sections below.
 | the top's Liberty views against flat timing | within 5 ps | | 4.2 ps at SS, 2.3 ps at FF |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
-| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the 01 to 05 copy (`make sims-eco2`), on the synthesized and final netlists in sign-off and on the ECO's netlist in `make cases-eco2-gates` |
+| drift run, +/-300 ppm, 2 ns skew | < 50,000 cycles, every trigger right | | pass, 37,688 cycles, on the 01 to 05 copy, on the synthesized and final netlists in sign-off and on the ECO's netlist in gate simulation |
 | line and branch coverage | >= 90% | 95.7%, 95.4% | 97.1%, 96.6% |
 | mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 |
 | lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` (CI on `0d623c7`) | |
 
-The directed cases pass on release 1.2's RTL with nothing listed (`make cases-eco2`: 20 pass), and `lane0_reset_sot`
-(53 checks), `lane_reset_sot` (16,411 checks) and the drift run pass on its final netlist in gate simulation (`make
-cases-eco2-gates`). The records of each decision are in runs/, and the layout history in runs/table.rst.
+The directed cases passed on release 1.2's 01 to 05 copy with nothing listed (20 pass), and `lane0_reset_sot` (53
+checks), `lane_reset_sot` (16,411 checks) and the drift run passed on its final netlist in gate simulation. On the
+folded RTL, `make cases` passes all 20 cases strictly with nothing listed (commit `9ff4461`). The records of each
+decision are in runs/, and the layout history in runs/table.rst.
 
 ## What is closed and what is open
 
@@ -65,18 +78,15 @@ insertion, skew, Gray buses, flat timing, SLVT share, utilization, floorplan and
 lock time. Release 1.1 added the functional ECO of the top, signed off with its frozen table, and `make signoff` as one
 command from a clean checkout. Release 1.2 adds a second functional ECO on release 1.1's routed database, with goals
 derived from its cone before its layout and no release cell moved. `lane0_reset_sot` and `lane_reset_sot` pass on its
-RTL and on its final netlist.
+RTL and on its final netlist. The folded RTL passes every directed case strictly, so the pending rows that stood for
+release 1.0's and 1.1's RTL have left the list.
 
 Open, with its row in signoff/pending:
 
-- The rows `bench-cases:lane0_reset_sot` and `lane_reset_sot` stand for release 1.0's RTL in rtl/ and release 1.1's
-  copy, which make still builds and whose `make cases-listed` and `make cases-eco` still fail exactly as listed (16 of
-  53 checks of `lane0_reset_sot` on both, 500 and 468 of 16,411 checks of `lane_reset_sot`). Release 1.2 fixes both.
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
-  read signals inside the top that no register of an ECO's netlist holds, so they cannot pass in gate simulation
-  (rows `eco-gates:*`). Every other check of those cases passes there.
-- The rows `bench-cases:two_sot_queue`, `settings_hold` and `sot_time_extend` stand for release 1.0's RTL, which both
-  ECOs fix.
+  read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
+  simulation (`make cases-gates`, rows `gates:*`). They failed so on release 1.1's ECO netlist and on release 1.2's
+  synthesized 01 to 05 netlist, where every other check of those two cases passed. The cases' RTL runs judge them.
 
 Weaknesses listed in the records:
 
@@ -99,26 +109,51 @@ Weaknesses listed in the records:
 
 ## Using the repository
 
-- `make ci` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks on the
-  partition and on release 1.2's RTL beside the flow, the flow at full size, both functional ECOs through detailed
-  routing with the proof of each final netlist, the early sign-off checks, the target checks, the simulations, the
-  directed cases on each of the three RTLs (each judged by its own list of misses in tests/bench_cases/) and the gate
-  on every stage's figures against signoff/pending (Release 1.2, What CI runs and what only `make signoff` runs).
-  `make cases` runs the directed cases strictly and fails on any miss.
-- `make -k signoff` builds both levels and both functional ECOs to GDS from a clean checkout, and runs the sign-off
-  command on the partition, the top, release 1.1's ECO and release 1.2's in turn. Beside those runs go the project's
-  own checks on each top database, the simulations and the directed cases, which report their listed misses. The run
-  ends by gathering the hand-off package of release 1.2, and `make handoff` gathers it again. `make
-  integration-tables` writes the tables of doc/integration.rst from the package. `TOP_BUILD=plover_top_eco2` points
-  the top's checks at release 1.2's database. `make help` lists the stage targets. Results go to build/.
+- `make ci` is the test command, run by .ci/run. It runs the sign-off command's lock, design, bench, coverage and
+  mutant checks on both levels beside the flow of both levels through detailed routing with the proofs, the project's
+  own checks and simulations, and `make cases` (What CI runs and what only `make signoff` runs, below).
+- `make -k signoff` builds both levels to GDS from a clean checkout and runs the sign-off command on `plover_lane` and
+  then on `plover_top`. Beside those runs go the project's own checks on the routed levels, the simulations, the
+  directed cases on the RTL (`make cases`) and on the top's final netlist (`make cases-gates`). The run ends by
+  gathering the hand-off package, and `make handoff` gathers it again. `RELEASE=1` applies sign-off's release bars,
+  and `RECORD=1` writes its figures to runs/signoff.csv in a run of its own. `make integration-tables` writes the tables
+  of doc/integration.rst from the package. `make help` lists the stage targets. Results go to build/.
+- `make cases` runs the directed cases on the RTL and fails on any failing check. `make cases-gates` runs five of them
+  and the drift run on the top's final netlist, where the checks listed in tests/bench_cases/gate_misses.txt read
+  probes of signals that no register holds.
+- The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
+  defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
+  point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
+  finder needs the `z3` solver.
 - The sign-off command `signoff` is a tool the project needs, configured in signoff/. Only its `SIGNOFF PASS` signs a
-  level off. The cone finder of release 1.2's ECO also needs the `z3` solver.
+  level off.
 - The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
   tools/README.rst.
 
+### What CI runs and what only `make signoff` runs
+
+`make ci` runs two makes side by side. The first runs the sign-off command's lock, design, bench, coverage and mutant
+groups on `plover_lane` and `plover_top` on its own share of the cores (`CI_SIGNOFF_THREADS`). The second
+(`make ci-rest`, two targets at a time) runs:
+
+- the flow at full size, the partition and the top through detailed routing and the timing ECO, with the proof of
+  each level's synthesized and final netlists and of the partition's clocked one (`make ci-flow`);
+- sign-off's early checks on the placed layouts, the floorplan and scan targets, the port timing's failing case, the
+  scan shift of the placed netlists, the four-state reset, the lock scan, the long stall, the extra resets and the
+  sample-word copies, each with its failing case;
+- the directed cases on the RTL (`make cases`), the failing cases of every check, and the gate on every stage's
+  figures against signoff/pending (`make ci-gate`).
+
+Only `make signoff` runs the sign-off command's whole runs on `plover_lane` and `plover_top`, one after the other; the
+GDS and views of both levels; the project's checks of the routed levels (insertion and skew, Gray buses, flat timing,
+SLVT share, utilization), the port timing at every corner and the top's views against flat timing; scan shift through
+every chain of the final netlists; the four-state reset on the top's final netlist (`make reset-x-final`); the directed
+cases and the drift run on the top's final netlist (`make cases-gates`); and the hand-off package. It also runs the
+four-state reset, the lock scan, the long stall, the extra resets and the directed cases on the RTL, as CI does.
+
 ## Release 1.2
 
-Release 1.2 is commit `0d623c7`. It changes the top by a second functional ECO on release 1.1's routed database, for
+Release 1.2 is commit `0d623c7`, which holds its patches, ECO configurations and make targets. It changes the top by a second functional ECO on release 1.1's routed database, for
 the directed case `lane0_reset_sot`: a lane reset whose `lane_ready` falls 1 to 4 cycles after the lane's SOT word made
 the trigger path give the burst up in its first running cycle without dropping its SOT bytes, so the same burst was
 aligned and given up again and again, the hold of the lane set stayed set, and the next burst left unmarked with no
@@ -183,30 +218,15 @@ views and the reports, with a manifest that names both ECOs, their patches and e
 its tables from this package. To rebuild it, check out the release commit and run `make -k -j3 THREADS=8 RELEASE=1
 signoff`.
 
-### What CI runs and what only `make signoff` runs
+### What CI ran and what only `make signoff` ran at 0d623c7
 
-`make ci` (the test command, run by .ci/run) makes release 1.2's patched copy first and then runs two makes side by
-side. The first runs the sign-off command's lock, design, bench, coverage and mutant groups on `plover_lane` and on
-release 1.2's top (the 01 to 05 copy) on its own share of the cores (`CI_SIGNOFF_THREADS`). The second runs:
-
-- the flow at full size, the partition and the top through detailed routing and the timing ECO, with equivalence of
-  the synthesized and final netlists;
-- release 1.1's ECO through detailed routing with its equivalence, since release 1.2 starts from its routed database;
-- release 1.2's ECO through detailed routing and the proof of its final netlist against the 01 to 05 copy;
-- sign-off's early checks on the placed layouts, the floorplan and scan targets, the scan shift of the placed
-  netlists, the four-state reset, the lock scan, the long stall, the extra resets and the sample-word copies, each with
-  its failing case;
-- the long stall, the extra resets and the drift run on the 01 to 05 copy (`make sims-eco2`);
-- the directed cases on release 1.0's RTL (`make cases-listed`), on release 1.1's copy (`make cases-eco`, where
-  `lane0_reset_sot` and `lane_reset_sot` still fail as listed) and on release 1.2's copy (`make cases-eco2`), the
-  failing cases of every check, and the gate on every stage's figures against signoff/pending.
-
-Only `make signoff` runs the sign-off command's whole runs on `plover_lane`, `plover_top`, `plover_top_eco` and
-`plover_top_eco2`, in that order and one top run at a time, since two whole runs of the top could exceed the machine's
-memory; the GDS and views of every level; the top's own checks on each routed top database and the partition's port
-timing; scan shift through every chain and the four-state reset on release 1.2's netlist; gate simulation of the fixed
-cases with the drift run on each ECO's netlist (`make cases-eco-gates`, `make cases-eco2-gates`); and the hand-off
-package.
+At `0d623c7`, `make ci` ran sign-off's lock, design, bench, coverage and mutant groups on `plover_lane` and on release
+1.2's top (the 01 to 05 copy) beside the flow of the partition and the top, both ECOs through detailed routing with
+their proofs, the early checks, the simulations on release 1.0's RTL and on the 01 to 05 copy, and the directed cases
+on each of the three RTLs, each judged by its own list of misses. Only `make signoff` ran the four whole sign-off runs,
+one top run at a time, since two whole runs of the top could exceed the machine's memory, with the top's own checks on
+each top database, scan shift and the four-state reset on release 1.2's netlist, gate simulation of the fixed cases on
+each ECO's netlist, and the hand-off package.
 
 ## Release 1.1
 
