@@ -3,7 +3,7 @@
 # (tb/plover_cases_tb.sv). 'make cases' fails when any check fails or a case cannot run.
 bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
     lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
-    config_behind_read settings_hold lane0_reset_sot lane_reset_sot deskew_tag_wrap sot_time_extend
+    config_behind_read settings_hold lane0_reset_sot lane_reset_sot deskew_tag_wrap sot_time_extend given_up_sot
 # CASES_SOURCE names the folder that holds rtl/ and tb/, so that a functional ECO's patched copy can run the same
 # cases in a make of its own.
 CASES_SOURCE ?= .
@@ -42,7 +42,7 @@ $(addprefix cases-,$(bench_cases)): cases-%: case-run-%
 # Each check must fail in the normal run or in the run with broken expectations, and two cases also run with a
 # DUT bit forced: the stream path's window clamp at 240 samples, and no settings send after a core reset. The
 # verdict itself must fail on a recorded run with a failing check, and on a case that did not run.
-cases-bad: cases-runs cases-bad-runs case-bad-f4-window case-bad-f5-send
+cases-bad: cases-runs cases-bad-runs case-bad-f4-window case-bad-f5-send case-bad-given-up-sot
 	python3 scripts/cases_verdict.py --dir $(SIMS)/cases_bad --good-dir $(SIMS)/cases --cases $(bench_cases)
 	! python3 scripts/cases_verdict.py --dir tests/bench_cases/verdict_bad --cases sample absent \
 	    > $(SIMS)/cases_verdict_bad.log
@@ -59,6 +59,17 @@ case-bad-f5-send:
 	$(call sim_check,cases_forced/f5_core_reset, \
 	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(cases_sources),+case=f5_core_reset +no_send), \
 	    cases_bad_f5_send,CASE f5_core_reset PASS,--expect tests/bench_cases/f5_core_reset_forced.txt)
+
+# Release 1.1's finish pop at trigger lanes 2 and 3 alone, the logic that the first layouts of release 1.2's ECO
+# kept, must fail given_up_sot.
+given_up_sot_bad_sources = $(call patched_copy,given_up_sot_lanes23,$(plover_top_RTL) $(SRAM_MODEL) \
+    tb/plover_tb_lane.sv tb/plover_cases_tb.sv)
+
+.PHONY: case-bad-given-up-sot
+case-bad-given-up-sot: $(PATCHED)/given_up_sot_lanes23/patched
+	$(call sim_check,cases_patched/given_up_sot, \
+	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(given_up_sot_bad_sources),+case=given_up_sot), \
+	    cases_bad_given_up_sot,CASE given_up_sot PASS,--expect tests/bench_cases/given_up_sot_lanes23.txt)
 
 # DIRECTED CASES ON THE TOP'S FINAL NETLIST
 # The cases of the fixes of releases 1.1 and 1.2 and the drift run on the final netlist of the top (TOP_BUILD),

@@ -141,3 +141,5 @@ reset-x-final: $(RESET_X_FINAL)/cells.v
 	$(call sim_check,reset_x_final, \
 	    $(call reset_x_sim,$(RESET_X_FINAL)/cells.v,$(BUILD)/$(TOP_BUILD)/final.v $(plover_lane_RTL) $(SRAM_MODEL) \
 	        tb/plover_tb_lane.sv tb/reset_x_tb.sv,),reset_x_final,RESET_X PASS,)
+
+include scripts/patched.mk

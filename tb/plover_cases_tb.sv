@@ -3235,6 +3235,154 @@ module plover_cases_tb;
     time_sweep("wrap48", 44'h0_0000_0000);
   endtask
 
+  // SOT BYTES OF A BURST GIVEN UP BEFORE ITS FIRST GROUP
+  // Lane 1 leads the others by 208 samples and its reset falls around its SOT word, so the trigger path can run the
+  // burst with lane 1 not ready and give it up in its first running cycle. Every SOT byte at a head must leave with
+  // the burst. An SOT byte left at lane 2 or 3 stays there as the lane's newest start until the longest wait (269
+  // cycles) ends, and the rest of the burst queues behind it. The next burst follows at the short link timing of
+  // two_sot_queue, so its SOT word reaches that queue within the wait, finds no room and is refused, and the next
+  // burst then loses its triggers. Each trial sends one long packet of 16 to 44 payload bytes, so that the given-up
+  // burst puts 11 to 18 entries into each lane queue, and the next burst must leave whole with its marks.
+  int     sot_groups [4];
+  int     burst_entries [4];          // entries of the first burst from its SOT byte on
+  int     next_sot_items [4];
+  longint next_sot_edge [4];
+  longint give_up_edge = -1;
+  logic [23:0] lane0_tags[$];
+
+  task automatic count_group(input int lane, input logic valid, input logic start, input logic [2:0] items);
+    if (valid !== 1'b1) begin
+      return;
+    end
+    if (start === 1'b1) begin
+      sot_groups[lane]++;
+      if (sot_groups[lane] == 2) begin
+        next_sot_items[lane] = int'(items);
+        next_sot_edge[lane] = core_cycles;
+      end
+    end
+    if (sot_groups[lane] == 1) begin
+      burst_entries[lane] += int'(items);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (dut.u_trigger.u_align.finish === 1'b1 && dut.u_trigger.u_align.first_group === 1'b1 &&
+        (dut.u_trigger.head_valid[3:2] & ~dut.u_trigger.head_end[3:2]) === 2'b11 && give_up_edge < 0) begin
+      give_up_edge = core_cycles;
+    end
+    count_group(2, dut.u_trigger.g_lane_bytes[2].u_lane_bytes.group_valid,
+                dut.u_trigger.g_lane_bytes[2].u_lane_bytes.group_start,
+                dut.u_trigger.g_lane_bytes[2].u_lane_bytes.item_count);
+    count_group(3, dut.u_trigger.g_lane_bytes[3].u_lane_bytes.group_valid,
+                dut.u_trigger.g_lane_bytes[3].u_lane_bytes.group_start,
+                dut.u_trigger.g_lane_bytes[3].u_lane_bytes.item_count);
+    if (dut.word_valid[0] === 1'b1 && dut.word_data[0][25] === 1'b1) begin
+      lane0_tags.push_back(dut.word_data[0][23:0]);
+    end
+  end
+
+  // Keeps the packets and triggers from the given tag on.
+  function automatic void keep_from(input logic [23:0] tag);
+    received_t kept[$];
+    trigger_t  fired[$];
+    foreach (received[index]) begin
+      if ($signed(received[index].tag[23:0] - tag) >= 0) begin
+        kept.push_back(received[index]);
+      end
+    end
+    foreach (triggers[index]) begin
+      if ($signed(triggers[index].tag[23:0] - tag) >= 0) begin
+        fired.push_back(triggers[index]);
+      end
+    end
+    received = kept;
+    triggers = fired;
+  endfunction
+
+  task automatic case_given_up_sot();
+    real       lead [4] = '{208.0 * SAMPLE, 0.0, 208.0 * SAMPLE, 208.0 * SAMPLE};
+    real       even [4] = '{default: 0.0};
+    int        trials;
+    int        reached;
+    int        given_up;
+    int        fullest;
+    reset_all();
+    control(4);
+    write(TRACKER, {tracker_word(222.222, 8)});
+    set_slots(8'h39, frame_values, type_masks);
+    // The longest wait, 224 samples and 255 cycles more
+    write(DESKEW, {32'h00FF_00E0});
+    wait_cycles(60);
+    trials = 0;
+    reached = 0;
+    given_up = 0;
+    fullest = 0;
+    for (int length = 16; length <= 44; length += 4) begin
+      for (int step = 24; step <= 68; step += 4) begin
+        bytes_t      data;
+        expected_t   expected[$];
+        string       label;
+        bit          filled;
+        label = $sformatf("length%0d_step%0d", length, step);
+        u_lane0.rewind();
+        u_lane1.rewind();
+        u_lane2.rewind();
+        u_lane3.rewind();
+        burst_number = 0;
+        clear_records();
+        sot_groups = '{default: 0};
+        burst_entries = '{default: 0};
+        next_sot_items = '{default: 0};
+        next_sot_edge = '{default: -1};
+        give_up_edge = -1;
+        lane0_tags = {};
+
+        // The burst to give up, and the next one queued behind it at the short timing
+        send_burst(csi_long(length), 4, 222.222, lead, '{default: 0}, 4'hF, 10000.0, 20000.0, 6000.0, 10000.0);
+        data = frame_data(1, 16);
+        split_packets(data, 1'b0, expected);
+        send_burst(data, 4, 222.222, even, '{default: 0}, 4'hF, 10000.0, 20000.0, 6000.0, 10000.0);
+        wait_stream_start(1);
+        #(step * 711.0 / 4.0);
+        lane_rst_n[1] = 1'b0;
+        #(16 * 712.0);
+        lane_rst_n[1] = 1'b1;
+        settle();
+
+        filled = 1'b0;
+        for (int lane = 2; lane < 4; lane++) begin
+          if (give_up_edge >= 0 && next_sot_edge[lane] >= 0 && next_sot_edge[lane] - give_up_edge < 269 &&
+              burst_entries[lane] <= 16 && burst_entries[lane] + next_sot_items[lane] > 16) begin
+            filled = 1'b1;
+          end
+          if (give_up_edge >= 0 && burst_entries[lane] > fullest) begin
+            fullest = burst_entries[lane];
+          end
+        end
+        trials++;
+        given_up += give_up_edge >= 0;
+        reached += filled;
+        if (give_up_edge >= 0) begin
+          note($sformatf("%s: given up before its first group, lanes 2 and 3 took %0d and %0d entries of it, next SOT groups of %0d and %0d items %0d and %0d cycles later",
+                         label, burst_entries[2], burst_entries[3], next_sot_items[2], next_sot_items[3],
+                         next_sot_edge[2] - give_up_edge, next_sot_edge[3] - give_up_edge));
+        end else begin
+          note($sformatf("%s: not given up before its first group", label));
+        end
+        if (lane0_tags.size() < 2) begin
+          check({label, "_next_sot"}, 1'b0, $sformatf("%0d SOT words of lane 0 at the top, expected 2", lane0_tags.size()));
+        end else begin
+          keep_from(lane0_tags[1]);
+          judge_burst({label, "_next"}, expected);
+        end
+      end
+    end
+    check("reached", reached > 0,
+          $sformatf("%0d of %0d trials given up before the first group, %0d in which the next SOT group would overflow lane 2 or 3's queue within the wait (most entries %0d)",
+                    given_up, trials, reached, fullest));
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -3271,6 +3419,7 @@ module plover_cases_tb;
       "counter_timing": case_counter_timing();
       "lp_exit_pending": case_lp_exit_pending();
       "config_behind_read": case_config_behind_read();
+      "given_up_sot": case_given_up_sot();
       default: begin
         $display("ERROR unknown case %s", case_name);
         checks_failed++;
