@@ -912,6 +912,141 @@ every chain reaches every register. A gate's enable comes from registers of the 
 a clock-gating check in both modes at SS and FF. The trees are built through the gates, and insertion and skew are
 measured on every sink of every gated branch.
 
+Top
+---
+
+The top's own flops drew 17.29 mW in official run 17, and almost all of it is the clock pin's internal power: a flop
+draws 1.6 to 1.7 uW whether its data moves or not. Most banks of the top load in a few cycles of a hundred, or only at
+a configuration write, but are clocked in every core cycle. We gate the banks whose saving is worth a gate, and leave
+the control flops, the pointers and counters of the pipelines and the timebase clocked as they are.
+
+The figures below come from two sources. A bank's power is the sum of its flops in official run 17's per-instance
+power (sign-off's ``power/instances.tsv`` of ``plover_top_eco2``), by instance path. The cycles in which it is clocked
+are its enable's count in the workload run (``+test=workload``, 11,348 core cycles) simulated on release 1.2's RTL.
+Where a register holds the enable, the count agrees with run 17's activity: the trigger assembler's ``word_valid`` is
+high in 798 cycles (duty 0.0703 in both) and ``commit`` pulses 4 times. Lanes 2 and 3 carry the same bursts as lanes 0
+and 1, whose counts are equal, so they take lane 1's. The bench holds the core in reset for 19 cycles, and a bank with
+a reset is clocked then too.
+
+Measures
+~~~~~~~~
+
+Every gate is ``plover_icg`` with ``test_enable`` on ``scan_en``. Its enable is the bank's load condition of release
+1.2, and where the bank has a synchronous reset, ``!rst_n`` is part of it. Each enable is a function of ``core_clk``
+registers only: the top's own and, for the trigger assemblers, the partitions' ``word_valid`` output registers. No
+input port of the top reaches an enable, so ``cfg_valid`` and ``out_ready`` stay off these paths.
+
+=======  ===================================================  ==================================================  =====
+Measure  Bank                                                 Clocked in                                          Gates
+=======  ===================================================  ==================================================  =====
+T1       ``u_config``: slot registers in use and              reset, ``commit`` (one gate a slot)                   8
+         ``slot_enable``
+T1       ``u_config``: slot shadows and ``shadow_enable``     reset, a write to that register                      17
+T1       ``u_config``: error counters                         reset, clear, the counter's event below saturation   11
+T1       ``u_config``: settings hold registers                the lane's load in reset, a transfer's start          4
+T1       ``u_config``: ``CONTROL``, ``TRACKER``, ``DESKEW``   reset, a write to address 0x01 to 0x03                1
+T1       ``u_config``: status beat and its tag                ``beat_load``, a packet's first word, reset           2
+T1       ``u_config``: input entries                          the entry's ``entry_load``                            2
+T2       ``u_marks`` rows                                     a result written into that row                       36
+T3       trigger lane queues, every entry                     a push that reaches the entry                        64
+T4       header tracker's tag ring, every entry               a push that reaches the entry                        15
+T5       stream lane byte buffers (and lane 0's tags)         a byte written into that entry                       32
+T6       byte assemblers of both paths: input register        an unstalled valid word                               8
+T6       byte assemblers: leftover bits                       an unstalled taken word                               8
+T6       byte assemblers: output register                     an unstalled group that will be valid                 8
+T7       FIFO head word (``head_data``)                       ``move``                                              4
+T7       FIFO second queued word (``next_word``)              a word accepted behind a queued one                   4
+T8       output beats (data, tag and flags)                   reset, a push into that beat                          2
+=======  ===================================================  ==================================================  =====
+
+A row of the mark queue keeps its column select, because the gate opens a whole row of 32 results for the one being
+written. Elsewhere the gate takes the place of the bank's hold multiplexer, which gives cells back in the top region.
+
+Outputs
+~~~~~~~
+
+For T1 to T5, T7 and T8 a gated register loads in exactly the cycles in which it loaded in release 1.2, and takes the
+same value, because the enable is the same expression and the data input is what the multiplexer chose when the
+enable was high. Every register therefore holds release 1.2's value in every cycle, and every output with it.
+
+T6 is the one measure that changes held values. In release 1.2 the assembler's input register took the head word in
+every unstalled cycle, and its output register took the joined bytes in every unstalled cycle, valid or not. Gated,
+the input register keeps the last valid word while its ``word_valid`` is low, and the output register keeps the last
+valid group while ``out_valid`` is low. These values are never read:
+
+- The input register reaches only the leftover bits, loaded on ``take``, and the output register, loaded when the
+  next ``out_valid`` is high. Both need ``word_valid``.
+- The stream path's byte buffer reads a group only through ``accept``, and the trigger lane only through ``accept``,
+  ``start_refused`` and its ``group_valid`` branch. All of them need ``out_valid``.
+
+The valid flags and every other control flop stay ungated, so every port of the top keeps release 1.2's value in
+every cycle.
+
+Reset, scan and start-up
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank with a synchronous reset has ``!rst_n`` in its enable, so it takes its reset value in the same cycle as before.
+In ``shift`` the test enable holds every gate open and every register shifts. Before the first reset an enable can be
+unknown, and the gate's latch with it. A bank with a reset is forced open as soon as the synchronized reset is
+asserted, and a bank without one was unknown until its first write in release 1.2 too.
+
+Timing
+~~~~~~
+
+Each enable is the bank's old load condition without the final multiplexer. It is timed by the gate's clock-gating
+check in ``func`` and ``shift`` at SS and FF, against the clock at the gate, which comes earlier than at the bank by
+the tree behind the gate. The gates are therefore placed next to their banks with short trees behind them. The
+trigger assemblers' enable starts at a partition's ``word_valid`` output register and crosses to the top's gate, which
+makes it the longest of these paths. A gated sink gains the gate's delay, and the tree is built through the gates.
+
+Saving
+~~~~~~
+
+A bank's saving is its run 17 power times the share of cycles in which its gate is closed, less 0.78 uW for each gate
+(``u_fifo``'s SRAM gates, ICGx1, drew 0.77 to 0.85 uW each in run 17). The leaf column is the share of the tree's
+leaves, about 6.8 mW for 10,103 flops, that sits behind the gated flops. It is an estimate, because the gates
+themselves become sinks of the ungated tree, and no part of it is counted towards the goal.
+
+=======  ======  ===========  =====  ============  ===========  ===========
+Measure   Flops  Run 17 (mW)  Gates  Clocked       Saving (mW)  Leaves (mW)
+=======  ======  ===========  =====  ============  ===========  ===========
+T1        1,553  2.64            45  0.2 to 0.5%   2.55         1.02
+T2        1,152  1.96            36  0.01%         1.93         0.78
+T3        1,024  1.64            64  1.75%         1.56         0.68
+T4          360  0.58            15  7.43%         0.53         0.22
+T5          448  0.72            32  3.25%         0.67         0.29
+T6          868  1.44            24  6.5 to 7.0%   1.32         0.55
+T7          512  0.87             8  0 to 7.1%     0.83         0.33
+T8          242  0.40             2  6.73%         0.37         0.15
+All       6,159  10.24          226                9.75         4.02
+=======  ======  ===========  =====  ============  ===========  ===========
+
+The top's own logic should therefore fall from 27.25 mW to about 17.5 mW, or to about 13.5 mW if the leaves behind the
+gates go quiet too, against the goal of 21.0 mW. The smallest row is ``u_config``'s input entries in T1: one entry
+takes the port in every cycle, so only the other is gated, for 0.06 mW.
+
+Not gated in this revision, 3.7 mW of flops together:
+
+- The parser's byte window, which moves in 0.32 of the run. Its positions above the level are loaded in every cycle,
+  and gating them needs a proof that none of them is read.
+- The FIFOs' input register and first queued word, loaded from the port word in every idle cycle. Their held values
+  would reach ``sot_tag`` and the write logic.
+- The deskew registers and the trigger path's aligner and matcher.
+
+Tests
+~~~~~
+
+- The locked bench's twelve runs, the extra bench, the directed cases (``make cases``, strictly), the long stall, the
+  extra resets and the drift run, on the gated RTL and on the final netlist in gate simulation. They hold every
+  output to the reference model, so a gate that stays closed in a cycle in which its bank should load fails them.
+- A gating check beside the bench prints, for each measure, the cycles in which its gates were open in the workload
+  and drift runs, and fails when a gate is open in more cycles than its enable allows. It is seen to fail once on a
+  copy with the gates held open.
+- The four-state reset run and the scan shift through every chain on the gated netlist.
+- The equivalence check proves the final netlist equal to the gated RTL.
+- Sign-off's power check on the new layout gives the figure against the goal, and a rerun of the count above on the
+  gated RTL gives each measure's clocked cycles.
+
 Release 1.1 ECO
 ===============
 
