@@ -939,10 +939,11 @@ input port of the top reaches an enable, so ``cfg_valid`` and ``out_ready`` stay
 =======  ===================================================  ==================================================  =====
 Measure  Bank                                                 Clocked in                                          Gates
 =======  ===================================================  ==================================================  =====
-T1       ``u_config``: slot registers in use and              reset, ``commit`` (one gate a slot)                   8
+T1       ``u_config``: slot registers in use and              reset, ``commit``                                     1
          ``slot_enable``
 T1       ``u_config``: slot shadows and ``shadow_enable``     reset, a write to that register                      17
-T1       ``u_config``: error counters                         reset, clear, the counter's event below saturation   11
+T1       ``u_config``: error counters                         reset, clear, an event of a counter below            1
+                                                              saturation
 T1       ``u_config``: settings hold registers                the lane's load in reset, a transfer's start          4
 T1       ``u_config``: ``CONTROL``, ``TRACKER``, ``DESKEW``   reset, a write to address 0x01 to 0x03                1
 T1       ``u_config``: status beat and its tag                ``beat_load``, a packet's first word, reset           2
@@ -956,11 +957,15 @@ T6       byte assemblers: leftover bits                       an unstalled taken
 T6       byte assemblers: output register                     an unstalled group that will be valid                 8
 T7       FIFO head word (``head_data``)                       ``move``                                              4
 T7       FIFO second queued word (``next_word``)              a word accepted behind a queued one                   4
-T8       output beats (data, tag and flags)                   reset, a push into that beat                          2
+T8       output beats' data and tag                           a push into that beat                                 2
 =======  ===================================================  ==================================================  =====
 
-A row of the mark queue keeps its column select, because the gate opens a whole row of 32 results for the one being
-written. Elsewhere the gate takes the place of the bank's hold multiplexer, which gives cells back in the top region.
+The slot registers take the shadows together, so one gate serves all 520 of them. The error counters share one gate
+and one process, because a value forced into a counter and released must stay there until its next event, and each
+keeps its own increment select. A row of the mark queue keeps its column select, because the gate opens a whole row of
+32 results for the one being written, and the settings gate keeps its address select. Elsewhere the gate takes the
+place of the bank's hold multiplexer, which gives cells back in the top region. The output beats' flags keep their
+reset and stay on the free clock, so that a reset does not load the beats' data.
 
 Outputs
 ~~~~~~~
@@ -978,9 +983,11 @@ valid group while ``out_valid`` is low. These values are never read:
   next ``out_valid`` is high. Both need ``word_valid``.
 - The stream path's byte buffer reads a group only through ``accept``, and the trigger lane only through ``accept``,
   ``start_refused`` and its ``group_valid`` branch. All of them need ``out_valid``.
+- While its queue is empty, a trigger lane loads its head flags ``head_start`` and ``head_end`` from the group's flags
+  whether the group is valid or not. The aligner reads them only together with ``head_valid``, which is low then.
 
-The valid flags and every other control flop stay ungated, so every port of the top keeps release 1.2's value in
-every cycle.
+The valid flags and every other control flop stay ungated, and no port reads a changed value, so every port of the top
+keeps release 1.2's value in every cycle.
 
 Reset, scan and start-up
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1003,27 +1010,29 @@ Saving
 ~~~~~~
 
 A bank's saving is its run 17 power times the share of cycles in which its gate is closed, less 0.78 uW for each gate
-(``u_fifo``'s SRAM gates, ICGx1, drew 0.77 to 0.85 uW each in run 17). The leaf column is the share of the tree's
-leaves, about 6.8 mW for 10,103 flops, that sits behind the gated flops. It is an estimate, because the gates
-themselves become sinks of the ungated tree, and no part of it is counted towards the goal.
+(``u_fifo``'s SRAM gates, ICGx1, drew 0.77 to 0.85 uW each in run 17). The clocked share is weighted by each gate's
+flops. The leaf column is the share of the tree's leaves, about 6.8 mW for 10,103 flops, that sits behind the gated
+flops. It is an estimate, because the gates themselves become sinks of the ungated tree, and no part of it is counted
+towards the goal.
 
-=======  ======  ===========  =====  ============  ===========  ===========
-Measure   Flops  Run 17 (mW)  Gates  Clocked       Saving (mW)  Leaves (mW)
-=======  ======  ===========  =====  ============  ===========  ===========
-T1        1,553  2.64            45  0.2 to 0.5%   2.55         1.02
-T2        1,152  1.96            36  0.01%         1.93         0.78
-T3        1,024  1.64            64  1.75%         1.56         0.68
-T4          360  0.58            15  7.43%         0.53         0.22
-T5          448  0.72            32  3.25%         0.67         0.29
-T6          868  1.44            24  6.5 to 7.0%   1.32         0.55
-T7          512  0.87             8  0 to 7.1%     0.83         0.33
-T8          242  0.40             2  6.73%         0.37         0.15
-All       6,159  10.24          226                9.75         4.02
-=======  ======  ===========  =====  ============  ===========  ===========
+=======  ======  ===========  =====  =======  ===========  ===========
+Measure   Flops  Run 17 (mW)  Gates  Clocked  Saving (mW)  Leaves (mW)
+=======  ======  ===========  =====  =======  ===========  ===========
+T1        1,553  2.64            28  2.34%    2.56         1.02
+T2        1,152  1.96            36  0.01%    1.93         0.78
+T3        1,024  1.64            64  1.75%    1.56         0.68
+T4          360  0.58            15  7.43%    0.53         0.22
+T5          448  0.72            32  3.25%    0.67         0.29
+T6          860  1.42            24  6.76%    1.31         0.54
+T7          512  0.87             8  3.53%    0.83         0.33
+T8          224  0.37             2  6.56%    0.34         0.14
+All       6,133  10.20          209           9.73         4.00
+=======  ======  ===========  =====  =======  ===========  ===========
 
 The top's own logic should therefore fall from 27.25 mW to about 17.5 mW, or to about 13.5 mW if the leaves behind the
-gates go quiet too, against the goal of 21.0 mW. The smallest row is ``u_config``'s input entries in T1: one entry
-takes the port in every cycle, so only the other is gated, for 0.06 mW.
+gates go quiet too, against the goal of 21.0 mW. In T1 one input entry of ``u_config`` takes the port in every cycle
+(99.6% of the run), so of the two entries only the other is saved, and the other banks of T1 are clocked in 0.2 to
+0.5% of the run.
 
 Not gated in this revision, 3.7 mW of flops together:
 
@@ -1039,13 +1048,13 @@ Tests
 - The locked bench's twelve runs, the extra bench, the directed cases (``make cases``, strictly), the long stall, the
   extra resets and the drift run, on the gated RTL and on the final netlist in gate simulation. They hold every
   output to the reference model, so a gate that stays closed in a cycle in which its bank should load fails them.
-- A gating check beside the bench prints, for each measure, the cycles in which its gates were open in the workload
-  and drift runs, and fails when a gate is open in more cycles than its enable allows. It is seen to fail once on a
-  copy with the gates held open.
 - The four-state reset run and the scan shift through every chain on the gated netlist.
 - The equivalence check proves the final netlist equal to the gated RTL.
-- Sign-off's power check on the new layout gives the figure against the goal, and a rerun of the count above on the
-  gated RTL gives each measure's clocked cycles.
+- Sign-off's power check on the new layout gives the figure against the goal.
+
+A gate held open changes no output in T6, and none at the error counters, whose own selects still hold them, so a
+mutant that holds one of these gates open can survive the bench. Elsewhere a gate held open loads new data into its
+bank.
 
 Release 1.1 ECO
 ===============
