@@ -85,8 +85,9 @@ Open, with its row in signoff/pending:
 
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
-  simulation (`make cases-gates`, rows `gates:*`). They failed so on release 1.1's ECO netlist and on release 1.2's
-  synthesized 01 to 05 netlist, where every other check of those two cases passed. The cases' RTL runs judge them.
+  simulation (`make cases-gates`, rows `gates:*`). They failed so on release 1.1's ECO netlist, and on release 1.2's
+  synthesized 01 to 05 netlist, where every other check of the five cases and the drift run passed (`make
+  cases-gates` on that netlist at `9ff4461`). The cases' RTL runs judge them.
 
 Weaknesses listed in the records:
 
