@@ -91,9 +91,11 @@ Open, with its row in signoff/pending:
 
 Weaknesses listed in the records:
 
-- The directed cases do not tell the head valid flags of trigger lanes 2 and 3 with release 1.1's logic from release
-  1.2's. Early layouts of the ECO that lacked that part of the patch passed them in gate simulation, and only the
-  equivalence check found it (design review, Open weaknesses).
+- Until `given_up_sot`, the directed cases did not tell the head valid flags of trigger lanes 2 and 3 with release
+  1.1's logic from release 1.2's. Early layouts of the ECO that lacked that part of the patch passed them in gate
+  simulation, and only the equivalence check found it (design review, Open weaknesses). `given_up_sot` tells them
+  apart only with the next burst at a link timing outside the specification's (run record Directed case
+  given_up_sot).
 - The row of the interface note for an early lane that is ready again in the trigger path's first running cycle was
   not reached at the specification's timing, and `lane_reset_sot` leaves the deskew error count unjudged in the
   trials where it depends on the stream path's pipeline.
