@@ -912,6 +912,311 @@ every chain reaches every register. A gate's enable comes from registers of the 
 a clock-gating check in both modes at SS and FF. The trees are built through the gates, and insertion and skew are
 measured on every sink of every gated branch.
 
+Partition
+---------
+
+In release 1.2 the partition drew 26.27 mW on ``+test=workload`` at TT, and almost all of it clocked registers whose
+values nobody read. We summed official run 17's per-instance power of the partition (sign-off's power check on
+release 1.2's final layout) by unit, assigning every clock buffer to the registers below it by count and every
+combinational cell to the registers whose inputs it drives. The workload lasts 11,346 lane cycles and holds 6 bursts.
+The fractions of time below come from the workload's activity and from counting cycles in the RTL run of the same
+workload on ``u_lane0``. The power check follows ``u_lane3``, which carries the same six bursts.
+
+.. list-table:: Release 1.2 partition power by unit, official run 17
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Registers (mW)
+     - Clock tree share (mW)
+     - Logic (mW)
+     - Total (mW)
+   * - Ten trackers (``lane_tracker`` and ``lane_sync_search``)
+     - 6,971
+     - 13.99
+     - 4.85
+     - 2.82
+     - 21.66
+   * - Elastic buffer
+     - 628
+     - 1.00
+     - 0.46
+     - 0.04
+     - 1.50
+   * - Winner selection
+     - 369
+     - 0.70
+     - 0.26
+     - 0.21
+     - 1.17
+   * - Packer
+     - 133
+     - 0.24
+     - 0.09
+     - 0.09
+     - 0.42
+   * - Sample copies (five pairs)
+     - 85
+     - 0.32
+     - 0.06
+     - 0.04
+     - 0.43
+   * - Settings
+     - 72
+     - 0.14
+     - 0.06
+     - 0.00
+     - 0.19
+   * - Timebase, control pipeline, port registers and the rest
+     - 286
+     - 0.53
+     - 0.22
+     - 0.15
+     - 0.90
+   * - Partition
+     - 8,544
+     - 16.93
+     - 6.00
+     - 3.35
+     - 26.27
+
+The lane is in LP 16.3% of the workload, in HS-settle 8.5%, tracking before the choice 5.2% and after it 70.0%. A
+tracker's state reaches an output only while it runs before the choice, and the winner's while it runs after it, so
+about nine trackers out of ten are clocked for nothing. We gate each tracker, each sample copy and the idle banks of the
+other units, each behind its own ``plover_icg`` with ``scan_en`` on its test enable. Every enable is a register of the
+bank's own clock domain or a decode of such registers, and no port drives one, so each is timed as a clock-gating
+check.
+
+Below, a bank is clocked in a cycle when its gate passes the edge that ends that cycle, so its registers take their
+next value only at the end of a clocked cycle. For one burst, ``b`` is the first cycle with ``burst_open`` high,
+``r`` the first with ``track`` high, ``t0`` the cycle in which ``u_winner`` first sees a ``found`` flag, so that ``t3``
+= ``t0`` + 3 is its first cycle in ``CHOSEN``, and ``s`` the first cycle with ``track`` low again, in which
+``burst_stop`` is high. The stop reaches ``u_winner`` in ``s`` + 6 (``delay_stop[3]``), its last cycle in ``CHOSEN``.
+
+Trackers
+~~~~~~~~
+
+Tracker ``k`` runs on ``g_tracker[k].tracker_clock`` from ``g_tracker[k].u_tracker_gate``, enabled by bit ``k`` of
+the register ``tracker_clock_on``. A lane reset clears the register, and otherwise it takes, from cycle ``c`` for
+cycle ``c`` + 1:
+
+.. list-table:: Next value of ``tracker_clock_on``
+   :header-rows: 1
+
+   * - Condition in cycle ``c``
+     - Trackers clocked in ``c`` + 1
+     - Reason
+   * - the LP decoder in REQUEST with LP-00 at the LP filter's input (``exit_ahead``), ``burst_open`` rising, or risen
+       1 to 3 cycles before (``burst_age``)
+     - all
+     - the seed window: every tracker takes the seed of the settings of this burst
+   * - ``track`` high, ``track`` high within 2 cycles (``track_soon``), or ``burst_stop``, ``copy_stop``,
+       ``bits_stop`` or ``delay_stop[2:0]`` high, and ``u_winner`` not in ``CHOSEN``
+     - all
+     - the burst runs before the choice, or ends without one
+   * - ``u_winner`` in ``CHOSEN``
+     - ``winner`` only
+     - only the winner's delay line and lock flag are read
+   * - otherwise
+     - none
+     -
+
+The filter passes a level after 4 equal samples and the decoder opens the burst one cycle later, so LP-00 reaches the
+filter's input at least 5 cycles before ``b``. Per burst this gives these clocked cycles:
+
+- Every tracker is clocked in the seed window, ``b`` - 4 to ``b`` + 4 (earlier where LP-00 flickered at the input in
+  REQUEST), and from ``r`` - 1 to ``t3``.
+- The winner is clocked from ``r`` - 1 to ``s`` + 7 without a gap.
+- In a burst without a choice (a missed sync, or a burst that ends before ``t3``) every tracker is clocked from ``r`` - 1
+  to ``s`` + 6.
+- No tracker is clocked in LP, in a lane reset, at a settings load or in HS-settle outside the seed window. Where
+  HS-settle is 5 cycles or shorter, the seed window runs into ``r`` - 1 and the clock has no gap.
+
+A tracker's seed registers form a pipeline from the settings while ``track`` is low: ``ui`` reaches ``odd_product``
+and ``ui_register`` in one cycle, ``phase_bits`` and ``step_1`` to ``step_7`` in two, and ``phase``, the grid offsets,
+the limits, the advances and the phase steps in three. The grid registers follow ``phase`` one cycle later. So 4
+clocked cycles after the settings last changed, every seed register holds the value that release 1.2 holds. The
+settings load only while no burst is open, so they change for the last time at the end of ``b`` at the latest, and
+the seed window clocks ``b`` + 1 to ``b`` + 4 after that. Where HS-settle is short and a load comes just before the LP
+exit, the clock runs without a gap from ``b`` - 4 on, so the tracker takes the same mixture of old and new settings at
+``r`` that release 1.2 takes.
+
+A tracker that lost the choice is gated from ``t4`` until the next seed window and can hold ``found`` and its delay
+line high. ``u_winner`` therefore sees each ``found`` flag through the register ``found_window``, which holds
+``bits_track`` of the cycle before. A found flag can be set only at the end of a cycle with ``bits_track`` high, so
+release 1.2's flag is low in every cycle with ``found_window`` low, and the mask changes nothing there. With
+``found_window`` high (``r`` + 3 to ``s`` + 2) every tracker is clocked until ``t3``, and from ``t3`` on ``u_winner`` is
+in ``CHOSEN``, where it reads no ``found`` flag. The seed window clears the losers' search and delay lines before the
+next search, since ``bits_track`` is low in it.
+
+Why every output stays as release 1.2 gives it, cycle for cycle:
+
+- ``u_winner`` reads ``found`` in ``WAIT_SYNC`` and ``GATHER``, ``found_position`` of every tracker in ``t0`` and ``t0``
+  + 1, ``tracker_locked`` of the group in ``RANK`` (``t2``), and the winner's delayed outputs and lock flag in
+  ``CHOSEN``. Every tracker is clocked from ``r`` - 1 to ``t3`` and the winner to ``s`` + 7, and the masked ``found``
+  equals release 1.2's in every cycle, so each of these is release 1.2's value when it is read.
+- At ``r`` every tracker holds its seed, and its loop, lock and search registers hold the values that ``track``,
+  ``copy_track`` and ``bits_track`` low give them, so its first running cycle starts from release 1.2's state. Only
+  the registers that follow the sample word (``bits``, ``bit_index``, ``bit_position``, ``found_position`` and the
+  delay line's data) can differ at ``r``. The search stays off until ``r`` + 2 and cannot match in its first cycle,
+  since its history starts at all ones, so ``t0`` >= ``r`` + 4 and ``t3`` >= ``r`` + 7. By then every one of those
+  registers has been written from running values.
+- A lane reset leaves the trackers as they are. Every register that a tracker's reset clears is also cleared while
+  ``track``, ``copy_track`` or ``bits_track`` is low, or is shifted out of the delay line, within the next seed window,
+  and ``u_winner``, ``found_window`` and the control pipeline are reset as before, so no tracker state is read before
+  that window.
+- A loser's lock flag and delay line are never read after ``t3``. ``u_winner.burst_locked`` and the stream come from
+  the winner alone.
+- So ``word_valid``, ``word_data``, ``set_ack``, ``lane_ready``, ``burst_active``, ``burst_locked`` and ``burst_error``
+  are release 1.2's in every cycle.
+
+Sample copies
+~~~~~~~~~~~~~
+
+``g_pair[p].sample_copy`` runs behind ``g_pair[p].u_copy_gate``, enabled by the register ``pair_clock_on[p]``, which
+takes the OR of the next values of ``tracker_clock_on[2p]`` and ``tracker_clock_on[2p+1]``. A copy is therefore clocked
+exactly when one of its trackers is, and a pair whose two trackers are gated holds its word, so the sample word stops
+toggling their classify and picking logic. A tracker reads the copy one cycle after it is written, so after a gap it
+reads a held word once, in the first cycle of its window (``b`` - 4 or ``r`` - 1). ``copy_track`` is low there, so the
+word reaches only the classify registers, which it holds at zero, and the picked bits, which enter the search while it
+is off. The winner's copy is clocked as long as the winner, so its partner still sees the sample word after the choice.
+That partner's classify logic is about half of one tracker's logic, near 0.1 mW over the workload (estimate), which
+does not justify isolating the sample word further.
+
+Winner selection
+~~~~~~~~~~~~~~~~
+
+The rank registers (``order_last``, ``earlier_bit``), ``position``, the rank counts (``middle_rank``, ``upper_rank``,
+``below_rank``, ``above_rank``) and ``group_even`` run behind ``u_rank_gate``, enabled while ``u_winner`` is in
+``WAIT_SYNC`` with any ``found`` flag high, or in ``GATHER``. That is ``t0`` and ``t0`` + 1, 2 cycles a burst.
+``order_last`` takes the order of ``t0`` at the end of ``t0`` and is read at the end of ``t0`` + 1. ``position`` takes
+the reported centres at the end of ``t0`` and, for trackers outside the group, of ``t0`` + 1, and is read in ``RANK``.
+``earlier_bit`` and the rank counts are written at the end of ``GATHER`` and read in ``RANK``. Each write keeps release
+1.2's condition, so each value read is release 1.2's. In every other cycle these registers reach only the choice
+register ``winner``, which loads in ``RANK`` alone. The state, the group, ``winner`` and the stream registers stay on
+the lane clock.
+
+Elastic buffer, packer and settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Banks gated by their enables
+   :header-rows: 1
+
+   * - Bank
+     - Gate enable
+     - Clocked in the workload
+   * - ``u_elastic.storage[i]``, each word
+     - the write of word ``i`` (``write`` with ``write_binary[2:0]`` = ``i``)
+     - 798 writes in all, 0.9% of word-cycles
+   * - ``u_elastic.word_data`` (``core_clk``)
+     - ``read``
+     - 7.0%
+   * - ``u_packer.word``
+     - a word closes (the next ``word_valid`` is high, outside reset and abort)
+     - 7.0%
+   * - ``u_packer`` open word (``open_bits``, ``open_tag``, ``open_count``, ``open_age``, the pending flags, ``last_bit``)
+     - reset, abort, a pending end, a start, a stop, bits coming in or an open word
+     - 70.1%
+   * - ``u_settings.captured``
+     - ``load``
+     - 3 loads
+   * - ``u_settings`` outputs (``ui`` to ``settle_cycles``)
+     - lane reset or ``captured_new``
+     - 3 loads and the reset
+
+Each enable is the condition under which release 1.2 writes the bank, so the gate removes only clock edges at which
+the register keeps its value. In the open word of the packer the enable is the complement of the idle case, in which
+release 1.2 changes none of those registers. ``word_valid`` of the packer and of the elastic buffer stays on the free
+clock, since it must fall after a word. The elastic buffer's pointers and synchronizers, the timebase synchronizer and
+the control pipeline stay ungated.
+
+Constant registers
+~~~~~~~~~~~~~~~~~~
+
+``phase_step`` is 9 bits wide, with ``step_up_1_bits[8:0]`` and ``step_up_2_bits[9:1]``. The shift is at least 3 and
+``step_1`` at most 4,095, so bit 9 was always zero, and synthesis tied the two registers that held it (run record
+Constant endpoints of the partition). This removes 20 flops from the partition and changes no value.
+
+Saving
+~~~~~~
+
+Each saving is the unit's figure in official run 17 times the share of its clock edges that the gate removes, counted
+in the workload. A gated register still draws some power where its data input toggles, and every gate adds its own
+cell, so the figures are estimates, to be replaced by the sign-off power check of the first layout.
+
+.. list-table:: Estimated saving by measure, from official run 17 and the workload
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.2 (mW)
+     - Clocked share
+     - Estimated saving (mW)
+   * - Trackers: registers, their clock tree and logic
+     - 21.66
+     - 13.2% of tracker-cycles (14,930 of 113,460)
+     - 18.8
+   * - Sample copies, with their clock tree and logic
+     - 0.43
+     - 20.2% of pair-cycles
+     - 0.34
+   * - Winner's rank registers, positions and rank counts (297 flops)
+     - 0.75
+     - 12 of 11,346 cycles
+     - 0.75
+   * - Elastic storage (512 flops)
+     - 1.19
+     - 0.9% of word-cycles
+     - 1.18
+   * - Elastic output register (64 flops)
+     - 0.15
+     - 7.0%
+     - 0.14
+   * - Packer word register (64 flops)
+     - 0.15
+     - 7.0%
+     - 0.14
+   * - Packer open word (69 flops)
+     - 0.18
+     - 70.1%
+     - 0.05
+   * - Settings registers (64 flops)
+     - 0.17
+     - under 0.1%
+     - 0.17
+   * - Constant registers (20 flops, inside the gated trackers)
+     - 0.05
+     - 13.2%
+     - 0.01
+   * - Partition
+     - 26.27
+     -
+     - 21.6
+
+The estimate leaves the partition near 4.7 mW, plus about 0.1 mW for 29 gates and the winner's partner logic, against
+the goal of 12.0 mW. The margin covers a tree that costs more than its share and flops whose data inputs still toggle.
+The next largest units are the timebase synchronizer and the control pipeline (0.5 mW together), which stay on the
+free clock, so no gate has to hold a Gray synchronizer or the tag's time pipeline.
+
+Tests
+~~~~~
+
+- The locked testbench (all twelve runs) on the RTL, on the synthesized netlist and on the final netlist. Its outputs
+  would differ in the first burst after a wrong seed, a stale ``found`` or a held sample word.
+- The directed cases (``make cases``), the extra bench and the lock scan (``make lock-scan``) on the RTL. The directed
+  cases hold lane resets, core resets, settings writes between and during bursts, missed syncs and short bursts.
+- The gating check (``make gating-check``), in the workload and drift runs of the locked bench, reads
+  ``tracker_clock_on`` and counts the edges of each ``g_tracker[k].tracker_clock``. It fails when a tracker other than
+  the winner is clocked from ``t4`` until the next seed window, or when a tracker is not clocked in the seed window and
+  from ``r`` - 1 to ``t3`` (to ``s`` + 6 without a choice), and prints the count of gated tracker-cycles. It is seen to fail on a copy with the gates held open (``make gating-check-bad``), and
+  it is the check that catches a mutant that only holds a gate open, which the locked bench cannot see.
+- A lockstep run that simulates release 1.2's partition beside each of the four new ones on the same inputs and
+  compares every output in every cycle, over the locked testbench's runs and the directed cases. The locked testbench
+  checks the data and not the cycle, so it passes a copy whose losers keep a stale ``found`` flag into the next burst
+  (the winner then comes from the wrong group), and a copy that clocks the trackers only from ``r``.
+- The four-state reset run (``make reset-x``), in which no gate's latch may stay unknown after reset, and the scan shift
+  through every chain on the final netlist (``make scan-shift``), in which every gated register shifts.
+- Sign-off's coverage and mutants at the usual bars, and the equivalence check of the final netlist against the RTL.
+
 Top
 ---
 
