@@ -219,9 +219,9 @@ module lane_tracker #(
   // Both steps scale with the UI, so the loop gains are the same at every line rate:
   // UI / 2^(shift + 3) of phase and UI / 2^(shift + 8) of UI for each unit of balance.
   // The phase steps are registered with both signs, so the loop adds no negation.
-  logic [9:0]  phase_step;
-  logic [9:0]  step_up_1_bits;
-  logic [10:1] step_up_2_bits;
+  logic [8:0]  phase_step;
+  logic [8:0]  step_up_1_bits;
+  logic [9:1]  step_up_2_bits;
   logic [12:0] step_down_1_bits;
   logic [12:1] step_down_2_bits;
   logic [12:0] phase_step_up [1:2];
@@ -229,7 +229,8 @@ module lane_tracker #(
   logic [11:0] ui_step;
   logic [4:0]  ui_step_shift;
 
-  assign phase_step = 10'(step_1 >> (5'(proportional_shift) + 5'd3));
+  // The shift is at least 3 and step_1 at most 4,095, so the step fits in 9 bits.
+  assign phase_step = 9'(step_1 >> (5'(proportional_shift) + 5'd3));
 
   always_ff @(posedge clk) begin
     ui_step_shift    <= 5'(integral_shift) + 5'd8;
@@ -241,7 +242,7 @@ module lane_tracker #(
   end
 
   assign phase_step_up[1]   = 13'(step_up_1_bits);
-  assign phase_step_up[2]   = {2'b00, step_up_2_bits, 1'b0};
+  assign phase_step_up[2]   = {3'b000, step_up_2_bits, 1'b0};
   assign phase_step_down[1] = step_down_1_bits;
   assign phase_step_down[2] = {step_down_2_bits, 1'b0};
 
