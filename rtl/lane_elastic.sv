@@ -15,7 +15,9 @@ module lane_elastic (
   input  logic        core_reset_aged,
   output logic        lane_running_seen,
   output logic        word_valid,
-  output logic [63:0] word_data
+  output logic [63:0] word_data,
+  // TEST
+  input  logic        scan_en
 );
 
   logic [63:0] storage [8];
@@ -79,9 +81,19 @@ module lane_elastic (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (write) begin
-      storage[write_binary[2:0]] <= write_word;
+  // Each word is clocked only when it is written.
+  for (genvar i = 0; i < 8; i++) begin : g_word
+    logic word_clock;
+
+    plover_icg u_word_gate (
+      .clk         (lane_clk),
+      .enable      (write && write_binary[2:0] == 3'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      storage[i] <= write_word;
     end
   end
 
@@ -125,15 +137,25 @@ module lane_elastic (
     end
   end
 
+  logic output_clock;
+
+  plover_icg u_output_gate (
+    .clk         (core_clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .clk_gated   (output_clock)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= read;
     end
-    if (read) begin
-      word_data <= storage[read_binary[2:0]];
-    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    word_data <= storage[read_binary[2:0]];
   end
 
 endmodule

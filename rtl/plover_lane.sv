@@ -315,7 +315,8 @@ module plover_lane #(
     .core_reset_aged   (core_reset_aged),
     .lane_running_seen (lane_running_seen),
     .word_valid        (word_valid),
-    .word_data         (word_data)
+    .word_data         (word_data),
+    .scan_en           (scan_en)
   );
 
   lane_status u_status (
