@@ -2,6 +2,7 @@
 module lane_packer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [3:0]      stream_bits,
   input  logic [2:0]      stream_count,
   input  logic [3:0][4:0] stream_index,
@@ -66,33 +67,60 @@ module lane_packer (
     end
   end
 
+  // GATES
+  // Outside a burst nothing reaches the packer and the open word keeps its value, so its bank
+  // is clocked only while bits come in, a word is open or a burst starts or ends. The output
+  // word loads only when a word closes.
+  logic busy;
+  logic closing;
+  logic open_clock;
+  logic word_clock;
+
+  assign busy    = !rst_n || stream_abort || end_pending || stream_start || stream_stop
+                || open_count != 5'd0 || stream_count != 3'd0;
+  assign closing = rst_n && !stream_abort && (end_pending || full || stream_stop || (aged && total != 7'd0));
+
+  plover_icg u_open_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .clk_gated   (open_clock)
+  );
+
+  plover_icg u_word_gate (
+    .clk         (clk),
+    .enable      (closing),
+    .test_enable (scan_en),
+    .clk_gated   (word_clock)
+  );
+
   // CLOSE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_valid    <= 1'b0;
-      open_bits     <= 32'd0;
-      open_count    <= 5'd0;
-      open_age      <= 4'd0;
-      start_pending <= 1'b0;
-      end_pending   <= 1'b0;
-    end else if (stream_abort) begin
-      word_valid    <= 1'b0;
-      open_bits     <= 32'd0;
-      open_count    <= 5'd0;
-      open_age      <= 4'd0;
-      start_pending <= 1'b0;
-      end_pending   <= 1'b0;
-    end else if (end_pending) begin
-      word_valid    <= 1'b1;
-      word          <= {open_bits, 6'(open_count), start_pending, 1'b1, open_tag};
+    word_valid <= closing;
+  end
+
+  always_ff @(posedge word_clock) begin
+    if (end_pending) begin
+      word <= {open_bits, 6'(open_count), start_pending, 1'b1, open_tag};
+    end else if (full) begin
+      word <= {appended, 6'd32, start_pending, stream_stop && spill_count == 3'd0, open_tag};
+    end else if (total == 7'd0) begin
+      // Nothing left to close: the last bit is sent alone so that the burst still ends in an EOT word.
+      word <= {31'd0, last_bit, 6'd1, start_pending, 1'b1, bit_tag[0]};
+    end else begin
+      word <= {appended, 6'(total), start_pending, stream_stop, first_tag};
+    end
+  end
+
+  // OPEN WORD UPDATE
+  always_ff @(posedge open_clock) begin
+    if (!rst_n || stream_abort || end_pending) begin
       open_bits     <= 32'd0;
       open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= 1'b0;
       end_pending   <= 1'b0;
     end else if (full) begin
-      word_valid    <= 1'b1;
-      word          <= {appended, 6'd32, start_pending, stream_stop && spill_count == 3'd0, open_tag};
       open_bits     <= 32'(spill_bits);
       open_count    <= 5'(spill_count);
       open_age      <= 4'd0;
@@ -100,22 +128,16 @@ module lane_packer (
       start_pending <= 1'b0;
       end_pending   <= stream_stop && spill_count != 3'd0;
     end else if (stream_stop && total == 7'd0) begin
-      // Nothing left to close: the last bit is sent alone so that the burst still ends in an EOT word.
-      word_valid    <= 1'b1;
-      word          <= {31'd0, last_bit, 6'd1, start_pending, 1'b1, bit_tag[0]};
       open_bits     <= 32'd0;
       open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= 1'b0;
     end else if (stream_stop || (aged && total != 7'd0)) begin
-      word_valid    <= 1'b1;
-      word          <= {appended, 6'(total), start_pending, stream_stop, first_tag};
       open_bits     <= 32'd0;
       open_count    <= 5'd0;
       open_age      <= 4'd0;
       start_pending <= stream_start && !stream_stop;
     end else begin
-      word_valid <= 1'b0;
       if (total != 7'd0) begin
         open_bits  <= appended;
         open_count <= 5'(total);
@@ -128,7 +150,7 @@ module lane_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge open_clock) begin
     if (stream_count != 3'd0) begin
       last_bit <= stream_bits[2'(stream_count - 3'd1)];
     end

@@ -289,6 +289,7 @@ module plover_lane #(
   lane_packer u_packer (
     .clk          (lane_clock),
     .rst_n        (lane_reset_n),
+    .scan_en      (scan_en),
     .stream_bits  (stream_bits),
     .stream_count (stream_count),
     .stream_index (stream_index),
