@@ -9,6 +9,7 @@ module lane_settings (
   input  logic        set_req,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        set_ack,
   output logic [11:0] ui,
   output logic [3:0]  proportional_shift,
@@ -50,11 +51,17 @@ module lane_settings (
   // register after the crossing has no logic in front of it.
   logic [31:0] captured;
   logic        captured_new;
+  logic        capture_clock;
 
-  always_ff @(posedge lane_clk) begin
-    if (load) begin
-      captured <= set_data;
-    end
+  plover_icg u_capture_gate (
+    .clk         (lane_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .clk_gated   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    captured <= set_data;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -65,14 +72,23 @@ module lane_settings (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  logic settings_clock;
+
+  plover_icg u_settings_gate (
+    .clk         (lane_clk),
+    .enable      (!lane_rst_n || captured_new),
+    .test_enable (scan_en),
+    .clk_gated   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (!lane_rst_n) begin
       ui                 <= 12'h500;
       proportional_shift <= 4'd2;
       integral_shift     <= 4'd6;
       lock_threshold     <= 4'd3;
       settle_cycles      <= 8'd160;
-    end else if (captured_new) begin
+    end else begin
       if (captured[11:0] < UI_LOW) begin
         ui <= UI_LOW;
       end else if (captured[11:0] > UI_HIGH) begin

@@ -102,6 +102,7 @@ module plover_lane #(
     .set_req            (set_req),
     .core_clk           (core_clock),
     .core_rst_n         (core_reset_n),
+    .scan_en            (scan_en),
     .set_ack            (set_ack),
     .ui                 (ui),
     .proportional_shift (proportional_shift),
