@@ -4,6 +4,7 @@ module lane_winner #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic [TRACKERS-1:0]            found,             // first delay stage
   input  logic [TRACKERS-1:0][8:0]       found_position,
   input  logic [TRACKERS-1:0]            delayed_found,     // last delay stage
@@ -82,6 +83,18 @@ module lane_winner #(
     end
   end
 
+  // RANK GATE
+  // The order, the positions and the rank counts are read only in GATHER and RANK, and take
+  // the values of the first report and the cycle after it.
+  logic rank_clock;
+
+  plover_icg u_rank_gate (
+    .clk         (clk),
+    .enable      ((state == WAIT_SYNC && |found) || state == GATHER),
+    .test_enable (scan_en),
+    .clk_gated   (rank_clock)
+  );
+
   // RANK
   // A tracker never sorts before itself, so the diagonal is no register.
   for (genvar k = 0; k < TRACKERS; k++) begin : g_rank
@@ -92,7 +105,7 @@ module lane_winner #(
         logic order_last;
         logic earlier_bit;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge rank_clock) begin
           order_last <= order_now[k][j];
           if (candidate[j] && candidate[k]) begin
             earlier_bit <= order_last;
@@ -114,7 +127,7 @@ module lane_winner #(
   logic [TRACKERS-1:0][9:0] position;
 
   for (genvar k = 0; k < TRACKERS; k++) begin : g_position
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rank_clock) begin
       if (state == WAIT_SYNC) begin
         position[k] <= {1'b0, found_position[k]};
       end else if (state == GATHER && !candidate[k]) begin
@@ -142,7 +155,7 @@ module lane_winner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_clock) begin
     if (state == GATHER) begin
       middle_rank <= (closing_size - 4'd1) >> 1;
       upper_rank  <= closing_size >> 1;

@@ -266,6 +266,7 @@ module plover_lane #(
   ) u_winner (
     .clk               (lane_clock),
     .rst_n             (lane_reset_n),
+    .scan_en           (scan_en),
     .found             (found),
     .found_position    (found_position),
     .delayed_found     (delayed_found),
