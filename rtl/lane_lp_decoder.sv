@@ -7,6 +7,8 @@ module lane_lp_decoder (
   input  logic [7:0] settle_cycles,
   output logic       burst_open,     // from the LP exit to the return to LP-11
   output logic       track,          // burst open and the HS-settle time over
+  output logic       exit_ahead,     // REQUEST with LP-00 at the filter's input: an LP exit can follow in 5 cycles
+  output logic       track_soon,     // track high within two cycles
   output logic       burst_stop      // one cycle at the return to LP-11
 );
 
@@ -49,6 +51,9 @@ module lane_lp_decoder (
 
   state_t     state;
   logic [7:0] settle_left;
+
+  assign exit_ahead = state == REQUEST && lp_history[0] == LP_00;
+  assign track_soon = state == BURST && lp_level != LP_11 && settle_left <= 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

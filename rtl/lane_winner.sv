@@ -23,7 +23,9 @@ module lane_winner #(
   output logic                           stream_abort,      // drop the burst: its sync came too late
   output logic [19:0]                    stream_time,
   output logic                           burst_locked,
-  output logic                           burst_no_sync      // one cycle when a burst closed without a sync
+  output logic                           burst_no_sync,     // one cycle when a burst closed without a sync
+  output logic                           chosen,            // the winner's bits go to the packer
+  output logic [3:0]                     winner
 );
 
   typedef enum logic [1:0] {
@@ -37,7 +39,6 @@ module lane_winner #(
   logic [TRACKERS-1:0]               candidate;
   logic [TRACKERS-1:0][TRACKERS-1:0] order_now;   // order_now[k][j]: position j sorts before position k
   logic [TRACKERS-1:0][TRACKERS-1:0] earlier;     // tracker j sorts before tracker k in the group
-  logic [3:0]                        winner;
 
   // ORDER
   // Positions are compared every cycle. Trackers that found the sync in the first cycle
@@ -271,7 +272,6 @@ module lane_winner #(
   end
 
   // WINNER STREAM
-  logic            chosen;
   logic            started;
   logic            entry_found;
   logic [1:0]      entry_found_bit;

@@ -123,6 +123,8 @@ module plover_lane #(
 
   // LP DECODER
   logic track;
+  logic exit_ahead;
+  logic track_soon;
   logic burst_stop;
 
   lane_lp_decoder u_lp_decoder (
@@ -133,6 +135,8 @@ module plover_lane #(
     .settle_cycles (settle_cycles),
     .burst_open    (burst_open),
     .track         (track),
+    .exit_ahead    (exit_ahead),
+    .track_soon    (track_soon),
     .burst_stop    (burst_stop)
   );
 
@@ -149,11 +153,22 @@ module plover_lane #(
   end
 
   logic [PAIRS-1:0][16:0] pair_samples;
+  logic [PAIRS-1:0]       pair_clock_on;
 
+  // A pair's copy is clocked whenever one of its trackers is, and otherwise holds its word,
+  // so the sample word stops toggling the logic of gated trackers.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic        copy_clock;
     logic [16:0] sample_copy;
 
-    always_ff @(posedge lane_clock) begin
+    plover_icg u_copy_gate (
+      .clk         (lane_clock),
+      .enable      (pair_clock_on[p]),
+      .test_enable (scan_en),
+      .clk_gated   (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
       sample_copy <= {hs_port, last_sample};
     end
 
@@ -192,6 +207,76 @@ module plover_lane #(
     delay_time <= {delay_time[DELAY-2:0], bits_time};
   end
 
+  // TRACKER CLOCKS
+  // Every tracker takes its seed in a window around the LP exit, from LP-00 at the LP filter's
+  // input until 4 cycles after the burst opens, since a settings load can change the seed until
+  // the burst opens. It is clocked again from the cycle before track rises until the choice,
+  // or to the end of a burst without a choice, and the winner alone until the burst has left
+  // the control pipeline.
+  logic                chosen;
+  logic [3:0]          winner;
+  logic                burst_open_last;
+  logic [2:0]          burst_age;        // the burst opened 1 to 3 cycles ago
+  logic                seed_window;
+  logic                burst_running;
+  logic                all_trackers;
+  logic [TRACKERS-1:0] tracker_clock_next;
+  logic [2*PAIRS-1:0]  pair_trackers_next;
+  logic [TRACKERS-1:0] tracker_clock_on;
+
+  assign seed_window = exit_ahead
+                    || (burst_open && !burst_open_last)
+                    || burst_age != 3'd0;
+
+  assign burst_running = track
+                      || track_soon
+                      || burst_stop
+                      || copy_stop
+                      || bits_stop
+                      || delay_stop[DELAY-2:0] != '0;
+
+  assign all_trackers = seed_window || (burst_running && !chosen);
+
+  always_comb begin
+    for (int k = 0; k < TRACKERS; k++) begin
+      tracker_clock_next[k] = all_trackers || (chosen && winner == 4'(k));
+    end
+  end
+
+  assign pair_trackers_next = (2 * PAIRS)'(tracker_clock_next);
+
+  always_ff @(posedge lane_clock) begin
+    if (!lane_reset_n) begin
+      burst_open_last  <= 1'b0;
+      burst_age        <= 3'd0;
+      tracker_clock_on <= '0;
+      pair_clock_on    <= '0;
+    end else begin
+      burst_open_last  <= burst_open;
+      burst_age        <= {burst_age[1:0], burst_open && !burst_open_last};
+      tracker_clock_on <= tracker_clock_next;
+      for (int p = 0; p < PAIRS; p++) begin
+        pair_clock_on[p] <= pair_trackers_next[2 * p] || pair_trackers_next[2 * p + 1];
+      end
+    end
+  end
+
+  // A gated tracker can hold a found flag from its last burst. The flag reaches the winner
+  // selection only in the cycles in which the search can have set it, after a cycle with
+  // bits_track high, and release 1.2's flag is low in every other cycle.
+  logic                found_window;
+  logic [TRACKERS-1:0] found_seen;
+
+  always_ff @(posedge lane_clock) begin
+    if (!lane_reset_n) begin
+      found_window <= 1'b0;
+    end else begin
+      found_window <= bits_track;
+    end
+  end
+
+  assign found_seen = found & {TRACKERS{found_window}};
+
   // TRACKERS
   logic [TRACKERS-1:0]           found;
   logic [TRACKERS-1:0][8:0]      found_position;
@@ -203,16 +288,24 @@ module plover_lane #(
   logic [TRACKERS-1:0]           tracker_locked;
 
   for (genvar k = 0; k < TRACKERS; k++) begin : g_tracker
+    logic            tracker_clock;
     logic [3:0]      bits;
     logic [2:0]      bit_count;
     logic [3:0][4:0] bit_index;
     logic [3:0][8:0] bit_position;
 
+    plover_icg u_tracker_gate (
+      .clk         (lane_clock),
+      .enable      (tracker_clock_on[k]),
+      .test_enable (scan_en),
+      .clk_gated   (tracker_clock)
+    );
+
     lane_tracker #(
       .INDEX    (k),
       .TRACKERS (TRACKERS)
     ) u_tracker (
-      .clk                (lane_clock),
+      .clk                (tracker_clock),
       .rst_n              (lane_reset_n),
       .run                (track),
       .classify_run       (copy_track),
@@ -231,7 +324,7 @@ module plover_lane #(
     lane_sync_search #(
       .DELAY (DELAY)
     ) u_search (
-      .clk               (lane_clock),
+      .clk               (tracker_clock),
       .rst_n             (lane_reset_n),
       .run               (bits_track),
       .bits              (bits),
@@ -267,7 +360,7 @@ module plover_lane #(
     .clk               (lane_clock),
     .rst_n             (lane_reset_n),
     .scan_en           (scan_en),
-    .found             (found),
+    .found             (found_seen),
     .found_position    (found_position),
     .delayed_found     (delayed_found),
     .delayed_found_bit (delayed_found_bit),
@@ -285,7 +378,9 @@ module plover_lane #(
     .stream_abort      (stream_abort),
     .stream_time       (stream_time),
     .burst_locked      (locked),
-    .burst_no_sync     (no_sync)
+    .burst_no_sync     (no_sync),
+    .chosen            (chosen),
+    .winner            (winner)
   );
 
   lane_packer u_packer (
