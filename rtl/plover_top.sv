@@ -236,6 +236,7 @@ module plover_top (
   top_config u_config (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .cfg_valid               (cfg_valid),
     .cfg_data                (cfg_data),
     .cfg_last                (cfg_last),

@@ -2,6 +2,7 @@
 module top_config (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // CONFIGURATION PACKETS
   input  logic         cfg_valid,
@@ -128,13 +129,25 @@ module top_config (
   end
 
   // A free entry takes the port every cycle, and only cfg_valid makes it count.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (entry_load[e]) begin
-        entry_data[e] <= cfg_data;
-        entry_last[e] <= cfg_last;
-      end
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        entry_clock;
+    logic [31:0] data;
+    logic        last;
+
+    plover_icg u_icg_entry (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= cfg_data;
+      last <= cfg_last;
     end
+
+    assign entry_data[e] = data;
+    assign entry_last[e] = last;
   end
 
   // Ready falls in the cycle that the synchronized reset is asserted.
@@ -175,7 +188,6 @@ module top_config (
       commit <= 1'b0;
       address <= '0;
       remaining <= '0;
-      status_tag <= '0;
     end else begin
       commit <= 1'b0;
       case (state)
@@ -188,7 +200,6 @@ module top_config (
           if (take) begin
             address <= word_data[7:0];
             remaining <= word_data[23:16];
-            status_tag <= {time_count, 4'd0};
             if (opcode == OPCODE_WRITE) begin
               state <= word_last ? HEADER : WRITE;
               commit <= word_last;
@@ -230,6 +241,27 @@ module top_config (
     end
   end
 
+  // STATUS TAG
+  logic header_take;
+  logic tag_clock;
+
+  assign header_take = take & (state == HEADER);
+
+  plover_icg u_icg_tag (
+    .clk         (clk),
+    .enable      (!rst_n | header_take),
+    .test_enable (scan_en),
+    .clk_gated   (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
+    if (!rst_n) begin
+      status_tag <= '0;
+    end else begin
+      status_tag <= {time_count, 4'd0};
+    end
+  end
+
   // WRITABLE REGISTERS
   logic [31:0]  tracker;
   logic         write_control;
@@ -243,14 +275,23 @@ module top_config (
   assign write_tracker = write_strobe & (address == 8'h02);
   assign clear_counters = write_control & word_data[8];
 
-  always_ff @(posedge clk) begin
+  logic settings_clock;
+
+  plover_icg u_icg_settings (
+    .clk         (clk),
+    .enable      (!rst_n | (write_strobe & (address == 8'h01 | address == 8'h02 | address == 8'h03))),
+    .test_enable (scan_en),
+    .clk_gated   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (!rst_n) begin
       cfg_lanes <= 2'd2;
       cfg_protocol <= 1'b0;
       tracker <= TRACKER_RESET;
       cfg_window <= WINDOW_RESET;
       cfg_wait <= WAIT_RESET;
-    end else if (write_strobe) begin
+    end else begin
       case (address)
         8'h01: begin
           cfg_lanes <= word_data[1:0];
@@ -266,40 +307,87 @@ module top_config (
     end
   end
 
+  // SLOT SHADOWS
+  logic shadow_enable_clock;
+
+  plover_icg u_icg_shadow_enable (
+    .clk         (clk),
+    .enable      (!rst_n | (write_strobe & address == 8'h08)),
+    .test_enable (scan_en),
+    .clk_gated   (shadow_enable_clock)
+  );
+
+  always_ff @(posedge shadow_enable_clock) begin
+    if (!rst_n) begin
+      shadow_enable <= '0;
+    end else begin
+      shadow_enable <= word_data[7:0];
+    end
+  end
+
+  // Each shadow register has a gate of its own, opened by a write to its address.
+  for (genvar s = 0; s < 8; s++) begin : g_shadow
+    logic        value_clock;
+    logic        mask_clock;
+    logic [31:0] value;
+    logic [31:0] mask;
+
+    plover_icg u_icg_value (
+      .clk         (clk),
+      .enable      (!rst_n | (write_strobe & address == 8'(8'h10 + 2 * s))),
+      .test_enable (scan_en),
+      .clk_gated   (value_clock)
+    );
+
+    plover_icg u_icg_mask (
+      .clk         (clk),
+      .enable      (!rst_n | (write_strobe & address == 8'(8'h11 + 2 * s))),
+      .test_enable (scan_en),
+      .clk_gated   (mask_clock)
+    );
+
+    always_ff @(posedge value_clock) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= word_data;
+      end
+    end
+
+    always_ff @(posedge mask_clock) begin
+      if (!rst_n) begin
+        mask <= '0;
+      end else begin
+        mask <= word_data;
+      end
+    end
+
+    assign shadow_value[s] = value;
+    assign shadow_mask[s] = mask;
+  end
+
   // TRIGGER SLOTS
   // Writes go to the shadows, and all slots take them together one cycle after
   // the packet ends.
   logic [31:0] active_value [8];
   logic [31:0] active_mask [8];
+  logic        slot_clock;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shadow_enable <= '0;
-      for (int s = 0; s < 8; s++) begin
-        shadow_value[s] <= '0;
-        shadow_mask[s] <= '0;
-      end
-    end else if (write_strobe) begin
-      if (address == 8'h08) begin
-        shadow_enable <= word_data[7:0];
-      end
-      if (address[7:4] == 4'h1 && !address[0]) begin
-        shadow_value[address[3:1]] <= word_data;
-      end
-      if (address[7:4] == 4'h1 && address[0]) begin
-        shadow_mask[address[3:1]] <= word_data;
-      end
-    end
-  end
+  plover_icg u_icg_slots (
+    .clk         (clk),
+    .enable      (!rst_n | commit),
+    .test_enable (scan_en),
+    .clk_gated   (slot_clock)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clock) begin
     if (!rst_n) begin
       slot_enable <= '0;
       for (int s = 0; s < 8; s++) begin
         active_value[s] <= '0;
         active_mask[s] <= '0;
       end
-    end else if (commit) begin
+    end else begin
       slot_enable <= shadow_enable;
       for (int s = 0; s < 8; s++) begin
         active_value[s] <= shadow_value[s];
@@ -325,6 +413,8 @@ module top_config (
   logic [3:0]  ready_before;
   logic [31:0] hold [4];
 
+  logic [3:0]  hold_load;
+
   always_ff @(posedge clk) begin
     ready_before <= ready_seen;
     if (!rst_n) begin
@@ -332,13 +422,11 @@ module top_config (
       for (int k = 0; k < 4; k++) begin
         if (!ready_seen[k]) begin
           set_req[k] <= 1'b0;
-          hold[k] <= TRACKER_RESET;
         end
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (pending[k] && ack_seen[k] == set_req[k]) begin
-          hold[k] <= tracker;
           set_req[k] <= !set_req[k];
         end
         if (write_tracker || (ready_seen[k] && !ready_before[k])) begin
@@ -348,6 +436,34 @@ module top_config (
         end
       end
     end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      hold_load[k] = rst_n ? (pending[k] & (ack_seen[k] == set_req[k])) : !ready_seen[k];
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_hold
+    logic        hold_clock;
+    logic [31:0] settings;
+
+    plover_icg u_icg_hold (
+      .clk         (clk),
+      .enable      (hold_load[k]),
+      .test_enable (scan_en),
+      .clk_gated   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      if (!rst_n) begin
+        settings <= TRACKER_RESET;
+      end else begin
+        settings <= tracker;
+      end
+    end
+
+    assign hold[k] = settings;
   end
 
   assign set_data0 = hold[0];
@@ -373,11 +489,29 @@ module top_config (
     count_overflow
   };
 
-  always_ff @(posedge clk) begin
+  // The counters share one gate and one process, so that a value forced into a counter and
+  // released stays there until its next event.
+  logic [COUNTERS-1:0] counter_step;
+  logic                counter_clock;
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      counter_step[c] = event_pulse[c] & (counter[c] != 16'hFFFF);
+    end
+  end
+
+  plover_icg u_icg_counters (
+    .clk         (clk),
+    .enable      (!rst_n | clear_counters | (|counter_step)),
+    .test_enable (scan_en),
+    .clk_gated   (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock) begin
     for (int c = 0; c < COUNTERS; c++) begin
       if (!rst_n || clear_counters) begin
         counter[c] <= '0;
-      end else if (event_pulse[c] && counter[c] != 16'hFFFF) begin
+      end else if (counter_step[c]) begin
         counter[c] <= counter[c] + 16'd1;
       end
     end
@@ -410,11 +544,18 @@ module top_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      status_address <= address;
-      status_value <= read_value;
-    end
+  logic beat_clock;
+
+  plover_icg u_icg_beat (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .clk_gated   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    status_address <= address;
+    status_value <= read_value;
   end
 
 endmodule
