@@ -154,9 +154,19 @@ module top_fifo (
     end else if (!head_queued) begin
       queued_word <= in_data;
     end
-    if (accept && (dequeue ? next_queued : head_queued)) begin
-      next_word <= in_data;
-    end
+  end
+
+  logic next_clock;
+
+  plover_icg u_icg_next (
+    .clk         (clk),
+    .enable      (accept & (dequeue ? next_queued : head_queued)),
+    .test_enable (scan_en),
+    .clk_gated   (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_word <= in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -259,9 +269,19 @@ module top_fifo (
     if (read_enable) begin
       fetch_high <= read_pointer[7];
     end
-    if (move) begin
-      head_data <= fetch_high ? read_high : read_low;
-    end
+  end
+
+  logic head_clock;
+
+  plover_icg u_icg_head (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .clk_gated   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= fetch_high ? read_high : read_low;
   end
 
   assign empty = !head_valid & !fetch_valid & (visible_pointer == read_pointer);

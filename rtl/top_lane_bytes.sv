@@ -4,6 +4,7 @@ module top_lane_bytes #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // ASSEMBLER GROUPS
@@ -42,11 +43,34 @@ module top_lane_bytes #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (write_entry[i]) begin
-        buffer[i] <= group_bytes[8 * offset[i][1:0] +: 8];
+  // Each entry has a gate, opened by a byte written into it. Lane 0's tags share it.
+  logic [23:0] tags [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic       entry_clock;
+    logic [7:0] data;
+
+    plover_icg u_icg_entry (
+      .clk         (clk),
+      .enable      (write_entry[i]),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= group_bytes[8 * offset[i][1:0] +: 8];
+    end
+
+    assign buffer[i] = data;
+
+    if (TAGS) begin : g_tag
+      logic [23:0] tag;
+
+      always_ff @(posedge entry_clock) begin
+        tag <= (offset[i] == 3'd0) ? group_first_tag : group_word_tag;
       end
+
+      assign tags[i] = tag;
     end
   end
 
@@ -75,16 +99,6 @@ module top_lane_bytes #(
 
   // WORD TAGS
   if (TAGS) begin : g_tags
-    logic [23:0] tags [8];
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 8; i++) begin
-        if (write_entry[i]) begin
-          tags[i] <= (offset[i] == 3'd0) ? group_first_tag : group_word_tag;
-        end
-      end
-    end
-
     always_comb begin
       for (int p = 0; p < 4; p++) begin
         front_tags[p] = tags[3'(read_pointer + 3'(p))];

@@ -2,6 +2,7 @@
 module top_mark_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // TRIGGER RESULTS
   input  logic        push_valid,
@@ -116,14 +117,28 @@ module top_mark_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
+  // Each row has a gate, opened by a result written into it. The column select stays,
+  // because the gate clocks the whole row for one result.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic        row_clock;
+    logic [31:0] results;
+
+    plover_icg u_icg_row (
+      .clk         (clk),
+      .enable      (row_write[r]),
+      .test_enable (scan_en),
+      .clk_gated   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
       for (int c = 0; c < 32; c++) begin
-        if (row_write[r] && column_write[c]) begin
-          rows[r][c] <= push_match_in;
+        if (column_write[c]) begin
+          results[c] <= push_match_in;
         end
       end
     end
+
+    assign rows[r] = results;
   end
 
   // POP

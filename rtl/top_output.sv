@@ -2,6 +2,7 @@
 module top_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // PACKET CHUNKS
   input  logic        chunk_valid,
@@ -220,13 +221,27 @@ module top_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (push && write_select == 1'(b)) begin
-        beat_data[b] <= push_data;
-        beat_tag[b] <= push_tag;
-      end
+  // Data and tag of each beat have a gate, opened by a push into that beat. The flags keep
+  // their reset and stay on the free clock.
+  for (genvar b = 0; b < 2; b++) begin : g_beat
+    logic        beat_clock;
+    logic [63:0] data;
+    logic [47:0] tag;
+
+    plover_icg u_icg_beat (
+      .clk         (clk),
+      .enable      (push & (write_select == 1'(b))),
+      .test_enable (scan_en),
+      .clk_gated   (beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      data <= push_data;
+      tag <= push_tag;
     end
+
+    assign beat_data[b] = data;
+    assign beat_tag[b] = tag;
   end
 
   // PORT MULTIPLEXER

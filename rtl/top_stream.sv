@@ -288,6 +288,7 @@ module top_stream (
     ) u_lane_bytes (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .clear           (clear),
       .group_valid     (group_valid[k]),
       .group_bytes     (group_bytes[k]),
@@ -380,6 +381,7 @@ module top_stream (
   top_mark_queue u_marks (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .push_valid    (mark_valid),
     .push_match    (mark_trigger),
     .push_burst    (mark_burst),
@@ -398,6 +400,7 @@ module top_stream (
   top_output u_output (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .chunk_valid    (chunk_valid),
     .chunk_bytes    (chunk_bytes),
     .chunk_count    (chunk_count),
