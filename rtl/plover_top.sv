@@ -282,6 +282,7 @@ module plover_top (
   top_trigger u_trigger (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .word_valid     (word_valid),
     .word_data0     (word_data[0]),
     .word_data1     (word_data[1]),

@@ -2,6 +2,7 @@
 module top_trigger (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // PARTITION WORDS
   input  logic [3:0]   word_valid,
@@ -52,6 +53,7 @@ module top_trigger (
   top_trigger_lane #(.TAG_WIDTH(24)) u_lane_bytes0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .word_valid    (word_valid[0]),
     .word_data     (word_data[0]),
     .head_valid    (head_valid[0]),
@@ -74,6 +76,7 @@ module top_trigger (
     top_trigger_lane #(.TAG_WIDTH(1)) u_lane_bytes (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .word_valid    (word_valid[k]),
       .word_data     (word_data[k]),
       .head_valid    (head_valid[k]),
@@ -142,6 +145,7 @@ module top_trigger (
   top_trigger_tracker u_tracker (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .push_valid           (push_valid),
     .push_start           (push_start),
     .push_end             (push_end),

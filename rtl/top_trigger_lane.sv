@@ -4,6 +4,7 @@ module top_trigger_lane #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 word_valid,
   input  logic [63:0]          word_data,
   output logic                 head_valid,
@@ -123,17 +124,35 @@ module top_trigger_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      logic [3:0] slot;
-      slot = 4'(e) - write_pointer;
-      if ({1'b0, slot} < {2'd0, pushed}) begin
-        entry_end[e] <= item_end[slot[2:0]];
-        entry_start[e] <= item_start[slot[2:0]];
-        entry_byte[e] <= item_byte[slot[2:0]];
-        entry_tag[e] <= item_tag[slot[2:0]];
-      end
+  // Each entry has a gate, opened by a push that reaches it.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [3:0]           slot;
+    logic                 entry_clock;
+    logic                 end_flag;
+    logic                 start_flag;
+    logic [7:0]           data;
+    logic [TAG_WIDTH-1:0] tag;
+
+    assign slot = 4'(e) - write_pointer;
+
+    plover_icg u_icg_entry (
+      .clk         (clk),
+      .enable      ({1'b0, slot} < {2'd0, pushed}),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      end_flag <= item_end[slot[2:0]];
+      start_flag <= item_start[slot[2:0]];
+      data <= item_byte[slot[2:0]];
+      tag <= item_tag[slot[2:0]];
     end
+
+    assign entry_end[e] = end_flag;
+    assign entry_start[e] = start_flag;
+    assign entry_byte[e] = data;
+    assign entry_tag[e] = tag;
   end
 
   // HEAD FLAGS

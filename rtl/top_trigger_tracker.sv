@@ -2,6 +2,7 @@
 module top_trigger_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // BYTE QUEUE INPUT
   input  logic        push_valid,
@@ -459,12 +460,34 @@ module top_trigger_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each ring entry has a gate, opened by a push that reaches it.
+  logic [DEPTH-1:0] ring_write;
+
+  always_comb begin
+    ring_write = '0;
     for (int item = 0; item < 4; item++) begin
       if (3'(item) < pushed) begin
-        tag_ring[ring_step(tag_write, 3'(item))] <= push_tag;
+        ring_write[ring_step(tag_write, 3'(item))] = 1'b1;
       end
     end
+  end
+
+  for (genvar r = 0; r < DEPTH; r++) begin : g_ring
+    logic        ring_clock;
+    logic [23:0] tag;
+
+    plover_icg u_icg_ring (
+      .clk         (clk),
+      .enable      (ring_write[r]),
+      .test_enable (scan_en),
+      .clk_gated   (ring_clock)
+    );
+
+    always_ff @(posedge ring_clock) begin
+      tag <= push_tag;
+    end
+
+    assign tag_ring[r] = tag;
   end
 
 endmodule
