@@ -4,6 +4,7 @@ module top_byte_assembler #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 stall,
   input  logic                 in_valid,
   input  logic [31:0]          in_bits,       // first received bit in bit 0
@@ -36,14 +37,23 @@ module top_byte_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      word_bits <= in_bits;
-      word_count <= in_count;
-      word_sot <= in_sot;
-      word_eot <= in_eot;
-      word_tag <= in_tag;
-    end
+  // The word is taken only when it is valid. While word_valid is low the held word is not
+  // read, because the leftover bits and the output register load only on a taken word.
+  logic input_clock;
+
+  plover_icg u_icg_input (
+    .clk         (clk),
+    .enable      (!stall & in_valid),
+    .test_enable (scan_en),
+    .clk_gated   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    word_bits <= in_bits;
+    word_count <= in_count;
+    word_sot <= in_sot;
+    word_eot <= in_eot;
+    word_tag <= in_tag;
   end
 
   // LEFTOVER BITS
@@ -94,33 +104,52 @@ module top_byte_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && take) begin
-      residual <= rest;
-      if (byte_count != 3'd0 || held_count == 3'd0) begin
-        residual_tag <= word_tag;
-      end
+  logic residual_clock;
+
+  plover_icg u_icg_residual (
+    .clk         (clk),
+    .enable      (!stall & take),
+    .test_enable (scan_en),
+    .clk_gated   (residual_clock)
+  );
+
+  always_ff @(posedge residual_clock) begin
+    residual <= rest;
+    if (byte_count != 3'd0 || held_count == 3'd0) begin
+      residual_tag <= word_tag;
     end
   end
 
   // OUTPUT REGISTER
+  // The group is taken only when it will be valid, so the outputs hold the last valid group
+  // while out_valid is low.
+  logic group_next;
+  logic output_clock;
+
+  assign group_next = take & (byte_count != 3'd0 | word_sot | word_eot);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (!stall) begin
-      out_valid <= take & (byte_count != 3'd0 | word_sot | word_eot);
+      out_valid <= group_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      out_bytes <= joined[31:0];
-      out_count <= byte_count;
-      out_start <= word_sot;
-      out_end <= word_eot;
-      out_first_tag <= (held_count != 3'd0) ? residual_tag : word_tag;
-      out_word_tag <= word_tag;
-    end
+  plover_icg u_icg_output (
+    .clk         (clk),
+    .enable      (!stall & group_next),
+    .test_enable (scan_en),
+    .clk_gated   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    out_bytes <= joined[31:0];
+    out_count <= byte_count;
+    out_start <= word_sot;
+    out_end <= word_eot;
+    out_first_tag <= (held_count != 3'd0) ? residual_tag : word_tag;
+    out_word_tag <= word_tag;
   end
 
 endmodule

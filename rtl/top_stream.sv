@@ -267,6 +267,7 @@ module top_stream (
     top_byte_assembler u_bytes (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .stall         (feed_stall[k]),
       .in_valid      (feed[k]),
       .in_bits       (head_data[k][63:32]),

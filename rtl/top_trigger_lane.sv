@@ -33,6 +33,7 @@ module top_trigger_lane #(
   top_byte_assembler #(.TAG_WIDTH(24)) u_bytes (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .stall         (1'b0),
     .in_valid      (word_valid),
     .in_bits       (word_data[63:32]),
