@@ -1022,15 +1022,21 @@ cycle ``c`` + 1:
      -
 
 The filter passes a level after 4 equal samples and the decoder opens the burst one cycle later, so LP-00 reaches the
-filter's input at least 5 cycles before ``b``. Per burst this gives these clocked cycles:
+filter's input in REQUEST at least 4 cycles before ``b``, and 5 where LP-01 lasts longer than the filter's 4 cycles.
+Per burst this gives these clocked cycles:
 
-- Every tracker is clocked in the seed window, ``b`` - 4 to ``b`` + 4 (earlier where LP-00 flickered at the input in
-  REQUEST), and from ``r`` - 1 to ``t3``.
+- Every tracker is clocked in the seed window, from ``b`` - 3 (``b`` - 4 after a longer LP-01, earlier where LP-00
+  flickered at the input in REQUEST) to ``b`` + 4, and from ``r`` - 1 to ``t3``.
 - The winner is clocked from ``r`` - 1 to ``s`` + 7 without a gap.
-- In a burst without a choice (a missed sync, or a burst that ends before ``t3``) every tracker is clocked from ``r`` - 1
-  to ``s`` + 6.
+- In a burst without a choice, that is with no ``found`` flag before ``s`` + 3 (a missed sync), every tracker is
+  clocked from ``r`` - 1 to ``s`` + 6. A found flag is set only after a cycle with ``bits_track`` high, so ``t0`` <=
+  ``s`` + 2. A burst whose sync comes at its end (``t0`` from ``s`` - 1 to ``s`` + 2, such as comparator noise at the
+  return to LP-11) is chosen at ``t3`` <= ``s`` + 5 and then follows the ``CHOSEN`` row, so its losers are clocked to
+  ``t3`` and its winner to ``s`` + 7.
 - No tracker is clocked in LP, in a lane reset, at a settings load or in HS-settle outside the seed window. Where
   HS-settle is 5 cycles or shorter, the seed window runs into ``r`` - 1 and the clock has no gap.
+- A REQUEST in which LP-00 flickers at the filter's input before the line returns to LP-11 clocks every tracker in
+  those cycles without a burst. ``track`` stays low, so the trackers only take their seed again.
 
 A tracker's seed registers form a pipeline from the settings while ``track`` is low: ``ui`` reaches ``odd_product``
 and ``ui_register`` in one cycle, ``phase_bits`` and ``step_1`` to ``step_7`` in two, and ``phase``, the grid offsets,
@@ -1038,8 +1044,10 @@ the limits, the advances and the phase steps in three. The grid registers follow
 clocked cycles after the settings last changed, every seed register holds the value that release 1.2 holds. The
 settings load only while no burst is open, so they change for the last time at the end of ``b`` at the latest, and
 the seed window clocks ``b`` + 1 to ``b`` + 4 after that. Where HS-settle is short and a load comes just before the LP
-exit, the clock runs without a gap from ``b`` - 4 on, so the tracker takes the same mixture of old and new settings at
-``r`` that release 1.2 takes.
+exit, the clock runs without a gap from the start of the seed window on, so the tracker takes the same mixture of old
+and new settings at ``r`` that release 1.2 takes. A seed window that starts by ``b`` - 2 is enough: at an HS-settle of
+0, ``r`` = ``b`` + 1, and the three clocked cycles ``b`` - 2 to ``b`` carry the settings to every seed register that
+is read from ``r`` on.
 
 A tracker that lost the choice is gated from ``t4`` until the next seed window and can hold ``found`` and its delay
 line high. ``u_winner`` therefore sees each ``found`` flag through the register ``found_window``, which holds
@@ -1141,8 +1149,10 @@ Saving
 ~~~~~~
 
 Each saving is the unit's figure in official run 17 times the share of its clock edges that the gate removes, counted
-in the workload. A gated register still draws some power where its data input toggles, and every gate adds its own
-cell, so the figures are estimates, to be replaced by the sign-off power check of the first layout.
+in the workload. A unit's figure counts its registers, its logic and only the leaf buffers of the clock tree below its
+gates (5.34 mW of the tree's 6.00 mW), because the buffers above the gates keep running, as at the top. A gated
+register still draws some power where its data input toggles, and every gate adds its own cell, so the figures are
+estimates, to be replaced by the sign-off power check of the first layout.
 
 .. list-table:: Estimated saving by measure, from official run 17 and the workload
    :header-rows: 1
@@ -1151,22 +1161,22 @@ cell, so the figures are estimates, to be replaced by the sign-off power check o
      - Release 1.2 (mW)
      - Clocked share
      - Estimated saving (mW)
-   * - Trackers: registers, their clock tree and logic
-     - 21.66
+   * - Trackers: registers, their leaf buffers and logic
+     - 21.17
      - 13.2% of tracker-cycles (14,930 of 113,460)
-     - 18.8
-   * - Sample copies, with their clock tree and logic
-     - 0.43
+     - 18.4
+   * - Sample copies, with their leaf buffers and logic
+     - 0.41
      - 20.2% of pair-cycles
-     - 0.34
+     - 0.33
    * - Winner's rank registers, positions and rank counts (297 flops)
-     - 0.75
+     - 0.72
      - 12 of 11,346 cycles
-     - 0.75
+     - 0.72
    * - Elastic storage (512 flops)
-     - 1.19
+     - 1.14
      - 0.9% of word-cycles
-     - 1.18
+     - 1.13
    * - Elastic output register (64 flops)
      - 0.15
      - 7.0%
@@ -1175,14 +1185,14 @@ cell, so the figures are estimates, to be replaced by the sign-off power check o
      - 0.15
      - 7.0%
      - 0.14
-   * - Packer open word (69 flops)
+   * - Packer open word (68 flops)
      - 0.18
      - 70.1%
      - 0.05
    * - Settings registers (64 flops)
-     - 0.17
+     - 0.14
      - under 0.1%
-     - 0.17
+     - 0.14
    * - Constant registers (20 flops, inside the gated trackers)
      - 0.05
      - 13.2%
@@ -1190,25 +1200,37 @@ cell, so the figures are estimates, to be replaced by the sign-off power check o
    * - Partition
      - 26.27
      -
-     - 21.6
+     - 21.0
 
-The estimate leaves the partition near 4.7 mW, plus about 0.1 mW for 29 gates and the winner's partner logic, against
-the goal of 12.0 mW. The margin covers a tree that costs more than its share and flops whose data inputs still toggle.
+The estimate leaves the partition near 5.2 mW, plus about 0.1 mW for 29 gates and the winner's partner logic, against
+the goal of 12.0 mW. Where the buffers above the tracker gates shrink with the gated load, the saving grows by up to
+0.5 mW, so the estimate lies between 4.7 and 5.3 mW. The margin covers a tree that costs more than its share and flops whose data inputs still toggle.
 The next largest units are the timebase synchronizer and the control pipeline (0.5 mW together), which stay on the
 free clock, so no gate has to hold a Gray synchronizer or the tag's time pipeline.
 
 Tests
 ~~~~~
 
-- The locked testbench (all twelve runs) on the RTL, on the synthesized netlist and on the final netlist. Its outputs
-  would differ in the first burst after a wrong seed, a stale ``found`` or a held sample word.
+- The locked testbench (all twelve runs) on the RTL, on the synthesized netlist and on the final netlist. A copy
+  without the seed window fails it (run record Clock gating of the partition).
 - The directed cases (``make cases``), the extra bench and the lock scan (``make lock-scan``) on the RTL. The directed
   cases hold lane resets, core resets, settings writes between and during bursts, missed syncs and short bursts.
 - The gating check (``make gating-check``), in the workload and drift runs of the locked bench, reads
   ``tracker_clock_on`` and counts the edges of each ``g_tracker[k].tracker_clock``. It fails when a tracker other than
   the winner is clocked from ``t4`` until the next seed window, or when a tracker is not clocked in the seed window and
-  from ``r`` - 1 to ``t3`` (to ``s`` + 6 without a choice), and prints the count of gated tracker-cycles. It is seen to fail on a copy with the gates held open (``make gating-check-bad``), and
-  it is the check that catches a mutant that only holds a gate open, which the locked bench cannot see.
+  from ``r`` - 1 to ``t3`` (to ``s`` + 6 without a choice), and prints the count of gated tracker-cycles. It is seen to fail on a copy with the gates held open
+  (``make gating-check-bad``).
+- Assertions in the RTL state the same rules apart from the enable logic, so that the simulations of the locked
+  testbench, which sign-off's bench and mutant checks run, fail on a gate held open or shut. In ``plover_lane``, while
+  ``u_winner`` is in ``CHOSEN`` within the burst, ``tracker_clock_on`` holds the winner's bit alone (``winner_alone``).
+  Every bit is set in the cycle after one with ``track`` or ``track_soon`` high before the choice (``running_all``),
+  in the seed window (``seed_all``), and none in LP once the burst has left the control pipeline (``idle_none``). Each
+  pair copy's enable is the OR of its trackers' (``copy_with_trackers``). In ``u_winner`` the rank registers keep their
+  values outside the first report and ``GATHER`` (``rank_held``), in ``u_elastic`` the output register keeps its value
+  without a read (``output_held``), in ``u_packer`` the output word keeps its value unless a word closes
+  (``word_held``), and in ``u_settings`` the captured bus keeps its value without a load (``capture_held``). The
+  packer's open-word gate, the elastic buffer's word gates and the settings register gate have no assertion. Held open,
+  the first changes no register's value, and the other two change an output.
 - A lockstep run that simulates release 1.2's partition beside each of the four new ones on the same inputs and
   compares every output in every cycle, over the locked testbench's runs and the directed cases. The locked testbench
   checks the data and not the cycle, so it passes a copy whose losers keep a stale ``found`` flag into the next burst
