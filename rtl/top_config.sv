@@ -275,35 +275,59 @@ module top_config (
   assign write_tracker = write_strobe & (address == 8'h02);
   assign clear_counters = write_control & word_data[8];
 
-  logic settings_clock;
+  logic write_deskew;
+  logic control_clock;
+  logic tracker_clock;
+  logic deskew_clock;
 
-  plover_icg u_icg_settings (
+  assign write_deskew = write_strobe & (address == 8'h03);
+
+  plover_icg u_icg_control (
     .clk         (clk),
-    .enable      (!rst_n | (write_strobe & (address == 8'h01 | address == 8'h02 | address == 8'h03))),
+    .enable      (!rst_n | write_control),
     .test_enable (scan_en),
-    .clk_gated   (settings_clock)
+    .clk_gated   (control_clock)
   );
 
-  always_ff @(posedge settings_clock) begin
+  plover_icg u_icg_tracker (
+    .clk         (clk),
+    .enable      (!rst_n | write_tracker),
+    .test_enable (scan_en),
+    .clk_gated   (tracker_clock)
+  );
+
+  plover_icg u_icg_deskew (
+    .clk         (clk),
+    .enable      (!rst_n | write_deskew),
+    .test_enable (scan_en),
+    .clk_gated   (deskew_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       cfg_lanes <= 2'd2;
       cfg_protocol <= 1'b0;
+    end else begin
+      cfg_lanes <= word_data[1:0];
+      cfg_protocol <= word_data[4];
+    end
+  end
+
+  always_ff @(posedge tracker_clock) begin
+    if (!rst_n) begin
       tracker <= TRACKER_RESET;
+    end else begin
+      tracker <= word_data;
+    end
+  end
+
+  always_ff @(posedge deskew_clock) begin
+    if (!rst_n) begin
       cfg_window <= WINDOW_RESET;
       cfg_wait <= WAIT_RESET;
     end else begin
-      case (address)
-        8'h01: begin
-          cfg_lanes <= word_data[1:0];
-          cfg_protocol <= word_data[4];
-        end
-        8'h02: tracker <= word_data;
-        8'h03: begin
-          cfg_window <= word_data[11:0];
-          cfg_wait <= word_data[23:16];
-        end
-        default: ;
-      endcase
+      cfg_window <= word_data[11:0];
+      cfg_wait <= word_data[23:16];
     end
   end
 
