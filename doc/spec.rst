@@ -1272,7 +1272,7 @@ T1       ``u_config``: slot shadows and ``shadow_enable``     reset, a write to 
 T1       ``u_config``: error counters                         reset, clear, an event of a counter below            1
                                                               saturation
 T1       ``u_config``: settings hold registers                the lane's load in reset, a transfer's start          4
-T1       ``u_config``: ``CONTROL``, ``TRACKER``, ``DESKEW``   reset, a write to address 0x01 to 0x03                1
+T1       ``u_config``: ``CONTROL``, ``TRACKER``, ``DESKEW``   reset, a write to that register                       3
 T1       ``u_config``: status beat and its tag                ``beat_load``, a packet's first word, reset           2
 T1       ``u_config``: input entries                          the entry's ``entry_load``                            2
 T2       ``u_marks`` rows                                     a result written into that row                       36
@@ -1290,9 +1290,9 @@ T8       output beats' data and tag                           a push into that b
 The slot registers take the shadows together, so one gate serves all 520 of them. The error counters share one gate
 and one process, because a value forced into a counter and released must stay there until its next event, and each
 keeps its own increment select. A row of the mark queue keeps its column select, because the gate opens a whole row of
-32 results for the one being written, and the settings gate keeps its address select. Elsewhere the gate takes the
-place of the bank's hold multiplexer, which gives cells back in the top region. The output beats' flags keep their
-reset and stay on the free clock, so that a reset does not load the beats' data.
+32 results for the one being written. Elsewhere the gate takes the place of the bank's hold multiplexer, which gives
+cells back in the top region. The output beats' flags keep their reset and stay on the free clock, so that a reset
+does not load the beats' data.
 
 Outputs
 ~~~~~~~
@@ -1345,7 +1345,7 @@ towards the goal.
 =======  ======  ===========  =====  =======  ===========  ===========
 Measure   Flops  Run 17 (mW)  Gates  Clocked  Saving (mW)  Leaves (mW)
 =======  ======  ===========  =====  =======  ===========  ===========
-T1        1,553  2.64            28  2.34%    2.56         1.02
+T1        1,553  2.64            30  2.34%    2.56         1.02
 T2        1,152  1.96            36  0.01%    1.93         0.78
 T3        1,024  1.64            64  1.75%    1.56         0.68
 T4          360  0.58            15  7.43%    0.53         0.22
@@ -1353,7 +1353,7 @@ T5          448  0.72            32  3.25%    0.67         0.29
 T6          860  1.42            24  6.76%    1.31         0.54
 T7          512  0.87             8  3.53%    0.83         0.33
 T8          224  0.37             2  6.56%    0.34         0.14
-All       6,133  10.20          209           9.73         4.00
+All       6,133  10.20          211           9.72         4.00
 =======  ======  ===========  =====  =======  ===========  ===========
 
 The top's own logic should therefore fall from 27.25 mW to about 17.5 mW, or to about 13.5 mW if the leaves behind the

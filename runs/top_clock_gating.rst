@@ -10,12 +10,12 @@ record.
 The change
 ----------
 
-The RTL adds 209 gates, each ``plover_icg`` with its test enable on ``scan_en``, over 6,133 flops:
+The RTL adds 211 gates, each ``plover_icg`` with its test enable on ``scan_en``, over 6,133 flops:
 
 =======  ==================================================================  =====  ======
 Measure  Banks                                                               Gates   Flops
 =======  ==================================================================  =====  ======
-T1       ``u_config``: slots, shadows, counters, hold, settings, status,        28   1,553
+T1       ``u_config``: slots, shadows, counters, hold, settings, status,        30   1,553
          input entries
 T2       ``u_marks`` rows                                                       36   1,152
 T3       trigger lane queues, every entry                                       64   1,024
@@ -27,13 +27,13 @@ T7       FIFOs' head word and second queued word                                
 T8       output beats' data and tag                                              2     224
 =======  ==================================================================  =====  ======
 
-Each enable is the bank's load condition of release 1.2, with ``!rst_n`` where the bank has a synchronous reset, so
-in T1 to T5, T7 and T8 every register holds release 1.2's value in every cycle. T6 gates the assemblers' input
-register by a valid word and the output register by a valid group, so their held values differ from release 1.2's
-only while the valid flag is low, when nothing reads them. A bank that a gate opens as a whole keeps its inner
-select: the counters' increment, the settings' address and the mark queue's column. The register names that the
-directed cases read or force (``counter``, ``hold``, ``pending``, ``entry_start`` and the others) are kept, and the
-counters stay one variable written by one process, so that a forced value stays until the next event.
+Each enable is the bank's load condition of release 1.2, with ``!rst_n`` where the bank has a synchronous reset, so in
+T1 to T5, T7 and T8 every register holds release 1.2's value in every cycle. T6 gates the assemblers' input register by
+a valid word and the output register by a valid group, so their held values differ from release 1.2's only while the
+valid flag is low, when nothing reads them. A bank that a gate opens as a whole keeps its inner select: the counters'
+increment and the mark queue's column. The register names that the directed cases read or force (``counter``, ``hold``,
+``pending``, ``entry_start`` and the others) are kept, and the counters stay one variable written by one process, so
+that a forced value stays until the next event.
 
 Checks on the RTL
 -----------------
@@ -102,19 +102,21 @@ after:
 =====================================  ===============  =============
 Figure                                 Release 1.2 RTL  Gated RTL
 =====================================  ===============  =============
-cells                                  42,986           37,818
+cells                                  42,986           37,603
 registers                              10,095           10,095
-area (um2)                             33,245.7         32,680.5
-clock gates (ICGx1)                    8                217
-estimated miss of the 711 ps clock     114 ps           112 ps
+area (um2)                             33,245.7         32,661.3
+clock gates (ICGx1)                    8                219
+estimated miss of the 711 ps clock     114 ps           71 ps
+worst enable of a gate, ideal clocks                    +123.7 ps
+worst data path, ideal clocks          -1.9 ps          -7.0 ps
 =====================================  ===============  =============
 
-Most of the 5,168 cells and 565 um2 are the hold multiplexers that the gates replace, though we did not count them
-one by one. The estimated
-miss is synthesis's own estimate with ports and wires, on the output port path from ``u_output.read_select`` in both.
-A static timing run on the gated netlist at SS with ideal clocks and no wires put the worst gate enable at +133.8 ps
-(``u_fifo2.u_icg_next``, from ``used``), against +11.8 ps for the worst data path of the same run. The tree behind
-each gate will take part of that margin in the layout.
+Most of the 5,383 cells and 584 um2 are the hold multiplexers that the gates replace, though we did not count them
+one by one. The estimated miss is synthesis's own estimate with ports and wires, on the output port path from
+``u_output.read_select`` in both, and it moves with small changes of the netlist. The two lines below it come from a
+static timing run of each netlist at SS with ideal clocks and no wires. The worst enable is ``u_fifo2.u_icg_next``,
+from the FIFO's ``used`` count, and the worst data path in both netlists ends at a FIFO's ``used`` count too, which
+the gating does not change. The tree behind each gate will take part of the enable's margin in the layout.
 
 Estimate of the saving
 ----------------------
@@ -134,7 +136,7 @@ T5       0.72         3.25%          0.67
 T6       1.42         6.76%          1.31
 T7       0.87         3.53%          0.83
 T8       0.37         6.56%          0.34
-All      10.20                       9.73
+All      10.20                       9.72
 =======  ===========  =============  ===========
 
 From 27.25 mW, that puts the top's own logic near 17.5 mW against the goal of 21.0 mW, before any saving in the
