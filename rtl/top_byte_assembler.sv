@@ -1,6 +1,7 @@
 // Byte assembly of one lane's variable-length words.
 module top_byte_assembler #(
-  parameter int TAG_WIDTH = 24
+  parameter int TAG_WIDTH = 24,
+  parameter bit GATED_INPUT = 1'b1     // input register clocked only by a valid word
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -37,23 +38,35 @@ module top_byte_assembler #(
     end
   end
 
-  // The word is taken only when it is valid. While word_valid is low the held word is not
-  // read, because the leftover bits and the output register load only on a taken word.
-  logic input_clock;
+  // Gated, the word is taken only when it is valid. While word_valid is low the held word is
+  // not read, because the leftover bits and the output register load only on a taken word.
+  if (GATED_INPUT) begin : g_input_gated
+    logic input_clock;
 
-  plover_icg u_icg_input (
-    .clk         (clk),
-    .enable      (!stall & in_valid),
-    .test_enable (scan_en),
-    .clk_gated   (input_clock)
-  );
+    plover_icg u_icg_input (
+      .clk         (clk),
+      .enable      (!stall & in_valid),
+      .test_enable (scan_en),
+      .clk_gated   (input_clock)
+    );
 
-  always_ff @(posedge input_clock) begin
-    word_bits <= in_bits;
-    word_count <= in_count;
-    word_sot <= in_sot;
-    word_eot <= in_eot;
-    word_tag <= in_tag;
+    always_ff @(posedge input_clock) begin
+      word_bits <= in_bits;
+      word_count <= in_count;
+      word_sot <= in_sot;
+      word_eot <= in_eot;
+      word_tag <= in_tag;
+    end
+  end else begin : g_input_free
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        word_bits <= in_bits;
+        word_count <= in_count;
+        word_sot <= in_sot;
+        word_eot <= in_eot;
+        word_tag <= in_tag;
+      end
+    end
   end
 
   // LEFTOVER BITS

@@ -30,7 +30,13 @@ module top_trigger_lane #(
   logic [23:0]          group_first_tag;
   logic [23:0]          group_word_tag;
 
-  top_byte_assembler #(.TAG_WIDTH(24)) u_bytes (
+  // The partition's word_valid reaches this lane with no top register in front of it, so a gate
+  // on it would be timed against the gate's early clock pin. The input register stays on the
+  // free clock.
+  top_byte_assembler #(
+    .TAG_WIDTH   (24),
+    .GATED_INPUT (1'b0)
+  ) u_bytes (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
