@@ -887,9 +887,10 @@ Official run 17 gave the partition 26.27 mW and the top 161.67 mW, of which 105.
 Power of release 1.2 breaks both down by unit. In the partition the ten trackers' flops draw 13.99 mW and the leaves
 of the tree that clock them about 4.4 mW, although after the choice only the winner's bits reach the packer and the
 next LP exit seeds every tracker again. The workload keeps the winner chosen for 0.70 of the run, and the trackers hold
-their seed for another 0.25 (LP 0.163, HS-settle 0.085). In the top, ``u_config``'s mask, value and shadow registers
-draw 2.75 mW and change only at a configuration write, and the stream path's and trigger path's banks are clocked in
-every cycle whether or not a word moves.
+their seed for another 0.25 (LP 0.163, HS-settle 0.085). In the top, ``u_config``'s registers draw 2.75 mW. Of them
+the trigger slots' values, masks and enables and their shadows (1,040 flops) draw 1.77 mW and change only at a
+configuration write. The stream path's and trigger path's banks are clocked in every cycle whether or not a word
+moves.
 
 Targets and goals
 -----------------
@@ -1259,9 +1260,9 @@ Measures
 ~~~~~~~~
 
 Every gate is ``plover_icg`` with ``test_enable`` on ``scan_en``. Its enable is the bank's load condition of release
-1.2, and where the bank has a synchronous reset, ``!rst_n`` is part of it. Each enable is a function of ``core_clk``
-registers only: the top's own and, for the trigger assemblers, the partitions' ``word_valid`` output registers. No
-input port of the top reaches an enable, so ``cfg_valid`` and ``out_ready`` stay off these paths.
+1.2, and where the bank has a synchronous reset, ``!rst_n`` is part of it. Each enable is a function of the top's own
+``core_clk`` registers. No input port of the top and no partition output reaches an enable, so ``cfg_valid``,
+``out_ready`` and the partitions' ``word_valid`` stay off these paths.
 
 =======  ===================================================  ==================================================  =====
 Measure  Bank                                                 Clocked in                                          Gates
@@ -1279,9 +1280,9 @@ T2       ``u_marks`` rows                                     a result written i
 T3       trigger lane queues, every entry                     a push that reaches the entry                        64
 T4       header tracker's tag ring, every entry               a push that reaches the entry                        15
 T5       stream lane byte buffers (and lane 0's tags)         a byte written into that entry                       32
-T6       byte assemblers of both paths: input register        an unstalled valid word                               8
-T6       byte assemblers: leftover bits                       an unstalled taken word                               8
-T6       byte assemblers: output register                     an unstalled group that will be valid                 8
+T6       stream path's byte assemblers: input register        an unstalled valid word                               4
+T6       byte assemblers of both paths: leftover bits         an unstalled taken word                               8
+T6       byte assemblers of both paths: output register       an unstalled group that will be valid                 8
 T7       FIFO head word (``head_data``)                       ``move``                                              4
 T7       FIFO second queued word (``next_word``)              a word accepted behind a queued one                   4
 T8       output beats' data and tag                           a push into that beat                                 2
@@ -1294,6 +1295,12 @@ keeps its own increment select. A row of the mark queue keeps its column select,
 cells back in the top region. The output beats' flags keep their reset and stay on the free clock, so that a reset
 does not load the beats' data.
 
+The trigger path's four assemblers keep their input register on the free clock. Its load condition is the partition's
+``word_valid`` itself, with no top register in front of it. The partition's output budget (Partition port budgets)
+assumes a flop of the top that captures at the mean clock arrival. A gate captures earlier, by its own delay and the
+tree behind it, and with a longer setup, which the budget's skew allowance does not cover. The stream path's
+assemblers take their words from the deskew controller's registers.
+
 Outputs
 ~~~~~~~
 
@@ -1303,8 +1310,8 @@ enable was high. Every register therefore holds release 1.2's value in every cyc
 
 T6 is the one measure that changes held values. In release 1.2 the assembler's input register took the head word in
 every unstalled cycle, and its output register took the joined bytes in every unstalled cycle, valid or not. Gated,
-the input register keeps the last valid word while its ``word_valid`` is low, and the output register keeps the last
-valid group while ``out_valid`` is low. These values are never read:
+the stream path's input register keeps the last valid word while its ``word_valid`` is low, and every output register
+keeps the last valid group while ``out_valid`` is low. These values are never read:
 
 - The input register reaches only the leftover bits, loaded on ``take``, and the output register, loaded when the
   next ``out_valid`` is high. Both need ``word_valid``.
@@ -1329,9 +1336,13 @@ Timing
 
 Each enable is the bank's old load condition without the final multiplexer. It is timed by the gate's clock-gating
 check in ``func`` and ``shift`` at SS and FF, against the clock at the gate, which comes earlier than at the bank by
-the tree behind the gate. The gates are therefore placed next to their banks with short trees behind them. The
-trigger assemblers' enable starts at a partition's ``word_valid`` output register and crosses to the top's gate, which
-makes it the longest of these paths. A gated sink gains the gate's delay, and the tree is built through the gates.
+the tree behind the gate, and with the gate's setup in place of the flop's. The gates are therefore placed next to
+their banks with short trees behind them. A gated sink gains the gate's delay, and the tree is built through the
+gates.
+
+The slack of every enable path is read from the layout's clock-gating checks at SS in both modes. A bank whose enable
+has less than 5 ps of slack after routing goes back to the free clock with its hold multiplexer, as the trigger path's
+assembler inputs did, and this section and the Saving table follow it.
 
 Saving
 ~~~~~~
@@ -1350,23 +1361,24 @@ T2        1,152  1.96            36  0.01%    1.93         0.78
 T3        1,024  1.64            64  1.75%    1.56         0.68
 T4          360  0.58            15  7.43%    0.53         0.22
 T5          448  0.72            32  3.25%    0.67         0.29
-T6          860  1.42            24  6.76%    1.31         0.54
+T6          676  1.11            20  6.69%    1.02         0.42
 T7          512  0.87             8  3.53%    0.83         0.33
 T8          224  0.37             2  6.56%    0.34         0.14
-All       6,133  10.20          211           9.72         4.00
+All       5,949  9.89           207           9.44         3.89
 =======  ======  ===========  =====  =======  ===========  ===========
 
-The top's own logic should therefore fall from 27.25 mW to about 17.5 mW, or to about 13.5 mW if the leaves behind the
+The top's own logic should therefore fall from 27.25 mW to about 17.8 mW, or to about 13.9 mW if the leaves behind the
 gates go quiet too, against the goal of 21.0 mW. In T1 one input entry of ``u_config`` takes the port in every cycle
 (99.6% of the run), so of the two entries only the other is saved, and the other banks of T1 are clocked in 0.2 to
 0.5% of the run.
 
-Not gated in this revision, 3.7 mW of flops together:
+Not gated in this revision, 4.1 mW of flops together:
 
 - The parser's byte window, which moves in 0.32 of the run. Its positions above the level are loaded in every cycle,
   and gating them needs a proof that none of them is read.
 - The FIFOs' input register and first queued word, loaded from the port word in every idle cycle. Their held values
   would reach ``sot_tag`` and the write logic.
+- The trigger path's assembler input registers, as above.
 - The deskew registers and the trigger path's aligner and matcher.
 
 Tests
@@ -1379,9 +1391,16 @@ Tests
 - The equivalence check proves the final netlist equal to the gated RTL.
 - Sign-off's power check on the new layout gives the figure against the goal.
 
-A gate held open changes no output in T6, and none at the error counters, whose own selects still hold them, so a
-mutant that holds one of these gates open can survive the bench. Elsewhere a gate held open loads new data into its
-bank.
+Held open, some gates change no output, so a mutant that holds one of them open survives the bench. These are
+weaknesses of the mutant check, listed here:
+
+- every gate of T6 (the stream path's four input gates and the eight leftover and eight output gates of both paths),
+  whose banks then load as in release 1.2;
+- the error counters' gate, since each counter keeps its own increment select.
+
+Two more can survive where the bench does not reach the cases that show them: the settings hold registers' gates
+(the hold register then follows ``TRACKER`` and its reset value in every cycle) and the gates of the FIFOs' second
+queued word (which the workload never fills). Every other gate held open loads new data into its bank.
 
 Release 1.1 ECO
 ===============

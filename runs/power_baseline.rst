@@ -92,5 +92,6 @@ Other flops                           387   0.66
 Combinational cells                     -   2.07
 =================================  ======  ======
 
-The top's own flops drew 17.29 mW and its tree 7.89 mW. ``u_config``'s mask, value and shadow registers change only
-at a configuration write and drew 2.75 mW with a sixth of the tree behind them.
+The top's own flops drew 17.29 mW and its tree 7.89 mW. All of ``u_config``'s 1,612 flops drew 2.75 mW with a sixth
+of the tree behind them. Of them the trigger slots' values, masks and enables and their shadows (1,040 flops) change
+only at a configuration write and drew 1.77 mW.

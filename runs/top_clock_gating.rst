@@ -10,7 +10,7 @@ record.
 The change
 ----------
 
-The RTL adds 211 gates, each ``plover_icg`` with its test enable on ``scan_en``, over 6,133 flops:
+The RTL adds 207 gates, each ``plover_icg`` with its test enable on ``scan_en``, over 5,949 flops:
 
 =======  ==================================================================  =====  ======
 Measure  Banks                                                               Gates   Flops
@@ -21,16 +21,19 @@ T2       ``u_marks`` rows                                                       
 T3       trigger lane queues, every entry                                       64   1,024
 T4       header tracker's tag ring, every entry                                 15     360
 T5       stream lane byte buffers and lane 0's tags                             32     448
-T6       byte assemblers of both paths: input, leftover and output              24     860
-         registers
+T6       byte assemblers: the stream path's input registers, and the            20     676
+         leftover and output registers of both paths
 T7       FIFOs' head word and second queued word                                 8     512
 T8       output beats' data and tag                                              2     224
 =======  ==================================================================  =====  ======
 
 Each enable is the bank's load condition of release 1.2, with ``!rst_n`` where the bank has a synchronous reset, so in
-T1 to T5, T7 and T8 every register holds release 1.2's value in every cycle. T6 gates the assemblers' input register by
-a valid word and the output register by a valid group, so their held values differ from release 1.2's only while the
-valid flag is low, when nothing reads them. A bank that a gate opens as a whole keeps its inner select: the counters'
+T1 to T5, T7 and T8 every register holds release 1.2's value in every cycle. T6 gates the stream path's assembler input
+registers by a valid word and every assembler's output register by a valid group, so their held values differ from
+release 1.2's only while the valid flag is low, when nothing reads them. The trigger path's assemblers first had their
+input registers gated too, by the partition's ``word_valid``. The plan's review showed that this enable has no top
+register in front of it, so its gate would be timed against the gate's early clock pin within the partition's output
+budget, and those four registers went back to the free clock (design review, Release 1.3 power). A bank that a gate opens as a whole keeps its inner select: the counters'
 increment and the mark queue's column. The register names that the directed cases read or force (``counter``, ``hold``,
 ``pending``, ``entry_start`` and the others) are kept, and the counters stay one variable written by one process, so
 that a forced value stays until the next event.
@@ -38,12 +41,13 @@ that a forced value stays until the next event.
 Checks on the RTL
 -----------------
 
-All on the gated RTL rebased on the fold and on the release 1.3 tree (``make`` with ``THREADS=2 SIM_THREADS=2``):
+All on the gated RTL of 207 gates, on the release 1.3 tree with the partition's gated RTL beside it (``make`` with
+``THREADS=2 SIM_THREADS=2``):
 
 ================================================  ==========================================================
 Check                                             Result
 ================================================  ==========================================================
-sign-off ``--only design,bench`` (locked bench)   PASS, design 14 of 14, bench 20 of 20
+sign-off ``--only design,bench,coverage``         PASS, design 14 of 14, bench 20 of 20, coverage 3 of 3
 bench figures                                     ``bench_line_gbps`` 18.0, ``bench_cycles`` 11,348,
                                                   ``bench_lock_ui`` 62.3, ``bench_trigger_latency_cycles``
                                                   29.1, each equal to official run 17's
@@ -52,9 +56,9 @@ bench figures                                     ``bench_line_gbps`` 18.0, ``be
 ``make extra-resets``                             ``lane_access``, ``reset_overlap``, ``core_sot`` PASS
 ``make reset-x``, ``reset-x-inputs``              PASS, 0 misses
 ``make lock-scan``                                PASS, 768 bursts, 0 late, worst 36.6 UI
-``make check-copies``                             PASS (release 1.2's partition netlists)
-``make reset-x-bad``, ``lock-scan-bad``           PASS (each fails as its expectation says)
-``make long-stall-bad``                           FAIL, see below
+``make check-copies``                             PASS before the review (release 1.2's partition netlists)
+``make reset-x-bad``, ``lock-scan-bad``           PASS before the review (each fails as expected)
+``make long-stall-bad``                           FAIL before the review, see below
 ================================================  ==========================================================
 
 ``long-stall-bad`` runs the long stall on a copy of the stream path with the plan's tag extension, which the locked
@@ -77,7 +81,8 @@ Every output against release 1.2
 To check the claim that every port keeps release 1.2's value in every cycle, we ran the gated top and release 1.2's
 top (the fold, commit ``73276e1``) side by side under one wrapper with the top's ports, fed by the same inputs, and
 compared every output port at each falling edge of ``core_clk`` and ``test_clk``. The wrapper and the renamed copies
-were built in a scratch folder and are not in the repository.
+were built in a scratch folder and are not in the repository. These runs were made before the review, on the RTL of
+211 gates with release 1.2's partition.
 
 =========================================  ===========  ==========
 Bench run                                  Compares     Mismatches
@@ -102,21 +107,23 @@ after:
 =====================================  ===============  =============
 Figure                                 Release 1.2 RTL  Gated RTL
 =====================================  ===============  =============
-cells                                  42,986           37,603
+cells                                  42,986           37,372
 registers                              10,095           10,095
-area (um2)                             33,245.7         32,661.3
-clock gates (ICGx1)                    8                219
-estimated miss of the 711 ps clock     114 ps           71 ps
-worst enable of a gate, ideal clocks                    +123.7 ps
-worst data path, ideal clocks          -1.9 ps          -7.0 ps
+area (um2)                             33,245.7         32,643.7
+clock gates (ICGx1)                    8                215
+estimated miss of the 711 ps clock     114 ps           103 ps
+worst enable of a gate, ideal clocks                    +121.9 ps
+worst data path, ideal clocks          -1.9 ps          -14.6 ps
 =====================================  ===============  =============
 
-Most of the 5,383 cells and 584 um2 are the hold multiplexers that the gates replace, though we did not count them
+Most of the 5,614 cells and 602 um2 are the hold multiplexers that the gates replace, though we did not count them
 one by one. The estimated miss is synthesis's own estimate with ports and wires, on the output port path from
 ``u_output.read_select`` in both, and it moves with small changes of the netlist. The two lines below it come from a
-static timing run of each netlist at SS with ideal clocks and no wires. The worst enable is ``u_fifo2.u_icg_next``,
-from the FIFO's ``used`` count, and the worst data path in both netlists ends at a FIFO's ``used`` count too, which
-the gating does not change. The tree behind each gate will take part of the enable's margin in the layout.
+static timing run of each netlist at SS with ideal clocks and no wires. The worst enable is ``u_fifo3.u_icg_next``,
+from the FIFO's ``used`` count. The worst data path ends at a FIFO's ``used`` count in release 1.2's netlist and at the
+trigger aligner's ``distance`` in the gated one, both in logic that the gating does not change, so the 13 ps between
+them is the spread of this unwired estimate between two syntheses. The tree behind each gate will take part of the
+enable's margin in the layout.
 
 Estimate of the saving
 ----------------------
@@ -133,14 +140,14 @@ T2       1.96         0.01%          1.93
 T3       1.64         1.75%          1.56
 T4       0.58         7.43%          0.53
 T5       0.72         3.25%          0.67
-T6       1.42         6.76%          1.31
+T6       1.11         6.69%          1.02
 T7       0.87         3.53%          0.83
 T8       0.37         6.56%          0.34
-All      10.20                       9.72
+All      9.89                        9.44
 =======  ===========  =============  ===========
 
-From 27.25 mW, that puts the top's own logic near 17.5 mW against the goal of 21.0 mW, before any saving in the
-tree's leaves behind the gates (up to about 4.0 mW more).
+From 27.25 mW, that puts the top's own logic near 17.8 mW against the goal of 21.0 mW, before any saving in the
+tree's leaves behind the gates (up to about 3.9 mW more).
 
 Not run
 -------
