@@ -1,0 +1,216 @@
+// Edges of one partition's gated tracker clocks, judged against the lane's burst and choice.
+module plover_gating_monitor #(
+  parameter int TRACKERS = 10,
+  parameter int LANE     = 0,
+  parameter int GRACE    = 2,         // lane cycles after the choice in which a loser may still be clocked
+  parameter int RESEED   = 3,         // clocked cycles with track low that take a new UI into the seed
+  parameter int FLUSH    = 8,         // lane cycles after the burst's end in which every tracker may be clocked
+  parameter int LOADING  = 8          // lane cycles after a settings load in which every tracker may be clocked
+) (
+  input logic                lane_clock,
+  input logic                lane_reset_n,
+  input logic                scan_en,
+  input logic                burst_open,
+  input logic                track,
+  input logic                chosen,
+  input logic [3:0]          winner,
+  input logic [11:0]         ui,
+  input logic                acknowledge,   // flips at each settings load
+  input logic [TRACKERS-1:0] clock_on,
+  input logic [TRACKERS-1:0] tracker_clock
+);
+
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  localparam int SHOWN = 8;
+
+  // EDGE COUNTS
+  longint edges [TRACKERS] = '{default: 0};
+  longint edges_seen [TRACKERS] = '{default: 0};
+
+  for (genvar k = 0; k < TRACKERS; k++) begin : g_edges
+    always @(posedge tracker_clock[k]) begin
+      edges[k]++;
+    end
+  end
+
+  // FIGURES AND FAULTS
+  longint gated = 0;
+  longint tracker_cycles = 0;
+  int     bursts = 0;
+  int     choices = 0;
+  int     loser_clocked = 0;          // a loser's edge from GRACE cycles after the choice to the LP exit
+  int     flush_edges = 0;            // loser edges in that window just after the burst's end
+  int     load_edges = 0;             // loser edges in that window just after a settings load
+  int     missed = 0;                 // a tracker without an edge from its first running cycle to the choice
+  int     stale_seed = 0;             // a tracker that starts a burst without RESEED seed loads since the UI changed
+  int     winner_missed = 0;          // the winner without an edge from the choice to the burst's end
+  int     enable_differs = 0;         // an edge that tracker_clock_on did not ask for, or the reverse
+  int     shown = 0;
+
+  function automatic int faults();
+    return loser_clocked + missed + stale_seed + winner_missed + enable_differs;
+  endfunction
+
+  function automatic void miss(input string text);
+    if (shown < SHOWN) begin
+      $display("MISS gating lane %0d at %0t: %s", LANE, $realtime, text);
+    end
+    shown++;
+  endfunction
+
+  // The state before each edge is the one sampled at the falling edge before it.
+  logic                reset_before = 1'b0;
+  logic                open_before = 1'b0;
+  logic                track_before = 1'b0;
+  logic                chosen_before = 1'b0;
+  logic [11:0]         ui_before = '0;
+  logic                acknowledge_before = 1'b0;
+  logic [TRACKERS-1:0] clock_on_before = '0;
+  int                  seeds [TRACKERS];
+  bit                  required = 1'b0;        // every tracker, from the first running cycle to the choice
+  bit                  winner_required = 1'b0;
+  bit                  forbidden = 1'b0;       // losers, from GRACE cycles after the choice to the LP exit
+  int                  grace_left = 0;
+  int                  flush_left = 0;
+  int                  load_left = 0;
+  int                  held_winner = 0;
+
+  always @(negedge lane_clock) begin
+    logic [TRACKERS-1:0] clocked;
+    for (int k = 0; k < TRACKERS; k++) begin
+      clocked[k] = edges[k] != edges_seen[k];
+      edges_seen[k] = edges[k];
+    end
+
+    if (lane_reset_n !== 1'b1 || reset_before !== 1'b1) begin
+      required = 1'b0;
+      winner_required = 1'b0;
+      forbidden = 1'b0;
+      grace_left = 0;
+      flush_left = 0;
+      load_left = 0;
+      seeds = '{default: 0};
+    end else begin
+      // Every edge of a running lane in functional mode
+      tracker_cycles += TRACKERS;
+      gated += TRACKERS - $countones(clocked);
+      if (scan_en === 1'b0 && clocked !== clock_on_before) begin
+        enable_differs++;
+        miss($sformatf("tracker clocks %b, tracker_clock_on before the edge %b", clocked, clock_on_before));
+      end
+
+      // Seed loads since the UI last changed, counted from the end of the last running cycle
+      for (int k = 0; k < TRACKERS; k++) begin
+        if (track_before === 1'b1 || ui !== ui_before) begin
+          seeds[k] = 0;
+        end else if (clocked[k]) begin
+          seeds[k]++;
+        end
+      end
+
+      if (required && ~clocked != '0) begin
+        missed++;
+        miss($sformatf("trackers %b not clocked between the first running cycle and the choice", ~clocked));
+      end
+      if (winner_required && !clocked[held_winner]) begin
+        winner_missed++;
+        miss($sformatf("winner %0d not clocked between the choice and the burst's end", held_winner));
+      end
+      if (forbidden && grace_left == 0) begin
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (k != held_winner && clocked[k]) begin
+            if (flush_left > 0) begin
+              flush_edges++;
+            end else if (load_left > 0) begin
+              load_edges++;
+            end else begin
+              loser_clocked++;
+              miss($sformatf("tracker %0d clocked after the choice of tracker %0d", k, held_winner));
+            end
+          end
+        end
+      end else if (grace_left > 0) begin
+        grace_left--;
+      end
+      flush_left -= flush_left > 0;
+      load_left -= load_left > 0;
+
+      // The LP exit ends the losers' window with its own edge.
+      if (burst_open === 1'b1 && open_before !== 1'b1) begin
+        forbidden = 1'b0;
+      end
+
+      // The edge that raises track is the last that can load the seed.
+      if (track === 1'b1 && track_before !== 1'b1) begin
+        bursts++;
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (seeds[k] < RESEED) begin
+            stale_seed++;
+            miss($sformatf("tracker %0d starts a burst after %0d seed loads with track low since the UI changed",
+                           k, seeds[k]));
+          end
+        end
+        required = 1'b1;
+      end
+
+      if (chosen === 1'b1 && chosen_before !== 1'b1) begin
+        choices++;
+        required = 1'b0;
+        winner_required = 1'b1;
+        forbidden = 1'b1;
+        grace_left = GRACE;
+        held_winner = int'(winner);
+      end
+      if (track !== 1'b1 && track_before === 1'b1) begin
+        required = 1'b0;
+        winner_required = 1'b0;
+      end
+      if (burst_open !== 1'b1 && open_before === 1'b1) begin
+        flush_left = FLUSH;
+      end
+      if (acknowledge !== acknowledge_before || ui !== ui_before) begin
+        load_left = LOADING;
+      end
+    end
+
+    reset_before = lane_reset_n;
+    open_before = burst_open;
+    track_before = track;
+    chosen_before = chosen;
+    ui_before = ui;
+    acknowledge_before = acknowledge;
+    clock_on_before = clock_on;
+  end
+
+  task automatic report();
+    if (LANE == 0) begin
+      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the LP exit, but for %0d cycles after the burst's end and %0d after a settings load; every tracker with an edge in every cycle from its first running cycle to the choice, after %0d seed loads since the UI changed",
+               GRACE, FLUSH, LOADING, RESEED);
+    end
+    $display("GATING lane %0d: %0d bursts, %0d choices, %0d of %0d tracker-cycles gated (%0.1f%%)", LANE, bursts,
+             choices, gated, tracker_cycles, tracker_cycles == 0 ? 0.0 : 100.0 * real'(gated) / real'(tracker_cycles));
+    $display("GATING lane %0d: loser edges after the choice %0d, after the burst's end %0d, after a settings load %0d",
+             LANE, loser_clocked, flush_edges, load_edges);
+    $display("GATING lane %0d: %0d cycles with trackers missed before the choice, %0d stale seeds, %0d winner edges missed, %0d edges against tracker_clock_on",
+             LANE, missed, stale_seed, winner_missed, enable_differs);
+    if (loser_clocked != 0) begin
+      $display("FAULT gating lane %0d: losers clocked after the choice", LANE);
+    end
+    if (missed != 0) begin
+      $display("FAULT gating lane %0d: trackers not clocked between the first running cycle and the choice", LANE);
+    end
+    if (stale_seed != 0) begin
+      $display("FAULT gating lane %0d: trackers started with a stale seed", LANE);
+    end
+    if (winner_missed != 0) begin
+      $display("FAULT gating lane %0d: winner not clocked to the burst's end", LANE);
+    end
+    if (enable_differs != 0) begin
+      $display("FAULT gating lane %0d: tracker clocks against tracker_clock_on", LANE);
+    end
+    $display("FIGURE gated_tracker_cycles_lane%0d %0d", LANE, gated);
+  endtask
+
+endmodule
