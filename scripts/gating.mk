@@ -6,7 +6,7 @@
 GATING_SOURCE ?= .
 gating_runs := workload drift
 gating_sources = $(addprefix $(1)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_tb.sv) \
-    tb/gating_monitor.sv tb/gating_probe.sv
+    tb/gating_monitor.sv tb/gating_lanes.sv tb/gating_probe.sv
 gating_sim = $(call bench_sim,$(reset_x_models),$(call gating_sources,$(1)),+test=$(2) +period_ns=0.711)
 
 .PHONY: gating-check gating-check-bad gating-mutant $(addprefix gating-check-,$(gating_runs))

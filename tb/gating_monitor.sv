@@ -4,11 +4,11 @@ module plover_gating_monitor #(
   parameter int LANE     = 0,
   parameter int GRACE    = 2,         // lane cycles after the choice in which a loser may still be clocked
   parameter int RESEED   = 3,         // clocked cycles with track low that take a new UI into the seed
-  parameter int FLUSH    = 8,         // lane cycles after the burst's end in which every tracker may be clocked
-  parameter int LOADING  = 8          // lane cycles after a settings load in which every tracker may be clocked
+  parameter int NEAR     = 8          // lane cycles after a burst's end or a settings load, for the report
 ) (
   input logic                lane_clock,
   input logic                lane_reset_n,
+  input logic                core_reset_n,
   input logic                scan_en,
   input logic                burst_open,
   input logic                track,
@@ -41,8 +41,9 @@ module plover_gating_monitor #(
   int     bursts = 0;
   int     choices = 0;
   int     loser_clocked = 0;          // a loser's edge from GRACE cycles after the choice to the LP exit
-  int     flush_edges = 0;            // loser edges in that window just after the burst's end
-  int     load_edges = 0;             // loser edges in that window just after a settings load
+  int     flush_edges = 0;            // those of them just after the burst's end
+  int     load_edges = 0;             // those of them just after a settings load
+  int     shift_missed = 0;           // a tracker without an edge while scan_en is high
   int     missed = 0;                 // a tracker without an edge from its first running cycle to the choice
   int     stale_seed = 0;             // a tracker that starts a burst without RESEED seed loads since the UI changed
   int     winner_missed = 0;          // the winner without an edge from the choice to the burst's end
@@ -50,7 +51,7 @@ module plover_gating_monitor #(
   int     shown = 0;
 
   function automatic int faults();
-    return loser_clocked + missed + stale_seed + winner_missed + enable_differs;
+    return loser_clocked + missed + stale_seed + winner_missed + enable_differs + shift_missed;
   endfunction
 
   function automatic void miss(input string text);
@@ -62,6 +63,8 @@ module plover_gating_monitor #(
 
   // The state before each edge is the one sampled at the falling edge before it.
   logic                reset_before = 1'b0;
+  logic                scan_before = 1'b0;
+  bit                  suspended = 1'b1;       // from a lane or core reset to the next LP exit
   logic                open_before = 1'b0;
   logic                track_before = 1'b0;
   logic                chosen_before = 1'b0;
@@ -84,6 +87,16 @@ module plover_gating_monitor #(
       edges_seen[k] = edges[k];
     end
 
+    // Gated clocks run in shift whatever their enable.
+    if (scan_before === 1'b1 && ~clocked != '0) begin
+      shift_missed++;
+      miss($sformatf("trackers %b not clocked in shift", ~clocked));
+    end
+
+    // A reset of either domain ends every judgement until the next LP exit.
+    if (lane_reset_n !== 1'b1 || reset_before !== 1'b1 || core_reset_n !== 1'b1) begin
+      suspended = 1'b1;
+    end
     if (lane_reset_n !== 1'b1 || reset_before !== 1'b1) begin
       required = 1'b0;
       winner_required = 1'b0;
@@ -92,11 +105,23 @@ module plover_gating_monitor #(
       flush_left = 0;
       load_left = 0;
       seeds = '{default: 0};
+    end else if (suspended) begin
+      required = 1'b0;
+      winner_required = 1'b0;
+      forbidden = 1'b0;
+      tracker_cycles += TRACKERS;
+      gated += TRACKERS - $countones(clocked);
+      for (int k = 0; k < TRACKERS; k++) begin
+        seeds[k] = track_before === 1'b1 || ui !== ui_before ? 0 : seeds[k] + clocked[k];
+      end
+      if (burst_open === 1'b1 && open_before !== 1'b1 && core_reset_n === 1'b1) begin
+        suspended = 1'b0;
+      end
     end else begin
       // Every edge of a running lane in functional mode
       tracker_cycles += TRACKERS;
       gated += TRACKERS - $countones(clocked);
-      if (scan_en === 1'b0 && clocked !== clock_on_before) begin
+      if (scan_before === 1'b0 && clocked !== clock_on_before) begin
         enable_differs++;
         miss($sformatf("tracker clocks %b, tracker_clock_on before the edge %b", clocked, clock_on_before));
       end
@@ -121,14 +146,12 @@ module plover_gating_monitor #(
       if (forbidden && grace_left == 0) begin
         for (int k = 0; k < TRACKERS; k++) begin
           if (k != held_winner && clocked[k]) begin
-            if (flush_left > 0) begin
-              flush_edges++;
-            end else if (load_left > 0) begin
-              load_edges++;
-            end else begin
-              loser_clocked++;
-              miss($sformatf("tracker %0d clocked after the choice of tracker %0d", k, held_winner));
-            end
+            loser_clocked++;
+            flush_edges += flush_left > 0;
+            load_edges += load_left > 0;
+            miss($sformatf("tracker %0d clocked after the choice of tracker %0d%s", k, held_winner,
+                           flush_left > 0 ? ", just after the burst's end" :
+                           load_left > 0 ? ", just after a settings load" : ""));
           end
         end
       end else if (grace_left > 0) begin
@@ -168,14 +191,15 @@ module plover_gating_monitor #(
         winner_required = 1'b0;
       end
       if (burst_open !== 1'b1 && open_before === 1'b1) begin
-        flush_left = FLUSH;
+        flush_left = NEAR;
       end
       if (acknowledge !== acknowledge_before || ui !== ui_before) begin
-        load_left = LOADING;
+        load_left = NEAR;
       end
     end
 
     reset_before = lane_reset_n;
+    scan_before = scan_en;
     open_before = burst_open;
     track_before = track;
     chosen_before = chosen;
@@ -186,15 +210,15 @@ module plover_gating_monitor #(
 
   task automatic report();
     if (LANE == 0) begin
-      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the LP exit, but for %0d cycles after the burst's end and %0d after a settings load; every tracker with an edge in every cycle from its first running cycle to the choice, after %0d seed loads since the UI changed",
-               GRACE, FLUSH, LOADING, RESEED);
+      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the LP exit; every tracker with an edge in every cycle from its first running cycle to the choice, after %0d seed loads since the UI changed; every tracker clocked in shift; nothing judged from a lane or core reset to the next LP exit",
+               GRACE, RESEED);
     end
     $display("GATING lane %0d: %0d bursts, %0d choices, %0d of %0d tracker-cycles gated (%0.1f%%)", LANE, bursts,
              choices, gated, tracker_cycles, tracker_cycles == 0 ? 0.0 : 100.0 * real'(gated) / real'(tracker_cycles));
-    $display("GATING lane %0d: loser edges after the choice %0d, after the burst's end %0d, after a settings load %0d",
-             LANE, loser_clocked, flush_edges, load_edges);
-    $display("GATING lane %0d: %0d cycles with trackers missed before the choice, %0d stale seeds, %0d winner edges missed, %0d edges against tracker_clock_on",
-             LANE, missed, stale_seed, winner_missed, enable_differs);
+    $display("GATING lane %0d: %0d loser edges after the choice, %0d of them within %0d cycles of the burst's end and %0d of a settings load",
+             LANE, loser_clocked, flush_edges, NEAR, load_edges);
+    $display("GATING lane %0d: %0d cycles with trackers missed before the choice, %0d stale seeds, %0d winner edges missed, %0d edges against tracker_clock_on, %0d cycles with trackers missed in shift",
+             LANE, missed, stale_seed, winner_missed, enable_differs, shift_missed);
     if (loser_clocked != 0) begin
       $display("FAULT gating lane %0d: losers clocked after the choice", LANE);
     end
@@ -206,6 +230,9 @@ module plover_gating_monitor #(
     end
     if (winner_missed != 0) begin
       $display("FAULT gating lane %0d: winner not clocked to the burst's end", LANE);
+    end
+    if (shift_missed != 0) begin
+      $display("FAULT gating lane %0d: trackers not clocked in shift", LANE);
     end
     if (enable_differs != 0) begin
       $display("FAULT gating lane %0d: tracker clocks against tracker_clock_on", LANE);
