@@ -53,7 +53,8 @@ scan-shift-bad:
 # The top with its partitions as RTL, from an unknown start through the power-up reset.
 reset_x_models := $(addprefix $(CELL_MODELS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
     asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-reset_x_sources = $(1) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/reset_x_tb.sv
+reset_x_sources = $(1) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/reset_x_tb.sv tb/gate_latch_summary.sv \
+    tb/gate_latch_probe.sv
 reset_x_bad_rtl := $(patsubst rtl/lane_status.sv,tests/cases/reset_x_bad/lane_status.sv,$(plover_top_RTL))
 
 .PHONY: reset-x reset-x-inputs reset-x-bad
@@ -72,6 +73,13 @@ reset-x-bad:
 	$(call sim_check,reset_x_bad, \
 	    $(call reset_x_sim,$(reset_x_models),$(call reset_x_sources,$(reset_x_bad_rtl)),),reset_x_bad,RESET_X PASS, \
 	    --expect tests/cases/reset_x_bad/expected.txt)
+
+# The tracker gates' enable register without its reset: every gate latch behind it must be seen unknown.
+.PHONY: reset-x-gate-bad
+reset-x-gate-bad: $(PATCHED)/gate_enable_no_reset/patched
+	$(call sim_check,reset_x_gate_bad, \
+	    $(call reset_x_sim,$(reset_x_models),$(call reset_x_sources,$(call patched_copy,gate_enable_no_reset, \
+	        $(plover_top_RTL))),),reset_x_gate_bad,RESET_X PASS,--expect tests/gating/gate_enable_no_reset.txt)
 
 # LOCK SCAN
 # The bench on the lock-scan cases, with a probe of each lane's winner: every burst must lock
