@@ -100,3 +100,5 @@ drift-gates: $(GATES)/netlist.v
 
 cases-gates: $(addprefix case-gates-,$(gate_cases)) drift-gates
 	python3 scripts/cases_verdict.py --dir $(GATES) --cases $(gate_cases) --misses $(gate_misses)
+
+include scripts/gating.mk

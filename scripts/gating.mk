@@ -49,3 +49,17 @@ gating-mutant:
 	done
 	@if grep -q '^GATING_CHECK FAIL' $(GATING_MUTANT)/*.log; then echo "MUTANT CAUGHT by the gating check"; \
 	else echo "MISS the gating check passes on the mutant"; exit 1; fi
+
+# DIRECTED CASES WITH THE PROBE
+# Every directed case with the same monitors bound beside it: resets, settings writes, short and missed bursts and
+# shift mode meet gated trackers there. A case passes when its own checks pass and the probe finds no fault.
+gating_cases_sources = $(addprefix $(1)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_cases_tb.sv) \
+    tb/gating_monitor.sv tb/gating_lanes.sv tb/gating_cases_probe.sv
+
+.PHONY: gating-cases $(addprefix gating-case-,$(bench_cases))
+gating-cases: $(addprefix gating-case-,$(bench_cases))
+
+$(addprefix gating-case-,$(bench_cases)): gating-case-%:
+	$(call sim_check,gating_cases/$*, \
+	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(call gating_cases_sources,$(GATING_SOURCE)), \
+	        +case=$* $(case_plusargs_$*)),gating_case_$*,GATING_CASE PASS,)

@@ -151,4 +151,3 @@ reset-x-final: $(RESET_X_FINAL)/cells.v
 	        tb/plover_tb_lane.sv tb/reset_x_tb.sv,),reset_x_final,RESET_X PASS,)
 
 include scripts/patched.mk
-include scripts/gating.mk
