@@ -5,6 +5,8 @@ SIMS := $(BUILD)/sims
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := tb/macros/fakeregfile_128x64.sv
 
+include scripts/patched.mk
+
 # Layout stage whose netlist is shifted at each level.
 SCAN_STAGE_plover_lane ?= 4_cts
 SCAN_STAGE_plover_top ?= 3_place
@@ -150,4 +152,3 @@ reset-x-final: $(RESET_X_FINAL)/cells.v
 	    $(call reset_x_sim,$(RESET_X_FINAL)/cells.v,$(BUILD)/$(TOP_BUILD)/final.v $(plover_lane_RTL) $(SRAM_MODEL) \
 	        tb/plover_tb_lane.sv tb/reset_x_tb.sv,),reset_x_final,RESET_X PASS,)
 
-include scripts/patched.mk
