@@ -3,7 +3,8 @@
 # (tb/plover_cases_tb.sv). 'make cases' fails when any check fails or a case cannot run.
 bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
     lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
-    config_behind_read settings_hold lane0_reset_sot lane_reset_sot deskew_tag_wrap sot_time_extend given_up_sot
+    config_behind_read settings_hold lane0_reset_sot lane_reset_sot deskew_tag_wrap sot_time_extend given_up_sot \
+    gated_trackers
 # CASES_SOURCE names the folder that holds rtl/ and tb/, so that a functional ECO's patched copy can run the same
 # cases in a make of its own.
 CASES_SOURCE ?= .
@@ -12,6 +13,7 @@ cases_sources := $(addprefix $(CASES_SOURCE)/,$(plover_top_RTL) $(SRAM_MODEL) tb
 
 # The per-lane reset sweep runs about 1,500 trials, past the bench's watchdog of 2 ms.
 case_plusargs_lane_reset_sot := +timeout_us=20000
+case_plusargs_gated_trackers := +timeout_us=20000
 
 # Runs one case and keeps its log and exit code, and the verdict is judged apart.
 define case_run

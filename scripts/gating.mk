@@ -2,10 +2,10 @@
 # The bench's workload and drift runs with a probe bound beside it (tb/gating_probe.sv) that counts the edges of
 # every partition's gated tracker clocks. Losers must see no edge from a few cycles after the choice to the next LP
 # exit, every tracker an edge in every cycle from its re-seed to the choice, and the gated tracker-cycles are
-# printed. GATING_SOURCE names the folder whose rtl/ is judged.
+# printed. GATING_SOURCE names the folder whose rtl/ is judged, with the benches of this tree.
 GATING_SOURCE ?= .
 gating_runs := workload drift
-gating_sources = $(addprefix $(1)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_tb.sv) \
+gating_sources = $(addprefix $(1)/,$(plover_top_RTL)) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_tb.sv \
     tb/gating_monitor.sv tb/gating_lanes.sv tb/gating_probe.sv
 gating_sim = $(call bench_sim,$(reset_x_models),$(call gating_sources,$(1)),+test=$(2) +period_ns=0.711)
 
@@ -13,6 +13,16 @@ gating_sim = $(call bench_sim,$(reset_x_models),$(call gating_sources,$(1)),+tes
 gating-check: $(addprefix gating-check-,$(gating_runs))
 
 $(addprefix gating-check-,$(gating_runs)): gating-check-%:
+	$(call sim_check,gating/$*,$(call gating_sim,$(GATING_SOURCE),$*),gating_$*,GATING_CHECK PASS,)
+
+# The other runs of the bench with the same probe: missed syncs, resets, configuration writes and the test clock
+# meet gated trackers there.
+gating_more_runs := rates latency protocol line missed_sync config stall reset_alone reset_together test_clock
+
+.PHONY: gating-runs $(addprefix gating-run-,$(gating_more_runs))
+gating-runs: gating-check $(addprefix gating-run-,$(gating_more_runs))
+
+$(addprefix gating-run-,$(gating_more_runs)): gating-run-%:
 	$(call sim_check,gating/$*,$(call gating_sim,$(GATING_SOURCE),$*),gating_$*,GATING_CHECK PASS,)
 
 # Every gate held open, so every loser is clocked after the choice, and every gate held shut, so no tracker is
@@ -53,7 +63,7 @@ gating-mutant:
 # DIRECTED CASES WITH THE PROBE
 # Every directed case with the same monitors bound beside it: resets, settings writes, short and missed bursts and
 # shift mode meet gated trackers there. A case passes when its own checks pass and the probe finds no fault.
-gating_cases_sources = $(addprefix $(1)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_cases_tb.sv) \
+gating_cases_sources = $(addprefix $(1)/,$(plover_top_RTL)) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_cases_tb.sv \
     tb/gating_monitor.sv tb/gating_lanes.sv tb/gating_cases_probe.sv
 
 .PHONY: gating-cases $(addprefix gating-case-,$(bench_cases))

@@ -9,6 +9,7 @@ module plover_gating_monitor #(
   input logic                lane_clock,
   input logic                lane_reset_n,
   input logic                core_reset_n,
+  input logic                test_mode,
   input logic                scan_en,
   input logic                burst_open,
   input logic                track,
@@ -93,8 +94,8 @@ module plover_gating_monitor #(
       miss($sformatf("trackers %b not clocked in shift", ~clocked));
     end
 
-    // A reset of either domain ends every judgement until the next LP exit.
-    if (lane_reset_n !== 1'b1 || reset_before !== 1'b1 || core_reset_n !== 1'b1) begin
+    // A reset of either domain, or test mode, ends every judgement until the next LP exit.
+    if (lane_reset_n !== 1'b1 || reset_before !== 1'b1 || core_reset_n !== 1'b1 || test_mode !== 1'b0) begin
       suspended = 1'b1;
     end
     if (lane_reset_n !== 1'b1 || reset_before !== 1'b1) begin
@@ -114,7 +115,7 @@ module plover_gating_monitor #(
       for (int k = 0; k < TRACKERS; k++) begin
         seeds[k] = track_before === 1'b1 || ui !== ui_before ? 0 : seeds[k] + clocked[k];
       end
-      if (burst_open === 1'b1 && open_before !== 1'b1 && core_reset_n === 1'b1) begin
+      if (burst_open === 1'b1 && open_before !== 1'b1 && core_reset_n === 1'b1 && test_mode === 1'b0) begin
         suspended = 1'b0;
       end
     end else begin
@@ -210,7 +211,7 @@ module plover_gating_monitor #(
 
   task automatic report();
     if (LANE == 0) begin
-      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the LP exit; every tracker with an edge in every cycle from its first running cycle to the choice, after %0d seed loads since the UI changed; every tracker clocked in shift; nothing judged from a lane or core reset to the next LP exit",
+      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the LP exit; every tracker with an edge in every cycle from its first running cycle to the choice, after %0d seed loads since the UI changed; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next LP exit",
                GRACE, RESEED);
     end
     $display("GATING lane %0d: %0d bursts, %0d choices, %0d of %0d tracker-cycles gated (%0.1f%%)", LANE, bursts,

@@ -3383,6 +3383,342 @@ module plover_cases_tb;
                     given_up, trials, reached, fullest));
   endtask
 
+  // GATED TRACKERS
+  // Each event meets a partition whose losers are gated: a lane reset and a core reset after the choice and in LP
+  // after the burst, bursts that end near the sync, bursts whose sync is missed on one lane or on all four, a
+  // TRACKER write to another rate after the choice, and shift and capture after the choice. The state of each
+  // lane's gates is read as the event comes, and a trial counts as reaching its event only with a loser gated. The
+  // next burst must leave whole with its marks. In shift every tracker clock must follow test_clk, and in capture
+  // each gate must follow its enable.
+  logic [9:0] gate_state [4];
+  int         gated_loads [4] = '{default: 0};
+  int         stops_before_choice = 0;
+  int         stops_after_choice = 0;
+  int         aborted_bursts = 0;
+  int         no_sync_bursts = 0;
+  bit         acknowledge_was [4];
+  logic [9:0] gates_was [4];              // as the lane's last edge left them
+
+  always @(posedge core_clk) begin
+    gate_state[0] = dut.u_lane0.tracker_clock_on;
+    gate_state[1] = dut.u_lane1.tracker_clock_on;
+    gate_state[2] = dut.u_lane2.tracker_clock_on;
+    gate_state[3] = dut.u_lane3.tracker_clock_on;
+  end
+
+  // Settings loads while a loser is gated. Each is seen at the lane's edge after the load, and the gates are those
+  // before it.
+  always @(posedge lane_clk0) begin
+    if (dut.u_lane0.u_settings.acknowledge !== acknowledge_was[0] && gates_was[0] !== '1) begin
+      gated_loads[0]++;
+    end
+    acknowledge_was[0] = dut.u_lane0.u_settings.acknowledge;
+    gates_was[0] = dut.u_lane0.tracker_clock_on;
+  end
+  always @(posedge lane_clk1) begin
+    if (dut.u_lane1.u_settings.acknowledge !== acknowledge_was[1] && gates_was[1] !== '1) begin
+      gated_loads[1]++;
+    end
+    acknowledge_was[1] = dut.u_lane1.u_settings.acknowledge;
+    gates_was[1] = dut.u_lane1.tracker_clock_on;
+  end
+  always @(posedge lane_clk2) begin
+    if (dut.u_lane2.u_settings.acknowledge !== acknowledge_was[2] && gates_was[2] !== '1) begin
+      gated_loads[2]++;
+    end
+    acknowledge_was[2] = dut.u_lane2.u_settings.acknowledge;
+    gates_was[2] = dut.u_lane2.tracker_clock_on;
+  end
+  always @(posedge lane_clk3) begin
+    if (dut.u_lane3.u_settings.acknowledge !== acknowledge_was[3] && gates_was[3] !== '1) begin
+      gated_loads[3]++;
+    end
+    acknowledge_was[3] = dut.u_lane3.u_settings.acknowledge;
+    gates_was[3] = dut.u_lane3.tracker_clock_on;
+  end
+
+  // Where lane 0's burst stop meets its winner selection
+  always @(posedge lane_clk0) begin
+    if (dut.u_lane0.u_winner.delayed_stop === 1'b1) begin
+      if (dut.u_lane0.u_winner.state == 2'd1 || dut.u_lane0.u_winner.state == 2'd2) begin
+        stops_before_choice++;
+      end else if (dut.u_lane0.u_winner.state == 2'd3) begin
+        stops_after_choice++;
+      end
+    end
+    if (dut.u_lane0.u_winner.burst_no_sync === 1'b1) begin
+      no_sync_bursts++;
+    end
+    if (dut.u_lane0.u_winner.stream_abort === 1'b1) begin
+      aborted_bursts++;
+    end
+  end
+
+  function automatic bit losers_gated(input logic [3:0] lanes);
+    bit gated;
+    gated = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        gated &= gate_state[lane] !== '1 && !$isunknown(gate_state[lane]);
+      end
+    end
+    return gated;
+  endfunction
+
+  task automatic wait_burst_end(input int lane);
+    case (lane)
+      0: @(negedge dut.u_lane0.burst_open);
+      1: @(negedge dut.u_lane1.burst_open);
+      2: @(negedge dut.u_lane2.burst_open);
+      default: @(negedge dut.u_lane3.burst_open);
+    endcase
+  endtask
+
+  // A burst after the event, judged whole with its marks
+  task automatic next_burst(input string label, input real ui = 222.222);
+    expected_t expected[$];
+    bytes_t    data;
+    real       even [4] = '{default: 0.0};
+    data = frame_data(2, 16);
+    split_packets(data, 1'b0, expected);
+    clear_records();
+    send_burst(data, 4, ui, even);
+    settle();
+    judge_burst({label, "_next"}, expected);
+  endtask
+
+  task automatic configure(input real ui);
+    control(4);
+    write(TRACKER, {tracker_word(ui)});
+    set_slots(8'h39, frame_values, type_masks);
+    wait_cycles(60);
+  endtask
+
+  // Lane and core resets after the choice and in LP
+  task automatic gated_resets();
+    real even [4] = '{default: 0.0};
+    int  reached;
+    int  trials;
+    reached = 0;
+    trials = 0;
+    for (int target = 0; target < 5; target++) begin
+      for (int in_lp = 0; in_lp < 2; in_lp++) begin
+        string label;
+        bit    gated;
+        logic [9:0] gates [4];
+        label = $sformatf("%s_%s", target < 4 ? $sformatf("lane%0d_reset", target) : "core_reset",
+                          in_lp ? "in_lp" : "after_choice");
+        clear_records();
+        send_burst(frame_data(2, 16), 4, 222.222, even);
+        wait_stream_start(target % 4);
+        if (in_lp) begin
+          wait_burst_end(target % 4);
+          wait_cycles(40);
+        end else begin
+          wait_cycles(8);
+        end
+        gated = losers_gated(target < 4 ? 4'b0001 << target : 4'hF);
+        gates = gate_state;
+        if (target < 4) begin
+          lane_rst_n[target] = 1'b0;
+          #(16 * 712.0);
+          lane_rst_n[target] = 1'b1;
+          wait_ready(4'b0001 << target, 1'b1);
+          settle();
+        end else begin
+          settle();
+          core_rst_n = 1'b0;
+          #(16 * 712.0);
+          core_rst_n = 1'b1;
+          @(negedge core_clk);
+          cfg_send({32'h2001_0000});
+          wait_cycles(40);
+          configure(222.222);
+        end
+        trials++;
+        reached += gated;
+        note($sformatf("%s: losers %s as the reset came (gates %b %b %b %b)", label,
+                       gated ? "gated" : "not all gated", gates[0], gates[1], gates[2], gates[3]));
+        next_burst(label);
+      end
+    end
+    check("resets_reached", reached == trials,
+          $sformatf("%0d of %0d resets came with the losers of the reset lanes gated", reached, trials));
+  endtask
+
+  // Bursts that end near the sync: no data and a trailer of 0 to 12 ns. The stop reaches the winner selection
+  // behind the LP filter, so it comes after the choice, and a burst that ends within 7 cycles of its sync is
+  // dropped there.
+  task automatic gated_short_bursts();
+    real even [4] = '{default: 0.0};
+    int  stops_earlier;
+    int  aborts_earlier;
+    stops_earlier = stops_before_choice;
+    aborts_earlier = aborted_bursts;
+    for (int trail = 0; trail <= 24; trail++) begin
+      string label;
+      int    aborts;
+      label = $sformatf("short_trail%0d", trail * 500);
+      aborts = aborted_bursts;
+      clear_records();
+      send_burst({}, 4, 222.222, even, '{default: 0}, 4'hF, 60000.0, 120000.0, trail * 500.0);
+      settle();
+      note($sformatf("%s: lane 0's burst %s", label, aborted_bursts > aborts ? "dropped as too short" : "kept"));
+      next_burst(label);
+    end
+    note($sformatf("lane 0's stop met its winner selection before the choice in %0d bursts",
+                   stops_before_choice - stops_earlier));
+    check("short_reached", aborted_bursts > aborts_earlier,
+          $sformatf("%0d of lane 0's short bursts dropped at the winner selection as too short",
+                    aborted_bursts - aborts_earlier));
+  endtask
+
+  // Bursts whose sync is missed on one lane or on every lane
+  task automatic gated_missed_sync();
+    real even [4] = '{default: 0.0};
+    int  syncs_earlier;
+    syncs_earlier = no_sync_bursts;
+    for (int lanes = 1; lanes <= 4; lanes += 3) begin
+      int    flags [4] = '{default: 0};
+      string label;
+      label = $sformatf("missed_sync_lanes%0d", lanes);
+      bytes_t data;
+      bit     clean;
+      for (int lane = 0; lane < lanes; lane++) begin
+        flags[lane] = BAD_SYNC;
+      end
+      // The data must not hold the sync sequence on a lane that misses it.
+      do begin
+        data = frame_data(2, 16);
+        clean = 1'b1;
+        for (int lane = 0; lane < lanes; lane++) begin
+          clean &= !holds_sync(data, lane, 4);
+        end
+      end while (!clean);
+      clear_records();
+      send_burst(data, 4, 222.222, even, flags);
+      settle();
+      next_burst(label);
+    end
+    check("missed_sync_reached", no_sync_bursts >= syncs_earlier + 2,
+          $sformatf("%0d bursts of lane 0 ended without a sync", no_sync_bursts - syncs_earlier));
+  endtask
+
+  // A TRACKER write to another rate after the choice, loaded in LP with the losers gated, and back
+  task automatic gated_settings_write();
+    real rates [2] = '{285.714, 222.222};
+    real even [4] = '{default: 0.0};
+    int  loads_earlier [4];
+    int  loads;
+    loads_earlier = gated_loads;
+    for (int index = 0; index < 2; index++) begin
+      clear_records();
+      send_burst(frame_data(2, 16), 4, rates[(index + 1) % 2], even);
+      wait_stream_start(0);
+      wait_cycles(8);
+      write(TRACKER, {tracker_word(rates[index])});
+      settle();
+      next_burst($sformatf("write_ui%0d", int'(rates[index])), rates[index]);
+    end
+    loads = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      loads += gated_loads[lane] - loads_earlier[lane] >= 2;
+    end
+    check("write_reached", loads == 4, $sformatf("%0d of 4 lanes loaded both writes with a loser gated", loads));
+  endtask
+
+  // Shift and capture after the choice
+  longint tracker_edges [4][10];
+  longint shift_test_edges = 0;
+
+  for (genvar k = 0; k < 10; k++) begin : g_tracker_edges
+    always @(posedge dut.u_lane0.g_tracker[k].tracker_clock) tracker_edges[0][k]++;
+    always @(posedge dut.u_lane1.g_tracker[k].tracker_clock) tracker_edges[1][k]++;
+    always @(posedge dut.u_lane2.g_tracker[k].tracker_clock) tracker_edges[2][k]++;
+    always @(posedge dut.u_lane3.g_tracker[k].tracker_clock) tracker_edges[3][k]++;
+  end
+
+  always @(posedge free_test_clk) begin
+    shift_test_edges++;
+  end
+
+  task automatic gated_shift();
+    real    even [4] = '{default: 0.0};
+    longint edges_start [4][10];
+    longint shift_test_start;
+    int     wrong;
+    int     gated_count;
+    logic [9:0] enables [4];
+    bit     gated;
+    string  detail;
+    clear_records();
+    send_burst(frame_data(2, 16), 4, 222.222, even);
+    wait_stream_start(0);
+    wait_cycles(8);
+    gated = losers_gated(4'hF);
+
+    // Shift: every tracker clock follows test_clk.
+    @(negedge free_test_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (2) @(negedge free_test_clk);
+    edges_start = tracker_edges;
+    shift_test_start = shift_test_edges;
+    repeat (16) @(negedge free_test_clk);
+    wrong = 0;
+    detail = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 10; k++) begin
+        if (tracker_edges[lane][k] - edges_start[lane][k] != shift_test_edges - shift_test_start) begin
+          if (wrong == 0) begin
+            detail = $sformatf(", lane %0d tracker %0d with %0d", lane, k, tracker_edges[lane][k] - edges_start[lane][k]);
+          end
+          wrong++;
+        end
+      end
+    end
+    check("shift_clocks", gated && wrong == 0,
+          $sformatf("losers %s before shift, %0d of 40 tracker clocks off the %0d test_clk edges%s",
+                    gated ? "gated" : "not all gated", wrong, shift_test_edges - shift_test_start, detail));
+
+    // Capture: each gate follows the enable that it held.
+    enables = gate_state;
+    scan_en = 1'b0;
+    edges_start = tracker_edges;
+    @(negedge free_test_clk);
+    wrong = 0;
+    gated_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      enables[lane] = gate_state[lane];
+      for (int k = 0; k < 10; k++) begin
+        wrong += (tracker_edges[lane][k] - edges_start[lane][k]) != longint'(enables[lane][k]);
+        gated_count += !enables[lane][k];
+      end
+    end
+    check("capture_clocks", wrong == 0 && gated_count > 0,
+          $sformatf("%0d of 40 tracker clocks against their enables in a capture cycle, %0d gates shut",
+                    wrong, gated_count));
+    scan_en = 1'b1;
+    @(negedge free_test_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+
+    // Shift leaves every register arbitrary, so the block is reset and set up again.
+    wait (lanes_idle());
+    reset_all();
+    configure(222.222);
+    next_burst("after_shift");
+  endtask
+
+  task automatic case_gated_trackers();
+    setup(222.222);
+    gated_resets();
+    gated_short_bursts();
+    gated_missed_sync();
+    gated_settings_write();
+    gated_shift();
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -3420,6 +3756,7 @@ module plover_cases_tb;
       "lp_exit_pending": case_lp_exit_pending();
       "config_behind_read": case_config_behind_read();
       "given_up_sot": case_given_up_sot();
+      "gated_trackers": case_gated_trackers();
       default: begin
         $display("ERROR unknown case %s", case_name);
         checks_failed++;
