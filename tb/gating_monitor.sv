@@ -1,16 +1,19 @@
-// Edges of one partition's gated tracker clocks, judged against the lane's burst and choice.
+// Edges of one partition's gated tracker clocks, judged against the lane's LP exit, burst and choice.
 module plover_gating_monitor #(
-  parameter int TRACKERS = 10,
-  parameter int LANE     = 0,
-  parameter int GRACE    = 2,         // lane cycles after the choice in which a loser may still be clocked
-  parameter int RESEED   = 3,         // clocked cycles with track low that take a new UI into the seed
-  parameter int NEAR     = 8          // lane cycles after a burst's end or a settings load, for the report
+  parameter int TRACKERS   = 10,
+  parameter int LANE       = 0,
+  parameter int GRACE      = 2,       // lane cycles after the choice in which a loser may still be clocked
+  parameter int SEED_START = 2,       // first edge of the re-seed window after the LP exit starts
+  parameter int SEED_END   = 4,       // last edge of the re-seed window after burst_open rises
+  parameter int RESEED     = 3,       // clocked cycles with track low that take a new UI into the seed
+  parameter int NEAR       = 8        // lane cycles after a burst's end or a settings load, for the report
 ) (
   input logic                lane_clock,
   input logic                lane_reset_n,
   input logic                core_reset_n,
   input logic                test_mode,
   input logic                scan_en,
+  input logic                exit_start,    // LP-01 has given way to a raw LP-00 sample
   input logic                burst_open,
   input logic                track,
   input logic                chosen,
@@ -44,15 +47,16 @@ module plover_gating_monitor #(
   int     loser_clocked = 0;          // a loser's edge from GRACE cycles after the choice to the LP exit
   int     flush_edges = 0;            // those of them just after the burst's end
   int     load_edges = 0;             // those of them just after a settings load
-  int     shift_missed = 0;           // a tracker without an edge while scan_en is high
-  int     missed = 0;                 // a tracker without an edge from its first running cycle to the choice
+  int     seed_missed = 0;            // a tracker without an edge in the re-seed window
+  int     missed = 0;                 // a tracker without an edge from the edge that raises track to the choice
   int     stale_seed = 0;             // a tracker that starts a burst without RESEED seed loads since the UI changed
   int     winner_missed = 0;          // the winner without an edge from the choice to the burst's end
   int     enable_differs = 0;         // an edge that tracker_clock_on did not ask for, or the reverse
+  int     shift_missed = 0;           // a tracker without an edge while scan_en is high
   int     shown = 0;
 
   function automatic int faults();
-    return loser_clocked + missed + stale_seed + winner_missed + enable_differs + shift_missed;
+    return loser_clocked + seed_missed + missed + stale_seed + winner_missed + enable_differs + shift_missed;
   endfunction
 
   function automatic void miss(input string text);
@@ -65,7 +69,7 @@ module plover_gating_monitor #(
   // The state before each edge is the one sampled at the falling edge before it.
   logic                reset_before = 1'b0;
   logic                scan_before = 1'b0;
-  bit                  suspended = 1'b1;       // from a lane or core reset to the next LP exit
+  logic                exit_before = 1'b0;
   logic                open_before = 1'b0;
   logic                track_before = 1'b0;
   logic                chosen_before = 1'b0;
@@ -73,20 +77,30 @@ module plover_gating_monitor #(
   logic                acknowledge_before = 1'b0;
   logic [TRACKERS-1:0] clock_on_before = '0;
   int                  seeds [TRACKERS];
-  bit                  required = 1'b0;        // every tracker, from the first running cycle to the choice
-  bit                  winner_required = 1'b0;
+  bit                  suspended = 1'b1;       // from a lane or core reset, or test mode, to the next LP exit
+  bit                  running = 1'b0;         // every tracker, from the edge that raises track to the choice
+  bit                  winner_running = 1'b0;
   bit                  forbidden = 1'b0;       // losers, from GRACE cycles after the choice to the LP exit
   int                  grace_left = 0;
+  int                  seed_wait = -1;         // edges to the re-seed window, -1 outside an LP exit
+  bit                  seeding = 1'b0;
+  int                  seed_left = -1;         // edges left in the window once burst_open has risen
   int                  flush_left = 0;
   int                  load_left = 0;
   int                  held_winner = 0;
 
   always @(negedge lane_clock) begin
     logic [TRACKERS-1:0] clocked;
+    bit                  exit_now;
+    bit                  open_now;
+    bit                  track_now;
     for (int k = 0; k < TRACKERS; k++) begin
       clocked[k] = edges[k] != edges_seen[k];
       edges_seen[k] = edges[k];
     end
+    exit_now = exit_start === 1'b1 && exit_before !== 1'b1;
+    open_now = burst_open === 1'b1 && open_before !== 1'b1;
+    track_now = track === 1'b1 && track_before !== 1'b1;
 
     // Gated clocks run in shift whatever their enable.
     if (scan_before === 1'b1 && ~clocked != '0) begin
@@ -94,56 +108,58 @@ module plover_gating_monitor #(
       miss($sformatf("trackers %b not clocked in shift", ~clocked));
     end
 
-    // A reset of either domain, or test mode, ends every judgement until the next LP exit.
+    // A reset of either domain, or test mode, ends every other judgement until the next LP exit.
     if (lane_reset_n !== 1'b1 || reset_before !== 1'b1 || core_reset_n !== 1'b1 || test_mode !== 1'b0) begin
       suspended = 1'b1;
+      running = 1'b0;
+      winner_running = 1'b0;
+      forbidden = 1'b0;
+      seed_wait = -1;
+      seeding = 1'b0;
+      seed_left = -1;
     end
-    if (lane_reset_n !== 1'b1 || reset_before !== 1'b1) begin
-      required = 1'b0;
-      winner_required = 1'b0;
-      forbidden = 1'b0;
-      grace_left = 0;
-      flush_left = 0;
-      load_left = 0;
-      seeds = '{default: 0};
-    end else if (suspended) begin
-      required = 1'b0;
-      winner_required = 1'b0;
-      forbidden = 1'b0;
+
+    if (lane_reset_n === 1'b1 && reset_before === 1'b1) begin
       tracker_cycles += TRACKERS;
       gated += TRACKERS - $countones(clocked);
-      for (int k = 0; k < TRACKERS; k++) begin
-        seeds[k] = track_before === 1'b1 || ui !== ui_before ? 0 : seeds[k] + clocked[k];
+    end
+
+    // Seed loads since the UI last changed, counted from the end of the last running cycle
+    for (int k = 0; k < TRACKERS; k++) begin
+      if (lane_reset_n !== 1'b1 || track_before === 1'b1 || ui !== ui_before) begin
+        seeds[k] = 0;
+      end else if (clocked[k]) begin
+        seeds[k]++;
       end
-      if (burst_open === 1'b1 && open_before !== 1'b1 && core_reset_n === 1'b1 && test_mode === 1'b0) begin
+    end
+
+    if (suspended) begin
+      if (open_now && lane_reset_n === 1'b1 && core_reset_n === 1'b1 && test_mode === 1'b0) begin
         suspended = 1'b0;
+        seeding = 1'b1;
+        seed_left = SEED_END;
       end
     end else begin
-      // Every edge of a running lane in functional mode
-      tracker_cycles += TRACKERS;
-      gated += TRACKERS - $countones(clocked);
       if (scan_before === 1'b0 && clocked !== clock_on_before) begin
         enable_differs++;
         miss($sformatf("tracker clocks %b, tracker_clock_on before the edge %b", clocked, clock_on_before));
       end
 
-      // Seed loads since the UI last changed, counted from the end of the last running cycle
-      for (int k = 0; k < TRACKERS; k++) begin
-        if (track_before === 1'b1 || ui !== ui_before) begin
-          seeds[k] = 0;
-        end else if (clocked[k]) begin
-          seeds[k]++;
-        end
+      // Required edges
+      if (seeding && ~clocked != '0) begin
+        seed_missed++;
+        miss($sformatf("trackers %b not clocked in the re-seed window", ~clocked));
       end
-
-      if (required && ~clocked != '0) begin
+      if ((running || track_now) && ~clocked != '0) begin
         missed++;
-        miss($sformatf("trackers %b not clocked between the first running cycle and the choice", ~clocked));
+        miss($sformatf("trackers %b not clocked between the edge that raises track and the choice", ~clocked));
       end
-      if (winner_required && !clocked[held_winner]) begin
+      if (winner_running && !clocked[held_winner]) begin
         winner_missed++;
         miss($sformatf("winner %0d not clocked between the choice and the burst's end", held_winner));
       end
+
+      // Forbidden edges
       if (forbidden && grace_left == 0) begin
         for (int k = 0; k < TRACKERS; k++) begin
           if (k != held_winner && clocked[k]) begin
@@ -161,13 +177,39 @@ module plover_gating_monitor #(
       flush_left -= flush_left > 0;
       load_left -= load_left > 0;
 
-      // The LP exit ends the losers' window with its own edge.
-      if (burst_open === 1'b1 && open_before !== 1'b1) begin
+      // The re-seed window runs from SEED_START edges after the LP exit starts to SEED_END edges after
+      // burst_open rises, and closes early if the exit falls back to LP.
+      if (seed_left > 0) begin
+        seed_left--;
+        if (seed_left == 0) begin
+          seeding = 1'b0;
+          seed_left = -1;
+        end
+      end
+      if (exit_now) begin
         forbidden = 1'b0;
+        seed_wait = SEED_START;
+      end
+      if (seed_wait > 0) begin
+        seed_wait--;
+        if (seed_wait == 0) begin
+          seeding = 1'b1;
+          seed_wait = -1;
+        end
+      end
+      if (open_now) begin
+        forbidden = 1'b0;
+        seeding = 1'b1;
+        seed_wait = -1;
+        seed_left = SEED_END;
+      end
+      if (exit_start !== 1'b1 && burst_open !== 1'b1 && seed_left < 0) begin
+        seeding = 1'b0;
+        seed_wait = -1;
       end
 
       // The edge that raises track is the last that can load the seed.
-      if (track === 1'b1 && track_before !== 1'b1) begin
+      if (track_now) begin
         bursts++;
         for (int k = 0; k < TRACKERS; k++) begin
           if (seeds[k] < RESEED) begin
@@ -176,20 +218,19 @@ module plover_gating_monitor #(
                            k, seeds[k]));
           end
         end
-        required = 1'b1;
+        running = 1'b1;
       end
-
       if (chosen === 1'b1 && chosen_before !== 1'b1) begin
         choices++;
-        required = 1'b0;
-        winner_required = 1'b1;
+        running = 1'b0;
+        winner_running = 1'b1;
         forbidden = 1'b1;
         grace_left = GRACE;
         held_winner = int'(winner);
       end
       if (track !== 1'b1 && track_before === 1'b1) begin
-        required = 1'b0;
-        winner_required = 1'b0;
+        running = 1'b0;
+        winner_running = 1'b0;
       end
       if (burst_open !== 1'b1 && open_before === 1'b1) begin
         flush_left = NEAR;
@@ -201,6 +242,7 @@ module plover_gating_monitor #(
 
     reset_before = lane_reset_n;
     scan_before = scan_en;
+    exit_before = exit_start;
     open_before = burst_open;
     track_before = track;
     chosen_before = chosen;
@@ -211,17 +253,20 @@ module plover_gating_monitor #(
 
   task automatic report();
     if (LANE == 0) begin
-      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the LP exit; every tracker with an edge in every cycle from its first running cycle to the choice, after %0d seed loads since the UI changed; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next LP exit",
-               GRACE, RESEED);
+      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the start of the next LP exit; every tracker with an edge from %0d edges after that start to %0d edges after burst_open rises, and from the edge that raises track to the choice, after %0d seed loads since the UI changed; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next rise of burst_open",
+               GRACE, SEED_START, SEED_END, RESEED);
     end
     $display("GATING lane %0d: %0d bursts, %0d choices, %0d of %0d tracker-cycles gated (%0.1f%%)", LANE, bursts,
              choices, gated, tracker_cycles, tracker_cycles == 0 ? 0.0 : 100.0 * real'(gated) / real'(tracker_cycles));
     $display("GATING lane %0d: %0d loser edges after the choice, %0d of them within %0d cycles of the burst's end and %0d of a settings load",
              LANE, loser_clocked, flush_edges, NEAR, load_edges);
-    $display("GATING lane %0d: %0d cycles with trackers missed before the choice, %0d stale seeds, %0d winner edges missed, %0d edges against tracker_clock_on, %0d cycles with trackers missed in shift",
-             LANE, missed, stale_seed, winner_missed, enable_differs, shift_missed);
+    $display("GATING lane %0d: trackers missed in %0d re-seed cycles and %0d cycles before the choice, %0d stale seeds, %0d winner edges missed, %0d edges against tracker_clock_on, %0d cycles with trackers missed in shift",
+             LANE, seed_missed, missed, stale_seed, winner_missed, enable_differs, shift_missed);
     if (loser_clocked != 0) begin
       $display("FAULT gating lane %0d: losers clocked after the choice", LANE);
+    end
+    if (seed_missed != 0) begin
+      $display("FAULT gating lane %0d: trackers not clocked in the re-seed window", LANE);
     end
     if (missed != 0) begin
       $display("FAULT gating lane %0d: trackers not clocked between the first running cycle and the choice", LANE);
