@@ -2,10 +2,10 @@
 module plover_gating_monitor #(
   parameter int TRACKERS   = 10,
   parameter int LANE       = 0,
-  parameter int GRACE      = 2,       // lane cycles after the choice in which a loser may still be clocked
-  parameter int SEED_START = 2,       // first edge of the re-seed window after the LP exit starts
-  parameter int SEED_END   = 4,       // last edge of the re-seed window after burst_open rises
-  parameter int RESEED     = 3,       // clocked cycles with track low that take a new UI into the seed
+  parameter int TAIL       = 1,       // edges after the one that enters CHOSEN in which every tracker is clocked
+  parameter int SEED_START = 2,       // first edge of the seed window after the one that starts the LP exit
+  parameter int SEED_END   = 5,       // last edge of the seed window after the one that raises burst_open
+  parameter int RESEED     = 4,       // clocked edges with track low that take a new UI into every seed register
   parameter int NEAR       = 8        // lane cycles after a burst's end or a settings load, for the report
 ) (
   input logic                lane_clock,
@@ -44,7 +44,7 @@ module plover_gating_monitor #(
   longint tracker_cycles = 0;
   int     bursts = 0;
   int     choices = 0;
-  int     loser_clocked = 0;          // a loser's edge from GRACE cycles after the choice to the LP exit
+  int     loser_clocked = 0;          // a loser's edge from TAIL + 1 edges after the choice to the next seed window
   int     flush_edges = 0;            // those of them just after the burst's end
   int     load_edges = 0;             // those of them just after a settings load
   int     seed_missed = 0;            // a tracker without an edge in the re-seed window
@@ -80,8 +80,8 @@ module plover_gating_monitor #(
   bit                  suspended = 1'b1;       // from a lane or core reset, or test mode, to the next LP exit
   bit                  running = 1'b0;         // every tracker, from the edge that raises track to the choice
   bit                  winner_running = 1'b0;
-  bit                  forbidden = 1'b0;       // losers, from GRACE cycles after the choice to the LP exit
-  int                  grace_left = 0;
+  bit                  forbidden = 1'b0;       // losers, from TAIL + 1 edges after the choice to the next seed window
+  int                  tail_left = 0;
   int                  seed_wait = -1;         // edges to the re-seed window, -1 outside an LP exit
   bit                  seeding = 1'b0;
   int                  seed_left = -1;         // edges left in the window once burst_open has risen
@@ -160,7 +160,7 @@ module plover_gating_monitor #(
       end
 
       // Forbidden edges
-      if (forbidden && grace_left == 0) begin
+      if (forbidden && tail_left == 0) begin
         for (int k = 0; k < TRACKERS; k++) begin
           if (k != held_winner && clocked[k]) begin
             loser_clocked++;
@@ -171,8 +171,9 @@ module plover_gating_monitor #(
                            load_left > 0 ? ", just after a settings load" : ""));
           end
         end
-      end else if (grace_left > 0) begin
-        grace_left--;
+      end else if (tail_left > 0) begin
+        tail_left--;
+        running = tail_left > 0;
       end
       flush_left -= flush_left > 0;
       load_left -= load_left > 0;
@@ -222,10 +223,10 @@ module plover_gating_monitor #(
       end
       if (chosen === 1'b1 && chosen_before !== 1'b1) begin
         choices++;
-        running = 1'b0;
+        running = TAIL > 0;
         winner_running = 1'b1;
         forbidden = 1'b1;
-        grace_left = GRACE;
+        tail_left = TAIL;
         held_winner = int'(winner);
       end
       if (track !== 1'b1 && track_before === 1'b1) begin
@@ -253,8 +254,8 @@ module plover_gating_monitor #(
 
   task automatic report();
     if (LANE == 0) begin
-      $display("GATING rule: losers without an edge from %0d lane cycles after the choice to the start of the next LP exit; every tracker with an edge from %0d edges after that start to %0d edges after burst_open rises, and from the edge that raises track to the choice, after %0d seed loads since the UI changed; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next rise of burst_open",
-               GRACE, SEED_START, SEED_END, RESEED);
+      $display("GATING rule: every tracker with an edge from %0d edges after the LP exit starts (REQUEST, raw LP-00) to %0d after burst_open rises, and from the edge that raises track to %0d after the one that enters CHOSEN, with %0d seed loads since the UI last changed; losers without an edge from there to the next LP exit; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next rise of burst_open",
+               SEED_START, SEED_END, TAIL, RESEED);
     end
     $display("GATING lane %0d: %0d bursts, %0d choices, %0d of %0d tracker-cycles gated (%0.1f%%)", LANE, bursts,
              choices, gated, tracker_cycles, tracker_cycles == 0 ? 0.0 : 100.0 * real'(gated) / real'(tracker_cycles));
