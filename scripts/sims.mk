@@ -110,19 +110,19 @@ lock-scan-bad:
 # 1.1 million core cycles, far beyond the bench's time, so it runs here and not in sign-off.
 extra_sources = $(1) $(SRAM_MODEL) tb/plover_tb_lane.sv tb/plover_extra_tb.sv
 
-# The plan's tag extension, which took a burst's upper time bits from the timebase as the parser started it.
-long_stall_bad_rtl := $(patsubst rtl/top_stream.sv,tests/cases/long_stall_bad/top_stream.sv,$(plover_top_RTL))
-
+# The plan's tag extension, which took a burst's upper time bits from the timebase as the parser started it,
+# applied as a patch to today's stream path (tests/cases/long_stall_bad/ keeps the fault's first copy).
 .PHONY: long-stall long-stall-bad
 long-stall:
 	$(call sim_check,long_stall, \
 	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(plover_top_RTL)), \
 	        +test=long_stall +period_ns=0.711),long_stall,BENCH PASS,)
 
-long-stall-bad:
+long-stall-bad: $(PATCHED)/long_stall_bad/patched
 	$(call sim_check,long_stall_bad, \
-	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(long_stall_bad_rtl)), \
-	        +test=long_stall +period_ns=0.711),long_stall_bad,BENCH PASS,--expect tests/cases/long_stall_bad/expected.txt)
+	    $(call own_bench_sim,$(reset_x_models),plover_extra_tb,$(call extra_sources,$(call patched_copy,long_stall_bad, \
+	        $(plover_top_RTL))),+test=long_stall +period_ns=0.711),long_stall_bad,BENCH PASS, \
+	    --expect tests/cases/long_stall_bad/expected.txt)
 
 # RESETS AT THE EDGES OF A TRANSFER
 # Each lane reset followed by an LP exit in its first cycles, a core reset with a lane reset around it, and a
