@@ -6,6 +6,8 @@ module plover_gating_monitor #(
   parameter int SEED_START = 2,       // first edge of the seed window after the one that starts the LP exit
   parameter int SEED_END   = 5,       // last edge of the seed window after the one that raises burst_open
   parameter int RESEED     = 4,       // clocked edges with track low that take a new UI into every seed register
+  parameter int DRAIN      = 7,       // edges after the one that lowers track, every tracker's without a choice
+  parameter int WIN_DRAIN  = 1,       // edges after the one that ends CHOSEN, the winner's
   parameter int NEAR       = 8        // lane cycles after a burst's end or a settings load, for the report
 ) (
   input logic                lane_clock,
@@ -48,9 +50,10 @@ module plover_gating_monitor #(
   int     flush_edges = 0;            // those of them just after the burst's end
   int     load_edges = 0;             // those of them just after a settings load
   int     seed_missed = 0;            // a tracker without an edge in the re-seed window
-  int     missed = 0;                 // a tracker without an edge from the edge that raises track to the choice
+  int     missed = 0;                 // a tracker without an edge from the edge that raises track to the choice,
+                                      // or to the drain's end without one
   int     stale_seed = 0;             // a tracker that starts a burst without RESEED seed loads since the UI changed
-  int     winner_missed = 0;          // the winner without an edge from the choice to the burst's end
+  int     winner_missed = 0;          // the winner without an edge from the choice to its drain's end
   int     enable_differs = 0;         // an edge that tracker_clock_on did not ask for, or the reverse
   int     shift_missed = 0;           // a tracker without an edge while scan_en is high
   int     shown = 0;
@@ -80,6 +83,9 @@ module plover_gating_monitor #(
   bit                  suspended = 1'b1;       // from a lane or core reset, or test mode, to the next LP exit
   bit                  running = 1'b0;         // every tracker, from the edge that raises track to the choice
   bit                  winner_running = 1'b0;
+  bit                  chose = 1'b0;           // a choice since the edge that raised track
+  int                  drain_left = 0;
+  int                  winner_drain_left = 0;
   bit                  forbidden = 1'b0;       // losers, from TAIL + 1 edges after the choice to the next seed window
   int                  tail_left = 0;
   int                  seed_wait = -1;         // edges to the re-seed window, -1 outside an LP exit
@@ -113,6 +119,9 @@ module plover_gating_monitor #(
       suspended = 1'b1;
       running = 1'b0;
       winner_running = 1'b0;
+      drain_left = 0;
+      winner_drain_left = 0;
+      tail_left = 0;
       forbidden = 1'b0;
       seed_wait = -1;
       seeding = 1'b0;
@@ -150,14 +159,17 @@ module plover_gating_monitor #(
         seed_missed++;
         miss($sformatf("trackers %b not clocked in the re-seed window", ~clocked));
       end
-      if ((running || track_now) && ~clocked != '0) begin
+      if ((running || track_now || drain_left > 0) && ~clocked != '0) begin
         missed++;
-        miss($sformatf("trackers %b not clocked between the edge that raises track and the choice", ~clocked));
+        miss($sformatf("trackers %b not clocked between the edge that raises track and the choice, or the drain's end",
+                       ~clocked));
       end
-      if (winner_running && !clocked[held_winner]) begin
+      if ((winner_running || winner_drain_left > 0) && !clocked[held_winner]) begin
         winner_missed++;
-        miss($sformatf("winner %0d not clocked between the choice and the burst's end", held_winner));
+        miss($sformatf("winner %0d not clocked between the choice and its drain's end", held_winner));
       end
+      drain_left -= drain_left > 0;
+      winner_drain_left -= winner_drain_left > 0;
 
       // Forbidden edges
       if (forbidden && tail_left == 0) begin
@@ -220,17 +232,24 @@ module plover_gating_monitor #(
           end
         end
         running = 1'b1;
+        chose = 1'b0;
       end
       if (chosen === 1'b1 && chosen_before !== 1'b1) begin
         choices++;
         running = TAIL > 0;
+        chose = 1'b1;
+        drain_left = 0;
         winner_running = 1'b1;
         forbidden = 1'b1;
         tail_left = TAIL;
         held_winner = int'(winner);
       end
       if (track !== 1'b1 && track_before === 1'b1) begin
+        drain_left = running && !chose ? DRAIN : 0;
         running = 1'b0;
+      end
+      if (chosen !== 1'b1 && chosen_before === 1'b1 && winner_running) begin
+        winner_drain_left = WIN_DRAIN;
         winner_running = 1'b0;
       end
       if (burst_open !== 1'b1 && open_before === 1'b1) begin
@@ -254,8 +273,8 @@ module plover_gating_monitor #(
 
   task automatic report();
     if (LANE == 0) begin
-      $display("GATING rule: every tracker with an edge from %0d edges after the LP exit starts (REQUEST, raw LP-00) to %0d after burst_open rises, and from the edge that raises track to %0d after the one that enters CHOSEN, with %0d seed loads since the UI last changed; losers without an edge from there to the next LP exit; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next rise of burst_open",
-               SEED_START, SEED_END, TAIL, RESEED);
+      $display("GATING rule: every tracker with an edge from %0d edges after the LP exit starts (REQUEST, raw LP-00) to %0d after burst_open rises, and from the edge that raises track to %0d after the one that enters CHOSEN (%0d after the one that lowers track without a choice), with %0d seed loads since the UI last changed; the winner to %0d after the one that ends CHOSEN; losers without an edge from the choice's last to the next LP exit; every tracker clocked in shift; nothing else judged from a lane or core reset or test mode to the next rise of burst_open",
+               SEED_START, SEED_END, TAIL, DRAIN, RESEED, WIN_DRAIN);
     end
     $display("GATING lane %0d: %0d bursts, %0d choices, %0d of %0d tracker-cycles gated (%0.1f%%)", LANE, bursts,
              choices, gated, tracker_cycles, tracker_cycles == 0 ? 0.0 : 100.0 * real'(gated) / real'(tracker_cycles));
