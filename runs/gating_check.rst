@@ -1,0 +1,148 @@
+Tracker gating check
+====================
+
+The locked bench checks what leaves the block, and a tracker that is clocked when it need not be changes nothing
+there. A mutant that only holds a gate open therefore survives it, and so would a layout or RTL change that lost the
+saving. The gating check watches the clocks themselves. A probe is bound beside the bench (tb/gating_probe.sv, as
+the lock probe is), with one monitor per partition (tb/gating_monitor.sv) that counts the rising edges of every
+``g_tracker[k].tracker_clock`` and reads ``tracker_clock_on``, ``u_winner``'s state and winner, and the LP decoder.
+``make gating-check`` runs it in the workload and the drift run.
+
+Rules
+-----
+
+The windows follow the specification's Power section (Partition), which names the cycles of one burst ``b`` (first
+with ``burst_open``), ``r`` (first with ``track``), ``t3`` (first in ``CHOSEN``) and ``s`` (first with ``track`` low
+again). A tracker is clocked in a cycle when its gated clock rises at the edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trackers
+     - clocked in
+     - fault otherwise
+   * - every tracker
+     - the seed window, from the cycle after the LP decoder shows REQUEST with a raw LP-00 sample to ``b`` + 4
+     - not clocked in the re-seed window
+   * - every tracker
+     - ``r`` - 1 to ``t3``, or to ``s`` + 6 in a burst without a choice
+     - not clocked before the choice
+   * - every tracker
+     - at least 4 cycles with ``track`` low since the UI setting last changed, before ``r``
+     - stale seed
+   * - the winner
+     - from the choice to the cycle after its last one in ``CHOSEN`` (``s`` + 7)
+     - winner missed
+   * - every loser
+     - never from ``t4`` to the next LP exit
+     - loser clocked
+   * - every tracker
+     - every cycle with ``scan_en`` high
+     - not clocked in shift
+
+Every edge must also agree with ``tracker_clock_on`` before it while ``scan_en`` is low, which keeps the probe on the
+right nets. A lane or core reset, or test mode, suspends the rest until the next rise of ``burst_open``. The check
+prints the gated tracker-cycles of each lane and in total, and fails on any fault, on a lane without a choice in these
+two runs, or on a bench error.
+
+Results
+-------
+
+The gated RTL of commit 1890179 (branch staging), ``make gating-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bursts a lane
+     - tracker-cycles gated, lanes 0 to 3
+     - total
+     - faults
+   * - ``+test=workload``
+     - 6
+     - 98,340, 98,340, 98,336, 98,334
+     - 393,350 of 453,080 (86.8%)
+     - 0
+   * - ``+test=drift``
+     - 36
+     - 316,111, 316,284, 316,185, 316,281
+     - 1,264,861 of 1,506,700 (83.9%)
+     - 0
+
+::
+
+   GATING lane 0: 6 bursts, 6 choices, 98340 of 113270 tracker-cycles gated (86.8%)
+   GATING lane 0: 0 loser edges after the choice, 0 of them within 8 cycles of the burst's end and 0 of a settings load
+   GATING_CHECK PASS
+
+The same probe passes beside the bench's other ten runs (``make gating-runs``) and beside all 22 directed cases
+(``make gating-cases``), whose own checks pass too. Those hold lane and core resets, settings writes, missed syncs,
+short bursts and shift mode.
+
+Bad inputs
+----------
+
+``make gating-check-bad`` applies two patches of tests/patches/ to a copy of the RTL and passes only when the check
+fails with the faults that tests/gating/ lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - locked bench
+     - gating check
+   * - tracker gates held open (``tracker_gates_open.patch``)
+     - BENCH PASS
+     - FAIL: losers clocked after the choice, edges against ``tracker_clock_on``, every lane
+   * - tracker gates held shut (``tracker_gates_shut.patch``)
+     - BENCH FAIL
+     - FAIL: trackers not clocked in the seed window and before the choice, stale seeds
+
+Before the RTL was posted, the check ran on a stand-in copy built from the specification's table of
+``tracker_clock_on`` (never committed). It passed there, and failed, with the locked bench passing, on two copies one
+cycle off: a seed window that ends at ``b`` + 3, and trackers clocked from ``r`` instead of ``r`` - 1.
+
+Mutants
+-------
+
+``make gating-mutant MUTANT_PATCH=FILE`` (or ``MUTANT_RTL=FOLDER``) runs the check on a mutant written as a patch of
+rtl/ and passes when the check catches it. With ``tracker_clock_next[3]`` held high, a mutant of the kind that the draw
+can leave alive, both runs of the locked bench passed and the check failed in both (32 misses in the drift run):
+
+::
+
+   MISS gating lane 0 at 376401915: tracker 3 clocked after the choice of tracker 7
+   BENCH PASS
+   GATING_CHECK FAIL
+   MUTANT CAUGHT by the gating check
+
+Sign-off's mutant draw on the gated RTL had not run when this was written, so no survivor is listed here yet.
+
+Review cases
+------------
+
+The directed case ``gated_trackers`` meets each event of the review with the losers of the lanes concerned gated, as
+read from ``tracker_clock_on`` when the event comes, and then sends a burst that must leave whole with its marks. It
+ran with 86 checks and none failed (70,619 core cycles), and beside the probe with no fault.
+
+- A reset of each lane and a core reset, each once after the choice and once in LP after the burst (10 of 10 with
+  the losers gated).
+- Bursts with no data and a trailer of 0 to 12 ns in steps of 0.5 ns.
+- A missed sync on lane 0 and on all four lanes, with data that holds no sync sequence on those lanes.
+- A TRACKER write from 4.5 to 3.5 Gb/s after the choice and back, each loaded with a loser gated on all four lanes.
+- Shift after the choice: all 40 tracker clocks follow the 16 edges of ``test_clk``. Capture: each tracker clock
+  follows its enable, with 36 gates shut.
+
+The four-state reset run (``make reset-x``) reads the latch of every clock gate through a probe bound into the gate
+wrapper (tb/gate_latch_probe.sv). It found all 333 gates known once every reset port had risen, and
+``make reset-x-gate-bad`` fails it on a copy whose tracker enable register has lost its reset value (130 unknown latch
+edges).
+
+Not run
+-------
+
+- The check runs on the RTL only. The netlists keep no ``tracker_clock_on`` or ``tracker_clock`` under those names.
+- The lockstep run against release 1.2's partition that the specification lists was not built.
+- A burst whose stop reaches ``u_winner`` before ``t3`` was not reached. In 25 bursts with no data and trailers of 0
+  to 12 ns the stop always found ``u_winner`` in ``CHOSEN``, since it comes behind the LP filter. ``gated_trackers``
+  reaches the nearest case, a burst that ends within 7 cycles of its sync and is dropped there (2 of the 25).
