@@ -48,7 +48,7 @@ two runs, or on a bench error.
 Results
 -------
 
-The gated RTL of commit 1890179 (branch staging), ``make gating-check``:
+The gated RTL of commit b9ce59c (branch staging), ``make gating-check``:
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +75,9 @@ The gated RTL of commit 1890179 (branch staging), ``make gating-check``:
    GATING lane 0: 0 loser edges after the choice, 0 of them within 8 cycles of the burst's end and 0 of a settings load
    GATING_CHECK PASS
 
-The same probe passes beside the bench's other ten runs (``make gating-runs``) and beside all 22 directed cases
-(``make gating-cases``), whose own checks pass too. Those hold lane and core resets, settings writes, missed syncs,
-short bursts and shift mode.
+The probe finds no fault beside the bench's other ten runs (``make gating-runs``) or beside the 22 directed cases
+(``make gating-cases``), which hold lane and core resets, settings writes, missed syncs, short bursts and shift mode.
+Every one of those runs passes but two, which the RTL's own assertions fail (Not run and open, below).
 
 Bad inputs
 ----------
@@ -106,8 +106,8 @@ Mutants
 -------
 
 ``make gating-mutant MUTANT_PATCH=FILE`` (or ``MUTANT_RTL=FOLDER``) runs the check on a mutant written as a patch of
-rtl/ and passes when the check catches it. With ``tracker_clock_next[3]`` held high, a mutant of the kind that the draw
-can leave alive, both runs of the locked bench passed and the check failed in both (32 misses in the drift run):
+rtl/ and passes when the check catches it. With ``tracker_clock_next[3]`` held high, both runs of the bench print
+BENCH PASS and the check fails in both (32 misses in each):
 
 ::
 
@@ -116,19 +116,28 @@ can leave alive, both runs of the locked bench passed and the check failed in bo
    GATING_CHECK FAIL
    MUTANT CAUGHT by the gating check
 
+Since commit c41635e the RTL's own gating assertions also fire on that mutant (30,731 failures of ``winner_alone`` in
+the workload), so the locked bench fails on it as well. They read ``tracker_clock_on`` and not the gated clocks, so a
+gate whose enable pin is held open, as in ``tracker_gates_open.patch``, still passes the locked bench with no
+assertion and only the gating check sees it.
+
 Sign-off's mutant draw on the gated RTL had not run when this was written, so no survivor is listed here yet.
 
 Review cases
 ------------
 
 The directed case ``gated_trackers`` meets each event of the review with the losers of the lanes concerned gated, as
-read from ``tracker_clock_on`` when the event comes, and then sends a burst that must leave whole with its marks. It
-ran with 86 checks and none failed (70,619 core cycles), and beside the probe with no fault.
+read from ``tracker_clock_on`` when the event comes, and then sends a burst that must leave whole with its marks. Its
+183 checks pass (157,787 core cycles) and the probe finds no fault beside it. The run still fails, on the RTL's own
+gating assertions at the first capture edge after shift (below).
 
 - A reset of each lane and a core reset, each once after the choice and once in LP after the burst (10 of 10 with
   the losers gated).
 - Bursts with no data and a trailer of 0 to 12 ns in steps of 0.5 ns.
 - A missed sync on lane 0 and on all four lanes, with data that holds no sync sequence on those lanes.
+- 48 bursts with a missed sync on every lane and comparator noise at the return to LP-11. In 25 of them lane 0
+  found a sync in the noise, 8 of them from ``s`` - 1 to ``s`` + 1, so the choice came after the stop, by ``s`` + 5,
+  and the probe held it to the ``CHOSEN`` rules.
 - A TRACKER write from 4.5 to 3.5 Gb/s after the choice and back, each loaded with a loser gated on all four lanes.
 - Shift after the choice: all 40 tracker clocks follow the 16 edges of ``test_clk``. Capture: each tracker clock
   follows its enable, with 36 gates shut.
@@ -138,9 +147,14 @@ wrapper (tb/gate_latch_probe.sv). It found all 333 gates known once every reset 
 ``make reset-x-gate-bad`` fails it on a copy whose tracker enable register has lost its reset value (130 unknown latch
 edges).
 
-Not run
--------
+Not run and open
+----------------
 
+- The RTL's gating assertions of commit c41635e fail in two runs. In the locked bench's ``+test=reset_together``,
+  without any probe, ``copy_with_trackers`` (plover_lane.sv line 283) fires from 2,462,479 ps in ``u_lane1``, and the
+  run exits 1 although it prints BENCH PASS. In ``gated_trackers``, ``rank_held``, ``word_held`` and ``output_held``
+  fire in every lane at the first capture edge after shift, where their ``$past`` reaches back across the last shift
+  edge. Both stand as failures until the assertions are mended; the gating check itself passes in both runs.
 - The check runs on the RTL only. The netlists keep no ``tracker_clock_on`` or ``tracker_clock`` under those names.
 - The lockstep run against release 1.2's partition that the specification lists was not built.
 - A burst whose stop reaches ``u_winner`` before ``t3`` was not reached. In 25 bursts with no data and trailers of 0

@@ -27,6 +27,7 @@ module plover_cases_tb;
 
   // Lane flags of the transmitter
   localparam int BAD_SYNC = 1 << 3;
+  localparam int NOISE_END = 1 << 1;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -3437,7 +3438,28 @@ module plover_cases_tb;
     gates_was[3] = dut.u_lane3.tracker_clock_on;
   end
 
-  // Where lane 0's burst stop meets its winner selection
+  // Where lane 0's burst stop meets its winner selection, and the cycle of the first found flag that the winner
+  // selection sees against the first cycle with track low (s), both as the bench sees them at the lane's edges
+  longint lane0_cycle = 0;
+  longint track_fell = -1;
+  longint first_found = -1;
+  bit     track_was = 1'b0;
+
+  always @(posedge lane_clk0) begin
+    lane0_cycle++;
+    if (dut.u_lane0.track === 1'b1 && !track_was) begin
+      first_found = -1;
+      track_fell = -1;
+    end
+    if (first_found < 0 && (|dut.u_lane0.u_winner.found) === 1'b1) begin
+      first_found = lane0_cycle;
+    end
+    if (dut.u_lane0.track !== 1'b1 && track_was) begin
+      track_fell = lane0_cycle;
+    end
+    track_was = dut.u_lane0.track === 1'b1;
+  end
+
   always @(posedge lane_clk0) begin
     if (dut.u_lane0.u_winner.delayed_stop === 1'b1) begin
       if (dut.u_lane0.u_winner.state == 2'd1 || dut.u_lane0.u_winner.state == 2'd2) begin
@@ -3563,7 +3585,15 @@ module plover_cases_tb;
       clear_records();
       send_burst({}, 4, 222.222, even, '{default: 0}, 4'hF, 60000.0, 120000.0, trail * 500.0);
       settle();
-      note($sformatf("%s: lane 0's burst %s", label, aborted_bursts > aborts ? "dropped as too short" : "kept"));
+      if (first_found >= 0 && track_fell >= 0) begin
+        int offset;
+        offset = int'(first_found - track_fell);
+        note($sformatf("%s: lane 0's burst %s, its first found flag %0d cycles after s", label,
+                       aborted_bursts > aborts ? "dropped as too short" : "kept", offset));
+      end else begin
+        note($sformatf("%s: lane 0's burst %s, with no found flag", label,
+                       aborted_bursts > aborts ? "dropped as too short" : "kept"));
+      end
       next_burst(label);
     end
     note($sformatf("lane 0's stop met its winner selection before the choice in %0d bursts",
@@ -3571,6 +3601,39 @@ module plover_cases_tb;
     check("short_reached", aborted_bursts > aborts_earlier,
           $sformatf("%0d of lane 0's short bursts dropped at the winner selection as too short",
                     aborted_bursts - aborts_earlier));
+  endtask
+
+  // Bursts whose sync is missed, with comparator noise at the return to LP-11, where a sync can be found in the noise
+  // from s - 1 to s + 1. The winner selection then chooses by s + 5 and drops the burst as too short.
+  task automatic gated_noise_syncs();
+    real even [4] = '{default: 0.0};
+    int  flags [4] = '{default: BAD_SYNC | NOISE_END};
+    int  at_end;
+    int  found_count;
+    at_end = 0;
+    found_count = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      string  label;
+      bytes_t data;
+      label = $sformatf("noise_end%0d", trial);
+      do begin
+        data = frame_data(1, 8);
+      end while (holds_sync(data, 0, 4) || holds_sync(data, 1, 4) || holds_sync(data, 2, 4) || holds_sync(data, 3, 4));
+      clear_records();
+      send_burst(data, 4, 222.222, even, flags);
+      settle();
+      if (first_found >= 0 && track_fell >= 0) begin
+        int offset;
+        offset = int'(first_found - track_fell);
+        found_count++;
+        at_end += offset >= -1 && offset <= 1;
+        note($sformatf("%s: lane 0 found a sync in the noise %0d cycles after s", label, offset));
+      end
+      next_burst(label);
+    end
+    check("sync_at_end_reached", at_end > 0,
+          $sformatf("%0d of 48 bursts with lane 0's first found flag from s - 1 to s + 1, %0d with one at all", at_end,
+                    found_count));
   endtask
 
   // Bursts whose sync is missed on one lane or on every lane
@@ -3714,6 +3777,7 @@ module plover_cases_tb;
     setup(222.222);
     gated_resets();
     gated_short_bursts();
+    gated_noise_syncs();
     gated_missed_sync();
     gated_settings_write();
     gated_shift();
