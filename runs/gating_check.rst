@@ -48,7 +48,7 @@ two runs, or on a bench error.
 Results
 -------
 
-The gated RTL of commit b9ce59c (branch staging), ``make gating-check``:
+The gated RTL of commit f256662, ``make gating-check``:
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ BENCH PASS and the check fails in both (32 misses in each):
    GATING_CHECK FAIL
    MUTANT CAUGHT by the gating check
 
-Since commit c41635e the RTL's own gating assertions also fire on that mutant (30,731 failures of ``winner_alone`` in
+Since commit 0d61fd6 the RTL's own gating assertions also fire on that mutant (30,731 failures of ``winner_alone`` in
 the workload), so the locked bench fails on it as well. They read ``tracker_clock_on`` and not the gated clocks, so a
 gate whose enable pin is held open, as in ``tracker_gates_open.patch``, still passes the locked bench with no
 assertion and only the gating check sees it.
@@ -150,7 +150,7 @@ edges).
 Not run and open
 ----------------
 
-- The RTL's gating assertions of commit c41635e fail in two runs. In the locked bench's ``+test=reset_together``,
+- The RTL's gating assertions of commit 0d61fd6 fail in two runs. In the locked bench's ``+test=reset_together``,
   without any probe, ``copy_with_trackers`` (plover_lane.sv line 283) fires from 2,462,479 ps in ``u_lane1``, and the
   run exits 1 although it prints BENCH PASS. In ``gated_trackers``, ``rank_held``, ``word_held`` and ``output_held``
   fire in every lane at the first capture edge after shift, where their ``$past`` reaches back across the last shift
