@@ -147,6 +147,10 @@ wrapper (tb/gate_latch_probe.sv). It found all 333 gates known once every reset 
 ``make reset-x-gate-bad`` fails it on a copy whose tracker enable register has lost its reset value (130 unknown latch
 edges).
 
+Scan shift through every chain (``make scan-shift``) ran on the first layouts of the gated RTL, the partition's
+clock tree stage (29 gates, 16 chains, 8,538 flops) and the top's placement (217 gates, 80 chains, 10,092 flops, with
+the partition as its stand-in). Every chain shifted every flop with no miss, ``scan_en`` holding each gate open.
+
 Not run and open
 ----------------
 
@@ -155,6 +159,8 @@ Not run and open
   run exits 1 although it prints BENCH PASS. In ``gated_trackers``, ``rank_held``, ``word_held`` and ``output_held``
   fire in every lane at the first capture edge after shift, where their ``$past`` reaches back across the last shift
   edge. Both stand as failures until the assertions are mended; the gating check itself passes in both runs.
+- The scan shift used the flow's trial layouts of the RTL before the review's fixes, whose tracker gating is the same.
+  The final netlists were not shifted.
 - The check runs on the RTL only. The netlists keep no ``tracker_clock_on`` or ``tracker_clock`` under those names.
 - The lockstep run against release 1.2's partition that the specification lists was not built.
 - A burst whose stop reaches ``u_winner`` before ``t3`` was not reached. In 25 bursts with no data and trailers of 0
