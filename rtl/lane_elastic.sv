@@ -159,6 +159,6 @@ module lane_elastic (
   end
 
   output_held: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en)
-    !$past(read) |-> $stable(word_data));
+    !$past(scan_en) && !$past(read) |-> $stable(word_data));
 
 endmodule

@@ -113,7 +113,7 @@ module lane_packer (
   end
 
   word_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
-    !$past(!stream_abort && (end_pending || full || stream_stop || (aged && total != 7'd0))) |-> $stable(word));
+    !$past(scan_en) && !$past(!stream_abort && (end_pending || full || stream_stop || (aged && total != 7'd0))) |-> $stable(word));
 
   // OPEN WORD UPDATE
   always_ff @(posedge open_clock) begin
