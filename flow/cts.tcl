@@ -34,8 +34,14 @@ foreach domain $functional_clocks {
 }
 
 # TREES
-# The trees start at the mux outputs and at clock gate outputs, which must be listed too, so the
-# short nets from the clock pins to the muxes stay plain and carry the branch delays below.
+# Built from the mux outputs and the gated nets in one call, the tree hangs each clock gate on a leaf
+# like a flop and builds the gated tree below it on its own, so the registers behind a gate are
+# clocked one gated tree later than the rest (about 200 ps on the trackers). Two ways avoid that,
+# chosen by the level. The partition builds from the clock sources, with the port nets left plain,
+# and the builder balances every gated branch against the free sinks as it goes. The top builds
+# the gated trees first and the trees from the mux outputs around them, which count each gate's
+# own tree as that sink's insertion. Either way the short nets from the clock pins to the muxes stay
+# plain and carry the branch delays below.
 set tree_nets {}
 dict for {domain mux} $muxes {
     foreach iterm [$mux getITerms] {
@@ -44,13 +50,29 @@ dict for {domain mux} $muxes {
         }
     }
 }
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -max_skew $cts_max_skew
+if {$cts_gated_trees eq "sources"} {
+    set port_nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend port_nets [[$block findBTerm [get_full_name $source]] getNet]
+        }
+    }
+    set_cts_config -skip_nets [lmap net $port_nets {$net getName}]
+    clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+} else {
+    if {[llength $gated_nets]} {
+        clock_tree_synthesis -clk_nets $gated_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+            -max_skew $cts_max_skew
+    }
+    clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+        -max_skew $cts_max_skew
+}
 
 # The constraints are read again with the tree built, so that port budgets count from the mean
 # arrival of this tree.

@@ -78,17 +78,32 @@ proc leaf_parents {net} {
     return $below
 }
 
+# The net at the head of the tree that clocks a register, the output of its clock gate or its mux.
+proc tree_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[is_buffer [[$net getFirstOutput] getInst]]} {
+        set net [input_net [[$net getFirstOutput] getInst]]
+    }
+    return $net
+}
+
 set block [ord::get_db_block]
-set root [lindex [lmap iterm [[dict get $muxes $early_leaf_domain] getITerms] {
-    expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
-}] 0]
-set taps [leaf_parents $root]
 set domain_mean [mean_insertion [dict get $samples $early_leaf_domain] $early_leaf_domain]
 set report [open $results/reports/4_cts_branches.rpt a]
 foreach {group lead patterns} $early_leaf_groups {
     set target [expr {$domain_mean - $lead}]
     set insts [lmap cell [get_cells $patterns] {sta::sta_to_db_inst $cell}]
     set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
+
+    # A group behind a clock gate takes its leaf from that gate's tree, so the gate still stops it.
+    set roots [lsort -unique [lmap inst $insts {tree_root $inst}]]
+    if {[llength $roots] != 1} {
+        error "early leaf $group: its registers hang on [llength $roots] clock trees"
+    }
+    set taps [leaf_parents [lindex $roots 0]]
+    if {![llength $taps]} {
+        set taps $roots
+    }
     set before [mean_insertion $pins $early_leaf_domain]
 
     set leaf_net [odb::dbNet_create $block ${group}_leaf_clock]

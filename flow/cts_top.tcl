@@ -40,8 +40,34 @@ proc delay_to_target {load clock target measured name location} {
     list $mean $cells
 }
 
+# Whether a gated net reaches an SRAM clock pin through the buffers of its tree.
+proc reaches_sram {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq $::sram_master} {
+            return 1
+        }
+        if {[is_buffer $load] && [reaches_sram [[$load findITerm Y] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set report [open $results/reports/4_cts_branches.rpt w]
+
+# The SRAM gates get the treatment below. The register gates keep the balanced trees that the
+# builder gave them.
+set gates [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![reaches_sram [[$inst findITerm GCLK] getNet]]} {
+        continue
+    }
+    set inst
+}]
 
 # SRAM CLOCK PINS
 # The tree builder gives the two clock pins of each SRAM a small tree of their own behind its
@@ -49,10 +75,7 @@ set report [open $results/reports/4_cts_branches.rpt w]
 # removed and the pins hang on the gate, a sink of the register tree, through one strong buffer
 # beside them: the gate alone drives their 51 fF with a slew over 500 ps.
 set sram_tree {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
+foreach inst $gates {
     set nets [list [[$inst findITerm GCLK] getNet]]
     while {[llength $nets]} {
         set nets [lassign $nets net]
@@ -203,15 +226,11 @@ puts $report [format "core_clk  top sinks      mean of all %d sinks %6.1f ps" [l
 
 # SRAM CLOCK GATES
 # Behind its gate and buffer an SRAM is clocked about 160 ps after the leaf that feeds the gate,
-# which put the SRAMs near 770 ps, over the 640 ps cap. The eight gates are therefore taken off the
-# leaves and fed from the mux output through a trunk of their own, each with delay cells until its
-# SRAM's clock pins sit at the top's own mean plus an allowance. The flops read later once the tree
-# stage has repaired timing and these branches do not, so without it the routed SRAMs sat 13 ps
+# which put the SRAMs near 770 ps, over the 640 ps cap. The eight SRAM gates are therefore taken off
+# the leaves and fed from the mux output through a trunk of their own, each with delay cells until
+# its SRAM's clock pins sit at the top's own mean plus an allowance. The flops read later once the
+# tree stage has repaired timing and these branches do not, so without it the routed SRAMs sat 13 ps
 # before the flops.
-set gates [lmap inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-    set inst
-}]
 set mux_net [[lindex [lmap iterm [$mux getITerms] {
     if {![$iterm isOutputSignal]} { continue }
     set iterm

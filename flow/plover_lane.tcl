@@ -55,6 +55,9 @@ set place_density 0.65
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 60
+# Trees from the clock sources, gated branches balanced as they are built (flow/cts.tcl). Built
+# gated trees first, the settings registers' early leaf found no lead and set_data missed its bound.
+set cts_gated_trees sources
 set cts_delay_cell BUFx2_ASAP7_75t_R
 set cts_delay_step 22
 set cts_delay_limit 24

@@ -95,6 +95,10 @@ set held_input_pattern {^lane_(hs[0-3]\[[0-9]+\]|lp_d[pn][0-3])$}   ;# lane inpu
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
+# Gated trees first, then the register tree around them (flow/cts.tcl). Built from the sources, the
+# tree took in the partitions' clock pins and buffered the lane clock ports, and with those pins held
+# off it still clocked about 180 of u_stream's FIFO flops 30 ps after the rest.
+set cts_gated_trees first
 set cts_delay_cell BUFx2_ASAP7_75t_L        ;# the middle flavour, so that the ECO's trim can make a branch slower or faster
 set cts_delay_step 16
 set cts_delay_limit 40
