@@ -54,6 +54,41 @@ check [expr {[llength $unclocked] == 0}] sinks/unclocked/$mode \
 check [expr {[llength $mixed] == 0}] sinks/one_clock/$mode \
     "[llength $mixed] clock pins reached by more than one clock [lrange $mixed 0 1]"
 
+# GATED SINKS
+# The registers behind each clock gate are found through the netlist, apart from the timer, and
+# each must be measured below in this mode. A timer that passes no edge through a gate whose test
+# enable is held high would otherwise drop them from the figures unseen.
+proc gated_sinks {net sinks} {
+    set found {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $load is_hierarchical]} {
+            continue
+        }
+        set name [get_full_name $load]
+        if {[dict exists $sinks $name]} {
+            lappend found $name
+            continue
+        }
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend found {*}[gated_sinks [get_nets -quiet -of_objects $output] $sinks]
+            }
+        }
+    }
+    return $found
+}
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set gated {}
+foreach gate $gates {
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+        foreach name [gated_sinks [get_nets -quiet -of_objects $output] $sinks] {
+            dict set gated $name [get_full_name $gate]
+        }
+    }
+}
+set measured {}
+
 # INSERTION AND SKEW
 foreach clock $expected {
     if {![dict exists $clocked $clock]} {
@@ -87,6 +122,7 @@ foreach clock $expected {
             set earliest_pin [get_full_name $pin]
         }
         set total [expr {$total + ($late + $early) / 2.0}]
+        dict set measured [get_full_name $pin] [expr {($late + $early) / 2.0}]
     }
     if {[llength $missing]} {
         result FAIL arrival/$mode/$clock "[llength $missing] sinks without an arrival [lrange $missing 0 2]"
@@ -108,6 +144,18 @@ foreach clock $expected {
         [format "%.1f ps, earliest %.1f ps at %s, less %.1f ps of the shared trunk, limit %.0f ps" \
             $skew $earliest $earliest_pin $credit $skew_limit]
 }
+set unmeasured [lmap name [dict keys $gated] {expr {[dict exists $measured $name] ? [continue] : $name}}]
+set gated_total 0.0
+foreach name [dict keys $gated] {
+    if {[dict exists $measured $name]} {
+        set gated_total [expr {$gated_total + [dict get $measured $name]}]
+    }
+}
+set gated_mean [expr {[dict size $gated] > [llength $unmeasured] ? $gated_total / ([dict size $gated] - [llength $unmeasured]) : 0.0}]
+check [expr {[llength $unmeasured] == 0}] gated/$mode \
+    [format "%d registers behind %d clock gates, %d not measured %s, their mean insertion %.1f ps" \
+        [dict size $gated] [llength $gates] [llength $unmeasured] [lrange $unmeasured 0 2] $gated_mean]
+
 foreach clock [dict keys $clocked] {
     if {$clock ni $expected} {
         result FAIL insertion/$mode/$clock "[llength [dict get $clocked $clock]] sinks on a clock that this mode does not expect"

@@ -174,7 +174,7 @@ checks-top: check-levels check-clocks check-gray-flat check-flat-timing check-sl
 
 # BAD INPUTS
 # Each check must fail on its small damaged case, and on each miss that the case was made with.
-.PHONY: check-clocks-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad check-copies-bad checks-bad
+.PHONY: check-clocks-bad check-clocks-gated-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad check-copies-bad checks-bad
 check_bad = tests/cases/$(1)_bad
 check_liberty = CHECK_LIBERTY="$(LIBERTY_$(1)) $(SRAM_LIBERTY)"
 
@@ -193,6 +193,14 @@ check-clocks-bad:
 	    CHECK_LANE_SPEF=$(call check_bad,check_clocks)/lane.spef CHECK_LANE_SDC=$(call check_bad,check_clocks)/lane.sdc \
 	    $(CHECK_RUN) scripts/check_clocks.tcl > $(CHECK_DIR)/check_clocks_bad.log 2>&1
 	$(call expect_misses,$(CHECK_DIR)/check_clocks_bad.log,$(call check_bad,check_clocks))
+
+# A clock gate fed from a data input: the registers behind it are found and reported unmeasured.
+check-clocks-gated-bad:
+	@mkdir -p $(CHECK_DIR)
+	! CHECK_CORNER=SS CHECK_MODE=func $(call check_liberty,SS) CHECK_LANE_NETLIST=$(call check_bad,check_clocks_gated)/lane.v \
+	    CHECK_LANE_SPEF=$(call check_bad,check_clocks_gated)/lane.spef CHECK_LANE_SDC=$(call check_bad,check_clocks_gated)/lane.sdc \
+	    $(CHECK_RUN) scripts/check_clocks.tcl > $(CHECK_DIR)/check_clocks_gated_bad.log 2>&1
+	$(call expect_misses,$(CHECK_DIR)/check_clocks_gated_bad.log,$(call check_bad,check_clocks_gated))
 
 check-gray-bad:
 	@mkdir -p $(CHECK_DIR)
@@ -232,4 +240,4 @@ check-copies-bad:
 	    bad=$(call check_bad,check_copies)/netlist.v > $(CHECK_DIR)/check_copies_bad.log 2>&1
 	$(call expect_misses,$(CHECK_DIR)/check_copies_bad.log,$(call check_bad,check_copies))
 
-checks-bad: check-clocks-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad check-copies-bad
+checks-bad: check-clocks-bad check-clocks-gated-bad check-gray-bad check-flat-timing-bad check-slvt-bad ci-gate-bad check-copies-bad

@@ -79,12 +79,20 @@ proc clock_network {clock_pin} {
         }
         dict set found $name [expr {$late - $early}]
         lappend walked $name
+        # At a clock gate the walk goes on from the clock pin, not from the enable.
         set pin ""
+        set clocked ""
         foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
             set arrival [get_property $input arrival_max_rise]
             if {[string is double -strict $arrival] && $arrival > -1e20} {
                 set pin $input
+                if {$clocked eq "" && [llength [get_property $input clocks]]} {
+                    set clocked $input
+                }
             }
+        }
+        if {$clocked ne ""} {
+            set pin $clocked
         }
         if {$pin eq ""} {
             break
