@@ -202,13 +202,18 @@ proc unconnected_supply_pins {} {
     return $faults
 }
 
-# Register data pins and outputs that no setup check reaches in any mode of the constraints,
-# and apart from them those held by a tie cell: registers that the synthesis keeps although the
-# source loads them with a constant, so that register names still match the source.
+# The enable and test enable of every clock gate, timed by the gate's own gating checks.
+proc gate_enables {} {
+    get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && is_clock == 0"
+}
+
+# Register data pins, gate enables and outputs that no setup check reaches in any mode of the
+# constraints, and apart from them those held by a tie cell: registers that the synthesis keeps
+# although the source loads them with a constant, so that register names still match the source.
 proc unconstrained_endpoints {} {
     set open 0
     set constant 0
-    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    foreach pin [concat [all_registers -data_pins] [gate_enables] [all_outputs]] {
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e29} {
             continue
@@ -286,5 +291,15 @@ proc report_stage {name {checks {}}} {
         puts $report [format "constant_endpoints %d" $constant]
     }
     close $report
+
+    # GATING CHECKS
+    set enables [gate_enables]
+    if {"timing" in $checks && [llength $enables]} {
+        set gating $::results/reports/${name}_gating.rpt
+        report_checks -path_delay max -to $enables -group_path_count [llength $enables] -endpoint_path_count 1 \
+            -format end -digits 1 > $gating
+        report_checks -path_delay min -to $enables -group_path_count [llength $enables] -endpoint_path_count 1 \
+            -format end -digits 1 >> $gating
+    }
     puts [read [open $::results/reports/$name.rpt]]
 }
