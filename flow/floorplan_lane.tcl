@@ -11,8 +11,9 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # OUTLINE
-# Sized from the netlist with every flop already counted as its scan twin, at the aspect ratio
-# that the stacked partitions need. The row count is kept even so that both edges carry VSS rails.
+# Release 1.0's outline is kept, so that the top's floorplan stands. The netlist, with every flop
+# counted as its scan twin, must still fit it at the first utilization, which leaves the growth
+# to routing within the partition's 68%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -22,11 +23,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $first_utilization}]
-# Rows are rounded up, in pairs, so that the first utilization is never exceeded: rounded to the
-# nearest, a smaller netlist gave 250 rows and a routed partition over its 68%.
-set rows [expr {2 * int(ceil(sqrt($core_area / $aspect_ratio) / $row_height / 2.0))}]
-set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+set rows $outline_rows
+set sites $outline_sites
+set start [expr {$cell_area / ($rows * $row_height * $sites * $site_width)}]
+if {$start > $first_utilization} {
+    error [format "the netlist fills %.1f%% of the outline, over the first utilization of %.0f%%" \
+        [expr {100 * $start}] [expr {100 * $first_utilization}]]
+}
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -56,8 +59,7 @@ foreach bterm [$block getBTerms] {
 }
 # The west pins are few and fixed in bit order, level with the clock at mid-height. The pins that
 # meet the top's timebase and settings registers are fixed in the north corner of the east edge,
-# above the deskew memories that the top places along the rest of that edge. The other east pins
-# are left to the pin placer, buses kept together in bit order.
+# above the deskew memories that the top places along the rest of that edge.
 set west [lsort -dictionary [lsearch -all -inline -not $west $centre_clock_port]]
 set half [expr {[llength $west] / 2}]
 set west [linsert $west $half $centre_clock_port]
@@ -81,11 +83,9 @@ if {$y < $die_height - $north_east_depth} {
     error "north-east pins reach [expr {$die_height - $y}] um below the corner"
 }
 
-foreach bus {word_data scan_in scan_out} {
-    set_io_pin_constraint -pin_names [lsort -dictionary [lsearch -all -inline -glob $east "$bus\\\[*"]] -group -order
-}
-place_pins -hor_layers $pin_layer -ver_layers M5 -exclude left:* -exclude top:* -exclude bottom:* \
-    -exclude right:[expr {$die_height - $north_east_depth}]-$die_height
+# The other east pins keep the places that the pin placer gave them in release 1.0, whatever the
+# netlist now holds. Placed again, 89 of them moved.
+source flow/plover_lane_pins.tcl
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

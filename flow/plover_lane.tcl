@@ -19,10 +19,12 @@ set scan_chains {
 }
 
 # FLOORPLAN
-# Sized so that the routed partition ends near 68%. From the synthesized area with every flop at
-# its scan twin to the routed layout, placement, the tree and hold repair at both corners added
-# about 5%, so the floorplan starts at 64%.
-set aspect_ratio 2.0
+# Release 1.0's outline, 136.08 by 68.04 um of core at the aspect ratio of 2, sized then so that the
+# routed partition ended near 68%. From the synthesized area with every flop at its scan twin to the
+# routed layout, placement, the tree and hold repair at both corners added about 5%, so the netlist
+# may fill at most 64% of it.
+set outline_rows 252
+set outline_sites 2520
 set first_utilization 0.64
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R

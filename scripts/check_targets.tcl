@@ -103,7 +103,10 @@ if {$level eq "plover_top"} {
 } else {
   check [expr {$first_utilization * 100 <= $lane_final_utilization}] settings/first_utilization \
     "[format %.1f [expr {$first_utilization * 100}]]%, limit $lane_final_utilization%"
-  check [expr {abs($aspect_ratio - 2.0) <= 2.0 * $aspect_tolerance}] settings/aspect_ratio "$aspect_ratio, target 2"
+  # ASAP7 rows are 0.270 um high and sites 0.054 um wide.
+  set aspect_ratio [expr {$outline_sites * 0.054 / ($outline_rows * 0.270)}]
+  check [expr {abs($aspect_ratio - 2.0) <= 2.0 * $aspect_tolerance}] settings/aspect_ratio \
+    [format "%.3f (%d rows of %d sites), target 2" $aspect_ratio $outline_rows $outline_sites]
 }
 
 # ROUTING LAYERS
