@@ -137,7 +137,7 @@ flow_common = flow/common.tcl flow/$(1).tcl
 
 $(BUILD)/%/1_floorplan.hash: $(BUILD)/%/synth.v $$($$*_MACRO_LEFS) FORCE
 	$(call stamp,$< $($*_SDC) $($*_MACRO_LEFS) $(call flow_common,$*) flow/floorplan.tcl \
-	    flow/floorplan_$(call tag,$*).tcl flow/scan_swap.tcl,)
+	    flow/floorplan_$(call tag,$*).tcl flow/scan_swap.tcl $(wildcard flow/$*_pins.tcl),)
 
 $(BUILD)/%/1_floorplan.odb $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.hash
 	$(call logged,$(BUILD)/$*/logs/1_floorplan.log,$(call level_env,$*) $(PNR_RUN) flow/floorplan.tcl)
