@@ -194,8 +194,9 @@ proc branch_of {gate} {
     list $cells $pins
 }
 
+# The register gates have no SRAM behind them and keep the trees that the builder balanced.
 set gates [lmap inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    if {![string match ICG* [[$inst getMaster] getName]] || ![llength [lindex [branch_of $inst] 1]]} { continue }
     set inst
 }]
 foreach gate $gates {
@@ -238,9 +239,17 @@ foreach partition $partitions {
 # mux's test input, which are trimmed until the flops' late mean meets the partitions' sinks, taken
 # as each test_clk pin's arrival plus the views' mean insertion and the flat offset.
 set_case_analysis 1 [get_ports $test_mode_port]
+# The mux is found up the tree from a flop, through buffers and, for a gated flop, its gate.
 set mux [[[[$block findInst [get_full_name [get_cells -of_objects [lindex $flop_pins 0]]]] findITerm CLK] getNet] getFirstOutput]
-while {[is_buffer [$mux getInst]]} {
-    set mux [[input_net [$mux getInst]] getFirstOutput]
+while {1} {
+    set inst [$mux getInst]
+    if {[is_buffer $inst]} {
+        set mux [[input_net $inst] getFirstOutput]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set mux [[[$inst findITerm CLK] getNet] getFirstOutput]
+    } else {
+        break
+    }
 }
 set cells {}
 foreach iterm [[$mux getInst] getITerms] {
