@@ -88,23 +88,52 @@ proc tree_root {inst} {
 }
 
 set block [ord::get_db_block]
+set root [lindex [lmap iterm [[dict get $muxes $early_leaf_domain] getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+}] 0]
+set taps [leaf_parents $root]
 set domain_mean [mean_insertion [dict get $samples $early_leaf_domain] $early_leaf_domain]
 set report [open $results/reports/4_cts_branches.rpt a]
 foreach {group lead patterns} $early_leaf_groups {
     set target [expr {$domain_mean - $lead}]
     set insts [lmap cell [get_cells $patterns] {sta::sta_to_db_inst $cell}]
     set pins [lmap inst $insts {get_pins [$inst getName]/CLK}]
+    set before [mean_insertion $pins $early_leaf_domain]
 
-    # A group behind a clock gate takes its leaf from that gate's tree, so the gate still stops it.
+    # A group behind a clock gate moves with its gate. The gate's clock pin is hung on the last-level
+    # net that brings the group nearest to its target and its own tree stays, so the gate still
+    # stops the group's clock. A leaf of its own behind the gate came 26 ps late.
     set roots [lsort -unique [lmap inst $insts {tree_root $inst}]]
     if {[llength $roots] != 1} {
         error "early leaf $group: its registers hang on [llength $roots] clock trees"
     }
-    set taps [leaf_parents [lindex $roots 0]]
-    if {![llength $taps]} {
-        set taps $roots
+    set gate [[[lindex $roots 0] getFirstOutput] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        set clock_pin [$gate findITerm CLK]
+        set old_net [$clock_pin getNet]
+        set best $old_net
+        set best_gap [expr {abs($before - $target)}]
+        foreach tap $taps {
+            $clock_pin disconnect
+            $clock_pin connect $tap
+            estimate_parasitics -placement
+            set gap [expr {abs([mean_insertion $pins $early_leaf_domain] - $target)}]
+            if {$gap < $best_gap} {
+                set best $tap
+                set best_gap $gap
+            }
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        if {$best ne $old_net && [llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+            odb::dbNet_destroy $old_net
+        }
+        estimate_parasitics -placement
+        puts $report [format "%-9s gate %s for %2d registers on %-22s mean %6.1f ps before, %6.1f ps after, domain mean %6.1f ps" \
+            $group [$gate getName] [llength $insts] [$best getName] $before [mean_insertion $pins $early_leaf_domain] $domain_mean]
+        continue
     }
-    set before [mean_insertion $pins $early_leaf_domain]
 
     set leaf_net [odb::dbNet_create $block ${group}_leaf_clock]
     $leaf_net setSigType CLOCK
