@@ -48,6 +48,23 @@ $mux setLocation $x [$row_box yMin]
 $mux setPlacementStatus FIRM
 puts [format "clock mux %s fixed at %.3f %.3f" [$mux getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]]]
 
+# BUFFER COLUMN
+# The column's rows are there for the lane input buffers, which the port buffering puts in after
+# global placement. A soft blockage keeps the global placer's top logic out of them. Without it the
+# column held about 370 top cells, among them 155 flops of the FIFOs and the trigger assemblers, 140 um
+# west of their banks, and the gated tree of one assembler spanned both places (138 ps of skew).
+set partition_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[regexp $partition_pattern [$inst getName]] ? [[$inst getBBox] xMin] : [continue]}
+}]]
+set column_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $partition_west} { continue }
+  [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]] setSoft
+  incr column_rows
+}
+puts "buffer column: $column_rows rows under a soft blockage"
+
 # CROSSING REGISTERS
 # The register behind every top-to-partition crossing pin (the Gray count, the settings request and
 # the settings hold register) is fixed in the first rows east of the SRAM column, level with its pin,
