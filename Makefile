@@ -472,7 +472,8 @@ ci:
 	test $$rest = 0 && test $$checks = 0
 
 ci-rest: ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases cases-bad checks-bad ci-gate
+    lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases cases-bad checks-bad ci-gate \
+    gating-check gating-check-bad reset-x-gate-bad
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_lane
@@ -498,7 +499,7 @@ signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
 signoff: signoff-lane signoff-top checks port-timing view-timing scan-shift reset-x reset-x-final lock-scan long-stall \
-    extra-resets cases cases-gates $(handoff_files)
+    extra-resets cases cases-gates gating-runs gating-check-bad gating-cases reset-x-gate-bad $(handoff_files)
 	@$(handoff_run); package=$$?; failed=0; \
 	for level in $(signoff_levels); do \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
@@ -536,6 +537,7 @@ help:
 	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad view-timing view-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff integration-tables"
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad reset-x-final lock-scan lock-scan-bad long-stall long-stall-bad extra-resets"
 	@echo "cases:     cases cases-bad cases-gates cases-NAME (NAME in: $(bench_cases))"
+	@echo "gating:    gating-check gating-check-bad gating-runs gating-cases gating-mutant reset-x-gate-bad"
 
 include scripts/sims.mk
 include scripts/cases.mk
