@@ -20,7 +20,7 @@ module lane_elastic (
   input  logic        scan_en
 );
 
-  logic [63:0] storage [8];
+  logic [7:0][63:0] storage;    // one register a word, not a memory
   logic [3:0]  write_gray;
   logic [3:0]  read_gray;
 
