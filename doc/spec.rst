@@ -1222,20 +1222,22 @@ Tests
   from ``r`` - 1 to ``t3`` (to ``s`` + 6 without a choice), and prints the count of gated tracker-cycles. It is seen to fail on a copy with the gates held open
   (``make gating-check-bad``).
 - Assertions in the RTL state the same rules apart from the enable logic, so that the simulations of the locked
-  testbench, which sign-off's bench and mutant checks run, fail on a gate held open or shut. In ``plover_lane``, while
+  testbench on the RTL, sign-off's bench included, fail on a tracker gate held open or shut. In ``plover_lane``, while
   ``u_winner`` is in ``CHOSEN`` within the burst, ``tracker_clock_on`` holds the winner's bit alone (``winner_alone``).
   Every bit is set in the cycle after one with ``track`` or ``track_soon`` high before the choice (``running_all``),
-  in the seed window (``seed_all``), and none in LP once the burst has left the control pipeline (``idle_none``). Each
-  pair copy's enable is the OR of its trackers' (``copy_with_trackers``). In ``u_winner`` the rank registers keep their
-  values outside the first report and ``GATHER`` (``rank_held``), in ``u_elastic`` the output register keeps its value
-  without a read (``output_held``), in ``u_packer`` the output word keeps its value unless a word closes
-  (``word_held``), and in ``u_settings`` the captured bus keeps its value without a load (``capture_held``). The
-  packer's open-word gate, the elastic buffer's word gates and the settings register gate have no assertion. Held open,
-  the first changes no register's value, and the other two change an output.
-- A lockstep run that simulates release 1.2's partition beside each of the four new ones on the same inputs and
-  compares every output in every cycle, over the locked testbench's runs and the directed cases. The locked testbench
-  checks the data and not the cycle, so it passes a copy whose losers keep a stale ``found`` flag into the next burst
-  (the winner then comes from the wrong group), and a copy that clocks the trackers only from ``r``.
+  in the seed window (``seed_all``), and none in LP once the burst has left the control pipeline (``idle_none``). In
+  ``u_winner`` the rank registers keep their values outside the first report and ``GATHER`` (``rank_held``), in
+  ``u_elastic`` the output register keeps its value without a read (``output_held``), in ``u_packer`` the output word
+  keeps its value unless a word closes (``word_held``), and in ``u_settings`` the captured bus keeps its value without
+  a load (``capture_held``). Each rule skips the first edge after shift. The packer's open-word gate, the elastic
+  buffer's word gates, the sample copies' gates and the settings register gate have no assertion. Sign-off's mutant
+  check simulates a netlist without assertions, so a mutant that only holds a gate open can survive it, and the
+  gating check is the test that catches such a mutant (``make gating-mutant``).
+- A lockstep run that simulated release 1.2's partition beside each of the four new ones on the same inputs and
+  compared every output in every cycle, over the locked testbench's runs and the directed cases, was run once on the
+  gated RTL outside make (run record Clock gating of the partition). The locked testbench checks the data and not the
+  cycle, so it passes a copy whose losers keep a stale ``found`` flag into the next burst (the winner then comes from
+  the wrong group), and a copy that clocks the trackers only from ``r``.
 - The four-state reset run (``make reset-x``), in which no gate's latch may stay unknown after reset, and the scan shift
   through every chain on the final netlist (``make scan-shift``), in which every gated register shifts.
 - Sign-off's coverage and mutants at the usual bars, and the equivalence check of the final netlist against the RTL.
