@@ -80,8 +80,102 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
+
 # INSERTION
+set placed_gates {}
 source flow/cts_$level_tag.tcl
+
+# GATE TRIM
+# The builder balances the gated branches only coarsely: on the gated partition the settings
+# registers sat 17 ps after their domain's mean behind their gate, and the top's gates spread from
+# 19 ps before the mean to 11 ps after it. A gate whose registers lie further than
+# cts_gate_tolerance from the mean has its own cell and the buffers behind it swapped one threshold
+# flavour at a time, those nearest the registers first, while that brings them nearer. Moving the
+# gates to other nets of the tree instead loaded its trunk and put other branches up to 40 ps late.
+# Gates that the level's own script placed in the tree (placed_gates) keep their lead.
+proc gate_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_buffer $inst]} {
+            lappend pins {*}[gate_registers [[$inst findITerm Y] getNet]]
+        } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+proc gate_buffers {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            lappend cells {*}[gate_buffers [[$inst findITerm Y] getNet]] $inst
+        }
+    }
+    return $cells
+}
+
+# The same cell one flavour faster (SL side) or slower (R side), or "" at the end of the range.
+proc flavour {inst step} {
+    if {![regexp {^(.*_)(SL|L|R)$} [[$inst getMaster] getName] -> stem current]} {
+        return ""
+    }
+    set flavours {SL L R}
+    set index [expr {[lsearch -exact $flavours $current] + $step}]
+    if {$index < 0 || $index > 2} {
+        return ""
+    }
+    [ord::get_db] findMaster $stem[lindex $flavours $index]
+}
+
+set report [open $results/reports/4_cts_gates.rpt w]
+dict for {domain pins} $sinks {
+    set domain_mean [mean_insertion [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $pins {set pin}] $domain]
+    set trimmed 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || $gate in $placed_gates
+                || [clock_domain [[$gate findITerm CLK] getNet]] ne $domain} {
+            continue
+        }
+        set registers [lrange [gate_registers [[$gate findITerm GCLK] getNet]] 0 31]
+        if {![llength $registers]} {
+            continue
+        }
+        set before [expr {[mean_insertion $registers $domain] - $domain_mean}]
+        if {abs($before) <= $cts_gate_tolerance} {
+            continue
+        }
+        set step [expr {$before > 0 ? -1 : 1}]
+        set error $before
+        set swaps 0
+        foreach cell [concat [gate_buffers [[$gate findITerm GCLK] getNet]] [list $gate]] {
+            while {abs($error) > $cts_gate_tolerance && [set master [flavour $cell $step]] ne ""} {
+                set was [$cell getMaster]
+                $cell swapMaster $master
+                estimate_parasitics -placement
+                set next [expr {[mean_insertion $registers $domain] - $domain_mean}]
+                if {abs($next) >= abs($error)} {
+                    $cell swapMaster $was
+                    break
+                }
+                set error $next
+                incr swaps
+            }
+        }
+        estimate_parasitics -placement
+        incr trimmed
+        puts $report [format "%-9s %-50s %+6.1f ps from the mean, %+6.1f ps after %d flavour steps" \
+            $domain [$gate getName] $before $error $swaps]
+    }
+    puts $report [format "%-9s %d gates trimmed, mean %.1f ps" $domain $trimmed $domain_mean]
+}
+close $report
+puts [read [open $results/reports/4_cts_gates.rpt]]
 detailed_placement
 
 # REPAIR

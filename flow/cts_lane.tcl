@@ -125,6 +125,7 @@ foreach {group lead patterns} $early_leaf_groups {
         }
         $clock_pin disconnect
         $clock_pin connect $best
+        lappend placed_gates $gate
         if {$best ne $old_net && [llength [$old_net getITerms]] == 1} {
             odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
             odb::dbNet_destroy $old_net

@@ -166,6 +166,58 @@ set flop_latest [tcl::mathfunc::max {*}[lmap pin $flop_pins {late $pin}]]
 puts $report [format "core_clk  flops          %d tree buffers faster, late mean %6.1f ps, latest %6.1f ps" \
     $sped $flop_mean $flop_latest]
 
+# EARLY GATES
+# The builder balances the gated branches only coarsely, and the registers behind some gates read
+# 15 ps or more before the flops' mean, which set the earliest sink of the domain. A gate whose
+# registers come more than clock_trim_early before the mean is made slower, with the buffers behind
+# it, by the same flavour steps.
+proc gated_flops {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_buffer $inst]} {
+            lappend pins {*}[gated_flops [[$inst findITerm Y] getNet]]
+        } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+proc gated_buffers {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            lappend cells $inst {*}[gated_buffers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $cells
+}
+
+set slowed 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set pins [gated_flops [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} {
+        continue
+    }
+    set before [expr {[late_mean $pins] - $flop_mean}]
+    if {$before >= -$clock_trim_early} {
+        continue
+    }
+    lassign [trim_branch [concat [list $gate] [gated_buffers [[$gate findITerm GCLK] getNet]]] $pins $flop_mean] after swaps
+    incr slowed
+    puts $report [format "core_clk  %-34s %4d flops %+6.1f ps from the flops' mean, %+6.1f ps after %+d flavour steps" \
+        [$gate getName] [llength $pins] $before $after $swaps]
+}
+puts $report [format "core_clk  early gates    %d made slower" $slowed]
+
 # SRAM BRANCHES
 # Each gate's branch: its cells in order from the trunk, and the SRAM clock pins behind it.
 proc branch_of {gate} {

@@ -60,6 +60,8 @@ set cts_max_skew 60
 # Trees from the clock sources, gated branches balanced as they are built (flow/cts.tcl). Built
 # gated trees first, the settings registers' early leaf found no lead and set_data missed its bound.
 set cts_gated_trees sources
+# Gates whose registers lie further than this, in ps, from their domain's mean are trimmed.
+set cts_gate_tolerance 5
 set cts_delay_cell BUFx2_ASAP7_75t_R
 set cts_delay_step 22
 set cts_delay_limit 24

@@ -99,6 +99,7 @@ set cts_max_skew 25
 # tree took in the partitions' clock pins and buffered the lane clock ports, and with those pins held
 # off it still clocked about 180 of u_stream's FIFO flops 30 ps after the rest.
 set cts_gated_trees first
+set cts_gate_tolerance 5                   ;# ps from the domain's mean, else a gate's branch is trimmed
 set cts_delay_cell BUFx2_ASAP7_75t_L        ;# the middle flavour, so that the ECO's trim can make a branch slower or faster
 set cts_delay_step 16
 set cts_delay_limit 40
@@ -121,6 +122,7 @@ set cts_repair_hold 0                     ;# hold buffers at the tree stage went
 # The ECO stage trims the routed tree on sign-off's extraction by swapping cell flavours.
 set clock_trim_tolerance 2.0                 ;# ps, a branch this near its target is left
 set clock_trim_late 8.0                      ;# ps after the flops' mean, for a whole subtree to be made faster
+set clock_trim_early 8.0                     ;# ps before the flops' mean, for a gate's registers to be made slower
 # The flat design reads a partition's sinks later than the top's own reading of its pin plus the
 # views' mean insertion, by the late derate, the slew of the top's branch buffer and, on test_clk's
 # long pair branches, the load of the partition's own clock net. Measured flat on sign-off's
