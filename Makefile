@@ -538,8 +538,10 @@ help:
 	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad reset-x-final lock-scan lock-scan-bad long-stall long-stall-bad extra-resets"
 	@echo "cases:     cases cases-bad cases-gates cases-NAME (NAME in: $(bench_cases))"
 	@echo "gating:    gating-check gating-check-bad gating-runs gating-cases gating-mutant reset-x-gate-bad"
+	@echo "mutants:   mutant-survivors mutant-survivors-bad"
 
 include scripts/sims.mk
 include scripts/cases.mk
+include scripts/mutants.mk
 include scripts/checks.mk
 include scripts/eco.mk
