@@ -1,0 +1,230 @@
+Mutant survivors of release 1.3
+===============================
+
+Sign-off's mutants check was run on main's gated RTL of both levels before the release run, with
+``--only design,bench,coverage,mutants`` at 3 jobs. The partition's draw (run ``lead_lane_mut2``) was made on the RTL
+before the elastic buffer's storage became one packed register (commit 1e8adcd), and the top's (run ``lead_top_mut2``)
+on the RTL of commit 1e8adcd, which later commits have not changed. The draw comes from each expression's own text, so
+the release run should draw the same mutants if the RTL does not change. The top's earlier run ``lead_top_mut``, made
+before the storage change, drew the same 50 mutants with the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - proved equivalent and replaced
+   * - ``plover_lane``
+     - 22 of 30
+     - 16 of 20
+     - 1 in each draw
+   * - ``plover_top``
+     - 23 of 30
+     - 17 of 20
+     - none (the prover could not model the design)
+
+Both levels stay below the bar of 26 of 30, and that shortfall is sign-off's figure. The checks below do not change it,
+because sign-off counts only the locked testbench on a mutated netlist without assertions.
+
+Method
+------
+
+Every survivor is written as a patch of ``rtl/`` in ``tests/mutants/`` (``LEVEL_NUMBER.patch``). Each patch was written
+from the mutant's site in sign-off's mutated netlist: the operand, constant or condition that the mutant's select bit
+flips, and the cells that read it. Where the mutant sits in one instance of a module that has several (one tracker,
+one partition, one trigger lane), the patch adds a parameter that only that instance sets. Every patch applies to
+main's RTL. No proof that a patched RTL equals the mutated netlist with that mutant on was run.
+
+A partition's patch changes all four partitions of the top, since the gating check and the directed cases run at the
+top. Each survivor then went through:
+
+- ``make gating-mutant MUTANT_PATCH=...``, the tracker gating check with the bench's workload and drift runs,
+- the directed cases on a patched copy (``CASES_SOURCE``) for every survivor that the gating check did not catch.
+
+``make mutant-survivors`` reruns every catch that ``tests/mutants/catches.txt`` lists and fails when one no longer
+catches its mutant. ``make mutant-survivors-bad`` gives it a list with two false catches (lane 1 by the gating check,
+lane 100 by ``gated_trackers``) and passes only when both are reported.
+
+On main's RTL with these patches, ``make mutant-survivors`` gave:
+
+::
+
+   CAUGHT lane_7 by the gating check
+   CAUGHT lane_13 by the gating check
+   CAUGHT lane_14 by case shift_clocks
+   CAUGHT top_0 by the gating check
+   CAUGHT top_13 by the bench
+   CAUGHT top_19 by the gating check
+   CAUGHT top_23 by case f5_core_reset
+   CAUGHT top_25 by case deskew_tag_wrap
+   MUTANT_SURVIVORS PASS
+
+and ``make mutant-survivors-bad`` reported both false catches:
+
+::
+
+   MISS lane_1: the gating check no longer catches it
+   MISS lane_100: case gated_trackers no longer catches it
+
+Classes:
+
+- (a) only moves a clock gate's clocked cycles or a test enable, and changes no output,
+- (b) changes function that the locked testbench does not observe,
+- (c) sits in the test clock path or a reset counter.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - place
+     - change
+     - class
+     - caught by
+   * - 1
+     - ``lane_lp_decoder.sv``:55, ``exit_ahead``
+     - the dp bit of the raw LP sample stuck at 0 in the LP-00 test, so LP-10 in REQUEST also opens the seed window
+     - a
+     - none
+   * - 7
+     - ``plover_lane.sv``:228, ``seed_window``
+     - the ``burst_open`` rise term lost
+     - a
+     - gating check (workload, drift), and the ``seed_all`` assertion
+   * - 9
+     - ``lane_settings.sv``:82, ``u_settings_gate``
+     - enable inverted: the settings registers load in every cycle but the one after a capture and miss their reset
+     - b
+     - none
+   * - 10
+     - ``lane_domain_state.sv``:14, ``u_core_state.age``
+     - loads 1 out of reset, so ``reset_aged`` rises a cycle early
+     - c
+     - none
+   * - 13
+     - ``plover_icg.sv``:9, tracker 9's gate
+     - test enable stuck at 1
+     - a
+     - gating check
+   * - 14
+     - ``plover_clock_mux.sv``:19, ``u_lane_clock_mux``
+     - test clock inverted
+     - c
+     - case ``shift_clocks`` (also ``gated_trackers``)
+   * - 15
+     - ``lane_tracker.sv``:403, tracker 6
+     - ``bit_position[3][0]`` stuck at 1
+     - b
+     - none
+   * - 23
+     - ``lane_tracker.sv``:185, tracker 1's ``late_zone``
+     - bit 15 of ``~at_or_after[5]`` stuck at 0
+     - b
+     - none
+   * - 91
+     - ``lane_sync_search.sv``:56, tracker 6's ``history``
+     - case item 3'd1 matches a bit count of 0
+     - b
+     - none
+   * - 100
+     - ``lane_winner.sv``:134, ``position[9]``
+     - ``candidate[9]`` stuck at 1 in the GATHER load
+     - b
+     - none
+   * - 102
+     - ``lane_tracker.sv``:300, tracker 8's ``moved_up``
+     - ``run`` inverted
+     - b
+     - none
+   * - 109
+     - ``lane_elastic.sv``:69, ``write``
+     - ``!full`` stuck at 1
+     - b
+     - none
+
+Three of the twelve are caught, and the other nine are weaknesses of the project's checks. The gating check cannot
+see survivor 1, because no run drives LP-10 while the lane is in REQUEST. Survivors 9, 15, 23, 91, 100, 102 and 109
+passed all 22 directed cases, and survivors 1 and 10 did too.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - place
+     - change
+     - class
+     - caught by
+   * - 0
+     - ``plover_icg.sv``:9, ``u_lane0``'s tracker 3 gate
+     - test enable stuck at 1
+     - a
+     - gating check
+   * - 13
+     - ``lane_domain_state.sv``:24, ``u_lane0.u_core_state.reset_aged``
+     - ``age[3]`` inverted
+     - c
+     - the bench's workload and drift runs in the simulator
+   * - 15
+     - ``top_trigger_align.sv``:264, ``push_start``
+     - stuck at 1
+     - b
+     - none
+   * - 16
+     - ``top_trigger_lane.sv``:82, ``u_lane_bytes0.item_end``
+     - ``group_count[0]`` inverted in item 2's compare
+     - b
+     - none
+   * - 19
+     - ``plover_lane.sv``:242, ``u_lane0.tracker_clock_next``
+     - ``winner[0]`` stuck at 1 in tracker 3's compare, so tracker 3 is also clocked when the winner is 2
+     - a
+     - gating check, and the ``winner_alone`` assertion
+   * - 23
+     - ``lane_settings.sv``:88, ``u_lane3.u_settings.settle_cycles``
+     - reset and load values swapped
+     - b
+     - case ``f5_core_reset`` (also ``two_sot_queue``, ``tracker_collide``, ``given_up_sot``)
+   * - 25
+     - ``top_timebase.sv``:25, ``high_next``
+     - the high field adds 0
+     - b
+     - case ``deskew_tag_wrap`` (also ``sot_time_extend``)
+   * - 93
+     - ``top_trigger_lane.sv``:92, trigger lane 1's ``start_waiting``
+     - ``overflow`` stuck at 1
+     - b
+     - none
+   * - 94
+     - ``top_trigger_tracker.sv``:378, ``next_start``
+     - ``entry_valid[7]`` inverted for entry 5 at a pop of 2
+     - b
+     - none
+   * - 107
+     - ``lane_domain_state.sv``:14, ``u_lane0.u_core_state.age``
+     - loads 4'b1000 out of reset
+     - c
+     - none
+
+Five of the ten are caught. Survivor 13 fails the locked bench itself in the simulator (``output did not drain``,
+45 errors in the workload run): the elastic buffer's read pointers are then reset only while ``age[3]`` is low in
+reset, which the simulator's start does not give. Sign-off's runs start the netlist from a random state
+(``+verilator+rand+reset+1``), in which the mutant went unseen. Survivors 15, 16, 93, 94 and 107 passed all 22
+directed cases.
+
+What was not run
+----------------
+
+- No equivalence proof between a patch and the mutated netlist (see Method).
+- Only the workload and drift runs of the locked bench were run on the patched copies, inside the gating check. The
+  other ten runs and the extra bench were not.
+- The directed cases were not run on survivors that the gating check or the bench had already caught (lane 7 and
+  13, top 0, 13 and 19). ``lane_reset_sot`` was not run on lane 14 or on top 23 and 25.
+- ``gating-runs`` and ``gating-cases``, which would put the gating probe in the other bench runs and the directed
+  cases, were not run on lane survivor 1.
+- No new test was written for the remaining survivors.
