@@ -473,7 +473,7 @@ ci:
 
 ci-rest: ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
     lock-scan lock-scan-bad long-stall long-stall-bad extra-resets check-copies cases cases-bad checks-bad ci-gate \
-    gating-check gating-check-bad reset-x-gate-bad
+    gating-check gating-check-bad reset-x-gate-bad mutant-survivors mutant-survivors-bad
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/plover_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_plover_lane
@@ -499,7 +499,8 @@ signoff: CHECK_LANE_STAGE = final
 signoff: SCAN_STAGE_plover_lane = final
 signoff: SCAN_STAGE_plover_top = final
 signoff: signoff-lane signoff-top checks port-timing view-timing scan-shift reset-x reset-x-final lock-scan long-stall \
-    extra-resets cases cases-gates gating-runs gating-check-bad gating-cases reset-x-gate-bad $(handoff_files)
+    extra-resets cases cases-gates gating-runs gating-check-bad gating-cases reset-x-gate-bad \
+    mutant-survivors $(handoff_files)
 	@$(handoff_run); package=$$?; failed=0; \
 	for level in $(signoff_levels); do \
 	    echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
