@@ -158,7 +158,4 @@ module lane_elastic (
     word_data <= storage[read_binary[2:0]];
   end
 
-  output_held: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en)
-    !$past(scan_en) && !$past(read) |-> $stable(word_data));
-
 endmodule

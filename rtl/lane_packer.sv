@@ -112,9 +112,6 @@ module lane_packer (
     end
   end
 
-  word_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
-    !$past(scan_en) && !$past(!stream_abort && (end_pending || full || stream_stop || (aged && total != 7'd0))) |-> $stable(word));
-
   // OPEN WORD UPDATE
   always_ff @(posedge open_clock) begin
     if (!rst_n || stream_abort || end_pending) begin

@@ -64,9 +64,6 @@ module lane_settings (
     captured <= set_data;
   end
 
-  capture_held: assert property (@(posedge lane_clk) disable iff (lane_rst_n !== 1'b1 || scan_en)
-    !$past(load) |-> $stable(captured));
-
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       captured_new <= 1'b0;

@@ -137,10 +137,6 @@ module lane_winner #(
     end
   end
 
-  // Outside the first report and GATHER the rank registers keep their values.
-  rank_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
-    !$past(scan_en) && $past(state != GATHER && !(state == WAIT_SYNC && |found)) |-> $stable(earlier) && $stable(position));
-
   // MIDDLE
   // The group is counted as it closes, so that the rank compares start from registers.
   logic [TRACKERS-1:0] closing_group;

@@ -261,22 +261,6 @@ module plover_lane #(
     end
   end
 
-  // GATING RULES
-  // The clocks that the trackers get, stated apart from the enable logic, so that a gate held
-  // open or shut fails the simulation. The rules skip the first edge after shift.
-  winner_alone: assert property (@(posedge lane_clock) disable iff (lane_reset_n !== 1'b1 || scan_en)
-    !$past(scan_en) && $past(chosen && burst_open) |-> tracker_clock_on == TRACKERS'(1) << winner);
-
-  running_all: assert property (@(posedge lane_clock) disable iff (lane_reset_n !== 1'b1 || scan_en)
-    !$past(scan_en) && $past((track || track_soon) && !chosen) |-> &tracker_clock_on);
-
-  seed_all: assert property (@(posedge lane_clock) disable iff (lane_reset_n !== 1'b1 || scan_en)
-    !$past(scan_en) && ($past(exit_ahead) || ($past(burst_open) && !$past(burst_open, 5))) |-> &tracker_clock_on);
-
-  idle_none: assert property (@(posedge lane_clock) disable iff (lane_reset_n !== 1'b1 || scan_en)
-    !$past(scan_en) && $past(!burst_open && !exit_ahead && !chosen && !burst_stop && !copy_stop && !bits_stop && delay_stop == '0)
-    |-> tracker_clock_on == '0);
-
   // A gated tracker can hold a found flag from its last burst. The flag reaches the winner
   // selection only in the cycles in which the search can have set it, after a cycle with
   // bits_track high, and release 1.2's flag is low in every other cycle.

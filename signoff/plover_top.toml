@@ -190,7 +190,7 @@ reason = "timebase Gray count and settings request, each bit taken by a three-fl
 
 [[crossing]]
 scheme = "other"
-from = ["u_config.hold"]
+from = ["u_config.g_hold[*].settings"]
 to = ["u_lane*.set_data"]
 reason = "settings held by the top until the acknowledge returns, and loaded by the partition only behind its synchronized request"
 
