@@ -166,3 +166,14 @@ Not run and open
 - A burst whose stop reaches ``u_winner`` before ``t3`` was not reached. In 25 bursts with no data and trailers of 0
   to 12 ns the stop always found ``u_winner`` in ``CHOSEN``, since it comes behind the LP filter. ``gated_trackers``
   reaches the nearest case, a burst that ends within 7 cycles of its sync and is dropped there (2 of the 25).
+
+Afterwards
+----------
+
+The two failing runs above were traced to the assertions, not to the gating. The first edge after shift is where
+``$past`` reached back across the last shift edge. In ``reset_together`` the simulator reported the pair copies' rule
+failing at instants with no edge of the lane's clock and with equal operands. Then sign-off's gate simulation of the
+top, which runs the partitions' RTL from random and all-ones starts, failed every run on the elastic output rule
+before the first reset. Every gating assertion left the RTL at commit 2dc54f0, and the locked bench's twelve runs, the
+directed cases and the gating runs pass without them (``make gating-runs``, ``make cases``).
+

@@ -178,3 +178,14 @@ Not run
   gates, gate simulation or scan shift through the chains.
 - No mutant draw and no gating check (the gating check is being written beside this work). The packer's open-word
   gate, the elastic buffer's word gates and the settings register gate have no assertion.
+
+Assertions taken out
+--------------------
+
+The assertions above served the locked bench on the RTL only. Sign-off's mutant runs simulate a netlist without
+assertions, and its gate simulation of the top runs the partitions' RTL from random and all-ones starts, where the
+elastic output rule fired before the first reset in all 24 runs (record run of the top at commit 66d1232). They left
+the RTL at commit 2dc54f0. Synthesis of both levels gave the same netlists byte for byte, so no layout changed. The
+gating check (run record Gating check of the trackers) holds the tracker rules, and the mutant survivors that only
+move a gate's clocked cycles are listed with it (run record Mutant survivors of release 1.3).
+

@@ -93,7 +93,7 @@ Partition
      - ``plover_lane.sv``:228, ``seed_window``
      - the ``burst_open`` rise term lost
      - a
-     - gating check (workload, drift), and the ``seed_all`` assertion
+     - gating check (workload, drift); the ``seed_all`` assertion of the RTL at the draw fired too, and is gone since
    * - 9
      - ``lane_settings.sv``:82, ``u_settings_gate``
      - enable inverted: the settings registers load in every cycle but the one after a capture and miss their reset
@@ -184,7 +184,7 @@ Top
      - ``plover_lane.sv``:242, ``u_lane0.tracker_clock_next``
      - ``winner[0]`` stuck at 1 in tracker 3's compare, so tracker 3 is also clocked when the winner is 2
      - a
-     - gating check, and the ``winner_alone`` assertion
+     - gating check; the ``winner_alone`` assertion of the RTL at the draw fired too, and is gone since
    * - 23
      - ``lane_settings.sv``:88, ``u_lane3.u_settings.settle_cycles``
      - reset and load values swapped
