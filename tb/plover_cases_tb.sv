@@ -3783,6 +3783,205 @@ module plover_cases_tb;
     gated_shift();
   endtask
 
+  // SETTINGS LOAD AND LANE RESET
+  // A write's settings take effect in the second lane cycle after the load, and a lane reset alone puts the
+  // lane's settings back to their reset values while it lasts.
+  longint settings_edges [4];
+  longint settings_load_edge [4];
+  longint settings_change_edge [4];
+  logic [31:0] settings_seen [4];
+
+  task automatic settings_watch(input int lane, input logic load);
+    logic [31:0] value;
+    settings_edges[lane]++;
+    if (case_name != "settings_timing") begin
+      return;
+    end
+    value = lane_settings(lane);
+    if (value !== settings_seen[lane] && settings_change_edge[lane] < 0) begin
+      settings_change_edge[lane] = settings_edges[lane];
+    end
+    settings_seen[lane] = value;
+    if (load === 1'b1) begin
+      settings_load_edge[lane] = settings_edges[lane];
+      settings_change_edge[lane] = -1;
+    end
+  endtask
+
+  always @(negedge lane_clk0) settings_watch(0, dut.u_lane0.u_settings.load);
+  always @(negedge lane_clk1) settings_watch(1, dut.u_lane1.u_settings.load);
+  always @(negedge lane_clk2) settings_watch(2, dut.u_lane2.u_settings.load);
+  always @(negedge lane_clk3) settings_watch(3, dut.u_lane3.u_settings.load);
+
+  task automatic case_settings_timing();
+    int late;
+    int wrong;
+    string detail;
+    reset_all();
+    control(4);
+    wait_cycles(60);
+
+    // Load latency
+    settings_load_edge = '{default: -1};
+    write(TRACKER, {tracker_word(222.222, 8)});
+    wait_cycles(60);
+    late = 0;
+    detail = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      longint latency;
+      latency = settings_change_edge[lane] - settings_load_edge[lane];
+      detail = {detail, $sformatf(" lane %0d %0d", lane, latency)};
+      late += settings_load_edge[lane] < 0 || latency != 2 || lane_settings(lane) !== tracker_word(222.222, 8);
+    end
+    check("load_latency", late == 0,
+          $sformatf("lane cycles from the load to the new settings (2 expected):%s", detail));
+
+    // Lane reset alone
+    wrong = 0;
+    detail = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] in_reset;
+      lane_rst_n[lane] = 1'b0;
+      #(8 * 712.0);
+      in_reset = lane_settings(lane);
+      #(8 * 712.0);
+      lane_rst_n[lane] = 1'b1;
+      wait_cycles(60);
+      detail = {detail, $sformatf(" lane %0d %08h", lane, in_reset)};
+      wrong += in_reset !== TRACKER_RESET;
+    end
+    check("reset_values", wrong == 0,
+          $sformatf("settings halfway through a lane reset (%08h expected):%s", TRACKER_RESET, detail));
+    next_burst("after_resets");
+  endtask
+
+  // TRIGGER QUEUE MARKS
+  // The aligner puts the start flag on the first byte of a burst only, and it reaches the tracker's queue with
+  // the queue empty, so no valid entry but the oldest ever holds one. Each burst's bytes of lane 0 end in
+  // exactly one end marker, whatever the byte count of the group that carries it. Neither changes an output,
+  // so both are watched inside the trigger path.
+  int marks_inside = 0;
+  int marks_starts = 0;
+  int marks_end_groups = 0;
+  int marks_end_pops = 0;
+  int marks_end_counts [5] = '{default: 0};
+  int marks_waiting = 0;
+
+  always @(posedge core_clk) begin
+    if (case_name == "trigger_marks" && core_rst_n === 1'b1) begin
+      if (((dut.u_trigger.u_tracker.entry_valid & dut.u_trigger.u_tracker.entry_start) >> 1) != 0) begin
+        marks_inside++;
+      end
+      if (dut.u_trigger.u_tracker.push_valid === 1'b1 && dut.u_trigger.u_tracker.push_start === 1'b1) begin
+        marks_starts++;
+      end
+      if (dut.u_trigger.u_lane_bytes0.accept === 1'b1 && dut.u_trigger.u_lane_bytes0.group_end === 1'b1) begin
+        marks_end_groups++;
+        marks_end_counts[dut.u_trigger.u_lane_bytes0.group_count > 4 ? 4 : dut.u_trigger.u_lane_bytes0.group_count]++;
+      end
+      if (dut.u_trigger.u_lane_bytes0.popped === 1'b1 && dut.u_trigger.u_lane_bytes0.head_end === 1'b1) begin
+        marks_end_pops++;
+      end
+      marks_waiting += dut.u_trigger.g_lane_bytes[1].u_lane_bytes.start_waiting === 1'b1;
+    end
+  end
+
+  task automatic case_trigger_marks();
+    int bursts;
+    int uneven;
+    setup(222.222);
+    bursts = 0;
+    uneven = 0;
+    for (int lanes = 1; lanes <= 4; lanes *= 2) begin
+      control(lanes);
+      wait_cycles(20);
+      for (int length = 1; length <= 12; length++) begin
+        expected_t expected[$];
+        bytes_t    data;
+        real       even [4] = '{default: 0.0};
+        int        ends_before;
+        ends_before = marks_end_pops;
+        data = {csi_short(), csi_long(length), csi_long(2 * length + 1), csi_short()};
+        split_packets(data, 1'b0, expected);
+        clear_records();
+        send_burst(data, lanes, 222.222, even, '{default: 0}, lane_mask(lanes));
+        settle();
+        judge_burst($sformatf("lanes%0d_length%0d", lanes, length), expected);
+        uneven += marks_end_pops - ends_before != 1;
+        bursts++;
+      end
+    end
+    note($sformatf("%0d bursts, %0d start pushes, lane 0 end groups by byte count %0d %0d %0d %0d %0d, %0d cycles of a start waiting on lane 1",
+                   bursts, marks_starts, marks_end_counts[0], marks_end_counts[1], marks_end_counts[2],
+                   marks_end_counts[3], marks_end_counts[4], marks_waiting));
+    check("start_at_head", marks_inside == 0 && marks_starts == bursts,
+          $sformatf("%0d start pushes for %0d bursts, %0d cycles with a start flag behind the oldest entry",
+                    marks_starts, bursts, marks_inside));
+    check("one_end_each", uneven == 0 && marks_end_pops == bursts && marks_end_groups == bursts,
+          $sformatf("%0d end markers left lane 0's queue for %0d end groups and %0d bursts, %0d bursts without exactly one",
+                    marks_end_pops, marks_end_groups, bursts, uneven));
+    check("end_counts_reached", marks_end_counts[2] > 0 && marks_end_counts[3] > 0,
+          $sformatf("%0d end groups of 2 bytes and %0d of 3", marks_end_counts[2], marks_end_counts[3]));
+  endtask
+
+  // ELASTIC BUFFER FULL
+  // The core clock stops for 400 ns in a four-lane burst, so each elastic buffer fills. Words that find it full
+  // are dropped, and every word read is the next one written, so the stored words come out in order. The stop
+  // also drops the burst's EOT word, which leaves the top's stream path in the burst, so the block is reset
+  // before the next burst.
+  logic [63:0] elastic_written [$];
+  int elastic_refused = 0;
+  int elastic_eot_refused = 0;
+  int elastic_read = 0;
+  int elastic_wrong = 0;
+  string elastic_detail = "";
+
+  always @(posedge lane_clk0) begin
+    if (case_name == "elastic_full") begin
+      if (dut.u_lane0.u_elastic.write === 1'b1) begin
+        elastic_written.push_back(dut.u_lane0.u_elastic.write_word);
+      end else if (dut.u_lane0.u_elastic.write_valid === 1'b1 && dut.u_lane0.u_elastic.full === 1'b1) begin
+        elastic_refused++;
+        elastic_eot_refused += dut.u_lane0.u_elastic.write_word[24] === 1'b1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (case_name == "elastic_full" && dut.u_lane0.u_elastic.word_valid === 1'b1) begin
+      logic [63:0] expected_word;
+      expected_word = elastic_written.size() > 0 ? elastic_written.pop_front() : 'x;
+      elastic_read++;
+      if (dut.u_lane0.u_elastic.word_data !== expected_word) begin
+        if (elastic_wrong == 0) begin
+          elastic_detail = $sformatf("word %0d read %016h, written %016h", elastic_read,
+                                     dut.u_lane0.u_elastic.word_data, expected_word);
+        end
+        elastic_wrong++;
+      end
+    end
+  end
+
+  task automatic case_elastic_full();
+    real even [4] = '{default: 0.0};
+    setup(222.222);
+    send_burst(frame_data(4, 64), 4, 222.222, even);
+    wait_stream_start(0);
+    wait_cycles(40);
+    force core_clk = 1'b0;
+    #400000.0;
+    release core_clk;
+    settle();
+    note($sformatf("%0d words read, %0d refused while full (%0d EOT), %0d written and not read", elastic_read,
+                   elastic_refused, elastic_eot_refused, elastic_written.size()));
+    check("full_reached", elastic_refused > 0, $sformatf("%0d words found lane 0's buffer full", elastic_refused));
+    check("words_in_order", elastic_wrong == 0 && elastic_read > 0 && elastic_written.size() == 0,
+          elastic_wrong == 0 ? $sformatf("%0d words read as written", elastic_read) :
+                               $sformatf("%0d words out of order, first %s", elastic_wrong, elastic_detail));
+    setup(222.222);
+    next_burst("after_reset");
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -3821,6 +4020,9 @@ module plover_cases_tb;
       "config_behind_read": case_config_behind_read();
       "given_up_sot": case_given_up_sot();
       "gated_trackers": case_gated_trackers();
+      "settings_timing": case_settings_timing();
+      "trigger_marks": case_trigger_marks();
+      "elastic_full": case_elastic_full();
       default: begin
         $display("ERROR unknown case %s", case_name);
         checks_failed++;
