@@ -46,15 +46,20 @@ top. Each survivor then went through:
 catches its mutant. ``make mutant-survivors-bad`` gives it a list with two false catches (lane 1 by the gating check,
 lane 100 by ``gated_trackers``) and passes only when both are reported.
 
-On main's RTL with these patches, ``make mutant-survivors`` gave:
+On main's RTL with these patches and the cases of the next section, ``make mutant-survivors`` gave the lines below,
+besides a ``SURVIVOR`` line for each of the ten survivors that stay listed:
 
 ::
 
    CAUGHT lane_7 by the gating check
+   CAUGHT lane_9 by case settings_timing
    CAUGHT lane_13 by the gating check
    CAUGHT lane_14 by case shift_clocks
+   CAUGHT lane_109 by case elastic_full
    CAUGHT top_0 by the gating check
    CAUGHT top_13 by the bench
+   CAUGHT top_15 by case trigger_marks
+   CAUGHT top_16 by case trigger_marks
    CAUGHT top_19 by the gating check
    CAUGHT top_23 by case f5_core_reset
    CAUGHT top_25 by case deskew_tag_wrap
@@ -98,7 +103,7 @@ Partition
      - ``lane_settings.sv``:82, ``u_settings_gate``
      - enable inverted: the settings registers load in every cycle but the one after a capture and miss their reset
      - b
-     - none
+     - case ``settings_timing``
    * - 10
      - ``lane_domain_state.sv``:14, ``u_core_state.age``
      - loads 1 out of reset, so ``reset_aged`` rises a cycle early
@@ -143,11 +148,12 @@ Partition
      - ``lane_elastic.sv``:69, ``write``
      - ``!full`` stuck at 1
      - b
-     - none
+     - case ``elastic_full``
 
-Three of the twelve are caught, and the other nine are weaknesses of the project's checks. The gating check cannot
-see survivor 1, because no run drives LP-10 while the lane is in REQUEST. Survivors 9, 15, 23, 91, 100, 102 and 109
-passed all 22 directed cases, and survivors 1 and 10 did too.
+Five of the twelve are caught, and the other seven are weaknesses of the project's checks. The gating check cannot
+see survivor 1, because no run drives LP-10 while the lane is in REQUEST. Survivors 15, 23, 91, 100 and 102 passed all
+22 directed cases of the first draw's record, and survivors 1 and 10 did too. Survivors 9 and 109 are caught by cases
+added for them (see Cases for the survivors).
 
 Top
 ---
@@ -174,12 +180,12 @@ Top
      - ``top_trigger_align.sv``:264, ``push_start``
      - stuck at 1
      - b
-     - none
+     - case ``trigger_marks``
    * - 16
      - ``top_trigger_lane.sv``:82, ``u_lane_bytes0.item_end``
      - ``group_count[0]`` inverted in item 2's compare
      - b
-     - none
+     - case ``trigger_marks``
    * - 19
      - ``plover_lane.sv``:242, ``u_lane0.tracker_clock_next``
      - ``winner[0]`` stuck at 1 in tracker 3's compare, so tracker 3 is also clocked when the winner is 2
@@ -211,11 +217,75 @@ Top
      - c
      - none
 
-Five of the ten are caught. Survivor 13 fails the locked bench itself in the simulator (``output did not drain``,
+Seven of the ten are caught. Survivor 13 fails the locked bench itself in the simulator (``output did not drain``,
 45 errors in the workload run): the elastic buffer's read pointers are then reset only while ``age[3]`` is low in
 reset, which the simulator's start does not give. Sign-off's runs start the netlist from a random state
-(``+verilator+rand+reset+1``), in which the mutant went unseen. Survivors 15, 16, 93, 94 and 107 passed all 22
-directed cases.
+(``+verilator+rand+reset+1``), in which the mutant went unseen. Survivors 93, 94 and 107 passed all 22 directed cases
+of the first draw's record, and 15 and 16 are caught by a case added for them.
+
+Cases for the survivors
+-----------------------
+
+Three directed cases were added for the survivors of class (b). Each was run on main's RTL, where it passes, and on
+the survivor's patched copy, where it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks
+     - survivors caught
+     - failing checks on the patched copy
+   * - ``settings_timing``
+     - a ``TRACKER`` write reaches each lane's settings in the second lane cycle after the load, and a lane reset alone
+       puts them back to their reset values while it lasts
+     - lane 9
+     - ``load_latency`` (3 cycles in every lane), ``reset_values`` (``08362501`` for ``a0362500``)
+   * - ``trigger_marks``
+     - 36 bursts on one, two and four lanes whose lane-0 end groups hold 0 to 3 bytes (9 of each). Only the first
+       push of a burst carries the start flag, and no valid entry of the tracker's queue but the oldest holds one.
+       Every burst leaves exactly one end marker in lane 0's trigger queue
+     - top 15, top 16
+     - top 15: ``start_at_head`` (2,355 start pushes for 36 bursts). Top 16: ``one_end_each`` (18 bursts without
+       exactly one end marker)
+   * - ``elastic_full``
+     - the core clock stops for 400 ns in a four-lane burst, so lane 0's elastic buffer refuses 19 words. Every word
+       read is the next word written
+     - lane 109
+     - ``full_reached`` (no word refused), ``words_in_order`` (11 words out of order)
+
+Survivors 15 and 16 of the top left every packet and mark of ``trigger_marks`` as sent, and only the checks above
+failed. With push_start stuck at 1, the tracker still leaves its wait state only on an entry that reaches an empty
+queue, and that entry carries the start flag anyway. Top 16 drops the end marker of a lane-0 group of 2 bytes and
+doubles that of a group of 3, and the aligner still ends the burst from the other lanes or its idle time-out. The case
+therefore watches the trigger path's own signals. A first version of ``one_end_each`` compared only the totals, and on
+top 16 the 9 lost and 9 doubled end markers cancelled, so it counts each burst on its own.
+
+The first version of ``elastic_full`` judged the next burst without a reset. After the stop that burst came out with 6
+packets for 5, and packet 1 lacked its mark (out_trigger low for slots 08). The stop had also dropped lane 0's EOT word,
+one of the 19 refused words, so the top's stream path stayed in the burst. A stopped core clock is outside the
+specification, but the result is listed here as a weakness: nothing tells the top that a partition dropped words. The
+case now resets the block before its last burst.
+
+On commit 26e1f77 with the three cases, ``make cases`` passed all 25 cases in 5 min 15 s at 3 build threads, and
+``make cases-bad`` passed, with every check of the new cases failing under ``+bad_expect`` (4, 75 and 4 checks).
+``make mutant-survivors`` and ``make mutant-survivors-bad`` passed in the same tree.
+
+These survivors stay listed:
+
+- Partition 15, 23, 91, 100 and 102 sit in one tracker's bit positions, phase zones, sync search or the winner's
+  position of a late group member. Survivors 15, 91 and 100 move the position of a sync report, which can change
+  which of two neighbouring trackers wins. Survivors 23 and 102 change one tracker's phase steps, which matter only
+  when that tracker wins and the data drift. This rests on reasoning. A case would need a reference for the winner or
+  for one tracker's loop, and none was written in this job.
+- Top 93 needs an SOT word of fewer than 8 bits without EOT on trigger lane 1. No case gives one: ``trigger_marks``
+  counted no cycle of ``start_waiting`` on lane 1 in its 36 bursts. The packer closes a word after 10 lane cycles at
+  most, which at the longest UI of 15 samples hold more than 10 bits. We found no traffic within the specification
+  that gives a shorter one, but this rests on reasoning, not on a run. No case was written for it.
+- Top 94 differs from the RTL only where an invalid entry 7 of the tracker's queue holds a start flag. Entries behind
+  the oldest never get one from a push, as ``start_at_head`` checks, so in this reasoning only an unreset power-up value
+  of that flag can expose the mutant. ``trigger_marks`` passed on it. No run was made from a random power-up state.
+- Partition 1 and 10 and top 107 are of classes (a) and (c), and no case was written for them.
 
 What was not run
 ----------------
@@ -227,4 +297,4 @@ What was not run
   13, top 0, 13 and 19). ``lane_reset_sot`` was not run on lane 14 or on top 23 and 25.
 - ``gating-runs`` and ``gating-cases``, which would put the gating probe in the other bench runs and the directed
   cases, were not run on lane survivor 1.
-- No new test was written for the remaining survivors.
+- No new test was written for partition survivors 1, 10, 15, 23, 91, 100 and 102 or for top survivors 93, 94 and 107.
