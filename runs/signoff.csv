@@ -3,36 +3,37 @@ plover_lane,bench_cycles,11348
 plover_lane,bench_line_gbps,18
 plover_lane,bench_lock_ui,62.3
 plover_lane,bench_trigger_latency_cycles,29.1
-plover_lane,cell_area_um2,6180.11
+plover_lane,cell_area_um2,6242.34
 plover_lane,core_area_um2,9258.88
 plover_lane,die_area_um2,9704.45
 plover_lane,excepted_endpoints,272
 plover_lane,exceptions,22
-plover_lane,hold_slack_ns,0.001031
+plover_lane,hold_slack_ns,0.005226
 plover_lane,max_delays_ns,1
 plover_lane,period_ns,0.711
-plover_lane,power_mw,26.2687
-plover_lane,setup_slack_ns,0.001348
-plover_lane,synth_cells,35911
-plover_lane,timed_endpoints,34296
-plover_lane,wire_length_um,164394
+plover_lane,power_mw,5.43761
+plover_lane,setup_slack_ns,0.00883
+plover_lane,synth_cells,36361
+plover_lane,timed_endpoints,34394
+plover_lane,wire_length_um,168601
 plover_top,bench_cycles,11348
 plover_top,bench_line_gbps,18
 plover_top,bench_lock_ui,62.3
 plover_top,bench_trigger_latency_cycles,29.1
-plover_top,cell_area_um2,8079.45
-plover_top,core_area_um2,55899.7
-plover_top,die_area_um2,56945.4
+plover_top,cell_area_um2,7900.57
+plover_top,core_area_um2,55868.7
+plover_top,die_area_um2,56914.1
 plover_top,excepted_endpoints,460
 plover_top,exceptions,16
-plover_top,hold_slack_ns,0.005578
+plover_top,hold_slack_ns,0.006862
 plover_top,max_delays_ns,0.5
+plover_top,own_power_mw,16.3733
 plover_top,period_ns,0.711
-plover_top,power_mw,161.332
-plover_top,setup_slack_ns,0.01595
-plover_top,synth_cells,43228
-plover_top,timed_endpoints,42790
-plover_top,wire_length_um,382396
+plover_top,power_mw,67.4562
+plover_top,setup_slack_ns,0.028229
+plover_top,synth_cells,37695
+plover_top,timed_endpoints,43292
+plover_top,wire_length_um,304761
 plover_top_eco,bench_cycles,11348
 plover_top_eco,bench_line_gbps,18
 plover_top_eco,bench_lock_ui,62.3
