@@ -1037,6 +1037,71 @@ ones where it says so.
      - 0 judged
      - 8,202.2
 
+   * - Tree stage of release 1.2 on a trial gated partition, a gate on each tracker and sample copy in the work
+       tree (Clock trees through the clock gates)
+     - 350b846 with the trial RTL in the work tree
+     - plover_lane
+     - tree; gated registers about 200 ps after the free ones, lane_clk skew 304.4 ps
+     - -124.1
+     - -917.8
+     - +5.0
+     - not routed
+     - not routed
+     - 6,342.9
+   * - The same trial partition, trees from the clock sources (Clock trees through the clock gates)
+     - 7c4ceaf with the trial RTL in the work tree
+     - plover_lane
+     - tree; every gate within 7 ps of the free mean, report_clock_skew 102.9 ps
+     - +0.8
+     - 0
+     - +9.3
+     - not routed
+     - not routed
+     - not recorded
+   * - Both levels on the gated RTL of its authors' branches, flow 7c4ceaf to b89c05d (Clock trees through the clock
+       gates)
+     - b89c05d with that RTL in the work tree
+     - plover_top
+     - timing ECO; flat ``core_clk`` skew 138.0 ps, ``lane_clk`` insertion 644.0 ps and ``shift`` skew 142.3 ps
+       over their limits
+     - +9.0
+     - 0
+     - +5.7
+     - not recorded, router 0 violations
+     - 0
+     - not recorded
+   * - The same with the gated early leaf and the buffer column's blockage (Clock trees through the clock gates)
+     - 44e71f1 with that RTL in the work tree
+     - plover_top
+     - timing ECO; flat ``shift`` skew 125.0 ps over its limit, the rest met
+     - +10.1
+     - 0
+     - +1.1
+     - not recorded, router 0 violations
+     - 0
+     - not recorded
+   * - Both levels of main with the gate trim, ``make THREADS=8 final-top`` (Clock trees through the clock gates)
+     - 60c116a with 66d1232's flow
+     - plover_lane
+     - routed; sign-off slack and clocks pass, power 5.438 mW
+     - +2.1 (+8.83 sign-off)
+     - 0
+     - +4.2 (+5.23 sign-off)
+     - global routes 5 tracks over, router 0 violations
+     - 0
+     - 6,242.3
+   * - The same build (Clock trees through the clock gates)
+     - 60c116a with 66d1232's flow
+     - plover_top
+     - timing ECO; sign-off slack and clocks pass, own logic 16.37 mW; flat ``shift`` insertion 642.7 ps and skew
+       125.8 ps over their limits at SS
+     - +11.2 (+28.23 sign-off)
+     - 0
+     - +6.7 (+6.86 sign-off)
+     - global routes 8 tracks over, router 0 violations
+     - 0
+     - 7,900.6
+
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
 check (Mutant draws). The partition's power grid pitch was chosen from estimates on the layout after the tree (Partition
