@@ -1397,6 +1397,31 @@ Two more can survive where the bench does not reach the cases that show them: th
 (the hold register then follows ``TRACKER`` and its reset value in every cycle) and the gates of the FIFOs' second
 queued word (which the workload never fills). Every other gate held open loads new data into its bank.
 
+Measured power
+--------------
+
+Sign-off's power check on the first layouts of the gated RTL (record runs of commit 66d1232's layout, the same
+workload, corner and settings as official run 17) gave the partition 5.44 mW and the top 67.46 mW, of which
+16.37 mW is the top's own logic. The partition's figure lies inside the estimate of 4.7 to 5.3 mW plus the gates, and
+the top's own logic came 1.4 mW under the estimate of 17.8 mW, since the leaves behind the top's gates went quiet too.
+
+============================  ===========================  ===========================
+Figure (mW)                   ``plover_lane``, 1.2 / 1.3   ``plover_top``, 1.2 / 1.3
+============================  ===========================  ===========================
+``power_mw``                  26.27 / 5.44                 161.67 / 67.46
+``clock_power_mw``            6.02 / 1.58                  7.95 / 6.97
+``sequential_power_mw``       16.92 / 2.96                 17.29 / 7.73
+``combinational_power_mw``    3.32 / 0.90                  2.01 / 1.66
+``internal_power_mw``         19.58 / 3.83                 25.06 / 15.85
+``switching_power_mw``        6.60 / 1.52                  6.39 / 4.68
+``leakage_power_mw``          0.09 / 0.08                  1.14 / 1.17
+Top's own logic               not a figure here            27.25 / 16.37
+============================  ===========================  ===========================
+
+The top's figures include the partitions at their own run's figure and the SRAMs, as sign-off counts them, and its
+internal, switching and leakage figures include the SRAMs' Liberty power. The top's clock tree still draws 6.97 mW:
+its trunk and the buffers above the gates run in every cycle.
+
 Release 1.1 ECO
 ===============
 
