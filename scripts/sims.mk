@@ -96,11 +96,12 @@ $(addprefix lock-scan-,$(lock_scan_cases)): lock-scan-%:
 	$(call sim_check,$*, \
 	    $(call bench_sim,$(reset_x_models),$(lock_scan_sources),+test=$* +period_ns=0.711),$*,LOCK_SCAN PASS,)
 
-# The winner before the even group took the nearer middle tracker, on the scan that found its late locks.
-lock_scan_bad_sources := $(patsubst rtl/lane_winner.sv,tests/cases/lock_scan_bad/lane_winner.sv,$(lock_scan_sources))
+# The winner before the even group took the nearer middle tracker, on the scan that found its late locks. The fault is
+# a patch of today's winner selection, applied to a copy.
+lock_scan_bad_sources = $(call patched_copy,lock_scan_bad,$(lock_scan_sources))
 
 .PHONY: lock-scan-bad
-lock-scan-bad:
+lock-scan-bad: $(PATCHED)/lock_scan_bad/patched
 	$(call sim_check,lock_scan_bad, \
 	    $(call bench_sim,$(reset_x_models),$(lock_scan_bad_sources),+test=lock_centre +period_ns=0.711), \
 	    lock_scan_bad,LOCK_SCAN PASS,--expect tests/cases/lock_scan_bad/expected.txt)
