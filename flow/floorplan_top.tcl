@@ -155,35 +155,24 @@ proc partition_pin {net depth} {
 }
 
 set west_count 0
-set centre_ports {}
-set banded [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} { continue }
   set iterm [expr {[$bterm getNet] == "NULL" ? "" : [partition_pin [$bterm getNet] 2]}]
-  if {$iterm eq ""} {
-    lappend centre_ports $name
-    continue
-  }
+  if {$iterm eq ""} { continue }
   set partition_box [[$iterm getInst] getBBox]
   set box [$iterm getBBox]
   if {[$box xMin] <= [$partition_box xMin] + [$block micronsToDbu 1.0]} {
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
     incr west_count
-  } else {
-    dict lappend banded "right:[ord::dbu_to_microns [$partition_box yMin]]-[ord::dbu_to_microns [$partition_box yMax]]" $name
   }
 }
-puts "FLOORPLAN $west_count lane pins on the west edge, [llength [concat {*}[dict values $banded]]] in partition bands"
+puts "FLOORPLAN $west_count lane pins on the west edge"
 
-# The clock enters at the centre of the east edge, with the stream, trigger, configuration and test
-# ports around it.
+# The clock enters at the centre of the east edge. The stream, trigger, configuration and test ports
+# around it keep the places that the pin placer gave them in release 1.0 (flow/plover_top_pins.tcl),
+# whatever the netlist now holds. Placed again for the gated netlist, 246 of them moved, test_clk
+# 62 um south of the clock trunk, which put the partitions' test_clk pins 45 ps later.
 place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-set span [expr {$output_span * $die_height / 2}]
-set_io_pin_constraint -pin_names $centre_ports -region "right:[expr {$die_height / 2 - $span}]-[expr {$die_height / 2 + $span}]"
-dict for {region names} $banded {
-  set_io_pin_constraint -pin_names $names -region $region
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude left:* -exclude top:* -exclude bottom:*
+source flow/plover_top_pins.tcl

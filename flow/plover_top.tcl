@@ -39,7 +39,6 @@ set short_row 14.0                        ;# rows shorter than this get a tap by
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set output_span 0.60                      ;# share of the east edge, centred, for stream, trigger and configuration
 
 # POWER GRID
 set rail_width 0.018
