@@ -102,6 +102,12 @@ against 64%). The pins that the pin placer set in release 1.0 are placed from ``
 ``scripts/pin_plan.py`` writes from release 1.0's floorplan DEF. All 180 pins and the die area are equal to release
 1.2's.
 
+The top's pin placer moved 246 of its 460 pins on the gated netlist too. ``test_clk`` went from 150.156 um to 88.044 um
+up the east edge, 62 um south of the trunk in the middle of the strip. Its port net took 18.3 fF in place of 9.4 fF,
+and the partitions' ``test_clk`` pins read 213.5 ps at the tree stage in place of 168.9 ps. That made the flat
+``shift`` failure below. The top now keeps release 1.0's pins from ``flow/plover_top_pins.tcl`` in the same way, all 460
+are equal to release 1.2's, and the partitions' ``test_clk`` pins read 170.6 ps.
+
 Results
 -------
 
@@ -209,7 +215,22 @@ and the partitions' latest sinks, the sample copies of the pair gates that the g
 sit on top of that. An earlier build of main at 5c4a205 with the same flow passed at 606.1 ps and 114.4 ps. Sign-off's
 own ``clocks`` group passes on both levels; it does not judge the insertion or skew limits of the requirements.
 
-Sign-off's ``slack`` and ``clocks`` groups on the same layouts: the partition at +8.83 ps of setup and +5.23 ps of
+With the top's pins kept and the same partition, the top's timing ECO ended at +8.6 ps of
+setup and +6.4 ps of hold, and the flat check read:
+
+::
+
+   PASS insertion/func/core_clk            latest 637.0 ps at u_stream.g_lane[3].u_bytes.word_bits[30]$_DFF_P_/CLK, mean 572.7 ps, 10583 sinks, limit 640 ps from the top port
+   FAIL skew/func/core_clk                 127.0 ps, earliest 510.1 ps at u_lane3/u_status.burst_error$_DFF_P_/CLK, less 0.0 ps of the shared trunk, limit 120 ps
+   PASS insertion/shift/test_clk           latest 628.8 ps at u_lane3/g_pair[2].sample_copy[16]$_DFF_P_/CLK, mean 567.0 ps, 44287 sinks, limit 640 ps from the top port
+   FAIL skew/shift/test_clk                124.4 ps, earliest 504.4 ps at u_lane0/u_status.burst_error$_DFF_P_/CLK, less 0.0 ps of the shared trunk, limit 120 ps
+
+The latest top sinks sit behind the input gate of ``u_stream``'s lane 3 byte assembler, 17.7 ps after the flops' mean
+on sign-off's extraction, and every cell of that branch is already at the fastest flavour, so neither trim can move
+it. A trim at the timing ECO that also speeds late gates and passes over a cell that does not help was tried on this
+layout, changed nothing and was dropped. The skew stays open on both layouts, by 4 to 7 ps.
+
+Sign-off's ``slack`` and ``clocks`` groups on the layouts of the first build: the partition at +8.83 ps of setup and +5.23 ps of
 hold (release 1.2: +1.1 ps and +1.2 ps), the top at +28.23 ps and +6.86 ps (release 1.0's top +18.4 ps and +4.2 ps,
 release 1.2's ECO +2.89 ps and +1.92 ps).
 
@@ -274,8 +295,9 @@ against 100 mW. That sum is ours, not sign-off's, and the release's own runs giv
 What failed or was not checked
 ------------------------------
 
-- The project's flat clock check fails in ``shift`` at SS on the build of main at 60c116a (insertion 642.7 ps, skew
-  125.8 ps), see above. Its cause in the top's ``test_clk`` trunk was not traced to the end.
+- The project's flat clock check fails at SS on both builds of main at 60c116a: in ``shift`` (642.7 ps and 125.8 ps)
+  before the top kept its pins, and on skew in both modes (127.0 ps and 124.4 ps) after. The late gated branch at the
+  top was not mended. Sign-off's slack, clocks and power were not run on the layout with the top's pins kept.
 - The release's own sign-off runs give the figures that count. We ran sign-off's power, slack and clocks groups on
   these layouts, and not its other groups (bench, equivalence, DRC, LVS, IR and the rest).
 - The top's power with each partition at its own run's figure was not taken by sign-off here (see above).

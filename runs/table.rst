@@ -1101,6 +1101,17 @@ ones where it says so.
      - global routes 8 tracks over, router 0 violations
      - 0
      - 7,900.6
+   * - The same with the top's pins kept from release 1.0 (Clock trees through the clock gates)
+     - 60c116a with 66d1232's flow and the top's pin plan
+     - plover_top
+     - timing ECO; all 460 pins as in release 1.2, flat skew 127.0 ps (``func``) and 124.4 ps (``shift``) over
+       the limit at SS, insertion met
+     - +8.6
+     - 0
+     - +6.4
+     - router 0 violations
+     - 0
+     - 7,907.8
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
