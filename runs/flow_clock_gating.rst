@@ -228,7 +228,8 @@ setup and +6.4 ps of hold, and the flat check read:
 The latest top sinks sit behind the input gate of ``u_stream``'s lane 3 byte assembler, 17.7 ps after the flops' mean
 on sign-off's extraction, and every cell of that branch is already at the fastest flavour, so neither trim can move
 it. A trim at the timing ECO that also speeds late gates and passes over a cell that does not help was tried on this
-layout, changed nothing and was dropped. The skew stays open on both layouts, by 4 to 7 ps.
+layout, changed nothing and was dropped. The skew stays open on both layouts, by 4 to 7 ps. Sign-off's ``slack`` and ``clocks`` groups pass on this top with
++13.04 ps of setup and +6.41 ps of hold, the partition unchanged.
 
 Sign-off's ``slack`` and ``clocks`` groups on the layouts of the first build: the partition at +8.83 ps of setup and +5.23 ps of
 hold (release 1.2: +1.1 ps and +1.2 ps), the top at +28.23 ps and +6.86 ps (release 1.0's top +18.4 ps and +4.2 ps,
@@ -297,7 +298,7 @@ What failed or was not checked
 
 - The project's flat clock check fails at SS on both builds of main at 60c116a: in ``shift`` (642.7 ps and 125.8 ps)
   before the top kept its pins, and on skew in both modes (127.0 ps and 124.4 ps) after. The late gated branch at the
-  top was not mended. Sign-off's slack, clocks and power were not run on the layout with the top's pins kept.
+  top was not mended. Sign-off's power was not run on the layout with the top's pins kept.
 - The release's own sign-off runs give the figures that count. We ran sign-off's power, slack and clocks groups on
   these layouts, and not its other groups (bench, equivalence, DRC, LVS, IR and the rest).
 - The top's power with each partition at its own run's figure was not taken by sign-off here (see above).

@@ -1105,10 +1105,10 @@ ones where it says so.
      - 60c116a with 66d1232's flow and the top's pin plan
      - plover_top
      - timing ECO; all 460 pins as in release 1.2, flat skew 127.0 ps (``func``) and 124.4 ps (``shift``) over
-       the limit at SS, insertion met
-     - +8.6
+       the limit at SS, insertion met; sign-off slack and clocks pass
+     - +8.6 (+13.04 sign-off)
      - 0
-     - +6.4
+     - +6.4 (+6.41 sign-off)
      - router 0 violations
      - 0
      - 7,907.8
