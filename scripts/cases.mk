@@ -86,7 +86,7 @@ gate_sources = $(GATES)/netlist.v $(plover_lane_RTL) $(SRAM_MODEL) tb/plover_tb_
 
 $(GATES)/netlist.v: $$(BUILD)/$$(TOP_BUILD)/final.v scripts/gate_probes.py scripts/scan_shift.py
 	@mkdir -p $(@D)
-	python3 scripts/gate_probes.py --netlist $< --kit $(CELL_MODELS) --models $(GATES)/cells.v \
+	python3 scripts/gate_probes.py --netlist $< --kit $(CELL_MODELS) --rtl $(plover_lane_RTL) --models $(GATES)/cells.v \
 	    --bench tb/plover_cases_tb.sv --out $@
 
 .PHONY: cases-gates drift-gates $(addprefix case-gates-,$(gate_cases))

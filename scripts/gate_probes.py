@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--models", required=True, help="cell models of the netlist's masters")
     parser.add_argument("--bench", nargs="+", required=True, help="benches whose paths into dut are probed")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl", nargs="*", default=[], help="RTL simulated beside the netlist, whose kit cells need models too")
     arguments = parser.parse_args()
     text = open(arguments.netlist).read()
 
@@ -24,6 +25,8 @@ def main():
         masters.add(master)
         if not pins.strip():
             physical.add(master)
+    for source in arguments.rtl:
+        masters.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", open(source).read(), re.M))
     cell_models(arguments.kit, masters, physical, arguments.models)
     if "endmodule" not in text:
         sys.exit("no endmodule in " + arguments.netlist)

@@ -145,7 +145,7 @@ RESET_X_FINAL := $(SIMS)/reset_x_final
 
 $(RESET_X_FINAL)/cells.v: $$(BUILD)/$$(TOP_BUILD)/final.v scripts/eco_cell_models.py scripts/scan_shift.py
 	@mkdir -p $(@D)
-	python3 scripts/eco_cell_models.py --netlist $< --kit $(CELL_MODELS) --out $@
+	python3 scripts/eco_cell_models.py --netlist $< --kit $(CELL_MODELS) --rtl $(plover_lane_RTL) --out $@
 
 .PHONY: reset-x-final
 reset-x-final: $(RESET_X_FINAL)/cells.v
