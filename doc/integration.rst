@@ -7,10 +7,12 @@ copies of the hardened lane partition ``plover_lane`` and eight ``fakeregfile_12
 top's ports. The partition's views are handed over as well, because the top's layout and timing are built on them.
 
 The block is signed off in release 1.2 (commit 0d623c7, official run 17): the partition of release 1.0 and the top
-of release 1.2's functional ECO, whose database is the one handed over as ``plover_top``. Release 1.2's ECO patches
-and configurations are held in that commit. From release 1.3 on, both levels are built from the RTL, and the top is
-handed over from its own database. Every open item is listed at the end, with its figure and cause. The tables in these
-notes are generated from the hand-off package by ``make integration-tables``, and each names the run it comes from.
+of release 1.2's functional ECO. Release 1.2's ECO patches and configurations are held in that commit. Release 1.3
+gates the clocks of both levels and builds both from the RTL. Its candidate (commit dcd17a2, official run 18) is not
+signed off: sign-off's mutant check misses its bar at both levels, and the project's flat clock check and the top's
+lane input timing miss their limits at SS (Open items). The tables in these notes are generated from run 18's
+hand-off package by ``make integration-tables``, and each names the run it comes from. Every open item is listed at
+the end, with its figure and cause.
 
 Hand-off package
 ================
@@ -173,8 +175,8 @@ clock the timer takes the view's clock tree paths out of its arcs, and the input
 SS than flat timing. The view's checks already hold the block's derated paths, while its delays (clock to output and
 clock tree paths) carry no derate. The chip must derate the view's delays by its 5% OCV, as it does every cell's, and
 leave its checks as they are. Without that derate the outputs read 37 to 44 ps optimistic at SS. With both, every port
-agrees with flat timing to 4.2 ps and every clock tree path to 1.2 ps at SS, and to 2.3 and 0.4 ps at FF (the ECO's
-views in official run 16, from ``make checks-eco`` at commit eab1dba).
+agrees with flat timing to 3.6 ps and every clock tree path to 1.6 ps at SS, and to 1.3 and 0.3 ps at FF (the top's
+views in official run 18, from ``make view-timing`` at commit dcd17a2).
 
 Two kinds of port are not compared. Flat timing bounds the resets by the constraints' maximum delays from the port,
 while the view gives a setup check at the reset synchronizer's first stage. The chip must treat the reset ports as
@@ -253,8 +255,8 @@ the two levels add, so we share the 3% as 2.5% in the top and 0.5% inside a part
 to the block's bumps is outside the 3% and is the chip's to budget. The figures below give what the block uses of its
 share.
 
-In official run 16 the ECO's sign-off run read the partition's finished run, so the Figures table counts each
-partition at the power of its own run.
+In official run 18 the top's sign-off run read the partition's finished run, so the Figures table counts each
+partition at the power of its own run, 5.44 mW.
 
 Test
 ====
