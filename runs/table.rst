@@ -1112,6 +1112,38 @@ ones where it says so.
      - router 0 violations
      - 0
      - 7,907.8
+   * - Record runs of release 1.3, ``--record``, out build/signoff/record_plover_lane2 and record_plover_top (Release
+       1.3)
+     - 66d1232 layout, 26e1f77
+     - plover_lane, plover_top
+     - ``SIGNOFF FAIL`` on mutants (and the top's levels), 19 and 18 figures recorded
+     - +8.83 and +28.2 (sign-off)
+     - 0
+     - +5.23 and +6.86 (sign-off)
+     -
+     - 0 judged
+     - 6,242.3 and 7,900.6
+   * - Official run 18, ``make -k -j3 THREADS=8 RELEASE=1 signoff`` from a fresh clone, 3,810 s, exit 2 (Release 1.3)
+     - dcd17a2
+     - plover_lane
+     - ``SIGNOFF FAIL``, 27 of 28 groups, mutants 22 of 30; power 5.44 mW
+     - +8.83 (sign-off)
+     - 0
+     - +5.23 (sign-off)
+     -
+     - 0 judged
+     - 6,242.3
+   * - The same run 18 (Release 1.3)
+     - dcd17a2
+     - plover_top
+     - ``SIGNOFF FAIL``, 28 of 30 groups, mutants 23 of 30, levels; power 67.46 mW, own logic 16.37 mW; flat
+       ``test_clk`` 642.7 ps and 125.8 ps in ``shift`` at SS
+     - +28.2 (sign-off)
+     - 0
+     - +6.86 (sign-off)
+     -
+     - 0 judged
+     - 7,900.6
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
