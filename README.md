@@ -224,7 +224,7 @@ and four directed cases (three of them new) catch twelve of them, `make mutant-s
 have no test. The partition's lane power of 5.44 mW, the top's 67.46 mW and every figure of the table above come from
 run 18's sign-off runs, and the layout picture at the top of this page is run 18's top.
 
-CI passed on a clean clone of `@CICOMMIT@` with an empty HOME in @CITIME@ at the default threads.
+CI passed on a clean clone of `6221db9` with an empty HOME in 1,698 s (28 minutes) at the default threads, with sign-off's mutant groups open under `plover_*:mutants:all`. Commits after it change records and documents only.
 
 ## Release 1.2
 
