@@ -121,6 +121,9 @@ line while the choice is made, so no bit after the sync is lost.
      - 2/T
      - 8 or more
 
+The reference model of the winner takes every stand-in at any value of its tracker count, so it
+matches the RTL from 8 trackers on, the delivered 10 included, and not below.
+
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
 tracker's lock flag, which holds until the burst ends. ``burst_locked`` is the winner's flag from the selection on. A
