@@ -318,10 +318,13 @@ high, and the packet ends with the word that has ``cfg_last`` set.
 - A read is word 0 alone, with ``cfg_last``. Once the packet ends, the block answers with N status beats on the output
   stream, for addresses A to A+N-1 modulo 256. If word 0 of a read lacks ``cfg_last``, the words up to ``cfg_last`` are
   ignored and the read is answered after them.
-- N = 0 writes nothing and reads nothing.
+- A write with N = 0 writes nothing. A read with N = 0 gives no beat and holds the decoder for one cycle.
 - The port has a two-word input buffer. ``cfg_ready`` is low while the core is in reset and while both entries hold a
-  word, and high at all other times. After a read packet's last word the port takes up to two more words, and the
-  decoder takes the first of them in the cycle after the read's last status beat is accepted.
+  word, and high at all other times. The decoder takes each word one cycle after the port accepts it while it keeps
+  up. After a read packet's last word the port takes up to two more words. The decoder takes the first of them once
+  the read's last status beat has entered the two-beat output register, at the latest in the cycle in which that beat
+  is accepted, and ``cfg_ready``, if it fell, rises in the next cycle. Every beat's value is formed before the decoder
+  moves on, so a write behind a read never changes what the read returns.
 - After a core reset, words are dropped up to and including the next ``cfg_last``.
 
 Register map
@@ -672,8 +675,9 @@ Each case names the testbench run that covers it, a main bench run by its plusar
      - The status beats go out at the next packet boundary, ahead of any packet not yet started.
      - ``+test=rates``, ``counter_timing``
    * - A second configuration packet while a read is answered
-     - Up to two of its words are accepted at once. ``cfg_ready`` then stays low until the decoder takes the first
-       of them, in the cycle after the read's last status beat is accepted.
+     - Up to two of its words are accepted at once. ``cfg_ready`` then stays low up to the cycle in which the
+       decoder takes the first of them, which Configuration packets gives. The read returns the values of its
+       registers before the write.
      - ``+test=config``, the main bench runs whose common set-up writes behind a four-beat read, and
        ``config_behind_read``
    * - A counted event in the cycle of a counter clear

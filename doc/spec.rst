@@ -344,11 +344,12 @@ so every header is matched wholly against the old set or the new one. A read ret
 beats on the output stream, between packets. The packet format, the register map and the outcome of every collision are
 in the Plover-CDR interface note.
 
-The port's words go straight into a two-entry input buffer, and the decoder takes each word one cycle after the port
-accepts it. ``cfg_ready`` comes from a register and is low only while both entries hold a word, so the port takes a
-word every cycle while the decoder keeps up. While a read is answered the decoder takes no word, so the port accepts up
-to two words after the read's last word and holds them in the buffer. The decoder takes the first of them in the cycle
-after the read's last status beat is accepted, and ``cfg_ready``, if it fell, rises one cycle later.
+The port's words go straight into a two-entry input buffer. ``cfg_ready`` comes from a register and is low only while
+both entries hold a word, so the port takes a word every cycle while the decoder keeps up. While a read is answered the
+decoder takes no word, so the port accepts up to two words after the read's last word and holds them in the buffer.
+The decoder leaves a read once its last status beat has entered the output's two-beat register, after the value of
+every beat has been formed. The cycles in which it takes each word, also behind a read and after a read with N = 0,
+are given in the Plover-CDR interface note, section Configuration packets.
 
 Clocks and modes
 ================
