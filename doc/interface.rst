@@ -538,9 +538,10 @@ Discards
 Status beats
 ------------
 
-A read gives N status beats, one an address in order, never inside a packet. They go out at the next packet boundary,
-ahead of any packet that has not started. The value of a beat is taken when the beat is formed, so a counter read during
-traffic can have moved by the time the beat is accepted.
+A read gives N status beats, one an address in order, never inside a packet. They go out at the first packet boundary
+after the beats already held in the two-beat output register, so while ``out_ready`` is low one packet that is not yet
+on offer can go first. The value of a beat is taken when the beat is formed, so a counter read during traffic can have
+moved by the time the beat is accepted.
 
 Trigger
 -------
@@ -672,7 +673,8 @@ Each case names the testbench run that covers it, a main bench run by its plusar
        set stores no SOT word, so the burst fails the deskew check, is lost and is counted once.
      - ``control_lanes``, ``control_protocol``
    * - A read and a packet on the output stream
-     - The status beats go out at the next packet boundary, ahead of any packet not yet started.
+     - The status beats go out at the first packet boundary after the beats already held in the output register
+       (Status beats).
      - ``+test=rates``, ``counter_timing``
    * - A second configuration packet while a read is answered
      - Up to two of its words are accepted at once. ``cfg_ready`` then stays low up to the cycle in which the

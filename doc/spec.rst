@@ -543,8 +543,8 @@ Settings and reads
 ------------------
 
 A ``TRACKER`` write reaches an idle lane within 11 core cycles of the write word's acceptance at the port, unless the
-word waits in the input buffer behind a read. A lane in a burst loads it when the burst closes. A read's first status
-beat is offered at the next packet boundary of the output stream.
+word waits in the input buffer behind a read. A lane in a burst loads it when the burst closes. A read's status beats
+go out at a packet boundary of the output stream, as the Plover-CDR interface note gives in section Status beats.
 
 Sizes and margins
 =================
