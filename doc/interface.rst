@@ -391,7 +391,7 @@ writes to them and to read-only registers are ignored.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - headers corrected by ECC
+     - headers whose syndrome shows a single-bit error in DI, WC or ECC bits 5:0
    * - 0x23
      - ``ECC_ERRORS``
      - RO
@@ -472,7 +472,7 @@ bytes above them are 0. A beat anywhere in a packet may hold fewer than 8 bytes.
      - 1 and 1
    * - ``out_tag``
      - the packet's tag, on every beat
-     - timebase x 16 when the read was decoded
+     - timebase x 16 in the cycle in which the decoder takes the read's word 0
    * - ``out_trigger``
      - the packet's header matched an enabled slot in the trigger path, on every beat
      - 0
