@@ -231,10 +231,11 @@ Lane word
        The timebase is the one synchronized when the sample word was at the port register. A first bit taken from the
        previous word's last sample counts as index 15 of the timebase less one.
 
-A word closes when it holds 32 bits or 10 lane cycles after its first bit. The EOT word is the word that is open when
-LP-11 is seen after the LP filter. If no bit is open then, which happens only when a word closed at 32 bits in that
-cycle, the EOT word carries one bit, the last bit received. The HS trailer is sent like data, and the top removes it by
-the held-header rule (see Protocol rules). Data bits above the count are 0.
+A word closes when it holds 32 bits, or with the bits of its 11th lane cycle, counted from the cycle of its first bit.
+The EOT word is the word that is open when LP-11 is seen after the LP filter. If no bit is open then, which happens
+only when a word closed at 32 bits in that cycle, the EOT word carries one bit, the last bit received. The HS trailer
+is sent like data, and the top removes it by the held-header rule (see Protocol rules). Data bits above the count
+are 0.
 
 Settings bus
 ------------

@@ -185,8 +185,8 @@ Packing and tags
 ----------------
 
 The packer builds the 64-bit lane word, whose fields are listed in the Plover-CDR interface note, section Lane word.
-A word closes when it holds 32 bits, or 10 lane cycles after its first bit, whichever comes first. The first word after
-the sync carries SOT, and the last word of the burst carries EOT.
+A word closes when it holds 32 bits, or with the bits of its 11th lane cycle, counted from the cycle of its first bit,
+whichever comes first. The first word after the sync carries SOT, and the last word of the burst carries EOT.
 
 Bits are packed as they come, and the word that is open when LP-11 is seen is closed as the EOT word. The HS trailer
 (the inverse of the last data bit, held for at least 60 ns) therefore reaches the top, which removes it by the
@@ -503,7 +503,7 @@ differs from it, so its latency counts from the sample word that holds the first
    * - Stage
      - Cycles
    * - word closing, after the cycle of the header's last bit, at most
-     - 9
+     - 10
    * - lane pipeline, from the sample word to the elastic buffer write, with the 4-cycle delay line of the winner
        selection
      - 9
@@ -522,15 +522,15 @@ differs from it, so its latency counts from the sample word that holds the first
    * - matcher and output register
      - 1
    * - total
-     - 29 to 31
+     - 30 to 32
 
-The first 18 cycles are lane cycles, and at 300 ppm they last at most 18.01 core cycles. The total leaves 9 cycles
+The first 19 cycles are lane cycles, and at 300 ppm they last at most 19.01 core cycles. The total leaves 8 cycles
 against the requirement before the deskew hold is counted. A header also waits behind earlier headers whose bytes
 arrived in the same words, since the header queue takes one header a cycle and skips a long packet's payload 4 bytes
 a cycle. With that backlog the trigger path takes at most 14 cycles from the partition output instead of 7 or 8, and
-the total stays within 37. At the first header of a burst the SOT check adds 2 cycles after the last lane shows its
-SOT, which is part of the deskew hold. Word closing takes 9 cycles only at 4.5 Gb/s and below, and at 5.6 Gb/s a word fills in
-32 / 3.98 = 8.04 cycles.
+the total stays within 38. At the first header of a burst the SOT check adds 2 cycles after the last lane shows its
+SOT, which is part of the deskew hold. Word closing takes the full 10 cycles only up to about 4.8 Gb/s, where the 31
+bits after a first bit in sample 15 span 145 samples or more. At 5.6 Gb/s a word fills in 32 / 3.98 = 8.04 cycles.
 
 Stream
 ------
@@ -552,8 +552,12 @@ Sizes and margins
 Deskew store depth
 ------------------
 
-A lane word holds at most 32 bits and closes after at most 10 lane cycles (7.11 ns). At and below 4.5 Gb/s a word
-therefore spans 7.11 ns, and above it the time of 32 bits.
+A lane word holds at most 32 bits, and the bits of at most 11 lane cycles (7.82 ns) counted from the cycle of its first
+bit. A word that closes by time spans from its first bit to the first bit after those 11 cycles, at least
+176 - 15 = 161 samples (7.16 ns). At 1.5 Gb/s every word closes by time, and since each takes whole lane cycles, words
+span 7.82 ns on average. At 4.5 Gb/s and above, 11 lane cycles counted from a first bit in sample 15 hold at least 33
+bits, so every word fills and spans the time of 32 bits, 7.11 ns at 4.5 Gb/s. Between the two a word spans 32 bits or
+at least 161 samples, so no rate up to 4.5 Gb/s holds less than 4.5 Gb/s does.
 
 .. list-table:: Time held by 256 words a lane
    :header-rows: 1
@@ -563,9 +567,9 @@ therefore spans 7.11 ns, and above it the time of 32 bits.
      - Time a word
      - 256 words
    * - 1.5 Gb/s
-     - 10.7
-     - 7.11 ns
-     - 1.82 us
+     - 11.7
+     - 7.82 ns
+     - 2.00 us
    * - 4.5 Gb/s
      - 32
      - 7.11 ns
