@@ -743,10 +743,11 @@ Each case names the testbench run that covers it, a main bench run by its plusar
      - Only that burst is discarded, on the lanes that hold it, and ``DESKEW_ERRORS`` counts it. The lane also counts
        one ``NO_SYNC``.
      - ``+test=missed_sync``, ``counters``
-   * - A lane that stops inside a burst without an EOT word
-     - The stream holds at that lane. When the lane ends its burst, the packets before the stop have left whole, the
-       packet that the stop falls in ends with ``out_error`` and nothing after it leaves. Meanwhile the other lanes'
-       stores can overflow, and a burst that the stopped lane missed is lost.
+   * - A lane clock that stops inside a burst
+     - A lane clock that stops is outside the specification. The stream holds at that lane, and what the lane delivers
+       from the stop to its EOT word is parsed as the rest of the burst, so packets from the stop on and the ECC and
+       CRC counters are not specified. Meanwhile the other lanes' stores can overflow, and a burst that the stopped
+       lane missed is lost.
      - ``lane_stop``
    * - A lane reset during a burst
      - That burst ends at the reset on every lane and ``DESKEW_ERRORS`` counts it. The outcome in each cycle from
