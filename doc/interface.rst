@@ -267,8 +267,8 @@ and keeps it until its first load.
 
 The handshake runs as follows.
 
-- The top changes ``set_data`` only while ``set_ack`` equals ``set_req``. It then flips ``set_req`` and holds
-  ``set_data`` until ``set_ack`` equals ``set_req`` again.
+- The top changes ``set_data`` only while ``set_ack`` equals ``set_req``, and flips ``set_req`` in the same cycle.
+  It then holds ``set_data`` until ``set_ack`` equals ``set_req`` again.
 - The lane sees the request through a synchronizer. While its synchronized request differs from its acknowledge, no
   burst is open and the core side is out of reset, it loads ``set_data`` in one lane cycle and sets its acknowledge to
   the request. A burst opens at the LP exit, so a request pending then is served when the burst closes.
@@ -281,9 +281,8 @@ Resets keep the handshake whole.
 - A lane reset alone keeps the lane's acknowledge. A request that was open is served with the held ``set_data`` after
   the reset, and the top sends ``TRACKER`` again when ``lane_ready`` rises.
 - A core reset clears ``set_req`` and loads the reset value of ``TRACKER`` into ``set_data``. While the lane sees the
-  core side in reset, its acknowledge follows the synchronized request without a load. The top sends ``TRACKER`` once
-  the core is out of reset.
-- The acknowledge returns to 0 only while both sides are in reset.
+  core side in reset, its acknowledge is held at 0, with the lane side running or not, and nothing is loaded. The top
+  sends ``TRACKER`` once the core is out of reset.
 
 A core reset changes ``set_data`` 3 to 4 lane cycles before the lane sees it. A load that the lane makes in those
 cycles can take a mix of the old and the reset value. It is replaced by the send that follows the reset, and a burst
@@ -756,8 +755,8 @@ Each case names the testbench run that covers it, a main bench run by its plusar
      - ``+test=reset_alone``, and the cases of that table
    * - A reset on one side of a crossing (``tb_gray``, the elastic buffer, the settings handshake, the lane status)
      - Each side follows the rules of Resets. A burst crossing at the reset is dropped or cut as that section says,
-       elastic pointers and the acknowledge return to zero only while both sides are in reset, and ``lane_ready``
-       follows the lane side's reset.
+       elastic pointers return to zero only while both sides are in reset, the lane's acknowledge is held at 0 while
+       the lane sees the core side in reset, and ``lane_ready`` follows the lane side's reset.
      - ``+test=reset_alone`` (each reset alone in mid-traffic), ``+test=reset_together`` (a lane or the core reset in
        each cycle of a word crossing and of a settings handshake), ``+test=test_clock`` (``LANE_STATUS`` during each
        lane's reset), and the extra bench's reset runs (``make extra-resets``, Plover-CDR design review, Reset runs)

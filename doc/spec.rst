@@ -409,7 +409,7 @@ Every signal between clocks passes a ``plover_sync`` or is held stable by a hand
      - toggles, three flops each way
    * - ``set_data[31:0]``
      - core, lane
-     - stable from the cycle before ``set_req`` flips until ``set_ack`` returns
+     - changes in the cycle in which ``set_req`` flips and holds until ``set_ack`` returns
    * - lane status (ready, active, locked, burst error)
      - lane, core, inside the partition
      - levels and toggles, three flops
@@ -418,9 +418,9 @@ Every signal between clocks passes a ``plover_sync`` or is held stable by a hand
      - level, three flops
 
 Each crossing has a ``set_max_delay -ignore_clock_latency`` of 500 ps at most and ``set_false_path -hold``. There are no
-clock groups and no blanket false paths. The ``set_data`` bus needs no synchronizer. It is stable for at least one
-core cycle before ``set_req`` flips, and the lane reads it only after ``set_req`` has passed three flops, so it has
-settled for at least 2.1 ns less its 500 ps bound when read.
+clock groups and no blanket false paths. The ``set_data`` bus needs no synchronizer. It changes in the cycle in which
+``set_req`` flips and holds until ``set_ack`` returns. The lane reads it only after ``set_req`` has passed three flops,
+so it has settled for at least 2.1 ns less its 500 ps bound.
 
 Resets
 ======
@@ -449,9 +449,9 @@ Core reset alone
   they reach an idle lane without an SOT word. No partial burst is decoded. A word sampled before the restarted
   timebase reaches the lane carries count 0, so a burst whose first bits come in the last cycles of the reset keeps
   tags of 0 to 15 on its first words.
-- The top's settings request and hold registers return to reset. While a lane sees the core in reset, its acknowledge
-  follows the request without a load. Once the core is out of reset, the top sends ``TRACKER``, now at its reset value,
-  to every lane.
+- The top's settings request and hold registers return to reset. While a lane sees the core side in reset, its
+  acknowledge is held at 0 and nothing is loaded. Once the core is out of reset, the top sends ``TRACKER``, now at its
+  reset value, to every lane.
 
 Lane reset alone
 ----------------
@@ -468,8 +468,8 @@ Lane reset alone
 - The lane's acknowledge keeps its value, so a settings request that was open is served after the reset.
 - When ``lane_ready`` rises again, the top sends ``TRACKER`` to that lane.
 
-Elastic pointers and the lane's acknowledge return to zero only while both sides are in reset, so no Gray pointer
-jumps by more than one step in a running domain.
+Elastic pointers return to zero only while both sides are in reset, so no Gray pointer jumps by more than one step in
+a running domain.
 
 Minimum length
 --------------
@@ -482,7 +482,7 @@ report of one side's reset to the other side:
 - 3 edges for the reset synchronizer,
 - 1 edge for the state register,
 - 3 edges for the other side's synchronizer, and 1 edge of phase between the clocks,
-- 1 edge for the action there (the flush, ``lane_ready`` falling, the acknowledge following the request).
+- 1 edge for the action there (the flush, ``lane_ready`` falling, the acknowledge held at 0).
 
 That is 9 cycles, so 16 leaves 7 cycles of margin. At power-up every reset is asserted together for at least 16 cycles,
 with every clock running, so that the elastic pointers and the settings handshake clear from any start state.
