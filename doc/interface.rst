@@ -253,10 +253,10 @@ and keeps it until its first load.
      - UI in samples, unsigned 4.8 fixed point, 4.0 to 15.0
      - 0x500 (5.0, 4.5 Gb/s)
    * - 15:12
-     - proportional shift
+     - proportional shift, 0 to 15. Data and the lock bound are specified at the default shifts (2 and 6) only.
      - 2
    * - 19:16
-     - integral shift
+     - integral shift, 0 to 15
      - 6
    * - 23:20
      - lock threshold

@@ -75,14 +75,16 @@ Each lane has ``TRACKERS`` trackers (10, chosen within the accepted 3 to 10 as C
 is a second-order digital loop with a phase accumulator and a UI register in samples, unsigned 4.8 fixed point.
 
 - At re-seed, tracker ``k`` starts at the configured UI, with its first bit centre ``k/TRACKERS`` of a UI, less half
-  a sample, after the first sample of its first word. The fraction is taken down to 1/256 and the centre down to
-  1/256 sample, the resolution of every position. A tracker takes the sample nearest each bit centre, the later
-  one when the centre lies halfway.
+  a sample, after the first sample of its first word. While the HS-settle count runs, the tracker starts again from
+  this seed in every word, and its first word is the sample word that the port takes HS-settle + 6 lane cycles after
+  the first of the four LP-00 samples that open the burst. The fraction is rounded to the nearest 1/256 and the
+  centre taken down to 1/256 sample, the resolution of every position. A tracker takes the sample nearest each bit
+  centre, the later one when the centre lies halfway.
 - Every lane cycle it classifies each transition in the word as early or late against its own bit grid and registers
   the two counts.
 - The next cycle it updates phase and UI from the registered counts, with a proportional term of
-  UI / 2\ :sup:`s + 3` (``s`` in ``TRACKER`` bits 15:12, every value 0 to 15) and an integral term shifted by bits
-  19:16. This update closes in one lane cycle (Plover-CDR requirements, item 9).
+  UI / 2\ :sup:`s + 3` (``s`` in ``TRACKER`` bits 15:12) and an integral term shifted by bits 19:16. This update
+  closes in one lane cycle (Plover-CDR requirements, item 9).
 - The bit grid for the next word is computed in a third cycle, so the loop is three lane cycles long.
 - The tracker takes up to four bits a cycle at its bit centres and searches its own bit stream for the sync sequence
   00011101.
