@@ -800,8 +800,9 @@ lane's reset port rises. It leaves whole with its triggers and marks after every
        lane's queue fills. Otherwise as the next row.
    * - R no later than F, and the stream path has not found the burst's trailer when it reaches the cut
      - The trigger path gives the burst up from F+1. Triggers of headers that it matched before stand, and later
-       headers give none. The stream path ends the burst at the cut on every lane, ``DESKEW_ERRORS`` counts it once,
-       and a packet whose header gave no trigger carries ``out_trigger`` = 0.
+       headers give none. The stream path ends the burst at the cut on every lane, also where it releases the burst's
+       SOT words only after F, ``DESKEW_ERRORS`` counts it once, and a packet whose header gave no trigger carries
+       ``out_trigger`` = 0.
    * - F in the trailer after the stream path has found it, or after E
      - Every packet has left whole with its triggers and marks, and ``DESKEW_ERRORS`` does not count the burst. The
        trigger path can still give up the tail of the burst, which holds only trailer bytes, since the EOT word

@@ -458,15 +458,18 @@ Core reset alone
 Lane reset alone
 ----------------
 
-- The lane's LP decoder, trackers and packer clear, and the lane runs on the reset value of ``TRACKER`` until the top
-  sends it again.
+- The lane's LP decoder and packer clear. The trackers are gated off after the reset's first edge and keep the state
+  that it leaves until the next seed window. The lane runs on the reset value of ``TRACKER`` until the top sends it
+  again.
 - The lane's write pointer holds. The core side sees ``lane_ready`` fall, holds ``word_valid`` low and flushes the
   elastic buffer as above.
 - A burst open on that lane while it is in the burst's lane set is cut there on every lane and counted as a deskew
-  error. If its SOT words had not yet been released, the lane shows no SOT word, the wait times out, and the error is
-  counted the same way. A cut that the stream path reaches after it has found the burst's trailer loses nothing, since
-  every packet has left, and is not counted. A lane outside the set stores no word, so its reset changes nothing at
-  the top.
+  error. If ``lane_ready`` falls before the store has taken the lane's SOT word (no later than the cycle after that
+  word reaches the top), the lane shows no SOT word, the wait times out, and the error is counted the same way. Once
+  that word is stored, the stream path releases the burst as usual, also where the release comes after the reset,
+  and ends it at the cut. A cut that the stream path reaches after it has found the burst's trailer loses nothing,
+  since every packet has left, and is not counted. A lane outside the set stores no word, so its reset changes
+  nothing at the top.
 - The lane's acknowledge keeps its value, so a settings request that was open is served after the reset.
 - When ``lane_ready`` rises again, the top sends ``TRACKER`` to that lane.
 
