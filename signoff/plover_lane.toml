@@ -94,7 +94,7 @@ reason = "elastic buffer Gray pointers, one bit changes a step"
 scheme = "qualified"
 from = ["u_elastic.storage"]
 to = ["u_elastic.word_data"]
-reason = "elastic buffer words, read only behind the synchronized write pointer, which passes a word one write cycle after it is stored"
+reason = "elastic buffer words, which leave the same lane_clk edge as the write pointer and are read a core_clk cycle after that pointer has passed three core_clk flops"
 
 [[crossing]]
 scheme = "synchroniser"
