@@ -14,7 +14,7 @@ module lane_packer (
   output logic [63:0]     word
 );
 
-  localparam logic [3:0] LAST_AGE = 4'd9;   // a word holds bits of 10 lane cycles at most
+  localparam logic [3:0] LAST_AGE = 4'd9;   // a word closes with the bits of its 11th lane cycle
 
   // OPEN WORD
   logic [31:0] open_bits;

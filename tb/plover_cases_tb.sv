@@ -1976,8 +1976,8 @@ module plover_cases_tb;
   // The reset lanes are reset_mask. A missing lane (0 to 3) sends nothing in the cut burst. An early lane is the
   // reset lane with the others 208 samples behind it in the cut burst, the window at 224 samples and the reset at its
   // minimum length, the closest that the lane comes to being ready again before the trigger path runs the burst. A
-  // slow sweep runs at 1.5 Gb/s, where the SOT word closes after 10 lane cycles with about 10 bits, so a lane queue
-  // can hold the SOT byte alone when the trigger path gives the burst up.
+  // slow sweep runs at 1.5 Gb/s, where the SOT word closes with the bits of its 11th lane cycle, about 12 bits, so a
+  // lane queue can hold the SOT byte alone when the trigger path gives the burst up.
   task automatic lane_reset_sweep(input logic [3:0] reset_mask, input int cut_lanes, input int next_lanes,
                                   input bit with_write, input int late_lane, input int missing_lane = -1,
                                   input bit early = 1'b0, input bit slow = 1'b0);
