@@ -1,0 +1,648 @@
+// Partition bench of plover_lane at a chosen tracker count, one line model on its lane.
+module plover_lane_tb #(
+  parameter int TRACKERS = 3
+);
+
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  localparam real CORE_PERIOD_PS = 711.0;
+  localparam real SAMPLE_PS = 711.0 / 16.0;      // nominal sample, the unit of the configured UI
+  localparam int  BURST_RECORDS = 1024;          // the line model's burst record
+  localparam int  EDGES = 8192;
+  localparam int  ALIGN_START = 6;               // line model flags
+  localparam int  JITTER = 2;
+  localparam int  SHOWN_BITS = 48;               // bits shown in a miss line
+
+  // The SOT word's first bit: the middle tracker starts within UI / (2 * TRACKERS) of the centre of the group's
+  // samples, which lies within half a sample of the eye centre, and the nearest sample to its centre is taken.
+  // Whole samples at the group's ends add an eighth of a sample.
+  localparam real START_MARGIN_SAMPLES = 1.125;
+
+  // The port's burst_locked follows the lane's status register within 4 lane and 5 core cycles.
+  localparam int LOCK_LANE_CYCLES = 4;
+  localparam int LOCK_CORE_CYCLES = 5;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic lane_rst_n = 1'b0;
+
+  initial begin
+    #500;
+    forever begin
+      core_clk = 1'b1;
+      #(CORE_PERIOD_PS / 2.0);
+      core_clk = 1'b0;
+      #(CORE_PERIOD_PS / 2.0);
+    end
+  end
+
+  // TIMEBASE
+  logic [19:0] time_count = '0;
+  logic [19:0] tb_gray = '0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      time_count <= '0;
+      tb_gray    <= '0;
+    end else begin
+      time_count <= time_count + 20'd1;
+      tb_gray    <= time_count ^ (time_count >> 1);
+    end
+  end
+
+  // DUT
+  logic        lane_clk;
+  logic [15:0] hs;
+  logic        lp_dp;
+  logic        lp_dn;
+  logic [31:0] set_data = 32'hA0362500;
+  logic        set_req = 1'b0;
+  logic        set_ack;
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic        lane_ready;
+  logic        burst_active;
+  logic        burst_locked;
+  logic        burst_error;
+  logic [15:0] scan_out;
+
+  plover_lane #(
+    .TRACKERS (TRACKERS)
+  ) dut (
+    .lane_clk     (lane_clk),
+    .lane_rst_n   (lane_rst_n),
+    .hs           (hs),
+    .lp_dp        (lp_dp),
+    .lp_dn        (lp_dn),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .tb_gray      (tb_gray),
+    .set_data     (set_data),
+    .set_req      (set_req),
+    .set_ack      (set_ack),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .lane_ready   (lane_ready),
+    .burst_active (burst_active),
+    .burst_locked (burst_locked),
+    .burst_error  (burst_error),
+    .test_clk     (1'b0),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (16'h0000),
+    .scan_out     (scan_out)
+  );
+
+  plover_tb_lane u_line (.lane_number(0), .lane_clk(lane_clk), .hs(hs), .lp_dp(lp_dp), .lp_dn(lp_dn));
+
+  // ERRORS
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("MISS %s", message);
+  endtask
+
+  // RANDOM NUMBERS
+  // A bench generator of its own, so that a seed gives the same bursts in every simulator.
+  int unsigned random_state = 32'h2545F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic real random_real(input real low, input real high);
+    return low + (high - low) * real'(next_random() % 1000001) / 1000000.0;
+  endfunction
+
+  function automatic int random_int(input int low, input int high);
+    return low + int'(next_random() % 32'(high - low + 1));
+  endfunction
+
+  // LANE EDGES AND THE TIMEBASE SEEN AT EACH
+  // The port register takes the word of samples from edge n at edge n + 1. The count that goes with it was taken
+  // from tb_gray a fixed number of lane edges before that, the synchronizer's latency, which the specification
+  // leaves to the design. The first SOT word of the run sets it to the nearest whole word, and every later tag
+  // must agree with it.
+  real         edge_time  [EDGES];
+  logic [19:0] edge_count [EDGES];
+  longint      edges = 0;
+
+  localparam longint RECORDED = longint'(EDGES) - 4;
+
+  function automatic int slot(input longint index);
+    return int'(index % longint'(EDGES));
+  endfunction
+
+  always @(posedge lane_clk) begin
+    logic [19:0] binary;
+    binary[19] = tb_gray[19];
+    for (int bit_index = 18; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index + 1] ^ tb_gray[bit_index];
+    end
+    edge_time[slot(edges)]  = $realtime;
+    edge_count[slot(edges)] = binary;
+    edges++;
+  end
+
+  // Latest lane edge at or before t, or -1 where the record no longer holds it.
+  function automatic longint edge_at(input real t);
+    longint index;
+    index = edges - 1;
+    while (index >= 0 && edges - index < RECORDED && edge_time[slot(index)] > t) begin
+      index--;
+    end
+    if (index < 2 || edges - index >= RECORDED) begin
+      return -1;
+    end
+    return index;
+  endfunction
+
+  function automatic real edge_period(input longint index);
+    return edge_time[slot(index + 1)] - edge_time[slot(index)];
+  endfunction
+
+  // Distance in samples from the sample that a tag names to time t, searched over the words around t; a negative
+  // value when no word there has that tag.
+  int sync_edges = 0;
+
+  function automatic real tag_distance(input logic [23:0] tag, input real t, input int latency);
+    longint centre_word;
+    real    best;
+    best = -1.0;
+    centre_word = edge_at(t);
+    if (centre_word < 0) begin
+      return -2.0;
+    end
+    for (longint word = centre_word - 2; word <= centre_word + 2; word++) begin
+      real sample;
+      if (word <= longint'(latency) || word + 2 >= edges) begin
+        continue;
+      end
+      sample = edge_period(word) / 16.0;
+      for (int index = 0; index < 16; index++) begin
+        real distance;
+        bit  named;
+        named = tag == {edge_count[slot(word + 1 - longint'(latency))], 4'(index)};
+        if (index == 15) begin
+          named |= tag == {edge_count[slot(word + 2 - longint'(latency))] - 20'd1, 4'hF};
+        end
+        if (!named) begin
+          continue;
+        end
+        distance = (edge_time[slot(word)] + index * sample - t) / sample;
+        distance = distance < 0.0 ? -distance : distance;
+        if (best < 0.0 || distance < best) begin
+          best = distance;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // Place of time t in its sample word, in samples.
+  function automatic real word_place(input real t);
+    longint word;
+    word = edge_at(t);
+    if (word < 0) begin
+      return -1.0;
+    end
+    return (t - edge_time[slot(word)]) / (edge_period(word) / 16.0);
+  endfunction
+
+  // LANE WORDS
+  bit          receiving = 1'b0;
+  bit          sot_seen = 1'b0;
+  bit          eot_seen = 1'b0;
+  int          words_seen = 0;
+  int          stray_words = 0;
+  logic [23:0] sot_tag;
+  bit          received_bits [$];
+
+  always @(posedge core_clk) begin
+    if (word_valid === 1'b1) begin
+      int count;
+      count = int'(word_data[31:26]);
+      if (word_data[25]) begin
+        if (receiving) begin
+          stray_words++;
+        end
+        receiving = 1'b1;
+        sot_seen  = 1'b1;
+        sot_tag   = word_data[23:0];
+        received_bits.delete();
+      end
+      if (!receiving) begin
+        stray_words++;
+      end else begin
+        words_seen++;
+        if (count < 1 || count > 32 || (count < 32 && word_data[63:32] >> count != 32'h0)) begin
+          stray_words++;
+        end
+        for (int position = 0; position < count && position < 32; position++) begin
+          received_bits.push_back(word_data[32 + position]);
+        end
+        if (word_data[24]) begin
+          receiving = 1'b0;
+          eot_seen  = 1'b1;
+        end
+      end
+    end
+  end
+
+  int error_pulses = 0;
+
+  always @(posedge core_clk) begin
+    if (burst_error === 1'b1) begin
+      error_pulses++;
+    end
+  end
+
+  // LOCK
+  // Choice and lock flag of the winner, read between lane edges as the sign-off bench's lock probe reads them. The
+  // time is the edge at which the winner's flag was seen set.
+  bit  choice_seen = 1'b0;
+  bit  lane_lock_seen = 1'b0;
+  real lane_lock_ps = 0.0;
+  int  lock_winner = -1;
+  bit  port_lock_seen = 1'b0;
+  real port_lock_ps = 0.0;
+  bit  port_locked_before = 1'b0;
+
+  always @(negedge lane_clk) begin
+    if (dut.u_winner.stream_start === 1'b1) begin
+      choice_seen = 1'b1;
+    end
+    if (choice_seen && !lane_lock_seen && dut.u_winner.burst_locked === 1'b1) begin
+      lane_lock_seen = 1'b1;
+      lane_lock_ps   = u_line.last_edge_ps;
+      lock_winner    = int'(dut.u_winner.winner);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (burst_locked === 1'b1 && !port_locked_before && !port_lock_seen) begin
+      port_lock_seen = 1'b1;
+      port_lock_ps   = $realtime;
+    end
+    port_locked_before = burst_locked === 1'b1;
+  end
+
+  function automatic real lock_bound_ui(input int trackers);
+    case (trackers)
+      3: return 128.0;
+      4: return 112.0;
+      5: return 96.0;
+      6: return 80.0;
+      7: return 64.0;
+      default: return 48.0;
+    endcase
+  endfunction
+
+  // SETTINGS CROSSING
+  // The top's side of the handshake: data changes only while the acknowledge equals the request.
+  task automatic load_tracker(input logic [31:0] value);
+    int cycles;
+    cycles = 0;
+    @(negedge core_clk);
+    while (set_ack !== set_req && cycles < 100) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    set_data = value;
+    set_req  = !set_req;
+    while (set_ack !== set_req && cycles < 100) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (set_ack !== set_req) begin
+      fail($sformatf("settings: TRACKER %08h not acknowledged within 100 core cycles", value));
+    end
+  endtask
+
+  // BURSTS
+  int   burst_total = 0;
+  int   wrong_bursts = 0;
+  real  lock_worst_ui = 0.0;
+  real  port_delay_worst = 0.0;
+  real  tag_worst = 0.0;
+  logic [31:0] loaded_tracker = 32'hA0362500;
+
+  function automatic string bit_text(input bit values [$], input int first, input int count);
+    string text;
+    text = "";
+    for (int position = first; position < first + count; position++) begin
+      if (position > first && (position - first) % 4 == 0) begin
+        text = {text, " "};
+      end
+      text = {text, position < values.size() ? (values[position] ? "1" : "0") : "-"};
+    end
+    return text;
+  endfunction
+
+  // Sends one burst and waits for its words. Times are in ps, and the line's UI in ps follows the lane clock that
+  // the caller set.
+  task automatic send_burst(input logic [7:0] data [$], input real ui_ps, input real delay, input int flags,
+                            input int jitter, input real lpx, input real prepare, input real zero, input real trail);
+    int record;
+    int cycles;
+    record = burst_total % BURST_RECORDS;
+    u_line.rewind();
+    receiving      = 1'b0;
+    sot_seen       = 1'b0;
+    eot_seen       = 1'b0;
+    words_seen     = 0;
+    stray_words    = 0;
+    choice_seen    = 1'b0;
+    lane_lock_seen = 1'b0;
+    port_lock_seen = 1'b0;
+    lock_winner    = -1;
+    error_pulses   = 0;
+    received_bits.delete();
+    u_line.push_burst(record, ui_ps, delay, flags, jitter, prepare, zero, trail, lpx);
+    foreach (data[index]) begin
+      u_line.push_byte(data[index]);
+    end
+    u_line.close_item();
+    burst_total++;
+
+    cycles = 0;
+    while (!u_line.idle() && cycles < 20000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    while (!eot_seen && cycles < 20400) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  // Judges the burst just sent: every data bit, the trailer bits after them, the SOT word's tag and the lock time.
+  // Returns a text of what was wrong, empty when nothing was.
+  function automatic string judge_burst(input logic [7:0] data [$], input real tolerance_samples,
+                                        input real jitter_samples, output real tag_offset);
+    bit    expected [$];
+    string wrong;
+    int    record;
+    int    bit_errors;
+    int    first_error;
+    real   centre;
+    real   lock_ui;
+    real   port_bound_ps;
+    record = (burst_total - 1) % BURST_RECORDS;
+    wrong  = "";
+    tag_offset = -1.0;
+    foreach (data[index]) begin
+      for (int position = 0; position < 8; position++) begin
+        expected.push_back(data[index][position]);
+      end
+    end
+
+    if (error_pulses != 0) begin
+      wrong = {wrong, " burst_error pulsed;"};
+    end
+    if (!sot_seen) begin
+      return {wrong, " no SOT word"};
+    end
+    if (!eot_seen) begin
+      wrong = {wrong, " no EOT word;"};
+    end
+    if (stray_words != 0) begin
+      wrong = {wrong, $sformatf(" %0d words out of order or with bits above the count;", stray_words)};
+    end
+
+    // Data and trailer bits
+    bit_errors  = 0;
+    first_error = -1;
+    for (int position = 0; position < expected.size(); position++) begin
+      if (position >= received_bits.size() || received_bits[position] != expected[position]) begin
+        bit_errors++;
+        if (first_error < 0) begin
+          first_error = position;
+        end
+      end
+    end
+    for (int position = expected.size(); position < received_bits.size(); position++) begin
+      if (received_bits[position] == expected[expected.size() - 1]) begin
+        bit_errors++;
+        if (first_error < 0) begin
+          first_error = position;
+        end
+      end
+    end
+    if (bit_errors != 0) begin
+      wrong = {wrong, $sformatf(" %0d wrong bits from bit %0d of %0d received;", bit_errors, first_error,
+                                received_bits.size())};
+    end
+
+    // SOT tag
+    centre = u_line.burst_data_start[record] + 0.5 * u_line.burst_ui[record];
+    if (sync_edges == 0) begin
+      real best;
+      best = -1.0;
+      for (int latency = 1; latency <= 6; latency++) begin
+        real distance;
+        distance = tag_distance(sot_tag, centre, latency);
+        if (distance >= 0.0 && (best < 0.0 || distance < best)) begin
+          best       = distance;
+          sync_edges = latency;
+        end
+      end
+    end
+    tag_offset = sync_edges == 0 ? -1.0 : tag_distance(sot_tag, centre, sync_edges);
+    if (tag_offset == -2.0) begin
+      wrong = {wrong, " the lane edges of the SOT word are no longer recorded;"};
+    end else if (tag_offset < 0.0 || tag_offset > tolerance_samples + jitter_samples) begin
+      wrong = {wrong, $sformatf(" SOT tag %06h %s %0.2f samples;", sot_tag,
+                                tag_offset < 0.0 ? "names no sample near the first bit, bound" : "off by",
+                                tag_offset < 0.0 ? tolerance_samples + jitter_samples : tag_offset)};
+    end
+
+    // Lock time at the lane and at the port
+    if (!lane_lock_seen) begin
+      wrong = {wrong, " never locked;"};
+    end else begin
+      lock_ui = (lane_lock_ps - u_line.burst_sync_edge[record]) / u_line.burst_ui[record];
+      if (lock_ui > lock_worst_ui) begin
+        lock_worst_ui = lock_ui;
+      end
+      if (lock_ui > lock_bound_ui(TRACKERS)) begin
+        wrong = {wrong, $sformatf(" winner %0d locked %0.1f UI after the sync's first edge, bound %0.0f UI;",
+                                  lock_winner, lock_ui, lock_bound_ui(TRACKERS))};
+      end
+      port_bound_ps = lane_lock_ps + LOCK_LANE_CYCLES * u_line.period_ps + LOCK_CORE_CYCLES * CORE_PERIOD_PS;
+      if (!port_lock_seen || port_lock_ps > port_bound_ps + 1.0) begin
+        wrong = {wrong, $sformatf(" burst_locked at the port %s;", port_lock_seen ?
+                                  $sformatf("%0.0f ps after the lane", port_lock_ps - lane_lock_ps) : "never rose")};
+      end else if (port_lock_ps - lane_lock_ps > port_delay_worst) begin
+        port_delay_worst = port_lock_ps - lane_lock_ps;
+      end
+    end
+    if (port_lock_seen && !lane_lock_seen) begin
+      wrong = {wrong, " burst_locked at the port without a lock at the lane;"};
+    end
+    if (tag_offset > tag_worst) begin
+      tag_worst = tag_offset;
+    end
+
+    if (wrong != "") begin
+      wrong = {wrong, $sformatf(" first bit centre at sample %0.2f of its word, winner %0d; expected %s received %s",
+                                word_place(centre), lock_winner, bit_text(expected, 0, SHOWN_BITS),
+                                bit_text(received_bits, 0, SHOWN_BITS))};
+    end
+    return wrong;
+  endfunction
+
+  function automatic real configured_ui(input logic [31:0] tracker);
+    return real'(tracker[11:0]) / 256.0;
+  endfunction
+
+  // SYNC SWEEP
+  // Clean bursts at exactly the configured UI, with the sync moved in eighths of a sample over one lane cycle.
+  localparam int SWEEP_STEPS = 128;
+
+  task automatic sync_sweep();
+    logic [31:0] trackers [4] = '{32'hA0362780, 32'hA0362405, 32'hA0362F00, 32'hA0362500};
+    logic [7:0]  first_byte [4] = '{8'hAA, 8'h55, 8'hAA, 8'hAA};
+    int          wrong_at [4] = '{default: 0};
+    int          steps;
+    steps = SWEEP_STEPS;
+    void'($value$plusargs("steps=%d", steps));
+    for (int setting = 0; setting < 4; setting++) begin
+      real ui_samples;
+      real ui_ps;
+      real tolerance;
+      ui_samples = configured_ui(trackers[setting]);
+      ui_ps      = ui_samples * SAMPLE_PS;
+      tolerance  = ui_samples / (2.0 * TRACKERS) + START_MARGIN_SAMPLES;
+      load_tracker(trackers[setting]);
+      for (int step = 0; step < steps; step++) begin
+        logic [7:0] data [$];
+        string      wrong;
+        real        offset;
+        data = '{first_byte[setting], 8'h0F, 8'h33, 8'hC3, 8'h96, 8'h69};
+
+        // LP-01 for 50 ns, LP-00 for 40 ns + 4 UI, HS-zero to 145 ns + 10 UI, and the step on top.
+        send_burst(data, ui_ps, 0.0, 1 << ALIGN_START, 0, 50000.0, 40000.0 + 4.0 * ui_ps,
+                   105000.0 + 6.0 * ui_ps + step * SAMPLE_PS / 8.0, 60000.0 + 4.0 * ui_ps);
+        wrong = judge_burst(data, tolerance, 0.0, offset);
+        if (wrong != "") begin
+          wrong_bursts++;
+          wrong_at[setting]++;
+          fail($sformatf("sync_sweep ui %0.3f step %0d:%s", ui_samples, step, wrong));
+        end
+      end
+      $display("FIGURE sync_sweep_wrong ui %0.3f: %0d of %0d", ui_samples, wrong_at[setting], steps);
+    end
+  endtask
+
+  // RANDOM TRAFFIC
+  // Random rate, line within 300 ppm of the configured UI through the lane clock, edge jitter up to half a
+  // sample, LP timing and data.
+  task automatic random_traffic();
+    int count;
+    count = 200;
+    void'($value$plusargs("bursts=%d", count));
+    for (int burst = 0; burst < count; burst++) begin
+      logic [7:0]  data [$];
+      logic [31:0] tracker;
+      string       wrong;
+      real         offset;
+      real         rate;
+      real         ui_samples;
+      real         ui_ps;
+      real         ppm;
+      real         lpx;
+      real         prepare;
+      real         zero;
+      int          jitter;
+      int          ui_field;
+      rate       = random_real(1.5, 5.6);
+      ui_field   = int'(22.5 / rate * 256.0);
+      ui_field   = ui_field < 'h405 ? 'h405 : ui_field > 'hF00 ? 'hF00 : ui_field;
+      tracker    = {8'd160, 4'd3, 4'd6, 4'd2, 12'(ui_field)};
+      ui_samples = configured_ui(tracker);
+      ui_ps      = ui_samples * SAMPLE_PS;
+      ppm        = random_real(-300.0, 300.0);
+      jitter     = random_int(0, 8);
+      if (tracker != loaded_tracker) begin
+        load_tracker(tracker);
+        loaded_tracker = tracker;
+      end
+      u_line.set_clock(ppm, 0.0);
+      repeat (random_int(24, 64)) begin
+        data.push_back(8'(next_random()));
+      end
+      lpx     = random_real(50000.0, 60000.0);
+      prepare = random_real(40000.0 + 4.0 * ui_ps, 85000.0 + 6.0 * ui_ps);
+      zero    = 145000.0 + 10.0 * ui_ps - prepare + random_real(0.0, 20000.0);
+      send_burst(data, ui_ps, random_real(0.0, 2000.0), jitter != 0 ? 1 << JITTER : 0, jitter, lpx, prepare, zero,
+                 60000.0 + 4.0 * ui_ps + random_real(0.0, 10000.0));
+      wrong = judge_burst(data, ui_samples / (2.0 * TRACKERS) + START_MARGIN_SAMPLES, jitter / 16.0, offset);
+      if (wrong != "") begin
+        wrong_bursts++;
+        fail($sformatf("random_traffic burst %0d ui %0.3f ppm %0.0f jitter %0.3f:%s", burst, ui_samples, ppm,
+                       jitter / 16.0, wrong));
+      end
+      if ($test$plusargs("debug")) begin
+        $display("burst %0d ui %0.3f ppm %0.0f jitter %0.3f tag %0.2f", burst, ui_samples, ppm, jitter / 16.0,
+                 offset);
+      end
+    end
+    u_line.set_clock(0.0, 0.0);
+  endtask
+
+  // RUN
+  string test;
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "sync_sweep";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'(seed) ^ 32'h2545F491;
+      if (random_state == 0) begin
+        random_state = 32'h2545F491;
+      end
+    end
+
+    // Both resets together for 16 cycles of the slowest clock, with every clock running.
+    #(1000.0 + 16.0 * 712.0);
+    core_rst_n = 1'b1;
+    lane_rst_n = 1'b1;
+    while (lane_ready !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    repeat (20) @(negedge core_clk);
+
+    case (test)
+      "sync_sweep": sync_sweep();
+      "random_traffic": random_traffic();
+      default: fail({"unknown test ", test});
+    endcase
+
+    $display("FIGURE %s_trackers %0d", test, TRACKERS);
+    $display("FIGURE %s_bursts %0d", test, burst_total);
+    $display("FIGURE %s_wrong %0d", test, wrong_bursts);
+    $display("FIGURE %s_lock_worst_ui %0.1f bound %0.0f", test, lock_worst_ui, lock_bound_ui(TRACKERS));
+    $display("FIGURE %s_sot_tag_worst_samples %0.2f", test, tag_worst);
+    $display("FIGURE %s_port_lock_delay_worst_ps %0.0f", test, port_delay_worst);
+    $display("FIGURE %s_timebase_latency_lane_edges %0d", test, sync_edges);
+    if (burst_total == 0 || errors != 0) begin
+      $display("LANE_TRACKERS FAIL");
+      $error("%s at %0d trackers: %0d wrong bursts of %0d, %0d misses", test, TRACKERS, wrong_bursts, burst_total,
+             errors);
+    end else begin
+      $display("LANE_TRACKERS PASS");
+    end
+    $finish;
+  end
+
+endmodule
