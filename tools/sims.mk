@@ -15,3 +15,6 @@ bench_sim = $(SIM_COMMON) --top plover_tb --timescale 1ns/1ps $(addprefix -v ,$(
 
 # A bench of its own top, $(2), with cell models first
 own_bench_sim = $(SIM_COMMON) --top $(2) --timescale 1ns/1ps $(addprefix -v ,$(1)) $(3) $(4)
+
+# The partition bench at a tracker count, $(2), with cell models first
+lane_bench_sim = $(SIM_COMMON) --top plover_lane_tb --timescale 1ns/1ps -G TRACKERS=$(2) $(addprefix -v ,$(1)) $(3) $(4)
