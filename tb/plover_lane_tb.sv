@@ -14,9 +14,9 @@ module plover_lane_tb #(
   localparam int  JITTER = 2;
   localparam int  SHOWN_BITS = 48;               // bits shown in a miss line
 
-  // The SOT word's first bit: the middle tracker starts within UI / (2 * TRACKERS) of the centre of the group's
-  // samples, which lies within half a sample of the eye centre, and the nearest sample to its centre is taken.
-  // Whole samples at the group's ends add an eighth of a sample.
+  // The SOT word's first bit: the winner starts within start_bound_ui() of the centre of the group's samples,
+  // which lies within half a sample of the eye centre, and the nearest sample to its centre is taken. Whole
+  // samples at the group's ends add an eighth of a sample.
   localparam real START_MARGIN_SAMPLES = 1.125;
 
   // The port's burst_locked follows the lane's status register within 4 lane and 5 core cycles.
@@ -219,7 +219,6 @@ module plover_lane_tb #(
   bit          receiving = 1'b0;
   bit          sot_seen = 1'b0;
   bit          eot_seen = 1'b0;
-  int          words_seen = 0;
   int          stray_words = 0;
   logic [23:0] sot_tag;
   bit          received_bits [$];
@@ -240,7 +239,6 @@ module plover_lane_tb #(
       if (!receiving) begin
         stray_words++;
       end else begin
-        words_seen++;
         if (count < 1 || count > 32 || (count < 32 && word_data[63:32] >> count != 32'h0)) begin
           stray_words++;
         end
@@ -304,6 +302,24 @@ module plover_lane_tb #(
     endcase
   endfunction
 
+  // The middle tracker starts within 1/(2T) of a UI, and each stand-in that the tracker count allows within its
+  // own worst case: the other middle tracker 1/T from 4 trackers, a neighbour of the middle 3/(2T) from 6 and a
+  // neighbour outside the pair 2/T from 8.
+  function automatic real start_bound_ui(input int trackers);
+    real bound;
+    bound = 1.0 / (2.0 * trackers);
+    if (trackers >= 4 && 1.0 / trackers > bound) begin
+      bound = 1.0 / trackers;
+    end
+    if (trackers >= 6 && 3.0 / (2.0 * trackers) > bound) begin
+      bound = 3.0 / (2.0 * trackers);
+    end
+    if (trackers >= 8 && 2.0 / trackers > bound) begin
+      bound = 2.0 / trackers;
+    end
+    return bound;
+  endfunction
+
   // SETTINGS CROSSING
   // The top's side of the handshake: data changes only while the acknowledge equals the request.
   task automatic load_tracker(input logic [31:0] value);
@@ -331,6 +347,7 @@ module plover_lane_tb #(
   real  lock_worst_ui = 0.0;
   real  port_delay_worst = 0.0;
   real  tag_worst = 0.0;
+  int   unlocked_short = 0;
   logic [31:0] loaded_tracker = 32'hA0362500;
 
   function automatic string bit_text(input bit values [$], input int first, input int count);
@@ -356,7 +373,6 @@ module plover_lane_tb #(
     receiving      = 1'b0;
     sot_seen       = 1'b0;
     eot_seen       = 1'b0;
-    words_seen     = 0;
     stray_words    = 0;
     choice_seen    = 1'b0;
     lane_lock_seen = 1'b0;
@@ -464,9 +480,15 @@ module plover_lane_tb #(
                                 tag_offset < 0.0 ? tolerance_samples + jitter_samples : tag_offset)};
     end
 
-    // Lock time at the lane and at the port
+    // Lock time at the lane and at the port. The bound needs transitions up to it, so a burst whose data end
+    // earlier may end unlocked.
     if (!lane_lock_seen) begin
-      wrong = {wrong, " never locked;"};
+      if (u_line.burst_data_start[record] + expected.size() * u_line.burst_ui[record] >
+          u_line.burst_sync_edge[record] + lock_bound_ui(TRACKERS) * u_line.burst_ui[record]) begin
+        wrong = {wrong, " never locked;"};
+      end else begin
+        unlocked_short++;
+      end
     end else begin
       lock_ui = (lane_lock_ps - u_line.burst_sync_edge[record]) / u_line.burst_ui[record];
       if (lock_ui > lock_worst_ui) begin
@@ -520,7 +542,7 @@ module plover_lane_tb #(
       real tolerance;
       ui_samples = configured_ui(trackers[setting]);
       ui_ps      = ui_samples * SAMPLE_PS;
-      tolerance  = ui_samples / (2.0 * TRACKERS) + START_MARGIN_SAMPLES;
+      tolerance  = ui_samples * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES;
       load_tracker(trackers[setting]);
       for (int step = 0; step < steps; step++) begin
         logic [7:0] data [$];
@@ -584,7 +606,8 @@ module plover_lane_tb #(
       zero    = 145000.0 + 10.0 * ui_ps - prepare + random_real(0.0, 20000.0);
       send_burst(data, ui_ps, random_real(0.0, 2000.0), jitter != 0 ? 1 << JITTER : 0, jitter, lpx, prepare, zero,
                  60000.0 + 4.0 * ui_ps + random_real(0.0, 10000.0));
-      wrong = judge_burst(data, ui_samples / (2.0 * TRACKERS) + START_MARGIN_SAMPLES, jitter / 16.0, offset);
+      wrong = judge_burst(data, ui_samples * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES, jitter / 16.0,
+                          offset);
       if (wrong != "") begin
         wrong_bursts++;
         fail($sformatf("random_traffic burst %0d ui %0.3f ppm %0.0f jitter %0.3f:%s", burst, ui_samples, ppm,
@@ -632,6 +655,7 @@ module plover_lane_tb #(
     $display("FIGURE %s_bursts %0d", test, burst_total);
     $display("FIGURE %s_wrong %0d", test, wrong_bursts);
     $display("FIGURE %s_lock_worst_ui %0.1f bound %0.0f", test, lock_worst_ui, lock_bound_ui(TRACKERS));
+    $display("FIGURE %s_unlocked_short_bursts %0d", test, unlocked_short);
     $display("FIGURE %s_sot_tag_worst_samples %0.2f", test, tag_worst);
     $display("FIGURE %s_port_lock_delay_worst_ps %0.0f", test, port_delay_worst);
     $display("FIGURE %s_timebase_latency_lane_edges %0d", test, sync_edges);
