@@ -141,6 +141,11 @@ Weaknesses listed in the records:
   tracker-cycles, `make gating-runs` and `make gating-cases` beside every bench run and directed case, and `make
   gating-check-bad` holds the tracker gates open and shut. `make mutant-survivors` reruns the own check that catches
   each survivor of sign-off's mutant draw (tests/mutants/).
+- `make lane-trackers` runs the partition alone at 3 trackers on clean bursts at UI 7.5, 4.02, 15.0 and 5.0 with the
+  sync moved in eighths of a sample over a lane cycle, and judges every data bit, the SOT word's tag and the lock
+  time. `make lane-trackers-bad` must fail it on a winner that takes every stand-in at every tracker count. `make
+  lane-trackers-all` runs that sweep and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of
+  `TRACKERS_LIST`, 3 to 10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
@@ -159,8 +164,8 @@ groups on `plover_lane` and `plover_top` on its own share of the cores (`CI_SIGN
 - the flow at full size, the partition and the top through detailed routing and the timing ECO, with the proof of
   each level's synthesized and final netlists and of the partition's clocked one (`make ci-flow`);
 - sign-off's early checks on the placed layouts, the floorplan and scan targets, the port timing's failing case, the
-  scan shift of the placed netlists, the four-state reset, the lock scan, the long stall, the extra resets and the
-  sample-word copies, each with its failing case;
+  scan shift of the placed netlists, the four-state reset, the lock scan, the partition's sync sweep at 3 trackers,
+  the long stall, the extra resets and the sample-word copies, each with its failing case;
 - the directed cases on the RTL (`make cases`), the failing cases of every check, and the gate on every stage's
   figures against signoff/pending (`make ci-gate`);
 - the trackers' gating check with its bad copies, the four-state reset's bad gate, and the mutant survivors' checks
@@ -171,7 +176,8 @@ GDS and views of both levels; the project's checks of the routed levels (inserti
 SLVT share, utilization), the port timing at every corner and the top's views against flat timing; scan shift through
 every chain of the final netlists; the four-state reset on the top's final netlist (`make reset-x-final`); the directed
 cases and the drift run on the top's final netlist (`make cases-gates`); and the hand-off package. It also runs the
-four-state reset, the lock scan, the long stall, the extra resets and the directed cases on the RTL, as CI does.
+four-state reset, the lock scan, the partition's sync sweep, the long stall, the extra resets and the directed cases on
+the RTL, as CI does.
 
 ## Release 1.3
 
