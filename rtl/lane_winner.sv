@@ -237,26 +237,23 @@ module lane_winner #(
   // other middle tracker first, then the later neighbour, then the earlier. Under jitter the
   // group can be lopsided, and the middle one then fails its first windows while a neighbour
   // has already balanced. Below rank 0 the rank wraps to 15, which no tracker holds.
-  // A stand-in can start 2, 3 or 4 half spacings (UI / 2T) from the group's centre: the other
-  // middle tracker, a neighbour of an odd group's middle, and one outside an even group's pair.
-  // It is taken only where that is at most a quarter UI, since one nearer a bit edge can be
-  // carried across the edge by its loop.
-  localparam bit PAIR_STANDS_IN  = 2 * 2 <= TRACKERS;
+  // The pair's other tracker always stands in, since the centre estimate cannot always tell which
+  // of the two is nearer the eye. A neighbour outside them starts up to 3/(2T) of a UI from the eye
+  // in an odd group and 2/T in an even one, and is taken only where that is at most a quarter UI,
+  // since one nearer a bit edge can be carried across the edge by its loop.
   localparam bit NEXT_STANDS_IN  = 2 * 3 <= TRACKERS;
   localparam bit OUTER_STANDS_IN = 2 * 4 <= TRACKERS;
 
-  logic       pair_stands_in;
   logic       side_stands_in;
   logic [3:0] choice_upper;
   logic [3:0] choice_middle;
 
-  assign pair_stands_in = PAIR_STANDS_IN;
   assign side_stands_in = group_even ? OUTER_STANDS_IN : NEXT_STANDS_IN;
 
   always_comb begin
     if (upper_locked) begin
       choice_upper = upper;
-    end else if (middle_locked && pair_stands_in) begin
+    end else if (middle_locked) begin
       choice_upper = middle;
     end else if (above_locked && side_stands_in) begin
       choice_upper = above;
@@ -267,7 +264,7 @@ module lane_winner #(
     end
     if (middle_locked) begin
       choice_middle = middle;
-    end else if (upper_locked && pair_stands_in) begin
+    end else if (upper_locked) begin
       choice_middle = upper;
     end else if (above_locked && side_stands_in) begin
       choice_middle = above;
