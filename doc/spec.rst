@@ -101,21 +101,22 @@ trackers lie on either side of the point halfway between the first and the last 
 samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that tracker has
 not yet set its lock flag, a group member next to it in this order whose flag is set can stand in: the other middle
 tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then the
-tracker one place before it (before the lower one of the pair). A stand-in is taken only where it starts at most a
-quarter UI from the group's centre in the worst case, so that it never starts near a bit edge. The table below gives
-that case and the trackers needed. With 3 trackers the middle tracker, or the nearer one of an even group's pair,
-always wins. From then on the winner's bits after the sync go to the packer. Every tracker's bits pass a short delay
-line while the choice is made, so no bit after the sync is lost.
+tracker one place before it (before the lower one of the pair). The other middle tracker always stands in, because
+under jitter the centre estimate can be a sample off and cannot always tell which of the pair is nearer the eye. A
+neighbour outside the middle tracker or pair is taken only where its start lies at most a quarter UI from the eye
+centre, so that it never starts near a bit edge. The table below gives each stand-in's start for a group of all
+trackers, before the centre estimate's own error. From then on the winner's bits after the sync go to the packer.
+Every tracker's bits pass a short delay line while the choice is made, so no bit after the sync is lost.
 
 .. list-table:: Stand-ins for an unlocked winner
    :header-rows: 1
 
    * - Stand-in
-     - Start from the group's centre (UI)
+     - Start from the eye centre (UI)
      - Taken with TRACKERS
    * - The other middle tracker of an even group
      - 1/T
-     - 4 or more
+     - every value
    * - A neighbour of an odd group's middle tracker
      - 3/(2T)
      - 6 or more
@@ -123,8 +124,8 @@ line while the choice is made, so no bit after the sync is lost.
      - 2/T
      - 8 or more
 
-The reference model of the winner takes every stand-in at any value of its tracker count, so it
-matches the RTL from 8 trackers on, the delivered 10 included, and not below.
+The reference model of the winner takes every stand-in at any value of its tracker count, so it matches the RTL from
+8 trackers on, the delivered 10 included, and not below.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
@@ -139,10 +140,9 @@ sample of the eye centre. With jitter a tracker near one side of the eye can mis
 distance on the other side takes it, so the centre can be most of a sample off at 4 samples a UI. The middle tracker
 then fails its first windows, and the window open at the choice can still hold transitions judged before its
 corrections reached the grid. Its neighbours, 1/T of a UI to either side, see the same edges, and one of them has often
-met a balanced window by then. Where the table above lets it stand in, taking that one locks the lane at the choice, and
-the winner still starts within a quarter UI of the group's centre. Where the table lets no neighbour stand in, one
-could start on the bit edge and its loop could carry it across the edge, so the lane waits for the winner's own
-balanced window.
+met a balanced window by then. Where the table above lets it stand in, taking that one locks the lane at the choice.
+Where it does not, the lane waits for the winner's own balanced window. The bound below was measured to hold for that
+wait too, at every tracker count from 3 to 10 (run record Partition at 3 trackers).
 
 A tracker outside its on-time zone sees every transition of a word on one side. The loop then takes its strong phase
 step, a sixteenth of a UI, even when the word holds a single transition, and it corrects at most once every three words

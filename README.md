@@ -21,6 +21,14 @@ copy. `make signoff` builds and signs off two levels, `plover_lane` and `plover_
 configurations and patches of releases 1.1 and 1.2 have left the tree, since their release commit holds them, and the
 functional ECO stage stays for a later ECO on this revision's database. Release 1.2 is signed off (Release 1.2 below).
 
+After official run 18 the winner's choice changed for partitions built with fewer than 8 trackers (specification,
+Winner and lock): a stand-in for an unlocked middle tracker is taken only where it starts within a quarter UI of the
+group's centre, since at 3 trackers a neighbour on the bit edge had given wrong first bits. The delivered partition
+has 10 trackers, where the choice is unchanged. Its synthesized netlist at commit `99fdcc4` equals that of `9d15756`
+byte for byte, and the equivalence check proves the changed RTL equal to it, so the change needs no layout run and
+leaves the layout figures below (official run 18) as they were. `make lane-trackers` tests the partition at 3 trackers
+(run record Partition at 3 trackers).
+
 ## Releases
 
 | release | commit | top database | how to rebuild |
@@ -111,6 +119,12 @@ Weaknesses listed in the records:
   107 (run record Mutant survivors of release 1.3).
 - A stopped core clock drops lane 0's end-of-burst word in the elastic buffer, and nothing tells the top, so the burst
   after it came out with one packet too many. A stopped core clock is outside the specification.
+- At a cut the stream path flushes its byte assemblers as the cut word reaches the head of its lane, so a packet that
+  lies wholly in the words before the cut can be lost, against the specification's Stream path. A probe of the lane
+  reset sweep outside the cases found it, and no directed case judges it (design review, weaknesses).
+- With 3 trackers the lane locks later than before the winner's change (worst 70.4 UI in the sync sweep against 128),
+  and a clean 6-byte burst can end before its winner locks. The partition bench takes the timebase's latency from its
+  first SOT word, so a whole-word error in that burst's tag would not be seen (run record Partition at 3 trackers).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
 - `given_up_sot` tells release 1.1's head valid logic of trigger lanes 2 and 3 from release 1.2's only with the next
   burst at a link timing outside the specification's.
