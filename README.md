@@ -22,12 +22,12 @@ configurations and patches of releases 1.1 and 1.2 have left the tree, since the
 functional ECO stage stays for a later ECO on this revision's database. Release 1.2 is signed off (Release 1.2 below).
 
 After official run 18 the winner's choice changed for partitions built with fewer than 8 trackers (specification,
-Winner and lock): a stand-in for an unlocked middle tracker is taken only where it starts within a quarter UI of the
-group's centre, since at 3 trackers a neighbour on the bit edge had given wrong first bits. The delivered partition
-has 10 trackers, where the choice is unchanged. Its synthesized netlist at commit `99fdcc4` equals that of `9d15756`
-byte for byte, and the equivalence check proves the changed RTL equal to it, so the change needs no layout run and
-leaves the layout figures below (official run 18) as they were. `make lane-trackers` tests the partition at 3 trackers
-(run record Partition at 3 trackers).
+Winner and lock): a neighbour outside the middle tracker or pair stands in for an unlocked winner only where it starts
+within a quarter UI of the eye centre, since at 3 trackers a neighbour on the bit edge had given wrong first bits. The
+delivered partition has 10 trackers, where the choice is unchanged. Its synthesized netlist at commit `611f9ec` equals
+that of `9d15756` byte for byte, and the equivalence check proves the changed RTL equal to it, so the change needs no
+layout run and leaves the layout figures below (official run 18) as they were. `make lane-trackers` tests the
+partition at 3 trackers (run record Partition at 3 trackers).
 
 ## Releases
 
