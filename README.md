@@ -125,6 +125,10 @@ Weaknesses listed in the records:
 - With 3 trackers the lane locks later than before the winner's change (worst 70.4 UI in the sync sweep against 128),
   and a clean 6-byte burst can end before its winner locks. The partition bench takes the timebase's latency from its
   first SOT word, so a whole-word error in that burst's tag would not be seen (run record Partition at 3 trackers).
+- The stand-in table leaves out the centre estimate's own error and groups that lost a tracker. With the lock flags
+  forced, a stand-in that the table allows started 0.13 sample from the bit edge at 4 and 8 trackers and UI 4.02, and
+  one at 6 trackers 0.04 sample from it, with a wrong first bit under a small early edge. No run with the flags that
+  the loops set has shown it (design review, Winner stand-ins, W2 and W3).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
 - `given_up_sot` tells release 1.1's head valid logic of trigger lanes 2 and 3 from release 1.2's only with the next
   burst at a link timing outside the specification's.
