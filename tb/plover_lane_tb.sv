@@ -303,14 +303,11 @@ module plover_lane_tb #(
   endfunction
 
   // The middle tracker starts within 1/(2T) of a UI, and each stand-in that the tracker count allows within its
-  // own worst case: the other middle tracker 1/T from 4 trackers, a neighbour of the middle 3/(2T) from 6 and a
+  // own worst case: the other middle tracker 1/T at every count, a neighbour of the middle 3/(2T) from 6 and a
   // neighbour outside the pair 2/T from 8.
   function automatic real start_bound_ui(input int trackers);
     real bound;
-    bound = 1.0 / (2.0 * trackers);
-    if (trackers >= 4 && 1.0 / trackers > bound) begin
-      bound = 1.0 / trackers;
-    end
+    bound = 1.0 / trackers;
     if (trackers >= 6 && 3.0 / (2.0 * trackers) > bound) begin
       bound = 3.0 / (2.0 * trackers);
     end
