@@ -54,9 +54,9 @@ module plover_lane_tb #(
 
   // DUT
   logic        lane_clk;
-  logic [15:0] hs;
-  logic        lp_dp;
-  logic        lp_dn;
+  wire  [15:0] hs;
+  wire         lp_dp;
+  wire         lp_dn;
   logic [31:0] set_data = 32'hA0362500;
   logic        set_req = 1'b0;
   logic        set_ack;
@@ -95,7 +95,62 @@ module plover_lane_tb #(
     .scan_out     (scan_out)
   );
 
-  plover_tb_lane u_line (.lane_number(0), .lane_clk(lane_clk), .hs(hs), .lp_dp(lp_dp), .lp_dn(lp_dn));
+  // LINE
+  // The line model clocks the lane in every test. The edge driver below takes over its samples and LP state for
+  // the bursts that need single edges placed.
+  logic [15:0] model_hs;
+  logic        model_lp_dp;
+  logic        model_lp_dn;
+  bit          edges_drive = 1'b0;
+  logic [15:0] edge_hs = '0;
+  logic        edge_lp_dp = 1'b1;
+  logic        edge_lp_dn = 1'b1;
+
+  plover_tb_lane u_line (.lane_number(0), .lane_clk(lane_clk), .hs(model_hs), .lp_dp(model_lp_dp),
+                         .lp_dn(model_lp_dn));
+
+  assign hs    = edges_drive ? edge_hs : model_hs;
+  assign lp_dp = edges_drive ? edge_lp_dp : model_lp_dp;
+  assign lp_dn = edges_drive ? edge_lp_dn : model_lp_dn;
+
+  // EDGE DRIVER
+  // One burst from a list of HS edge times and LP states. Times are in samples from the first sample of the
+  // burst's lane cycle 0, and the line starts low. As in the line model, the word of samples from one rising edge
+  // on is driven at the falling edge after it.
+  real        drive_edges [$];
+  int         drive_lp_cycles [$];    // first cycle of each LP state
+  logic [1:0] drive_lp_states [$];
+  int         drive_cycle = 0;
+  int         drive_end_cycle = 0;
+  bit         drive_level = 1'b0;
+  bit         drive_busy = 1'b0;
+  real        drive_start_ps = 0.0;
+
+  always @(negedge lane_clk) begin
+    if (drive_busy) begin
+      logic [15:0] word;
+      if (drive_cycle == 0) begin
+        drive_start_ps = u_line.last_edge_ps;
+      end
+      for (int sample = 0; sample < 16; sample++) begin
+        while (drive_edges.size() != 0 && drive_edges[0] <= real'(drive_cycle * 16 + sample)) begin
+          drive_level = !drive_level;
+          void'(drive_edges.pop_front());
+        end
+        word[sample] = drive_level;
+      end
+      while (drive_lp_cycles.size() > 1 && drive_lp_cycles[1] <= drive_cycle) begin
+        void'(drive_lp_cycles.pop_front());
+        void'(drive_lp_states.pop_front());
+      end
+      edge_hs = word;
+      {edge_lp_dp, edge_lp_dn} = drive_lp_states[0];
+      drive_cycle++;
+      if (drive_cycle > drive_end_cycle) begin
+        drive_busy = 1'b0;
+      end
+    end
+  end
 
   // ERRORS
   int errors = 0;
@@ -339,6 +394,11 @@ module plover_lane_tb #(
   endtask
 
   // BURSTS
+  // Each burst leaves the times that its judge needs: the sync's first edge and the first data bit's start
+  // without jitter, and the UI, in ps.
+  real  burst_sync_ps = 0.0;
+  real  burst_data_ps = 0.0;
+  real  burst_ui_ps = 1.0;
   int   burst_total = 0;
   int   wrong_bursts = 0;
   real  lock_worst_ui = 0.0;
@@ -359,14 +419,7 @@ module plover_lane_tb #(
     return text;
   endfunction
 
-  // Sends one burst and waits for its words. Times are in ps, and the line's UI in ps follows the lane clock that
-  // the caller set.
-  task automatic send_burst(input logic [7:0] data [$], input real ui_ps, input real delay, input int flags,
-                            input int jitter, input real lpx, input real prepare, input real zero, input real trail);
-    int record;
-    int cycles;
-    record = burst_total % BURST_RECORDS;
-    u_line.rewind();
+  task automatic clear_burst();
     receiving      = 1'b0;
     sot_seen       = 1'b0;
     eot_seen       = 1'b0;
@@ -377,6 +430,17 @@ module plover_lane_tb #(
     lock_winner    = -1;
     error_pulses   = 0;
     received_bits.delete();
+  endtask
+
+  // Sends one burst and waits for its words. Times are in ps, and the line's UI in ps follows the lane clock that
+  // the caller set.
+  task automatic send_burst(input logic [7:0] data [$], input real ui_ps, input real delay, input int flags,
+                            input int jitter, input real lpx, input real prepare, input real zero, input real trail);
+    int record;
+    int cycles;
+    record = burst_total % BURST_RECORDS;
+    u_line.rewind();
+    clear_burst();
     u_line.push_burst(record, ui_ps, delay, flags, jitter, prepare, zero, trail, lpx);
     foreach (data[index]) begin
       u_line.push_byte(data[index]);
@@ -394,6 +458,9 @@ module plover_lane_tb #(
       cycles++;
     end
     repeat (4) @(negedge core_clk);
+    burst_sync_ps = u_line.burst_sync_edge[record];
+    burst_data_ps = u_line.burst_data_start[record];
+    burst_ui_ps   = u_line.burst_ui[record];
   endtask
 
   // Judges the burst just sent: every data bit, the trailer bits after them, the SOT word's tag and the lock time.
@@ -402,13 +469,11 @@ module plover_lane_tb #(
                                         input real jitter_samples, output real tag_offset);
     bit    expected [$];
     string wrong;
-    int    record;
     int    bit_errors;
     int    first_error;
     real   centre;
     real   lock_ui;
     real   port_bound_ps;
-    record = (burst_total - 1) % BURST_RECORDS;
     wrong  = "";
     tag_offset = -1.0;
     foreach (data[index]) begin
@@ -455,7 +520,7 @@ module plover_lane_tb #(
     end
 
     // SOT tag
-    centre = u_line.burst_data_start[record] + 0.5 * u_line.burst_ui[record];
+    centre = burst_data_ps + 0.5 * burst_ui_ps;
     if (sync_edges == 0) begin
       real best;
       best = -1.0;
@@ -480,14 +545,13 @@ module plover_lane_tb #(
     // Lock time at the lane and at the port. The bound needs transitions up to it, so a burst whose data end
     // earlier may end unlocked.
     if (!lane_lock_seen) begin
-      if (u_line.burst_data_start[record] + expected.size() * u_line.burst_ui[record] >
-          u_line.burst_sync_edge[record] + lock_bound_ui(TRACKERS) * u_line.burst_ui[record]) begin
+      if (burst_data_ps + expected.size() * burst_ui_ps > burst_sync_ps + lock_bound_ui(TRACKERS) * burst_ui_ps) begin
         wrong = {wrong, " never locked;"};
       end else begin
         unlocked_short++;
       end
     end else begin
-      lock_ui = (lane_lock_ps - u_line.burst_sync_edge[record]) / u_line.burst_ui[record];
+      lock_ui = (lane_lock_ps - burst_sync_ps) / burst_ui_ps;
       if (lock_ui > lock_worst_ui) begin
         lock_worst_ui = lock_ui;
       end
@@ -618,6 +682,177 @@ module plover_lane_tb #(
     u_line.set_clock(0.0, 0.0);
   endtask
 
+  // JITTERED CASES
+  // Bursts whose single edges are placed, from a case file, sent through the edge driver. Each burst is LP-11 for
+  // 40 lane cycles, LP-01 for 71 and LP-00 from then on, with the sync starting 220 cycles after LP-00 plus the
+  // case's offset in samples, then its bytes and a trailer of 90 cycles before LP-11. Bit n of the sync and the
+  // bytes starts n UI after that, moved by its shift in samples.
+  localparam int EDGE_LP11_CYCLES  = 40;
+  localparam int EDGE_LP01_CYCLES  = 71;
+  localparam int EDGE_ZERO_CYCLES  = 220;
+  localparam int EDGE_TRAIL_CYCLES = 90;
+  localparam logic [7:0] SYNC_BYTE = 8'hB8;     // 00011101, first bit in bit 0
+
+  task automatic send_edge_burst(input logic [7:0] data [$], input real ui_samples, input real offset,
+                                 input real shift [int]);
+    bit  line_bits [$];
+    bit  level;
+    real sync_start;
+    real trail_start;
+    int  lp00_cycle;
+    int  cycles;
+    clear_burst();
+    burst_total++;
+    for (int position = 0; position < 8; position++) begin
+      line_bits.push_back(SYNC_BYTE[position]);
+    end
+    foreach (data[index]) begin
+      for (int position = 0; position < 8; position++) begin
+        line_bits.push_back(data[index][position]);
+      end
+    end
+    line_bits.push_back(!line_bits[line_bits.size() - 1]);
+
+    // Edges and LP states
+    lp00_cycle = EDGE_LP11_CYCLES + EDGE_LP01_CYCLES;
+    sync_start = real'((lp00_cycle + EDGE_ZERO_CYCLES) * 16) + offset;
+    drive_edges.delete();
+    level = 1'b0;
+    foreach (line_bits[index]) begin
+      if (line_bits[index] != level) begin
+        drive_edges.push_back(sync_start + index * ui_samples + (shift.exists(index) ? shift[index] : 0.0));
+        level = line_bits[index];
+      end
+    end
+    trail_start     = sync_start + (line_bits.size() - 1) * ui_samples;
+    drive_end_cycle = int'($floor((trail_start + EDGE_TRAIL_CYCLES * 16) / 16.0)) + 1;
+    if (level) begin
+      drive_edges.push_back(real'(drive_end_cycle * 16));
+    end
+    drive_lp_cycles = '{0, EDGE_LP11_CYCLES, lp00_cycle, drive_end_cycle};
+    drive_lp_states = '{2'b11, 2'b01, 2'b00, 2'b11};
+    drive_cycle = 0;
+    drive_level = 1'b0;
+    @(posedge lane_clk);
+    drive_busy = 1'b1;
+
+    cycles = 0;
+    while (drive_busy && cycles < 20000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    while (!eot_seen && cycles < 20400) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    repeat (4) @(negedge core_clk);
+    burst_sync_ps = drive_start_ps + (sync_start + 3.0 * ui_samples) * SAMPLE_PS;
+    burst_data_ps = drive_start_ps + (sync_start + 8.0 * ui_samples) * SAMPLE_PS;
+    burst_ui_ps   = ui_samples * SAMPLE_PS;
+  endtask
+
+  // The case file holds one burst a line: its name, TRACKER, the sync's offset in samples, the byte count and the
+  // bytes, and the count of shifted bits followed by each bit's number and shift in samples. Returns 1 for a burst
+  // read, 0 at the end of the file and -1 for a line that could not be read.
+  function automatic int read_case(input int file, output string name, output logic [31:0] tracker,
+                                   output real offset, output logic [7:0] data [$], output real shift [int]);
+    int byte_count;
+    int shift_count;
+    int items;
+    data.delete();
+    shift.delete();
+    items = $fscanf(file, "%s %h %f %d", name, tracker, offset, byte_count);
+    if (items <= 0) begin
+      return 0;
+    end
+    if (items != 4 || byte_count < 1) begin
+      return -1;
+    end
+    for (int index = 0; index < byte_count; index++) begin
+      logic [7:0] value;
+      if ($fscanf(file, "%h", value) != 1) begin
+        return -1;
+      end
+      data.push_back(value);
+    end
+    if ($fscanf(file, "%d", shift_count) != 1 || shift_count < 0) begin
+      return -1;
+    end
+    for (int index = 0; index < shift_count; index++) begin
+      int  bit_number;
+      real samples;
+      if ($fscanf(file, "%d %f", bit_number, samples) != 2 || bit_number < 0 || bit_number > 8 + 8 * byte_count) begin
+        return -1;
+      end
+      shift[bit_number] = samples;
+    end
+    return 1;
+  endfunction
+
+  task automatic jitter_cases();
+    string path;
+    int    file;
+    int    cases;
+    path = "tests/cases/lane_jitter/bursts.txt";
+    void'($value$plusargs("cases=%s", path));
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"jitter_cases: no case file ", path});
+      return;
+    end
+    edges_drive = 1'b1;
+    cases = 0;
+    forever begin
+      string       name;
+      logic [31:0] tracker;
+      real         offset;
+      logic [7:0]  data [$];
+      real         shift [int];
+      int          status;
+      real         jitter;
+      real         tag_offset;
+      real         lock_ui;
+      string       wrong;
+      status = read_case(file, name, tracker, offset, data, shift);
+      if (status < 0) begin
+        fail($sformatf("jitter_cases: burst %0d of %s unread", cases + 1, path));
+      end
+      if (status <= 0) begin
+        break;
+      end
+      cases++;
+      jitter = 0.0;
+      foreach (shift[bit_number]) begin
+        if (shift[bit_number] > jitter) begin
+          jitter = shift[bit_number];
+        end
+        if (-shift[bit_number] > jitter) begin
+          jitter = -shift[bit_number];
+        end
+      end
+
+      if (tracker != loaded_tracker) begin
+        load_tracker(tracker);
+        loaded_tracker = tracker;
+      end
+      send_edge_burst(data, configured_ui(tracker), offset, shift);
+      wrong = judge_burst(data, configured_ui(tracker) * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES, jitter,
+                          tag_offset);
+      lock_ui = lane_lock_seen ? (lane_lock_ps - burst_sync_ps) / burst_ui_ps : -1.0;
+      $display("FIGURE jitter_case %s ui %0.3f winner %0d lock_ui %0.1f sot_tag_samples %0.2f", name,
+               configured_ui(tracker), lock_winner, lock_ui, tag_offset);
+      if (wrong != "") begin
+        wrong_bursts++;
+        fail($sformatf("jitter_cases %s ui %0.3f:%s", name, configured_ui(tracker), wrong));
+      end
+    end
+    $fclose(file);
+    edges_drive = 1'b0;
+    if (cases == 0) begin
+      fail({"jitter_cases: no burst in ", path});
+    end
+  endtask
+
   // RUN
   string test;
 
@@ -645,6 +880,7 @@ module plover_lane_tb #(
     case (test)
       "sync_sweep": sync_sweep();
       "random_traffic": random_traffic();
+      "jitter_cases": jitter_cases();
       default: fail({"unknown test ", test});
     endcase
 
