@@ -12,6 +12,7 @@ module plover_lane_tb #(
   localparam int  EDGES = 8192;
   localparam int  ALIGN_START = 6;               // line model flags
   localparam int  JITTER = 2;
+  localparam int  FULL_JITTER = 8;               // half a sample, in sixteenths
   localparam int  SHOWN_BITS = 48;               // bits shown in a miss line
 
   // The SOT word's first bit: the winner starts within start_bound_ui() of the centre of the group's samples,
@@ -97,16 +98,19 @@ module plover_lane_tb #(
 
   // LINE
   // The line model clocks the lane in every test. The edge driver below takes over its samples and LP state for
-  // the bursts that need single edges placed.
+  // the bursts that need single edges placed. The model draws its jitter from the item, the bit and the lane
+  // number, and the bench rewinds it to item 0 before every burst, so a burst that must differ from the last in its
+  // jitter is sent under another lane number.
   logic [15:0] model_hs;
   logic        model_lp_dp;
   logic        model_lp_dn;
+  int          line_lane = 0;
   bit          edges_drive = 1'b0;
   logic [15:0] edge_hs = '0;
   logic        edge_lp_dp = 1'b1;
   logic        edge_lp_dn = 1'b1;
 
-  plover_tb_lane u_line (.lane_number(0), .lane_clk(lane_clk), .hs(model_hs), .lp_dp(model_lp_dp),
+  plover_tb_lane u_line (.lane_number(line_lane), .lane_clk(lane_clk), .hs(model_hs), .lp_dp(model_lp_dp),
                          .lp_dn(model_lp_dn));
 
   assign hs    = edges_drive ? edge_hs : model_hs;
@@ -654,6 +658,8 @@ module plover_lane_tb #(
       ui_ps      = ui_samples * SAMPLE_PS;
       ppm        = random_real(-300.0, 300.0);
       jitter     = random_int(0, 8);
+      void'($value$plusargs("jitter=%d", jitter));
+      line_lane  = int'(next_random());
       if (tracker != loaded_tracker) begin
         load_tracker(tracker);
         loaded_tracker = tracker;
@@ -680,6 +686,7 @@ module plover_lane_tb #(
       end
     end
     u_line.set_clock(0.0, 0.0);
+    line_lane = 0;
   endtask
 
   // JITTERED CASES
@@ -853,6 +860,55 @@ module plover_lane_tb #(
     end
   endtask
 
+  // JITTER SWEEP
+  // Bursts through the line model with its jitter at full amplitude on every edge and the line at the configured
+  // UI. Each burst has its own lane number, so its own jitter, and its sync at a random place in its lane cycle.
+  // +ui (the UI field of TRACKER, in hex) and +bursts send one other rate in place of the listed ones.
+  task automatic jitter_sweep();
+    logic [31:0] trackers [$] = '{32'hA0362480, 32'hA0362405, 32'hA0362500, 32'hA0362600, 32'hA0362780};
+    int          counts [$] = '{1200, 300, 300, 300, 300};
+    logic [11:0] ui_field;
+    int          count;
+    if ($value$plusargs("ui=%h", ui_field)) begin
+      count = 1200;
+      void'($value$plusargs("bursts=%d", count));
+      trackers = '{{20'hA0362, ui_field}};
+      counts   = '{count};
+    end
+    foreach (trackers[setting]) begin
+      real ui_samples;
+      real ui_ps;
+      real tolerance;
+      int  wrong_here;
+      ui_samples = configured_ui(trackers[setting]);
+      ui_ps      = ui_samples * SAMPLE_PS;
+      tolerance  = ui_samples * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES;
+      wrong_here = 0;
+      load_tracker(trackers[setting]);
+      loaded_tracker = trackers[setting];
+      for (int burst = 0; burst < counts[setting]; burst++) begin
+        logic [7:0] data [$];
+        string      wrong;
+        real        offset;
+        data      = '{8'hAA, 8'h0F, 8'h33, 8'hC3, 8'h5A, 8'h96};
+        line_lane = int'(next_random());
+
+        // LP-01 for 71 lane cycles, then 220 cycles to the sync and a random place in the last one.
+        send_burst(data, ui_ps, 0.0, (1 << ALIGN_START) | (1 << JITTER), FULL_JITTER, 71.0 * u_line.period_ps,
+                   40.0 * u_line.period_ps, 180.0 * u_line.period_ps + random_real(0.0, 16.0) * SAMPLE_PS,
+                   90.0 * u_line.period_ps);
+        wrong = judge_burst(data, tolerance, FULL_JITTER / 16.0, offset);
+        if (wrong != "") begin
+          wrong_bursts++;
+          wrong_here++;
+          fail($sformatf("jitter_sweep ui %0.3f burst %0d lane %08h:%s", ui_samples, burst, line_lane, wrong));
+        end
+      end
+      $display("FIGURE jitter_sweep_wrong ui %0.3f: %0d of %0d", ui_samples, wrong_here, counts[setting]);
+    end
+    line_lane = 0;
+  endtask
+
   // RUN
   string test;
 
@@ -881,6 +937,7 @@ module plover_lane_tb #(
       "sync_sweep": sync_sweep();
       "random_traffic": random_traffic();
       "jitter_cases": jitter_cases();
+      "jitter_sweep": jitter_sweep();
       default: fail({"unknown test ", test});
     endcase
 
