@@ -18,6 +18,7 @@ and 0xA0362500), with LP-01 for 50 ns, LP-00 for 40 ns + 4 UI, HS-zero to 145 ns
 sync moves over one lane cycle, 512 bursts in all. ``+test=random_traffic`` draws the rate from 1.5 to 5.6 Gb/s, the
 lane clock within 300 ppm, edge jitter up to half a sample, the LP timing and 24 to 64 random bytes. A short burst
 whose data end before the lock bound can end unlocked. It is counted as ``unlocked_short_bursts`` and not judged.
+``+test=jitter_cases`` and ``+test=jitter_sweep`` send jittered bursts (Jittered bursts below).
 
 Before the mend
 ---------------
@@ -113,6 +114,226 @@ the sweep on a copy whose winner takes every stand-in at every count and must fa
 22 of 512, the same bursts as before the mend. The worst SOT tag after the mend is 2.44 samples from the first bit's
 centre in the sweep at 3 trackers and 2.96 in random traffic at 4.
 
+Jittered bursts
+---------------
+
+A design review of the first mend found three bursts at 3 trackers, within the specification's jitter, that the
+first mend got wrong and the rule before it got right. The line is at UI 4.5 (``TRACKER`` 0xA0362480). The edge into
+sync bit 6 comes 0.499 sample late, so one tracker reads bit 5 for bit 6 and misses the sync, and the group is the
+other two, a third of a UI apart. The centre estimate from whole samples picks the unlocked one, which starts 0.38 UI
+from the eye centre. The first mend let no other middle tracker stand in below 4 trackers, so that tracker won, and
+with data edge 9 early by 0.2 sample its first data bit came out wrong. The locked partner, which the old rule took,
+gave right data. The review's random traffic (uniform jitter of up to half a sample on every edge) failed the same way
+in 2 of 1,890 bursts at 3 trackers, at data bits 2 and 3. Commit 611f9ec (the second mend) lets the other middle
+tracker stand in at every tracker count, and the bench's SOT tag bound at 3 trackers now takes its 1/T of a UI.
+
+The line model draws the jitter of every edge from the item, the bit and the lane number, and cannot place single
+edges, so the bench has an edge driver of its own. It builds the samples and LP state of a burst from a list of edge
+times, and the line model still clocks the lane. Two tests use the class:
+
+- ``+test=jitter_cases`` sends the bursts of tests/cases/lane_jitter/bursts.txt through the edge driver at the
+  review's timing: LP-01 for 71 lane cycles, the sync 220 cycles after LP-00 begins plus the burst's offset in
+  samples, the bytes 0xAA 0x0F 0x33 0xC3 0x5A 0x96 and a trailer of 90 cycles. The file holds the directed burst (bits
+  6, 8 and 9 moved), the two random bursts with the shifts of all their transitions, and each of the three reduced to
+  the two shifts that still make the first mend fail, found by dropping one shift at a time. The second random burst
+  is sent without the review's 300 random bits after the six bytes, and fails on the first mend at the same bit with
+  the same winner and lock time (58.9 UI) as in the review.
+- ``+test=jitter_sweep`` sends 1,200 bursts at UI 4.5 and 300 at each of UI 4.02, 5.0, 6.0 and 7.5 through the line
+  model, with its jitter at full amplitude (every edge moved by -8 to +8 sixteenths of a sample), the sync at a random
+  place in its lane cycle and the same six bytes. The model draws its jitter from the item, the bit and the lane
+  number, and the bench rewinds it to item 0 before every burst, so the sweep gives each burst its own lane number.
+
+``make lane-trackers-jitter-bad`` runs both on a copy with tests/patches/winner_no_pair.patch, which brings back the
+first mend's rule at 3 trackers, and must fail them on the listed bursts (tests/cases/lane_trackers_jitter_bad/):
+
+::
+
+   MISS jitter_cases shifted_6_8_9 ui 4.500: 1 wrong bits from bit 0 of 386 received; first bit centre at sample
+     9.79 of its word, winner 0; expected 0101 0101 1111 ... received 1101 0101 1111 ...
+   MISS jitter_cases random_2 ui 4.500: 1 wrong bits from bit 3 of 388 received; first bit centre at sample 15.53
+     of its word, winner 1; expected 0101 0101 1111 ... received 0100 0101 1111 ...
+   MISS jitter_sweep ui 4.500 burst 148 lane 818bc583: 2 wrong bits from bit 2 of 390 received; ...
+   FIGURE jitter_sweep_wrong ui 4.500: 9 of 1200
+
+The line model's jitter reproduces the class at about the review's rate (9 of 1,200 at UI 4.5 against 1 in 135).
+The figures below are ``make lane-trackers-jitter-bad`` and ``make lane-trackers`` on RTL 611f9ec, with the worst
+lock in UI from the sync's first edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test at 3 trackers
+     - First mend's rule, wrong
+     - Second mend, wrong
+     - Worst lock, first and second
+   * - jitter_cases
+     - 6 of 6
+     - 0 of 6
+     - 58.9, 33.0
+   * - jitter_sweep, UI 4.5
+     - 9 of 1,200
+     - 0 of 1,200
+     - 72.2, 57.2 (whole sweep)
+   * - jitter_sweep, UI 4.02
+     - 1 of 300
+     - 0 of 300
+     -
+   * - jitter_sweep, UI 5.0, 6.0 and 7.5
+     - 0 of 900
+     - 0 of 900
+     -
+
+On the second mend every case at 3 trackers is won by tracker 2, the locked partner, and the SOT tag lies within
+0.47 sample of the first bit's centre (2.21 on the first mend's rule). ``make lane-trackers-all`` on the same RTL
+passes every test at every count from 3 to 10, with no wrong burst. Random traffic there is 200 bursts at seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRACKERS
+     - Bound (UI)
+     - Sync sweep, worst lock
+     - Random traffic, worst lock
+     - Jittered cases, worst lock
+     - Jitter sweep, worst lock
+   * - 3
+     - 128
+     - 70.4
+     - 47.9
+     - 33.0
+     - 57.2
+   * - 4
+     - 112
+     - 42.1
+     - 47.9
+     - 33.0
+     - 51.1
+   * - 5
+     - 96
+     - 36.6
+     - 36.2
+     - 33.0
+     - 56.9
+   * - 6
+     - 80
+     - 36.6
+     - 36.2
+     - 33.0
+     - 37.1
+   * - 7
+     - 64
+     - 36.3
+     - 36.2
+     - 33.0
+     - 36.5
+   * - 8
+     - 48
+     - 36.3
+     - 36.2
+     - 31.8
+     - 37.1
+   * - 9
+     - 48
+     - 36.6
+     - 36.2
+     - 33.0
+     - 37.1
+   * - 10
+     - 48
+     - 36.6
+     - 36.2
+     - 33.0
+     - 36.5
+
+Random traffic now gives each burst its own lane number too. Before, every burst of one jitter amplitude had the same
+pattern (one for each amplitude from 1 to 8 sixteenths), so its figures above differ from those of After the mend.
+With the amplitude pinned at half a sample and 2,000 bursts at each of seeds 1 to 3 (``make lane-trackers-traffic-N
+LANE_TRAFFIC_JITTER=8 LANE_TRAFFIC_BURSTS=2000 LANE_TRAFFIC_SEED=S``), random traffic on the second mend gave these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRACKERS
+     - Wrong of 6,000
+     - Worst lock (UI)
+   * - 3
+     - 2
+     - 61.1
+   * - 4
+     - 0
+     - 47.9
+   * - 5
+     - 0
+     - 43.3
+   * - 6
+     - 0
+     - 38.4
+   * - 7
+     - 0
+     - 36.3
+   * - 8
+     - 0
+     - 36.4
+   * - 9
+     - 0
+     - 38.4
+   * - 10
+     - 0
+     - 36.3
+
+On the first mend's rule at 3 trackers the same runs gave 5 wrong of 6,000 (worst lock 76.9 UI). With one pattern for
+every burst, seed 1 on the first mend's rule gave 3 wrong of 2,000, against 1 with a pattern per burst, so the fixed
+pattern does not explain why the earlier random runs at 3 trackers missed the class. We take the cause to be the
+draw: the rate is drawn from 1.5 to 5.6 Gb/s and the amplitude from 0 to 8 sixteenths, so few bursts lie near UI 4.5
+with full jitter.
+
+Wrong data at 3 trackers between UI 4.02 and 4.5
+------------------------------------------------
+
+The two wrong bursts of full-jitter random traffic at 3 trackers (seed 2 burst 1807 at UI 4.387 and seed 3 burst 228
+at UI 4.133) had both members of a group of two locked, and the centre estimate's choice started near the bit edge.
+No stand-in took part, so no stand-in rule mends them. The jitter sweep at single rates (``make
+lane-trackers-jitter-sweep-3 LANE_JITTER_UI=422``, 1,200 bursts each) shows the class between the rates that the
+sweep lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - UI (TRACKER field)
+     - Wrong of 1,200, second mend
+     - First mend's rule
+     - Winner of 9d15756
+   * - 4.0625 (0x410)
+     - 14
+     - 19
+     - 14
+   * - 4.133 (0x422)
+     - 12
+     - 12
+     - 13
+   * - 4.25 (0x440)
+     - 10
+     - 18
+     - 11
+   * - 4.387 (0x463)
+     - 4
+     - 4
+     - 18
+   * - 4.4375 (0x470)
+     - 2
+     - 3
+     - 9
+
+Of the 42 wrong bursts on the second mend, 41 came from a group of two with both trackers locked and one from a full
+group of three, all locked, where the middle tracker won. At 4 and at 5 trackers the sweep at UI 4.133 gave 1 wrong
+burst of 1,200 and at UI 4.0625 none, and from 6 to 10 trackers neither rate gave any. At 4 trackers the middle
+tracker of a full group won, and at 5 the middle tracker of a group of four, every flag set both times. These bursts
+lose data bits after the sync within the specification's jitter, against its Winner and lock section, with the lock
+flags that the loops set and no stand-in (design review, Winner stand-ins, W2 and W3, which cover stand-ins with
+forced flags). They are listed as a weakness. The sweep in CI keeps the rates at which the review saw the first mend
+fail, so it passes on the second mend.
+
 Not run or not judged
 ---------------------
 
@@ -124,3 +345,10 @@ Not run or not judged
   Random traffic draws the same bursts but the lane edges under a clock offset fall a few femtoseconds apart in the two
   simulators, so its figures differ (worst lock 55.8 against 49.0 UI at the default seed), and both pass.
 - No gate-level run of the partition bench was made.
+- The jittered cases were reduced against the first mend's rule only, and each reduced burst keeps the first mend's
+  winner and wrong bit. The edge driver runs at the configured UI with no clock offset.
+- The line model moves edges in sixteenths of a sample, where the review drew its jitter from a continuous range.
+- The jittered cases and the jitter sweep ran in Verilator 5.046 as well, at 3 trackers on the second mend and on
+  the first mend's rule, with the same figures. The full-jitter random traffic and the single-rate sweeps ran in the
+  simulator only, with the commands of the make targets named above but started outside make, and the single-rate
+  sweeps on the first mend's rule and on 9d15756's winner ran on copies of the RTL.

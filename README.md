@@ -129,6 +129,12 @@ Weaknesses listed in the records:
   forced, a stand-in that the table allows started 0.13 sample from the bit edge at 4 and 8 trackers and UI 4.02, and
   one at 6 trackers 0.04 sample from it, with a wrong first bit under a small early edge. No run with the flags that
   the loops set has shown it (design review, Winner stand-ins, W2 and W3).
+- The centre estimate's own choice, with every lock flag as the loops set it, can start near the bit edge under half
+  a sample of jitter on every edge. Between UI 4.02 and 4.5, up to about 1% of bursts at 3 trackers lose first data
+  bits (12 of 1,200 at UI 4.133), mostly where a group of two locked trackers remains. At UI 4.133, 4 and 5 trackers
+  lost 1 burst of 1,200 each, and 6 to 10 none. No stand-in takes part, and at 3 trackers the winner before either
+  change lost as many or more. CI's jitter sweep does not send these rates (run record Partition at 3 trackers, Wrong
+  data at 3 trackers between UI 4.02 and 4.5).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
 - `given_up_sot` tells release 1.1's head valid logic of trigger lanes 2 and 3 from release 1.2's only with the next
   burst at a link timing outside the specification's.
@@ -160,10 +166,13 @@ Weaknesses listed in the records:
   gating-check-bad` holds the tracker gates open and shut. `make mutant-survivors` reruns the own check that catches
   each survivor of sign-off's mutant draw (tests/mutants/).
 - `make lane-trackers` runs the partition alone at 3 trackers on clean bursts at UI 7.5, 4.02, 15.0 and 5.0 with the
-  sync moved in eighths of a sample over a lane cycle, and judges every data bit, the SOT word's tag and the lock
-  time. `make lane-trackers-bad` must fail it on a winner that takes every stand-in at every tracker count. `make
-  lane-trackers-all` runs that sweep and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of
-  `TRACKERS_LIST`, 3 to 10 by default, outside CI.
+  sync moved in eighths of a sample over a lane cycle, on the jittered bursts of tests/cases/lane_jitter/ with single
+  edges placed, and on 2,400 bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. It
+  judges every data bit, the SOT word's tag and the lock time. `make lane-trackers-bad` must fail the clean sweep on
+  a winner that takes every stand-in at every tracker count, and `make lane-trackers-jitter-bad` must fail the
+  jittered bursts on a winner whose other middle tracker never stands in below 4 trackers. `make lane-trackers-all`
+  runs all three and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to
+  10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
@@ -182,7 +191,7 @@ groups on `plover_lane` and `plover_top` on its own share of the cores (`CI_SIGN
 - the flow at full size, the partition and the top through detailed routing and the timing ECO, with the proof of
   each level's synthesized and final netlists and of the partition's clocked one (`make ci-flow`);
 - sign-off's early checks on the placed layouts, the floorplan and scan targets, the port timing's failing case, the
-  scan shift of the placed netlists, the four-state reset, the lock scan, the partition's sync sweep at 3 trackers,
+  scan shift of the placed netlists, the four-state reset, the lock scan, the partition's sweeps at 3 trackers,
   the long stall, the extra resets and the sample-word copies, each with its failing case;
 - the directed cases on the RTL (`make cases`), the failing cases of every check, and the gate on every stage's
   figures against signoff/pending (`make ci-gate`);
@@ -194,7 +203,7 @@ GDS and views of both levels; the project's checks of the routed levels (inserti
 SLVT share, utilization), the port timing at every corner and the top's views against flat timing; scan shift through
 every chain of the final netlists; the four-state reset on the top's final netlist (`make reset-x-final`); the directed
 cases and the drift run on the top's final netlist (`make cases-gates`); and the hand-off package. It also runs the
-four-state reset, the lock scan, the partition's sync sweep, the long stall, the extra resets and the directed cases on
+four-state reset, the lock scan, the partition's sweeps, the long stall, the extra resets and the directed cases on
 the RTL, as CI does.
 
 ## Release 1.3
