@@ -127,6 +127,12 @@ Every tracker's bits pass a short delay line while the choice is made, so no bit
 The reference model of the winner takes every stand-in at any value of its tracker count, so it matches the RTL from
 8 trackers on, the delivered 10 included, and not below.
 
+With 3 to 5 trackers, above 5 Gb/s and with jitter near half a sample on the sync's edges, the winner chosen at the
+sync can start near a bit edge though it is locked, since the sync's last bit does not tell such trackers apart. At UI
+4.133 with half a sample of jitter on every edge the first bits after the sync came out wrong in 12 of 1,200 bursts at
+3 trackers and in 1 of 1,200 at 4 and at 5 (run record Partition at 3 trackers). From 6 trackers on, the delivered 10
+included, no such burst was seen.
+
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
 tracker's lock flag, which holds until the burst ends. ``burst_locked`` is the winner's flag from the selection on. A

@@ -331,8 +331,10 @@ burst of 1,200 and at UI 4.0625 none, and from 6 to 10 trackers neither rate gav
 tracker of a full group won, and at 5 the middle tracker of a group of four, every flag set both times. These bursts
 lose data bits after the sync within the specification's jitter, against its Winner and lock section, with the lock
 flags that the loops set and no stand-in (design review, Winner stand-ins, W2 and W3, which cover stand-ins with
-forced flags). They are listed as a weakness. The sweep in CI keeps the rates at which the review saw the first mend
-fail, so it passes on the second mend.
+forced flags). The sweep in CI keeps the rates at which the review saw the first mend fail, so it passes on the second
+mend. ``make lane-trackers-fast`` runs the sweep at UI 4.133 at 3, 4 and 5 trackers and fails with 12, 1 and 1 wrong of
+1,200. It runs in ``make signoff`` and stands in signoff/pending as a listed miss (row ``lane-trackers-fast``), and the
+specification's Winner and lock states the limit.
 
 Not run or not judged
 ---------------------

@@ -76,3 +76,17 @@ $(lane_jitter_runs): lane-trackers-jitter-%:
 	        +test=jitter_$(firstword $(subst -, ,$*)) \
 	        $(if $(and $(LANE_JITTER_UI),$(filter sweep-%,$*)),+ui=$(LANE_JITTER_UI) +bursts=$(LANE_JITTER_BURSTS))), \
 	    lane_trackers_jitter_$(subst -,_,$*),LANE_TRACKERS PASS,)
+
+# FAST RATES UNDER FULL JITTER
+# The jitter sweep at UI 4.133 (5.4 Gb/s) at 3, 4 and 5 trackers, where the winner chosen at the sync, locked, can
+# start near the bit edge and give wrong first bits. It fails on the delivered RTL and stands in signoff/pending as a
+# listed miss, so it runs in make signoff and not in CI.
+lane_fast_runs := $(addprefix lane-trackers-fast-,3 4 5)
+
+.PHONY: lane-trackers-fast $(lane_fast_runs)
+lane-trackers-fast: $(lane_fast_runs)
+
+$(lane_fast_runs): lane-trackers-fast-%:
+	$(call sim_check,lane_trackers_fast_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)), \
+	        +test=jitter_sweep +ui=422 +bursts=1200),lane_trackers_fast_$*,LANE_TRACKERS PASS,)

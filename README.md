@@ -109,6 +109,12 @@ Open:
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
+- Partitions built with 3 to 5 trackers lose first data bits after the sync above 5 Gb/s under half a sample of jitter
+  on every edge: at UI 4.133, 12, 1 and 1 of 1,200 bursts at 3, 4 and 5 trackers (`make lane-trackers-fast`, row
+  `lane-trackers-fast`). The winner chosen at the sync is locked, mostly in a group of two at 3 trackers, and starts
+  near the bit edge, since the sync's last bit does not tell such trackers apart. No stand-in takes part, the winner
+  of release 1.3's candidate loses as many, and from 6 trackers on, the delivered 10 included, no burst was lost. The
+  specification's Winner and lock states the limit (run record Partition at 3 trackers).
 
 Weaknesses listed in the records:
 
@@ -129,12 +135,6 @@ Weaknesses listed in the records:
   forced, a stand-in that the table allows started 0.13 sample from the bit edge at 4 and 8 trackers and UI 4.02, and
   one at 6 trackers 0.04 sample from it, with a wrong first bit under a small early edge. No run with the flags that
   the loops set has shown it (design review, Winner stand-ins, W2 and W3).
-- The centre estimate's own choice, with every lock flag as the loops set it, can start near the bit edge under half
-  a sample of jitter on every edge. Between UI 4.02 and 4.5, up to about 1% of bursts at 3 trackers lose first data
-  bits (12 of 1,200 at UI 4.133), mostly where a group of two locked trackers remains. At UI 4.133, 4 and 5 trackers
-  lost 1 burst of 1,200 each, and 6 to 10 none. No stand-in takes part, and at 3 trackers the winner before either
-  change lost as many or more. CI's jitter sweep does not send these rates (run record Partition at 3 trackers, Wrong
-  data at 3 trackers between UI 4.02 and 4.5).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
 - `given_up_sot` tells release 1.1's head valid logic of trigger lanes 2 and 3 from release 1.2's only with the next
   burst at a link timing outside the specification's.
@@ -172,7 +172,8 @@ Weaknesses listed in the records:
   a winner that takes every stand-in at every tracker count, and `make lane-trackers-jitter-bad` must fail the
   jittered bursts on a winner whose other middle tracker never stands in below 4 trackers. `make lane-trackers-all`
   runs all three and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to
-  10 by default, outside CI.
+  10 by default, outside CI. `make lane-trackers-fast` runs the jitter sweep at UI 4.133 at 3 to 5 trackers, in `make
+  signoff` only, and fails (a listed miss).
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
