@@ -258,7 +258,11 @@ and four directed cases (three of them new) catch twelve of them, `make mutant-s
 have no test. The partition's lane power of 5.44 mW, the top's 67.46 mW and every figure of the table above come from
 run 18's sign-off runs, and the layout picture at the top of this page is run 18's top.
 
-CI passed on a clean clone of `6221db9` with an empty HOME in 1,698 s (28 minutes) at the default threads, with sign-off's mutant groups open under `plover_*:mutants:all`. Commits after it change records and documents only.
+CI passed on a clean clone of `6221db9` with an empty HOME in 1,698 s (28 minutes) at the default threads, with
+sign-off's mutant groups open under `plover_*:mutants:all`. After the winner's change it passed on a clean clone of
+`87f8e8f` with an empty HOME in 2,395 s (40 minutes) at the default threads, with the same mutant figures (22 and 23
+of 30), the partition's sweeps at 3 trackers and their failing cases, and `make lock-scan` at 36.6 UI worst. The top's
+mutant group took 1,433 s of it. Commits after `87f8e8f` change documents only.
 
 ## Release 1.2
 
