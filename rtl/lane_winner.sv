@@ -13,6 +13,8 @@ module lane_winner #(
   input  logic [TRACKERS-1:0][2:0]       delayed_count,
   input  logic [TRACKERS-1:0][3:0][4:0]  delayed_index,
   input  logic [TRACKERS-1:0]            tracker_locked,
+  input  logic [TRACKERS-1:0][5:0]       sync_balance,      // signed, from the re-seed on
+  input  logic [11:0]                    ui_setting,        // samples per UI, 4.8
   input  logic                           delayed_stop,      // burst closes after this entry
   input  logic [19:0]                    delayed_time,
   output logic [3:0]                     stream_bits,
@@ -36,6 +38,7 @@ module lane_winner #(
   } state_t;
 
   state_t                            state;
+  logic                              rank_done;   // the choice is registered at this RANK cycle
   logic [TRACKERS-1:0]               candidate;
   logic [TRACKERS-1:0][TRACKERS-1:0] order_now;   // order_now[k][j]: position j sorts before position k
   logic [TRACKERS-1:0][TRACKERS-1:0] earlier;     // tracker j sorts before tracker k in the group
@@ -75,7 +78,9 @@ module lane_winner #(
           candidate <= candidate | found;
         end
         RANK: begin
-          state <= CHOSEN;
+          if (rank_done) begin
+            state <= CHOSEN;
+          end
         end
         default: begin
           state <= CHOSEN;
@@ -275,9 +280,135 @@ module lane_winner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == RANK) begin
-      winner <= take_upper ? choice_upper : choice_middle;
+  // NEAREST TRACKER BELOW 8
+  // With few trackers, a group that lost a tracker at one end, or took in one that found the
+  // pattern on a later bit, moves the middle by up to half a UI. Below 8 trackers the choice
+  // reads the trackers' summed balances instead, over one more cycle. Reports a UI or more after
+  // the first are left out. In the order of the rest the balance changes sign from early to late
+  // at the eye and jumps back at a bit edge. Of the two trackers beside a change from early to
+  // late the one with the smaller balance wins, the locked one on a tie.
+  if (TRACKERS < 8) begin : g_nearest
+    logic [TRACKERS-1:0]      member;
+    logic [3:0]               member_count;
+    logic [TRACKERS-1:0][3:0] by_rank;
+    logic [TRACKERS-1:0]      rank_locked;
+    logic signed [5:0]        rank_balance [TRACKERS];
+    logic                     picking;
+    logic [3:0]               order_count;
+    logic [TRACKERS-1:0][3:0] order_tracker;
+    logic [TRACKERS-1:0]      order_locked;
+    logic signed [5:0]        order_balance [TRACKERS];
+    logic [TRACKERS-1:0]      beside_eye;
+    logic [TRACKERS-1:0]      at_end;
+    logic [TRACKERS-1:0]      eligible;
+    logic                     any_beside;
+    logic [TRACKERS-1:0][4:0] size;
+    logic [TRACKERS-1:0][2:0] off_middle;
+    logic [TRACKERS-1:0]      best;
+    logic [3:0]               order_middle;
+    logic [3:0]               nearest;
+
+    // ORDER OF THE MEMBERS
+    always_comb begin
+      member_count = 4'd0;
+      for (int k = 0; k < TRACKERS; k++) begin
+        member[k] = candidate[k] && 11'(position[k]) < 11'(first_position) + 11'(ui_setting[11:4]);
+        member_count = member_count + 4'(member[k]);
+      end
+      by_rank = '0;
+      rank_locked = '0;
+      for (int r = 0; r < TRACKERS; r++) begin
+        rank_balance[r] = 6'sd0;
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (member[k] && rank[k] == 4'(r)) begin
+            rank_balance[r] = signed'(sync_balance[k]);
+            by_rank[r]      = 4'(k);
+            rank_locked[r]  = tracker_locked[k];
+          end
+        end
+      end
+    end
+
+    // The order is taken in the first RANK cycle and the choice made from it in the second.
+    always_ff @(posedge clk) begin
+      if (!rst_n || delayed_stop) begin
+        picking <= 1'b0;
+      end else begin
+        picking <= state == RANK && !picking;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (state == RANK && !picking) begin
+        order_count   <= member_count;
+        order_tracker <= by_rank;
+        order_locked  <= rank_locked;
+        for (int r = 0; r < TRACKERS; r++) begin
+          order_balance[r] <= rank_balance[r];
+        end
+      end
+    end
+
+    assign rank_done = picking;
+
+    // CHOICE
+    always_comb begin
+      order_middle = (order_count - 4'd1) >> 1;
+      for (int r = 0; r < TRACKERS; r++) begin
+        beside_eye[r] = 1'b0;
+        if (r + 1 < TRACKERS) begin
+          if (4'(r + 1) < order_count && order_balance[r] >= 0 && order_balance[r + 1] < 0) begin
+            beside_eye[r] = 1'b1;
+          end
+        end
+        if (r > 0) begin
+          if (4'(r) < order_count && order_balance[r] <= 0 && order_balance[r - 1] > 0) begin
+            beside_eye[r] = 1'b1;
+          end
+        end
+        // An end tracker whose balance points past the end of the group stands behind every
+        // change of sign: the eye then lies beyond the group.
+        at_end[r]     = (r == 0 && order_balance[r] < 0)
+                     || (4'(r + 1) == order_count && order_balance[r] > 0);
+        size[r]       = order_balance[r] < 0 ? 5'(-order_balance[r]) : 5'(order_balance[r]);
+        off_middle[r] = 4'(r) > order_middle ? 3'(4'(r) - order_middle) : 3'(order_middle - 4'(r));
+      end
+      any_beside = |beside_eye;
+      eligible   = beside_eye | (at_end & {TRACKERS{!any_beside}});
+      for (int r = 0; r < TRACKERS; r++) begin
+        best[r] = eligible[r];
+        for (int q = 0; q < TRACKERS; q++) begin
+          if (q != r && eligible[q]
+              && {size[q], !order_locked[q], off_middle[q], 3'(q)} < {size[r], !order_locked[r], off_middle[r], 3'(r)}) begin
+            best[r] = 1'b0;
+          end
+        end
+      end
+      nearest = order_tracker[order_middle[2:0]];
+      for (int r = 0; r < TRACKERS; r++) begin
+        if (best[r]) begin
+          nearest = order_tracker[r];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (state == RANK && picking) begin
+        winner <= nearest;
+      end
+    end
+  end else begin : g_middle
+    logic [TRACKERS-1:0][5:0] unused_balance;
+    logic [11:0]              unused_ui;
+
+    assign unused_balance = sync_balance;
+    assign unused_ui      = ui_setting;
+    assign rank_done      = 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (state == RANK) begin
+        winner <= take_upper ? choice_upper : choice_middle;
+      end
     end
   end
 

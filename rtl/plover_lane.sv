@@ -176,8 +176,9 @@ module plover_lane #(
   end
 
   // CONTROL PIPELINE
-  // Track, stop and the timebase travel beside the samples, stage for stage.
-  localparam int DELAY = 4;
+  // Track, stop and the timebase travel beside the samples, stage for stage. Below 8 trackers the
+  // winner selection takes one cycle more, and so does the delay line.
+  localparam int DELAY = TRACKERS < 8 ? 5 : 4;
 
   logic              copy_track;
   logic [19:0]       copy_time;
@@ -286,6 +287,7 @@ module plover_lane #(
   logic [TRACKERS-1:0][2:0]      delayed_count;
   logic [TRACKERS-1:0][3:0][4:0] delayed_index;
   logic [TRACKERS-1:0]           tracker_locked;
+  logic [TRACKERS-1:0][5:0]      sync_balance;
 
   for (genvar k = 0; k < TRACKERS; k++) begin : g_tracker
     logic            tracker_clock;
@@ -302,8 +304,9 @@ module plover_lane #(
     );
 
     lane_tracker #(
-      .INDEX    (k),
-      .TRACKERS (TRACKERS)
+      .INDEX        (k),
+      .TRACKERS     (TRACKERS),
+      .SYNC_BALANCE (TRACKERS < 8)
     ) u_tracker (
       .clk                (tracker_clock),
       .rst_n              (lane_reset_n),
@@ -318,7 +321,8 @@ module plover_lane #(
       .bit_count          (bit_count),
       .bit_index          (bit_index),
       .bit_position       (bit_position),
-      .locked             (tracker_locked[k])
+      .locked             (tracker_locked[k]),
+      .sync_balance       (sync_balance[k])
     );
 
     lane_sync_search #(
@@ -368,6 +372,8 @@ module plover_lane #(
     .delayed_count     (delayed_count),
     .delayed_index     (delayed_index),
     .tracker_locked    (tracker_locked),
+    .sync_balance      (sync_balance),
+    .ui_setting        (ui),
     .delayed_stop      (delay_stop[DELAY-1]),
     .delayed_time      (delay_time[DELAY-1]),
     .stream_bits       (stream_bits),
