@@ -95,43 +95,43 @@ Winner and lock
 A tracker reports the centre at which it took the last bit of the sync, in sixteenths of a sample rounded down.
 Selection waits one lane cycle after the first report, because that bit can straddle two words, and the trackers that
 sample it in the later word report a cycle later, with their centres counted 16 samples on. The group is every tracker
-that reports in the first cycle or the next. Ordered by reported centre, the lower tracker number first on equal
-centres, the middle tracker of the group samples nearest the eye centre and wins. For an even count the two middle
-trackers lie on either side of the point halfway between the first and the last sample that the group took (whole
-samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that tracker has
-not yet set its lock flag, a group member next to it in this order whose flag is set can stand in: the other middle
-tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then the
-tracker one place before it (before the lower one of the pair). The other middle tracker always stands in, because
-under jitter the centre estimate can be a sample off and cannot always tell which of the pair is nearer the eye. A
-neighbour outside the middle tracker or pair is taken only where its start lies at most a quarter UI from the eye
-centre, so that it never starts near a bit edge. The table below gives each stand-in's start for a group of all
-trackers, before the centre estimate's own error. From then on the winner's bits after the sync go to the packer.
-Every tracker's bits pass a short delay line while the choice is made, so no bit after the sync is lost.
+that reports in the first cycle or the next. From then on the winner's bits after the sync go to the packer. Every
+tracker's bits pass a short delay line while the choice is made, 4 lane cycles from 8 trackers on and 5 below, so no
+bit after the sync is lost.
 
-.. list-table:: Stand-ins for an unlocked winner
-   :header-rows: 1
+With 8 trackers or more, the delivered 10 included, the group is ordered by reported centre, the lower tracker number
+first on equal centres, and the middle tracker of the group samples nearest the eye centre and wins. For an even count
+the two middle trackers lie on either side of the point halfway between the first and the last sample that the group
+took (whole samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that
+tracker has not yet set its lock flag, a group member next to it in this order whose flag is set stands in: the other
+middle tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then
+the tracker one place before it (before the lower one of the pair). For a group of all trackers the other middle
+tracker starts 1/T of a UI from the eye centre, a neighbour of an odd group's middle tracker 3/(2T) and a neighbour
+outside an even group's pair 2/T, at most a quarter UI in each case, before the centre estimate's own error. A group
+that lost a tracker moves the middle by half a place, 1/(2T) of a UI, and so does each report of a later bit that it
+took in (design review, Winner stand-ins).
 
-   * - Stand-in
-     - Start from the eye centre (UI)
-     - Taken with TRACKERS
-   * - The other middle tracker of an even group
-     - 1/T
-     - every value
-   * - A neighbour of an odd group's middle tracker
-     - 3/(2T)
-     - 6 or more
-   * - A neighbour outside an even group's pair
-     - 2/T
-     - 8 or more
+Below 8 trackers the tracker spacing is too coarse for that rule. Under jitter a tracker near one edge of the eye can
+miss the sync while the one at the same distance on the other side takes it, and a tracker that misread the sync can
+find the pattern on a later bit and report in the second cycle. The middle by rank then moves by up to half a UI. The
+choice therefore reads each tracker's balance, its early less its late transitions summed from the end of HS-settle
+on, which holds the sync's three edges and the first data edges while the grids have hardly moved:
 
-The reference model of the winner takes every stand-in at any value of its tracker count, so it matches the RTL from
-8 trackers on, the delivered 10 included, and not below.
+- A report a UI or more after the group's first is left out of the group, since it comes from a later bit.
+- In the order of the rest, the balance is positive for a tracker that samples before the eye and negative for one
+  that samples after it, and jumps from negative to positive across a bit edge. The two trackers beside a change from
+  a balance of at least zero to a negative one, or from a positive one to at most zero, are candidates. Where the group
+  holds no such change, the first tracker is a candidate if its balance is negative and the last if its balance is
+  positive, since the eye then lies beyond that end.
+- Of the candidates the one with the smallest balance wins, then the locked one, then the one nearer the middle of the
+  order, then the earlier one. The two trackers beside the change lie on either side of the eye, so where the signs
+  are right the winner starts within 1/T of a UI of the eye centre.
 
-With 3 to 5 trackers, above 5 Gb/s and with jitter near half a sample on the sync's edges, the winner chosen at the
-sync can start near a bit edge though it is locked, since the sync's last bit does not tell such trackers apart. At UI
-4.133 with half a sample of jitter on every edge the first bits after the sync came out wrong in 12 of 1,200 bursts at
-3 trackers and in 1 of 1,200 at 4 and at 5 (run record Partition at 3 trackers). From 6 trackers on, the delivered 10
-included, no such burst was seen.
+The choice takes one more lane cycle than from 8 trackers on. Its inputs are registered after the order is known, and
+the lane's latency is one lane cycle longer (Latency, Trigger).
+
+The reference model of the winner holds the rule of 8 trackers and more at every tracker count, so it matches the RTL
+from 8 trackers on, the delivered 10 included, and not below.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
@@ -146,9 +146,10 @@ sample of the eye centre. With jitter a tracker near one side of the eye can mis
 distance on the other side takes it, so the centre can be most of a sample off at 4 samples a UI. The middle tracker
 then fails its first windows, and the window open at the choice can still hold transitions judged before its
 corrections reached the grid. Its neighbours, 1/T of a UI to either side, see the same edges, and one of them has often
-met a balanced window by then. Where the table above lets it stand in, taking that one locks the lane at the choice.
-Where it does not, the lane waits for the winner's own balanced window. The bound below was measured to hold for that
-wait too, at every tracker count from 3 to 10 (run record Partition at 3 trackers).
+met a balanced window by then. From 8 trackers on the stand-in rule takes that one, which locks the lane at the choice.
+Below 8 trackers the balance choice prefers a locked tracker only among equal balances, and otherwise the lane waits
+for the winner's own balanced window. The bound below was measured to hold at every tracker count from 3 to 10 (run
+record Winner below 8 trackers).
 
 A tracker outside its on-time zone sees every transition of a word on one side. The loop then takes its strong phase
 step, a sixteenth of a UI, even when the word holds a single transition, and it corrects at most once every three words
@@ -516,8 +517,8 @@ differs from it, so its latency counts from the sample word that holds the first
    * - word closing, after the cycle of the header's last bit, at most
      - 10
    * - lane pipeline, from the sample word to the elastic buffer write, with the 4-cycle delay line of the winner
-       selection
-     - 9
+       selection (5 cycles below 8 trackers)
+     - 9 (10 below 8 trackers)
    * - write pointer synchronizer and partition output register
      - 4 to 5
    * - byte assembler
@@ -536,10 +537,11 @@ differs from it, so its latency counts from the sample word that holds the first
      - 30 to 32
 
 The first 19 cycles are lane cycles, and at 300 ppm they last at most 19.01 core cycles. The total leaves 8 cycles
-against the requirement before the deskew hold is counted. A header also waits behind earlier headers whose bytes
+against the requirement before the deskew hold is counted. Below 8 trackers the lane pipeline and every total are one
+cycle longer. A header also waits behind earlier headers whose bytes
 arrived in the same words, since the header queue takes one header a cycle and skips a long packet's payload 4 bytes
 a cycle. With that backlog the trigger path takes at most 14 cycles from the partition output instead of 7 or 8, and
-the total stays within 38. At the first header of a burst the SOT check adds 2 cycles after the last lane shows its
+the total stays within 38, or 39 below 8 trackers. At the first header of a burst the SOT check adds 2 cycles after the last lane shows its
 SOT, which is part of the deskew hold. Word closing takes the full 10 cycles only up to about 4.8 Gb/s, where the 31
 bits after a first bit in sample 15 span 145 samples or more. At 5.6 Gb/s a word fills in 32 / 3.98 = 8.04 cycles.
 
@@ -1143,7 +1145,9 @@ the reported centres at the end of ``t0`` and, for trackers outside the group, o
 ``earlier_bit`` and the rank counts are written at the end of ``GATHER`` and read in ``RANK``. Each write keeps release
 1.2's condition, so each value read is release 1.2's. In every other cycle these registers reach only the choice
 register ``winner``, which loads in ``RANK`` alone. The state, the group, ``winner`` and the stream registers stay on
-the lane clock.
+the lane clock. Below 8 trackers ``RANK`` lasts two cycles, so ``t3`` and every later cycle named here come one cycle
+later. The order registers of that choice (``g_nearest``) stay on the lane clock, and each tracker's ``sync_balance``
+runs on its tracker clock, which runs until ``CHOSEN``, and is read in the first ``RANK`` cycle.
 
 Elastic buffer, packer and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

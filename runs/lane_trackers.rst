@@ -354,3 +354,73 @@ Not run or not judged
   the first mend's rule, with the same figures. The full-jitter random traffic and the single-rate sweeps ran in the
   simulator only, with the commands of the make targets named above but started outside make, and the single-rate
   sweeps on the first mend's rule and on 9d15756's winner ran on copies of the RTL.
+
+Winner below 8 trackers
+=======================
+
+The partition at 3 to 7 trackers still lost first data bits under half a sample of jitter on every edge after the
+stand-in mends: at UI 4.133, 12 of 1,200 bursts at 3 trackers and 1 of 1,200 at 4 and at 5 (``make
+lane-trackers-fast`` on 87f8e8f). A fault report added groups at 6 and 7 trackers that lost a tracker or took in
+trackers that had found the sync pattern on a later bit, where an unlocked middle tracker gave way to a neighbour 0.28
+to 0.46 UI from the eye. In each case the group's membership alone could not place the eye: a tracker lost at one end
+leaves the same set of reported centres as one lost at the other, since the two places lie a UI apart.
+
+Trials
+------
+
+All trials ran the partition bench's ``+test=jitter_sweep`` in the simulator, started outside make with the sources of
+``make lane-trackers-fast`` and ``+ui=HEX +bursts=N +seed=S``, on copies of the RTL with a probe that printed each
+group's positions, balances and lock flags at the choice. The probe is not committed.
+
+- Each tracker's balance (early less late transitions, as its loop counts them) summed from the end of HS-settle, and
+  the tracker with the smallest sum wins: 42 of 1,200 wrong at 3 trackers, UI 4.133, at the bench's default seed (the
+  command of make lane-trackers-fast). The probe showed why: a tracker at a bit edge sees its edges on both sides and
+  also sums near zero.
+- The steepest fall of the sum between neighbours in the order, with zero taken beyond both ends, the smaller sum of
+  the two winning: 0 of 1,200 at 3 trackers at the default seed, and in runs of 1,800 at seed 7 none at 3 to 5
+  trackers, but 2 and 4 wrong at 6 trackers (UI 4.25 and 4.5) and 2 and 20 at 7, where the worst lock was 69.1 UI
+  against 64. A tracker at the edge that had wrapped to the other side gave the largest fall against the zero beyond
+  the end, and at 7 trackers the sums fall gently across the eye, so the steepest step is not the eye.
+- The change of sign from early to late between neighbours, the smaller sum of the two winning, with the middle by
+  rank where the group holds no change: at seed 7 none wrong at 6 and 7 trackers, and 4, 12 and 5 of 1,800 at 3
+  trackers at UI 4.133, 4.25 and 4.5. In those bursts every member's sum was positive, with the late report of a
+  misread sync left out, so the eye lay past the last member and the middle lost.
+- The same, with the end tracker whose sum points past its end as the candidate where no change lies inside: 0 wrong
+  in 20 runs of 1,800 bursts at 3 to 7 trackers and UI 4.02, 4.133, 4.25 and 4.5 (seed 7). This is the rule of commit
+  3e7b91f, which registers the order in a second cycle of ``RANK``.
+
+Runs on commit 3e7b91f
+----------------------
+
+.. list-table:: Jitter sweeps, 1,800 bursts each, half a sample of jitter on every edge
+   :header-rows: 1
+
+   * - Trackers
+     - UI 4.02, 4.133, 4.25 and 4.5, seeds 11, 12 and 13
+     - UI 5.0, 6.0, 7.47, 8.0, 10.0 and 15.0, seed 11
+     - Worst lock (UI) against the bound
+   * - 3 to 7
+     - 0 wrong in 60 runs (108,000 bursts)
+     - 0 wrong in 30 runs (54,000 bursts)
+     - 63.1 at 3 (128), 56.3 at 4 to 7 (112, 96, 80, 64)
+
+The 20 runs at seed 7 of the last trial ran before the choice took its second cycle. Two of them, 3 trackers at UI
+4.133 and 7 at UI 4.5, ran again on 3e7b91f with none wrong (worst lock 39.5 and 36.7 UI, about one lane cycle more).
+Commit 3e7b91f's message names seed 7 among the 162,000 bursts; they are the 108,000 and 54,000 of this table. ``make
+lane-trackers-all`` on 3e7b91f passed every one of its 32 checks at 3 to 10 trackers, with worst lock 56.9, 45.1,
+40.6, 40.6, 40.4, 37.1, 37.1 and 36.6 UI at 3 to 10.
+
+- Synthesis of the delivered partition (10 trackers) gives the netlist of 9d15756 byte for byte (md5
+  c03099a9df34ea56c5c4b6a2b4dac538), and ``make equiv-lane`` reports EQUIVALENT.
+- Synthesis at 7 trackers: 26,937 cells, worst slack -68.5 ps by ideal clocks and fan-out wires, of which the
+  choice's order registers -52.9 ps; the delivered netlist reads -58.1 ps by the same measure and closes in layout.
+  With the choice in one cycle the winner's register read -191.6 ps, which is why the choice takes two. At 3 trackers:
+  12,947 cells, worst slack -36.0 ps.
+
+Not run or not judged
+---------------------
+
+- No layout was made at 3 to 7 trackers. Only the delivered 10 is laid out.
+- The sweeps run at exactly the configured UI; the clock offset of 300 ppm is covered by random traffic only.
+- The reference model of the winner holds the rule of 8 trackers and more, so the sign-off bench's winner cases
+  cannot be run below 8 trackers.
