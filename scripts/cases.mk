@@ -1,15 +1,18 @@
 # DIRECTED CASES
 # Review rows, interface collisions and weaknesses that the main bench does not reach, one simulation a case
-# (tb/plover_cases_tb.sv). 'make cases' fails when any check fails or a case cannot run.
+# (tb/plover_cases_tb.sv). 'make cases' fails when a case cannot run, when a check fails that
+# tests/bench_cases/misses.txt does not list, and when a listed check passes again. Each listed miss has its row in
+# signoff/pending.
 bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
     lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
     config_behind_read settings_hold lane0_reset_sot lane_reset_sot deskew_tag_wrap sot_time_extend given_up_sot \
-    gated_trackers settings_timing trigger_marks elastic_full
+    gated_trackers settings_timing trigger_marks elastic_full reset_cut_packets
 # CASES_SOURCE names the folder that holds rtl/ and tb/, so that a functional ECO's patched copy can run the same
 # cases in a make of its own.
 CASES_SOURCE ?= .
 cases_sources := $(addprefix $(CASES_SOURCE)/,$(plover_top_RTL) $(SRAM_MODEL) tb/plover_tb_lane.sv \
     tb/plover_cases_tb.sv)
+CASES_MISSES ?= tests/bench_cases/misses.txt
 
 # The per-lane reset sweep runs about 1,500 trials, past the bench's watchdog of 2 ms.
 case_plusargs_lane_reset_sot := +timeout_us=20000
@@ -36,10 +39,10 @@ cases-runs: $(addprefix case-run-,$(bench_cases))
 cases-bad-runs: $(addprefix case-bad-run-,$(bench_cases))
 
 cases: cases-runs
-	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases)
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $(bench_cases) --misses $(CASES_MISSES)
 
 $(addprefix cases-,$(bench_cases)): cases-%: case-run-%
-	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $*
+	python3 scripts/cases_verdict.py --dir $(SIMS)/cases --cases $* --misses $(CASES_MISSES)
 
 # Each check must fail in the normal run or in the run with broken expectations, and two cases also run with a
 # DUT bit forced: the stream path's window clamp at 240 samples, and no settings send after a core reset. The

@@ -28,6 +28,7 @@ module plover_cases_tb;
   // Lane flags of the transmitter
   localparam int BAD_SYNC = 1 << 3;
   localparam int NOISE_END = 1 << 1;
+  localparam int JITTER = 1 << 2;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -523,16 +524,16 @@ module plover_cases_tb;
   task automatic send_burst(input bytes_t data, input int lanes, input real ui, input real delay [4],
                             input int flags [4] = '{default: 0}, input logic [3:0] mask = 4'hF,
                             input real prepare = 60000.0, input real zero = 120000.0, input real trail = 70000.0,
-                            input real lpx = 60000.0);
+                            input real lpx = 60000.0, input int jitter = 0);
     for (int lane = 0; lane < 4; lane++) begin
       if (!mask[lane]) begin
         continue;
       end
       case (lane)
-        0: u_lane0.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
-        1: u_lane1.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
-        2: u_lane2.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
-        default: u_lane3.push_burst(burst_number, ui, delay[lane], flags[lane], 0, prepare, zero + 10.0 * ui, trail, lpx);
+        0: u_lane0.push_burst(burst_number, ui, delay[lane], flags[lane], jitter, prepare, zero + 10.0 * ui, trail, lpx);
+        1: u_lane1.push_burst(burst_number, ui, delay[lane], flags[lane], jitter, prepare, zero + 10.0 * ui, trail, lpx);
+        2: u_lane2.push_burst(burst_number, ui, delay[lane], flags[lane], jitter, prepare, zero + 10.0 * ui, trail, lpx);
+        default: u_lane3.push_burst(burst_number, ui, delay[lane], flags[lane], jitter, prepare, zero + 10.0 * ui, trail, lpx);
       endcase
       if (lane < lanes) begin
         for (int index = lane; index < data.size(); index += lanes) begin
@@ -3982,6 +3983,369 @@ module plover_cases_tb;
     next_burst("after_reset");
   endtask
 
+  // PACKETS BEFORE A CUT
+  // A lane reset or an overflow stop ends a burst early. Every packet that lies wholly in the words stored before the
+  // cut must leave whole and in order, the packet that the cut falls in must end with out_error, and nothing after
+  // the cut may leave. What was stored is judged from the lane words at the partition outputs, counted only as far
+  // as their bits match what the line carried.
+  bit     stored_bits [4][$];              // each lane's bits from its SOT word on, first received first
+  int     stored_word_end [4][$];          // bits up to and including each word
+  longint stored_word_cycle [4][$];
+  longint stored_sot_cycle [4] = '{default: -1};
+  longint stored_fall_cycle [4] = '{default: -1};
+  int     stored_bits_at_fall [4] = '{default: 0};
+  bit     stored_ready_was [4] = '{default: 1'b0};
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stored_ready_was[lane] && dut.lane_ready[lane] !== 1'b1 && stored_fall_cycle[lane] < 0) begin
+        stored_fall_cycle[lane] = core_cycles;
+        stored_bits_at_fall[lane] = stored_bits[lane].size();
+      end
+      stored_ready_was[lane] = dut.lane_ready[lane] === 1'b1;
+      if (dut.word_valid[lane] === 1'b1) begin
+        if (dut.word_data[lane][25] === 1'b1 && dut.word_data[lane][31:26] != 6'd0 && stored_sot_cycle[lane] < 0) begin
+          stored_sot_cycle[lane] = core_cycles;
+        end
+        if (stored_sot_cycle[lane] >= 0) begin
+          for (int position = 0; position < int'(dut.word_data[lane][31:26]); position++) begin
+            stored_bits[lane].push_back(dut.word_data[lane][32 + position]);
+          end
+          stored_word_end[lane].push_back(stored_bits[lane].size());
+          stored_word_cycle[lane].push_back(core_cycles);
+        end
+      end
+    end
+  end
+
+  function automatic void clear_stored_records();
+    for (int lane = 0; lane < 4; lane++) begin
+      stored_bits[lane] = {};
+      stored_word_end[lane] = {};
+      stored_word_cycle[lane] = {};
+    end
+    stored_sot_cycle = '{default: -1};
+    stored_fall_cycle = '{default: -1};
+    stored_bits_at_fall = '{default: 0};
+  endfunction
+
+  function automatic real data_start(input int lane, input int burst);
+    case (lane)
+      0: return u_lane0.burst_data_start[burst];
+      1: return u_lane1.burst_data_start[burst];
+      2: return u_lane2.burst_data_start[burst];
+      default: return u_lane3.burst_data_start[burst];
+    endcase
+  endfunction
+
+  // Leading bits of the lane's words that match its share of a four-lane burst as the line carried it
+  function automatic int line_match(input bytes_t data, input int lane);
+    int bits;
+    bits = 0;
+    for (int index = lane; index < data.size(); index += 4) begin
+      for (int position = 0; position < 8; position++) begin
+        if (bits >= stored_bits[lane].size() || stored_bits[lane][bits] !== data[index][position]) begin
+          return bits;
+        end
+        bits++;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic int share_bits(input bytes_t data, input int lane);
+    return 8 * ((data.size() - lane + 3) / 4);
+  endfunction
+
+  // Whole bytes of the lane among its first bits, as far as they match the line
+  function automatic int bytes_kept(input int bits, input int match);
+    return (bits < match ? bits : match) / 8;
+  endfunction
+
+  // Byte i of the stream is on lane i mod 4, so the stream ends at the first byte that its lane did not keep.
+  function automatic int stream_cut(input int kept [4], input int total);
+    int cut;
+    cut = total;
+    for (int lane = 0; lane < 4; lane++) begin
+      cut = 4 * kept[lane] + lane < cut ? 4 * kept[lane] + lane : cut;
+    end
+    return cut;
+  endfunction
+
+  function automatic bit prefix_of(input bytes_t part, input bytes_t whole);
+    if (part.size() > whole.size()) begin
+      return 1'b0;
+    end
+    foreach (part[index]) begin
+      if (part[index] != whole[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The de-interleaver takes a byte a lane in lane order, and the specification leaves open whether it stops at the
+  // last whole group of four before the cut (low) or at the cut itself (high). A packet ending between the two may
+  // therefore leave whole or cut, and the packet of the cut may keep any length between the two.
+  task automatic cut_verdict(input expected_t sent[$], input int low, input int high, output bit ok [3],
+                             output string detail [3], output int whole);
+    int position;
+    int next;
+    bit ended;
+    ok = '{default: 1'b1};
+    detail = '{default: ""};
+    whole = 0;
+    position = 0;
+    while (whole < sent.size() && position + sent[whole].data.size() <= low) begin
+      position += sent[whole].data.size();
+      whole++;
+    end
+
+    // Packets wholly before the cut
+    for (int index = 0; index < whole && ok[0]; index++) begin
+      if (index >= received.size()) begin
+        ok[0] = 1'b0;
+        detail[0] = $sformatf("%0d packets left, %0d lie wholly before the cut at byte %0d", received.size(), whole,
+                              low);
+      end else if (received[index].data != sent[index].data || received[index].error) begin
+        ok[0] = 1'b0;
+        detail[0] = $sformatf("packet %0d: %0d bytes %s error %0b, sent %0d bytes %s, wholly before the cut at byte %0d",
+                              index, received[index].data.size(), hex_of(received[index].data, 8),
+                              received[index].error, sent[index].data.size(), hex_of(sent[index].data, 8), low);
+      end
+    end
+    if (ok[0]) begin
+      detail[0] = $sformatf("the %0d packets wholly before the cut at byte %0d left whole and in order", whole, low);
+    end
+
+    // The packet of the cut
+    next = whole;
+    ended = 1'b0;
+    for (int index = whole; index < sent.size() && position < high && !ended; index++) begin
+      int length;
+      int shortest;
+      int longest;
+      bit present;
+      length = sent[index].data.size();
+      shortest = low > position ? low - position : 0;
+      longest = high - position < length ? high - position : length - 1;
+      present = next < received.size();
+      if (present && !received[next].error && received[next].data == sent[index].data && position + length <= high) begin
+        next++;
+      end else if (present && received[next].error && prefix_of(received[next].data, sent[index].data) &&
+                   received[next].data.size() >= (shortest > 1 ? shortest : 1) &&
+                   received[next].data.size() <= longest) begin
+        detail[1] = $sformatf("packet %0d ended with out_error after %0d of its %0d bytes, the cut at byte %0d to %0d",
+                              index, received[next].data.size(), length, low, high);
+        next++;
+        ended = 1'b1;
+      end else if (!present && shortest < 4) begin
+        detail[1] = $sformatf("the cut at byte %0d to %0d falls in packet %0d's header, and nothing of it left", low,
+                              high, index);
+        ended = 1'b1;
+      end else begin
+        ok[1] = 1'b0;
+        detail[1] = present ?
+            $sformatf("packet %0d: %0d bytes %s error %0b, expected its first %0d to %0d of %0d bytes with out_error",
+                      index, received[next].data.size(), hex_of(received[next].data, 8), received[next].error,
+                      shortest, longest, length) :
+            $sformatf("packet %0d, whose first %0d of %0d bytes lie before the cut at byte %0d, did not leave", index,
+                      shortest, length, low);
+        next += present;
+        ended = 1'b1;
+      end
+      position += length;
+    end
+    if (detail[1] == "") begin
+      detail[1] = $sformatf("the cut at byte %0d to %0d falls between packets", low, high);
+    end
+
+    // Nothing after the cut
+    if (next < received.size()) begin
+      ok[2] = 1'b0;
+      detail[2] = $sformatf("%0d packets left after the cut at byte %0d, the first %0d bytes %s error %0b",
+                            received.size() - next, high, received[next].data.size(), hex_of(received[next].data, 8),
+                            received[next].error);
+    end else begin
+      detail[2] = $sformatf("nothing after the cut, %0d packets in all", received.size());
+    end
+  endtask
+
+  // Every burst starts with the same four short packets, one byte of each on every lane. Drawn packets follow.
+  function automatic bytes_t cut_stream(input int length, input int long_share);
+    bytes_t data;
+    data = {8'h8A, 8'h56, 8'hA3, 8'h38, 8'h41, 8'hAC, 8'hF1, 8'h5F, 8'h8C, 8'h95, 8'hF4, 8'h21, 8'h0E, 8'h7A, 8'hD6,
+            8'h01};
+    while (data.size() < length) begin
+      data = {data, int'(draw() % 100) < long_share ? csi_long(1 + draw() % 24) : csi_short()};
+    end
+    return data;
+  endfunction
+
+  function automatic string rate_name(input logic [11:0] ui_field);
+    real gbps;
+    gbps = 22.5 / (real'(ui_field) / 256.0);
+    return $sformatf("gbps%0d", int'(gbps * 10.0));
+  endfunction
+
+  // LANE RESET AFTER THE SOT WORD
+  // One lane's reset port falls a set time after that lane's first data bit and is held for 18 lane cycles, in a
+  // four-lane burst with the lanes up to 2 ns apart and 0.25 sample of jitter on every edge. CONTROL and DESKEW keep
+  // their reset values and out_ready stays high. The cut falls after the bytes of the lane's words before lane_ready
+  // fell, and the other lanes deliver their whole share. The burst is counted once in DESKEW_ERRORS.
+  int reset_cut_lowest = 0;
+  int reset_cut_highest = 0;
+  int reset_cut_trials = 0;
+  int reset_cut_unstored = 0;
+
+  task automatic reset_cut_trial(input string label, input int lane, input real ui, input real delay [4],
+                                 input real reset_at, input real reset_length, input bytes_t data);
+    expected_t   sent[$];
+    logic [31:0] value;
+    int          errors_before;
+    int          kept [4];
+    int          early_kept [4];
+    int          low;
+    int          high;
+    int          whole;
+    bit          line_wrong;
+    bit          stored;
+    bit          ok [3];
+    string       detail [3];
+    real         sent_at;
+    real         first_bit;
+    longint      limit;
+    u_lane0.rewind();
+    u_lane1.rewind();
+    u_lane2.rewind();
+    u_lane3.rewind();
+    burst_number = 0;
+    read(DESKEW_ERRORS, value);
+    errors_before = int'(value);
+    split_packets(data, 1'b0, sent);
+    clear_records();
+    clear_stored_records();
+    sent_at = $realtime;
+    send_burst(data, 4, ui, delay, '{default: JITTER}, 4'hF, 60000.0, 120000.0, 70000.0, 60000.0, 4);
+
+    // Reset timed from the lane's first data bit after the sync
+    limit = core_cycles + 4000;
+    while (data_start(lane, 0) <= sent_at && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    first_bit = data_start(lane, 0);
+    if (first_bit <= sent_at) begin
+      $display("ERROR %s: %s: lane %0d never started its burst", case_name, label, lane);
+      checks_failed++;
+      return;
+    end
+    if (first_bit + reset_at < $realtime) begin
+      $display("ERROR %s: %s: lane %0d's first data bit came too late to time the reset", case_name, label, lane);
+      checks_failed++;
+      settle();
+      return;
+    end
+    #(first_bit + reset_at - $realtime);
+    lane_rst_n[lane] = 1'b0;
+    #(reset_length);
+    lane_rst_n[lane] = 1'b1;
+    settle();
+
+    // What each lane delivered before the cut
+    line_wrong = 1'b0;
+    for (int other = 0; other < 4; other++) begin
+      int bits;
+      int match;
+      bits = other == lane && stored_fall_cycle[lane] >= 0 ? stored_bits_at_fall[lane] : stored_bits[other].size();
+      bits = bits < share_bits(data, other) ? bits : share_bits(data, other);
+      match = line_match(data, other);
+      kept[other] = bytes_kept(bits, match);
+      line_wrong |= match < bits;
+    end
+    stored = stored_sot_cycle[lane] >= 0 && stored_fall_cycle[lane] > stored_sot_cycle[lane] + 1;
+    high = stored ? stream_cut(kept, data.size()) : 0;
+    low = high - high % 4;
+
+    // Where the cut would fall if the other lanes also kept only their words before the fall
+    for (int other = 0; other < 4; other++) begin
+      int words;
+      words = 0;
+      while (other != lane && words < stored_word_cycle[other].size() &&
+             stored_word_cycle[other][words] < stored_fall_cycle[lane]) begin
+        words++;
+      end
+      if (other != lane) begin
+        early_kept[other] = bytes_kept(words > 0 ? stored_word_end[other][words - 1] : 0, line_match(data, other));
+      end else begin
+        early_kept[other] = kept[other];
+      end
+    end
+    note($sformatf("%s: lane_ready fell %0d cycles after lane %0d's SOT word, after %0d bits (%0d whole bytes), cut at byte %0d to %0d of %0d (%0d with every lane's words before the fall), %0d packets left",
+                   label, stored_fall_cycle[lane] - stored_sot_cycle[lane], lane, stored_bits_at_fall[lane],
+                   kept[lane], low, high, data.size(), stored ? stream_cut(early_kept, data.size()) : 0,
+                   received.size()));
+    check({label, "_judged"}, stored_fall_cycle[lane] >= 0 && stored_sot_cycle[lane] >= 0 && high + 16 < data.size(),
+          $sformatf("lane_ready fell in cycle %0d, the SOT word came in cycle %0d, the cut at byte %0d of %0d",
+                    stored_fall_cycle[lane], stored_sot_cycle[lane], high, data.size()));
+    check({label, "_line"}, !line_wrong, line_wrong ? "a lane's words differ from the bits that its line carried" :
+                                                      "every lane's words carry the bits that its line carried");
+    cut_verdict(sent, low, high, ok, detail, whole);
+    check({label, "_before_cut"}, ok[0], detail[0]);
+    check({label, "_cut_packet"}, ok[1], detail[1]);
+    check({label, "_after_cut"}, ok[2], detail[2]);
+    read(DESKEW_ERRORS, value);
+    check({label, "_counted"}, int'(value) == errors_before + 1,
+          $sformatf("DESKEW_ERRORS %0d to %0d, expected one count for the cut burst", errors_before, value));
+    reset_cut_trials++;
+    reset_cut_unstored += !stored;
+    reset_cut_lowest = reset_cut_trials == 1 || low < reset_cut_lowest ? low : reset_cut_lowest;
+    reset_cut_highest = high > reset_cut_highest ? high : reset_cut_highest;
+  endtask
+
+  // The reset port falls from first to last quarter lane cycles after the lane's first data bit, in steps.
+  task automatic reset_cut_sweep(input logic [11:0] ui_field, input int lane, input int first, input int last,
+                                 input int step);
+    real   ui;
+    string sweep;
+    ui = real'(ui_field) / 256.0 * SAMPLE;
+    sweep = $sformatf("%s_lane%0d", rate_name(ui_field), lane);
+    reset_cut_trials = 0;
+    reset_cut_unstored = 0;
+    reset_cut_highest = 0;
+    for (int quarter = first; quarter <= last; quarter += step) begin
+      real delay [4];
+      for (int other = 0; other < 4; other++) begin
+        delay[other] = real'(draw() % 2001);
+      end
+      reset_cut_trial($sformatf("%s_q%0d", sweep, quarter), lane, ui, delay, quarter * 711.0 / 4.0, 18.0 * 711.0,
+                      cut_stream(192, 30));
+    end
+    check({sweep, "_span"}, reset_cut_unstored == 0 && reset_cut_highest - reset_cut_lowest >= 8,
+          $sformatf("%0d trials, %0d with the SOT word not stored, cuts from byte %0d to %0d", reset_cut_trials,
+                    reset_cut_unstored, reset_cut_lowest, reset_cut_highest));
+  endtask
+
+  task automatic case_reset_cut_packets();
+    logic [11:0] rates [2] = '{12'h777, 12'h4B0};    // 3.0 and 4.8 Gb/s
+    reset_all();
+    write(TRACKER, {32'hA036_2777});
+    wait_cycles(60);
+
+    // Lane 1's reset port 26 lane cycles after its first data bit, held for 18
+    reset_cut_trial("lane1_cycle26", 1, 1911.0 / 256.0 * SAMPLE, '{0.0, 2000.0, 1000.0, 500.0}, 26.0 * 711.0, 18.0 * 711.0,
+                    cut_stream(192, 30));
+
+    // From 20 to 40 lane cycles on every lane, in quarter cycles at 3.0 Gb/s and half cycles at 4.8 Gb/s
+    foreach (rates[rate]) begin
+      reset_all();
+      write(TRACKER, {TRACKER_RESET & 32'hFFFF_F000 | 32'(rates[rate])});
+      wait_cycles(60);
+      for (int lane = 0; lane < 4; lane++) begin
+        reset_cut_sweep(rates[rate], lane, 80, 160, rate == 0 ? 1 : 2);
+      end
+    end
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -4023,6 +4387,7 @@ module plover_cases_tb;
       "settings_timing": case_settings_timing();
       "trigger_marks": case_trigger_marks();
       "elastic_full": case_elastic_full();
+      "reset_cut_packets": case_reset_cut_packets();
       default: begin
         $display("ERROR unknown case %s", case_name);
         checks_failed++;
