@@ -4346,6 +4346,188 @@ module plover_cases_tb;
     end
   endtask
 
+  // OVERFLOW STOP
+  // The output is held from before a four-lane burst longer than the store, so the leading lane's store fills. A
+  // burst keeps 256 words a lane, so the stop comes no earlier than the leading lane's 257th word, and every packet
+  // that lies wholly in the words that every lane delivered before that word must leave whole. Writing stops on every
+  // lane at the stop, so what leaves must be what the words before one stop give, with the packet of the cut ending
+  // with out_error and nothing after it. out_ready rises from 120 to 1,500 cycles after the 257th
+  // word, late enough that the store has filled, and is then high in every cycle or in one of 8 or 64, so the stored
+  // bytes meet the cut word in several states of the stream path. OVERFLOWS counts the burst once.
+  localparam int STOP_REACH = 4;
+
+  task automatic overflow_cut_trial(input string label, input real ui, input real delay [4], input int release_after,
+                                    input int share, input bytes_t data);
+    expected_t   sent[$];
+    logic [31:0] value;
+    int          overflows_before;
+    int          kept [4];
+    int          match [4];
+    int          low;
+    int          high;
+    int          whole;
+    int          leading;
+    int          leading_words;
+    int          left;
+    bit          line_wrong;
+    bit          ok [3];
+    string       detail [3];
+    string       first_detail [3];
+    longint      full_cycle;
+    longint      last_cycle;
+    longint      found;
+    int          found_reach;
+    longint      stops[$];
+    longint      limit;
+    u_lane0.rewind();
+    u_lane1.rewind();
+    u_lane2.rewind();
+    u_lane3.rewind();
+    burst_number = 0;
+    read(OVERFLOWS, value);
+    overflows_before = int'(value);
+    split_packets(data, 1'b0, sent);
+    clear_records();
+    clear_stored_records();
+    ready_share = 0;
+    @(negedge core_clk);
+    send_burst(data, 4, ui, delay, '{default: JITTER}, 4'hF, 60000.0, 120000.0, 70000.0, 60000.0, 4);
+
+    // Output held up to the leading lane's 257th word and past it
+    limit = core_cycles + 20000;
+    while (stored_word_cycle[0].size() <= 256 && stored_word_cycle[1].size() <= 256 &&
+           stored_word_cycle[2].size() <= 256 && stored_word_cycle[3].size() <= 256 && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    leading = -1;
+    full_cycle = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stored_word_cycle[lane].size() > 256 && (leading < 0 || stored_word_cycle[lane][256] < full_cycle)) begin
+        leading = lane;
+        full_cycle = stored_word_cycle[lane][256];
+      end
+    end
+    if (leading < 0) begin
+      ready_share = 256;
+      $display("ERROR %s: %s: no lane delivered 257 words", case_name, label);
+      checks_failed++;
+      settle();
+      return;
+    end
+    wait_cycles(release_after);
+    ready_share = share;
+    settle();
+    ready_share = 256;
+
+    line_wrong = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int bits;
+      bits = stored_bits[lane].size() < share_bits(data, lane) ? stored_bits[lane].size() : share_bits(data, lane);
+      match[lane] = line_match(data, lane);
+      line_wrong |= match[lane] < bits;
+    end
+    check({label, "_line"}, !line_wrong, line_wrong ? "a lane's words differ from the bits that its line carried" :
+                                                      "every lane's words carry the bits that its line carried");
+
+    // The stored words change only after a word arrives, so the stops worth trying are the 257th word's cycle and
+    // the cycle after each later word, up to the last word of the burst on any lane. The specification leaves open
+    // how soon the stop reaches the other lanes after a lane finds its store full, so each lane may keep the words
+    // up to STOP_REACH cycles after the stop as well.
+    last_cycle = full_cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (stored_word_cycle[lane][index]) begin
+        if (stored_word_cycle[lane][index] > full_cycle) begin
+          stops.push_back(stored_word_cycle[lane][index] + 1);
+        end
+        last_cycle = stored_word_cycle[lane][index] > last_cycle ? stored_word_cycle[lane][index] : last_cycle;
+      end
+    end
+    stops.sort();
+    stops.push_front(full_cycle);
+    found = -1;
+    found_reach = 0;
+    leading_words = 0;
+    foreach (stops[candidate]) begin
+      int words [2][4];
+      if (found >= 0 || stops[candidate] > last_cycle) begin
+        break;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int late = 0; late < 2; late++) begin
+          words[late][lane] = 0;
+          while (words[late][lane] < stored_word_cycle[lane].size() &&
+                 stored_word_cycle[lane][words[late][lane]] < stops[candidate] + late * STOP_REACH) begin
+            words[late][lane]++;
+          end
+        end
+      end
+      for (int reach = 0; reach < 16 && found < 0; reach++) begin
+        bit repeated;
+        repeated = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          int count;
+          count = words[(reach >> lane) & 1][lane];
+          repeated |= ((reach >> lane) & 1) && count == words[0][lane];
+          kept[lane] = bytes_kept(count > 0 ? stored_word_end[lane][count - 1] : 0, match[lane]);
+        end
+        if (repeated) begin
+          continue;
+        end
+        high = stream_cut(kept, data.size());
+        low = high - high % 4;
+        cut_verdict(sent, low, high, ok, detail, whole);
+        if (candidate == 0 && reach == 0) begin
+          first_detail = detail;
+          check({label, "_before_stop"}, ok[0],
+                $sformatf("%s, from the words before lane %0d's 257th word", detail[0], leading));
+        end
+        if (ok[0] && ok[1] && ok[2]) begin
+          found = stops[candidate];
+          found_reach = reach;
+          leading_words = words[(reach >> leading) & 1][leading];
+        end
+      end
+    end
+    left = 0;
+    foreach (received[index]) begin
+      left += received[index].data.size();
+    end
+    note($sformatf("%s: lane %0d's 257th word in cycle %0d, out_ready from %0d cycles after it, %0d packets of %0d bytes left",
+                   label, leading, full_cycle, release_after, received.size(), left));
+    check({label, "_ends_at_stop"}, found >= 0,
+          found >= 0 ? $sformatf("the output is what the words before a stop %0d cycles after the 257th word give (lane %0d's first %0d words, lanes %04b reached later): %s, %s",
+                                 found - full_cycle, leading, leading_words, 4'(found_reach), detail[1], detail[2]) :
+                       $sformatf("no one stop explains the output, at the earliest: %s, %s", first_detail[1],
+                                 first_detail[2]));
+    read(OVERFLOWS, value);
+    check({label, "_counted"}, int'(value) == overflows_before + 1,
+          $sformatf("OVERFLOWS %0d to %0d, expected one count for the burst", overflows_before, value));
+  endtask
+
+  task automatic case_overflow_cut_packets();
+    logic [11:0] rates [2] = '{12'h777, 12'h4B0};    // 3.0 and 4.8 Gb/s
+    int          releases [4] = '{120, 240, 600, 1500};
+    int          shares [3] = '{256, 32, 4};
+    foreach (rates[rate]) begin
+      real ui;
+      ui = real'(rates[rate]) / 256.0 * SAMPLE;
+      reset_all();
+      write(TRACKER, {TRACKER_RESET & 32'hFFFF_F000 | 32'(rates[rate])});
+      wait_cycles(60);
+      foreach (releases[index]) begin
+        foreach (shares[choice]) begin
+          real delay [4];
+          for (int lane = 0; lane < 4; lane++) begin
+            delay[lane] = real'(draw() % 2001);
+          end
+          overflow_cut_trial($sformatf("%s_release%0d_share%0d", rate_name(rates[rate]), releases[index],
+                                       shares[choice]), ui, delay, releases[index], shares[choice],
+                             cut_stream(4800, 20));
+        end
+      end
+    end
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -4388,6 +4570,7 @@ module plover_cases_tb;
       "trigger_marks": case_trigger_marks();
       "elastic_full": case_elastic_full();
       "reset_cut_packets": case_reset_cut_packets();
+      "overflow_cut_packets": case_overflow_cut_packets();
       default: begin
         $display("ERROR unknown case %s", case_name);
         checks_failed++;
