@@ -737,7 +737,8 @@ Each case names the testbench run that covers it, a main bench run by its plusar
    * - A FIFO full on one lane
      - Writing stops on every lane for the rest of the burst, and ``OVERFLOWS`` counts it. What was stored leaves, and the
        burst ends at the stop.
-     - ``+test=latency``, ``+test=stall``
+     - ``+test=latency``, ``+test=stall``, and ``overflow_cut_packets`` for the packets before the stop (a listed
+       miss)
    * - A missed sync on one active lane
      - Only that burst is discarded, on the lanes that hold it, and ``DESKEW_ERRORS`` counts it. The lane also counts
        one ``NO_SYNC``.
@@ -834,4 +835,7 @@ outside the set is reset during its own burst in 6 of the sweeps. On the release
 1.0's RTL fails 500 checks and release 1.1's 468, all in trials with S < F < R or with the write in ``CONTROL`` only
 after the time word, and all listed. Its count of a cut is judged before the word that completes the lane's share of
 the trailer's first 8 bytes and from 41 cycles after that word, and the trials in between are not judged. The first
-row is also covered by ``make extra-lane_access`` and the row from R on by ``+test=reset_alone``.
+row is also covered by ``make extra-lane_access`` and the row from R on by ``+test=reset_alone``. ``reset_cut_packets``
+judges the packets of the rows from S < F on, every one that lies wholly in lane k's words before F, in 489 resets of
+one lane of four from 20 to 40 lane cycles after that lane's first data bit. It fails on the RTL of 6f8bb26 and is a
+listed miss.

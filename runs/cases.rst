@@ -181,3 +181,73 @@ setting the counter, not by counting to it. In ``trigger_gave_up`` without the b
 again on its own and ``DESKEW_ERRORS`` rises by two for the one burst. The check allows that, and the specification
 does not say how a lane whose SOT word arrives after its burst was dropped is counted. The runs use the RTL with its
 simulation models, not a netlist.
+
+Packets before a cut
+--------------------
+
+Two cases judge what leaves of a burst that a lane reset or an overflow stop ends early, by the specification's
+Stream path: every packet that lies wholly in the words stored before the cut leaves whole and in order, the packet
+that the cut falls in ends with ``out_error``, and nothing after the cut leaves. The bench takes what was stored from
+the lane words at the partition outputs, and counts a lane's bytes only as far as their bits match what its line
+carried. After a lane reset the reset lane keeps its words before ``lane_ready`` fell and every other lane its whole
+share. Byte i of the stream is on lane i mod 4, so the cut falls at the first byte that its lane did not keep. The
+specification does not say whether the de-interleaver stops there or at the last whole group of four before it, and
+the judge accepts either.
+
+- ``reset_cut_packets`` resets one lane of four for 18 lane cycles, from 20 to 40 lane cycles after that lane's first
+  data bit, with ``CONTROL`` and ``DESKEW`` at their reset values, the lanes up to 2 ns apart and 0.25 sample of
+  jitter on every edge. Every burst starts with the short packets 8a 56 a3 38, 41 ac f1 5f, 8c 95 f4 21 and
+  0e 7a d6 01, and drawn packets follow. One trial resets lane 1 26 lane cycles after its first data bit at 3.0 Gb/s
+  (``TRACKER`` = 0xA0362777). Then every lane is swept in quarter lane cycles at 3.0 Gb/s and in half cycles at
+  4.8 Gb/s, 489 trials in all, in which ``lane_ready`` fell 4 to 25 cycles after the lane's SOT word.
+- ``overflow_cut_packets`` holds ``out_ready`` low from before a four-lane burst of 4,800 bytes until 120 to 1,500
+  cycles after the leading lane's 257th word, and then raises it in every cycle, in one of 8 or in one of 64, so the
+  stored bytes meet the cut word in several states of the stream path (24 bursts at 3.0 and 4.8 Gb/s). A burst keeps
+  256 words a lane, so every packet within each lane's words before that 257th word must leave whole. The output must
+  then be what the words stored before one stop give. The specification does not say how soon the stop reaches the
+  other lanes, so each lane may also keep its words of the 4 cycles after the stop.
+
+On the RTL of 6f8bb26 both cases fail, and both are listed misses (``bench-cases:reset_cut_packets`` and
+``bench-cases:overflow_cut_packets``). In the trial of lane 1 nothing of the burst leaves:
+
+::
+
+   NOTE reset_cut_packets: lane1_cycle26: lane_ready fell 10 cycles after lane 1's SOT word, after 23 bits (2 whole
+        bytes), cut at byte 8 to 9 of 193 (9 with every lane's words before the fall), 0 packets left
+   CHECK reset_cut_packets.lane1_cycle26_before_cut FAIL: 0 packets left, 2 lie wholly before the cut at byte 8
+   CHECK reset_cut_packets.gbps48_lane2_q120_cut_packet FAIL: packet 7, whose first 4 of 17 bytes lie before the cut
+        at byte 32, did not leave
+   NOTE overflow_cut_packets: gbps30_release240_share256: lane 0's 257th word in cycle 57351, out_ready from 240
+        cycles after it, 464 packets of 3033 bytes left
+   CHECK overflow_cut_packets.gbps30_release240_share256_ends_at_stop FAIL: no one stop explains the output, at the
+        earliest: packet 461: 26 bytes eb14001dfc012366 error 0, expected its first 17 to 17 of 26 bytes with
+        out_error, 2 packets left after the cut at byte 3016, the first 4 bytes 02b92e06 error 0
+
+In 29 of the 489 resets the packets wholly before the cut left, and in 18 of those the packet of the cut, whose
+header lay before the cut, left no beat. After an overflow the output stops inside the lanes' last stored words, at
+3,020 to 3,033 bytes at 3.0 Gb/s and 4,105 to 4,108 at 4.8 Gb/s in the failing bursts. Every packet within the first
+256 words of each lane left whole in all 24 bursts, ``OVERFLOWS`` counted each burst once, and ``DESKEW_ERRORS`` each
+cut burst once. Both outcomes fit the flush of the byte assemblers and the de-interleaver as the cut word reaches the
+head of its lane (design review, weaknesses). With ``out_ready`` raised 48 cycles after the 257th word, a first draft
+of the overflow case saw no overflow at 3.0 Gb/s, since the stream path takes words beyond the 256 while the output
+is held, so the case raises it from 120 cycles on.
+
+.. list-table:: Packets before a cut
+   :header-rows: 1
+
+   * - Case
+     - RTL of 6f8bb26
+     - Mended stream path
+   * - ``reset_cut_packets``
+     - 604 of 2,942 checks fail (460 ``before_cut``, 144 ``cut_packet``) in 478 of 489 trials, listed
+     - not run yet
+   * - ``overflow_cut_packets``
+     - 14 of 96 checks fail (``ends_at_stop``) in 14 of 24 bursts, listed
+     - not run yet
+
+Every other case passes with the bench's change (``make cases``: 25 pass, 2 with listed misses). Run with broken
+expectations, as ``make cases-bad`` runs them, every check of the two cases is seen to fail once. ``make
+gating-cases`` fails on the two cases for their own checks and finds no gating fault in them. Not covered: lane sets
+of one and two lanes, two lanes reset together, and these cases on the top's final netlist. If every lane kept only
+its words before the fall, the cut would come earlier in 82 of the 489 resets. The case follows the specification,
+which marks the cut in the reset lane's store.

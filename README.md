@@ -76,8 +76,10 @@ and the parasitics that sign-off extracts. Release 1.2's figures are in its sect
 | trackers gated on the workload | | 86.8% of tracker-cycles (`make gating-check`) | |
 
 The figures in bold miss their limits. The goals of release 1.3 (power) are met at both levels. The directed cases
-pass strictly on the gated RTL (25 cases, `make cases`), as do the gating check beside every bench run and every
-directed case (`make gating-runs gating-cases`) and the survivors' checks (`make mutant-survivors`). In run 18 the
+pass strictly on the gated RTL (25 cases, `make cases`), as do the gating check beside every bench run and every one
+of those cases (`make gating-runs gating-cases`) and the survivors' checks (`make mutant-survivors`). Two later cases,
+`reset_cut_packets` and `overflow_cut_packets`, fail at the stream path's cut and are listed misses (Open, below).
+`make gating-cases` fails on their checks and finds no gating fault in them. In run 18 the
 drift run and the directed cases on the top's final netlist stopped on the same missing cell model as the reset run.
 On run 18's layout with the model added, the drift run passes, and the five cases were not rerun.
 
@@ -109,6 +111,12 @@ Open:
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
+- At a cut the stream path flushes its byte assemblers and de-interleaver as the cut word reaches the head of its
+  lane, so packets that lie wholly in the words before the cut are lost, against the specification's Stream path.
+  `reset_cut_packets` fails 604 of 2,942 checks, in 478 of 489 lane resets 20 to 40 lane cycles after the lane's
+  first data bit, and `overflow_cut_packets` fails 14 of 96, in 14 of 24 overflow stops (rows
+  `bench-cases:reset_cut_packets` and `bench-cases:overflow_cut_packets`, run record Directed cases, Packets before
+  a cut).
 - Partitions built with 3 to 5 trackers lose first data bits after the sync above 5 Gb/s under half a sample of jitter
   on every edge: at UI 4.133, 12, 1 and 1 of 1,200 bursts at 3, 4 and 5 trackers (`make lane-trackers-fast`, row
   `lane-trackers-fast`). The winner chosen at the sync is locked, mostly in a group of two at 3 trackers, and starts
@@ -125,9 +133,6 @@ Weaknesses listed in the records:
   107 (run record Mutant survivors of release 1.3).
 - A stopped core clock drops lane 0's end-of-burst word in the elastic buffer, and nothing tells the top, so the burst
   after it came out with one packet too many. A stopped core clock is outside the specification.
-- At a cut the stream path flushes its byte assemblers as the cut word reaches the head of its lane, so a packet that
-  lies wholly in the words before the cut can be lost, against the specification's Stream path. A probe of the lane
-  reset sweep outside the cases found it, and no directed case judges it (design review, weaknesses).
 - With 3 trackers the lane locks later than before the winner's change (worst 70.4 UI in the sync sweep against 128),
   and a clean 6-byte burst can end before its winner locks. The partition bench takes the timebase's latency from its
   first SOT word, so a whole-word error in that burst's tag would not be seen (run record Partition at 3 trackers).
@@ -158,7 +163,8 @@ Weaknesses listed in the records:
   gathering the hand-off package, and `make handoff` gathers it again. `RELEASE=1` applies sign-off's release bars,
   and `RECORD=1` writes its figures to runs/signoff.csv in a run of its own. `make integration-tables` writes the tables
   of doc/integration.rst from the package. `make help` lists the stage targets. Results go to build/.
-- `make cases` runs the directed cases on the RTL and fails on any failing check. `make cases-gates` runs five of them
+- `make cases` runs the directed cases on the RTL and fails on any failing check that tests/bench_cases/misses.txt does
+  not list, and on a listed check that passes again. `make cases-gates` runs five of them
   and the drift run on the top's final netlist, where the checks listed in tests/bench_cases/gate_misses.txt read
   probes of signals that no register holds.
 - `make gating-check` runs the trackers' gating check beside the bench's workload and drift runs and prints the gated
