@@ -122,7 +122,8 @@ on, which holds the sync's three edges and the first data edges while the grids 
   that samples after it, and jumps from negative to positive across a bit edge. The two trackers beside a change from
   a balance of at least zero to a negative one, or from a positive one to at most zero, are candidates. Where the group
   holds no such change, the first tracker is a candidate if its balance is negative and the last if its balance is
-  positive, since the eye then lies beyond that end.
+  positive, since the eye then lies beyond that end. Where no tracker is a candidate, as where every balance is zero,
+  the middle tracker wins by the rule of 8 trackers and more, with no stand-in.
 - Of the candidates the one with the smallest balance wins, then the locked one, then the one nearer the middle of the
   order, then the earlier one. The two trackers beside the change lie on either side of the eye, so where the signs
   are right the winner starts within 1/T of a UI of the eye centre.

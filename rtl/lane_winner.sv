@@ -384,7 +384,8 @@ module lane_winner #(
           end
         end
       end
-      nearest = order_tracker[order_middle[2:0]];
+      // With no candidate, as where every balance is zero, the middle rule without stand-ins decides.
+      nearest = take_upper ? upper : middle;
       for (int r = 0; r < TRACKERS; r++) begin
         if (best[r]) begin
           nearest = order_tracker[r];
