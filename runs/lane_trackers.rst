@@ -417,6 +417,18 @@ lane-trackers-all`` on 3e7b91f passed every one of its 32 checks at 3 to 10 trac
   With the choice in one cycle the winner's register read -191.6 ps, which is why the choice takes two. At 3 trackers:
   12,947 cells, worst slack -36.0 ps.
 
+Fallback with no candidate
+--------------------------
+
+A design review of 3e7b91f (design review, Winner stand-ins, W9 to W12) found a group of two at 3 trackers whose
+balances were both zero (case min3z), where the fallback to the lower middle tracker lost data bit 5. Commit 86626da
+falls back to the rule of 8 trackers and more without stand-ins. On it min3z passes, and jitter sweeps of 1,800
+bursts at seed 21, UI 4.02, 4.133, 4.25 and 4.5, at 3 to 7 trackers, gave none wrong but one burst at 3 trackers and
+UI 4.133 (burst 1598: a group of two with balances +5 and -7, the smaller one on the wrong side, data bit 4 wrong).
+The rule of 3e7b91f loses the same burst, with the same probe lines. The review's patterned bursts at 3 and 4 trackers
+lose 10 and 7 on a copy of the RTL with this fallback and 10 and 7 with ties given to the later tracker instead, so
+ties were left as they are. The patterned cases min3, min4 and min8 stand as listed misses.
+
 Not run or not judged
 ---------------------
 
