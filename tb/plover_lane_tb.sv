@@ -119,8 +119,9 @@ module plover_lane_tb #(
 
   // EDGE DRIVER
   // One burst from a list of HS edge times and LP states. Times are in samples from the first sample of the
-  // burst's lane cycle 0, and the line starts low. As in the line model, the word of samples from one rising edge
-  // on is driven at the falling edge after it.
+  // burst's lane cycle 0. The line starts low and holds the trailer's level into LP-11, as in the line model,
+  // because an edge at LP-11 would still be packed before the lane sees LP-11. The word of samples from one rising
+  // edge on is driven at the falling edge after it.
   real        drive_edges [$];
   int         drive_lp_cycles [$];    // first cycle of each LP state
   logic [1:0] drive_lp_states [$];
@@ -733,9 +734,6 @@ module plover_lane_tb #(
     end
     trail_start     = sync_start + (line_bits.size() - 1) * ui_samples;
     drive_end_cycle = int'($floor((trail_start + EDGE_TRAIL_CYCLES * 16) / 16.0)) + 1;
-    if (level) begin
-      drive_edges.push_back(real'(drive_end_cycle * 16));
-    end
     drive_lp_cycles = '{0, EDGE_LP11_CYCLES, lp00_cycle, drive_end_cycle};
     drive_lp_states = '{2'b11, 2'b01, 2'b00, 2'b11};
     drive_cycle = 0;
