@@ -168,6 +168,7 @@ module plover_lane_tb #(
   // RANDOM NUMBERS
   // A bench generator of its own, so that a seed gives the same bursts in every simulator.
   int unsigned random_state = 32'h2545F491;
+  int          run_seed = 0;                     // +seed
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -404,6 +405,7 @@ module plover_lane_tb #(
   real  burst_sync_ps = 0.0;
   real  burst_data_ps = 0.0;
   real  burst_ui_ps = 1.0;
+  real  burst_last_sync_ps = 0.0;     // centre of the sync's last bit
   int   burst_total = 0;
   int   wrong_bursts = 0;
   real  lock_worst_ui = 0.0;
@@ -424,6 +426,107 @@ module plover_lane_tb #(
     return text;
   endfunction
 
+  // WINNER GROUP
+  // The group as it reaches the winner's ports: the trackers that report the sync in the first cycle, those that
+  // report in the next, their centres, the lock flags in the cycle of the choice, and the winner. The group cases
+  // read it to show that each burst still makes the group that it was pinned for. A reported centre is the bit
+  // centre plus 2.5 samples, in sixteenths of the word that the tracker took REPORT_LANE_CYCLES before its report,
+  // and a report of the second cycle is counted 16 samples on.
+  localparam int REPORT_LANE_CYCLES = 4;
+
+  int                  group_step = 0;     // cycles since the first report
+  bit                  group_seen = 1'b0;
+  logic [TRACKERS-1:0] group_members = '0;
+  logic [TRACKERS-1:0] group_late = '0;
+  logic [TRACKERS-1:0] group_locked = '0;
+  int                  group_position [TRACKERS];
+  int                  group_winner = -1;
+  real                 group_report_ps = 0.0;
+
+  always @(negedge lane_clk) begin
+    case (group_step)
+      0: begin
+        if ((|dut.u_winner.found) === 1'b1) begin
+          group_report_ps = u_line.last_edge_ps;
+          group_members   = dut.u_winner.found;
+          group_late      = '0;
+          for (int k = 0; k < TRACKERS; k++) begin
+            group_position[k] = int'(dut.u_winner.found_position[k]);
+          end
+          group_step = 1;
+        end
+      end
+      1: begin
+        group_late    = dut.u_winner.found & ~group_members;
+        group_members = group_members | group_late;
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (group_late[k]) begin
+            group_position[k] = int'(dut.u_winner.found_position[k]) + 256;
+          end
+        end
+        group_step = 2;
+      end
+      2: begin
+        group_locked = dut.u_winner.tracker_locked;
+        group_seen   = 1'b1;
+        group_step   = 3;
+      end
+      3: begin
+        if (dut.u_winner.chosen === 1'b1) begin
+          group_winner = int'(dut.u_winner.winner);
+          group_step   = 4;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // Middle of the group by reported centre, the lower tracker number first on equal centres, and the lower one of
+  // an even group's pair.
+  function automatic int group_middle();
+    int size;
+    size = $countones(group_members);
+    for (int k = 0; k < TRACKERS; k++) begin
+      int rank;
+      rank = 0;
+      for (int j = 0; j < TRACKERS; j++) begin
+        if (group_members[j] && (group_position[j] < group_position[k]
+                                 || (group_position[j] == group_position[k] && j < k))) begin
+          rank++;
+        end
+      end
+      if (group_members[k] && rank == (size - 1) / 2) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Distance in UI from the centre of the sync's last bit to a member's reported centre.
+  function automatic real group_offset_ui(input int k);
+    real centre_ps;
+    centre_ps = group_report_ps - REPORT_LANE_CYCLES * u_line.period_ps
+              + (group_position[k] / 16.0 - 2.5) * u_line.period_ps / 16.0;
+    return (centre_ps - burst_last_sync_ps) / burst_ui_ps;
+  endfunction
+
+  function automatic string group_text();
+    string text;
+    if (!group_seen) begin
+      return "no group";
+    end
+    text = "group";
+    for (int k = 0; k < TRACKERS; k++) begin
+      if (!group_members[k]) begin
+        text = {text, $sformatf(" %0d:out", k)};
+      end else begin
+        text = {text, $sformatf(" %0d:%0d%s%s(%0.2f)", k, group_position[k], group_late[k] ? "+" : "",
+                                group_locked[k] ? "L" : "", group_offset_ui(k))};
+      end
+    end
+    return {text, $sformatf(" middle %0d winner %0d", group_middle(), group_winner)};
+  endfunction
+
   task automatic clear_burst();
     receiving      = 1'b0;
     sot_seen       = 1'b0;
@@ -433,6 +536,9 @@ module plover_lane_tb #(
     lane_lock_seen = 1'b0;
     port_lock_seen = 1'b0;
     lock_winner    = -1;
+    group_step     = 0;
+    group_seen     = 1'b0;
+    group_winner   = -1;
     error_pulses   = 0;
     received_bits.delete();
   endtask
@@ -466,6 +572,7 @@ module plover_lane_tb #(
     burst_sync_ps = u_line.burst_sync_edge[record];
     burst_data_ps = u_line.burst_data_start[record];
     burst_ui_ps   = u_line.burst_ui[record];
+    burst_last_sync_ps = burst_sync_ps + 4.5 * burst_ui_ps;
   endtask
 
   // Judges the burst just sent: every data bit, the trailer bits after them, the SOT word's tag and the lock time.
@@ -701,6 +808,20 @@ module plover_lane_tb #(
   localparam int EDGE_TRAIL_CYCLES = 90;
   localparam logic [7:0] SYNC_BYTE = 8'hB8;     // 00011101, first bit in bit 0
 
+  // Line bits of a burst: the sync, the bytes and the trailer's first bit.
+  function automatic void burst_bits(input logic [7:0] data [$], output bit line_bits [$]);
+    line_bits.delete();
+    for (int position = 0; position < 8; position++) begin
+      line_bits.push_back(SYNC_BYTE[position]);
+    end
+    foreach (data[index]) begin
+      for (int position = 0; position < 8; position++) begin
+        line_bits.push_back(data[index][position]);
+      end
+    end
+    line_bits.push_back(!line_bits[line_bits.size() - 1]);
+  endfunction
+
   task automatic send_edge_burst(input logic [7:0] data [$], input real ui_samples, input real offset,
                                  input real shift [int]);
     bit  line_bits [$];
@@ -711,15 +832,7 @@ module plover_lane_tb #(
     int  cycles;
     clear_burst();
     burst_total++;
-    for (int position = 0; position < 8; position++) begin
-      line_bits.push_back(SYNC_BYTE[position]);
-    end
-    foreach (data[index]) begin
-      for (int position = 0; position < 8; position++) begin
-        line_bits.push_back(data[index][position]);
-      end
-    end
-    line_bits.push_back(!line_bits[line_bits.size() - 1]);
+    burst_bits(data, line_bits);
 
     // Edges and LP states
     lp00_cycle = EDGE_LP11_CYCLES + EDGE_LP01_CYCLES;
@@ -754,23 +867,31 @@ module plover_lane_tb #(
     burst_sync_ps = drive_start_ps + (sync_start + 3.0 * ui_samples) * SAMPLE_PS;
     burst_data_ps = drive_start_ps + (sync_start + 8.0 * ui_samples) * SAMPLE_PS;
     burst_ui_ps   = ui_samples * SAMPLE_PS;
+    burst_last_sync_ps = drive_start_ps + (sync_start + 7.5 * ui_samples) * SAMPLE_PS;
   endtask
 
   // The case file holds one burst a line: its name, TRACKER, the sync's offset in samples, the byte count and the
-  // bytes, and the count of shifted bits followed by each bit's number and shift in samples. Returns 1 for a burst
-  // read, 0 at the end of the file and -1 for a line that could not be read.
-  function automatic int read_case(input int file, output string name, output logic [31:0] tracker,
-                                   output real offset, output logic [7:0] data [$], output real shift [int]);
+  // bytes, and the count of shifted bits followed by each bit's number and shift in samples. A group case file has
+  // the group's kind after the name. Returns 1 for a burst read, 0 at the end of the file and -1 for a line that
+  // could not be read.
+  function automatic int read_case(input int file, input bit with_kind, output string name, output string kind,
+                                   output logic [31:0] tracker, output real offset, output logic [7:0] data [$],
+                                   output real shift [int]);
     int byte_count;
     int shift_count;
     int items;
     data.delete();
     shift.delete();
-    items = $fscanf(file, "%s %h %f %d", name, tracker, offset, byte_count);
+    kind = "";
+    items = $fscanf(file, "%s", name);
     if (items <= 0) begin
       return 0;
     end
-    if (items != 4 || byte_count < 1) begin
+    if (with_kind && $fscanf(file, "%s", kind) != 1) begin
+      return -1;
+    end
+    items = $fscanf(file, "%h %f %d", tracker, offset, byte_count);
+    if (items != 3 || byte_count < 1) begin
       return -1;
     end
     for (int index = 0; index < byte_count; index++) begin
@@ -794,21 +915,50 @@ module plover_lane_tb #(
     return 1;
   endfunction
 
-  task automatic jitter_cases();
+  // GROUP CASES
+  // A group case must also make the group that it was pinned for: "lost" leaves a tracker out of the group, "late"
+  // takes in a report of the second cycle whose centre lies more than half a UI after the centre of the sync's last
+  // bit, from a tracker that found the sync on a later bit, and "lost_late" does both.
+  function automatic string group_miss(input string kind);
+    bit lost;
+    bit late;
+    if (!group_seen) begin
+      return " no group was formed;";
+    end
+    lost = group_members != {TRACKERS{1'b1}};
+    late = 1'b0;
+    for (int k = 0; k < TRACKERS; k++) begin
+      if (group_late[k] && group_offset_ui(k) > 0.5) begin
+        late = 1'b1;
+      end
+    end
+    case (kind)
+      "lost": return lost ? "" : " the group lost no tracker;";
+      "late": return late ? "" : " the group took in no late report from a later bit;";
+      "lost_late": return !lost ? " the group lost no tracker;"
+                        : !late ? " the group took in no late report from a later bit;" : "";
+      default: return {" unknown group kind ", kind, ";"};
+    endcase
+  endfunction
+
+  task automatic jitter_cases(input bit groups);
+    string test;
     string path;
     int    file;
     int    cases;
-    path = "tests/cases/lane_jitter/bursts.txt";
+    test = groups ? "group_cases" : "jitter_cases";
+    path = groups ? $sformatf("tests/cases/lane_jitter/groups_%0d.txt", TRACKERS) : "tests/cases/lane_jitter/bursts.txt";
     void'($value$plusargs("cases=%s", path));
     file = $fopen(path, "r");
     if (file == 0) begin
-      fail({"jitter_cases: no case file ", path});
+      fail({test, ": no case file ", path});
       return;
     end
     edges_drive = 1'b1;
     cases = 0;
     forever begin
       string       name;
+      string       kind;
       logic [31:0] tracker;
       real         offset;
       logic [7:0]  data [$];
@@ -818,9 +968,9 @@ module plover_lane_tb #(
       real         tag_offset;
       real         lock_ui;
       string       wrong;
-      status = read_case(file, name, tracker, offset, data, shift);
+      status = read_case(file, groups, name, kind, tracker, offset, data, shift);
       if (status < 0) begin
-        fail($sformatf("jitter_cases: burst %0d of %s unread", cases + 1, path));
+        fail($sformatf("%s: burst %0d of %s unread", test, cases + 1, path));
       end
       if (status <= 0) begin
         break;
@@ -844,17 +994,25 @@ module plover_lane_tb #(
       wrong = judge_burst(data, configured_ui(tracker) * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES, jitter,
                           tag_offset);
       lock_ui = lane_lock_seen ? (lane_lock_ps - burst_sync_ps) / burst_ui_ps : -1.0;
-      $display("FIGURE jitter_case %s ui %0.3f winner %0d lock_ui %0.1f sot_tag_samples %0.2f", name,
-               configured_ui(tracker), lock_winner, lock_ui, tag_offset);
+      $display("FIGURE %s %s ui %0.3f winner %0d lock_ui %0.1f sot_tag_samples %0.2f", groups ? "group_case"
+               : "jitter_case", name, configured_ui(tracker), lock_winner, lock_ui, tag_offset);
+      if (groups) begin
+        string miss;
+        $display("FIGURE group_case %s %s: %s", name, kind, group_text());
+        miss = group_miss(kind);
+        if (miss != "") begin
+          fail($sformatf("group_cases %s: the case no longer tests its group:%s %s", name, miss, group_text()));
+        end
+      end
       if (wrong != "") begin
         wrong_bursts++;
-        fail($sformatf("jitter_cases %s ui %0.3f:%s", name, configured_ui(tracker), wrong));
+        fail($sformatf("%s %s ui %0.3f:%s", test, name, configured_ui(tracker), wrong));
       end
     end
     $fclose(file);
     edges_drive = 1'b0;
     if (cases == 0) begin
-      fail({"jitter_cases: no burst in ", path});
+      fail({test, ": no burst in ", path});
     end
   endtask
 
@@ -907,16 +1065,116 @@ module plover_lane_tb #(
     line_lane = 0;
   endtask
 
+  // FAST SWEEP
+  // Bursts through the edge driver at UI 4.133, 4.02, 4.25 and 4.5 with the line at exactly the configured UI.
+  // Every edge is moved by its own uniform draw of up to half a sample either way, the sync lies at a random place
+  // in its lane cycle, and 8 random bytes follow it. +runs repeats the 1,800 bursts with the generator running on.
+  // +ui (the UI field of TRACKER, in hex) and +bursts send one other rate in place of the listed ones. A wrong burst
+  // is printed as a CASE line too, in the case file's format, so that it can be pinned.
+  localparam real EDGE_JITTER_SAMPLES = 0.5;
+
+  // A burst in the case file's format, with the shifts of the edges that it has.
+  function automatic string case_line(input string name, input logic [31:0] tracker, input real offset,
+                                      input logic [7:0] data [$], input real shift [int]);
+    bit    line_bits [$];
+    bit    level;
+    string bytes_text;
+    string shifts_text;
+    int    shifted;
+    burst_bits(data, line_bits);
+    bytes_text = "";
+    foreach (data[index]) begin
+      bytes_text = {bytes_text, $sformatf(" %02h", data[index])};
+    end
+    shifts_text = "";
+    shifted     = 0;
+    level       = 1'b0;
+    foreach (line_bits[index]) begin
+      if (line_bits[index] != level) begin
+        if (shift.exists(index)) begin
+          shifts_text = {shifts_text, $sformatf(" %0d %0.6f", index, shift[index])};
+          shifted++;
+        end
+        level = line_bits[index];
+      end
+    end
+    return $sformatf("%s %08h %0.6f %0d%s %0d%s", name, tracker, offset, data.size(), bytes_text, shifted,
+                     shifts_text);
+  endfunction
+
+  task automatic fast_sweep();
+    logic [31:0] trackers [$] = '{32'hA0362422, 32'hA0362405, 32'hA0362440, 32'hA0362480};
+    int          counts [$] = '{900, 300, 300, 300};
+    logic [11:0] ui_field;
+    int          count;
+    int          runs;
+    if ($value$plusargs("ui=%h", ui_field)) begin
+      count = 900;
+      void'($value$plusargs("bursts=%d", count));
+      trackers = '{{20'hA0362, ui_field}};
+      counts   = '{count};
+    end
+    runs = 1;
+    void'($value$plusargs("runs=%d", runs));
+    edges_drive = 1'b1;
+    for (int run = 0; run < runs; run++) begin
+      foreach (trackers[setting]) begin
+        real ui_samples;
+        real tolerance;
+        real lock_here;
+        int  wrong_here;
+        ui_samples = configured_ui(trackers[setting]);
+        tolerance  = ui_samples * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES;
+        lock_here  = 0.0;
+        wrong_here = 0;
+        if (trackers[setting] != loaded_tracker) begin
+          load_tracker(trackers[setting]);
+          loaded_tracker = trackers[setting];
+        end
+        for (int burst = 0; burst < counts[setting]; burst++) begin
+          logic [7:0] data [$];
+          real        shift [int];
+          real        offset;
+          real        tag_offset;
+          string      wrong;
+          repeat (8) begin
+            data.push_back(8'(next_random()));
+          end
+          offset = random_real(0.0, 16.0);
+          for (int index = 0; index <= 8 + 8 * 8; index++) begin
+            shift[index] = random_real(-EDGE_JITTER_SAMPLES, EDGE_JITTER_SAMPLES);
+          end
+          send_edge_burst(data, ui_samples, offset, shift);
+          wrong = judge_burst(data, tolerance, EDGE_JITTER_SAMPLES, tag_offset);
+          if (lane_lock_seen && (lane_lock_ps - burst_sync_ps) / burst_ui_ps > lock_here) begin
+            lock_here = (lane_lock_ps - burst_sync_ps) / burst_ui_ps;
+          end
+          if (wrong != "") begin
+            wrong_bursts++;
+            wrong_here++;
+            fail($sformatf("fast_sweep run %0d ui %0.3f burst %0d:%s %s", run, ui_samples, burst, wrong,
+                           group_text()));
+            $display("CASE %s", case_line($sformatf("seed%0d_run%0d_ui%03h_burst%0d", run_seed, run,
+                                                    trackers[setting][11:0], burst), trackers[setting], offset,
+                                          data, shift));
+          end
+        end
+        $display("FIGURE fast_sweep_wrong run %0d ui %0.3f: %0d of %0d, worst lock %0.1f UI", run, ui_samples,
+                 wrong_here, counts[setting], lock_here);
+      end
+    end
+    edges_drive = 1'b0;
+  endtask
+
   // RUN
   string test;
 
   initial begin
-    int seed;
     if (!$value$plusargs("test=%s", test)) begin
       test = "sync_sweep";
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = 32'(seed) ^ 32'h2545F491;
+    if ($value$plusargs("seed=%d", run_seed)) begin
+      random_state = 32'(run_seed) ^ 32'h2545F491;
       if (random_state == 0) begin
         random_state = 32'h2545F491;
       end
@@ -934,8 +1192,10 @@ module plover_lane_tb #(
     case (test)
       "sync_sweep": sync_sweep();
       "random_traffic": random_traffic();
-      "jitter_cases": jitter_cases();
+      "jitter_cases": jitter_cases(1'b0);
+      "group_cases": jitter_cases(1'b1);
       "jitter_sweep": jitter_sweep();
+      "fast_sweep": fast_sweep();
       default: fail({"unknown test ", test});
     endcase
 
