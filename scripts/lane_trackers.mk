@@ -2,7 +2,8 @@
 # plover_lane alone with one line model. The sync sweep sends clean bursts at UI 7.5, 4.02, 15.0 and 5.0 with the
 # sync moved in eighths of a sample over a lane cycle, and random traffic sends bursts at random rates, jitter,
 # clock offsets and data. The jittered cases place single edges of listed bursts (tests/cases/lane_jitter/), and
-# the jitter sweep sends bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. Every
+# the jitter sweep sends bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. The
+# fast sweep and the group cases (below) send bursts through the edge driver with uniform jitter on every edge. Every
 # data bit, the SOT word's tag and the lock time are judged.
 lane_bench_sources = $(1) tb/plover_tb_lane.sv tb/plover_lane_tb.sv
 LANE_TRAFFIC_BURSTS ?= 200
@@ -24,7 +25,7 @@ lane_jitter_bad_tests := lane-trackers-jitter-bad-cases lane-trackers-jitter-bad
 .PHONY: lane-trackers lane-trackers-sync lane-trackers-jitter lane-trackers-bad lane-trackers-jitter-bad \
     lane-trackers-all $(lane_jitter_tests) $(lane_jitter_bad_tests) $(lane_sync_runs) $(lane_traffic_runs) \
     $(lane_jitter_runs)
-lane-trackers: lane-trackers-sync lane-trackers-jitter
+lane-trackers: lane-trackers-sync lane-trackers-jitter lane-trackers-fast lane-trackers-groups
 
 lane-trackers-sync:
 	$(call sim_check,lane_trackers, \
@@ -56,7 +57,7 @@ $(lane_jitter_bad_tests): lane-trackers-jitter-bad-%: $(PATCHED)/winner_no_pair/
 	        $(call lane_bench_sources,$(call patched_copy,winner_no_pair,$(plover_lane_RTL))),+test=jitter_$*), \
 	    lane_trackers_jitter_bad_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_jitter_bad/$*.txt)
 
-lane-trackers-all: $(lane_sync_runs) $(lane_traffic_runs) $(lane_jitter_runs)
+lane-trackers-all: $(lane_sync_runs) $(lane_traffic_runs) $(lane_jitter_runs) $(lane_fast_runs)
 
 $(lane_sync_runs): lane-trackers-sync-%:
 	$(call sim_check,lane_trackers_sync_$*, \
@@ -78,15 +79,74 @@ $(lane_jitter_runs): lane-trackers-jitter-%:
 	    lane_trackers_jitter_$(subst -,_,$*),LANE_TRACKERS PASS,)
 
 # FAST RATES UNDER FULL JITTER
-# The jitter sweep at UI 4.133 (5.4 Gb/s) at 3, 4 and 5 trackers, where the winner chosen at the sync, locked, can
-# start near the bit edge and give wrong first bits. It fails on the delivered RTL and stands in signoff/pending as a
-# listed miss, so it runs in make signoff and not in CI.
-lane_fast_runs := $(addprefix lane-trackers-fast-,3 4 5)
+# The fast sweep at 3, 4 and 5 trackers: 900 bursts at UI 4.133 and 300 at each of UI 4.02, 4.25 and 4.5 through the
+# edge driver, every edge moved by its own uniform draw of up to half a sample, with random sync places and data.
+# Each count runs LANE_FAST_RUNS runs of 1,800 from a seed of its own, picked so that the sweep fails there on the
+# winner of tests/patches/winner_middle.patch. lane-trackers-fast-N runs it at any count of TRACKERS_LIST, from
+# LANE_FAST_SEED where given, and LANE_FAST_UI (the UI field of TRACKER in hex) sends LANE_FAST_BURSTS bursts at one
+# other rate.
+LANE_FAST_RUNS ?= 4
+LANE_FAST_SEED ?=
+LANE_FAST_UI ?=
+LANE_FAST_BURSTS ?= 1800
+lane_fast_seed_3 := 1
+lane_fast_seed_4 := 3
+lane_fast_seed_5 := 28
+lane_fast_runs := $(addprefix lane-trackers-fast-,$(TRACKERS_LIST))
+lane_fast_sweep = +test=fast_sweep +seed=$(or $(LANE_FAST_SEED),$(lane_fast_seed_$(1)),1) +runs=$(LANE_FAST_RUNS) \
+    $(if $(LANE_FAST_UI),+ui=$(LANE_FAST_UI) +bursts=$(LANE_FAST_BURSTS))
 
 .PHONY: lane-trackers-fast $(lane_fast_runs)
-lane-trackers-fast: $(lane_fast_runs)
+lane-trackers-fast: lane-trackers-fast-3 lane-trackers-fast-4 lane-trackers-fast-5
 
 $(lane_fast_runs): lane-trackers-fast-%:
 	$(call sim_check,lane_trackers_fast_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)),$(call lane_fast_sweep,$*)), \
+	    lane_trackers_fast_$*,LANE_TRACKERS PASS,)
+
+# GROUPS AT 6 AND 7 TRACKERS
+# Pinned bursts of the fast sweep whose group has lost a tracker or taken in a late report from a later bit
+# (tests/cases/lane_jitter/groups_N.txt), sent through the edge driver. The bench also fails a burst that no longer
+# makes the group that its line names.
+lane_group_runs := $(addprefix lane-trackers-groups-,6 7)
+
+.PHONY: lane-trackers-groups lane-trackers-groups-probe-bad $(lane_group_runs)
+lane-trackers-groups: $(lane_group_runs)
+
+$(lane_group_runs): lane-trackers-groups-%:
+	$(call sim_check,lane_trackers_groups_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)),+test=group_cases), \
+	    lane_trackers_groups_$*,LANE_TRACKERS PASS,)
+
+# The pinned bursts with their group kinds exchanged (tests/cases/lane_groups_probe_bad/), so that the bench's group
+# check must fail each of them, whatever their data.
+lane_group_probe_bad_runs := $(addprefix lane-trackers-groups-probe-bad-,6 7)
+
+.PHONY: $(lane_group_probe_bad_runs)
+lane-trackers-groups-probe-bad: $(lane_group_probe_bad_runs)
+
+$(lane_group_probe_bad_runs): lane-trackers-groups-probe-bad-%:
+	$(call sim_check,lane_trackers_groups_probe_bad_$*, \
 	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)), \
-	        +test=jitter_sweep +ui=422 +bursts=1200),lane_trackers_fast_$*,LANE_TRACKERS PASS,)
+	        +test=group_cases +cases=tests/cases/lane_groups_probe_bad/groups_$*.txt), \
+	    lane_trackers_groups_probe_bad_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_groups_probe_bad/expected_$*.txt)
+
+# The delivered winner at every tracker count, the middle tracker by rank with its stand-ins. The fast sweep and
+# the group cases must fail on the bursts listed (tests/cases/lane_trackers_middle_bad/).
+lane_middle_bad_runs := $(addprefix lane-trackers-middle-bad-fast-,3 4 5) $(addprefix lane-trackers-middle-bad-groups-,6 7)
+lane_middle_bad_sources = $(call lane_bench_sources,$(call patched_copy,winner_middle,$(plover_lane_RTL)))
+
+.PHONY: lane-trackers-middle-bad $(lane_middle_bad_runs)
+lane-trackers-middle-bad: $(lane_middle_bad_runs)
+
+$(filter lane-trackers-middle-bad-fast-%,$(lane_middle_bad_runs)): lane-trackers-middle-bad-fast-%: \
+    $(PATCHED)/winner_middle/patched
+	$(call sim_check,lane_trackers_middle_bad_fast_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_middle_bad_sources),$(call lane_fast_sweep,$*)), \
+	    lane_trackers_middle_bad_fast_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_middle_bad/fast_$*.txt)
+
+$(filter lane-trackers-middle-bad-groups-%,$(lane_middle_bad_runs)): lane-trackers-middle-bad-groups-%: \
+    $(PATCHED)/winner_middle/patched
+	$(call sim_check,lane_trackers_middle_bad_groups_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_middle_bad_sources),+test=group_cases), \
+	    lane_trackers_middle_bad_groups_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_middle_bad/groups_$*.txt)
