@@ -19,6 +19,7 @@ TRACKERS_LIST ?= 3 4 5 6 7 8 9 10
 lane_sync_runs := $(addprefix lane-trackers-sync-,$(TRACKERS_LIST))
 lane_traffic_runs := $(addprefix lane-trackers-traffic-,$(TRACKERS_LIST))
 lane_jitter_runs := $(foreach test,cases sweep,$(addprefix lane-trackers-jitter-$(test)-,$(TRACKERS_LIST)))
+lane_fast_runs := $(addprefix lane-trackers-fast-,$(TRACKERS_LIST))
 lane_jitter_tests := lane-trackers-jitter-cases lane-trackers-jitter-sweep
 lane_jitter_bad_tests := lane-trackers-jitter-bad-cases lane-trackers-jitter-bad-sweep
 
@@ -92,7 +93,6 @@ LANE_FAST_BURSTS ?= 1800
 lane_fast_seed_3 := 1
 lane_fast_seed_4 := 3
 lane_fast_seed_5 := 28
-lane_fast_runs := $(addprefix lane-trackers-fast-,$(TRACKERS_LIST))
 lane_fast_sweep = +test=fast_sweep +seed=$(or $(LANE_FAST_SEED),$(lane_fast_seed_$(1)),1) +runs=$(LANE_FAST_RUNS) \
     $(if $(LANE_FAST_UI),+ui=$(LANE_FAST_UI) +bursts=$(LANE_FAST_BURSTS))
 

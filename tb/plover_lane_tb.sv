@@ -520,8 +520,14 @@ module plover_lane_tb #(
       if (!group_members[k]) begin
         text = {text, $sformatf(" %0d:out", k)};
       end else begin
-        text = {text, $sformatf(" %0d:%0d%s%s(%0.2f)", k, group_position[k], group_late[k] ? "+" : "",
-                                group_locked[k] ? "L" : "", group_offset_ui(k))};
+        text = {text, $sformatf(" %0d:%0d", k, group_position[k])};
+        if (group_late[k]) begin
+          text = {text, "+"};
+        end
+        if (group_locked[k]) begin
+          text = {text, "L"};
+        end
+        text = {text, $sformatf("(%0.2f)", group_offset_ui(k))};
       end
     end
     return {text, $sformatf(" middle %0d winner %0d", group_middle(), group_winner)};
@@ -932,13 +938,16 @@ module plover_lane_tb #(
         late = 1'b1;
       end
     end
-    case (kind)
-      "lost": return lost ? "" : " the group lost no tracker;";
-      "late": return late ? "" : " the group took in no late report from a later bit;";
-      "lost_late": return !lost ? " the group lost no tracker;"
-                        : !late ? " the group took in no late report from a later bit;" : "";
-      default: return {" unknown group kind ", kind, ";"};
-    endcase
+    if (kind != "lost" && kind != "late" && kind != "lost_late") begin
+      return {" unknown group kind ", kind, ";"};
+    end
+    if (kind != "late" && !lost) begin
+      return " the group lost no tracker;";
+    end
+    if (kind != "lost" && !late) begin
+      return " the group took in no late report from a later bit;";
+    end
+    return "";
   endfunction
 
   task automatic jitter_cases(input bit groups);
@@ -946,7 +955,10 @@ module plover_lane_tb #(
     string path;
     int    file;
     int    cases;
-    test = groups ? "group_cases" : "jitter_cases";
+    test = "jitter_cases";
+    if (groups) begin
+      test = "group_cases";
+    end
     path = groups ? $sformatf("tests/cases/lane_jitter/groups_%0d.txt", TRACKERS) : "tests/cases/lane_jitter/bursts.txt";
     void'($value$plusargs("cases=%s", path));
     file = $fopen(path, "r");
@@ -994,8 +1006,8 @@ module plover_lane_tb #(
       wrong = judge_burst(data, configured_ui(tracker) * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES, jitter,
                           tag_offset);
       lock_ui = lane_lock_seen ? (lane_lock_ps - burst_sync_ps) / burst_ui_ps : -1.0;
-      $display("FIGURE %s %s ui %0.3f winner %0d lock_ui %0.1f sot_tag_samples %0.2f", groups ? "group_case"
-               : "jitter_case", name, configured_ui(tracker), lock_winner, lock_ui, tag_offset);
+      $display("FIGURE %s %s ui %0.3f winner %0d lock_ui %0.1f sot_tag_samples %0.2f", test.substr(0, test.len() - 2),
+               name, configured_ui(tracker), lock_winner, lock_ui, tag_offset);
       if (groups) begin
         string miss;
         $display("FIGURE group_case %s %s: %s", name, kind, group_text());
