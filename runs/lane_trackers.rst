@@ -436,3 +436,140 @@ Not run or not judged
 - The sweeps run at exactly the configured UI; the clock offset of 300 ppm is covered by random traffic only.
 - The reference model of the winner holds the rule of 8 trackers and more, so the sign-off bench's winner cases
   cannot be run below 8 trackers.
+
+Fast sweep and group cases
+--------------------------
+
+The fault report's sweep is ``+test=fast_sweep`` of the partition bench. It sends 900 bursts at UI 4.133 and 300 at
+each of UI 4.02, 4.25 and 4.5 through the edge driver, with the line at exactly the configured UI and every edge
+moved by its own uniform draw of up to half a sample either way. The sync lies at a random place in its lane cycle
+and 8 random bytes follow it. LP-01 lasts 71 lane cycles (50.5 ns), the sync starts 220 cycles (156 ns) after LP-00
+begins, and the trailer lasts 90 cycles. Every data bit, the SOT tag and the lock time are judged as in the other
+tests, and a wrong burst is printed with its group and as a line of the case file's format. The edge driver first
+drove an edge of its own at LP-11 after a trailer of ones, which the lane packed before it saw LP-11, so a third of
+the bursts showed some 18 wrong bits after the data. It now holds the trailer's level into LP-11, as the line model
+does.
+
+Before the mend the sweep was run on the winner of 42aebf3 with the command of ``make lane-trackers-fast-N
+LANE_FAST_SEED=S LANE_FAST_RUNS=1``, started outside make, at most four at a time. At 6 and 7 trackers a second
+search sent 1,800 bursts at UI 4.133 only (``LANE_FAST_UI=422``) for each of seeds 100 to 179. After the mend the
+figures are those of the make targets on 3e7b91f, four runs of 1,800 from the target's seed (1 at 6 to 10 trackers).
+
+.. list-table:: Fast sweep, wrong bursts and worst lock (UI)
+   :header-rows: 1
+
+   * - TRACKERS
+     - Before the mend
+     - Before, UI 4.133 only
+     - Worst lock before
+     - After (7,200 bursts)
+     - Worst lock after
+   * - 3
+     - 70 of 32,400 (seeds 1 to 18, every run)
+     -
+     - 78.1
+     - 0 (seed 1)
+     - 62.5
+   * - 4
+     - 10 of 32,400 (9 of 18 runs)
+     -
+     - 52.3
+     - 0 (seed 3)
+     - 40.9
+   * - 5
+     - 3 of 108,000 (seeds 28, 29 and 50 of 1 to 60)
+     -
+     - 57.6
+     - 0 (seed 28)
+     - 40.5
+   * - 6
+     - 0 of 108,000 (seeds 1 to 60)
+     - 3 of 144,000
+     - 51.1
+     - 0
+     - 50.3
+   * - 7
+     - 1 of 90,000 (seed 8 of 1 to 50)
+     - 5 of 144,000
+     - 50.7
+     - 0
+     - 50.3
+   * - 8
+     - 0 of 9,000 (seeds 1 to 5)
+     -
+     - 37.7
+     - 0
+     - 36.5
+   * - 9
+     - not run
+     -
+     -
+     - 0
+     - 36.5
+   * - 10
+     - 0 of 9,000 (seeds 1 to 5)
+     -
+     - 37.7
+     - 0
+     - 36.5
+
+At 3 trackers the wrong bursts before the mend lay at UI 4.133 (49 of 16,200), 4.25 (14 of 5,400), 4.5 (5) and 4.02
+(2), and at 4 trackers at UI 4.133 (8) and 4.25 (2). The lock bound held in every run. The worst SOT tag was 2.07
+samples from the first bit's centre before the mend and 1.59 after. A typical miss at 4 trackers shows a group that
+took in a report from a later bit (``+``, lock flag ``L``, each centre in UI from the centre of the sync's last bit):
+
+::
+
+   MISS fast_sweep run 0 ui 4.133 burst 493: 1 wrong bits from bit 0 of 436 received; ... winner 0; ...
+     group 0:177L(0.40) 1:524+L(5.65) 2:144L(-0.10) 3:160L(0.15) middle 3 winner 0
+
+``make lane-trackers-fast`` runs the sweep at 3, 4 and 5 trackers from seeds 1, 3 and 28, where run 0 of each fails
+on the delivered rule. ``make lane-trackers-middle-bad`` applies tests/patches/winner_middle.patch, the reverse of
+3e7b91f's RTL change, and gets 17, 3 and 1 wrong of 7,200, the same bursts as on 42aebf3.
+
+The group cases pin nine bursts of the searches at UI 4.133 (tests/cases/lane_jitter/groups_6.txt and groups_7.txt,
+from the bench's CASE lines). The bench reads the group at the winner's ports and fails a burst whose group is not
+the kind that its line names. ``lost`` needs a tracker outside the group, and ``late`` a report of the second cycle
+more than half a UI after the centre of the sync's last bit. The late reports seen came from trackers that had found
+the sync pattern 5.5 to 6.7 UI later, in the data.
+
+.. list-table:: Group cases
+   :header-rows: 1
+
+   * - TRACKERS
+     - Kind
+     - Bursts
+     - Before the mend
+     - After
+   * - 6
+     - lost (tracker 1 out, the unlocked middle 4 gives way to 5 at 0.30 to 0.34 UI)
+     - 3
+     - 3 wrong (bits 3, 5, 5), winner 5
+     - 0 wrong, winner 3
+   * - 7
+     - late (trackers 0 and 6, or 1 and 2)
+     - 3
+     - 3 wrong (bits 0, 0, 1)
+     - 0 wrong
+   * - 7
+     - lost_late
+     - 2
+     - 2 wrong (bit 4)
+     - 0 wrong
+   * - 7
+     - lost (tracker 0 out, locked middle 3 at -0.28 UI)
+     - 1
+     - 1 wrong (bit 0)
+     - 0 wrong
+
+The worst lock in the group cases is 38.8 UI at 6 trackers and 38.7 at 7 after the mend. ``make
+lane-trackers-groups-probe-bad`` sends the same bursts with their kinds exchanged or unknown, and the group check
+fails all nine.
+
+- The old bad inputs of ``make lane-trackers-bad`` and ``make lane-trackers-jitter-bad`` no longer fail on 3e7b91f,
+  since their stand-in changes do not reach the winner below 8 trackers.
+- The fast sweep has no clock offset, and the centres of the group report rest on a report latency of 4 lane cycles
+  read from these runs.
+- The searches at 6 and 7 trackers were not repeated on 3e7b91f, only the pinned bursts and the make targets.
+- Verilator 5.046 ran the group cases at 7 trackers and the fast sweep at 3 trackers (seed 1, four runs) with the
+  simulator's figures. No gate-level run was made.

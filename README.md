@@ -27,7 +27,7 @@ within a quarter UI of the eye centre, since at 3 trackers a neighbour on the bi
 delivered partition has 10 trackers, where the choice is unchanged. Its synthesized netlist at commit `611f9ec` equals
 that of `9d15756` byte for byte, and the equivalence check proves the changed RTL equal to it, so the change needs no
 layout run and leaves the layout figures below (official run 18) as they were. `make lane-trackers` tests the
-partition at 3 trackers (run record Partition at 3 trackers).
+partition at 3 to 7 trackers (run records Partition at 3 trackers and Winner below 8 trackers).
 
 ## Releases
 
@@ -117,12 +117,10 @@ Open:
   first data bit, and `overflow_cut_packets` fails 14 of 96, in 14 of 24 overflow stops (rows
   `bench-cases:reset_cut_packets` and `bench-cases:overflow_cut_packets`, run record Directed cases, Packets before
   a cut).
-- Partitions built with 3 to 5 trackers lose first data bits after the sync above 5 Gb/s under half a sample of jitter
-  on every edge: at UI 4.133, 12, 1 and 1 of 1,200 bursts at 3, 4 and 5 trackers (`make lane-trackers-fast`, row
-  `lane-trackers-fast`). The winner chosen at the sync is locked, mostly in a group of two at 3 trackers, and starts
-  near the bit edge, since the sync's last bit does not tell such trackers apart. No stand-in takes part, the winner
-  of release 1.3's candidate loses as many, and from 6 trackers on, the delivered 10 included, no burst was lost. The
-  specification's Winner and lock states the limit (run record Partition at 3 trackers).
+- `make lane-trackers-bad` and `make lane-trackers-jitter-bad` no longer fail on the winner of commit `3e7b91f`, so CI
+  fails them. Their patches change the stand-ins of the middle tracker, which the winner takes only from 8 trackers
+  on, and both run at 3 trackers. `make lane-trackers-middle-bad` fails the fast sweep and the group cases on the
+  delivered rule (run record Winner below 8 trackers, Fast sweep and group cases).
 
 Weaknesses listed in the records:
 
@@ -176,10 +174,13 @@ Weaknesses listed in the records:
   edges placed, and on 2,400 bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. It
   judges every data bit, the SOT word's tag and the lock time. `make lane-trackers-bad` must fail the clean sweep on
   a winner that takes every stand-in at every tracker count, and `make lane-trackers-jitter-bad` must fail the
-  jittered bursts on a winner whose other middle tracker never stands in below 4 trackers. `make lane-trackers-all`
-  runs all three and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to
-  10 by default, outside CI. `make lane-trackers-fast` runs the jitter sweep at UI 4.133 at 3 to 5 trackers, in `make
-  signoff` only, and fails (a listed miss).
+  jittered bursts on a winner whose other middle tracker never stands in below 4 trackers. `make lane-trackers` also
+  runs the fast sweep (`make lane-trackers-fast`, 7,200 bursts at each of 3, 4 and 5 trackers at UI 4.02 to 4.5 with
+  uniform jitter of up to half a sample on every edge) and the group cases at 6 and 7 trackers (`make
+  lane-trackers-groups`), bursts whose group lost a tracker or took in a late report. `make lane-trackers-middle-bad`
+  must fail both on the delivered winner rule, and `make lane-trackers-groups-probe-bad` must fail the bench's group
+  check. `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200
+  by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
