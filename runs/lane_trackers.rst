@@ -453,7 +453,8 @@ does.
 Before the mend the sweep was run on the winner of 42aebf3 with the command of ``make lane-trackers-fast-N
 LANE_FAST_SEED=S LANE_FAST_RUNS=1``, started outside make, at most four at a time. At 6 and 7 trackers a second
 search sent 1,800 bursts at UI 4.133 only (``LANE_FAST_UI=422``) for each of seeds 100 to 179. After the mend the
-figures are those of the make targets on 3e7b91f, four runs of 1,800 from the target's seed (1 at 6 to 10 trackers).
+figures are those of the make targets, four runs of 1,800 from the target's seed (1 at 6 to 10 trackers). They are
+the same on 3e7b91f and on 86626da.
 
 .. list-table:: Fast sweep, wrong bursts and worst lock (UI)
    :header-rows: 1
@@ -566,8 +567,13 @@ The worst lock in the group cases is 38.8 UI at 6 trackers and 38.7 at 7 after t
 lane-trackers-groups-probe-bad`` sends the same bursts with their kinds exchanged or unknown, and the group check
 fails all nine.
 
-- The old bad inputs of ``make lane-trackers-bad`` and ``make lane-trackers-jitter-bad`` no longer fail on 3e7b91f,
-  since their stand-in changes do not reach the winner below 8 trackers.
+``make lane-trackers-patterned`` replays the design review's patterned bursts (W9 to W11) through the edge driver.
+On 86626da min3 fails at 3 and 8 trackers (data bit 6, winners 1 and 3), min4 at 4 (bit 42, winner 3) and min8 at 8
+(bit 6). At 9 and 10 trackers all four pass, and min3z passes at every count. The target is a listed miss in ``make
+signoff``.
+
+- The old bad inputs of ``make lane-trackers-bad`` and ``make lane-trackers-jitter-bad`` no longer fail on 3e7b91f or
+  86626da, since their stand-in changes do not reach the winner below 8 trackers.
 - The fast sweep has no clock offset, and the centres of the group report rest on a report latency of 4 lane cycles
   read from these runs.
 - The searches at 6 and 7 trackers were not repeated on 3e7b91f, only the pinned bursts and the make targets.

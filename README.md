@@ -121,6 +121,9 @@ Open:
   fails them. Their patches change the stand-ins of the middle tracker, which the winner takes only from 8 trackers
   on, and both run at 3 trackers. `make lane-trackers-middle-bad` fails the fast sweep and the group cases on the
   delivered rule (run record Winner below 8 trackers, Fast sweep and group cases).
+- Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, at UI
+  4.02, the partition gives a wrong data bit at 3, 4 and 8 trackers: min3 at 3 and 8, min4 at 4 and min8 at 8 (`make
+  lane-trackers-patterned`, row `lane-trackers-patterned`, design review W9 and W11). The delivered 10 passes them.
 
 Weaknesses listed in the records:
 
@@ -179,7 +182,8 @@ Weaknesses listed in the records:
   uniform jitter of up to half a sample on every edge) and the group cases at 6 and 7 trackers (`make
   lane-trackers-groups`), bursts whose group lost a tracker or took in a late report. `make lane-trackers-middle-bad`
   must fail both on the delivered winner rule, and `make lane-trackers-groups-probe-bad` must fail the bench's group
-  check. `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200
+  check. `make lane-trackers-patterned` replays the patterned-jitter bursts of tests/cases/lane_jitter_patterned/ at
+  3, 4, 8, 9 and 10 trackers, in `make signoff` only, and fails (a listed miss). `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200
   by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
