@@ -117,10 +117,6 @@ Open:
   first data bit, and `overflow_cut_packets` fails 14 of 96, in 14 of 24 overflow stops (rows
   `bench-cases:reset_cut_packets` and `bench-cases:overflow_cut_packets`, run record Directed cases, Packets before
   a cut).
-- `make lane-trackers-bad` and `make lane-trackers-jitter-bad` no longer fail on the winner of commit `3e7b91f`, so CI
-  fails them. Their patches change the stand-ins of the middle tracker, which the winner takes only from 8 trackers
-  on, and both run at 3 trackers. `make lane-trackers-middle-bad` fails the fast sweep and the group cases on the
-  delivered rule (run record Winner below 8 trackers, Fast sweep and group cases).
 - Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, at UI
   4.02, the partition gives a wrong data bit at 3, 4 and 8 trackers: min3 at 3 and 8, min4 at 4 and min8 at 8 (`make
   lane-trackers-patterned`, row `lane-trackers-patterned`, design review W9 and W11). The delivered 10 passes them.
