@@ -16,6 +16,7 @@ module top_deskew (
   // ASSEMBLER FEED
   input  logic [3:0]      feed_stall,
   output logic [3:0]      feed,             // head word goes to the lane's assembler
+  output logic [3:0]      feed_close,       // the fed word is a time word, which ends the lane's burst
 
   // STREAM PIPELINE
   input  logic            stream_idle,
@@ -84,9 +85,10 @@ module top_deskew (
   logic [3:0]       candidate;
   logic [3:0][23:0] upper;
   logic [3:0][47:0] sot_time;
-  logic [3:0]       lane_abort;
+  logic [3:0]       lane_end;
   logic [3:0]       idle_pop;
   logic [3:0]       discard_pop;
+  logic [3:0]       stream_feed;
   logic [3:0]       stream_pop;
   logic [3:0]       holding;
   logic [3:0]       lane_done;
@@ -103,30 +105,41 @@ module top_deskew (
 
       discard_pop[k] = head_valid[k] & (state[k] == LANE_DISCARD) & !is_time[k] & !is_sot[k];
 
-      // Every SOT follows its time word, so a time word inside a burst marks a missing EOT.
-      lane_abort[k] = head_valid[k] & (state[k] == LANE_STREAM) & (is_time[k] | is_cut[k]);
+      // A cut word ends the lane's share of the stream like an EOT word, so the bytes before it still
+      // leave. Every SOT follows its time word, so a time word inside a burst marks a missing EOT. It
+      // ends the lane's share in the same way but stays at the head for the next burst.
+      lane_end[k] = is_eot[k] | is_cut[k] | is_time[k];
 
-      stream_pop[k] = head_valid[k] & (state[k] == LANE_STREAM) & !lane_abort[k] & !feed_stall[k];
+      stream_feed[k] = head_valid[k] & (state[k] == LANE_STREAM) & !feed_stall[k];
+      stream_pop[k] = stream_feed[k] & !is_time[k];
 
-      feed[k] = stream_pop[k];
-      pop[k] = idle_pop[k] | discard_pop[k] | stream_pop[k]
-             | (lane_abort[k] & is_cut[k]) | (check_done & check_drop[k]);
+      feed[k] = stream_feed[k];
+      feed_close[k] = is_time[k];
+      pop[k] = idle_pop[k] | discard_pop[k] | stream_pop[k] | (check_done & check_drop[k]);
     end
   end
 
-  assign abort = ((phase == STREAM) & (|lane_abort | drop_request)) | ((phase == FINISH) & drop_request);
+  assign abort = ((phase == STREAM) | (phase == FINISH)) & drop_request;
 
-  // A lane reset in a released burst counts as a deskew error, since that burst is lost.
+  // CUT BY A LANE RESET
+  // The cut counts as a deskew error once the parser has reached it without finding the trailer,
+  // since packets were lost there. A trailer found first ends the burst by a drop, and nothing is lost.
+  logic reset_in_burst;
   logic reset_cut;
 
-  always_comb begin
-    reset_cut = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      if (phase == STREAM && lane_abort[k] && is_cut[k] && head_data[k][32]) begin
-        reset_cut = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase == WAIT) begin
+      reset_in_burst <= 1'b0;
+    end else if (phase == STREAM) begin
+      for (int k = 0; k < 4; k++) begin
+        if (head_valid[k] && state[k] == LANE_STREAM && is_cut[k] && head_data[k][32]) begin
+          reset_in_burst <= 1'b1;
+        end
       end
     end
   end
+
+  assign reset_cut = (phase == FINISH) & stream_idle & reset_in_burst;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
 
@@ -149,8 +162,8 @@ module top_deskew (
           end
           LANE_STREAM: begin
             if (abort) begin
-              state[k] <= (lane_abort[k]) ? LANE_IDLE : LANE_DISCARD;
-            end else if (stream_pop[k] && is_eot[k]) begin
+              state[k] <= LANE_DISCARD;
+            end else if (stream_feed[k] && lane_end[k]) begin
               state[k] <= LANE_DONE;
             end
           end

@@ -47,18 +47,15 @@ module top_parser (
   localparam logic [2:0] PAYLOAD = 3'd2;
   localparam logic [2:0] CHECKSUM = 3'd3;
   localparam logic [2:0] DROP = 3'd4;
-  localparam logic [2:0] CLOSE = 3'd5;
 
   localparam logic [1:0] KIND_HEADER = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD = 2'd1;
   localparam logic [1:0] KIND_CHECKSUM = 2'd2;
-  localparam logic [1:0] KIND_CLOSE = 2'd3;
 
   logic [2:0]  state;
   logic        protocol;
   logic [47:0] reference;
   logic [15:0] remaining;
-  logic        packet_open;
   logic        advance;
 
   // BYTE WINDOW
@@ -169,7 +166,7 @@ module top_parser (
   assign trailer = repeated & !transition & (level >= 4'd8);
   assign held_end = repeated & !transition & end_seen;
   assign header_ready = (level >= 4'd4) & (!repeated | transition);
-  assign take_header = (state == HEADER) & advance & header_ready & !flush;
+  assign take_header = (state == HEADER) & advance & header_ready;
 
   // PACKET TAG
   logic [23:0] header_tag;
@@ -197,7 +194,7 @@ module top_parser (
 
   always_comb begin
     consume = 3'd0;
-    if (advance && !flush) begin
+    if (advance) begin
       case (state)
         HEADER: begin
           if (take_header) begin
@@ -226,12 +223,7 @@ module top_parser (
     if (!rst_n) begin
       state <= IDLE;
     end else if (flush) begin
-      // A packet cut by the flush is closed by one empty chunk that marks its last beat.
-      if (state != CLOSE) begin
-        state <= packet_open ? CLOSE : IDLE;
-      end else if (advance) begin
-        state <= IDLE;
-      end
+      state <= IDLE;
     end else if (burst_start) begin
       state <= HEADER;
     end else begin
@@ -318,34 +310,20 @@ module top_parser (
         next_bytes = corrected;
       end
       PAYLOAD: begin
-        next_valid = ((consume != 3'd0) | payload_cut) & !flush;
+        next_valid = (consume != 3'd0) | payload_cut;
         next_eop = payload_cut;
         next_error = payload_cut;
       end
       CHECKSUM: begin
-        next_valid = ((level >= 4'd2) | checksum_cut) & !flush;
+        next_valid = (level >= 4'd2) | checksum_cut;
         next_kind = KIND_CHECKSUM;
         next_eop = 1'b1;
         next_error = checksum_cut;
-      end
-      CLOSE: begin
-        next_valid = 1'b1;
-        next_kind = KIND_CLOSE;
-        next_eop = 1'b1;
-        next_error = 1'b1;
       end
       default: begin
         next_valid = 1'b0;
       end
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      packet_open <= 1'b0;
-    end else if (advance && next_valid) begin
-      packet_open <= !next_eop;
-    end
   end
 
   assign mark_pop = take_header;

@@ -207,6 +207,7 @@ module top_stream (
 
   // DESKEW CONTROL
   logic [3:0]  feed;
+  logic [3:0]  feed_close;
   logic [3:0]  feed_stall;
   logic        stream_idle;
   logic        drop_request;
@@ -229,6 +230,7 @@ module top_stream (
     .pop                (pop),
     .feed_stall         (feed_stall),
     .feed               (feed),
+    .feed_close         (feed_close),
     .stream_idle        (stream_idle),
     .drop_request       (drop_request),
     .burst_start        (burst_start),
@@ -272,8 +274,8 @@ module top_stream (
       .in_valid      (feed[k]),
       .in_bits       (head_data[k][63:32]),
       .in_count      (head_data[k][31:26]),
-      .in_sot        (head_data[k][25]),
-      .in_eot        (head_data[k][24]),
+      .in_sot        (head_data[k][25] & !feed_close[k]),
+      .in_eot        (head_data[k][24] | feed_close[k]),
       .in_tag        (head_data[k][23:0]),
       .out_valid     (group_valid[k]),
       .out_bytes     (group_bytes[k]),
