@@ -790,24 +790,29 @@ lane's reset port rises. It leaves whole with its triggers and marks after every
    * - S < F < R, lane k still not ready in R
      - The trigger path gives the burst up in R, drops its SOT bytes and the rest of it on every lane through the EOT,
        and gives no trigger for it. The stream path ends the burst at the cut on every lane, and ``DESKEW_ERRORS``
-       counts it once. A packet that lies wholly in the words before F can leave, with ``out_trigger`` = 0. Release
-       1.1 kept the SOT bytes at the queue heads and the lane set held, and after a ``CONTROL`` write from two lanes
-       to four the next burst left whole but unmarked with no trigger (lane 0 in ``lane0_reset_sot``).
+       counts it once. Every packet that lies wholly in the stream before the cut leaves whole, with
+       ``out_trigger`` = 0, the packet that the cut falls in ends with ``out_error``, and nothing after it leaves.
+       The stream before the cut holds lane k's bytes of its words before F and the bytes of the lower lanes in the
+       next round (Plover-CDR specification, Stream path). Release 1.1 kept the SOT bytes at the queue heads and the
+       lane set held, and after a ``CONTROL`` write from two lanes to four the next burst left whole but unmarked
+       with no trigger (lane 0 in ``lane0_reset_sot``).
    * - S < F < R, lane k ready again in R
      - Needs a reset near its minimum length and lane k's SOT word well ahead of the latest lane's, and was not
        reached at the specification's timing: with the minimum reset, a window of 224 samples and lane k 208 samples
        ahead, ``lane_ready`` rose at the earliest 7 cycles after the latest lane's SOT word, after R in every trial.
        Were it reached, the first group would leave in R. The trigger path gives the burst up when it runs out of lane k's bytes (63 idle cycles) or another
        lane's queue fills. Otherwise as the next row.
-   * - R no later than F, and the stream path has not found the burst's trailer when it reaches the cut
+   * - R no later than F, and F before lane k's word that completes its data and its share of the trailer's first 8
+       bytes
      - The trigger path gives the burst up from F+1. Triggers of headers that it matched before stand, and later
        headers give none. The stream path ends the burst at the cut on every lane, also where it releases the burst's
-       SOT words only after F, ``DESKEW_ERRORS`` counts it once, and a packet whose header gave no trigger carries
-       ``out_trigger`` = 0.
-   * - F in the trailer after the stream path has found it, or after E
-     - Every packet has left whole with its triggers and marks, and ``DESKEW_ERRORS`` does not count the burst. The
-       trigger path can still give up the tail of the burst, which holds only trailer bytes, since the EOT word
-       follows the last data bit by the trailer (60 ns or more).
+       SOT words only after F, and ``DESKEW_ERRORS`` counts it once. Every packet that lies wholly in the stream
+       before the cut leaves whole, the packet that the cut falls in ends with ``out_error``, nothing after it
+       leaves, and a packet whose header gave no trigger carries ``out_trigger`` = 0.
+   * - F after lane k's word that completes its data and its share of the trailer's first 8 bytes, or after E
+     - Every packet leaves whole with its triggers and marks, since the stream path finds the trailer before the cut,
+       and ``DESKEW_ERRORS`` does not count the burst. The trigger path can still give up the tail of the burst, which
+       holds only trailer bytes, since the EOT word follows the last data bit by the trailer (60 ns or more).
    * - Lane k outside the burst's lane set, any F
      - No effect. The store takes no word of a lane outside the set, and the trigger path drops that lane's bytes. The
        burst leaves whole with its triggers and marks.

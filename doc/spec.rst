@@ -331,9 +331,17 @@ The rule fires on the trailer's first 8 bytes, well before the comparators read 
 
 An uncorrectable header is sent alone (4 bytes, with ``out_error``) and the rest of its burst is dropped.
 
-A burst can end early, at an overflow stop or where a lane reset cut it, and the cut is marked in the lane's store. The
-words before the cut leave in order. The packet that the cut falls in ends on its own last beat, with ``out_eop`` and
-``out_error`` set, and nothing after the cut is output. The output holds the newest beat of an open packet until the
+A burst can end early, at an overflow stop or where a lane reset cut it, and the cut is marked in the lane's store by a
+cut word. The cut word ends that lane's share of the burst as an EOT word does, so the lane's bytes before it still pass
+byte assembly. The de-interleaver ends the stream at the first lane, in lane order, that has no byte left for the next
+round. The stream before the cut therefore holds every byte that the cut lane carried before its cut word, followed by
+the bytes of the lower lanes in the next round. A lane that is not cut runs on to its own EOT word, and its bytes after
+the cut are dropped. A time word at the head of a lane inside a released burst marks a missing EOT word. It ends that
+lane's share in the same way and stays at the head for the next burst.
+
+The words before the cut leave in order. Every packet that lies wholly in the stream before the cut leaves whole. The
+packet that the cut falls in ends on its own last beat, with ``out_eop`` and ``out_error`` set, and nothing after the
+cut is output. A header that the cut splits is not output. The output holds the newest beat of an open packet until the
 next bytes of that packet come, so it can always mark that beat as the last.
 
 Trigger marks
@@ -483,9 +491,11 @@ Lane reset alone
   error. If ``lane_ready`` falls before the store has taken the lane's SOT word (no later than the cycle after that
   word reaches the top), the lane shows no SOT word, the wait times out, and the error is counted the same way. Once
   that word is stored, the stream path releases the burst as usual, also where the release comes after the reset,
-  and ends it at the cut. A cut that the stream path reaches after it has found the burst's trailer loses nothing,
-  since every packet has left, and is not counted. A lane outside the set stores no word, so its reset changes
-  nothing at the top.
+  and ends it at the cut (see Stream path). The error is counted as the burst ends, once the parser has reached the
+  cut. A burst that the parser has already ended at its trailer loses nothing, since every packet has left, and is
+  not counted. The parser finds the trailer first when the lane's words before the cut hold the lane's data and its
+  share of the trailer's first 8 bytes. A burst that the parser dropped at an uncorrectable header before the cut is
+  not counted either. A lane outside the set stores no word, so its reset changes nothing at the top.
 - The lane's acknowledge keeps its value, so a settings request that was open is served after the reset.
 - When ``lane_ready`` rises again, the top sends ``TRACKER`` to that lane.
 
