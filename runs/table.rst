@@ -1158,4 +1158,5 @@ timing against the neighbours' clock). The top's Liberty views were compared wit
 stall past the tag's wrap, and resets at the edge of a transfer) and the directed cases of the top with the trigger
 path's settings fix of commit c9b7370 (Directed cases) are recorded there too. Two traces on the layouts of runs 14
 and 15 have records of their own: the flat ``tb_gray`` spread into ``u_lane0`` and its fix for the ECO (Flat tb_gray
-spread into u_lane0), and the partition's 20 constant endpoints (Constant endpoints of the partition).
+spread into u_lane0), and the partition's 20 constant endpoints (Constant endpoints of the partition). The stream
+path's change at a cut was synthesized and simulated without a layout (Stream path at a cut).
