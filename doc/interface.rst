@@ -737,8 +737,7 @@ Each case names the testbench run that covers it, a main bench run by its plusar
    * - A FIFO full on one lane
      - Writing stops on every lane for the rest of the burst, and ``OVERFLOWS`` counts it. What was stored leaves, and the
        burst ends at the stop.
-     - ``+test=latency``, ``+test=stall``, and ``overflow_cut_packets`` for the packets before the stop (a listed
-       miss)
+     - ``+test=latency``, ``+test=stall``, and ``overflow_cut_packets`` for the packets before the stop
    * - A missed sync on one active lane
      - Only that burst is discarded, on the lanes that hold it, and ``DESKEW_ERRORS`` counts it. The lane also counts
        one ``NO_SYNC``.
@@ -842,5 +841,5 @@ after the time word, and all listed. Its count of a cut is judged before the wor
 the trailer's first 8 bytes and from 41 cycles after that word, and the trials in between are not judged. The first
 row is also covered by ``make extra-lane_access`` and the row from R on by ``+test=reset_alone``. ``reset_cut_packets``
 judges the packets of the rows from S < F on, every one that lies wholly in lane k's words before F, in 489 resets of
-one lane of four from 20 to 40 lane cycles after that lane's first data bit. It fails on the RTL of 6f8bb26 and is a
-listed miss.
+one lane of four from 20 to 40 lane cycles after that lane's first data bit. It failed on the RTL of 6f8bb26, which
+flushed the stream path at the cut, and passes since the cut word ends its lane's share of the burst.
