@@ -78,9 +78,9 @@ and the parasitics that sign-off extracts. Release 1.2's figures are in its sect
 The figures in bold miss their limits. The goals of release 1.3 (power) are met at both levels. The directed cases
 pass strictly on the gated RTL (25 cases, `make cases`), as do the gating check beside every bench run and every one
 of those cases (`make gating-runs gating-cases`) and the survivors' checks (`make mutant-survivors`). Two later cases,
-`reset_cut_packets` and `overflow_cut_packets`, fail at the stream path's cut and are listed misses (Open, below).
-`make gating-cases` fails on their checks and finds no gating fault in them. In run 18 the
-drift run and the directed cases on the top's final netlist stopped on the same missing cell model as the reset run.
+`reset_cut_packets` and `overflow_cut_packets`, pass since the stream path's change at a cut, with the gating probe
+too (run record Stream path at a cut). In run 18 the drift run and the directed cases on the top's final netlist
+stopped on the same missing cell model as the reset run.
 On run 18's layout with the model added, the drift run passes, and the five cases were not rerun.
 
 ## What is closed and what is open
@@ -111,12 +111,6 @@ Open:
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
-- At a cut the stream path flushes its byte assemblers and de-interleaver as the cut word reaches the head of its
-  lane, so packets that lie wholly in the words before the cut are lost, against the specification's Stream path.
-  `reset_cut_packets` fails 604 of 2,942 checks, in 478 of 489 lane resets 20 to 40 lane cycles after the lane's
-  first data bit, and `overflow_cut_packets` fails 14 of 96, in 14 of 24 overflow stops (rows
-  `bench-cases:reset_cut_packets` and `bench-cases:overflow_cut_packets`, run record Directed cases, Packets before
-  a cut).
 - Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, at UI
   4.02, the partition gives a wrong data bit at 3, 4 and 8 trackers: min3 at 3 and 8, min4 at 4 and min8 at 8 (`make
   lane-trackers-patterned`, row `lane-trackers-patterned`, design review W9 and W11). The delivered 10 passes them.
