@@ -88,7 +88,9 @@ runs), ``make long-stall``, ``make reset-x`` and ``make reset-x-inputs``, the di
 (``make gating-cases``, 25) and ``make mutant-survivors`` (every listed catch still catches). With the change on
 6f8bb26, whose winner change leaves the partition at 10 trackers as it was, ``make cases`` (25), the two cases of
 Packets before a cut, the bench runs with the gating probe, the extra bench's reset runs and both four-state reset runs
-passed again.
+passed again. With ``reset_cut_packets`` and ``overflow_cut_packets`` in the tree and their 19 listed patterns
+taken off the list, ``make cases`` passes 27 cases with none listed (10 min at 4 jobs), ``make cases-bad`` passes, and
+the gating probe finds no fault in the two cases.
 
 Synthesis of the top at 4 threads, with the partition's views of the delivered layout:
 
@@ -146,9 +148,6 @@ Open
 ----
 
 - The layout was not run, so the slack of the changed top after repair is not known.
-- ``reset_cut_packets`` and ``overflow_cut_packets`` were run on the change with the two commits that add them, before
-  they joined this tree. Their listed misses (19 patterns) all pass there and must leave the list with their rows in
-  signoff/pending. ``make cases`` was not run again with them in the tree.
 - The marks probe found a weakness that the change makes easier to reach. The mark queue bounds a burst's results only
   by the next burst's start. A burst that the trigger path gave up can keep more headers before its cut than the
   trigger path reported, and with the output held through the next burst, those packets take the next burst's results
