@@ -136,7 +136,7 @@ from 8 trackers on, the delivered 10 included, and not below.
 
 Jitter that moves the sync's three edges to one side by up to half a sample, and the first data edges the other way,
 leaves the sync unable to tell apart trackers a sample from the eye, whichever rule chooses. With 3 and 4 trackers
-above about 5 Gb/s, and with 8 and 9, such a burst can still give a wrong first data bit: 10 and 6 of 6,144 patterned
+above about 5 Gb/s, and with 8 and 9, such a burst can still give a wrong first data bit: 9 and 6 of 6,144 patterned
 bursts at 3 and 4 trackers, and 5 and 3 of 256 at 8 and 9 trackers at UI 4.02 (design review, Winner stand-ins, W9 and
 W11). Random jitter of half a sample on every edge lost 1 of 1,800 bursts at 3 trackers and UI 4.133 in one sweep and
 none in 27,000 more at that rate (run record Winner below 8 trackers). At 5 to 7 trackers and at the delivered 10 no
