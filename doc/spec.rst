@@ -617,7 +617,8 @@ at least 161 samples, so no rate up to 4.5 Gb/s holds less than 4.5 Gb/s does.
 
 The store absorbs an output stall of that length at the full line rate, less the words already stored. One slot of
 each lane's 256 is kept for a cut word and one takes the time word written ahead of each SOT word, and two more words
-wait in the read stage, so a burst keeps 256 words before it overflows. The parser takes 4 bytes a cycle, 45.0 Gb/s,
+wait in the read stage, so a burst keeps 256 words before it overflows, and the few words that byte assembly already
+holds leave with them (5 or 6 on the leading lane in the directed case ``overflow_cut_packets``). The parser takes 4 bytes a cycle, 45.0 Gb/s,
 twice the 4 x 5.6 = 22.4 Gb/s that four lanes deliver at most, and the output carries up to 8 bytes a beat.
 
 Mark queue
