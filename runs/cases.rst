@@ -240,14 +240,16 @@ is held, so the case raises it from 120 cycles on.
      - Mended stream path
    * - ``reset_cut_packets``
      - 604 of 2,942 checks fail (460 ``before_cut``, 144 ``cut_packet``) in 478 of 489 trials, listed
-     - not run yet
+     - pass, 2,942 checks (431f09e)
    * - ``overflow_cut_packets``
      - 14 of 96 checks fail (``ends_at_stop``) in 14 of 24 bursts, listed
-     - not run yet
+     - pass, 96 checks, the first stop that explains the output with 261 or 262 words on the leading lane (431f09e)
 
-Every other case passes with the bench's change (``make cases``: 25 pass, 2 with listed misses). Run with broken
-expectations, as ``make cases-bad`` runs them, every check of the two cases is seen to fail once. ``make
-gating-cases`` fails on the two cases for their own checks and finds no gating fault in them. Not covered: lane sets
-of one and two lanes, two lanes reset together, and these cases on the top's final netlist. If every lane kept only
-its words before the fall, the cut would come earlier in 82 of the 489 resets. The case follows the specification,
-which marks the cut in the reset lane's store.
+On the RTL of 6f8bb26 every other case passed with the bench's change (``make cases``: 25 pass, 2 with listed misses),
+and ``make gating-cases`` failed on the two cases for their own checks and found no gating fault in them. On the
+mended stream path of 431f09e ``make cases`` passes all 27 cases with nothing listed, and run with broken
+expectations, as ``make cases-bad`` runs them, every check of the two cases is seen to fail once. A run of
+``overflow_cut_packets`` with no reach to the other lanes (``STOP_REACH`` set to 0 outside make) passes there too. Not
+covered: lane sets of one and two lanes, two lanes reset together, and these cases on the top's final netlist. If
+every lane kept only its words before the fall, the cut would come earlier in 82 of the 489 resets. The case follows
+the specification, which marks the cut in the reset lane's store.
