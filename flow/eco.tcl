@@ -360,6 +360,7 @@ set side_buffers {
     BUFx2_ASAP7_75t_R  12.0 29.0
 }
 set neighbour_hold_floor 2.0
+set side_chain_most 6
 proc side_branch_buffers {} {
     set inserted 0
     foreach endpoint [all_registers -data_pins] {
@@ -368,6 +369,7 @@ proc side_branch_buffers {} {
             continue
         }
         set pin $endpoint
+        set chained 0
         for {set step 0} {$step < 8} {incr step} {
             set room [get_property $pin slack_max]
             set chosen ""
@@ -383,6 +385,26 @@ proc side_branch_buffers {} {
                 incr inserted
                 break
             }
+            # A deficit that no one buffer covers, as behind a late leaf at SS (cfg_valid to
+            # u_config.buffer_ready, -36.3 ps), takes the slowest buffer that the setup room allows, and
+            # the pin is judged again, up to side_chain_most buffers in front of it.
+            set slowest ""
+            foreach {cell fast slow} $::side_buffers {
+                if {$room - $slow >= 0} {
+                    set slowest $cell
+                }
+            }
+            if {$slowest ne "" && $chained < $::side_chain_most} {
+                insert_buffer -buffer_cell $slowest -load_pins $pin -buffer_name hold_side -net_name hold_side
+                incr inserted
+                incr chained
+                set hold [get_property $endpoint slack_min]
+                if {$hold >= $::routed_hold_margin} {
+                    break
+                }
+                incr step -1
+                continue
+            }
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
             if {![llength $driver]} {
                 break
@@ -391,12 +413,25 @@ proc side_branch_buffers {} {
             if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
                 break
             }
+            # Among the inputs on the endpoint's worst hold path, whose hold slack is the endpoint's, the walk
+            # takes the one with the most setup room, where a buffer is likeliest to fit.
             set next ""
+            set short ""
             foreach input [get_pins -of_objects $cell -filter "direction == input"] {
                 set slack [get_property $input slack_min]
-                if {[string is double -strict $slack] && abs($slack) < 1e29 && ($next eq "" || $slack < [get_property $next slack_min])} {
+                if {![string is double -strict $slack] || abs($slack) >= 1e29} {
+                    continue
+                }
+                if {$next eq "" || $slack < [get_property $next slack_min]} {
                     set next $input
                 }
+                if {$slack <= $hold + 0.05
+                        && ($short eq "" || [get_property $input slack_max] > [get_property $short slack_max])} {
+                    set short $input
+                }
+            }
+            if {$short ne ""} {
+                set next $short
             }
             if {$next eq ""} {
                 break
