@@ -1144,6 +1144,59 @@ ones where it says so.
      -
      - 0 judged
      - 7,900.6
+   * - Official run 19, ``make -k -j3 THREADS=8 RELEASE=1 signoff`` from a fresh clone, stopped in the top's mutant
+       group (Hold at the configuration inputs)
+     - 85e67d5
+     - plover_lane
+     - ``SIGNOFF FAIL``, 26 passed, mutants 22 of 30; power 5.44 mW; netlist equal to 9d15756's
+     - +8.83 (sign-off)
+     - 0
+     - +5.23 (sign-off)
+     -
+     - 0 judged
+     - 6,242.3
+   * - The same run 19 (Hold at the configuration inputs)
+     - 85e67d5
+     - plover_top
+     - stopped; slack failed hold in both modes at every corner (-22.7 ps at SS, ``cfg_valid`` to
+       ``u_config.entry_valid[1]``), every group before it passed; flow ECO hold -36.3 ps
+     - +2.5 (flow)
+     - 0
+     - -22.7 (sign-off)
+     -
+     - 0 judged
+     - 8,024.9
+   * - Copy of run 19's routed top, ECO stage of 88eaeb4 redone, ``--only slack,electrical`` (Hold at the
+       configuration inputs)
+     - 88eaeb4
+     - plover_top
+     - slack and electrical pass; flow ECO hold -6.2 ps
+     - +13.2 (sign-off)
+     - 0
+     - +1.55 (sign-off)
+     -
+     - 0 judged
+     -
+   * - Official run 20, ``make -k -j3 THREADS=8 RELEASE=1 signoff`` from a fresh clone, 9,683 s with CI beside it, exit 2 (README)
+     - dd3ff83
+     - plover_lane
+     - ``SIGNOFF FAIL``, 26 passed, mutants 22 of 30; power 5.44 mW
+     - +8.83 (sign-off)
+     - 0
+     - +5.23 (sign-off)
+     -
+     - 0 judged
+     - 6,242.3
+   * - The same run 20 (README)
+     - dd3ff83
+     - plover_top
+     - ``SIGNOFF FAIL``, 26 passed; mutants 22 of 30, levels, record (no ``--record`` run on this layout); power 66.91 mW, own logic 15.83 mW; flat ``test_clk`` skew 122.1 ps in ``shift`` and hold -4.4 ps in ``func`` at SS
+     - +13.2 (sign-off)
+     - 0
+     - +1.55 (sign-off)
+     -
+     - 0 judged
+     - 8,025.2
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants

@@ -6,7 +6,7 @@ comparator stream (16 samples a cycle at 22.5 GS/s), decodes CSI-2 or DSI packet
 matches. It is built in ASAP7 at 1.406 GHz as four hardened lane partitions (`plover_lane`, ten trackers each) under a
 top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
-![Routed top level of release 1.3's candidate (official run 18): four gated lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
+![Routed top level of official run 20 (commit dd3ff83): four gated lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
 
 Release 1.3 is a power recovery of both levels by clock gating, at release 1.2's function. The partition draws 5.44 mW
 on the sign-off workload in place of 26.27 mW, and the top 67.46 mW in place of 161.67 mW, of which its own logic
@@ -21,13 +21,23 @@ copy. `make signoff` builds and signs off two levels, `plover_lane` and `plover_
 configurations and patches of releases 1.1 and 1.2 have left the tree, since their release commit holds them, and the
 functional ECO stage stays for a later ECO on this revision's database. Release 1.2 is signed off (Release 1.2 below).
 
-After official run 18 the winner's choice changed for partitions built with fewer than 8 trackers (specification,
-Winner and lock): a neighbour outside the middle tracker or pair stands in for an unlocked winner only where it starts
-within a quarter UI of the eye centre, since at 3 trackers a neighbour on the bit edge had given wrong first bits. The
-delivered partition has 10 trackers, where the choice is unchanged. Its synthesized netlist at commit `611f9ec` equals
-that of `9d15756` byte for byte, and the equivalence check proves the changed RTL equal to it, so the change needs no
-layout run and leaves the layout figures below (official run 18) as they were. `make lane-trackers` tests the
-partition at 3 to 7 trackers (run records Partition at 3 trackers and Winner below 8 trackers).
+After release 1.3's candidate two faults were mended, and official run 20 built and signed off both levels again
+from a fresh clone of commit `dd3ff83` (Targets and results below):
+
+- The winner below 8 trackers (specification, Winner and lock). With 3 to 7 trackers a group that lost a tracker under
+  jitter, or took in one that found the sync pattern on a later bit, moved the middle by up to half a UI, and the first
+  data bits after the sync came out wrong under half a sample of jitter on every edge. Below 8 trackers each tracker
+  now sums its early-less-late balance from the end of HS-settle, and the winner is the tracker beside the balance's
+  change of sign with the smaller balance (commits `3e7b91f` and `86626da`). The choice takes one lane cycle more
+  there. From 8 trackers on nothing changed: the delivered partition's synthesized netlist equals that of `9d15756`
+  byte for byte and the equivalence check proves the RTL equal to it, so its layout is release 1.3's. `make
+  lane-trackers` tests 3 to 7 trackers (run record Winner below 8 trackers).
+- The stream path at a cut (specification, Stream path). A lane reset or an overflow stop in a released burst flushed
+  the bytes still in byte assembly, so packets that lay wholly before the cut were lost. The cut word now ends its
+  lane's share of the burst as an EOT word does, every packet before the cut leaves whole, and the packet of the cut
+  ends with `out_error` (commit `9713af8`, directed cases `reset_cut_packets` and `overflow_cut_packets`, run record
+  Stream path at a cut). The top's netlist changed, and its layout was built anew. Its timing ECO needed a chain of
+  hold buffers at the configuration inputs (commit `88eaeb4`, run record Hold at the configuration inputs).
 
 ## Releases
 
@@ -37,6 +47,7 @@ partition at 3 to 7 trackers (run records Partition at 3 trackers and Winner bel
 | 1.1 | `eab1dba` | `plover_top_eco`, a functional ECO on release 1.0's routed top | the same command on `0d623c7` |
 | 1.2 | `0d623c7` | `plover_top_eco2`, a second functional ECO on release 1.1's | the same command on `0d623c7` |
 | 1.3, candidate, not signed off | `dcd17a2`, official run 18 | `plover_top`, from the folded RTL with clock gating | `make -k -j3 THREADS=8 RELEASE=1 signoff` on `dcd17a2`; later commits keep the top's pins (`12e859f`) |
+| after 1.3, not signed off | `dd3ff83`, official run 20 | `plover_top`, from the RTL with the stream path's change at a cut | `make -k -j3 THREADS=8 RELEASE=1 signoff` on `dd3ff83` |
 
 Commit `0d623c7` builds all three earlier releases. Its `make signoff` builds release 1.0's partition and top from the
 RTL and both ECOs on that top, and signs off all four. In official run 17 on that commit, release 1.0's top and
@@ -45,43 +56,43 @@ release 1.1's ECO came out equal byte for byte to official run 16's (`final.def`
 releases 1.0 and 1.1 hold an earlier tb/plover_tb_lane.sv, so sign-off's lock group fails there today. Rebuild those
 releases from `0d623c7`.
 
-## Targets and results of release 1.3
+## Targets and results
 
-The figures are official run 18 on commit `dcd17a2`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
-signoff` (out folders build/signoff/plover_lane and plover_top) and the project's own checks of the same command
-(build/checks, build/port_timing, build/view_timing and build/sims). Slack is at every mode and corner with 5% OCV
-and the parasitics that sign-off extracts. Release 1.2's figures are in its section below.
+The figures are official run 20 on commit `dd3ff83`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
+signoff` from a fresh clone with an empty build folder (out folders build/signoff/plover_lane and plover_top), and
+the project's own checks of the same command (build/checks, build/port_timing, build/view_timing and build/sims).
+Slack is at every mode and corner with 5% OCV and the parasitics that sign-off extracts. The partition's netlist is
+release 1.3's, so its figures equal official run 18's. Release 1.3's candidate figures are in its section below.
 
 | target | limit | plover_lane | plover_top |
 |---|---|---|---|
-| power on the workload, typical corner | 12.0 mW partition, 100.0 mW top, 21.0 mW top's own logic | 5.44 mW (26.27 in release 1.2) | 67.46 mW (161.67), own logic 16.37 mW (27.25), each partition at 5.44 mW and the SRAMs at their Liberty figures |
-| setup slack (sign-off) | >= 0 | +8.83 ps | +28.2 ps |
-| hold slack (sign-off) | >= 0 | +5.23 ps | +6.86 ps |
-| flat setup and hold across both levels, `func` | >= 0 | | +2.1 ps and +13.5 ps at SS, hold +6.8 ps at FF |
-| clock insertion, latest sink, every gated sink measured | <= 640 ps | 613.1 ps flat | `core_clk` 620.4, `lane_clk` 613.2 ps; `test_clk` **642.7 ps** in `shift` at SS |
-| skew within a domain | <= 120 ps | 64.9 ps flat | 106.7, 64.9 ps; `test_clk` **125.8 ps** in `shift` at SS |
-| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | | `tb_gray` 59.1 and 274.5 ps into `u_lane0`, elastic pointers 47.5 and 166.5 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.12% | 1.27%, with each partition at the power of its own run |
-| utilization, routed | 68% partition, 62% top region | 67.8% | 60.1% of 17,051 um2 |
-| SLVT share | <= 28% | 14.4% | 9.1% (13.1% over all levels) |
-| cells | 56,000 a partition, 36,000 top | 39,949 placed, 36,361 synthesized | 51,924 placed, 37,695 synthesized |
-| scan shift through every chain, four-state reset | pass | pass (16 chains, 8,538 flops) | scan shift pass (80 chains, 10,092 flops); reset on the RTL pass, every one of the 331 gate latches known; reset on the final netlist stopped on a missing cell model, and passes on the same layout since `6221db9` |
-| port timing against the neighbours' clock, SS, TT and FF | no miss | pass | **`lane_hs1` to `lane_hs3` setup -4.0, -3.4 and -4.0 ps at SS**, every other port passes (`cfg_data` setup +12.3 ps at SS) |
-| the top's Liberty views against flat timing | within 5 ps | | 3.6 ps at SS, 1.3 ps at FF |
+| power on the workload, typical corner | 12.0 mW partition, 100.0 mW top, 21.0 mW top's own logic | 5.44 mW | 66.91 mW (67.46 in run 18), own logic 15.83 mW (16.37), each partition at 5.44 mW and the SRAMs at their Liberty figures |
+| setup slack (sign-off) | >= 0 | +8.83 ps | +13.2 ps (+28.2 in run 18) |
+| hold slack (sign-off) | >= 0 | +5.23 ps | +1.55 ps (+6.86), at the configuration inputs |
+| flat setup and hold across both levels | >= 0 | | setup +2.1 ps at SS in `func`; hold **-4.4 ps at SS in `func`** (`u_config.buffer_ready`), +3.1 ps at FF, +4.6 and +7.4 ps in `shift` |
+| clock insertion, latest sink, every gated sink measured | <= 640 ps | 613.1 ps flat | `core_clk` 597.3, `lane_clk` 613.2 ps, `test_clk` 621.1 ps in `shift` at SS |
+| skew within a domain | <= 120 ps | 64.9 ps flat | `core_clk` 108.7, `lane_clk` 64.9 ps; `test_clk` **122.1 ps** in `shift` at SS |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | | `tb_gray` 78.8 and 294.4 ps into `u_lane0`, elastic pointers 47.5 and 166.5 ps |
+| static IR drop | 0.5% partition, 2.5% top | 0.12% | ir group passed |
+| utilization, routed | 68% partition, 62% top region | 67.8% | 60.8% of 17,051 um2 |
+| SLVT share | <= 28% | 14.4% | 8.3% (12.9% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 39,949 placed, 36,361 synthesized | 53,281 placed, 37,292 synthesized |
+| port timing against the neighbours' clock, SS, TT and FF | no miss | pass | pass at every port (the lane inputs missed by up to 4.0 ps in run 18) |
+| the top's Liberty views against flat timing | within 5 ps | | 3.4 ps at most |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
-| line and branch coverage | >= 90% | 98.0%, 95.9% | 97.8%, 96.7% |
-| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | **23 of 30**, 17 of 20** |
+| line and branch coverage | >= 90% | coverage group passed | coverage group passed |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | **22 of 30** |
 | lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` | |
-| trackers gated on the workload | | 86.8% of tracker-cycles (`make gating-check`) | |
 
-The figures in bold miss their limits. The goals of release 1.3 (power) are met at both levels. The directed cases
-pass strictly on the gated RTL (25 cases, `make cases`), as do the gating check beside every bench run and every one
-of those cases (`make gating-runs gating-cases`) and the survivors' checks (`make mutant-survivors`). Two later cases,
-`reset_cut_packets` and `overflow_cut_packets`, pass since the stream path's change at a cut, with the gating probe
-too (run record Stream path at a cut). In run 18 the drift run and the directed cases on the top's final netlist
-stopped on the same missing cell model as the reset run.
-On run 18's layout with the model added, the drift run passes, and the five cases were not rerun.
+The figures in bold miss their limits. Sign-off gives `SIGNOFF FAIL` at both levels. The partition fails only the mutant bar (26 of 27 groups passed). The
+top passes 26 groups and fails the mutant bar, the levels check on the partition's verdict, and its record check,
+since runs/signoff.csv holds release 1.3's figures and no `--record` run was made on this layout (own power 15.83 against
+16.37 mW, setup +13.2 against +28.2 ps, wire length 316,050 against 304,760 um, each outside its tolerance). The
+directed cases pass strictly (27 cases, `make cases`), as do the partition's sweeps at 3 to 7 trackers (`make
+lane-trackers`). The own checks of run 20 passed but for the flat clock check, the flat hold at the configuration
+inputs and the listed patterned-jitter miss (What is closed and what is open, below). The run took 9,683 s with CI
+running beside it on the same machine, and exited 2.
 
 ## What is closed and what is open
 
@@ -92,22 +103,29 @@ without router violations, the timing ECO stage timed on sign-off's parasitics, 
 levels, the port timing against the neighbours' clock at every corner, the top's views against flat timing, and the
 project's checks of Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
 lock time. Release 1.3 adds the clock gating of both levels, its own check of the trackers' gating (`make
-gating-check`), and the power goals, met at both levels.
+gating-check`), and the power goals, met at both levels. Since then the winner below 8 trackers and the stream path
+at a cut are mended, each with tests that failed before the change, and the top's layout was built again (official
+run 20).
 
 Open:
 
-- Sign-off's mutant check catches 22 of 30 in the partition and 23 of 30 in the top, against 26 (row `mutants:all`).
+- Sign-off's mutant check catches 22 of 30 in the partition and 22 of 30 in the top on official run 20, against 26
+  (row `mutants:all`; 23 in the top in run 18). The changed RTL moved the top's draw: its new survivors are 22 (a
+  lane's elastic full flag, `read_gray_seen` stuck at 1), and in the control draw 101 (`top_deskew.sv`, a time word
+  inside a burst popped instead of kept) and 109 (the lane's reset age). No project test catches these three yet.
   The gates added mutation points that only move the cycles in which a gate passes the clock, which no output shows
   and sign-off's proof left undecided, and the gated RTL drew function survivors that the locked testbench does not
   observe. The project's own checks catch twelve of the survivors (`make mutant-survivors`, run record Mutant
   survivors of release 1.3), and the rest are listed weaknesses. At a release sign-off counts the locked testbench
   alone, which does not change, and the draw is not changed. The top's levels check fails on the partition's verdict.
-- The project's flat clock check misses `test_clk` in `shift` at SS on official run 18's layout: 642.7 ps against
-  640 ps and 125.8 ps against 120 ps. Its cause was traced to the top's pins, 246 of which the pin placer had moved on
-  the gated netlist, `test_clk` 62 um south of the trunk. Commit `12e859f`, after the candidate, keeps release 1.0's
-  pins for the top as the partition already did. On that layout insertion is met, but skew reads 127.0 ps in `func`
-  and 124.4 ps in `shift` at SS, behind a late gated branch whose cells are already the fastest flavour (run record
-  Clock trees through the clock gates). That layout has had no whole sign-off run.
+- The project's flat clock check misses `test_clk` skew in `shift` at SS on official run 20's layout: 122.1 ps
+  against 120 ps (row `check-clocks`). Insertion is met (621.1 ps), and `core_clk` skew in `func` reads 108.7 ps, behind
+  a late gated branch whose cells are already the fastest flavour (run record Clock trees through the clock gates).
+- The project's flat timing misses hold in `func` at SS by 4.4 ps at `u_config.buffer_ready`, from `cfg_valid` (row
+  `flat-timing`), and the flow's ECO reads the same path 6.2 ps short (row `flow-plover_top-hold`), where sign-off's
+  slack group reads +1.55 ps on the same layout. The configuration flops sit on a cascaded clock leaf 89 ps after the
+  input reference at SS, and the own constraints leave a window of 3.6 ps there (run record Hold at the configuration
+  inputs).
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
@@ -124,13 +142,20 @@ Weaknesses listed in the records:
   107 (run record Mutant survivors of release 1.3).
 - A stopped core clock drops lane 0's end-of-burst word in the elastic buffer, and nothing tells the top, so the burst
   after it came out with one packet too many. A stopped core clock is outside the specification.
-- With 3 trackers the lane locks later than before the winner's change (worst 70.4 UI in the sync sweep against 128),
-  and a clean 6-byte burst can end before its winner locks. The partition bench takes the timebase's latency from its
-  first SOT word, so a whole-word error in that burst's tag would not be seen (run record Partition at 3 trackers).
-- The stand-in table leaves out the centre estimate's own error and groups that lost a tracker. With the lock flags
-  forced, a stand-in that the table allows started 0.13 sample from the bit edge at 4 and 8 trackers and UI 4.02, and
-  one at 6 trackers 0.04 sample from it, with a wrong first bit under a small early edge. No run with the flags that
-  the loops set has shown it (design review, Winner stand-ins, W2 and W3).
+- From 8 trackers on, the delivered 10 included, the stand-ins' starts leave out the centre estimate's own error and
+  groups that lost a tracker. With the lock flags forced, a stand-in that the rule allows started 0.13 sample from
+  the bit edge at 8 trackers and UI 4.02. No run with the flags that the loops set has shown it (design review,
+  Winner stand-ins, W2 and W3).
+- Below 8 trackers one jitter sweep with random jitter of half a sample lost 1 of 1,800 bursts at 3 trackers and UI
+  4.133 (seed 21), a group of two whose balances put the eye on the wrong side; 27,000 more bursts at that rate lost
+  none (design review W9, run record Winner below 8 trackers). No project test holds that burst.
+- The mark queue bounds a burst's results only by the next burst's start. A burst that the trigger path gave up and
+  the stream path kept, held at the output through the next burst, can give its later packets the next burst's
+  results, with `out_trigger` 1 and no trigger: a probe outside the cases saw it on 3 packets in 2 of 27 trials. The
+  change at a cut lets more packets of such a burst leave, so it is reached more often. No directed case judges it
+  (design review, weaknesses).
+- An overflowing lane's store can take one word after a refused one in the two cycles before the stop; within the link
+  timing that word can only be an EOT word after trailer, so no packet changes (design review, weaknesses).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
 - `given_up_sot` tells release 1.1's head valid logic of trigger lanes 2 and 3 from release 1.2's only with the next
   burst at a link timing outside the specification's.
@@ -139,8 +164,8 @@ Weaknesses listed in the records:
   trials where it depends on the stream path's pipeline.
 - The window check modulo 2^48 can misorder SOT words stored on either side of a hold of the stream path whose length
   modulo 3.47 hours falls between about 1.74 and 3.47 hours (interface note, collisions). It has no directed case.
-- Narrow margins: the partition's utilization (67.8% against 68%), flat setup at SS (+2.1 ps) and the top's flat skew
-  (106.7 ps in `func` against 120 ps, and over the limit on the layout with the pins kept).
+- Narrow margins: the partition's utilization (67.8% against 68%), flat setup at SS (+2.1 ps), the top's flat skew
+  (108.7 ps in `func` against 120 ps) and sign-off's hold at the configuration inputs (+1.55 ps).
 
 ## Using the repository
 
@@ -165,16 +190,17 @@ Weaknesses listed in the records:
 - `make lane-trackers` runs the partition alone at 3 trackers on clean bursts at UI 7.5, 4.02, 15.0 and 5.0 with the
   sync moved in eighths of a sample over a lane cycle, on the jittered bursts of tests/cases/lane_jitter/ with single
   edges placed, and on 2,400 bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. It
-  judges every data bit, the SOT word's tag and the lock time. `make lane-trackers-bad` must fail the clean sweep on
-  a winner that takes every stand-in at every tracker count, and `make lane-trackers-jitter-bad` must fail the
-  jittered bursts on a winner whose other middle tracker never stands in below 4 trackers. `make lane-trackers` also
-  runs the fast sweep (`make lane-trackers-fast`, 7,200 bursts at each of 3, 4 and 5 trackers at UI 4.02 to 4.5 with
-  uniform jitter of up to half a sample on every edge) and the group cases at 6 and 7 trackers (`make
-  lane-trackers-groups`), bursts whose group lost a tracker or took in a late report. `make lane-trackers-middle-bad`
-  must fail both on the delivered winner rule, and `make lane-trackers-groups-probe-bad` must fail the bench's group
-  check. `make lane-trackers-patterned` replays the patterned-jitter bursts of tests/cases/lane_jitter_patterned/ at
-  3, 4, 8, 9 and 10 trackers, in `make signoff` only, and fails (a listed miss). `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200
-  by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
+  also runs the fast sweep (`make lane-trackers-fast`, 7,200 bursts at each of 3, 4 and 5 trackers at UI 4.02 to 4.5
+  with uniform jitter of up to half a sample on every edge) and the group cases at 6 and 7 trackers (`make
+  lane-trackers-groups`), bursts whose group lost a tracker or took in a late report. Every data bit, the SOT word's
+  tag and the lock time are judged. The failing cases: `make lane-trackers-bad` must fail the clean sweep on the
+  middle rule with every stand-in taken at every tracker count, `make lane-trackers-jitter-bad` the jittered bursts
+  and the jitter sweep on the middle rule whose other middle tracker never stands in below 4 trackers, `make
+  lane-trackers-middle-bad` the fast sweep and the group cases on the rule of release 1.3's candidate, and `make
+  lane-trackers-groups-probe-bad` the bench's group check. `make lane-trackers-patterned` replays the
+  patterned-jitter bursts of tests/cases/lane_jitter_patterned/ at 3, 4, 8, 9 and 10 trackers, in `make signoff` only,
+  and fails (a listed miss). `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic
+  (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
@@ -257,13 +283,54 @@ Sign-off's mutant draw on the gated RTL catches 22 of 30 in the partition and 23
 survivors of release 1.3). Each survivor is a patch in tests/mutants/. The gating check, the bench in our simulator
 and four directed cases (three of them new) catch twelve of them, `make mutant-survivors` reruns those catches, and ten
 have no test. The partition's lane power of 5.44 mW, the top's 67.46 mW and every figure of the table above come from
-run 18's sign-off runs, and the layout picture at the top of this page is run 18's top.
+run 18's sign-off runs. The layout picture at the top of this page is official run 20's top (`make picture-top`).
 
 CI passed on a clean clone of `6221db9` with an empty HOME in 1,698 s (28 minutes) at the default threads, with
 sign-off's mutant groups open under `plover_*:mutants:all`. After the winner's change it passed on a clean clone of
 `87f8e8f` with an empty HOME in 2,395 s (40 minutes) at the default threads, with the same mutant figures (22 and 23
 of 30), the partition's sweeps at 3 trackers and their failing cases, and `make lock-scan` at 36.6 UI worst. The top's
-mutant group took 1,433 s of it. Commits after `87f8e8f` change documents only.
+mutant group took 1,433 s of it. CI passed on a clean clone of `67d5f36` with an empty HOME in 5,425 s at the default threads, beside official run 20
+on the same machine, with sign-off's mutant groups open under `plover_*:mutants:all` (21 of 30 in the partition's draw
+and 22 in the top's) and the flow's top hold open under `flow-plover_top-hold`. Later commits change records, rows
+of signoff/pending and documents only.
+
+### Targets and results of release 1.3's candidate
+
+The figures are official run 18 on commit `dcd17a2`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
+signoff` (out folders build/signoff/plover_lane and plover_top) and the project's own checks of the same command
+(build/checks, build/port_timing, build/view_timing and build/sims). Slack is at every mode and corner with 5% OCV
+and the parasitics that sign-off extracts. Release 1.2's figures are in its section below.
+
+| target | limit | plover_lane | plover_top |
+|---|---|---|---|
+| power on the workload, typical corner | 12.0 mW partition, 100.0 mW top, 21.0 mW top's own logic | 5.44 mW (26.27 in release 1.2) | 67.46 mW (161.67), own logic 16.37 mW (27.25), each partition at 5.44 mW and the SRAMs at their Liberty figures |
+| setup slack (sign-off) | >= 0 | +8.83 ps | +28.2 ps |
+| hold slack (sign-off) | >= 0 | +5.23 ps | +6.86 ps |
+| flat setup and hold across both levels, `func` | >= 0 | | +2.1 ps and +13.5 ps at SS, hold +6.8 ps at FF |
+| clock insertion, latest sink, every gated sink measured | <= 640 ps | 613.1 ps flat | `core_clk` 620.4, `lane_clk` 613.2 ps; `test_clk` **642.7 ps** in `shift` at SS |
+| skew within a domain | <= 120 ps | 64.9 ps flat | 106.7, 64.9 ps; `test_clk` **125.8 ps** in `shift` at SS |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | | `tb_gray` 59.1 and 274.5 ps into `u_lane0`, elastic pointers 47.5 and 166.5 ps |
+| static IR drop | 0.5% partition, 2.5% top | 0.12% | 1.27%, with each partition at the power of its own run |
+| utilization, routed | 68% partition, 62% top region | 67.8% | 60.1% of 17,051 um2 |
+| SLVT share | <= 28% | 14.4% | 9.1% (13.1% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 39,949 placed, 36,361 synthesized | 51,924 placed, 37,695 synthesized |
+| scan shift through every chain, four-state reset | pass | pass (16 chains, 8,538 flops) | scan shift pass (80 chains, 10,092 flops); reset on the RTL pass, every one of the 331 gate latches known; reset on the final netlist stopped on a missing cell model, and passes on the same layout since `6221db9` |
+| port timing against the neighbours' clock, SS, TT and FF | no miss | pass | **`lane_hs1` to `lane_hs3` setup -4.0, -3.4 and -4.0 ps at SS**, every other port passes (`cfg_data` setup +12.3 ps at SS) |
+| the top's Liberty views against flat timing | within 5 ps | | 3.6 ps at SS, 1.3 ps at FF |
+| line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
+| trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
+| line and branch coverage | >= 90% | 98.0%, 95.9% | 97.8%, 96.7% |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | **23 of 30**, 17 of 20** |
+| lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` | |
+| trackers gated on the workload | | 86.8% of tracker-cycles (`make gating-check`) | |
+
+The figures in bold miss their limits. The goals of release 1.3 (power) are met at both levels. The directed cases
+pass strictly on the gated RTL (25 cases, `make cases`), as do the gating check beside every bench run and every one
+of those cases (`make gating-runs gating-cases`) and the survivors' checks (`make mutant-survivors`). Two later cases,
+`reset_cut_packets` and `overflow_cut_packets`, pass since the stream path's change at a cut, with the gating probe
+too (run record Stream path at a cut). In run 18 the drift run and the directed cases on the top's final netlist
+stopped on the same missing cell model as the reset run.
+On run 18's layout with the model added, the drift run passes, and the five cases were not rerun.
 
 ## Release 1.2
 
