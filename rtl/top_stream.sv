@@ -382,21 +382,22 @@ module top_stream (
   );
 
   top_mark_queue u_marks (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .push_valid    (mark_valid),
-    .push_match    (mark_trigger),
-    .push_burst    (mark_burst),
-    .burst_stored  (burst_stored),
-    .burst_tag     (burst_tag),
-    .write_stop    (stop),
-    .write_pointer (mark_pointer),
-    .start         (mark_start),
-    .start_pointer (mark_start_pointer),
-    .pop           (mark_pop),
-    .advance       (mark_advance),
-    .mark          (mark_value)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .push_valid     (mark_valid),
+    .push_match     (mark_trigger),
+    .push_burst     (mark_burst),
+    .burst_stored   (burst_stored),
+    .burst_tag      (burst_tag),
+    .burst_recorded (settings_taken),
+    .write_stop     (stop),
+    .burst_pointer  (mark_pointer),
+    .start          (mark_start),
+    .start_pointer  (mark_start_pointer),
+    .pop            (mark_pop),
+    .advance        (mark_advance),
+    .mark           (mark_value)
   );
 
   // OUTPUT
