@@ -352,11 +352,18 @@ offers one result a header, named by its burst (the raw tag of lane 0's SOT word
 header a fixed delay after the last lane word that the header needs, and that delay is kept 8 cycles above the trigger
 path's longest, so the result is always there first.
 
-- The queue keeps one bit a packet, and the stream path records where each stored burst's results begin.
+- The queue keeps one bit a packet in groups of 4 entries. Each stored burst's results begin on a new group, whose
+  start flag is set, and lane 0's time word records where.
 - Only the results of the burst that the store is taking are queued. After an overflow stop, results of that burst are
   still queued for 16 cycles, which covers every header stored before the stop, and then dropped.
+- When the next burst's SOT word is stored, the rest of the burst's last group is filled with zeros, and a burst that
+  has a time word but no result takes one group of zeros. A result that comes in that cycle is dropped. At the
+  specification's link timing every result of a burst comes hundreds of cycles before the next SOT word.
+- The stream path takes a burst's results in header order from its first entry and stops at the next start flag.
+  Where it keeps more headers of a burst than the trigger path reported (a cut by a lane reset, an overflow stop, or
+  a burst that the trigger path gave up), the packets past the last result carry ``out_trigger`` = 0, and the next
+  burst's results stay for the next burst.
 - The results of a burst that the stream path discarded are dropped.
-- A packet of a burst that the trigger path gave up on carries ``out_trigger`` = 0.
 
 The queue holds more results than the store can hold packets (see Sizes and margins), so no result is lost in a stall.
 
@@ -625,9 +632,13 @@ Mark queue
 ----------
 
 Full words on four lanes fill the store with at most 4 x 256 x 4 = 4,096 bytes. The shortest packet is a 4-byte short
-packet, so the store holds at most 1,024 packets, and with the slots kept for time and cut words 1,016. The queue must
-also hold the results for packets that have left the store but not yet reached the parser, fewer than 40 headers. The
-queue has 1,152 entries, more than the 1,056 that can be waiting at once.
+packet, so the store holds at most 1,024 packets, and with the slots kept for time and cut words 1,016. A burst's
+results take whole groups of 4 entries, and a burst without results takes one group. Each short packet has a byte on
+lane 0, so a group of 4 results needs at least one word of lane 0, and every stored burst holds one or more words
+besides its time word. The bursts in the store therefore take at most 4 x 254 = 1,016 entries with their fill. The
+queue must also hold the results for packets that have left the store but not yet reached the parser, fewer than 40
+headers, and the fill of their burst, at most 3 entries. The queue has 1,152 entries, more than the 1,059 that can be
+waiting at once.
 
 Register deskew
 ---------------
@@ -1335,7 +1346,7 @@ T1       ``u_config``: settings hold registers                the lane's load in
 T1       ``u_config``: ``CONTROL``, ``TRACKER``, ``DESKEW``   reset, a write to that register                       3
 T1       ``u_config``: status beat and its tag                ``beat_load``, a packet's first word, reset           2
 T1       ``u_config``: input entries                          the entry's ``entry_load``                            2
-T2       ``u_marks`` rows                                     a result written into that row                       36
+T2       ``u_marks`` rows                                     a result or a burst's fill written into that row     36
 T3       trigger lane queues, every entry                     a push that reaches the entry                        64
 T4       header tracker's tag ring, every entry               a push that reaches the entry                        15
 T5       stream lane byte buffers (and lane 0's tags)         a byte written into that entry                       32
@@ -1350,7 +1361,7 @@ T8       output beats' data and tag                           a push into that b
 The slot registers take the shadows together, so one gate serves all 520 of them. The error counters share one gate
 and one process, because a value forced into a counter and released must stay there until its next event, and each
 keeps its own increment select. A row of the mark queue keeps its column select, because the gate opens a whole row of
-32 results for the one being written. Elsewhere the gate takes the place of the bank's hold multiplexer, which gives
+32 results and 8 start flags for the entries being written. Elsewhere the gate takes the place of the bank's hold multiplexer, which gives
 cells back in the top region. The output beats' flags keep their reset and stay on the free clock, so that a reset
 does not load the beats' data.
 

@@ -1212,4 +1212,5 @@ stall past the tag's wrap, and resets at the edge of a transfer) and the directe
 path's settings fix of commit c9b7370 (Directed cases) are recorded there too. Two traces on the layouts of runs 14
 and 15 have records of their own: the flat ``tb_gray`` spread into ``u_lane0`` and its fix for the ECO (Flat tb_gray
 spread into u_lane0), and the partition's 20 constant endpoints (Constant endpoints of the partition). The stream
-path's change at a cut was synthesized and simulated without a layout (Stream path at a cut).
+path's change at a cut was synthesized and simulated without a layout (Stream path at a cut), and so was the mark
+queue's bound at the next burst (Mark queue bound at the next burst).

@@ -39,6 +39,13 @@ from a fresh clone of commit `dd3ff83` (Targets and results below):
   Stream path at a cut). The top's netlist changed, and its layout was built anew. Its timing ECO needed a chain of
   hold buffers at the configuration inputs (commit `88eaeb4`, run record Hold at the configuration inputs).
 
+Since official run 20 the mark queue's bound is mended too (specification, Trigger marks). A burst that the trigger
+path gave up and the stream path kept, held at the output through the next burst, gave its packets past the last
+result the next burst's results. Each burst's results now begin on a group of four queue entries with a start flag,
+the open group is filled with zeros when the next SOT word is stored, and the reader stops at the next start flag, so
+those packets carry `out_trigger` 0 (run record Mark queue bound at the next burst). The top's netlist changes with
+it, and official run 20's layout is not of this RTL.
+
 ## Releases
 
 | release | commit | top database | how to rebuild |
@@ -149,11 +156,6 @@ Weaknesses listed in the records:
 - Below 8 trackers one jitter sweep with random jitter of half a sample lost 1 of 1,800 bursts at 3 trackers and UI
   4.133 (seed 21), a group of two whose balances put the eye on the wrong side; 27,000 more bursts at that rate lost
   none (design review W9, run record Winner below 8 trackers). No project test holds that burst.
-- The mark queue bounds a burst's results only by the next burst's start. A burst that the trigger path gave up and
-  the stream path kept, held at the output through the next burst, can give its later packets the next burst's
-  results, with `out_trigger` 1 and no trigger: a probe outside the cases saw it on 3 packets in 2 of 27 trials. The
-  change at a cut lets more packets of such a burst leave, so it is reached more often. No directed case judges it
-  (design review, weaknesses).
 - An overflowing lane's store can take one word after a refused one in the two cycles before the stop; within the link
   timing that word can only be an EOT word after trailer, so no packet changes (design review, weaknesses).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
