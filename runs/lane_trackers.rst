@@ -579,3 +579,105 @@ signoff``.
 - The searches at 6 and 7 trackers were not repeated on 3e7b91f, only the pinned bursts and the make targets.
 - Verilator 5.046 ran the group cases at 7 trackers and the fast sweep at 3 trackers (seed 1, four runs) with the
   simulator's figures. No gate-level run was made.
+
+Winner under placed jitter
+==========================
+
+The specification's Winner and lock covers jitter of up to half a sample on every edge, whether the edges move at
+random or in a pattern. The placed sweep (``+test=placed_sweep`` of the partition bench) sends such patterns through
+the edge driver: 600 bursts at each of UI 4.02, 4.133 and 4.5 (``TRACKER`` = 0xA0362405, 0xA0362422 and 0xA0362480,
+loaded while the lane is idle, every other setting at reset), the line at exactly the configured UI, 8 random bytes
+after the sync and the sync at a random place in its lane cycle. The LP and HS-zero times are those of the fast sweep.
+Every edge is placed 0.499 sample off its ideal time. The sync's three edges (into its bits 3, 6 and 7) move one way,
+and the data edges, the trailer's included, move the other way, alternately the other way and the same way, or all
+the same way. With the sync early and late that gives six patterns, which take turns, so each has 100 bursts at a
+rate. Every data bit, the SOT tag and the lock time are judged as in the fast sweep.
+
+``make lane-trackers-placed`` runs the sweep at 3 to 10 trackers (``make lane-trackers-placed-N``, seed 1,
+``LANE_PLACED_SEED``), about 33 s a count, and runs in ``make lane-trackers``. On 7e83d89 every count fails:
+
+.. list-table:: Placed sweep on 7e83d89, seed 1, 1,800 bursts a count
+   :header-rows: 1
+
+   * - TRACKERS
+     - Wrong at UI 4.02, 4.133 and 4.5
+     - Data the other way, alternating
+     - Whole stream a bit off
+     - Worst lock (UI) against the bound
+   * - 3
+     - 14, 1, 0
+     - 9, 6
+     - 8
+     - 67.9 (128)
+   * - 4
+     - 13, 1, 0
+     - 14, 0
+     - 14
+     - 40.7 (112)
+   * - 5
+     - 12, 0, 0
+     - 8, 4
+     - 6
+     - 40.7 (96)
+   * - 6
+     - 11, 0, 0
+     - 8, 3
+     - 6
+     - 79.0 (80)
+   * - 7
+     - 8, 0, 0
+     - 7, 1
+     - 5
+     - 79.0 (64), a miss
+   * - 8
+     - 17, 0, 0
+     - 11, 6
+     - 0
+     - 36.5 (48)
+   * - 9
+     - 3, 0, 0
+     - 2, 1
+     - 0
+     - 36.5 (48)
+   * - 10
+     - 1, 0, 0
+     - 1, 0
+     - 0
+     - 36.5 (48)
+
+Every wrong burst had the sync's edges early, and none had the data edges moved the same way as the sync's. Below 8
+trackers about half of them came out a whole bit late from the first wrong bit on (17 to 43 wrong bits of the 64 and
+the trailer), the winner sampling beside the bit edge. From 8 trackers on one to seven bits were wrong among the
+first few. At 7 trackers one burst also locked 79.0 UI after the sync's first edge, against 64, and at 5 and 7 six
+SOT tags lay 2.46 to 2.52 samples from the first bit's centre. The miss at 10 trackers, with its group (each centre in
+UI from the centre of the sync's last bit):
+
+::
+
+   MISS placed_sweep ui 4.020 burst 138 (sync early, data the other way): 4 wrong bits from bit 1 of 445 received;
+     first bit centre at sample 2.51 of its word, winner 4; ... group 0:229L(-0.67) 1:235L(-0.57) 2:242L(-0.46)
+     3:248L(-0.37) 4:254L(-0.28) 5:261L(-0.17) 6:268L(-0.06) 7:274L(0.03) 8:280L(0.13) 9:287L(0.23) middle 4 winner 4
+
+``make lane-trackers-middle-bad-placed-3`` and ``-8`` run the sweep on the rule of tests/patches/winner_middle.patch
+and must fail on the bursts of tests/cases/lane_trackers_middle_bad/placed_3.txt and placed_8.txt: 46 wrong at 3
+trackers and at 8 the same 17 as above, since that rule is the one of 8 trackers and more.
+
+The random-jitter burst at 3 trackers that the jitter sweep lost at seed 21 (burst 1598 of ``+test=jitter_sweep
++ui=422 +bursts=1800 +seed=21``, lane number ffeda3c3) stands in tests/cases/lane_jitter/bursts.txt as
+``sweep_seed21_burst1598``. Its edges are those of the line model, each moved by whole sixteenths of a sample, and its
+offset is the sweep's draw less the half cycle at which the line model starts LP-01, so the sync keeps its place in
+the lane cycle and its distance from LP-00. On 7e83d89 the case gives the sweep's miss exactly, and ``make
+lane-trackers-jitter-cases`` fails on it. At 4 to 10 trackers it passes.
+
+::
+
+   MISS jitter_cases sweep_seed21_burst1598 ui 4.133: 1 wrong bits from bit 4 of 417 received; first bit centre at
+     sample 11.09 of its word, winner 1; expected 0101 0101 1111 ... received 0101 1101 1111 ...
+
+Not run or not judged
+---------------------
+
+- The placed sweep runs at exactly the configured UI, with no clock offset.
+- Each count runs one seed. The wrong bursts at 9 and 10 trackers are few (3 and 1), so another seed may give none
+  there, and the failing case at those counts rests on these bursts.
+- No Verilator or gate-level run of the placed sweep was made.

@@ -3,8 +3,9 @@
 # sync moved in eighths of a sample over a lane cycle, and random traffic sends bursts at random rates, jitter,
 # clock offsets and data. The jittered cases place single edges of listed bursts (tests/cases/lane_jitter/), and
 # the jitter sweep sends bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. The
-# fast sweep and the group cases (below) send bursts through the edge driver with uniform jitter on every edge. Every
-# data bit, the SOT word's tag and the lock time are judged.
+# fast sweep and the group cases (below) send bursts through the edge driver with uniform jitter on every edge, and
+# the placed sweep with every edge placed just under half a sample off. Every data bit, the SOT word's tag and the
+# lock time are judged.
 lane_bench_sources = $(1) tb/plover_tb_lane.sv tb/plover_lane_tb.sv
 LANE_TRAFFIC_BURSTS ?= 200
 LANE_TRAFFIC_SEED ?= 1
@@ -26,7 +27,7 @@ lane_jitter_bad_tests := lane-trackers-jitter-bad-cases lane-trackers-jitter-bad
 .PHONY: lane-trackers lane-trackers-sync lane-trackers-jitter lane-trackers-bad lane-trackers-jitter-bad \
     lane-trackers-all $(lane_jitter_tests) $(lane_jitter_bad_tests) $(lane_sync_runs) $(lane_traffic_runs) \
     $(lane_jitter_runs)
-lane-trackers: lane-trackers-sync lane-trackers-jitter lane-trackers-fast lane-trackers-groups
+lane-trackers: lane-trackers-sync lane-trackers-jitter lane-trackers-fast lane-trackers-groups lane-trackers-placed
 
 lane-trackers-sync:
 	$(call sim_check,lane_trackers, \
@@ -131,9 +132,10 @@ $(lane_group_probe_bad_runs): lane-trackers-groups-probe-bad-%:
 	        +test=group_cases +cases=tests/cases/lane_groups_probe_bad/groups_$*.txt), \
 	    lane_trackers_groups_probe_bad_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_groups_probe_bad/expected_$*.txt)
 
-# The delivered winner at every tracker count, the middle tracker by rank with its stand-ins. The fast sweep and
-# the group cases must fail on the bursts listed (tests/cases/lane_trackers_middle_bad/).
-lane_middle_bad_runs := $(addprefix lane-trackers-middle-bad-fast-,3 4 5) $(addprefix lane-trackers-middle-bad-groups-,6 7)
+# The delivered winner at every tracker count, the middle tracker by rank with its stand-ins. The fast sweep, the
+# group cases and the placed sweep must fail on the bursts listed (tests/cases/lane_trackers_middle_bad/).
+lane_middle_bad_runs := $(addprefix lane-trackers-middle-bad-fast-,3 4 5) $(addprefix lane-trackers-middle-bad-groups-,6 7) \
+    $(addprefix lane-trackers-middle-bad-placed-,3 8)
 lane_middle_bad_sources = $(call lane_bench_sources,$(call patched_copy,winner_middle,$(plover_lane_RTL)))
 
 .PHONY: lane-trackers-middle-bad $(lane_middle_bad_runs)
@@ -150,6 +152,28 @@ $(filter lane-trackers-middle-bad-groups-%,$(lane_middle_bad_runs)): lane-tracke
 	$(call sim_check,lane_trackers_middle_bad_groups_$*, \
 	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_middle_bad_sources),+test=group_cases), \
 	    lane_trackers_middle_bad_groups_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_middle_bad/groups_$*.txt)
+
+$(filter lane-trackers-middle-bad-placed-%,$(lane_middle_bad_runs)): lane-trackers-middle-bad-placed-%: \
+    $(PATCHED)/winner_middle/patched
+	$(call sim_check,lane_trackers_middle_bad_placed_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_middle_bad_sources),+test=placed_sweep +seed=1), \
+	    lane_trackers_middle_bad_placed_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_middle_bad/placed_$*.txt)
+
+# PLACED JITTER
+# The placed sweep at every tracker count: 600 bursts at each of UI 4.02, 4.133 and 4.5 through the edge driver, every
+# edge placed 0.499 sample off its ideal time, the sync's edges one way and the data edges in six patterns against
+# them. Each run takes 1,800 bursts from LANE_PLACED_SEED.
+LANE_PLACED_SEED ?= 1
+lane_placed_runs := $(addprefix lane-trackers-placed-,$(TRACKERS_LIST))
+
+.PHONY: lane-trackers-placed $(lane_placed_runs)
+lane-trackers-placed: $(lane_placed_runs)
+
+$(lane_placed_runs): lane-trackers-placed-%:
+	$(call sim_check,lane_trackers_placed_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)), \
+	        +test=placed_sweep +seed=$(LANE_PLACED_SEED)), \
+	    lane_trackers_placed_$*,LANE_TRACKERS PASS,)
 
 # PATTERNED JITTER
 # Bursts whose sync edges are pushed to one side by half a sample and whose data edges go the other way

@@ -1178,6 +1178,109 @@ module plover_lane_tb #(
     edges_drive = 1'b0;
   endtask
 
+  // PLACED SWEEP
+  // Bursts through the edge driver at UI 4.02, 4.133 and 4.5 with the line at exactly the configured UI and every
+  // edge placed just under half a sample off its ideal time. The sync's three edges move one way. The data edges,
+  // the trailer's included, move the other way, or alternately the other way and the same way, or all the same way.
+  // With both ways for the sync that makes six patterns, which take turns, so each has 100 of the 600 bursts at a
+  // rate. The sync lies at a random place in its lane cycle and 8 random bytes follow it. +bursts sets the bursts at
+  // each rate. A wrong burst is printed as a CASE line too.
+  localparam real PLACED_SAMPLES = 0.499;
+  localparam int  PLACED_PATTERNS = 6;
+
+  function automatic string placed_pattern(input int pattern);
+    string data_way [3] = '{"data the other way", "data alternating", "data the same way"};
+    return {pattern < 3 ? "sync early, " : "sync late, ", data_way[pattern % 3]};
+  endfunction
+
+  task automatic placed_sweep();
+    logic [31:0] trackers [$] = '{32'hA0362405, 32'hA0362422, 32'hA0362480};
+    int          count;
+    count = 600;
+    void'($value$plusargs("bursts=%d", count));
+    edges_drive = 1'b1;
+    foreach (trackers[setting]) begin
+      real ui_samples;
+      real tolerance;
+      real lock_here;
+      int  wrong_here;
+      int  wrong_pattern [PLACED_PATTERNS];
+      ui_samples = configured_ui(trackers[setting]);
+      tolerance  = ui_samples * start_bound_ui(TRACKERS) + START_MARGIN_SAMPLES;
+      lock_here  = 0.0;
+      wrong_here = 0;
+      wrong_pattern = '{default: 0};
+      if (trackers[setting] != loaded_tracker) begin
+        load_tracker(trackers[setting]);
+        loaded_tracker = trackers[setting];
+      end
+      for (int burst = 0; burst < count; burst++) begin
+        logic [7:0] data [$];
+        bit         line_bits [$];
+        bit         level;
+        real        shift [int];
+        real        sync_way;
+        real        data_way;
+        real        offset;
+        real        tag_offset;
+        int         pattern;
+        int         data_edges;
+        string      wrong;
+        repeat (8) begin
+          data.push_back(8'(next_random()));
+        end
+        offset = random_real(0.0, 16.0);
+
+        // Edge shifts of this burst's pattern
+        pattern    = burst % PLACED_PATTERNS;
+        sync_way   = pattern < 3 ? -1.0 : 1.0;
+        data_edges = 0;
+        level      = 1'b0;
+        burst_bits(data, line_bits);
+        foreach (line_bits[index]) begin
+          if (line_bits[index] == level) begin
+            continue;
+          end
+          level = line_bits[index];
+          if (index < 8) begin
+            shift[index] = sync_way * PLACED_SAMPLES;
+            continue;
+          end
+          case (pattern % 3)
+            0: data_way = -sync_way;
+            1: data_way = data_edges % 2 == 0 ? -sync_way : sync_way;
+            default: data_way = sync_way;
+          endcase
+          shift[index] = data_way * PLACED_SAMPLES;
+          data_edges++;
+        end
+
+        send_edge_burst(data, ui_samples, offset, shift);
+        wrong = judge_burst(data, tolerance, PLACED_SAMPLES, tag_offset);
+        if (lane_lock_seen && (lane_lock_ps - burst_sync_ps) / burst_ui_ps > lock_here) begin
+          lock_here = (lane_lock_ps - burst_sync_ps) / burst_ui_ps;
+        end
+        if (wrong != "") begin
+          wrong_bursts++;
+          wrong_here++;
+          wrong_pattern[pattern]++;
+          fail($sformatf("placed_sweep ui %0.3f burst %0d (%s):%s %s", ui_samples, burst, placed_pattern(pattern),
+                         wrong, group_text()));
+          $display("CASE %s", case_line($sformatf("placed_seed%0d_ui%03h_burst%0d", run_seed,
+                                                  trackers[setting][11:0], burst), trackers[setting], offset, data,
+                                        shift));
+        end
+      end
+      $display("FIGURE placed_sweep_wrong ui %0.3f: %0d of %0d, worst lock %0.1f UI", ui_samples, wrong_here, count,
+               lock_here);
+      for (int pattern = 0; pattern < PLACED_PATTERNS; pattern++) begin
+        $display("FIGURE placed_sweep_wrong ui %0.3f %s: %0d", ui_samples, placed_pattern(pattern),
+                 wrong_pattern[pattern]);
+      end
+    end
+    edges_drive = 1'b0;
+  endtask
+
   // RUN
   string test;
 
@@ -1208,6 +1311,7 @@ module plover_lane_tb #(
       "group_cases": jitter_cases(1'b1);
       "jitter_sweep": jitter_sweep();
       "fast_sweep": fast_sweep();
+      "placed_sweep": placed_sweep();
       default: fail({"unknown test ", test});
     endcase
 

@@ -136,9 +136,12 @@ Open:
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
-- Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, at UI
-  4.02, the partition gives a wrong data bit at 3, 4 and 8 trackers: min3 at 3 and 8, min4 at 4 and min8 at 8 (`make
-  lane-trackers-patterned`, row `lane-trackers-patterned`, design review W9 and W11). The delivered 10 passes them.
+- Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, the partition
+  gives wrong data bits at every tracker count from 3 to 10: the placed sweep loses 1 to 17 of 1,800 bursts a count, 1
+  at the delivered 10, and locks 79.0 UI after the sync at 7 trackers, against 64 (`make lane-trackers-placed`, run
+  record Winner under placed jitter). The patterned cases give a wrong data bit at UI 4.02 at 3, 4 and 8 trackers: min3
+  at 3 and 8, min4 at 4 and min8 at 8 (`make lane-trackers-patterned`, row `lane-trackers-patterned`, design review W9
+  and W11).
 
 Weaknesses listed in the records:
 
@@ -155,7 +158,8 @@ Weaknesses listed in the records:
   Winner stand-ins, W2 and W3).
 - Below 8 trackers one jitter sweep with random jitter of half a sample lost 1 of 1,800 bursts at 3 trackers and UI
   4.133 (seed 21), a group of two whose balances put the eye on the wrong side; 27,000 more bursts at that rate lost
-  none (design review W9, run record Winner below 8 trackers). No project test holds that burst.
+  none (design review W9, run record Winner below 8 trackers). The jittered case `sweep_seed21_burst1598` holds that
+  burst and fails (`make lane-trackers-jitter-cases`, run record Winner under placed jitter).
 - An overflowing lane's store can take one word after a refused one in the two cycles before the stop; within the link
   timing that word can only be an EOT word after trailer, so no packet changes (design review, weaknesses).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
@@ -193,16 +197,18 @@ Weaknesses listed in the records:
   sync moved in eighths of a sample over a lane cycle, on the jittered bursts of tests/cases/lane_jitter/ with single
   edges placed, and on 2,400 bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. It
   also runs the fast sweep (`make lane-trackers-fast`, 7,200 bursts at each of 3, 4 and 5 trackers at UI 4.02 to 4.5
-  with uniform jitter of up to half a sample on every edge) and the group cases at 6 and 7 trackers (`make
-  lane-trackers-groups`), bursts whose group lost a tracker or took in a late report. Every data bit, the SOT word's
-  tag and the lock time are judged. The failing cases: `make lane-trackers-bad` must fail the clean sweep on the
-  middle rule with every stand-in taken at every tracker count, `make lane-trackers-jitter-bad` the jittered bursts
-  and the jitter sweep on the middle rule whose other middle tracker never stands in below 4 trackers, `make
-  lane-trackers-middle-bad` the fast sweep and the group cases on the rule of release 1.3's candidate, and `make
-  lane-trackers-groups-probe-bad` the bench's group check. `make lane-trackers-patterned` replays the
-  patterned-jitter bursts of tests/cases/lane_jitter_patterned/ at 3, 4, 8, 9 and 10 trackers, in `make signoff` only,
-  and fails (a listed miss). `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic
-  (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
+  with uniform jitter of up to half a sample on every edge), the group cases at 6 and 7 trackers (`make
+  lane-trackers-groups`), bursts whose group lost a tracker or took in a late report, and the placed sweep at every
+  count from 3 to 10 (`make lane-trackers-placed`, 1,800 bursts a count at UI 4.02, 4.133 and 4.5 with every edge placed
+  0.499 sample off in six patterns). Every data bit, the SOT word's tag and the lock time are judged. The failing cases:
+  `make lane-trackers-bad` must fail the clean sweep on the middle rule with every stand-in taken at every tracker
+  count, `make lane-trackers-jitter-bad` the jittered bursts and the jitter sweep on the middle rule whose other middle
+  tracker never stands in below 4 trackers, `make lane-trackers-middle-bad` the fast sweep, the group cases and the
+  placed sweep at 3 and 8 trackers on the rule of release 1.3's candidate, and `make lane-trackers-groups-probe-bad` the
+  bench's group check. `make lane-trackers-patterned` replays the patterned-jitter bursts of
+  tests/cases/lane_jitter_patterned/ at 3, 4, 8, 9 and 10 trackers, in `make signoff` only, and fails (a listed miss).
+  `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by
+  default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
@@ -221,7 +227,7 @@ groups on `plover_lane` and `plover_top` on its own share of the cores (`CI_SIGN
 - the flow at full size, the partition and the top through detailed routing and the timing ECO, with the proof of
   each level's synthesized and final netlists and of the partition's clocked one (`make ci-flow`);
 - sign-off's early checks on the placed layouts, the floorplan and scan targets, the port timing's failing case, the
-  scan shift of the placed netlists, the four-state reset, the lock scan, the partition's sweeps at 3 trackers,
+  scan shift of the placed netlists, the four-state reset, the lock scan, the partition's sweeps at 3 to 10 trackers,
   the long stall, the extra resets and the sample-word copies, each with its failing case;
 - the directed cases on the RTL (`make cases`), the failing cases of every check, and the gate on every stage's
   figures against signoff/pending (`make ci-gate`);
