@@ -843,3 +843,7 @@ row is also covered by ``make extra-lane_access`` and the row from R on by ``+te
 judges the packets of the rows from S < F on, every one that lies wholly in lane k's words before F, in 489 resets of
 one lane of four from 20 to 40 lane cycles after that lane's first data bit. It failed on the RTL of 6f8bb26, which
 flushed the stream path at the cut, and passes since the cut word ends its lane's share of the burst.
+``cut_burst_marks`` judges the marks of the same rows with the output held through the next burst, in 101 resets of
+one lane of four from 12 to 30 lane cycles after that lane's first data bit: every packet's ``out_trigger`` against
+its own header's trigger, and the next burst whole with its own ten triggers. It fails on the RTL of 7e83d89, whose
+mark queue lets the kept packets after the burst's last result take the next burst's results.

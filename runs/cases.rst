@@ -253,3 +253,53 @@ expectations, as ``make cases-bad`` runs them, every check of the two cases is s
 covered: lane sets of one and two lanes, two lanes reset together, and these cases on the top's final netlist. If
 every lane kept only its words before the fall, the cut would come earlier in 82 of the 489 resets. The case follows
 the specification, which marks the cut in the reset lane's store.
+
+Marks of a cut burst
+--------------------
+
+``cut_burst_marks`` judges the marks of a burst that the trigger path gave up and the stream path kept, by the
+specification's Trigger marks and the interface note's Lane reset around a burst: a packet whose header gave no trigger
+carries ``out_trigger`` = 0, and the next burst leaves whole with its own triggers and marks. ``CONTROL`` keeps its
+reset value (four lanes, CSI-2), ``TRACKER`` is 0xA0362500 (UI 5.0 samples, 4.5 Gb/s) and slot 0 alone is enabled, with
+mask 0, so every header matches. ``out_ready`` is low from before burst A. A holds ten short packets on four lanes, the
+lanes up to 2 ns apart with 0.25 sample of jitter on every edge. One lane's reset port falls a set time after that
+lane's first data bit of A and is held for 16 to 20 cycles. Burst B, ten more short packets, is queued 8 lane cycles
+after the reset port rises, and each line starts its LP-01 as soon as its own LP-11 after A allows. ``out_ready`` rises
+100 core cycles after the last lane's LP-11 of B.
+
+Triggers come in header order, and the trigger path gives a burst's headers up only from some header on, so the triggers
+before B starts name A's first matching headers, one each, and those after it B's. The case checks in each trial that
+B's packets are the last to leave, whole (``b_packets``), that A's packets before them are its first ones in order with
+only the last cut (``a_packets``), that every packet carries ``out_trigger`` = 1 exactly when its header triggered
+(``marks``), and that B has one trigger for each matching header, with its packet's tag and slots (``b_triggers``). A
+packet's tag is that of lane 0's word that holds its identifier, so four short packets share one and the tags alone
+cannot name a packet. The first trial resets lane 3 28 lane cycles after its first data bit. Ten runs of ten trials
+follow, each on a drawn lane at a drawn time from 12 to 30 lane cycles after the lane's first data bit, in quarter
+cycles, and each run must have a trial in which a packet of A left whose header gave no trigger (``reached``). Two more
+trials end A with an overflow stop instead: slot 0 then matches every header whose data identifier is odd, A holds 4,800
+bytes of short and long packets, B follows at each line's first LP-01 after A, and ``out_ready`` rises 120 or 600 cycles
+after the leading lane's 257th word of A, before B arrives. The trigger path gives no header of A up there, so every
+packet of A that leaves carries its own header's match, and ``OVERFLOWS`` must count A once (``overflowed``).
+
+On 7e83d89 the case fails in 19 of its 101 lane resets, every run among them, all on ``marks`` (19 of 424 checks). In
+each of them the stream path kept 8 of A's 10 packets and the trigger path had triggered 3 to 6 of A's headers. The
+packets of A after its last trigger took B's results:
+
+::
+
+   NOTE cut_burst_marks: lane3_cycle28: lane 3 reset 28.0 lane cycles after its first data bit of A for 18.0,
+        8 packets of A left (out_trigger 11110111), 4 triggers of A, 10 of B
+   CHECK cut_burst_marks.lane3_cycle28_marks FAIL: 3 packets marked against their triggers, the first packet 5 of A
+        (header 21535243) out_trigger 1, its header gave no trigger
+
+The failing trials reset the lane 26.2 to 29.8 lane cycles after its first data bit. Earlier resets left 4 packets of A
+or none, and those marks were right: in 25 trials 4 packets of A left with no trigger of A and all four carried 0. Every
+run had 4 to 9 trials that left a packet of A without a trigger. B left whole with its own ten triggers in all 101
+resets. Both overflow trials pass: 615 and 612 packets of A left, each with its own mark, and B's first trigger came 223
+and 714 cycles before A's last packet left, so B's results were queued while A's last packets were read. With broken
+expectations (``make case-bad-run-cut_burst_marks``) every check of the case is seen to fail. ``make cases`` gave the
+other 27 cases passing and this one failing, and ``make gating-case-cut_burst_marks`` found no gating fault in it. The
+case takes about 25 s.
+
+Not covered: the trigger path's other give-ups (a lane queue that fills, 63 idle cycles) with a kept burst, lane sets of
+one and two lanes, and the case on the top's final netlist.

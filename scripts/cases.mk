@@ -6,7 +6,8 @@
 bench_cases := f4_window f5_core_reset counters counter_timing control_protocol control_lanes control_mid_burst \
     lane_stop two_sot_queue trigger_gave_up shift_clocks tracker_collide lp_exit_pending config_reset \
     config_behind_read settings_hold lane0_reset_sot lane_reset_sot deskew_tag_wrap sot_time_extend given_up_sot \
-    gated_trackers settings_timing trigger_marks elastic_full reset_cut_packets overflow_cut_packets
+    gated_trackers settings_timing trigger_marks elastic_full reset_cut_packets overflow_cut_packets \
+    cut_burst_marks
 # CASES_SOURCE names the folder that holds rtl/ and tb/, so that a functional ECO's patched copy can run the same
 # cases in a make of its own.
 CASES_SOURCE ?= .

@@ -4528,6 +4528,318 @@ module plover_cases_tb;
     end
   endtask
 
+  // MARKS OF A CUT BURST
+  // Slot 0 alone is enabled, with mask 0, so every header matches. Burst A holds ten short packets on four lanes, up
+  // to 2 ns apart with 0.25 sample of jitter on every edge, and one lane's reset port falls a set time after that
+  // lane's first data bit of A, for 16 to 20 cycles. Burst B, ten more short packets, is queued 8 lane cycles after
+  // the reset port rises, and each line starts it as soon as its own LP-11 after A allows. out_ready is low from
+  // before A until 100 core cycles after the last lane's LP-11 of B, so B's results are queued while A's packets
+  // still wait. A packet must carry out_trigger 1 exactly when its own header triggered, and B must leave whole with
+  // its own ten triggers.
+  localparam real MARKS_UI = 5.0 * SAMPLE;       // TRACKER 0xA0362500
+  localparam int  MARKS_PACKETS = 10;
+
+  int cut_marks_reached = 0;                      // trials with a packet of A that left without a trigger
+
+  function automatic bytes_t short_packets(input int count);
+    bytes_t data;
+    repeat (count) begin
+      data = {data, csi_short()};
+    end
+    return data;
+  endfunction
+
+  task automatic cut_marks_trial(input string label, input int lane, input real reset_at, input real reset_length);
+    expected_t sent_a[$];
+    expected_t sent_b[$];
+    bytes_t    data_a;
+    bytes_t    data_b;
+    real       delay [4];
+    real       later [4];
+    real       sent_at;
+    real       first_bit;
+    real       risen_at;
+    real       last_lp11;
+    int        kept;
+    int        fired;
+    int        untriggered;
+    longint    b_cycle;
+    longint    limit;
+    u_lane0.rewind();
+    u_lane1.rewind();
+    u_lane2.rewind();
+    u_lane3.rewind();
+    burst_number = 0;
+    data_a = short_packets(MARKS_PACKETS);
+    data_b = short_packets(MARKS_PACKETS);
+    split_packets(data_a, 1'b0, sent_a);
+    split_packets(data_b, 1'b0, sent_b);
+    for (int other = 0; other < 4; other++) begin
+      delay[other] = real'(draw() % 2001);
+      later[other] = 8.0 * 711.0 + delay[other];
+    end
+    clear_records();
+    ready_share = 0;
+    @(negedge core_clk);
+    sent_at = $realtime;
+    send_burst(data_a, 4, MARKS_UI, delay, '{default: JITTER}, 4'hF, 60000.0, 120000.0, 70000.0, 60000.0, 4);
+
+    // Reset timed from the lane's first data bit of A
+    limit = core_cycles + 4000;
+    while (data_start(lane, 0) <= sent_at && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    first_bit = data_start(lane, 0);
+    if (first_bit <= sent_at || first_bit + reset_at < $realtime) begin
+      $display("ERROR %s: %s: lane %0d's first data bit of A could not time the reset", case_name, label, lane);
+      checks_failed++;
+      ready_share = 256;
+      settle();
+      return;
+    end
+    #(first_bit + reset_at - $realtime);
+    lane_rst_n[lane] = 1'b0;
+    #(reset_length);
+    lane_rst_n[lane] = 1'b1;
+    risen_at = $realtime;
+    send_burst(data_b, 4, MARKS_UI, later, '{default: JITTER}, 4'hF, 60000.0, 120000.0, 70000.0, 60000.0, 4);
+
+    // out_ready rises 100 core cycles after B's last LP-11
+    limit = core_cycles + 4000;
+    while ((data_start(0, 1) <= risen_at || data_start(1, 1) <= risen_at || data_start(2, 1) <= risen_at ||
+            data_start(3, 1) <= risen_at) && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    b_cycle = core_cycles;
+    last_lp11 = 0.0;
+    for (int other = 0; other < 4; other++) begin
+      real lp11;
+      lp11 = data_start(other, 1) + 8.0 * MARKS_PACKETS * MARKS_UI + 70000.0;
+      last_lp11 = lp11 > last_lp11 ? lp11 : last_lp11;
+    end
+    if (core_cycles >= limit) begin
+      $display("ERROR %s: %s: burst B did not start on every lane", case_name, label);
+      checks_failed++;
+    end else if (last_lp11 + 100.0 * CORE_PERIOD > $realtime) begin
+      #(last_lp11 + 100.0 * CORE_PERIOD - $realtime);
+    end
+    ready_share = 256;
+    settle();
+
+    judge_cut_marks(label, sent_a, sent_b, b_cycle, kept, fired, untriggered);
+    note($sformatf("%s: lane %0d reset %0.1f lane cycles after its first data bit of A for %0.1f, %s",
+                   label, lane, reset_at / 711.0, reset_length / 711.0, cut_marks_text(kept, fired)));
+    cut_marks_reached += untriggered > 0;
+  endtask
+
+  // Triggers come in header order, and the trigger path gives a burst's headers up only from some header on, so a
+  // burst's triggers name its first matching headers in order. A's triggers all come before B starts.
+  function automatic string cut_marks_text(input int kept, input int fired);
+    string text;
+    text = "";
+    for (int index = 0; index < kept; index++) begin
+      text = {text, received[index].trigger ? "1" : "0"};
+    end
+    return $sformatf("%0d packets of A left (out_trigger %s), %0d triggers of A, %0d of B", kept, text, fired,
+                     triggers.size() - fired);
+  endfunction
+
+  task automatic judge_cut_marks(input string label, input expected_t sent_a[$], input expected_t sent_b[$],
+                                 input longint b_cycle, output int kept, output int fired, output int untriggered);
+    int    wrong;
+    int    matched;
+    int    b_matched;
+    string detail;
+
+    // B's packets are the last ones, and the ones before them are A's, in order
+    kept = received.size() - sent_b.size();
+    wrong = 0;
+    detail = "";
+    for (int index = 0; index < sent_b.size(); index++) begin
+      if (kept + index < 0 || received[kept + index].data != sent_b[index].data || received[kept + index].error) begin
+        if (wrong == 0) begin
+          detail = kept + index < 0 ? $sformatf("%0d packets left in all", received.size()) :
+                   $sformatf("packet %0d of B: %0d bytes %s error %0b, sent %s", index,
+                             received[kept + index].data.size(), hex_of(received[kept + index].data, 8),
+                             received[kept + index].error, hex_of(sent_b[index].data, 8));
+        end
+        wrong++;
+      end
+    end
+    check({label, "_b_packets"}, wrong == 0,
+          wrong == 0 ? $sformatf("B's %0d packets left whole and in order", sent_b.size()) : detail);
+    kept = kept < 0 ? 0 : kept;
+    wrong = 0;
+    detail = "";
+    for (int index = 0; index < kept; index++) begin
+      bit whole;
+      whole = index < sent_a.size() && received[index].data == sent_a[index].data && !received[index].error;
+      if (!whole && !(index == kept - 1 && index < sent_a.size() && received[index].error &&
+                      prefix_of(received[index].data, sent_a[index].data))) begin
+        if (wrong == 0) begin
+          detail = $sformatf("packet %0d of A: %0d bytes %s error %0b", index, received[index].data.size(),
+                             hex_of(received[index].data, 8), received[index].error);
+        end
+        wrong++;
+      end
+    end
+    check({label, "_a_packets"}, wrong == 0,
+          wrong == 0 ? $sformatf("A's first %0d packets left in order, only the last one cut", kept) : detail);
+
+    // Each packet's mark against its own header's trigger
+    fired = 0;
+    foreach (triggers[index]) begin
+      fired += triggers[index].cycle < b_cycle;
+    end
+    wrong = 0;
+    untriggered = 0;
+    matched = 0;
+    b_matched = 0;
+    detail = "";
+    foreach (received[index]) begin
+      bit in_a;
+      bit matching;
+      bit fired_here;
+      int number;
+      in_a = index < kept;
+      number = in_a ? index : index - kept;
+      matching = slots_of(in_a ? sent_a[number].header : sent_b[number].header) != 0;
+      fired_here = matching && (in_a ? matched < fired : b_matched < triggers.size() - fired);
+      matched += in_a && matching;
+      b_matched += !in_a && matching;
+      untriggered += in_a && matching && !fired_here;
+      if (received[index].trigger != fired_here) begin
+        if (wrong == 0) begin
+          detail = $sformatf("packet %0d of %s (header %08h) out_trigger %0b, its header %s", number, in_a ? "A" : "B",
+                             header_of(received[index].data), received[index].trigger,
+                             fired_here ? "triggered" : matching ? "gave no trigger" : "matches no slot");
+        end
+        wrong++;
+      end
+    end
+    check({label, "_marks"}, wrong == 0,
+          wrong == 0 ? $sformatf("every packet marked as its header triggered, %0d of A's %0d packets matched and gave no trigger",
+                                 untriggered, kept) :
+                       $sformatf("%0d packets marked against their triggers, the first %s", wrong, detail));
+
+    // B's own triggers, with its matching packets' tags
+    b_matched = 0;
+    wrong = 0;
+    for (int index = 0; index < sent_b.size(); index++) begin
+      if (slots_of(sent_b[index].header) != 0) begin
+        int trigger;
+        trigger = fired + b_matched;
+        wrong += trigger >= triggers.size() || kept + index >= received.size() ||
+                 triggers[trigger].tag !== received[kept + index].tag ||
+                 triggers[trigger].slot != slots_of(sent_b[index].header);
+        b_matched++;
+      end
+    end
+    check({label, "_b_triggers"}, triggers.size() - fired == b_matched && wrong == 0,
+          $sformatf("%0d triggers after B started for its %0d matching headers, %0d with another tag or slots than their packet's",
+                    triggers.size() - fired, b_matched, wrong));
+  endtask
+
+  // The same after an overflow stop. Slot 0 matches every header whose data identifier is odd, and A is a burst of
+  // 4,800 bytes, so the leading lane's store fills while out_ready is low. B follows A at each line's first LP-01
+  // after it, and out_ready rises a set time after the leading lane's 257th word of A, before B arrives. The trigger
+  // path gives no header of A up, so every packet of A that leaves carries its own header's match.
+  task automatic cut_marks_overflow(input string label, input int release_after);
+    expected_t   sent_a[$];
+    expected_t   sent_b[$];
+    bytes_t      data_a;
+    bytes_t      data_b;
+    real         delay [4];
+    real         sent_at;
+    logic [31:0] value;
+    int          overflows_before;
+    int          kept;
+    int          fired;
+    int          untriggered;
+    longint      b_cycle;
+    longint      limit;
+    u_lane0.rewind();
+    u_lane1.rewind();
+    u_lane2.rewind();
+    u_lane3.rewind();
+    burst_number = 0;
+    read(OVERFLOWS, value);
+    overflows_before = int'(value);
+    data_a = cut_stream(4800, 20);
+    data_b = short_packets(MARKS_PACKETS);
+    split_packets(data_a, 1'b0, sent_a);
+    split_packets(data_b, 1'b0, sent_b);
+    for (int lane = 0; lane < 4; lane++) begin
+      delay[lane] = real'(draw() % 2001);
+    end
+    clear_records();
+    clear_stored_records();
+    ready_share = 0;
+    @(negedge core_clk);
+    sent_at = $realtime;
+    send_burst(data_a, 4, MARKS_UI, delay, '{default: JITTER}, 4'hF, 60000.0, 120000.0, 70000.0, 60000.0, 4);
+    send_burst(data_b, 4, MARKS_UI, delay, '{default: JITTER}, 4'hF, 60000.0, 120000.0, 70000.0, 60000.0, 4);
+
+    // Output held up to the leading lane's 257th word of A and past it
+    limit = core_cycles + 20000;
+    while (stored_word_cycle[0].size() <= 256 && stored_word_cycle[1].size() <= 256 &&
+           stored_word_cycle[2].size() <= 256 && stored_word_cycle[3].size() <= 256 && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(release_after);
+    ready_share = 256;
+    limit = core_cycles + 20000;
+    while ((data_start(0, 1) <= sent_at || data_start(1, 1) <= sent_at || data_start(2, 1) <= sent_at ||
+            data_start(3, 1) <= sent_at) && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    b_cycle = core_cycles;
+    settle();
+    if (b_cycle >= limit) begin
+      $display("ERROR %s: %s: burst B did not start on every lane", case_name, label);
+      checks_failed++;
+    end
+
+    read(OVERFLOWS, value);
+    check({label, "_overflowed"}, int'(value) == overflows_before + 1,
+          $sformatf("OVERFLOWS %0d to %0d, expected one count for A", overflows_before, value));
+    judge_cut_marks(label, sent_a, sent_b, b_cycle, kept, fired, untriggered);
+    note($sformatf("%s: out_ready from %0d cycles after the 257th word, %0d of A's %0d packets left, %0d of A's triggers, %0d of B's, the first of them %0d cycles before A's last packet left",
+                   label, release_after, kept, sent_a.size(), fired, triggers.size() - fired,
+                   kept > 0 && fired < triggers.size() ? received[kept - 1].cycle - triggers[fired].cycle : 0));
+  endtask
+
+  task automatic case_cut_burst_marks();
+    logic [31:0] zero [8] = '{default: 32'h0};
+    reset_all();
+    write(TRACKER, {32'hA036_2500});
+    set_slots(8'h01, zero, zero);
+    wait_cycles(60);
+
+    // Lane 3 reset 28 lane cycles after its first data bit
+    cut_marks_trial("lane3_cycle28", 3, 28.0 * 711.0, real'(16 + draw() % 5) * 712.0);
+
+    // Ten runs of ten resets on a drawn lane, from 12 to 30 lane cycles after its first data bit in quarter cycles
+    for (int run = 0; run < 10; run++) begin
+      cut_marks_reached = 0;
+      for (int trial = 0; trial < 10; trial++) begin
+        int lane;
+        int quarter;
+        lane = int'(draw() % 4);
+        quarter = 48 + int'(draw() % 73);
+        cut_marks_trial($sformatf("run%0d_trial%0d_lane%0d_q%0d", run, trial, lane, quarter), lane,
+                        quarter * 711.0 / 4.0, real'(16 + draw() % 5) * 712.0);
+      end
+      check($sformatf("run%0d_reached", run), cut_marks_reached > 0,
+            $sformatf("%0d of 10 trials left a packet of A whose header gave no trigger", cut_marks_reached));
+    end
+
+    // Overflow stops, out_ready from 120 and 600 cycles after the 257th word
+    set_slots(8'h01, '{default: 32'h1}, '{default: 32'h1});
+    cut_marks_overflow("overflow_release120", 120);
+    cut_marks_overflow("overflow_release600", 600);
+  endtask
+
   // CASE SELECTION
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -4571,6 +4883,7 @@ module plover_cases_tb;
       "elastic_full": case_elastic_full();
       "reset_cut_packets": case_reset_cut_packets();
       "overflow_cut_packets": case_overflow_cut_packets();
+      "cut_burst_marks": case_cut_burst_marks();
       default: begin
         $display("ERROR unknown case %s", case_name);
         checks_failed++;
