@@ -674,6 +674,13 @@ lane-trackers-jitter-cases`` fails on it. At 4 to 10 trackers it passes.
    MISS jitter_cases sweep_seed21_burst1598 ui 4.133: 1 wrong bits from bit 4 of 417 received; first bit centre at
      sample 11.09 of its word, winner 1; expected 0101 0101 1111 ... received 0101 1101 1111 ...
 
+The design review's patterned bursts min3, min4, min8 and min3z joined the jittered cases
+(tests/cases/lane_jitter/bursts.txt), and ``make lane-trackers-patterned`` left with its pending row, since the placed
+sweep sends their patterns at every count. On 7e83d89 min3 fails at 3 and 8 trackers, min4 at 4 and min8 at 8, and
+min3z passes at every count (``make lane-trackers-jitter-cases-N``, 3 to 10). On the winner of
+tests/patches/winner_no_pair.patch at 3 trackers min3 and min8 fail too, and ``make lane-trackers-jitter-bad-cases``
+lists them.
+
 Not run or not judged
 ---------------------
 

@@ -174,19 +174,3 @@ $(lane_placed_runs): lane-trackers-placed-%:
 	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)), \
 	        +test=placed_sweep +seed=$(LANE_PLACED_SEED)), \
 	    lane_trackers_placed_$*,LANE_TRACKERS PASS,)
-
-# PATTERNED JITTER
-# Bursts whose sync edges are pushed to one side by half a sample and whose data edges go the other way
-# (tests/cases/lane_jitter_patterned/), sent through the edge driver at 3, 4, 8, 9 and 10 trackers. min3, min4 and
-# min8 fail at 3, 4 and 8 trackers on this revision and stand in signoff/pending as a listed miss, so the target runs
-# in make signoff and not in CI. min3z must pass at every count.
-lane_patterned_runs := $(addprefix lane-trackers-patterned-,3 4 8 9 10)
-
-.PHONY: lane-trackers-patterned $(lane_patterned_runs)
-lane-trackers-patterned: $(lane_patterned_runs)
-
-$(lane_patterned_runs): lane-trackers-patterned-%:
-	$(call sim_check,lane_trackers_patterned_$*, \
-	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)), \
-	        +test=jitter_cases +cases=tests/cases/lane_jitter_patterned/bursts.txt), \
-	    lane_trackers_patterned_$*,LANE_TRACKERS PASS,)

@@ -139,9 +139,8 @@ Open:
 - Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, the partition
   gives wrong data bits at every tracker count from 3 to 10: the placed sweep loses 1 to 17 of 1,800 bursts a count, 1
   at the delivered 10, and locks 79.0 UI after the sync at 7 trackers, against 64 (`make lane-trackers-placed`, run
-  record Winner under placed jitter). The patterned cases give a wrong data bit at UI 4.02 at 3, 4 and 8 trackers: min3
-  at 3 and 8, min4 at 4 and min8 at 8 (`make lane-trackers-patterned`, row `lane-trackers-patterned`, design review W9
-  and W11).
+  record Winner under placed jitter). The jittered cases min3, min4 and min8 give a wrong data bit at UI 4.02: min3 at 3
+  and 8 trackers, min4 at 4 and min8 at 8 (design review W9 and W11).
 
 Weaknesses listed in the records:
 
@@ -205,10 +204,8 @@ Weaknesses listed in the records:
   count, `make lane-trackers-jitter-bad` the jittered bursts and the jitter sweep on the middle rule whose other middle
   tracker never stands in below 4 trackers, `make lane-trackers-middle-bad` the fast sweep, the group cases and the
   placed sweep at 3 and 8 trackers on the rule of release 1.3's candidate, and `make lane-trackers-groups-probe-bad` the
-  bench's group check. `make lane-trackers-patterned` replays the patterned-jitter bursts of
-  tests/cases/lane_jitter_patterned/ at 3, 4, 8, 9 and 10 trackers, in `make signoff` only, and fails (a listed miss).
-  `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by
-  default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
+  bench's group check. `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic
+  (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
