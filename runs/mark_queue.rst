@@ -33,8 +33,9 @@ results than the store can hold (specification, Sizes and margins, Mark queue).
 What was run
 ------------
 
-The before figures are on the RTL of 7e83d89 and the after figures on the same tree with the change. The two probes
-are cases of our own added to a copy of the directed-case bench, not committed. Both set ``TRACKER`` and ``CONTROL`` at
+The before figures are on the RTL of 7e83d89 and the after figures on the same tree with the change. The probes are
+benches of our own, not committed: two cases added to a copy of the directed-case bench and a random test of the queue
+alone, which takes 7e83d89's queue behind the new ports. The two cases set ``TRACKER`` and ``CONTROL`` at
 reset (four lanes, CSI-2, 4.5 Gb/s), enable slot 0 with mask 0 so that every header triggers, send four-lane bursts of
 short packets with up to 2 ns of skew and jitter on every edge, and hold ``out_ready`` low from before the first burst
 until 100 cycles after the last. A lane reset port falls 12 to 30 lane cycles after that lane's first data bit and is
@@ -54,9 +55,17 @@ held for 16 to 20 lane cycles, and the next burst follows as the transmitter all
        triggers of its own tag (20 trials)
      - 9 fail
      - 0 fail
+   * - Random test of the queue alone, 4,000 bursts of up to 79 results, about a quarter of them empty and 1 in 16
+       without a time word, a reader up to 1,700 cycles behind that pops no headers, fewer, or up to 5 more than the
+       results, up to 1,151 entries between the pointers (seed 1, and seeds 2 and 3 with the change)
+     - 3,565 of 28,112 marks wrong
+     - 0 wrong in each, 27,053 to 28,593 marks, about 7,000 past a burst's last result
+   * - ``cut_burst_marks``, the directed case of these bursts, 101 lane resets and 2 overflow stops
+     - 19 of 424 checks fail (run record Directed cases, Marks of a cut burst)
+     - 424 pass
    * - ``make cases``
      - not run here
-     - 27 pass
+     - 27 pass, before ``cut_burst_marks`` joined them
    * - ``make gating-runs``, the 12 runs of the main bench with the gating probe
      - not run here
      - 12 pass, 18.000 Gb/s on the workload and 29.1 cycles of trigger latency

@@ -43,8 +43,8 @@ Since official run 20 the mark queue's bound is mended too (specification, Trigg
 path gave up and the stream path kept, held at the output through the next burst, gave its packets past the last
 result the next burst's results. Each burst's results now begin on a group of four queue entries with a start flag,
 the open group is filled with zeros when the next SOT word is stored, and the reader stops at the next start flag, so
-those packets carry `out_trigger` 0 (run record Mark queue bound at the next burst). The top's netlist changes with
-it, and official run 20's layout is not of this RTL.
+those packets carry `out_trigger` 0 (directed case `cut_burst_marks`, run record Mark queue bound at the next burst).
+The top's netlist changes with it, and official run 20's layout is not of this RTL.
 
 ## Releases
 
