@@ -286,7 +286,10 @@ module lane_winner #(
   // reads the trackers' summed balances instead, over one more cycle. Reports a UI or more after
   // the first are left out. In the order of the rest the balance changes sign from early to late
   // at the eye and jumps back at a bit edge. Of the two trackers beside a change from early to
-  // late the one with the smaller balance wins, the locked one on a tie.
+  // late the one with the smaller balance wins, the locked one on a tie. The balances of the
+  // second RANK cycle choose, a word later, which hold more data edges, except with 4 trackers,
+  // where the later ones lost more bursts under placed jitter.
+  localparam bit LATER_BALANCE = TRACKERS != 4;
   if (TRACKERS < 8) begin : g_nearest
     logic [TRACKERS-1:0]      member;
     logic [3:0]               member_count;
@@ -297,11 +300,10 @@ module lane_winner #(
     logic [3:0]               order_count;
     logic [TRACKERS-1:0][3:0] order_tracker;
     logic [TRACKERS-1:0]      order_locked;
-    logic signed [5:0]        order_balance [TRACKERS];
-    logic [TRACKERS-1:0]      beside_eye;
-    logic [TRACKERS-1:0]      at_end;
+    logic signed [5:0]        order_first [TRACKERS];     // balances at the first RANK cycle
+    logic signed [5:0]        order_balance [TRACKERS];   // the same trackers' balances a cycle later
     logic [TRACKERS-1:0]      eligible;
-    logic                     any_beside;
+    logic [TRACKERS-1:0]      eligible_first;
     logic [TRACKERS-1:0][4:0] size;
     logic [TRACKERS-1:0][2:0] off_middle;
     logic [TRACKERS-1:0]      best;
@@ -344,37 +346,58 @@ module lane_winner #(
         order_tracker <= by_rank;
         order_locked  <= rank_locked;
         for (int r = 0; r < TRACKERS; r++) begin
-          order_balance[r] <= rank_balance[r];
+          order_first[r] <= rank_balance[r];
         end
       end
     end
 
     assign rank_done = picking;
 
-    // CHOICE
-    always_comb begin
-      order_middle = (order_count - 4'd1) >> 1;
+    // CANDIDATES
+    // The two trackers beside a change from early to late are candidates. An end tracker whose
+    // balance points past the end of the group stands behind every change of sign: the eye then
+    // lies beyond the group.
+    function automatic logic [TRACKERS-1:0] beside_change(input logic signed [5:0] balances [TRACKERS],
+                                                          input logic [3:0] count);
+      logic [TRACKERS-1:0] beside_eye;
+      logic [TRACKERS-1:0] at_end;
       for (int r = 0; r < TRACKERS; r++) begin
         beside_eye[r] = 1'b0;
         if (r + 1 < TRACKERS) begin
-          if (4'(r + 1) < order_count && order_balance[r] >= 0 && order_balance[r + 1] < 0) begin
+          if (4'(r + 1) < count && balances[r] >= 0 && balances[r + 1] < 0) begin
             beside_eye[r] = 1'b1;
           end
         end
         if (r > 0) begin
-          if (4'(r) < order_count && order_balance[r] <= 0 && order_balance[r - 1] > 0) begin
+          if (4'(r) < count && balances[r] <= 0 && balances[r - 1] > 0) begin
             beside_eye[r] = 1'b1;
           end
         end
-        // An end tracker whose balance points past the end of the group stands behind every
-        // change of sign: the eye then lies beyond the group.
-        at_end[r]     = (r == 0 && order_balance[r] < 0)
-                     || (4'(r + 1) == order_count && order_balance[r] > 0);
+        at_end[r] = (r == 0 && balances[r] < 0) || (4'(r + 1) == count && balances[r] > 0);
+      end
+      return beside_eye | (at_end & {TRACKERS{beside_eye == '0}});
+    endfunction
+
+    // CHOICE
+    // Where the balances of the first RANK cycle hold no candidate, as where every balance is zero,
+    // the middle rule without stand-ins decides, since later balances may then hold no more than
+    // the first data edges of one side.
+    always_comb begin
+      for (int r = 0; r < TRACKERS; r++) begin
+        order_balance[r] = order_first[r];
+        for (int k = 0; k < TRACKERS; k++) begin
+          if (LATER_BALANCE && order_tracker[r] == 4'(k)) begin
+            order_balance[r] = signed'(sync_balance[k]);
+          end
+        end
+      end
+      order_middle   = (order_count - 4'd1) >> 1;
+      eligible       = beside_change(order_balance, order_count);
+      eligible_first = beside_change(order_first, order_count);
+      for (int r = 0; r < TRACKERS; r++) begin
         size[r]       = order_balance[r] < 0 ? 5'(-order_balance[r]) : 5'(order_balance[r]);
         off_middle[r] = 4'(r) > order_middle ? 3'(4'(r) - order_middle) : 3'(order_middle - 4'(r));
       end
-      any_beside = |beside_eye;
-      eligible   = beside_eye | (at_end & {TRACKERS{!any_beside}});
       for (int r = 0; r < TRACKERS; r++) begin
         best[r] = eligible[r];
         for (int q = 0; q < TRACKERS; q++) begin
@@ -384,10 +407,9 @@ module lane_winner #(
           end
         end
       end
-      // With no candidate, as where every balance is zero, the middle rule without stand-ins decides.
       nearest = take_upper ? upper : middle;
       for (int r = 0; r < TRACKERS; r++) begin
-        if (best[r]) begin
+        if (best[r] && eligible_first != '0) begin
           nearest = order_tracker[r];
         end
       end
@@ -399,16 +421,39 @@ module lane_winner #(
       end
     end
   end else begin : g_middle
-    logic [TRACKERS-1:0][5:0] unused_balance;
-    logic [11:0]              unused_ui;
+    logic [11:0]                       unused_ui;
+    logic [TRACKERS-1:0][TRACKERS-1:0] larger;        // larger[j][k]: tracker j's balance exceeds k's
+    logic [TRACKERS-1:0]               at_middle;
+    logic [TRACKERS-1:0]               at_upper;
+    logic                              balance_upper;
 
-    assign unused_balance = sync_balance;
-    assign unused_ui      = ui_setting;
-    assign rank_done      = 1'b1;
+    assign unused_ui = ui_setting;
+    assign rank_done = 1'b1;
+
+    // Across the eye the balances fall from early to late. Where the later tracker of an even
+    // group's pair shows the larger balance, the first data edges sit later than the sync's, and
+    // that tracker wins. The balances are compared for every pair of trackers beside the ranks,
+    // so that the ranks only select.
+    for (genvar j = 0; j < TRACKERS; j++) begin : g_larger
+      for (genvar k = 0; k < TRACKERS; k++) begin : g_against
+        assign larger[j][k] = signed'(sync_balance[j]) > signed'(sync_balance[k]);
+      end
+    end
+
+    always_comb begin
+      balance_upper = 1'b0;
+      for (int k = 0; k < TRACKERS; k++) begin
+        at_middle[k] = candidate[k] && rank[k] == middle_rank;
+        at_upper[k]  = candidate[k] && rank[k] == upper_rank;
+      end
+      for (int j = 0; j < TRACKERS; j++) begin
+        balance_upper |= at_upper[j] && (larger[j] & at_middle) != '0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (state == RANK) begin
-        winner <= take_upper ? choice_upper : choice_middle;
+        winner <= take_upper || (group_even && balance_upper) ? choice_upper : choice_middle;
       end
     end
   end

@@ -304,9 +304,8 @@ module plover_lane #(
     );
 
     lane_tracker #(
-      .INDEX        (k),
-      .TRACKERS     (TRACKERS),
-      .SYNC_BALANCE (TRACKERS < 8)
+      .INDEX    (k),
+      .TRACKERS (TRACKERS)
     ) u_tracker (
       .clk                (tracker_clock),
       .rst_n              (lane_reset_n),
