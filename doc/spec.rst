@@ -102,14 +102,15 @@ bit after the sync is lost.
 With 8 trackers or more, the delivered 10 included, the group is ordered by reported centre, the lower tracker number
 first on equal centres, and the middle tracker of the group samples nearest the eye centre and wins. For an even count
 the two middle trackers lie on either side of the point halfway between the first and the last sample that the group
-took (whole samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that
-tracker has not yet set its lock flag, a group member next to it in this order whose flag is set stands in: the other
-middle tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then
-the tracker one place before it (before the lower one of the pair). For a group of all trackers the other middle
-tracker starts 1/T of a UI from the eye centre, a neighbour of an odd group's middle tracker 3/(2T) and a neighbour
-outside an even group's pair 2/T, at most a quarter UI in each case, before the centre estimate's own error. A group
-that lost a tracker moves the middle by half a place, 1/(2T) of a UI, and so does each report of a later bit that it
-took in (design review, Winner stand-ins).
+took (whole samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. The
+later one also wins where its balance (below) is larger than the earlier one's. If the chosen tracker has not yet set
+its lock flag, a group member next to it in this order whose flag is set stands in: the other middle tracker first,
+then the tracker one place after the middle (after the upper one of an even group's pair), then the tracker one place
+before it (before the lower one of the pair). For a group of all trackers the other middle tracker starts 1/T of a UI
+from the eye centre, a neighbour of an odd group's middle tracker 3/(2T) and a neighbour outside an even group's pair
+2/T, at most a quarter UI in each case, before the centre estimate's own error. A group that lost a tracker moves the
+middle by half a place, 1/(2T) of a UI, and so does each report of a later bit that it took in (design review, Winner
+stand-ins).
 
 Below 8 trackers the tracker spacing is too coarse for that rule. Under jitter a tracker near one edge of the eye can
 miss the sync while the one at the same distance on the other side takes it, and a tracker that misread the sync can
@@ -128,19 +129,62 @@ on, which holds the sync's three edges and the first data edges while the grids 
   order, then the earlier one. The two trackers beside the change lie on either side of the eye, so where the signs
   are right the winner starts within 1/T of a UI of the eye centre.
 
+With 3, 5, 6 and 7 trackers the choice reads the balances of the second of its two cycles, a word later, which hold
+more data edges, and takes the order from the first. Where the balances of the first cycle give no candidate, the
+middle tracker wins as above, since later balances may then hold no more than the first data edges of one side. With 4
+trackers the balances of the first cycle choose, since there the later ones lost more bursts under placed jitter (run
+record Winner under placed jitter).
+
 The choice takes one more lane cycle than from 8 trackers on. Its inputs are registered after the order is known, and
 the lane's latency is one lane cycle longer (Latency, Trigger).
 
-The reference model of the winner holds the rule of 8 trackers and more at every tracker count, so it matches the RTL
-from 8 trackers on, the delivered 10 included, and not below.
+From 8 trackers on the balance also settles an even group's pair. Across the eye the balance falls from the early side
+to the late side, so a later tracker with the larger balance shows that the first data edges lie later than the
+sync's, as where jitter has moved the sync's edges early and the data edges late. On a clean line the balance does not
+rise from one tracker to the next, so that test does not change the choice there.
 
-Jitter that moves the sync's three edges to one side by up to half a sample, and the first data edges the other way,
-leaves the sync unable to tell apart trackers a sample from the eye, whichever rule chooses. With 3 and 4 trackers
-above about 5 Gb/s, and with 8 and 9, such a burst can still give a wrong first data bit: 9 and 6 of 6,144 patterned
-bursts at 3 and 4 trackers, and 5 and 3 of 256 at 8 and 9 trackers at UI 4.02 (design review, Winner stand-ins, W9 and
-W11). Random jitter of half a sample on every edge lost 1 of 1,800 bursts at 3 trackers and UI 4.133 in one sweep and
-none in 27,000 more at that rate (run record Winner below 8 trackers). At 5 to 7 trackers and at the delivered 10 no
-such burst was lost.
+The reference model of the winner holds the rule of 8 trackers and more without the balance test at every tracker
+count. It matches the RTL on a clean line from 8 trackers on, the delivered 10 included, and not below.
+
+Jitter that moves the sync's three edges to one side by up to half a sample, and the data edges the other way or
+alternately, still gives wrong data bits or a late lock in some bursts at every tracker count. By the choice the first
+data edges have moved the balances by a few transitions only. A group member whose bits are all right existed in every
+such burst seen, so the loss is one of choice (run record Winner under placed jitter). The placed sweep of that
+record, six patterns at UI 4.02, 4.133 and 4.5 and 18,000 bursts a count, lost these bursts:
+
+.. list-table:: Bursts lost under placed jitter of half a sample, of 18,000
+   :header-rows: 1
+
+   * - TRACKERS
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Wrong data bits
+     - 103
+     - 117
+     - 70
+     - 82
+     - 52
+     - 13
+     - 35
+     - 2
+   * - Lock later than the bound only
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 11
+     - 7
+
+Random jitter of half a sample on every edge lost 1 of 1,800 bursts at 3 trackers and UI 4.133 in one sweep and none
+in 27,000 more at that rate (run record Winner below 8 trackers).
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
@@ -157,8 +201,8 @@ then fails its first windows, and the window open at the choice can still hold t
 corrections reached the grid. Its neighbours, 1/T of a UI to either side, see the same edges, and one of them has often
 met a balanced window by then. From 8 trackers on the stand-in rule takes that one, which locks the lane at the choice.
 Below 8 trackers the balance choice prefers a locked tracker only among equal balances, and otherwise the lane waits
-for the winner's own balanced window. The bound below was measured to hold at every tracker count from 3 to 10 (run
-record Winner below 8 trackers).
+for the winner's own balanced window. Under random jitter the bound below was measured to hold at every tracker count
+from 3 to 10 (run record Winner below 8 trackers). Placed jitter can delay the lock past it (the table above).
 
 A tracker outside its on-time zone sees every transition of a word on one side. The loop then takes its strong phase
 step, a sixteenth of a UI, even when the word holds a single transition, and it corrects at most once every three words

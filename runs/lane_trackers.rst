@@ -681,10 +681,126 @@ min3z passes at every count (``make lane-trackers-jitter-cases-N``, 3 to 10). On
 tests/patches/winner_no_pair.patch at 3 trackers min3 and min8 fail too, and ``make lane-trackers-jitter-bad-cases``
 lists them.
 
+The choice under placed jitter
+------------------------------
+
+The group forms around the sync's eye, while under these patterns the data eye lies up to a sample to one side of
+it. The stand-in rule and the balance choice both lean on the sync's edges, and where the data sit a sample off, the
+tracker that they pick samples beside the first data edge. Commit 43db4fd changes the choice.
+
+A copy of the RTL with every tracker kept clocked until the burst ended, and with every tracker's balance summed,
+let the bench judge each group member's own bits. That copy and the sweeps below ran outside make, with the bench's
+sources and a placed mode of our own in a copy of the bench: the sync early in even bursts and late in odd ones, the
+data patterns in turn, otherwise as above. In 5,400 bursts at each count from 3 to 10 (seed 11) and 5,400 more at 3
+trackers (seed 23), every burst had a group member whose bits were all right and whose lock met the bound, so the
+loss is one of choice. Rules were scored on the logged groups, with each member's reported centre, lock flag and
+balance in each cycle from the first report on:
+
+- A window for the first data bit's sample, bounded by the first member's sample of the sync's last bit and the last
+  member's sample of the bit before, each widened by a sample, with the member nearest its centre taking over where
+  the old choice lay outside it. It lost more bursts than the old rule at every count tried (170 against 47 at 3
+  trackers, 12 against 6 at 10), since the grids move during the sync and its bounds are whole samples. In the RTL it
+  read -652.9 ps of slack at the winner register.
+- From 8 trackers on every miss of the old rule needed the next tracker by rank, and at UI 4.02 the upper tracker of
+  an even full group was right in every burst at 8 and 10 trackers. Taking it where its balance exceeds the lower
+  one's cut the misses from 56 to 2 at 8 trackers and from 6 to 3 at 10.
+- Below 8 trackers the balance choice read a cycle later gave 36, 48, 21, 23 and 13 misses at 3 to 7 trackers against
+  47, 34, 28, 29 and 26 (30 against 36 at 3 trackers with seed 23). It also lost the fallback case min3z, whose
+  balances are zero in the first cycle, so the first cycle's balances still decide whether any tracker is a candidate.
+- The middle rule with the pair test in one cycle gave 13 and 7 misses at 4 and 6 trackers, but it loses bursts of
+  ``make lane-trackers-fast-4`` and ``make lane-trackers-groups-6`` that the balance choice keeps, so it was not
+  taken.
+- Balances read two cycles later would have cut the misses further (31, 13 and 2 at 3, 5 and 7 trackers, 1 at 8),
+  but need one more delay stage, and the trigger total with the header backlog would reach 40 core cycles counted in
+  lane cycles, over the requirement at a lane clock 300 ppm slow.
+
+The placed sweep of our copy, 10 runs of 1,800 bursts a count at seed 7, before and after:
+
+.. list-table:: Placed sweep, seed 7, wrong bursts of 18,000
+   :header-rows: 1
+
+   * - TRACKERS
+     - 7e83d89
+     - 43db4fd
+     - 43db4fd: wrong bits, late lock only
+     - 43db4fd: at UI 4.02, 4.133, 4.5
+     - Worst lock (UI) against the bound
+   * - 3
+     - 134
+     - 103
+     - 103, 0
+     - 99, 2, 2
+     - 62.9 (128)
+   * - 4
+     - 117
+     - 117
+     - 117, 0
+     - 112, 5, 0
+     - 73.0 (112)
+   * - 5
+     - 106
+     - 70
+     - 70, 0
+     - 70, 0, 0
+     - 48.3 (96)
+   * - 6
+     - 111
+     - 82
+     - 82, 0
+     - 82, 0, 0
+     - 88.0 (80)
+   * - 7
+     - 89
+     - 52
+     - 52, 0
+     - 51, 1, 0
+     - 88.2 (64)
+   * - 8
+     - 186
+     - 13
+     - 13, 0
+     - 13, 0, 0
+     - 38.2 (48)
+   * - 9
+     - 67 of 13,200
+     - 46
+     - 35, 11
+     - 41, 5, 0
+     - 76.8 (48)
+   * - 10
+     - 17
+     - 9
+     - 2, 7
+     - 7, 0, 2
+     - 73.0 (48)
+
+The late locks at 9 and 10 trackers are the same bursts before and after, 12 of the 18 with the sync's edges late and
+the data edges early. At 7 trackers the late lock of 88.2 UI came with wrong bits in the same burst. At 4 trackers the
+choice is the one of 7e83d89.
+
+- ``make lane-trackers-placed`` (seed 1, 1,800 bursts a count) loses 9, 14, 9, 7, 5, 0, 2 and 0 bursts at 3 to 10
+  trackers, against 15, 14, 12, 11, 8, 17, 3 and 1 on 7e83d89, so it passes at 8 and 10 trackers. The rest of ``make
+  lane-trackers`` and ``make lane-trackers-all`` passes, but for min3 and the seed-21 burst at 3 trackers, min4 at 4
+  and min8 at 8 in the jittered cases, which fail as on 7e83d89.
+- The sign-off bench's line case (``tb/plover_tb.sv``, ``+test=line``, run in the simulator) passes with 66 packet
+  tags checked against the exact winner and the figures of 7e83d89, so the clean-line choice from 8 trackers on is
+  the model's. ``make lock-scan`` passes (worst 30.2, 36.5 and 36.6 UI).
+- ``make lane-trackers-bad``, ``lane-trackers-jitter-bad``, ``lane-trackers-middle-bad`` and ``lock-scan-bad`` fail
+  as their expected files list, on the regenerated patches.
+- ``make synth-lane`` at 10 trackers: 36,096 cells, area 5,286.3, worst slack -73.6 ps by ideal clocks and fan-out
+  wires at a tracker's copy of its word balance, the winner register -58.2 ps, and the estimate of the layout 31 ps
+  short, against 36,361 cells, area 5,251.3, -58.1 ps at the winner register and 2 ps on 7e83d89. ``make
+  equiv-lane`` passes. With the balance sum fed from the loop's own balance register the loop path read -166.3 ps,
+  and with the pair's balances selected first and compared after, the winner register -98.8 ps. These slacks move by
+  tens of picoseconds between runs of nearly the same RTL: at 7 trackers (``plover_lane_PARAMETERS=TRACKERS=7``) the
+  tracker paths read -46.4 ps on 7e83d89, -105.2 ps with only the winner changed, and -303.0 ps on 43db4fd.
+
 Not run or not judged
 ---------------------
 
 - The placed sweep runs at exactly the configured UI, with no clock offset.
+- No layout was made of 43db4fd. Below 8 trackers no layout is made, and the synthesis there misses by far more than
+  before at 7 trackers.
 - Each count runs one seed. The wrong bursts at 9 and 10 trackers are few (3 and 1), so another seed may give none
   there, and the failing case at those counts rests on these bursts.
 - No Verilator or gate-level run of the placed sweep was made.
