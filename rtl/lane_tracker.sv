@@ -1,7 +1,8 @@
 // Phase tracker: a second-order loop that recovers one bit grid from the sample words.
 module lane_tracker #(
   parameter int INDEX    = 0,
-  parameter int TRACKERS = 8
+  parameter int TRACKERS = 8,
+  parameter bit SYNC_BALANCE = 0       // keep the balance summed since the re-seed
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -368,7 +369,6 @@ module lane_tracker #(
   logic [4:0]  transition_hits;
   logic [5:0]  balance_sum;
   logic [3:0]  picked;
-  logic signed [5:0] balance_copy;   // the sum's own copy, off the loop's path
   logic        all_early;
   logic        all_late;
 
@@ -406,13 +406,11 @@ module lane_tracker #(
     if (!rst_n || !classify_run) begin
       transition_count <= 5'd0;
       balance          <= 6'sd0;
-      balance_copy     <= 6'sd0;
       one_sided        <= 1'b0;
       bit_count        <= 3'd0;
     end else begin
       transition_count <= transition_hits;
       balance          <= balance_sum - 6'd16;
-      balance_copy     <= balance_sum - 6'd16;
       one_sided        <= all_early || all_late;
       bit_count        <= grid_bits;
     end
@@ -454,20 +452,24 @@ module lane_tracker #(
   // SYNC BALANCE
   // Summed from the seed on, it counts the sync's edges and the first data edges, while the grid
   // has barely moved. Its sign tells on which side of the eye the tracker samples.
-  logic signed [6:0] balance_total;
+  if (SYNC_BALANCE) begin : g_sync_balance
+    logic signed [6:0] balance_total;
 
-  assign balance_total = 7'(sync_balance) + 7'(balance_copy);
+    assign balance_total = 7'(sync_balance) + 7'(balance);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
-      sync_balance <= 6'sd0;
-    end else if (balance_total > 7'sd31) begin
-      sync_balance <= 6'sd31;
-    end else if (balance_total < -7'sd31) begin
-      sync_balance <= -6'sd31;
-    end else begin
-      sync_balance <= 6'(balance_total);
+    always_ff @(posedge clk) begin
+      if (!rst_n || !run) begin
+        sync_balance <= 6'sd0;
+      end else if (balance_total > 7'sd31) begin
+        sync_balance <= 6'sd31;
+      end else if (balance_total < -7'sd31) begin
+        sync_balance <= -6'sd31;
+      end else begin
+        sync_balance <= 6'(balance_total);
+      end
     end
+  end else begin : g_no_sync_balance
+    assign sync_balance = 6'sd0;
   end
 
 endmodule

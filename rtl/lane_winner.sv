@@ -421,39 +421,16 @@ module lane_winner #(
       end
     end
   end else begin : g_middle
-    logic [11:0]                       unused_ui;
-    logic [TRACKERS-1:0][TRACKERS-1:0] larger;        // larger[j][k]: tracker j's balance exceeds k's
-    logic [TRACKERS-1:0]               at_middle;
-    logic [TRACKERS-1:0]               at_upper;
-    logic                              balance_upper;
+    logic [TRACKERS-1:0][5:0] unused_balance;
+    logic [11:0]              unused_ui;
 
-    assign unused_ui = ui_setting;
-    assign rank_done = 1'b1;
-
-    // Across the eye the balances fall from early to late. Where the later tracker of an even
-    // group's pair shows the larger balance, the first data edges sit later than the sync's, and
-    // that tracker wins. The balances are compared for every pair of trackers beside the ranks,
-    // so that the ranks only select.
-    for (genvar j = 0; j < TRACKERS; j++) begin : g_larger
-      for (genvar k = 0; k < TRACKERS; k++) begin : g_against
-        assign larger[j][k] = signed'(sync_balance[j]) > signed'(sync_balance[k]);
-      end
-    end
-
-    always_comb begin
-      balance_upper = 1'b0;
-      for (int k = 0; k < TRACKERS; k++) begin
-        at_middle[k] = candidate[k] && rank[k] == middle_rank;
-        at_upper[k]  = candidate[k] && rank[k] == upper_rank;
-      end
-      for (int j = 0; j < TRACKERS; j++) begin
-        balance_upper |= at_upper[j] && (larger[j] & at_middle) != '0;
-      end
-    end
+    assign unused_balance = sync_balance;
+    assign unused_ui      = ui_setting;
+    assign rank_done      = 1'b1;
 
     always_ff @(posedge clk) begin
       if (state == RANK) begin
-        winner <= take_upper || (group_even && balance_upper) ? choice_upper : choice_middle;
+        winner <= take_upper ? choice_upper : choice_middle;
       end
     end
   end

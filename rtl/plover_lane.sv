@@ -304,8 +304,9 @@ module plover_lane #(
     );
 
     lane_tracker #(
-      .INDEX    (k),
-      .TRACKERS (TRACKERS)
+      .INDEX        (k),
+      .TRACKERS     (TRACKERS),
+      .SYNC_BALANCE (TRACKERS < 8)
     ) u_tracker (
       .clk                (tracker_clock),
       .rst_n              (lane_reset_n),
