@@ -102,15 +102,14 @@ bit after the sync is lost.
 With 8 trackers or more, the delivered 10 included, the group is ordered by reported centre, the lower tracker number
 first on equal centres, and the middle tracker of the group samples nearest the eye centre and wins. For an even count
 the two middle trackers lie on either side of the point halfway between the first and the last sample that the group
-took (whole samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. The
-later one also wins where its balance (below) is larger than the earlier one's. If the chosen tracker has not yet set
-its lock flag, a group member next to it in this order whose flag is set stands in: the other middle tracker first,
-then the tracker one place after the middle (after the upper one of an even group's pair), then the tracker one place
-before it (before the lower one of the pair). For a group of all trackers the other middle tracker starts 1/T of a UI
-from the eye centre, a neighbour of an odd group's middle tracker 3/(2T) and a neighbour outside an even group's pair
-2/T, at most a quarter UI in each case, before the centre estimate's own error. A group that lost a tracker moves the
-middle by half a place, 1/(2T) of a UI, and so does each report of a later bit that it took in (design review, Winner
-stand-ins).
+took (whole samples), and the one whose reported centre is nearer to that point wins, the later one on a tie. If that
+tracker has not yet set its lock flag, a group member next to it in this order whose flag is set stands in: the other
+middle tracker first, then the tracker one place after the middle (after the upper one of an even group's pair), then
+the tracker one place before it (before the lower one of the pair). For a group of all trackers the other middle
+tracker starts 1/T of a UI from the eye centre, a neighbour of an odd group's middle tracker 3/(2T) and a neighbour
+outside an even group's pair 2/T, at most a quarter UI in each case, before the centre estimate's own error. A group
+that lost a tracker moves the middle by half a place, 1/(2T) of a UI, and so does each report of a later bit that it
+took in (design review, Winner stand-ins).
 
 Below 8 trackers the tracker spacing is too coarse for that rule. Under jitter a tracker near one edge of the eye can
 miss the sync while the one at the same distance on the other side takes it, and a tracker that misread the sync can
@@ -125,9 +124,9 @@ on, which holds the sync's three edges and the first data edges while the grids 
   holds no such change, the first tracker is a candidate if its balance is negative and the last if its balance is
   positive, since the eye then lies beyond that end. Where no tracker is a candidate, as where every balance is zero,
   the middle tracker wins by the rule of 8 trackers and more, with no stand-in.
-- Of the candidates the one with the smallest balance wins, then the locked one, then the one nearer the middle of the
-  order, then the earlier one. The two trackers beside the change lie on either side of the eye, so where the signs
-  are right the winner starts within 1/T of a UI of the eye centre.
+- Of the candidates the one whose balance is smallest in size wins, then the locked one, then the one nearer the
+  middle of the order, then the earlier one. The two trackers beside the change lie on either side of the eye, so
+  where the signs are right the winner starts within 1/T of a UI of the eye centre.
 
 With 3, 5, 6 and 7 trackers the choice reads the balances of the second of its two cycles, a word later, which hold
 more data edges, and takes the order from the first. Where the balances of the first cycle give no candidate, the
@@ -138,19 +137,15 @@ record Winner under placed jitter).
 The choice takes one more lane cycle than from 8 trackers on. Its inputs are registered after the order is known, and
 the lane's latency is one lane cycle longer (Latency, Trigger).
 
-From 8 trackers on the balance also settles an even group's pair. Across the eye the balance falls from the early side
-to the late side, so a later tracker with the larger balance shows that the first data edges lie later than the
-sync's, as where jitter has moved the sync's edges early and the data edges late. On a clean line the balance does not
-rise from one tracker to the next, so that test does not change the choice there.
-
-The reference model of the winner holds the rule of 8 trackers and more without the balance test at every tracker
-count. It matches the RTL on a clean line from 8 trackers on, the delivered 10 included, and not below.
+The reference model of the winner holds the rule of 8 trackers and more at every tracker count, so it matches the RTL
+from 8 trackers on, the delivered 10 included, and not below.
 
 Jitter that moves the sync's three edges to one side by up to half a sample, and the data edges the other way or
-alternately, still gives wrong data bits or a late lock in some bursts at every tracker count. By the choice the first
-data edges have moved the balances by a few transitions only. A group member whose bits are all right existed in every
-such burst seen, so the loss is one of choice (run record Winner under placed jitter). The placed sweep of that
-record, six patterns at UI 4.02, 4.133 and 4.5 and 18,000 bursts a count, lost these bursts:
+alternately, still gives wrong data bits or a late lock in some bursts at every tracker count. The sync's edges then
+place the group around an eye up to a sample away from the data's, and by the choice the first data edges have moved
+the balances by a few transitions only. A group member whose bits are all right existed in every such burst seen, so
+the loss is one of choice (run record Winner under placed jitter). The placed sweep of that record, six patterns at UI
+4.02, 4.133 and 4.5 and 18,000 bursts a count (13,200 at 9 trackers), lost these bursts:
 
 .. list-table:: Bursts lost under placed jitter of half a sample, of 18,000
    :header-rows: 1
@@ -170,9 +165,9 @@ record, six patterns at UI 4.02, 4.133 and 4.5 and 18,000 bursts a count, lost t
      - 70
      - 82
      - 52
-     - 13
-     - 35
-     - 2
+     - 186
+     - 58
+     - 10
    * - Lock later than the bound only
      - 0
      - 0
@@ -180,7 +175,7 @@ record, six patterns at UI 4.02, 4.133 and 4.5 and 18,000 bursts a count, lost t
      - 0
      - 0
      - 0
-     - 11
+     - 9
      - 7
 
 Random jitter of half a sample on every edge lost 1 of 1,800 bursts at 3 trackers and UI 4.133 in one sweep and none
@@ -608,12 +603,12 @@ differs from it, so its latency counts from the sample word that holds the first
 
 The first 19 cycles are lane cycles, and at 300 ppm they last at most 19.01 core cycles. The total leaves 8 cycles
 against the requirement before the deskew hold is counted. Below 8 trackers the lane pipeline and every total are one
-cycle longer. A header also waits behind earlier headers whose bytes
-arrived in the same words, since the header queue takes one header a cycle and skips a long packet's payload 4 bytes
-a cycle. With that backlog the trigger path takes at most 14 cycles from the partition output instead of 7 or 8, and
-the total stays within 38, or 39 below 8 trackers. At the first header of a burst the SOT check adds 2 cycles after the last lane shows its
-SOT, which is part of the deskew hold. Word closing takes the full 10 cycles only up to about 4.8 Gb/s, where the 31
-bits after a first bit in sample 15 span 145 samples or more. At 5.6 Gb/s a word fills in 32 / 3.98 = 8.04 cycles.
+cycle longer. A header also waits behind earlier headers whose bytes arrived in the same words, since the header queue
+takes one header a cycle and skips a long packet's payload 4 bytes a cycle. With that backlog the trigger path takes at
+most 14 cycles from the partition output instead of 7 or 8, and the total stays within 38, or 39 below 8 trackers. At
+the first header of a burst the SOT check adds 2 cycles after the last lane shows its SOT, which is part of the deskew
+hold. Word closing takes the full 10 cycles only up to about 4.8 Gb/s, where the 31 bits after a first bit in sample 15
+span 145 samples or more. At 5.6 Gb/s a word fills in 32 / 3.98 = 8.04 cycles.
 
 Stream
 ------

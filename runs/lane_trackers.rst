@@ -686,7 +686,7 @@ The choice under placed jitter
 
 The group forms around the sync's eye, while under these patterns the data eye lies up to a sample to one side of
 it. The stand-in rule and the balance choice both lean on the sync's edges, and where the data sit a sample off, the
-tracker that they pick samples beside the first data edge. Commit 43db4fd changes the choice.
+tracker that they pick samples beside the first data edge. Commit 639c3f2 changes the choice.
 
 A copy of the RTL with every tracker kept clocked until the burst ended, and with every tracker's balance summed,
 let the bench judge each group member's own bits. That copy and the sweeps below ran outside make, with the bench's
@@ -721,9 +721,9 @@ The placed sweep of our copy, 10 runs of 1,800 bursts a count at seed 7, before 
 
    * - TRACKERS
      - 7e83d89
-     - 43db4fd
-     - 43db4fd: wrong bits, late lock only
-     - 43db4fd: at UI 4.02, 4.133, 4.5
+     - 639c3f2
+     - 639c3f2: wrong bits, late lock only
+     - 639c3f2: at UI 4.02, 4.133, 4.5
      - Worst lock (UI) against the bound
    * - 3
      - 134
@@ -793,14 +793,37 @@ choice is the one of 7e83d89.
   equiv-lane`` passes. With the balance sum fed from the loop's own balance register the loop path read -166.3 ps,
   and with the pair's balances selected first and compared after, the winner register -98.8 ps. These slacks move by
   tens of picoseconds between runs of nearly the same RTL: at 7 trackers (``plover_lane_PARAMETERS=TRACKERS=7``) the
-  tracker paths read -46.4 ps on 7e83d89, -105.2 ps with only the winner changed, and -303.0 ps on 43db4fd.
+  tracker paths read -46.4 ps on 7e83d89, -105.2 ps with only the winner changed, and -303.0 ps on 639c3f2.
 
 Not run or not judged
 ---------------------
 
 - The placed sweep runs at exactly the configured UI, with no clock offset.
-- No layout was made of 43db4fd. Below 8 trackers no layout is made, and the synthesis there misses by far more than
-  before at 7 trackers.
+- Below 8 trackers no layout is made, and the synthesis there misses by far more than before at 7 trackers.
 - Each count runs one seed. The wrong bursts at 9 and 10 trackers are few (3 and 1), so another seed may give none
   there, and the failing case at those counts rests on these bursts.
 - No Verilator or gate-level run of the placed sweep was made.
+
+The pair test in the routed partition
+-------------------------------------
+
+``make final-lane views-lane THREADS=8`` on f5617a4 (639c3f2's RTL) built the partition to its final stage in the
+lead's build folder. The route stage ended at -33.8 ps of setup at SS (its report reports/5_route_setup.rpt), where
+release 1.3's layout had +8.83 ps at sign-off:
+
+- ``set_data[*]`` to ``u_settings.captured[*]``, against the 150 ps bound of the crossing, up to -33.8 ps on 19 bits.
+  The placer had pulled the capture registers from about x = 131 um, beside their ports in the north-east corner, to
+  x = 66 to 74 um, towards the trackers that read them, so each input buffer drove a long wire and took a repair
+  buffer in front of the four crossing delay cells.
+- ``u_winner.g_rank[4].g_pair[2].g_other.earlier_bit`` to ``u_winner.winner[*]``, -28.4 ps: the pair test's and-or
+  tree adds about 30 ps behind the rank counts, and the rank gate's branch clocks the launch 36.4 ps after the winner
+  register's leaf, less the common path.
+- ``hs[*]`` at the west edge, up to -12.4 ps.
+
+Commit 9bb7672 takes the pair test and the balance sums from 8 trackers on out again. The delivered partition's
+synthesized netlist is then byte for byte release 1.3's (md5 c03099a9df34ea56c5c4b6a2b4dac538 from ``make synth-lane``,
+the same as official run 20's), and make rebuilds none of its later stages, so the layout and sign-off figures of
+release 1.3 stand for it. Below 8 trackers the choice of 639c3f2 stays, and the tracker sums its balance from the
+loop's own register again, whose value the copy equalled in every cycle. From 8 trackers on the placed sweep's losses
+are those of 7e83d89 in the table above (186, 67 of 13,200 and 17 of 18,000 at seed 7; 17, 3 and 1 of 1,800 in ``make
+lane-trackers-placed``).
