@@ -845,5 +845,6 @@ one lane of four from 20 to 40 lane cycles after that lane's first data bit. It 
 flushed the stream path at the cut, and passes since the cut word ends its lane's share of the burst.
 ``cut_burst_marks`` judges the marks of the same rows with the output held through the next burst, in 101 resets of
 one lane of four from 12 to 30 lane cycles after that lane's first data bit: every packet's ``out_trigger`` against
-its own header's trigger, and the next burst whole with its own ten triggers. It fails on the RTL of 7e83d89, whose
-mark queue lets the kept packets after the burst's last result take the next burst's results.
+its own header's trigger, and the next burst whole with its own ten triggers. It failed on the RTL of 7e83d89, whose
+mark queue let the kept packets after the burst's last result take the next burst's results, and passes since each
+burst's results end at the next burst's first group.

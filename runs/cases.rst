@@ -301,5 +301,11 @@ expectations (``make case-bad-run-cut_burst_marks``) every check of the case is 
 other 27 cases passing and this one failing, and ``make gating-case-cut_burst_marks`` found no gating fault in it. The
 case takes about 25 s.
 
+On the mark queue of 6995035, whose bursts' results end at the next burst's first group, every one of the 424 checks
+passes, and the kept packets after A's last trigger carry 0 (lane 3 at 28 cycles: ``out_trigger 11110000`` with 4
+triggers of A). ``make case-bad-cut-burst-marks``, part of ``make cases-bad``, runs the case on
+tests/patches/mark_queue_next_start.patch, the reverse of that commit's RTL change, and must fail on the 19 checks of
+tests/bench_cases/mark_queue_next_start.txt. It fails on exactly those, as on 7e83d89.
+
 Not covered: the trigger path's other give-ups (a lane queue that fills, 63 idle cycles) with a kept burst, lane sets of
 one and two lanes, and the case on the top's final netlist.

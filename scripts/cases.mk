@@ -48,7 +48,7 @@ $(addprefix cases-,$(bench_cases)): cases-%: case-run-%
 # Each check must fail in the normal run or in the run with broken expectations, and two cases also run with a
 # DUT bit forced: the stream path's window clamp at 240 samples, and no settings send after a core reset. The
 # verdict itself must fail on a recorded run with a failing check, and on a case that did not run.
-cases-bad: cases-runs cases-bad-runs case-bad-f4-window case-bad-f5-send case-bad-given-up-sot
+cases-bad: cases-runs cases-bad-runs case-bad-f4-window case-bad-f5-send case-bad-given-up-sot case-bad-cut-burst-marks
 	python3 scripts/cases_verdict.py --dir $(SIMS)/cases_bad --good-dir $(SIMS)/cases --cases $(bench_cases)
 	! python3 scripts/cases_verdict.py --dir tests/bench_cases/verdict_bad --cases sample absent \
 	    > $(SIMS)/cases_verdict_bad.log
@@ -76,6 +76,16 @@ case-bad-given-up-sot: $(PATCHED)/given_up_sot_lanes23/patched
 	$(call sim_check,cases_patched/given_up_sot, \
 	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(given_up_sot_bad_sources),+case=given_up_sot), \
 	    cases_bad_given_up_sot,CASE given_up_sot PASS,--expect tests/bench_cases/given_up_sot_lanes23.txt)
+
+# The mark queue that bounds a burst's results only by the next burst's start must fail cut_burst_marks.
+cut_burst_marks_bad_sources = $(call patched_copy,mark_queue_next_start,$(plover_top_RTL) $(SRAM_MODEL) \
+    tb/plover_tb_lane.sv tb/plover_cases_tb.sv)
+
+.PHONY: case-bad-cut-burst-marks
+case-bad-cut-burst-marks: $(PATCHED)/mark_queue_next_start/patched
+	$(call sim_check,cases_patched/cut_burst_marks, \
+	    $(call own_bench_sim,$(reset_x_models),plover_cases_tb,$(cut_burst_marks_bad_sources),+case=cut_burst_marks), \
+	    cases_bad_cut_burst_marks,CASE cut_burst_marks PASS,--expect tests/bench_cases/mark_queue_next_start.txt)
 
 # DIRECTED CASES ON THE TOP'S FINAL NETLIST
 # The cases of the fixes of releases 1.1 and 1.2 and the drift run on the final netlist of the top (TOP_BUILD),
