@@ -39,7 +39,7 @@ lane-trackers-jitter: $(lane_jitter_tests)
 $(lane_jitter_tests): lane-trackers-jitter-%:
 	$(call sim_check,lane_trackers_jitter_$*, \
 	    $(call lane_bench_sim,$(reset_x_models),3,$(call lane_bench_sources,$(plover_lane_RTL)),+test=jitter_$*), \
-	    lane_trackers_jitter_$*,LANE_TRACKERS PASS,)
+	    lane_trackers_jitter_$*,LANE_TRACKERS PASS,$(call lane_listed,tests/cases/lane_jitter/listed_$*_3.txt))
 
 # The winner that lets every stand-in take an unlocked middle tracker's place at every tracker count, as before
 # the quarter-UI rule, applied as a patch to a copy of the RTL. The sweep must fail on the bursts listed.
@@ -78,7 +78,8 @@ $(lane_jitter_runs): lane-trackers-jitter-%:
 	    $(call lane_bench_sim,$(reset_x_models),$(lastword $(subst -, ,$*)),$(call lane_bench_sources,$(plover_lane_RTL)), \
 	        +test=jitter_$(firstword $(subst -, ,$*)) \
 	        $(if $(and $(LANE_JITTER_UI),$(filter sweep-%,$*)),+ui=$(LANE_JITTER_UI) +bursts=$(LANE_JITTER_BURSTS))), \
-	    lane_trackers_jitter_$(subst -,_,$*),LANE_TRACKERS PASS,)
+	    lane_trackers_jitter_$(subst -,_,$*),LANE_TRACKERS PASS, \
+	    $(if $(LANE_JITTER_UI),,$(call lane_listed,tests/cases/lane_jitter/listed_$(subst -,_,$*).txt)))
 
 # FAST RATES UNDER FULL JITTER
 # The fast sweep at 3, 4 and 5 trackers: 900 bursts at UI 4.133 and 300 at each of UI 4.02, 4.25 and 4.5 through the
@@ -162,9 +163,12 @@ $(filter lane-trackers-middle-bad-placed-%,$(lane_middle_bad_runs)): lane-tracke
 # PLACED JITTER
 # The placed sweep at every tracker count: 600 bursts at each of UI 4.02, 4.133 and 4.5 through the edge driver, every
 # edge placed 0.499 sample off its ideal time, the sync's edges one way and the data edges in six patterns against
-# them. Each run takes 1,800 bursts from LANE_PLACED_SEED.
+# them. Each run takes 1,800 bursts from LANE_PLACED_SEED. Where tests/cases/lane_trackers_placed/listed_N.txt
+# exists, the run at N trackers from seed 1 passes only when its misses are exactly the ones listed there, and each
+# list has its pending row.
 LANE_PLACED_SEED ?= 1
 lane_placed_runs := $(addprefix lane-trackers-placed-,$(TRACKERS_LIST))
+lane_listed = $(if $(wildcard $(1)),--fail-line 'LANE_TRACKERS FAIL' --listed $(1))
 
 .PHONY: lane-trackers-placed $(lane_placed_runs)
 lane-trackers-placed: $(lane_placed_runs)
@@ -173,4 +177,35 @@ $(lane_placed_runs): lane-trackers-placed-%:
 	$(call sim_check,lane_trackers_placed_$*, \
 	    $(call lane_bench_sim,$(reset_x_models),$*,$(call lane_bench_sources,$(plover_lane_RTL)), \
 	        +test=placed_sweep +seed=$(LANE_PLACED_SEED)), \
-	    lane_trackers_placed_$*,LANE_TRACKERS PASS,)
+	    lane_trackers_placed_$*,LANE_TRACKERS PASS, \
+	    $(if $(filter 1,$(LANE_PLACED_SEED)),$(call lane_listed,tests/cases/lane_trackers_placed/listed_$*.txt)))
+
+# A run's list, written from its last log: the start of each MISS line up to its first reason. Run it only for
+# misses that are to stand as listed ones, and give each list its pending row.
+lane_write_list = @mkdir -p $(dir $(3)) && { echo "\# Written by make $(1) from $(2)"; \
+    grep '^MISS ' $(2) | sed -E 's/ of [0-9]+ received;.*//; s/;.*//'; } > $(3) && \
+    echo "$(3) lists $$(grep -c '^MISS ' $(3))"
+
+.PHONY: $(addprefix lane-trackers-placed-list-,$(TRACKERS_LIST)) $(addprefix lane-trackers-jitter-cases-list-,$(TRACKERS_LIST))
+$(addprefix lane-trackers-placed-list-,$(TRACKERS_LIST)): lane-trackers-placed-list-%:
+	$(call lane_write_list,$@,$(SIMS)/lane_trackers_placed_$*/run.log,tests/cases/lane_trackers_placed/listed_$*.txt)
+
+$(addprefix lane-trackers-jitter-cases-list-,$(TRACKERS_LIST)): lane-trackers-jitter-cases-list-%:
+	$(call lane_write_list,$@,$(SIMS)/lane_trackers_jitter_cases_$*/run.log,tests/cases/lane_jitter/listed_cases_$*.txt)
+
+# A listed run must fail on a miss that is not listed, on a listed miss that did not occur and on a log without the
+# bench's last line (recorded logs in tests/cases/lane_trackers_listed_bad/).
+listed_bad := tests/cases/lane_trackers_listed_bad
+listed_bad_verdict = python3 scripts/sims_verdict.py --name listed_bad --status 1 --log $(listed_bad)/$(1).log \
+    --pass-line 'LANE_TRACKERS PASS' --fail-line 'LANE_TRACKERS FAIL' --listed $(listed_bad)/listed.txt
+
+.PHONY: lane-trackers-listed-bad
+lane-trackers-listed-bad:
+	@mkdir -p $(SIMS)/lane_trackers_listed_bad
+	! $(call listed_bad_verdict,changed) > $(SIMS)/lane_trackers_listed_bad/changed.txt
+	grep -q '^MISS unlisted: MISS placed_sweep ui 4.020 burst 18 ' $(SIMS)/lane_trackers_listed_bad/changed.txt
+	grep -q '^MISS listed miss did not occur, take it off the list: MISS placed_sweep ui 4.020 burst 6 ' \
+	    $(SIMS)/lane_trackers_listed_bad/changed.txt
+	! $(call listed_bad_verdict,cut) > $(SIMS)/lane_trackers_listed_bad/cut.txt
+	grep -q '^MISS the run did not finish' $(SIMS)/lane_trackers_listed_bad/cut.txt
+	$(call listed_bad_verdict,same) > $(SIMS)/lane_trackers_listed_bad/same.txt

@@ -199,13 +199,18 @@ Weaknesses listed in the records:
   with uniform jitter of up to half a sample on every edge), the group cases at 6 and 7 trackers (`make
   lane-trackers-groups`), bursts whose group lost a tracker or took in a late report, and the placed sweep at every
   count from 3 to 10 (`make lane-trackers-placed`, 1,800 bursts a count at UI 4.02, 4.133 and 4.5 with every edge placed
-  0.499 sample off in six patterns). Every data bit, the SOT word's tag and the lock time are judged. The failing cases:
-  `make lane-trackers-bad` must fail the clean sweep on the middle rule with every stand-in taken at every tracker
-  count, `make lane-trackers-jitter-bad` the jittered bursts and the jitter sweep on the middle rule whose other middle
-  tracker never stands in below 4 trackers, `make lane-trackers-middle-bad` the fast sweep, the group cases and the
-  placed sweep at 3 and 8 trackers on the rule of release 1.3's candidate, and `make lane-trackers-groups-probe-bad` the
-  bench's group check. `make lane-trackers-all` runs the sweeps, the jittered cases and random traffic
-  (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to 10 by default, outside CI.
+  0.499 sample off in six patterns). Every data bit, the SOT word's tag and the lock time are judged. A run of the
+  placed sweep or of the jittered cases that has a list of misses (tests/cases/lane_trackers_placed/listed_N.txt and
+  tests/cases/lane_jitter/listed_cases_N.txt, written from a run's log by `make lane-trackers-placed-list-N` and `make
+  lane-trackers-jitter-cases-list-N`) passes only when its misses are exactly the listed ones, each list has its pending
+  row, and `make lane-trackers-listed-bad` must fail the check on a miss that is not listed, a listed miss that did not
+  occur and a run cut short. The failing cases: `make lane-trackers-bad` must fail the clean sweep on the middle rule
+  with every stand-in taken at every tracker count, `make lane-trackers-jitter-bad` the jittered bursts and the jitter
+  sweep on the middle rule whose other middle tracker never stands in below 4 trackers, `make lane-trackers-middle-bad`
+  the fast sweep, the group cases and the placed sweep at 3 and 8 trackers on the rule of release 1.3's candidate, and
+  `make lane-trackers-groups-probe-bad` the bench's group check. `make lane-trackers-all` runs the sweeps, the jittered
+  cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to 10 by
+  default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
