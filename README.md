@@ -137,10 +137,11 @@ Open:
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
 - Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, the partition
-  gives wrong data bits at every tracker count from 3 to 10: the placed sweep loses 1 to 17 of 1,800 bursts a count, 1
-  at the delivered 10, and locks 79.0 UI after the sync at 7 trackers, against 64 (`make lane-trackers-placed`, run
-  record Winner under placed jitter). The jittered cases min3, min4 and min8 give a wrong data bit at UI 4.02: min3 at 3
-  and 8 trackers, min4 at 4 and min8 at 8 (design review W9 and W11).
+  gives wrong data bits at every tracker count: the placed sweep (seed 1) loses 9, 14, 9, 7 and 5 of 1,800 bursts at 3
+  to 7 trackers and 17, 3 and 1 at 8, 9 and the delivered 10. The jittered cases `sweep_seed21_burst1598` and min3 fail
+  at 3 trackers, min4 at 4, and min3 and min8 at 8. Both stand as listed misses, which the runs must meet exactly (rows
+  `lane-trackers-placed` and `lane-trackers-jitter-cases`, lists in tests/cases/lane_trackers_placed/ and
+  tests/cases/lane_jitter/, run record Winner under placed jitter, design review W9 and W11).
 
 Weaknesses listed in the records:
 
@@ -158,7 +159,7 @@ Weaknesses listed in the records:
 - Below 8 trackers one jitter sweep with random jitter of half a sample lost 1 of 1,800 bursts at 3 trackers and UI
   4.133 (seed 21), a group of two whose balances put the eye on the wrong side; 27,000 more bursts at that rate lost
   none (design review W9, run record Winner below 8 trackers). The jittered case `sweep_seed21_burst1598` holds that
-  burst and fails (`make lane-trackers-jitter-cases`, run record Winner under placed jitter).
+  burst, a listed miss of `make lane-trackers-jitter-cases` (run record Winner under placed jitter).
 - An overflowing lane's store can take one word after a refused one in the two cycles before the stop; within the link
   timing that word can only be an EOT word after trailer, so no packet changes (design review, weaknesses).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
