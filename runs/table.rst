@@ -1197,6 +1197,38 @@ ones where it says so.
      -
      - 0 judged
      - 8,025.2
+   * - Copy of run 20's build, ECO stage redone with SLVT port registers, ``THREADS=4``, ``--only
+       slack,clocks,electrical`` (Hold at the configuration inputs)
+     - dd3ff83 and the ECO of that record
+     - plover_top
+     - slack, clocks and electrical pass; flow ECO hold +1.0 ps, setup +1.8 ps; flat hold +8.9 ps in ``func`` at SS
+     - +13.1 (sign-off)
+     - 0
+     - +2.03 (sign-off)
+     -
+     - 0
+     - 8,027.2
+   * - Top from synthesis with the mark queue's RTL, run 20's partition views, ``THREADS=4``, ``--only
+       slack,clocks,electrical`` (Hold at the configuration inputs)
+     - a7c0d8a and the ECO of that record
+     - plover_top
+     - slack, clocks and electrical pass; flow ECO setup +10.2 ps, hold +5.8 ps; flat hold +12.7 ps in ``func`` at SS
+     - +23.7 (sign-off)
+     - 0
+     - +7.24 (sign-off)
+     -
+     - 0
+     - 8,160.1
+   * - The same routed top, ECO stage of a7c0d8a without the change (Hold at the configuration inputs)
+     - a7c0d8a
+     - plover_top
+     - ECO; flat hold +6.5 ps in ``func`` at SS
+     - +2.7 (flow)
+     - 0
+     - +1.9 (flow)
+     -
+     - 0
+     - 8,151.8
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants
