@@ -309,3 +309,22 @@ tests/bench_cases/mark_queue_next_start.txt. It fails on exactly those, as on 7e
 
 Not covered: the trigger path's other give-ups (a lane queue that fills, 63 idle cycles) with a kept burst, lane sets of
 one and two lanes, and the case on the top's final netlist.
+
+Cases on the final netlist since the probes of given_up_sot
+-----------------------------------------------------------
+
+``make cases-gates`` runs five cases and the drift run on the top's final netlist with probes that
+scripts/gate_probes.py puts in for the signals that the bench reads inside the top. The probes that
+``given_up_sot`` and ``trigger_marks`` added in commits 350b846 and 64f4c0e read through an array of generate blocks
+(``dut.u_trigger.g_lane_bytes[2].u_lane_bytes.group_valid``), which the generator took for a signal named
+``g_lane_bytes``. Every gate case then stopped in elaboration ("a value of this type has no member u_lane_bytes"), no
+check ran, and the target failed, in official run 20 too (its log: 5 cases failing, 4 listed checks that did not
+fail), although that run's summary left it out. The drift run, which does not read those probes, passed.
+
+The generator now reads paths through such arrays and builds each array as a generate loop in its probe module, each
+block with its slice of the bits and the same signals, read from its registers or as unknown where none holds them.
+On run 21's top (built at a7f2c1f) the cases run again: ``lane0_reset_sot`` and ``lane_reset_sot`` pass,
+``settings_hold`` and ``sot_time_extend`` fail on exactly their four listed checks, and ``two_sot_queue`` fails on its
+nine queue checks, which count SOT entries from ``u_trigger.u_lane_bytes0.entry_start``; the netlist holds that only as
+the ``g_entry[*].start`` registers, so the probe reads as unknown. Those nine are listed too (row
+``gates:two_sot_queue``), and the case's RTL run judges them. Its other checks pass on the netlist.

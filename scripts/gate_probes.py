@@ -79,7 +79,7 @@ def main():
     forced = set()
     for bench in arguments.bench:
         source = open(bench).read()
-        paths.update(re.findall(r"\bdut\.((?:\w+\.)*\w+)", source))
+        paths.update(re.findall(r"\bdut\.((?:\w+(?:\[\d+\])*\.)*\w+)", source))
         forced.update(re.findall(r"\bforce\s+dut\.((?:\w+\.)*\w+)", source))
     interposed = {}
     paths = sorted(path for path in paths if not re.match(r"u_lane\d\.", path))
@@ -90,8 +90,15 @@ def main():
         parts = scope.split(".") if scope else []
         for depth in range(len(parts)):
             scopes.setdefault(".".join(parts[:depth]), [])
+    # The blocks of one generate array share their probe's shape: each reads every signal that the
+    # bench reads in any of them.
+    shared = {}
+    for scope, signals in scopes.items():
+        shared.setdefault(re.sub(r"\[\d+\]", "[]", scope), set()).update(signals)
+    for scope in scopes:
+        scopes[scope] = sorted(shared[re.sub(r"\[\d+\]", "[]", scope)])
 
-    modules = []
+    modules = {}
     unknown = []
     inputs = {}
 
@@ -143,26 +150,57 @@ def main():
         return lines, taps, children
 
     # The top's probes sit in the netlist's own module; deeper scopes are probe modules whose one
-    # input carries their bits.
-    def build(scope):
+    # input carries their bits. A scope inside an array of generate blocks (name[N]) becomes a
+    # generate loop over the array, each block taking its slice of the bits; indices that the
+    # bench does not read get unknown bits.
+    def block(scope, bits):
         lines, taps, children = emit(scope)
-        module = "probe_" + scope.replace(".", "_")
         body = []
         width = 0
         for target, net, inverted in taps:
-            body.append(f"  assign {target} = {'~' if inverted else ''}bits[{width}];")
+            body.append(f"  assign {target} = {'~' if inverted else ''}{bits}[{width}];")
             width += 1
         nets = [net for _, net, _ in taps]
+        arrays = {}
         for child in children:
+            array = re.fullmatch(r"(\w+)\[(\d+)\]", child.rpartition(".")[2])
+            if array:
+                arrays.setdefault(array.group(1), []).append(int(array.group(2)))
+                continue
             child_width, child_nets = build(child)
             name = child.rpartition(".")[2]
             if child_width:
-                body.append(f"  probe_{child.replace('.', '_')} {name} (.bits(bits[{width + child_width - 1}:{width}]));")
+                body.append(f"  {module_name(child)} {name} (.bits({bits}[{width + child_width - 1}:{width}]));")
             else:
-                body.append(f"  probe_{child.replace('.', '_')} {name} (.bits(1'b0));")
+                body.append(f"  {module_name(child)} {name} (.bits(1'b0));")
             width += child_width
             nets += child_nets
-        modules.append("\n".join([f"module {module} (input [{max(width, 1) - 1}:0] bits);"] + lines + body + ["endmodule"]))
+        for name, indices in sorted(arrays.items()):
+            prefix = f"{scope}.{name}" if scope else name
+            elements = {index: block(f"{prefix}[{index}]", "element") for index in indices}
+            shapes = {tuple(lines) for lines, _, _, _ in elements.values()}
+            if len(shapes) != 1:
+                sys.exit(f"the blocks of {prefix} are read through different signals; probe them one by one")
+            element_lines, element_body, element_width, _ = next(iter(elements.values()))
+            count = max(indices) + 1
+            body.append(f"  for (genvar index = 0; index < {count}; index++) begin : {name}")
+            body.append(f"    wire [{max(element_width, 1) - 1}:0] element = {bits}[{width} + index * {element_width} +: {max(element_width, 1)}];")
+            body += ["  " + line for line in element_lines + element_body]
+            body.append("  end")
+            for index in range(count):
+                nets += elements[index][3] if index in elements else ["1'bx"] * element_width
+            width += count * element_width
+        return lines, body, width, nets
+
+    def module_name(scope):
+        return "probe_" + re.sub(r"\[\d+\]", "", scope).replace(".", "_")
+
+    def build(scope):
+        lines, body, width, nets = block(scope, "bits")
+        module = module_name(scope)
+        source = "\n".join([f"module {module} (input [{max(width, 1) - 1}:0] bits);"] + lines + body + ["endmodule"])
+        if modules.setdefault(module, source) != source:
+            sys.exit(f"the blocks of {scope} give probes of different shapes")
         return width, nets
 
     top_lines, top_taps, top_children = emit("")
@@ -172,7 +210,7 @@ def main():
     for child in top_children:
         width, nets = build(child)
         items = " , ".join(f"{net} " for net in reversed(nets)) if nets else "1'b0"
-        probes.append(f"  probe_{child.replace('.', '_')} {child} (.bits({{ {items} }}));")
+        probes.append(f"  {module_name(child)} {child} (.bits({{ {items} }}));")
     for instance, (net, probe) in interposed.items():
         probes.append(f"  assign {net} = {probe};")
         text, count = re.subn(r"(\\" + re.escape(instance) + r"\s*\(.*?\.D\()\s*[^()]*?\s*\)",
@@ -183,7 +221,7 @@ def main():
     text = text[:header] + "".join(f"\n  wire {net};" for net, _ in interposed.values()) + text[header:]
     end = text.rfind("endmodule")
     with open(arguments.out, "w") as out:
-        out.write(text[:end] + "\n".join(probes) + "\n" + text[end:] + "\n" + "\n\n".join(modules) + "\n")
+        out.write(text[:end] + "\n".join(probes) + "\n" + text[end:] + "\n" + "\n\n".join(modules.values()) + "\n")
     for path in unknown:
         print(f"probe {path}: no register of that name, read as unknown")
 
