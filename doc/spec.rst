@@ -1397,12 +1397,12 @@ T7       FIFO second queued word (``next_word``)              a word accepted be
 T8       output beats' data and tag                           a push into that beat                                 2
 =======  ===================================================  ==================================================  =====
 
-The slot registers take the shadows together, so one gate serves all 520 of them. The error counters share one gate
-and one process, because a value forced into a counter and released must stay there until its next event, and each
-keeps its own increment select. A row of the mark queue keeps its column select, because the gate opens a whole row of
-32 results and 8 start flags for the entries being written. Elsewhere the gate takes the place of the bank's hold multiplexer, which gives
-cells back in the top region. The output beats' flags keep their reset and stay on the free clock, so that a reset
-does not load the beats' data.
+The slot registers take the shadows together, so one gate serves all 520 of them. The error counters share one gate and
+one process, because a value forced into a counter and released must stay there until its next event, and each keeps its
+own increment select. A row of the mark queue keeps its column select, because the gate opens a whole row of 32 results
+and 8 start flags for the entries being written. Elsewhere the gate takes the place of the bank's hold multiplexer,
+which gives cells back in the top region. The output beats' flags keep their reset and stay on the free clock, so that a
+reset does not load the beats' data.
 
 The trigger path's four assemblers keep their input register on the free clock. Its load condition is the partition's
 ``word_valid`` itself, with no top register in front of it. The partition's output budget (Partition port budgets)

@@ -20,20 +20,20 @@ plover_top,bench_cycles,11348
 plover_top,bench_line_gbps,18
 plover_top,bench_lock_ui,62.3
 plover_top,bench_trigger_latency_cycles,29.1
-plover_top,cell_area_um2,7900.57
+plover_top,cell_area_um2,8151.79
 plover_top,core_area_um2,55868.7
 plover_top,die_area_um2,56914.1
 plover_top,excepted_endpoints,460
 plover_top,exceptions,16
-plover_top,hold_slack_ns,0.006862
+plover_top,hold_slack_ns,0.004052
 plover_top,max_delays_ns,0.5
-plover_top,own_power_mw,16.3733
+plover_top,own_power_mw,16.0924
 plover_top,period_ns,0.711
-plover_top,power_mw,67.4562
-plover_top,setup_slack_ns,0.028229
-plover_top,synth_cells,37695
-plover_top,timed_endpoints,43292
-plover_top,wire_length_um,304761
+plover_top,power_mw,67.1753
+plover_top,setup_slack_ns,0.023753
+plover_top,synth_cells,38722
+plover_top,timed_endpoints,44500
+plover_top,wire_length_um,319206
 plover_top_eco,bench_cycles,11348
 plover_top_eco,bench_line_gbps,18
 plover_top_eco,bench_lock_ui,62.3

@@ -1227,7 +1227,50 @@ ones where it says so.
      - 0
      - +1.9 (flow)
      -
+     - not read
+     - not read
+   * - Partition at ``TRACKERS`` = 10 with the pair test by balances, ``make final-lane views-lane THREADS=8`` (Winner
+       under placed jitter, The pair test in the routed partition)
+     - f5617a4
+     - plover_lane
+     - routed; setup misses at ``set_data`` (-33.8), the winner register (-28.4) and ``hs`` (-12.4); taken out in 9bb7672
+     - -33.8
+     - -558.0
+     - +4.6
+     -
      - 0
+     - 6,310.4
+   * - Top with the mark queue's bound, ``make final-top THREADS=8`` on official run 20's partition (README)
+     - a7f2c1f
+     - plover_top
+     - timing ECO and final; route -2.2 / -1.9 ps, the ECO's rounds on sign-off's parasitics +2.7 / +1.9 ps; sign-off
+       ``--only slack,electrical`` setup +23.75 ps, hold +4.05 ps; flat timing passes
+     - +2.7
+     - 0
+     - +1.9
+     -
+     - 0
+     - 8,151.8
+   * - Run 21, ``make -k signoff-lane signoff-top RECORD=1 THREADS=8`` on the build of 9bb7672 (README)
+     - 9bb7672; layout of official run 20, the same netlist
+     - plover_lane
+     - ``SIGNOFF OPEN``, 26 passed, mutants 22 of 30 (row ``mutants:all``); power 5.44 mW
+     - +8.83 (sign-off)
+     - 0
+     - +5.23 (sign-off)
+     -
+     - 0 judged
+     - 6,242.3
+   * - The same run 21 (README)
+     - 9bb7672; top built at a7f2c1f
+     - plover_top
+     - ``SIGNOFF OPEN``, 27 passed; mutants 22 of 30 (control 16 of 20) and levels open; figures recorded; power 67.18
+       mW, own logic 16.09 mW; flat ``test_clk`` skew 125.3 ps in ``shift`` at SS, flat hold +6.5 ps in ``func`` at SS
+     - +23.75 (sign-off)
+     - 0
+     - +4.05 (sign-off)
+     -
+     - 0 judged
      - 8,151.8
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
@@ -1245,4 +1288,4 @@ path's settings fix of commit c9b7370 (Directed cases) are recorded there too. T
 and 15 have records of their own: the flat ``tb_gray`` spread into ``u_lane0`` and its fix for the ECO (Flat tb_gray
 spread into u_lane0), and the partition's 20 constant endpoints (Constant endpoints of the partition). The stream
 path's change at a cut was synthesized and simulated without a layout (Stream path at a cut), and so was the mark
-queue's bound at the next burst (Mark queue bound at the next burst).
+queue's bound at the next burst before its layout (Mark queue bound at the next burst).

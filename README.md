@@ -6,7 +6,7 @@ comparator stream (16 samples a cycle at 22.5 GS/s), decodes CSI-2 or DSI packet
 matches. It is built in ASAP7 at 1.406 GHz as four hardened lane partitions (`plover_lane`, ten trackers each) under a
 top level (`plover_top`) with eight two-port SRAMs as deskew FIFOs.
 
-![Routed top level of official run 20 (commit dd3ff83): four gated lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
+![Routed top level of run 21 (built at commit a7f2c1f): four gated lane partitions on the west edge, SRAM pairs and packet logic in the east strip](doc/plover_top_routed.png)
 
 Release 1.3 is a power recovery of both levels by clock gating, at release 1.2's function. The partition draws 5.44 mW
 on the sign-off workload in place of 26.27 mW, and the top 67.46 mW in place of 161.67 mW, of which its own logic
@@ -21,30 +21,36 @@ copy. `make signoff` builds and signs off two levels, `plover_lane` and `plover_
 configurations and patches of releases 1.1 and 1.2 have left the tree, since their release commit holds them, and the
 functional ECO stage stays for a later ECO on this revision's database. Release 1.2 is signed off (Release 1.2 below).
 
-After release 1.3's candidate two faults were mended, and official run 20 built and signed off both levels again
-from a fresh clone of commit `dd3ff83` (Targets and results below):
+After release 1.3's candidate four faults were worked on, and run 21 signed off both levels again, on the layouts
+that make builds from commit `9bb7672` (Targets and results below):
 
 - The winner below 8 trackers (specification, Winner and lock). With 3 to 7 trackers a group that lost a tracker under
   jitter, or took in one that found the sync pattern on a later bit, moved the middle by up to half a UI, and the first
   data bits after the sync came out wrong under half a sample of jitter on every edge. Below 8 trackers each tracker
   now sums its early-less-late balance from the end of HS-settle, and the winner is the tracker beside the balance's
-  change of sign with the smaller balance (commits `3e7b91f` and `86626da`). The choice takes one lane cycle more
-  there. From 8 trackers on nothing changed: the delivered partition's synthesized netlist equals that of `9d15756`
-  byte for byte and the equivalence check proves the RTL equal to it, so its layout is release 1.3's. `make
-  lane-trackers` tests 3 to 7 trackers (run record Winner below 8 trackers).
+  change of sign whose balance is smaller in size (commits `3e7b91f` and `86626da`). The choice takes one lane cycle
+  more there.
 - The stream path at a cut (specification, Stream path). A lane reset or an overflow stop in a released burst flushed
   the bytes still in byte assembly, so packets that lay wholly before the cut were lost. The cut word now ends its
   lane's share of the burst as an EOT word does, every packet before the cut leaves whole, and the packet of the cut
   ends with `out_error` (commit `9713af8`, directed cases `reset_cut_packets` and `overflow_cut_packets`, run record
-  Stream path at a cut). The top's netlist changed, and its layout was built anew. Its timing ECO needed a chain of
-  hold buffers at the configuration inputs (commit `88eaeb4`, run record Hold at the configuration inputs).
-
-Since official run 20 the mark queue's bound is mended too (specification, Trigger marks). A burst that the trigger
-path gave up and the stream path kept, held at the output through the next burst, gave its packets past the last
-result the next burst's results. Each burst's results now begin on a group of four queue entries with a start flag,
-the open group is filled with zeros when the next SOT word is stored, and the reader stops at the next start flag, so
-those packets carry `out_trigger` 0 (directed case `cut_burst_marks`, run record Mark queue bound at the next burst).
-The top's netlist changes with it, and official run 20's layout is not of this RTL.
+  Stream path at a cut).
+- The mark queue's bound (specification, Trigger marks). A burst that the trigger path gave up and the stream path
+  kept, held at the output through the next burst, gave its packets past the last result the next burst's results.
+  Each burst's results now begin on a group of four queue entries with a start flag, the open group is filled with
+  zeros when the next SOT word is stored, and the reader stops at the next start flag, so those packets carry
+  `out_trigger` 0 (commit `6995035`, directed case `cut_burst_marks`, run record Mark queue bound at the next burst).
+  The top's netlist changed, and its layout was built anew (commit `a7f2c1f`); its configuration inputs now meet hold
+  in sign-off, in the flow's timing ECO and in the project's flat timing.
+- The winner under placed jitter (specification, Winner and lock). Where the sync's three edges move one way by half a
+  sample and the data edges the other way, the winner still gives wrong first data bits at every tracker count, the
+  delivered 10 included. In every such burst seen some group member had all bits right, so the loss is one of choice.
+  At 3, 5, 6 and 7 trackers the balance choice now reads the balances of its second cycle (commit `639c3f2`), which
+  cut the losses of the placed sweep by a quarter to a half. A test of the middle pair by its balances cut them from
+  8 trackers on too, but missed the lane clock by 28.4 ps in the routed partition and was taken out again (commit
+  `9bb7672`). From 8 trackers on the rule is release 1.3's: the delivered partition's synthesized netlist is byte for
+  byte that of official run 20 (md5 `c03099a9df34ea56c5c4b6a2b4dac538`), make rebuilds none of its stages, and its
+  layout is official run 20's. The losses that remain are listed misses (What is closed and what is open).
 
 ## Releases
 
@@ -55,6 +61,7 @@ The top's netlist changes with it, and official run 20's layout is not of this R
 | 1.2 | `0d623c7` | `plover_top_eco2`, a second functional ECO on release 1.1's | the same command on `0d623c7` |
 | 1.3, candidate, not signed off | `dcd17a2`, official run 18 | `plover_top`, from the folded RTL with clock gating | `make -k -j3 THREADS=8 RELEASE=1 signoff` on `dcd17a2`; later commits keep the top's pins (`12e859f`) |
 | after 1.3, not signed off | `dd3ff83`, official run 20 | `plover_top`, from the RTL with the stream path's change at a cut | `make -k -j3 THREADS=8 RELEASE=1 signoff` on `dd3ff83` |
+| after 1.3, not signed off | `9bb7672`, run 21 | `plover_top`, from the RTL with the mark queue's bound; the partition unchanged | `make -k signoff` on this README's commit, which builds the same layouts |
 
 Commit `0d623c7` builds all three earlier releases. Its `make signoff` builds release 1.0's partition and top from the
 RTL and both ECOs on that top, and signs off all four. In official run 17 on that commit, release 1.0's top and
@@ -65,41 +72,42 @@ releases from `0d623c7`.
 
 ## Targets and results
 
-The figures are official run 20 on commit `dd3ff83`: sign-off's release runs of `make -k -j3 THREADS=8 RELEASE=1
-signoff` from a fresh clone with an empty build folder (out folders build/signoff/plover_lane and plover_top), and
-the project's own checks of the same command (build/checks, build/port_timing, build/view_timing and build/sims).
-Slack is at every mode and corner with 5% OCV and the parasitics that sign-off extracts. The partition's netlist is
-release 1.3's, so its figures equal official run 18's. Release 1.3's candidate figures are in its section below.
+The figures are run 21: sign-off's runs of `make -k signoff-lane signoff-top RECORD=1 THREADS=8` on the layouts that
+make builds from commit `9bb7672` (out folders build/signoff/plover_lane and plover_top), and the project's own
+checks run by make on the same build at commit `abdc6f1` (build/checks, build/port_timing, build/view_timing and
+build/sims; `make cases-gates` again at `43b33ec`, after its probe fix). The partition's netlist and layout are
+official run 20's, byte for byte, and the top was built at `a7f2c1f` from the top RTL that is still current. Slack is at every mode and
+corner with 5% OCV and the parasitics that sign-off extracts. Release 1.3's candidate figures are in its section
+below.
 
 | target | limit | plover_lane | plover_top |
 |---|---|---|---|
-| power on the workload, typical corner | 12.0 mW partition, 100.0 mW top, 21.0 mW top's own logic | 5.44 mW | 66.91 mW (67.46 in run 18), own logic 15.83 mW (16.37), each partition at 5.44 mW and the SRAMs at their Liberty figures |
-| setup slack (sign-off) | >= 0 | +8.83 ps | +13.2 ps (+28.2 in run 18) |
-| hold slack (sign-off) | >= 0 | +5.23 ps | +1.55 ps (+6.86), at the configuration inputs |
-| flat setup and hold across both levels | >= 0 | | setup +2.1 ps at SS in `func`; hold **-4.4 ps at SS in `func`** (`u_config.buffer_ready`), +3.1 ps at FF, +4.6 and +7.4 ps in `shift` |
-| clock insertion, latest sink, every gated sink measured | <= 640 ps | 613.1 ps flat | `core_clk` 597.3, `lane_clk` 613.2 ps, `test_clk` 621.1 ps in `shift` at SS |
-| skew within a domain | <= 120 ps | 64.9 ps flat | `core_clk` 108.7, `lane_clk` 64.9 ps; `test_clk` **122.1 ps** in `shift` at SS |
-| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | | `tb_gray` 78.8 and 294.4 ps into `u_lane0`, elastic pointers 47.5 and 166.5 ps |
+| power on the workload, typical corner | 12.0 mW partition, 100.0 mW top, 21.0 mW top's own logic | 5.44 mW | 67.18 mW, own logic 16.09 mW, each partition at 5.44 mW and the SRAMs at their Liberty figures |
+| setup slack (sign-off) | >= 0 | +8.83 ps | +23.75 ps (+13.2 in official run 20) |
+| hold slack (sign-off) | >= 0 | +5.23 ps | +4.05 ps (+1.55) |
+| flat setup and hold across both levels | >= 0 | | setup +2.1 ps at SS in `func`; hold +6.5 ps at SS and +7.4 ps at FF in `func`, +10.4 and +7.4 ps in `shift` |
+| clock insertion, latest sink, every gated sink measured | <= 640 ps | 613.1 ps flat | `core_clk` 608.5, `lane_clk` 613.2 ps, `test_clk` 626.5 ps in `shift` at SS |
+| skew within a domain | <= 120 ps | 64.9 ps flat | `core_clk` 106.2, `lane_clk` 64.9 ps; `test_clk` **125.3 ps** in `shift` at SS |
+| Gray buses, bit spread and delay | <= 100 ps, <= 500 ps | | `tb_gray` 67.2 and 283.7 ps into `u_lane3`, elastic pointers 65.7 and 286.2 ps |
 | static IR drop | 0.5% partition, 2.5% top | 0.12% | ir group passed |
-| utilization, routed | 68% partition, 62% top region | 67.8% | 60.8% of 17,051 um2 |
-| SLVT share | <= 28% | 14.4% | 8.3% (12.9% over all levels) |
-| cells | 56,000 a partition, 36,000 top | 39,949 placed, 36,361 synthesized | 53,281 placed, 37,292 synthesized |
-| port timing against the neighbours' clock, SS, TT and FF | no miss | pass | pass at every port (the lane inputs missed by up to 4.0 ps in run 18) |
-| the top's Liberty views against flat timing | within 5 ps | | 3.4 ps at most |
+| utilization, routed | 68% partition, 62% top region | 67.8% | 61.6% of 17,051 um2 |
+| SLVT share | <= 28% | 14.4% | 7.5% (12.6% over all levels) |
+| cells | 56,000 a partition, 36,000 top | 39,949 placed, 36,361 synthesized | 53,838 placed, 38,722 synthesized |
+| port timing against the neighbours' clock, SS, TT and FF | no miss | pass | pass at every port |
+| the top's Liberty views against flat timing | within 5 ps | | 3.3 ps at most |
 | line rate, sustained workload | >= 18.0 Gb/s | | 18.0 Gb/s |
 | trigger latency | <= 40 core cycles + deskew hold | | 29.1 cycles |
 | line and branch coverage | >= 90% | coverage group passed | coverage group passed |
-| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | **22 of 30** |
+| mutants caught, whole draw and control logic | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | **22 of 30**, 16 of 20 |
 | lock time at the lane, 10 trackers | <= 48 UI | 36.6 UI worst in `make lock-scan` | |
 
-The figures in bold miss their limits. Sign-off gives `SIGNOFF FAIL` at both levels. The partition fails only the mutant bar (26 of 27 groups passed). The
-top passes 26 groups and fails the mutant bar, the levels check on the partition's verdict, and its record check,
-since runs/signoff.csv holds release 1.3's figures and no `--record` run was made on this layout (own power 15.83 against
-16.37 mW, setup +13.2 against +28.2 ps, wire length 316,050 against 304,760 um, each outside its tolerance). The
-directed cases pass strictly (27 cases, `make cases`), as do the partition's sweeps at 3 to 7 trackers (`make
-lane-trackers`). The own checks of run 20 passed but for the flat clock check, the flat hold at the configuration
-inputs and the listed patterned-jitter miss (What is closed and what is open, below). The run took 9,683 s with CI
-running beside it on the same machine, and exited 2.
+The figures in bold miss their limits. Sign-off gives `SIGNOFF OPEN` (not signed off) at both levels: the partition
+passes 26 groups and leaves only the mutant bar open, the top passes 27 and leaves the mutant bar and the levels check
+(on the partition's verdict) open, each under its row in signoff/pending. The record run wrote the top's figures to
+runs/signoff.csv; the partition's were unchanged. The directed cases pass (28 cases, `make cases`), the gate cases pass
+with their listed misses (`make cases-gates`), and the partition's sweeps pass with their listed misses (`make
+lane-trackers`). The own checks passed but for the flat clock check's `test_clk` skew (What is closed and what is
+open, below). CI passed on a clean clone of `da16891` with an empty HOME in 7,103 s, beside these runs.
 
 ## What is closed and what is open
 
@@ -110,29 +118,26 @@ without router violations, the timing ECO stage timed on sign-off's parasitics, 
 levels, the port timing against the neighbours' clock at every corner, the top's views against flat timing, and the
 project's checks of Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
 lock time. Release 1.3 adds the clock gating of both levels, its own check of the trackers' gating (`make
-gating-check`), and the power goals, met at both levels. Since then the winner below 8 trackers and the stream path
-at a cut are mended, each with tests that failed before the change, and the top's layout was built again (official
-run 20).
+gating-check`), and the power goals, met at both levels. Since then the winner below 8 trackers, the stream path at a
+cut and the mark queue's bound are mended, each with tests that failed before the change, and the top's layout was
+built again (run 21).
 
 Open:
 
-- Sign-off's mutant check catches 22 of 30 in the partition and 22 of 30 in the top on official run 20, against 26
-  (row `mutants:all`; 23 in the top in run 18). The changed RTL moved the top's draw: its new survivors are 22 (a
-  lane's elastic full flag, `read_gray_seen` stuck at 1), and in the control draw 101 (`top_deskew.sv`, a time word
-  inside a burst popped instead of kept) and 109 (the lane's reset age). No project test catches these three yet.
-  The gates added mutation points that only move the cycles in which a gate passes the clock, which no output shows
-  and sign-off's proof left undecided, and the gated RTL drew function survivors that the locked testbench does not
-  observe. The project's own checks catch twelve of the survivors (`make mutant-survivors`, run record Mutant
-  survivors of release 1.3), and the rest are listed weaknesses. At a release sign-off counts the locked testbench
-  alone, which does not change, and the draw is not changed. The top's levels check fails on the partition's verdict.
-- The project's flat clock check misses `test_clk` skew in `shift` at SS on official run 20's layout: 122.1 ps
-  against 120 ps (row `check-clocks`). Insertion is met (621.1 ps), and `core_clk` skew in `func` reads 108.7 ps, behind
-  a late gated branch whose cells are already the fastest flavour (run record Clock trees through the clock gates).
-- The project's flat timing misses hold in `func` at SS by 4.4 ps at `u_config.buffer_ready`, from `cfg_valid` (row
-  `flat-timing`), and the flow's ECO reads the same path 6.2 ps short (row `flow-plover_top-hold`), where sign-off's
-  slack group reads +1.55 ps on the same layout. The configuration flops sit on a cascaded clock leaf 89 ps after the
-  input reference at SS, and the own constraints leave a window of 3.6 ps there (run record Hold at the configuration
-  inputs).
+- Sign-off's mutant check catches 22 of 30 in the partition and 22 of 30 in the top in run 21, against 26 (row
+  `mutants:all`); the control draws pass (16 of 20 at both levels). The top's survivors are 0, 13, 15, 16, 19, 22, 23
+  and 25 in the whole draw, and 93, 94, 100 and 103 in the control draw. 100 (the mark queue's `region_recorded` reset
+  to 1) is new with the mark queue's bound, and 103 (`top_deskew.sv`, a time word inside a burst popped instead of kept) is the class of official run
+  20's 101. No project test catches 22, 100 and 103 yet. The gates added mutation points that only move the cycles in
+  which a gate passes the clock, which no output shows and sign-off's proof left undecided, and the gated RTL drew
+  function survivors that the locked testbench does not observe. The project's own checks catch twelve of the
+  survivors (`make mutant-survivors`, run record Mutant survivors of release 1.3), and the rest are listed weaknesses.
+  At a release sign-off counts the locked testbench alone, which does not change, and the draw is not changed. The
+  top's levels check stays open on the partition's verdict.
+- The project's flat clock check misses `test_clk` skew in `shift` at SS on run 21's top: 125.3 ps against 120 ps
+  (row `check-clocks`; 122.1 ps on official run 20's). Insertion is met (626.5 ps), and `core_clk` skew in `func`
+  reads 106.2 ps, behind a late gated branch whose cells are already the fastest flavour (run record Clock trees
+  through the clock gates).
 - The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
   read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
   simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
@@ -141,7 +146,16 @@ Open:
   to 7 trackers and 17, 3 and 1 at 8, 9 and the delivered 10. The jittered cases `sweep_seed21_burst1598` and min3 fail
   at 3 trackers, min4 at 4, and min3 and min8 at 8. Both stand as listed misses, which the runs must meet exactly (rows
   `lane-trackers-placed` and `lane-trackers-jitter-cases`, lists in tests/cases/lane_trackers_placed/ and
-  tests/cases/lane_jitter/, run record Winner under placed jitter, design review W9 and W11).
+  tests/cases/lane_jitter/, run record Winner under placed jitter, design review W9 and W11). The placed sweep of
+  that record, 18,000 bursts a count, gives wrong data bits in 10 and a lock later than 48 UI in 7 at the delivered 10
+  trackers.
+- Below 8 trackers the lane pipeline takes 10 lane cycles from the sample word to the elastic buffer write, and the
+  trigger path with the header backlog at most 39 core cycles, one more than the 9 and 38 that the specification gave
+  before the balance choice, which needs a second `RANK` cycle and a fifth delay stage (specification, Latency,
+  Trigger). From 8 trackers on, the delivered 10 included, the figures are 9 and 38, and requirement
+  item 9 (40 core cycles plus the deskew hold) is met at every count. A one-cycle choice tried at 4 and 6 trackers, the
+  middle rule with a test of the pair by balances, lost bursts of `make lane-trackers-fast-4` and `make
+  lane-trackers-groups-6` that the balance choice keeps (run record Winner under placed jitter).
 
 Weaknesses listed in the records:
 
@@ -170,8 +184,8 @@ Weaknesses listed in the records:
   trials where it depends on the stream path's pipeline.
 - The window check modulo 2^48 can misorder SOT words stored on either side of a hold of the stream path whose length
   modulo 3.47 hours falls between about 1.74 and 3.47 hours (interface note, collisions). It has no directed case.
-- Narrow margins: the partition's utilization (67.8% against 68%), flat setup at SS (+2.1 ps), the top's flat skew
-  (108.7 ps in `func` against 120 ps) and sign-off's hold at the configuration inputs (+1.55 ps).
+- Narrow margins: the partition's utilization (67.8% against 68%) and the top's flat skew (106.2 ps in `func`
+  against 120 ps).
 
 ## Using the repository
 
