@@ -134,7 +134,9 @@ Change tried
 The trials make every port register an SLVT scan flop in the top's ECO stage, before its repair on extracted wires,
 again after it, and after the repairs of each round on sign-off's parasitics, so that the side branch step judges their
 setup room with the faster flop. The stage report gives the count and the port registers' worst hold and setup. The
-change touches the ECO stage alone, so the partition's stages keep their content stamps.
+change touches the ECO stage alone, so the partition's stages keep their content stamps. It is kept as
+runs/config_input_hold_slvt.patch (``git apply`` on a7c0d8a or later) and is not in the flow, since run 21's top meets
+hold at these inputs in every check without it (README).
 
 Results
 ~~~~~~~
