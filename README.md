@@ -230,6 +230,10 @@ Weaknesses listed in the records:
   defines no level in this revision. scripts/eco.mk says how a level is added, and `TOP_BUILD` and `HANDOFF_TOP` then
   point the top's checks and the package at its database. The stage applies its patches with `patch`, and its cone
   finder needs the `z3` solver.
+- runs/config_input_hold_slvt.patch is a change of the top's ECO stage that makes the configuration port registers
+  SLVT. It was tried on official run 20's top and on the top of `a7c0d8a` (run record Hold at the configuration
+  inputs), applies with `git apply` on `a7c0d8a` and later, and is not in the flow or in CI, since run 21's top meets
+  hold at those inputs without it.
 - The sign-off command `signoff` is a tool the project needs, configured in signoff/. Only its `SIGNOFF PASS` signs a
   level off.
 - The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
