@@ -127,20 +127,22 @@ Open:
 - Sign-off's mutant check catches 22 of 30 in the partition and 22 of 30 in the top in run 21, against 26 (row
   `mutants:all`); the control draws pass (16 of 20 at both levels). The top's survivors are 0, 13, 15, 16, 19, 22, 23
   and 25 in the whole draw, and 93, 94, 100 and 103 in the control draw. 100 (the mark queue's `region_recorded` reset
-  to 1) is new with the mark queue's bound, and 103 (`top_deskew.sv`, a time word inside a burst popped instead of kept) is the class of official run
-  20's 101. No project test catches 22, 100 and 103 yet. The gates added mutation points that only move the cycles in
-  which a gate passes the clock, which no output shows and sign-off's proof left undecided, and the gated RTL drew
-  function survivors that the locked testbench does not observe. The project's own checks catch twelve of the
-  survivors (`make mutant-survivors`, run record Mutant survivors of release 1.3), and the rest are listed weaknesses.
-  At a release sign-off counts the locked testbench alone, which does not change, and the draw is not changed. The
-  top's levels check stays open on the partition's verdict.
+  to 1) is new with the mark queue's bound, and 103 (`top_deskew.sv`, a time word inside a burst popped instead of kept)
+  is the class of official run 20's 101. No project test catches 22, 100 and 103 yet. The gates added mutation points
+  that only move the cycles in which a gate passes the clock, which no output shows and sign-off's proof left undecided,
+  and the gated RTL drew function survivors that the locked testbench does not observe. The project's own checks catch
+  twelve of the survivors (`make mutant-survivors`, run record Mutant survivors of release 1.3), and the rest are listed
+  weaknesses. At a release sign-off counts the locked testbench alone, which does not change, and the draw is not
+  changed. The top's levels check stays open on the partition's verdict.
 - The project's flat clock check misses `test_clk` skew in `shift` at SS on run 21's top: 125.3 ps against 120 ps
   (row `check-clocks`; 122.1 ps on official run 20's). Insertion is met (626.5 ps), and `core_clk` skew in `func`
   reads 106.2 ps, behind a late gated branch whose cells are already the fastest flavour (run record Clock trees
   through the clock gates).
-- The checks `settings_hold.no_room_reached` and `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`
-  read signals inside the top that no register of the top's final netlist holds, so they cannot pass in gate
-  simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs judge them.
+- The checks `settings_hold.no_room_reached`, `sot_time_extend.step16_reached`, `wrap24_reached` and `wrap48_reached`,
+  and the nine queue checks of `two_sot_queue`, read signals inside the top that no register of the top's final
+  netlist holds, so they cannot pass in gate simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs
+  judge them. The gate cases had stopped in elaboration since commit `350b846`, official run 20 included, until the
+  probe generator learnt arrays of generate blocks (`43b33ec`, run record Directed cases).
 - Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, the partition
   gives wrong data bits at every tracker count: the placed sweep (seed 1) loses 9, 14, 9, 7 and 5 of 1,800 bursts at 3
   to 7 trackers and 17, 3 and 1 at 8, 9 and the delivered 10. The jittered cases `sweep_seed21_burst1598` and min3 fail
