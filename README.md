@@ -73,10 +73,10 @@ releases from `0d623c7`.
 ## Targets and results
 
 The figures are run 21: sign-off's runs of `make -k signoff-lane signoff-top RECORD=1 THREADS=8` on the layouts that
-make builds from commit `9bb7672` (out folders build/signoff/plover_lane and plover_top), and the project's own
-checks run by make on the same build at commit `abdc6f1` (build/checks, build/port_timing, build/view_timing and
-build/sims; `make cases-gates` again at `43b33ec`, after its probe fix). The partition's netlist and layout are
-official run 20's, byte for byte, and the top was built at `a7f2c1f` from the top RTL that is still current. Slack is at every mode and
+make builds from commit `9bb7672` (out folders build/signoff/plover_lane and plover_top), and the project's own checks
+run by make on the same build at commit `abdc6f1` (build/checks, build/port_timing, build/view_timing and build/sims;
+`make cases-gates` again at `43b33ec`, after its probe fix). The partition's netlist and layout are official run 20's,
+byte for byte, and the top was built at `a7f2c1f` from the top RTL that is still current. Slack is at every mode and
 corner with 5% OCV and the parasitics that sign-off extracts. Release 1.3's candidate figures are in its section
 below.
 
@@ -104,8 +104,8 @@ below.
 The figures in bold miss their limits. Sign-off gives `SIGNOFF OPEN` (not signed off) at both levels: the partition
 passes 26 groups and leaves only the mutant bar open, the top passes 27 and leaves the mutant bar and the levels check
 (on the partition's verdict) open, each under its row in signoff/pending. The record run wrote the top's figures to
-runs/signoff.csv; the partition's were unchanged. The directed cases pass (28 cases, `make cases`), the gate cases pass
-with their listed misses (`make cases-gates`), and the partition's sweeps pass with their listed misses (`make
+runs/signoff.csv; the partition's were unchanged. The directed cases pass (28 cases, `make cases`), the gate cases
+pass with their listed misses (`make cases-gates`), and the partition's sweeps pass with their listed misses (`make
 lane-trackers`). The own checks passed but for the flat clock check's `test_clk` skew (What is closed and what is
 open, below). CI passed on a clean clone of `da16891` with an empty HOME in 7,103 s, beside these runs.
 
