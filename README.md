@@ -74,7 +74,7 @@ releases from `0d623c7`.
 
 The figures are run 21: sign-off's runs of `make -k signoff-lane signoff-top RECORD=1 THREADS=8` on the layouts that
 make builds from commit `9bb7672` (out folders build/signoff/plover_lane and plover_top), and the project's own checks
-run by make on the same build at commit `abdc6f1` (build/checks, build/port_timing, build/view_timing and build/sims;
+run by make on the same build at commit `3658e02` (build/checks, build/port_timing, build/view_timing and build/sims;
 `make cases-gates` again at `43b33ec`, after its probe fix). The partition's netlist and layout are official run 20's,
 byte for byte, and the top was built at `a7f2c1f` from the top RTL that is still current. Slack is at every mode and
 corner with 5% OCV and the parasitics that sign-off extracts. Release 1.3's candidate figures are in its section
