@@ -15,6 +15,7 @@
     "rtl/lane_sync_search.sv",
     "rtl/lane_timebase.sv",
     "rtl/lane_tracker.sv",
+    "rtl/lane_edge_grid.sv",
     "rtl/lane_winner.sv",
     "rtl/plover_lane.sv",
     "rtl/top_byte_assembler.sv",

@@ -1,8 +1,7 @@
 // Phase tracker: a second-order loop that recovers one bit grid from the sample words.
 module lane_tracker #(
   parameter int INDEX    = 0,
-  parameter int TRACKERS = 8,
-  parameter bit SYNC_BALANCE = 0       // keep the balance summed since the re-seed
+  parameter int TRACKERS = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -17,8 +16,7 @@ module lane_tracker #(
   output logic [2:0]      bit_count,           // 0 to 4
   output logic [3:0][4:0] bit_index,           // sample of each bit, -1 to 15
   output logic [3:0][8:0] bit_position,        // bit centre plus 2.5 samples, 5.4
-  output logic            locked,
-  output logic signed [5:0] sync_balance // early less late transitions since the re-seed
+  output logic            locked
 );
 
   // Positions are in 1/256 sample. The phase register holds the next bit centre,
@@ -447,29 +445,6 @@ module lane_tracker #(
       window_total   <= sum_total[1:0];
       window_balance <= sum_balance;
     end
-  end
-
-  // SYNC BALANCE
-  // Summed from the seed on, it counts the sync's edges and the first data edges, while the grid
-  // has barely moved. Its sign tells on which side of the eye the tracker samples.
-  if (SYNC_BALANCE) begin : g_sync_balance
-    logic signed [6:0] balance_total;
-
-    assign balance_total = 7'(sync_balance) + 7'(balance);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || !run) begin
-        sync_balance <= 6'sd0;
-      end else if (balance_total > 7'sd31) begin
-        sync_balance <= 6'sd31;
-      end else if (balance_total < -7'sd31) begin
-        sync_balance <= -6'sd31;
-      end else begin
-        sync_balance <= 6'(balance_total);
-      end
-    end
-  end else begin : g_no_sync_balance
-    assign sync_balance = 6'sd0;
   end
 
 endmodule

@@ -13,8 +13,8 @@ module lane_winner #(
   input  logic [TRACKERS-1:0][2:0]       delayed_count,
   input  logic [TRACKERS-1:0][3:0][4:0]  delayed_index,
   input  logic [TRACKERS-1:0]            tracker_locked,
-  input  logic [TRACKERS-1:0][5:0]       sync_balance,      // signed, from the re-seed on
-  input  logic [11:0]                    ui_setting,        // samples per UI, 4.8
+  input  logic [12:0]                    grid_centre,       // reference grid, below 8 trackers: see lane_edge_grid
+  input  logic signed [7:0]              grid_eye_offset,
   input  logic                           delayed_stop,      // burst closes after this entry
   input  logic [19:0]                    delayed_time,
   output logic [3:0]                     stream_bits,
@@ -281,57 +281,77 @@ module lane_winner #(
   end
 
   // NEAREST TRACKER BELOW 8
-  // With few trackers, a group that lost a tracker at one end, or took in one that found the
-  // pattern on a later bit, moves the middle by up to half a UI. Below 8 trackers the choice
-  // reads the trackers' summed balances instead, over one more cycle. Reports a UI or more after
-  // the first are left out. In the order of the rest the balance changes sign from early to late
-  // at the eye and jumps back at a bit edge. Of the two trackers beside a change from early to
-  // late the one with the smaller balance wins, the locked one on a tie. The balances of the
-  // second RANK cycle choose, a word later, which hold more data edges, except with 4 trackers,
-  // where the later ones lost more bursts under placed jitter.
-  localparam bit LATER_BALANCE = TRACKERS != 4;
+  // With few trackers, a group that lost a tracker at one end, or took in one that found the pattern on a later
+  // bit, moves the middle by up to half a UI, and under jitter the sync's edges can place the group around an eye a
+  // sample away from the data's. Below 8 trackers the reference grid (lane_edge_grid) chooses instead, over one more
+  // cycle. It gives the centre of the sync's last bit, 4.5 UI after the burst's first transition, and how far the
+  // eye centre lies off it by the edges seen so far. Each reported centre is kept relative to the grid's, in the
+  // frame of the reports, in quarter samples and held within 16 samples. The group member whose reported centre
+  // lies nearest to the eye centre in the second RANK cycle wins, where an unlocked member counts half a sample
+  // farther, and the lower tracker number on equal distances.
   if (TRACKERS < 8) begin : g_nearest
-    logic [TRACKERS-1:0]      member;
-    logic [3:0]               member_count;
-    logic [TRACKERS-1:0][3:0] by_rank;
-    logic [TRACKERS-1:0]      rank_locked;
-    logic signed [5:0]        rank_balance [TRACKERS];
+    localparam logic [7:0] UNLOCKED_DISTANCE = 8'd2;   // half a sample, in quarter samples
+
     logic                     picking;
-    logic [3:0]               order_count;
-    logic [TRACKERS-1:0][3:0] order_tracker;
-    logic [TRACKERS-1:0]      order_locked;
-    logic signed [5:0]        order_first [TRACKERS];     // balances at the first RANK cycle
-    logic signed [5:0]        order_balance [TRACKERS];   // the same trackers' balances a cycle later
-    logic [TRACKERS-1:0]      eligible;
-    logic [TRACKERS-1:0]      eligible_first;
-    logic [TRACKERS-1:0][4:0] size;
-    logic [TRACKERS-1:0][2:0] off_middle;
-    logic [TRACKERS-1:0]      best;
-    logic [3:0]               order_middle;
+    logic [12:0]              centre_frame;
+    logic signed [6:0]        relative [TRACKERS];   // reported centre less the grid's
+    logic signed [4:0]        eye_quarters;          // the eye centre less the grid's
+    logic [TRACKERS-1:0][7:0] offset;                // reported centre less the eye centre
+    logic [TRACKERS-1:0][7:0] distance;
+    logic [TRACKERS-1:0]      nearest_one;
     logic [3:0]               nearest;
 
-    // ORDER OF THE MEMBERS
-    always_comb begin
-      member_count = 4'd0;
-      for (int k = 0; k < TRACKERS; k++) begin
-        member[k] = candidate[k] && 11'(position[k]) < 11'(first_position) + 11'(ui_setting[11:4]);
-        member_count = member_count + 4'(member[k]);
+    function automatic logic signed [6:0] held(input logic [12:0] difference);
+      logic signed [12:0] quarters;
+      quarters = signed'(difference) >>> 2;
+      if (quarters > 13'sd63) begin
+        return 7'sd63;
+      end else if (quarters < -13'sd64) begin
+        return -7'sd64;
       end
-      by_rank = '0;
-      rank_locked = '0;
-      for (int r = 0; r < TRACKERS; r++) begin
-        rank_balance[r] = 6'sd0;
-        for (int k = 0; k < TRACKERS; k++) begin
-          if (member[k] && rank[k] == 4'(r)) begin
-            rank_balance[r] = signed'(sync_balance[k]);
-            by_rank[r]      = 4'(k);
-            rank_locked[r]  = tracker_locked[k];
-          end
+      return 7'(quarters);
+    endfunction
+
+    always_ff @(posedge rank_clock) begin
+      if (state == WAIT_SYNC) begin
+        centre_frame <= grid_centre;
+      end
+    end
+
+    for (genvar k = 0; k < TRACKERS; k++) begin : g_relative
+      always_ff @(posedge rank_clock) begin
+        if (state == WAIT_SYNC) begin
+          relative[k] <= held(13'(found_position[k]) - grid_centre);
+        end else if (state == GATHER && !candidate[k]) begin
+          relative[k] <= held(13'(found_position[k]) + 13'd256 - centre_frame);
         end
       end
     end
 
-    // The order is taken in the first RANK cycle and the choice made from it in the second.
+    assign eye_quarters = 5'(grid_eye_offset >>> 3);
+
+    always_comb begin
+      for (int k = 0; k < TRACKERS; k++) begin
+        offset[k]   = {relative[k][6], relative[k]} - {{3{eye_quarters[4]}}, eye_quarters};
+        distance[k] = (offset[k][7] ? -offset[k] : offset[k]) + (tracker_locked[k] ? 8'd0 : UNLOCKED_DISTANCE);
+      end
+      for (int k = 0; k < TRACKERS; k++) begin
+        nearest_one[k] = candidate[k];
+        for (int j = 0; j < TRACKERS; j++) begin
+          if (j != k && candidate[j] && (distance[j] < distance[k] || (distance[j] == distance[k] && j < k))) begin
+            nearest_one[k] = 1'b0;
+          end
+        end
+      end
+      nearest = 4'd0;
+      for (int k = 0; k < TRACKERS; k++) begin
+        if (nearest_one[k]) begin
+          nearest = 4'(k);
+        end
+      end
+    end
+
+    // The positions are complete after GATHER, and the choice is made a cycle after the first RANK cycle.
     always_ff @(posedge clk) begin
       if (!rst_n || delayed_stop) begin
         picking <= 1'b0;
@@ -340,80 +360,7 @@ module lane_winner #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (state == RANK && !picking) begin
-        order_count   <= member_count;
-        order_tracker <= by_rank;
-        order_locked  <= rank_locked;
-        for (int r = 0; r < TRACKERS; r++) begin
-          order_first[r] <= rank_balance[r];
-        end
-      end
-    end
-
     assign rank_done = picking;
-
-    // CANDIDATES
-    // The two trackers beside a change from early to late are candidates. An end tracker whose
-    // balance points past the end of the group stands behind every change of sign: the eye then
-    // lies beyond the group.
-    function automatic logic [TRACKERS-1:0] beside_change(input logic signed [5:0] balances [TRACKERS],
-                                                          input logic [3:0] count);
-      logic [TRACKERS-1:0] beside_eye;
-      logic [TRACKERS-1:0] at_end;
-      for (int r = 0; r < TRACKERS; r++) begin
-        beside_eye[r] = 1'b0;
-        if (r + 1 < TRACKERS) begin
-          if (4'(r + 1) < count && balances[r] >= 0 && balances[r + 1] < 0) begin
-            beside_eye[r] = 1'b1;
-          end
-        end
-        if (r > 0) begin
-          if (4'(r) < count && balances[r] <= 0 && balances[r - 1] > 0) begin
-            beside_eye[r] = 1'b1;
-          end
-        end
-        at_end[r] = (r == 0 && balances[r] < 0) || (4'(r + 1) == count && balances[r] > 0);
-      end
-      return beside_eye | (at_end & {TRACKERS{beside_eye == '0}});
-    endfunction
-
-    // CHOICE
-    // Where the balances of the first RANK cycle hold no candidate, as where every balance is zero,
-    // the middle rule without stand-ins decides, since later balances may then hold no more than
-    // the first data edges of one side.
-    always_comb begin
-      for (int r = 0; r < TRACKERS; r++) begin
-        order_balance[r] = order_first[r];
-        for (int k = 0; k < TRACKERS; k++) begin
-          if (LATER_BALANCE && order_tracker[r] == 4'(k)) begin
-            order_balance[r] = signed'(sync_balance[k]);
-          end
-        end
-      end
-      order_middle   = (order_count - 4'd1) >> 1;
-      eligible       = beside_change(order_balance, order_count);
-      eligible_first = beside_change(order_first, order_count);
-      for (int r = 0; r < TRACKERS; r++) begin
-        size[r]       = order_balance[r] < 0 ? 5'(-order_balance[r]) : 5'(order_balance[r]);
-        off_middle[r] = 4'(r) > order_middle ? 3'(4'(r) - order_middle) : 3'(order_middle - 4'(r));
-      end
-      for (int r = 0; r < TRACKERS; r++) begin
-        best[r] = eligible[r];
-        for (int q = 0; q < TRACKERS; q++) begin
-          if (q != r && eligible[q]
-              && {size[q], !order_locked[q], off_middle[q], 3'(q)} < {size[r], !order_locked[r], off_middle[r], 3'(r)}) begin
-            best[r] = 1'b0;
-          end
-        end
-      end
-      nearest = take_upper ? upper : middle;
-      for (int r = 0; r < TRACKERS; r++) begin
-        if (best[r] && eligible_first != '0) begin
-          nearest = order_tracker[r];
-        end
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (state == RANK && picking) begin
@@ -421,12 +368,12 @@ module lane_winner #(
       end
     end
   end else begin : g_middle
-    logic [TRACKERS-1:0][5:0] unused_balance;
-    logic [11:0]              unused_ui;
+    logic [12:0] unused_centre;
+    logic [7:0]  unused_offset;
 
-    assign unused_balance = sync_balance;
-    assign unused_ui      = ui_setting;
-    assign rank_done      = 1'b1;
+    assign unused_centre = grid_centre;
+    assign unused_offset = grid_eye_offset;
+    assign rank_done     = 1'b1;
 
     always_ff @(posedge clk) begin
       if (state == RANK) begin

@@ -287,7 +287,6 @@ module plover_lane #(
   logic [TRACKERS-1:0][2:0]      delayed_count;
   logic [TRACKERS-1:0][3:0][4:0] delayed_index;
   logic [TRACKERS-1:0]           tracker_locked;
-  logic [TRACKERS-1:0][5:0]      sync_balance;
 
   for (genvar k = 0; k < TRACKERS; k++) begin : g_tracker
     logic            tracker_clock;
@@ -305,8 +304,7 @@ module plover_lane #(
 
     lane_tracker #(
       .INDEX        (k),
-      .TRACKERS     (TRACKERS),
-      .SYNC_BALANCE (TRACKERS < 8)
+      .TRACKERS (TRACKERS)
     ) u_tracker (
       .clk                (tracker_clock),
       .rst_n              (lane_reset_n),
@@ -321,8 +319,7 @@ module plover_lane #(
       .bit_count          (bit_count),
       .bit_index          (bit_index),
       .bit_position       (bit_position),
-      .locked             (tracker_locked[k]),
-      .sync_balance       (sync_balance[k])
+      .locked             (tracker_locked[k])
     );
 
     lane_sync_search #(
@@ -343,6 +340,53 @@ module plover_lane #(
       .delayed_count     (delayed_count[k]),
       .delayed_index     (delayed_index[k])
     );
+  end
+
+  // REFERENCE GRID
+  // Below 8 trackers the winner selection reads a reference grid. It has its own copy of the sample word, is
+  // placed from the port register's word, a cycle ahead of the copies, and is clocked with the trackers until the
+  // choice.
+  logic [12:0]       grid_centre;
+  logic signed [7:0] grid_eye_offset;
+
+  if (TRACKERS < 8) begin : g_grid
+    logic        grid_clock_on;
+    logic        grid_clock;
+    logic [16:0] grid_samples;
+
+    always_ff @(posedge lane_clock) begin
+      if (!lane_reset_n) begin
+        grid_clock_on <= 1'b0;
+      end else begin
+        grid_clock_on <= all_trackers;
+      end
+    end
+
+    plover_icg u_grid_gate (
+      .clk         (lane_clock),
+      .enable      (grid_clock_on),
+      .test_enable (scan_en),
+      .clk_gated   (grid_clock)
+    );
+
+    always_ff @(posedge grid_clock) begin
+      grid_samples <= {hs_port, last_sample};
+    end
+
+    lane_edge_grid u_grid (
+      .clk          (grid_clock),
+      .rst_n        (lane_reset_n),
+      .port_run     (track),
+      .copy_run     (copy_track),
+      .port_samples ({hs_port, last_sample}),
+      .samples      (grid_samples),
+      .ui_setting   (ui),
+      .sync_centre  (grid_centre),
+      .eye_offset   (grid_eye_offset)
+    );
+  end else begin : g_no_grid
+    assign grid_centre     = 13'd0;
+    assign grid_eye_offset = 8'sd0;
   end
 
   // WINNER AND PACKER
@@ -372,8 +416,8 @@ module plover_lane #(
     .delayed_count     (delayed_count),
     .delayed_index     (delayed_index),
     .tracker_locked    (tracker_locked),
-    .sync_balance      (sync_balance),
-    .ui_setting        (ui),
+    .grid_centre       (grid_centre),
+    .grid_eye_offset   (grid_eye_offset),
     .delayed_stop      (delay_stop[DELAY-1]),
     .delayed_time      (delay_time[DELAY-1]),
     .stream_bits       (stream_bits),
@@ -391,7 +435,7 @@ module plover_lane #(
 
   lane_packer u_packer (
     .clk          (lane_clock),
-    .rst_n        (lane_reset_n),
+    .rst_n         (lane_reset_n),
     .scan_en      (scan_en),
     .stream_bits  (stream_bits),
     .stream_count (stream_count),
