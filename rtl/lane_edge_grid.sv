@@ -99,11 +99,9 @@ module lane_edge_grid (
   // DEVIATIONS
   // A grid edge at E + f (f in sixteenths) takes the transitions at boundaries E-1 to E+2, those less than 2 samples
   // from it, E+2 only where f is not 0. Against it a transition at boundary E + j lies j - f samples late, in
-  // sixteenths 16j - f, which is 16(j-1) + (16 - f) where f is not 0. Grid edges 0, 3 and 4 are the sync's edges
-  // into its bits 3, 6 and 7, and those from 5 on are data edges. Those of bits 4 and 5 take no transition in a
-  // sync that a tracker can find, and a transition there counts in neither.
-  logic [3:0]        edge_sync;
-  logic [3:0]        edge_data;
+  // sixteenths 16j - f, which is 16(j-1) + (16 - f) where f is not 0. Grid edges 1 and 2, the sync's bits 4 and 5,
+  // take no transition in a sync that a tracker can find, and a transition there does not count.
+  logic [3:0]        edge_seen;
   logic signed [6:0] edge_latest [4];
   logic signed [6:0] edge_earliest [4];
 
@@ -122,8 +120,7 @@ module lane_edge_grid (
     assign near     = 4'(window >> whole) & {!exact, 3'b111} & {4{edge_in[k]}};
     assign index    = 4'(edge_count) + 4'(k);
 
-    assign edge_sync[k] = near != 4'd0 && (index == 4'd0 || index == 4'd3 || index == 4'd4);
-    assign edge_data[k] = near != 4'd0 && index >= 4'd5;
+    assign edge_seen[k] = near != 4'd0 && index != 4'd1 && index != 4'd2;
 
     always_comb begin
       latest_j   = 2'd0;
@@ -147,9 +144,9 @@ module lane_edge_grid (
                                                : {3'(earliest_j) - 3'd2, 4'(5'd16 - 5'(fraction))};
   end
 
-  // LATEST AND EARLIEST OF THE WORD
-  // Each grid edge's are registered, kept apart for the sync's edges and the data edges, before they join those of
-  // earlier words.
+  // LATEST AND EARLIEST
+  // Each grid edge's are registered before they join those of earlier words. They start from the first
+  // transition's own place, 0.
   function automatic logic signed [6:0] later(input logic signed [6:0] a, input logic signed [6:0] b);
     return a > b ? a : b;
   endfunction
@@ -158,81 +155,44 @@ module lane_edge_grid (
     return a < b ? a : b;
   endfunction
 
-  logic signed [6:0] sync_late [4];
-  logic signed [6:0] sync_early [4];
-  logic signed [6:0] data_late [4];
-  logic signed [6:0] data_early [4];
-  logic              word_data;
+  logic signed [6:0] late [4];
+  logic signed [6:0] early [4];
+  logic signed [6:0] latest;
+  logic signed [6:0] earliest;
+  logic signed [6:0] latest_next;
+  logic signed [6:0] earliest_next;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      sync_late[k]  <= edge_sync[k] ? edge_latest[k] : -7'sd64;
-      sync_early[k] <= edge_sync[k] ? edge_earliest[k] : 7'sd63;
-      data_late[k]  <= edge_data[k] ? edge_latest[k] : -7'sd64;
-      data_early[k] <= edge_data[k] ? edge_earliest[k] : 7'sd63;
+      late[k]  <= edge_seen[k] ? edge_latest[k] : -7'sd64;
+      early[k] <= edge_seen[k] ? edge_earliest[k] : 7'sd63;
     end
-    word_data <= edge_data != 4'd0;
   end
 
-  logic signed [6:0] word_latest_sync;
-  logic signed [6:0] word_earliest_sync;
-  logic signed [6:0] word_latest_data;
-  logic signed [6:0] word_earliest_data;
-
-  assign word_latest_sync   = later(later(sync_late[0], sync_late[1]), later(sync_late[2], sync_late[3]));
-  assign word_earliest_sync = earlier(earlier(sync_early[0], sync_early[1]), earlier(sync_early[2], sync_early[3]));
-  assign word_latest_data   = later(later(data_late[0], data_late[1]), later(data_late[2], data_late[3]));
-  assign word_earliest_data = earlier(earlier(data_early[0], data_early[1]), earlier(data_early[2], data_early[3]));
-
-  // LATEST AND EARLIEST OF THE BURST
-  // The sync's start from the first transition's own place, 0.
-  logic signed [6:0] latest_sync;
-  logic signed [6:0] earliest_sync;
-  logic signed [6:0] latest_data;
-  logic signed [6:0] earliest_data;
-  logic              data_seen;
-  logic signed [6:0] latest_sync_next;
-  logic signed [6:0] earliest_sync_next;
-  logic signed [6:0] latest_data_next;
-  logic signed [6:0] earliest_data_next;
-  logic              data_next;
-
-  assign latest_sync_next   = later(word_latest_sync, latest_sync);
-  assign earliest_sync_next = earlier(word_earliest_sync, earliest_sync);
-  assign latest_data_next   = data_seen ? later(word_latest_data, latest_data) : word_latest_data;
-  assign earliest_data_next = data_seen ? earlier(word_earliest_data, earliest_data) : word_earliest_data;
-  assign data_next          = data_seen || word_data;
+  assign latest_next   = later(later(later(late[0], late[1]), later(late[2], late[3])), latest);
+  assign earliest_next = earlier(earlier(earlier(early[0], early[1]), earlier(early[2], early[3])), earliest);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_run && !copy_run) begin
       anchored          <= 1'b0;
-      data_seen         <= 1'b0;
       before_transition <= 1'b0;
-      latest_sync       <= 7'sd0;
-      earliest_sync     <= 7'sd0;
+      latest            <= 7'sd0;
+      earliest          <= 7'sd0;
     end else begin
       before_transition <= transitions[15];
       if (anchor_now) begin
         anchored <= 1'b1;
       end
-      data_seen     <= data_next;
-      latest_sync   <= latest_sync_next;
-      earliest_sync <= earliest_sync_next;
+      latest   <= latest_next;
+      earliest <= earliest_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    latest_data   <= latest_data_next;
-    earliest_data <= earliest_data_next;
-  end
-
   // EYE
-  // The eye centre lies off the grid's by the middle between the latest and the earliest data edge, or between
-  // those of the sync's edges while no data edge has been seen. Later bits are bounded by data edges alone, and
-  // the sync's edges can lie up to a sample to one side of them. In 1/32 sample that middle is their sum.
+  // Each edge lies within half a sample of its ideal place, so the ideal grid lies as far from the latest edge as
+  // from the earliest, and the eye centre is off the grid's by the middle between them: in 1/32 sample their sum.
   always_ff @(posedge clk) begin
-    eye_offset <= data_next ? 8'(latest_data_next) + 8'(earliest_data_next)
-                            : 8'(latest_sync_next) + 8'(earliest_sync_next);
+    eye_offset <= 8'(latest_next) + 8'(earliest_next);
   end
 
   // SYNC CENTRE
