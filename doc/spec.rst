@@ -113,73 +113,59 @@ took in (design review, Winner stand-ins).
 
 Below 8 trackers the tracker spacing is too coarse for that rule. Under jitter a tracker near one edge of the eye can
 miss the sync while the one at the same distance on the other side takes it, and a tracker that misread the sync can
-find the pattern on a later bit and report in the second cycle. The middle by rank then moves by up to half a UI. The
-choice therefore reads each tracker's balance, its early less its late transitions summed from the end of HS-settle
-on, which holds the sync's three edges and the first data edges while the grids have hardly moved:
+find the pattern on a later bit and report in the second cycle. The middle by rank then moves by up to half a UI.
+Jitter that moves the sync's three edges to one side by half a sample and the data edges the other way also places
+the data's eye up to a sample off the sync's, where the group forms. Below 8 trackers the choice therefore reads a
+reference grid (``lane_edge_grid``):
 
-- A report a UI or more after the group's first is left out of the group, since it comes from a later bit.
-- In the order of the rest, the balance is positive for a tracker that samples before the eye and negative for one
-  that samples after it, and jumps from negative to positive across a bit edge. The two trackers beside a change from
-  a balance of at least zero to a negative one, or from a positive one to at most zero, are candidates. Where the group
-  holds no such change, the first tracker is a candidate if its balance is negative and the last if its balance is
-  positive, since the eye then lies beyond that end. Where no tracker is a candidate, as where every balance is zero,
-  the middle tracker wins by the rule of 8 trackers and more, with no stand-in.
-- Of the candidates the one whose balance is smallest in size wins, then the locked one, then the one nearer the
-  middle of the order, then the earlier one. The two trackers beside the change lie on either side of the eye, so
-  where the signs are right the winner starts within 1/T of a UI of the eye centre.
+- The grid is a bit grid at the configured UI without a loop, placed on the burst's first transition after HS-settle.
+  The line holds HS-zero until the sync, so that is the sync's edge into its bit 3. The grid reads the port
+  register's word, a cycle ahead of the trackers' copies.
+- Under jitter of up to half a sample on every edge, with edges seen on whole-sample boundaries, every transition
+  lies less than 2 samples from its own edge of the grid, which is less than half of the shortest UI. Each transition
+  therefore belongs to the grid edge nearest to it, and the grid measures how late it lies, in sixteenths of a sample.
+- The grid keeps the latest and the earliest transition against it, over the sync's three edges and the data edges
+  seen so far. Every edge lies within half a sample of its ideal place, so the ideal grid lies as far from the latest
+  as from the earliest, and the eye centre is off the grid's centre by the middle between them.
+- Each reported centre is taken relative to the grid's centre of the sync's last bit, 4.5 UI after the first
+  transition, in quarter samples. The group member whose centre lies nearest to the eye centre wins, where a member
+  without its lock flag counts half a sample farther, and the lower tracker number on equal distances.
 
-With 3, 5, 6 and 7 trackers the choice reads the balances of the second of its two cycles, a word later, which hold
-more data edges, and takes the order from the first. Where the balances of the first cycle give no candidate, the
-middle tracker wins as above, since later balances may then hold no more than the first data edges of one side. With 4
-trackers the balances of the first cycle choose, since there the later ones lost more bursts under placed jitter (run
-record Winner under placed jitter).
+The choice is made in the second of two ``RANK`` cycles, from the grid as it stands then, so it takes one more lane
+cycle than from 8 trackers on. Its inputs are registered after the group is known, and the lane's latency is one lane
+cycle longer (Latency, Trigger).
 
-The choice takes one more lane cycle than from 8 trackers on. Its inputs are registered after the order is known, and
-the lane's latency is one lane cycle longer (Latency, Trigger).
+From 8 trackers on the grid is not built. A form of this choice there, with the middle rule kept where the data edges
+agree with the sync's, lost no data bit in the placed sweeps and locked late only where the middle rule does too, but
+its netlist does not fit the partition's outline (run record Winner by a reference grid).
 
 The reference model of the winner holds the rule of 8 trackers and more at every tracker count, so it matches the RTL
 from 8 trackers on, the delivered 10 included, and not below.
 
-Jitter that moves the sync's three edges to one side by up to half a sample, and the data edges the other way or
-alternately, still gives wrong data bits or a late lock in some bursts at every tracker count. The sync's edges then
-place the group around an eye up to a sample away from the data's, and by the choice the first data edges have moved
-the balances by a few transitions only. A group member whose bits are all right existed in every such burst seen, so
-the loss is one of choice (run record Winner under placed jitter). The placed sweep of that record, six patterns at UI
-4.02, 4.133 and 4.5 and 18,000 bursts a count (13,200 at 9 trackers), lost these bursts:
+From 8 trackers on, jitter that moves the sync's three edges to one side by up to half a sample, and the data edges the
+other way or alternately, still gives wrong data bits or a late lock in some bursts. The sync's edges then place the
+group around an eye up to a sample away from the data's. A group member whose bits are all right existed in every
+such burst seen, so the loss is one of choice (run record Winner under placed jitter). The placed sweep of that
+record, six patterns at UI 4.02, 4.133 and 4.5 and 18,000 bursts a count (13,200 at 9 trackers), lost these bursts:
 
-.. list-table:: Bursts lost under placed jitter of half a sample, of 18,000
+.. list-table:: Bursts lost under placed jitter of half a sample, of 18,000, from 8 trackers on
    :header-rows: 1
 
    * - TRACKERS
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
      - 8
      - 9
      - 10
    * - Wrong data bits
-     - 103
-     - 117
-     - 70
-     - 82
-     - 52
      - 186
      - 58
      - 10
    * - Lock later than the bound only
      - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
      - 9
      - 7
 
-Random jitter of half a sample on every edge lost 1 of 1,800 bursts at 3 trackers and UI 4.133 in one sweep and none
-in 27,000 more at that rate (run record Winner below 8 trackers).
+Below 8 trackers the placed sweep and the fast sweep of random jitter lost no burst in the runs of the run record
+Winner by a reference grid.
 
 Lock is a status. Each tracker judges its early/late balance over windows of 4 transitions, on-time ones included.
 A window with an early and late count that differ by no more than the lock threshold (``TRACKER`` bits 23:20) sets the
@@ -195,9 +181,10 @@ distance on the other side takes it, so the centre can be most of a sample off a
 then fails its first windows, and the window open at the choice can still hold transitions judged before its
 corrections reached the grid. Its neighbours, 1/T of a UI to either side, see the same edges, and one of them has often
 met a balanced window by then. From 8 trackers on the stand-in rule takes that one, which locks the lane at the choice.
-Below 8 trackers the balance choice prefers a locked tracker only among equal balances, and otherwise the lane waits
-for the winner's own balanced window. Under random jitter the bound below was measured to hold at every tracker count
-from 3 to 10 (run record Winner below 8 trackers). Placed jitter can delay the lock past it (the table above).
+Below 8 trackers the grid's choice counts a member without its lock flag half a sample farther, and otherwise the lane
+waits for the winner's own balanced window. Under random jitter the bound below was measured to hold at every tracker
+count from 3 to 10 (run records Winner below 8 trackers and Winner by a reference grid). From 8 trackers on placed
+jitter can delay the lock past it (the table above).
 
 A tracker outside its on-time zone sees every transition of a word on one side. The loop then takes its strong phase
 step, a sixteenth of a UI, even when the word holds a single transition, and it corrects at most once every three words
@@ -1216,8 +1203,10 @@ the reported centres at the end of ``t0`` and, for trackers outside the group, o
 1.2's condition, so each value read is release 1.2's. In every other cycle these registers reach only the choice
 register ``winner``, which loads in ``RANK`` alone. The state, the group, ``winner`` and the stream registers stay on
 the lane clock. Below 8 trackers ``RANK`` lasts two cycles, so ``t3`` and every later cycle named here come one cycle
-later. The order registers of that choice (``g_nearest``) stay on the lane clock, and each tracker's ``sync_balance``
-runs on its tracker clock, which runs until ``CHOSEN``, and is read in the first ``RANK`` cycle.
+later. The registers of that choice that hold the reported centres against the reference grid (``g_nearest``:
+``centre_frame`` and ``relative``) are written with ``position`` and run behind ``u_rank_gate`` too. The reference grid
+(``g_grid``) runs behind ``u_grid_gate``, whose enable is the one that all trackers share, from the seed window until
+``CHOSEN``, and is read in the second ``RANK`` cycle.
 
 Elastic buffer, packer and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1272,6 +1272,19 @@ ones where it says so.
      -
      - 0 judged
      - 8,151.8
+   * - Partition at ``TRACKERS`` = 10 with the choice by the reference grid from 8 trackers on, ``make synth-lane
+       floorplan-lane THREADS=8`` on a copy (Winner by a reference grid)
+     - first draft of 5c7d790, not in the tree
+     - plover_lane
+     - floorplan refused: the netlist with scan flops fills 68.2% of the outline, over the first utilization of 64%
+       (63.4% on e141d88); a later form that met the synthesis estimate (+1 ps) synthesized to 5,658.7 um2; the grid
+       is kept below 8 trackers only
+     - -167, estimate
+     - not reported
+     - not timed
+     -
+     -
+     - 5,492.6 synthesized
 
 Runs without layout figures have their own records: the four-state reset simulation that found ``out_sop`` unknown
 (Unknown out_sop after reset, commit 83802d3, 412 cycles, fixed in 2c405f2) and the mutant draws of sign-off's mutants

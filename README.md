@@ -21,15 +21,24 @@ copy. `make signoff` builds and signs off two levels, `plover_lane` and `plover_
 configurations and patches of releases 1.1 and 1.2 have left the tree, since their release commit holds them, and the
 functional ECO stage stays for a later ECO on this revision's database. Release 1.2 is signed off (Release 1.2 below).
 
-After release 1.3's candidate four faults were worked on, and run 21 signed off both levels again, on the layouts
-that make builds from commit `9bb7672` (Targets and results below):
+After release 1.3's candidate the winner, the stream path at a cut and the mark queue's bound were worked on, and run
+21 signed off both levels again, on the layouts that make builds from commit `9bb7672` (Targets and results below). The winner below 8 trackers changed after that
+(commits `5c7d790` and `e5d1817`); the delivered partition's synthesized netlist is unchanged by it, so make builds the
+same layouts:
 
-- The winner below 8 trackers (specification, Winner and lock). With 3 to 7 trackers a group that lost a tracker under
-  jitter, or took in one that found the sync pattern on a later bit, moved the middle by up to half a UI, and the first
-  data bits after the sync came out wrong under half a sample of jitter on every edge. Below 8 trackers each tracker
-  now sums its early-less-late balance from the end of HS-settle, and the winner is the tracker beside the balance's
-  change of sign whose balance is smaller in size (commits `3e7b91f` and `86626da`). The choice takes one lane cycle
-  more there.
+- The winner (specification, Winner and lock). With 3 to 7 trackers a group that lost a tracker under jitter, or took
+  in one that found the sync pattern on a later bit, moved the middle by up to half a UI, and where the sync's three
+  edges moved one way by half a sample and the data edges the other way, the data's eye lay up to a sample off the
+  sync's, where the group forms. The first data bits after the sync came out wrong at every tracker count. In every
+  such burst seen some group member had all bits right, so the loss is one of choice. Below 8 trackers a reference
+  grid (`lane_edge_grid`), placed on the sync's first edge at the configured UI, now bounds the eye by the latest and
+  the earliest edge against it, and the group member whose reported centre lies nearest to that eye centre wins, in a
+  second `RANK` cycle as before. The balance choice that it replaces (commits `3e7b91f`, `86626da` and `639c3f2`) and
+  the trackers' balance sums are gone. From 8 trackers on the same choice lost no data bit either, but its netlist
+  filled 68.2% or more of the partition's outline against the floorplan's 64%, so there the rule is release 1.3's: make
+  synth-lane at 10 trackers gives official run 20's netlist byte for byte (md5 `c03099a9df34ea56c5c4b6a2b4dac538`),
+  the equivalence check proves the RTL equal to it, make rebuilds none of its stages, and its layout is official run
+  20's. The losses from 8 trackers on stay listed misses (What is closed and what is open).
 - The stream path at a cut (specification, Stream path). A lane reset or an overflow stop in a released burst flushed
   the bytes still in byte assembly, so packets that lay wholly before the cut were lost. The cut word now ends its
   lane's share of the burst as an EOT word does, every packet before the cut leaves whole, and the packet of the cut
@@ -42,15 +51,6 @@ that make builds from commit `9bb7672` (Targets and results below):
   `out_trigger` 0 (commit `6995035`, directed case `cut_burst_marks`, run record Mark queue bound at the next burst).
   The top's netlist changed, and its layout was built anew (commit `a7f2c1f`); its configuration inputs now meet hold
   in sign-off, in the flow's timing ECO and in the project's flat timing.
-- The winner under placed jitter (specification, Winner and lock). Where the sync's three edges move one way by half a
-  sample and the data edges the other way, the winner still gives wrong first data bits at every tracker count, the
-  delivered 10 included. In every such burst seen some group member had all bits right, so the loss is one of choice.
-  At 3, 5, 6 and 7 trackers the balance choice now reads the balances of its second cycle (commit `639c3f2`), which
-  cut the losses of the placed sweep by a quarter to a half. A test of the middle pair by its balances cut them from
-  8 trackers on too, but missed the lane clock by 28.4 ps in the routed partition and was taken out again (commit
-  `9bb7672`). From 8 trackers on the rule is release 1.3's: the delivered partition's synthesized netlist is byte for
-  byte that of official run 20 (md5 `c03099a9df34ea56c5c4b6a2b4dac538`), make rebuilds none of its stages, and its
-  layout is official run 20's. The losses that remain are listed misses (What is closed and what is open).
 
 ## Releases
 
@@ -73,7 +73,8 @@ releases from `0d623c7`.
 ## Targets and results
 
 The figures are run 21: sign-off's runs of `make -k signoff-lane signoff-top RECORD=1 THREADS=8` on the layouts that
-make builds from commit `9bb7672` (out folders build/signoff/plover_lane and plover_top), and the project's own checks
+make builds from commit `9bb7672` and from this README's commit alike (out folders build/signoff/plover_lane and
+plover_top), and the project's own checks
 run by make on the same build at commit `3658e02` (build/checks, build/port_timing, build/view_timing and build/sims;
 `make cases-gates` again at `43b33ec`, after its probe fix). The partition's netlist and layout are official run 20's,
 byte for byte, and the top was built at `a7f2c1f` from the top RTL that is still current. Slack is at every mode and
@@ -143,21 +144,20 @@ Open:
   netlist holds, so they cannot pass in gate simulation (`make cases-gates`, rows `gates:*`). The cases' RTL runs
   judge them. The gate cases had stopped in elaboration since commit `350b846`, official run 20 included, until the
   probe generator learnt arrays of generate blocks (`43b33ec`, run record Directed cases).
-- Under jitter that pushes the sync's edges to one side by half a sample and the data edges the other way, the partition
-  gives wrong data bits at every tracker count: the placed sweep (seed 1) loses 9, 14, 9, 7 and 5 of 1,800 bursts at 3
-  to 7 trackers and 17, 3 and 1 at 8, 9 and the delivered 10. The jittered cases `sweep_seed21_burst1598` and min3 fail
-  at 3 trackers, min4 at 4, and min3 and min8 at 8. Both stand as listed misses, which the runs must meet exactly (rows
-  `lane-trackers-placed` and `lane-trackers-jitter-cases`, lists in tests/cases/lane_trackers_placed/ and
-  tests/cases/lane_jitter/, run record Winner under placed jitter, design review W9 and W11). The placed sweep of
-  that record, 18,000 bursts a count, gives wrong data bits in 10 and a lock later than 48 UI in 7 at the delivered 10
-  trackers.
+- From 8 trackers on, the delivered 10 included, jitter that pushes the sync's edges to one side by half a sample and
+  the data edges the other way still gives wrong data bits or a late lock: the placed sweep (seed 1) loses 17, 3 and 1
+  of 1,800 bursts at 8, 9 and 10 trackers, and the jittered cases min3 and min8 fail at 8. Both stand as listed
+  misses, which the runs must meet exactly (rows `lane-trackers-placed` and `lane-trackers-jitter-cases`, lists in
+  tests/cases/lane_trackers_placed/ and tests/cases/lane_jitter/, design review W11). The placed sweep of the run
+  record Winner under placed jitter, 18,000 bursts a count, gives wrong data bits in 10 and a lock later than 48 UI
+  in 7 at the delivered 10 trackers. The choice by the reference grid that mends this below 8 trackers does not fit
+  the partition's outline from 8 on (run record Winner by a reference grid).
 - Below 8 trackers the lane pipeline takes 10 lane cycles from the sample word to the elastic buffer write, and the
   trigger path with the header backlog at most 39 core cycles, one more than the 9 and 38 that the specification gave
-  before the balance choice, which needs a second `RANK` cycle and a fifth delay stage (specification, Latency,
-  Trigger). From 8 trackers on, the delivered 10 included, the figures are 9 and 38, and requirement
-  item 9 (40 core cycles plus the deskew hold) is met at every count. A one-cycle choice tried at 4 and 6 trackers, the
-  middle rule with a test of the pair by balances, lost bursts of `make lane-trackers-fast-4` and `make
-  lane-trackers-groups-6` that the balance choice keeps (run record Winner under placed jitter).
+  before the balance choice, since the choice there is made in a second `RANK` cycle with a fifth delay stage, as the
+  choice by the reference grid still is (specification, Latency, Trigger). From 8 trackers on, the delivered 10
+  included, the figures are 9 and 38, and requirement item 9 (40 core cycles plus the deskew hold) is met at every
+  count.
 
 Weaknesses listed in the records:
 
@@ -172,10 +172,6 @@ Weaknesses listed in the records:
   groups that lost a tracker. With the lock flags forced, a stand-in that the rule allows started 0.13 sample from
   the bit edge at 8 trackers and UI 4.02. No run with the flags that the loops set has shown it (design review,
   Winner stand-ins, W2 and W3).
-- Below 8 trackers one jitter sweep with random jitter of half a sample lost 1 of 1,800 bursts at 3 trackers and UI
-  4.133 (seed 21), a group of two whose balances put the eye on the wrong side; 27,000 more bursts at that rate lost
-  none (design review W9, run record Winner below 8 trackers). The jittered case `sweep_seed21_burst1598` holds that
-  burst, a listed miss of `make lane-trackers-jitter-cases` (run record Winner under placed jitter).
 - An overflowing lane's store can take one word after a refused one in the two cycles before the stop; within the link
   timing that word can only be an EOT word after trailer, so no packet changes (design review, weaknesses).
 - The lockstep run of the gated partition against release 1.2's was made once outside make.
