@@ -82,24 +82,27 @@ $(lane_jitter_runs): lane-trackers-jitter-%:
 	    $(if $(LANE_JITTER_UI),,$(call lane_listed,tests/cases/lane_jitter/listed_$(subst -,_,$*).txt)))
 
 # FAST RATES UNDER FULL JITTER
-# The fast sweep at 3, 4 and 5 trackers: 900 bursts at UI 4.133 and 300 at each of UI 4.02, 4.25 and 4.5 through the
-# edge driver, every edge moved by its own uniform draw of up to half a sample, with random sync places and data.
-# Each count runs LANE_FAST_RUNS runs of 1,800 from a seed of its own, picked so that the sweep fails there on the
-# winner of tests/patches/winner_middle.patch. lane-trackers-fast-N runs it at any count of TRACKERS_LIST, from
-# LANE_FAST_SEED where given, and LANE_FAST_UI (the UI field of TRACKER in hex) sends LANE_FAST_BURSTS bursts at one
-# other rate.
-LANE_FAST_RUNS ?= 4
+# The fast sweep at every count from 3 to 10 trackers: 900 bursts at UI 4.133 and 300 at each of UI 4.02, 4.25 and
+# 4.5 through the edge driver, every edge moved by its own uniform draw of up to half a sample, with random sync places
+# and data. Each count runs its own number of runs of 1,800 from its own seed, and 2 runs from seed 1 where it sets
+# neither. At 3 and 4 trackers the runs include one that the balance choice loses, the rule below 8 trackers before
+# the reference grid, and at 3 to 5 trackers one that the winner of tests/patches/winner_middle.patch loses.
+# lane-trackers-fast-N runs it at any count of TRACKERS_LIST, from LANE_FAST_SEED and with LANE_FAST_RUNS runs where
+# given, and LANE_FAST_UI (the UI field of TRACKER in hex) sends LANE_FAST_BURSTS bursts at one other rate.
+LANE_FAST_RUNS ?=
 LANE_FAST_SEED ?=
 LANE_FAST_UI ?=
 LANE_FAST_BURSTS ?= 1800
-lane_fast_seed_3 := 1
-lane_fast_seed_4 := 3
+lane_fast_seed_3 := 39
+lane_fast_runs_3 := 4
+lane_fast_seed_4 := 35
+lane_fast_runs_4 := 4
 lane_fast_seed_5 := 28
-lane_fast_sweep = +test=fast_sweep +seed=$(or $(LANE_FAST_SEED),$(lane_fast_seed_$(1)),1) +runs=$(LANE_FAST_RUNS) \
-    $(if $(LANE_FAST_UI),+ui=$(LANE_FAST_UI) +bursts=$(LANE_FAST_BURSTS))
+lane_fast_sweep = +test=fast_sweep +seed=$(or $(LANE_FAST_SEED),$(lane_fast_seed_$(1)),1) \
+    +runs=$(or $(LANE_FAST_RUNS),$(lane_fast_runs_$(1)),2) $(if $(LANE_FAST_UI),+ui=$(LANE_FAST_UI) +bursts=$(LANE_FAST_BURSTS))
 
 .PHONY: lane-trackers-fast $(lane_fast_runs)
-lane-trackers-fast: lane-trackers-fast-3 lane-trackers-fast-4 lane-trackers-fast-5
+lane-trackers-fast: $(addprefix lane-trackers-fast-,3 4 5 6 7 8 9 10)
 
 $(lane_fast_runs): lane-trackers-fast-%:
 	$(call sim_check,lane_trackers_fast_$*, \
