@@ -473,7 +473,7 @@ ci:
 
 ci-rest: ci-flow ci-early check-targets check-targets-bad port-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
     lock-scan lock-scan-bad lane-trackers lane-trackers-bad lane-trackers-jitter-bad lane-trackers-middle-bad \
-    lane-trackers-groups-probe-bad lane-trackers-listed-bad long-stall long-stall-bad extra-resets \
+    lane-trackers-balance-bad lane-trackers-groups-probe-bad lane-trackers-listed-bad long-stall long-stall-bad extra-resets \
     check-copies cases cases-bad checks-bad ci-gate gating-check gating-check-bad reset-x-gate-bad mutant-survivors mutant-survivors-bad
 
 ci-signoff:
@@ -537,7 +537,7 @@ help:
 	@echo "top:       synth-top equiv-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top equiv-final-top gds-top views-top picture-top"
 	@echo "eco:       $(or $(foreach level,$(eco_levels),$(addsuffix -$($(level)_NAME),synth final gds views equiv scan-shift ci signoff) $(addprefix $($(level)_NAME)-,sources cone frozen)),none (scripts/eco.mk defines no level))"
 	@echo "checks:    check-targets check-targets-bad port-timing port-timing-bad view-timing view-timing-bad check-copies check-copies-bad ci-flow ci signoff handoff integration-tables"
-	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad reset-x-final lock-scan lock-scan-bad lane-trackers lane-trackers-bad lane-trackers-jitter-bad lane-trackers-middle-bad lane-trackers-groups-probe-bad lane-trackers-listed-bad lane-trackers-all lane-trackers-fast lane-trackers-groups lane-trackers-placed long-stall long-stall-bad extra-resets"
+	@echo "sims:      scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-x reset-x-inputs reset-x-bad reset-x-final lock-scan lock-scan-bad lane-trackers lane-trackers-bad lane-trackers-jitter-bad lane-trackers-middle-bad lane-trackers-balance-bad lane-trackers-groups-probe-bad lane-trackers-listed-bad lane-trackers-all lane-trackers-fast lane-trackers-groups lane-trackers-placed long-stall long-stall-bad extra-resets"
 	@echo "cases:     cases cases-bad cases-gates cases-NAME (NAME in: $(bench_cases))"
 	@echo "gating:    gating-check gating-check-bad gating-runs gating-cases gating-mutant reset-x-gate-bad"
 	@echo "mutants:   mutant-survivors mutant-survivors-bad"

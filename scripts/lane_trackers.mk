@@ -163,6 +163,27 @@ $(filter lane-trackers-middle-bad-placed-%,$(lane_middle_bad_runs)): lane-tracke
 	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_middle_bad_sources),+test=placed_sweep +seed=1), \
 	    lane_trackers_middle_bad_placed_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_middle_bad/placed_$*.txt)
 
+# The balance choice below 8 trackers, which the reference grid replaced. The fast sweep at 3 and 4 trackers and the
+# jittered cases at 3, 4 and 7 must fail on the bursts listed (tests/cases/lane_trackers_balance_bad/). At 7 trackers
+# no seed of the fast sweep was found on which this choice fails.
+lane_balance_bad_runs := $(addprefix lane-trackers-balance-bad-fast-,3 4) $(addprefix lane-trackers-balance-bad-cases-,3 4 7)
+lane_balance_bad_sources = $(call lane_bench_sources,$(call patched_copy,winner_balance,$(plover_lane_RTL)))
+
+.PHONY: lane-trackers-balance-bad $(lane_balance_bad_runs)
+lane-trackers-balance-bad: $(lane_balance_bad_runs)
+
+$(filter lane-trackers-balance-bad-fast-%,$(lane_balance_bad_runs)): lane-trackers-balance-bad-fast-%: \
+    $(PATCHED)/winner_balance/patched
+	$(call sim_check,lane_trackers_balance_bad_fast_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_balance_bad_sources),$(call lane_fast_sweep,$*)), \
+	    lane_trackers_balance_bad_fast_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_balance_bad/fast_$*.txt)
+
+$(filter lane-trackers-balance-bad-cases-%,$(lane_balance_bad_runs)): lane-trackers-balance-bad-cases-%: \
+    $(PATCHED)/winner_balance/patched
+	$(call sim_check,lane_trackers_balance_bad_cases_$*, \
+	    $(call lane_bench_sim,$(reset_x_models),$*,$(lane_balance_bad_sources),+test=jitter_cases), \
+	    lane_trackers_balance_bad_cases_$*,LANE_TRACKERS PASS,--expect tests/cases/lane_trackers_balance_bad/cases_$*.txt)
+
 # PLACED JITTER
 # The placed sweep at every tracker count: 600 bursts at each of UI 4.02, 4.133 and 4.5 through the edge driver, every
 # edge placed 0.499 sample off its ideal time, the sync's edges one way and the data edges in six patterns against
