@@ -106,9 +106,9 @@ The figures in bold miss their limits. Sign-off gives `SIGNOFF OPEN` (not signed
 passes 26 groups and leaves only the mutant bar open, the top passes 27 and leaves the mutant bar and the levels check
 (on the partition's verdict) open, each under its row in signoff/pending. The record run wrote the top's figures to
 runs/signoff.csv; the partition's were unchanged. The directed cases pass (28 cases, `make cases`), the gate cases
-pass with their listed misses (`make cases-gates`), and the partition's sweeps pass with their listed misses (`make
-lane-trackers`). The own checks passed but for the flat clock check's `test_clk` skew (What is closed and what is
-open, below). CI passed on a clean clone of `da16891` with an empty HOME in 7,103 s, beside these runs.
+pass with their listed misses (`make cases-gates`), and the partition's sweeps pass, with listed misses from 8
+trackers on only (`make lane-trackers` on `c596ed1`). The own checks passed but for the flat clock check's `test_clk`
+skew (What is closed and what is open, below). CI passed on a clean clone of `da16891` with an empty HOME in 7,103 s, beside these runs.
 
 ## What is closed and what is open
 
@@ -208,8 +208,9 @@ Weaknesses listed in the records:
 - `make lane-trackers` runs the partition alone at 3 trackers on clean bursts at UI 7.5, 4.02, 15.0 and 5.0 with the
   sync moved in eighths of a sample over a lane cycle, on the jittered bursts of tests/cases/lane_jitter/ with single
   edges placed, and on 2,400 bursts with half a sample of jitter on every edge at UI 4.5, 4.02, 5.0, 6.0 and 7.5. It
-  also runs the fast sweep (`make lane-trackers-fast`, 7,200 bursts at each of 3, 4 and 5 trackers at UI 4.02 to 4.5
-  with uniform jitter of up to half a sample on every edge), the group cases at 6 and 7 trackers (`make
+  also runs the fast sweep at every count from 3 to 10 (`make lane-trackers-fast`, 7,200 bursts at 3 and 4 trackers
+  and 3,600 at 5 to 10, at UI 4.02 to 4.5 with uniform jitter of up to half a sample on every edge), the group cases at
+  6 and 7 trackers (`make
   lane-trackers-groups`), bursts whose group lost a tracker or took in a late report, and the placed sweep at every
   count from 3 to 10 (`make lane-trackers-placed`, 1,800 bursts a count at UI 4.02, 4.133 and 4.5 with every edge placed
   0.499 sample off in six patterns). Every data bit, the SOT word's tag and the lock time are judged. A run of the
@@ -220,8 +221,10 @@ Weaknesses listed in the records:
   occur and a run cut short. The failing cases: `make lane-trackers-bad` must fail the clean sweep on the middle rule
   with every stand-in taken at every tracker count, `make lane-trackers-jitter-bad` the jittered bursts and the jitter
   sweep on the middle rule whose other middle tracker never stands in below 4 trackers, `make lane-trackers-middle-bad`
-  the fast sweep, the group cases and the placed sweep at 3 and 8 trackers on the rule of release 1.3's candidate, and
-  `make lane-trackers-groups-probe-bad` the bench's group check. `make lane-trackers-all` runs the sweeps, the jittered
+  the fast sweep, the group cases and the placed sweep at 3 and 8 trackers on the rule of release 1.3's candidate, `make
+  lane-trackers-balance-bad` the fast sweep at 3 and 4 trackers and the jittered cases at 3, 4 and 7 on the balance
+  choice that the reference grid replaced below 8 trackers, and `make lane-trackers-groups-probe-bad` the bench's
+  group check. `make lane-trackers-all` runs the sweeps, the jittered
   cases and random traffic (`LANE_TRAFFIC_BURSTS`, 200 by default) at every count of `TRACKERS_LIST`, 3 to 10 by
   default, outside CI.
 - The functional ECO stage (`flow/eco_function.tcl`, scripts/eco.mk, scripts/eco_cones.py and scripts/eco_frozen.py)
