@@ -119,9 +119,9 @@ without router violations, the timing ECO stage timed on sign-off's parasitics, 
 levels, the port timing against the neighbours' clock at every corner, the top's views against flat timing, and the
 project's checks of Gray buses, flat timing, SLVT share, utilization, floorplan and scan targets, scan shift, reset and
 lock time. Release 1.3 adds the clock gating of both levels, its own check of the trackers' gating (`make
-gating-check`), and the power goals, met at both levels. Since then the winner below 8 trackers, the stream path at a
-cut and the mark queue's bound are mended, each with tests that failed before the change, and the top's layout was
-built again (run 21).
+gating-check`), and the power goals, met at both levels. Since then the winner below 8 trackers, under random and
+placed jitter, the stream path at a cut and the mark queue's bound are mended, each with tests that failed before the
+change, and the top's layout was built again (run 21).
 
 Open:
 
