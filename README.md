@@ -108,7 +108,8 @@ passes 26 groups and leaves only the mutant bar open, the top passes 27 and leav
 runs/signoff.csv; the partition's were unchanged. The directed cases pass (28 cases, `make cases`), the gate cases
 pass with their listed misses (`make cases-gates`), and the partition's sweeps pass, with listed misses from 8
 trackers on only (`make lane-trackers` on `c596ed1`). The own checks passed but for the flat clock check's `test_clk`
-skew (What is closed and what is open, below). CI passed on a clean clone of `da16891` with an empty HOME in 7,103 s, beside these runs.
+skew (What is closed and what is open, below). CI passed on a clean clone of `5fac915` with an empty HOME in 2,549 s; the sign-off command's mutant
+check there caught 22 of 30 at both levels, as in run 21.
 
 ## What is closed and what is open
 
